@@ -1,0 +1,159 @@
+Marinduque-LLR design review
+============================
+
+The plan was reviewed against the customer's requirements before design work,
+by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across the boundary and the corners, the clock and
+power plans, and the link protocol's own hazards. Each finding below gives the
+failing case, its severity, the fix now in the plan or the reason for none,
+and the test or run that shows the fix holds. Findings 1 to 18 come from the
+first review of the plan; findings 19 to 24 from a second review of the plan,
+made after the specification was written. Test names are the testbench's runs
+(``test=NAME``), the CDC testbench's runs, the protocol models, or flow runs
+recorded in the run records.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Lane idle, current slot a video slot, no video cell queued, NACK committed: with slots advancing only per cell the lane never moves, with slots every 10 cycles the resend waits 10 more cycles (24 against 20), and an all-ones map never resends.
+     - serious
+     - The slot pointer moves per cell or per 10 idle cycles, an idle lane starts in any cycle, and a video slot with no video cell is free. The lane is free when no cell is in flight.
+     - ``test=nack_phases``: resends ready one cycle before, at and after a video slot with no video cell, on an all-ones map
+   * - 2
+     - The latency table counted best cases: the pointer crossing takes up to three destination cycles plus the read register, and two cell-bus writes delay the replay read, 17 cycles, 21 with timing registers.
+     - serious
+     - NACK lookup, pick and replay read run from the header's NACK field during the rest of the cell into a resend buffer. Only the start waits for the CRC, and replay reads win over writes.
+     - ``FIGURE retransmit_cycles`` in every resending run, and the CDC testbench under injection
+   * - 3
+     - Eight classes, one at 90 % of the slots, and the far end rotating its one acknowledgment over the classes: one acknowledgment per 328 cycles stalls the 32-sequence window at 12.6 cycles a cell.
+     - serious
+     - The far end acknowledges the class with its oldest unacknowledged change (ack_a), within a 200-cycle round trip. Finding 24 adds a second acknowledgment.
+     - ``test=dominant_class``: one class at 90 % at the longest round trip, 10 cycles a cell
+   * - 4
+     - 58 of 64 map bits video, video at 70 % of the lane, data backlogged: 20.6 % of the slots go out empty.
+     - serious
+     - A video slot with no video cell ready carries a resend, a sync cell or new data.
+     - ``test=dominant_class``: sparse video on a dense map with data backlogged
+   * - 5
+     - Cell 10 lost, its NACK's cell fails its CRC, cell 10 expires and the far end's acknowledgment stays at 9: the class stalls, or a repeated ACK 9 is read as 73 once the base passes 42.
+     - serious
+     - Headers carry the class's oldest live sequence. An acknowledgment is accepted only from base minus one to the highest sent, a NACK only for a live outstanding sequence. Finding 20 anchors the window at the acknowledgment.
+     - protocol model; ``test=crc_expiry``
+   * - 6
+     - Write and read pointers at 21, rx_rst_n alone clears the write pointer: five Gray bits change at once, and the core reads 11 stale bytes including an old good cell, which goes upstream twice.
+     - serious
+     - The receive FIFO is reset as a unit. Each side's reset is synchronized into the other, clears both pointers and synchronizers, and neither side restarts until both have released. The framer drops bytes to the next start of cell.
+     - ``test=resets``; CDC testbench lane-reset run
+   * - 7
+     - Port 0's far end stops acknowledging, its replay buffer fills, port 0's cells fill the shared ingress buffer, and the single ready admits one cell per 23 cycles for every port.
+     - serious
+     - Each port owns a 32-cell share with its own ``hub_in_port_ready`` bit, and a cell for a full share is dropped and counted.
+     - ``test=stalled_port``
+   * - 8
+     - Above 153.75 MHz back-to-back 40-byte cells outrun the FIFO at any depth; only ``llr_sync`` was to be replaced, so reset synchronizers saw no delay; one delay per bus never splits a multi-bit change.
+     - serious
+     - A separate CDC testbench with injecting models of ``llr_sync`` and ``llr_reset_sync``, an independent delay per bit and transition, receive clocks at +300 ppm, -300 ppm and 133 MHz, and a run with injection off.
+     - CDC testbench, all runs
+   * - 9
+     - 18.6 um side lanes and TopMetal1 over the hub column give about 250 north-south tracks against about 280 crossing nets, and no top strap reaches the SRAMs' Metal4 supply pins.
+     - serious
+     - Queue manager and port requests in the north band, 43 um side lanes, crossing nets held under 70 % of the tracks, and a Metal5 macro grid over the top's SRAMs.
+     - top-level global route and the sign-off macros and grid checks (not yet run; see the README)
+   * - 10
+     - 5,000 scan flops per partition give 1.32 mm2 a partition and a 7.08 mm2 die.
+     - serious
+     - Flop budgets of 3,800 per partition and 4,500 in the top, lean tracker state, and ``NUM_CLASSES`` chosen with 7 mm2 as a bound. The top's utilization is measured over the die less the partitions.
+     - synthesis counts record; floorplan check on the placed levels
+   * - 11
+     - An AXI block at the west pins with a 1.0 ns tree against 3.5 ns core flops misses hold on axil-to-core paths by about 2.1 ns at the slow corner.
+     - serious
+     - Only the AXI4-Lite slave runs on axil_clk, placed beside the core clock root near the die centre, with its insertion matched to core_clk.
+     - flat timing of every axil_clk to core_clk path at both corners (not yet run)
+   * - 12
+     - A ``cfg_*`` write strobe one axil cycle long is seen in two core cycles, so a command or a clear acts twice.
+     - serious
+     - A bridge turns each AXI access into exactly one core-cycle strobe using the axil phase, and the register file and ``cfg_*`` are on core_clk.
+     - ``test=registers``: clear-on-write and COMMAND written at both axil phases
+   * - 13
+     - With 0.19 ns clock slew, 10 fF and the 5 % derate the SRAMs' clock to output is 5.48 ns (single-port) and 5.61 ns (two-port), and the die centre lies inside the middle SRAM pair.
+     - serious
+     - Read data goes straight into registers beside the SRAM pins, each SRAM clock sits within one buffer level of its read registers' leaf or early by a stated amount, and the clock roots are in the band.
+     - placed slow-corner timing of every SRAM read path (placement run records); routed timing not yet run
+   * - 14
+     - Four SRAMs (475 um) in a middle third of 513 um leave 19 um pin channels.
+     - minor
+     - A 650 um column with 80 um channels.
+     - partition global route (not yet run)
+   * - 15
+     - An ACK or expiry frees slot k while a resend of k is queued, and a new cell written to k goes out under the old header with a good CRC.
+     - minor
+     - A slot is held until its last read, and releasing a cell cancels its queued resend.
+     - pipeline model; ``test=crc_expiry``: an ACK between a NACK's commit and its resend
+   * - 16
+     - axil_rst_n alone returned budgets and the video map to their defaults while core_clk kept running.
+     - minor
+     - Configuration lives in core_clk and only core_rst_n clears it.
+     - ``test=resets``: axil_rst_n alone mid-access, then an access in the first cycle after it
+   * - 17
+     - The 64-bit map takes two 32-bit writes, and the scheduler runs between them.
+     - minor
+     - Writes go to a shadow copy that takes effect at slot 0. Finding 23 adds the commit.
+     - ``test=registers``: map rewrite in mid-traffic
+   * - 18
+     - One 60-cycle gap per 1,000 cells reads as a mean of 10.05 cycles a cell.
+     - minor
+     - ``lane_cycles_per_cell`` is the largest interval between cell starts while the port has a cell waiting, and must be exactly 10.
+     - ``test=workload``: ``FIGURE lane_cycles_per_cell``, held by a goal in the locked limits
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - core_rst_n alone restarts the trackers at 0 while the far end still expects 10: new cells 0 to 9 look like old resends, are discarded as duplicates, and are then released by acknowledgment 9.
+     - serious
+     - After core reset every class starts with a restart sync cell, repeated at each timeout until the far end echoes it in ack_a. The far end reloads its expected sequence, and the class ignores acknowledgments and NACKs and sends no data until the echo.
+     - protocol model (sender reset, with and without the handshake); ``test=resets``
+   * - 20
+     - A class at full rate loses cells 0 to 63 in an 800-cycle outage; expiry moves the base to 33, the 65th cell again numbered 0 is taken as the original, and cells 33 to 63 are released as delivered.
+     - serious
+     - The window is anchored at the far end's acknowledgment, not at the oldest live cell, so expiry never lets a class run more than 32 ahead. A timeout with an expired base sends a header-only sync cell carrying the oldest live sequence.
+     - protocol model; ``test=outage``
+   * - 21
+     - A class's only cell is corrupted, so no later cell shows the gap and no NACK comes; or the cell carrying a NACK fails its CRC. The cell waits until it expires on an idle lane.
+     - serious
+     - Each class has a resend timeout (TIMEOUT): an unacknowledged live base is resent. The far end repeats a NACK no sooner than 256 cycles later while the gap stays.
+     - protocol model; ``test=lost_last``
+   * - 22
+     - axil_rst_n asserted just before a core_clk edge clears some address and data flops of a write in flight while the request is still seen, so the bridge writes a wrong value to a wrong register.
+     - serious
+     - Flops that feed the other, running domain are cleared on a clock edge from a reset whose assertion is also synchronized, and the bridge stops taking requests first, so an access reaches the core whole or not at all. core_rst_n follows the same rule for the slave.
+     - ``test=resets``; CDC testbench (reset synchronizers injected)
+   * - 23
+     - The map's low word is written, the pointer wraps to slot 0 before the high word is written, and a whole frame runs on half a new map.
+     - minor
+     - A write of MAP_HI commits the shadow, which takes effect at the next slot 0. A write of MAP_LO withdraws a commit not yet taken.
+     - ``test=registers``: low-word write withdrawing a commit
+   * - 24
+     - Seven classes with one cell each ahead of a busy class: with one acknowledgment per receive cell the busy class's first acknowledgment returns after its window has filled, and the lane idles about 85 cycles.
+     - serious
+     - The receive header carries a second acknowledgment (ack_b) for the class with the most unacknowledged cells. With two acknowledgments per 41-cycle receive cell the busy class is acknowledged within the 200-cycle round trip, well inside its 320-cycle window.
+     - ``test=busy_class``
