@@ -12,6 +12,182 @@ partition ``llr_port``, hardened once and placed four times, and the top
 ``marinduque_llr``. Ports, registers and cell formats are given in the
 interface document.
 
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - units
+     - SRAMs
+   * - ``llr_port``
+     - ``u_port_0`` to ``u_port_3``
+     - receive capture and asynchronous FIFO, CRC-32 check, acknowledgment extraction, class trackers, replay buffer, resend prefetch, scheduler, transmit formatter, port registers
+     - four single-port 256x32 (``RM_IHPSG13_1P_256x32_c2_bm_bist``)
+   * - ``marinduque_llr``
+     - top
+     - hub ingress, ingress buffer and queue manager, cell distribution, upstream buffer and arbiter, counters, AXI4-Lite slave, register file and configuration bridge, clock and reset generation, test control
+     - six two-port 256x32 (``RM_IHPSG13_2P_256x32_c2_bm_bist``)
+
+Every SRAM, clock gate, clock mux, synchronizer and reset synchronizer sits
+behind a wrapper: ``llr_sram_1p``, ``llr_sram_2p``, ``llr_clock_gate``,
+``llr_clock_mux``, ``llr_sync``, ``llr_reset_sync`` and ``llr_clock_forward``.
+The sizing parameter is ``NUM_CLASSES`` in ``llr_pkg``.
+
+Data flow
+---------
+
+Transmit. A hub cell is written into the ingress buffer, a 128-bit by
+256-row store of 128 cells built from four two-port SRAMs, and linked into one
+of ``4 x NUM_CLASSES`` queues. Each port owns a 32-cell share, so that a port
+whose far end stops acknowledging cannot starve the other three. The read
+port serves the four ports in turn, two rows a cell, in at most 8 of every 10
+read cycles. A cell crosses to its port on the cell bus, registered on both
+sides of the boundary, and is written into the port's replay buffer, which
+holds 128 cells in four single-port banks (cell ``k`` in rows ``2k`` and
+``2k+1`` of every bank). Every cell, new or resent, is read from the replay
+buffer by the transmit formatter, which sends the header, the eight payload
+words and the CRC word. Reads of the replay buffer win over writes, and a
+holding register at the port's cell bus input lets a write wait.
+
+Receive. The capture flops sit at the lane pins and an asynchronous FIFO
+(Gray pointers, two-flop synchronizers) moves the bytes into core_clk. The
+NACK field is decoded as soon as the header is in, and the tracker lookup and
+the replay read for it run during the rest of the cell into a resend buffer.
+Acknowledgments and the NACK take effect only when the cell's CRC has passed.
+Payload bytes of cells with the payload bit are written ahead into the
+upstream buffer (64 bits by 256 rows in two two-port SRAMs, 16 cells a lane)
+and committed or dropped on the CRC verdict, and committed cells leave on
+``up_out_*``. The transmit pipeline of the port is described cycle by cycle
+in the port pipeline document.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period (ns)
+     - notes
+   * - ``core_clk``
+     - port ``core_clk``
+     - 6.666
+     - duty 50 ± 5 %, falling edge timed at 45 %
+   * - ``axil_clk``
+     - port ``axil_clk``
+     - 13.333
+     - synchronous 1:2 with core_clk, edges aligned at the pins, crossings timed
+   * - ``rx_clk_0`` to ``rx_clk_3``
+     - ports ``rx_clk_N``
+     - 6.664
+     - 150 MHz + 300 ppm, asynchronous
+   * - ``tx_clk_0`` to ``tx_clk_3``
+     - generated on ports ``tx_clk_N``
+     - 6.666
+     - core_clk inverted by ``llr_clock_forward`` on the lane flops' leaf
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 40
+     - shift mode only
+
+Inside a partition the clocks are ``core_clk``, ``rx_clk`` and ``tx_clk``,
+and in shift mode ``scan_clk``, which the partition receives on its
+``core_clk`` pin. Setup uncertainty is 3 % of each period and hold
+uncertainty 50 ps. Every crossing between rx_clk and core_clk goes through
+``llr_sync`` and is bounded by a maximum delay of 6.0 ns with no hold check.
+
+The core_clk tree is planned at about 3.5 ns of insertion (5.1 ns allowed),
+rooted in the north band above the hub column, with delay-matched trunks to
+the four partition clock pins so that each pin's arrival plus the partition's
+own insertion meets the top's flops. The axil_clk tree is rooted beside it and
+matched to core_clk's insertion, so that the paths between the two clocks see
+no more than 0.8 ns of skew. Each rx_clk tree is local to its lane's capture
+flops (0.9 ns allowed from the partition pin). The skew targets are 0.6 ns
+inside a partition and 0.8 ns across the block.
+
+Floorplan
+---------
+
+The die is planned at 3,830 by 1,740 um (6.66 mm2, 2.20:1). From the west
+along the south edge it holds port 0, a 40 um channel, port 1, the hub column
+(790 um), port 2, a 40 um channel and port 3. The partitions are 740 by
+1,620 um, abut the south edge so that the lane flops sit at their pins, and
+are all placed R0, so every lane has the same pin order and timing. A 120 um
+band along the north edge holds the top logic that talks to the partitions:
+the queue manager, cell distribution and counters above the ports, and the
+AXI4-Lite slave, register file and clock roots near the die centre.
+
+The hub column holds the six two-port SRAMs (702.83 by 136.97 um) as three
+facing pairs, the lower one mirrored about the x axis and the upper one R0,
+with an 80 um channel between them for pins and read registers, from 500 um up
+to the band, and 43 um routing lanes on either side. Below them, at the middle
+of the south edge, sit the hub pins and their registers. Only the hub write
+data, the ingress read data and the upstream data cross the stack, on
+TopMetal1 over the SRAMs and on Metal2 and Metal4 in the side lanes, at no
+more than 70 % of the usable tracks.
+
+In each partition the four single-port SRAMs (416.64 by 118.78 um) form a
+column at the west edge, two facing pairs with 80 um channels, 650 um tall in
+the middle of the height. Lane logic lies along the south edge, the top
+interface along the north edge, trackers and scheduler between them. The lane
+pins sit at the middle of the south edge, from the west: ``rx_data[9:5]``,
+``rx_clk``, ``rx_data[4:0]``, ``tx_data[35:18]``, ``tx_clk``,
+``tx_data[17:0]``. The top's pins follow the same order under each partition,
+with the hub buses between ports 1 and 2. All other pins enter from the west.
+
+Partitions route Metal1 to Metal5 and carry their grid on Metal5 and
+TopMetal1, with supply pins on TopMetal1. Metal5 straps cross the SRAMs'
+Metal4 supply pins. The top routes up to TopMetal1 and builds a TopMetal1 and
+TopMetal2 grid that joins the partitions' TopMetal1 pins from TopMetal2. The
+static IR-drop limit of 3 % per rail is shared as 1.5 % to each level, since
+the drops of the two levels add.
+
+Sizes and margins
+-----------------
+
+Utilization is 62 % at each level, counting cells and macros over the core,
+and the top's is measured over the die less the partitions. A scan flop takes
+63.5 um2 and other cells about 10 um2, and the clock tree and timing repair
+add about 17.5 % to the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - partition
+     - top
+   * - outline (mm2)
+     - 1.199 (740 x 1,620 um)
+     - 1.869 (die less partitions)
+   * - SRAM area (mm2)
+     - 0.198 (4 x 0.0495)
+     - 0.578 (6 x 0.0963)
+   * - cell area at 62 % (mm2)
+     - 0.545
+     - 0.581
+   * - planned cells
+     - 26,000
+     - 27,000
+   * - flop budget
+     - 3,800
+     - 4,500
+
+The flop budgets follow from the cell area: 3,800 scan flops and 22,200 other
+cells give 0.463 mm2 in the partition before the 17.5 % growth, 0.545 mm2
+after it.
+
+The SRAM read path binds the period. At the slow corner, with 0.19 ns of clock
+slew, 10 fF and the 5 % derate, clock to data out is about 5.48 ns for the
+single-port and 5.61 ns for the two-port SRAM, which leaves about 0.55 ns of
+the 6.666 ns period after the 0.2 ns uncertainty and the capture flop's setup.
+Each SRAM's read data therefore goes straight into registers beside its output
+pins, and each SRAM clock pin branches within one buffer level of its read
+registers' leaf.
+
 Link protocol
 -------------
 
