@@ -40,9 +40,6 @@ module llr_rx_framer (
   logic [31:0] crc;
   logic        crc_match;
   logic        byte_matches;
-  logic [1:0]  pad_beats;
-  logic        pad_active;
-  logic        pad_discard;
 
   assign entry_byte  = entry[7:0];
   assign entry_start = entry_valid & entry[8] & !lane_reset;
@@ -127,8 +124,6 @@ module llr_rx_framer (
   end
 
   // upstream beats, assembled in the output register
-  // a cell cut after some of its beats gets the missing beats as padding, so
-  // the upstream buffer always sees four beats before the discard
   assign beat_lane = byte_index[2:0] ^ 3'd4;
 
   always_ff @(posedge clk) begin
@@ -137,6 +132,8 @@ module llr_rx_framer (
     end
   end
 
+  // a cell cut after some of its beats is discarded at once, with no
+  // further beats, so the discard comes before the next cell's first beat
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       up_valid      <= 1'b0;
@@ -144,49 +141,13 @@ module llr_rx_framer (
       up_commit     <= 1'b0;
       up_discard    <= 1'b0;
       event_up_cell <= 1'b0;
-      pad_active    <= 1'b0;
-      pad_beats     <= '0;
-      pad_discard   <= 1'b0;
     end else begin
-      up_valid      <= 1'b0;
-      up_last       <= 1'b0;
-      up_commit     <= 1'b0;
-      up_discard    <= 1'b0;
-      event_up_cell <= 1'b0;
-      pad_discard   <= 1'b0;
-
-      if (take_byte & payload_cell & header_done & byte_index <= PAYLOAD_LAST & byte_index[2:0] == 3'd3) begin
-        up_valid <= 1'b1;
-        up_last  <= byte_index == PAYLOAD_LAST;
-      end
-
-      if (take_byte & payload_cell & byte_index == CELL_LAST) begin
-        up_commit     <= crc_match & byte_matches;
-        up_discard    <= !(crc_match & byte_matches);
-        event_up_cell <= crc_match & byte_matches;
-      end
-
-      if (cut & payload_cell & beats_done == 3'd4) begin
-        up_discard <= 1'b1;
-      end else if (cut & payload_cell & beats_done != 3'd0) begin
-        pad_active <= 1'b1;
-        pad_beats  <= 2'(3'd4 - beats_done);
-      end
-
-      // padding beats, then the discard
-      if (pad_active) begin
-        up_valid  <= 1'b1;
-        up_last   <= pad_beats == 2'd1;
-        pad_beats <= pad_beats - 2'd1;
-        if (pad_beats == 2'd1) begin
-          pad_active  <= 1'b0;
-          pad_discard <= 1'b1;
-        end
-      end
-
-      if (pad_discard) begin
-        up_discard <= 1'b1;
-      end
+      up_valid      <= take_byte & payload_cell & header_done & byte_index <= PAYLOAD_LAST & byte_index[2:0] == 3'd3;
+      up_last       <= take_byte & payload_cell & byte_index == PAYLOAD_LAST;
+      up_commit     <= take_byte & payload_cell & byte_index == CELL_LAST & crc_match & byte_matches;
+      up_discard    <= take_byte & payload_cell & byte_index == CELL_LAST & !(crc_match & byte_matches)
+                     | cut & payload_cell & beats_done != 3'd0;
+      event_up_cell <= take_byte & payload_cell & byte_index == CELL_LAST & crc_match & byte_matches;
     end
   end
 

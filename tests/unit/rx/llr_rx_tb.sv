@@ -16,6 +16,8 @@ module tb;
 
   typedef struct {
     logic [255:0] beats;
+    int           beat_count;
+  int           last_beat_edge;
     bit           commit;
   } up_record_t;
 
@@ -60,6 +62,16 @@ module tb;
   int latency_count;
   int occupancy_max;
   int errors;
+
+  // overrun: a lane faster than the core may lose cells, but a cell reported
+  // good must be one that was sent, with its own payload
+  bit           overrun_mode;
+  logic [255:0] sent_payloads [logic [31:0]];
+  logic [31:0]  verdict_header;
+  int           overrun_good;
+  int           overrun_bad;
+  int           full_cycles;
+  int           starts_dropped;
 
   llr_rx dut (
     .rx_clk           (rx_clk),
@@ -167,7 +179,10 @@ module tb;
     end
   endtask
 
-  task automatic expect_cell(input logic [7:0] cell_bytes [40], input int length, input bit good);
+  // a beat count of 0 takes any count from 1 to 4, for a cut whose position
+  // the core side sees only within a few bytes
+  task automatic expect_cell(input logic [7:0] cell_bytes [40], input int length, input bit good,
+                             input bit exact_length = 1'b1);
     cell_record_t record;
     up_record_t   up;
     record.header_seen = length >= 4;
@@ -176,8 +191,9 @@ module tb;
     record.measured    = length == 40;
     expected_cells.push_back(record);
     if (length >= 12 && cell_bytes[3][7]) begin
-      up.beats  = cell_payload(cell_bytes);
-      up.commit = good;
+      up.beats      = cell_payload(cell_bytes);
+      up.beat_count = !exact_length ? 0 : length >= 36 ? 4 : (length - 4) / 8;
+      up.commit     = good;
       expected_up.push_back(up);
     end
   endtask
@@ -264,7 +280,7 @@ module tb;
     logic [7:0] cell_bytes [40];
     $display("%0.1f ns: lane reset test", $realtime);
     build_cell(1'b1, cell_bytes);
-    expect_cell(cell_bytes, 20, 1'b0);
+    expect_cell(cell_bytes, 20, 1'b0, 1'b0);
     drive_bytes(cell_bytes, 0, 19, 1'b0);
     #($urandom_range(900, 50) * rx_period / 1000.0);
     rx_rst_n = 1'b0;
@@ -284,7 +300,7 @@ module tb;
     wait_drain();
 
     build_cell(1'b0, cell_bytes);
-    expect_cell(cell_bytes, 30, 1'b0);
+    expect_cell(cell_bytes, 30, 1'b0, 1'b0);
     drive_bytes(cell_bytes, 0, 29, 1'b0);
     #($urandom_range(900, 50) * rx_period / 1000.0);
     rx_rst_n = 1'b0;
@@ -318,6 +334,63 @@ module tb;
     good_cell_now();
     traffic(3, 0, 1'b1);
     wait_drain();
+  endtask
+
+  // the period of each cell is drawn between the two limits, so the fifo
+  // fills at every byte position, starts included
+  task automatic overrun_test(input real fastest_period, input real slowest_period, input int count);
+    logic [7:0] cell_bytes [40];
+    drive_idle(4);
+    overrun_mode = 1'b1;
+    for (int n = 0; n < count; n++) begin
+      rx_period = fastest_period + (slowest_period - fastest_period) * $urandom_range(1000, 0) / 1000.0;
+      build_cell(1'($urandom()), cell_bytes);
+      sent_payloads[cell_header(cell_bytes)] = cell_payload(cell_bytes);
+      drive_bytes(cell_bytes, 0, 39, 1'b0);
+      drive_idle($urandom_range(2, 1));
+    end
+    repeat (60) @(posedge core_clk);
+    overrun_mode = 1'b0;
+    $display("overrun at rx periods %0.3f to %0.3f ns: %0d cells sent, %0d good, %0d failed, fifo full in %0d rx cycles, %0d starts dropped",
+             fastest_period, slowest_period, count, overrun_good, overrun_bad, full_cycles, starts_dropped);
+    if (overrun_good == 0 || overrun_bad == 0 || full_cycles == 0) begin
+      fail("overrun run did not both fill the fifo and pass cells");
+    end
+  endtask
+
+  // the read side is held off by force for 20 to 80 cycles at random
+  // points, so the fifo stays full across whole cells and their starts
+  task automatic stall_test(input int count);
+    logic [7:0] cell_bytes [40];
+    int         dropped_before;
+    dropped_before = starts_dropped;
+    drive_idle(4);
+    rx_period    = ppm_period(300.0);
+    overrun_mode = 1'b1;
+    fork
+      begin
+        repeat (count / 4) begin
+          repeat ($urandom_range(200, 20)) @(posedge core_clk);
+          force dut.u_fifo.empty = 1'b1;
+          repeat ($urandom_range(80, 20)) @(posedge core_clk);
+          release dut.u_fifo.empty;
+        end
+      end
+      begin
+        for (int n = 0; n < count; n++) begin
+          build_cell(1'($urandom()), cell_bytes);
+          sent_payloads[cell_header(cell_bytes)] = cell_payload(cell_bytes);
+          drive_bytes(cell_bytes, 0, 39, 1'b0);
+          drive_idle(1);
+        end
+      end
+    join
+    repeat (60) @(posedge core_clk);
+    overrun_mode = 1'b0;
+    $display("read side stalls: %0d starts dropped at a full fifo", starts_dropped - dropped_before);
+    if (starts_dropped == dropped_before) begin
+      fail("no start met a full fifo");
+    end
   endtask
 
   task automatic run_rate(input string name, input real period, input int count, input int error_percent,
@@ -357,6 +430,53 @@ module tb;
     end
   end
 
+  // fifo entry stream: never a write to a full fifo, never a read of an
+  // entry not yet written, bytes only inside a cell whose start went in and
+  // lost nothing, and a cell that lost an entry closed by an abort at the
+  // first cycle the fifo has room, unless a start closes it
+  bit written_cell_open;
+  int written_bytes;
+  bit abort_owed;
+
+  always @(posedge rx_clk) begin
+    if (dut.fifo_rst_n_lane !== 1'b1) begin
+      written_cell_open = 1'b0;
+      abort_owed        = 1'b0;
+    end else if (dut.u_fifo.full === 1'b1) begin
+      if (dut.u_capture.want_start || dut.u_capture.want_byte || dut.u_capture.want_abort) begin
+        abort_owed        = abort_owed | written_cell_open;
+        written_cell_open = 1'b0;
+      end
+    end else if (abort_owed && dut.write_enable !== 1'b1) begin
+      fail("cut cell not closed at the first cycle with room");
+      abort_owed = 1'b0;
+    end
+    if (dut.fifo_rst_n_lane === 1'b1 && dut.write_enable === 1'b1) begin
+      abort_owed = 1'b0;
+      if (dut.u_fifo.full !== 1'b0 || 5'(dut.u_fifo.write_binary - dut.u_fifo.read_binary) >= 5'd16) begin
+        fail("write to a full fifo");
+      end
+      if (dut.write_entry[8]) begin
+        written_cell_open = 1'b1;
+        written_bytes     = 1;
+      end else if (dut.write_entry[9]) begin
+        written_cell_open = 1'b0;
+      end else if (!written_cell_open) begin
+        fail("byte written outside a cell");
+      end else begin
+        written_bytes++;
+        written_cell_open = written_bytes < 40;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (dut.fifo_rst_n_core === 1'b1 && dut.u_fifo.empty === 1'b0
+        && dut.u_fifo.read_binary === dut.u_fifo.write_binary) begin
+      fail("read of an entry not yet written");
+    end
+  end
+
   // fifo occupancy seen by the write side
   always @(posedge rx_clk) begin
     logic [4:0] read_binary;
@@ -366,11 +486,17 @@ module tb;
         read_binary[i] = (i == 4) ? dut.u_fifo.read_gray_synced[4] : read_binary[i + 1] ^ dut.u_fifo.read_gray_synced[i];
       end
       occupancy = 5'(dut.u_fifo.write_binary - read_binary);
-      if (occupancy > occupancy_max) begin
+      if (occupancy > occupancy_max && !overrun_mode) begin
         occupancy_max = occupancy;
       end
       if (dut.u_fifo.full === 1'b1) begin
-        fail("receive fifo full");
+        full_cycles++;
+        if (dut.u_capture.want_start === 1'b1) begin
+          starts_dropped++;
+        end
+        if (!overrun_mode) begin
+          fail("receive fifo full");
+        end
       end
     end
   end
@@ -380,11 +506,23 @@ module tb;
   logic [31:0]  open_header;
   logic [255:0] beat_data;
   int           beat_count;
+  int           last_beat_edge;
 
   task automatic check_cell(input bit header_seen, input logic [31:0] header, input bit good);
     cell_record_t record;
     int           latency;
     cells_checked++;
+    verdict_header = header;
+    if (overrun_mode) begin
+      if (!good) begin
+        overrun_bad++;
+      end else if (!sent_payloads.exists(header)) begin
+        fail($sformatf("good cell with header %08h that was never sent", header));
+      end else begin
+        overrun_good++;
+      end
+      return;
+    end
     if (expected_cells.size() == 0) begin
       fail("cell reported that was not expected");
       return;
@@ -418,6 +556,12 @@ module tb;
   task automatic check_up(input bit commit);
     up_record_t record;
     up_checked++;
+    if (overrun_mode) begin
+      if (commit && (beat_count != 4 || !sent_payloads.exists(verdict_header) || beat_data !== sent_payloads[verdict_header])) begin
+        fail("upstream cell committed with data of no good cell");
+      end
+      return;
+    end
     if (expected_up.size() == 0) begin
       fail("upstream cell ended that was not expected");
       return;
@@ -426,8 +570,13 @@ module tb;
     if (record.commit != commit) begin
       fail($sformatf("upstream commit %0d, expected %0d", commit, record.commit));
     end
-    if (commit && beat_data !== record.beats) begin
-      fail($sformatf("upstream data %064h, expected %064h", beat_data, record.beats));
+    if (record.beat_count != 0 && beat_count != record.beat_count || beat_count == 0 || commit && beat_count != 4) begin
+      fail($sformatf("upstream cell ended after %0d beats, expected %0d", beat_count, record.beat_count));
+    end
+    for (int i = 0; i < beat_count; i++) begin
+      if (beat_data[64*i +: 64] !== record.beats[64*i +: 64]) begin
+        fail($sformatf("upstream beat %0d is %016h, expected %016h", i, beat_data[64*i +: 64], record.beats[64*i +: 64]));
+      end
     end
   endtask
 
@@ -467,6 +616,10 @@ module tb;
         fail("event_up_cell does not follow up_commit");
       end
       if (up_valid) begin
+        if (core_edges - last_beat_edge < 5) begin
+          fail("upstream beats closer than 5 cycles");
+        end
+        last_beat_edge = core_edges;
         if (beat_count == 4) begin
           fail("fifth upstream beat");
         end else begin
@@ -481,8 +634,8 @@ module tb;
         if (up_commit && up_discard) begin
           fail("up_commit and up_discard together");
         end
-        if (up_valid || beat_count != 4) begin
-          fail("upstream cell ended before its fourth beat had passed");
+        if (up_valid) begin
+          fail("upstream cell ended in the cycle of a beat");
         end
         check_up(up_commit);
         beat_count = 0;
@@ -522,8 +675,11 @@ module tb;
     run_rate("-300 ppm back to back", ppm_period(-300.0), 200, 0, 1'b1, 1'b0);
     run_rate("133 MHz", 1000.0 / 133.0, 300, 25, 1'b0, 1'b1);
     run_rate("153 MHz back to back", 1000.0 / 153.0, 300, 0, 1'b1, 1'b0);
+    overrun_test(4.3, 5.6, 400);
+    stall_test(200);
+    run_rate("+300 ppm after the overrun", ppm_period(300.0), 100, 25, 1'b0, 1'b0);
 
-    $display("cells checked %0d (good %0d, failed %0d), upstream cells checked %0d", cells_checked, good_cells,
+    $display("cells checked %0d (against the expected list: %0d good, %0d failed), upstream cells checked %0d", cells_checked, good_cells,
              bad_cells, up_checked);
     $display("latency from the last byte's capture edge to cell_end: at most %0d core cycles over %0d cells",
              latency_max, latency_count);
