@@ -26,3 +26,29 @@ synth-port: build/llr_port/synth_summary.txt
 synth-top: build/marinduque_llr/synth_summary.txt
 synth: synth-port synth-top
 .PHONY: synth synth-port synth-top
+
+# sizing sweep: both levels again for each value of NUM_CLASSES, from a copy of
+# the package with that value, into build/sweep/classes_N/LEVEL/
+SWEEP_CLASSES ?= 3 4 5 6 7 8 9
+
+define sweep_point
+build/sweep/classes_$(1)/llr_pkg.sv: rtl/llr_pkg.sv
+	@mkdir -p $$(@D)
+	sed -E 's/(parameter int NUM_CLASSES = )[0-9]+;/\1$(1);/' $$< > $$@
+	grep -q "NUM_CLASSES = $(1);" $$@
+
+build/sweep/classes_$(1)/%/synth_summary.txt: build/sweep/classes_$(1)/llr_pkg.sv tools/synth.tcl constraints/%.func.sdc
+	@mkdir -p $$(@D)
+	gatesyn tools/synth.tcl $$* $$(@D) $$(patsubst rtl/llr_pkg.sv,$$<,$$(SYNTH_FILES_$$*)) \
+	  > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	python3 tools/cell_summary.py $$* $$(@D)/synth_cells.txt > $$@
+endef
+
+$(foreach classes,$(SWEEP_CLASSES),$(eval $(call sweep_point,$(classes))))
+
+synth-sweep: $(foreach classes,$(SWEEP_CLASSES),$(foreach level,$(SYNTH_LEVELS),build/sweep/classes_$(classes)/$(level)/synth_summary.txt))
+	@for classes in $(SWEEP_CLASSES); do for level in $(SYNTH_LEVELS); do \
+	  printf "%s\t%s\t" $$classes $$level; \
+	  awk -F'\t' '$$1=="cells"||$$1=="logic_cells"||$$1=="flops"||$$1=="cell_area_um2"||$$1=="macro_area_um2" {printf "%s=%s ", $$1, $$2}' \
+	    build/sweep/classes_$$classes/$$level/synth_summary.txt; echo; done; done
+.PHONY: synth-sweep
