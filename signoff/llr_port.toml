@@ -1,0 +1,59 @@
+include = "signoff/llr_port.limits.toml"
+design = "designs/llr_port.json"
+
+[files]
+synth = "build/llr_port/synth.v"
+def = "build/llr_port/final.def"
+gds = "build/llr_port/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/llr_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/llr_port.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# port budgets of the partition, derived from the block's
+[[timing.port]]
+name = ["rx_data"]
+modes = ["func"]
+input_ns = [1.0, 5.264]
+against = "pin"
+
+[[timing.port]]
+name = ["tx_data"]
+modes = ["func"]
+output_ns = [-1.4, 1.8]
+against = "pin"
+
+[[timing.port]]
+name = ["core_rst_n", "cell_*", "up_*", "cfg_*", "event_*", "scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_write_pointer_sync.stage1", "*u_read_pointer_sync.stage1"]
+reason = "Gray pointers of the receive FIFO, two stages"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the layout flow; the RTL ties scan_out low"

@@ -1,0 +1,47 @@
+include = "signoff/marinduque_llr.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/marinduque_llr/synth.v"
+def = "build/marinduque_llr/final.def"
+gds = "build/marinduque_llr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/marinduque_llr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/marinduque_llr.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "llr_port"
+lef = "build/llr_port/abstract.lef"
+gds = "build/llr_port/final.gds"
+lib = { slow = "build/llr_port/abstract_slow.lib", typical = "build/llr_port/abstract_typ.lib", fast = "build/llr_port/abstract_fast.lib" }
+
+# scan chain ends in functional mode, timed with the hub budget
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 2.7]
+output_ns = [0.0, 2.7]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through llr_reset_sync"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the layout flow; the RTL ties scan_out low"
