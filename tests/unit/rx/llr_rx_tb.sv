@@ -679,6 +679,26 @@ module tb;
     stall_test(200);
     run_rate("+300 ppm after the overrun", ppm_period(300.0), 100, 25, 1'b0, 1'b0);
 
+    // shift mode: the lane runs on core_clk and its resets are held inactive
+    // rx_clk is slowed far down first, so lane_clk can follow core_clk only
+    // through the clock mux
+    rx_period = 1000.0;
+    repeat (2) @(posedge core_clk);
+    scan_mode = 1'b1;
+    rx_rst_n  = 1'b0;
+    repeat (4) begin
+      @(posedge core_clk);
+      #0.1;
+      if (dut.lane_clk !== 1'b1 || dut.fifo_rst_n_lane !== 1'b1 || dut.fifo_rst_n_core !== 1'b1) begin
+        fail("shift mode: lane clock or reset");
+      end
+      @(negedge core_clk);
+      #0.1;
+      if (dut.lane_clk !== 1'b0) begin
+        fail("shift mode: lane clock");
+      end
+    end
+
     $display("cells checked %0d (against the expected list: %0d good, %0d failed), upstream cells checked %0d", cells_checked, good_cells,
              bad_cells, up_checked);
     $display("latency from the last byte's capture edge to cell_end: at most %0d core cycles over %0d cells",
