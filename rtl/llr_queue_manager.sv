@@ -1,0 +1,194 @@
+module llr_queue_manager
+  import llr_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   beat_valid,
+  input  logic                   beat_second,
+  input  logic [1:0]             beat_port,
+  input  logic [3:0]             beat_class,
+  output logic                   write_valid,
+  output logic [7:0]             write_row,
+
+  output logic [NUM_CLASSES-1:0] queue_ready [4],
+  output logic [4:0]             queue_head [4][NUM_CLASSES],
+
+  input  logic [3:0]             dequeue_valid,
+  input  logic [3:0]             dequeue_class [4],
+  input  logic [4:0]             dequeue_cell [4],
+
+  input  logic [3:0]             free_valid,
+  input  logic [4:0]             free_cell [4],
+  output logic [3:0]             credit_return
+);
+
+  logic [4:0] allocated [4];
+  logic [4:0] current_cell;
+  logic       link_valid_a;
+  logic [1:0] link_port_a;
+  logic [3:0] link_class_a;
+  logic [4:0] link_cell_a;
+  logic       link_valid;
+  logic [1:0] link_port;
+  logic [3:0] link_class;
+  logic [4:0] link_cell;
+
+  // write rows: a first beat takes the share's lowest free entry
+  assign write_valid = beat_valid;
+  assign write_row   = {beat_port, beat_second ? current_cell : allocated[beat_port], beat_second};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_cell <= '0;
+    end else if (beat_valid && !beat_second) begin
+      current_cell <= allocated[beat_port];
+    end
+  end
+
+  // linking waits until the second row has been written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_valid_a <= 1'b0;
+      link_port_a  <= '0;
+      link_class_a <= '0;
+      link_cell_a  <= '0;
+      link_valid   <= 1'b0;
+      link_port    <= '0;
+      link_class   <= '0;
+      link_cell    <= '0;
+    end else begin
+      link_valid_a <= beat_valid & beat_second;
+      link_port_a  <= beat_port;
+      link_class_a <= beat_class;
+      link_cell_a  <= current_cell;
+      link_valid   <= link_valid_a;
+      link_port    <= link_port_a;
+      link_class   <= link_class_a;
+      link_cell    <= link_cell_a;
+    end
+  end
+
+  localparam int CLASS_INDEX_BITS = $clog2(NUM_CLASSES);
+
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    logic [SHARE_CELLS-1:0] used;
+    logic [4:0]             next [SHARE_CELLS];
+    logic [4:0]             head [NUM_CLASSES];
+    logic [4:0]             tail [NUM_CLASSES];
+    logic [NUM_CLASSES-1:0] ready;
+    logic                   allocate;
+    logic                   enqueue;
+    logic                   dequeue;
+    logic [4:0]             dequeue_next;
+    logic                   dequeue_single;
+
+    // lowest free entry, registered
+    // first beats of one share are at least two cycles apart, so the register
+    // has seen the previous allocation by the time the next one uses it, and
+    // a entry freed meanwhile only leaves it pointing at another free entry
+    logic [SHARE_CELLS-1:0] free_cells;
+    logic [SHARE_CELLS-1:0] free_below;
+    logic [SHARE_CELLS-1:0] lowest_free;
+    logic [4:0]             lowest_index;
+
+    assign free_cells = ~used;
+
+    always_comb begin
+      for (int entry = 0; entry < SHARE_CELLS; entry++) begin
+        free_below[entry] = 1'b0;
+        for (int lower = 0; lower < entry; lower++) begin
+          free_below[entry] = free_below[entry] | free_cells[lower];
+        end
+      end
+    end
+
+    assign lowest_free = free_cells & ~free_below;
+
+    always_comb begin
+      lowest_index = '0;
+      for (int entry = 0; entry < SHARE_CELLS; entry++) begin
+        lowest_index = lowest_index | (5'(entry) & {5{lowest_free[entry]}});
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        allocated[port] <= '0;
+      end else begin
+        allocated[port] <= lowest_index;
+      end
+    end
+
+    assign allocate = beat_valid & ~beat_second & (beat_port == 2'(port));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        used                <= '0;
+        credit_return[port] <= 1'b0;
+      end else begin
+        credit_return[port] <= free_valid[port];
+        for (int entry = 0; entry < SHARE_CELLS; entry++) begin
+          if (allocate && allocated[port] == 5'(entry)) begin
+            used[entry] <= 1'b1;
+          end else if (free_valid[port] && free_cell[port] == 5'(entry)) begin
+            used[entry] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    // class queues as linked lists over the share
+    assign enqueue        = link_valid & (link_port == 2'(port));
+    assign dequeue        = dequeue_valid[port];
+    assign dequeue_next   = next[dequeue_cell[port]];
+    assign dequeue_single = (tail[dequeue_class[port][CLASS_INDEX_BITS-1:0]] == dequeue_cell[port]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int entry = 0; entry < SHARE_CELLS; entry++) begin
+          next[entry] <= '0;
+        end
+      end else if (enqueue && ready[link_class[CLASS_INDEX_BITS-1:0]]) begin
+        next[tail[link_class[CLASS_INDEX_BITS-1:0]]] <= link_cell;
+      end
+    end
+
+    for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_class
+      logic push;
+      logic pop;
+
+      assign push = enqueue & (link_class == 4'(class_index));
+      assign pop  = dequeue & (dequeue_class[port] == 4'(class_index));
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          head[class_index]  <= '0;
+          tail[class_index]  <= '0;
+          ready[class_index] <= 1'b0;
+        end else begin
+          if (push) begin
+            tail[class_index] <= link_cell;
+          end
+
+          if (pop && !dequeue_single) begin
+            head[class_index] <= dequeue_next;
+          end else if (push && (pop || !ready[class_index])) begin
+            head[class_index] <= link_cell;
+          end
+
+          if (push) begin
+            ready[class_index] <= 1'b1;
+          end else if (pop && dequeue_single) begin
+            ready[class_index] <= 1'b0;
+          end
+        end
+      end
+
+      assign queue_head[port][class_index] = head[class_index];
+    end
+
+    assign queue_ready[port] = ready;
+  end
+
+endmodule

@@ -1,0 +1,154 @@
+module llr_upstream_arbiter (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [3:0]  cell_waiting,
+  input  logic [3:0]  cell_head [4],
+  output logic [3:0]  cell_start,
+  output logic [3:0]  cell_free,
+
+  output logic        read_valid,
+  output logic [7:0]  read_row,
+  input  logic [63:0] read_data,
+
+  output logic        up_out_valid,
+  input  logic        up_out_ready,
+  output logic [63:0] up_out_data,
+  output logic [1:0]  up_out_port,
+  output logic        up_out_last
+);
+
+  logic       active;
+  logic [1:0] lane;
+  logic [3:0] cell_index;
+  logic [1:0] beat;
+  logic [1:0] last_served;
+  logic       any_waiting;
+  logic [1:0] next_lane;
+
+  logic [2:0] stage_valid;
+  logic [1:0] stage_lane [3];
+  logic [2:0] stage_last;
+
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic [1:0]  skid_port;
+  logic        skid_last;
+  logic [1:0]  held;
+  logic [1:0]  in_flight;
+  logic        pop;
+  logic        push;
+
+  // round robin over the lanes, starting after the lane served last
+  always_comb begin
+    any_waiting = |cell_waiting;
+    next_lane   = last_served;
+    for (int step = 4; step >= 1; step--) begin
+      if (cell_waiting[2'(int'(last_served) + step)]) begin
+        next_lane = 2'(int'(last_served) + step);
+      end
+    end
+  end
+
+  always_comb begin
+    cell_start = '0;
+    if (!active && any_waiting) begin
+      cell_start[next_lane] = 1'b1;
+    end
+  end
+
+  // the output holds two beats, so reads stop while two are held or under way
+  assign held       = 2'(up_out_valid) + 2'(skid_valid);
+  assign in_flight  = 2'(stage_valid[0]) + 2'(stage_valid[1]) + 2'(stage_valid[2]);
+  assign pop        = up_out_valid & up_out_ready;
+  assign read_valid = active & ((3'(held) + 3'(in_flight)) < (3'd2 + 3'(pop)));
+  assign read_row   = {lane, cell_index, beat};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active      <= 1'b0;
+      lane        <= '0;
+      cell_index        <= '0;
+      beat        <= '0;
+      last_served <= 2'd3;
+    end else begin
+      if (!active && any_waiting) begin
+        active      <= 1'b1;
+        lane        <= next_lane;
+        cell_index        <= cell_head[next_lane];
+        beat        <= '0;
+        last_served <= next_lane;
+      end else if (read_valid) begin
+        beat <= beat + 2'd1;
+        if (beat == 2'd3) begin
+          active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // read pipeline: row registers, macro access, read data register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_last  <= '0;
+      for (int index = 0; index < 3; index++) begin
+        stage_lane[index] <= '0;
+      end
+    end else begin
+      stage_valid <= {stage_valid[1:0], read_valid};
+      stage_last  <= {stage_last[1:0], beat == 2'd3};
+      stage_lane[0] <= lane;
+      stage_lane[1] <= stage_lane[0];
+      stage_lane[2] <= stage_lane[1];
+    end
+  end
+
+  // a cell_index's rows are freed once the macro has read the last of them
+  always_comb begin
+    cell_free = '0;
+    if (stage_valid[1] && stage_last[1]) begin
+      cell_free[stage_lane[1]] = 1'b1;
+    end
+  end
+
+  // output register and skid register
+  assign push = stage_valid[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      up_out_valid <= 1'b0;
+      up_out_data  <= '0;
+      up_out_port  <= '0;
+      up_out_last  <= 1'b0;
+      skid_valid   <= 1'b0;
+      skid_data    <= '0;
+      skid_port    <= '0;
+      skid_last    <= 1'b0;
+    end else begin
+      if (!up_out_valid || pop) begin
+        if (skid_valid) begin
+          up_out_valid <= 1'b1;
+          up_out_data  <= skid_data;
+          up_out_port  <= skid_port;
+          up_out_last  <= skid_last;
+          skid_valid   <= push;
+          skid_data    <= read_data;
+          skid_port    <= stage_lane[2];
+          skid_last    <= stage_last[2];
+        end else begin
+          up_out_valid <= push;
+          up_out_data  <= read_data;
+          up_out_port  <= stage_lane[2];
+          up_out_last  <= stage_last[2];
+        end
+      end else if (push) begin
+        skid_valid <= 1'b1;
+        skid_data  <= read_data;
+        skid_port  <= stage_lane[2];
+        skid_last  <= stage_last[2];
+      end
+    end
+  end
+
+endmodule

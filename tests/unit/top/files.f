@@ -1,0 +1,24 @@
++define+FUNCTIONAL
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+rtl/llr_pkg.sv
+rtl/llr_sram_2p.sv
+rtl/llr_sync.sv
+rtl/llr_reset_sync.sv
+rtl/llr_clock_mux.sv
+rtl/llr_clock_reset.sv
+rtl/llr_test_control.sv
+rtl/llr_hub_ingress.sv
+rtl/llr_queue_manager.sv
+rtl/llr_ingress_buffer.sv
+rtl/llr_cell_distributor.sv
+rtl/llr_upstream_buffer.sv
+rtl/llr_upstream_arbiter.sv
+rtl/llr_counters.sv
+rtl/llr_axil_slave.sv
+rtl/llr_cfg_bridge.sv
+rtl/llr_regfile.sv
+rtl/marinduque_llr.sv
+tests/unit/top/llr_port_model.sv
