@@ -44,8 +44,8 @@ module llr_rx_capture (
   assign write_entry  = {want_abort, want_start, symbol[7:0]};
 
   // framing state
-  // a full fifo drops the entry and closes the cell; the abort entry that
-  // tells the read side is then written at the next chance
+  // a full fifo drops the entry and closes the cell, and the abort entry
+  // that tells the read side goes in at the first cycle with room
   always_ff @(posedge lane_clk or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
       byte_count    <= CELL_BYTES;

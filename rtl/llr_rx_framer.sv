@@ -28,6 +28,8 @@ module llr_rx_framer (
   logic        entry_start;
   logic        entry_abort;
   logic        take_byte;
+  logic        last_byte;
+  logic        crc_passed;
   logic        cut;
   logic        header_done;
   logic        payload_cell;
@@ -62,7 +64,7 @@ module llr_rx_framer (
     end else if (entry_start) begin
       cell_open  <= 1'b1;
       byte_index <= 6'd1;
-    end else if (cut | take_byte & byte_index == CELL_LAST) begin
+    end else if (cut | last_byte) begin
       cell_open  <= 1'b0;
       byte_index <= '0;
     end else if (take_byte) begin
@@ -96,6 +98,8 @@ module llr_rx_framer (
   // crc over bytes 0 to 35, then a byte compare against the received check
   // bytes, so the last byte needs no crc update before the verdict
   assign byte_matches = entry_byte == ~crc[8*byte_index[1:0] +: 8];
+  assign last_byte    = take_byte & byte_index == CELL_LAST;
+  assign crc_passed   = crc_match & byte_matches;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -117,9 +121,9 @@ module llr_rx_framer (
       cell_good       <= 1'b0;
       event_crc_error <= 1'b0;
     end else begin
-      cell_end        <= cut & header_done | take_byte & byte_index == CELL_LAST;
-      cell_good       <= take_byte & byte_index == CELL_LAST & crc_match & byte_matches;
-      event_crc_error <= cut | take_byte & byte_index == CELL_LAST & !(crc_match & byte_matches);
+      cell_end        <= cut & header_done | last_byte;
+      cell_good       <= last_byte & crc_passed;
+      event_crc_error <= cut | last_byte & !crc_passed;
     end
   end
 
@@ -144,10 +148,9 @@ module llr_rx_framer (
     end else begin
       up_valid      <= take_byte & payload_cell & header_done & byte_index <= PAYLOAD_LAST & byte_index[2:0] == 3'd3;
       up_last       <= take_byte & payload_cell & byte_index == PAYLOAD_LAST;
-      up_commit     <= take_byte & payload_cell & byte_index == CELL_LAST & crc_match & byte_matches;
-      up_discard    <= take_byte & payload_cell & byte_index == CELL_LAST & !(crc_match & byte_matches)
-                     | cut & payload_cell & beats_done != 3'd0;
-      event_up_cell <= take_byte & payload_cell & byte_index == CELL_LAST & crc_match & byte_matches;
+      up_commit     <= last_byte & payload_cell & crc_passed;
+      up_discard    <= last_byte & payload_cell & !crc_passed | cut & payload_cell & beats_done != 3'd0;
+      event_up_cell <= last_byte & payload_cell & crc_passed;
     end
   end
 
