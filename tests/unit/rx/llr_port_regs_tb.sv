@@ -110,6 +110,104 @@ module tb;
     return 32'((64'd1 << NUM_CLASSES) - 1);
   endfunction
 
+  // reference model for the random run
+  logic [63:0]                 model_shadow;
+  logic [63:0]                 model_active;
+  logic                        model_pending;
+  logic [NUM_CLASSES-1:0]      model_video;
+  logic [15:0]                 model_timeout;
+  logic [NUM_CLASSES-1:0][7:0] model_budget;
+
+  function automatic logic [31:0] model_read(input logic [5:0] address);
+    logic [31:0] word;
+    word = '0;
+    case (address)
+      MAP_LO:        word = model_shadow[31:0];
+      MAP_HI:        word = model_shadow[63:32];
+      MAP_ACT_LO:    word = model_active[31:0];
+      MAP_ACT_HI:    word = model_active[63:32];
+      VIDEO_CLASSES: word = 32'(model_video);
+      TIMEOUT:       word = 32'(model_timeout);
+      STATUS:        word = 32'(restart_pending) | {15'd0, model_pending, 16'd0};
+      default: begin
+        if (address >= BUDGET && address < BUDGET + 6'(NUM_CLASSES)) begin
+          word = 32'(model_budget[address - BUDGET]);
+        end
+      end
+    endcase
+    return word;
+  endfunction
+
+  // random strobes, wraps and restart_pending, driven at the falling edge
+  // and checked one cycle later, with the model stepped in the order of the
+  // rule: the wrap takes the shadow as it stood, then the write, then the
+  // read of the new values
+  task automatic random_run(input int cycles);
+    logic        write;
+    logic        read;
+    logic [5:0]  address;
+    logic [31:0] data;
+    logic        wrap_now;
+    logic [31:0] expected;
+    bit          read_due;
+    read_due = 1'b0;
+    for (int n = 0; n < cycles; n++) begin
+      @(negedge core_clk);
+      if (read_due && cfg_rdata !== expected) begin
+        fail($sformatf("random run: read gave %08h, expected %08h", cfg_rdata, expected));
+      end
+      if (map_active !== model_active || video_classes !== model_video || timeout_cycles !== model_timeout
+          || budget_ticks !== model_budget) begin
+        fail("random run: outputs differ from the model");
+      end
+
+      write    = $urandom_range(3, 0) == 0;
+      read     = $urandom_range(2, 0) == 0;
+      address  = $urandom_range(4, 0) == 0 ? 6'($urandom()) : 6'($urandom_range(17, 0));
+      data     = $urandom();
+      wrap_now = $urandom_range(7, 0) == 0;
+      restart_pending = NUM_CLASSES'($urandom());
+      cfg_write = write;
+      cfg_read  = read;
+      cfg_addr  = address;
+      cfg_wdata = data;
+      slot_wrap = wrap_now;
+
+      if (wrap_now && model_pending) begin
+        model_active  = model_shadow;
+        model_pending = 1'b0;
+      end
+      if (write) begin
+        case (address)
+          MAP_LO: begin
+            model_shadow[31:0] = data;
+            model_pending      = 1'b0;
+          end
+          MAP_HI: begin
+            model_shadow[63:32] = data;
+            model_pending       = 1'b1;
+          end
+          VIDEO_CLASSES: model_video = NUM_CLASSES'(data);
+          TIMEOUT:       model_timeout = data[15:0];
+          default: begin
+            if (address >= BUDGET && address < BUDGET + 6'(NUM_CLASSES)) begin
+              model_budget[address - BUDGET] = data[7:0];
+            end
+          end
+        endcase
+      end
+      if (read) begin
+        expected = model_read(address);
+        reads++;
+      end
+      read_due = read;
+    end
+    @(negedge core_clk);
+    cfg_write = 1'b0;
+    cfg_read  = 1'b0;
+    slot_wrap = 1'b0;
+  endtask
+
   initial begin
     logic [31:0] word;
     logic [63:0] old_map;
@@ -272,6 +370,15 @@ module tb;
     @(posedge core_clk);
     core_rst_n <= 1'b1;
     read_check(MAP_LO, 32'd0);
+
+    // random run from reset
+    model_shadow  = '0;
+    model_active  = '0;
+    model_pending = 1'b0;
+    model_video   = NUM_CLASSES'(1);
+    model_timeout = 16'd600;
+    model_budget  = '0;
+    random_run(20000);
 
     $display("%0d reads checked", reads);
     if (errors == 0) begin

@@ -59,6 +59,7 @@ module tb;
   int bad_cells;
   int up_checked;
   int latency_max;
+  int rate_latency_max;
   int latency_count;
   int occupancy_max;
   int errors;
@@ -397,6 +398,7 @@ module tb;
                           input bit min_gap_only, input bit resets);
     int first_checked;
     first_checked = cells_checked;
+    rate_latency_max = 0;
     drive_idle(4);
     rx_period = period;
     drive_idle(4);
@@ -406,7 +408,8 @@ module tb;
       lane_reset_test();
       core_reset_test();
     end
-    $display("rate %s: rx period %0.5f ns, %0d cells checked", name, period, cells_checked - first_checked);
+    $display("rate %s: rx period %0.5f ns, %0d cells checked, latency at most %0d core cycles", name, period,
+             cells_checked - first_checked, rate_latency_max);
   endtask
 
   // latency marker: the rx edge that samples a cell_bytes's last byte at the pins
@@ -545,6 +548,9 @@ module tb;
         latency_count++;
         if (latency > latency_max) begin
           latency_max = latency;
+        end
+        if (latency > rate_latency_max) begin
+          rate_latency_max = latency;
         end
         if (latency > LATENCY_LIMIT) begin
           fail($sformatf("cell_end %0d core cycles after the last byte", latency));
