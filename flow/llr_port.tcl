@@ -1,0 +1,52 @@
+set netlist build/llr_port/synth.v
+set sdc constraints/llr_port.func.sdc
+set sram_macros {RM_IHPSG13_1P_256x32_c2_bm_bist}
+set blocks {}
+set floorplan_script flow/port_floorplan.tcl
+
+# size
+set target_utilization 0.62
+set growth 1.175
+set partition_aspect [expr {740.0 / 1620.0}]
+set core_margin {3.78 3.78 4.80 4.80}
+
+# replay banks: a column at the west edge, two facing pairs
+set bank_x 9.6
+set bank_channel 80.0
+set bank_pair_gap 15.0
+set bank_halo 4.0
+set bank_mouth 30.0
+
+# pins
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set lane_pins {
+  rx_data[9] rx_data[8] rx_data[7] rx_data[6] rx_data[5] rx_clk
+  rx_data[4] rx_data[3] rx_data[2] rx_data[1] rx_data[0]
+  tx_data[35] tx_data[34] tx_data[33] tx_data[32] tx_data[31] tx_data[30]
+  tx_data[29] tx_data[28] tx_data[27] tx_data[26] tx_data[25] tx_data[24]
+  tx_data[23] tx_data[22] tx_data[21] tx_data[20] tx_data[19] tx_data[18]
+  tx_clk
+  tx_data[17] tx_data[16] tx_data[15] tx_data[14] tx_data[13] tx_data[12]
+  tx_data[11] tx_data[10] tx_data[9] tx_data[8] tx_data[7] tx_data[6]
+  tx_data[5] tx_data[4] tx_data[3] tx_data[2] tx_data[1] tx_data[0]
+}
+set lane_pin_pitch 1.92
+set north_pin_patterns {cell_* up_* cfg_* event_* core_clk core_rst_n rx_rst_n scan_*}
+
+# routing and grid
+set routing_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set grid_pin_layers {TopMetal1}
+set grid_straps {
+  TopMetal1 2.2 75.6 13.6
+}
+set grid_connects {{Metal1 TopMetal1}}
+
+# scan
+set scan_enable_port scan_en
+set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+set sync_first_stage {*stage1*}
+
+# placement
+set place_density 0.70

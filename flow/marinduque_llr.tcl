@@ -1,0 +1,44 @@
+set netlist build/marinduque_llr/synth.v
+set sdc constraints/marinduque_llr.func.sdc
+set sram_macros {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set blocks {llr_port}
+set block_dir build
+set floorplan_script flow/top_floorplan.tcl
+
+# size
+set target_utilization 0.62
+set growth 1.175
+set port_channel 40.0
+set south_gap 3.78
+set least_band 80.0
+set core_margin {0 0 0 0}
+
+# hub column: three facing pairs of two-port SRAMs, bottom to top
+set hub_lane 43.0
+set hub_pair_channel 80.0
+set hub_pair_gap 20.0
+set hub_pairs {{*ingress_ram_0* *ingress_ram_1*} {*ingress_ram_2* *ingress_ram_3*} {*upstream_ram_0* *upstream_ram_1*}}
+
+# pins
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set west_pin_layers {Metal3 Metal5}
+set hub_pin_patterns {{hub_in_*} {up_out_*}}
+
+# routing and grid
+set routing_layers Metal2-TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set grid_pin_layers {}
+set grid_straps {
+  TopMetal1 2.2 75.6 13.6
+  TopMetal2 2.2 75.6 13.6
+}
+set grid_connects {{Metal1 TopMetal1} {TopMetal1 TopMetal2}}
+
+# scan
+set scan_enable_port scan_en
+set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+set sync_first_stage {*stage1*}
+
+# placement
+set place_density 0.70

@@ -1,0 +1,28 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+set stage $::env(STAGE)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+source flow/$level.tcl
+if {[info exists ::env(BLOCK_DIR)]} { set block_dir $::env(BLOCK_DIR) }
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $sram_macros {
+  read_lef $sram_dir/lef/$macro.lef
+}
+foreach block $blocks {
+  read_lef $block_dir/$block/abstract.lef
+}
+read_def $out/$stage.def
+
+# cells, macros, pins and keep-outs; wires and grid off
+set options {}
+foreach {control value} {
+  Nets/* false Instances/* true Blockages/* true Misc/Instances/Names false Misc/Instances/Pins false
+} {
+  lappend options -display_option [list $control $value]
+}
+set die [[ord::get_db_block] getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+save_image {*}$options -area $area -width $::env(WIDTH) $::env(IMAGE)

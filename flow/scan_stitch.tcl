@@ -1,0 +1,175 @@
+set block [ord::get_db_block]
+set scan_masters [dict values $scan_twin]
+set clock_cells {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_* sg13g2_dlygate*}
+set clock_inputs {A CLK}
+
+# clock root of a flop: through buffers, inverters and gates up to a port or a clock mux
+proc clock_root {flop} {
+  global clock_cells clock_inputs
+  set net [[$flop findITerm CLK] getNet]
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    set through 0
+    foreach pattern $clock_cells {
+      if {[string match $pattern $master]} {
+        set through 1
+      }
+    }
+    if {!$through} {
+      return [$driver getName]
+    }
+    foreach pin $clock_inputs {
+      set input [$driver findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set net [$input getNet]
+        break
+      }
+    }
+  }
+}
+
+# flops by clock tree, each tree in serpentine order over 20 um bands
+set trees [dict create]
+foreach flop [instances_of $scan_masters] {
+  dict lappend trees [clock_root $flop] $flop
+}
+proc serpentine {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  set band_a [expr {$ay / 20000}]
+  set band_b [expr {$by / 20000}]
+  if {$band_a != $band_b} {
+    return [expr {$band_a - $band_b}]
+  }
+  if {$band_a % 2} {
+    return [expr {$bx - $ax}]
+  }
+  return [expr {$ax - $bx}]
+}
+set order {}
+foreach root [lsort -command {apply {{a b} {
+  upvar #0 trees trees
+  expr {[llength [dict get $trees $b]] - [llength [dict get $trees $a]]}
+}}} [dict keys $trees]] {
+  foreach flop [lsort -command serpentine [dict get $trees $root]] {
+    lappend order [list $flop $root]
+  }
+  puts "scan: tree $root has [llength [dict get $trees $root]] flops"
+}
+
+# split into equal chains
+set chain_count [llength $scan_chains]
+set chain_length [expr {int(ceil([llength $order] / double($chain_count)))}]
+set lockups 0
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+
+proc port_net {block name} {
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    error "no scan port $name"
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $port connect $net
+  }
+  return $net
+}
+
+set report [open $out/chains.txt w]
+foreach chain $scan_chains index [lsort -integer [lrange [lsearch -all $scan_chains *] 0 end]] {
+  lassign $chain input_name output_name
+  set members [lrange $order [expr {$index * $chain_length}] [expr {($index + 1) * $chain_length - 1}]]
+
+  # a chain never ends on a synchronizer's first stage
+  set last [lindex $members end 0]
+  if {[string match $sync_first_stage [$last getName]]} {
+    for {set i [expr {[llength $members] - 2}]} {$i >= 0} {incr i -1} {
+      if {![string match $sync_first_stage [[lindex $members $i 0] getName]]} {
+        set moved [lindex $members $i]
+        set members [linsert [lreplace $members $i $i] end $moved]
+        break
+      }
+    }
+  }
+
+  set previous_net [port_net $block $input_name]
+  set previous_root ""
+  set previous_flop ""
+  foreach member $members {
+    lassign $member flop root
+
+    # lockup latch, open while the launching clock is low, where the chain changes trees
+    if {$previous_root ne "" && $root ne $previous_root} {
+      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$lockups"]
+      set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$lockups"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_tie_$lockups"]
+      set latch_net [odb::dbNet_create $block "scan_lockup_$lockups"]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
+      [$latch findITerm Q] connect $latch_net
+      foreach cell [list $latch $tie] {
+        $cell setLocation {*}[$previous_flop getLocation]
+        $cell setPlacementStatus PLACED
+      }
+      set previous_net $latch_net
+      incr lockups
+    }
+
+    set scan_input [$flop findITerm SCD]
+    $scan_input disconnect
+    $scan_input connect $previous_net
+    set output [$flop findITerm Q]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$flop getName]_scan"]
+    }
+    set previous_net [$output getNet]
+    set previous_root $root
+    set previous_flop $flop
+    puts $report "$output_name [$flop getName] $root"
+  }
+
+  # the chain's last flop drives the scan output; the old driver goes if nothing else reads it
+  set port [$block findBTerm $output_name]
+  set old_net [$port getNet]
+  $port disconnect
+  $port connect $previous_net
+  while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if {![$driver isPlaced] || [[$driver getMaster] getName] in $scan_masters} {
+      break
+    }
+    set next_net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next_net [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    if {$next_net ne "NULL" && ([llength [$next_net getITerms]] > 0 || [llength [$next_net getBTerms]] > 0)} {
+      set old_net "NULL"
+    } else {
+      set old_net $next_net
+    }
+  }
+  puts "scan: chain $output_name from $input_name has [llength $members] flops"
+}
+close $report
+puts "scan: $lockups lockup latches"
+global_connect

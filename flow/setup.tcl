@@ -1,0 +1,90 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set_thread_count 4
+
+source flow/$level.tcl
+if {[info exists ::env(NETLIST)]} { set netlist $::env(NETLIST) }
+if {[info exists ::env(SDC)]} { set sdc $::env(SDC) }
+if {[info exists ::env(BLOCK_DIR)]} { set block_dir $::env(BLOCK_DIR) }
+
+# libraries
+array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+proc read_physical {} {
+  global platform sram_dir sram_macros blocks block_dir
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  foreach macro $sram_macros {
+    read_lef $sram_dir/lef/$macro.lef
+  }
+  foreach block $blocks {
+    read_lef $block_dir/$block/abstract.lef
+  }
+}
+
+proc read_timing {} {
+  global platform sram_dir sram_macros blocks block_dir corner cell_corner sram_corner
+  read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  foreach macro $sram_macros {
+    read_liberty $sram_dir/lib/${macro}_$sram_corner($corner).lib
+  }
+  foreach block $blocks {
+    read_liberty $block_dir/$block/abstract_$corner.lib
+  }
+}
+
+proc read_constraints {} {
+  global sdc platform
+  read_sdc $sdc
+  source $platform/setRC.tcl
+  set_extraction_rules_file $platform/rcx_patterns.rules
+  set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap_*}
+}
+
+# resume from a stage
+proc load_stage {stage} {
+  global out
+  read_timing
+  read_db $out/$stage.odb
+  read_constraints
+}
+
+proc save_stage {stage} {
+  global out
+  write_db $out/$stage.odb
+  write_def $out/$stage.def
+}
+
+# scan twins of the flops that synthesis may use
+set scan_twin {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step} {
+  return [expr {round(ceil($value / $step - 1e-9) * $step * 1000) / 1000.0}]
+}
+
+proc instances_of {masters} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    foreach pattern $masters {
+      if {[string match $pattern $name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}

@@ -1,0 +1,139 @@
+set block [ord::get_db_block]
+
+# partitions in port order, from the number in their names
+set ports {}
+foreach inst [instances_of $blocks] {
+  if {![regexp {(\d+)\D*$} [$inst getName] -> number]} {
+    error "partition [$inst getName] has no port number in its name"
+  }
+  lappend ports [list $number $inst]
+}
+set ports [lmap entry [lsort -integer -index 0 $ports] {lindex $entry 1}]
+if {[llength $ports] != 4} {
+  error "expected four partitions, found [llength $ports]"
+}
+set port_master [[lindex $ports 0] getMaster]
+set port_width [um [$port_master getWidth]]
+set port_height [um [$port_master getHeight]]
+
+# hub SRAM pairs, bottom to top
+set pairs {}
+foreach patterns $hub_pairs {
+  set pair {}
+  foreach pattern $patterns {
+    set found {}
+    foreach sram [instances_of $sram_macros] {
+      if {[string match $pattern [$sram getName]]} {
+        lappend found $sram
+      }
+    }
+    if {[llength $found] != 1} {
+      error "hub SRAM pattern $pattern matches [llength $found] instances"
+    }
+    lappend pair [lindex $found 0]
+  }
+  lappend pairs $pair
+}
+set sram_master [[lindex $pairs 0 0] getMaster]
+set sram_width [um [$sram_master getWidth]]
+set sram_height [um [$sram_master getHeight]]
+set sram_area [expr {[llength [instances_of $sram_macros]] * $sram_width * $sram_height}]
+
+# outline: the hub column between ports 1 and 2, the band above all
+set hub_width [snap [expr {$sram_width + 2 * $hub_lane}] 0.48]
+set channel [snap $port_channel 0.48]
+set width [expr {4 * $port_width + 2 * $channel + $hub_width}]
+set partition_area [expr {4 * $port_width * $port_height}]
+set band [expr {($needed_area + $partition_area + $sram_area) / $width - $south_gap - $port_height}]
+set band [snap [expr {max($band, $least_band)}] 3.78]
+set height [expr {$south_gap + $port_height + $band}]
+set stack_height [expr {3 * (2 * $sram_height + $hub_pair_channel) + 2 * $hub_pair_gap}]
+if {$stack_height > $port_height - 100.0} {
+  error "hub SRAM stack of $stack_height um does not fit the column of [expr {$port_height + $south_gap}] um"
+}
+
+initialize_floorplan -site CoreSite -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+make_routing_tracks
+
+# partitions abut the south edge, all R0
+set hub_x [expr {2 * $port_width + $channel}]
+set port_x [list 0 [expr {$port_width + $channel}] [expr {$hub_x + $hub_width}] [expr {$hub_x + $hub_width + $port_width + $channel}]]
+foreach port $ports x $port_x {
+  place_macro -macro_name [$port getName] -location "$x $south_gap" -orientation R0
+  $port setPlacementStatus FIRM
+  create_blockage -region "$x 0 [expr {$x + $port_width}] $south_gap"
+}
+
+# hub SRAMs: three facing pairs from the band down, pins in the pair channel
+set band_y [expr {$south_gap + $port_height}]
+set sram_x [expr {$hub_x + $hub_lane}]
+set pair_y [expr {$band_y - $stack_height}]
+foreach pair $pairs {
+  lassign $pair lower upper
+  place_macro -macro_name [$lower getName] -location "$sram_x [snap $pair_y 0.01]" -orientation MX
+  place_macro -macro_name [$upper getName] -location "$sram_x [snap [expr {$pair_y + $sram_height + $hub_pair_channel}] 0.01]" -orientation R0
+  $lower setPlacementStatus FIRM
+  $upper setPlacementStatus FIRM
+  set pair_y [expr {$pair_y + 2 * $sram_height + $hub_pair_channel + $hub_pair_gap}]
+}
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+
+# side lanes of the hub column are kept for the wires that cross the stack
+set stack_bottom [expr {$band_y - $stack_height}]
+create_blockage -region "$hub_x $stack_bottom [expr {$sram_x - 2.0}] $band_y"
+create_blockage -region "[expr {$sram_x + $sram_width + 2.0}] $stack_bottom [expr {$hub_x + $hub_width}] $band_y"
+
+# lane pins under their partition's pins, in the same order
+set placed_pins {}
+foreach port $ports number {0 1 2 3} {
+  foreach iterm [$port getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^(rx_data|rx_clk|tx_data|tx_clk)(.*)$} $pin -> group bit]} {
+      continue
+    }
+    set name ${group}_$number$bit
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "no top port $name for $pin of [$port getName]"
+    }
+    set box [$iterm getBBox]
+    set x [expr {[um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    place_pin -pin_name $name -layer $pin_layer_vertical -location "$x 0" -force_to_die_boundary
+    lappend placed_pins $name
+  }
+}
+
+# hub buses on the south edge of the hub column, then the rest on the west edge of the band
+set hub_groups {}
+foreach patterns $hub_pin_patterns {
+  set group {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend group [$bterm getName]
+      }
+    }
+  }
+  lappend hub_groups $group
+}
+set hub_pin_count [llength [concat {*}$hub_groups]]
+set edge_x [expr {$hub_x + 10.0}]
+foreach group $hub_groups {
+  set span [expr {($hub_width - 20.0) * [llength $group] / $hub_pin_count}]
+  set_io_pin_constraint -pin_names $group -region bottom:$edge_x-[expr {$edge_x + $span}]
+  set edge_x [expr {$edge_x + $span}]
+  lappend placed_pins {*}$group
+}
+set west_pins {}
+foreach bterm [$block getBTerms] {
+  if {[lsearch -exact $placed_pins [$bterm getName]] < 0} {
+    lappend west_pins [$bterm getName]
+  }
+}
+set_io_pin_constraint -pin_names $west_pins -region left:[expr {$band_y + 5.0}]-[expr {$height - 5.0}]
+place_pins -hor_layers $west_pin_layers -ver_layers $pin_layer_vertical
+
+set free_area [expr {$width * $height - $partition_area - $sram_area}]
+set size_report [list width_um $width height_um $height band_um $band hub_width_um $hub_width \
+  partition_um "$port_width x $port_height" stack_bottom_um [format %.1f $stack_bottom] \
+  area_mm2 [format %.3f [expr {$width * $height / 1e6}]] aspect [format %.2f [expr {$width / $height}]] \
+  utilization [format %.3f [expr {$cell_area / $free_area}]]]
