@@ -1,0 +1,73 @@
+# layout flow: one router session per stage, each resumed from the last stage's database
+
+PNR := laypnr -threads 4 -no_splash -exit
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
+PNR_OUT ?= build
+PNR_LEVELS := llr_port marinduque_llr
+PNR_COMMON := flow/setup.tcl
+
+PNR_NETLIST_llr_port ?= build/llr_port/synth.v
+PNR_NETLIST_marinduque_llr ?= build/marinduque_llr/synth.v
+PNR_SDC_llr_port ?= constraints/llr_port.func.sdc
+PNR_SDC_marinduque_llr ?= constraints/marinduque_llr.func.sdc
+PNR_FLOORPLAN_llr_port := flow/port_floorplan.tcl
+PNR_FLOORPLAN_marinduque_llr := flow/top_floorplan.tcl
+PNR_BLOCK_VIEWS_marinduque_llr := $(foreach corner,slow typ fast,$(PNR_OUT)/llr_port/abstract_$(corner).lib) $(PNR_OUT)/llr_port/abstract.lef
+PNR_ENV_llr_port = NETLIST=$(PNR_NETLIST_llr_port) SDC=$(PNR_SDC_llr_port)
+PNR_ENV_marinduque_llr = NETLIST=$(PNR_NETLIST_marinduque_llr) SDC=$(PNR_SDC_marinduque_llr) BLOCK_DIR=$(PNR_OUT)
+
+# a stage reruns only when the content of its inputs changes
+define pnr_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# level, script, log name
+pnr_run = LEVEL=$(1) OUT=$(PNR_OUT)/$(1) $(PNR_ENV_$(1)) $(PNR) flow/$(2).tcl > $(PNR_OUT)/$(1)/$(3).log 2>&1 \
+	  || { tail -20 $(PNR_OUT)/$(1)/$(3).log; exit 1; }
+
+FORCE:
+.PHONY: FORCE
+
+# level, stage, script, inputs beyond settings, constraints and the partition's views
+define pnr_stage
+$(PNR_OUT)/$(1)/$(2).sum: $(PNR_COMMON) flow/$(1).tcl $(PNR_SDC_$(1)) $(PNR_BLOCK_VIEWS_$(1)) flow/$(3).tcl $(4) FORCE
+	$$(pnr_stamp)
+$(PNR_OUT)/$(1)/$(2).odb: $(PNR_OUT)/$(1)/$(2).sum
+	$$(call pnr_run,$(1),$(3),$(2))
+endef
+
+define pnr_level
+$(call pnr_stage,$(1),floorplan,floorplan,$(PNR_FLOORPLAN_$(1)) $(PNR_NETLIST_$(1)))
+$(call pnr_stage,$(1),grid,grid,$(PNR_OUT)/$(1)/floorplan.odb)
+$(call pnr_stage,$(1),scan,scan_swap,$(PNR_OUT)/$(1)/grid.odb)
+$(call pnr_stage,$(1),global,global_place,flow/scan_stitch.tcl $(PNR_OUT)/$(1)/scan.odb)
+$(call pnr_stage,$(1),placed,detail_place,$(PNR_OUT)/$(1)/global.odb)
+
+$(PNR_OUT)/$(1)/placed.png: flow/picture.tcl $(PNR_OUT)/$(1)/placed.odb
+	LEVEL=$(1) OUT=$(PNR_OUT)/$(1) BLOCK_DIR=$(PNR_OUT) STAGE=placed WIDTH=1200 IMAGE=$$@ $(PICTURE) flow/picture.tcl \
+	  > $(PNR_OUT)/$(1)/picture.log 2>&1 || { tail -20 $(PNR_OUT)/$(1)/picture.log; exit 1; }
+
+pnr-$(1): $(PNR_OUT)/$(1)/placed.odb
+pnr-check-$(1): $(PNR_OUT)/$(1)/placed.odb
+	python3 scripts/check_floorplan.py $(1) $(PNR_OUT)/$(1)/placed.def --blocks $(PNR_OUT)
+pnr-picture-$(1): $(PNR_OUT)/$(1)/placed.png
+.PHONY: pnr-$(1) pnr-check-$(1) pnr-picture-$(1)
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
+
+# partition abstract: the LEF, and one timing view per corner, each in a session of its own
+$(PNR_OUT)/llr_port/abstract.sum: $(PNR_COMMON) flow/llr_port.tcl $(PNR_SDC_llr_port) flow/abstract.tcl $(PNR_OUT)/llr_port/placed.odb FORCE
+	$(pnr_stamp)
+$(PNR_OUT)/llr_port/abstract.lef: $(PNR_OUT)/llr_port/abstract.sum
+	VIEW=lef $(call pnr_run,llr_port,abstract,abstract_lef)
+$(PNR_OUT)/llr_port/abstract_%.lib: $(PNR_OUT)/llr_port/abstract.sum
+	VIEW=$* CORNER=$* $(call pnr_run,llr_port,abstract,abstract_$*)
+
+pnr-abstract: $(PNR_BLOCK_VIEWS_marinduque_llr)
+pnr: pnr-marinduque_llr
+pnr-check: pnr-check-llr_port pnr-check-marinduque_llr
+pnr-pictures: pnr-picture-llr_port pnr-picture-marinduque_llr
+.PHONY: pnr pnr-abstract pnr-check pnr-pictures
