@@ -1,0 +1,555 @@
+module cdc_far_end #(
+  parameter int LANE = 0
+) (
+  input  logic        rx_clk,
+  input  logic        tx_clk,
+  input  logic [35:0] tx_data,
+  input  logic        sending,
+  input  logic        payload_enable,
+  output logic [9:0]  rx_data,
+  output logic        rx_rst_n
+);
+
+  import cdc_score_pkg::*;
+
+  localparam int CLASSES = llr_pkg::NUM_CLASSES;
+  localparam real NACK_REPEAT = 256.0 * CORE_PERIOD;
+
+  // lane error rate on the transmit lane, in cells per thousand; errors are
+  // made more likely after a quiet spell so that more NACKs find the lane free
+  int unsigned drop_permille;
+  int unsigned quiet_drop_permille;
+  int unsigned idle_words;
+
+  // far-end state per class
+  int       expected[CLASSES];
+  bit       restarted[CLASSES];
+  payload_t held[CLASSES][64];
+  bit       held_valid[CLASSES][64];
+  int       held_count[CLASSES];
+  bit       echo_due[CLASSES];
+  bit       change_pending[CLASSES];
+  real      change_time[CLASSES];
+  int       unacked_deliveries[CLASSES];
+  bit       nack_valid[CLASSES];
+  int       nack_seq[CLASSES];
+  real      nack_time[CLASSES];
+  int       repeat_class;
+
+  // transmit lane parser
+  bit          in_cell;
+  bit          quiet_start;
+  int          word_count;
+  logic [31:0] words[10];
+
+  // pending latency sample
+  bit  pending;
+  bit  pending_busy;
+  real pending_time;
+  int  pending_class;
+  int  pending_seq;
+
+  // receive lane stream
+  logic [7:0] cell_bytes[40];
+  int         position;
+  bit         cell_has_nack;
+  int         cell_nack_class;
+  int         cell_nack_seq;
+  bit         cell_optional;
+  bit         cell_payload;
+  bit         last_byte_driven;
+  int unsigned cells_started;
+
+  // lane reset plan
+  bit          reset_planned;
+  int unsigned reset_cell;
+  int          reset_position;
+  int          reset_hold;
+  int          reset_count;
+  real         optional_until;
+  int unsigned lane_resets;
+
+  initial begin
+    drop_permille = 30;
+    quiet_drop_permille = 150;
+    idle_words = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      expected[c] = 0;
+      restarted[c] = 0;
+      held_count[c] = 0;
+      echo_due[c] = 0;
+      change_pending[c] = 0;
+      unacked_deliveries[c] = 0;
+      nack_valid[c] = 0;
+      for (int s = 0; s < 64; s++) begin
+        held_valid[c][s] = 0;
+      end
+    end
+    repeat_class = 0;
+    in_cell = 0;
+    word_count = 0;
+    pending = 0;
+    position = 40;
+    last_byte_driven = 0;
+    cells_started = 0;
+    lane_resets = 0;
+    reset_count = 0;
+    optional_until = 0.0;
+    rx_data = 10'd0;
+
+    // one lane reset in mid-cell per lane, at staggered points of the traffic
+    reset_planned = $test$plusargs("lane_reset");
+    reset_cell = 30 + 45 * LANE + $urandom_range(0, 20);
+    reset_position = $urandom_range(16, 34);
+    reset_hold = $urandom_range(2, 12);
+
+    // release the lane reset at a random point after power-up
+    rx_rst_n = 1'b0;
+    repeat ($urandom_range(4, 16)) @(posedge rx_clk);
+    @(negedge rx_clk);
+    rx_rst_n = 1'b1;
+  end
+
+  // transmit lane: far-end receiver
+
+  function automatic void deliver(int class_id, payload_t payload);
+    if (hub_expected[LANE][class_id].size() == 0) begin
+      report_error($sformatf("lane %0d class %0d: delivered a cell that the hub never sent or that was delivered before (tag %h)",
+                      LANE, class_id, payload[47:0]));
+      return;
+    end
+    if (hub_expected[LANE][class_id][0] != payload) begin
+      int found;
+      found = -1;
+      foreach (hub_expected[LANE][class_id][i]) begin
+        if (found < 0 && hub_expected[LANE][class_id][i] == payload) begin
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        report_error($sformatf("lane %0d class %0d: delivered cell (tag %h) is not pending; expected tag %h",
+                        LANE, class_id, payload[47:0], hub_expected[LANE][class_id][0][47:0]));
+        return;
+      end
+      report_error($sformatf("lane %0d class %0d: %0d cells lost or out of order before tag %h",
+                      LANE, class_id, found, payload[47:0]));
+      repeat (found) void'(hub_expected[LANE][class_id].pop_front());
+    end
+    void'(hub_expected[LANE][class_id].pop_front());
+    hub_cells_delivered[LANE]++;
+    unacked_deliveries[class_id]++;
+  endfunction
+
+  function automatic void advance(int class_id);
+    while (held_valid[class_id][expected[class_id]]) begin
+      held_valid[class_id][expected[class_id]] = 0;
+      held_count[class_id]--;
+      deliver(class_id, held[class_id][expected[class_id]]);
+      expected[class_id] = (expected[class_id] + 1) & 63;
+    end
+  endfunction
+
+  function automatic void note_change(int class_id);
+    if (!change_pending[class_id]) begin
+      change_pending[class_id] = 1;
+      change_time[class_id] = $realtime;
+    end
+  endfunction
+
+  function automatic void cell_received();
+    logic [7:0] bytes[];
+    logic [31:0] header;
+    payload_t payload;
+    int class_id;
+    int seq;
+    int oldest;
+    bit resend;
+    bit sync;
+    bit restart;
+    int step;
+
+    bytes = new[36];
+    for (int w = 0; w < 9; w++) begin
+      for (int i = 0; i < 4; i++) begin
+        bytes[4 * w + i] = words[w][8 * i +: 8];
+      end
+    end
+    if (crc32(bytes, 36) != words[9]) begin
+      report_error($sformatf("lane %0d: transmit CRC %h, expected %h", LANE, words[9], crc32(bytes, 36)));
+      return;
+    end
+
+    header = words[0];
+    payload = {words[8], words[7], words[6], words[5], words[4], words[3], words[2], words[1]};
+    class_id = int'(header[3:0]);
+    seq = int'(header[9:4]);
+    resend = header[10];
+    oldest = int'(header[16:11]);
+    sync = header[17];
+    restart = header[18];
+
+    if (header[31:19] != 0) begin
+      report_error($sformatf("lane %0d: transmit header %h has nonzero reserved bits", LANE, header));
+    end
+    if (class_id >= CLASSES) begin
+      report_error($sformatf("lane %0d: transmit header %h names class %0d", LANE, header, class_id));
+      return;
+    end
+    if (sync && payload != 0) begin
+      report_error($sformatf("lane %0d: sync cell with nonzero payload", LANE));
+    end
+    if (restart && !sync) begin
+      report_error($sformatf("lane %0d: restart bit without sync in header %h", LANE, header));
+    end
+    tx_cells_seen[LANE]++;
+    if (resend) begin
+      resends_seen[LANE]++;
+    end
+
+    // lane errors make the gaps that the far end NACKs
+    if ($urandom_range(0, 999) < (quiet_start ? quiet_drop_permille : drop_permille)) begin
+      far_drops[LANE]++;
+      return;
+    end
+
+    if (sync && restart) begin
+      expected[class_id] = oldest;
+      for (int s = 0; s < 64; s++) begin
+        held_valid[class_id][s] = 0;
+      end
+      held_count[class_id] = 0;
+      echo_due[class_id] = 1;
+      restarted[class_id] = 1;
+      return;
+    end
+
+    // step past cells that the sender gave up
+    step = seq_diff(oldest, expected[class_id]);
+    if ((step >= 1 && step <= 31) || (sync && step == 32)) begin
+      report_error($sformatf("lane %0d class %0d: oldest %0d skips %0d sequences from %0d with expiry off",
+                      LANE, class_id, oldest, step, expected[class_id]));
+      for (int s = 0; s < step; s++) begin
+        int given_up;
+        given_up = (expected[class_id] + s) & 63;
+        if (held_valid[class_id][given_up]) begin
+          held_valid[class_id][given_up] = 0;
+          held_count[class_id]--;
+        end
+      end
+      expected[class_id] = oldest;
+      note_change(class_id);
+      advance(class_id);
+    end
+
+    if (sync) begin
+      return;
+    end
+
+    step = seq_diff(seq, expected[class_id]);
+    if (step == 0) begin
+      deliver(class_id, payload);
+      expected[class_id] = (expected[class_id] + 1) & 63;
+      advance(class_id);
+      note_change(class_id);
+    end else if (step < 32) begin
+      if (held_valid[class_id][seq] && held[class_id][seq] != payload) begin
+        report_error($sformatf("lane %0d class %0d: seq %0d resent with another payload", LANE, class_id, seq));
+      end
+      if (!held_valid[class_id][seq]) begin
+        held_count[class_id]++;
+      end
+      held_valid[class_id][seq] = 1;
+      held[class_id][seq] = payload;
+    end else if (!resend) begin
+      report_error($sformatf("lane %0d class %0d: new cell with seq %0d is behind the far end at %0d",
+                      LANE, class_id, seq, expected[class_id]));
+    end
+  endfunction
+
+  // retransmit latency, from the sampling edge of the NACK cell's last byte
+  // to the core_clk edge that launches the resent header
+  function automatic void track_latency(logic [35:0] word, real launch);
+    real cycles;
+    if (!pending || launch <= pending_time) begin
+      return;
+    end
+    cycles = (launch - pending_time) / CORE_PERIOD;
+
+    if (word[32] && word[33]) begin
+      bit match;
+      match = word[10] && int'(word[3:0]) == pending_class && int'(word[9:4]) == pending_seq;
+      if (match && !pending_busy) begin
+        latency_free_samples++;
+        if (cycles > latency_free_max) begin
+          latency_free_max = cycles;
+        end
+        if (cycles > LATENCY_LIMIT) begin
+          report_error($sformatf("lane %0d: resend of class %0d seq %0d took %0.2f core cycles with the lane free",
+                          LANE, pending_class, pending_seq, cycles));
+        end
+        pending = 0;
+      end else if (match) begin
+        latency_busy_samples++;
+        if (cycles > latency_busy_max) begin
+          latency_busy_max = cycles;
+        end
+        pending = 0;
+      end else begin
+        // another cell took the lane first
+        pending_busy = 1;
+      end
+    end else if (word[32]) begin
+      pending_busy = 1;
+    end else if (!pending_busy && cycles > LATENCY_LIMIT + 0.001) begin
+      latency_free_samples++;
+      if (cycles > latency_free_max) begin
+        latency_free_max = cycles;
+      end
+      report_error($sformatf("lane %0d: no resend of class %0d seq %0d within %0d core cycles with the lane free",
+                      LANE, pending_class, pending_seq, LATENCY_LIMIT));
+      pending = 0;
+    end
+
+    if (pending && cycles > 400.0) begin
+      pending = 0;
+    end
+  endfunction
+
+  always @(posedge tx_clk) begin
+    automatic logic [35:0] word = tx_data;
+    automatic real launch = core_rise;
+
+    if (^word !== 1'b0) begin
+      report_error($sformatf("lane %0d: transmit word %h fails parity", LANE, word));
+    end
+
+    track_latency(word, launch);
+
+    if (!word[32]) begin
+      if (word != 36'd0) begin
+        report_error($sformatf("lane %0d: idle word %h is not zero", LANE, word));
+      end
+      if (in_cell) begin
+        report_error($sformatf("lane %0d: cell cut after %0d words", LANE, word_count));
+      end
+      in_cell = 0;
+    end else begin
+      if (word[33]) begin
+        if (in_cell) begin
+          report_error($sformatf("lane %0d: start word inside a cell", LANE));
+        end
+        in_cell = 1;
+        quiet_start = idle_words >= 30;
+        word_count = 0;
+      end else if (!in_cell) begin
+        report_error($sformatf("lane %0d: valid word %h outside a cell", LANE, word));
+      end
+
+      if (in_cell) begin
+        if (word_count < 10) begin
+          words[word_count] = word[31:0];
+        end
+        word_count++;
+        if (word[34]) begin
+          if (word_count != 10) begin
+            report_error($sformatf("lane %0d: cell of %0d words", LANE, word_count));
+          end else begin
+            cell_received();
+          end
+          in_cell = 0;
+        end else if (word_count >= 10) begin
+          report_error($sformatf("lane %0d: cell without end word", LANE));
+          in_cell = 0;
+        end
+      end
+    end
+
+    idle_words = word[32] ? 0 : idle_words + 1;
+  end
+
+  // receive lane: far-end sender
+
+  function automatic logic [31:0] build_header();
+    int ack_a;
+    int ack_b;
+    int nack;
+    bit echo;
+    int most;
+    logic [31:0] header;
+
+    ack_a = 15;
+    ack_b = 15;
+    nack = 15;
+    echo = 0;
+
+    for (int c = 0; c < CLASSES && ack_a == 15; c++) begin
+      if (echo_due[c]) begin
+        ack_a = c;
+        echo = 1;
+      end
+    end
+    if (ack_a == 15) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        if (change_pending[c] && (ack_a == 15 || change_time[c] < change_time[ack_a])) begin
+          ack_a = c;
+        end
+      end
+    end
+
+    // with nothing due, repeat a settled acknowledgment so that one lost with
+    // a cut cell is made good
+    if (ack_a == 15) begin
+      for (int k = 0; k < CLASSES && ack_a == 15; k++) begin
+        int c;
+        c = (repeat_class + k) % CLASSES;
+        if (restarted[c]) begin
+          ack_a = c;
+          repeat_class = (c + 1) % CLASSES;
+        end
+      end
+    end
+
+    most = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (c != ack_a && unacked_deliveries[c] > most) begin
+        most = unacked_deliveries[c];
+        ack_b = c;
+      end
+    end
+
+    for (int k = 0; k < CLASSES && nack == 15; k++) begin
+      int c;
+      c = (LANE + cells_started + k) % CLASSES;
+      if (held_count[c] > 0) begin
+        if (!nack_valid[c] || nack_seq[c] != expected[c] || $realtime - nack_time[c] >= NACK_REPEAT) begin
+          nack = c;
+        end
+      end
+    end
+
+    header = 32'd0;
+    header[3:0] = 4'(ack_a);
+    header[13:10] = 4'(ack_b);
+    header[23:20] = 4'(nack);
+    if (ack_a != 15) begin
+      header[9:4] = 6'((expected[ack_a] - 1) & 63);
+      header[30] = echo;
+      echo_due[ack_a] = 0;
+      change_pending[ack_a] = 0;
+      unacked_deliveries[ack_a] = 0;
+    end
+    if (ack_b != 15) begin
+      header[19:14] = 6'((expected[ack_b] - 1) & 63);
+      change_pending[ack_b] = 0;
+      unacked_deliveries[ack_b] = 0;
+    end
+    if (nack != 15) begin
+      header[29:24] = 6'(expected[nack]);
+      nack_valid[nack] = 1;
+      nack_seq[nack] = expected[nack];
+      nack_time[nack] = $realtime;
+    end
+    return header;
+  endfunction
+
+  function automatic void build_cell();
+    logic [7:0] bytes[];
+    logic [31:0] header;
+    logic [31:0] crc;
+    payload_t payload;
+    up_entry_t entry;
+
+    header = build_header();
+    cell_payload = payload_enable && $urandom_range(0, 9) != 0;
+    header[31] = cell_payload;
+    cell_has_nack = header[23:20] != 4'd15;
+    cell_nack_class = int'(header[23:20]);
+    cell_nack_seq = int'(header[29:24]);
+    if (cell_has_nack) begin
+      nacks_sent[LANE]++;
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      payload[32 * i +: 32] = $urandom();
+    end
+    payload[7:0] = 8'(LANE);
+    payload[47:16] = cells_started;
+
+    bytes = new[36];
+    for (int i = 0; i < 4; i++) begin
+      bytes[i] = header[8 * i +: 8];
+    end
+    for (int i = 0; i < 32; i++) begin
+      bytes[4 + i] = payload[8 * i +: 8];
+    end
+    crc = crc32(bytes, 36);
+    for (int i = 0; i < 36; i++) begin
+      cell_bytes[i] = bytes[i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      cell_bytes[36 + i] = crc[8 * i +: 8];
+    end
+
+    // cells near a lane reset may or may not get through
+    cell_optional = !rx_rst_n || $realtime < optional_until;
+    if (cell_payload) begin
+      entry.payload = payload;
+      entry.optional = cell_optional;
+      up_expected[LANE].push_back(entry);
+      up_cells_sent[LANE]++;
+    end
+    cells_started++;
+  endfunction
+
+  always @(negedge rx_clk) begin
+    last_byte_driven = 0;
+
+    if (position == 40) begin
+      // the one idle symbol between cells
+      rx_data = 10'd0;
+      position = sending ? 0 : 40;
+    end else begin
+      if (position == 0) begin
+        build_cell();
+      end
+      rx_data = {1'b1, position == 0, cell_bytes[position]};
+      last_byte_driven = position == 39;
+      position++;
+
+      // lane reset in mid-cell
+      if (reset_planned && lane_resets == 0 && cells_started == reset_cell && position == reset_position) begin
+        rx_rst_n = 1'b0;
+        lane_resets++;
+        lane_resets_done++;
+        reset_count = reset_hold;
+        if (cell_payload) begin
+          void'(up_expected[LANE].pop_back());
+          up_cells_sent[LANE]--;
+        end
+        cell_has_nack = 0;
+        $display("CDC NOTE at %0.3f ns: lane %0d reset at byte %0d of cell %0d for %0d rx cycles",
+                 $realtime, LANE, position - 1, cells_started - 1, reset_hold);
+      end
+    end
+
+    if (!rx_rst_n && lane_resets != 0) begin
+      if (reset_count == 0) begin
+        rx_rst_n = 1'b1;
+        optional_until = $realtime + 32.0 * CORE_PERIOD;
+      end else begin
+        reset_count--;
+      end
+    end
+  end
+
+  always @(posedge rx_clk) begin
+    if (last_byte_driven && cell_has_nack && !cell_optional) begin
+      pending = 1;
+      pending_busy = 0;
+      pending_time = $realtime;
+      pending_class = cell_nack_class;
+      pending_seq = cell_nack_seq;
+    end
+  end
+
+endmodule

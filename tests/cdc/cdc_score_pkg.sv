@@ -1,0 +1,63 @@
+package cdc_score_pkg;
+
+  localparam int LANES = 4;
+  localparam int CLASS_SLOTS = 16;
+  localparam real CORE_PERIOD = 6.666;
+  localparam int LATENCY_LIMIT = 20;
+
+  typedef logic [255:0] payload_t;
+
+  typedef struct {
+    payload_t payload;
+    bit       optional;
+  } up_entry_t;
+
+  // expected traffic, in order
+  payload_t  hub_expected[LANES][CLASS_SLOTS][$];
+  up_entry_t up_expected[LANES][$];
+
+  int unsigned errors;
+  real core_rise;
+
+  // figures
+  int unsigned hub_cells_taken;
+  int unsigned hub_cells_dropped[LANES];
+  int unsigned hub_cells_delivered[LANES];
+  int unsigned up_cells_seen[LANES];
+  int unsigned up_cells_sent[LANES];
+  int unsigned nacks_sent[LANES];
+  int unsigned resends_seen[LANES];
+  int unsigned tx_cells_seen[LANES];
+  int unsigned far_drops[LANES];
+  int unsigned up_optional_skipped[LANES];
+  int unsigned lane_resets_done;
+  int unsigned latency_free_samples;
+  int unsigned latency_busy_samples;
+  real latency_free_max;
+  real latency_busy_max;
+
+  function automatic void report_error(string message);
+    errors++;
+    if (errors <= 30) begin
+      $display("CDC ERROR at %0.3f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  // crc-32 of ieee 802.3, reflected, as zlib computes it
+  function automatic logic [31:0] crc32(input logic [7:0] bytes[], input int count);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < count; i++) begin
+      crc ^= {24'd0, bytes[i]};
+      for (int b = 0; b < 8; b++) begin
+        crc = crc[0] ? ((crc >> 1) ^ 32'hEDB8_8320) : (crc >> 1);
+      end
+    end
+    return ~crc;
+  endfunction
+
+  function automatic int seq_diff(input int a, input int b);
+    return (a - b) & 63;
+  endfunction
+
+endpackage

@@ -1,0 +1,608 @@
+module cdc_tb;
+
+  import cdc_score_pkg::*;
+
+  localparam int CLASSES = llr_pkg::NUM_CLASSES;
+
+  // clocks and resets
+  logic core_clk;
+  logic axil_clk;
+  logic scan_clk;
+  logic core_rst_n;
+  logic axil_rst_n;
+  logic [3:0] rx_clk;
+  logic [3:0] rx_rst_n;
+
+  // hub ingress
+  logic         hub_in_valid;
+  logic         hub_in_ready;
+  logic [127:0] hub_in_data;
+  logic [1:0]   hub_in_port;
+  logic [3:0]   hub_in_class;
+  logic         hub_in_last;
+  logic [3:0]   hub_in_port_ready;
+
+  // upstream
+  logic        up_out_valid;
+  logic        up_out_ready;
+  logic [63:0] up_out_data;
+  logic [1:0]  up_out_port;
+  logic        up_out_last;
+
+  // lanes
+  logic [9:0]  rx_data[4];
+  logic [3:0]  tx_clk;
+  logic [35:0] tx_data[4];
+
+  // axi4-lite
+  logic        s_axil_awvalid;
+  logic        s_axil_awready;
+  logic [11:0] s_axil_awaddr;
+  logic        s_axil_wvalid;
+  logic        s_axil_wready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_arvalid;
+  logic        s_axil_arready;
+  logic [11:0] s_axil_araddr;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+
+  logic [9:0] scan_out;
+
+  marinduque_llr dut (
+    .core_clk          (core_clk),
+    .axil_clk          (axil_clk),
+    .scan_clk          (scan_clk),
+    .core_rst_n        (core_rst_n),
+    .axil_rst_n        (axil_rst_n),
+    .rx_rst_n_0        (rx_rst_n[0]),
+    .rx_rst_n_1        (rx_rst_n[1]),
+    .rx_rst_n_2        (rx_rst_n[2]),
+    .rx_rst_n_3        (rx_rst_n[3]),
+    .scan_mode         (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           (10'd0),
+    .scan_out          (scan_out),
+    .hub_in_valid      (hub_in_valid),
+    .hub_in_ready      (hub_in_ready),
+    .hub_in_data       (hub_in_data),
+    .hub_in_port       (hub_in_port),
+    .hub_in_class      (hub_in_class),
+    .hub_in_last       (hub_in_last),
+    .hub_in_port_ready (hub_in_port_ready),
+    .up_out_valid      (up_out_valid),
+    .up_out_ready      (up_out_ready),
+    .up_out_data       (up_out_data),
+    .up_out_port       (up_out_port),
+    .up_out_last       (up_out_last),
+    .rx_clk_0          (rx_clk[0]),
+    .rx_clk_1          (rx_clk[1]),
+    .rx_clk_2          (rx_clk[2]),
+    .rx_clk_3          (rx_clk[3]),
+    .rx_data_0         (rx_data[0]),
+    .rx_data_1         (rx_data[1]),
+    .rx_data_2         (rx_data[2]),
+    .rx_data_3         (rx_data[3]),
+    .tx_clk_0          (tx_clk[0]),
+    .tx_clk_1          (tx_clk[1]),
+    .tx_clk_2          (tx_clk[2]),
+    .tx_clk_3          (tx_clk[3]),
+    .tx_data_0         (tx_data[0]),
+    .tx_data_1         (tx_data[1]),
+    .tx_data_2         (tx_data[2]),
+    .tx_data_3         (tx_data[3]),
+    .s_axil_awvalid    (s_axil_awvalid),
+    .s_axil_awready    (s_axil_awready),
+    .s_axil_awaddr     (s_axil_awaddr),
+    .s_axil_wvalid     (s_axil_wvalid),
+    .s_axil_wready     (s_axil_wready),
+    .s_axil_wdata      (s_axil_wdata),
+    .s_axil_wstrb      (s_axil_wstrb),
+    .s_axil_bvalid     (s_axil_bvalid),
+    .s_axil_bready     (s_axil_bready),
+    .s_axil_bresp      (s_axil_bresp),
+    .s_axil_arvalid    (s_axil_arvalid),
+    .s_axil_arready    (s_axil_arready),
+    .s_axil_araddr     (s_axil_araddr),
+    .s_axil_rvalid     (s_axil_rvalid),
+    .s_axil_rready     (s_axil_rready),
+    .s_axil_rdata      (s_axil_rdata),
+    .s_axil_rresp      (s_axil_rresp)
+  );
+
+  // run settings
+  string run_name;
+  int unsigned rx_period_ps;
+  int unsigned traffic_cycles;
+  int unsigned drain_cycles;
+  int unsigned min_latency_samples;
+  bit inject;
+  bit lane_reset;
+
+  initial begin
+    run_name = "unnamed";
+    rx_period_ps = 6664;
+    traffic_cycles = 12000;
+    drain_cycles = 30000;
+    min_latency_samples = 8;
+    void'($value$plusargs("run=%s", run_name));
+    void'($value$plusargs("rx_period_ps=%d", rx_period_ps));
+    void'($value$plusargs("traffic_cycles=%d", traffic_cycles));
+    void'($value$plusargs("drain_cycles=%d", drain_cycles));
+    void'($value$plusargs("min_latency_samples=%d", min_latency_samples));
+    inject = cdc_inject_pkg::enabled();
+    lane_reset = $test$plusargs("lane_reset");
+  end
+
+  // core and axil clocks change in one process, so that their common edges
+  // fall in one time step; edge times are noted before the edge so that every
+  // process woken by it sees them
+  initial begin
+    core_clk = 1'b0;
+    axil_clk = 1'b0;
+    forever begin
+      #3.333;
+      core_rise = $realtime;
+      cdc_inject_pkg::rise[0] = $realtime;
+      core_clk = 1'b1;
+      axil_clk = ~axil_clk;
+      #3.333;
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever #20 scan_clk = ~scan_clk;
+  end
+
+  // receive clocks, each edge placed from its own start phase so that the
+  // period does not drift with rounding
+  for (genvar lane = 0; lane < 4; lane++) begin : g_rx_clock
+    initial begin
+      real period;
+      real phase;
+      int unsigned edge_index;
+      rx_clk[lane] = 1'b0;
+      #0.001;
+      period = rx_period_ps * 0.001;
+      phase = 0.001 + $urandom_range(0, rx_period_ps - 1) * 0.001;
+      edge_index = 0;
+      #(phase - $realtime);
+      forever begin
+        cdc_inject_pkg::rise[lane + 1] = $realtime;
+        rx_clk[lane] = 1'b1;
+        #(period / 2.0);
+        rx_clk[lane] = 1'b0;
+        edge_index++;
+        #(phase + edge_index * period - $realtime);
+      end
+    end
+  end
+
+  // far ends
+  bit sending;
+  bit payload_enable;
+  logic [9:0] far_rx_data[4];
+  logic [3:0] far_rx_rst_n;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    cdc_far_end #(
+      .LANE (lane)
+    ) u_far_end (
+      .rx_clk         (rx_clk[lane]),
+      .tx_clk         (tx_clk[lane]),
+      .tx_data        (tx_data[lane]),
+      .sending        (sending),
+      .payload_enable (payload_enable),
+      .rx_data        (far_rx_data[lane]),
+      .rx_rst_n       (far_rx_rst_n[lane])
+    );
+
+    assign rx_data[lane] = far_rx_data[lane];
+    assign rx_rst_n[lane] = far_rx_rst_n[lane];
+  end
+
+  // hub ingress driver
+  bit traffic_on;
+  bit beat0_taken;
+  bit beat1_taken;
+  bit cell_accepted;
+  int unsigned hub_serial;
+  int port_interval[4];
+  logic [255:0] hub_cell;
+  int bubble;
+
+  initial begin
+    hub_in_valid = 1'b0;
+    hub_in_data = '0;
+    hub_in_port = '0;
+    hub_in_class = '0;
+    hub_in_last = 1'b0;
+    traffic_on = 0;
+    hub_serial = 0;
+    bubble = 0;
+    for (int p = 0; p < 4; p++) begin
+      port_interval[p] = 80;
+    end
+  end
+
+  // the hub takes a beat on the edge after both are seen
+  always @(posedge core_clk) begin
+    beat0_taken = 0;
+    beat1_taken = 0;
+    if (hub_in_valid && hub_in_ready) begin
+      if (!hub_in_last) begin
+        beat0_taken = 1;
+        cell_accepted = hub_in_port_ready[hub_in_port];
+      end else begin
+        beat1_taken = 1;
+        if (cell_accepted) begin
+          hub_expected[hub_in_port][hub_in_class].push_back(hub_cell);
+          hub_cells_taken++;
+        end else begin
+          hub_cells_dropped[hub_in_port]++;
+        end
+      end
+    end
+  end
+
+  // each port changes its offered load now and then, so that some NACKs
+  // meet a busy lane and others a free one
+  always @(negedge core_clk) begin
+    if ($urandom_range(0, 299) == 0) begin
+      automatic int p = $urandom_range(0, 3);
+      automatic int draw;
+      draw = $urandom_range(0, 3);
+      port_interval[p] = draw == 0 ? 1 : draw == 1 ? 20 : 80;
+    end
+
+    if (beat0_taken) begin
+      if ($urandom_range(0, 9) == 0) begin
+        hub_in_valid = 1'b0;
+        bubble = 1;
+      end else begin
+        hub_in_valid = 1'b1;
+        hub_in_last = 1'b1;
+        hub_in_data = hub_cell[255:128];
+      end
+    end else if (bubble != 0) begin
+      bubble = 0;
+      hub_in_valid = 1'b1;
+      hub_in_last = 1'b1;
+      hub_in_data = hub_cell[255:128];
+    end else if (beat1_taken || !hub_in_valid) begin
+      hub_in_valid = 1'b0;
+      hub_in_last = 1'b0;
+      if (traffic_on) begin
+        automatic int candidates[$];
+        for (int p = 0; p < 4; p++) begin
+          if (hub_in_port_ready[p] && $urandom_range(1, port_interval[p]) == 1) begin
+            candidates.push_back(p);
+          end
+        end
+        if (candidates.size() != 0) begin
+          automatic int p = candidates[$urandom_range(0, candidates.size() - 1)];
+          automatic int c = $urandom_range(0, CLASSES - 1);
+          for (int i = 0; i < 8; i++) begin
+            hub_cell[32 * i +: 32] = $urandom();
+          end
+          hub_cell[7:0] = 8'(p);
+          hub_cell[15:8] = 8'(c);
+          hub_cell[47:16] = hub_serial;
+          hub_serial++;
+          hub_in_valid = 1'b1;
+          hub_in_port = 2'(p);
+          hub_in_class = 4'(c);
+          hub_in_data = hub_cell[127:0];
+        end
+      end
+    end
+  end
+
+  // upstream monitor
+  logic [255:0] up_cell;
+  int up_beat;
+  logic [1:0] up_port;
+
+  initial begin
+    up_out_ready = 1'b0;
+    up_beat = 0;
+  end
+
+  always @(negedge core_clk) begin
+    up_out_ready = core_rst_n && $urandom_range(0, 99) < 85;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && up_out_valid && up_out_ready) begin
+      if (up_beat != 0 && up_out_port != up_port) begin
+        report_error($sformatf("upstream port changed from %0d to %0d inside a cell", up_port, up_out_port));
+      end
+      up_port = up_out_port;
+      up_cell[64 * up_beat +: 64] = up_out_data;
+      if (up_out_last != (up_beat == 3)) begin
+        report_error($sformatf("upstream last is %b on beat %0d", up_out_last, up_beat));
+      end
+      up_beat++;
+      if (up_out_last || up_beat == 4) begin
+        up_cell_done(up_port, up_cell);
+        up_beat = 0;
+      end
+    end
+  end
+
+  function automatic void up_cell_done(int lane, logic [255:0] payload);
+    up_cells_seen[lane]++;
+    while (up_expected[lane].size() != 0 && up_expected[lane][0].optional && up_expected[lane][0].payload != payload) begin
+      void'(up_expected[lane].pop_front());
+      up_optional_skipped[lane]++;
+    end
+    if (up_expected[lane].size() == 0) begin
+      report_error($sformatf("lane %0d: upstream cell (tag %h) not expected, lost order or duplicated", lane, payload[47:0]));
+      return;
+    end
+    if (up_expected[lane][0].payload != payload) begin
+      int found;
+      found = -1;
+      foreach (up_expected[lane][i]) begin
+        if (found < 0 && up_expected[lane][i].payload == payload) begin
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        report_error($sformatf("lane %0d: upstream cell (tag %h) not expected; next expected tag %h",
+                        lane, payload[47:0], up_expected[lane][0].payload[47:0]));
+        return;
+      end
+      report_error($sformatf("lane %0d: %0d upstream cells lost before tag %h", lane, found, payload[47:0]));
+      repeat (found) void'(up_expected[lane].pop_front());
+    end
+    void'(up_expected[lane].pop_front());
+  endfunction
+
+  // axi4-lite master
+  initial begin
+    s_axil_awvalid = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_bready = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_rready = 1'b0;
+  end
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data);
+    bit address_done;
+    bit data_done;
+    int wait_cycles;
+    address_done = 0;
+    data_done = 0;
+    wait_cycles = 0;
+    data = 'x;
+    @(negedge axil_clk);
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = address;
+    s_axil_rready = 1'b1;
+    while (!data_done) begin
+      @(posedge axil_clk);
+      if (s_axil_arvalid && s_axil_arready) begin
+        address_done = 1;
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        data = s_axil_rdata;
+        data_done = 1;
+      end
+      wait_cycles++;
+      if (wait_cycles > 200) begin
+        report_error($sformatf("AXI read of %h got no response", address));
+        data_done = 1;
+      end
+      @(negedge axil_clk);
+      if (address_done) begin
+        s_axil_arvalid = 1'b0;
+      end
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+  endtask
+
+  // shared register reads
+  logic [31:0] read_value;
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input string name);
+    axil_read(address, read_value);
+    if (read_value !== value) begin
+      report_error($sformatf("%s reads %0d, expected %0d", name, read_value, value));
+    end
+  endtask
+
+  // run
+  int unsigned cycle;
+  always @(posedge core_clk) begin
+    cycle++;
+  end
+
+  function automatic bit traffic_settled();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int c = 0; c < CLASS_SLOTS; c++) begin
+        if (hub_expected[lane][c].size() != 0) begin
+          return 0;
+        end
+      end
+      foreach (up_expected[lane][i]) begin
+        if (!up_expected[lane][i].optional) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  initial begin
+    int unsigned drain_start;
+    int unsigned hub_pending;
+    int unsigned up_pending;
+    int unsigned total_delivered;
+    int unsigned total_up;
+    int unsigned total_nacks;
+    int unsigned total_resends;
+    int unsigned total_drops;
+    logic [31:0] counters[4][8];
+    logic [7:0] check_bytes[];
+    bit passed;
+    string inject_text;
+
+    core_rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    sending = 0;
+    payload_enable = 0;
+    cycle = 0;
+    core_rise = 0.0;
+
+    check_bytes = new[9];
+    foreach (check_bytes[i]) begin
+      check_bytes[i] = 8'h31 + 8'(i);
+    end
+    if (crc32(check_bytes, 9) != 32'hCBF4_3926) begin
+      report_error("testbench CRC-32 does not give the check value of 123456789");
+    end
+
+    repeat (20) @(posedge core_clk);
+    @(negedge core_clk);
+    axil_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    repeat (40) @(posedge core_clk);
+
+    axil_read(12'h000, read_value);
+    if (read_value !== {24'h4C5201, 8'(CLASSES)}) begin
+      report_error($sformatf("ID reads %h, expected 4C5201%02h", read_value, CLASSES));
+    end
+
+    // traffic
+    sending = 1;
+    payload_enable = 1;
+    traffic_on = 1;
+    repeat (traffic_cycles) @(posedge core_clk);
+
+    // drain: the far ends keep acknowledging, with no new upstream payloads
+    traffic_on = 0;
+    payload_enable = 0;
+    drain_start = cycle;
+    while (!traffic_settled() && cycle - drain_start < drain_cycles) begin
+      @(posedge core_clk);
+    end
+    repeat (400) @(posedge core_clk);
+
+    hub_pending = 0;
+    up_pending = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int lane_up_pending;
+      lane_up_pending = 0;
+      for (int c = 0; c < CLASS_SLOTS; c++) begin
+        if (hub_expected[lane][c].size() != 0) begin
+          report_error($sformatf("lane %0d class %0d: %0d hub cells never delivered at the far end (first tag %h)",
+                          lane, c, hub_expected[lane][c].size(), hub_expected[lane][c][0][47:0]));
+          hub_pending += hub_expected[lane][c].size();
+        end
+      end
+      foreach (up_expected[lane][i]) begin
+        if (!up_expected[lane][i].optional) begin
+          lane_up_pending++;
+        end else begin
+          up_optional_skipped[lane]++;
+        end
+      end
+      if (lane_up_pending != 0) begin
+        report_error($sformatf("lane %0d: %0d received cells never sent upstream (first tag %h)",
+                               lane, lane_up_pending, up_expected[lane][0].payload[47:0]));
+      end
+      up_pending += lane_up_pending;
+    end
+
+    // counters
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_register(12'h010 + 12'(4 * lane), hub_cells_dropped[lane], $sformatf("HUB_DROPS[%0d]", lane));
+      expect_register(12'h020 + 12'(4 * lane), 0, $sformatf("UP_DROPS[%0d]", lane));
+      for (int k = 0; k < 8; k++) begin
+        axil_read(12'h100 * 12'(lane + 1) + 12'h080 + 12'(4 * k), counters[lane][k]);
+      end
+      if (counters[lane][7] !== up_cells_seen[lane]) begin
+        report_error($sformatf("lane %0d: UP_CELLS reads %0d, %0d cells seen upstream", lane, counters[lane][7], up_cells_seen[lane]));
+      end
+      if (!lane_reset && counters[lane][3] !== 0) begin
+        report_error($sformatf("lane %0d: CRC_ERRORS reads %0d with no corrupted cell sent", lane, counters[lane][3]));
+      end
+      if (counters[lane][0] !== tx_cells_seen[lane]) begin
+        report_error($sformatf("lane %0d: CELLS_SENT reads %0d, %0d cells seen on the lane", lane, counters[lane][0], tx_cells_seen[lane]));
+      end
+      if (counters[lane][1] !== resends_seen[lane]) begin
+        report_error($sformatf("lane %0d: RESENDS reads %0d, %0d resends seen on the lane", lane, counters[lane][1], resends_seen[lane]));
+      end
+      if (counters[lane][4] > nacks_sent[lane]) begin
+        report_error($sformatf("lane %0d: NACKS reads %0d, only %0d sent", lane, counters[lane][4], nacks_sent[lane]));
+      end
+    end
+
+    // figures
+    total_delivered = 0;
+    total_up = 0;
+    total_nacks = 0;
+    total_resends = 0;
+    total_drops = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      total_delivered += hub_cells_delivered[lane];
+      total_up += up_cells_seen[lane];
+      total_nacks += nacks_sent[lane];
+      total_resends += resends_seen[lane];
+      total_drops += far_drops[lane];
+      $display("CDC LANE %0d: hub cells delivered %0d, upstream cells %0d of %0d sent (%0d near a lane reset not seen), NACKs %0d, resends %0d, far-end drops %0d, CRC_ERRORS %0d, NACKS %0d, synchronizer inputs rx to core %0d, core to rx %0d",
+               lane, hub_cells_delivered[lane], up_cells_seen[lane], up_cells_sent[lane], up_optional_skipped[lane],
+               nacks_sent[lane], resends_seen[lane], far_drops[lane], counters[lane][3], counters[lane][4],
+               cdc_inject_pkg::crossings[lane + 1][0], cdc_inject_pkg::crossings[0][lane + 1]);
+    end
+
+    if (total_resends == 0 || latency_free_samples < min_latency_samples) begin
+      report_error($sformatf("too few resends to measure latency (%0d resends, %0d lane-free samples, %0d needed)",
+                      total_resends, latency_free_samples, min_latency_samples));
+    end
+    if (lane_reset && lane_resets_done != 4) begin
+      report_error($sformatf("%0d of 4 lane resets made", lane_resets_done));
+    end
+    if (total_up == 0 || total_delivered == 0) begin
+      report_error("no traffic went through");
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (cdc_inject_pkg::crossings[lane + 1][0] == 0) begin
+        report_error($sformatf("lane %0d: no synchronizer input launched by rx_clk_%0d and sampled by core_clk", lane, lane));
+      end
+      if (cdc_inject_pkg::crossings[0][lane + 1] == 0) begin
+        report_error($sformatf("lane %0d: no synchronizer input launched by core_clk and sampled by rx_clk_%0d", lane, lane));
+      end
+    end
+    if (inject && cdc_inject_pkg::late_samples == 0) begin
+      report_error("injection on, but no synchronizer ever sampled a delayed value");
+    end
+    if (!inject && cdc_inject_pkg::delayed_transitions != 0) begin
+      report_error("injection off, but transitions were delayed");
+    end
+
+    passed = errors == 0;
+    inject_text = inject ? "on" : "off";
+    $display("CDC %s run=%s rx_period=%0.3fns inject=%s hub_cells=%0d/%0d upstream_cells=%0d nacks=%0d resends=%0d retransmit_latency_max=%0.2f cycles (limit %0d, %0d lane-free samples; busy lane max %0.2f over %0d) delayed_transitions=%0d late_samples=%0d errors=%0d",
+             passed ? "PASS" : "FAIL", run_name, rx_period_ps / 1000.0, inject_text,
+             total_delivered, hub_cells_taken, total_up, total_nacks, total_resends,
+             latency_free_max, LATENCY_LIMIT, latency_free_samples, latency_busy_max, latency_busy_samples,
+             cdc_inject_pkg::delayed_transitions, cdc_inject_pkg::late_samples, errors);
+    $finish;
+  end
+
+endmodule

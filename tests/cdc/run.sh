@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+# Clock-domain-crossing testbench: one build with the injecting synchronizer
+# models, then five runs. Exits non-zero on any build error, crash, time-out,
+# missing result line or failed check.
+set -u -o pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+
+work=build/cdc
+mkdir -p "$work"
+
+kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+seed_base=${CDC_SEED:-1}
+
+# sources: the RTL less the two wrappers that the models replace
+rtl_packages=$(ls rtl/*_pkg.sv)
+rtl_modules=$(ls rtl/*.sv | grep -v '_pkg\.sv$' | grep -v -e '/llr_sync\.sv$' -e '/llr_reset_sync\.sv$')
+bench="tests/cdc/cdc_inject_pkg.sv tests/cdc/cdc_score_pkg.sv
+  tests/cdc/cdc_inject_bit.sv tests/cdc/llr_sync.sv tests/cdc/llr_reset_sync.sv
+  tests/cdc/cdc_far_end.sv tests/cdc/cdc_tb.sv"
+macros="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+  $kit/sg13g2_stdcell/verilog/sg13g2_udp.v
+  $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+
+for file in $rtl_packages $rtl_modules $bench $macros; do
+  [ -f "$file" ] || { echo "CDC build FAIL: missing $file"; exit 1; }
+done
+
+# build
+rm -rf "$work/obj"
+echo "building $work/obj/cdc_sim"
+if ! timeout 600 verilator --binary --timing -j 2 \
+    --timescale 1ns/1ps --no-sched-zero-delay \
+    +define+FUNCTIONAL \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+    --top-module cdc_tb --Mdir "$work/obj" -o cdc_sim \
+    $bench $rtl_packages $rtl_modules $macros > "$work/build.log" 2>&1; then
+  grep -m 20 -e '%Error' "$work/build.log"
+  echo "CDC build FAIL: see $work/build.log"
+  exit 1
+fi
+[ -x "$work/obj/cdc_sim" ] || { echo "CDC build FAIL: no executable"; exit 1; }
+
+# runs: name, then plusargs
+runs=(
+  "plus_300ppm +rx_period_ps=6664"
+  "minus_300ppm +rx_period_ps=6668"
+  "rx_133mhz +rx_period_ps=7519"
+  "inject_off +rx_period_ps=6664 +cdc_inject_off"
+  "lane_reset +rx_period_ps=6664 +lane_reset"
+)
+
+run_one() {
+  local index=$1
+  local name=${2%% *}
+  local plusargs=${2#* }
+  local log="$work/$name.log"
+  timeout 240 "$work/obj/cdc_sim" +run="$name" +verilator+seed+$((seed_base + index)) $plusargs > "$log" 2>&1
+  echo $? > "$work/$name.status"
+}
+
+# two runs at a time, each on one thread
+rm -f "$work"/*.status
+index=0
+for run in "${runs[@]}"; do
+  run_one $index "$run" &
+  index=$((index + 1))
+  if [ $((index % 2)) -eq 0 ]; then
+    wait
+  fi
+done
+wait
+
+passed=0
+failed=0
+for run in "${runs[@]}"; do
+  name=${run%% *}
+  log="$work/$name.log"
+  status=$(cat "$work/$name.status" 2>/dev/null || echo missing)
+  result=$(grep -E '^CDC (PASS|FAIL) ' "$log" | tail -n 1)
+  grep -E '^CDC (ERROR|NOTE)' "$log" | head -n 12
+  if [ "$status" = 0 ] && [ "$(grep -c -E '^CDC (PASS|FAIL) ' "$log")" = 1 ] && [[ "$result" == "CDC PASS "* ]]; then
+    echo "$result"
+    passed=$((passed + 1))
+  elif [[ "$result" == "CDC FAIL "* ]] && [ "$status" = 0 ]; then
+    echo "$result"
+    failed=$((failed + 1))
+  else
+    echo "CDC FAIL run=$name exit status $status (124 is the time-out), result line: ${result:-none}, log $log"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
