@@ -38,7 +38,7 @@ module llr_rx_framer (
 
   logic        cell_open;
   logic [5:0]  byte_index;
-  logic [23:0] header_low;
+  logic [7:0]  header_first;
   logic [31:0] crc;
   logic        crc_match;
   logic        byte_matches;
@@ -73,24 +73,27 @@ module llr_rx_framer (
   end
 
   // header
+  // byte 0 is held aside because a start can cut the previous cell, whose
+  // fields must hold through its cell_end in the next cycle, and bytes 1 to
+  // 3 go straight into the fields
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      header_low <= '0;
-      header     <= '0;
-      hdr_valid  <= 1'b0;
+      header_first <= '0;
+      header       <= '0;
+      hdr_valid    <= 1'b0;
     end else begin
       hdr_valid <= take_byte & byte_index == HEADER_LAST;
       if (entry_start) begin
-        header_low[7:0] <= entry_byte;
+        header_first <= entry_byte;
       end
       if (take_byte & byte_index == 6'd1) begin
-        header_low[15:8] <= entry_byte;
+        header[15:0] <= {entry_byte, header_first};
       end
       if (take_byte & byte_index == 6'd2) begin
-        header_low[23:16] <= entry_byte;
+        header[23:16] <= entry_byte;
       end
       if (take_byte & byte_index == HEADER_LAST) begin
-        header <= {entry_byte, header_low};
+        header[31:24] <= entry_byte;
       end
     end
   end
