@@ -199,7 +199,8 @@ module tb;
     end
   endtask
 
-  // mixed traffic: good cells, bad crc, cuts by an idle and by a start
+  // mixed traffic: good cells, bad crc, cuts by an idle and by a start, and
+  // cells followed by stray bytes, which the lane drops up to the next start
   task automatic traffic(input int count, input int error_percent, input bit min_gap_only);
     logic [7:0] cell_bytes [40];
     int         kind;
@@ -209,7 +210,7 @@ module tb;
     cut_by_start = 1'b0;
     for (int n = 0; n < count; n++) begin
       build_cell(1'($urandom()), cell_bytes);
-      kind = $urandom_range(99, 0) < error_percent ? $urandom_range(3, 1) : 0;
+      kind = $urandom_range(99, 0) < error_percent ? $urandom_range(4, 1) : 0;
       if (n == count - 1 && kind == 3) begin
         kind = 2;
       end
@@ -224,10 +225,17 @@ module tb;
           expect_cell(cell_bytes, 40, 1'b0);
           drive_bytes(cell_bytes, 0, 39, 1'b1);
         end
-        default: begin
+        2, 3: begin
           length = $urandom_range(39, 1);
           expect_cell(cell_bytes, length, 1'b0);
           drive_bytes(cell_bytes, 0, length - 1, 1'b0);
+        end
+        default: begin
+          expect_cell(cell_bytes, 40, 1'b1);
+          drive_bytes(cell_bytes, 0, 39, 1'b1);
+          repeat ($urandom_range(12, 1)) begin
+            drive_symbol({2'b10, 8'($urandom())}, 1'b0);
+          end
         end
       endcase
       cut_by_start = kind == 3;
