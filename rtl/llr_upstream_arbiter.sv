@@ -41,11 +41,13 @@ module llr_upstream_arbiter (
 
   // round robin over the lanes, starting after the lane served last
   always_comb begin
+    logic [1:0] candidate;
     any_waiting = |cell_waiting;
     next_lane   = last_served;
     for (int step = 4; step >= 1; step--) begin
-      if (cell_waiting[2'(int'(last_served) + step)]) begin
-        next_lane = 2'(int'(last_served) + step);
+      candidate = last_served + 2'(step);
+      if (cell_waiting[candidate]) begin
+        next_lane = candidate;
       end
     end
   end

@@ -50,6 +50,10 @@ module llr_port
   int           protocol_errors = 0;
   longint       cycle = 0;
   logic [127:0] first_beat;
+  logic [NUM_CLASSES-1:0] want_history [16384];
+  logic [13:0]            history_index;
+
+  assign history_index = cycle[13:0];
   logic         in_cell = 1'b0;
 
   // upstream requests: cells queued by the testbench, sent with a fixed beat gap
@@ -96,6 +100,7 @@ module llr_port
     end else begin
       cycle <= cycle + 1;
       cell_want <= want_mask;
+      want_history[history_index] <= cell_want;
       {event_up_cell, event_sync, event_ack, event_nack, event_crc_error, event_expired, event_resent, event_sent} <= event_drive;
 
       // cell bus
