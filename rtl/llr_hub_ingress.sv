@@ -25,11 +25,14 @@ module llr_hub_ingress
   localparam int CREDIT_BITS = $clog2(SHARE_CELLS + 1);
 
   logic                   take;
-  logic                   first;
-  logic [1:0]             port;
-  logic                   class_valid;
-  logic                   drop_first;
   logic                   expect_second;
+  logic                   taken_q;
+  logic                   first_q;
+  logic [1:0]             port_q;
+  logic [3:0]             class_q;
+  logic [3:0]             ready_seen_q;
+  logic                   drop_first;
+  logic                   drop;
   logic                   cell_drop;
   logic [1:0]             cell_port;
   logic [3:0]             cell_class;
@@ -37,53 +40,60 @@ module llr_hub_ingress
   logic [CREDIT_BITS-1:0] credits [4];
 
   assign hub_in_ready = rst_n;
+  assign take         = hub_in_valid & hub_in_ready;
 
-  assign take        = hub_in_valid & hub_in_ready;
-  assign first       = ~expect_second;
-  assign port        = first ? hub_in_port : cell_port;
-  assign class_valid = (hub_in_class < 4'(NUM_CLASSES));
-  assign drop_first  = ~hub_in_port_ready[hub_in_port] | ~class_valid;
-
-  // cell framing
+  // beat register at the pins
+  // the cell framing counts beats, two a cell, so hub_in_last is not needed
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_second <= 1'b0;
-      cell_drop     <= 1'b0;
-      cell_port     <= '0;
-      cell_class    <= '0;
-    end else if (take) begin
-      expect_second <= first;
-      if (first) begin
-        cell_drop  <= drop_first;
-        cell_port  <= hub_in_port;
-        cell_class <= hub_in_class;
-      end
-    end
-  end
-
-  // beat register at the pins
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beat_valid  <= 1'b0;
-      beat_second <= 1'b0;
-      beat_port   <= '0;
-      beat_class  <= '0;
-      hub_drop    <= '0;
+      taken_q       <= 1'b0;
+      first_q       <= 1'b0;
+      port_q        <= '0;
+      class_q       <= '0;
+      ready_seen_q  <= '0;
     end else begin
-      beat_valid  <= take & (first ? ~drop_first : ~cell_drop);
-      beat_second <= ~first;
-      beat_port   <= port;
-      beat_class  <= first ? hub_in_class : cell_class;
-      hub_drop    <= '0;
-      if (take && first && drop_first) begin
-        hub_drop[hub_in_port] <= 1'b1;
+      if (take) begin
+        expect_second <= ~expect_second;
       end
+      taken_q      <= take;
+      first_q      <= ~expect_second;
+      port_q       <= hub_in_port;
+      class_q      <= hub_in_class;
+      ready_seen_q <= hub_in_port_ready;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
       beat_data <= hub_in_data;
+    end
+  end
+
+  // a first beat is dropped when its share was not ready as the hub saw it or
+  // its class is out of range, and the second beat follows the first
+  assign drop_first = ~ready_seen_q[port_q] | (class_q >= 4'(NUM_CLASSES));
+  assign drop       = first_q ? drop_first : cell_drop;
+
+  assign beat_valid  = taken_q & ~drop;
+  assign beat_second = ~first_q;
+  assign beat_port   = first_q ? port_q : cell_port;
+  assign beat_class  = first_q ? class_q : cell_class;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_drop  <= 1'b0;
+      cell_port  <= '0;
+      cell_class <= '0;
+      hub_drop   <= '0;
+    end else begin
+      hub_drop <= '0;
+      if (taken_q && first_q) begin
+        cell_drop  <= drop_first;
+        cell_port  <= port_q;
+        cell_class <= class_q;
+        hub_drop[port_q] <= drop_first;
+      end
     end
   end
 
@@ -103,7 +113,7 @@ module llr_hub_ingress
     logic spend;
     logic [CREDIT_BITS-1:0] credits_next;
 
-    assign spend = take & first & ~drop_first & (hub_in_port == 2'(index));
+    assign spend = beat_valid & first_q & (port_q == 2'(index));
     assign credits_next = credits[index] - CREDIT_BITS'(spend) + CREDIT_BITS'(credit_return_q[index]);
 
     always_ff @(posedge clk or negedge rst_n) begin
