@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module cdc_far_end #(
   parameter int LANE = 0
 ) (
@@ -127,7 +129,7 @@ module cdc_far_end #(
         end
       end
       if (found < 0) begin
-        report_error($sformatf("lane %0d class %0d: delivered cell (tag %h) is not pending; expected tag %h",
+        report_error($sformatf("lane %0d class %0d: delivered cell (tag %h) is a duplicate or was never sent; expected tag %h",
                         LANE, class_id, payload[47:0], hub_expected[LANE][class_id][0][47:0]));
         return;
       end

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module cdc_inject_bit #(
   parameter bit ASSERT_AT_ONCE = 1'b0
 ) (

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package cdc_inject_pkg;
 
   // every injected delay is a fraction of this, whichever clock samples the bit

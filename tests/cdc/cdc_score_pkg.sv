@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package cdc_score_pkg;
 
   localparam int LANES = 4;

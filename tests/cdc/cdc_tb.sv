@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module cdc_tb;
 
   import cdc_score_pkg::*;

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module llr_reset_sync #(
   parameter bit SYNC_ASSERT = 1'b0
 ) (

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module llr_sync #(
   parameter int WIDTH = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
