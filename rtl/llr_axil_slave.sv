@@ -46,10 +46,9 @@ module llr_axil_slave (
   logic       complete;
 
   // channel readies
-  // every state term is a flop; the reset terms hold the readies low while
-  // either side is in reset
-  assign accepting = rst_n & clear_n & core_seen_n & ~request_valid & ~request_done &
-                     ~s_axil_bvalid & ~s_axil_rvalid;
+  // only axil_clk flops and the reset synchronizers feed the readies, so the
+  // output budget is met; the core's done flag gates the launch instead
+  assign accepting = rst_n & clear_n & core_seen_n & ~request_valid & ~s_axil_bvalid & ~s_axil_rvalid;
   assign s_axil_awready = accepting & ~address_held & ~read_held;
   assign s_axil_wready  = accepting & ~data_held & ~read_held;
   assign s_axil_arready = accepting & ~read_held;
