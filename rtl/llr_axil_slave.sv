@@ -49,8 +49,11 @@ module llr_axil_slave (
   // only axil_clk flops and the reset synchronizers feed the readies, so the
   // output budget is met; the core's done flag gates the launch instead
   assign accepting = rst_n & clear_n & core_seen_n & ~request_valid & ~s_axil_bvalid & ~s_axil_rvalid;
+  // a held read may launch and take the request address, so no write address
+  // is taken behind it; write data is always taken, or a held write address
+  // and a held read would wait on each other
   assign s_axil_awready = accepting & ~address_held & ~read_held;
-  assign s_axil_wready  = accepting & ~data_held & ~read_held;
+  assign s_axil_wready  = accepting & ~data_held;
   assign s_axil_arready = accepting & ~read_held;
 
   assign aw_take = s_axil_awvalid & s_axil_awready;

@@ -640,6 +640,71 @@ task automatic test_axil_same_cycle();
   axil_write(12'h000, 32'h0, 4'b1111);
   axil_read(12'h000, value);
   check_equal("ID after a write", value, {24'h4C5201, 8'(NUM_CLASSES)});
+
+  // address and data in separate cycles, either first, with a read offered
+  // between them: the read may go first, the write must land once
+  for (int order = 0; order < 2; order++) begin
+    int waited;
+    bit have_b;
+    bit have_r;
+    logic [31:0] read_value;
+    @(negedge axil_clk);
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    if (order == 0) begin
+      s_axil_awvalid = 1'b1;
+      s_axil_awaddr  = 12'h004;
+    end else begin
+      s_axil_wvalid = 1'b1;
+      s_axil_wdata  = 32'h0BAD_CAFE + order;
+      s_axil_wstrb  = 4'b1111;
+    end
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr  = 12'h000;
+    repeat (3) begin
+      @(posedge axil_clk);
+      if (s_axil_awready) s_axil_awvalid <= 1'b0;
+      if (s_axil_wready) s_axil_wvalid <= 1'b0;
+      if (s_axil_arready) s_axil_arvalid <= 1'b0;
+      #1;
+    end
+    @(negedge axil_clk);
+    if (order == 0) begin
+      s_axil_wvalid = 1'b1;
+      s_axil_wdata  = 32'h0BAD_CAFE + order;
+      s_axil_wstrb  = 4'b1111;
+    end else begin
+      s_axil_awvalid = 1'b1;
+      s_axil_awaddr  = 12'h004;
+    end
+    have_b = 0;
+    have_r = 0;
+    waited = 0;
+    while ((!have_b || !have_r) && waited < 100) begin
+      @(posedge axil_clk);
+      if (s_axil_awready) s_axil_awvalid <= 1'b0;
+      if (s_axil_wready) s_axil_wvalid <= 1'b0;
+      if (s_axil_arready) s_axil_arvalid <= 1'b0;
+      if (s_axil_bvalid) have_b = 1;
+      if (s_axil_rvalid) begin
+        have_r = 1;
+        read_value = s_axil_rdata;
+      end
+      waited++;
+      #1;
+    end
+    if (!have_b || !have_r) fail($sformatf("split write with a read (order %0d) did not complete", order));
+    check_equal("ID read between a split write", read_value, {24'h4C5201, 8'(NUM_CLASSES)});
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    s_axil_arvalid = 1'b0;
+    @(posedge axil_clk);
+    #1;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    axil_read(12'h004, value);
+    check_equal("SCRATCH after a split write", value, 32'h0BAD_CAFE + order);
+  end
 endtask
 
 // COMMAND and clear-on-write act once, whichever axil phase
@@ -800,6 +865,23 @@ task automatic test_axil_reset();
   core_cycles(6);
   axil_read(12'h004, value);
   check_equal("SCRATCH after the core reset", value, 0);
+
+  // a port register read in flight over a core reset is answered after it
+  axil_write(12'h004, 32'h4444_4444, 4'b1111);
+  fork
+    axil_read(12'h118, value);
+    begin
+      @(posedge dut.u_cfg_bridge.access_valid);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      core_cycles(5);
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+    end
+  join
+  check_equal("port register read over a core reset", value, 0);
+  axil_read(12'h004, value);
+  check_equal("SCRATCH after a core reset in mid-access", value, 0);
 endtask
 
 task automatic run_test(input string name);
