@@ -10,7 +10,7 @@ set target_utilization 0.62
 set growth 1.175
 set port_channel 40.0
 set south_gap 3.78
-set least_band 80.0
+set least_band 120.0
 set core_margin {0 0 0 0}
 
 # hub column: three facing pairs of two-port SRAMs, bottom to top

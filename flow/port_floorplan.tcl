@@ -31,6 +31,8 @@ foreach bank $banks y $bank_y orient {MX R0 MX R0} {
   $bank setPlacementStatus FIRM
 }
 cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
+set read_channel $bank_channel
+source flow/read_registers.tcl
 
 # keep-outs: the channel mouths stay clear for the wires of the bank pins
 # partial blockages act as full ones in global placement here, so the channels

@@ -26,8 +26,12 @@ foreach inst [instances_of [dict keys $scan_twin]] {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block $twin $name]
+  if {$group ne "NULL"} {
+    $group addInst $flop
+  }
   foreach {pin net} $connections {
     [$flop findITerm $pin] connect $net
   }

@@ -77,6 +77,8 @@ foreach pair $pairs {
   set pair_y [expr {$pair_y + 2 * $sram_height + $hub_pair_channel + $hub_pair_gap}]
 }
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+set read_channel $hub_pair_channel
+source flow/read_registers.tcl
 
 # side lanes of the hub column are kept for the wires that cross the stack
 set stack_bottom [expr {$band_y - $stack_height}]

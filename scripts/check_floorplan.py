@@ -279,6 +279,25 @@ def main():
         west = [name for name in rest if pins[name][1] and pins[name][1][0] < 1.0 and pins[name][1][1] >= band_bottom]
         check.expect(len(west) == len(rest), "other pins on the west edge of the band", f"{len(west)} of {len(rest)}")
 
+    # read registers in the channel beside the pins of their SRAM
+    srams = [name for name in macros if components[name][0] in tcl_list(settings["sram_macros"])]
+    channel = float(settings.get("bank_channel", settings.get("hub_pair_channel", "80")))
+    far, count = [], 0
+    for net, members in nets.items():
+        sources = [instance for instance, pin in members if instance in srams and "DOUT" in pin]
+        if not sources:
+            continue
+        sram_box = box(sources[0])
+        edge = sram_box[3] if components[sources[0]][3] == "FS" else sram_box[1]
+        for instance, pin in members:
+            if pin == "D" and components.get(instance, ("",))[0] in SCAN_FLOPS:
+                count += 1
+                register = box(instance)
+                centre_y = (register[1] + register[3]) / 2
+                if abs(centre_y - edge) > channel / 2 or register[0] < sram_box[0] - 1 or register[2] > sram_box[2] + 1:
+                    far.append(instance)
+    check.expect(count > 0 and not far, "read registers beside their SRAM", f"{count - len(far)} of {count} within {channel / 2:.0f} um of the pin edge")
+
     # routing layers: settings against the locked limits, pins within them
     routing = settings["routing_layers"].split("-")
     top_layer = limits["routing"]["top_layer"]
