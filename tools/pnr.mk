@@ -10,8 +10,8 @@ PNR_NETLIST_llr_port ?= build/llr_port/synth.v
 PNR_NETLIST_marinduque_llr ?= build/marinduque_llr/synth.v
 PNR_SDC_llr_port ?= constraints/llr_port.func.sdc
 PNR_SDC_marinduque_llr ?= constraints/marinduque_llr.func.sdc
-PNR_FLOORPLAN_llr_port := flow/port_floorplan.tcl
-PNR_FLOORPLAN_marinduque_llr := flow/top_floorplan.tcl
+PNR_FLOORPLAN_llr_port := flow/port_floorplan.tcl flow/read_registers.tcl
+PNR_FLOORPLAN_marinduque_llr := flow/top_floorplan.tcl flow/read_registers.tcl
 PNR_BLOCK_VIEWS_marinduque_llr := $(foreach corner,slow typ fast,$(PNR_OUT)/llr_port/abstract_$(corner).lib) $(PNR_OUT)/llr_port/abstract.lef
 PNR_ENV_llr_port = NETLIST=$(PNR_NETLIST_llr_port) SDC=$(PNR_SDC_llr_port)
 PNR_ENV_marinduque_llr = NETLIST=$(PNR_NETLIST_marinduque_llr) SDC=$(PNR_SDC_marinduque_llr) BLOCK_DIR=$(PNR_OUT)
