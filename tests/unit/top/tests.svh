@@ -884,6 +884,128 @@ task automatic test_axil_reset();
   check_equal("SCRATCH after a core reset in mid-access", value, 0);
 endtask
 
+
+// random channel timing and strobes against a register model
+task automatic axil_random_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe);
+  int address_delay;
+  int data_delay;
+  int response_delay;
+  int waited;
+  address_delay  = $urandom_range(0, 3);
+  data_delay     = $urandom_range(0, 3);
+  response_delay = $urandom_range(0, 3);
+  fork
+    begin
+      repeat (address_delay) @(negedge axil_clk);
+      @(negedge axil_clk);
+      s_axil_awvalid = 1'b1;
+      s_axil_awaddr  = addr;
+      do @(posedge axil_clk); while (!s_axil_awready);
+      #1;
+      s_axil_awvalid = 1'b0;
+    end
+    begin
+      repeat (data_delay) @(negedge axil_clk);
+      @(negedge axil_clk);
+      s_axil_wvalid = 1'b1;
+      s_axil_wdata  = data;
+      s_axil_wstrb  = strobe;
+      do @(posedge axil_clk); while (!s_axil_wready);
+      #1;
+      s_axil_wvalid = 1'b0;
+    end
+  join
+  waited = 0;
+  while (!s_axil_bvalid && waited < 100) begin
+    @(posedge axil_clk);
+    #1;
+    waited++;
+  end
+  if (!s_axil_bvalid) fail("no write response");
+  repeat (response_delay) begin
+    @(posedge axil_clk);
+    #1;
+    if (!s_axil_bvalid) fail("write response dropped before bready");
+  end
+  @(negedge axil_clk);
+  s_axil_bready = 1'b1;
+  @(posedge axil_clk);
+  #1;
+  s_axil_bready = 1'b0;
+  if (s_axil_bvalid) fail("write response held after bready");
+endtask
+
+task automatic axil_random_read(input logic [11:0] addr, output logic [31:0] data);
+  int response_delay;
+  int waited;
+  logic [31:0] first_seen;
+  response_delay = $urandom_range(0, 3);
+  repeat ($urandom_range(0, 2)) @(negedge axil_clk);
+  @(negedge axil_clk);
+  s_axil_arvalid = 1'b1;
+  s_axil_araddr  = addr;
+  do @(posedge axil_clk); while (!s_axil_arready);
+  #1;
+  s_axil_arvalid = 1'b0;
+  waited = 0;
+  while (!s_axil_rvalid && waited < 100) begin
+    @(posedge axil_clk);
+    #1;
+    waited++;
+  end
+  if (!s_axil_rvalid) fail("no read response");
+  first_seen = s_axil_rdata;
+  repeat (response_delay) begin
+    @(posedge axil_clk);
+    #1;
+    if (!s_axil_rvalid || s_axil_rdata !== first_seen) fail("read response changed before rready");
+  end
+  data = s_axil_rdata;
+  @(negedge axil_clk);
+  s_axil_rready = 1'b1;
+  @(posedge axil_clk);
+  #1;
+  s_axil_rready = 1'b0;
+endtask
+
+task automatic test_axil_random();
+  logic [31:0] scratch_model;
+  logic [31:0] port_model [4][32];
+  logic [31:0] value;
+  reset_all(0);
+  scratch_model = 0;
+  for (int port = 0; port < 4; port++) begin
+    for (int word = 0; word < 32; word++) port_model[port][word] = 0;
+  end
+  for (int number = 0; number < 300; number++) begin
+    int port;
+    int word;
+    bit to_port;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    logic [31:0] mask;
+    to_port = $urandom_range(0, 3) != 0;
+    port = $urandom_range(0, 3);
+    word = $urandom_range(0, 31);
+    addr = to_port ? 12'(256 * (port + 1) + 4 * word) : 12'h004;
+    data = $urandom();
+    strobe = $urandom();
+    for (int index = 0; index < 4; index++) mask[8*index +: 8] = {8{strobe[index]}};
+    if ($urandom_range(0, 1)) begin
+      axil_random_write(addr, data, strobe);
+      if (to_port) begin
+        port_model[port][word] = (port_model[port][word] & ~mask) | (data & mask);
+      end else begin
+        scratch_model = (scratch_model & ~mask) | (data & mask);
+      end
+    end else begin
+      axil_random_read(addr, value);
+      check_equal($sformatf("read of 0x%03h", addr), value, to_port ? port_model[port][word] : scratch_model);
+    end
+  end
+endtask
+
 task automatic run_test(input string name);
   case (name)
     "share_full":      test_share_full();
@@ -895,6 +1017,7 @@ task automatic run_test(input string name);
     "command_phase_0": test_command_phases(0);
     "command_phase_1": test_command_phases(1);
     "axil_reset":      test_axil_reset();
+    "axil_random":     test_axil_random();
     default:           fail($sformatf("unknown test %s", name));
   endcase
 endtask
