@@ -24,17 +24,18 @@ def main():
 
     standard = lambda name: name.startswith("sg13g2_")
     cells, area = total(lambda name: True)
-    macros, macro_area = total(lambda name: not standard(name))
+    macros, macro_area = total(lambda name: not standard(name) and counts[name][1] > 0)
+    blocks, _ = total(lambda name: not standard(name) and counts[name][1] == 0)
     buffers, _ = total(lambda name: bool(BUFFERS.match(name)))
     ties, _ = total(lambda name: bool(TIES.match(name)))
     flops, flop_area = total(lambda name: bool(FLOPS.match(name)))
     latches, _ = total(lambda name: bool(LATCHES.match(name)))
     gates, _ = total(lambda name: bool(GATES.match(name)))
-    logic = cells - macros - buffers - ties
+    logic = cells - macros - blocks - buffers - ties
 
     rows = [
         ("level", level),
-        ("cells", cells - macros),
+        ("cells", cells - macros - blocks),
         ("logic_cells", logic),
         ("buffers", buffers),
         ("ties", ties),
@@ -42,6 +43,7 @@ def main():
         ("latches", latches),
         ("clock_gates", gates),
         ("macros", macros),
+        ("black_boxes", blocks),
         ("cell_area_um2", f"{area - macro_area:.1f}"),
         ("flop_area_um2", f"{flop_area:.1f}"),
         ("macro_area_um2", f"{macro_area:.1f}"),

@@ -15,7 +15,7 @@ define eqcheck_level
 eqcheck-$(1): build/$(1)/synth.v
 	@dir=$$$$(realpath build)/$(1)/eqcheck; rm -rf $$$$dir; mkdir -p $$$$dir/in || exit 1; \
 	gatesyn ref --top $(1) --lib $(EQ_CELL_LIB) $(foreach lib,$(EQ_SRAM_LIBS),--lib $(lib)) $(EQ_BOXES_$(1)) \
-	  --findings $$$$dir/in/ref.findings -o $$$$dir/in/ref.v $$(SYNTH_FILES_$(1)) > $$$$dir/ref.log 2>&1 \
+	  --findings $$$$dir/in/ref.findings -o $$$$dir/in/ref.v $$(addprefix build/$(1)/sources/,$$(SYNTH_FILES_$(1))) > $$$$dir/ref.log 2>&1 \
 	  || { tail -20 $$$$dir/ref.log; exit 1; }; \
 	cp build/$(1)/synth.v $$$$dir/in/net.v && cp -r build/$(1)/stages $$$$dir/in/stages || exit 1; \
 	{ echo "input_paths:"; \

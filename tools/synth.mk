@@ -9,9 +9,14 @@ design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json; import sys
 define synth_level
 SYNTH_FILES_$(1) = $$(call design_files,$(SYNTH_DESIGN_$(1)))
 
+# the sources are copied first, so that the equivalence check reads the same
+# text although the working tree may change meanwhile
 build/$(1)/synth.v: tools/synth.tcl constraints/$(1).func.sdc $(SYNTH_DESIGN_$(1)) $$(SYNTH_FILES_$(1))
-	@mkdir -p $$(@D)
-	gatesyn --run-record $$(@D)/synth.run.json tools/synth.tcl $(1) $$(@D) $$(SYNTH_FILES_$(1)) \
+	@rm -rf $$(@D)/sources && mkdir -p $$(@D)/sources
+	cp --parents $$(SYNTH_FILES_$(1)) $$(@D)/sources/
+	git rev-parse HEAD > $$(@D)/sources/commit.txt
+	git status --porcelain -- $$(SYNTH_FILES_$(1)) >> $$(@D)/sources/commit.txt
+	gatesyn --run-record $$(@D)/synth.run.json tools/synth.tcl $(1) $$(@D) $$(addprefix $$(@D)/sources/,$$(SYNTH_FILES_$(1))) \
 	  > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $$(@D)/synth.log
 
