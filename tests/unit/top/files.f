@@ -22,3 +22,5 @@ rtl/llr_cfg_bridge.sv
 rtl/llr_regfile.sv
 rtl/marinduque_llr.sv
 tests/unit/top/llr_port_model.sv
++incdir+tests/unit/top
+tests/unit/top/tb.sv
