@@ -5,6 +5,7 @@ all: synth eqcheck
 
 include tools/synth.mk
 include tools/eqcheck.mk
+include tools/sim.mk
 -include tools/pnr.mk
 
 model:
