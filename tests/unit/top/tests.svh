@@ -366,6 +366,7 @@ endtask
 task automatic test_upstream();
   logic [31:0] value;
   int total [4];
+  int gap;
   reset_all(0);
 
   // a full lane: sixteen cells kept, the rest refused and counted
@@ -394,7 +395,13 @@ task automatic test_upstream();
   core_cycles(60);
   check_equal("lane 0 cells out after draining", up_cells_seen[0], UP_CELLS_PER_LANE + 1);
 
-  // all lanes, commits and discards, a slow and stalling hub
+  // all lanes, commits and discards, a slow and stalling hub, beats of one
+  // lane as close as the top allows
+  if (!$value$plusargs("up_gap=%d", gap)) gap = 5;
+  dut.u_port_0.up_gap = gap;
+  dut.u_port_1.up_gap = gap;
+  dut.u_port_2.up_gap = gap;
+  dut.u_port_3.up_gap = gap;
   for (int lane = 0; lane < 4; lane++) total[lane] = up_sent(lane);
   for (int lane = 0; lane < 4; lane++) begin
     for (int number = 0; number < 40; number++) begin
