@@ -1,0 +1,208 @@
+module llr_cell_intake
+  import llr_pkg::*;
+#(
+  parameter int CLASS_INDEX_BITS = 3,
+  parameter int POOL_DEPTH = 3
+) (
+  input  logic                                     clk,
+  input  logic                                     rst_n,
+
+  input  logic                                     cell_valid,
+  input  logic                                     cell_last,
+  input  logic [CLASS_BITS-1:0]                    cell_class,
+  input  logic [127:0]                             cell_data,
+  output logic [NUM_CLASSES-1:0]                   cell_want,
+
+  input  logic                                     candidate_valid,
+  input  logic [SLOT_BITS-1:0]                     candidate_slot,
+  input  logic [7:0]                               free_count,
+  input  logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]     class_next,
+  output logic                                     allocate,
+  output logic [SLOT_BITS-1:0]                     allocate_slot,
+  output logic [CLASS_INDEX_BITS-1:0]              allocate_class,
+  output logic [SEQ_BITS-1:0]                      allocate_seq,
+
+  output logic                                     write_request,
+  output logic [7:0]                               write_row,
+  output logic [127:0]                             write_data,
+  input  logic                                     write_grant,
+
+  input  logic                                     pick_new,
+  input  logic [CLASS_INDEX_BITS-1:0]              pick_class,
+  output logic [NUM_CLASSES-1:0]                   pool_nonempty,
+  output logic [NUM_CLASSES-1:0][SLOT_BITS-1:0]    pool_head
+);
+
+  localparam int COUNT_BITS = $clog2(POOL_DEPTH + 1);
+
+  // pin registers
+  logic                  pin_valid;
+  logic                  pin_last;
+  logic [CLASS_BITS-1:0] pin_class;
+  logic [127:0]          pin_data;
+  logic                  pin_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+      pin_last  <= 1'b0;
+      pin_class <= '0;
+      pin_data  <= '0;
+    end else begin
+      pin_valid <= cell_valid;
+      if (cell_valid) begin
+        pin_last  <= cell_last;
+        pin_class <= cell_class;
+        pin_data  <= cell_data;
+      end
+    end
+  end
+
+  // cell in the intake
+  logic                        cell_active;
+  logic [SLOT_BITS-1:0]        cell_slot;
+  logic [CLASS_INDEX_BITS-1:0] cell_class_index;
+  logic                        first_beat;
+  logic                        class_ok;
+  logic [CLASS_INDEX_BITS-1:0] pin_class_index;
+
+  logic [NUM_CLASSES-1:0][POOL_DEPTH-1:0][SLOT_BITS-1:0] pool;
+  logic [NUM_CLASSES-1:0][COUNT_BITS-1:0]                pool_count;
+
+  logic [COUNT_BITS:0] class_total;
+  logic [SEQ_BITS-1:0] class_seq;
+
+  assign first_beat      = pin_valid && !pin_last;
+  assign class_ok        = pin_class < CLASS_BITS'(NUM_CLASSES);
+  assign pin_class_index = CLASS_INDEX_BITS'(pin_class);
+
+  always_comb begin
+    class_total = '0;
+    class_seq   = '0;
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      if (pin_class == CLASS_BITS'(class_index)) begin
+        class_total = (COUNT_BITS+1)'(pool_count[class_index])
+                      + (COUNT_BITS+1)'(cell_active && cell_class_index == CLASS_INDEX_BITS'(class_index));
+        class_seq   = class_next[class_index] + SEQ_BITS'(class_total);
+      end
+    end
+  end
+
+  assign allocate       = first_beat && class_ok && candidate_valid
+                          && class_total < (COUNT_BITS+1)'(POOL_DEPTH);
+  assign allocate_slot  = candidate_slot;
+  assign allocate_class = pin_class_index;
+  assign allocate_seq   = class_seq;
+
+  // holding register
+  // it is reloaded at the edge where the sram takes its write, which the
+  // sram samples before the new value arrives
+  logic         hold_valid;
+  logic         hold_written;
+  logic         hold_second;
+  logic         hold_load;
+  logic         cell_done;
+  logic         beat_taken;
+
+  assign write_request = hold_valid && !hold_written;
+  assign beat_taken    = pin_pending && (allocate || !first_beat && cell_active);
+  assign hold_load     = beat_taken && (!hold_valid || hold_written);
+  assign cell_done     = hold_written && hold_second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_pending  <= 1'b0;
+      hold_valid   <= 1'b0;
+      hold_written <= 1'b0;
+      hold_second  <= 1'b0;
+      write_row    <= '0;
+      write_data   <= '0;
+    end else begin
+      if (cell_valid) begin
+        pin_pending <= 1'b1;
+      end else if (hold_load || !(allocate || !first_beat && cell_active)) begin
+        pin_pending <= 1'b0;
+      end
+
+      hold_written <= write_request && write_grant;
+      if (hold_load) begin
+        hold_valid  <= 1'b1;
+        hold_second <= pin_last;
+        write_row   <= {allocate ? candidate_slot : cell_slot, pin_last};
+        write_data  <= pin_data;
+      end else if (hold_written) begin
+        hold_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_active      <= 1'b0;
+      cell_slot        <= '0;
+      cell_class_index <= '0;
+    end else begin
+      if (pin_valid && first_beat && pin_pending) begin
+        cell_active      <= allocate;
+        cell_slot        <= candidate_slot;
+        cell_class_index <= pin_class_index;
+      end else if (cell_done) begin
+        cell_active <= 1'b0;
+      end
+    end
+  end
+
+  // pools
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pool       <= '0;
+      pool_count <= '0;
+    end else begin
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        logic                 push;
+        logic                 pop;
+        logic [COUNT_BITS-1:0] count;
+        push  = cell_done && cell_class_index == CLASS_INDEX_BITS'(class_index);
+        pop   = pick_new && pick_class == CLASS_INDEX_BITS'(class_index);
+        count = pool_count[class_index];
+        if (pop) begin
+          for (int position = 0; position < POOL_DEPTH - 1; position++) begin
+            pool[class_index][position] <= pool[class_index][position+1];
+          end
+          count = count - COUNT_BITS'(1);
+        end
+        if (push) begin
+          pool[class_index][count] <= cell_slot;
+          count = count + COUNT_BITS'(1);
+        end
+        pool_count[class_index] <= count;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      pool_nonempty[class_index] = pool_count[class_index] != '0;
+      pool_head[class_index]     = pool[class_index][0];
+    end
+  end
+
+  // want
+  // a class counts the cell in the intake and a first beat in the pin
+  // register, and the port keeps a second slot free, so that a cell picked on
+  // a stale bit still fits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cell_want <= '0;
+    end else begin
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        logic [COUNT_BITS:0] held;
+        held = (COUNT_BITS+1)'(pool_count[class_index])
+               + (COUNT_BITS+1)'(cell_active && cell_class_index == CLASS_INDEX_BITS'(class_index))
+               + (COUNT_BITS+1)'(first_beat && pin_pending && pin_class == CLASS_BITS'(class_index));
+        cell_want[class_index] <= held <= (COUNT_BITS+1)'(1) && free_count >= 8'd2;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,839 @@
+`timescale 1ns/1ps
+
+module tb;
+
+  import llr_pkg::*;
+  import llr_crc_pkg::*;
+
+  localparam real CORE_PERIOD = 1000.0 / 150.0;
+  localparam int  RETRANSMIT_LIMIT = 20;
+  localparam int  WANT_DELAY = 3;
+  localparam int  FIRST_BEAT_DELAY = 7;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic rx_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic rx_rst_n = 1'b0;
+  real  rx_period = 6.664;
+  real  last_core_edge;
+
+  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+
+  initial begin
+    #1.37;
+    forever #(rx_period / 2.0) rx_clk = ~rx_clk;
+  end
+
+  // pins
+  logic [9:0]             rx_data;
+  logic                   tx_clk;
+  logic [35:0]            tx_data;
+  logic [1:0]             scan_out;
+  logic [NUM_CLASSES-1:0] cell_want;
+  logic                   cell_valid;
+  logic                   cell_last;
+  logic [3:0]             cell_class;
+  logic [127:0]           cell_data;
+  logic                   up_valid;
+  logic [63:0]            up_data;
+  logic                   up_last;
+  logic                   up_commit;
+  logic                   up_discard;
+  logic                   cfg_write;
+  logic                   cfg_read;
+  logic [5:0]             cfg_addr;
+  logic [31:0]            cfg_wdata;
+  logic [31:0]            cfg_rdata;
+  logic                   event_sent;
+  logic                   event_resent;
+  logic                   event_expired;
+  logic                   event_crc_error;
+  logic                   event_nack;
+  logic                   event_ack;
+  logic                   event_sync;
+  logic                   event_up_cell;
+
+  llr_port u_dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .rx_clk          (rx_clk),
+    .rx_rst_n        (rx_rst_n),
+    .rx_data         (rx_data),
+    .tx_clk          (tx_clk),
+    .tx_data         (tx_data),
+    .scan_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (2'b00),
+    .scan_out        (scan_out),
+    .cell_want       (cell_want),
+    .cell_valid      (cell_valid),
+    .cell_last       (cell_last),
+    .cell_class      (cell_class),
+    .cell_data       (cell_data),
+    .up_valid        (up_valid),
+    .up_data         (up_data),
+    .up_last         (up_last),
+    .up_commit       (up_commit),
+    .up_discard      (up_discard),
+    .cfg_write       (cfg_write),
+    .cfg_read        (cfg_read),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_rdata       (cfg_rdata),
+    .event_sent      (event_sent),
+    .event_resent    (event_resent),
+    .event_expired   (event_expired),
+    .event_crc_error (event_crc_error),
+    .event_nack      (event_nack),
+    .event_ack       (event_ack),
+    .event_sync      (event_sync),
+    .event_up_cell   (event_up_cell)
+  );
+
+  int cycle;
+  int errors;
+
+  always @(posedge core_clk) begin
+    cycle          = cycle + 1;
+    last_core_edge = $realtime;
+  end
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // hub side: want seen late, first beat seven cycles after the pick
+  typedef struct {
+    int           due;
+    logic         last;
+    logic [3:0]   class_index;
+    logic [127:0] data;
+  } beat_t;
+
+  beat_t                  beats[$];
+  logic [255:0]           fed[NUM_CLASSES][$];
+  int                     feed_quota[NUM_CLASSES];
+  logic [NUM_CLASSES-1:0] want_pipe[WANT_DELAY];
+  int                     last_pick = -100;
+  int                     feed_turn;
+
+  always @(posedge core_clk) begin
+    for (int stage = WANT_DELAY - 1; stage > 0; stage--) begin
+      want_pipe[stage] <= want_pipe[stage-1];
+    end
+    want_pipe[0] <= cell_want;
+  end
+
+  always @(negedge core_clk) begin
+    cell_valid <= 1'b0;
+    cell_last  <= 1'b0;
+    if (beats.size() != 0 && beats[0].due == cycle) begin
+      cell_valid <= 1'b1;
+      cell_last  <= beats[0].last;
+      cell_class <= beats[0].class_index;
+      cell_data  <= beats[0].data;
+      void'(beats.pop_front());
+    end
+    if (core_rst_n && cycle - last_pick >= 10) begin
+      for (int offset = 0; offset < NUM_CLASSES; offset++) begin
+        int class_index;
+        class_index = (feed_turn + offset) % NUM_CLASSES;
+        if (feed_quota[class_index] != 0 && want_pipe[WANT_DELAY-1][class_index] === 1'b1) begin
+          logic [255:0] payload;
+          beat_t        beat;
+          for (int word = 0; word < 8; word++) begin
+            payload[32*word +: 32] = $urandom;
+          end
+          fed[class_index].push_back(payload);
+          if (feed_quota[class_index] > 0) begin
+            feed_quota[class_index]--;
+          end
+          beat.due         = cycle + FIRST_BEAT_DELAY;
+          beat.last        = 1'b0;
+          beat.class_index = 4'(class_index);
+          beat.data        = payload[127:0];
+          beats.push_back(beat);
+          beat.due  = cycle + FIRST_BEAT_DELAY + 1;
+          beat.last = 1'b1;
+          beat.data = payload[255:128];
+          beats.push_back(beat);
+          last_pick = cycle;
+          feed_turn = class_index + 1;
+          break;
+        end
+      end
+    end
+  end
+
+  // register access
+  task automatic register_write(input logic [5:0] address, input logic [31:0] value);
+    @(negedge core_clk);
+    cfg_write <= 1'b1;
+    cfg_addr  <= address;
+    cfg_wdata <= value;
+    @(negedge core_clk);
+    cfg_write <= 1'b0;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // transmit lane monitor
+  typedef struct {
+    int          cycle;
+    real         time_ns;
+    logic [3:0]  class_index;
+    logic [5:0]  seq;
+    logic        resend;
+    logic [5:0]  oldest;
+    logic        sync;
+    logic        restart;
+  } start_t;
+
+  start_t      starts[$];
+  logic        in_cell;
+  int          word_count;
+  logic [31:0] header;
+  logic [31:0] crc;
+  logic [255:0] payload_words;
+  int          expired_pulses[$];
+  int          sent_pulses;
+  int          resent_pulses;
+  int          sync_pulses;
+  int          nack_pulses;
+  int          ack_pulses;
+  int          crc_error_pulses;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n) begin
+      sent_pulses      += int'(event_sent);
+      resent_pulses    += int'(event_resent);
+      sync_pulses      += int'(event_sync);
+      nack_pulses      += int'(event_nack);
+      ack_pulses       += int'(event_ack);
+      crc_error_pulses += int'(event_crc_error);
+      if (event_expired) begin
+        expired_pulses.push_back(cycle);
+      end
+      if ($isunknown(tx_data)) begin
+        fail("tx_data unknown");
+      end else if (^tx_data !== 1'b0) begin
+        fail($sformatf("parity error on word %h", tx_data));
+      end else if (!tx_data[32]) begin
+        if (tx_data != '0) begin
+          fail("idle word not zero");
+        end
+        if (in_cell) begin
+          fail("cell cut short");
+          in_cell = 1'b0;
+        end
+      end else if (tx_data[33]) begin
+        start_t start;
+        if (in_cell) begin
+          fail("start inside a cell");
+        end
+        in_cell    = 1'b1;
+        word_count = 1;
+        header     = tx_data[31:0];
+        crc        = crc32_word(CRC_INIT, tx_data[31:0]);
+        start.cycle       = cycle;
+        start.time_ns     = last_core_edge;
+        start.class_index = header[3:0];
+        start.seq         = header[9:4];
+        start.resend      = header[10];
+        start.oldest      = header[16:11];
+        start.sync        = header[17];
+        start.restart     = header[18];
+        starts.push_back(start);
+        if (header[31:19] != '0 || header[34] || header[18] && !header[17]) begin
+          fail($sformatf("bad header %h", header));
+        end
+      end else if (!in_cell) begin
+        fail("word outside a cell");
+      end else if (word_count <= 8) begin
+        if (tx_data[34]) begin
+          fail("end bit early");
+        end
+        payload_words[32*(word_count-1) +: 32] = tx_data[31:0];
+        crc = crc32_word(crc, tx_data[31:0]);
+        word_count++;
+      end else begin
+        if (!tx_data[34]) begin
+          fail("tenth word without end bit");
+        end else if (tx_data[31:0] !== ~crc) begin
+          fail("crc word wrong");
+        end else begin
+          far_end_receive(header, payload_words);
+        end
+        in_cell = 1'b0;
+      end
+    end
+  end
+
+  // far end
+  int           expected[NUM_CLASSES];
+  logic [63:0]  buffered[NUM_CLASSES];
+  logic [255:0] buffered_payload[NUM_CLASSES][64];
+  bit           restart_seen[NUM_CLASSES];
+  bit           echo_due[NUM_CLASSES];
+  int           echo_end_cycle[NUM_CLASSES];
+  int           change_cycle[NUM_CLASSES];
+  int           unacked[NUM_CLASSES];
+  int           last_nack[NUM_CLASSES];
+  bit           silent[NUM_CLASSES];
+  bit           nack_enable = 1'b1;
+  bit           drop_valid;
+  int           drop_class;
+  int           drop_absolute;
+  bit           forced_ack_valid;
+  logic [3:0]   forced_ack_class;
+  logic [5:0]   forced_ack_seq;
+  int           delivered;
+  int           dropped;
+
+  typedef struct {
+    logic [3:0] class_index;
+    logic [5:0] seq;
+    real        last_byte_ns;
+    int         last_byte_cycle;
+    bit         matched;
+  } nack_record_t;
+
+  nack_record_t nack_records[$];
+  int           retransmit_max;
+  int           retransmit_measured;
+
+  function automatic void deliver(input int class_index, input logic [255:0] payload);
+    int absolute;
+    absolute = expected[class_index];
+    if (absolute >= fed[class_index].size()) begin
+      fail($sformatf("class %0d delivered cell %0d that was never fed", class_index, absolute));
+    end else if (payload !== fed[class_index][absolute]) begin
+      fail($sformatf("class %0d cell %0d payload differs", class_index, absolute));
+    end
+    expected[class_index]++;
+    delivered++;
+    unacked[class_index]++;
+    if (change_cycle[class_index] < 0) begin
+      change_cycle[class_index] = cycle;
+    end
+  endfunction
+
+  function automatic void drain(input int class_index);
+    while (buffered[class_index][expected[class_index] % 64]) begin
+      buffered[class_index][expected[class_index] % 64] = 1'b0;
+      deliver(class_index, buffered_payload[class_index][expected[class_index] % 64]);
+    end
+  endfunction
+
+  function automatic void far_end_receive(input logic [31:0] cell_header, input logic [255:0] payload);
+    int         class_index;
+    logic [5:0] seq;
+    logic [5:0] oldest;
+    logic [5:0] step;
+    logic [5:0] distance;
+    bit         sync;
+    bit         restart;
+    class_index = cell_header[3:0];
+    seq         = cell_header[9:4];
+    oldest      = cell_header[16:11];
+    sync        = cell_header[17];
+    restart     = cell_header[18];
+    if (class_index >= NUM_CLASSES) begin
+      fail("cell of an unknown class");
+      return;
+    end
+    if (!sync && echo_end_cycle[class_index] < 0) begin
+      fail($sformatf("class %0d sent data before its restart was echoed", class_index));
+    end
+    if (silent[class_index] && echo_end_cycle[class_index] >= 0) begin
+      return;
+    end
+    if (drop_valid && !sync && !cell_header[10] && class_index == drop_class
+        && 6'(seq - 6'(expected[class_index])) < 6'd32
+        && expected[class_index] + int'(6'(seq - 6'(expected[class_index]))) == drop_absolute) begin
+      drop_valid = 1'b0;
+      dropped++;
+      return;
+    end
+    if (sync && restart) begin
+      restart_seen[class_index] = 1'b1;
+      echo_due[class_index]     = 1'b1;
+      expected[class_index]     = int'(oldest);
+      buffered[class_index]     = '0;
+      return;
+    end
+    if (!restart_seen[class_index]) begin
+      fail("cell before the restart sync");
+      return;
+    end
+    step = 6'(oldest - 6'(expected[class_index]));
+    if (step >= 6'd1 && step <= 6'd31 || sync && step == 6'd32) begin
+      for (int given = 0; given < int'(step); given++) begin
+        buffered[class_index][(expected[class_index] + given) % 64] = 1'b0;
+      end
+      expected[class_index] += int'(step);
+      if (change_cycle[class_index] < 0) begin
+        change_cycle[class_index] = cycle;
+      end
+      drain(class_index);
+    end
+    if (!sync) begin
+      distance = 6'(seq - 6'(expected[class_index]));
+      if (distance == 6'd0) begin
+        deliver(class_index, payload);
+        drain(class_index);
+      end else if (distance < 6'd32) begin
+        buffered[class_index][seq]         = 1'b1;
+        buffered_payload[class_index][seq] = payload;
+      end
+    end
+  endfunction
+
+  // receive lane
+  task automatic send_rx_cell(input logic [31:0] rx_header, input bit corrupt);
+    logic [7:0]  bytes[40];
+    logic [31:0] rx_crc;
+    for (int index = 0; index < 4; index++) begin
+      bytes[index] = rx_header[8*index +: 8];
+    end
+    for (int index = 4; index < 36; index++) begin
+      bytes[index] = 8'($urandom);
+    end
+    rx_crc = CRC_INIT;
+    for (int index = 0; index < 36; index++) begin
+      rx_crc = crc32_byte(rx_crc, bytes[index]);
+    end
+    rx_crc = ~rx_crc;
+    for (int index = 0; index < 4; index++) begin
+      bytes[36+index] = rx_crc[8*index +: 8] ^ 8'(corrupt);
+    end
+    for (int index = 0; index < 40; index++) begin
+      @(negedge rx_clk);
+      rx_data <= {1'b1, index == 0, bytes[index]};
+    end
+    @(posedge rx_clk);
+    if (rx_header[23:20] != 4'd15) begin
+      nack_record_t record;
+      record.class_index     = rx_header[23:20];
+      record.seq             = rx_header[29:24];
+      record.last_byte_ns    = $realtime;
+      record.last_byte_cycle = cycle;
+      record.matched         = 1'b0;
+      nack_records.push_back(record);
+    end
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      if (rx_header[30] && rx_header[3:0] == 4'(class_index)) begin
+        echo_end_cycle[class_index] = cycle;
+      end
+    end
+    @(negedge rx_clk);
+    rx_data <= '0;
+  endtask
+
+  function automatic logic [31:0] build_rx_header();
+    logic [31:0] value;
+    int          chosen;
+    int          best;
+    value        = '0;
+    value[3:0]   = 4'd15;
+    value[13:10] = 4'd15;
+    value[23:20] = 4'd15;
+    chosen       = -1;
+
+    if (forced_ack_valid) begin
+      forced_ack_valid = 1'b0;
+      value[3:0]       = forced_ack_class;
+      value[9:4]       = forced_ack_seq;
+      chosen           = forced_ack_class;
+    end else begin
+      for (int class_index = NUM_CLASSES - 1; class_index >= 0; class_index--) begin
+        if (echo_due[class_index]) begin
+          chosen = class_index;
+        end
+      end
+      if (chosen >= 0) begin
+        echo_due[chosen] = 1'b0;
+        value[30]        = 1'b1;
+      end else begin
+        best = -1;
+        for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+          if (change_cycle[class_index] >= 0 && !silent[class_index]
+              && (best < 0 || change_cycle[class_index] < best)) begin
+            best   = change_cycle[class_index];
+            chosen = class_index;
+          end
+        end
+      end
+      if (chosen >= 0) begin
+        value[3:0] = 4'(chosen);
+        value[9:4] = 6'(expected[chosen] - 1);
+        change_cycle[chosen] = -1;
+        unacked[chosen]      = 0;
+      end
+    end
+
+    best = 0;
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      if (class_index != chosen && unacked[class_index] > best && !silent[class_index]) begin
+        best         = unacked[class_index];
+        value[13:10] = 4'(class_index);
+        value[19:14] = 6'(expected[class_index] - 1);
+      end
+    end
+    if (value[13:10] != 4'd15) begin
+      change_cycle[value[13:10]] = -1;
+      unacked[value[13:10]]      = 0;
+    end
+
+    if (nack_enable) begin
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        if (buffered[class_index] != '0 && !silent[class_index] && value[23:20] == 4'd15
+            && cycle - last_nack[class_index] >= 256) begin
+          value[23:20]           = 4'(class_index);
+          value[29:24]           = 6'(expected[class_index]);
+          last_nack[class_index] = cycle;
+        end
+      end
+    end
+    return value;
+  endfunction
+
+  task automatic rx_generator();
+    forever begin
+      send_rx_cell(build_rx_header(), 1'b0);
+      repeat (1 + $urandom_range(0, 6)) @(negedge rx_clk);
+    end
+  endtask
+
+  // checks over the start list
+  function automatic int longest_back_to_back();
+    int run;
+    int longest;
+    run     = 1;
+    longest = 1;
+    for (int index = 1; index < starts.size(); index++) begin
+      if (starts[index].cycle - starts[index-1].cycle == 10) begin
+        run++;
+      end else begin
+        run = 1;
+      end
+      if (run > longest) begin
+        longest = run;
+      end
+    end
+    return longest;
+  endfunction
+
+  function automatic void match_resends();
+    for (int index = 0; index < starts.size(); index++) begin
+      if (starts[index].resend) begin
+        for (int record = nack_records.size() - 1; record >= 0; record--) begin
+          if (!nack_records[record].matched
+              && nack_records[record].class_index == starts[index].class_index
+              && nack_records[record].seq == starts[index].seq
+              && nack_records[record].last_byte_ns < starts[index].time_ns) begin
+            int  latency;
+            bit  lane_free;
+            nack_records[record].matched = 1'b1;
+            latency   = int'($ceil((starts[index].time_ns - nack_records[record].last_byte_ns) / CORE_PERIOD - 0.01));
+            lane_free = index == 0 || starts[index-1].cycle < nack_records[record].last_byte_cycle - 2;
+            if (lane_free) begin
+              retransmit_measured++;
+              if (latency > retransmit_max) begin
+                retransmit_max = latency;
+              end
+              if (latency > RETRANSMIT_LIMIT) begin
+                fail($sformatf("resend of class %0d seq %0d took %0d cycles", starts[index].class_index,
+                               starts[index].seq, latency));
+              end
+            end
+            break;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic int class_data_starts(input int class_index);
+    int count;
+    count = 0;
+    foreach (starts[index]) begin
+      if (starts[index].class_index == 4'(class_index) && !starts[index].sync && !starts[index].resend) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic wait_idle(input int quiet);
+    int since;
+    since = 0;
+    while (since < quiet) begin
+      @(negedge core_clk);
+      if (tx_data[32] || beats.size() != 0) begin
+        since = 0;
+      end else begin
+        since++;
+      end
+    end
+  endtask
+
+  // tests
+  task automatic run_restart_b2b();
+    for (int class_index = 0; class_index < 3; class_index++) begin
+      feed_quota[class_index] = -1;
+    end
+    wait_cycles(3000);
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      feed_quota[class_index] = 0;
+    end
+    wait_idle(300);
+    for (int class_index = 0; class_index < 3; class_index++) begin
+      int first;
+      first = -1;
+      foreach (starts[index]) begin
+        if (first < 0 && starts[index].class_index == 4'(class_index)) begin
+          first = index;
+        end
+      end
+      if (first < 0 || !starts[first].sync || !starts[first].restart) begin
+        fail($sformatf("class %0d did not open with a restart sync cell", class_index));
+      end
+    end
+    if (longest_back_to_back() < 30) begin
+      fail($sformatf("longest run of starts 10 cycles apart is %0d", longest_back_to_back()));
+    end
+    if (delivered < 200) begin
+      fail($sformatf("only %0d cells delivered", delivered));
+    end
+    $display("INFO delivered %0d, longest back-to-back run %0d starts", delivered, longest_back_to_back());
+  endtask
+
+  task automatic run_nack();
+    feed_quota[0] = -1;
+    feed_quota[1] = -1;
+    wait_cycles(1500);
+    feed_quota[0] = 0;
+    feed_quota[1] = 0;
+    for (int repeat_index = 0; repeat_index < 8; repeat_index++) begin
+      int sent_before;
+      wait_idle(300);
+      sent_before   = starts.size();
+      drop_class    = 1;
+      drop_absolute = fed[1].size();
+      drop_valid    = 1'b1;
+      feed_quota[1] = 2;
+      wait_idle(400 + 3 * repeat_index);
+      if (drop_valid) begin
+        fail("the cell to lose was never sent");
+      end
+    end
+    match_resends();
+    if (retransmit_measured < 6) begin
+      fail($sformatf("only %0d resends measured with the lane free", retransmit_measured));
+    end
+    $display("INFO retransmit_cycles max %0d over %0d resends", retransmit_max, retransmit_measured);
+  endtask
+
+  task automatic run_ack_cancel();
+    int nack_seen;
+    int ack_end;
+    int resend_before;
+    register_write(6'h05, 32'd5000);
+    register_write(6'h00, 32'hFFFF_FFFF);
+    register_write(6'h01, 32'hFFFF_FFFF);
+    nack_enable   = 1'b0;
+    drop_class    = 1;
+    drop_absolute = 3;
+    drop_valid    = 1'b1;
+    feed_quota[1] = 6;
+    wait_idle(200);
+    if (buffered[1] == '0) begin
+      fail("class 1 has no gap");
+    end
+    wait_cycles(700);
+    feed_quota[0] = -1;
+    wait_cycles(400);
+
+    nack_enable = 1'b1;
+    nack_seen   = nack_records.size();
+    while (nack_records.size() == nack_seen) begin
+      @(negedge core_clk);
+    end
+    nack_enable = 1'b0;
+    if (nack_records[nack_seen].class_index != 4'd1 || nack_records[nack_seen].seq != 6'd3) begin
+      fail("unexpected nack");
+    end
+    forced_ack_class = 4'd1;
+    forced_ack_seq   = 6'd5;
+    forced_ack_valid = 1'b1;
+    buffered[1]      = '0;
+    expected[1]      = 6;
+    while (forced_ack_valid) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(60);
+    ack_end = cycle;
+    resend_before = 0;
+    foreach (starts[index]) begin
+      if (starts[index].resend && starts[index].class_index == 4'd1 && starts[index].seq == 6'd3) begin
+        resend_before++;
+      end
+    end
+    if (resend_before != 0) begin
+      fail("the resend started before the acknowledgment arrived, so the case was not reached");
+    end
+    if (nack_pulses == 0) begin
+      fail("the nack was not accepted");
+    end
+
+    feed_quota[0] = 0;
+    wait_idle(100);
+    register_write(6'h00, 32'h0);
+    register_write(6'h01, 32'h0);
+    feed_quota[1] = 40;
+    wait_cycles(1500);
+    wait_idle(300);
+    foreach (starts[index]) begin
+      if (starts[index].resend && starts[index].class_index == 4'd1 && starts[index].seq == 6'd3
+          && starts[index].cycle > ack_end - 60) begin
+        fail("a resend of an acknowledged cell was started");
+      end
+    end
+    if (expected[1] != 46) begin
+      fail($sformatf("class 1 delivered up to %0d, 46 expected", expected[1]));
+    end
+  endtask
+
+  task automatic run_expiry();
+    localparam int BUDGET = 20;
+    int first_sends[$];
+    int expired_class_two;
+    register_write(6'h08 + 6'd2, BUDGET);
+    register_write(6'h05, 32'd200);
+    silent[2]     = 1'b1;
+    feed_quota[2] = 5;
+    wait_cycles(1800);
+    foreach (starts[index]) begin
+      if (starts[index].class_index == 4'd2 && !starts[index].sync && !starts[index].resend) begin
+        first_sends.push_back(starts[index].cycle);
+      end
+    end
+    if (first_sends.size() != 5) begin
+      fail($sformatf("%0d class 2 cells sent, 5 expected", first_sends.size()));
+    end
+    if (expired_pulses.size() != 5) begin
+      fail($sformatf("%0d expiries, 5 expected", expired_pulses.size()));
+    end else begin
+      foreach (first_sends[index]) begin
+        int age;
+        age = expired_pulses[index] - first_sends[index];
+        if (age < 16 * BUDGET - 15 || age > 16 * BUDGET + 160 + 8) begin
+          fail($sformatf("cell %0d expired %0d cycles after its first start", index, age));
+        end
+      end
+    end
+    expired_class_two = 0;
+    foreach (starts[index]) begin
+      if (starts[index].class_index == 4'd2 && starts[index].resend) begin
+        int seq;
+        seq = int'(starts[index].seq);
+        if (seq < first_sends.size() && starts[index].cycle - first_sends[seq] >= 16 * BUDGET) begin
+          fail($sformatf("cell %0d resent after its budget", seq));
+        end
+      end
+      if (starts[index].class_index == 4'd2 && starts[index].sync && !starts[index].restart
+          && starts[index].oldest == 6'd5) begin
+        expired_class_two++;
+      end
+    end
+    if (expired_class_two == 0) begin
+      fail("no sync cell carried oldest past the expired cells");
+    end
+    if (resent_pulses == 0) begin
+      fail("no timeout resend before the budget ran out");
+    end
+  endtask
+
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "restart_b2b";
+    end
+    rx_data    = '0;
+    cell_valid = 1'b0;
+    cell_last  = 1'b0;
+    cell_class = '0;
+    cell_data  = '0;
+    cfg_write  = 1'b0;
+    cfg_read   = 1'b0;
+    cfg_addr   = '0;
+    cfg_wdata  = '0;
+    in_cell    = 1'b0;
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      feed_quota[class_index]     = 0;
+      change_cycle[class_index]   = -1;
+      echo_end_cycle[class_index] = -1;
+      last_nack[class_index]      = -1000;
+      buffered[class_index]       = '0;
+    end
+    for (int stage = 0; stage < WANT_DELAY; stage++) begin
+      want_pipe[stage] = '0;
+    end
+    repeat (10) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    rx_rst_n   = 1'b1;
+    repeat (10) @(negedge core_clk);
+    fork
+      rx_generator();
+    join_none
+
+    case (test)
+      "restart_b2b": run_restart_b2b();
+      "nack":        run_nack();
+      "ack_cancel":  run_ack_cancel();
+      "expiry":      run_expiry();
+      default:       fail($sformatf("unknown test %s", test));
+    endcase
+
+    wait_idle(50);
+    if (sent_pulses != starts.size()) begin
+      fail($sformatf("%0d sent events for %0d cells", sent_pulses, starts.size()));
+    end
+    begin
+      int resends;
+      int syncs;
+      resends = 0;
+      syncs   = 0;
+      foreach (starts[index]) begin
+        resends += int'(starts[index].resend);
+        syncs   += int'(starts[index].sync);
+      end
+      if (resends != resent_pulses || syncs != sync_pulses) begin
+        fail($sformatf("resend or sync events (%0d, %0d) differ from cells (%0d, %0d)",
+                       resent_pulses, sync_pulses, resends, syncs));
+      end
+    end
+    if (crc_error_pulses != 0) begin
+      fail("receive crc errors");
+    end
+    $display("INFO %0d cells on the lane, %0d delivered, %0d lost on purpose", starts.size(), delivered, dropped);
+    if (errors == 0) begin
+      $display("PASS %s", test);
+    end else begin
+      $error("FAIL %s with %0d errors", test, errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(CORE_PERIOD * 20000);
+    $error("FAIL time limit");
+    $finish;
+  end
+
+endmodule
