@@ -57,14 +57,41 @@ module llr_counters #(
   end
 
   // a clear keeps the increment of its own cycle
+  // each counter counts in three segments, and a registered flag per lower
+  // segment says it is all ones, so a carry crosses a segment without a
+  // 32-bit chain; every segment moves in the same cycle, so a read never sees
+  // a half-carried value
+  logic [COUNTERS-1:0] low_full;
+  logic [COUNTERS-1:0] middle_full;
+
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic       middle_step;
+    logic       high_step;
+    logic [10:0] low;
+    logic [10:0] middle;
+    logic [9:0]  high;
+
+    assign low         = count[index][10:0];
+    assign middle      = count[index][21:11];
+    assign high        = count[index][31:22];
+    assign middle_step = increment[index] & low_full[index];
+    assign high_step   = middle_step & middle_full[index];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        count[index] <= '0;
+        count[index]       <= '0;
+        low_full[index]    <= 1'b0;
+        middle_full[index] <= 1'b0;
       end else if (clear[index]) begin
-        count[index] <= {31'd0, increment[index]};
+        count[index]       <= {31'd0, increment[index]};
+        low_full[index]    <= 1'b0;
+        middle_full[index] <= 1'b0;
       end else if (increment[index]) begin
-        count[index] <= count[index] + 32'd1;
+        count[index]    <= {high + 10'(high_step), middle + 11'(middle_step), low + 11'd1};
+        low_full[index] <= (low == 11'h7FE);
+        if (middle_step) begin
+          middle_full[index] <= (middle == 11'h7FE);
+        end
       end
     end
   end

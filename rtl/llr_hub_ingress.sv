@@ -64,10 +64,9 @@ module llr_hub_ingress
     end
   end
 
+  // the data register loads every cycle, so hub_in_valid drives no enables
   always_ff @(posedge clk) begin
-    if (take) begin
-      beat_data <= hub_in_data;
-    end
+    beat_data <= hub_in_data;
   end
 
   // a first beat is dropped when its share was not ready as the hub saw it or

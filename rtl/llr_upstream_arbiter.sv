@@ -30,10 +30,9 @@ module llr_upstream_arbiter (
   logic [1:0] stage_lane [3];
   logic [2:0] stage_last;
 
-  logic        skid_valid;
-  logic [63:0] skid_data;
-  logic [1:0]  skid_port;
-  logic        skid_last;
+  logic [66:0] entry [3];
+  logic [1:0]  write_slot;
+  logic [1:0]  read_slot;
   logic [1:0]  held;
   logic [1:0]  in_flight;
   logic        pop;
@@ -59,11 +58,11 @@ module llr_upstream_arbiter (
     end
   end
 
-  // the output holds two beats, so reads stop while two are held or under way
-  assign held       = 2'(up_out_valid) + 2'(skid_valid);
+  // three output entries; reads stop while three beats are held or under way
+  // up_out_ready only moves the read slot and the count, never the entries,
+  // so little logic follows its input delay
   assign in_flight  = 2'(stage_valid[0]) + 2'(stage_valid[1]) + 2'(stage_valid[2]);
-  assign pop        = up_out_valid & up_out_ready;
-  assign read_valid = active & ((3'(held) + 3'(in_flight)) < (3'd2 + 3'(pop)));
+  assign read_valid = active & ((3'(held) + 3'(in_flight)) < 3'd3);
   assign read_row   = {lane, cell_index, beat};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -114,43 +113,31 @@ module llr_upstream_arbiter (
     end
   end
 
-  // output register and skid register
+  // output entries
   assign push = stage_valid[2];
+  assign pop  = up_out_valid & up_out_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      up_out_valid <= 1'b0;
-      up_out_data  <= '0;
-      up_out_port  <= '0;
-      up_out_last  <= 1'b0;
-      skid_valid   <= 1'b0;
-      skid_data    <= '0;
-      skid_port    <= '0;
-      skid_last    <= 1'b0;
-    end else begin
-      if (!up_out_valid || pop) begin
-        if (skid_valid) begin
-          up_out_valid <= 1'b1;
-          up_out_data  <= skid_data;
-          up_out_port  <= skid_port;
-          up_out_last  <= skid_last;
-          skid_valid   <= push;
-          skid_data    <= read_data;
-          skid_port    <= stage_lane[2];
-          skid_last    <= stage_last[2];
-        end else begin
-          up_out_valid <= push;
-          up_out_data  <= read_data;
-          up_out_port  <= stage_lane[2];
-          up_out_last  <= stage_last[2];
-        end
-      end else if (push) begin
-        skid_valid <= 1'b1;
-        skid_data  <= read_data;
-        skid_port  <= stage_lane[2];
-        skid_last  <= stage_last[2];
+      for (int slot = 0; slot < 3; slot++) begin
+        entry[slot] <= '0;
       end
+      write_slot <= '0;
+      read_slot  <= '0;
+      held       <= '0;
+    end else begin
+      if (push) begin
+        entry[write_slot] <= {stage_lane[2], stage_last[2], read_data};
+        write_slot        <= (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
+      end
+      if (pop) begin
+        read_slot <= (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
+      end
+      held <= held + 2'(push) - 2'(pop);
     end
   end
+
+  assign up_out_valid = (held != 2'd0);
+  assign {up_out_port, up_out_last, up_out_data} = entry[read_slot];
 
 endmodule

@@ -1013,6 +1013,49 @@ task automatic test_axil_random();
   end
 endtask
 
+// carries across every nibble and the 32-bit wrap, from values put into the
+// counters directly
+task automatic test_counters_wrap();
+  logic [31:0] start_value [8];
+  logic [31:0] value;
+  reset_all(0);
+  start_value = '{32'h0000_07FE, 32'h0000_00FE, 32'h003F_FFFD, 32'h003F_F7FE,
+                  32'h0FFF_FFFF, 32'h7FFF_FFFE, 32'hFFFF_FFFD, 32'hFFBF_FFFF};
+  @(negedge core_clk);
+  for (int index = 0; index < 8; index++) begin
+    dut.u_counters.count[8 + index] = start_value[index];
+    dut.u_counters.low_full[8 + index] = &start_value[index][10:0];
+    dut.u_counters.middle_full[8 + index] = &start_value[index][21:11];
+    reference_count[8 + index] = start_value[index];
+  end
+  for (int step = 0; step < 5; step++) begin
+    set_events(1, 8'($urandom()) | 8'h01);
+    core_cycles(1);
+  end
+  set_events(1, 8'h00);
+  core_cycles(4);
+  for (int index = 0; index < 8; index++) begin
+    axil_read(12'(12'h280 + 4 * index), value);
+    check_equal($sformatf("port 1 counter %0d from 0x%08h", index, start_value[index]), value, reference_count[8 + index]);
+  end
+  axil_read(12'h280, value);
+  if (value < 32'h0000_0800) fail("CELLS_SENT[1] did not carry out of its low segment");
+
+  // a middle segment that turns all ones by a carry, then a carry through it
+  @(negedge core_clk);
+  dut.u_counters.count[15] = 32'h003F_F7FF;
+  dut.u_counters.low_full[15] = 1'b1;
+  dut.u_counters.middle_full[15] = 1'b0;
+  reference_count[15] = 32'h003F_F7FF;
+  set_events(1, 8'h80);
+  core_cycles(2100);
+  set_events(1, 8'h00);
+  core_cycles(4);
+  axil_read(12'h29C, value);
+  check_equal("UP_CELLS[1] carried through its middle segment", value, reference_count[15]);
+  if (value < 32'h0040_0000) fail("UP_CELLS[1] did not reach its high segment");
+endtask
+
 task automatic run_test(input string name);
   case (name)
     "share_full":      test_share_full();
@@ -1025,6 +1068,7 @@ task automatic run_test(input string name);
     "command_phase_1": test_command_phases(1);
     "axil_reset":      test_axil_reset();
     "axil_random":     test_axil_random();
+    "counters_wrap":   test_counters_wrap();
     default:           fail($sformatf("unknown test %s", name));
   endcase
 endtask
