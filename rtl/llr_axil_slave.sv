@@ -46,12 +46,13 @@ module llr_axil_slave (
   logic       complete;
 
   // channel readies
-  // only axil_clk flops and the reset synchronizers feed the readies, so the
-  // output budget is met; the core's done flag gates the launch instead
+  // only axil_clk flops and the reset synchronizers feed the readies, which
+  // keeps them within the output budget, and the core's done flag gates the
+  // launch instead
   assign accepting = rst_n & clear_n & core_seen_n & ~request_valid & ~s_axil_bvalid & ~s_axil_rvalid;
   // a held read may launch and take the request address, so no write address
-  // is taken behind it; write data is always taken, or a held write address
-  // and a held read would wait on each other
+  // is taken behind it, while write data is always taken because a held write
+  // address and a held read would otherwise wait on each other
   assign s_axil_awready = accepting & ~address_held & ~read_held;
   assign s_axil_wready  = accepting & ~data_held;
   assign s_axil_arready = accepting & ~read_held;

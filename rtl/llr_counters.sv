@@ -58,9 +58,8 @@ module llr_counters #(
 
   // a clear keeps the increment of its own cycle
   // each counter counts in three segments, and a registered flag per lower
-  // segment says it is all ones, so a carry crosses a segment without a
-  // 32-bit chain; every segment moves in the same cycle, so a read never sees
-  // a half-carried value
+  // segment says it is all ones, which avoids a 32-bit carry chain. all
+  // segments move in the same cycle, so a read never sees a half-carried value
   logic [COUNTERS-1:0] low_full;
   logic [COUNTERS-1:0] middle_full;
 

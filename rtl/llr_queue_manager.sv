@@ -34,7 +34,7 @@ module llr_queue_manager
   logic [3:0] link_class;
   logic [4:0] link_cell;
 
-  // write rows: a first beat takes the share's lowest free entry
+  // write rows: a first beat takes the share's lowest free cell
   assign write_valid = beat_valid;
   assign write_row   = {beat_port, beat_second ? current_cell : allocated[beat_port], beat_second};
 
@@ -83,10 +83,10 @@ module llr_queue_manager
     logic [4:0]             dequeue_next;
     logic                   dequeue_single;
 
-    // lowest free entry, registered
+    // lowest free cell, registered
     // first beats of one share are at least two cycles apart, so the register
     // has seen the previous allocation by the time the next one uses it, and
-    // a entry freed meanwhile only leaves it pointing at another free entry
+    // a cell freed meanwhile only leaves it pointing at another free cell
     logic [SHARE_CELLS-1:0] free_cells;
     logic [SHARE_CELLS-1:0] free_below;
     logic [SHARE_CELLS-1:0] lowest_free;

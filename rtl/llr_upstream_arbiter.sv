@@ -105,7 +105,7 @@ module llr_upstream_arbiter (
     end
   end
 
-  // a cell_index's rows are freed once the macro has read the last of them
+  // a cell's rows are freed once the macro has read the last of them
   always_comb begin
     cell_free = '0;
     if (stage_valid[1] && stage_last[1]) begin
