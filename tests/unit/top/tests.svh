@@ -1056,6 +1056,51 @@ task automatic test_counters_wrap();
   if (value < 32'h0040_0000) fail("UP_CELLS[1] did not reach its high segment");
 endtask
 
+// no control output is unknown after reset, and none accepts a transfer
+// while the resets are asserted
+task automatic check_known(input string when_seen);
+  if ($isunknown({hub_in_ready, hub_in_port_ready, up_out_valid, s_axil_awready, s_axil_wready,
+                  s_axil_arready, s_axil_bvalid, s_axil_rvalid, s_axil_bresp, s_axil_rresp})) begin
+    fail($sformatf("unknown control output %s", when_seen));
+  end
+  if ($isunknown({dut.cell_valid, dut.cell_last, dut.cfg_write, dut.cfg_read, dut.rst_n})) begin
+    fail($sformatf("unknown control toward the partitions %s", when_seen));
+  end
+  for (int port = 0; port < 4; port++) begin
+    if ($isunknown({dut.cell_class[port], dut.cfg_addr, dut.cfg_wdata})) begin
+      fail($sformatf("unknown partition input %s", when_seen));
+    end
+  end
+endtask
+
+task automatic test_reset_outputs();
+  core_rst_n = 1'b0;
+  axil_rst_n = 1'b0;
+  core_cycles(4);
+  check_known("in reset");
+  if (hub_in_ready || hub_in_port_ready != 0 || up_out_valid) fail("hub handshake in reset");
+  if (s_axil_awready || s_axil_wready || s_axil_arready) fail("AXI ready in reset");
+  @(negedge core_clk);
+  axil_rst_n = 1'b1;
+  core_cycles(6);
+  check_known("with the core in reset");
+  if (s_axil_awready || s_axil_wready || s_axil_arready) fail("AXI ready with the core in reset");
+  @(negedge core_clk);
+  core_rst_n = 1'b1;
+  for (int cycle_index = 0; cycle_index < 20; cycle_index++) begin
+    core_cycles(1);
+    #1;
+    check_known("after reset");
+  end
+  if (!hub_in_ready || hub_in_port_ready != 4'hF) fail("hub not ready after reset");
+  if (!s_axil_awready || !s_axil_wready || !s_axil_arready) fail("AXI not ready after reset");
+  @(negedge core_clk);
+  axil_rst_n = 1'b0;
+  core_cycles(6);
+  check_known("with the slave in reset");
+  if (!hub_in_ready) fail("hub stalled by the slave reset");
+endtask
+
 task automatic run_test(input string name);
   case (name)
     "share_full":      test_share_full();
@@ -1069,6 +1114,7 @@ task automatic run_test(input string name);
     "axil_reset":      test_axil_reset();
     "axil_random":     test_axil_random();
     "counters_wrap":   test_counters_wrap();
+    "reset_outputs":   test_reset_outputs();
     default:           fail($sformatf("unknown test %s", name));
   endcase
 endtask
