@@ -37,10 +37,9 @@ module llr_ingress_buffer (
     end
   end
 
+  // data loads every cycle and only the enable decides the write
   always_ff @(posedge clk) begin
-    if (write_valid) begin
-      write_data_q <= write_data;
-    end
+    write_data_q <= write_data;
   end
 
   // four macros side by side, 32 bits of the 128-bit row each

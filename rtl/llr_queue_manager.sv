@@ -88,28 +88,31 @@ module llr_queue_manager
     // has seen the previous allocation by the time the next one uses it, and
     // a cell freed meanwhile only leaves it pointing at another free cell
     logic [SHARE_CELLS-1:0] free_cells;
-    logic [SHARE_CELLS-1:0] free_below;
-    logic [SHARE_CELLS-1:0] lowest_free;
     logic [4:0]             lowest_index;
 
     assign free_cells = ~used;
 
+    // binary tree over pairs, quads and so on, five levels deep
     always_comb begin
-      for (int entry = 0; entry < SHARE_CELLS; entry++) begin
-        free_below[entry] = 1'b0;
-        for (int lower = 0; lower < entry; lower++) begin
-          free_below[entry] = free_below[entry] | free_cells[lower];
+      logic [31:0] any_free;
+      logic [4:0]  index_low [32];
+      for (int entry = 0; entry < 32; entry++) begin
+        any_free[entry]  = free_cells[entry];
+        index_low[entry] = '0;
+      end
+      for (int level = 0; level < 5; level++) begin
+        for (int group = 0; group < (32 >> (level + 1)); group++) begin
+          logic       lower_any;
+          logic [4:0] lower_index;
+          logic [4:0] upper_index;
+          lower_any   = any_free[2 * group];
+          lower_index = index_low[2 * group];
+          upper_index = index_low[2 * group + 1];
+          any_free[group]  = lower_any | any_free[2 * group + 1];
+          index_low[group] = lower_any ? lower_index : (upper_index | (5'd1 << level));
         end
       end
-    end
-
-    assign lowest_free = free_cells & ~free_below;
-
-    always_comb begin
-      lowest_index = '0;
-      for (int entry = 0; entry < SHARE_CELLS; entry++) begin
-        lowest_index = lowest_index | (5'(entry) & {5{lowest_free[entry]}});
-      end
+      lowest_index = index_low[0];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -32,7 +32,7 @@ module llr_upstream_arbiter (
 
   logic [66:0] entry [3];
   logic [1:0]  write_slot;
-  logic [1:0]  read_slot;
+  logic [1:0]  read_slot [9];
   logic [1:0]  held;
   logic [1:0]  in_flight;
   logic        pop;
@@ -122,8 +122,10 @@ module llr_upstream_arbiter (
       for (int slot = 0; slot < 3; slot++) begin
         entry[slot] <= '0;
       end
+      for (int group = 0; group < 9; group++) begin
+        read_slot[group] <= '0;
+      end
       write_slot <= '0;
-      read_slot  <= '0;
       held       <= '0;
     end else begin
       if (push) begin
@@ -131,13 +133,23 @@ module llr_upstream_arbiter (
         write_slot        <= (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
       end
       if (pop) begin
-        read_slot <= (read_slot == 2'd2) ? 2'd0 : read_slot + 2'd1;
+        for (int group = 0; group < 9; group++) begin
+          read_slot[group] <= (read_slot[group] == 2'd2) ? 2'd0 : read_slot[group] + 2'd1;
+        end
       end
       held <= held + 2'(push) - 2'(pop);
     end
   end
 
+  // the read slot is kept in nine equal copies, one per output byte and one
+  // for port and last, so no select net fans out to the whole bus ahead of
+  // the output budget
   assign up_out_valid = (held != 2'd0);
-  assign {up_out_port, up_out_last, up_out_data} = entry[read_slot];
+
+  for (genvar group = 0; group < 8; group++) begin : g_output_byte
+    assign up_out_data[8*group +: 8] = entry[read_slot[group]][8*group +: 8];
+  end
+
+  assign {up_out_port, up_out_last} = entry[read_slot[8]][66:64];
 
 endmodule
