@@ -31,22 +31,25 @@ puts $summary "tns_ns [format %.3f [sta::total_negative_slack -max]]"
 set sram_path [lindex [find_timing_paths -through $sram_outputs -path_delay max -sort_by_slack -group_path_count 1] 0]
 puts $summary "sram_read_slack_ns [format %.3f [expr {[$sram_path slack] * 1e9}]]"
 
-# standard cells over the core less the macros and partitions
+# cells and SRAMs over the core, the top's less its partitions
 set cell_area 0.0
 set macro_area 0.0
+set partition_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[$master getName] in $blocks} {
+    set partition_area [expr {$partition_area + $area}]
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 set core [[ord::get_db_block] getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set core_area [expr {[um [$core dx]] * [um [$core dy]] - $partition_area}]
 puts $summary "cell_area_um2 [format %.0f $cell_area]"
-puts $summary "utilization [format %.3f [expr {$cell_area / ($core_area - $macro_area)}]]"
+puts $summary "utilization [format %.3f [expr {($cell_area + $macro_area) / $core_area}]]"
 close $summary
 
 save_stage placed

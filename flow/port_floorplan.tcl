@@ -5,14 +5,13 @@ if {[llength $banks] != 4} {
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
-set macro_area [expr {4 * $bank_width * $bank_height}]
 
 # outline at the planned aspect, wide enough for the banks beside the logic
 lassign $core_margin margin_bottom margin_top margin_left margin_right
-set height [expr {sqrt(($needed_area + $macro_area) / $partition_aspect)}]
-set width [expr {max($height * $partition_aspect, $bank_x + $bank_width + 150.0)}]
-set width [expr {[snap [expr {$width - $margin_left - $margin_right}] 0.48] + $margin_left + $margin_right}]
-set height [expr {[snap [expr {$height - $margin_bottom - $margin_top}] 3.78] + $margin_bottom + $margin_top}]
+set core_height [expr {sqrt($needed_area / $partition_aspect)}]
+set core_width [expr {max($core_height * $partition_aspect, $bank_x + $bank_width + 150.0)}]
+set width [expr {[snap $core_width 0.48] + $margin_left + $margin_right}]
+set height [expr {[snap $core_height 3.78] + $margin_bottom + $margin_top}]
 
 initialize_floorplan -site CoreSite -die_area "0 0 $width $height" \
   -core_area "$margin_left $margin_bottom [expr {$width - $margin_right}] [expr {$height - $margin_top}]"
@@ -31,7 +30,7 @@ foreach bank $banks y $bank_y orient {MX R0 MX R0} {
   $bank setPlacementStatus FIRM
 }
 cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
-set read_channel $bank_channel
+set read_halo $bank_halo
 source flow/read_registers.tcl
 
 # keep-outs: the channel mouths stay clear for the wires of the bank pins
@@ -78,5 +77,7 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $north_pins -region top:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10
 
+set core_area [expr {($width - $margin_left - $margin_right) * ($height - $margin_bottom - $margin_top)}]
 set size_report [list width_um $width height_um $height macro_area_um2 [format %.0f $macro_area] \
-  utilization [format %.3f [expr {$cell_area / (($width - $margin_left - $margin_right) * ($height - $margin_bottom - $margin_top) - $macro_area)}]]]
+  utilization_now [format %.3f [expr {($cell_area + $macro_area) / $core_area}]] \
+  utilization_grown [format %.3f [expr {($cell_area * $growth + $macro_area) / $core_area}]]]

@@ -1,6 +1,7 @@
-# read registers of each SRAM go into a region of the channel beside its pins,
-# since the read leaves no time for wire between pin and register
-set read_depth [expr {$read_channel / 2.0 - 2.0}]
+# read registers of each SRAM go into a strip of the channel beside its pins,
+# since the read leaves no time for wire between pin and register; the router
+# keeps a region for its own cells alone, so the strip is four rows deep
+set read_depth [expr {$read_halo + 4 * 3.78}]
 set flop_masters [concat [dict keys $scan_twin] [dict values $scan_twin]]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach sram [instances_of $sram_macros] {

@@ -37,14 +37,13 @@ foreach patterns $hub_pairs {
 set sram_master [[lindex $pairs 0 0] getMaster]
 set sram_width [um [$sram_master getWidth]]
 set sram_height [um [$sram_master getHeight]]
-set sram_area [expr {[llength [instances_of $sram_macros]] * $sram_width * $sram_height}]
 
 # outline: the hub column between ports 1 and 2, the band above all
 set hub_width [snap [expr {$sram_width + 2 * $hub_lane}] 0.48]
 set channel [snap $port_channel 0.48]
 set width [expr {4 * $port_width + 2 * $channel + $hub_width}]
 set partition_area [expr {4 * $port_width * $port_height}]
-set band [expr {($needed_area + $partition_area + $sram_area) / $width - $south_gap - $port_height}]
+set band [expr {($needed_area + $partition_area) / $width - $south_gap - $port_height}]
 set band [snap [expr {max($band, $least_band)}] 3.78]
 set height [expr {$south_gap + $port_height + $band}]
 set stack_height [expr {3 * (2 * $sram_height + $hub_pair_channel) + 2 * $hub_pair_gap}]
@@ -64,8 +63,15 @@ foreach port $ports x $port_x {
   create_blockage -region "$x 0 [expr {$x + $port_width}] $south_gap"
 }
 
+# the channels between partitions are for wires only: a cell there could reach
+# the band or the hub column only around a partition
+foreach x [list $port_width [expr {$hub_x + $hub_width + $port_width}]] {
+  create_blockage -region "$x 0 [expr {$x + $channel}] [expr {$south_gap + $port_height}]"
+}
+
 # hub SRAMs: three facing pairs from the band down, pins in the pair channel
 set band_y [expr {$south_gap + $port_height}]
+set stack_bottom [expr {$band_y - $stack_height}]
 set sram_x [expr {$hub_x + $hub_lane}]
 set pair_y [expr {$band_y - $stack_height}]
 foreach pair $pairs {
@@ -77,11 +83,10 @@ foreach pair $pairs {
   set pair_y [expr {$pair_y + 2 * $sram_height + $hub_pair_channel + $hub_pair_gap}]
 }
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0
-set read_channel $hub_pair_channel
+set read_halo 2.0
 source flow/read_registers.tcl
 
 # side lanes of the hub column are kept for the wires that cross the stack
-set stack_bottom [expr {$band_y - $stack_height}]
 create_blockage -region "$hub_x $stack_bottom [expr {$sram_x - 2.0}] $band_y"
 create_blockage -region "[expr {$sram_x + $sram_width + 2.0}] $stack_bottom [expr {$hub_x + $hub_width}] $band_y"
 
@@ -134,8 +139,9 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $west_pins -region left:[expr {$band_y + 5.0}]-[expr {$height - 5.0}]
 place_pins -hor_layers $west_pin_layers -ver_layers $pin_layer_vertical
 
-set free_area [expr {$width * $height - $partition_area - $sram_area}]
+set free_area [expr {$width * $height - $partition_area}]
 set size_report [list width_um $width height_um $height band_um $band hub_width_um $hub_width \
   partition_um "$port_width x $port_height" stack_bottom_um [format %.1f $stack_bottom] \
   area_mm2 [format %.3f [expr {$width * $height / 1e6}]] aspect [format %.2f [expr {$width / $height}]] \
-  utilization [format %.3f [expr {$cell_area / $free_area}]]]
+  utilization_now [format %.3f [expr {($cell_area + $macro_area) / $free_area}]] \
+  utilization_grown [format %.3f [expr {($cell_area * $growth + $macro_area) / $free_area}]]]

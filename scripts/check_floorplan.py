@@ -172,12 +172,21 @@ def main():
     unplaced = [name for name, value in components.items() if value[1] is None]
     check.expect(not unplaced, "placement", f"{len(unplaced)} unplaced instances")
 
-    # utilization: standard cells over the core less macros and partitions
+    # utilization: cells and SRAMs over the core, the top's less its partitions
+    rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", open(arguments.def_file).read(), re.M)
+    row_height = 3.78
+    core = (min(int(r[0]) for r in rows) / dbu, min(int(r[1]) for r in rows) / dbu,
+            max(int(r[0]) + int(r[3]) * int(r[5]) for r in rows) / dbu, max(int(r[1]) for r in rows) / dbu + row_height)
+    if blocks:
+        core = (0.0, 0.0, die_width, die_height)
     cell_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in cells)
-    macro_area = sum((box(name)[2] - box(name)[0]) * (box(name)[3] - box(name)[1]) for name in macros)
-    utilization = cell_area / (die_width * die_height - macro_area)
+    area_of = lambda name: (box(name)[2] - box(name)[0]) * (box(name)[3] - box(name)[1])
+    sram_area = sum(area_of(name) for name in macros if components[name][0] not in blocks)
+    partition_area = sum(area_of(name) for name in macros if components[name][0] in blocks)
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) - partition_area
+    utilization = (cell_area + sram_area) / core_area
     target = float(settings["target_utilization"])
-    check.expect(utilization <= target, "utilization", f"{utilization:.3f} of the free core, target {target:.2f}")
+    check.expect(utilization <= target, "utilization", f"{utilization:.3f} (cells and SRAMs over {'the die less the partitions' if blocks else 'the core'}), target {target:.2f}")
     area_mm2 = die_width * die_height / 1e6
     if not blocks:
         check.expect(True, "outline", f"{die_width:.2f} x {die_height:.2f} um")
