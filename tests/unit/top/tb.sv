@@ -348,7 +348,7 @@ module tb;
     run_test(test_name);
     if (protocol_errors() != 0) fail($sformatf("%0d cell bus protocol errors at the ports", protocol_errors()));
     if (errors == 0) begin
-      $display("PASS %s", test_name);
+      $display("PASS %s after %0d core cycles", test_name, cycle);
     end else begin
       $display("FAIL %s: %0d errors", test_name, errors);
     end

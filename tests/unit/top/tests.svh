@@ -1101,6 +1101,89 @@ task automatic test_reset_outputs();
   if (!hub_in_ready) fail("hub stalled by the slave reset");
 endtask
 
+// everything at once: hub cells, changing wants, upstream cells with a
+// stalling hub, random events and register accesses
+task automatic test_stress();
+  logic [31:0] scratch_model;
+  logic [31:0] value;
+  int up_total [4];
+  reset_all(0);
+  scratch_model = 0;
+  for (int lane = 0; lane < 4; lane++) begin
+    for (int number = 0; number < 30; number++) begin
+      logic commit;
+      commit = ($urandom_range(0, 4) != 0);
+      up_queue(lane, cell_pattern(lane, 12, number), commit);
+      if (commit) up_expected[lane].push_back(cell_pattern(lane, 12, number));
+    end
+    up_total[lane] = 30;
+  end
+  fork
+    begin
+      for (int number = 0; number < 500; number++) begin
+        int port;
+        int class_index;
+        logic ready;
+        port = $urandom_range(0, 3);
+        class_index = $urandom_range(0, NUM_CLASSES);
+        hub_send(port, class_index, cell_pattern(port, class_index, 2000 + number), $urandom_range(0, 1), ready);
+        if (ready && class_index < NUM_CLASSES) expect_cell(port, class_index, cell_pattern(port, class_index, 2000 + number));
+      end
+    end
+    begin
+      repeat (300) begin
+        for (int port = 0; port < 4; port++) begin
+          set_want(port, NUM_CLASSES'($urandom()));
+          set_events(port, 8'($urandom()));
+        end
+        @(negedge core_clk);
+        up_out_ready = ($urandom_range(0, 3) != 0);
+        core_cycles($urandom_range(1, 8));
+      end
+      for (int port = 0; port < 4; port++) begin
+        set_want(port, ALL_CLASSES);
+        set_events(port, 8'h00);
+      end
+      @(negedge core_clk);
+      up_out_ready = 1'b1;
+    end
+    begin
+      repeat (60) begin
+        logic [31:0] data;
+        data = $urandom();
+        case ($urandom_range(0, 3))
+          0: begin
+            axil_random_write(12'h004, data, 4'b1111);
+            scratch_model = data;
+          end
+          1: begin
+            axil_random_read(12'h004, value);
+            check_equal("SCRATCH under traffic", value, scratch_model);
+          end
+          2: axil_random_write(12'(12'h180 + 12'h100 * $urandom_range(0, 3) + 4 * $urandom_range(0, 7)), data, 4'($urandom()));
+          default: axil_random_write(12'h030, {27'd0, 5'($urandom())}, 4'b0000);
+        endcase
+      end
+    end
+  join
+  core_cycles(2000);
+  for (int port = 0; port < 4; port++) check_received(port, 0, received_count(port));
+  check_all_delivered();
+  for (int lane = 0; lane < 4; lane++) begin
+    if (up_sent(lane) != up_total[lane]) fail($sformatf("lane %0d sent %0d upstream cells", lane, up_sent(lane)));
+    if (up_expected[lane].size() != 0) fail($sformatf("lane %0d: %0d committed cells not sent", lane, up_expected[lane].size()));
+  end
+  check_equal("upstream order or framing errors", up_order_errors, 0);
+  check_equal("beats held while not ready", up_hold_errors, 0);
+  for (int port = 0; port < 4; port++) begin
+    for (int event_index = 0; event_index < 8; event_index++) begin
+      check_counter($sformatf("counter %0d of port %0d", event_index, port),
+                    12'(12'h180 + 12'h100 * port + 4 * event_index), 8 * port + event_index);
+    end
+    check_counter($sformatf("HUB_DROPS[%0d]", port), 12'(12'h010 + 4 * port), 32 + port);
+  end
+endtask
+
 task automatic run_test(input string name);
   case (name)
     "share_full":      test_share_full();
@@ -1115,6 +1198,7 @@ task automatic run_test(input string name);
     "axil_random":     test_axil_random();
     "counters_wrap":   test_counters_wrap();
     "reset_outputs":   test_reset_outputs();
+    "stress":          test_stress();
     default:           fail($sformatf("unknown test %s", name));
   endcase
 endtask
