@@ -49,11 +49,16 @@ $(PNR_OUT)/$(1)/placed.png: flow/picture.tcl $(PNR_OUT)/$(1)/placed.odb
 	LEVEL=$(1) OUT=$(PNR_OUT)/$(1) BLOCK_DIR=$(PNR_OUT) STAGE=placed WIDTH=1200 IMAGE=$$@ $(PICTURE) flow/picture.tcl \
 	  > $(PNR_OUT)/$(1)/picture.log 2>&1 || { tail -20 $(PNR_OUT)/$(1)/picture.log; exit 1; }
 
+$(PNR_OUT)/$(1)/congestion.log: flow/congestion.tcl $(PNR_OUT)/$(1)/placed.odb
+	$$(call pnr_run,$(1),congestion,congestion)
+
 pnr-$(1): $(PNR_OUT)/$(1)/placed.odb
 pnr-check-$(1): $(PNR_OUT)/$(1)/placed.odb
 	python3 scripts/check_floorplan.py $(1) $(PNR_OUT)/$(1)/placed.def --blocks $(PNR_OUT)
 pnr-picture-$(1): $(PNR_OUT)/$(1)/placed.png
-.PHONY: pnr-$(1) pnr-check-$(1) pnr-picture-$(1)
+pnr-congestion-$(1): $(PNR_OUT)/$(1)/congestion.log
+	@grep -A10 "Final congestion report" $$< | grep "Metal\|Total"
+.PHONY: pnr-$(1) pnr-check-$(1) pnr-picture-$(1) pnr-congestion-$(1)
 endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
