@@ -40,14 +40,48 @@ proc clock_root {flop} {
   }
 }
 
-# flops by clock tree, each tree in serpentine order over 20 um bands
+# flops by clock tree
 set trees [dict create]
 foreach flop [instances_of $scan_masters] {
   dict lappend trees [clock_root $flop] $flop
 }
+set roots [lsort -command {apply {{a b} {
+  upvar #0 trees trees
+  expr {[llength [dict get $trees $a]] - [llength [dict get $trees $b]]}
+}}} [dict keys $trees]]
+foreach root $roots {
+  puts "scan: tree $root has [llength [dict get $trees $root]] flops"
+}
+
+# equal chains: the smaller trees whole into the first chains, the largest
+# tree split by x, so that few chains change trees
+set chain_count [llength $scan_chains]
+set total [llength [instances_of $scan_masters]]
+set chain_length [expr {int(ceil($total / double($chain_count)))}]
+set largest [lindex $roots end]
+set members [lrepeat $chain_count {}]
+set index 0
+foreach root [lrange $roots 0 end-1] {
+  foreach flop [dict get $trees $root] {
+    while {[llength [lindex $members $index]] >= $chain_length} {
+      incr index
+    }
+    lset members $index end+1 [list $flop $root]
+  }
+}
+set by_x [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} [dict get $trees $largest]]
+foreach flop $by_x {
+  while {[llength [lindex $members $index]] >= $chain_length} {
+    incr index
+  }
+  lset members $index end+1 [list $flop $largest]
+}
+
+# within a chain, tree by tree from the smallest, each from south to north in
+# 20 um bands, so that every chain ends by the north edge
 proc serpentine {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
+  lassign [[lindex $a 0] getLocation] ax ay
+  lassign [[lindex $b 0] getLocation] bx by
   set band_a [expr {$ay / 20000}]
   set band_b [expr {$by / 20000}]
   if {$band_a != $band_b} {
@@ -58,20 +92,21 @@ proc serpentine {a b} {
   }
   return [expr {$ax - $bx}]
 }
-set order {}
-foreach root [lsort -command {apply {{a b} {
-  upvar #0 trees trees
-  expr {[llength [dict get $trees $b]] - [llength [dict get $trees $a]]}
-}}} [dict keys $trees]] {
-  foreach flop [lsort -command serpentine [dict get $trees $root]] {
-    lappend order [list $flop $root]
+set chain_members {}
+foreach list $members {
+  set ordered {}
+  foreach root $roots {
+    set part {}
+    foreach member $list {
+      if {[lindex $member 1] eq $root} {
+        lappend part $member
+      }
+    }
+    lappend ordered {*}[lsort -command serpentine $part]
   }
-  puts "scan: tree $root has [llength [dict get $trees $root]] flops"
+  lappend chain_members $ordered
 }
 
-# split into equal chains
-set chain_count [llength $scan_chains]
-set chain_length [expr {int(ceil([llength $order] / double($chain_count)))}]
 set lockups 0
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
@@ -90,9 +125,8 @@ proc port_net {block name} {
 }
 
 set report [open $out/chains.txt w]
-foreach chain $scan_chains index [lsort -integer [lrange [lsearch -all $scan_chains *] 0 end]] {
+foreach chain $scan_chains members $chain_members {
   lassign $chain input_name output_name
-  set members [lrange $order [expr {$index * $chain_length}] [expr {($index + 1) * $chain_length - 1}]]
 
   # a chain never ends on a synchronizer's first stage
   set last [lindex $members end 0]
