@@ -13,12 +13,11 @@ module llr_cell_intake
   input  logic [127:0]                             cell_data,
   output logic [NUM_CLASSES-1:0]                   cell_want,
 
-  input  logic                                     candidate_valid,
-  input  logic [SLOT_BITS-1:0]                     candidate_slot,
-  input  logic [7:0]                               free_count,
-  input  logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]     class_next,
+  input  logic [5:0]                               free_chunks,
+  input  logic [NUM_CLASSES-1:0]                   ring_room,
   output logic                                     allocate,
-  output logic [SLOT_BITS-1:0]                     allocate_slot,
+  input  logic                                     allocate_ok,
+  input  logic [SLOT_BITS-1:0]                     allocate_slot,
   output logic [CLASS_INDEX_BITS-1:0]              allocate_class,
   output logic [SEQ_BITS-1:0]                      allocate_seq,
 
@@ -27,10 +26,9 @@ module llr_cell_intake
   output logic [127:0]                             write_data,
   input  logic                                     write_grant,
 
-  input  logic                                     pick_new,
-  input  logic [CLASS_INDEX_BITS-1:0]              pick_class,
-  output logic [NUM_CLASSES-1:0]                   pool_nonempty,
-  output logic [NUM_CLASSES-1:0][SLOT_BITS-1:0]    pool_head
+  input  logic                                     start_new,
+  input  logic [CLASS_INDEX_BITS-1:0]              start_class,
+  output logic [NUM_CLASSES-1:0]                   pool_nonempty
 );
 
   localparam int COUNT_BITS = $clog2(POOL_DEPTH + 1);
@@ -66,11 +64,14 @@ module llr_cell_intake
   logic                        class_ok;
   logic [CLASS_INDEX_BITS-1:0] pin_class_index;
 
-  logic [NUM_CLASSES-1:0][POOL_DEPTH-1:0][SLOT_BITS-1:0] pool;
-  logic [NUM_CLASSES-1:0][COUNT_BITS-1:0]                pool_count;
+  logic [NUM_CLASSES-1:0][COUNT_BITS-1:0] pool_count;
 
   logic [COUNT_BITS:0] class_total;
   logic [SEQ_BITS-1:0] class_seq;
+
+  // sequence of the next cell allocated in each class; a start adds one to
+  // next and takes one from the pool, so only an allocation moves it
+  logic [NUM_CLASSES-1:0][SEQ_BITS-1:0] allocated_seq;
 
   assign first_beat      = pin_valid && !pin_last;
   assign class_ok        = pin_class < CLASS_BITS'(NUM_CLASSES);
@@ -83,14 +84,13 @@ module llr_cell_intake
       if (pin_class == CLASS_BITS'(class_index)) begin
         class_total = (COUNT_BITS+1)'(pool_count[class_index])
                       + (COUNT_BITS+1)'(cell_active && cell_class_index == CLASS_INDEX_BITS'(class_index));
-        class_seq   = class_next[class_index] + SEQ_BITS'(class_total);
+        class_seq   = allocated_seq[class_index];
       end
     end
   end
 
-  assign allocate       = first_beat && class_ok && candidate_valid
+  assign allocate       = first_beat && pin_pending && class_ok && allocate_ok
                           && class_total < (COUNT_BITS+1)'(POOL_DEPTH);
-  assign allocate_slot  = candidate_slot;
   assign allocate_class = pin_class_index;
   assign allocate_seq   = class_seq;
 
@@ -128,7 +128,7 @@ module llr_cell_intake
       if (hold_load) begin
         hold_valid  <= 1'b1;
         hold_second <= pin_last;
-        write_row   <= {allocate ? candidate_slot : cell_slot, pin_last};
+        write_row   <= {allocate ? allocate_slot : cell_slot, pin_last};
         write_data  <= pin_data;
       end else if (hold_written) begin
         hold_valid <= 1'b0;
@@ -144,7 +144,7 @@ module llr_cell_intake
     end else begin
       if (pin_valid && first_beat && pin_pending) begin
         cell_active      <= allocate;
-        cell_slot        <= candidate_slot;
+        cell_slot        <= allocate_slot;
         cell_class_index <= pin_class_index;
       end else if (cell_done) begin
         cell_active <= 1'b0;
@@ -152,30 +152,21 @@ module llr_cell_intake
     end
   end
 
-  // pools
+  // pools: the cells waiting in a class hold the sequences from next on
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pool       <= '0;
-      pool_count <= '0;
+      pool_count    <= '0;
+      allocated_seq <= '0;
     end else begin
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-        logic                 push;
-        logic                 pop;
-        logic [COUNT_BITS-1:0] count;
-        push  = cell_done && cell_class_index == CLASS_INDEX_BITS'(class_index);
-        pop   = pick_new && pick_class == CLASS_INDEX_BITS'(class_index);
-        count = pool_count[class_index];
-        if (pop) begin
-          for (int position = 0; position < POOL_DEPTH - 1; position++) begin
-            pool[class_index][position] <= pool[class_index][position+1];
-          end
-          count = count - COUNT_BITS'(1);
+        if (allocate && pin_class_index == CLASS_INDEX_BITS'(class_index)) begin
+          allocated_seq[class_index] <= allocated_seq[class_index] + SEQ_BITS'(1);
         end
-        if (push) begin
-          pool[class_index][count] <= cell_slot;
-          count = count + COUNT_BITS'(1);
-        end
-        pool_count[class_index] <= count;
+      end
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        pool_count[class_index] <= pool_count[class_index]
+                                   + COUNT_BITS'(cell_done && cell_class_index == CLASS_INDEX_BITS'(class_index))
+                                   - COUNT_BITS'(start_new && start_class == CLASS_INDEX_BITS'(class_index));
       end
     end
   end
@@ -183,13 +174,12 @@ module llr_cell_intake
   always_comb begin
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
       pool_nonempty[class_index] = pool_count[class_index] != '0;
-      pool_head[class_index]     = pool[class_index][0];
     end
   end
 
   // want
   // a class counts the cell in the intake and a first beat in the pin
-  // register, and the port keeps a second slot free, so that a cell picked on
+  // register, and the port keeps a second chunk free, so that a cell picked on
   // a stale bit still fits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -200,7 +190,7 @@ module llr_cell_intake
         held = (COUNT_BITS+1)'(pool_count[class_index])
                + (COUNT_BITS+1)'(cell_active && cell_class_index == CLASS_INDEX_BITS'(class_index))
                + (COUNT_BITS+1)'(first_beat && pin_pending && pin_class == CLASS_BITS'(class_index));
-        cell_want[class_index] <= held <= (COUNT_BITS+1)'(1) && free_count >= 8'd2;
+        cell_want[class_index] <= held <= (COUNT_BITS+1)'(1) && free_chunks >= 6'd2 && ring_room[class_index];
       end
     end
   end

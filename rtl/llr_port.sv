@@ -163,10 +163,15 @@ module llr_port
   logic                        expire_valid;
   logic [CLASS_INDEX_BITS-1:0] expire_class;
   logic [SEQ_BITS-1:0]         expire_seq;
-  logic                        pick_new;
   logic                        pick_resend;
-  logic                        pick_sync;
-  logic [CLASS_INDEX_BITS-1:0] pick_class;
+  logic                        start_valid;
+  logic                        start_new;
+  logic                        start_resend;
+  logic                        start_sync;
+  logic                        start_restart;
+  logic [CLASS_INDEX_BITS-1:0] start_class;
+  logic [SEQ_BITS-1:0]         start_seq;
+  logic [SLOT_BITS-1:0]        start_slot;
   logic [NUM_CLASSES-1:0]      pool_nonempty;
   logic                        timeout_lookup_grant;
   logic [CLASS_INDEX_BITS-1:0] timeout_lookup_grant_class;
@@ -205,11 +210,12 @@ module llr_port
     .expire_valid               (expire_valid),
     .expire_class               (expire_class),
     .expire_seq                 (expire_seq),
-    .pick_new                   (pick_new),
-    .pick_sync                  (pick_sync),
-    .pick_class                 (pick_class),
+    .start_new                  (start_new),
+    .start_sync                 (start_valid && start_sync),
+    .start_class                (start_class),
     .pool_nonempty              (pool_nonempty),
     .timeout_cycles             (timeout_cycles),
+    .budget_ticks               (budget_ticks),
     .timeout_lookup_grant       (timeout_lookup_grant),
     .timeout_lookup_grant_class (timeout_lookup_grant_class),
     .timeout_lookup_retry       (timeout_retry),
@@ -234,16 +240,14 @@ module llr_port
   );
 
   // slot table
-  logic                        allocate;
-  logic [SLOT_BITS-1:0]        allocate_slot;
-  logic [CLASS_INDEX_BITS-1:0] allocate_class;
-  logic [SEQ_BITS-1:0]         allocate_seq;
-  logic                        candidate_valid;
-  logic [SLOT_BITS-1:0]        candidate_slot;
-  logic [7:0]                  free_count;
-  logic                        stamp_write;
-  logic [SLOT_BITS-1:0]        stamp_slot;
-  logic [7:0]                  stamp_value;
+  logic                                  allocate;
+  logic                                  allocate_ok;
+  logic [SLOT_BITS-1:0]                  allocate_slot;
+  logic [CLASS_INDEX_BITS-1:0]           allocate_class;
+  logic [SEQ_BITS-1:0]                   allocate_seq;
+  logic [5:0]                            free_chunks;
+  logic [NUM_CLASSES-1:0]                ring_room;
+  logic [NUM_CLASSES-1:0][SLOT_BITS-1:0] pool_head;
   logic                        lookup_valid;
   logic [CLASS_INDEX_BITS-1:0] lookup_class;
   logic [SEQ_BITS-1:0]         lookup_seq;
@@ -254,7 +258,7 @@ module llr_port
   logic [7:0]                  result_stamp;
   logic [CLASS_INDEX_BITS:0]   result_tag;
   logic                        formatter_hold;
-  logic [SLOT_BITS-1:0]        formatter_slot;
+  logic [SLOT_BITS-3:0]        formatter_chunk;
   logic                        prefetch_hold;
   logic [SLOT_BITS-1:0]        prefetch_slot;
   logic                        buffer_valid;
@@ -268,15 +272,16 @@ module llr_port
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .allocate          (allocate),
-    .allocate_slot     (allocate_slot),
     .allocate_class    (allocate_class),
     .allocate_seq      (allocate_seq),
-    .candidate_valid   (candidate_valid),
-    .candidate_slot    (candidate_slot),
-    .free_count        (free_count),
-    .stamp_write       (stamp_write),
-    .stamp_slot        (stamp_slot),
-    .stamp_value       (stamp_value),
+    .allocate_ok       (allocate_ok),
+    .allocate_slot     (allocate_slot),
+    .free_chunks       (free_chunks),
+    .ring_room         (ring_room),
+    .next_slot         (pool_head),
+    .stamp_write       (start_new),
+    .stamp_slot        (start_slot),
+    .stamp_value       (tick),
     .lookup_valid      (lookup_valid),
     .lookup_class      (lookup_class),
     .lookup_seq        (lookup_seq),
@@ -291,10 +296,10 @@ module llr_port
     .budget_ticks      (budget_ticks),
     .tick              (tick),
     .formatter_hold    (formatter_hold),
-    .formatter_slot    (formatter_slot),
+    .formatter_chunk   (formatter_chunk),
     .prefetch_hold     (prefetch_hold),
-    .prefetch_slot     (prefetch_slot),
-    .buffer_slot       (buffer_slot),
+    .prefetch_chunk    (prefetch_slot[SLOT_BITS-1:2]),
+    .buffer_chunk      (buffer_slot[SLOT_BITS-1:2]),
     .buffer_slot_freed (buffer_slot_freed),
     .expire_valid      (expire_valid),
     .expire_class      (expire_class),
@@ -388,7 +393,6 @@ module llr_port
   logic [7:0]                            write_row;
   logic [127:0]                          write_data;
   logic                                  write_grant;
-  logic [NUM_CLASSES-1:0][SLOT_BITS-1:0] pool_head;
 
   llr_cell_intake #(
     .CLASS_INDEX_BITS (CLASS_INDEX_BITS)
@@ -400,11 +404,10 @@ module llr_port
     .cell_class      (cell_class),
     .cell_data       (cell_data),
     .cell_want       (cell_want),
-    .candidate_valid (candidate_valid),
-    .candidate_slot  (candidate_slot),
-    .free_count      (free_count),
-    .class_next      (class_next),
+    .free_chunks     (free_chunks),
+    .ring_room       (ring_room),
     .allocate        (allocate),
+    .allocate_ok     (allocate_ok),
     .allocate_slot   (allocate_slot),
     .allocate_class  (allocate_class),
     .allocate_seq    (allocate_seq),
@@ -412,20 +415,12 @@ module llr_port
     .write_row       (write_row),
     .write_data      (write_data),
     .write_grant     (write_grant),
-    .pick_new        (pick_new),
-    .pick_class      (pick_class),
-    .pool_nonempty   (pool_nonempty),
-    .pool_head       (pool_head)
+    .start_new       (start_new),
+    .start_class     (start_class),
+    .pool_nonempty   (pool_nonempty)
   );
 
   // scheduler
-  logic                        start_valid;
-  logic                        start_resend;
-  logic                        start_sync;
-  logic                        start_restart;
-  logic [CLASS_INDEX_BITS-1:0] start_class;
-  logic [SEQ_BITS-1:0]         start_seq;
-  logic [SLOT_BITS-1:0]        start_slot;
   logic                        scheduler_event_sent;
   logic                        scheduler_event_resent;
   logic                        scheduler_event_sync;
@@ -446,19 +441,13 @@ module llr_port
     .released      (released),
     .pool_nonempty (pool_nonempty),
     .pool_head     (pool_head),
-    .tick          (tick),
     .head_valid    (head_valid),
     .head_class    (head_class),
     .head_seq      (head_seq),
     .head_slot     (head_slot),
-    .pick_new      (pick_new),
     .pick_resend   (pick_resend),
-    .pick_sync     (pick_sync),
-    .pick_class    (pick_class),
-    .stamp_write   (stamp_write),
-    .stamp_slot    (stamp_slot),
-    .stamp_value   (stamp_value),
     .start_valid   (start_valid),
+    .start_new     (start_new),
     .start_resend  (start_resend),
     .start_sync    (start_sync),
     .start_restart (start_restart),
@@ -514,7 +503,7 @@ module llr_port
     .format_read    (format_read),
     .format_row     (format_row),
     .formatter_hold (formatter_hold),
-    .formatter_slot (formatter_slot),
+    .formatter_chunk (formatter_chunk),
     .read_data      (read_data),
     .buffer_data    (buffer_data),
     .tx_data        (tx_data)

@@ -141,9 +141,7 @@ module llr_resend_queue
       count_next          = count - (INDEX_BITS+1)'(1);
     end
 
-    nack_take    = nack_enqueue && !nack_duplicate && count_next < (INDEX_BITS+1)'(DEPTH)
-                   && resend_allowed(nack_enqueue_class, nack_enqueue_seq, nack_enqueue_stamp,
-                                     class_next, class_oldest, class_restart, budget_ticks, tick_next);
+    nack_take    = nack_enqueue && !nack_duplicate && count_next < (INDEX_BITS+1)'(DEPTH);
     timeout_take = timeout_enqueue && !nack_enqueue && !timeout_duplicate
                    && count_next < (INDEX_BITS+1)'(DEPTH)
                    && resend_allowed(timeout_enqueue_class, timeout_enqueue_seq, timeout_enqueue_stamp,

@@ -18,22 +18,16 @@ module llr_scheduler
   input  logic [NUM_CLASSES-1:0]                 released,
   input  logic [NUM_CLASSES-1:0]                 pool_nonempty,
   input  logic [NUM_CLASSES-1:0][SLOT_BITS-1:0]  pool_head,
-  input  logic [7:0]                             tick,
 
   input  logic                                   head_valid,
   input  logic [CLASS_INDEX_BITS-1:0]            head_class,
   input  logic [SEQ_BITS-1:0]                    head_seq,
   input  logic [SLOT_BITS-1:0]                   head_slot,
 
-  output logic                                   pick_new,
   output logic                                   pick_resend,
-  output logic                                   pick_sync,
-  output logic [CLASS_INDEX_BITS-1:0]            pick_class,
-  output logic                                   stamp_write,
-  output logic [SLOT_BITS-1:0]                   stamp_slot,
-  output logic [7:0]                             stamp_value,
 
   output logic                                   start_valid,
+  output logic                                   start_new,
   output logic                                   start_resend,
   output logic                                   start_sync,
   output logic                                   start_restart,
@@ -109,7 +103,10 @@ module llr_scheduler
     end
   end
 
-  logic pick;
+  logic                        pick;
+  logic                        pick_new;
+  logic                        pick_sync;
+  logic [CLASS_INDEX_BITS-1:0] pick_class;
 
   always_comb begin
     pick_new    = 1'b0;
@@ -134,9 +131,6 @@ module llr_scheduler
   end
 
   assign pick        = pick_new || pick_resend || pick_sync;
-  assign stamp_write = pick_new;
-  assign stamp_slot  = pool_head[pick_class];
-  assign stamp_value = tick;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,6 +161,7 @@ module llr_scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_valid   <= 1'b0;
+      start_new     <= 1'b0;
       start_resend  <= 1'b0;
       start_sync    <= 1'b0;
       start_restart <= 1'b0;
@@ -181,6 +176,7 @@ module llr_scheduler
       event_sent   <= pick;
       event_resent <= pick_resend;
       event_sync   <= pick_sync;
+      start_new    <= pick_new;
       if (pick) begin
         start_resend  <= pick_resend;
         start_sync    <= pick_sync;

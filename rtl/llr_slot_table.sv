@@ -8,12 +8,13 @@ module llr_slot_table
   input  logic                                   rst_n,
 
   input  logic                                   allocate,
-  input  logic [SLOT_BITS-1:0]                   allocate_slot,
   input  logic [CLASS_INDEX_BITS-1:0]            allocate_class,
   input  logic [SEQ_BITS-1:0]                    allocate_seq,
-  output logic                                   candidate_valid,
-  output logic [SLOT_BITS-1:0]                   candidate_slot,
-  output logic [7:0]                             free_count,
+  output logic                                   allocate_ok,
+  output logic [SLOT_BITS-1:0]                   allocate_slot,
+  output logic [5:0]                             free_chunks,
+  output logic [NUM_CLASSES-1:0]                 ring_room,
+  output logic [NUM_CLASSES-1:0][SLOT_BITS-1:0]  next_slot,
 
   input  logic                                   stamp_write,
   input  logic [SLOT_BITS-1:0]                   stamp_slot,
@@ -34,104 +35,218 @@ module llr_slot_table
   input  logic [NUM_CLASSES-1:0][7:0]            budget_ticks,
   input  logic [7:0]                             tick,
   input  logic                                   formatter_hold,
-  input  logic [SLOT_BITS-1:0]                   formatter_slot,
+  input  logic [SLOT_BITS-3:0]                   formatter_chunk,
   input  logic                                   prefetch_hold,
-  input  logic [SLOT_BITS-1:0]                   prefetch_slot,
-  input  logic [SLOT_BITS-1:0]                   buffer_slot,
+  input  logic [SLOT_BITS-3:0]                   prefetch_chunk,
+  input  logic [SLOT_BITS-3:0]                   buffer_chunk,
   output logic                                   buffer_slot_freed,
   output logic                                   expire_valid,
   output logic [CLASS_INDEX_BITS-1:0]            expire_class,
   output logic [SEQ_BITS-1:0]                    expire_seq
 );
 
-  localparam int LANES = 8;
-  localparam int LANE_SLOTS = REPLAY_CELLS / LANES;
-  localparam int INDEX_BITS = $clog2(LANE_SLOTS);
-  localparam int LANE_BITS = $clog2(LANES);
-  localparam logic [SEQ_BITS-1:0] POOL_DEPTH = 6'd3;
+  localparam int CHUNKS = REPLAY_CELLS / 4;
+  localparam int CHUNK_BITS = SLOT_BITS - 2;
+  localparam int RING = 12;
+  localparam int RING_BITS = 4;
+  localparam int QUAD_BITS = SEQ_BITS - 2;
 
-  logic [REPLAY_CELLS-1:0]                        used;
-  logic [REPLAY_CELLS-1:0][CLASS_INDEX_BITS-1:0]  entry_class;
-  logic [REPLAY_CELLS-1:0][SEQ_BITS-1:0]          entry_seq;
-  logic [REPLAY_CELLS-1:0][7:0]                   entry_stamp;
+  logic [REPLAY_CELLS-1:0][7:0]                       stamp;
+  logic [CHUNKS-1:0]                                  chunk_used;
+  logic [NUM_CLASSES-1:0][RING-1:0][CHUNK_BITS-1:0]   ring;
+  logic [NUM_CLASSES-1:0][QUAD_BITS-1:0]              ring_head;
+  logic [NUM_CLASSES-1:0][RING_BITS-1:0]              ring_count;
 
-  // table writes
-  logic [REPLAY_CELLS-1:0] free_mask;
+  // slot of a sequence through its class's ring
+  function automatic logic [SLOT_BITS-1:0] ring_slot(
+    input logic [RING-1:0][CHUNK_BITS-1:0] chunks,
+    input logic [QUAD_BITS-1:0]            head,
+    input logic [SEQ_BITS-1:0]             seq
+  );
+    logic [QUAD_BITS-1:0] offset;
+    logic [CHUNK_BITS-1:0] chunk;
+    offset = seq[SEQ_BITS-1:2] - head;
+    chunk  = '0;
+    for (int position = 0; position < RING; position++) begin
+      if (offset == QUAD_BITS'(position)) begin
+        chunk = chunks[position];
+      end
+    end
+    return {chunk, seq[1:0]};
+  endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      used        <= '0;
-      entry_class <= '0;
-      entry_seq   <= '0;
-      entry_stamp <= '0;
-    end else begin
-      for (int slot = 0; slot < REPLAY_CELLS; slot++) begin
-        if (allocate && allocate_slot == SLOT_BITS'(slot)) begin
-          used[slot]        <= 1'b1;
-          entry_class[slot] <= allocate_class;
-          entry_seq[slot]   <= allocate_seq;
-        end else if (free_mask[slot]) begin
-          used[slot] <= 1'b0;
-        end
-        if (stamp_write && stamp_slot == SLOT_BITS'(slot)) begin
-          entry_stamp[slot] <= stamp_value;
+  function automatic logic ring_hit(
+    input logic [QUAD_BITS-1:0] head,
+    input logic [RING_BITS-1:0] count,
+    input logic [QUAD_BITS-1:0] quad
+  );
+    return QUAD_BITS'(quad - head) < QUAD_BITS'(count);
+  endfunction
+
+  // per-class slots of next and oldest, and chunk release
+  logic [NUM_CLASSES-1:0]                 release_head;
+  logic [CHUNKS-1:0]                      free_mask;
+  logic [3:0]                             freed;
+
+  always_comb begin
+    free_mask         = '0;
+    freed             = '0;
+    buffer_slot_freed = 1'b0;
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      next_slot[class_index]   = ring_slot(ring[class_index], ring_head[class_index],
+                                           class_next[class_index]);
+      ring_room[class_index]   = ring_count[class_index] < RING_BITS'(RING - 1);
+      release_head[class_index]  = ring_count[class_index] != '0
+                                   && class_oldest[class_index][SEQ_BITS-1:2] != ring_head[class_index]
+                                   && !(formatter_hold && formatter_chunk == ring[class_index][0])
+                                   && !(prefetch_hold && prefetch_chunk == ring[class_index][0]);
+      if (release_head[class_index]) begin
+        free_mask[ring[class_index][0]] = 1'b1;
+        freed                           = freed + 4'd1;
+        if (buffer_chunk == ring[class_index][0]) begin
+          buffer_slot_freed = 1'b1;
         end
       end
     end
   end
 
-  // lookup compare
-  localparam int GROUPS = 8;
-  localparam int GROUP_SLOTS = REPLAY_CELLS / GROUPS;
-  localparam int GROUP_INDEX_BITS = $clog2(GROUP_SLOTS);
+  // allocation: a sequence that opens a quad takes a new chunk
+  logic                   candidate_valid;
+  logic [CHUNK_BITS-1:0]  candidate_chunk;
+  logic [1:0]             candidate_hold;
+  logic                   needs_chunk;
+  logic [CHUNK_BITS-1:0]  tail_chunk;
+  logic [RING_BITS-1:0]   allocate_count;
 
-  logic [GROUPS-1:0]                        group_hit;
-  logic [GROUPS-1:0][GROUP_INDEX_BITS-1:0]  group_index;
-  logic [GROUPS-1:0]                        group_hit_q;
-  logic [GROUPS-1:0][GROUP_INDEX_BITS-1:0]  group_index_q;
-  logic                                     lookup_pending_q;
-  logic [TAG_BITS-1:0]                      lookup_tag_q;
+  assign needs_chunk = allocate_seq[1:0] == 2'd0;
 
   always_comb begin
-    group_hit   = '0;
-    group_index = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      for (int member = GROUP_SLOTS - 1; member >= 0; member--) begin
-        if (used[group*GROUP_SLOTS+member]
-            && entry_class[group*GROUP_SLOTS+member] == lookup_class
-            && entry_seq[group*GROUP_SLOTS+member] == lookup_seq) begin
-          group_hit[group]   = 1'b1;
-          group_index[group] = GROUP_INDEX_BITS'(member);
+    tail_chunk     = '0;
+    allocate_count = '0;
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      if (allocate_class == CLASS_INDEX_BITS'(class_index)) begin
+        allocate_count = ring_count[class_index];
+        for (int position = 0; position < RING; position++) begin
+          if (ring_count[class_index] == RING_BITS'(position + 1)) begin
+            tail_chunk = ring[class_index][position];
+          end
         end
       end
     end
+    allocate_ok   = needs_chunk ? candidate_valid && allocate_count < RING_BITS'(RING)
+                                : allocate_count != '0;
+    allocate_slot = needs_chunk ? {candidate_chunk, 2'b00} : {tail_chunk, allocate_seq[1:0]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_hit_q      <= '0;
-      group_index_q    <= '0;
-      lookup_pending_q <= 1'b0;
-      lookup_tag_q     <= '0;
+      ring       <= '0;
+      ring_head  <= '0;
+      ring_count <= '0;
     end else begin
-      group_hit_q      <= group_hit;
-      group_index_q    <= group_index;
-      lookup_pending_q <= lookup_valid;
-      lookup_tag_q     <= lookup_tag;
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        logic [RING_BITS-1:0] count;
+        logic                 push;
+        count = ring_count[class_index];
+        push  = allocate && allocate_ok && needs_chunk
+                && allocate_class == CLASS_INDEX_BITS'(class_index);
+        if (release_head[class_index]) begin
+          for (int position = 0; position < RING - 1; position++) begin
+            ring[class_index][position] <= ring[class_index][position+1];
+          end
+          ring_head[class_index] <= ring_head[class_index] + QUAD_BITS'(1);
+          count = count - RING_BITS'(1);
+        end
+        if (push) begin
+          for (int position = 0; position < RING; position++) begin
+            if (count == RING_BITS'(position)) begin
+              ring[class_index][position] <= candidate_chunk;
+            end
+          end
+          if (count == '0) begin
+            ring_head[class_index] <= allocate_seq[SEQ_BITS-1:2];
+          end
+          count = count + RING_BITS'(1);
+        end
+        ring_count[class_index] <= count;
+      end
     end
   end
 
-  // lookup result
-  logic                 pick_hit;
-  logic [SLOT_BITS-1:0] pick_slot;
+  // free chunks
+  logic allocate_chunk;
 
-  always_comb begin
-    pick_hit  = 1'b0;
-    pick_slot = '0;
-    for (int group = GROUPS - 1; group >= 0; group--) begin
-      if (group_hit_q[group]) begin
-        pick_hit  = 1'b1;
-        pick_slot = SLOT_BITS'({group[$clog2(GROUPS)-1:0], group_index_q[group]});
+  assign allocate_chunk = allocate && allocate_ok && needs_chunk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chunk_used  <= '0;
+      free_chunks <= 6'(CHUNKS);
+    end else begin
+      for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+        if (allocate_chunk && candidate_chunk == CHUNK_BITS'(chunk)) begin
+          chunk_used[chunk] <= 1'b1;
+        end else if (free_mask[chunk]) begin
+          chunk_used[chunk] <= 1'b0;
+        end
+      end
+      free_chunks <= free_chunks + 6'(freed) - 6'(allocate_chunk);
+    end
+  end
+
+  // an allocation hides the candidate until the search has seen it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      candidate_chunk <= '0;
+      candidate_hold  <= '0;
+    end else begin
+      candidate_valid <= 1'b0;
+      for (int chunk = CHUNKS - 1; chunk >= 0; chunk--) begin
+        if (!chunk_used[chunk]) begin
+          candidate_valid <= candidate_hold == 2'd0 && !allocate_chunk;
+          candidate_chunk <= CHUNK_BITS'(chunk);
+        end
+      end
+      if (allocate_chunk) begin
+        candidate_hold <= 2'd2;
+      end else if (candidate_hold != 2'd0) begin
+        candidate_hold <= candidate_hold - 2'd1;
+      end
+    end
+  end
+
+  // stamps
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stamp <= '0;
+    end else if (stamp_write) begin
+      stamp[stamp_slot] <= stamp_value;
+    end
+  end
+
+  // lookup: ring, then stamp
+  logic                  lookup_pending;
+  logic                  lookup_hit;
+  logic [SLOT_BITS-1:0]  lookup_slot;
+  logic [TAG_BITS-1:0]   lookup_tag_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_pending  <= 1'b0;
+      lookup_hit      <= 1'b0;
+      lookup_slot     <= '0;
+      lookup_tag_held <= '0;
+    end else begin
+      lookup_pending  <= lookup_valid;
+      lookup_hit      <= 1'b0;
+      lookup_slot     <= '0;
+      lookup_tag_held <= lookup_tag;
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        if (lookup_class == CLASS_INDEX_BITS'(class_index)) begin
+          lookup_hit  <= ring_hit(ring_head[class_index], ring_count[class_index], lookup_seq[SEQ_BITS-1:2]);
+          lookup_slot <= ring_slot(ring[class_index], ring_head[class_index], lookup_seq);
+        end
       end
     end
   end
@@ -144,160 +259,72 @@ module llr_slot_table
       result_stamp <= '0;
       result_tag   <= '0;
     end else begin
-      result_valid <= lookup_pending_q;
-      result_hit   <= pick_hit;
-      result_slot  <= pick_slot;
-      result_stamp <= entry_stamp[pick_slot];
-      result_tag   <= lookup_tag_q;
+      result_valid <= lookup_pending;
+      result_hit   <= lookup_hit;
+      result_slot  <= lookup_slot;
+      result_stamp <= stamp[lookup_slot];
+      result_tag   <= lookup_tag_held;
     end
   end
 
-  // sweep read and classify
-  logic [INDEX_BITS-1:0]                     sweep_index_q;
-  logic [LANES-1:0]                          lane_dead;
-  logic [LANES-1:0]                          lane_expired;
-  logic [LANES-1:0][CLASS_INDEX_BITS-1:0]    lane_class;
-  logic [LANES-1:0][SEQ_BITS-1:0]            lane_seq;
-  logic [LANES-1:0]                          lane_dead_q;
-  logic [LANES-1:0]                          lane_expired_q;
-  logic [LANES-1:0][CLASS_INDEX_BITS-1:0]    lane_class_q;
-  logic [LANES-1:0][SEQ_BITS-1:0]            lane_seq_q;
+  // expiry check: one class a cycle, oldest cell's slot, its stamp, its age
+  logic [CLASS_INDEX_BITS-1:0] check_class;
+  logic                        check_live;
+  logic [CLASS_INDEX_BITS-1:0] check_class_held;
+  logic [SEQ_BITS-1:0]         check_seq;
+  logic [SLOT_BITS-1:0]        check_slot;
+  logic                        stamp_live;
+  logic [CLASS_INDEX_BITS-1:0] stamp_class;
+  logic [SEQ_BITS-1:0]         stamp_seq;
+  logic [7:0]                  stamp_held;
+  logic [7:0]                  stamp_budget;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [SLOT_BITS-1:0] slot;
-      logic [SEQ_BITS-1:0]  oldest;
-      logic [SEQ_BITS-1:0]  next_seq;
-      logic [7:0]           budget;
-      logic [7:0]           age;
-      logic                 live;
-      logic                 waiting;
-
-      slot     = SLOT_BITS'({lane[LANE_BITS-1:0], sweep_index_q});
-      oldest   = '0;
-      next_seq = '0;
-      budget   = '0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_class      <= '0;
+      check_live       <= 1'b0;
+      check_class_held <= '0;
+      check_seq        <= '0;
+      check_slot       <= '0;
+      stamp_live       <= 1'b0;
+      stamp_class      <= '0;
+      stamp_seq        <= '0;
+      stamp_held       <= '0;
+      stamp_budget     <= '0;
+    end else begin
+      if (check_class == CLASS_INDEX_BITS'(NUM_CLASSES - 1)) begin
+        check_class <= '0;
+      end else begin
+        check_class <= check_class + CLASS_INDEX_BITS'(1);
+      end
+      check_live       <= 1'b0;
+      check_class_held <= check_class;
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-        if (entry_class[slot] == CLASS_INDEX_BITS'(class_index)) begin
-          oldest   = class_oldest[class_index];
-          next_seq = class_next[class_index];
-          budget   = budget_ticks[class_index];
+        if (check_class == CLASS_INDEX_BITS'(class_index)) begin
+          check_live <= class_oldest[class_index] != class_next[class_index]
+                        && budget_ticks[class_index] != 8'd0
+                        && ring_hit(ring_head[class_index], ring_count[class_index],
+                                    class_oldest[class_index][SEQ_BITS-1:2]);
+          check_seq  <= class_oldest[class_index];
+          check_slot <= ring_slot(ring[class_index], ring_head[class_index], class_oldest[class_index]);
         end
       end
-      age     = tick - entry_stamp[slot];
-      live    = SEQ_BITS'(entry_seq[slot] - oldest) < SEQ_BITS'(next_seq - oldest);
-      waiting = SEQ_BITS'(entry_seq[slot] - next_seq) < POOL_DEPTH;
 
-      lane_dead[lane]    = used[slot] && !live && !waiting;
-      lane_expired[lane] = used[slot] && live && budget != 8'd0 && age >= budget;
-      lane_class[lane]   = entry_class[slot];
-      lane_seq[lane]     = entry_seq[slot];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sweep_index_q  <= '0;
-      lane_dead_q    <= '0;
-      lane_expired_q <= '0;
-      lane_class_q   <= '0;
-      lane_seq_q     <= '0;
-    end else begin
-      sweep_index_q  <= sweep_index_q + INDEX_BITS'(1);
-      lane_dead_q    <= lane_dead;
-      lane_expired_q <= lane_expired;
-      lane_class_q   <= lane_class;
-      lane_seq_q     <= lane_seq;
-    end
-  end
-
-  // free and expire
-  // sweep_index_q now names the slots classified in the cycle before
-  logic [3:0] freed;
-
-  always_comb begin
-    free_mask         = '0;
-    freed             = '0;
-    buffer_slot_freed = 1'b0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [SLOT_BITS-1:0] slot;
-      slot = SLOT_BITS'({lane[LANE_BITS-1:0], sweep_index_q - INDEX_BITS'(1)});
-      if (lane_dead_q[lane]
-          && !(formatter_hold && formatter_slot == slot)
-          && !(prefetch_hold && prefetch_slot == slot)) begin
-        free_mask[slot] = 1'b1;
-        freed           = freed + 4'd1;
-        if (buffer_slot == slot) begin
-          buffer_slot_freed = 1'b1;
+      stamp_live   <= check_live;
+      stamp_class  <= check_class_held;
+      stamp_seq    <= check_seq;
+      stamp_held   <= stamp[check_slot];
+      stamp_budget <= '0;
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        if (check_class_held == CLASS_INDEX_BITS'(class_index)) begin
+          stamp_budget <= budget_ticks[class_index];
         end
       end
     end
   end
 
-  always_comb begin
-    expire_valid = 1'b0;
-    expire_class = '0;
-    expire_seq   = '0;
-    for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (lane_expired_q[lane]) begin
-        expire_valid = 1'b1;
-        expire_class = lane_class_q[lane];
-        expire_seq   = lane_seq_q[lane];
-      end
-    end
-  end
-
-  // free slot search
-  logic [GROUPS-1:0]                        free_group_any_q;
-  logic [GROUPS-1:0][GROUP_INDEX_BITS-1:0]  free_group_first_q;
-  logic [1:0]                               candidate_hold_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      free_group_any_q   <= '0;
-      free_group_first_q <= '0;
-    end else begin
-      for (int group = 0; group < GROUPS; group++) begin
-        free_group_any_q[group]   <= 1'b0;
-        free_group_first_q[group] <= '0;
-        for (int member = GROUP_SLOTS - 1; member >= 0; member--) begin
-          if (!used[group*GROUP_SLOTS+member]) begin
-            free_group_any_q[group]   <= 1'b1;
-            free_group_first_q[group] <= GROUP_INDEX_BITS'(member);
-          end
-        end
-      end
-    end
-  end
-
-  // an allocation hides the candidate until the search has seen it
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      candidate_valid  <= 1'b0;
-      candidate_slot   <= '0;
-      candidate_hold_q <= '0;
-    end else begin
-      candidate_valid <= 1'b0;
-      for (int group = GROUPS - 1; group >= 0; group--) begin
-        if (free_group_any_q[group]) begin
-          candidate_valid <= candidate_hold_q == 2'd0 && !allocate;
-          candidate_slot  <= SLOT_BITS'({group[$clog2(GROUPS)-1:0], free_group_first_q[group]});
-        end
-      end
-      if (allocate) begin
-        candidate_hold_q <= 2'd3;
-      end else if (candidate_hold_q != 2'd0) begin
-        candidate_hold_q <= candidate_hold_q - 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      free_count <= 8'(REPLAY_CELLS);
-    end else begin
-      free_count <= free_count + 8'(freed) - 8'(allocate);
-    end
-  end
+  assign expire_valid = stamp_live && stamp_budget != 8'd0 && 8'(tick - stamp_held) >= stamp_budget;
+  assign expire_class = stamp_class;
+  assign expire_seq   = stamp_seq;
 
 endmodule

@@ -24,12 +24,13 @@ module llr_tracker
   input  logic [CLASS_INDEX_BITS-1:0]            expire_class,
   input  logic [SEQ_BITS-1:0]                    expire_seq,
 
-  input  logic                                   pick_new,
-  input  logic                                   pick_sync,
-  input  logic [CLASS_INDEX_BITS-1:0]            pick_class,
+  input  logic                                   start_new,
+  input  logic                                   start_sync,
+  input  logic [CLASS_INDEX_BITS-1:0]            start_class,
 
   input  logic [NUM_CLASSES-1:0]                 pool_nonempty,
   input  logic [15:0]                            timeout_cycles,
+  input  logic [NUM_CLASSES-1:0][7:0]            budget_ticks,
 
   input  logic                                   timeout_lookup_grant,
   input  logic [CLASS_INDEX_BITS-1:0]            timeout_lookup_grant_class,
@@ -58,25 +59,27 @@ module llr_tracker
 );
 
   // ticks
+  // tick_next is kept as a register of its own, the tick of the next cycle,
+  // so that the age checks start from a flop
   logic [3:0] tick_phase;
-
-  assign tick_next = tick + 8'(tick_phase == 4'd15);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_phase <= '0;
       tick       <= '0;
+      tick_next  <= '0;
     end else begin
       tick_phase <= tick_phase + 4'd1;
       tick       <= tick_next;
+      tick_next  <= tick_next + 8'(tick_phase == 4'd14);
     end
   end
 
   // commit stages
   logic                        stage_b_q;
+  logic                        stage_b2_q;
   logic                        stage_n_q;
   logic [CLASS_BITS-1:0]       ack_b_class_q;
-  logic [SEQ_BITS-1:0]         ack_b_seq_q;
   logic [CLASS_BITS-1:0]       nack_class_q;
   logic [SEQ_BITS-1:0]         nack_seq_q;
   logic                        stage_a;
@@ -86,17 +89,17 @@ module llr_tracker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_b_q     <= 1'b0;
+      stage_b2_q    <= 1'b0;
       stage_n_q     <= 1'b0;
       ack_b_class_q <= CLASS_NONE;
-      ack_b_seq_q   <= '0;
       nack_class_q  <= CLASS_NONE;
       nack_seq_q    <= '0;
     end else begin
-      stage_b_q <= stage_a;
-      stage_n_q <= stage_b_q;
+      stage_b_q  <= stage_a;
+      stage_b2_q <= stage_b_q;
+      stage_n_q  <= stage_b2_q;
       if (stage_a) begin
         ack_b_class_q <= hdr_ack_b_class;
-        ack_b_seq_q   <= hdr_ack_b_seq;
         nack_class_q  <= hdr_nack_class;
         nack_seq_q    <= hdr_nack_seq;
       end
@@ -105,7 +108,6 @@ module llr_tracker
 
   // class state
   logic [NUM_CLASSES-1:0][15:0] timer;
-  logic [7:0]                   expired_backlog;
 
   logic [NUM_CLASSES-1:0][SEQ_BITS-1:0] base_next;
   logic [NUM_CLASSES-1:0][SEQ_BITS-1:0] next_next;
@@ -116,15 +118,65 @@ module llr_tracker
   logic [NUM_CLASSES-1:0]               timeout_lookup_next;
   logic [NUM_CLASSES-1:0]               released_next;
   logic [NUM_CLASSES-1:0]               base_moved;
-  logic [SEQ_BITS:0]                    expired_added;
+  logic                                 expired_added;
   logic                                 ack_moved;
   logic [SEQ_BITS-1:0]                  ack_a_base;
   logic [SEQ_BITS-1:0]                  ack_b_base;
   logic [NUM_CLASSES-1:0]               base_live;
   logic [NUM_CLASSES-1:0]               counting;
 
-  assign ack_a_base = hdr_ack_a_seq + SEQ_BITS'(1);
-  assign ack_b_base = ack_b_seq_q + SEQ_BITS'(1);
+  // the acknowledged sequence plus one is registered ahead: the header fields
+  // hold from hdr_valid, long before cell_end
+  logic [15:0] timeout_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_a_base   <= '0;
+      ack_b_base   <= '0;
+      timeout_last <= '1;
+    end else begin
+      ack_a_base   <= hdr_ack_a_seq + SEQ_BITS'(1);
+      timeout_last <= timeout_cycles - 16'd1;
+      if (stage_a) begin
+        ack_b_base <= hdr_ack_b_seq + SEQ_BITS'(1);
+      end
+    end
+  end
+
+  // offsets from base, registered in the cycle before the stage that uses them
+  // a start or an expiry apply in between changes next or oldest by one step,
+  // which leaves every decision below unchanged: no far end acknowledges a cell
+  // sent in the cycle before, and oldest is raised to at least a + 1 either way
+  logic [SEQ_BITS-1:0] a_offset;
+  logic [SEQ_BITS-1:0] a_window;
+  logic [SEQ_BITS-1:0] a_oldest;
+  logic [SEQ_BITS-1:0] b_offset;
+  logic [SEQ_BITS-1:0] b_window;
+  logic [SEQ_BITS-1:0] b_oldest;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_offset <= '0;
+      a_window <= '0;
+      a_oldest <= '0;
+      b_offset <= '0;
+      b_window <= '0;
+      b_oldest <= '0;
+    end else begin
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        if (hdr_ack_a_class == CLASS_BITS'(class_index)) begin
+          a_offset <= hdr_ack_a_seq + SEQ_BITS'(1) - class_base[class_index];
+          a_window <= class_next[class_index] - class_base[class_index];
+          a_oldest <= class_oldest[class_index] - class_base[class_index];
+        end
+        if (ack_b_class_q == CLASS_BITS'(class_index)) begin
+          b_offset <= ack_b_base - class_base[class_index];
+          b_window <= class_next[class_index] - class_base[class_index];
+          b_oldest <= class_oldest[class_index] - class_base[class_index];
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
@@ -151,7 +203,7 @@ module llr_tracker
     timeout_lookup_next = timeout_lookup;
     released_next       = '0;
     base_moved          = '0;
-    expired_added       = '0;
+    expired_added       = 1'b0;
     ack_moved           = 1'b0;
 
     // stage a: ack_a, with the restart echo
@@ -163,15 +215,12 @@ module llr_tracker
               restart_next[class_index]  = 1'b0;
               released_next[class_index] = 1'b1;
             end
-            if (SEQ_BITS'(ack_a_base - class_base[class_index])
-                <= SEQ_BITS'(class_next[class_index] - class_base[class_index])
-                && ack_a_base != class_base[class_index]) begin
+            if (a_offset <= a_window && a_offset != '0) begin
               base_next[class_index]     = ack_a_base;
               base_moved[class_index]    = 1'b1;
               released_next[class_index] = 1'b1;
               ack_moved                  = 1'b1;
-              if (SEQ_BITS'(class_oldest[class_index] - class_base[class_index])
-                  < SEQ_BITS'(ack_a_base - class_base[class_index])) begin
+              if (a_oldest < a_offset) begin
                 oldest_next[class_index] = ack_a_base;
               end
             end
@@ -181,43 +230,40 @@ module llr_tracker
     end
 
     // stage b: ack_b
-    if (stage_b_q && ack_b_class_q < CLASS_BITS'(NUM_CLASSES)) begin
+    if (stage_b2_q && ack_b_class_q < CLASS_BITS'(NUM_CLASSES)) begin
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-        if (ack_b_class_q == CLASS_BITS'(class_index) && !class_restart[class_index]) begin
-          if (SEQ_BITS'(ack_b_base - class_base[class_index])
-              <= SEQ_BITS'(class_next[class_index] - class_base[class_index])
-              && ack_b_base != class_base[class_index]) begin
-            base_next[class_index]     = ack_b_base;
-            base_moved[class_index]    = 1'b1;
-            released_next[class_index] = 1'b1;
-            ack_moved                  = 1'b1;
-            if (SEQ_BITS'(class_oldest[class_index] - class_base[class_index])
-                < SEQ_BITS'(ack_b_base - class_base[class_index])) begin
-              oldest_next[class_index] = ack_b_base;
-            end
+        if (ack_b_class_q == CLASS_BITS'(class_index) && !class_restart[class_index]
+            && b_offset <= b_window && b_offset != '0) begin
+          base_next[class_index]     = ack_b_base;
+          base_moved[class_index]    = 1'b1;
+          released_next[class_index] = 1'b1;
+          ack_moved                  = 1'b1;
+          if (b_oldest < b_offset) begin
+            oldest_next[class_index] = ack_b_base;
           end
         end
       end
     end
 
     // expiry apply, yielding to the commit stages
-    if (expire_valid && !stage_a && !stage_b_q) begin
+    if (expire_valid && !stage_a && !stage_b2_q) begin
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
         if (expire_class == CLASS_INDEX_BITS'(class_index)
-            && in_range(expire_seq, class_oldest[class_index], class_next[class_index])) begin
-          oldest_next[class_index]   = expire_seq + SEQ_BITS'(1);
+            && expire_seq == class_oldest[class_index]
+            && class_next[class_index] != class_oldest[class_index]) begin
+          oldest_next[class_index]   = class_oldest[class_index] + SEQ_BITS'(1);
           released_next[class_index] = 1'b1;
-          expired_added              = (SEQ_BITS+1)'(SEQ_BITS'(expire_seq - class_oldest[class_index])) + 7'd1;
+          expired_added              = 1'b1;
         end
       end
     end
 
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
       // starts
-      if (pick_new && pick_class == CLASS_INDEX_BITS'(class_index)) begin
+      if (start_new && start_class == CLASS_INDEX_BITS'(class_index)) begin
         next_next[class_index] = class_next[class_index] + SEQ_BITS'(1);
       end
-      if (pick_sync && pick_class == CLASS_INDEX_BITS'(class_index)) begin
+      if (start_sync && start_class == CLASS_INDEX_BITS'(class_index)) begin
         sync_request_next[class_index] = 1'b0;
       end
 
@@ -230,7 +276,7 @@ module llr_tracker
       if (base_moved[class_index]) begin
         timer_next[class_index] = '0;
       end else if (counting[class_index]) begin
-        if (timer[class_index] == timeout_cycles - 16'd1) begin
+        if (timer[class_index] == timeout_last) begin
           timer_next[class_index] = '0;
           if (class_restart[class_index] || !base_live[class_index]) begin
             sync_request_next[class_index] = 1'b1;
@@ -290,7 +336,19 @@ module llr_tracker
     end
   end
 
-  assign nack_enqueue       = nack_accepted && nack_hit;
+  logic nack_young;
+
+  always_comb begin
+    nack_young = 1'b0;
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      if (nack_class_q == CLASS_BITS'(class_index)) begin
+        nack_young = budget_ticks[class_index] == 8'd0
+                     || 8'(tick_next - nack_stamp) < budget_ticks[class_index];
+      end
+    end
+  end
+
+  assign nack_enqueue       = nack_accepted && nack_hit && nack_young;
   assign nack_enqueue_seq   = nack_seq_q;
   assign nack_enqueue_slot  = nack_slot;
   assign nack_enqueue_stamp = nack_stamp;
@@ -298,11 +356,9 @@ module llr_tracker
   // events
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      expired_backlog <= '0;
       event_expired   <= 1'b0;
     end else begin
-      event_expired   <= expired_backlog != 8'd0;
-      expired_backlog <= expired_backlog - 8'(expired_backlog != 8'd0) + 8'(expired_added);
+      event_expired   <= expired_added;
     end
   end
 

@@ -22,7 +22,7 @@ module llr_tx_formatter
   output logic                                   format_read,
   output logic [7:0]                             format_row,
   output logic                                   formatter_hold,
-  output logic [SLOT_BITS-1:0]                   formatter_slot,
+  output logic [SLOT_BITS-3:0]                   formatter_chunk,
   input  logic [127:0]                           read_data,
   input  logic [127:0]                           buffer_data,
 
@@ -64,7 +64,7 @@ module llr_tx_formatter
                           || phase[4] && !start_sync;
   assign format_row     = {start_slot, phase[4]};
   assign formatter_hold = |phase[5:0] || start_valid;
-  assign formatter_slot = start_slot;
+  assign formatter_chunk = start_slot[SLOT_BITS-1:2];
   assign buffer_busy    = |phase[6:1] && from_buffer || use_buffer;
 
   // word register
@@ -106,20 +106,49 @@ module llr_tx_formatter
   end
 
   // lane flops and crc
+  // the crc step is written as one xor per bit over fixed masks, so that
+  // synthesis builds balanced trees rather than the byte-serial chain
+  function automatic logic [31:0] state_mask(input logic [4:0] bit_index);
+    logic [31:0] mask;
+    logic [31:0] column_crc;
+    for (int column = 0; column < 32; column++) begin
+      column_crc   = crc32_word(32'(1) << column, 32'd0);
+      mask[column] = column_crc[bit_index];
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [31:0] data_mask(input logic [4:0] bit_index);
+    logic [31:0] mask;
+    logic [31:0] column_crc;
+    for (int column = 0; column < 32; column++) begin
+      column_crc   = crc32_word(32'd0, 32'(1) << column);
+      mask[column] = column_crc[bit_index];
+    end
+    return mask;
+  endfunction
+
   logic [31:0] crc;
+  logic [31:0] crc_base;
+  logic [31:0] crc_step;
   logic [31:0] crc_word;
 
+  assign crc_base = phase[3] ? CRC_INIT : crc;
   assign crc_word = ~crc;
+
+  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_crc
+    localparam logic [31:0] STATE_MASK = state_mask(5'(bit_index));
+    localparam logic [31:0] DATA_MASK = data_mask(5'(bit_index));
+    assign crc_step[bit_index] = ^(crc_base & STATE_MASK) ^ ^(word & DATA_MASK);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       crc     <= CRC_INIT;
       tx_data <= '0;
     end else begin
-      if (phase[3]) begin
-        crc <= crc32_word(CRC_INIT, word);
-      end else if (|phase[11:4]) begin
-        crc <= crc32_word(crc, word);
+      if (|phase[11:3]) begin
+        crc <= crc_step;
       end
 
       if (|phase[11:3]) begin
