@@ -289,9 +289,14 @@ it restarts, and:
 A queued sync cell is started only if ``base`` is still not live at the start
 decision, and is dropped otherwise.
 
-After core reset every class has ``restart`` at 1. A class's first cell after
-reset is a restart sync cell, sent as soon as the class has a cell waiting, and
-the class sends no data until the far end echoes the restart.
+After core reset every class has ``restart`` at 1. For the first 512 core
+cycles after the reset is released the port ignores every received
+acknowledgment and NACK and sends no restart sync cell, because a reply that
+the far end built before the reset can still be on its way for up to a round
+trip and a receive cell. After that quiet time a class's first cell is a
+restart sync cell, sent as soon as the class has a cell waiting, and the class
+sends no data until the far end echoes the restart. Payloads of received cells
+go upstream as usual during the quiet time.
 
 Far-end rule
 ~~~~~~~~~~~~
