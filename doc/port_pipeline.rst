@@ -3,10 +3,11 @@ Marinduque-LLR port transmit pipeline
 
 The transmit side of ``llr_port`` keeps the link protocol's sender state for
 every class, holds sent cells in the replay buffer, and picks and formats one
-cell at a time for the lane. Its state is split between a table with one entry
-per replay slot and a few registers per class. Every request that reads this
-state and later writes it runs through a fixed pipeline, and this document
-gives that pipeline cycle by cycle. ``C`` stands for ``NUM_CLASSES``.
+cell at a time for the lane. Its state is a few registers per class, a ring
+of replay chunks per class and a first-start stamp per replay slot. Every
+request that reads this state and later writes it runs through a fixed
+pipeline, and this document gives that pipeline cycle by cycle. ``C`` stands
+for ``NUM_CLASSES``.
 
 Cycle ``n`` is the clock period that follows rising edge ``n``. A register
 "loaded at edge ``n``" shows its new value in cycle ``n``, and logic that
@@ -24,22 +25,25 @@ Units
      - function
    * - cell intake
      - ``llr_cell_intake``
-     - cell bus registers, holding register, slot allocation, per-class pools, ``cell_want``
+     - cell bus registers, holding register, pool counts, ``cell_want``
    * - replay buffer
      - ``llr_replay_buffer``
      - four ``llr_sram_1p`` banks, port arbitration, read register and resend buffer
    * - slot table
      - ``llr_slot_table``
-     - per-slot entries, lookup, sweep, free-slot search
+     - chunk rings, chunk allocation and release, stamps, lookup, expiry check
    * - tracker
      - ``llr_tracker``
-     - per-class state, acknowledgment and NACK commit, expiry, timers, sync requests
+     - per-class state, acknowledgment and NACK commit, expiry apply, timers, sync requests
    * - resend queue
      - ``llr_resend_queue``
-     - queued resends in request order, NACK prefetch control
+     - queued resends in request order
+   * - resend prefetch
+     - ``llr_resend_prefetch``
+     - lookup arbiter, NACK lookup result, first-row prefetch
    * - scheduler
      - ``llr_scheduler``
-     - slot pointer, pick, start
+     - slot pointer, pick, start registers
    * - formatter
      - ``llr_tx_formatter``
      - header, payload and CRC words, lane flops
@@ -57,120 +61,129 @@ Per-class registers
      - width
      - reset
      - written by
-     - read by
    * - ``base``
      - 6
      - 0
      - acknowledgment stages A and B
-     - acknowledgment and NACK stages, timer, sync check, window check
    * - ``next``
      - 6
      - 0
-     - start (new cell)
-     - all range checks, intake (future sequence), sync header
+     - start of a new cell
    * - ``oldest``
      - 6
      - 0
      - acknowledgment stages, expiry apply
-     - range checks, header build
    * - ``restart``
      - 1
      - 1
-     - acknowledgment stage A (echo)
-     - every stage that checks a class, header build, ``restart_pending``
+     - stage A (echo)
    * - ``timer``
      - 16
      - 0
      - timer logic
-     - timer logic
    * - ``sync_request``
      - 1
      - 1
-     - timer (set), start and sync drop (clear)
-     - sync check
+     - timer (set), start of a sync cell and sync drop (clear)
    * - ``timeout_lookup``
      - 1
      - 0
      - timer (set), lookup arbiter (clear)
-     - lookup arbiter
-   * - pool
-     - 3 x 7 and a 2-bit count
-     - empty
-     - intake (push), start (pop)
-     - new-cell check, ``cell_want``, timer
+   * - pool count
+     - 2
+     - 0
+     - intake (second row written), start of a new cell
+   * - allocated sequence
+     - 6
+     - 0
+     - intake (allocation)
 
-Because a class releases cells only by cumulative acknowledgment or by expiry,
-and its cells expire in the order they were first sent, the live set of a
-class is always the range from ``oldest`` up to ``next - 1``. A sequence ``s``
-is therefore live when ``(s - oldest) < (next - oldest)``, and ``base`` is
-live when ``oldest = base`` and ``next != base``. No per-sequence live bit is
-kept.
+A class releases cells only by cumulative acknowledgment or by expiry, and
+its cells expire in the order they were first sent, so the live set of a
+class is always the range from ``oldest`` up to ``next - 1``. A sequence
+``s`` is therefore live when ``(s - oldest) < (next - oldest)``, and ``base``
+is live when ``oldest = base`` and ``next != base``. No per-sequence live bit
+is kept.
 
-Slot table
-~~~~~~~~~~
+Cells waiting in a class's pool take the sequences from ``next`` on, in
+order, when they are started. The allocated sequence of a class is the
+sequence that the next cell allocated for it will be sent with. A start adds
+one to ``next`` and takes one from the pool, so only an allocation moves it.
+
+Replay chunks
+~~~~~~~~~~~~~
+
+The 128 replay slots form 32 chunks of four. A chunk holds four consecutive
+sequences of one class, the sequence with the low bits ``s[1:0]`` in slot
+``{chunk, s[1:0]}``. Each class keeps a ring of up to 12 chunk numbers in
+sequence order, with the quad ``s[5:2]`` of its first entry and an entry
+count. The slot of ``s`` is the ring entry ``s[5:2]`` minus the first quad,
+and ``s`` has a slot when that difference is below the count.
 
 .. list-table::
    :header-rows: 1
 
-   * - field
+   * - table
+     - entries
      - width
-     - meaning
-   * - ``used``
+     - written by
+     - read by
+   * - ring
+     - 12 per class
+     - 5
+     - allocation (push at the tail), release (pop at the head)
+     - lookup, allocation, next slot, expiry check
+   * - first quad and count
+     - 1 per class
+     - 4 and 4
+     - allocation, release
+     - same
+   * - chunk in use
+     - 32
      - 1
-     - the slot holds a cell, sent or waiting in a pool
-   * - ``class``
-     - 3 (4 when ``C`` is 9)
-     - class of the cell
-   * - ``seq``
-     - 6
-     - sequence number of the cell, or the sequence it will get if it is still in a pool
-   * - ``stamp``
+     - allocation (set), release (clear)
+     - free-chunk search
+   * - stamp
+     - 128
      - 8
-     - tick of the first start
+     - start of a new cell (tick of the start cycle)
+     - lookup, expiry check
 
-The intake writes ``used``, ``class`` and ``seq`` when it allocates the slot
-at the first beat, with ``seq = next + pool count`` of the class. Cells of a
-class leave their pool in order and each takes ``next``, so this is the
-sequence the cell will be sent with. The start of a new cell writes
-``stamp``. The sweep clears ``used``. No two sources write one slot in one
-cycle: the intake writes only slots with ``used`` at 0, the sweep only slots
-with ``used`` at 1, and the start only the slot it starts.
-
-A slot entry is live when its sequence lies in its class's live range, waiting
-when ``(seq - next) < 3``, and dead otherwise. Live and waiting ranges never
-overlap, because at most 32 sequences are live and 3 wait. An entry that is
-dead stays dead until its class has moved 64 sequences on, far longer than a
-sweep pass.
-
-A per-slot table was chosen over a slot index per outstanding sequence
-because it needs 128 entries of 18 bits (2,304 flops) against ``32 C`` entries
-of 7 bits plus 128 stamps (2,816 flops at ``C`` = 8), and it gives the free
-slots directly. The stamp is a full tick number so that the age of every cell
-is exact to the tick, as both the expiry and the resend check need. An age is taken modulo 256 ticks, which the sweep
-keeps exact for any budget up to 255, but a class whose budget is set from 0
-to a value while it holds cells older than 255 ticks sees their ages wrapped.
+The sequences of a class that hold slots run from ``oldest`` to the last
+allocated one, at most 32 live and 3 waiting, so they span at most 10 quads
+and the ring of 12 leaves room for a chunk whose release waits for a read.
+Compared with a table of class and sequence per slot (128 x 10 bits and a
+search over all entries), the rings need ``C`` x 68 bits and give every slot
+by direct index. A quad that is only partly used holds four slots, which
+costs at most one chunk at each end of a class's range. The stamp is a full
+tick number so that every age is exact to the tick, as both the expiry and
+the resend check need. An age is taken modulo 256 ticks, so a budget set
+from 0 to a value on a class that holds cells older than 255 ticks sees
+their ages wrapped.
 
 Resend queue
 ~~~~~~~~~~~~
 
 Eight entries in request order, each with ``valid``, ``class``, ``seq``,
-``slot`` and ``stamp`` (25 bits), and an occupancy count. A position whose
-entry was started or dropped becomes a hole, and one hole, the lowest, is
-closed each cycle by shifting the entries above it down. A request that finds
-all eight positions occupied is dropped. The queue holds at most one entry
-per class for a timeout and one per NACK, and NACKs come at most one per
-received cell, so eight positions are only filled when the lane is held by
-video cells for several timeouts. Stage N and a timeout lookup result can
-both enqueue in one cycle. Stage N then wins and the other class's
-``timeout_lookup`` is set again.
+``slot`` and ``stamp``, and an occupancy count. A position whose entry was
+started or dropped becomes a hole, and the lowest hole is closed each cycle
+by shifting the entries above it down. A request that finds all eight
+positions occupied, or an entry already holding its class and sequence, is
+not queued. The queue holds at most one entry per class for a timeout and
+one per NACK, and NACKs come at most one per received cell, so eight
+positions fill only when the lane is held by video cells for several
+timeouts. A NACK and a timeout lookup result can both arrive in one cycle.
+The NACK is then queued and the other class's ``timeout_lookup`` is set
+again.
 
 Resend buffer
 ~~~~~~~~~~~~~
 
-One 128-bit register loaded straight from the SRAM outputs, holding the first
-row of the cell named by the last NACK lookup, with its slot number and a
-valid bit. It is invalidated when the sweep frees its slot, and it is not
-reloaded while a started cell is taking words from it.
+One 128-bit register loaded straight from the SRAM outputs, holding the
+first row of the cell named by the last NACK lookup, with its slot number and
+a valid bit. It is invalidated when its chunk is released, also while its
+row is on the way, and it is not reloaded while a started cell is taking
+words from it.
 
 Cell intake and the replay buffer
 ---------------------------------
@@ -182,20 +195,22 @@ performed. A write is granted at an edge only when no read is issued at that
 edge, and the holding register stays unchanged until the edge after the
 grant, when the SRAM takes it.
 
-The first beat of a cell takes the free-slot candidate, sets the slot entry
-and starts the cell. The free-slot candidate is the lowest slot with ``used``
-at 0, searched in two registered steps (groups of 16, then the group), and it
-is not offered for three cycles after an allocation so that a stale result
-is never taken twice. The cell is pushed into its class's pool when its second
-row has been written, and only then can it be started. A cell that arrives
-with no candidate, with a class of ``C`` or more, or for a pool that already
-holds three cells with the one in the intake, is dropped; with the
-``cell_want`` rule below this does not happen.
+The first beat of a cell is allocated a slot for the allocated sequence
+``f`` of its class. When ``f[1:0]`` is 0 the class takes the free-chunk
+candidate and pushes it onto its ring, and otherwise ``f`` falls in the last
+chunk of the ring. The free-chunk candidate is the lowest chunk not in use,
+registered, and it is not offered for three cycles after an allocation so
+that a stale result is never taken twice. The cell's pool count grows when its
+second row has been written, and only then can it be started. A cell that
+arrives when no slot can be given, with a class of ``C`` or more, or for a
+pool that already holds three cells with the one in the intake, is dropped.
+With the ``cell_want`` rule below this does not happen.
 
 ``cell_want[c]`` is registered and is 1 when the pool of class ``c``, plus a
 cell of class ``c`` in the intake or in the pin register, holds at most one
-cell, and at least two slots are free. A cell that the top starts on a want
-bit it sees late therefore still finds room.
+cell, at least two chunks are free, and the class's ring has room for two
+more chunks. A cell that the top starts on a want bit it sees late therefore
+still finds room.
 
 The SRAM address, enable and write flags are registers loaded at each edge
 from the requests of the cycle before. Requests are served in this order:
@@ -215,9 +230,9 @@ register.
 Lookup
 ------
 
-The lookup finds the slot of a live ``(class, seq)``. It serves the NACK of a
-new header first and otherwise the lowest class with ``timeout_lookup`` set,
-with the key ``(class, base)`` of that class.
+The lookup finds the slot and stamp of ``(class, seq)`` through the ring. It
+serves the NACK of a new header first and otherwise the lowest class with
+``timeout_lookup`` set, with the key ``(class, base)`` of that class.
 
 .. list-table::
    :header-rows: 1
@@ -225,89 +240,95 @@ with the key ``(class, base)`` of that class.
    * - cycle
      - work
    * - L0
-     - key register loaded (from ``hdr_valid`` or the timeout arbiter)
-   * - L0
-     - all 128 entries compared with the key (``used`` and equal class and sequence), first match found in each group of 16
+     - key register loaded (from ``hdr_valid`` or the timeout arbiter); ring read
    * - L1
-     - group results registered, first group picked, slot's stamp read
+     - slot and hit registered; stamp read
    * - L2
      - slot, stamp and hit registered and handed to the requester
 
 A NACK lookup starts in the cycle after ``hdr_valid`` and its result is held
-until the cell's ``cell_end``. On a hit the prefetch read of the slot's first
-row is requested from L2 on, and the slot is marked as prefetch-pending until
-the read has been issued. A timeout lookup result goes to the resend queue.
+until the next header. On a hit the prefetch read of the slot's first row is
+requested from L2 on, and the slot is marked prefetch-pending until the read
+has been issued. A timeout lookup result that hit goes to the resend queue.
+A hit means only that the sequence has a slot, and every user checks
+liveness itself.
 
 Acknowledgment and NACK commit
 ------------------------------
 
 The header fields are held by the receiver from ``hdr_valid`` to
 ``cell_end``. In cycle ``G``, when ``cell_end`` and ``cell_good`` are both 1,
-the commit begins. A cell with ``cell_good`` at 0 commits nothing and its
-lookup result is dropped.
+the commit begins. A cell with ``cell_good`` at 0 commits nothing.
+
+For an acknowledgment ``a`` of class ``c`` three offsets from ``base`` are
+registered in the cycle before the stage that uses them: ``(a + 1 - base)``,
+``(next - base)`` and ``(oldest - base)``. The acknowledgment is accepted when
+the first is at most the second, and it moves ``base`` to ``a + 1`` when the
+first is not 0. ``oldest`` becomes ``a + 1`` when the third is below the
+first. A start or an expiry apply between the offsets and their use changes
+``next`` or ``oldest`` by one step. That changes no decision, because no far
+end acknowledges a cell sent in the cycle before, and ``oldest`` is raised to
+at least ``a + 1`` either way.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
+     - offsets registered at edge
      - decides in cycle
      - work
    * - A
+     - ``G`` (state of cycle ``G - 1``)
      - ``G``
      - ack_a: clear ``restart`` on an echo, then accept and apply
    * - B
-     - ``G + 1``
+     - ``G + 2`` (state of cycle ``G + 1``, after stage A)
+     - ``G + 2``
      - ack_b: accept and apply
    * - N
-     - ``G + 2``
-     - NACK: accept, enqueue a resend
+     -
+     - ``G + 3``
+     - NACK: accept, request a resend
 
-Accepting ``a`` for class ``c`` needs ``c < C``, ``restart`` at 0 (after the
-echo in stage A) and ``(a - base + 1) <= (next - base)``. Applying it sets
-``base`` to ``a + 1`` and ``oldest`` to ``a + 1`` if ``(oldest - base) <
-(a + 1 - base)``. When ``base`` moves, ``event_ack`` is pulsed, the timer
-restarts. A stage that changes any state of a class, the echo included, marks
-the class released for the next cycle. Stage B reads the state that stage A
-wrote, and stage N the state that stage B wrote.
+Stages A and B need ``c < C`` and ``restart`` at 0, except that stage A
+first clears ``restart`` on an echo. When ``base`` moves, ``event_ack`` is
+pulsed and the timer restarts. A stage that changes any state of a class,
+the echo included, marks the class released for the next cycle.
 
 The NACK for ``s`` of class ``c`` is accepted when ``c < C``, ``restart`` is
-0 and ``s`` is live in the state after stage B. An accepted NACK pulses
-``event_nack``. A resend is enqueued when the lookup hit, no valid entry holds
-``(c, s)``, the cell's age at the next cycle is below the budget and the queue
-has room. A NACK for a sequence that was first sent after its header arrived
-finds no slot and queues nothing.
+0 and ``s`` is live in cycle ``G + 3``. An accepted NACK pulses
+``event_nack``. A resend is requested when the lookup hit and the cell's age
+at the next cycle is below the budget, and the queue takes it at edge
+``G + 4`` unless it is full or holds ``(c, s)`` already. A NACK for a
+sequence first sent after its header arrived finds no slot and queues
+nothing.
 
-Expiry and freeing
-------------------
+Expiry and chunk release
+------------------------
 
 The tick counter advances every 16 cycles. A cell's age is ``tick - stamp``
 and it has expired when its class's budget ``B`` is not 0 and the age is at
 least ``B``.
 
-The sweep reads the table in eight lanes of 16 slots and visits every slot
-once in 16 cycles, so once per tick. In cycle ``X`` each lane reads the entry
-at its sweep index together with the state of the entry's class, and
-registers two results: dead (``used`` and neither live nor waiting) and
-expired (live and expired). In cycle ``X + 1``:
+The expiry check visits one class a cycle in turn. For the class visited in
+cycle ``X`` it registers whether ``oldest`` is live and the slot of
+``oldest``; in cycle ``X + 1`` it registers the slot's stamp and the class's
+budget; in cycle ``X + 2`` it compares the age with the tick of that cycle.
+If the cell has expired, the tracker applies the result in the same cycle
+unless stage A or B decides in it: when the checked sequence is still
+``oldest`` and live, ``oldest`` moves on by one, ``event_expired`` is pulsed
+and the class is marked released. A skipped result is found again on the
+class's next visit. Each class is visited every ``C`` cycles, and at most
+two cells of a class are first started in one tick, so the releases keep up
+and each is declared within about ``3 C + 3`` cycles of its age reaching
+the budget, far inside the 160 cycles allowed.
 
-* every dead slot is freed (``used`` cleared at edge ``X + 2``) unless it is
-  the slot of a started cell whose second row has not yet been read, or a
-  slot whose prefetch read has not yet been issued; a blocked free is retried
-  on the next pass;
-* the first lane with an expired result is applied to its class, unless
-  stage A or B of a commit is deciding in the same cycle. The apply checks
-  that ``s`` is still live, sets ``oldest`` to ``s + 1``, adds
-  ``s + 1 - oldest`` to the expired count and marks the class released.
-  Every cell from the old ``oldest`` to ``s`` was first sent no later than
-  ``s``, so every one of them has expired too. A dropped result is found
-  again on the next pass.
-
-The expired count pulses ``event_expired`` once a cycle until it is empty.
-An age that reaches ``B`` is seen by the sweep within one pass, and the
-release is declared at most 2 cycles later, or one pass later when the apply
-lost to a commit or to another lane. Since at most two cells of a class are
-first started in one tick, at most ``2 C`` cells reach their budgets in one
-tick, and 16 applies a tick are enough.
+In every cycle each class whose ring is not empty and whose first quad lies
+wholly below ``oldest`` (the quad of ``oldest`` differs from the first quad)
+releases its first chunk, unless a read of one of the chunk's slots is under
+way: a started cell holds its chunk until its second row read is issued
+(start plus 5), and a prefetch holds its chunk from the lookup hit until its
+read is issued. A blocked release is retried in the next cycle.
 
 Timers and sync requests
 ------------------------
@@ -322,22 +343,23 @@ fires:
 * otherwise ``sync_request`` is set.
 
 ``sync_request`` is 1 after reset, so a restart sync cell goes out as soon as
-the class has a pool entry. A sync request meets ``base`` live only after the
-class's data has started again; it is then cleared.
+the class has a pool entry. A sync request that meets ``base`` live is
+cleared.
 
 Ownership of a replay slot
 --------------------------
 
-A slot belongs to the intake from its allocation, to the class once its cell
-is sent, and becomes free only by the sweep. The sweep frees a dead entry
-only when no read of the slot is under way: a started cell holds its slot
-until its second row read is issued (start plus 5), and a prefetch holds its
-slot from the lookup hit until its read is issued. A queued resend never
-holds a slot: when its cell is released the entry's next validity check
-clears it, one cycle before the sweep can see the entry dead at the earliest,
-so releasing a cell cancels a queued resend of it before the slot can be
-given away. Every queued entry is checked again in every cycle, and the
-scheduler starts only checked entries.
+A chunk belongs to a class from the allocation that pushes it until its
+release, and a slot in it is written only by the intake for the allocated
+sequence. A chunk is released only when every sequence in it is below
+``oldest``, so every cell in it has been acknowledged or has expired, and no
+read of its slots is under way. A queued resend never holds a slot: when its
+cell is released the entry's next validity check clears it, in the same
+cycle as the chunk release can first happen, and the scheduler never starts
+a resend of a class released at the edge before, so releasing a cell cancels
+a queued resend of it before the slot can be given away. The slot is
+rewritten only after a new allocation and a holding-register write, at least
+two cycles later.
 
 Scheduler
 ---------
@@ -367,34 +389,36 @@ These flags are registers computed in the cycle before the pick:
    * - resend entry valid
      - entry live, ``restart`` 0, age below the budget at the pick cycle's tick
 
-A release (acknowledgment that moved ``base``, or expiry apply) at edge ``n``
-makes the flags computed in cycle ``n - 1`` stale for that class, so in cycle
-``n`` no resend or sync cell of a released class is picked. This is the only
-stall of the pick. New-cell flags need no such stall, because ``next``, the
-pool and ``restart`` change only at a start of the same class, and ``base``
-only grows.
+A release (acknowledgment that moved ``base``, echo, or expiry apply) at edge
+``n`` makes the flags computed in cycle ``n - 1`` stale for that class, so in
+cycle ``n`` no resend or sync cell of a released class is picked. This is the
+only stall of the pick. New-cell flags need no stall, because ``next``, the
+pool and ``restart`` change only at a start of the same class or by the
+echo, which makes a class ready one cycle later, and ``base`` only grows.
 
-At the start edge:
+The start registers are loaded at edge ``S``, and the state follows at edge
+``S + 1``:
 
 .. list-table::
    :header-rows: 1
 
    * - kind
-     - state written
+     - state written at ``S + 1``
      - events
    * - new cell
-     - ``next`` + 1, pool pop, slot ``stamp`` = tick of the pick cycle
+     - ``next`` + 1, pool count - 1, slot ``stamp`` = tick of cycle ``S``
      - ``event_sent``
    * - resend
-     - queue position becomes a hole
+     - (queue position became a hole at ``S``)
      - ``event_sent``, ``event_resent``
    * - sync cell
      - ``sync_request`` cleared
      - ``event_sent``, ``event_sync``
 
-The slot pointer moves by one at every start, and by one after every 10
-cycles in which the lane is free and nothing starts. When it moves to slot 0
-``slot_wrap`` is pulsed.
+``next`` and the stamp change at the same edge, so the expiry check never
+sees a live cell with a stale stamp. The slot pointer moves by one at every
+start, and by one after every 10 cycles in which the lane is free and
+nothing starts. When it moves to slot 0 ``slot_wrap`` is pulsed.
 
 Formatter
 ---------
@@ -439,8 +463,8 @@ core_clk edge that puts the resend's header on ``tx_data``, with the lane free:
      - core cycles
    * - receive FIFO, CRC and ``cell_end`` (receiver, at most)
      - 8
-   * - commit stages A, B and N
-     - 3
+   * - commit stages A, B and N, and the queue
+     - 4
    * - pick
      - 1
    * - start to header in the word register
@@ -448,44 +472,48 @@ core_clk edge that puts the resend's header on ``tx_data``, with the lane free:
    * - word register to lane flops
      - 1
    * - total
-     - 16
+     - 17
 
-A release of the NACK's class in the cycle of the pick delays it by one
-cycle, which gives 17. The lookup and the first-row read happen during the
-rest of the received cell, at least 36 cycles, and do not add.
+A release of the NACK's class at the edge before the pick delays it by one
+cycle, which gives 18. The lookup and the first-row read happen during the
+rest of the received cell, at least 36 cycles, and do not add. The smoke
+testbench measured at most 14 cycles over eight resends (test ``nack``).
 
 Flop count
 ----------
 
-Estimate for ``C`` = 8, transmit side and partition top; the receiver and the
-port registers are counted separately.
+Trial synthesis of this revision with the flow's synthesis script, whole
+partition at ``C`` = 8:
 
 .. list-table::
    :header-rows: 1
 
-   * - group
+   * - unit
      - flops
-   * - slot table (128 x 18)
-     - 2,304
-   * - per-class registers and pools (8 x 60)
-     - 480
-   * - cell bus pin registers and holding register
-     - 285
-   * - read register and resend buffer
-     - 264
+   * - slot table (stamps 1,024, rings 544)
+     - 1,694
+   * - tracker
+     - 406
+   * - receive lane (``llr_rx``)
+     - 385
+   * - cell intake
+     - 357
+   * - replay buffer (read register and resend buffer)
+     - 270
+   * - port registers
+     - 249
    * - resend queue
      - 204
-   * - word register, lane flops and CRC
-     - 102
-   * - lookup, sweep, free-slot search
-     - 220
-   * - scheduler, start, SRAM control, events, ticks
-     - 130
-   * - upstream and configuration pin registers
-     - 108
+   * - partition top (pin registers)
+     - 116
+   * - formatter
+     - 114
+   * - resend prefetch
+     - 60
+   * - scheduler
+     - 55
    * - total
-     - 4,097
+     - 3,910
 
-This exceeds the partition's budget of 3,800 flops before the receiver is
-counted. The slot table is most of it, and its stamps alone are 1,024 flops,
-which the exact per-tick age needs.
+This is 110 over the partition's budget of 3,800. The stamps are most of
+the slot table, and they are what the exact per-tick age needs.
