@@ -77,8 +77,9 @@ foreach flop $by_x {
   lset members $index end+1 [list $flop $largest]
 }
 
-# within a chain, tree by tree from the smallest, each from south to north in
-# 20 um bands, so that every chain ends by the north edge
+# within a chain: down the west half of its share of the largest tree, through
+# the smaller trees, and up the east half, in 20 um bands, so that the chain
+# starts and ends by the scan pins on the north edge
 proc serpentine {a b} {
   lassign [[lindex $a 0] getLocation] ax ay
   lassign [[lindex $b 0] getLocation] bx by
@@ -94,16 +95,28 @@ proc serpentine {a b} {
 }
 set chain_members {}
 foreach list $members {
-  set ordered {}
+  set main {}
+  set others {}
+  foreach member $list {
+    if {[lindex $member 1] eq $largest} {
+      lappend main $member
+    } else {
+      lappend others $member
+    }
+  }
+  set main [lsort -command {apply {{a b} {expr {[lindex [[lindex $a 0] getLocation] 0] - [lindex [[lindex $b 0] getLocation] 0]}}}} $main]
+  set half [expr {[llength $main] / 2}]
+  set ordered [lreverse [lsort -command serpentine [lrange $main 0 [expr {$half - 1}]]]]
   foreach root $roots {
     set part {}
-    foreach member $list {
+    foreach member $others {
       if {[lindex $member 1] eq $root} {
         lappend part $member
       }
     }
     lappend ordered {*}[lsort -command serpentine $part]
   }
+  lappend ordered {*}[lsort -command serpentine [lrange $main $half end]]
   lappend chain_members $ordered
 }
 
