@@ -53,3 +53,4 @@ puts $summary "utilization [format %.3f [expr {($cell_area + $macro_area) / $cor
 close $summary
 
 save_stage placed
+write_verilog $out/placed.v
