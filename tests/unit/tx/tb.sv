@@ -200,6 +200,10 @@ module tb;
   logic [31:0] crc;
   logic [255:0] payload_words;
   int          expired_pulses[$];
+  int          resent_pulse_cycles[$];
+  int          ack_pulse_cycles[$];
+  logic [5:0]  ack_pulse_values[$];
+  logic [5:0]  last_rx_ack;
   int          sent_pulses;
   int          resent_pulses;
   int          sync_pulses;
@@ -208,7 +212,9 @@ module tb;
   int          crc_error_pulses;
 
   always @(negedge core_clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      in_cell = 1'b0;
+    end else begin
       sent_pulses      += int'(event_sent);
       resent_pulses    += int'(event_resent);
       sync_pulses      += int'(event_sync);
@@ -217,6 +223,13 @@ module tb;
       crc_error_pulses += int'(event_crc_error);
       if (event_expired) begin
         expired_pulses.push_back(cycle);
+      end
+      if (event_resent) begin
+        resent_pulse_cycles.push_back(cycle);
+      end
+      if (event_ack) begin
+        ack_pulse_cycles.push_back(cycle);
+        ack_pulse_values.push_back(last_rx_ack);
       end
       if ($isunknown(tx_data)) begin
         fail("tx_data unknown");
@@ -266,12 +279,47 @@ module tb;
         end else if (tx_data[31:0] !== ~crc) begin
           fail("crc word wrong");
         end else begin
+          check_lane_payload(header, payload_words);
           far_end_receive(header, payload_words);
         end
         in_cell = 1'b0;
       end
     end
   end
+
+  // every cell on the lane carries the payload its class and sequence were
+  // first sent with, and a sync cell carries zeros
+  int first_sends[NUM_CLASSES];
+  int sent_absolute[NUM_CLASSES][64];
+
+  function automatic void check_lane_payload(input logic [31:0] cell_header, input logic [255:0] payload);
+    int class_index;
+    int absolute;
+    class_index = cell_header[3:0];
+    if (class_index >= NUM_CLASSES) begin
+      return;
+    end
+    if (cell_header[17]) begin
+      if (payload != '0) begin
+        fail("sync cell with a payload");
+      end
+      return;
+    end
+    if (!cell_header[10]) begin
+      absolute = first_sends[class_index];
+      first_sends[class_index]++;
+      if (6'(absolute) != cell_header[9:4]) begin
+        fail($sformatf("class %0d cell %0d sent with seq %0d", class_index, absolute, cell_header[9:4]));
+      end
+      sent_absolute[class_index][cell_header[9:4]] = absolute;
+    end else begin
+      absolute = sent_absolute[class_index][cell_header[9:4]];
+    end
+    if (absolute >= fed[class_index].size() || payload !== fed[class_index][absolute]) begin
+      fail($sformatf("class %0d seq %0d left with the wrong payload (resend %0d)", class_index,
+                     cell_header[9:4], cell_header[10]));
+    end
+  endfunction
 
   // far end
   int           expected[NUM_CLASSES];
@@ -288,6 +336,9 @@ module tb;
   bit           drop_valid;
   int           drop_class;
   int           drop_absolute;
+  bit           corrupt_nack;
+  int           corrupt_cycle = -1;
+  int           expected_crc_errors;
   bit           forced_ack_valid;
   logic [3:0]   forced_ack_class;
   logic [5:0]   forced_ack_seq;
@@ -416,7 +467,10 @@ module tb;
       rx_data <= {1'b1, index == 0, bytes[index]};
     end
     @(posedge rx_clk);
-    if (rx_header[23:20] != 4'd15) begin
+    if (!corrupt) begin
+      last_rx_ack = rx_header[9:4];
+    end
+    if (rx_header[23:20] != 4'd15 && !corrupt) begin
       nack_record_t record;
       record.class_index     = rx_header[23:20];
       record.seq             = rx_header[29:24];
@@ -426,7 +480,7 @@ module tb;
       nack_records.push_back(record);
     end
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-      if (rx_header[30] && rx_header[3:0] == 4'(class_index)) begin
+      if (rx_header[30] && !corrupt && rx_header[3:0] == 4'(class_index)) begin
         echo_end_cycle[class_index] = cycle;
       end
     end
@@ -504,7 +558,17 @@ module tb;
 
   task automatic rx_generator();
     forever begin
-      send_rx_cell(build_rx_header(), 1'b0);
+      logic [31:0] rx_header;
+      bit          corrupt;
+      rx_header = build_rx_header();
+      corrupt   = corrupt_nack && rx_header[23:20] != 4'd15;
+      if (corrupt) begin
+        corrupt_nack = 1'b0;
+      end
+      send_rx_cell(rx_header, corrupt);
+      if (corrupt) begin
+        corrupt_cycle = cycle;
+      end
       repeat (1 + $urandom_range(0, 6)) @(negedge rx_clk);
     end
   endtask
@@ -759,6 +823,156 @@ module tb;
     end
   endtask
 
+  task automatic run_crc_nack();
+    int lost_seq;
+    int resends_after;
+    feed_quota[0] = -1;
+    feed_quota[1] = -1;
+    wait_cycles(1000);
+    feed_quota[0] = 0;
+    feed_quota[1] = 0;
+    wait_idle(300);
+    lost_seq      = fed[1].size() % 64;
+    drop_class    = 1;
+    drop_absolute = fed[1].size();
+    drop_valid    = 1'b1;
+    corrupt_nack  = 1'b1;
+    feed_quota[1] = 2;
+    while (corrupt_nack) begin
+      @(negedge core_clk);
+    end
+    expected_crc_errors = 1;
+    wait_cycles(150);
+    foreach (starts[index]) begin
+      if (starts[index].resend && starts[index].cycle > corrupt_cycle) begin
+        fail("a resend followed a nack that failed its crc");
+      end
+    end
+    wait_cycles(900);
+    resends_after = 0;
+    foreach (starts[index]) begin
+      if (starts[index].resend && starts[index].class_index == 4'd1 && starts[index].seq == 6'(lost_seq)) begin
+        resends_after++;
+      end
+    end
+    if (resends_after == 0) begin
+      fail("the lost cell was never resent");
+    end
+    if (expected[1] != fed[1].size()) begin
+      fail($sformatf("class 1 delivered %0d of %0d cells", expected[1], fed[1].size()));
+    end
+  endtask
+
+  // a timeout resend of base races the acknowledgment that moves base; a resend
+  // may start no later than the cycle in which the acknowledgment applies
+  task automatic run_ack_race();
+    int resend_index;
+    int boundary;
+    int timeout;
+    if (!$value$plusargs("timeout=%d", timeout)) begin
+      timeout = 36;
+    end
+    register_write(6'h05, 32'(timeout));
+    feed_quota[1] = -1;
+    wait_cycles(6000);
+    feed_quota[1] = 0;
+    wait_idle(300);
+    resend_index = 0;
+    boundary     = 0;
+    foreach (starts[index]) begin
+      if (starts[index].resend) begin
+        int resent_cycle;
+        resent_cycle = resent_pulse_cycles[resend_index];
+        resend_index++;
+        begin
+          int first_send;
+          first_send = -1;
+          for (int earlier = index - 1; earlier >= 0; earlier--) begin
+            if (first_send < 0 && !starts[earlier].resend && !starts[earlier].sync
+                && starts[earlier].seq == starts[index].seq) begin
+              first_send = starts[earlier].cycle;
+            end
+          end
+          foreach (ack_pulse_cycles[ack]) begin
+            if (ack_pulse_cycles[ack] > first_send
+                && 6'(ack_pulse_values[ack] - starts[index].seq) < 6'd32) begin
+              if (resent_cycle >= ack_pulse_cycles[ack] + 2) begin
+                fail($sformatf("seq %0d resent at cycle %0d after its acknowledgment at %0d",
+                               starts[index].seq, resent_cycle, ack_pulse_cycles[ack]));
+              end
+              if (resent_cycle == ack_pulse_cycles[ack] + 1) begin
+                boundary++;
+              end
+              break;
+            end
+          end
+        end
+      end
+    end
+    if (resend_index < 20 || boundary == 0) begin
+      fail($sformatf("only %0d timeout resends, %0d of them next to their acknowledgment", resend_index, boundary));
+    end
+    $display("INFO %0d timeout resends, %0d started in the cycle of their acknowledgment", resend_index, boundary);
+  endtask
+
+  task automatic clear_after_reset();
+    beats.delete();
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      fed[class_index].delete();
+      first_sends[class_index]    = 0;
+      expected[class_index]       = 0;
+      buffered[class_index]       = '0;
+      restart_seen[class_index]   = 1'b0;
+      echo_due[class_index]       = 1'b0;
+      echo_end_cycle[class_index] = -1;
+      change_cycle[class_index]   = -1;
+      unacked[class_index]        = 0;
+    end
+    starts.delete();
+    nack_records.delete();
+    sent_pulses   = 0;
+    resent_pulses = 0;
+    sync_pulses   = 0;
+  endtask
+
+  task automatic run_reset_restart();
+    int delivered_before;
+    for (int class_index = 0; class_index < 3; class_index++) begin
+      feed_quota[class_index] = -1;
+    end
+    wait_cycles(1500);
+    if (delivered < 100) begin
+      fail("traffic did not start before the reset");
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    clear_after_reset();
+    wait_cycles(60);
+    clear_after_reset();
+    core_rst_n = 1'b1;
+    delivered_before = delivered;
+    wait_cycles(1500);
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      feed_quota[class_index] = 0;
+    end
+    wait_idle(300);
+    for (int class_index = 0; class_index < 3; class_index++) begin
+      int first;
+      first = -1;
+      foreach (starts[index]) begin
+        if (first < 0 && starts[index].class_index == 4'(class_index)) begin
+          first = index;
+        end
+      end
+      if (first < 0 || !starts[first].sync || !starts[first].restart || starts[first].oldest != 6'd0) begin
+        fail($sformatf("class %0d did not restart with a restart sync cell after the reset", class_index));
+      end
+    end
+    if (delivered - delivered_before < 100) begin
+      fail($sformatf("only %0d cells delivered after the reset", delivered - delivered_before));
+    end
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) begin
@@ -776,6 +990,7 @@ module tb;
     in_cell    = 1'b0;
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
       feed_quota[class_index]     = 0;
+      first_sends[class_index]    = 0;
       change_cycle[class_index]   = -1;
       echo_end_cycle[class_index] = -1;
       last_nack[class_index]      = -1000;
@@ -797,6 +1012,9 @@ module tb;
       "nack":        run_nack();
       "ack_cancel":  run_ack_cancel();
       "expiry":      run_expiry();
+      "crc_nack":    run_crc_nack();
+      "ack_race":    run_ack_race();
+      "reset_restart": run_reset_restart();
       default:       fail($sformatf("unknown test %s", test));
     endcase
 
@@ -818,8 +1036,8 @@ module tb;
                        resent_pulses, sync_pulses, resends, syncs));
       end
     end
-    if (crc_error_pulses != 0) begin
-      fail("receive crc errors");
+    if (crc_error_pulses != expected_crc_errors) begin
+      fail($sformatf("%0d receive crc errors, %0d expected", crc_error_pulses, expected_crc_errors));
     end
     $display("INFO %0d cells on the lane, %0d delivered, %0d lost on purpose", starts.size(), delivered, dropped);
     if (errors == 0) begin
