@@ -98,6 +98,11 @@ Per-class registers
      - 0
      - intake (allocation)
 
+One more register, a 10-bit counter, runs for the first 512 cycles after
+core reset. While it runs the port is quiet: ``cell_end`` commits nothing, so
+every received acknowledgment, echo and NACK is ignored, and no sync cell is
+ready.
+
 A class releases cells only by cumulative acknowledgment or by expiry, and
 its cells expire in the order they were first sent, so the live set of a
 class is always the range from ``oldest`` up to ``next - 1``. A sequence
@@ -258,7 +263,8 @@ Acknowledgment and NACK commit
 
 The header fields are held by the receiver from ``hdr_valid`` to
 ``cell_end``. In cycle ``G``, when ``cell_end`` and ``cell_good`` are both 1,
-the commit begins. A cell with ``cell_good`` at 0 commits nothing.
+the commit begins. A cell with ``cell_good`` at 0, or one that ends in the
+quiet time after reset, commits nothing.
 
 For an acknowledgment ``a`` of class ``c`` three offsets from ``base`` are
 registered in the cycle before the stage that uses them: ``(a + 1 - base)``,
@@ -343,8 +349,8 @@ fires:
 * otherwise ``sync_request`` is set.
 
 ``sync_request`` is 1 after reset, so a restart sync cell goes out as soon as
-the class has a pool entry. A sync request that meets ``base`` live is
-cleared.
+the quiet time has ended and the class has a pool entry. A sync request that
+meets ``base`` live is cleared.
 
 Ownership of a replay slot
 --------------------------
@@ -385,7 +391,7 @@ These flags are registers computed in the cycle before the pick:
    * - new ready
      - pool not empty, ``restart`` 0, ``(next - base) < 32``
    * - sync ready
-     - ``sync_request``, ``base`` not live, and ``restart`` 0 or pool not empty
+     - ``sync_request``, ``base`` not live, not quiet, and ``restart`` 0 or pool not empty
    * - resend entry valid
      - entry live, ``restart`` 0, age below the budget at the pick cycle's tick
 

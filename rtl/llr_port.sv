@@ -154,6 +154,7 @@ module llr_port
   logic [NUM_CLASSES-1:0]               sync_request;
   logic [NUM_CLASSES-1:0]               timeout_lookup;
   logic [NUM_CLASSES-1:0]               released;
+  logic                                 quiet;
   logic [7:0]                           tick;
   logic [7:0]                           tick_next;
 
@@ -227,6 +228,7 @@ module llr_port
     .sync_request               (sync_request),
     .timeout_lookup             (timeout_lookup),
     .released                   (released),
+    .quiet                      (quiet),
     .tick                       (tick),
     .tick_next                  (tick_next),
     .nack_enqueue               (nack_enqueue),
@@ -438,6 +440,7 @@ module llr_port
     .class_oldest  (class_oldest),
     .class_restart (class_restart),
     .sync_request  (sync_request),
+    .quiet         (quiet),
     .released      (released),
     .pool_nonempty (pool_nonempty),
     .pool_head     (pool_head),

@@ -15,6 +15,7 @@ module llr_scheduler
   input  logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]   class_oldest,
   input  logic [NUM_CLASSES-1:0]                 class_restart,
   input  logic [NUM_CLASSES-1:0]                 sync_request,
+  input  logic                                   quiet,
   input  logic [NUM_CLASSES-1:0]                 released,
   input  logic [NUM_CLASSES-1:0]                 pool_nonempty,
   input  logic [NUM_CLASSES-1:0][SLOT_BITS-1:0]  pool_head,
@@ -56,7 +57,7 @@ module llr_scheduler
         new_ready[class_index]  <= pool_nonempty[class_index] && !class_restart[class_index]
                                    && SEQ_BITS'(class_next[class_index] - class_base[class_index])
                                       < SEQ_BITS'(WINDOW);
-        sync_ready[class_index] <= sync_request[class_index] && !base_live
+        sync_ready[class_index] <= sync_request[class_index] && !base_live && !quiet
                                    && (!class_restart[class_index] || pool_nonempty[class_index]);
       end
     end

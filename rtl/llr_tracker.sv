@@ -44,6 +44,7 @@ module llr_tracker
   output logic [NUM_CLASSES-1:0]                 sync_request,
   output logic [NUM_CLASSES-1:0]                 timeout_lookup,
   output logic [NUM_CLASSES-1:0]                 released,
+  output logic                                   quiet,
   output logic [7:0]                             tick,
   output logic [7:0]                             tick_next,
 
@@ -84,7 +85,21 @@ module llr_tracker
   logic [SEQ_BITS-1:0]         nack_seq_q;
   logic                        stage_a;
 
-  assign stage_a = cell_end && cell_good;
+  // quiet time: a reply that the far end built before a core reset can still
+  // arrive for a round trip after the release, so for 512 cycles every
+  // received acknowledgment and nack is ignored and no restart sync is sent
+  logic [9:0] quiet_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_count <= '0;
+    end else if (quiet) begin
+      quiet_count <= quiet_count + 10'd1;
+    end
+  end
+
+  assign quiet   = !quiet_count[9];
+  assign stage_a = cell_end && cell_good && !quiet;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

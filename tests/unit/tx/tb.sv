@@ -261,6 +261,9 @@ module tb;
         start.sync        = header[17];
         start.restart     = header[18];
         starts.push_back(start);
+        if (cycle - release_cycle < 512) begin
+          fail("a cell was sent in the quiet time after reset");
+        end
         if (header[31:19] != '0 || header[34] || header[18] && !header[17]) begin
           fail($sformatf("bad header %h", header));
         end
@@ -336,6 +339,9 @@ module tb;
   bit           drop_valid;
   int           drop_class;
   int           drop_absolute;
+  int           reset_epoch;
+  bit           hold_generator;
+  int           release_cycle;
   bit           corrupt_nack;
   int           corrupt_cycle = -1;
   int           expected_crc_errors;
@@ -448,6 +454,8 @@ module tb;
   task automatic send_rx_cell(input logic [31:0] rx_header, input bit corrupt);
     logic [7:0]  bytes[40];
     logic [31:0] rx_crc;
+    int          epoch;
+    epoch = reset_epoch;
     for (int index = 0; index < 4; index++) begin
       bytes[index] = rx_header[8*index +: 8];
     end
@@ -480,7 +488,7 @@ module tb;
       nack_records.push_back(record);
     end
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-      if (rx_header[30] && !corrupt && rx_header[3:0] == 4'(class_index)) begin
+      if (rx_header[30] && !corrupt && epoch == reset_epoch && rx_header[3:0] == 4'(class_index)) begin
         echo_end_cycle[class_index] = cycle;
       end
     end
@@ -561,6 +569,9 @@ module tb;
       logic [31:0] rx_header;
       bit          corrupt;
       rx_header = build_rx_header();
+      while (hold_generator) begin
+        @(negedge rx_clk);
+      end
       corrupt   = corrupt_nack && rx_header[23:20] != 4'd15;
       if (corrupt) begin
         corrupt_nack = 1'b0;
@@ -715,6 +726,9 @@ module tb;
     drop_absolute = 3;
     drop_valid    = 1'b1;
     feed_quota[1] = 6;
+    while (first_sends[1] < 6 && cycle < 3000) begin
+      @(negedge core_clk);
+    end
     wait_idle(200);
     if (buffered[1] == '0) begin
       fail("class 1 has no gap");
@@ -915,24 +929,58 @@ module tb;
     $display("INFO %0d timeout resends, %0d started in the cycle of their acknowledgment", resend_index, boundary);
   endtask
 
+  // the far end keeps its own state across the port's reset; only the
+  // testbench's records of what was fed and sent start again
   task automatic clear_after_reset();
     beats.delete();
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
       fed[class_index].delete();
       first_sends[class_index]    = 0;
-      expected[class_index]       = 0;
-      buffered[class_index]       = '0;
-      restart_seen[class_index]   = 1'b0;
-      echo_due[class_index]       = 1'b0;
       echo_end_cycle[class_index] = -1;
-      change_cycle[class_index]   = -1;
-      unacked[class_index]        = 0;
     end
     starts.delete();
     nack_records.delete();
     sent_pulses   = 0;
     resent_pulses = 0;
     sync_pulses   = 0;
+    reset_epoch++;
+  endtask
+
+  // an echo built before a second reset arrives after the release and must
+  // not end the new restart
+  task automatic run_stale_echo();
+    int first;
+    feed_quota[0] = -1;
+    while (!echo_due[0] && cycle < 3000) begin
+      @(negedge core_clk);
+    end
+    hold_generator = 1'b1;
+    while (echo_due[0]) begin
+      @(negedge core_clk);
+    end
+    core_rst_n = 1'b0;
+    clear_after_reset();
+    wait_cycles(5);
+    clear_after_reset();
+    core_rst_n     = 1'b1;
+    release_cycle  = cycle;
+    wait_cycles(3);
+    hold_generator = 1'b0;
+    wait_cycles(1500);
+    feed_quota[0] = 0;
+    wait_idle(300);
+    first = -1;
+    foreach (starts[index]) begin
+      if (first < 0 && starts[index].class_index == 4'd0) begin
+        first = index;
+      end
+    end
+    if (first < 0 || !starts[first].sync || !starts[first].restart) begin
+      fail("class 0 did not restart with a restart sync cell after the stale echo");
+    end
+    if (expected[0] != fed[0].size() || fed[0].size() < 50) begin
+      fail($sformatf("class 0 delivered %0d of %0d cells after the reset", expected[0], fed[0].size()));
+    end
   endtask
 
   task automatic run_reset_restart();
@@ -940,18 +988,19 @@ module tb;
     for (int class_index = 0; class_index < 3; class_index++) begin
       feed_quota[class_index] = -1;
     end
-    wait_cycles(1500);
+    wait_cycles(2000);
     if (delivered < 100) begin
       fail("traffic did not start before the reset");
     end
     @(negedge core_clk);
     core_rst_n = 1'b0;
     clear_after_reset();
-    wait_cycles(60);
+    wait_cycles(5);
     clear_after_reset();
-    core_rst_n = 1'b1;
+    core_rst_n    = 1'b1;
+    release_cycle = cycle;
     delivered_before = delivered;
-    wait_cycles(1500);
+    wait_cycles(2000);
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
       feed_quota[class_index] = 0;
     end
@@ -1000,8 +1049,9 @@ module tb;
       want_pipe[stage] = '0;
     end
     repeat (10) @(negedge core_clk);
-    core_rst_n = 1'b1;
-    rx_rst_n   = 1'b1;
+    core_rst_n    = 1'b1;
+    rx_rst_n      = 1'b1;
+    release_cycle = cycle;
     repeat (10) @(negedge core_clk);
     fork
       rx_generator();
@@ -1014,6 +1064,7 @@ module tb;
       "expiry":      run_expiry();
       "crc_nack":    run_crc_nack();
       "ack_race":    run_ack_race();
+      "stale_echo":  run_stale_echo();
       "reset_restart": run_reset_restart();
       default:       fail($sformatf("unknown test %s", test));
     endcase
