@@ -63,11 +63,6 @@ foreach port $ports x $port_x {
   create_blockage -region "$x 0 [expr {$x + $port_width}] $south_gap"
 }
 
-# the channels between partitions are for wires only: a cell there could reach
-# the band or the hub column only around a partition
-foreach x [list $port_width [expr {$hub_x + $hub_width + $port_width}]] {
-  create_blockage -region "$x 0 [expr {$x + $channel}] [expr {$south_gap + $port_height}]"
-}
 
 # hub SRAMs: three facing pairs from the band down, pins in the pair channel
 set band_y [expr {$south_gap + $port_height}]
