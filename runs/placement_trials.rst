@@ -1,0 +1,134 @@
+Placement trials on the first netlists
+======================================
+
+The layout flow was brought up to placement on the first netlists of both
+levels: a trial synthesis of the partition RTL while its tracker was being
+rewritten (33,527 cells, 3,803 registers) and a synthesis of the top RTL with
+``llr_port`` as a black box (19,600 cells, 4,270 registers). The top was placed
+with the abstract of that partition. Neither netlist is the one signed off, so
+the figures below only compare floorplan choices with each other. All are at
+the slow corner with ideal clocks, after ``repair_design`` and detailed
+placement. Congestion is the total overflow of a trial global route
+(``make pnr-congestion-LEVEL``), in gcell tracks.
+
+Partial blockages
+-----------------
+
+The router's global placer treats a partial placement blockage as a full
+one. With a 50 % blockage over each replay bank channel not one cell of the
+partition entered the channels, and the SRAM read slack fell to 0.151 ns,
+against 0.714 ns with open channels and the read-register regions below.
+With those regions in place as well, placement stopped (GPL-0301, 170 % in a
+read region). The channels are therefore left open. Only their mouths, 30 um
+east of the bank column, carry full blockages, so that the bank pins' wires
+leave the channels through free rows.
+
+Read registers
+--------------
+
+Each SRAM's read registers are held in a region beside its pins. A region that
+holds cells is closed to every other cell in this router, so its depth costs
+channel area. Regions half a channel deep pushed the logic that drives the
+SRAM inputs out of the channels and across the stack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read register region
+     - partition WNS (ns)
+     - partition SRAM read slack (ns)
+     - top WNS (ns)
+     - top overflow
+     - top TopMetal1 use
+   * - half the channel (38 um)
+     - -0.936
+     - 0.680
+     - -2.612
+     - 268,003
+     - 227 %
+   * - four rows (17.1 um with the halo)
+     - 0.062
+     - 0.714
+     - -2.441
+     - 166,279
+     - 166 %
+
+Channels between partitions
+---------------------------
+
+With full blockages in the two 40 um channels between partitions the top's
+cells crowded the band and the ground below the SRAM stack. Opened, the
+channels take some of the band's cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channels
+     - top WNS (ns)
+     - top TNS (ns)
+     - top overflow
+     - share of die over capacity
+   * - blocked
+     - -2.441
+     - -31.168
+     - 166,279
+     - 22 %, up to 698 % over the lowest ingress SRAM
+   * - open
+     - -1.314
+     - -3.946
+     - 126,960
+     - 20 %, up to 527 % in the band above port 3
+
+The channels are open from this trial on. The top still overflows over the
+SRAM stack and in the band, where TopMetal1 is the only free vertical layer
+over the SRAMs; this stays open until the final netlists are routed.
+
+Scan chain order
+----------------
+
+The scan flops are swapped before placement and the chains are stitched
+after global placement. In IHP's Liberty the setup check of ``SCD`` has no
+``SCE`` condition, so in the functional mode the timer checks scan data, and a
+chain that ends far from its ``scan_out`` pin or enters another clock tree at
+a port shows up as a functional miss. Partition, trial netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order within each chain
+     - WNS (ns)
+     - TNS (ns)
+     - worst endpoint
+   * - largest clock tree first, each south to north
+     - -5.314
+     - -7.289
+     - ``scan_out[1]`` (chain ended at the lane logic)
+   * - smallest tree first, each south to north
+     - -0.913
+     - -0.913
+     - ``u_rx.u_capture.symbol[9]/SCD`` from ``scan_in[0]``
+   * - down the west half, through the smaller trees, up the east half
+     - 0.062
+     - 0.000
+     - functional paths only
+
+The last order is kept: every chain starts and ends by the scan pins on the
+north edge, and each change of clock tree passes a lockup latch
+(``scan_lockup_N``).
+
+Floorplan check on a faulty layout
+----------------------------------
+
+``scripts/check_floorplan.py`` was run on a copy of the trial partition's
+placed DEF with three faults put in by hand: one replay bank turned R0, the
+pins ``rx_clk`` and ``rx_data[0]`` swapped, and the ``SCD`` pin of one flop of
+chain 0 cut from its net. It exited 1 with::
+
+    FAIL bank orientation: N N FS N
+    FAIL lane pin order: rx_data[9] at 332.16 to tx_data[0] at 422.40
+    FAIL read registers beside their SRAM: 192 of 256 within 40 um of the pin edge
+    FAIL chain scan_in[0] to scan_out[0]: 1746 flops
+    FAIL every scan flop on a chain: 3647 of 3803
+    5 failed
+
+On the unchanged DEF every check passed.
