@@ -29,7 +29,8 @@ Read registers
 Each SRAM's read registers are held in a region beside its pins. A region that
 holds cells is closed to every other cell in this router, so its depth costs
 channel area. Regions half a channel deep pushed the logic that drives the
-SRAM inputs out of the channels and across the stack:
+SRAM inputs out of the channels and across the stack (both runs with the
+channels between partitions blocked, as they were then):
 
 .. list-table::
    :header-rows: 1
