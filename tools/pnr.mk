@@ -48,6 +48,7 @@ $(call pnr_stage,$(1),placed,detail_place,$(PNR_OUT)/$(1)/global.odb)
 $(PNR_OUT)/$(1)/placed.png: flow/picture.tcl $(PNR_OUT)/$(1)/placed.odb
 	LEVEL=$(1) OUT=$(PNR_OUT)/$(1) BLOCK_DIR=$(PNR_OUT) STAGE=placed WIDTH=1200 IMAGE=$$@ $(PICTURE) flow/picture.tcl \
 	  > $(PNR_OUT)/$(1)/picture.log 2>&1 || { tail -20 $(PNR_OUT)/$(1)/picture.log; exit 1; }
+	convert $$@ -resize 900x900 -colors 32 $(PNR_OUT)/$(1)/placed_small.png
 
 $(PNR_OUT)/$(1)/congestion.log: flow/congestion.tcl $(PNR_OUT)/$(1)/placed.odb
 	$$(call pnr_run,$(1),congestion,congestion)
