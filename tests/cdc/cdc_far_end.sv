@@ -99,7 +99,8 @@ module cdc_far_end #(
     optional_until = 0.0;
     rx_data = 10'd0;
 
-    // one lane reset in mid-cell per lane, at staggered points of the traffic
+    // lane resets in mid-cell, staggered between lanes, then every few
+    // hundred cells
     reset_planned = $test$plusargs("lane_reset");
     reset_cell = 30 + 45 * LANE + $urandom_range(0, 20);
     reset_position = $urandom_range(16, 34);
@@ -519,18 +520,23 @@ module cdc_far_end #(
       position++;
 
       // lane reset in mid-cell
-      if (reset_planned && lane_resets == 0 && cells_started == reset_cell && position == reset_position) begin
+      if (reset_planned && rx_rst_n && cells_started == reset_cell && position == reset_position) begin
         rx_rst_n = 1'b0;
         lane_resets++;
-        lane_resets_done++;
+        lane_resets_done[LANE]++;
         reset_count = reset_hold;
         if (cell_payload) begin
           void'(up_expected[LANE].pop_back());
           up_cells_sent[LANE]--;
         end
         cell_has_nack = 0;
-        $display("CDC NOTE at %0.3f ns: lane %0d reset at byte %0d of cell %0d for %0d rx cycles",
-                 $realtime, LANE, position - 1, cells_started - 1, reset_hold);
+        if (lane_resets <= 2) begin
+          $display("CDC NOTE at %0.3f ns: lane %0d reset at byte %0d of cell %0d for %0d rx cycles",
+                   $realtime, LANE, position - 1, cells_started - 1, reset_hold);
+        end
+        reset_cell = cells_started + $urandom_range(150, 400);
+        reset_position = $urandom_range(16, 34);
+        reset_hold = $urandom_range(2, 12);
       end
     end
 

@@ -32,7 +32,7 @@ package cdc_score_pkg;
   int unsigned tx_cells_seen[LANES];
   int unsigned far_drops[LANES];
   int unsigned up_optional_skipped[LANES];
-  int unsigned lane_resets_done;
+  int unsigned lane_resets_done[LANES];
   int unsigned latency_free_samples;
   int unsigned latency_busy_samples;
   real latency_free_max;

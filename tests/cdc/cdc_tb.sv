@@ -130,9 +130,9 @@ module cdc_tb;
   initial begin
     run_name = "unnamed";
     rx_period_ps = 6664;
-    traffic_cycles = 12000;
+    traffic_cycles = 150000;
     drain_cycles = 30000;
-    min_latency_samples = 8;
+    min_latency_samples = 20;
     void'($value$plusargs("run=%s", run_name));
     void'($value$plusargs("rx_period_ps=%d", rx_period_ps));
     void'($value$plusargs("traffic_cycles=%d", traffic_cycles));
@@ -566,8 +566,8 @@ module cdc_tb;
       total_nacks += nacks_sent[lane];
       total_resends += resends_seen[lane];
       total_drops += far_drops[lane];
-      $display("CDC LANE %0d: hub cells delivered %0d, upstream cells %0d of %0d sent (%0d near a lane reset not seen), NACKs %0d, resends %0d, far-end drops %0d, CRC_ERRORS %0d, NACKS %0d, synchronizer inputs rx to core %0d, core to rx %0d",
-               lane, hub_cells_delivered[lane], up_cells_seen[lane], up_cells_sent[lane], up_optional_skipped[lane],
+      $display("CDC LANE %0d: hub cells delivered %0d, upstream cells %0d of %0d sent (%0d near one of %0d lane resets not seen), NACKs %0d, resends %0d, far-end drops %0d, CRC_ERRORS %0d, NACKS %0d, synchronizer inputs rx to core %0d, core to rx %0d",
+               lane, hub_cells_delivered[lane], up_cells_seen[lane], up_cells_sent[lane], up_optional_skipped[lane], lane_resets_done[lane],
                nacks_sent[lane], resends_seen[lane], far_drops[lane], counters[lane][3], counters[lane][4],
                cdc_inject_pkg::crossings[lane + 1][0], cdc_inject_pkg::crossings[0][lane + 1]);
     end
@@ -576,8 +576,10 @@ module cdc_tb;
       report_error($sformatf("too few resends to measure latency (%0d resends, %0d lane-free samples, %0d needed)",
                       total_resends, latency_free_samples, min_latency_samples));
     end
-    if (lane_reset && lane_resets_done != 4) begin
-      report_error($sformatf("%0d of 4 lane resets made", lane_resets_done));
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_reset && lane_resets_done[lane] == 0) begin
+        report_error($sformatf("lane %0d: no lane reset made", lane));
+      end
     end
     if (total_up == 0 || total_delivered == 0) begin
       report_error("no traffic went through");
