@@ -1,8 +1,7 @@
 module llr_cell_intake
   import llr_pkg::*;
 #(
-  parameter int CLASS_INDEX_BITS = 3,
-  parameter int POOL_DEPTH = 3
+  parameter int CLASS_INDEX_BITS = 3
 ) (
   input  logic                                     clk,
   input  logic                                     rst_n,
@@ -13,7 +12,8 @@ module llr_cell_intake
   input  logic [127:0]                             cell_data,
   output logic [NUM_CLASSES-1:0]                   cell_want,
 
-  input  logic [5:0]                               free_chunks,
+  input  logic [SLOT_BITS-1:0]                     free_chunks,
+  input  logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]     class_base,
   input  logic [NUM_CLASSES-1:0]                   ring_room,
   output logic                                     allocate,
   input  logic                                     allocate_ok,
@@ -31,7 +31,13 @@ module llr_cell_intake
   output logic [NUM_CLASSES-1:0]                   pool_nonempty
 );
 
-  localparam int COUNT_BITS = $clog2(POOL_DEPTH + 1);
+  // a class keeps up to POOL_WANT cells waiting and takes one more that the
+  // top may have started on a stale want bit; within its window it may run
+  // ahead of base by at most ALLOCATE_LIMIT
+  localparam int COUNT_BITS = 3;
+  localparam logic [COUNT_BITS:0] POOL_WANT = (COUNT_BITS+1)'(3);
+  localparam logic [COUNT_BITS:0] POOL_LIMIT = (COUNT_BITS+1)'(4);
+  localparam logic [SEQ_BITS-1:0] ALLOCATE_LIMIT = SEQ_BITS'(WINDOW + 4);
 
   // pin registers
   logic                  pin_valid;
@@ -66,8 +72,9 @@ module llr_cell_intake
 
   logic [NUM_CLASSES-1:0][COUNT_BITS-1:0] pool_count;
 
-  logic [COUNT_BITS:0] class_total;
   logic [SEQ_BITS-1:0] class_seq;
+  logic [SEQ_BITS-1:0] class_span;
+  logic [COUNT_BITS:0] class_held;
 
   // sequence of the next cell allocated in each class; a start adds one to
   // next and takes one from the pool, so only an allocation moves it
@@ -78,19 +85,21 @@ module llr_cell_intake
   assign pin_class_index = CLASS_INDEX_BITS'(pin_class);
 
   always_comb begin
-    class_total = '0;
-    class_seq   = '0;
+    class_seq  = '0;
+    class_span = '0;
+    class_held = '0;
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
       if (pin_class == CLASS_BITS'(class_index)) begin
-        class_total = (COUNT_BITS+1)'(pool_count[class_index])
-                      + (COUNT_BITS+1)'(cell_active && cell_class_index == CLASS_INDEX_BITS'(class_index));
-        class_seq   = allocated_seq[class_index];
+        class_seq  = allocated_seq[class_index];
+        class_span = allocated_seq[class_index] - class_base[class_index];
+        class_held = (COUNT_BITS+1)'(pool_count[class_index])
+                     + (COUNT_BITS+1)'(cell_active && cell_class_index == CLASS_INDEX_BITS'(class_index));
       end
     end
   end
 
   assign allocate       = first_beat && pin_pending && class_ok && allocate_ok
-                          && class_total < (COUNT_BITS+1)'(POOL_DEPTH);
+                          && class_span < ALLOCATE_LIMIT && class_held < POOL_LIMIT;
   assign allocate_class = pin_class_index;
   assign allocate_seq   = class_seq;
 
@@ -178,9 +187,9 @@ module llr_cell_intake
   end
 
   // want
-  // a class counts the cell in the intake and a first beat in the pin
-  // register, and the port keeps a second chunk free, so that a cell picked on
-  // a stale bit still fits
+  // a class counts a first beat in the pin register as allocated, and the
+  // port keeps a second chunk free, so that a cell picked on a stale bit still
+  // fits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_want <= '0;
@@ -190,7 +199,7 @@ module llr_cell_intake
         held = (COUNT_BITS+1)'(pool_count[class_index])
                + (COUNT_BITS+1)'(cell_active && cell_class_index == CLASS_INDEX_BITS'(class_index))
                + (COUNT_BITS+1)'(first_beat && pin_pending && pin_class == CLASS_BITS'(class_index));
-        cell_want[class_index] <= held <= (COUNT_BITS+1)'(1) && free_chunks >= 6'd2 && ring_room[class_index];
+        cell_want[class_index] <= held < POOL_WANT && free_chunks >= SLOT_BITS'(2) && ring_room[class_index];
       end
     end
   end

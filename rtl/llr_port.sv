@@ -170,6 +170,7 @@ module llr_port
   logic                        start_resend;
   logic                        start_sync;
   logic                        start_restart;
+  logic [SEQ_BITS-1:0]         start_oldest;
   logic [CLASS_INDEX_BITS-1:0] start_class;
   logic [SEQ_BITS-1:0]         start_seq;
   logic [SLOT_BITS-1:0]        start_slot;
@@ -247,7 +248,7 @@ module llr_port
   logic [SLOT_BITS-1:0]                  allocate_slot;
   logic [CLASS_INDEX_BITS-1:0]           allocate_class;
   logic [SEQ_BITS-1:0]                   allocate_seq;
-  logic [5:0]                            free_chunks;
+  logic [SLOT_BITS-1:0]                  free_chunks;
   logic [NUM_CLASSES-1:0]                ring_room;
   logic [NUM_CLASSES-1:0][SLOT_BITS-1:0] pool_head;
   logic                        lookup_valid;
@@ -260,7 +261,7 @@ module llr_port
   logic [7:0]                  result_stamp;
   logic [CLASS_INDEX_BITS:0]   result_tag;
   logic                        formatter_hold;
-  logic [SLOT_BITS-3:0]        formatter_chunk;
+  logic [SLOT_BITS-1:0]        formatter_slot;
   logic                        prefetch_hold;
   logic [SLOT_BITS-1:0]        prefetch_slot;
   logic                        buffer_valid;
@@ -269,7 +270,9 @@ module llr_port
 
   llr_slot_table #(
     .CLASS_INDEX_BITS (CLASS_INDEX_BITS),
-    .TAG_BITS         (CLASS_INDEX_BITS + 1)
+    .TAG_BITS         (CLASS_INDEX_BITS + 1),
+    .OFFSET_BITS      (2),
+    .SPAN             (WINDOW + 4)
   ) u_slot_table (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
@@ -298,10 +301,10 @@ module llr_port
     .budget_ticks      (budget_ticks),
     .tick              (tick),
     .formatter_hold    (formatter_hold),
-    .formatter_chunk   (formatter_chunk),
+    .formatter_slot    (formatter_slot),
     .prefetch_hold     (prefetch_hold),
-    .prefetch_chunk    (prefetch_slot[SLOT_BITS-1:2]),
-    .buffer_chunk      (buffer_slot[SLOT_BITS-1:2]),
+    .prefetch_slot     (prefetch_slot),
+    .buffer_slot       (buffer_slot),
     .buffer_slot_freed (buffer_slot_freed),
     .expire_valid      (expire_valid),
     .expire_class      (expire_class),
@@ -407,6 +410,7 @@ module llr_port
     .cell_data       (cell_data),
     .cell_want       (cell_want),
     .free_chunks     (free_chunks),
+    .class_base      (class_base),
     .ring_room       (ring_room),
     .allocate        (allocate),
     .allocate_ok     (allocate_ok),
@@ -454,6 +458,7 @@ module llr_port
     .start_resend  (start_resend),
     .start_sync    (start_sync),
     .start_restart (start_restart),
+    .start_oldest  (start_oldest),
     .start_class   (start_class),
     .start_seq     (start_seq),
     .start_slot    (start_slot),
@@ -496,17 +501,17 @@ module llr_port
     .start_resend   (start_resend),
     .start_sync     (start_sync),
     .start_restart  (start_restart),
+    .start_oldest   (start_oldest),
     .start_class    (start_class),
     .start_seq      (start_seq),
     .start_slot     (start_slot),
-    .class_oldest   (class_oldest),
     .buffer_valid   (buffer_valid),
     .buffer_slot    (buffer_slot),
     .buffer_busy    (buffer_busy),
     .format_read    (format_read),
     .format_row     (format_row),
     .formatter_hold (formatter_hold),
-    .formatter_chunk (formatter_chunk),
+    .formatter_slot (formatter_slot),
     .read_data      (read_data),
     .buffer_data    (buffer_data),
     .tx_data        (tx_data)

@@ -32,6 +32,7 @@ module llr_scheduler
   output logic                                   start_resend,
   output logic                                   start_sync,
   output logic                                   start_restart,
+  output logic [SEQ_BITS-1:0]                    start_oldest,
   output logic [CLASS_INDEX_BITS-1:0]            start_class,
   output logic [SEQ_BITS-1:0]                    start_seq,
   output logic [SLOT_BITS-1:0]                   start_slot,
@@ -166,6 +167,7 @@ module llr_scheduler
       start_resend  <= 1'b0;
       start_sync    <= 1'b0;
       start_restart <= 1'b0;
+      start_oldest  <= '0;
       start_class   <= '0;
       start_seq     <= '0;
       start_slot    <= '0;
@@ -182,6 +184,7 @@ module llr_scheduler
         start_resend  <= pick_resend;
         start_sync    <= pick_sync;
         start_restart <= pick_sync && class_restart[pick_class];
+        start_oldest  <= class_oldest[pick_class];
         start_class   <= pick_class;
         start_seq     <= pick_resend ? head_seq : class_next[pick_class];
         start_slot    <= pick_resend ? head_slot : pool_head[pick_class];

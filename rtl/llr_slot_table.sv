@@ -2,7 +2,9 @@ module llr_slot_table
   import llr_pkg::*;
 #(
   parameter int CLASS_INDEX_BITS = 3,
-  parameter int TAG_BITS = 4
+  parameter int TAG_BITS = 4,
+  parameter int OFFSET_BITS = 2,
+  parameter int SPAN = 36
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
@@ -12,7 +14,7 @@ module llr_slot_table
   input  logic [SEQ_BITS-1:0]                    allocate_seq,
   output logic                                   allocate_ok,
   output logic [SLOT_BITS-1:0]                   allocate_slot,
-  output logic [5:0]                             free_chunks,
+  output logic [SLOT_BITS-1:0]                   free_chunks,
   output logic [NUM_CLASSES-1:0]                 ring_room,
   output logic [NUM_CLASSES-1:0][SLOT_BITS-1:0]  next_slot,
 
@@ -35,21 +37,39 @@ module llr_slot_table
   input  logic [NUM_CLASSES-1:0][7:0]            budget_ticks,
   input  logic [7:0]                             tick,
   input  logic                                   formatter_hold,
-  input  logic [SLOT_BITS-3:0]                   formatter_chunk,
+  input  logic [SLOT_BITS-1:0]                   formatter_slot,
   input  logic                                   prefetch_hold,
-  input  logic [SLOT_BITS-3:0]                   prefetch_chunk,
-  input  logic [SLOT_BITS-3:0]                   buffer_chunk,
+  input  logic [SLOT_BITS-1:0]                   prefetch_slot,
+  input  logic [SLOT_BITS-1:0]                   buffer_slot,
   output logic                                   buffer_slot_freed,
   output logic                                   expire_valid,
   output logic [CLASS_INDEX_BITS-1:0]            expire_class,
   output logic [SEQ_BITS-1:0]                    expire_seq
 );
 
-  localparam int CHUNKS = REPLAY_CELLS / 4;
-  localparam int CHUNK_BITS = SLOT_BITS - 2;
-  localparam int RING = 12;
-  localparam int RING_BITS = 4;
-  localparam int QUAD_BITS = SEQ_BITS - 2;
+  // a chunk holds 2 ** OFFSET_BITS consecutive sequences of one class; a
+  // class's sequences from oldest to its last allocated one span at most SPAN,
+  // and the ring has two more entries, one for a chunk whose release waits for
+  // a read and one so that want can leave room for a stale start
+  localparam int CHUNK_SLOTS = 1 << OFFSET_BITS;
+  localparam int CHUNKS = REPLAY_CELLS >> OFFSET_BITS;
+  localparam int CHUNK_BITS = SLOT_BITS - OFFSET_BITS;
+  localparam int RING = (SPAN + 2 * CHUNK_SLOTS - 2) / CHUNK_SLOTS + 2;
+  localparam int RING_BITS = $clog2(RING + 1);
+  localparam int QUAD_BITS = SEQ_BITS - OFFSET_BITS;
+
+  logic [CHUNK_BITS-1:0] formatter_chunk;
+  logic [CHUNK_BITS-1:0] prefetch_chunk;
+  logic [CHUNK_BITS-1:0] buffer_chunk;
+
+  assign formatter_chunk = formatter_slot[SLOT_BITS-1:OFFSET_BITS];
+  assign prefetch_chunk  = prefetch_slot[SLOT_BITS-1:OFFSET_BITS];
+  assign buffer_chunk    = buffer_slot[SLOT_BITS-1:OFFSET_BITS];
+
+  // the slot bits within a chunk play no part in holds
+  logic unused_offsets;
+  assign unused_offsets = ^{formatter_slot[OFFSET_BITS-1:0], prefetch_slot[OFFSET_BITS-1:0],
+                            buffer_slot[OFFSET_BITS-1:0]};
 
   logic [REPLAY_CELLS-1:0][7:0]                       stamp;
   logic [CHUNKS-1:0]                                  chunk_used;
@@ -65,14 +85,14 @@ module llr_slot_table
   );
     logic [QUAD_BITS-1:0] offset;
     logic [CHUNK_BITS-1:0] chunk;
-    offset = seq[SEQ_BITS-1:2] - head;
+    offset = seq[SEQ_BITS-1:OFFSET_BITS] - head;
     chunk  = '0;
     for (int position = 0; position < RING; position++) begin
       if (offset == QUAD_BITS'(position)) begin
         chunk = chunks[position];
       end
     end
-    return {chunk, seq[1:0]};
+    return {chunk, seq[OFFSET_BITS-1:0]};
   endfunction
 
   function automatic logic ring_hit(
@@ -97,7 +117,7 @@ module llr_slot_table
                                            class_next[class_index]);
       ring_room[class_index]   = ring_count[class_index] < RING_BITS'(RING - 1);
       release_head[class_index]  = ring_count[class_index] != '0
-                                   && class_oldest[class_index][SEQ_BITS-1:2] != ring_head[class_index]
+                                   && class_oldest[class_index][SEQ_BITS-1:OFFSET_BITS] != ring_head[class_index]
                                    && !(formatter_hold && formatter_chunk == ring[class_index][0])
                                    && !(prefetch_hold && prefetch_chunk == ring[class_index][0]);
       if (release_head[class_index]) begin
@@ -118,7 +138,7 @@ module llr_slot_table
   logic [CHUNK_BITS-1:0]  tail_chunk;
   logic [RING_BITS-1:0]   allocate_count;
 
-  assign needs_chunk = allocate_seq[1:0] == 2'd0;
+  assign needs_chunk = allocate_seq[OFFSET_BITS-1:0] == '0;
 
   always_comb begin
     tail_chunk     = '0;
@@ -135,7 +155,8 @@ module llr_slot_table
     end
     allocate_ok   = needs_chunk ? candidate_valid && allocate_count < RING_BITS'(RING)
                                 : allocate_count != '0;
-    allocate_slot = needs_chunk ? {candidate_chunk, 2'b00} : {tail_chunk, allocate_seq[1:0]};
+    allocate_slot = needs_chunk ? {candidate_chunk, OFFSET_BITS'(0)}
+                                : {tail_chunk, allocate_seq[OFFSET_BITS-1:0]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,7 +185,7 @@ module llr_slot_table
             end
           end
           if (count == '0) begin
-            ring_head[class_index] <= allocate_seq[SEQ_BITS-1:2];
+            ring_head[class_index] <= allocate_seq[SEQ_BITS-1:OFFSET_BITS];
           end
           count = count + RING_BITS'(1);
         end
@@ -181,7 +202,7 @@ module llr_slot_table
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chunk_used  <= '0;
-      free_chunks <= 6'(CHUNKS);
+      free_chunks <= SLOT_BITS'(CHUNKS);
     end else begin
       for (int chunk = 0; chunk < CHUNKS; chunk++) begin
         if (allocate_chunk && candidate_chunk == CHUNK_BITS'(chunk)) begin
@@ -190,7 +211,7 @@ module llr_slot_table
           chunk_used[chunk] <= 1'b0;
         end
       end
-      free_chunks <= free_chunks + 6'(freed) - 6'(allocate_chunk);
+      free_chunks <= free_chunks + SLOT_BITS'(freed) - SLOT_BITS'(allocate_chunk);
     end
   end
 
@@ -244,7 +265,7 @@ module llr_slot_table
       lookup_tag_held <= lookup_tag;
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
         if (lookup_class == CLASS_INDEX_BITS'(class_index)) begin
-          lookup_hit  <= ring_hit(ring_head[class_index], ring_count[class_index], lookup_seq[SEQ_BITS-1:2]);
+          lookup_hit  <= ring_hit(ring_head[class_index], ring_count[class_index], lookup_seq[SEQ_BITS-1:OFFSET_BITS]);
           lookup_slot <= ring_slot(ring[class_index], ring_head[class_index], lookup_seq);
         end
       end
@@ -304,7 +325,7 @@ module llr_slot_table
           check_live <= class_oldest[class_index] != class_next[class_index]
                         && budget_ticks[class_index] != 8'd0
                         && ring_hit(ring_head[class_index], ring_count[class_index],
-                                    class_oldest[class_index][SEQ_BITS-1:2]);
+                                    class_oldest[class_index][SEQ_BITS-1:OFFSET_BITS]);
           check_seq  <= class_oldest[class_index];
           check_slot <= ring_slot(ring[class_index], ring_head[class_index], class_oldest[class_index]);
         end

@@ -11,10 +11,10 @@ module llr_tx_formatter
   input  logic                                   start_resend,
   input  logic                                   start_sync,
   input  logic                                   start_restart,
+  input  logic [SEQ_BITS-1:0]                    start_oldest,
   input  logic [CLASS_INDEX_BITS-1:0]            start_class,
   input  logic [SEQ_BITS-1:0]                    start_seq,
   input  logic [SLOT_BITS-1:0]                   start_slot,
-  input  logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]   class_oldest,
 
   input  logic                                   buffer_valid,
   input  logic [SLOT_BITS-1:0]                   buffer_slot,
@@ -22,7 +22,7 @@ module llr_tx_formatter
   output logic                                   format_read,
   output logic [7:0]                             format_row,
   output logic                                   formatter_hold,
-  output logic [SLOT_BITS-3:0]                   formatter_chunk,
+  output logic [SLOT_BITS-1:0]                   formatter_slot,
   input  logic [127:0]                           read_data,
   input  logic [127:0]                           buffer_data,
 
@@ -64,7 +64,7 @@ module llr_tx_formatter
                           || phase[4] && !start_sync;
   assign format_row     = {start_slot, phase[4]};
   assign formatter_hold = |phase[5:0] || start_valid;
-  assign formatter_chunk = start_slot[SLOT_BITS-1:2];
+  assign formatter_slot = start_slot;
   assign buffer_busy    = |phase[6:1] && from_buffer || use_buffer;
 
   // word register
@@ -77,7 +77,7 @@ module llr_tx_formatter
     header[3:0]   = CLASS_BITS'(start_class);
     header[9:4]   = start_seq;
     header[10]    = start_resend;
-    header[16:11] = class_oldest[start_class];
+    header[16:11] = start_oldest;
     header[17]    = start_sync;
     header[18]    = start_restart;
   end
