@@ -18,6 +18,10 @@ eqcheck-$(1): build/$(1)/synth.v
 	  --findings $$$$dir/in/ref.findings -o $$$$dir/in/ref.v $$(addprefix build/$(1)/sources/,$$(SYNTH_FILES_$(1))) > $$$$dir/ref.log 2>&1 \
 	  || { tail -20 $$$$dir/ref.log; exit 1; }; \
 	cp build/$(1)/synth.v $$$$dir/in/net.v && cp -r build/$(1)/stages $$$$dir/in/stages || exit 1; \
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $$$$dir/in/ref.findings; then \
+	  golden_x=dont_care; echo "golden_x: dont_care, since the reference holds:"; \
+	  grep -E '^(x|undriven|full_case|parallel_case) ' $$$$dir/in/ref.findings; fi; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -25,7 +29,7 @@ eqcheck-$(1): build/$(1)/synth.v
 	  echo "verilog_design2_top: '$(1)'"; \
 	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_CELL_LIB) $(EQ_SRAM_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: $$$$golden_x"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(eval) ,$(comma) ,$(EQ_CLOCKS_$(1)))]"; \
 	  echo "control_rule: off"; \
