@@ -90,7 +90,7 @@ Per-class registers
      - 0
      - timer (set), lookup arbiter (clear)
    * - pool count
-     - 2
+     - 3
      - 0
      - intake (second row written), start of a new cell
    * - allocated sequence
@@ -155,12 +155,20 @@ and ``s`` has a slot when that difference is below the count.
      - lookup, expiry check
 
 The sequences of a class that hold slots run from ``oldest`` to the last
-allocated one, at most 32 live and 3 waiting, so they span at most 10 quads
-and the ring of 12 leaves room for a chunk whose release waits for a read.
-Compared with a table of class and sequence per slot (128 x 10 bits and a
-search over all entries), the rings need ``C`` x 68 bits and give every slot
-by direct index. A quad that is only partly used holds four slots, which
-costs at most one chunk at each end of a class's range. The stamp is a full
+allocated one, which is less than ``base + 36``, so they span at most 10
+quads. The ring of 12 leaves room for a chunk whose release waits for a read
+and for the stale start that ``cell_want`` allows for. Compared with a table
+of class and sequence per slot (128 x 10 bits and a search over all
+entries), the rings need ``C`` x 68 bits and give every slot by direct index.
+
+A quad that is only partly used holds four slots, which costs up to three
+slots at each end of a class's range. The port therefore has room for a
+cell of every class only while its classes' live cells number at most about
+48 when all eight classes are busy, and about 90 when the cells come from a
+few classes in long runs. The chunk size is a parameter of the slot table
+(``OFFSET_BITS``): chunks of two slots raise the first figure to 80, at
+about 550 more flops and 5,000 more cells in trial synthesis, and single
+slots would need the per-slot table of class and sequence. The stamp is a full
 tick number so that every age is exact to the tick, as both the expiry and
 the resend check need. An age is taken modulo 256 ticks, so a budget set
 from 0 to a value on a class that holds cells older than 255 ticks sees
@@ -203,19 +211,25 @@ grant, when the SRAM takes it.
 The first beat of a cell is allocated a slot for the allocated sequence
 ``f`` of its class. When ``f[1:0]`` is 0 the class takes the free-chunk
 candidate and pushes it onto its ring, and otherwise ``f`` falls in the last
-chunk of the ring. The free-chunk candidate is the lowest chunk not in use,
+chunk of the ring. A class takes a cell only while ``f - base`` is below 36. The free-chunk candidate is the lowest chunk not in use,
 registered, and it is not offered for three cycles after an allocation so
 that a stale result is never taken twice. The cell's pool count grows when its
 second row has been written, and only then can it be started. A cell that
 arrives when no slot can be given, with a class of ``C`` or more, or for a
-pool that already holds three cells with the one in the intake, is dropped.
+pool that already holds four cells with the one in the intake, is dropped.
 With the ``cell_want`` rule below this does not happen.
 
 ``cell_want[c]`` is registered and is 1 when the pool of class ``c``, plus a
-cell of class ``c`` in the intake or in the pin register, holds at most one
-cell, at least two chunks are free, and the class's ring has room for two
+cell of class ``c`` in the intake or in the pin register, holds at most two
+cells, at least two chunks are free, and the class's ring has room for two
 more chunks. A cell that the top starts on a want bit it sees late therefore
-still finds room.
+still finds room. Three cells are enough for one class to start every 10
+cycles: from the start that lowers a pool to its replacement being ready
+takes at most about 26 cycles (want register, the top's register and its
+10-cycle pick, 7 cycles to the pins, the two writes and the pool count).
+Keeping the pools this small also keeps a class's want low while it has
+cells ready, so that the top, which serves the lowest wanted class first,
+moves on to the other classes.
 
 The SRAM address, enable and write flags are registers loaded at each edge
 from the requests of the cycle before. Requests are served in this order:
@@ -247,7 +261,7 @@ serves the NACK of a new header first and otherwise the lowest class with
    * - L0
      - key register loaded (from ``hdr_valid`` or the timeout arbiter); ring read
    * - L1
-     - slot and hit registered; stamp read
+     - slot and hit registered; stamp read (the expiry check shares the stamp read port and skips its visit in this cycle)
    * - L2
      - slot, stamp and hit registered and handed to the requester
 
@@ -402,8 +416,11 @@ only stall of the pick. New-cell flags need no stall, because ``next``, the
 pool and ``restart`` change only at a start of the same class or by the
 echo, which makes a class ready one cycle later, and ``base`` only grows.
 
-The start registers are loaded at edge ``S``, and the state follows at edge
-``S + 1``:
+The start registers are loaded at edge ``S`` with the kind, class, sequence,
+slot, restart bit and the class's ``oldest`` of the pick cycle, which the
+header carries. Taking ``oldest`` in the pick cycle keeps it consistent with
+the liveness that the pick relied on, so a resend never carries an
+``oldest`` past its own sequence. The state follows at edge ``S + 1``:
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +456,7 @@ Formatter
    * - ``S + 1``
      - first row address into the SRAM registers (skipped for sync cells and for a resend whose first row is in the resend buffer)
    * - ``S + 3``
-     - first row in the read register; header word into the word register, with ``oldest`` of the class read in cycle ``S + 2``
+     - first row in the read register; header word into the word register
    * - ``S + 4`` to ``S + 7``
      - payload words 1 to 4 into the word register, from the read register or the resend buffer
    * - ``S + 5``
@@ -489,7 +506,8 @@ Flop count
 ----------
 
 Trial synthesis of this revision with the flow's synthesis script, whole
-partition at ``C`` = 8:
+partition at ``C`` = 8 and chunks of four slots: 27,241 cells, of which
+3,935 are flops.
 
 .. list-table::
    :header-rows: 1
@@ -497,13 +515,13 @@ partition at ``C`` = 8:
    * - unit
      - flops
    * - slot table (stamps 1,024, rings 544)
-     - 1,694
+     - 1,695
    * - tracker
-     - 406
+     - 416
    * - receive lane (``llr_rx``)
      - 385
    * - cell intake
-     - 357
+     - 365
    * - replay buffer (read register and resend buffer)
      - 270
    * - port registers
@@ -514,12 +532,12 @@ partition at ``C`` = 8:
      - 116
    * - formatter
      - 114
+   * - scheduler
+     - 61
    * - resend prefetch
      - 60
-   * - scheduler
-     - 55
    * - total
-     - 3,910
+     - 3,935
 
-This is 110 over the partition's budget of 3,800. The stamps are most of
+This is 135 over the partition's budget of 3,800. The stamps are most of
 the slot table, and they are what the exact per-tick age needs.

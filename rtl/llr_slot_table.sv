@@ -251,6 +251,11 @@ module llr_slot_table
   logic                  lookup_hit;
   logic [SLOT_BITS-1:0]  lookup_slot;
   logic [TAG_BITS-1:0]   lookup_tag_held;
+  logic [SLOT_BITS-1:0]  check_slot;
+  logic [7:0]            stamp_read;
+
+  // one stamp read port; a lookup takes it and the expiry check skips its visit
+  assign stamp_read = stamp[lookup_pending ? lookup_slot : check_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -283,7 +288,7 @@ module llr_slot_table
       result_valid <= lookup_pending;
       result_hit   <= lookup_hit;
       result_slot  <= lookup_slot;
-      result_stamp <= stamp[lookup_slot];
+      result_stamp <= stamp_read;
       result_tag   <= lookup_tag_held;
     end
   end
@@ -293,7 +298,6 @@ module llr_slot_table
   logic                        check_live;
   logic [CLASS_INDEX_BITS-1:0] check_class_held;
   logic [SEQ_BITS-1:0]         check_seq;
-  logic [SLOT_BITS-1:0]        check_slot;
   logic                        stamp_live;
   logic [CLASS_INDEX_BITS-1:0] stamp_class;
   logic [SEQ_BITS-1:0]         stamp_seq;
@@ -331,10 +335,10 @@ module llr_slot_table
         end
       end
 
-      stamp_live   <= check_live;
+      stamp_live   <= check_live && !lookup_pending;
       stamp_class  <= check_class_held;
       stamp_seq    <= check_seq;
-      stamp_held   <= stamp[check_slot];
+      stamp_held   <= stamp_read;
       stamp_budget <= '0;
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
         if (check_class_held == CLASS_INDEX_BITS'(class_index)) begin
