@@ -219,6 +219,10 @@ module tb;
     return value;
   endfunction
 
+  // the bench drives on falling edges and samples a little after them, where
+  // every output of the design is steady, so no result depends on the order
+  // in which a simulator runs the processes of one rising edge
+
   // one cell, beats in consecutive cycles unless a gap is asked for; returns
   // whether the first beat found the share ready
   task automatic hub_send(input int port, input int class_index, input logic [255:0] data,
@@ -229,7 +233,7 @@ module tb;
     hub_in_class = 4'(class_index);
     hub_in_data  = data[127:0];
     hub_in_last  = 1'b0;
-    @(posedge core_clk);
+    #1;
     ready_seen = hub_in_port_ready[port];
     if (!hub_in_ready) fail("hub_in_ready low out of reset");
     if (gap > 0) begin
@@ -243,18 +247,43 @@ module tb;
     hub_in_valid = 1'b1;
     hub_in_data  = data[255:128];
     hub_in_last  = 1'b1;
-    @(posedge core_clk);
     @(negedge core_clk);
     hub_in_valid = 1'b0;
     hub_in_last  = 1'b0;
   endtask
 
-  // axi4-lite master, driving on the falling edge of axil_clk
+  // one axil cycle of the master, from a falling edge to the next: reports
+  // the transfers of every channel at the rising edge between them
+  typedef struct packed {
+    logic        aw;
+    logic        w;
+    logic        b;
+    logic        ar;
+    logic        r;
+    logic [31:0] rdata;
+    logic [1:0]  bresp;
+    logic [1:0]  rresp;
+  } axil_transfers_t;
+
+  task automatic axil_cycle(output axil_transfers_t done);
+    #1;
+    done.aw    = s_axil_awvalid & s_axil_awready;
+    done.w     = s_axil_wvalid & s_axil_wready;
+    done.b     = s_axil_bvalid & s_axil_bready;
+    done.ar    = s_axil_arvalid & s_axil_arready;
+    done.r     = s_axil_rvalid & s_axil_rready;
+    done.rdata = s_axil_rdata;
+    done.bresp = s_axil_bresp;
+    done.rresp = s_axil_rresp;
+    @(negedge axil_clk);
+  endtask
+
   // called at a falling edge of axil_clk: offers address and data at once and
   // returns the axil cycles until both were taken
   task automatic axil_write_now(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
                                 output int waited);
-    int response_wait;
+    axil_transfers_t done;
+    int cycles;
     s_axil_awvalid = 1'b1;
     s_axil_awaddr  = addr;
     s_axil_wvalid  = 1'b1;
@@ -262,32 +291,26 @@ module tb;
     s_axil_wstrb   = strobe;
     s_axil_bready  = 1'b1;
     waited = 0;
-    while (s_axil_awvalid || s_axil_wvalid) begin
-      @(posedge axil_clk);
-      if (s_axil_awready) s_axil_awvalid <= 1'b0;
-      if (s_axil_wready) s_axil_wvalid <= 1'b0;
-      waited++;
-      if (waited > 200) begin
-        fail("write address or data never taken");
-        s_axil_awvalid <= 1'b0;
-        s_axil_wvalid  <= 1'b0;
-      end
-      #1;
-    end
-    response_wait = 0;
-    while (!s_axil_bvalid) begin
-      @(posedge axil_clk);
-      response_wait++;
-      if (response_wait > 200) begin
-        fail("no write response");
+    cycles = 0;
+    forever begin
+      axil_cycle(done);
+      cycles++;
+      if (done.aw) s_axil_awvalid = 1'b0;
+      if (done.w) s_axil_wvalid = 1'b0;
+      if (s_axil_awvalid || s_axil_wvalid) waited = cycles;
+      if (done.b) begin
+        if (done.bresp !== 2'b00) fail("write response not OKAY");
         break;
       end
-      #1;
+      if (cycles > 300) begin
+        fail("write not answered");
+        break;
+      end
     end
-    if (s_axil_bvalid && s_axil_bresp !== 2'b00) fail("write response not OKAY");
-    @(posedge axil_clk);
-    #1;
-    s_axil_bready = 1'b0;
+    waited++;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid  = 1'b0;
+    s_axil_bready  = 1'b0;
   endtask
 
   task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe);
@@ -297,37 +320,30 @@ module tb;
   endtask
 
   task automatic axil_read(input logic [11:0] addr, output logic [31:0] data);
-    int waited;
+    axil_transfers_t done;
+    int cycles;
     @(negedge axil_clk);
     s_axil_arvalid = 1'b1;
     s_axil_araddr  = addr;
     s_axil_rready  = 1'b1;
-    waited = 0;
-    while (s_axil_arvalid) begin
-      @(posedge axil_clk);
-      if (s_axil_arready) s_axil_arvalid <= 1'b0;
-      waited++;
-      if (waited > 200) begin
-        fail("read address never taken");
-        s_axil_arvalid <= 1'b0;
-      end
-      #1;
-    end
-    waited = 0;
-    while (!s_axil_rvalid) begin
-      @(posedge axil_clk);
-      waited++;
-      if (waited > 200) begin
-        fail("no read response");
+    cycles = 0;
+    data = 'x;
+    forever begin
+      axil_cycle(done);
+      cycles++;
+      if (done.ar) s_axil_arvalid = 1'b0;
+      if (done.r) begin
+        data = done.rdata;
+        if (done.rresp !== 2'b00) fail("read response not OKAY");
         break;
       end
-      #1;
+      if (cycles > 300) begin
+        fail("read not answered");
+        break;
+      end
     end
-    data = s_axil_rdata;
-    if (s_axil_rvalid && s_axil_rresp !== 2'b00) fail("read response not OKAY");
-    @(posedge axil_clk);
-    #1;
-    s_axil_rready = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready  = 1'b0;
   endtask
 
   task automatic reset_all(input int core_delay);

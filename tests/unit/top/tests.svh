@@ -278,17 +278,18 @@ logic [63:0]  up_stalled_data;
 logic [1:0]   up_stalled_port;
 logic         up_stalled_last;
 
-always @(posedge core_clk) begin
+always @(negedge core_clk) begin
+  #1;
   if (up_was_stalled) begin
     if (!up_out_valid || up_out_data !== up_stalled_data || up_out_port !== up_stalled_port ||
         up_out_last !== up_stalled_last) begin
       up_hold_errors++;
     end
   end
-  up_was_stalled  <= up_out_valid & ~up_out_ready;
-  up_stalled_data <= up_out_data;
-  up_stalled_port <= up_out_port;
-  up_stalled_last <= up_out_last;
+  up_was_stalled  = up_out_valid & ~up_out_ready;
+  up_stalled_data = up_out_data;
+  up_stalled_port = up_out_port;
+  up_stalled_last = up_out_last;
 
   if (up_out_valid && up_out_ready) begin
     up_beats_seen++;
@@ -370,6 +371,7 @@ task automatic test_upstream();
   reset_all(0);
 
   // a full lane: sixteen cells kept, the rest refused and counted
+  @(negedge core_clk);
   up_out_ready = 1'b0;
   for (int number = 0; number < 19; number++) begin
     logic [255:0] data;
@@ -384,6 +386,7 @@ task automatic test_upstream();
   check_equal("UP_DROPS[0]", value, 3);
   axil_read(12'h024, value);
   check_equal("UP_DROPS[1]", value, 0);
+  @(negedge core_clk);
   up_out_ready = 1'b1;
   core_cycles(200);
   check_equal("lane 0 cells out", up_cells_seen[0], UP_CELLS_PER_LANE);
@@ -435,6 +438,7 @@ task automatic test_upstream();
   if (up_assembly_beats != 0) fail("a partial upstream cell was left");
 
   // lanes served in turn: with all four lanes waiting, no lane twice in a row
+  @(negedge core_clk);
   up_out_ready = 1'b0;
   up_lane_sequence.delete();
   for (int lane = 0; lane < 4; lane++) begin
@@ -446,6 +450,7 @@ task automatic test_upstream();
   end
   for (int lane = 0; lane < 4; lane++) wait_up_sent(lane, total[lane]);
   core_cycles(10);
+  @(negedge core_clk);
   up_out_ready = 1'b1;
   core_cycles(200);
   check_equal("cells in the turn test", up_lane_sequence.size(), 12);
@@ -461,7 +466,8 @@ endtask
 longint reference_count [40];
 int     clear_cycles [40];
 
-always @(posedge core_clk) begin
+always @(negedge core_clk) begin
+  #1;
   if (dut.rst_n) begin
     for (int index = 0; index < 40; index++) begin
       if (dut.u_counters.clear[index]) begin
@@ -569,7 +575,8 @@ endtask
 // write and read offered in the same cycle: the write goes first
 task automatic write_and_read(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
                               output logic [31:0] value);
-  int waited;
+  axil_transfers_t done;
+  int cycles;
   bit have_b;
   bit have_r;
   @(negedge axil_clk);
@@ -584,28 +591,29 @@ task automatic write_and_read(input logic [11:0] addr, input logic [31:0] data, 
   s_axil_rready  = 1'b1;
   have_b = 0;
   have_r = 0;
-  waited = 0;
-  while ((!have_b || !have_r) && waited < 400) begin
-    @(posedge axil_clk);
-    if (s_axil_awready) s_axil_awvalid <= 1'b0;
-    if (s_axil_wready) s_axil_wvalid <= 1'b0;
-    if (s_axil_arready) s_axil_arvalid <= 1'b0;
-    if (s_axil_bvalid) have_b = 1;
-    if (s_axil_rvalid) begin
-      have_r = 1;
-      value = s_axil_rdata;
+  cycles = 0;
+  while ((!have_b || !have_r) && cycles < 400) begin
+    axil_cycle(done);
+    cycles++;
+    if (done.aw) s_axil_awvalid = 1'b0;
+    if (done.w) s_axil_wvalid = 1'b0;
+    if (done.ar) s_axil_arvalid = 1'b0;
+    if (done.b) begin
+      have_b = 1;
+      s_axil_bready = 1'b0;
     end
-    waited++;
-    #1;
+    if (done.r) begin
+      have_r = 1;
+      value = done.rdata;
+      s_axil_rready = 1'b0;
+    end
   end
   if (!have_b || !have_r) fail("write and read in one cycle did not both complete");
   s_axil_awvalid = 1'b0;
   s_axil_wvalid  = 1'b0;
   s_axil_arvalid = 1'b0;
-  @(posedge axil_clk);
-  #1;
-  s_axil_bready = 1'b0;
-  s_axil_rready = 1'b0;
+  s_axil_bready  = 1'b0;
+  s_axil_rready  = 1'b0;
 endtask
 
 task automatic test_axil_same_cycle();
@@ -651,6 +659,7 @@ task automatic test_axil_same_cycle();
   // address and data in separate cycles, either first, with a read offered
   // between them: the read may go first, the write must land once
   for (int order = 0; order < 2; order++) begin
+    axil_transfers_t done;
     int waited;
     bit have_b;
     bit have_r;
@@ -668,14 +677,19 @@ task automatic test_axil_same_cycle();
     end
     s_axil_arvalid = 1'b1;
     s_axil_araddr  = 12'h000;
+    have_b = 0;
+    have_r = 0;
     repeat (3) begin
-      @(posedge axil_clk);
-      if (s_axil_awready) s_axil_awvalid <= 1'b0;
-      if (s_axil_wready) s_axil_wvalid <= 1'b0;
-      if (s_axil_arready) s_axil_arvalid <= 1'b0;
-      #1;
+      axil_cycle(done);
+      if (done.aw) s_axil_awvalid = 1'b0;
+      if (done.w) s_axil_wvalid = 1'b0;
+      if (done.ar) s_axil_arvalid = 1'b0;
+      if (done.b) have_b = 1;
+      if (done.r) begin
+        have_r = 1;
+        read_value = done.rdata;
+      end
     end
-    @(negedge axil_clk);
     if (order == 0) begin
       s_axil_wvalid = 1'b1;
       s_axil_wdata  = 32'h0BAD_CAFE + order;
@@ -684,31 +698,26 @@ task automatic test_axil_same_cycle();
       s_axil_awvalid = 1'b1;
       s_axil_awaddr  = 12'h004;
     end
-    have_b = 0;
-    have_r = 0;
     waited = 0;
     while ((!have_b || !have_r) && waited < 100) begin
-      @(posedge axil_clk);
-      if (s_axil_awready) s_axil_awvalid <= 1'b0;
-      if (s_axil_wready) s_axil_wvalid <= 1'b0;
-      if (s_axil_arready) s_axil_arvalid <= 1'b0;
-      if (s_axil_bvalid) have_b = 1;
-      if (s_axil_rvalid) begin
+      axil_cycle(done);
+      if (done.aw) s_axil_awvalid = 1'b0;
+      if (done.w) s_axil_wvalid = 1'b0;
+      if (done.ar) s_axil_arvalid = 1'b0;
+      if (done.b) have_b = 1;
+      if (done.r) begin
         have_r = 1;
-        read_value = s_axil_rdata;
+        read_value = done.rdata;
       end
       waited++;
-      #1;
     end
     if (!have_b || !have_r) fail($sformatf("split write with a read (order %0d) did not complete", order));
     check_equal("ID read between a split write", read_value, {24'h4C5201, 8'(NUM_CLASSES)});
     s_axil_awvalid = 1'b0;
     s_axil_wvalid  = 1'b0;
     s_axil_arvalid = 1'b0;
-    @(posedge axil_clk);
-    #1;
-    s_axil_bready = 1'b0;
-    s_axil_rready = 1'b0;
+    s_axil_bready  = 1'b0;
+    s_axil_rready  = 1'b0;
     axil_read(12'h004, value);
     check_equal("SCRATCH after a split write", value, 32'h0BAD_CAFE + order);
   end
@@ -719,7 +728,8 @@ int command_strobes;
 int port_clear_cycles [4];
 int drop_clear_cycles;
 
-always @(posedge core_clk) begin
+always @(negedge core_clk) begin
+  #1;
   if (dut.u_cfg_bridge.access_valid) command_strobes++;
   for (int port = 0; port < 4; port++) begin
     if (dut.u_counters.clear_port[port]) port_clear_cycles[port]++;
@@ -768,6 +778,7 @@ endtask
 
 // axil_rst_n alone in mid-access, then an access in the first cycle after it
 task automatic test_axil_reset();
+  axil_transfers_t done;
   logic [31:0] value;
   logic ready;
   int reads_before;
@@ -795,10 +806,10 @@ task automatic test_axil_reset();
       s_axil_arvalid = 1'b1;
       s_axil_araddr  = 12'h118;
       s_axil_rready  = 1'b1;
-      @(posedge axil_clk);
-      if (!s_axil_arready) fail("read address not taken at once");
-      #1;
+      axil_cycle(done);
+      if (!done.ar) fail("read address not taken at once");
       s_axil_arvalid = 1'b0;
+      @(posedge core_clk);
       @(negedge core_clk);
       axil_rst_n = 1'b0;
       repeat (6) begin
@@ -827,25 +838,27 @@ task automatic test_axil_reset();
       s_axil_wvalid  = 1'b1;
       s_axil_wdata   = 32'h3333_3333;
       s_axil_wstrb   = 4'b1111;
-      @(posedge axil_clk);
-      #1;
+      s_axil_bready  = 1'b1;
+      axil_cycle(done);
+      if (!done.aw || !done.w) fail("write not taken at once");
       s_axil_awvalid = 1'b0;
       s_axil_wvalid  = 1'b0;
       repeat ($urandom_range(0, 5)) @(negedge core_clk);
       axil_rst_n = 1'b0;
       repeat (3) begin
-        @(posedge axil_clk);
+        @(negedge axil_clk);
+        #1;
         if (s_axil_bvalid) fail("write response while the slave is in reset");
       end
       @(negedge axil_clk);
       axil_rst_n = 1'b1;
       waited = 0;
-      while (!s_axil_arready && waited < 10) begin
-        @(posedge axil_clk);
+      while (waited < 10) begin
+        axil_cycle(done);
+        if (done.b) fail("response for a write cut by the slave reset");
         waited++;
       end
-      #1;
-      if (s_axil_bvalid) fail("response for a write cut by the slave reset");
+      s_axil_bready = 1'b0;
       axil_read(12'h004, value);
       if (value !== 32'h2222_2222 && value !== 32'h3333_3333) fail($sformatf("SCRATCH partly written: 0x%08h", value));
     end
@@ -868,6 +881,7 @@ task automatic test_axil_reset();
     if (s_axil_awready || s_axil_wready || s_axil_arready) fail("AXI ready while the core is in reset");
     if (hub_in_ready || hub_in_port_ready != 0 || up_out_valid) fail("hub handshake while the core is in reset");
   end
+  @(negedge core_clk);
   core_rst_n = 1'b1;
   core_cycles(6);
   axil_read(12'h004, value);
@@ -894,85 +908,100 @@ endtask
 
 // random channel timing and strobes against a register model
 task automatic axil_random_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe);
+  axil_transfers_t done;
   int address_delay;
   int data_delay;
   int response_delay;
-  int waited;
+  int cycles;
+  int response_seen;
+  bit address_sent;
+  bit data_sent;
   address_delay  = $urandom_range(0, 3);
   data_delay     = $urandom_range(0, 3);
   response_delay = $urandom_range(0, 3);
-  fork
-    begin
-      repeat (address_delay) @(negedge axil_clk);
-      @(negedge axil_clk);
+  address_sent   = 0;
+  data_sent      = 0;
+  response_seen  = 0;
+  cycles         = 0;
+  @(negedge axil_clk);
+  forever begin
+    if (cycles == address_delay) begin
       s_axil_awvalid = 1'b1;
       s_axil_awaddr  = addr;
-      do @(posedge axil_clk); while (!s_axil_awready);
-      #1;
-      s_axil_awvalid = 1'b0;
     end
-    begin
-      repeat (data_delay) @(negedge axil_clk);
-      @(negedge axil_clk);
+    if (cycles == data_delay) begin
       s_axil_wvalid = 1'b1;
       s_axil_wdata  = data;
       s_axil_wstrb  = strobe;
-      do @(posedge axil_clk); while (!s_axil_wready);
-      #1;
-      s_axil_wvalid = 1'b0;
     end
-  join
-  waited = 0;
-  while (!s_axil_bvalid && waited < 100) begin
-    @(posedge axil_clk);
     #1;
-    waited++;
+    if (s_axil_bvalid) begin
+      if (!(address_sent && data_sent)) fail("write response before the write");
+      response_seen++;
+      s_axil_bready = (response_seen > response_delay);
+    end
+    axil_cycle(done);
+    if (done.aw) begin
+      s_axil_awvalid = 1'b0;
+      address_sent   = 1;
+    end
+    if (done.w) begin
+      s_axil_wvalid = 1'b0;
+      data_sent     = 1;
+    end
+    if (done.b) break;
+    cycles++;
+    if (cycles > 300) begin
+      fail("write not answered");
+      break;
+    end
   end
-  if (!s_axil_bvalid) fail("no write response");
-  repeat (response_delay) begin
-    @(posedge axil_clk);
-    #1;
-    if (!s_axil_bvalid) fail("write response dropped before bready");
-  end
-  @(negedge axil_clk);
-  s_axil_bready = 1'b1;
-  @(posedge axil_clk);
+  s_axil_awvalid = 1'b0;
+  s_axil_wvalid  = 1'b0;
+  s_axil_bready  = 1'b0;
   #1;
-  s_axil_bready = 1'b0;
   if (s_axil_bvalid) fail("write response held after bready");
 endtask
 
 task automatic axil_random_read(input logic [11:0] addr, output logic [31:0] data);
+  axil_transfers_t done;
+  int address_delay;
   int response_delay;
-  int waited;
+  int response_seen;
+  int cycles;
   logic [31:0] first_seen;
+  address_delay  = $urandom_range(0, 2);
   response_delay = $urandom_range(0, 3);
-  repeat ($urandom_range(0, 2)) @(negedge axil_clk);
+  response_seen  = 0;
+  cycles         = 0;
+  data           = 'x;
   @(negedge axil_clk);
-  s_axil_arvalid = 1'b1;
-  s_axil_araddr  = addr;
-  do @(posedge axil_clk); while (!s_axil_arready);
-  #1;
+  forever begin
+    if (cycles == address_delay) begin
+      s_axil_arvalid = 1'b1;
+      s_axil_araddr  = addr;
+    end
+    #1;
+    if (s_axil_rvalid) begin
+      if (response_seen == 0) first_seen = s_axil_rdata;
+      if (s_axil_rdata !== first_seen) fail("read response changed before rready");
+      response_seen++;
+      s_axil_rready = (response_seen > response_delay);
+    end
+    axil_cycle(done);
+    if (done.ar) s_axil_arvalid = 1'b0;
+    if (done.r) begin
+      data = done.rdata;
+      break;
+    end
+    cycles++;
+    if (cycles > 300) begin
+      fail("read not answered");
+      break;
+    end
+  end
   s_axil_arvalid = 1'b0;
-  waited = 0;
-  while (!s_axil_rvalid && waited < 100) begin
-    @(posedge axil_clk);
-    #1;
-    waited++;
-  end
-  if (!s_axil_rvalid) fail("no read response");
-  first_seen = s_axil_rdata;
-  repeat (response_delay) begin
-    @(posedge axil_clk);
-    #1;
-    if (!s_axil_rvalid || s_axil_rdata !== first_seen) fail("read response changed before rready");
-  end
-  data = s_axil_rdata;
-  @(negedge axil_clk);
-  s_axil_rready = 1'b1;
-  @(posedge axil_clk);
-  #1;
-  s_axil_rready = 1'b0;
+  s_axil_rready  = 1'b0;
 endtask
 
 task automatic test_axil_random();
