@@ -49,9 +49,6 @@ module llr_port
   // chains are stitched in the layout flow
   assign scan_out = 2'b00;
 
-  logic unused_scan;
-  assign unused_scan = ^scan_in;
-
   // configuration pin registers
   logic        cfg_write_q;
   logic        cfg_read_q;
@@ -118,9 +115,6 @@ module llr_port
     .event_crc_error  (rx_event_crc_error),
     .event_up_cell    (rx_event_up_cell)
   );
-
-  logic unused_payload;
-  assign unused_payload = hdr_payload;
 
   // port registers
   logic                             slot_wrap;

@@ -66,11 +66,6 @@ module llr_slot_table
   assign prefetch_chunk  = prefetch_slot[SLOT_BITS-1:OFFSET_BITS];
   assign buffer_chunk    = buffer_slot[SLOT_BITS-1:OFFSET_BITS];
 
-  // the slot bits within a chunk play no part in holds
-  logic unused_offsets;
-  assign unused_offsets = ^{formatter_slot[OFFSET_BITS-1:0], prefetch_slot[OFFSET_BITS-1:0],
-                            buffer_slot[OFFSET_BITS-1:0]};
-
   logic [REPLAY_CELLS-1:0][7:0]                       stamp;
   logic [CHUNKS-1:0]                                  chunk_used;
   logic [NUM_CLASSES-1:0][RING-1:0][CHUNK_BITS-1:0]   ring;
