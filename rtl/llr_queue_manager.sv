@@ -69,8 +69,6 @@ module llr_queue_manager
     end
   end
 
-  localparam int CLASS_INDEX_BITS = $clog2(NUM_CLASSES);
-
   for (genvar port = 0; port < 4; port++) begin : g_port
     logic [SHARE_CELLS-1:0] used;
     logic [4:0]             next [SHARE_CELLS];
@@ -145,15 +143,32 @@ module llr_queue_manager
     assign enqueue        = link_valid & (link_port == 2'(port));
     assign dequeue        = dequeue_valid[port];
     assign dequeue_next   = next[dequeue_cell[port]];
-    assign dequeue_single = (tail[dequeue_class[port][CLASS_INDEX_BITS-1:0]] == dequeue_cell[port]);
+    // class-indexed reads as and-or terms over the classes that exist, so no
+    // index can point past the arrays when NUM_CLASSES is not a power of two
+    logic [4:0] dequeue_tail;
+    logic [4:0] link_tail;
+    logic       link_ready;
+
+    always_comb begin
+      dequeue_tail = '0;
+      link_tail    = '0;
+      link_ready   = 1'b0;
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        dequeue_tail = dequeue_tail | (tail[class_index] & {5{dequeue_class[port] == 4'(class_index)}});
+        link_tail    = link_tail | (tail[class_index] & {5{link_class == 4'(class_index)}});
+        link_ready   = link_ready | (ready[class_index] & (link_class == 4'(class_index)));
+      end
+    end
+
+    assign dequeue_single = (dequeue_tail == dequeue_cell[port]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         for (int entry = 0; entry < SHARE_CELLS; entry++) begin
           next[entry] <= '0;
         end
-      end else if (enqueue && ready[link_class[CLASS_INDEX_BITS-1:0]]) begin
-        next[tail[link_class[CLASS_INDEX_BITS-1:0]]] <= link_cell;
+      end else if (enqueue && link_ready) begin
+        next[link_tail] <= link_cell;
       end
     end
 

@@ -129,7 +129,11 @@ module llr_upstream_arbiter (
       held       <= '0;
     end else begin
       if (push) begin
-        entry[write_slot] <= {stage_lane[2], stage_last[2], read_data};
+        for (int slot = 0; slot < 3; slot++) begin
+          if (write_slot == 2'(slot)) begin
+            entry[slot] <= {stage_lane[2], stage_last[2], read_data};
+          end
+        end
         write_slot        <= (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
       end
       if (pop) begin
@@ -146,10 +150,15 @@ module llr_upstream_arbiter (
   // the output budget
   assign up_out_valid = (held != 2'd0);
 
+  // slot 3 never occurs and reads entry 2, so the select is defined everywhere
   for (genvar group = 0; group < 8; group++) begin : g_output_byte
-    assign up_out_data[8*group +: 8] = entry[read_slot[group]][8*group +: 8];
+    assign up_out_data[8*group +: 8] = (read_slot[group] == 2'd0) ? entry[0][8*group +: 8] :
+                                       (read_slot[group] == 2'd1) ? entry[1][8*group +: 8] :
+                                                                    entry[2][8*group +: 8];
   end
 
-  assign {up_out_port, up_out_last} = entry[read_slot[8]][66:64];
+  assign {up_out_port, up_out_last} = (read_slot[8] == 2'd0) ? entry[0][66:64] :
+                                      (read_slot[8] == 2'd1) ? entry[1][66:64] :
+                                                               entry[2][66:64];
 
 endmodule
