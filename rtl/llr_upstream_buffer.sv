@@ -52,8 +52,11 @@ module llr_upstream_buffer
     logic                  drop_event;
 
     // beats held at the partition boundary until the lane's write turn
+    // the register follows the pins whenever it holds no unwritten beat, so
+    // its enable comes from flops and not from up_valid; beats of one lane
+    // must then be at least six cycles apart
     always_ff @(posedge clk) begin
-      if (up_valid[lane]) begin
+      if (!valid_q && !row_pending) begin
         hold_data[lane] <= up_data[lane];
       end
     end

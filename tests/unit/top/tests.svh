@@ -400,7 +400,7 @@ task automatic test_upstream();
 
   // all lanes, commits and discards, a slow and stalling hub, beats of one
   // lane as close as the top allows
-  if (!$value$plusargs("up_gap=%d", gap)) gap = 5;
+  if (!$value$plusargs("up_gap=%d", gap)) gap = 6;
   dut.u_port_0.up_gap = gap;
   dut.u_port_1.up_gap = gap;
   dut.u_port_2.up_gap = gap;
