@@ -593,6 +593,19 @@ too, so that every path across the boundary goes flop to flop.
      - one-cycle event pulses, counted by the top
 
 The top starts at most one cell for a port in any 10 cycles, and only for a
-class whose ``cell_want`` bit it saw set. The port sees ``cell_want`` at the
-top at most three cycles late, so it keeps a bit low unless it can take one
-more cell of that class beyond any that may already be under way.
+class whose ``cell_want`` bit it saw set. Among the wanted classes with a
+queued cell it picks the lowest video class (from its copy of the port's
+VIDEO_CLASSES, kept from the register writes it forwards), else the lowest
+class. The port sees ``cell_want`` at the top at most three cycles late, so it
+keeps a bit low unless it can take one more cell of that class beyond any
+that may already be under way.
+
+The upstream beats of one lane come at least 6 core cycles apart. ``up_commit``
+or ``up_discard`` comes at least one cycle after the cell's last beat and
+before the next cell's first beat. A cell cut short after one to three beats
+gets ``up_discard`` with no ``up_last``.
+
+The replay buffer gives each class its slots in chunks of four consecutive
+sequences, so a port is sure to take a new cell of any class only while at
+most 48 of its cells are live. At the longest round trip a lane at full rate
+keeps fewer than 30 cells live, so the chunks never limit the rate.

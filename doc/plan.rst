@@ -355,7 +355,9 @@ order:
 
 A video slot with no video cell ready is therefore free for the others. A new
 cell is ready once it is held in the port, which takes at most 40 cycles from
-its second hub beat when the port has room for it. Back to back, a lane starts
+its second hub beat when the port has room for it (at most 48 live cells, see
+the interface document, section Partition ports) and the class's window is
+open. Back to back, a lane starts
 a cell every 10 cycles.
 
 Retransmit latency is at most 20 core cycles, counted from the rx_clk edge
