@@ -136,7 +136,7 @@ and ``s`` has a slot when that difference is below the count.
    * - ring
      - 12 per class
      - 5
-     - allocation (push at the tail), release (pop at the head)
+     - allocation (push at the tail, one cycle after the allocation), release (pop at the head)
      - lookup, allocation, next slot, expiry check
    * - first quad and count
      - 1 per class
@@ -178,7 +178,7 @@ Resend queue
 ~~~~~~~~~~~~
 
 Eight entries in request order, each with ``valid``, ``class``, ``seq``,
-``slot`` and ``stamp``, and an occupancy count. A position whose entry was
+``slot`` and ``stamp``, and an occupancy thermometer. A position whose entry was
 started or dropped becomes a hole, and the lowest hole is closed each cycle
 by shifting the entries above it down. A request that finds all eight
 positions occupied, or an entry already holding its class and sequence, is
@@ -211,7 +211,15 @@ grant, when the SRAM takes it.
 The first beat of a cell is allocated a slot for the allocated sequence
 ``f`` of its class. When ``f[1:0]`` is 0 the class takes the free-chunk
 candidate and pushes it onto its ring, and otherwise ``f`` falls in the last
-chunk of the ring. A class takes a cell only while ``f - base`` is below 36. The free-chunk candidate is the lowest chunk not in use,
+chunk of the ring. A class takes a cell only while ``f - base`` is below 36
+and it holds fewer than four cells. Every class's slot and verdict for its
+next allocation are formed in parallel from registers, and the limits are
+checked against per-class flags registered a cycle earlier. Those flags
+never admit a cell wrongly, because ``base`` only grows, a start only
+shrinks a pool, and an allocation clears its class's flag. A new chunk joins
+its ring at the edge after the allocation, which is ten cycles or more before
+the class's next allocation or any lookup of the cell. The count of free
+chunks takes released chunks a cycle late, which only delays ``cell_want``. The free-chunk candidate is the lowest chunk not in use,
 registered, and it is not offered for three cycles after an allocation so
 that a stale result is never taken twice. The cell's pool count grows when its
 second row has been written, and only then can it be started. A cell that
@@ -506,8 +514,10 @@ Flop count
 ----------
 
 Trial synthesis of this revision with the flow's synthesis script, whole
-partition at ``C`` = 8 and chunks of four slots: 27,241 cells, of which
-3,935 are flops.
+partition at ``C`` = 8 and chunks of four slots: 25,789 cells, of which
+3,964 are flops. The latest register-to-register path in that run misses
+the period by 0.06 ns before placement (the resend queue's occupancy),
+and the transmit lane's output path is the latest overall.
 
 .. list-table::
    :header-rows: 1
@@ -515,19 +525,19 @@ partition at ``C`` = 8 and chunks of four slots: 27,241 cells, of which
    * - unit
      - flops
    * - slot table (stamps 1,024, rings 544)
-     - 1,695
+     - 1,712
    * - tracker
      - 416
    * - receive lane (``llr_rx``)
      - 385
    * - cell intake
-     - 365
+     - 373
    * - replay buffer (read register and resend buffer)
      - 270
    * - port registers
      - 249
    * - resend queue
-     - 204
+     - 208
    * - partition top (pin registers)
      - 116
    * - formatter
@@ -537,7 +547,7 @@ partition at ``C`` = 8 and chunks of four slots: 27,241 cells, of which
    * - resend prefetch
      - 60
    * - total
-     - 3,935
+     - 3,964
 
-This is 135 over the partition's budget of 3,800. The stamps are most of
+This is 164 over the partition's budget of 3,800. The stamps are most of
 the slot table, and they are what the exact per-tick age needs.

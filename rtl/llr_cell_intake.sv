@@ -16,10 +16,10 @@ module llr_cell_intake
   input  logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]     class_base,
   input  logic [NUM_CLASSES-1:0]                   ring_room,
   output logic                                     allocate,
-  input  logic                                     allocate_ok,
-  input  logic [SLOT_BITS-1:0]                     allocate_slot,
+  input  logic [NUM_CLASSES-1:0]                   allocate_ok,
+  input  logic [NUM_CLASSES-1:0][SLOT_BITS-1:0]    allocate_slot,
   output logic [CLASS_INDEX_BITS-1:0]              allocate_class,
-  output logic [SEQ_BITS-1:0]                      allocate_seq,
+  output logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]     allocate_seq,
 
   output logic                                     write_request,
   output logic [7:0]                               write_row,
@@ -72,9 +72,14 @@ module llr_cell_intake
 
   logic [NUM_CLASSES-1:0][COUNT_BITS-1:0] pool_count;
 
-  logic [SEQ_BITS-1:0] class_seq;
-  logic [SEQ_BITS-1:0] class_span;
-  logic [COUNT_BITS:0] class_held;
+  logic                 class_allowed;
+  logic                 class_slot_ok;
+  logic [SLOT_BITS-1:0] class_slot;
+
+  // a class may take a cell when it is below both limits; the flags are a
+  // cycle old, which never admits a cell wrongly: base only grows, a start
+  // only shrinks a pool, and an allocation clears its class's flag
+  logic [NUM_CLASSES-1:0] allowed;
 
   // sequence of the next cell allocated in each class; a start adds one to
   // next and takes one from the pool, so only an allocation moves it
@@ -85,23 +90,21 @@ module llr_cell_intake
   assign pin_class_index = CLASS_INDEX_BITS'(pin_class);
 
   always_comb begin
-    class_seq  = '0;
-    class_span = '0;
-    class_held = '0;
+    class_allowed = 1'b0;
+    class_slot_ok = 1'b0;
+    class_slot    = '0;
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
       if (pin_class == CLASS_BITS'(class_index)) begin
-        class_seq  = allocated_seq[class_index];
-        class_span = allocated_seq[class_index] - class_base[class_index];
-        class_held = (COUNT_BITS+1)'(pool_count[class_index])
-                     + (COUNT_BITS+1)'(cell_active && cell_class_index == CLASS_INDEX_BITS'(class_index));
+        class_allowed = allowed[class_index];
+        class_slot_ok = allocate_ok[class_index];
+        class_slot    = allocate_slot[class_index];
       end
     end
   end
 
-  assign allocate       = first_beat && pin_pending && class_ok && allocate_ok
-                          && class_span < ALLOCATE_LIMIT && class_held < POOL_LIMIT;
+  assign allocate       = first_beat && pin_pending && class_ok && class_allowed && class_slot_ok;
   assign allocate_class = pin_class_index;
-  assign allocate_seq   = class_seq;
+  assign allocate_seq   = allocated_seq;
 
   // holding register
   // it is reloaded at the edge where the sram takes its write, which the
@@ -137,7 +140,7 @@ module llr_cell_intake
       if (hold_load) begin
         hold_valid  <= 1'b1;
         hold_second <= pin_last;
-        write_row   <= {allocate ? allocate_slot : cell_slot, pin_last};
+        write_row   <= {allocate ? class_slot : cell_slot, pin_last};
         write_data  <= pin_data;
       end else if (hold_written) begin
         hold_valid <= 1'b0;
@@ -153,7 +156,7 @@ module llr_cell_intake
     end else begin
       if (pin_valid && first_beat && pin_pending) begin
         cell_active      <= allocate;
-        cell_slot        <= allocate_slot;
+        cell_slot        <= class_slot;
         cell_class_index <= pin_class_index;
       end else if (cell_done) begin
         cell_active <= 1'b0;
@@ -183,6 +186,21 @@ module llr_cell_intake
   always_comb begin
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
       pool_nonempty[class_index] = pool_count[class_index] != '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allowed <= '0;
+    end else begin
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        logic [COUNT_BITS:0] held;
+        held = (COUNT_BITS+1)'(pool_count[class_index])
+               + (COUNT_BITS+1)'(cell_active && cell_class_index == CLASS_INDEX_BITS'(class_index));
+        allowed[class_index] <= SEQ_BITS'(allocated_seq[class_index] - class_base[class_index]) < ALLOCATE_LIMIT
+                                && held < POOL_LIMIT
+                                && !(allocate && pin_class_index == CLASS_INDEX_BITS'(class_index));
+      end
     end
   end
 

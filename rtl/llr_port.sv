@@ -238,10 +238,10 @@ module llr_port
 
   // slot table
   logic                                  allocate;
-  logic                                  allocate_ok;
-  logic [SLOT_BITS-1:0]                  allocate_slot;
+  logic [NUM_CLASSES-1:0]                allocate_ok;
+  logic [NUM_CLASSES-1:0][SLOT_BITS-1:0] allocate_slot;
   logic [CLASS_INDEX_BITS-1:0]           allocate_class;
-  logic [SEQ_BITS-1:0]                   allocate_seq;
+  logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]  allocate_seq;
   logic [SLOT_BITS-1:0]                  free_chunks;
   logic [NUM_CLASSES-1:0]                ring_room;
   logic [NUM_CLASSES-1:0][SLOT_BITS-1:0] pool_head;

@@ -45,30 +45,49 @@ module llr_resend_queue
   } entry_t;
 
   entry_t [DEPTH-1:0]  entry;
-  logic [INDEX_BITS:0] count;
+  logic [DEPTH-1:0]    occupied;
   logic [INDEX_BITS-1:0] head_index;
 
   // resend check: live, not restarting, younger than the budget next cycle
+  // the class's values are selected first and compared once, and the live
+  // length of every class is formed once for all entries
+  logic [NUM_CLASSES-1:0][SEQ_BITS-1:0] live_length;
+
+  always_comb begin
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      live_length[class_index] = class_next[class_index] - class_oldest[class_index];
+    end
+  end
+
   function automatic logic resend_allowed(
     input logic [CLASS_INDEX_BITS-1:0]           class_index,
     input logic [SEQ_BITS-1:0]                   seq,
     input logic [7:0]                            stamp,
-    input logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]  next_seq,
+    input logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]  length,
     input logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]  oldest,
     input logic [NUM_CLASSES-1:0]                restart,
     input logic [NUM_CLASSES-1:0][7:0]           budget,
     input logic [7:0]                            now
   );
-    logic allowed;
-    allowed = 1'b0;
+    logic [SEQ_BITS-1:0] class_length;
+    logic [SEQ_BITS-1:0] class_oldest_seq;
+    logic                class_restart_flag;
+    logic [7:0]          class_budget;
+    class_length       = '0;
+    class_oldest_seq   = '0;
+    class_restart_flag = 1'b1;
+    class_budget       = '0;
     for (int index = 0; index < NUM_CLASSES; index++) begin
       if (class_index == CLASS_INDEX_BITS'(index)) begin
-        allowed = !restart[index]
-                  && SEQ_BITS'(seq - oldest[index]) < SEQ_BITS'(next_seq[index] - oldest[index])
-                  && (budget[index] == 8'd0 || 8'(now - stamp) < budget[index]);
+        class_length       = length[index];
+        class_oldest_seq   = oldest[index];
+        class_restart_flag = restart[index];
+        class_budget       = budget[index];
       end
     end
-    return allowed;
+    return !class_restart_flag
+           && SEQ_BITS'(seq - class_oldest_seq) < class_length
+           && (class_budget == 8'd0 || 8'(now - stamp) < class_budget);
   endfunction
 
   // head
@@ -88,26 +107,42 @@ module llr_resend_queue
   assign head_slot  = entry[head_index].slot;
 
   // check, compact and enqueue
+  // occupied is a thermometer of the positions in use; the lowest occupied
+  // position without a valid entry is a hole, and every entry above it moves
+  // down by one
   entry_t [DEPTH-1:0]  entry_next;
-  logic [INDEX_BITS:0] count_next;
+  entry_t [DEPTH-1:0]  entry_kept;
+  logic [DEPTH-1:0]    occupied_next;
+  logic [DEPTH-1:0]    hole;
+  logic [DEPTH-1:0]    shift;
+  logic [DEPTH-1:0]    tail;
   logic                hole_found;
-  logic [INDEX_BITS:0] hole_index;
+  logic                room;
   logic                nack_duplicate;
   logic                timeout_duplicate;
   logic                nack_take;
   logic                timeout_take;
   entry_t              new_entry;
 
-  always_comb begin
-    hole_found = 1'b0;
-    hole_index = '0;
-    for (int index = DEPTH - 1; index >= 0; index--) begin
-      if ((INDEX_BITS+1)'(index) < count && !entry[index].valid) begin
-        hole_found = 1'b1;
-        hole_index = (INDEX_BITS+1)'(index);
-      end
+  for (genvar index = 0; index < DEPTH; index++) begin : g_position
+    assign hole[index]  = occupied[index] && !entry[index].valid;
+    assign shift[index] = |hole[index:0];
+    // the new entry goes to the first free position, or the last occupied
+    // one when a hole closes in the same cycle
+    if (index == 0) begin : g_first
+      assign tail[index] = hole_found ? occupied[0] && !occupied[1] : !occupied[0];
+    end else if (index == DEPTH - 1) begin : g_last
+      assign tail[index] = hole_found ? occupied[index] : occupied[index-1] && !occupied[index];
+    end else begin : g_middle
+      assign tail[index] = hole_found ? occupied[index] && !occupied[index+1]
+                                      : occupied[index-1] && !occupied[index];
     end
+  end
 
+  assign hole_found = |hole;
+  assign room       = !occupied[DEPTH-1] || hole_found;
+
+  always_comb begin
     nack_duplicate    = 1'b0;
     timeout_duplicate = 1'b0;
     for (int index = 0; index < DEPTH; index++) begin
@@ -122,54 +157,54 @@ module llr_resend_queue
     end
 
     for (int index = 0; index < DEPTH; index++) begin
-      entry_next[index]       = entry[index];
-      entry_next[index].valid = entry[index].valid
+      entry_kept[index]       = entry[index];
+      entry_kept[index].valid = entry[index].valid
                                 && !(pick_resend && head_index == INDEX_BITS'(index))
                                 && resend_allowed(entry[index].class_index, entry[index].seq,
-                                                  entry[index].stamp, class_next, class_oldest,
+                                                  entry[index].stamp, live_length, class_oldest,
                                                   class_restart, budget_ticks, tick_next);
     end
 
-    count_next = count;
-    if (hole_found) begin
-      for (int index = 0; index < DEPTH - 1; index++) begin
-        if ((INDEX_BITS+1)'(index) >= hole_index) begin
-          entry_next[index] = entry_next[index+1];
-        end
-      end
-      entry_next[DEPTH-1] = '0;
-      count_next          = count - (INDEX_BITS+1)'(1);
-    end
-
-    nack_take    = nack_enqueue && !nack_duplicate && count_next < (INDEX_BITS+1)'(DEPTH);
-    timeout_take = timeout_enqueue && !nack_enqueue && !timeout_duplicate
-                   && count_next < (INDEX_BITS+1)'(DEPTH)
-                   && resend_allowed(timeout_enqueue_class, timeout_enqueue_seq, timeout_enqueue_stamp,
-                                     class_next, class_oldest, class_restart, budget_ticks, tick_next);
+    nack_take     = nack_enqueue && !nack_duplicate && room;
+    timeout_take  = timeout_enqueue && !nack_enqueue && !timeout_duplicate && room
+                    && resend_allowed(timeout_enqueue_class, timeout_enqueue_seq, timeout_enqueue_stamp,
+                                      live_length, class_oldest, class_restart, budget_ticks, tick_next);
     timeout_retry = timeout_enqueue && nack_enqueue;
 
     new_entry.valid       = 1'b1;
-    new_entry.class_index = nack_take ? nack_enqueue_class : timeout_enqueue_class;
-    new_entry.seq         = nack_take ? nack_enqueue_seq : timeout_enqueue_seq;
-    new_entry.slot        = nack_take ? nack_enqueue_slot : timeout_enqueue_slot;
-    new_entry.stamp       = nack_take ? nack_enqueue_stamp : timeout_enqueue_stamp;
-    if (nack_take || timeout_take) begin
-      for (int index = 0; index < DEPTH; index++) begin
-        if ((INDEX_BITS+1)'(index) == count_next) begin
-          entry_next[index] = new_entry;
-        end
+    new_entry.class_index = nack_enqueue ? nack_enqueue_class : timeout_enqueue_class;
+    new_entry.seq         = nack_enqueue ? nack_enqueue_seq : timeout_enqueue_seq;
+    new_entry.slot        = nack_enqueue ? nack_enqueue_slot : timeout_enqueue_slot;
+    new_entry.stamp       = nack_enqueue ? nack_enqueue_stamp : timeout_enqueue_stamp;
+
+    for (int index = 0; index < DEPTH; index++) begin
+      if ((nack_take || timeout_take) && tail[index]) begin
+        entry_next[index] = new_entry;
+      end else if (index < DEPTH - 1 && shift[index]) begin
+        entry_next[index] = entry_kept[index+1];
+      end else if (shift[index]) begin
+        entry_next[index] = '0;
+      end else begin
+        entry_next[index] = entry_kept[index];
       end
-      count_next = count_next + (INDEX_BITS+1)'(1);
+    end
+
+    occupied_next = occupied;
+    if (hole_found) begin
+      occupied_next = occupied_next >> 1;
+    end
+    if (nack_take || timeout_take) begin
+      occupied_next = {occupied_next[DEPTH-2:0], 1'b1};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry <= '0;
-      count <= '0;
+      entry    <= '0;
+      occupied <= '0;
     end else begin
-      entry <= entry_next;
-      count <= count_next;
+      entry    <= entry_next;
+      occupied <= occupied_next;
     end
   end
 

@@ -11,9 +11,9 @@ module llr_slot_table
 
   input  logic                                   allocate,
   input  logic [CLASS_INDEX_BITS-1:0]            allocate_class,
-  input  logic [SEQ_BITS-1:0]                    allocate_seq,
-  output logic                                   allocate_ok,
-  output logic [SLOT_BITS-1:0]                   allocate_slot,
+  input  logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]   allocate_seq,
+  output logic [NUM_CLASSES-1:0]                 allocate_ok,
+  output logic [NUM_CLASSES-1:0][SLOT_BITS-1:0]  allocate_slot,
   output logic [SLOT_BITS-1:0]                   free_chunks,
   output logic [NUM_CLASSES-1:0]                 ring_room,
   output logic [NUM_CLASSES-1:0][SLOT_BITS-1:0]  next_slot,
@@ -126,32 +126,57 @@ module llr_slot_table
   end
 
   // allocation: a sequence that opens a quad takes a new chunk
+  // every class's slot and verdict for its next allocation are formed in
+  // parallel, and the intake picks one by the class of the arriving cell
   logic                   candidate_valid;
   logic [CHUNK_BITS-1:0]  candidate_chunk;
   logic [1:0]             candidate_hold;
-  logic                   needs_chunk;
-  logic [CHUNK_BITS-1:0]  tail_chunk;
-  logic [RING_BITS-1:0]   allocate_count;
-
-  assign needs_chunk = allocate_seq[OFFSET_BITS-1:0] == '0;
+  logic [NUM_CLASSES-1:0] needs_chunk;
+  logic                   allocate_chunk;
 
   always_comb begin
-    tail_chunk     = '0;
-    allocate_count = '0;
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-      if (allocate_class == CLASS_INDEX_BITS'(class_index)) begin
-        allocate_count = ring_count[class_index];
-        for (int position = 0; position < RING; position++) begin
-          if (ring_count[class_index] == RING_BITS'(position + 1)) begin
-            tail_chunk = ring[class_index][position];
-          end
+      logic [CHUNK_BITS-1:0] tail_chunk;
+      tail_chunk = '0;
+      for (int position = 0; position < RING; position++) begin
+        if (ring_count[class_index] == RING_BITS'(position + 1)) begin
+          tail_chunk = ring[class_index][position];
+        end
+      end
+      needs_chunk[class_index]   = allocate_seq[class_index][OFFSET_BITS-1:0] == '0;
+      allocate_ok[class_index]   = needs_chunk[class_index]
+                                   ? candidate_valid && ring_count[class_index] < RING_BITS'(RING)
+                                   : ring_count[class_index] != '0;
+      allocate_slot[class_index] = needs_chunk[class_index]
+                                   ? {candidate_chunk, OFFSET_BITS'(0)}
+                                   : {tail_chunk, allocate_seq[class_index][OFFSET_BITS-1:0]};
+    end
+  end
+
+  // a new chunk joins its ring one cycle after the allocation, which keeps the
+  // allocation off the rings' write enables; the next allocation of the class
+  // and any lookup of the cell come ten cycles later or more
+  logic                        push_valid;
+  logic [CLASS_INDEX_BITS-1:0] push_class;
+  logic [CHUNK_BITS-1:0]       push_chunk;
+  logic [QUAD_BITS-1:0]        push_quad;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_valid <= 1'b0;
+      push_class <= '0;
+      push_chunk <= '0;
+      push_quad  <= '0;
+    end else begin
+      push_valid <= allocate_chunk;
+      push_class <= allocate_class;
+      push_chunk <= candidate_chunk;
+      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+        if (allocate_class == CLASS_INDEX_BITS'(class_index)) begin
+          push_quad <= allocate_seq[class_index][SEQ_BITS-1:OFFSET_BITS];
         end
       end
     end
-    allocate_ok   = needs_chunk ? candidate_valid && allocate_count < RING_BITS'(RING)
-                                : allocate_count != '0;
-    allocate_slot = needs_chunk ? {candidate_chunk, OFFSET_BITS'(0)}
-                                : {tail_chunk, allocate_seq[OFFSET_BITS-1:0]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,8 +189,7 @@ module llr_slot_table
         logic [RING_BITS-1:0] count;
         logic                 push;
         count = ring_count[class_index];
-        push  = allocate && allocate_ok && needs_chunk
-                && allocate_class == CLASS_INDEX_BITS'(class_index);
+        push  = push_valid && push_class == CLASS_INDEX_BITS'(class_index);
         if (release_head[class_index]) begin
           for (int position = 0; position < RING - 1; position++) begin
             ring[class_index][position] <= ring[class_index][position+1];
@@ -176,11 +200,11 @@ module llr_slot_table
         if (push) begin
           for (int position = 0; position < RING; position++) begin
             if (count == RING_BITS'(position)) begin
-              ring[class_index][position] <= candidate_chunk;
+              ring[class_index][position] <= push_chunk;
             end
           end
           if (count == '0) begin
-            ring_head[class_index] <= allocate_seq[SEQ_BITS-1:OFFSET_BITS];
+            ring_head[class_index] <= push_quad;
           end
           count = count + RING_BITS'(1);
         end
@@ -190,15 +214,26 @@ module llr_slot_table
   end
 
   // free chunks
-  logic allocate_chunk;
 
-  assign allocate_chunk = allocate && allocate_ok && needs_chunk;
+  always_comb begin
+    allocate_chunk = 1'b0;
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      if (allocate && allocate_class == CLASS_INDEX_BITS'(class_index) && needs_chunk[class_index]) begin
+        allocate_chunk = 1'b1;
+      end
+    end
+  end
+
+  // released chunks are counted a cycle late, which only delays want
+  logic [3:0] freed_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chunk_used  <= '0;
       free_chunks <= SLOT_BITS'(CHUNKS);
+      freed_late  <= '0;
     end else begin
+      freed_late <= freed;
       for (int chunk = 0; chunk < CHUNKS; chunk++) begin
         if (allocate_chunk && candidate_chunk == CHUNK_BITS'(chunk)) begin
           chunk_used[chunk] <= 1'b1;
@@ -206,7 +241,7 @@ module llr_slot_table
           chunk_used[chunk] <= 1'b0;
         end
       end
-      free_chunks <= free_chunks + SLOT_BITS'(freed) - SLOT_BITS'(allocate_chunk);
+      free_chunks <= free_chunks + SLOT_BITS'(freed_late) - SLOT_BITS'(allocate_chunk);
     end
   end
 
