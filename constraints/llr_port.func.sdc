@@ -37,12 +37,27 @@ set_timing_derate -late -net_delay 1.05
 
 # top interface
 set core [at_mean_arrival core_clk]
-set interface_inputs [get_ports {core_rst_n cell_valid cell_last cell_class* cell_data* cfg_write cfg_read cfg_addr* cfg_wdata* scan_in*}]
-set interface_outputs [get_ports {cell_want* up_* cfg_rdata* event_* scan_out*}]
+set interface_inputs [get_ports {core_rst_n cell_valid cell_last cell_class* cell_data* cfg_write cfg_read cfg_addr* cfg_wdata*}]
+set interface_outputs [get_ports {cell_want* up_* cfg_rdata* event_*}]
 set_input_delay {*}$core -max 4.5 $interface_inputs
 set_input_delay {*}$core -min 0.0 $interface_inputs
 set_output_delay {*}$core -max 4.5 $interface_outputs
 set_output_delay {*}$core -min 0.0 $interface_outputs
+
+# scan paths
+# with scan_en held at 0 the scan ports carry nothing that leaves the block;
+# they keep the budget of the other top-interface ports
+set_input_delay {*}$core -max 4.5 [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core -max 4.5 [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+set lockups [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockups]} {
+    # a lockup latch joins two clock trees of one chain and passes shift data
+    # only; in functional mode its crossing is bounded like the others
+    set_max_delay 6.0 -ignore_clock_latency -through $lockups
+    set_false_path -hold -through $lockups
+}
 
 # receive lane
 set_input_delay -clock rx_clk -max 5.264 [get_ports rx_data*]

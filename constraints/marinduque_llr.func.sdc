@@ -56,12 +56,20 @@ set_input_delay {*}$core -min 0.0 $hub_inputs
 set_output_delay {*}$core -max 2.7 $hub_outputs
 set_output_delay {*}$core -min 0.0 $hub_outputs
 
-# scan ports
-# the chain ends stay timed in functional mode, with the hub budget
-set_input_delay {*}$core -max 2.7 [get_ports scan_in*]
+# scan paths
+# with scan_en held at 0 the scan ports carry nothing that leaves the block;
+# they get a small outside budget and leave the rest to the wires across the die
+set_input_delay {*}$core -max 1.0 [get_ports scan_in*]
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 2.7 [get_ports scan_out*]
+set_output_delay {*}$core -max 1.0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+set lockups [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockups]} {
+    # a lockup latch joins two clock trees of one chain and passes shift data
+    # only; in functional mode its crossing is bounded like the others
+    set_max_delay 6.0 -ignore_clock_latency -through $lockups
+    set_false_path -hold -through $lockups
+}
 
 # axi4-lite
 set axil [at_mean_arrival axil_clk]

@@ -92,8 +92,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/llr_port.func.sdc",
-      "constraints/llr_port.shift.sdc"
+      "constraints/llr_port.func.sdc"
     ]
   },
   "goal": null,

@@ -31,7 +31,7 @@ output_ns = [-1.4, 1.8]
 against = "pin"
 
 [[timing.port]]
-name = ["core_rst_n", "cell_*", "up_*", "cfg_*", "event_*", "scan_in", "scan_out"]
+name = ["core_rst_n", "cell_*", "up_*", "cfg_*", "event_*"]
 modes = ["func"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
@@ -41,6 +41,13 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# scan ports in functional mode, which carry nothing outside
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = ["*"]

@@ -27,12 +27,12 @@ lef = "build/llr_port/abstract.lef"
 gds = "build/llr_port/final.gds"
 lib = { slow = "build/llr_port/abstract_slow.lib", typical = "build/llr_port/abstract_typ.lib", fast = "build/llr_port/abstract_fast.lib" }
 
-# scan chain ends in functional mode, timed with the hub budget
+# scan ports in functional mode, which carry nothing outside
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 2.7]
-output_ns = [0.0, 2.7]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 
 [[crossing]]
 scheme = "reset"
