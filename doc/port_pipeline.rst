@@ -449,7 +449,9 @@ the liveness that the pick relied on, so a resend never carries an
 ``next`` and the stamp change at the same edge, so the expiry check never
 sees a live cell with a stale stamp. The slot pointer moves by one at every
 start, and by one after every 10 cycles in which the lane is free and
-nothing starts. When it moves to slot 0 ``slot_wrap`` is pulsed.
+nothing starts. ``slot_wrap`` is 1 in the cycle whose edge moves it to slot
+0, so the registers switch maps at that edge and slot 0 of the new frame
+already runs on the new map.
 
 Formatter
 ---------

@@ -134,25 +134,25 @@ module llr_scheduler
 
   assign pick        = pick_new || pick_resend || pick_sync;
 
+  // the map in use changes at the edge where the pointer moves to slot 0, so
+  // that slot 0 of the new frame already runs on it
+  assign slot_wrap = slot_pointer == 6'd63 && (pick || lane_free && idle_count == 4'd9);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_count   <= '0;
       idle_count   <= '0;
       slot_pointer <= '0;
-      slot_wrap    <= 1'b0;
     end else begin
-      slot_wrap <= 1'b0;
       if (pick) begin
         busy_count   <= 4'd9;
         idle_count   <= '0;
         slot_pointer <= slot_pointer + 6'd1;
-        slot_wrap    <= slot_pointer == 6'd63;
       end else if (!lane_free) begin
         busy_count <= busy_count - 4'd1;
       end else if (idle_count == 4'd9) begin
         idle_count   <= '0;
         slot_pointer <= slot_pointer + 6'd1;
-        slot_wrap    <= slot_pointer == 6'd63;
       end else begin
         idle_count <= idle_count + 4'd1;
       end
