@@ -38,6 +38,12 @@ set_input_delay {*}$scan -min 0.0 $shift_inputs
 set_output_delay {*}$scan -max 10.0 $shift_outputs
 set_output_delay {*}$scan -min 0.0 $shift_outputs
 
+# receive clocks
+# the partitions clock their receive lanes from scan_clk in shift mode, so
+# rx_clk_N is idle and the partition views see it as a plain input
+set_input_delay {*}$scan -max 10.0 [get_ports rx_clk_*]
+set_input_delay {*}$scan -min 0.0 [get_ports rx_clk_*]
+
 # resets
 # the raw resets still reach the asynchronous pins of the reset synchronizers
 # in shift mode; they are bounded as in functional mode

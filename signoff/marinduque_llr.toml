@@ -2,6 +2,10 @@ include = "signoff/marinduque_llr.limits.toml"
 design = "design.json"
 patience = 4
 
+# the partition's views; -D block_dir=FOLDER judges another build of them
+[vars]
+block_dir = "build"
+
 [files]
 synth = "build/marinduque_llr/synth.v"
 def = "build/marinduque_llr/final.def"
@@ -23,9 +27,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "llr_port"
-lef = "build/llr_port/abstract.lef"
-gds = "build/llr_port/final.gds"
-lib = { slow = "build/llr_port/abstract_slow.lib", typical = "build/llr_port/abstract_typ.lib", fast = "build/llr_port/abstract_fast.lib" }
+lef = "$block_dir/llr_port/abstract.lef"
+gds = "$block_dir/llr_port/final.gds"
+lib = { slow = "$block_dir/llr_port/abstract_slow.lib", typical = "$block_dir/llr_port/abstract_typ.lib", fast = "$block_dir/llr_port/abstract_fast.lib" }
 
 # scan ports in functional mode, which carry nothing outside
 [[timing.port]]
