@@ -6,6 +6,10 @@ module llr_cell_distributor
 
   input  logic [NUM_CLASSES-1:0] cell_want [4],
 
+  input  logic [3:0]             cfg_write,
+  input  logic [5:0]             cfg_addr,
+  input  logic [NUM_CLASSES-1:0] cfg_wdata,
+
   input  logic [NUM_CLASSES-1:0] queue_ready [4],
   input  logic [4:0]             queue_head [4][NUM_CLASSES],
   output logic [3:0]             dequeue_valid,
@@ -42,6 +46,9 @@ module llr_cell_distributor
 
   for (genvar port = 0; port < 4; port++) begin : g_port
     logic [NUM_CLASSES-1:0] want_q;
+    logic [NUM_CLASSES-1:0] video_classes;
+    logic [NUM_CLASSES-1:0] wanted;
+    logic [NUM_CLASSES-1:0] wanted_video;
     logic [NUM_CLASSES-1:0] candidates;
     logic [NUM_CLASSES-1:0] taken_below;
     logic [NUM_CLASSES-1:0] lowest;
@@ -64,8 +71,21 @@ module llr_cell_distributor
     assign shifted = 5'(slot) + 5'(10 - 2 * port);
     assign phase   = (shifted >= 5'd10) ? 4'(shifted - 5'd10) : 4'(shifted);
 
-    // lowest class that the port wants and that has a cell queued
-    assign candidates = want_q & queue_ready[port];
+    // copy of the port's VIDEO_CLASSES, taken from the writes forwarded to it
+    // (word 4, bytes already merged) and reset to class 0 as the port is
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        video_classes <= NUM_CLASSES'(1);
+      end else if (cfg_write[port] && cfg_addr == 6'd4) begin
+        video_classes <= cfg_wdata;
+      end
+    end
+
+    // lowest wanted video class with a cell queued, else lowest wanted class,
+    // so a video cell never waits behind backlogged data classes
+    assign wanted       = want_q & queue_ready[port];
+    assign wanted_video = wanted & video_classes;
+    assign candidates   = (|wanted_video) ? wanted_video : wanted;
 
     always_comb begin
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin

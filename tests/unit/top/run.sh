@@ -29,7 +29,7 @@ done
 
 status=0
 for test in share_full queue_order distribution upstream counters_clear axil_same_cycle \
-            command_phase_0 command_phase_1 axil_reset axil_random counters_wrap reset_outputs stress; do
+            command_phase_0 command_phase_1 axil_reset axil_random counters_wrap reset_outputs stress video_first; do
   if $SIM_RUN "$list" tb "${SEED:-1}" "+test=$test" > "$out/$test.log" 2>&1 &&
      grep -q "^PASS $test" "$out/$test.log"; then
     echo "PASS $test"

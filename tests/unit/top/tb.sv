@@ -364,7 +364,7 @@ module tb;
     run_test(test_name);
     if (protocol_errors() != 0) fail($sformatf("%0d cell bus protocol errors at the ports", protocol_errors()));
     if (errors == 0) begin
-      $display("PASS %s after %0d core cycles", test_name, cycle);
+      $display("PASS %s after %0d core cycles (%0t)", test_name, cycle, $time);
     end else begin
       $display("FAIL %s: %0d errors", test_name, errors);
     end

@@ -1213,6 +1213,91 @@ task automatic test_stress();
   end
 endtask
 
+// video classes first, from the copy of VIDEO_CLASSES kept by the top
+task automatic expect_classes(input int port, input int first, input int classes [$]);
+  for (int index = 0; index < classes.size(); index++) begin
+    check_equal($sformatf("class of cell %0d at port %0d", first + index, port),
+                received_class(port, first + index), classes[index]);
+  end
+endtask
+
+task automatic test_video_first();
+  logic ready;
+  logic [31:0] value;
+  int first;
+  reset_all(0);
+  for (int port = 0; port < 4; port++) set_want(port, '0);
+
+  // port 0: class 7 is video; port 1: classes 2 and 5 by a one-byte write
+  axil_write(12'h110, 32'h0000_0080, 4'b1111);
+  axil_write(12'h210, 32'hFFFF_FF24, 4'b0001);
+  axil_read(12'h210, value);
+  check_equal("VIDEO_CLASSES of port 1 at the partition", value, 32'h0000_0024);
+
+  for (int number = 0; number < 4; number++) begin
+    hub_send(0, 0, cell_pattern(0, 0, number), 0, ready);
+    expect_cell(0, 0, cell_pattern(0, 0, number));
+    hub_send(0, 3, cell_pattern(0, 3, number), 0, ready);
+    expect_cell(0, 3, cell_pattern(0, 3, number));
+  end
+  for (int number = 0; number < 2; number++) begin
+    hub_send(0, 7, cell_pattern(0, 7, number), 0, ready);
+    expect_cell(0, 7, cell_pattern(0, 7, number));
+  end
+  hub_send(1, 0, cell_pattern(1, 0, 0), 0, ready);
+  expect_cell(1, 0, cell_pattern(1, 0, 0));
+  hub_send(1, 6, cell_pattern(1, 6, 0), 0, ready);
+  expect_cell(1, 6, cell_pattern(1, 6, 0));
+  hub_send(1, 5, cell_pattern(1, 5, 0), 0, ready);
+  expect_cell(1, 5, cell_pattern(1, 5, 0));
+  hub_send(1, 2, cell_pattern(1, 2, 0), 0, ready);
+  expect_cell(1, 2, cell_pattern(1, 2, 0));
+  hub_send(1, 5, cell_pattern(1, 5, 1), 0, ready);
+  expect_cell(1, 5, cell_pattern(1, 5, 1));
+
+  // a video class that is not wanted waits
+  set_want(1, NUM_CLASSES'(8'b1111_1011));
+  set_want(0, ALL_CLASSES);
+  wait_received(0, 10, 400);
+  core_cycles(100);
+  check_equal("port 1 cells with class 2 not wanted", received_count(1), 4);
+  set_want(1, ALL_CLASSES);
+  wait_received(1, 5, 400);
+  expect_classes(0, 0, '{7, 7, 0, 0, 0, 0, 3, 3, 3, 3});
+  expect_classes(1, 0, '{5, 5, 0, 6, 2});
+  for (int port = 0; port < 2; port++) check_received(port, 0, received_count(port));
+  check_all_delivered();
+
+  // a later write replaces the copy
+  set_want(0, '0);
+  axil_write(12'h110, 32'h0000_0008, 4'b1111);
+  first = received_count(0);
+  hub_send(0, 7, cell_pattern(0, 7, 10), 0, ready);
+  expect_cell(0, 7, cell_pattern(0, 7, 10));
+  hub_send(0, 3, cell_pattern(0, 3, 10), 0, ready);
+  expect_cell(0, 3, cell_pattern(0, 3, 10));
+  hub_send(0, 1, cell_pattern(0, 1, 10), 0, ready);
+  expect_cell(0, 1, cell_pattern(0, 1, 10));
+  set_want(0, ALL_CLASSES);
+  wait_received(0, first + 3, 400);
+  expect_classes(0, first, '{3, 1, 7});
+  check_received(0, first, received_count(0));
+
+  // core reset: the copy is back to class 0 only
+  reset_all(0);
+  set_want(0, '0);
+  hub_send(0, 7, cell_pattern(0, 7, 20), 0, ready);
+  expect_cell(0, 7, cell_pattern(0, 7, 20));
+  hub_send(0, 3, cell_pattern(0, 3, 20), 0, ready);
+  expect_cell(0, 3, cell_pattern(0, 3, 20));
+  first = received_count(0);
+  set_want(0, ALL_CLASSES);
+  wait_received(0, first + 2, 400);
+  expect_classes(0, first, '{3, 7});
+  check_received(0, first, received_count(0));
+  check_all_delivered();
+endtask
+
 task automatic run_test(input string name);
   case (name)
     "share_full":      test_share_full();
@@ -1228,6 +1313,7 @@ task automatic run_test(input string name);
     "counters_wrap":   test_counters_wrap();
     "reset_outputs":   test_reset_outputs();
     "stress":          test_stress();
+    "video_first":     test_video_first();
     default:           fail($sformatf("unknown test %s", name));
   endcase
 endtask
