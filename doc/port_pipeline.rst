@@ -178,9 +178,9 @@ Resend queue
 ~~~~~~~~~~~~
 
 Eight entries in request order, each with ``valid``, ``class``, ``seq``,
-``slot`` and ``stamp``, and an occupancy thermometer. A position whose entry was
-started or dropped becomes a hole, and the lowest hole is closed each cycle
-by shifting the entries above it down. A request that finds all eight
+``slot`` and ``stamp``, and an occupancy thermometer. A position whose entry
+was started or dropped becomes a hole, and the lowest hole is closed each
+cycle by shifting the entries above it down. A request that finds all eight
 positions occupied, or an entry already holding its class and sequence, is
 not queued. The queue holds at most one entry per class for a timeout and
 one per NACK, and NACKs come at most one per received cell, so eight
@@ -217,15 +217,16 @@ next allocation are formed in parallel from registers, and the limits are
 checked against per-class flags registered a cycle earlier. Those flags
 never admit a cell wrongly, because ``base`` only grows, a start only
 shrinks a pool, and an allocation clears its class's flag. A new chunk joins
-its ring at the edge after the allocation, which is ten cycles or more before
-the class's next allocation or any lookup of the cell. The count of free
-chunks takes released chunks a cycle late, which only delays ``cell_want``. The free-chunk candidate is the lowest chunk not in use,
+its ring at the edge after the allocation, which is ten cycles or more
+before the class's next allocation or any lookup of the cell. The count of
+free chunks takes released chunks a cycle late, which only delays
+``cell_want``. The free-chunk candidate is the lowest chunk not in use,
 registered, and it is not offered for three cycles after an allocation so
-that a stale result is never taken twice. The cell's pool count grows when its
-second row has been written, and only then can it be started. A cell that
-arrives when no slot can be given, with a class of ``C`` or more, or for a
-pool that already holds four cells with the one in the intake, is dropped.
-With the ``cell_want`` rule below this does not happen.
+that a stale result is never taken twice. The cell's pool count grows when
+its second row has been written, and only then can it be started. A cell
+that arrives when no slot can be given, with a class of ``C`` or more, or
+for a pool that already holds four cells with the one in the intake, is
+dropped. With the ``cell_want`` rule below this does not happen.
 
 ``cell_want[c]`` is registered and is 1 when the pool of class ``c``, plus a
 cell of class ``c`` in the intake or in the pin register, holds at most two
