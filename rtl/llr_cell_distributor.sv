@@ -56,6 +56,7 @@ module llr_cell_distributor
     logic [4:0]             chosen_cell;
     logic [3:0]             phase;
     logic [3:0]             pick_class;
+    logic [4:0]             shifted;
 
     // cell_want registered at the partition boundary
     always_ff @(posedge clk or negedge rst_n) begin
@@ -65,8 +66,6 @@ module llr_cell_distributor
         want_q <= cell_want[port];
       end
     end
-
-    logic [4:0] shifted;
 
     assign shifted = 5'(slot) + 5'(10 - 2 * port);
     assign phase   = (shifted >= 5'd10) ? 4'(shifted - 5'd10) : 4'(shifted);
@@ -111,12 +110,12 @@ module llr_cell_distributor
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pick_valid[port] <= 1'b0;
-        pick_class      <= '0;
-        pick_cell[port] <= '0;
+        pick_class       <= '0;
+        pick_cell[port]  <= '0;
       end else if (phase == 4'd0) begin
         pick_valid[port] <= |candidates;
-        pick_class      <= chosen_class;
-        pick_cell[port] <= chosen_cell;
+        pick_class       <= chosen_class;
+        pick_cell[port]  <= chosen_cell;
       end
     end
 
