@@ -630,8 +630,8 @@ module tb;
         fail("event_up_cell does not follow up_commit");
       end
       if (up_valid) begin
-        if (core_edges - last_beat_edge < 5) begin
-          fail("upstream beats closer than 5 cycles");
+        if (core_edges - last_beat_edge < 6) begin
+          fail("upstream beats closer than 6 cycles");
         end
         last_beat_edge = core_edges;
         if (beat_count == 4) begin
