@@ -259,11 +259,21 @@ module tb;
   endtask
 
   // the first rx cycle in which the lane takes symbols again
+  // the first symbol the lane takes is the one captured at the edge after
+  // the write side's release; the count is in rx cycles from the reset pin
+  int live_cycles_max;
+
   task automatic wait_lane_live();
+    int cycles;
+    cycles = 0;
     do begin
       @(posedge rx_clk);
       #0.1;
+      cycles++;
     end while (dut.fifo_rst_n_lane !== 1'b1);
+    if (cycles > live_cycles_max) begin
+      live_cycles_max = cycles;
+    end
   endtask
 
   task automatic good_cell_now();
@@ -718,6 +728,7 @@ module tb;
     $display("latency from the last byte's capture edge to cell_end: at most %0d core cycles over %0d cells",
              latency_max, latency_count);
     $display("fifo occupancy seen by the write side: at most %0d of 16", occupancy_max);
+    $display("first symbol taken after a reset release: at most %0d rx cycles after the reset pin", live_cycles_max + 1);
     if (errors == 0 && latency_count > 0) begin
       $display("PASS");
     end else begin
