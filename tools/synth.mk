@@ -32,19 +32,21 @@ synth-top: build/marinduque_llr/synth_summary.txt
 synth: synth-port synth-top
 .PHONY: synth synth-port synth-top
 
-# sizing sweep: both levels again for each value of NUM_CLASSES, from a copy of
-# the package with that value, into build/sweep/classes_N/LEVEL/
+# sizing sweep: both levels again for each value of NUM_CLASSES, from the
+# sources of the last synthesis with the package's value replaced, into
+# build/sweep/classes_N/LEVEL/
 SWEEP_CLASSES ?= 3 4 5 6 7 8 9
 
 define sweep_point
-build/sweep/classes_$(1)/llr_pkg.sv: rtl/llr_pkg.sv
+build/sweep/classes_$(1)/llr_pkg.sv: build/llr_port/synth.v
 	@mkdir -p $$(@D)
-	sed -E 's/(parameter int NUM_CLASSES = )[0-9]+;/\1$(1);/' $$< > $$@
+	sed -E 's/(parameter int NUM_CLASSES = )[0-9]+;/\1$(1);/' build/llr_port/sources/rtl/llr_pkg.sv > $$@
 	grep -q "NUM_CLASSES = $(1);" $$@
 
-build/sweep/classes_$(1)/%/synth_summary.txt: build/sweep/classes_$(1)/llr_pkg.sv tools/synth.tcl constraints/%.func.sdc
+build/sweep/classes_$(1)/%/synth_summary.txt: build/sweep/classes_$(1)/llr_pkg.sv build/%/synth.v
 	@mkdir -p $$(@D)
-	gatesyn tools/synth.tcl $$* $$(@D) $$(patsubst rtl/llr_pkg.sv,$$<,$$(SYNTH_FILES_$$*)) \
+	cp build/$$*/sources/commit.txt $$(@D)/
+	gatesyn tools/synth.tcl $$* $$(@D) $$(patsubst build/$$*/sources/rtl/llr_pkg.sv,$$<,$$(addprefix build/$$*/sources/,$$(SYNTH_FILES_$$*))) \
 	  > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
 	python3 tools/cell_summary.py $$* $$(@D)/synth_cells.txt > $$@
 endef
