@@ -162,10 +162,10 @@ of class and sequence per slot (128 x 10 bits and a search over all
 entries), the rings need ``C`` x 68 bits and give every slot by direct index.
 
 A quad that is only partly used holds four slots, which costs up to three
-slots at each end of a class's range. The port therefore has room for a
-cell of every class only while its classes' live cells number at most about
-48 when all eight classes are busy, and about 90 when the cells come from a
-few classes in long runs. The chunk size is a parameter of the slot table
+slots at each end of a class's range, so the port is sure of room for a cell
+of every class only while at most 48 of its cells are live (derived under
+Cell intake below), and it usually has room for about 90 when the cells come
+from a few classes in long runs. The chunk size is a parameter of the slot table
 (``OFFSET_BITS``): chunks of two slots raise the first figure to 80, at
 about 550 more flops and 5,000 more cells in trial synthesis, and single
 slots would need the per-slot table of class and sequence. The stamp is a full
@@ -228,17 +228,33 @@ that arrives when no slot can be given, with a class of ``C`` or more, or
 for a pool that already holds four cells with the one in the intake, is
 dropped. With the ``cell_want`` rule below this does not happen.
 
-``cell_want[c]`` is registered and is 1 when the pool of class ``c``, plus a
-cell of class ``c`` in the intake or in the pin register, holds at most two
-cells, at least two chunks are free, and the class's ring has room for two
-more chunks. A cell that the top starts on a want bit it sees late therefore
-still finds room. Three cells are enough for one class to start every 10
-cycles: from the start that lowers a pool to its replacement being ready
-takes at most about 26 cycles (want register, the top's register and its
-10-cycle pick, 7 cycles to the pins, the two writes and the pool count).
-Keeping the pools this small also keeps a class's want low while it has
-cells ready, so that the top, which serves the lowest wanted class first,
-moves on to the other classes.
+``cell_want[c]`` is registered and is 1 when all of these hold:
+
+* the pool of class ``c``, plus a cell of class ``c`` in the intake or in the
+  pin register, holds at most two cells, or none while the class is in
+  restart;
+* the next cell of the class would fall inside its window (``f - base`` below
+  32, counting a first beat in the pin register);
+* all classes together hold fewer than 14 cells waiting;
+* at least two chunks are free, and the class's ring has room for two more
+  chunks.
+
+A cell that the top starts on a want bit it sees late therefore still finds
+room. Three cells are enough for one class to start every 10 cycles: from the
+start that lowers a pool to its replacement being ready takes at most about
+26 cycles (want register, the top's register and its 10-cycle pick, 7 cycles
+to the pins, the two writes and the pool count). Small pools also keep a
+class's want low while it has cells ready, so that the top moves on to the
+other classes, and no waiting cell sits behind a closed window or a restart.
+
+The limit of 14 waiting cells gives the port its room. A class's slots span
+``n`` consecutive sequences (live and waiting) and take at most
+``(n + 6) / 4`` chunks, and two more chunks can be held for reads. With 48
+live cells and at most 15 waiting (14 and one started on a stale bit) the
+rings hold at most ``(48 + 15 + 8 x 6) / 4 + 2 = 29`` chunks, so two are
+free and the port takes a cell of any class whose window is open. With
+fewer live cells the margin grows; with more, room depends on how the cells
+lie in their quads.
 
 The SRAM address, enable and write flags are registers loaded at each edge
 from the requests of the cycle before. Requests are served in this order:

@@ -14,6 +14,7 @@ module llr_cell_intake
 
   input  logic [SLOT_BITS-1:0]                     free_chunks,
   input  logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]     class_base,
+  input  logic [NUM_CLASSES-1:0]                   class_restart,
   input  logic [NUM_CLASSES-1:0]                   ring_room,
   output logic                                     allocate,
   input  logic [NUM_CLASSES-1:0]                   allocate_ok,
@@ -38,6 +39,13 @@ module llr_cell_intake
   localparam logic [COUNT_BITS:0] POOL_WANT = (COUNT_BITS+1)'(3);
   localparam logic [COUNT_BITS:0] POOL_LIMIT = (COUNT_BITS+1)'(4);
   localparam logic [SEQ_BITS-1:0] ALLOCATE_LIMIT = SEQ_BITS'(WINDOW + 4);
+
+  // all classes together keep fewer than TOTAL_WANT cells waiting, so that
+  // with one more on a stale want bit at most 15 wait; with 48 live cells the
+  // rings then hold at most (48 + 15 + 8 x 6) / 4 + 2 = 29 chunks, and two
+  // stay free for the next cell of any class
+  localparam int TOTAL_BITS = COUNT_BITS + $clog2(NUM_CLASSES + 1) + 1;
+  localparam logic [TOTAL_BITS-1:0] TOTAL_WANT = TOTAL_BITS'(14);
 
   // pin registers
   logic                  pin_valid;
@@ -207,17 +215,34 @@ module llr_cell_intake
   // want
   // a class counts a first beat in the pin register as allocated, and the
   // port keeps a second chunk free, so that a cell picked on a stale bit still
-  // fits
+  // fits; a class asks only for cells that its window lets it send, and one
+  // in restart only for the cell that lets its restart sync go, so that
+  // waiting cells never sit behind a closed window or a restart
+  logic [TOTAL_BITS-1:0] total_held;
+
+  always_comb begin
+    total_held = TOTAL_BITS'(cell_active) + TOTAL_BITS'(first_beat && pin_pending);
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      total_held = total_held + TOTAL_BITS'(pool_count[class_index]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cell_want <= '0;
     end else begin
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
         logic [COUNT_BITS:0] held;
-        held = (COUNT_BITS+1)'(pool_count[class_index])
-               + (COUNT_BITS+1)'(cell_active && cell_class_index == CLASS_INDEX_BITS'(class_index))
-               + (COUNT_BITS+1)'(first_beat && pin_pending && pin_class == CLASS_BITS'(class_index));
-        cell_want[class_index] <= held < POOL_WANT && free_chunks >= SLOT_BITS'(2) && ring_room[class_index];
+        logic                pin_beat;
+        logic [SEQ_BITS-1:0] span;
+        pin_beat = first_beat && pin_pending && pin_class == CLASS_BITS'(class_index);
+        held     = (COUNT_BITS+1)'(pool_count[class_index])
+                   + (COUNT_BITS+1)'(cell_active && cell_class_index == CLASS_INDEX_BITS'(class_index))
+                   + (COUNT_BITS+1)'(pin_beat);
+        span     = allocated_seq[class_index] + SEQ_BITS'(pin_beat) - class_base[class_index];
+        cell_want[class_index] <= (class_restart[class_index] ? held == '0 : held < POOL_WANT)
+                                  && span < SEQ_BITS'(WINDOW) && total_held < TOTAL_WANT
+                                  && free_chunks >= SLOT_BITS'(2) && ring_room[class_index];
       end
     end
   end

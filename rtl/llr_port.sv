@@ -405,6 +405,7 @@ module llr_port
     .cell_want       (cell_want),
     .free_chunks     (free_chunks),
     .class_base      (class_base),
+    .class_restart   (class_restart),
     .ring_room       (ring_room),
     .allocate        (allocate),
     .allocate_ok     (allocate_ok),
