@@ -254,7 +254,7 @@ live cells and at most 15 waiting (14 and one started on a stale bit) the
 rings hold at most ``(48 + 15 + 8 x 6) / 4 + 2 = 29`` chunks, so two are
 free and the port takes a cell of any class whose window is open. With
 fewer live cells the margin grows; with more, room depends on how the cells
-lie in their quads.
+lie in their quads. At ``C`` = 9 the same count allows 40 live cells.
 
 The SRAM address, enable and write flags are registers loaded at each edge
 from the requests of the cycle before. Requests are served in this order:
