@@ -533,10 +533,10 @@ Flop count
 ----------
 
 Trial synthesis of this revision with the flow's synthesis script, whole
-partition at ``C`` = 8 and chunks of four slots: 25,789 cells, of which
-3,964 are flops. The latest register-to-register path in that run misses
-the period by 0.06 ns before placement (the resend queue's occupancy),
-and the transmit lane's output path is the latest overall.
+partition at ``C`` = 8 and chunks of four slots: 26,024 cells, of which
+3,963 are flops. The latest register-to-register path in that run misses
+the period by 0.05 ns before placement (the resend queue's entries), and
+the transmit lane's output path is the latest overall.
 
 .. list-table::
    :header-rows: 1
@@ -562,11 +562,11 @@ and the transmit lane's output path is the latest overall.
    * - formatter
      - 114
    * - scheduler
-     - 61
+     - 60
    * - resend prefetch
      - 60
    * - total
-     - 3,964
+     - 3,963
 
-This is 164 over the partition's budget of 3,800. The stamps are most of
+This is 163 over the partition's budget of 3,800. The stamps are most of
 the slot table, and they are what the exact per-tick age needs.
