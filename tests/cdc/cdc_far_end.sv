@@ -8,6 +8,8 @@ module cdc_far_end #(
   input  logic [35:0] tx_data,
   input  logic        sending,
   input  logic        payload_enable,
+  input  logic        finish,
+  output logic        settled,
   output logic [9:0]  rx_data,
   output logic        rx_rst_n
 );
@@ -23,26 +25,47 @@ module cdc_far_end #(
   int unsigned quiet_drop_permille;
   int unsigned idle_words;
 
-  // far-end state per class
-  int       expected[CLASSES];
-  bit       restarted[CLASSES];
-  payload_t held[CLASSES][64];
-  bit       held_valid[CLASSES][64];
-  int       held_count[CLASSES];
-  bit       echo_due[CLASSES];
-  bit       change_pending[CLASSES];
-  real      change_time[CLASSES];
-  int       unacked_deliveries[CLASSES];
-  bit       nack_valid[CLASSES];
-  int       nack_seq[CLASSES];
-  real      nack_time[CLASSES];
-  int       repeat_class;
+  // Every variable below has one writing process. The transmit side
+  // counts events and the receive side counts what it has acknowledged,
+  // because variables shared between the two edge processes were seen to
+  // go stale in the simulator.
+
+  // far-end state per class, written by the transmit side
+  int          expected[CLASSES];
+  bit          restarted[CLASSES];
+  payload_t    held[CLASSES][64];
+  bit          held_valid[CLASSES][64];
+  int          held_count[CLASSES];
+  int unsigned echo_requests[CLASSES];
+  int unsigned change_count[CLASSES];
+  real         change_time[CLASSES];
+  int unsigned delivered_count[CLASSES];
+  int unsigned hub_next[CLASSES];
+
+  // written by the receive side
+  int unsigned echoes_sent[CLASSES];
+  int unsigned acked_changes[CLASSES];
+  int unsigned acked_deliveries[CLASSES];
+  bit          nack_valid[CLASSES];
+  int          nack_seq[CLASSES];
+  real         nack_time[CLASSES];
+  int          repeat_class;
+  int          power_up_cycles;
 
   // transmit lane parser
+  bit          finished;
   bit          in_cell;
   bit          quiet_start;
   int          word_count;
   logic [31:0] words[10];
+
+  // NACK cells as they end on the receive lane, handed to the transmit
+  // side by count so that each variable has one writer
+  int unsigned nack_cells_ended;
+  real         nack_end_time;
+  int          nack_end_class;
+  int          nack_end_seq;
+  int unsigned nack_cells_taken;
 
   // pending latency sample
   bit  pending;
@@ -79,18 +102,25 @@ module cdc_far_end #(
       expected[c] = 0;
       restarted[c] = 0;
       held_count[c] = 0;
-      echo_due[c] = 0;
-      change_pending[c] = 0;
-      unacked_deliveries[c] = 0;
+      echo_requests[c] = 0;
+      change_count[c] = 0;
+      delivered_count[c] = 0;
+      hub_next[c] = 0;
+      echoes_sent[c] = 0;
+      acked_changes[c] = 0;
+      acked_deliveries[c] = 0;
       nack_valid[c] = 0;
       for (int s = 0; s < 64; s++) begin
         held_valid[c][s] = 0;
       end
     end
     repeat_class = 0;
+    finished = 0;
     in_cell = 0;
     word_count = 0;
     pending = 0;
+    nack_cells_ended = 0;
+    nack_cells_taken = 0;
     position = 40;
     last_byte_driven = 0;
     cells_started = 0;
@@ -106,41 +136,42 @@ module cdc_far_end #(
     reset_position = $urandom_range(16, 34);
     reset_hold = $urandom_range(2, 12);
 
-    // release the lane reset at a random point after power-up
+    // the lane reset is released at a random point after power-up
+    power_up_cycles = $urandom_range(4, 16);
     rx_rst_n = 1'b0;
-    repeat ($urandom_range(4, 16)) @(posedge rx_clk);
-    @(negedge rx_clk);
-    rx_rst_n = 1'b1;
+    settled = 1'b0;
   end
 
   // transmit lane: far-end receiver
 
   function automatic void deliver(int class_id, payload_t payload);
-    if (hub_expected[LANE][class_id].size() == 0) begin
+    int next;
+    int found;
+    next = hub_next[class_id];
+    if (next >= hub_log[LANE][class_id].size()) begin
       report_error($sformatf("lane %0d class %0d: delivered a cell that the hub never sent or that was delivered before (tag %h)",
-                      LANE, class_id, payload[47:0]));
+                             LANE, class_id, payload[47:0]));
       return;
     end
-    if (hub_expected[LANE][class_id][0] != payload) begin
-      int found;
+    if (hub_log[LANE][class_id][next] != payload) begin
       found = -1;
-      foreach (hub_expected[LANE][class_id][i]) begin
-        if (found < 0 && hub_expected[LANE][class_id][i] == payload) begin
+      for (int i = next; i < hub_log[LANE][class_id].size() && found < 0; i++) begin
+        if (hub_log[LANE][class_id][i] == payload) begin
           found = i;
         end
       end
       if (found < 0) begin
         report_error($sformatf("lane %0d class %0d: delivered cell (tag %h) is a duplicate or was never sent; expected tag %h",
-                        LANE, class_id, payload[47:0], hub_expected[LANE][class_id][0][47:0]));
+                               LANE, class_id, payload[47:0], hub_log[LANE][class_id][next][47:0]));
         return;
       end
       report_error($sformatf("lane %0d class %0d: %0d cells lost or out of order before tag %h",
-                      LANE, class_id, found, payload[47:0]));
-      repeat (found) void'(hub_expected[LANE][class_id].pop_front());
+                             LANE, class_id, found - next, payload[47:0]));
+      next = found;
     end
-    void'(hub_expected[LANE][class_id].pop_front());
+    hub_next[class_id] = next + 1;
     hub_cells_delivered[LANE]++;
-    unacked_deliveries[class_id]++;
+    delivered_count[class_id]++;
   endfunction
 
   function automatic void advance(int class_id);
@@ -153,10 +184,10 @@ module cdc_far_end #(
   endfunction
 
   function automatic void note_change(int class_id);
-    if (!change_pending[class_id]) begin
-      change_pending[class_id] = 1;
+    if (change_count[class_id] == acked_changes[class_id]) begin
       change_time[class_id] = $realtime;
     end
+    change_count[class_id]++;
   endfunction
 
   function automatic void cell_received();
@@ -221,7 +252,7 @@ module cdc_far_end #(
         held_valid[class_id][s] = 0;
       end
       held_count[class_id] = 0;
-      echo_due[class_id] = 1;
+      echo_requests[class_id]++;
       restarted[class_id] = 1;
       return;
     end
@@ -273,6 +304,14 @@ module cdc_far_end #(
   // to the core_clk edge that launches the resent header
   function automatic void track_latency(logic [35:0] word, real launch);
     real cycles;
+    if (nack_cells_taken != nack_cells_ended) begin
+      nack_cells_taken = nack_cells_ended;
+      pending = 1;
+      pending_busy = 0;
+      pending_time = nack_end_time;
+      pending_class = nack_end_class;
+      pending_seq = nack_end_seq;
+    end
     if (!pending || launch <= pending_time) begin
       return;
     end
@@ -282,9 +321,9 @@ module cdc_far_end #(
       bit match;
       match = word[10] && int'(word[3:0]) == pending_class && int'(word[9:4]) == pending_seq;
       if (match && !pending_busy) begin
-        latency_free_samples++;
-        if (cycles > latency_free_max) begin
-          latency_free_max = cycles;
+        latency_free_samples[LANE]++;
+        if (cycles > latency_free_max[LANE]) begin
+          latency_free_max[LANE] = cycles;
         end
         if (cycles > LATENCY_LIMIT) begin
           report_error($sformatf("lane %0d: resend of class %0d seq %0d took %0.2f core cycles with the lane free",
@@ -292,9 +331,9 @@ module cdc_far_end #(
         end
         pending = 0;
       end else if (match) begin
-        latency_busy_samples++;
-        if (cycles > latency_busy_max) begin
-          latency_busy_max = cycles;
+        latency_busy_samples[LANE]++;
+        if (cycles > latency_busy_max[LANE]) begin
+          latency_busy_max[LANE] = cycles;
         end
         pending = 0;
       end else begin
@@ -304,9 +343,9 @@ module cdc_far_end #(
     end else if (word[32]) begin
       pending_busy = 1;
     end else if (!pending_busy && cycles > LATENCY_LIMIT + 0.001) begin
-      latency_free_samples++;
-      if (cycles > latency_free_max) begin
-        latency_free_max = cycles;
+      latency_free_samples[LANE]++;
+      if (cycles > latency_free_max[LANE]) begin
+        latency_free_max[LANE] = cycles;
       end
       report_error($sformatf("lane %0d: no resend of class %0d seq %0d within %0d core cycles with the lane free",
                       LANE, pending_class, pending_seq, LATENCY_LIMIT));
@@ -368,6 +407,23 @@ module cdc_far_end #(
     end
 
     idle_words = word[32] ? 0 : idle_words + 1;
+
+    settled = 1'b1;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (hub_next[c] != hub_log[LANE][c].size()) begin
+        settled = 1'b0;
+      end
+    end
+
+    if (finish && !finished) begin
+      finished = 1;
+      for (int c = 0; c < CLASSES; c++) begin
+        if (hub_next[c] != hub_log[LANE][c].size()) begin
+          report_error($sformatf("lane %0d class %0d: %0d hub cells never delivered at the far end (first tag %h)",
+                                 LANE, c, hub_log[LANE][c].size() - hub_next[c], hub_log[LANE][c][hub_next[c]][47:0]));
+        end
+      end
+    end
   end
 
   // receive lane: far-end sender
@@ -386,14 +442,14 @@ module cdc_far_end #(
     echo = 0;
 
     for (int c = 0; c < CLASSES && ack_a == 15; c++) begin
-      if (echo_due[c]) begin
+      if (echo_requests[c] != echoes_sent[c]) begin
         ack_a = c;
         echo = 1;
       end
     end
     if (ack_a == 15) begin
       for (int c = 0; c < CLASSES; c++) begin
-        if (change_pending[c] && (ack_a == 15 || change_time[c] < change_time[ack_a])) begin
+        if (change_count[c] != acked_changes[c] && (ack_a == 15 || change_time[c] < change_time[ack_a])) begin
           ack_a = c;
         end
       end
@@ -414,8 +470,8 @@ module cdc_far_end #(
 
     most = 0;
     for (int c = 0; c < CLASSES; c++) begin
-      if (c != ack_a && unacked_deliveries[c] > most) begin
-        most = unacked_deliveries[c];
+      if (c != ack_a && delivered_count[c] - acked_deliveries[c] > most) begin
+        most = delivered_count[c] - acked_deliveries[c];
         ack_b = c;
       end
     end
@@ -437,14 +493,16 @@ module cdc_far_end #(
     if (ack_a != 15) begin
       header[9:4] = 6'((expected[ack_a] - 1) & 63);
       header[30] = echo;
-      echo_due[ack_a] = 0;
-      change_pending[ack_a] = 0;
-      unacked_deliveries[ack_a] = 0;
+      if (echo) begin
+        echoes_sent[ack_a] = echo_requests[ack_a];
+      end
+      acked_changes[ack_a] = change_count[ack_a];
+      acked_deliveries[ack_a] = delivered_count[ack_a];
     end
     if (ack_b != 15) begin
       header[19:14] = 6'((expected[ack_b] - 1) & 63);
-      change_pending[ack_b] = 0;
-      unacked_deliveries[ack_b] = 0;
+      acked_changes[ack_b] = change_count[ack_b];
+      acked_deliveries[ack_b] = delivered_count[ack_b];
     end
     if (nack != 15) begin
       header[29:24] = 6'(expected[nack]);
@@ -498,7 +556,8 @@ module cdc_far_end #(
     if (cell_payload) begin
       entry.payload = payload;
       entry.optional = cell_optional;
-      up_expected[LANE].push_back(entry);
+      entry.cut = 0;
+      up_log[LANE].push_back(entry);
       up_cells_sent[LANE]++;
     end
     cells_started++;
@@ -506,6 +565,11 @@ module cdc_far_end #(
 
   always @(negedge rx_clk) begin
     last_byte_driven = 0;
+
+    if (power_up_cycles != 0) begin
+      power_up_cycles--;
+      rx_rst_n = power_up_cycles == 0;
+    end
 
     if (position == 40) begin
       // the one idle symbol between cells
@@ -526,7 +590,7 @@ module cdc_far_end #(
         lane_resets_done[LANE]++;
         reset_count = reset_hold;
         if (cell_payload) begin
-          void'(up_expected[LANE].pop_back());
+          up_log[LANE][up_log[LANE].size() - 1].cut = 1;
           up_cells_sent[LANE]--;
         end
         cell_has_nack = 0;
@@ -540,7 +604,7 @@ module cdc_far_end #(
       end
     end
 
-    if (!rx_rst_n && lane_resets != 0) begin
+    if (!rx_rst_n && lane_resets != 0 && power_up_cycles == 0) begin
       if (reset_count == 0) begin
         rx_rst_n = 1'b1;
         optional_until = $realtime + 32.0 * CORE_PERIOD;
@@ -552,11 +616,10 @@ module cdc_far_end #(
 
   always @(posedge rx_clk) begin
     if (last_byte_driven && cell_has_nack && !cell_optional) begin
-      pending = 1;
-      pending_busy = 0;
-      pending_time = $realtime;
-      pending_class = cell_nack_class;
-      pending_seq = cell_nack_seq;
+      nack_end_time = $realtime;
+      nack_end_class = cell_nack_class;
+      nack_end_seq = cell_nack_seq;
+      nack_cells_ended++;
     end
   end
 

@@ -12,11 +12,13 @@ package cdc_score_pkg;
   typedef struct {
     payload_t payload;
     bit       optional;
+    bit       cut;
   } up_entry_t;
 
-  // expected traffic, in order
-  payload_t  hub_expected[LANES][CLASS_SLOTS][$];
-  up_entry_t up_expected[LANES][$];
+  // traffic offered, in order: hub cells written by the hub driver, received
+  // cells by each far end; readers keep their own positions
+  payload_t  hub_log[LANES][CLASS_SLOTS][$];
+  up_entry_t up_log[LANES][$];
 
   int unsigned errors;
   real core_rise;
@@ -33,10 +35,10 @@ package cdc_score_pkg;
   int unsigned far_drops[LANES];
   int unsigned up_optional_skipped[LANES];
   int unsigned lane_resets_done[LANES];
-  int unsigned latency_free_samples;
-  int unsigned latency_busy_samples;
-  real latency_free_max;
-  real latency_busy_max;
+  int unsigned latency_free_samples[LANES];
+  int unsigned latency_busy_samples[LANES];
+  real latency_free_max[LANES];
+  real latency_busy_max[LANES];
 
   function automatic void report_error(string message);
     errors++;

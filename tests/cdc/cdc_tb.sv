@@ -191,6 +191,8 @@ module cdc_tb;
   // far ends
   bit sending;
   bit payload_enable;
+  bit finish;
+  logic [3:0] far_settled;
   logic [9:0] far_rx_data[4];
   logic [3:0] far_rx_rst_n;
 
@@ -203,6 +205,8 @@ module cdc_tb;
       .tx_data        (tx_data[lane]),
       .sending        (sending),
       .payload_enable (payload_enable),
+      .finish         (finish),
+      .settled        (far_settled[lane]),
       .rx_data        (far_rx_data[lane]),
       .rx_rst_n       (far_rx_rst_n[lane])
     );
@@ -246,7 +250,7 @@ module cdc_tb;
       end else begin
         beat1_taken = 1;
         if (cell_accepted) begin
-          hub_expected[hub_in_port][hub_in_class].push_back(hub_cell);
+          hub_log[hub_in_port][hub_in_class].push_back(hub_cell);
           hub_cells_taken++;
         end else begin
           hub_cells_dropped[hub_in_port]++;
@@ -340,33 +344,58 @@ module cdc_tb;
     end
   end
 
+  // position in each lane's log of received cells
+  int up_next[4];
+
   function automatic void up_cell_done(int lane, logic [255:0] payload);
+    int next;
+    int found;
     up_cells_seen[lane]++;
-    while (up_expected[lane].size() != 0 && up_expected[lane][0].optional && up_expected[lane][0].payload != payload) begin
-      void'(up_expected[lane].pop_front());
-      up_optional_skipped[lane]++;
+    next = up_next[lane];
+
+    // cells near a lane reset may be missing
+    while (next < up_log[lane].size() && (up_log[lane][next].optional || up_log[lane][next].cut)
+           && up_log[lane][next].payload != payload) begin
+      if (!up_log[lane][next].cut) begin
+        up_optional_skipped[lane]++;
+      end
+      next++;
     end
-    if (up_expected[lane].size() == 0) begin
-      report_error($sformatf("lane %0d: upstream cell (tag %h) not expected, lost order or duplicated", lane, payload[47:0]));
+
+    if (next >= up_log[lane].size()) begin
+      report_error($sformatf("lane %0d: upstream cell (tag %h) not expected, out of order or duplicated", lane, payload[47:0]));
       return;
     end
-    if (up_expected[lane][0].payload != payload) begin
-      int found;
+    if (up_log[lane][next].payload != payload) begin
       found = -1;
-      foreach (up_expected[lane][i]) begin
-        if (found < 0 && up_expected[lane][i].payload == payload) begin
+      for (int i = next; i < up_log[lane].size() && found < 0; i++) begin
+        if (up_log[lane][i].payload == payload) begin
           found = i;
         end
       end
       if (found < 0) begin
         report_error($sformatf("lane %0d: upstream cell (tag %h) not expected; next expected tag %h",
-                        lane, payload[47:0], up_expected[lane][0].payload[47:0]));
+                               lane, payload[47:0], up_log[lane][next].payload[47:0]));
         return;
       end
-      report_error($sformatf("lane %0d: %0d upstream cells lost before tag %h", lane, found, payload[47:0]));
-      repeat (found) void'(up_expected[lane].pop_front());
+      report_error($sformatf("lane %0d: %0d upstream cells lost before tag %h", lane, found - next, payload[47:0]));
+      next = found;
     end
-    void'(up_expected[lane].pop_front());
+    if (up_log[lane][next].cut) begin
+      report_error($sformatf("lane %0d: cell cut by a lane reset sent upstream (tag %h)", lane, payload[47:0]));
+    end
+    up_next[lane] = next + 1;
+  endfunction
+
+  function automatic int up_missing(int lane);
+    int missing;
+    missing = 0;
+    for (int i = up_next[lane]; i < up_log[lane].size(); i++) begin
+      if (!up_log[lane][i].optional && !up_log[lane][i].cut) begin
+        missing++;
+      end
+    end
+    return missing;
   endfunction
 
   // axi4-lite master
@@ -434,16 +463,12 @@ module cdc_tb;
   end
 
   function automatic bit traffic_settled();
+    if (far_settled != 4'b1111) begin
+      return 0;
+    end
     for (int lane = 0; lane < 4; lane++) begin
-      for (int c = 0; c < CLASS_SLOTS; c++) begin
-        if (hub_expected[lane][c].size() != 0) begin
-          return 0;
-        end
-      end
-      foreach (up_expected[lane][i]) begin
-        if (!up_expected[lane][i].optional) begin
-          return 0;
-        end
+      if (up_missing(lane) != 0) begin
+        return 0;
       end
     end
     return 1;
@@ -451,8 +476,10 @@ module cdc_tb;
 
   initial begin
     int unsigned drain_start;
-    int unsigned hub_pending;
-    int unsigned up_pending;
+    int unsigned free_samples;
+    int unsigned busy_samples;
+    real free_max;
+    real busy_max;
     int unsigned total_delivered;
     int unsigned total_up;
     int unsigned total_nacks;
@@ -465,6 +492,10 @@ module cdc_tb;
 
     core_rst_n = 1'b0;
     axil_rst_n = 1'b0;
+    finish = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      up_next[lane] = 0;
+    end
     sending = 0;
     payload_enable = 0;
     cycle = 0;
@@ -504,30 +535,18 @@ module cdc_tb;
     end
     repeat (400) @(posedge core_clk);
 
-    hub_pending = 0;
-    up_pending = 0;
+    // undelivered hub cells are reported by the far ends
+    finish = 1;
+    repeat (4) @(posedge core_clk);
     for (int lane = 0; lane < 4; lane++) begin
-      int lane_up_pending;
-      lane_up_pending = 0;
-      for (int c = 0; c < CLASS_SLOTS; c++) begin
-        if (hub_expected[lane][c].size() != 0) begin
-          report_error($sformatf("lane %0d class %0d: %0d hub cells never delivered at the far end (first tag %h)",
-                          lane, c, hub_expected[lane][c].size(), hub_expected[lane][c][0][47:0]));
-          hub_pending += hub_expected[lane][c].size();
-        end
+      if (up_missing(lane) != 0) begin
+        report_error($sformatf("lane %0d: %0d received cells never sent upstream", lane, up_missing(lane)));
       end
-      foreach (up_expected[lane][i]) begin
-        if (!up_expected[lane][i].optional) begin
-          lane_up_pending++;
-        end else begin
+      for (int i = up_next[lane]; i < up_log[lane].size(); i++) begin
+        if (up_log[lane][i].optional && !up_log[lane][i].cut) begin
           up_optional_skipped[lane]++;
         end
       end
-      if (lane_up_pending != 0) begin
-        report_error($sformatf("lane %0d: %0d received cells never sent upstream (first tag %h)",
-                               lane, lane_up_pending, up_expected[lane][0].payload[47:0]));
-      end
-      up_pending += lane_up_pending;
     end
 
     // counters
@@ -560,21 +579,33 @@ module cdc_tb;
     total_nacks = 0;
     total_resends = 0;
     total_drops = 0;
+    free_samples = 0;
+    busy_samples = 0;
+    free_max = 0.0;
+    busy_max = 0.0;
     for (int lane = 0; lane < 4; lane++) begin
       total_delivered += hub_cells_delivered[lane];
       total_up += up_cells_seen[lane];
       total_nacks += nacks_sent[lane];
       total_resends += resends_seen[lane];
       total_drops += far_drops[lane];
+      free_samples += latency_free_samples[lane];
+      busy_samples += latency_busy_samples[lane];
+      if (latency_free_max[lane] > free_max) begin
+        free_max = latency_free_max[lane];
+      end
+      if (latency_busy_max[lane] > busy_max) begin
+        busy_max = latency_busy_max[lane];
+      end
       $display("CDC LANE %0d: hub cells delivered %0d, upstream cells %0d of %0d sent (%0d near one of %0d lane resets not seen), NACKs %0d, resends %0d, far-end drops %0d, CRC_ERRORS %0d, NACKS %0d, synchronizer inputs rx to core %0d, core to rx %0d",
                lane, hub_cells_delivered[lane], up_cells_seen[lane], up_cells_sent[lane], up_optional_skipped[lane], lane_resets_done[lane],
                nacks_sent[lane], resends_seen[lane], far_drops[lane], counters[lane][3], counters[lane][4],
                cdc_inject_pkg::crossings[lane + 1][0], cdc_inject_pkg::crossings[0][lane + 1]);
     end
 
-    if (total_resends == 0 || latency_free_samples < min_latency_samples) begin
+    if (total_resends == 0 || free_samples < min_latency_samples) begin
       report_error($sformatf("too few resends to measure latency (%0d resends, %0d lane-free samples, %0d needed)",
-                      total_resends, latency_free_samples, min_latency_samples));
+                             total_resends, free_samples, min_latency_samples));
     end
     for (int lane = 0; lane < 4; lane++) begin
       if (lane_reset && lane_resets_done[lane] == 0) begin
@@ -604,7 +635,7 @@ module cdc_tb;
     $display("CDC %s run=%s rx_period=%0.3fns inject=%s hub_cells=%0d/%0d upstream_cells=%0d nacks=%0d resends=%0d retransmit_latency_max=%0.2f cycles (limit %0d, %0d lane-free samples; busy lane max %0.2f over %0d) delayed_transitions=%0d late_samples=%0d errors=%0d",
              passed ? "PASS" : "FAIL", run_name, rx_period_ps / 1000.0, inject_text,
              total_delivered, hub_cells_taken, total_up, total_nacks, total_resends,
-             latency_free_max, LATENCY_LIMIT, latency_free_samples, latency_busy_max, latency_busy_samples,
+             free_max, LATENCY_LIMIT, free_samples, busy_max, busy_samples,
              cdc_inject_pkg::delayed_transitions, cdc_inject_pkg::late_samples, errors);
     $finish;
   end

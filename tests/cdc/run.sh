@@ -83,7 +83,9 @@ for run in "${runs[@]}"; do
   status=$(cat "$work/$name.status" 2>/dev/null || echo missing)
   result=$(grep -E '^CDC (PASS|FAIL) ' "$log" | tail -n 1)
   grep -E '^CDC (ERROR|NOTE)' "$log" | head -n 12
-  if [ "$status" = 0 ] && [ "$(grep -c -E '^CDC (PASS|FAIL) ' "$log")" = 1 ] && [[ "$result" == "CDC PASS "* ]]; then
+  # an error line fails the run even if the error count missed it
+  if [ "$status" = 0 ] && [ "$(grep -c -E '^CDC (PASS|FAIL) ' "$log")" = 1 ] && [[ "$result" == "CDC PASS "* ]] \
+      && ! grep -q '^CDC ERROR' "$log"; then
     echo "$result"
     passed=$((passed + 1))
   elif [[ "$result" == "CDC FAIL "* ]] && [ "$status" = 0 ]; then
