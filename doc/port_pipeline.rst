@@ -212,7 +212,7 @@ The first beat of a cell is allocated a slot for the allocated sequence
 ``f`` of its class. When ``f[1:0]`` is 0 the class takes the free-chunk
 candidate and pushes it onto its ring, and otherwise ``f`` falls in the last
 chunk of the ring. A class takes a cell only while ``f - base`` is below 36
-and it holds fewer than four cells. Every class's slot and verdict for its
+and it holds fewer than five cells. Every class's slot and verdict for its
 next allocation are formed in parallel from registers, and the limits are
 checked against per-class flags registered a cycle earlier. Those flags
 never admit a cell wrongly, because ``base`` only grows, a start only
@@ -222,16 +222,20 @@ before the class's next allocation or any lookup of the cell. The count of
 free chunks takes released chunks a cycle late, which only delays
 ``cell_want``. The free-chunk candidate is the lowest chunk not in use,
 registered, and it is not offered for three cycles after an allocation so
-that a stale result is never taken twice. The cell's pool count grows when
-its second row has been written, and only then can it be started. A cell
+that a stale result is never taken twice. The cell's pool count grows at
+the eighth edge after the cycle of its first beat in the pin register, the
+latest its second write can take behind reads, or later if that write is
+later still; only then can it be started. The fixed delay makes cells that
+arrive 10 cycles apart ready 10 cycles apart, so a lane that runs from
+arriving cells keeps its rate. A cell
 that arrives when no slot can be given, with a class of ``C`` or more, or
-for a pool that already holds four cells with the one in the intake, is
+for a pool that already holds five cells with the one in the intake, is
 dropped. With the ``cell_want`` rule below this does not happen.
 
 ``cell_want[c]`` is registered and is 1 when all of these hold:
 
 * the pool of class ``c``, plus a cell of class ``c`` in the intake or in the
-  pin register, holds at most two cells, or none while the class is in
+  pin register, holds at most three cells, or none while the class is in
   restart;
 * the next cell of the class would fall inside its window (``f - base`` below
   32, counting a first beat in the pin register);
@@ -240,10 +244,11 @@ dropped. With the ``cell_want`` rule below this does not happen.
   chunks.
 
 A cell that the top starts on a want bit it sees late therefore still finds
-room. Three cells are enough for one class to start every 10 cycles: from the
+room. Four cells are enough for one class to start every 10 cycles: from the
 start that lowers a pool to its replacement being ready takes at most about
-26 cycles (want register, the top's register and its 10-cycle pick, 7 cycles
-to the pins, the two writes and the pool count). Small pools also keep a
+31 cycles (want register, the top's register and its 10-cycle pick, 7 cycles
+to the pins, the 8 cycles to readiness below, and the ready flag), with up to
+two more when the top sees the want bit late. Small pools also keep a
 class's want low while it has cells ready, so that the top moves on to the
 other classes, and no waiting cell sits behind a closed window or a restart.
 

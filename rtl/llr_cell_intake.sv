@@ -36,8 +36,8 @@ module llr_cell_intake
   // top may have started on a stale want bit; within its window it may run
   // ahead of base by at most ALLOCATE_LIMIT
   localparam int COUNT_BITS = 3;
-  localparam logic [COUNT_BITS:0] POOL_WANT = (COUNT_BITS+1)'(3);
-  localparam logic [COUNT_BITS:0] POOL_LIMIT = (COUNT_BITS+1)'(4);
+  localparam logic [COUNT_BITS:0] POOL_WANT = (COUNT_BITS+1)'(4);
+  localparam logic [COUNT_BITS:0] POOL_LIMIT = (COUNT_BITS+1)'(5);
   localparam logic [SEQ_BITS-1:0] ALLOCATE_LIMIT = SEQ_BITS'(WINDOW + 4);
 
   // all classes together keep fewer than TOTAL_WANT cells waiting, so that
@@ -129,6 +129,34 @@ module llr_cell_intake
   assign hold_load     = beat_taken && (!hold_valid || hold_written);
   assign cell_done     = hold_written && hold_second;
 
+  // a cell joins its pool a fixed eight cycles after its first beat, the
+  // latest its second write can take behind reads, so that cells arriving ten
+  // cycles apart become ready ten cycles apart and the lane keeps its rate
+  logic [2:0] ready_countdown;
+  logic       second_written;
+  logic       cell_ready;
+
+  assign cell_ready = cell_active && (second_written || cell_done) && ready_countdown == 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_countdown <= '0;
+      second_written  <= 1'b0;
+    end else begin
+      if (allocate) begin
+        ready_countdown <= 3'd6;
+        second_written  <= 1'b0;
+      end else begin
+        if (ready_countdown != 3'd0) begin
+          ready_countdown <= ready_countdown - 3'd1;
+        end
+        if (cell_done) begin
+          second_written <= 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_pending  <= 1'b0;
@@ -166,7 +194,7 @@ module llr_cell_intake
         cell_active      <= allocate;
         cell_slot        <= class_slot;
         cell_class_index <= pin_class_index;
-      end else if (cell_done) begin
+      end else if (cell_ready) begin
         cell_active <= 1'b0;
       end
     end
@@ -185,7 +213,7 @@ module llr_cell_intake
       end
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
         pool_count[class_index] <= pool_count[class_index]
-                                   + COUNT_BITS'(cell_done && cell_class_index == CLASS_INDEX_BITS'(class_index))
+                                   + COUNT_BITS'(cell_ready && cell_class_index == CLASS_INDEX_BITS'(class_index))
                                    - COUNT_BITS'(start_new && start_class == CLASS_INDEX_BITS'(class_index));
       end
     end
