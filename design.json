@@ -1,0 +1,158 @@
+{
+  "top": "marinduque_llr",
+  "files": [
+    "rtl/llr_pkg.sv",
+    "rtl/llr_crc_pkg.sv",
+    "rtl/llr_axil_slave.sv",
+    "rtl/llr_cell_distributor.sv",
+    "rtl/llr_cell_intake.sv",
+    "rtl/llr_cfg_bridge.sv",
+    "rtl/llr_clock_forward.sv",
+    "rtl/llr_clock_gate.sv",
+    "rtl/llr_clock_mux.sv",
+    "rtl/llr_clock_reset.sv",
+    "rtl/llr_counters.sv",
+    "rtl/llr_hub_ingress.sv",
+    "rtl/llr_ingress_buffer.sv",
+    "rtl/llr_port.sv",
+    "rtl/llr_port_regs.sv",
+    "rtl/llr_queue_manager.sv",
+    "rtl/llr_regfile.sv",
+    "rtl/llr_replay_buffer.sv",
+    "rtl/llr_resend_prefetch.sv",
+    "rtl/llr_resend_queue.sv",
+    "rtl/llr_reset_sync.sv",
+    "rtl/llr_rx.sv",
+    "rtl/llr_rx_capture.sv",
+    "rtl/llr_rx_fifo.sv",
+    "rtl/llr_rx_framer.sv",
+    "rtl/llr_scheduler.sv",
+    "rtl/llr_slot_table.sv",
+    "rtl/llr_sram_1p.sv",
+    "rtl/llr_sram_2p.sv",
+    "rtl/llr_sync.sv",
+    "rtl/llr_test_control.sv",
+    "rtl/llr_tracker.sv",
+    "rtl/llr_tx_formatter.sv",
+    "rtl/llr_upstream_arbiter.sv",
+    "rtl/llr_upstream_buffer.sv",
+    "rtl/marinduque_llr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "rx_clk_0",
+      "period_ns": 6.664,
+      "target_ns": 6.664
+    },
+    {
+      "port": "rx_clk_1",
+      "period_ns": 6.664,
+      "target_ns": 6.664
+    },
+    {
+      "port": "rx_clk_2",
+      "period_ns": 6.664,
+      "target_ns": 6.664
+    },
+    {
+      "port": "rx_clk_3",
+      "period_ns": 6.664,
+      "target_ns": 6.664
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_3",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "marinduque_llr_tb",
+    "files": [
+      "tb/llr_tb_pkg.sv",
+      "tb/llr_far_end.sv",
+      "tb/llr_hub_driver.sv",
+      "tb/llr_up_monitor.sv",
+      "tb/llr_axil_master.sv",
+      "tb/marinduque_llr_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=nack_phase",
+      "+test=video",
+      "+test=errors",
+      "+test=stall",
+      "+test=resets",
+      "+test=registers",
+      "+test=expiry",
+      "+test=ack_b"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/llr_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/marinduque_llr.func.sdc",
+      "constraints/marinduque_llr.shift.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,580 @@
+// run selection by +test=NAME
+
+task automatic configure_clocks();
+  if (test_name == "nack_phase") begin
+    rx_period[1] = 6.668;
+    rx_period[2] = 7.519;
+  end
+  if (test_name == "errors") rx_period[3] = 6.668;
+  if (test_name == "registers")
+    for (int p = 0; p < PORTS; p++) fe_rx_on[p] = 0;
+endtask
+
+task automatic run_test();
+  case (test_name)
+    "workload": test_workload();
+    "nack_phase": test_nack_phase();
+    "video": test_video();
+    "errors": test_errors();
+    "stall": test_stall();
+    "resets": test_resets();
+    "registers": test_registers();
+    "expiry": test_expiry();
+    "ack_b": test_ack_b();
+    default: fail($sformatf("unknown test %s", test_name));
+  endcase
+endtask
+
+// sustained full load on every port and class, video on three lanes,
+// acknowledgments at the longest round trip
+task automatic test_workload();
+  logic [63:0] maps [4] = '{64'h00FF_00FF_00FF_00FF, 64'hFFFF_0000_F0F0_0F0F, 64'h0, 64'h8888_8888_8888_8888};
+  for (int p = 0; p < PORTS; p++) begin
+    set_video_classes(p, 'b11);
+    set_map(p, maps[p]);
+    slot_check_on[p] = 1;
+    fe_delay[p] = 110;
+    fe_loss_permille[p] = 4;
+    fe_crc_permille[p] = 4;
+    fe_up_permille[p] = 500;
+    hub_backlog[p] = 16;
+  end
+  all_classes_weight(2);
+  for (int p = 0; p < PORTS; p++) hub_weight[p][1] = 1;
+  check_lane_rate = 1;
+  hub_on = 1;
+  wait_cycles(14000);
+  drain(8000);
+  check_counters();
+  latency_probe(CLASSES - 1);
+endtask
+
+// NACKs on idle lanes at every phase of rx_clk against core_clk, with all,
+// alternate, no and half video slots and no video cell ready
+task automatic test_nack_phase();
+  logic [63:0] maps [4] = '{'1, 64'hAAAA_AAAA_AAAA_AAAA, 64'h0, 64'hFFFF_0000_FFFF_0000};
+  int episodes = 36;
+  for (int p = 0; p < PORTS; p++) begin
+    set_timeout(p, 5000);
+    set_map(p, maps[p]);
+    slot_check_on[p] = 1;
+    fe_up_permille[p] = 200;
+  end
+  for (int k = 0; k < episodes; k++) begin
+    int cls = 1 + k % (CLASSES - 1);
+    for (int p = 0; p < PORTS; p++) begin
+      fe_delay[p] = $urandom % 40;
+      fe_lose_new[p][cls] = 1;
+      hub.send(p, cls);
+      hub.send(p, cls);
+    end
+    drain(3000, 0);
+    wait_cycles($urandom % 37);
+  end
+  check_counters();
+  if (latency_discarded != 0) fail($sformatf("%0d NACKs on idle lanes were not answered by their resend first", latency_discarded));
+  if (latency_samples < episodes * PORTS)
+    fail($sformatf("only %0d of %0d NACKs gave a latency sample", latency_samples, episodes * PORTS));
+  for (int b = 0; b < 8; b++)
+    if (phase_bins[b] == 0) fail($sformatf("no NACK ended in phase eighth %0d of the core period", b));
+endtask
+
+// one class at 90 % of lane 0, a sparse video stream on a dense map on
+// lane 1, and video map rewrites in mid-traffic on lanes 2 and 3
+task automatic test_video();
+  logic [31:0] value;
+  logic [63:0] first_map = 64'h0000_0000_0000_FFFF;
+  logic [63:0] second_map = 64'hFF00_0000_00FF_0F0F;
+  logic [63:0] third_map = 64'h0000_FFFF_0000_0000;
+  int locked;
+
+  fe_delay[0] = 110;
+  hub_weight[0][2] = 9;
+  hub_weight[0][3] = 1;
+  set_video_classes(0, 0);
+  hub_backlog[0] = 16;
+
+  set_video_classes(1, 'h80);
+  set_map(1, 64'hFFFF_FFFF_FFFF_FFC0);
+  hub_weight[1][7] = 1;
+  for (int c = 0; c < 3; c++) hub_weight[1][c] = 4;
+  hub_backlog[1] = 16;
+
+  for (int p = 2; p < 4; p++) begin
+    set_video_classes(p, 'h80);
+    set_map(p, first_map);
+    hub_weight[p][0] = 1;
+    hub_weight[p][7] = 1;
+    hub_backlog[p] = 24;
+    fe_delay[p] = 40;
+  end
+  for (int p = 0; p < PORTS; p++) slot_check_on[p] = 1;
+  check_lane_rate = 1;
+  hub_on = 1;
+
+  // lock onto the slot pointer of lanes 2 and 3
+  locked = 0;
+  for (int t = 0; t < 60 && !locked; t++) begin
+    wait_cycles(100);
+    locked = $countones(slot_candidates[2]) == 1 && $countones(slot_candidates[3]) == 1;
+  end
+  if (!locked) fail("slot pointer of lanes 2 and 3 not found from the video cells");
+
+  // a low word alone changes nothing for two frames
+  for (int p = 2; p < 4; p++) reg_write(port_reg(p, MAP_LO), second_map[31:0]);
+  wait_cycles(1400);
+  for (int p = 2; p < 4; p++) begin
+    expect_reg(port_reg(p, MAP_ACT_LO), first_map[31:0], '1, "MAP_ACT_LO after a low-word write");
+    expect_reg(port_reg(p, STATUS), 0, 32'h1_0000, "STATUS map commit pending after a low-word write");
+  end
+
+  // the high word commits at the next frame
+  for (int p = 2; p < 4; p++) begin
+    map_next[p] = second_map;
+    map_commit_lo[p] = cycle;
+    map_withdrawn[p] = 0;
+    map_change_pending[p] = 1;
+    reg_write(port_reg(p, MAP_HI), second_map[63:32], 4'hF, p - 2);
+    map_commit_hi[p] = axil.write_done_cycle + 8;
+  end
+  wait_cycles(1500);
+  for (int p = 2; p < 4; p++) begin
+    if (map_frames_new[p] == 0) fail($sformatf("lane %0d: the committed video map never took effect", p));
+    expect_reg(port_reg(p, MAP_ACT_LO), second_map[31:0], '1, "MAP_ACT_LO after the commit");
+    expect_reg(port_reg(p, MAP_ACT_HI), second_map[63:32], '1, "MAP_ACT_HI after the commit");
+  end
+
+  // a commit withdrawn by a low-word write early in a frame
+  for (int p = 2; p < 4; p++) begin
+    int slot;
+    int waited = 0;
+    do begin
+      @(posedge core_clk);
+      slot = -1;
+      for (int s = 0; s < 64; s++) if (slot_candidates[p][s]) slot = s;
+      waited++;
+    end while (!(slot >= 2 && slot <= 6 && $countones(slot_candidates[p]) == 1) && waited < 2000);
+    map_next[p] = {third_map[63:32], second_map[31:0]};
+    map_commit_lo[p] = cycle;
+    map_withdrawn[p] = 0;
+    map_change_pending[p] = 1;
+    reg_write(port_reg(p, MAP_HI), third_map[63:32]);
+    map_commit_hi[p] = axil.write_done_cycle + 8;
+    map_withdraw_lo[p] = cycle;
+    reg_write(port_reg(p, MAP_LO), second_map[31:0]);
+    map_withdraw_hi[p] = axil.write_done_cycle + 8;
+    map_withdrawn[p] = 1;
+    expect_reg(port_reg(p, STATUS), 0, 32'h1_0000, "STATUS map commit pending after a withdrawal");
+  end
+  wait_cycles(1500);
+  for (int p = 2; p < 4; p++) begin
+    expect_reg(port_reg(p, MAP_ACT_HI), second_map[63:32], '1, "MAP_ACT_HI after a withdrawn commit");
+    if (map_change_pending[p]) fail($sformatf("lane %0d: withdrawn map change still pending in the bench", p));
+  end
+
+  drain(8000);
+  check_counters();
+  for (int p = 1; p < 4; p++)
+    if (video_slot_hits[p] == 0) fail($sformatf("lane %0d: no video cell went into a video slot", p));
+  latency_probe(4);
+endtask
+
+// CRC errors, NACK-bearing cells among them, with expiry and stale
+// acknowledgments on lane 0; lost last cells on lane 1; a single lost cell
+// with a budget on lane 2; an ACK between a NACK and its resend on lane 3
+task automatic test_errors();
+  set_budget(0, 3, 20);
+  for (int c = 0; c < CLASSES; c++) hub_weight[0][c] = 1;
+  hub_weight[0][3] = 4;
+  fe_crc_permille[0] = 40;
+  fe_loss_permille[0] = 20;
+  fe_stale_acks[0] = 1;
+  hub_backlog[0] = 8;
+  for (int c = 0; c < CLASSES; c++) fe_corrupt_nack[0][c] = 2;
+
+  set_budget(2, 4, 100);
+  set_timeout(3, 350);
+  set_video_classes(3, 'h80);
+  set_map(3, '1);
+  fe_delay[3] = 100;
+  hub_on = 1;
+
+  fork
+    // lost last cell of a burst, recovered by the timeout
+    for (int k = 0; k < 4; k++) begin
+      int sent = first_count[1][2];
+      for (int i = 0; i < 4; i++) hub.send(1, 2);
+      while (!(first_count[1][2] == sent + 4)) @(posedge core_clk);
+      fe_lose_new[1][2] = 1;
+      hub.send(1, 2);
+      while (!(delivered_next[1][2] == sent + 5)) @(posedge core_clk);
+      wait_cycles(200);
+    end
+
+    // a single corrupted cell with no later cell, within its budget
+    for (int k = 0; k < 3; k++) begin
+      int sent = first_count[2][4];
+      fe_lose_new[2][4] = 1;
+      hub.send(2, 4);
+      while (!(delivered_next[2][4] == sent + 1)) @(posedge core_clk);
+      if (given_up_total[2] != 0) fail("lane 2: a lost single cell was given up instead of resent on timeout");
+      wait_cycles(100);
+    end
+
+    // the first NACK is corrupted, the timeout resend delivers the cell,
+    // the repeated NACK is held behind video cells until the ACK arrives
+    for (int k = 0; k < 3; k++) begin
+      int resent = resends[3];
+      int sent = first_count[3][1];
+      fe_lose_new[3][1] = 1;
+      fe_corrupt_nack[3][1] = 1;
+      hub.send(3, 1);
+      hub.send(3, 1);
+      while (!(resends[3] > resent)) @(posedge core_clk);
+      for (int i = 0; i < 20; i++) hub.send(3, 7);
+      while (!(delivered_next[3][1] == sent + 2)) @(posedge core_clk);
+      wait_cycles(600);
+    end
+  join
+  hub_on = 0;
+  wait_cycles(2000);
+  drain(10000);
+  nacks_exact = 0;
+  check_counters();
+  if (ack_before_resend == 0) fail("no acknowledgment arrived between a NACK and its resend");
+  if (given_up_total[0] == 0) fail("lane 0: no cell expired");
+  latency_probe(5);
+endtask
+
+// lane 0 stops acknowledging while lanes 1 to 3 run at full rate
+task automatic test_stall();
+  all_classes_weight(1);
+  for (int p = 0; p < PORTS; p++) begin
+    set_video_classes(p, 0);
+    fe_delay[p] = 60;
+  end
+  hub_backlog[0] = 40;
+  check_lane_rate = 1;
+  hub_on = 1;
+  wait_cycles(1500);
+  fe_stop_acks[0] = 1;
+  for (int p = 0; p < PORTS; p++) port_ready_fell[p] = 0;
+  wait_cycles(6000);
+  if (!port_ready_fell[0]) fail("hub_in_port_ready[0] never fell with lane 0 unacknowledged");
+  for (int p = 1; p < PORTS; p++)
+    if (port_ready_fell[p]) fail($sformatf("hub_in_port_ready[%0d] fell while only lane 0 was stalled", p));
+  fe_stop_acks[0] = 0;
+  hub_backlog[0] = 12;
+  wait_cycles(2000);
+  drain(10000);
+  check_counters();
+  latency_probe(2);
+endtask
+
+// each reset alone in mid-traffic and mid-cell
+task automatic test_resets();
+  logic [31:0] value;
+  logic [31:0] scratch_old = 32'h1234_5678;
+  logic [31:0] scratch_new = 32'hCAFE_F00D;
+
+  reg_write(SCRATCH, scratch_old);
+  set_timeout(1, 900);
+  all_classes_weight(1);
+  for (int p = 0; p < PORTS; p++) begin
+    fe_up_permille[p] = 500;
+    fe_loss_permille[p] = 5;
+  end
+  hub_on = 1;
+  wait_cycles(2000);
+
+  // slave reset with a write in flight
+  crc_exact = 0;
+  acks_exact = 0;
+  nacks_exact = 0;
+  up_exact = 0;
+  fork
+    reg_write(SCRATCH, scratch_new, 4'hF, 1);
+    begin
+      @(posedge axil_clk);
+      @(negedge axil_clk);
+      axil_rst_n = 0;
+      repeat (5) @(posedge axil_clk);
+      @(negedge axil_clk);
+      axil_rst_n = 1;
+    end
+  join
+  reg_read(SCRATCH, value);
+  if (value !== scratch_old && value !== scratch_new)
+    fail($sformatf("SCRATCH reads %08h after a slave reset during its write", value));
+  expect_reg(port_reg(1, TIMEOUT), 900, 32'hFFFF, "TIMEOUT after a slave reset");
+  wait_cycles(1000);
+
+  // each receive lane reset in mid-cell, a cell starting in the first cycle after it
+  for (int n = 0; n < 4; n++) begin
+    while (!(fe_rx_pos[n] >= 15 && fe_rx_pos[n] <= 25)) @(posedge core_clk);
+    @(negedge rx_clk[n]);
+    rx_rst_n[n] = 0;
+    repeat (6) @(posedge rx_clk[n]);
+    fe_start_on_release[n] = 1;
+    @(negedge rx_clk[n]);
+    rx_rst_n[n] = 1;
+    wait_cycles(600);
+  end
+
+  // core reset in mid-cell, a hub cell and an access waiting at its end
+  while (!(fe_tx_words[0] >= 3 && fe_tx_words[0] <= 6)) @(posedge core_clk);
+  #(core_period / 4.0);
+  core_rst_n = 0;
+  core_reset_begin();
+  wait_cycles(30);
+  hub.send(2, 1);
+  fork
+    expect_reg(port_reg(0, TIMEOUT), 600, 32'hFFFF, "TIMEOUT right after a core reset");
+    begin
+      @(negedge core_clk);
+      core_rst_n = 1;
+      core_reset_end();
+    end
+  join
+  for (int p = 0; p < PORTS; p++) begin
+    video_classes[p] = 1;
+    for (int c = 0; c < CLASSES; c++) budget[p][c] = 0;
+  end
+  wait_cycles(4000);
+
+  drain(10000);
+  clear_counters();
+  crc_exact = 1;
+  acks_exact = 1;
+  nacks_exact = 1;
+  up_exact = 1;
+  for (int p = 0; p < PORTS; p++) begin
+    fe_up_permille[p] = 300;
+    fe_loss_permille[p] = 5;
+  end
+  hub_on = 1;
+  wait_cycles(2500);
+  drain(8000);
+  check_counters();
+  latency_probe(3);
+endtask
+
+// receive cells with a bad CRC, timed so that their count lands near an access
+task automatic crc_error_near(int port, int offset, output longint event_cycle);
+  fe_manual_corrupt[port] = 1;
+  fe_manual_cells[port] = 1;
+  while (!(fe_rx_pos[port] == 0)) @(posedge core_clk);
+  event_cycle = cycle + int'(40.0 * rx_period[port] / core_period) + offset;
+endtask
+
+task automatic counter_sweep(string what, int mode);
+  logic [31:0] value;
+  int previous;
+  int first;
+  int last;
+  previous = -1;
+  for (int offset = -24; offset <= 24; offset += 3) begin
+    longint event_cycle;
+    int expected_low;
+    reg_write(port_reg(1, CRC_ERRORS), 0);
+    crc_error_near(1, 0, event_cycle);
+    while (cycle < event_cycle + offset) @(posedge core_clk);
+    case (mode)
+      0: reg_write(port_reg(1, CRC_ERRORS), 0);
+      1: reg_write(COMMAND, 32'h2);
+      default: reg_read(port_reg(1, CRC_ERRORS), value);
+    endcase
+    wait_cycles(120);
+    if (mode < 2) reg_read(port_reg(1, CRC_ERRORS), value);
+    else begin
+      logic [31:0] settled_value;
+      reg_read(port_reg(1, CRC_ERRORS), settled_value);
+      if (settled_value != 1) fail($sformatf("%s: CRC_ERRORS is %0d after one error, read while counting", what, settled_value));
+    end
+    if (value > 1) fail($sformatf("%s at offset %0d: CRC_ERRORS reads %0d for one error", what, offset, value));
+    if (offset == -24) first = value;
+    last = value;
+    if (previous >= 0 && ((mode < 2 && value > previous) || (mode == 2 && value < previous)))
+      fail($sformatf("%s at offset %0d: count %0d after %0d at an earlier offset", what, offset, value, previous));
+    previous = value;
+  end
+  if (mode < 2 && (first != 1 || last != 0))
+    fail($sformatf("%s: an error well after the clear was lost or one well before it survived (%0d, %0d)", what, first, last));
+  if (mode == 2 && (first != 0 || last != 1))
+    fail($sformatf("%s: reads well before and after the error gave %0d and %0d", what, first, last));
+endtask
+
+// every register's reset value and access type, and counters meeting accesses
+task automatic test_registers();
+  logic [31:0] value;
+  int unmapped [] = '{'h00C, 'h034, 'h0FC, 'h11C, 'h160, 'h1A0, 'h1FC, 'h500, 'hFFC};
+
+  // reset values
+  expect_reg(ID, 32'h4C52_0100 | CLASSES, '1, "ID");
+  expect_reg(SCRATCH, 0, '1, "SCRATCH");
+  expect_reg(HUB_STATUS, 32'hF, 32'hF, "HUB_STATUS");
+  expect_reg(COMMAND, 0, '1, "COMMAND");
+  for (int n = 0; n < 4; n++) begin
+    expect_reg(HUB_DROPS + 4 * n, 0, '1, "HUB_DROPS");
+    expect_reg(UP_DROPS + 4 * n, 0, '1, "UP_DROPS");
+  end
+  for (int p = 0; p < PORTS; p++) begin
+    expect_reg(port_reg(p, MAP_LO), 0, '1, "MAP_LO");
+    expect_reg(port_reg(p, MAP_HI), 0, '1, "MAP_HI");
+    expect_reg(port_reg(p, MAP_ACT_LO), 0, '1, "MAP_ACT_LO");
+    expect_reg(port_reg(p, MAP_ACT_HI), 0, '1, "MAP_ACT_HI");
+    expect_reg(port_reg(p, VIDEO_CLASSES), 1, '1, "VIDEO_CLASSES");
+    expect_reg(port_reg(p, TIMEOUT), 600, 32'hFFFF, "TIMEOUT");
+    expect_reg(port_reg(p, STATUS), (1 << CLASSES) - 1, 32'h1_0000 | ((1 << CLASSES) - 1), "STATUS");
+    for (int c = 0; c < 9; c++) expect_reg(port_reg(p, BUDGET + 4 * c), 0, 32'hFF, "BUDGET");
+    for (int r = 'h80; r <= 'h9C; r += 4) expect_reg(port_reg(p, r), 0, '1, "counter");
+  end
+  foreach (unmapped[i]) expect_reg(unmapped[i], 0, '1, "unmapped address");
+
+  // read-write, strobes, read-only, write-only and unmapped writes
+  reg_write(SCRATCH, 32'hA5A5_5A5A);
+  expect_reg(SCRATCH, 32'hA5A5_5A5A, '1, "SCRATCH");
+  reg_write(SCRATCH, 32'h1122_3344, 4'b0101);
+  expect_reg(SCRATCH, 32'hA522_5A44, '1, "SCRATCH after a strobed write");
+  reg_write(SCRATCH + 2, 32'h0F0F_0F0F, 4'b1000);
+  expect_reg(SCRATCH, 32'h0F22_5A44, '1, "SCRATCH written at an unaligned address");
+  reg_write(ID, 32'hFFFF_FFFF);
+  expect_reg(ID, 32'h4C52_0100 | CLASSES, '1, "ID after a write");
+  reg_write(HUB_STATUS, 32'h0);
+  expect_reg(HUB_STATUS, 32'hF, 32'hF, "HUB_STATUS after a write");
+  reg_write(COMMAND, 32'h0);
+  expect_reg(COMMAND, 0, '1, "COMMAND");
+  foreach (unmapped[i]) begin
+    reg_write(unmapped[i], 32'hFFFF_FFFF);
+    expect_reg(unmapped[i], 0, '1, "unmapped address after a write");
+  end
+  for (int p = 0; p < PORTS; p++) begin
+    reg_write(port_reg(p, VIDEO_CLASSES), 32'hFFFF_FFFF);
+    expect_reg(port_reg(p, VIDEO_CLASSES), (1 << CLASSES) - 1, '1, "VIDEO_CLASSES");
+    reg_write(port_reg(p, VIDEO_CLASSES), 32'h1);
+    reg_write(port_reg(p, TIMEOUT), 32'h1234_ABCD);
+    expect_reg(port_reg(p, TIMEOUT), 32'hABCD, 32'hFFFF, "TIMEOUT");
+    reg_write(port_reg(p, TIMEOUT), 32'h0000_0100, 4'b0010);
+    expect_reg(port_reg(p, TIMEOUT), 32'h01CD, 32'hFFFF, "TIMEOUT after a strobed write");
+    reg_write(port_reg(p, TIMEOUT), 600);
+    for (int c = 0; c < 9; c++) begin
+      reg_write(port_reg(p, BUDGET + 4 * c), 32'hFFFF_FF00 | (c + 16 * p + 1));
+      expect_reg(port_reg(p, BUDGET + 4 * c), c < CLASSES ? (c + 16 * p + 1) : 0, 32'hFF, "BUDGET");
+      reg_write(port_reg(p, BUDGET + 4 * c), 0);
+    end
+    reg_write(port_reg(p, MAP_ACT_LO), 32'hFFFF_FFFF);
+    reg_write(port_reg(p, MAP_ACT_HI), 32'hFFFF_FFFF);
+    reg_write(port_reg(p, STATUS), 32'h0);
+    expect_reg(port_reg(p, MAP_ACT_LO), 0, '1, "MAP_ACT_LO after a write");
+    expect_reg(port_reg(p, MAP_ACT_HI), 0, '1, "MAP_ACT_HI after a write");
+    expect_reg(port_reg(p, STATUS), (1 << CLASSES) - 1, (1 << CLASSES) - 1, "STATUS after a write");
+    reg_write(port_reg(p, MAP_LO), 32'h1357_9BDF);
+    expect_reg(port_reg(p, MAP_LO), 32'h1357_9BDF, '1, "MAP_LO");
+    expect_reg(port_reg(p, MAP_ACT_LO), 0, '1, "MAP_ACT_LO before the commit");
+    set_map(p, {32'h2468_ACE0, 32'h1357_9BDF});
+    expect_reg(port_reg(p, MAP_HI), 32'h2468_ACE0, '1, "MAP_HI");
+    expect_reg(port_reg(p, STATUS), 0, 32'h1_0000, "STATUS commit pending after the map took effect");
+  end
+
+  // write and read of one register in one cycle
+  axil.write_and_read(12'(SCRATCH), 32'h7777_0001, 12'(SCRATCH), value);
+  if (value !== 32'h7777_0001) fail($sformatf("read in the cycle of a write returns %08h", value));
+  axil.write_and_read(12'(port_reg(2, TIMEOUT)), 32'd777, 12'(port_reg(2, TIMEOUT)), value);
+  if (value[15:0] !== 16'd777) fail($sformatf("TIMEOUT read in the cycle of its write returns %0d", value[15:0]));
+
+  // counters count exactly, then clears, commands and reads meet counting
+  for (int p = 0; p < PORTS; p++) fe_rx_on[p] = 0;
+  wait_cycles(200);
+  for (int k = 0; k < 3; k++) begin
+    longint event_cycle;
+    crc_error_near(1, 0, event_cycle);
+    wait_cycles(80);
+  end
+  wait_cycles(100);
+  expect_reg(port_reg(1, CRC_ERRORS), 3, '1, "CRC_ERRORS after three bad cells");
+  expect_reg(port_reg(0, CRC_ERRORS), 0, '1, "CRC_ERRORS of another port");
+  axil.write_and_read(12'(port_reg(1, CRC_ERRORS)), 32'hFFFF_FFFF, 12'(port_reg(1, CRC_ERRORS)), value);
+  if (value !== 0) fail($sformatf("CRC_ERRORS read in the cycle of its clear returns %0d", value));
+  counter_sweep("clear-on-write", 0);
+  counter_sweep("COMMAND", 1);
+  counter_sweep("read while counting", 2);
+
+  // commands clear their own port only, and bit 4 the block counters only
+  reg_write(COMMAND, 32'hF);
+  for (int p = 0; p < PORTS; p++) begin
+    longint event_cycle;
+    hub.send(p, CLASSES);
+    crc_error_near(p, 0, event_cycle);
+  end
+  wait_cycles(200);
+  reg_write(COMMAND, 32'h10);
+  for (int p = 0; p < PORTS; p++) begin
+    expect_reg(HUB_DROPS + 4 * p, 0, '1, "HUB_DROPS after COMMAND bit 4");
+    expect_reg(port_reg(p, CRC_ERRORS), 1, '1, "CRC_ERRORS after COMMAND bit 4");
+  end
+  reg_write(COMMAND, 32'h4);
+  expect_reg(port_reg(2, CRC_ERRORS), 0, '1, "CRC_ERRORS after COMMAND bit 2");
+  expect_reg(port_reg(3, CRC_ERRORS), 1, '1, "CRC_ERRORS of port 3 after COMMAND bit 2");
+  for (int p = 0; p < PORTS; p++) hub.send(p, CLASSES);
+  wait_cycles(100);
+  expect_reg(HUB_DROPS + 4 * 3, 1, '1, "HUB_DROPS after a cell of an invalid class");
+  for (int p = 0; p < PORTS; p++) fe_rx_on[p] = 1;
+
+  // a little traffic so that counters are checked against the lanes
+  clear_counters();
+  for (int p = 0; p < PORTS; p++) begin
+    set_video_classes(p, 1);
+    map_active[p] = {32'h2468_ACE0, 32'h1357_9BDF};
+    slot_check_on[p] = 1;
+    for (int c = 0; c < 3; c++) hub_weight[p][c] = 1;
+  end
+  hub_on = 1;
+  wait_cycles(1500);
+  drain(6000);
+  check_counters();
+endtask
+
+// an 800-cycle outage on lane 0 pushes a budgeted class a whole window ahead
+task automatic test_expiry();
+  set_budget(0, 2, 10);
+  set_timeout(0, 200);
+  hub_weight[0][2] = 1;
+  hub_backlog[0] = 40;
+  set_budget(1, 0, 6);
+  set_budget(1, 1, 30);
+  for (int c = 0; c < 4; c++) hub_weight[1][c] = 1;
+  fe_loss_permille[1] = 30;
+  for (int p = 2; p < 4; p++)
+    for (int c = 0; c < CLASSES; c++) hub_weight[p][c] = 1;
+  check_lane_rate = 1;
+  hub_on = 1;
+  wait_cycles(1500);
+  fe_outage_from[0] = cycle;
+  fe_outage_to[0] = cycle + 800;
+  wait_cycles(3000);
+  fe_outage_from[0] = cycle;
+  fe_outage_to[0] = cycle + 800;
+  wait_cycles(3000);
+  drain(10000);
+  nacks_exact = 0;
+  check_counters();
+  if (far_step32 == 0) fail("no sync cell moved the far end a whole window");
+  latency_probe(5);
+endtask
+
+// a busy class behind seven one-cell classes
+task automatic test_ack_b();
+  for (int p = 0; p < PORTS; p++) begin
+    set_video_classes(p, 0);
+    fe_delay[p] = 110;
+    hub_weight[p][CLASSES - 1] = 40;
+    for (int c = 0; c < CLASSES - 1; c++) hub_weight[p][c] = 1;
+    hub_backlog[p] = 16;
+  end
+  check_lane_rate = 1;
+  hub_on = 1;
+  wait_cycles(12000);
+  drain(8000);
+  check_counters();
+  latency_probe(2);
+endtask
