@@ -1,0 +1,9 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cells,record
+synth-01,4ea0f0e+,llr_port,synthesis,-0.08,,,,,407596,,27237,runs/synthesis-counts.rst
+synth-01,4ea0f0e+,marinduque_llr,synthesis,0.14,,,,,349309,,19280,runs/synthesis-counts.rst
+sweep-02,3f618e2,llr_port,synthesis,-0.08,,,,,395159,,25744,runs/synthesis-counts.rst
+sweep-02,3f618e2,marinduque_llr,synthesis,0.07,,,,,351885,,19480,runs/synthesis-counts.rst
+synth-03,63f8a57+,llr_port,synthesis,-0.08,,,,,397296,,26020,runs/synthesis-counts.rst
+synth-03,63f8a57+,marinduque_llr,synthesis,0.07,,,,,351885,,19480,runs/synthesis-counts.rst
+place-03,63f8a57+,llr_port,placement,-0.012,-0.024,,,,482930,57.5,,runs/synthesis-counts.rst
+place-03,63f8a57+,marinduque_llr,placement,0.477,0.000,,,,538140,59.1,,runs/synthesis-counts.rst
