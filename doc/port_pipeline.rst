@@ -538,9 +538,9 @@ Flop count
 ----------
 
 Trial synthesis of this revision with the flow's synthesis script, whole
-partition at ``C`` = 8 and chunks of four slots: 26,024 cells, of which
-3,963 are flops. The latest register-to-register path in that run misses
-the period by 0.05 ns before placement (the resend queue's entries), and
+partition at ``C`` = 8 and chunks of four slots: 26,056 cells, of which
+3,967 are flops. Every register-to-register path meets the period in that
+run before placement (worst slack 0.01 ns, the resend queue's entries), and
 the transmit lane's output path is the latest overall.
 
 .. list-table::
@@ -555,7 +555,7 @@ the transmit lane's output path is the latest overall.
    * - receive lane (``llr_rx``)
      - 385
    * - cell intake
-     - 373
+     - 377
    * - replay buffer (read register and resend buffer)
      - 270
    * - port registers
@@ -571,7 +571,7 @@ the transmit lane's output path is the latest overall.
    * - resend prefetch
      - 60
    * - total
-     - 3,963
+     - 3,967
 
-This is 163 over the partition's budget of 3,800. The stamps are most of
+This is 167 over the partition's budget of 3,800. The stamps are most of
 the slot table, and they are what the exact per-tick age needs.
