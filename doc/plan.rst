@@ -354,11 +354,15 @@ order:
    window (video classes included).
 
 A video slot with no video cell ready is therefore free for the others. A new
-cell is ready once it is held in the port, which takes at most 40 cycles from
-its second hub beat when the port has room for it (at most 48 live cells, see
-the interface document, section Partition ports) and the class's window is
-open. Back to back, a lane starts
-a cell every 10 cycles.
+cell is ready once it is held in the port. The cell bus brings each port at
+most one cell in 10 cycles, video classes first, and each class keeps a few
+cells in the port, so which classes are held depends on the traffic. What the
+pins show is this. A port has a cell waiting when one of its cells has been in
+the block for more than 40 cycles since its second hub beat, its class window
+is open and the port holds at most 48 live cells (see the interface document,
+section Partition ports). While a port has a cell waiting its lane starts a
+cell every 10 cycles. While a video cell is waiting in that sense, every video
+slot of its lane carries a video cell.
 
 Retransmit latency is at most 20 core cycles, counted from the rx_clk edge
 that samples the last byte of a NACK-bearing cell at the receive pins to the
