@@ -6,3 +6,10 @@ export SIM_RUN
 unit-top:
 	tests/unit/top/run.sh
 .PHONY: unit-top
+
+unit-rx:
+	tests/unit/rx/run.sh
+unit-tx:
+	tests/unit/tx/run.sh
+unit: unit-rx unit-tx unit-top
+.PHONY: unit unit-rx unit-tx
