@@ -11,3 +11,35 @@ include tools/sim.mk
 model:
 	$(MAKE) -C model/murphi
 .PHONY: model
+
+model-test:
+	python3 -m pytest -q tests/model
+.PHONY: model-test
+
+cdc:
+	tests/cdc/run.sh
+.PHONY: cdc
+
+# sign-off of the sources and the testbench
+signoff-sources:
+	signoff run signoff/marinduque_llr.toml --only lock,design,bench --out build/ci/signoff-top
+.PHONY: signoff-sources
+
+# constraints of each level on its placed layout
+early-%: build/%/placed.odb
+	signoff run signoff/$*.toml --early build/$*/placed.def --out build/ci/early-$*
+early: early-llr_port early-marinduque_llr
+.PHONY: early
+
+# every check that a landing must pass, in order; the first failure stops it
+ci:
+	$(MAKE) unit
+	$(MAKE) model-test
+	$(MAKE) cdc
+	$(MAKE) signoff-sources
+	$(MAKE) synth
+	$(MAKE) eqcheck
+	$(MAKE) pnr-llr_port pnr-abstract pnr-marinduque_llr
+	$(MAKE) early
+	$(MAKE) pnr-check
+.PHONY: ci
