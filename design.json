@@ -140,7 +140,8 @@
   "model": "model/llr_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "llr_port"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

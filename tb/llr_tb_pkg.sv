@@ -40,6 +40,7 @@ package llr_tb_pkg;
 
   // run controls
   string test_name = "workload";
+  int trace_lane = -1;
   bit check_lane_rate;
   bit counters_exact = 1;
   bit acks_exact = 1;
@@ -109,6 +110,7 @@ package llr_tb_pkg;
   int latency_samples;
   int latency_discarded;
   int phase_bins[8];
+  int tick_bins[10];
   int latency_limit_errors;
 
   // NACKed sequences still waiting for their resend, -1 for none
@@ -216,6 +218,7 @@ package llr_tb_pkg;
     hub_bad_class_permille = 0;
     up_ready_permille = 1000;
     for (int b = 0; b < 8; b++) phase_bins[b] = 0;
+    for (int b = 0; b < 10; b++) tick_bins[b] = 0;
     for (int p = 0; p < PORTS; p++) begin
       video_classes[p] = 1;
       hub_taken[p] = 0;
@@ -626,6 +629,9 @@ package llr_tb_pkg;
       if (check_lane_rate && interval > 10)
         fail($sformatf("lane %0d: %0d cycles between cell starts while a cell was waiting;%s", port, interval, waiting_report(port)));
     end
+    if (port == trace_lane)
+      $display("TRACE lane %0d cycle %0d class %0d seq %0d resend %0d sync %0d restart %0d oldest %0d candidates %016h%s",
+               port, start, cls, seq, resend, sync, restart, oldest, slot_candidates[port], waiting_report(port));
     slot_check(port, cls, !sync && !resend, resend, sync, start);
     last_start_cycle[port] = start;
     last_start_time[port] = start_time;
@@ -806,6 +812,8 @@ package llr_tb_pkg;
       sample_seq[port] = nack_seq;
       sample_rx_time[port] = rx_time;
       phase_bins[bin]++;
+      // where the NACK falls against the pointer's ten-cycle idle steps
+      if (map_active[port] != '0 && last_start_cycle[port] >= 0) tick_bins[int'((cycle - last_start_cycle[port]) % 10)]++;
     end else
       latency_discarded++;
   endfunction

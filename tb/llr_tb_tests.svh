@@ -53,7 +53,7 @@ endtask
 // alternate, no and half video slots and no video cell ready
 task automatic test_nack_phase();
   logic [63:0] maps [4] = '{'1, 64'hAAAA_AAAA_AAAA_AAAA, 64'h0, 64'hFFFF_0000_FFFF_0000};
-  int episodes = 36;
+  int episodes = 50;
   for (int p = 0; p < PORTS; p++) begin
     set_timeout(p, 5000);
     set_map(p, maps[p]);
@@ -77,6 +77,10 @@ task automatic test_nack_phase();
     fail($sformatf("only %0d of %0d NACKs gave a latency sample", latency_samples, episodes * PORTS));
   for (int b = 0; b < 8; b++)
     if (phase_bins[b] == 0) fail($sformatf("no NACK ended in phase eighth %0d of the core period", b));
+  for (int b = 0; b < 10; b++)
+    if (tick_bins[b] == 0) fail($sformatf("no NACK on a video lane ended %0d cycles after a ten-cycle step of its idle lane", b));
+  $display("INFO NACKs by cycle within the idle lane's ten-cycle step: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", tick_bins[0],
+           tick_bins[1], tick_bins[2], tick_bins[3], tick_bins[4], tick_bins[5], tick_bins[6], tick_bins[7], tick_bins[8], tick_bins[9]);
 endtask
 
 // one class at 90 % of lane 0, a sparse video stream on a dense map on

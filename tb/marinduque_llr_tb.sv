@@ -480,6 +480,7 @@ module marinduque_llr_tb;
     clocks_go = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("trace_lane=%d", trace_lane));
     void'($urandom(seed));
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
     watchdog_cycles = 60000;
