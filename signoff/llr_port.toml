@@ -56,8 +56,28 @@ load_ff = 10.0
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_write_pointer_sync.stage1", "*u_read_pointer_sync.stage1"]
-reason = "Gray pointers of the receive FIFO, two stages"
+from = ["u_rx.u_fifo.write_gray", "u_rx.u_fifo.read_gray"]
+reason = "Gray pointers of the receive FIFO, each bit through a two-stage llr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx.u_fifo.storage"]
+to = ["u_rx.u_fifo.read_data"]
+reason = "FIFO entries, read only at addresses that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx.u_lane_reset_core.stage1"]
+modes = ["func"]
+reason = "outside pin, asserted and released through a core_clk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_rx.u_lane_reset_core.stage2"]
+to = ["u_rx.u_lane_reset.stage1", "u_rx.u_lane_reset.stage2"]
+modes = ["func"]
+reason = "the core side's FIFO reset, asserted at once and released through the lane clock's synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0 }
