@@ -44,6 +44,20 @@ from = ["core_rst_n", "axil_rst_n"]
 modes = ["func"]
 reason = "outside pins, asserted asynchronously and released through llr_reset_sync"
 
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n_*"]
+to = ["u_port_*.rx_rst_n"]
+modes = ["func"]
+reason = "outside pins that go straight to the partitions, which synchronize them (the partition's own crossing entries)"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.u_core_reset_sync.stage2"]
+to = ["u_port_*.core_rst_n"]
+modes = ["func"]
+reason = "the synchronized core reset, which inside each partition also clears the lane side through its own synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
