@@ -261,7 +261,7 @@ module cdc_far_end #(
     step = seq_diff(oldest, expected[class_id]);
     if ((step >= 1 && step <= 31) || (sync && step == 32)) begin
       report_error($sformatf("lane %0d class %0d: oldest %0d skips %0d sequences from %0d with expiry off",
-                      LANE, class_id, oldest, step, expected[class_id]));
+                             LANE, class_id, oldest, step, expected[class_id]));
       for (int s = 0; s < step; s++) begin
         int given_up;
         given_up = (expected[class_id] + s) & 63;
@@ -296,7 +296,7 @@ module cdc_far_end #(
       held[class_id][seq] = payload;
     end else if (!resend) begin
       report_error($sformatf("lane %0d class %0d: new cell with seq %0d is behind the far end at %0d",
-                      LANE, class_id, seq, expected[class_id]));
+                             LANE, class_id, seq, expected[class_id]));
     end
   endfunction
 
@@ -327,7 +327,7 @@ module cdc_far_end #(
         end
         if (cycles > LATENCY_LIMIT) begin
           report_error($sformatf("lane %0d: resend of class %0d seq %0d took %0.2f core cycles with the lane free",
-                          LANE, pending_class, pending_seq, cycles));
+                                 LANE, pending_class, pending_seq, cycles));
         end
         pending = 0;
       end else if (match) begin
@@ -348,7 +348,7 @@ module cdc_far_end #(
         latency_free_max[LANE] = cycles;
       end
       report_error($sformatf("lane %0d: no resend of class %0d seq %0d within %0d core cycles with the lane free",
-                      LANE, pending_class, pending_seq, LATENCY_LIMIT));
+                             LANE, pending_class, pending_seq, LATENCY_LIMIT));
       pending = 0;
     end
 
