@@ -19,7 +19,9 @@ module llr_cfg_bridge (
   output logic [31:0] access_wdata,
   output logic [3:0]  access_wstrb,
   input  logic        access_done,
-  input  logic [31:0] access_rdata
+  input  logic [31:0] access_rdata,
+  input  logic        merge_valid,
+  input  logic [31:0] merge_data
 );
 
   logic toggle_seen;
@@ -60,6 +62,9 @@ module llr_cfg_bridge (
         access_wstrb <= request_wstrb;
       end else if (access_done) begin
         busy <= 1'b0;
+      end
+      if (merge_valid) begin
+        access_wdata <= merge_data;
       end
     end
   end

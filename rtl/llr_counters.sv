@@ -21,13 +21,24 @@ module llr_counters #(
   localparam int PORT_COUNTERS = PORTS * EVENTS;
   localparam int COUNTERS = PORT_COUNTERS + 2 * PORTS;
 
+  // ports 0 and 1 lie in the west half, ports 2 and 3 in the east half, and
+  // each drop counter goes with its port
+  function automatic int counter_half(input int index);
+    int port;
+    if (index < PORT_COUNTERS) begin
+      port = index / EVENTS;
+    end else begin
+      port = (index - PORT_COUNTERS) % PORTS;
+    end
+    return (2 * port) / PORTS;
+  endfunction
+
   logic [PORT_COUNTERS-1:0] event_q;
   logic [PORTS-1:0]         hub_drop_q;
   logic [PORTS-1:0]         up_drop_q;
   logic [COUNTERS-1:0]      increment;
   logic [COUNTERS-1:0]      clear;
   logic [31:0]              count [COUNTERS];
-  logic [31:0]              selected;
 
   // event pulses registered at the partition boundary
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,11 +106,30 @@ module llr_counters #(
     end
   end
 
-  // read port
-  always_comb begin
-    selected = '0;
-    for (int index = 0; index < COUNTERS; index++) begin
-      selected = selected | (count[index] & {32{read_index == 6'(index)}});
+  // read port in two steps
+  // the counters sit along the band next to their partitions, so each half of
+  // the die first selects into a register of its own, and only those two
+  // registers meet at the final select
+  logic [31:0] half_data [2];
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [31:0] half_selected;
+
+    always_comb begin
+      half_selected = '0;
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (counter_half(index) == half) begin
+          half_selected = half_selected | (count[index] & {32{read_index == 6'(index)}});
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        half_data[half] <= '0;
+      end else begin
+        half_data[half] <= half_selected;
+      end
     end
   end
 
@@ -107,7 +137,7 @@ module llr_counters #(
     if (!rst_n) begin
       read_data <= '0;
     end else begin
-      read_data <= selected;
+      read_data <= half_data[0] | half_data[1];
     end
   end
 

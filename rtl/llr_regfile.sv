@@ -25,6 +25,8 @@ module llr_regfile
   output logic [3:0]  cfg_read,
   output logic [5:0]  cfg_addr,
   output logic [31:0] cfg_wdata,
+  output logic        merge_valid,
+  output logic [31:0] merge_data,
   input  logic [31:0] cfg_rdata [4]
 );
 
@@ -52,10 +54,9 @@ module llr_regfile
   logic         full_strobe;
 
   logic [31:0]  scratch;
-  logic [3:0]   status_q;
   read_source_t read_source;
   logic [1:0]   port_select;
-  logic [1:0]   local_wait;
+  logic [2:0]   local_wait;
   logic [3:0]   port_wait;
   logic         port_merge;
   logic [31:0]  port_data;
@@ -122,7 +123,6 @@ module llr_regfile
   // read and done sequencing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_q      <= '0;
       read_source   <= READ_ZERO;
       counter_index <= '0;
       port_select   <= '0;
@@ -132,13 +132,10 @@ module llr_regfile
       port_data     <= '0;
       cfg_write     <= '0;
       cfg_read      <= '0;
-      cfg_addr      <= '0;
-      cfg_wdata     <= '0;
       done_q        <= 1'b0;
       rdata_q       <= '0;
     end else begin
-      status_q   <= hub_port_ready;
-      local_wait <= {local_wait[0], 1'b0};
+      local_wait <= {local_wait[1:0], 1'b0};
       port_wait  <= {port_wait[2:0], 1'b0};
       cfg_write  <= '0;
       cfg_read   <= '0;
@@ -150,8 +147,6 @@ module llr_regfile
       if (access_valid) begin
         port_select   <= port;
         counter_index <= port_counter ? {1'b0, port, offset[2:0]} : block_counter_index;
-        cfg_addr      <= offset;
-        cfg_wdata     <= access_wdata;
         port_merge    <= 1'b0;
 
         if (access_write) begin
@@ -188,13 +183,13 @@ module llr_regfile
         end
       end
 
-      // local accesses finish after the counter read register has loaded
-      if (local_wait[1]) begin
+      // local accesses finish once the counter read has passed both registers
+      if (local_wait[2]) begin
         done_q <= 1'b1;
         case (read_source)
           READ_ID:      rdata_q <= ID_VALUE;
           READ_SCRATCH: rdata_q <= scratch;
-          READ_STATUS:  rdata_q <= {28'd0, status_q};
+          READ_STATUS:  rdata_q <= {28'd0, hub_port_ready};
           READ_COUNTER: rdata_q <= counter_data;
           default:      rdata_q <= '0;
         endcase
@@ -205,7 +200,6 @@ module llr_regfile
         done_q <= 1'b1;
         if (port_merge) begin
           cfg_write[port_select] <= 1'b1;
-          cfg_wdata              <= (port_data & ~byte_mask) | (access_wdata & byte_mask);
           rdata_q                <= '0;
         end else begin
           rdata_q <= port_data;
@@ -216,5 +210,13 @@ module llr_regfile
 
   assign access_done  = done_q;
   assign access_rdata = rdata_q;
+
+  // the bridge's access registers drive the partitions' address and data
+  // directly, and a merged write is loaded back into the bridge's data
+  // register in the cycle its cfg_write goes out
+  assign cfg_addr    = access_addr[5:0];
+  assign cfg_wdata   = access_wdata;
+  assign merge_valid = port_wait[3] & port_merge;
+  assign merge_data  = (port_data & ~byte_mask) | (access_wdata & byte_mask);
 
 endmodule

@@ -32,7 +32,7 @@ module llr_upstream_arbiter (
 
   logic [66:0] entry [3];
   logic [1:0]  write_slot;
-  logic [1:0]  read_slot [9];
+  logic [1:0]  read_slot [5];
   logic [1:0]  held;
   logic [1:0]  in_flight;
   logic        pop;
@@ -122,7 +122,7 @@ module llr_upstream_arbiter (
       for (int slot = 0; slot < 3; slot++) begin
         entry[slot] <= '0;
       end
-      for (int group = 0; group < 9; group++) begin
+      for (int group = 0; group < 5; group++) begin
         read_slot[group] <= '0;
       end
       write_slot <= '0;
@@ -137,7 +137,7 @@ module llr_upstream_arbiter (
         write_slot        <= (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
       end
       if (pop) begin
-        for (int group = 0; group < 9; group++) begin
+        for (int group = 0; group < 5; group++) begin
           read_slot[group] <= (read_slot[group] == 2'd2) ? 2'd0 : read_slot[group] + 2'd1;
         end
       end
@@ -145,20 +145,20 @@ module llr_upstream_arbiter (
     end
   end
 
-  // the read slot is kept in nine equal copies, one per output byte and one
-  // for port and last, so no select net fans out to the whole bus ahead of
-  // the output budget
+  // the read slot is kept in five equal copies, one per 16 output bits and
+  // one for port and last, so no select net fans out to the whole bus ahead
+  // of the output budget
   assign up_out_valid = (held != 2'd0);
 
   // slot 3 never occurs and reads entry 2, so the select is defined everywhere
-  for (genvar group = 0; group < 8; group++) begin : g_output_byte
-    assign up_out_data[8*group +: 8] = (read_slot[group] == 2'd0) ? entry[0][8*group +: 8] :
-                                       (read_slot[group] == 2'd1) ? entry[1][8*group +: 8] :
-                                                                    entry[2][8*group +: 8];
+  for (genvar group = 0; group < 4; group++) begin : g_output_group
+    assign up_out_data[16*group +: 16] = (read_slot[group] == 2'd0) ? entry[0][16*group +: 16] :
+                                         (read_slot[group] == 2'd1) ? entry[1][16*group +: 16] :
+                                                                      entry[2][16*group +: 16];
   end
 
-  assign {up_out_port, up_out_last} = (read_slot[8] == 2'd0) ? entry[0][66:64] :
-                                      (read_slot[8] == 2'd1) ? entry[1][66:64] :
+  assign {up_out_port, up_out_last} = (read_slot[4] == 2'd0) ? entry[0][66:64] :
+                                      (read_slot[4] == 2'd1) ? entry[1][66:64] :
                                                                entry[2][66:64];
 
 endmodule

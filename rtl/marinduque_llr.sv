@@ -140,6 +140,8 @@ module marinduque_llr
   logic [3:0]             access_wstrb;
   logic                   access_done;
   logic [31:0]            access_rdata;
+  logic                   merge_valid;
+  logic [31:0]            merge_data;
   logic                   clear_one;
   logic [5:0]             clear_index;
   logic [3:0]             clear_port;
@@ -348,7 +350,9 @@ module marinduque_llr
     .access_wdata  (access_wdata),
     .access_wstrb  (access_wstrb),
     .access_done   (access_done),
-    .access_rdata  (access_rdata)
+    .access_rdata  (access_rdata),
+    .merge_valid   (merge_valid),
+    .merge_data    (merge_data)
   );
 
   llr_regfile u_regfile (
@@ -372,6 +376,8 @@ module marinduque_llr
     .cfg_read       (cfg_read),
     .cfg_addr       (cfg_addr),
     .cfg_wdata      (cfg_wdata),
+    .merge_valid    (merge_valid),
+    .merge_data     (merge_data),
     .cfg_rdata      (cfg_rdata)
   );
 
