@@ -210,6 +210,16 @@ the placed DEF of each level, with the partition's abstract views at the top:
 
 Slack at placement is by ideal clocks in the functional mode at the slow corner.
 
+The crossings check was run on the same placed DEFs. Its netlist reader refused
+both at first, because each scan lockup latch and its output net share a name
+(``scan_lockup_0``). With those nets renamed in a scratch copy it passed on both
+levels with the ``[[crossing]]`` entries of the two configurations: the FIFO's
+Gray pointers through ``llr_sync``, the FIFO entries as data qualified by them,
+the two lane reset synchronizers of the partition, and at the top the core and
+AXI4-Lite resets, with the lane resets and the synchronized core reset into the
+partitions listed on their reasons alone. The renaming of the nets belongs in
+the layout flow, so the check is not yet clean on the layout as written.
+
 Open
 ----
 
