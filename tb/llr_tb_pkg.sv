@@ -100,8 +100,12 @@ package llr_tb_pkg;
   int lane_interval_max;
   int lane_interval_count;
 
-  // retransmit latency, measured from the rx_clk edge that samples the last
-  // byte of a good NACK-bearing cell to the core_clk edge of the resend header
+  // retransmit_cycles is the largest latency, in core periods rounded up, from
+  // the rx_clk edge that samples the last byte of a good receive cell carrying
+  // an accepted NACK to the core_clk edge that puts the resent header on the
+  // lane. A NACK counts only with the lane free: no word of a cell on the lane
+  // at that rx_clk edge (the last start at least 10 core periods earlier), and
+  // the resend of that sequence the next cell to start on the lane.
   bit sample_open[PORTS];
   int sample_class[PORTS];
   int sample_seq[PORTS];
@@ -115,6 +119,11 @@ package llr_tb_pkg;
 
   // NACKed sequences still waiting for their resend, -1 for none
   int nack_wait_seq[PORTS][CLASSES];
+  longint nack_wait_cycle[PORTS][CLASSES];
+  longint last_base_move[PORTS][CLASSES];
+  int timer_gap[PORTS][CLASSES];
+  bit restart_sync_seen[PORTS][CLASSES];
+  bit restart_late_reported[PORTS][CLASSES];
   int ack_before_resend;
   int far_step32;
 
@@ -285,6 +294,11 @@ package llr_tb_pkg;
         open_since[p][c] = -1;
         delivered_next[p][c] = 0;
         nack_wait_seq[p][c] = -1;
+        nack_wait_cycle[p][c] = 0;
+        last_base_move[p][c] = 0;
+        timer_gap[p][c] = -1;
+        restart_sync_seen[p][c] = 0;
+        restart_late_reported[p][c] = 0;
         fe_lose_new[p][c] = 0;
         fe_lose_any[p][c] = 0;
         fe_corrupt_nack[p][c] = 0;
@@ -373,10 +387,14 @@ package llr_tb_pkg;
     return total;
   endfunction
 
-  // a cell waiting: taken by the hub more than READY_CYCLES core cycles ago,
-  // not started, its class out of restart and its window open, both as the
-  // port has seen them ACK_SETTLE_CYCLES after the receive cell ended, and
-  // the port holding at most ROOM_LIMIT unacknowledged cells
+  // A cell is waiting once its second hub beat is more than READY_CYCLES core
+  // cycles old, it has not started, and for more than READY_CYCLES cycles its
+  // class has been out of restart with fewer than 32 sequences outstanding and
+  // its port has held at most ROOM_LIMIT unacknowledged cells. Acknowledgments
+  // count ACK_SETTLE_CYCLES after the rx_clk edge that sampled the last byte
+  // of their receive cell. lane_cycles_per_cell is the largest interval between
+  // two consecutive starts of one lane, taken over the intervals in whose every
+  // core cycle after the first start some cell of that port was waiting.
   function automatic bit class_open(int port, int cls);
     if (restart_delayed[port][cls]) return 0;
     if (mod64(next_seq[port][cls] - base_delayed[port][cls]) >= 32) return 0;
@@ -390,6 +408,23 @@ package llr_tb_pkg;
       for (int c = 0; c < CLASSES; c++)
         if (!class_open(p, c)) open_since[p][c] = -1;
         else if (open_since[p][c] < 0) open_since[p][c] = cycle;
+  endfunction
+
+  // a class with a cell waiting starts with a restart sync cell, video traffic aside
+  function automatic void check_restart_start();
+    if (core_in_reset || cycle < core_release_cycle + 200) return;
+    for (int p = 0; p < PORTS; p++) begin
+      bit video_busy = 0;
+      for (int c = 0; c < CLASSES; c++)
+        if (video_classes[p][c] && hub_pending[p*CLASSES+c].size() != 0) video_busy = 1;
+      if (video_busy && map_active[p] != '0) continue;
+      for (int c = 0; c < CLASSES; c++)
+        if (restart_mirror[p][c] && !restart_sync_seen[p][c] && !restart_late_reported[p][c] &&
+            hub_pending[p*CLASSES+c].size() != 0 && hub_pending[p*CLASSES+c][0].take_cycle + 200 < cycle) begin
+          restart_late_reported[p][c] = 1;
+          fail($sformatf("lane %0d class %0d: no restart sync cell 200 cycles after a cell of the class was taken", p, c));
+        end
+    end
   endfunction
 
   function automatic bit class_waiting(int port, int cls);
@@ -629,6 +664,14 @@ package llr_tb_pkg;
       if (check_lane_rate && interval > 10)
         fail($sformatf("lane %0d: %0d cycles between cell starts while a cell was waiting;%s", port, interval, waiting_report(port)));
     end
+    // a NACKed resend queued for 22 cycles goes ahead of syncs and new cells, video picks aside
+    if (!resend)
+      for (int c = 0; c < CLASSES; c++)
+        if (nack_wait_seq[port][c] >= 0 && budget[port][c] == 0 && nack_wait_cycle[port][c] + 22 < start &&
+            !(!sync && video_classes[port][cls] && (map_active[port] != '0 || map_change_pending[port])))
+          fail($sformatf("lane %0d started a %s of class %0d while the resend of class %0d seq %0d NACKed at cycle %0d waited",
+                         port, sync ? "sync cell" : "new cell", cls, c, nack_wait_seq[port][c], nack_wait_cycle[port][c]));
+
     if (port == trace_lane)
       $display("TRACE lane %0d cycle %0d class %0d seq %0d resend %0d sync %0d restart %0d oldest %0d candidates %016h%s",
                port, start, cls, seq, resend, sync, restart, oldest, slot_candidates[port], waiting_report(port));
@@ -643,6 +686,7 @@ package llr_tb_pkg;
         fail($sformatf("lane %0d class %0d: sync seq %0d, next is %0d", port, cls, seq, next_seq[port][cls]));
       if (resend) fail($sformatf("lane %0d class %0d: sync cell with the resend bit", port, cls));
       if (restart) begin
+        restart_sync_seen[port][cls] = 1;
         if (data_seen[port][cls]) fail($sformatf("lane %0d class %0d: restart sync after data", port, cls));
         if (oldest != next_seq[port][cls])
           fail($sformatf("lane %0d class %0d: restart sync oldest %0d, next %0d", port, cls, oldest, next_seq[port][cls]));
@@ -693,6 +737,8 @@ package llr_tb_pkg;
     index_key = key(port, cls, idx_map[k]);
     if (cell_payload[index_key] !== payload)
       fail($sformatf("lane %0d class %0d seq %0d: resend payload differs from the first send", port, cls, seq));
+    timer_gap[port][cls] = int'(start - (cell_first_start[index_key] > last_base_move[port][cls] ?
+                                         cell_first_start[index_key] : last_base_move[port][cls]));
     settled = settled_base(port, cls, start - ACK_SETTLE_CYCLES);
     if (settled >= 0 && mod64(seq - settled) >= mod64(next_seq[port][cls] - settled))
       fail($sformatf("lane %0d class %0d: resend of seq %0d after it was acknowledged (base %0d)", port, cls, seq, settled));
@@ -772,6 +818,7 @@ package llr_tb_pkg;
           nack_wait_seq[port][cls] = -1;
         end
         base_mirror[port][cls] = mod64(value + 1);
+        last_base_move[port][cls] = cycle;
         acks_expected[port]++;
         ev.at = cycle;
         ev.port = port;
@@ -800,6 +847,7 @@ package llr_tb_pkg;
     if (mod64(nack_seq - base_mirror[port][nack_cls]) >= mod64(next_seq[port][nack_cls] - base_mirror[port][nack_cls])) return;
     nacks_expected[port]++;
     nack_wait_seq[port][nack_cls] = nack_seq;
+    nack_wait_cycle[port][nack_cls] = cycle;
     bin = int'($floor((rx_time - last_core_edge) / core_period * 8.0));
     if (bin < 0) bin = 0;
     if (bin > 7) bin = 7;

@@ -212,6 +212,8 @@ task automatic test_errors();
       fe_lose_new[1][2] = 1;
       hub.send(1, 2);
       while (!(delivered_next[1][2] == sent + 5)) @(posedge core_clk);
+      if (timer_gap[1][2] < 600 || timer_gap[1][2] > 640)
+        fail($sformatf("lane 1: timeout resend %0d cycles after its base last moved, TIMEOUT is 600", timer_gap[1][2]));
       wait_cycles(200);
     end
 
@@ -222,6 +224,9 @@ task automatic test_errors();
       hub.send(2, 4);
       while (!(delivered_next[2][4] == sent + 1)) @(posedge core_clk);
       if (given_up_total[2] != 0) fail("lane 2: a lost single cell was given up instead of resent on timeout");
+      // the first cell follows the restart, whose waiting time the timer keeps
+      if (k > 0 && (timer_gap[2][4] < 590 || timer_gap[2][4] > 640))
+        fail($sformatf("lane 2: timeout resend %0d cycles after its cell first started, TIMEOUT is 600", timer_gap[2][4]));
       wait_cycles(100);
     end
 

@@ -36,7 +36,8 @@ module llr_up_monitor (
         break;
       end
     if (found < 0) begin
-      fail($sformatf("upstream cell from lane %0d that was never sent, or sent twice", from));
+      fail($sformatf("upstream cell from lane %0d that was never sent, or sent twice: %064h, next expected %064h", from, data,
+                     up_expected[from].size() ? up_expected[from][0].payload : 256'd0));
       return;
     end
     for (int i = 0; i < found; i++) if (!up_expected[from][i].optional) skipped++;

@@ -219,6 +219,7 @@ module marinduque_llr_tb;
       last_core_edge = $realtime;
       apply_base_events();
       track_open();
+      check_restart_start();
       for (int p = 0; p < PORTS; p++)
         if (!port_waiting(p)) waited_throughout[p] = 0;
       core_clk = 1;
