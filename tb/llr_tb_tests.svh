@@ -204,6 +204,19 @@ task automatic test_errors();
   hub_on = 1;
 
   fork
+    // a lost cell whose NACK-bearing receive cells all fail their CRC expires
+    for (int k = 0; k < 2; k++) begin
+      int given = given_up_total[0];
+      longint deadline;
+      wait_cycles(400);
+      fe_lose_new[0][3] = 1;
+      fe_corrupt_nack[0][3] = 4;
+      hub.send(0, 3);
+      hub.send(0, 3);
+      deadline = cycle + 3000;
+      while (given_up_total[0] == given && cycle < deadline) @(posedge core_clk);
+    end
+
     // lost last cell of a burst, recovered by the timeout
     for (int k = 0; k < 4; k++) begin
       int sent = first_count[1][2];
