@@ -314,16 +314,20 @@ model follows it exactly. It keeps for each class an expected sequence ``e``
    in order.
 4. A data cell with ``d = (seq - e) mod 64``: ``d = 0`` is delivered, and ``e``
    steps past it and any buffered cells that follow. ``1 <= d < 32`` is kept in
-   the buffer. ``d >= 32`` is a duplicate and is dropped.
+   the buffer. ``d >= 32`` is a duplicate and is dropped, and the class's
+   acknowledgment becomes due again, as it does for a sync cell that moves
+   nothing, so that a resend always draws an acknowledgment even when the
+   receive cell that carried the last one was lost.
 5. Each receive cell carries ack_a, ack_b and at most one NACK. ack_a goes to a
-   class with a restart echo due, else to the class whose oldest change of
-   ``e`` is unacknowledged. ack_b goes to the class, other than ack_a's, with
-   the most unacknowledged deliveries. Each acknowledgment is ``e - 1``. A
+   class with a restart echo due, else to the class whose acknowledgment has
+   been due longest (a change of ``e``, or rule 4). ack_b goes to the class,
+   other than ack_a's, with the most unacknowledged deliveries, or else with an
+   acknowledgment due. Each acknowledgment is ``e - 1``. A
    class with buffered cells has a gap at ``e``: the far end NACKs ``e``, and
    repeats that NACK no sooner than 256 core cycles later while the gap stays.
-6. A change of ``e`` is acknowledged within 200 core cycles, counted from the
-   end of the cell that caused it to the end of the receive cell that carries
-   the acknowledgment.
+6. An acknowledgment that becomes due is sent within 200 core cycles, counted
+   from the end of the cell that made it due to the end of the receive cell
+   that carries it.
 
 Why the rules are safe: the sender keeps every outstanding sequence within 32
 of ``base``, and the far end's ``e`` is never below ``base`` nor more than 32
