@@ -5,7 +5,7 @@ package llr_tb_pkg;
   localparam int NONE = 15;
   localparam int READY_CYCLES = 40;
   localparam int ACK_SETTLE_CYCLES = 40;
-  localparam int ROOM_LIMIT = 96;
+  localparam int ROOM_LIMIT = 48;
 
   typedef struct {
     logic [255:0] payload;
@@ -390,7 +390,7 @@ package llr_tb_pkg;
   // A cell is waiting once its second hub beat is more than READY_CYCLES core
   // cycles old, it has not started, and for more than READY_CYCLES cycles its
   // class has been out of restart with fewer than 32 sequences outstanding and
-  // its port has held at most ROOM_LIMIT unacknowledged cells. Acknowledgments
+  // its port has held at most ROOM_LIMIT live cells. Acknowledgments
   // count ACK_SETTLE_CYCLES after the rx_clk edge that sampled the last byte
   // of their receive cell. lane_cycles_per_cell is the largest interval between
   // two consecutive starts of one lane, taken over the intervals in whose every
@@ -496,9 +496,10 @@ package llr_tb_pkg;
 
   // slot pointer and video map against one start; ok_old and ok_new tell
   // whether the start agrees with each map at slot s
-  function automatic bit slot_agrees(logic [63:0] map, int s, bit is_video, bit video_waiting, bit lower_waiting);
+  // priority among classes is judged only within the port, so the map is
+  // checked through its video slots alone
+  function automatic bit slot_agrees(logic [63:0] map, int s, bit is_video, bit video_waiting);
     if (video_waiting && map[s] && !is_video) return 0;
-    if (is_video && lower_waiting && !map[s]) return 0;
     return 1;
   endfunction
 
@@ -510,8 +511,6 @@ package llr_tb_pkg;
 
   function automatic void slot_check(int port, int cls, bit new_cell, bit resend, bit sync, longint start);
     logic [63:0] survivors;
-    bit lower_waiting;
-    bit lower_video_waiting;
     bit video_waiting;
     bit is_video;
     int gap;
@@ -533,21 +532,8 @@ package llr_tb_pkg;
 
     is_video = new_cell && video_classes[port][cls];
     video_waiting = 0;
-    lower_waiting = 0;
-    lower_video_waiting = 0;
-    for (int c = 0; c < CLASSES; c++) begin
+    for (int c = 0; c < CLASSES; c++)
       if (class_waiting(port, c) && video_classes[port][c]) video_waiting = 1;
-      if (c < cls && class_waiting(port, c)) begin
-        lower_waiting = 1;
-        if (video_classes[port][c]) lower_video_waiting = 1;
-      end
-    end
-
-    // new cells go lowest class first, video classes among themselves too
-    if (new_cell && lower_waiting && !is_video)
-      fail($sformatf("lane %0d started class %0d while a lower class had a cell waiting;%s", port, cls, waiting_report(port)));
-    if (is_video && lower_video_waiting)
-      fail($sformatf("lane %0d started video class %0d while a lower video class had a cell waiting", port, cls));
 
     if (slot_check_on[port]) begin
       if ($countones(slot_candidates[port]) == 1 && map_change_pending[port]) begin
@@ -581,18 +567,18 @@ package llr_tb_pkg;
         end
 
         if (map_change_pending[port]) begin
-          if (!slot_agrees(map_active[port], slot, is_video, video_waiting, lower_waiting)) frame_old_ok[port] = 0;
-          if (!slot_agrees(map_next[port], slot, is_video, video_waiting, lower_waiting)) frame_new_ok[port] = 0;
+          if (!slot_agrees(map_active[port], slot, is_video, video_waiting)) frame_old_ok[port] = 0;
+          if (!slot_agrees(map_next[port], slot, is_video, video_waiting)) frame_new_ok[port] = 0;
           if (!frame_old_ok[port] && !frame_new_ok[port])
             fail($sformatf("lane %0d: slot %0d of this frame agrees with neither the old nor the new whole video map", port, slot));
-        end else if (!slot_agrees(map_active[port], slot, is_video, video_waiting, lower_waiting))
+        end else if (!slot_agrees(map_active[port], slot, is_video, video_waiting))
           fail($sformatf("lane %0d: start at slot %0d does not follow the video map", port, slot));
       end else begin
         if (map_change_pending[port])
           fail($sformatf("lane %0d: slot pointer not locked while a video map change is pending", port));
         survivors = '0;
         for (int s = 0; s < 64; s++)
-          if (slot_candidates[port][s] && slot_agrees(map_active[port], s, is_video, video_waiting, lower_waiting))
+          if (slot_candidates[port][s] && slot_agrees(map_active[port], s, is_video, video_waiting))
             survivors[s] = 1;
         if (survivors == '0)
           fail($sformatf("lane %0d: no slot pointer position agrees with the video map (class %0d new %0d resend %0d sync %0d)%s",

@@ -87,9 +87,10 @@ endtask
 // lane 1, and video map rewrites in mid-traffic on lanes 2 and 3
 task automatic test_video();
   logic [31:0] value;
-  logic [63:0] first_map = 64'h0000_0000_0000_FFFF;
-  logic [63:0] second_map = 64'hFF00_0000_00FF_0F0F;
-  logic [63:0] third_map = 64'h0000_FFFF_0000_0000;
+  // isolated video slots at uneven spacing, so that the data cells between them give away the slot pointer
+  logic [63:0] first_map = 64'h0010_0402_0204_1089;
+  logic [63:0] second_map = 64'h2004_0100_8081_0422;
+  logic [63:0] third_map = 64'h0800_8010_0402_0204;
   int locked;
 
   fe_delay[0] = 110;
