@@ -131,7 +131,7 @@ proc port_net {block name} {
   }
   set net [$port getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "${name}_net"]
+    set net [odb::dbNet_create $block "[string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]_chain"]
     $port connect $net
   }
   return $net
@@ -163,8 +163,8 @@ foreach chain $scan_chains members $chain_members {
     if {$previous_root ne "" && $root ne $previous_root} {
       set latch [odb::dbInst_create $block $latch_master "scan_lockup_$lockups"]
       set tie [odb::dbInst_create $block $tie_master "scan_lockup_tie_$lockups"]
-      set tie_net [odb::dbNet_create $block "scan_lockup_tie_$lockups"]
-      set latch_net [odb::dbNet_create $block "scan_lockup_$lockups"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_tie_${lockups}_hi"]
+      set latch_net [odb::dbNet_create $block "scan_lockup_${lockups}_q"]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $previous_net
