@@ -198,7 +198,8 @@ module llr_far_end #(
       expected[cls] = oldest;
       note_change(cls, entry.end_cycle);
       deliver_held(cls, entry.end_cycle);
-    end
+    end else if (sync)
+      note_change(cls, entry.end_cycle);
 
     if (sync) return;
     distance = mod64(seq - expected[cls]);
@@ -212,7 +213,8 @@ module llr_far_end #(
       held[cls][seq] = 1;
       held_payload[cls][seq] = entry.payload;
       held_epoch[cls][seq] = entry.epoch;
-    end
+    end else
+      note_change(cls, entry.end_cycle);
   endfunction
 
   always @(posedge core_clk) begin
@@ -259,6 +261,14 @@ module llr_far_end #(
           most = deliveries[c];
           b_class = c;
         end
+      if (b_class == NONE) begin
+        oldest_change = -1;
+        for (int c = 0; c < CLASSES; c++)
+          if (c != a_class && unacked[c] && (oldest_change < 0 || change_cycle[c] < oldest_change)) begin
+            oldest_change = change_cycle[c];
+            b_class = c;
+          end
+      end
 
       for (int slot = 0; slot < 2; slot++) begin
         int c = (slot == 0) ? a_class : b_class;

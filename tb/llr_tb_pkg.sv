@@ -6,6 +6,7 @@ package llr_tb_pkg;
   localparam int READY_CYCLES = 40;
   localparam int ACK_SETTLE_CYCLES = 40;
   localparam int ROOM_LIMIT = 48;
+  localparam int QUIET_CYCLES = 512;
 
   typedef struct {
     logic [255:0] payload;
@@ -410,19 +411,19 @@ package llr_tb_pkg;
         else if (open_since[p][c] < 0) open_since[p][c] = cycle;
   endfunction
 
-  // a class with a cell waiting starts with a restart sync cell, video traffic aside
+  // after the quiet time an idle lane starts the restart sync cell of a class
+  // with a cell in the block; a busy lane may hold it back, since which
+  // classes the port holds depends on the traffic
   function automatic void check_restart_start();
-    if (core_in_reset || cycle < core_release_cycle + 200) return;
+    if (core_in_reset || cycle < core_release_cycle + QUIET_CYCLES + READY_CYCLES) return;
     for (int p = 0; p < PORTS; p++) begin
-      bit video_busy = 0;
-      for (int c = 0; c < CLASSES; c++)
-        if (video_classes[p][c] && hub_pending[p*CLASSES+c].size() != 0) video_busy = 1;
-      if (video_busy && map_active[p] != '0) continue;
+      if (fe_tx_words[p] != 0 || (last_start_cycle[p] >= 0 && cycle - last_start_cycle[p] <= 40)) continue;
       for (int c = 0; c < CLASSES; c++)
         if (restart_mirror[p][c] && !restart_sync_seen[p][c] && !restart_late_reported[p][c] &&
-            hub_pending[p*CLASSES+c].size() != 0 && hub_pending[p*CLASSES+c][0].take_cycle + 200 < cycle) begin
+            hub_pending[p*CLASSES+c].size() != 0 && hub_pending[p*CLASSES+c][0].take_cycle + READY_CYCLES < cycle) begin
           restart_late_reported[p][c] = 1;
-          fail($sformatf("lane %0d class %0d: no restart sync cell 200 cycles after a cell of the class was taken", p, c));
+          fail($sformatf("lane %0d class %0d: lane idle 30 cycles with a cell of the class in the block and no restart sync cell yet",
+                         p, c));
         end
     end
   endfunction
@@ -827,6 +828,7 @@ package llr_tb_pkg;
       if (!uncertain) crc_errors[port]++;
       return;
     end
+    if (core_in_reset || cycle < core_release_cycle + QUIET_CYCLES) return;
     take_ack(port, header[3:0], header[9:4], header[30]);
     take_ack(port, header[13:10], header[19:14], 0);
     if (nack_cls >= CLASSES || restart_mirror[port][nack_cls]) return;
