@@ -7,3 +7,5 @@ synth-03,63f8a57+,llr_port,synthesis,-0.08,,,,,397296,,26020,runs/synthesis-coun
 synth-03,63f8a57+,marinduque_llr,synthesis,0.07,,,,,351885,,19480,runs/synthesis-counts.rst
 place-03,63f8a57+,llr_port,placement,-0.012,-0.024,,,,482930,57.5,,runs/synthesis-counts.rst
 place-03,63f8a57+,marinduque_llr,placement,0.477,0.000,,,,538140,59.1,,runs/synthesis-counts.rst
+sweep-04,904d1ca+,llr_port,synthesis,-0.08,,,,,397766,,26052,runs/synthesis-counts.rst
+sweep-04,904d1ca+,marinduque_llr,synthesis,0.26,,,,,352096,,19344,runs/synthesis-counts.rst

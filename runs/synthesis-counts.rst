@@ -162,7 +162,40 @@ always on the transmit pins, and the top meets its clock by 0.07 to 0.43 ns.
 
 An earlier sweep on the tree before the replay slots became chunk rings gave
 131,224 cells at eight classes, so the choice follows the RTL and is repeated
-at RTL freeze.
+at RTL freeze. Run ``sweep-04`` repeated the two nearest values at commit
+904d1ca (with an uncommitted edit of ``llr_rx_framer.sv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - classes
+     - port cells
+     - port flops
+     - top cells
+     - top flops
+     - total cells
+     - total logic cells
+     - die (mm2)
+   * - 8
+     - 26,052
+     - 3,967
+     - 19,344
+     - 4,484
+     - 123,552
+     - 117,770
+     - 6.450
+   * - 9
+     - 27,997
+     - 4,113
+     - 19,758
+     - 4,536
+     - 131,746
+     - 125,263
+     - 6.663
+
+Nine classes stay nearest (746 over). The replay buffer's room rule of the
+partition is derived for eight classes, and at nine it would need 40 chunks of
+the 32 that exist, so the package keeps eight until that rule is revised.
 
 Equivalence
 -----------
