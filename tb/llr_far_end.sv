@@ -306,6 +306,13 @@ module llr_far_end #(
       fe_corrupt_nack[LANE][n_class]--;
       rx_corrupt = 1;
     end
+    for (int slot = 0; slot < 2; slot++) begin
+      int c = (slot == 0) ? a_class : b_class;
+      if (c != NONE && c < CLASSES && fe_corrupt_ack[LANE][c] > 0) begin
+        fe_corrupt_ack[LANE][c]--;
+        rx_corrupt = 1;
+      end
+    end
     return header;
   endfunction
 

@@ -179,6 +179,7 @@ package llr_tb_pkg;
   int fe_lose_new[PORTS][CLASSES];
   int fe_lose_any[PORTS][CLASSES];
   int fe_corrupt_nack[PORTS][CLASSES];
+  int fe_corrupt_ack[PORTS][CLASSES];
   int fe_cells_lost[PORTS];
   int fe_manual_cells[PORTS];
   bit fe_manual_corrupt[PORTS];
@@ -303,6 +304,7 @@ package llr_tb_pkg;
         fe_lose_new[p][c] = 0;
         fe_lose_any[p][c] = 0;
         fe_corrupt_nack[p][c] = 0;
+        fe_corrupt_ack[p][c] = 0;
         hub_weight[p][c] = 0;
       end
     end

@@ -231,6 +231,22 @@ task automatic test_errors();
       wait_cycles(200);
     end
 
+    // the receive cell with a class's last acknowledgment fails its CRC; the
+    // timeout resend is a duplicate that makes the far end acknowledge again
+    for (int k = 0; k < 2; k++) begin
+      int sent = first_count[2][6];
+      longint deadline;
+      for (int i = 0; i < 3; i++) hub.send(2, 6);
+      while (delivered_next[2][6] != sent + 3) @(posedge core_clk);
+      fe_corrupt_ack[2][6] = 1;
+      deadline = cycle + 1200;
+      while ((fe_corrupt_ack[2][6] != 0 || base_mirror[2][6] != next_seq[2][6]) && cycle < deadline) @(posedge core_clk);
+      if (fe_corrupt_ack[2][6] != 0) fail("lane 2: no acknowledgment of class 6 was there to corrupt");
+      else if (base_mirror[2][6] != next_seq[2][6])
+        fail("lane 2: class 6 did not recover a lost last acknowledgment within twice TIMEOUT");
+      wait_cycles(100);
+    end
+
     // a single corrupted cell with no later cell, within its budget
     for (int k = 0; k < 3; k++) begin
       int sent = first_count[2][4];
