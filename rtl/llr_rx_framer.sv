@@ -42,6 +42,7 @@ module llr_rx_framer (
   logic [31:0] crc;
   logic        crc_match;
   logic        byte_matches;
+  logic [7:0]  check_byte;
 
   assign entry_byte  = entry[7:0];
   assign entry_start = entry_valid & entry[8] & !lane_reset;
@@ -100,7 +101,16 @@ module llr_rx_framer (
 
   // crc over bytes 0 to 35, then a byte compare against the received check
   // bytes, so the last byte needs no crc update before the verdict
-  assign byte_matches = entry_byte == ~crc[8*byte_index[1:0] +: 8];
+  always_comb begin
+    case (byte_index[1:0])
+      2'd0:    check_byte = ~crc[7:0];
+      2'd1:    check_byte = ~crc[15:8];
+      2'd2:    check_byte = ~crc[23:16];
+      default: check_byte = ~crc[31:24];
+    endcase
+  end
+
+  assign byte_matches = entry_byte == check_byte;
   assign last_byte    = take_byte & byte_index == CELL_LAST;
   assign crc_passed   = crc_match & byte_matches;
 
@@ -133,9 +143,13 @@ module llr_rx_framer (
   // upstream beats, assembled in the output register
   assign beat_lane = byte_index[2:0] ^ 3'd4;
 
+  // byte lanes by constant selects, because a variable part-select comes
+  // out of some netlist writers as a select with a negative base
   always_ff @(posedge clk) begin
-    if (take_byte & header_done & byte_index <= PAYLOAD_LAST) begin
-      up_data[8*beat_lane +: 8] <= entry_byte;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (take_byte & header_done & byte_index <= PAYLOAD_LAST & beat_lane == 3'(lane)) begin
+        up_data[8*lane +: 8] <= entry_byte;
+      end
     end
   end
 

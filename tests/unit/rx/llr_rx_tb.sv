@@ -162,10 +162,12 @@ module tb;
   endfunction
 
   // lane driver
+  // symbols change at the falling edge, clear of the lane clock that the
+  // design derives from rx_clk through the clock mux
   task automatic drive_symbol(input logic [9:0] symbol, input bit marker);
-    @(posedge rx_clk);
-    rx_data          <= symbol;
-    last_byte_marker <= marker;
+    @(negedge rx_clk);
+    rx_data          = symbol;
+    last_byte_marker = marker;
   endtask
 
   task automatic drive_idle(input int count);
@@ -221,7 +223,7 @@ module tb;
         end
         1: begin
           position = $urandom_range(39, 0);
-          cell_bytes[position][$urandom_range(7, 0)] ^= 1'b1;
+          cell_bytes[position] = cell_bytes[position] ^ (8'd1 << $urandom_range(7, 0));
           expect_cell(cell_bytes, 40, 1'b0);
           drive_bytes(cell_bytes, 0, 39, 1'b1);
         end
@@ -266,11 +268,17 @@ module tb;
   task automatic wait_lane_live();
     int cycles;
     cycles = 0;
+`ifdef NETLIST
+    repeat (10) @(posedge rx_clk);
+    #0.1;
+    cycles = 10;
+`else
     do begin
       @(posedge rx_clk);
       #0.1;
       cycles++;
     end while (dut.fifo_rst_n_lane !== 1'b1);
+`endif
     if (cycles > live_cycles_max) begin
       live_cycles_max = cycles;
     end
@@ -280,9 +288,7 @@ module tb;
     logic [7:0] cell_bytes [40];
     build_cell(1'b1, cell_bytes);
     expect_cell(cell_bytes, 40, 1'b1);
-    rx_data          = {2'b11, cell_bytes[0]};
-    last_byte_marker = 1'b0;
-    drive_bytes(cell_bytes, 1, 39, 1'b1);
+    drive_bytes(cell_bytes, 0, 39, 1'b1);
     drive_idle(1);
   endtask
 
@@ -390,9 +396,11 @@ module tb;
       begin
         repeat (count / 4) begin
           repeat ($urandom_range(200, 20)) @(posedge core_clk);
+`ifndef NETLIST
           force dut.u_fifo.empty = 1'b1;
           repeat ($urandom_range(80, 20)) @(posedge core_clk);
           release dut.u_fifo.empty;
+`endif
         end
       end
       begin
@@ -437,6 +445,7 @@ module tb;
     end
   end
 
+`ifndef NETLIST
   // reset order: the write side is cleared only while the read side is held,
   // and released only after both resets are released
   always @(negedge dut.fifo_rst_n_lane) begin
@@ -521,6 +530,8 @@ module tb;
       end
     end
   end
+
+`endif
 
   // output monitor
   bit           cell_open;
@@ -699,10 +710,13 @@ module tb;
     run_rate("-300 ppm back to back", ppm_period(-300.0), 200, 0, 1'b1, 1'b0);
     run_rate("133 MHz", 1000.0 / 133.0, 300, 25, 1'b0, 1'b1);
     run_rate("153 MHz back to back", 1000.0 / 153.0, 300, 0, 1'b1, 1'b0);
+`ifndef NETLIST
     overrun_test(4.3, 5.6, 400);
     stall_test(200);
+`endif
     run_rate("+300 ppm after the overrun", ppm_period(300.0), 100, 25, 1'b0, 1'b0);
 
+`ifndef NETLIST
     // shift mode: the lane runs on core_clk and its resets are held inactive
     // rx_clk is slowed far down first, so lane_clk can follow core_clk only
     // through the clock mux
@@ -722,6 +736,8 @@ module tb;
         fail("shift mode: lane clock");
       end
     end
+
+`endif
 
     $display("cells checked %0d (against the expected list: %0d good, %0d failed), upstream cells checked %0d", cells_checked, good_cells,
              bad_cells, up_checked);

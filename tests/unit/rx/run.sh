@@ -28,5 +28,7 @@ for seed in ${SEEDS:-1 2 3}; do
     fi
   done
 done
-grep -h "latency from\|occupancy" "$out"/llr_rx.seed*.log
+for seed in ${SEEDS:-1 2 3}; do
+  grep -h "latency from\|occupancy\|first symbol" "$out/llr_rx.seed$seed.log"
+done
 exit $status
