@@ -32,7 +32,6 @@ module cdc_far_end #(
 
   // far-end state per class, written by the transmit side
   int          expected[CLASSES];
-  bit          restarted[CLASSES];
   payload_t    held[CLASSES][64];
   bit          held_valid[CLASSES][64];
   int          held_count[CLASSES];
@@ -49,7 +48,6 @@ module cdc_far_end #(
   bit          nack_valid[CLASSES];
   int          nack_seq[CLASSES];
   real         nack_time[CLASSES];
-  int          repeat_class;
   int          power_up_cycles;
 
   // transmit lane parser
@@ -100,7 +98,6 @@ module cdc_far_end #(
     idle_words = 0;
     for (int c = 0; c < CLASSES; c++) begin
       expected[c] = 0;
-      restarted[c] = 0;
       held_count[c] = 0;
       echo_requests[c] = 0;
       change_count[c] = 0;
@@ -114,7 +111,6 @@ module cdc_far_end #(
         held_valid[c][s] = 0;
       end
     end
-    repeat_class = 0;
     finished = 0;
     in_cell = 0;
     word_count = 0;
@@ -201,6 +197,7 @@ module cdc_far_end #(
     bit sync;
     bit restart;
     int step;
+    bit moved;
 
     bytes = new[36];
     for (int w = 0; w < 9; w++) begin
@@ -253,13 +250,13 @@ module cdc_far_end #(
       end
       held_count[class_id] = 0;
       echo_requests[class_id]++;
-      restarted[class_id] = 1;
       return;
     end
 
     // step past cells that the sender gave up
     step = seq_diff(oldest, expected[class_id]);
-    if ((step >= 1 && step <= 31) || (sync && step == 32)) begin
+    moved = (step >= 1 && step <= 31) || (sync && step == 32);
+    if (moved) begin
       report_error($sformatf("lane %0d class %0d: oldest %0d skips %0d sequences from %0d with expiry off",
                              LANE, class_id, oldest, step, expected[class_id]));
       for (int s = 0; s < step; s++) begin
@@ -275,7 +272,11 @@ module cdc_far_end #(
       advance(class_id);
     end
 
+    // a sync cell that moves nothing makes the acknowledgment due again
     if (sync) begin
+      if (!moved) begin
+        note_change(class_id);
+      end
       return;
     end
 
@@ -294,9 +295,13 @@ module cdc_far_end #(
       end
       held_valid[class_id][seq] = 1;
       held[class_id][seq] = payload;
-    end else if (!resend) begin
-      report_error($sformatf("lane %0d class %0d: new cell with seq %0d is behind the far end at %0d",
-                             LANE, class_id, seq, expected[class_id]));
+    end else begin
+      // a duplicate makes the acknowledgment due again
+      note_change(class_id);
+      if (!resend) begin
+        report_error($sformatf("lane %0d class %0d: new cell with seq %0d is behind the far end at %0d",
+                               LANE, class_id, seq, expected[class_id]));
+      end
     end
   endfunction
 
@@ -455,24 +460,18 @@ module cdc_far_end #(
       end
     end
 
-    // with nothing due, repeat a settled acknowledgment so that one lost with
-    // a cut cell is made good
-    if (ack_a == 15) begin
-      for (int k = 0; k < CLASSES && ack_a == 15; k++) begin
-        int c;
-        c = (repeat_class + k) % CLASSES;
-        if (restarted[c]) begin
-          ack_a = c;
-          repeat_class = (c + 1) % CLASSES;
-        end
-      end
-    end
-
     most = 0;
     for (int c = 0; c < CLASSES; c++) begin
       if (c != ack_a && delivered_count[c] - acked_deliveries[c] > most) begin
         most = delivered_count[c] - acked_deliveries[c];
         ack_b = c;
+      end
+    end
+    if (ack_b == 15) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        if (c != ack_a && change_count[c] != acked_changes[c] && (ack_b == 15 || change_time[c] < change_time[ack_b])) begin
+          ack_b = c;
+        end
       end
     end
 
