@@ -56,19 +56,20 @@ module tb;
     $error("%s", message);
   endtask
 
+  // strobes change at the falling edge and results are looked at there
   task automatic idle_cycle();
-    @(posedge core_clk);
-    cfg_write <= 1'b0;
-    cfg_read  <= 1'b0;
-    slot_wrap <= 1'b0;
+    @(negedge core_clk);
+    cfg_write = 1'b0;
+    cfg_read  = 1'b0;
+    slot_wrap = 1'b0;
   endtask
 
   task automatic write_word(input logic [5:0] address, input logic [31:0] data);
-    @(posedge core_clk);
-    cfg_write <= 1'b1;
-    cfg_read  <= 1'b0;
-    cfg_addr  <= address;
-    cfg_wdata <= data;
+    @(negedge core_clk);
+    cfg_write = 1'b1;
+    cfg_read  = 1'b0;
+    cfg_addr  = address;
+    cfg_wdata = data;
     idle_cycle();
   endtask
 
@@ -79,16 +80,14 @@ module tb;
   task automatic read_check(input logic [5:0] address, input logic [31:0] expected, input bit write_too = 1'b0,
                             input logic [31:0] data = '0);
     logic [31:0] in_read_cycle;
-    @(posedge core_clk);
-    cfg_read  <= 1'b1;
-    cfg_write <= write_too;
-    cfg_addr  <= address;
-    cfg_wdata <= data;
-    @(posedge core_clk);
+    @(negedge core_clk);
+    cfg_read  = 1'b1;
+    cfg_write = write_too;
+    cfg_addr  = address;
+    cfg_wdata = data;
+    #3.2;
     in_read_cycle = cfg_rdata;
-    cfg_read  <= 1'b0;
-    cfg_write <= 1'b0;
-    @(posedge core_clk);
+    idle_cycle();
     reads++;
     if (cfg_rdata !== expected) begin
       fail($sformatf("read of offset %02h gave %08h, expected %08h", 4 * address, cfg_rdata, expected));
@@ -100,10 +99,9 @@ module tb;
   endtask
 
   task automatic wrap();
-    @(posedge core_clk);
-    slot_wrap <= 1'b1;
+    @(negedge core_clk);
+    slot_wrap = 1'b1;
     idle_cycle();
-    #1;
   endtask
 
   function automatic logic [31:0] class_mask();
@@ -219,9 +217,9 @@ module tb;
     slot_wrap       = 1'b0;
     restart_pending = '0;
     last_read       = '0;
-    repeat (3) @(posedge core_clk);
-    core_rst_n <= 1'b1;
-    repeat (2) @(posedge core_clk);
+    repeat (3) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (2) @(negedge core_clk);
 
     // reset values and outputs
     read_check(MAP_LO, 32'd0);
@@ -326,19 +324,17 @@ module tb;
 
     // MAP_HI written in the wrap cycle commits for the following wrap
     old_map = map_active;
-    @(posedge core_clk);
-    cfg_write <= 1'b1;
-    cfg_addr  <= MAP_HI;
-    cfg_wdata <= 32'hEEEE_0000;
-    slot_wrap <= 1'b1;
+    @(negedge core_clk);
+    cfg_write = 1'b1;
+    cfg_addr  = MAP_HI;
+    cfg_wdata = 32'hEEEE_0000;
+    slot_wrap = 1'b1;
     idle_cycle();
-    @(posedge core_clk);
     if (map_active !== old_map) begin
       fail("a commit in the wrap cycle took effect at that wrap");
     end
     read_check(STATUS, 32'h0001_0000);
     wrap();
-    @(posedge core_clk);
     if (map_active !== 64'hEEEE_0000_CCCC_0000) begin
       fail("a commit in the wrap cycle never took effect");
     end
@@ -346,13 +342,12 @@ module tb;
     // a pending commit meets a MAP_LO write in the wrap cycle: the map takes
     // the shadow as it was, and nothing stays pending
     write_word(MAP_HI, 32'hFFFF_0000);
-    @(posedge core_clk);
-    cfg_write <= 1'b1;
-    cfg_addr  <= MAP_LO;
-    cfg_wdata <= 32'h1234_5678;
-    slot_wrap <= 1'b1;
+    @(negedge core_clk);
+    cfg_write = 1'b1;
+    cfg_addr  = MAP_LO;
+    cfg_wdata = 32'h1234_5678;
+    slot_wrap = 1'b1;
     idle_cycle();
-    @(posedge core_clk);
     if (map_active !== 64'hFFFF_0000_CCCC_0000) begin
       fail($sformatf("map in use %016h after a wrap that met a MAP_LO write", map_active));
     end
@@ -367,8 +362,8 @@ module tb;
       fail("core reset");
     end
     last_read = '0;
-    @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
     read_check(MAP_LO, 32'd0);
 
     // random run from reset

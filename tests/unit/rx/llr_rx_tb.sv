@@ -383,7 +383,7 @@ module tb;
     end
   endtask
 
-  // the read side is held off by force for 20 to 80 cycles at random
+  // the read side is held off by force for 8 to 80 cycles at random
   // points, so the fifo stays full across whole cells and their starts
   task automatic stall_test(input int count);
     logic [7:0] cell_bytes [40];
@@ -394,11 +394,11 @@ module tb;
     overrun_mode = 1'b1;
     fork
       begin
-        repeat (count / 4) begin
-          repeat ($urandom_range(200, 20)) @(posedge core_clk);
+        repeat (count / 2) begin
+          repeat ($urandom_range(120, 20)) @(posedge core_clk);
 `ifndef NETLIST
           force dut.u_fifo.empty = 1'b1;
-          repeat ($urandom_range(80, 20)) @(posedge core_clk);
+          repeat ($urandom_range(80, 8)) @(posedge core_clk);
           release dut.u_fifo.empty;
 `endif
         end
@@ -412,6 +412,30 @@ module tb;
         end
       end
     join
+
+    // directed: the stall ends a few cycles before a start, so that the
+    // start meets a full fifo and the bytes after it find room
+    for (int offset = 0; offset < 6; offset++) begin
+      drive_idle(4);
+`ifndef NETLIST
+      force dut.u_fifo.empty = 1'b1;
+`endif
+      build_cell(1'b1, cell_bytes);
+      sent_payloads[cell_header(cell_bytes)] = cell_payload(cell_bytes);
+      drive_bytes(cell_bytes, 0, 39, 1'b0);
+      drive_idle(1);
+`ifndef NETLIST
+      release dut.u_fifo.empty;
+`endif
+      drive_idle(offset);
+      for (int n = 0; n < 3; n++) begin
+        build_cell(1'b1, cell_bytes);
+        sent_payloads[cell_header(cell_bytes)] = cell_payload(cell_bytes);
+        drive_bytes(cell_bytes, 0, 39, 1'b0);
+        drive_idle(1);
+      end
+    end
+
     repeat (60) @(posedge core_clk);
     overrun_mode = 1'b0;
     $display("read side stalls: %0d starts dropped at a full fifo", starts_dropped - dropped_before);
