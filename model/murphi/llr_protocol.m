@@ -6,6 +6,7 @@ const
   REV_DEPTH: 2;
   HANDSHAKE: true;
   QUIET: true;
+  REACK: true;
   PREMISES: true;
 
   -- ghost ids carry one lap bit above the sequence, so that a cell taken
@@ -57,6 +58,7 @@ var
   e: seq_t;
   held: array [seq_t] of id_t;
   echo_due: boolean;
+  ack_due: boolean;
   e_id: id_t;
 
   -- lanes
@@ -245,6 +247,7 @@ begin
     undefine held[e];
     e := inc(e);
     e_id := id_add(e_id, 1);
+    ack_due := true;
   end;
 end;
 
@@ -258,6 +261,7 @@ begin
     e_id := oldest_id;
     undefine held;
     echo_due := true;
+    ack_due := false;
     return;
   end;
 
@@ -274,7 +278,10 @@ begin
     end;
     e := c.oldest;
     e_id := oldest_id;
+    ack_due := true;
     deliver_held();
+  elsif c.kind = SYNC & REACK then
+    ack_due := true;
   end;
 
   if c.kind = DATA then
@@ -284,6 +291,7 @@ begin
       deliver(c.id);
       e := inc(e);
       e_id := id_add(e_id, 1);
+      ack_due := true;
       deliver_held();
     elsif d < WINDOW then
       assert !PREMISES | c.id = id_add(e_id, d) "far end held a cell from another lap";
@@ -291,6 +299,7 @@ begin
     else
       assert !PREMISES | (id_sub(e_id, c.id) >= 1 & id_sub(e_id, c.id) <= SEQ)
         "far end dropped a new cell as a duplicate";
+      if REACK then ack_due := true; end;
     end;
   end;
 
@@ -443,17 +452,19 @@ begin
   far_end_take(c);
 end;
 
-ruleset with_ack: boolean; with_nack: boolean do
+-- the one class gets ack_a exactly when its e has an unacknowledged change
+-- or a restart echo is due; a nack may ride on any reply while a gap stays
+ruleset with_nack: boolean do
   rule "far end sends reply"
-    rev_count < REV_DEPTH & (with_ack | !echo_due) & (with_ack | with_nack)
-    & (!with_nack | gap())
+    rev_count < REV_DEPTH & (ack_due | echo_due | with_nack) & (!with_nack | gap())
   ==>
   begin
-    if with_ack then
+    if ack_due | echo_due then
       rev[rev_count].ack := (e + SEQ - 1) % SEQ;
       rev[rev_count].ack_id := id_sub(e_id, 1);
       rev[rev_count].echo := echo_due;
       echo_due := false;
+      ack_due := false;
     else
       rev[rev_count].echo := false;
     end;
@@ -520,6 +531,7 @@ begin
   e_id := 0;
   undefine held;
   echo_due := false;
+  ack_due := false;
 
   undefine fwd;
   fwd_count := 0;

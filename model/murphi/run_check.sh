@@ -28,7 +28,7 @@ if [ -z "$expected" ]; then
   exit 1
 fi
 
-if [ $status -ne 0 ] && grep -q "failed: .*$expected" "$log"; then
+if [ $status -ne 0 ] && grep -E "failed|violated" "$log" | grep -q -F "$expected"; then
   echo "PASS $verifier: fails as expected with \"$expected\" ($seconds s)"
   exit 0
 fi
