@@ -79,6 +79,11 @@ to = ["u_rx.u_lane_reset.stage1", "u_rx.u_lane_reset.stage2"]
 modes = ["func"]
 reason = "the core side's FIFO reset, asserted at once and released through the lane clock's synchronizer"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching puts where a chain passes from one clock tree to another"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

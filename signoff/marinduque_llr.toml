@@ -58,6 +58,11 @@ to = ["u_port_*.core_rst_n"]
 modes = ["func"]
 reason = "the synchronized core reset, which inside each partition also clears the lane side through its own synchronizer"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching puts where a chain passes from one clock tree to another"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
