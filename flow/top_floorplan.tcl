@@ -44,7 +44,19 @@ set channel [snap $port_channel 0.48]
 set width [expr {4 * $port_width + 2 * $channel + $hub_width}]
 set partition_area [expr {4 * $port_width * $port_height}]
 set band [expr {($needed_area + $partition_area) / $width - $south_gap - $port_height}]
-set band [snap [expr {max($band, $least_band)}] 3.78]
+set flops [instances_of [dict keys $scan_twin]]
+set band_flops 0
+foreach flop $flops {
+  foreach unit $band_units {
+    if {[string match $unit.* [$flop getName]]} {
+      incr band_flops
+      break
+    }
+  }
+}
+set band_share [expr {$band_flops / double([llength $flops])}]
+set band_logic [expr {$band_share * $cell_area * $growth / $target_utilization / $width}]
+set band [snap [expr {max($band, $band_logic, $least_band)}] 3.78]
 set height [expr {$south_gap + $port_height + $band}]
 set stack_height [expr {3 * (2 * $sram_height + $hub_pair_channel) + 2 * $hub_pair_gap}]
 if {$stack_height > $port_height - 100.0} {
@@ -84,6 +96,13 @@ source flow/read_registers.tcl
 # side lanes of the hub column are kept for the wires that cross the stack
 create_blockage -region "$hub_x $stack_bottom [expr {$sram_x - 2.0}] $band_y"
 create_blockage -region "[expr {$sram_x + $sram_width + 2.0}] $stack_bottom [expr {$hub_x + $hub_width}] $band_y"
+
+# the ground under the stack above the hub strip, and the channels between
+# partitions, take no cells: logic there could reach the band only across the stack
+create_blockage -region "$hub_x $hub_strip [expr {$hub_x + $hub_width}] [expr {$stack_bottom - 2.0}]"
+foreach x [list $port_width [expr {$hub_x + $hub_width + $port_width}]] {
+  create_blockage -region "$x 0 [expr {$x + $channel}] $band_y"
+}
 
 # lane pins under their partition's pins, in the same order
 set placed_pins {}
@@ -135,7 +154,7 @@ set_io_pin_constraint -pin_names $west_pins -region left:[expr {$band_y + 5.0}]-
 place_pins -hor_layers $west_pin_layers -ver_layers $pin_layer_vertical
 
 set free_area [expr {$width * $height - $partition_area}]
-set size_report [list width_um $width height_um $height band_um $band hub_width_um $hub_width \
+set size_report [list width_um $width height_um $height band_um $band band_register_share [format %.3f $band_share] hub_width_um $hub_width \
   partition_um "$port_width x $port_height" stack_bottom_um [format %.1f $stack_bottom] \
   area_mm2 [format %.3f [expr {$width * $height / 1e6}]] aspect [format %.2f [expr {$width / $height}]] \
   utilization_now [format %.3f [expr {($cell_area + $macro_area) / $free_area}]] \
