@@ -80,9 +80,75 @@ channels take some of the band's cells:
      - 126,960
      - 20 %, up to 527 % in the band above port 3
 
-The channels are open from this trial on. The top still overflows over the
-SRAM stack and in the band, where TopMetal1 is the only free vertical layer
-over the SRAMs; this stays open until the final netlists are routed.
+The channels were opened after this trial, and closed again once the band
+was resized (next section), where closing them cost nothing.
+
+Crossing the SRAM stack
+-----------------------
+
+With the band at its least height (121 um) the placer put the queue manager
+(859 of its 1,169 registers), the upstream arbiter and most of the cell
+distribution under the SRAM stack, and 454 to 732 nets crossed each SRAM
+of the stack. The plan puts these units in the band. The band is now sized
+from the share of registers in the units that talk to the partitions (queue
+manager, cell distribution, counters, register file, AXI4-Lite slave and
+bridge, upstream arbiter, clock and reset: 77.8 % of the top's registers),
+at the target utilization, and the ground under the stack is closed to cells
+above a 120 um hub strip for the hub pin registers and the upstream read-out.
+Top of 01:30 (4,484 registers), same partition abstract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band / hub strip / partition channels
+     - outline (mm2)
+     - top WNS (ns)
+     - overflow
+     - share of die over capacity
+   * - 121 um / whole ground / open
+     - 6.708
+     - 0.343
+     - 73,067
+     - 12 %
+   * - 160 um / whole ground / open
+     - 6.868
+     - -0.861
+     - 42,725
+     - 8 %
+   * - 160 um / 200 um / open
+     - 6.868
+     - -0.671
+     - 32,835
+     - 5 %
+   * - 160 um / 120 um / open
+     - 6.868
+     - 0.280
+     - 26,850
+     - 3 %, up to 650 % beside port 2's north edge
+   * - 163 um (derived) / 120 um / closed
+     - 6.868
+     - 0.411
+     - 26,793
+     - 5 %, up to 325 % over the top SRAM
+   * - 200 um / 150 um / open
+     - 7.014
+     - 0.493
+     - 23,543
+     - 4 %
+
+The last row passes 7 mm2. Kept: the derived band, the 120 um hub strip and
+closed channels. Nets crossing each SRAM of the stack then fall to 319, 317,
+340, 425, 498 and 587 from the bottom up (buffered segments counted
+separately). Against them stand about 800 usable north-south tracks: 245 in
+the two 43 um side lanes (Metal2, Metal4 and TopMetal1 after the layer
+adjustments), about 320 on Metal4 between the SRAM's own Metal4 shapes, and
+about 235 on TopMetal1 between the grid straps. The lower four SRAMs are
+crossed at 40 to 53 % of that, the upper two at 62 and 73 %. What overflows
+is the band above ports 0 and 1 (Metal3 and Metal5 toward the hub column)
+and the side lanes beside the upper pairs. The top's utilization at
+placement is 53.8 %, below the 62 % target, because the band holds the
+partition-facing logic at the target density while the ground under the
+stack stays closed.
 
 Scan chain order
 ----------------
