@@ -37,10 +37,10 @@ module llr_axil_master (
     wvalid = 0;
     wdata = '0;
     wstrb = '0;
-    bready = 1;
+    bready = 0;
     arvalid = 0;
     araddr = '0;
-    rready = 1;
+    rready = 0;
     reset_cycles = 0;
   end
 
@@ -61,11 +61,17 @@ module llr_axil_master (
     awvalid = 0;
     wvalid = 0;
     arvalid = 0;
+    bready = 0;
+    rready = 0;
     while (!axil_rst_n) @(posedge axil_clk);
   endtask
 
   // inputs change on the falling edge; mode 0 offers address and data
   // together, 1 the address first, 2 the data first
+  bit held;
+  logic [1:0] held_resp;
+  logic [31:0] held_data;
+
   task automatic write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF, input int mode = 0);
     bit aw_done;
     bit w_done;
@@ -105,13 +111,19 @@ module llr_axil_master (
       wvalid = !w_done && (mode != 1 || aw_done);
     end
     waited = 0;
+    held = 0;
     forever begin
+      @(negedge axil_clk);
+      bready = ($urandom % 100) < 60;
       @(posedge axil_clk);
       if (!axil_rst_n) begin
         abort_access();
         return;
       end
-      if (bvalid) break;
+      if (held && (bvalid !== 1'b1 || bresp !== held_resp)) fail("bvalid or bresp changed before the response was taken");
+      held = bvalid && !bready;
+      held_resp = bresp;
+      if (bvalid && bready) break;
       if (++waited > LIMIT) begin
         fail($sformatf("AXI write to %03h got no response", addr));
         return;
@@ -119,6 +131,8 @@ module llr_axil_master (
     end
     if (bresp !== 2'b00) fail($sformatf("AXI write to %03h response %0d", addr, bresp));
     write_done_cycle = cycle;
+    @(negedge axil_clk);
+    bready = 0;
   endtask
 
   task automatic read(input logic [11:0] addr, output logic [31:0] data);
@@ -144,16 +158,23 @@ module llr_axil_master (
         return;
       end
     end
-    @(negedge axil_clk);
-    arvalid = 0;
     waited = 0;
+    held = 0;
     forever begin
+      @(negedge axil_clk);
+      arvalid = 0;
+      rready = ($urandom % 100) < 60;
       @(posedge axil_clk);
       if (!axil_rst_n) begin
         abort_access();
         return;
       end
-      if (rvalid) break;
+      if (held && (rvalid !== 1'b1 || rdata !== held_data || rresp !== held_resp))
+        fail("rvalid, rdata or rresp changed before the data was taken");
+      held = rvalid && !rready;
+      held_data = rdata;
+      held_resp = rresp;
+      if (rvalid && rready) break;
       if (++waited > LIMIT) begin
         fail($sformatf("AXI read of %03h got no data", addr));
         return;
@@ -161,6 +182,8 @@ module llr_axil_master (
     end
     if (rresp !== 2'b00) fail($sformatf("AXI read of %03h response %0d", addr, rresp));
     data = rdata;
+    @(negedge axil_clk);
+    rready = 0;
   endtask
 
   // write and read offered in the same cycle
@@ -187,6 +210,8 @@ module llr_axil_master (
     awvalid = 1;
     wvalid = 1;
     arvalid = 1;
+    bready = 1;
+    rready = 1;
     while (!(b_done && r_done)) begin
       @(posedge axil_clk);
       if (bvalid && !b_done) begin
@@ -213,6 +238,8 @@ module llr_axil_master (
       awvalid = !aw_done;
       wvalid = !w_done;
       arvalid = !ar_done;
+      bready = !b_done;
+      rready = !r_done;
     end
   endtask
 

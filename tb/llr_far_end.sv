@@ -35,6 +35,8 @@ module llr_far_end #(
   // receive lane driver
   logic [7:0] rx_bytes [40];
   int rx_pos;
+  int rx_cut_at;
+  bit rx_cut_by_start;
   int rx_idle;
   bit rx_corrupt;
   bit rx_uncertain;
@@ -325,6 +327,8 @@ module llr_far_end #(
     manual = fe_manual_cells[LANE] > 0;
     if (manual) fe_manual_cells[LANE]--;
     rx_corrupt = manual ? fe_manual_corrupt[LANE] : (fe_crc_permille[LANE] > 0 && ($urandom % 1000) < fe_crc_permille[LANE]);
+    rx_cut_at = (!manual && fe_cut_permille[LANE] > 0 && ($urandom % 1000) < fe_cut_permille[LANE]) ? 1 + $urandom % 38 : -1;
+    rx_cut_by_start = $urandom % 2;
     payload_bit = ($urandom % 1000) < fe_up_permille[LANE];
     rx_uncertain = reset_distance < 16;
     rx_payload = random_payload();
@@ -350,6 +354,7 @@ module llr_far_end #(
       up_cell_t expected_cell;
       expected_cell.payload = rx_payload;
       expected_cell.optional = rx_uncertain;
+      up_offered[LANE]++;
       up_expected[LANE].push_back(expected_cell);
     end
   endfunction
@@ -371,6 +376,16 @@ module llr_far_end #(
       fe_start_on_release[LANE] = 0;
       start_rx_cell();
       rx_pos = 0;
+    end else if (rx_pos >= 0 && rx_pos == rx_cut_at) begin
+      // the cell is cut short by an idle symbol or by the start of the next cell
+      rx_cuts[LANE]++;
+      if (rx_cut_by_start) begin
+        start_rx_cell();
+        rx_pos = 0;
+      end else begin
+        rx_pos = -1;
+        rx_idle = fe_max_idle[LANE] > 1 ? $urandom % fe_max_idle[LANE] : 0;
+      end
     end else if (rx_pos == 39) begin
       finish_rx_cell($realtime);
       rx_pos = -1;

@@ -194,6 +194,7 @@ task automatic test_errors();
   fe_crc_permille[0] = 40;
   fe_loss_permille[0] = 20;
   fe_stale_acks[0] = 1;
+  fe_cut_permille[0] = 20;
   hub_backlog[0] = 8;
   for (int c = 0; c < CLASSES; c++) fe_corrupt_nack[0][c] = 2;
 
@@ -282,6 +283,7 @@ task automatic test_errors();
   check_counters();
   if (ack_before_resend == 0) fail("no acknowledgment arrived between a NACK and its resend");
   if (given_up_total[0] == 0) fail("lane 0: no cell expired");
+  if (rx_cuts[0] == 0) fail("lane 0: no receive cell was cut short");
   latency_probe(5);
 endtask
 
@@ -294,9 +296,12 @@ task automatic test_stall();
   end
   hub_backlog[0] = 40;
   check_lane_rate = 1;
+  up_exact = 0;
+  for (int p = 0; p < PORTS; p++) fe_up_permille[p] = 900;
   hub_on = 1;
   wait_cycles(1500);
   fe_stop_acks[0] = 1;
+  up_ready_permille = 80;
   for (int p = 0; p < PORTS; p++) port_ready_fell[p] = 0;
   wait_cycles(6000);
   if (!port_ready_fell[0]) fail("hub_in_port_ready[0] never fell with lane 0 unacknowledged");
@@ -304,7 +309,9 @@ task automatic test_stall();
     if (port_ready_fell[p]) fail($sformatf("hub_in_port_ready[%0d] fell while only lane 0 was stalled", p));
   fe_stop_acks[0] = 0;
   hub_backlog[0] = 12;
+  up_ready_permille = 1000;
   wait_cycles(2000);
+  if (up_drops[0] + up_drops[1] + up_drops[2] + up_drops[3] == 0) fail("the upstream buffer never refused a cell");
   drain(10000);
   check_counters();
   latency_probe(2);

@@ -409,9 +409,11 @@ module marinduque_llr_tb;
       nacks_expected[p] = 0;
       acks_expected[p] = 0;
       up_cells[p] = 0;
+      up_offered[p] = 0;
       up_drops[p] = 0;
       hub_drops[p] = 0;
       given_up_total[p] = 0;
+      rx_cuts[p] = 0;
     end
   endtask
 
@@ -424,8 +426,15 @@ module marinduque_llr_tb;
       expect_reg(port_reg(p, CELLS_SENT), starts[p], '1, $sformatf("CELLS_SENT[%0d]", p));
       expect_reg(port_reg(p, RESENDS), resends[p], '1, $sformatf("RESENDS[%0d]", p));
       expect_reg(port_reg(p, SYNCS), syncs[p], '1, $sformatf("SYNCS[%0d]", p));
-      expect_reg(port_reg(p, UP_CELLS), up_cells[p], '1, $sformatf("UP_CELLS[%0d]", p));
-      if (crc_exact) expect_reg(port_reg(p, CRC_ERRORS), crc_errors[p], '1, $sformatf("CRC_ERRORS[%0d]", p));
+      expect_reg(port_reg(p, UP_CELLS), up_cells[p], '1,
+                 $sformatf("UP_CELLS[%0d] (%0d good payload cells offered, %0d refused)", p, up_offered[p], up_drops[p]));
+      // a cut cell may or may not count as a CRC error
+      if (crc_exact && rx_cuts[p] == 0) expect_reg(port_reg(p, CRC_ERRORS), crc_errors[p], '1, $sformatf("CRC_ERRORS[%0d]", p));
+      else if (crc_exact) begin
+        reg_read(port_reg(p, CRC_ERRORS), value);
+        if (value < crc_errors[p] || value > crc_errors[p] + rx_cuts[p])
+          fail($sformatf("CRC_ERRORS[%0d] is %0d for %0d bad cells and %0d cut cells", p, value, crc_errors[p], rx_cuts[p]));
+      end
       if (acks_exact) expect_reg(port_reg(p, ACKS), acks_expected[p], '1, $sformatf("ACKS[%0d]", p));
       if (nacks_exact && !any_budget) expect_reg(port_reg(p, NACKS), nacks_expected[p], '1, $sformatf("NACKS[%0d]", p));
       reg_read(port_reg(p, EXPIRED), value);
@@ -437,6 +446,10 @@ module marinduque_llr_tb;
       if (up_exact && value != 0) fail($sformatf("UP_DROPS[%0d] is %0d with the upstream never full", p, value));
       if (value < up_drops[p] + up_missing(p))
         fail($sformatf("UP_DROPS[%0d] is %0d, %0d cells never left upstream", p, value, up_drops[p] + up_missing(p)));
+      // a refused cell counts at its first beat, even one that then fails its CRC
+      if (value > up_drops[p] + up_missing(p) + crc_errors[p] + rx_cuts[p])
+        fail($sformatf("UP_DROPS[%0d] is %0d, more than the %0d cells that can have been refused", p, value,
+                       up_drops[p] + up_missing(p) + crc_errors[p] + rx_cuts[p]));
     end
   endtask
 
