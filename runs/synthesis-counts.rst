@@ -253,6 +253,20 @@ AXI4-Lite resets, with the lane resets and the synchronized core reset into the
 partitions listed on their reasons alone. The renaming of the nets belongs in
 the layout flow, so the check is not yet clean on the layout as written.
 
+Logic checks on the placed layouts
+----------------------------------
+
+The structure, equivalence and RTL checks of sign-off were run on the layouts
+placed from commit 904d1ca (with the lockup nets renamed as above). The netlist
+of each level equals its synthesized netlist and its RTL with ``scan_en`` at 0,
+and the scan outputs were not compared. In the partition, 23 of 12,670 compare
+points (bits of the transmit CRC register, ``u_formatter.crc``) rest on 20,000
+random cycles instead of a proof. The structure check first failed on the two
+lockup latches of each level, and at the top also on the address bits 1 and 0
+of both AXI4-Lite channels and on ``hub_in_last``, which nothing reads, and on
+the response outputs, which are constant. Each is now listed with its reason,
+after which both levels pass.
+
 Open
 ----
 
