@@ -456,7 +456,7 @@ Port registers, at ``0x100 * (N + 1)`` plus the offset:
      - CRC_ERRORS
      - RC
      - 0
-     - received cells that failed the CRC
+     - received cells that failed the CRC or were cut short
    * - 0x90
      - NACKS
      - RC
@@ -476,7 +476,7 @@ Port registers, at ``0x100 * (N + 1)`` plus the offset:
      - UP_CELLS
      - RC
      - 0
-     - received cells sent upstream
+     - received cells that passed the CRC and carry a payload, those refused for a full upstream region (UP_DROPS) included
 
 RO is read-only, RW read-write, WO write-only (reads return zero) and RC a
 32-bit counter that wraps and that any write clears. BUDGET and VIDEO_CLASSES
