@@ -174,7 +174,7 @@ module cdc_tb;
       rx_clk[lane] = 1'b0;
       #0.001;
       period = rx_period_ps * 0.001;
-      phase = 0.001 + $urandom_range(0, rx_period_ps - 1) * 0.001;
+      phase = 0.002 + $urandom_range(0, rx_period_ps - 1) * 0.001;
       edge_index = 0;
       #(phase - $realtime);
       forever begin
