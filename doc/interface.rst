@@ -7,7 +7,7 @@ AXI4-Lite slave. This document gives every port and register, the cell formats
 on both lanes and the outcome wherever two requests can meet on one address or
 resource. The link protocol that the cells carry is specified in the plan
 (section Link protocol). ``NUM_CLASSES`` is the number of stream classes per
-port (8 in this build, 3 to 9 accepted).
+port (9 in this build, 3 to 9 accepted).
 
 Top-level ports
 ---------------
@@ -607,5 +607,6 @@ gets ``up_discard`` with no ``up_last``.
 
 The replay buffer gives each class its slots in chunks of four consecutive
 sequences, so a port is sure to take a new cell of any class only while at
-most 48 of its cells are live. At the longest round trip a lane at full rate
-keeps fewer than 30 cells live, so the chunks never limit the rate.
+most 40 of its cells are live (48 with eight classes or fewer). At the longest
+round trip a lane at full rate keeps fewer than 30 cells live, so the chunks
+never limit the rate.

@@ -363,8 +363,8 @@ most one cell in 10 cycles, video classes first, and each class keeps a few
 cells in the port, so which classes are held depends on the traffic. What the
 pins show is this. A port has a cell waiting when one of its cells has been in
 the block for more than 40 cycles since its second hub beat, its class window
-is open and the port holds at most 48 live cells (see the interface document,
-section Partition ports). While a port has a cell waiting its lane starts a
+is open and the port holds no more live cells than its room (40 with nine
+classes, see the interface document, section Partition ports). While a port has a cell waiting its lane starts a
 cell every 10 cycles. While a video cell is waiting in that sense, every video
 slot of its lane carries a video cell.
 

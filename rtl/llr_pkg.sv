@@ -1,7 +1,7 @@
 package llr_pkg;
 
   // stream classes per port: the sizing parameter, 3 to 9
-  parameter int NUM_CLASSES = 8;
+  parameter int NUM_CLASSES = 9;
 
   parameter int NUM_PORTS = 4;
   parameter int SEQ_BITS = 6;
