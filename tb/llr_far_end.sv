@@ -71,10 +71,6 @@ module llr_far_end #(
       fe_lose_new[LANE][cls]--;
       return 1;
     end
-    if (fe_lose_any[LANE][cls] > 0) begin
-      fe_lose_any[LANE][cls]--;
-      return 1;
-    end
     if (fe_loss_permille[LANE] > 0 && ($urandom % 1000) < fe_loss_permille[LANE]) return 1;
     return 0;
   endfunction
@@ -354,7 +350,7 @@ module llr_far_end #(
       up_cell_t expected_cell;
       expected_cell.payload = rx_payload;
       expected_cell.optional = rx_uncertain;
-      up_offered[LANE]++;
+      if (!rx_uncertain) up_offered[LANE]++;
       up_expected[LANE].push_back(expected_cell);
     end
   endfunction
@@ -378,7 +374,7 @@ module llr_far_end #(
       rx_pos = 0;
     end else if (rx_pos >= 0 && rx_pos == rx_cut_at) begin
       // the cell is cut short by an idle symbol or by the start of the next cell
-      rx_cuts[LANE]++;
+      if (!rx_uncertain) rx_cuts[LANE]++;
       if (rx_cut_by_start) begin
         start_rx_cell();
         rx_pos = 0;

@@ -5,7 +5,7 @@ package llr_tb_pkg;
   localparam int NONE = 15;
   localparam int READY_CYCLES = 40;
   localparam int ACK_SETTLE_CYCLES = 40;
-  localparam int ROOM_LIMIT = 48;
+  localparam int ROOM_LIMIT = CLASSES > 8 ? 40 : 48;
   localparam int QUIET_CYCLES = 512;
 
   typedef struct {
@@ -43,7 +43,6 @@ package llr_tb_pkg;
   string test_name = "workload";
   int trace_lane = -1;
   bit check_lane_rate;
-  bit counters_exact = 1;
   bit acks_exact = 1;
   bit nacks_exact = 1;
   bit crc_exact = 1;
@@ -74,9 +73,7 @@ package llr_tb_pkg;
 
   // hub side
   hub_cell_t hub_pending[PORTS*CLASSES][$];
-  int hub_taken[PORTS];
   int hub_drops[PORTS];
-  int lost_by_reset;
 
   // delivery
   int delivered_next[PORTS][CLASSES];
@@ -92,6 +89,7 @@ package llr_tb_pkg;
   int acks_expected[PORTS];
   int up_cells[PORTS];
   int up_offered[PORTS];
+  int up_uncertain[PORTS];
   int up_drops[PORTS];
   int resends_total;
 
@@ -117,7 +115,6 @@ package llr_tb_pkg;
   int latency_discarded;
   int phase_bins[8];
   int tick_bins[10];
-  int latency_limit_errors;
 
   // NACKed sequences still waiting for their resend, -1 for none
   int nack_wait_seq[PORTS][CLASSES];
@@ -147,7 +144,6 @@ package llr_tb_pkg;
   bit slot_check_on[PORTS];
   int map_frames_new[PORTS];
   int video_slot_hits[PORTS];
-  int video_slot_free_used[PORTS];
 
   // upstream: cells received around a reset may be lost without a count
   typedef struct {
@@ -178,7 +174,6 @@ package llr_tb_pkg;
   longint fe_outage_from[PORTS];
   longint fe_outage_to[PORTS];
   int fe_lose_new[PORTS][CLASSES];
-  int fe_lose_any[PORTS][CLASSES];
   int fe_corrupt_nack[PORTS][CLASSES];
   int fe_corrupt_ack[PORTS][CLASSES];
   int fe_cells_lost[PORTS];
@@ -210,12 +205,10 @@ package llr_tb_pkg;
     core_release_cycle = 0;
     epoch = 0;
     check_lane_rate = 0;
-    counters_exact = 1;
     acks_exact = 1;
     nacks_exact = 1;
     crc_exact = 1;
     up_exact = 1;
-    lost_by_reset = 0;
     delivered_total = 0;
     resends_total = 0;
     lane_interval_max = 0;
@@ -223,7 +216,6 @@ package llr_tb_pkg;
     latency_max = 0;
     latency_samples = 0;
     latency_discarded = 0;
-    latency_limit_errors = 0;
     ack_before_resend = 0;
     far_step32 = 0;
     far_ack_latency_max = 0;
@@ -235,7 +227,6 @@ package llr_tb_pkg;
     for (int b = 0; b < 10; b++) tick_bins[b] = 0;
     for (int p = 0; p < PORTS; p++) begin
       video_classes[p] = 1;
-      hub_taken[p] = 0;
       hub_drops[p] = 0;
       given_up_total[p] = 0;
       starts[p] = 0;
@@ -245,6 +236,8 @@ package llr_tb_pkg;
       nacks_expected[p] = 0;
       acks_expected[p] = 0;
       up_cells[p] = 0;
+      up_offered[p] = 0;
+      up_uncertain[p] = 0;
       up_drops[p] = 0;
       last_start_cycle[p] = -1;
       last_start_time[p] = 0;
@@ -267,7 +260,6 @@ package llr_tb_pkg;
       slot_check_on[p] = 0;
       map_frames_new[p] = 0;
       video_slot_hits[p] = 0;
-      video_slot_free_used[p] = 0;
       fe_delay[p] = 20;
       fe_loss_permille[p] = 0;
       fe_crc_permille[p] = 0;
@@ -307,7 +299,6 @@ package llr_tb_pkg;
         restart_sync_seen[p][c] = 0;
         restart_late_reported[p][c] = 0;
         fe_lose_new[p][c] = 0;
-        fe_lose_any[p][c] = 0;
         fe_corrupt_nack[p][c] = 0;
         fe_corrupt_ack[p][c] = 0;
         hub_weight[p][c] = 0;
@@ -351,7 +342,6 @@ package llr_tb_pkg;
     epoch++;
     for (int p = 0; p < PORTS; p++) begin
       for (int c = 0; c < CLASSES; c++) begin
-        lost_by_reset += hub_pending[p*CLASSES+c].size();
         hub_pending[p*CLASSES+c].delete();
         base_history[p*CLASSES+c].delete();
         next_seq[p][c] = 0;
@@ -373,6 +363,7 @@ package llr_tb_pkg;
       acks_expected[p] = 0;
       up_cells[p] = 0;
       up_offered[p] = 0;
+      up_uncertain[p] = 0;
       up_drops[p] = 0;
       hub_drops[p] = 0;
       rx_cuts[p] = 0;
@@ -483,7 +474,6 @@ package llr_tb_pkg;
   // hub cell taken
   function automatic void hub_take(int port, int cls, logic [255:0] payload, bit dropped);
     hub_cell_t entry;
-    hub_taken[port]++;
     if (dropped) begin
       hub_drops[port]++;
       return;
@@ -623,11 +613,9 @@ package llr_tb_pkg;
       latency = int'($ceil((start_time - sample_rx_time[port]) / core_period - 0.0001));
       latency_samples++;
       if (latency > latency_max) latency_max = latency;
-      if (latency > 20) begin
-        latency_limit_errors++;
+      if (latency > 20)
         fail($sformatf("lane %0d: resend of class %0d seq %0d started %0d core cycles after its NACK (limit 20)",
                        port, cls, seq, latency));
-      end
     end else
       latency_discarded++;
   endfunction
@@ -791,7 +779,9 @@ package llr_tb_pkg;
   endfunction
 
   // receive cell whose last byte the lane sampled at rx_time
-  function automatic void take_ack(int port, int cls, int value, bit echo);
+  // a cell received around a reset may have been lost, so its acknowledgments
+  // move the bench's base but not the base the port is taken to have seen
+  function automatic void take_ack(int port, int cls, int value, bit echo, bit uncertain);
     int q = port * CLASSES + cls;
     base_event_t ev;
     if (cls >= CLASSES) return;
@@ -804,7 +794,7 @@ package llr_tb_pkg;
       ev.cls = cls;
       ev.base = 0;
       ev.echo = 1;
-      base_events.push_back(ev);
+      if (!uncertain) base_events.push_back(ev);
     end
     if (mod64(value - (base_mirror[port][cls] - 1)) <= mod64(next_seq[port][cls] - 1 - (base_mirror[port][cls] - 1))) begin
       if (value != mod64(base_mirror[port][cls] - 1)) begin
@@ -821,6 +811,7 @@ package llr_tb_pkg;
         ev.cls = cls;
         ev.base = base_mirror[port][cls];
         ev.echo = 0;
+        if (uncertain) return;
         base_history[q].push_back(ev);
         if (base_history[q].size() > 100) void'(base_history[q].pop_front());
         ev.at = cycle + ACK_SETTLE_CYCLES;
@@ -837,10 +828,11 @@ package llr_tb_pkg;
       if (!uncertain) crc_errors[port]++;
       return;
     end
+    if (header[31] && uncertain) up_uncertain[port]++;
     if (core_in_reset || cycle < core_release_cycle + QUIET_CYCLES) return;
-    take_ack(port, header[3:0], header[9:4], header[30]);
-    take_ack(port, header[13:10], header[19:14], 0);
-    if (nack_cls >= CLASSES || restart_mirror[port][nack_cls]) return;
+    take_ack(port, header[3:0], header[9:4], header[30], uncertain);
+    take_ack(port, header[13:10], header[19:14], 0, uncertain);
+    if (uncertain || nack_cls >= CLASSES || restart_mirror[port][nack_cls]) return;
     if (mod64(nack_seq - base_mirror[port][nack_cls]) >= mod64(next_seq[port][nack_cls] - base_mirror[port][nack_cls])) return;
     nacks_expected[port]++;
     nack_wait_seq[port][nack_cls] = nack_seq;

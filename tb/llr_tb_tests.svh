@@ -179,8 +179,9 @@ task automatic test_video();
 
   drain(8000);
   check_counters();
-  for (int p = 1; p < 4; p++)
-    if (video_slot_hits[p] == 0) fail($sformatf("lane %0d: no video cell went into a video slot", p));
+  if (first_count[1][7] < 5) fail("lane 1: the sparse video stream sent fewer than 5 cells");
+  for (int p = 2; p < 4; p++)
+    if (video_slot_hits[p] == 0) fail($sformatf("lane %0d: no video cell went out while one was waiting", p));
   latency_probe(4);
 endtask
 
@@ -194,7 +195,7 @@ task automatic test_errors();
   fe_crc_permille[0] = 40;
   fe_loss_permille[0] = 20;
   fe_stale_acks[0] = 1;
-  fe_cut_permille[0] = 20;
+  fe_cut_permille[0] = 40;
   hub_backlog[0] = 8;
   for (int c = 0; c < CLASSES; c++) fe_corrupt_nack[0][c] = 2;
 
@@ -472,7 +473,7 @@ task automatic test_registers();
     expect_reg(port_reg(p, VIDEO_CLASSES), 1, '1, "VIDEO_CLASSES");
     expect_reg(port_reg(p, TIMEOUT), 600, 32'hFFFF, "TIMEOUT");
     expect_reg(port_reg(p, STATUS), (1 << CLASSES) - 1, 32'h1_0000 | ((1 << CLASSES) - 1), "STATUS");
-    for (int c = 0; c < 9; c++) expect_reg(port_reg(p, BUDGET + 4 * c), 0, 32'hFF, "BUDGET");
+    for (int c = 0; c < 10; c++) expect_reg(port_reg(p, BUDGET + 4 * c), 0, 32'hFF, "BUDGET");
     for (int r = 'h80; r <= 'h9C; r += 4) expect_reg(port_reg(p, r), 0, '1, "counter");
   end
   foreach (unmapped[i]) expect_reg(unmapped[i], 0, '1, "unmapped address");
@@ -503,7 +504,7 @@ task automatic test_registers();
     reg_write(port_reg(p, TIMEOUT), 32'h0000_0100, 4'b0010);
     expect_reg(port_reg(p, TIMEOUT), 32'h01CD, 32'hFFFF, "TIMEOUT after a strobed write");
     reg_write(port_reg(p, TIMEOUT), 600);
-    for (int c = 0; c < 9; c++) begin
+    for (int c = 0; c < 10; c++) begin
       reg_write(port_reg(p, BUDGET + 4 * c), 32'hFFFF_FF00 | (c + 16 * p + 1));
       expect_reg(port_reg(p, BUDGET + 4 * c), c < CLASSES ? (c + 16 * p + 1) : 0, 32'hFF, "BUDGET");
       reg_write(port_reg(p, BUDGET + 4 * c), 0);

@@ -410,6 +410,7 @@ module marinduque_llr_tb;
       acks_expected[p] = 0;
       up_cells[p] = 0;
       up_offered[p] = 0;
+      up_uncertain[p] = 0;
       up_drops[p] = 0;
       hub_drops[p] = 0;
       given_up_total[p] = 0;
@@ -426,15 +427,16 @@ module marinduque_llr_tb;
       expect_reg(port_reg(p, CELLS_SENT), starts[p], '1, $sformatf("CELLS_SENT[%0d]", p));
       expect_reg(port_reg(p, RESENDS), resends[p], '1, $sformatf("RESENDS[%0d]", p));
       expect_reg(port_reg(p, SYNCS), syncs[p], '1, $sformatf("SYNCS[%0d]", p));
-      expect_reg(port_reg(p, UP_CELLS), up_cells[p], '1,
-                 $sformatf("UP_CELLS[%0d] (%0d good payload cells offered, %0d refused)", p, up_offered[p], up_drops[p]));
-      // a cut cell may or may not count as a CRC error
-      if (crc_exact && rx_cuts[p] == 0) expect_reg(port_reg(p, CRC_ERRORS), crc_errors[p], '1, $sformatf("CRC_ERRORS[%0d]", p));
-      else if (crc_exact) begin
-        reg_read(port_reg(p, CRC_ERRORS), value);
-        if (value < crc_errors[p] || value > crc_errors[p] + rx_cuts[p])
-          fail($sformatf("CRC_ERRORS[%0d] is %0d for %0d bad cells and %0d cut cells", p, value, crc_errors[p], rx_cuts[p]));
-      end
+      // every good payload cell counts, refused ones included
+      reg_read(port_reg(p, UP_CELLS), value);
+      if (value < up_offered[p] || value > up_offered[p] + up_uncertain[p])
+        fail($sformatf("UP_CELLS[%0d] is %0d for %0d good payload cells (%0d more received around a reset)", p, value,
+                       up_offered[p], up_uncertain[p]));
+      if (value < up_cells[p]) fail($sformatf("UP_CELLS[%0d] is %0d with %0d cells seen upstream", p, value, up_cells[p]));
+      // cells cut short count as CRC errors
+      if (crc_exact)
+        expect_reg(port_reg(p, CRC_ERRORS), crc_errors[p] + rx_cuts[p], '1,
+                   $sformatf("CRC_ERRORS[%0d] (%0d bad, %0d cut)", p, crc_errors[p], rx_cuts[p]));
       if (acks_exact) expect_reg(port_reg(p, ACKS), acks_expected[p], '1, $sformatf("ACKS[%0d]", p));
       if (nacks_exact && !any_budget) expect_reg(port_reg(p, NACKS), nacks_expected[p], '1, $sformatf("NACKS[%0d]", p));
       reg_read(port_reg(p, EXPIRED), value);
