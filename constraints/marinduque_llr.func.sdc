@@ -98,3 +98,13 @@ foreach lane {0 1 2 3} {
 set reset_inputs [get_ports {core_rst_n axil_rst_n rx_rst_n_*}]
 set_max_delay 6.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# partition lane resets
+set core_reset [get_cells u_clock_reset.u_core_reset_sync.stage2*]
+foreach lane {0 1 2 3} {
+    # inside each partition the core reset also clears the lane side through
+    # the lane clock's reset synchronizer, which the partition's view shows as
+    # a check against rx_clk_N; it is bounded as the partition bounds it
+    set_max_delay 6.0 -ignore_clock_latency -from $core_reset -to [get_clocks rx_clk_$lane]
+    set_false_path -hold -from $core_reset -to [get_clocks rx_clk_$lane]
+}
