@@ -9,3 +9,7 @@ place-03,63f8a57+,llr_port,placement,-0.012,-0.024,,,,482930,57.5,,runs/synthesi
 place-03,63f8a57+,marinduque_llr,placement,0.477,0.000,,,,538140,59.1,,runs/synthesis-counts.rst
 sweep-04,904d1ca+,llr_port,synthesis,-0.08,,,,,397766,,26052,runs/synthesis-counts.rst
 sweep-04,904d1ca+,marinduque_llr,synthesis,0.26,,,,,352096,,19344,runs/synthesis-counts.rst
+synth-05,67a6b49,llr_port,synthesis,-0.08,,,,,422165,,27997,runs/synthesis-counts.rst
+synth-05,67a6b49,marinduque_llr,synthesis,0.13,,,,,357482,,19758,runs/synthesis-counts.rst
+place-05,67a6b49,llr_port,placement,0.242,0.000,,,,509288,57.3,,runs/synthesis-counts.rst
+place-05,67a6b49,marinduque_llr,placement,-0.456,-0.823,,,,539058,53.5,,runs/synthesis-counts.rst

@@ -193,9 +193,39 @@ at RTL freeze. Run ``sweep-04`` repeated the two nearest values at commit
      - 125,263
      - 6.663
 
-Nine classes stay nearest (746 over). The replay buffer's room rule of the
-partition is derived for eight classes, and at nine it would need 40 chunks of
-the 32 that exist, so the package keeps eight until that rule is revised.
+Nine classes stay nearest (746 over), and the outline of 6.663 mm2 fits both
+7 mm2 and the planned die. The port's room was derived again for nine classes
+(40 live cells), and ``NUM_CLASSES`` is 9 from commit 67a6b49 on.
+
+Run ``synth-05`` synthesized both levels at that commit with nine classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - logic cells
+     - flops
+     - cell area (um2)
+     - SRAM area (um2)
+     - estimated slack (ns)
+   * - ``llr_port``
+     - 27,997
+     - 26,600
+     - 4,113
+     - 422,165
+     - 197,954
+     - -0.08
+   * - ``marinduque_llr``
+     - 19,758
+     - 18,863
+     - 4,536
+     - 357,482
+     - 577,600
+     - +0.13
+
+The total is 131,746 cells (125,263 logic cells). The partition's latest path
+is still on the transmit pins.
 
 Equivalence
 -----------
@@ -214,34 +244,59 @@ one NAND2 had been replaced by an AND2 (a difference at ``cell_want[1]``).
 Placement trial
 ---------------
 
-Run ``synth-03`` (commit 63f8a57, with uncommitted edits of
-``llr_cell_intake.sv`` and ``llr_port.sv``) was placed with the layout flow into
-a scratch folder, and the constraints were judged by the early sign-off run on
-the placed DEF of each level, with the partition's abstract views at the top:
+Runs ``synth-03`` (commit 63f8a57, with uncommitted edits of
+``llr_cell_intake.sv`` and ``llr_port.sv``) and ``synth-05`` were placed with
+the layout flow into a scratch folder, and the constraints were judged by the
+early sign-off run on the placed DEF of each level, with the partition's
+abstract views at the top:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - run
+     - level
      - cells
      - placed WNS (ns)
      - placed TNS (ns)
      - utilization
      - early sign-off
-   * - ``llr_port``
+   * - ``place-03``
+     - ``llr_port``
      - 26,020
      - -0.012
      - -0.024
      - 57.5 %
      - PARTIAL: lock, sdc, constrained, exceptions pass
-   * - ``marinduque_llr``
+   * - ``place-03``
+     - ``marinduque_llr``
      - 19,480
      - +0.477
      - 0
      - 59.1 %
      - PARTIAL: lock, sdc, constrained, exceptions pass
+   * - ``place-05``
+     - ``llr_port``
+     - 27,997
+     - +0.242
+     - 0
+     - 57.3 %
+     - PARTIAL: lock, sdc, constrained, exceptions pass
+   * - ``place-05``
+     - ``marinduque_llr``
+     - 19,758
+     - -0.456
+     - -0.823
+     - 53.5 %
+     - PARTIAL: lock, sdc, constrained, exceptions pass
 
 Slack at placement is by ideal clocks in the functional mode at the slow corner.
+The top's worst paths in ``place-05`` are recovery checks of the core reset,
+which reaches the hub ingress through some twenty buffers.
+
+The partition's view times ``core_rst_n`` against ``rx_clk_N`` as well, since the
+core reset also clears the lane side inside the partition. At the top that path
+ran between core_clk and rx_clk_N, which have no common period, so the top's
+functional constraints now bound it as the partition does.
 
 The crossings check was run on the same placed DEFs. Its netlist reader refused
 both at first, because each scan lockup latch and its output net share a name
@@ -257,7 +312,8 @@ Logic checks on the placed layouts
 ----------------------------------
 
 The structure, equivalence and RTL checks of sign-off were run on the layouts
-placed from commit 904d1ca (with the lockup nets renamed as above). The netlist
+placed from commit 904d1ca, and with the crossings check again on ``place-05``
+(with the lockup nets renamed as above). The netlist
 of each level equals its synthesized netlist and its RTL with ``scan_en`` at 0,
 and the scan outputs were not compared. In the partition, 23 of 12,670 compare
 points (bits of the transmit CRC register, ``u_formatter.crc``) rest on 20,000
@@ -265,7 +321,11 @@ random cycles instead of a proof. The structure check first failed on the two
 lockup latches of each level, and at the top also on the address bits 1 and 0
 of both AXI4-Lite channels and on ``hub_in_last``, which nothing reads, and on
 the response outputs, which are constant. Each is now listed with its reason,
-after which both levels pass.
+after which both levels pass. On ``place-05`` all four pass at the top, and
+the partition's crossings check fails: its scan chain now leaves the first stage
+of the lane reset synchronizer (``u_rx.u_lane_reset.stage1``) for a lockup
+latch, and a first stage must feed only its second stage. That is a fault of the
+chain order, to be mended in the layout flow.
 
 Open
 ----
