@@ -8,9 +8,10 @@ partition, with the hub buses between lanes 1 and 2. Every other pin enters
 from the west. The planned outline is 3,830 by 1,740 um (6.66 mm2), see the
 plan, section Floorplan. The layout flow sizes the die from the netlist at
 each run and writes the size it chose to ``build/marinduque_llr/size.txt``.
-The last recorded outline, 6.868 mm2 at eight classes, is in the placement
-trial record (Placement trials on the first netlists, section Crossing the
-SRAM stack). The build now has nine classes and has not been placed since.
+The outline estimated from synthesis at nine classes is 6.663 mm2 (Synthesis
+counts and the number of classes, section Choice of NUM_CLASSES). The last
+recorded outline of a placed die, 6.868 mm2, is from eight classes (Placement
+trials on the first netlists, section Crossing the SRAM stack).
 
 Views
 -----
