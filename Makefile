@@ -25,9 +25,11 @@ signoff-sources:
 	signoff run signoff/marinduque_llr.toml --only lock,design,bench --out build/ci/signoff-top
 .PHONY: signoff-sources
 
-# constraints of each level on its placed layout
-early-%: build/%/placed.odb
-	signoff run signoff/$*.toml --early build/$*/placed.def --out build/ci/early-$*
+# constraints of each level on its placed layout, the top with the partition's views
+PNR_OUT ?= build
+EARLY_VARS_marinduque_llr = -D block_dir=$(PNR_OUT)
+early-%: $(PNR_OUT)/%/placed.odb
+	signoff run signoff/$*.toml --early $(PNR_OUT)/$*/placed.def $(EARLY_VARS_$*) --out build/ci/early-$*
 early: early-llr_port early-marinduque_llr
 .PHONY: early
 
