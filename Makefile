@@ -42,6 +42,7 @@ ci:
 	$(MAKE) synth
 	$(MAKE) eqcheck
 	$(MAKE) pnr-llr_port pnr-abstract pnr-marinduque_llr
+	$(MAKE) eqcheck-placed
 	$(MAKE) early
 	$(MAKE) pnr-check
 .PHONY: ci
