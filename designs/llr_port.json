@@ -79,9 +79,18 @@
     "data": [],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=nack_phase",
+      "+test=video",
+      "+test=errors",
+      "+test=stall",
+      "+test=resets",
+      "+test=registers",
+      "+test=expiry",
+      "+test=ack_b"
     ],
-    "instance": "dut.u_port_0"
+    "instance": "dut.u_port_0",
+    "seconds": 40
   },
   "spec": "doc/interface.rst",
   "model": null,

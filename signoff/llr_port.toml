@@ -17,6 +17,10 @@ sdc = ["constraints/llr_port.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# the top's memory, for the testbench around the partition
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # port budgets of the partition, derived from the block's
 [[timing.port]]
 name = ["rx_data"]
