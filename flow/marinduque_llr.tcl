@@ -10,16 +10,17 @@ set target_utilization 0.62
 set growth 1.175
 set port_channel 40.0
 set south_gap 3.78
+set core_margin {0 0 0 0}
 
 # band: the units that talk to the partitions, as many rows as their share of
 # the registers needs at the target utilization
 set band_units {u_queue_manager u_cell_distributor u_counters u_regfile u_axil_slave u_cfg_bridge u_upstream_arbiter u_clock_reset}
 set least_band 120.0
+set outline_limit 7.0e6
 
 # ground under the SRAM stack: only a strip for the hub pin registers and the
 # upstream read-out, so that queue and distribution logic settles in the band
-set hub_strip 120.0
-set core_margin {0 0 0 0}
+set hub_strip 200.0
 
 # hub column: three facing pairs of two-port SRAMs, bottom to top
 set hub_lane 43.0

@@ -57,6 +57,10 @@ foreach flop $flops {
 set band_share [expr {$band_flops / double([llength $flops])}]
 set band_logic [expr {$band_share * $cell_area * $growth / $target_utilization / $width}]
 set band [snap [expr {max($band, $band_logic, $least_band)}] 3.78]
+
+# the outline limit wins over the band's share
+set band_limit [expr {floor(($outline_limit / $width - $south_gap - $port_height) / 3.78) * 3.78}]
+set band [expr {min($band, $band_limit)}]
 set height [expr {$south_gap + $port_height + $band}]
 set stack_height [expr {3 * (2 * $sram_height + $hub_pair_channel) + 2 * $hub_pair_gap}]
 if {$stack_height > $port_height - 100.0} {
@@ -99,7 +103,9 @@ create_blockage -region "[expr {$sram_x + $sram_width + 2.0}] $stack_bottom [exp
 
 # the ground under the stack above the hub strip, and the channels between
 # partitions, take no cells: logic there could reach the band only across the stack
-create_blockage -region "$hub_x $hub_strip [expr {$hub_x + $hub_width}] [expr {$stack_bottom - 2.0}]"
+if {$hub_strip < $stack_bottom - 2.0} {
+  create_blockage -region "$hub_x $hub_strip [expr {$hub_x + $hub_width}] [expr {$stack_bottom - 2.0}]"
+}
 foreach x [list $port_width [expr {$hub_x + $hub_width + $port_width}]] {
   create_blockage -region "$x 0 [expr {$x + $channel}] $band_y"
 }
@@ -154,7 +160,8 @@ set_io_pin_constraint -pin_names $west_pins -region left:[expr {$band_y + 5.0}]-
 place_pins -hor_layers $west_pin_layers -ver_layers $pin_layer_vertical
 
 set free_area [expr {$width * $height - $partition_area}]
-set size_report [list width_um $width height_um $height band_um $band band_register_share [format %.3f $band_share] hub_width_um $hub_width \
+set size_report [list width_um $width height_um $height band_um $band band_for_share_um [format %.1f $band_logic] \
+  band_register_share [format %.3f $band_share] hub_width_um $hub_width \
   partition_um "$port_width x $port_height" stack_bottom_um [format %.1f $stack_bottom] \
   area_mm2 [format %.3f [expr {$width * $height / 1e6}]] aspect [format %.2f [expr {$width / $height}]] \
   utilization_now [format %.3f [expr {($cell_area + $macro_area) / $free_area}]] \
