@@ -199,3 +199,70 @@ chain 0 cut from its net. It exited 1 with::
     5 failed
 
 On the unchanged DEF every check passed.
+
+Nine classes within 7 mm2
+-------------------------
+
+At nine classes (netlists of 01:55 and 01:58: 4,113 registers in the
+partition, 4,536 in the top) the partition grows to 760.32 x 1651.86 um and the
+derived band (160 um) would take the outline to 7.111 mm2. The band is now
+capped by the 7 mm2 limit, at 132.3 um, for an outline of 3911.04 x 1787.94 um
+(6.993 mm2). The same netlists were placed with other hub strips, channel
+widths and densities:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band / hub strip / channels / density
+     - top WNS (ns)
+     - overflow
+     - share of die over capacity
+   * - 132 um / 120 um / 40 um closed / 0.70
+     - 0.402
+     - 68,494
+     - 12 %
+   * - 132 um / 160 um / 40 um closed / 0.70
+     - -0.275
+     - 99,580
+     - 13 %
+   * - 132 um / 200 um / 40 um closed / 0.70
+     - 0.152
+     - 63,062
+     - 11 %
+   * - 132 um / 240 um / 40 um closed / 0.70
+     - -3.215
+     - 129,067
+     - 19 %
+   * - 132 um / 300 um / 40 um closed / 0.70
+     - -1.710
+     - 163,885
+     - 22 %
+   * - 132 um / whole ground / 40 um closed / 0.70
+     - -0.344
+     - 89,862
+     - 14 %
+   * - 132 um / 120 um / 40 um open / 0.70
+     - -0.278
+     - 77,009
+     - 15 %
+   * - 132 um / 200 um / 40 um open / 0.70
+     - -0.468
+     - 57,862
+     - 11 %
+   * - 159 um / 200 um / 10 um closed / 0.70
+     - -1.008
+     - 92,167
+     - 13 %
+   * - 132 um / 200 um / 40 um closed / 0.80
+     - 0.315
+     - 63,105
+     - 11 %
+   * - 132 um / 200 um / 40 um closed / 0.60
+     - -0.623
+     - 96,987
+     - 13 %
+
+The spread between neighbouring settings is as large as any trend, so the
+band's lost height, not the hub strip, sets the overflow at nine classes.
+Kept: the 200 um hub strip with closed 40 um channels at 0.70. The hot spots
+stay over the upper SRAMs (up to 337 % near 2232, 1555 um) and in the band.
