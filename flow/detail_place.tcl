@@ -33,6 +33,7 @@ puts $summary "sram_read_slack_ns [format %.3f [expr {[$sram_path slack] * 1e9}]
 
 # cells and SRAMs over the core, the top's less its partitions
 set cell_area 0.0
+set cells 0
 set macro_area 0.0
 set partition_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -44,8 +45,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
+    incr cells
   }
 }
+puts $summary "cells $cells"
 set core [[ord::get_db_block] getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]] - $partition_area}]
 puts $summary "cell_area_um2 [format %.0f $cell_area]"
