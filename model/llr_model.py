@@ -373,12 +373,13 @@ class FarClass:
 class FarEnd:
     """The far end of one lane as the plan's far-end rule gives it.
 
-    With reack, a duplicate data cell and a sync cell that leaves e where it
-    is mark e as unacknowledged again, so that an acknowledgment lost on the
-    receive lane is sent once more after the sender's timeout.
+    A duplicate data cell and a sync cell that leaves e where it is make the
+    class's acknowledgment due again. reack=False drops that part of rule 4,
+    which leaves a class stuck when the receive cell with its last
+    acknowledgment is lost.
     """
 
-    def __init__(self, num_classes=8, reack=False):
+    def __init__(self, num_classes=8, reack=True):
         self.reack = reack
         self.classes = [FarClass() for _ in range(num_classes)]
         self.deliveries = [[] for _ in range(num_classes)]

@@ -128,7 +128,7 @@ def test_without_handshake_the_reset_releases_an_undelivered_cell():
     port = llr.Port(handshake=False)
     for index in range(60):
         port.offer(2, (2, index))
-    link = llr.Link(port, far_end=llr.FarEnd(reack=True)).run(200)
+    link = llr.Link(port).run(200)
     assert 0 < link.far_end.classes[2].e < 32
     link.reset_port()
     for index in range(40):
@@ -200,8 +200,9 @@ def drop_first_reply_with(ack):
     return drop
 
 
-def test_lost_final_ack_stalls_the_class_under_the_plan_rule():
-    link = loaded_link(3, drop_reply=drop_first_reply_with((2, 2))).run(4000)
+def test_lost_final_ack_stalls_the_class_without_the_reacknowledgment():
+    link = loaded_link(3, far_end=llr.FarEnd(reack=False),
+                       drop_reply=drop_first_reply_with((2, 2))).run(4000)
     state = link.port.classes[2]
 
     assert link.report()["deliveries"][2] == [(2, 0), (2, 1), (2, 2)]
@@ -210,11 +211,18 @@ def test_lost_final_ack_stalls_the_class_under_the_plan_rule():
     assert link.far_end.duplicates >= 4
 
 
-def test_lost_final_ack_recovered_when_the_far_end_reacknowledges():
-    link = loaded_link(3, far_end=llr.FarEnd(reack=True),
-                       drop_reply=drop_first_reply_with((2, 2))).run(4000)
+def test_lost_final_ack_recovered_by_the_reacknowledgment():
+    link = loaded_link(3, drop_reply=drop_first_reply_with((2, 2))).run(4000)
     state = link.port.classes[2]
 
     assert link.port.counters["CRC_ERRORS"] == 1
     assert state.base == state.next == 3
     assert link.port.counters["RESENDS"] == 1
+
+
+def test_window_holds_32_unacknowledged_cells():
+    link = loaded_link(60, drop_reply=lambda reply, index: not reply.restart_echo).run(1500)
+    first_sends = [cell for cell in data_starts(link.port) if not cell.resend]
+
+    assert len(first_sends) == 32
+    assert [cell.seq for cell in first_sends] == list(range(32))
