@@ -8,10 +8,9 @@ partition, with the hub buses between lanes 1 and 2. Every other pin enters
 from the west. The planned outline is 3,830 by 1,740 um (6.66 mm2), see the
 plan, section Floorplan. The layout flow sizes the die from the netlist at
 each run and writes the size it chose to ``build/marinduque_llr/size.txt``.
-The outline estimated from synthesis at nine classes is 6.663 mm2 (Synthesis
-counts and the number of classes, section Choice of NUM_CLASSES). The last
-recorded outline of a placed die, 6.868 mm2, is from eight classes (Placement
-trials on the first netlists, section Crossing the SRAM stack).
+The last recorded outline at nine classes is 3,911.04 by 1,787.94 um
+(6.993 mm2), with the band above the partitions capped by the 7 mm2 limit
+(Placement trials on the first netlists, section Nine classes within 7 mm2).
 
 Views
 -----
