@@ -45,10 +45,11 @@ module llr_rx (
   );
 
   // fifo reset
-  // the lane reset is asserted on the read side through a core_clk edge,
-  // because the core logic behind it keeps running. The write side is
-  // cleared from the read side's reset, so the read side never sees the
-  // write pointer jump, and it restarts only after both resets are released.
+  // the lane reset reaches the read side through a core_clk edge, because
+  // the core logic behind it keeps running
+  // the write side is cleared from the read side's reset, so the read side
+  // never sees the write pointer jump, and the write side restarts only once
+  // both resets are released
   llr_reset_sync #(
     .SYNC_ASSERT (1'b1)
   ) u_lane_reset_core (

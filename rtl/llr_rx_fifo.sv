@@ -69,9 +69,9 @@ module llr_rx_fifo #(
   );
 
   // read side
-  // every entry is taken in the cycle after it becomes visible. Storage is
+  // every entry is taken in the cycle after it becomes visible, and storage is
   // read only at addresses that the synchronized write pointer has passed,
-  // so an entry has been stable for two core cycles when it is sampled.
+  // so an entry has been stable for two core cycles when it is sampled
   assign empty = read_gray == write_gray_synced;
   assign read_binary_next = read_binary + 1'b1;
 
