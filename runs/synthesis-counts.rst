@@ -292,6 +292,10 @@ abstract views at the top:
      - PARTIAL: lock, sdc, constrained, exceptions pass
 
 Slack at placement is by ideal clocks in the functional mode at the slow corner.
+The early run was repeated on the placed DEFs that the layout flow wrote into
+``build/`` from the same netlists, on the resized floorplans of nine classes,
+with the same result on both levels: lock, sdc, constrained and exceptions
+pass.
 The top's worst paths in ``place-05`` are recovery checks of the core reset,
 which reaches the hub ingress through some twenty buffers.
 
