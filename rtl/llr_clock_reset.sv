@@ -8,6 +8,7 @@ module llr_clock_reset (
   output logic core_clk,
   output logic axil_clk,
   output logic core_rst_n,
+  output logic [4:0] region_rst_n,
   output logic core_clear_n,
   output logic slave_seen_n,
   output logic axil_rst_n,
@@ -37,6 +38,22 @@ module llr_clock_reset (
     .scan_mode (scan_mode),
     .rst_n_out (core_rst_n)
   );
+
+  // released core reset, one copy a region
+  // each copy drives one part of the top so that no reset net spans the die;
+  // all copies release on the same edge, one cycle after the synchronizer,
+  // and shift mode holds them inactive as the synchronizer does
+  logic [4:0] region_reset;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      region_reset <= '0;
+    end else begin
+      region_reset <= '1;
+    end
+  end
+
+  assign region_rst_n = region_reset | {5{scan_mode}};
 
   // clears the core flops that the slave samples
   llr_reset_sync #(.SYNC_ASSERT(1'b1)) u_core_clear_sync (

@@ -67,6 +67,7 @@ module marinduque_llr
   logic clk;
   logic slave_clk;
   logic rst_n;
+  logic [4:0] region_rst_n;
   logic clear_n;
   logic slave_seen_n;
   logic slave_rst_n;
@@ -160,6 +161,7 @@ module marinduque_llr
     .core_clk       (clk),
     .axil_clk       (slave_clk),
     .core_rst_n     (rst_n),
+    .region_rst_n   (region_rst_n),
     .core_clear_n   (clear_n),
     .slave_seen_n   (slave_seen_n),
     .axil_rst_n     (slave_rst_n),
@@ -177,7 +179,7 @@ module marinduque_llr
   // hub ingress and ingress buffer
   llr_hub_ingress u_hub_ingress (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (region_rst_n[0]),
     .hub_in_valid      (hub_in_valid),
     .hub_in_ready      (hub_in_ready),
     .hub_in_data       (hub_in_data),
@@ -196,7 +198,7 @@ module marinduque_llr
 
   llr_queue_manager u_queue_manager (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (region_rst_n[2]),
     .beat_valid    (beat_valid),
     .beat_second   (beat_second),
     .beat_port     (beat_port),
@@ -215,7 +217,7 @@ module marinduque_llr
 
   llr_ingress_buffer u_ingress_buffer (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (region_rst_n[1]),
     .write_valid (write_valid),
     .write_row   (write_row),
     .write_data  (beat_data),
@@ -226,7 +228,7 @@ module marinduque_llr
 
   llr_cell_distributor u_cell_distributor (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (region_rst_n[2]),
     .cell_want     (cell_want),
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
@@ -250,7 +252,7 @@ module marinduque_llr
   // upstream
   llr_upstream_buffer u_upstream_buffer (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (region_rst_n[3]),
     .up_valid     (up_valid),
     .up_data      (up_data),
     .up_last      (up_last),
@@ -268,7 +270,7 @@ module marinduque_llr
 
   llr_upstream_arbiter u_upstream_arbiter (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (region_rst_n[1]),
     .cell_waiting (cell_waiting),
     .cell_head    (cell_head),
     .cell_start   (cell_start),
@@ -286,7 +288,7 @@ module marinduque_llr
   // counters
   llr_counters u_counters (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (region_rst_n[3]),
     .port_event  (port_event),
     .hub_drop    (hub_drop),
     .up_drop     (up_drop),
@@ -333,7 +335,7 @@ module marinduque_llr
 
   llr_cfg_bridge u_cfg_bridge (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (region_rst_n[4]),
     .clear_n       (clear_n),
     .slave_seen_n  (slave_seen_n),
     .request_valid (request_valid),
@@ -357,7 +359,7 @@ module marinduque_llr
 
   llr_regfile u_regfile (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (region_rst_n[4]),
     .access_valid   (access_valid),
     .access_write   (access_write),
     .access_addr    (access_addr),

@@ -3,10 +3,12 @@
 localparam logic [NUM_CLASSES-1:0] ALL_CLASSES = '1;
 
 // per port and class: expected cells in order
-logic [255:0] expected [4][NUM_CLASSES][$];
+// one queue per port and class at index 16 * port + class (a flat array of
+// queues, which every simulator tried handles the same way)
+logic [255:0] expected [64][$];
 
 task automatic expect_cell(input int port, input int class_index, input logic [255:0] data);
-  expected[port][class_index].push_back(data);
+  expected[16 * port + class_index].push_back(data);
 endtask
 
 // every cell received must be the next one of its port and class
@@ -18,12 +20,15 @@ task automatic check_received(input int port, input int first, input int last);
     data = received_data(port, index);
     if (class_index >= NUM_CLASSES) begin
       fail($sformatf("port %0d cell %0d has class %0d", port, index, class_index));
-    end else if (expected[port][class_index].size() == 0) begin
+    end else if (expected[16 * port + class_index].size() == 0) begin
       fail($sformatf("port %0d cell %0d class %0d not expected", port, index, class_index));
     end else begin
       logic [255:0] want;
-      want = expected[port][class_index].pop_front();
-      if (data !== want) fail($sformatf("port %0d cell %0d class %0d data out of order or wrong", port, index, class_index));
+      want = expected[16 * port + class_index].pop_front();
+      if (data !== want) begin
+        fail($sformatf("port %0d cell %0d class %0d data out of order or wrong: word 0 is 0x%08h, 0x%08h expected",
+                       port, index, class_index, data[31:0], want[31:0]));
+      end
     end
   end
 endtask
@@ -31,8 +36,8 @@ endtask
 task automatic check_all_delivered();
   for (int port = 0; port < 4; port++) begin
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-      if (expected[port][class_index].size() != 0) begin
-        fail($sformatf("port %0d class %0d: %0d cells never delivered", port, class_index, expected[port][class_index].size()));
+      if (expected[16 * port + class_index].size() != 0) begin
+        fail($sformatf("port %0d class %0d: %0d cells never delivered", port, class_index, expected[16 * port + class_index].size()));
       end
     end
   end
@@ -175,7 +180,7 @@ task automatic test_queue_order();
   end
   count[1] = received_count(1);
   check_equal("port 1 cells of classes 3 and 5", count[1],
-              expected[1][3].size() + expected[1][5].size());
+              expected[16 + 3].size() + expected[16 + 5].size());
   set_want(1, ALL_CLASSES);
   set_want(2, ALL_CLASSES);
   set_want(3, ALL_CLASSES);
@@ -468,7 +473,7 @@ int     clear_cycles [40];
 
 always @(negedge core_clk) begin
   #1;
-  if (dut.rst_n) begin
+  if (dut.u_counters.rst_n) begin
     for (int index = 0; index < 40; index++) begin
       if (dut.u_counters.clear[index]) begin
         reference_count[index] = dut.u_counters.increment[index];
