@@ -5,8 +5,8 @@ Marinduque-LLR is placed in the chip as one hard macro, ``marinduque_llr``,
 which contains four instances of the hardened partition ``llr_port`` and six
 two-port SRAMs. The four lanes leave on the south edge, each under its own
 partition, with the hub buses between lanes 1 and 2. Every other pin enters
-from the west. The planned outline is 3,830 by 1,740 um (6.66 mm2), see the
-plan, section Floorplan. The layout flow sizes the die from the netlist at
+from the west. The plan (section Floorplan) gives an outline of 3,830 by
+1,740 um (6.66 mm2). The layout flow sizes the die from the netlist at
 each run and writes the size it chose to ``build/marinduque_llr/size.txt``.
 The last recorded outline at nine classes is 3,911.04 by 1,787.94 um
 (6.993 mm2), with the band above the partitions capped by the 7 mm2 limit
@@ -28,7 +28,7 @@ repository root, and ``build/`` holds generated files only.
      - make target
      - file
      - state
-   * - RTL netlist of the block
+   * - RTL of the block
      - none (sources)
      - the files listed under ``files`` in ``design.json``, in that order
      - complete
