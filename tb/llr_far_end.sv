@@ -189,9 +189,8 @@ module llr_far_end #(
     if (step == 32 && sync) far_step32++;
     if ((step >= 1 && step <= 31) || (step == 32 && sync)) begin
       for (int k = 0; k < step; k++) begin
-        int given = mod64(expected[cls] + k);
-        held[cls][given] = 0;
-        far_give_up(LANE, cls, entry.epoch, given, entry.start_cycle);
+        held[cls][mod64(expected[cls] + k)] = 0;
+        far_give_up(LANE, cls, entry.epoch, mod64(expected[cls] + k), entry.start_cycle);
       end
       expected[cls] = oldest;
       note_change(cls, entry.end_cycle);
@@ -269,7 +268,8 @@ module llr_far_end #(
       end
 
       for (int slot = 0; slot < 2; slot++) begin
-        int c = (slot == 0) ? a_class : b_class;
+        int c;
+        c = (slot == 0) ? a_class : b_class;
         if (c == NONE) continue;
         if (unacked[c]) begin
           acked_class[slot] = c;
@@ -305,7 +305,8 @@ module llr_far_end #(
       rx_corrupt = 1;
     end
     for (int slot = 0; slot < 2; slot++) begin
-      int c = (slot == 0) ? a_class : b_class;
+      int c;
+      c = (slot == 0) ? a_class : b_class;
       if (c != NONE && c < CLASSES && fe_corrupt_ack[LANE][c] > 0) begin
         fe_corrupt_ack[LANE][c]--;
         rx_corrupt = 1;
@@ -335,7 +336,8 @@ module llr_far_end #(
     for (int b = 0; b < 36; b++) rx_bytes[b] = bytes[b];
     for (int b = 0; b < 4; b++) rx_bytes[36+b] = crc[8*b +: 8];
     if (rx_corrupt) begin
-      int victim = $urandom % 40;
+      int victim;
+      victim = $urandom % 40;
       rx_bytes[victim] = rx_bytes[victim] ^ (8'd1 << ($urandom % 8));
     end
   endfunction
@@ -347,11 +349,8 @@ module llr_far_end #(
       if (acked_class[slot] != NONE && good && int'(cycle - acked_change[slot]) > far_ack_latency_max)
         far_ack_latency_max = int'(cycle - acked_change[slot]);
     if (good && rx_header[31]) begin
-      up_cell_t expected_cell;
-      expected_cell.payload = rx_payload;
-      expected_cell.optional = rx_uncertain;
+      up_push(LANE, rx_payload, rx_uncertain);
       if (!rx_uncertain) up_offered[LANE]++;
-      up_expected[LANE].push_back(expected_cell);
     end
   endfunction
 

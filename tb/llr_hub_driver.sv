@@ -64,7 +64,8 @@ module llr_hub_driver (
     int draw;
     int port;
     for (int p = 0; p < PORTS; p++) begin
-      int weight = 0;
+      int weight;
+      weight = 0;
       for (int c = 0; c < CLASSES; c++) weight += hub_weight[p][c];
       if (weight > 0 && hub_in_port_ready[p] && backlog(p) < hub_backlog[p]) ports.push_back(p);
     end

@@ -9,11 +9,6 @@ package llr_tb_pkg;
   localparam int QUIET_CYCLES = 512;
 
   typedef struct {
-    logic [255:0] payload;
-    longint       take_cycle;
-  } hub_cell_t;
-
-  typedef struct {
     longint       arrive;
     longint       start_cycle;
     longint       end_cycle;
@@ -61,7 +56,6 @@ package llr_tb_pkg;
   bit restart_delayed[PORTS][CLASSES];
   base_event_t base_events[$];
   longint open_since[PORTS][CLASSES];
-  base_event_t base_history[PORTS*CLASSES][$];
 
   // cells by global index, key = (port*CLASSES+class) << 32 | index
   logic [255:0] cell_payload[longint];
@@ -72,7 +66,14 @@ package llr_tb_pkg;
   int epoch_start[longint];
 
   // hub side
-  hub_cell_t hub_pending[PORTS*CLASSES][$];
+  // queues are kept in associative arrays with head and tail counts, one
+  // queue a key, since arrays of queues lost entries in some builds
+
+  // hub cells taken and not yet started, by port and class
+  logic [255:0] hub_payload[longint];
+  longint hub_take_at[longint];
+  int hub_head[PORTS*CLASSES];
+  int hub_tail[PORTS*CLASSES];
   int hub_drops[PORTS];
 
   // delivery
@@ -146,16 +147,78 @@ package llr_tb_pkg;
   int video_slot_hits[PORTS];
 
   // upstream: cells received around a reset may be lost without a count
-  typedef struct {
-    logic [255:0] payload;
-    bit           optional;
-  } up_cell_t;
-  up_cell_t up_expected[PORTS][$];
+  logic [255:0] up_payload[longint];
+  bit up_optional[longint];
+  int up_head[PORTS];
+  int up_tail[PORTS];
+
+  // base moves as seen at the receive pins, by port and class
+  longint history_at[longint];
+  int history_base[longint];
+  int history_head[PORTS*CLASSES];
+  int history_tail[PORTS*CLASSES];
+
+  function automatic longint entry_key(int queue, int index);
+    return (longint'(queue) << 32) | longint'(index);
+  endfunction
+
+  function automatic int hub_count(int queue);
+    return hub_tail[queue] - hub_head[queue];
+  endfunction
+
+  function automatic longint hub_front_take(int queue);
+    return hub_take_at[entry_key(queue, hub_head[queue])];
+  endfunction
+
+  function automatic void hub_push(int queue, logic [255:0] payload, longint at);
+    hub_payload[entry_key(queue, hub_tail[queue])] = payload;
+    hub_take_at[entry_key(queue, hub_tail[queue])] = at;
+    hub_tail[queue]++;
+  endfunction
+
+  function automatic logic [255:0] hub_pop(int queue);
+    longint k;
+    logic [255:0] value;
+    k = entry_key(queue, hub_head[queue]);
+    value = hub_payload[k];
+    hub_payload.delete(k);
+    hub_take_at.delete(k);
+    hub_head[queue]++;
+    return value;
+  endfunction
+
+  function automatic int up_count(int port);
+    return up_tail[port] - up_head[port];
+  endfunction
+
+  function automatic void up_push(int port, logic [255:0] payload, bit optional);
+    up_payload[entry_key(port, up_tail[port])] = payload;
+    up_optional[entry_key(port, up_tail[port])] = optional;
+    up_tail[port]++;
+  endfunction
+
+  function automatic void up_pop(int port);
+    up_payload.delete(entry_key(port, up_head[port]));
+    up_optional.delete(entry_key(port, up_head[port]));
+    up_head[port]++;
+  endfunction
 
   function automatic int up_missing(int port);
-    int total = 0;
-    foreach (up_expected[port][i]) if (!up_expected[port][i].optional) total++;
+    int total;
+    total = 0;
+    for (int i = up_head[port]; i < up_tail[port]; i++) if (!up_optional[entry_key(port, i)]) total++;
     return total;
+  endfunction
+
+  function automatic void history_push(int queue, longint at, int value);
+    history_at[entry_key(queue, history_tail[queue])] = at;
+    history_base[entry_key(queue, history_tail[queue])] = value;
+    history_tail[queue]++;
+    if (history_tail[queue] - history_head[queue] > 100) begin
+      history_at.delete(entry_key(queue, history_head[queue]));
+      history_base.delete(entry_key(queue, history_head[queue]));
+      history_head[queue]++;
+    end
   endfunction
 
   function automatic void fail(string msg);
@@ -280,7 +343,13 @@ package llr_tb_pkg;
       fe_tx_words[p] = 0;
       fe_start_on_release[p] = 0;
       hub_backlog[p] = 0;
+      up_head[p] = 0;
+      up_tail[p] = 0;
       for (int c = 0; c < CLASSES; c++) begin
+        hub_head[p*CLASSES+c] = 0;
+        hub_tail[p*CLASSES+c] = 0;
+        history_head[p*CLASSES+c] = 0;
+        history_tail[p*CLASSES+c] = 0;
         budget[p][c] = 0;
         next_seq[p][c] = 0;
         first_count[p][c] = 0;
@@ -342,8 +411,8 @@ package llr_tb_pkg;
     epoch++;
     for (int p = 0; p < PORTS; p++) begin
       for (int c = 0; c < CLASSES; c++) begin
-        hub_pending[p*CLASSES+c].delete();
-        base_history[p*CLASSES+c].delete();
+        while (hub_count(p*CLASSES+c) > 0) void'(hub_pop(p*CLASSES+c));
+        history_head[p*CLASSES+c] = history_tail[p*CLASSES+c];
         next_seq[p][c] = 0;
         base_mirror[p][c] = 0;
         base_delayed[p][c] = 0;
@@ -420,7 +489,7 @@ package llr_tb_pkg;
       if (fe_tx_words[p] != 0 || (last_start_cycle[p] >= 0 && cycle - last_start_cycle[p] <= 40)) continue;
       for (int c = 0; c < CLASSES; c++)
         if (restart_mirror[p][c] && !restart_sync_seen[p][c] && !restart_late_reported[p][c] &&
-            hub_pending[p*CLASSES+c].size() != 0 && hub_pending[p*CLASSES+c][0].take_cycle + READY_CYCLES < cycle) begin
+            hub_count(p*CLASSES+c) != 0 && hub_front_take(p*CLASSES+c) + READY_CYCLES < cycle) begin
           restart_late_reported[p][c] = 1;
           fail($sformatf("lane %0d class %0d: lane idle 30 cycles with a cell of the class in the block and no restart sync cell yet",
                          p, c));
@@ -431,8 +500,8 @@ package llr_tb_pkg;
   function automatic bit class_waiting(int port, int cls);
     int q = port * CLASSES + cls;
     if (core_in_reset || cycle < core_release_cycle + 50) return 0;
-    if (hub_pending[q].size() == 0) return 0;
-    if (hub_pending[q][0].take_cycle + READY_CYCLES >= cycle) return 0;
+    if (hub_count(q) == 0) return 0;
+    if (hub_front_take(q) + READY_CYCLES >= cycle) return 0;
     if (open_since[port][cls] < 0 || open_since[port][cls] + READY_CYCLES >= cycle) return 0;
     return 1;
   endfunction
@@ -440,9 +509,10 @@ package llr_tb_pkg;
   function automatic string waiting_report(int port);
     string text = "";
     for (int c = 0; c < CLASSES; c++) begin
-      int q = port * CLASSES + c;
+      int q;
+      q = port * CLASSES + c;
       text = {text, $sformatf(" [c%0d v%0d held %0d age %0d open %0d next %0d base %0d]", c, video_classes[port][c],
-                              hub_pending[q].size(), hub_pending[q].size() ? cycle - hub_pending[q][0].take_cycle : 0,
+                              hub_count(q), hub_count(q) ? cycle - hub_front_take(q) : 0,
                               open_since[port][c] < 0 ? -1 : cycle - open_since[port][c], next_seq[port][c], base_delayed[port][c])};
     end
     return text;
@@ -455,8 +525,9 @@ package llr_tb_pkg;
   endfunction
 
   function automatic void apply_base_events();
+    base_event_t ev;
     while (base_events.size() > 0 && base_events[0].at <= cycle) begin
-      base_event_t ev = base_events.pop_front();
+      ev = base_events.pop_front();
       if (ev.echo) restart_delayed[ev.port][ev.cls] = 0;
       else base_delayed[ev.port][ev.cls] = ev.base;
     end
@@ -466,21 +537,18 @@ package llr_tb_pkg;
   function automatic int settled_base(int port, int cls, longint at);
     int q = port * CLASSES + cls;
     int value = -1;
-    foreach (base_history[q][i])
-      if (base_history[q][i].at <= at) value = base_history[q][i].base;
+    for (int i = history_head[q]; i < history_tail[q]; i++)
+      if (history_at[entry_key(q, i)] <= at) value = history_base[entry_key(q, i)];
     return value;
   endfunction
 
   // hub cell taken
   function automatic void hub_take(int port, int cls, logic [255:0] payload, bit dropped);
-    hub_cell_t entry;
     if (dropped) begin
       hub_drops[port]++;
       return;
     end
-    entry.payload = payload;
-    entry.take_cycle = cycle;
-    hub_pending[port*CLASSES+cls].push_back(entry);
+    hub_push(port * CLASSES + cls, payload, cycle);
   endfunction
 
   function automatic longint epoch_key(int port, int cls, int ep);
@@ -490,7 +558,7 @@ package llr_tb_pkg;
   function automatic int backlog(int port);
     int total = 0;
     for (int c = 0; c < CLASSES; c++)
-      total += hub_pending[port*CLASSES+c].size();
+      total += hub_count(port * CLASSES + c);
     return total;
   endfunction
 
@@ -642,7 +710,8 @@ package llr_tb_pkg;
     end
 
     if (last_start_cycle[port] >= 0 && waited_throughout[port]) begin
-      int interval = int'(start - last_start_cycle[port]);
+      int interval;
+      interval = int'(start - last_start_cycle[port]);
       lane_interval_count++;
       if (interval > lane_interval_max) lane_interval_max = interval;
       if (check_lane_rate && interval > 10)
@@ -690,12 +759,14 @@ package llr_tb_pkg;
         fail($sformatf("lane %0d class %0d: new cell seq %0d, expected %0d", port, cls, seq, next_seq[port][cls]));
       if (mod64(seq - base_mirror[port][cls]) >= 32)
         fail($sformatf("lane %0d class %0d: seq %0d opens past the window at base %0d", port, cls, seq, base_mirror[port][cls]));
-      if (hub_pending[q].size() == 0)
+      if (hub_count(q) == 0)
         fail($sformatf("lane %0d class %0d: new cell that the hub never sent", port, cls));
       else begin
-        hub_cell_t entry = hub_pending[q].pop_front();
-        if (entry.payload !== payload)
-          fail($sformatf("lane %0d class %0d seq %0d: payload differs from the hub cell", port, cls, seq));
+        logic [255:0] expected;
+        expected = hub_pop(q);
+        if (expected !== payload)
+          fail($sformatf("lane %0d class %0d seq %0d: payload %064h differs from the hub cell %064h", port, cls, seq, payload,
+                         expected));
       end
       index = first_count[port][cls]++;
       index_key = key(port, cls, index);
@@ -812,8 +883,7 @@ package llr_tb_pkg;
         ev.base = base_mirror[port][cls];
         ev.echo = 0;
         if (uncertain) return;
-        base_history[q].push_back(ev);
-        if (base_history[q].size() > 100) void'(base_history[q].pop_front());
+        history_push(q, cycle, base_mirror[port][cls]);
         ev.at = cycle + ACK_SETTLE_CYCLES;
         base_events.push_back(ev);
       end

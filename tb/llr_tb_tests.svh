@@ -61,7 +61,8 @@ task automatic test_nack_phase();
     fe_up_permille[p] = 200;
   end
   for (int k = 0; k < episodes; k++) begin
-    int cls = 1 + k % (CLASSES - 1);
+    int cls;
+    cls = 1 + k % (CLASSES - 1);
     for (int p = 0; p < PORTS; p++) begin
       fe_delay[p] = $urandom % 40;
       fe_lose_new[p][cls] = 1;
@@ -152,7 +153,8 @@ task automatic test_video();
   // a commit withdrawn by a low-word write early in a frame
   for (int p = 2; p < 4; p++) begin
     int slot;
-    int waited = 0;
+    int waited;
+    waited = 0;
     do begin
       @(posedge core_clk);
       slot = -1;
@@ -209,8 +211,9 @@ task automatic test_errors();
   fork
     // a lost cell whose NACK-bearing receive cells all fail their CRC expires
     for (int k = 0; k < 2; k++) begin
-      int given = given_up_total[0];
+      int given;
       longint deadline;
+      given = given_up_total[0];
       wait_cycles(400);
       fe_lose_new[0][3] = 1;
       fe_corrupt_nack[0][3] = 4;
@@ -222,7 +225,8 @@ task automatic test_errors();
 
     // lost last cell of a burst, recovered by the timeout
     for (int k = 0; k < 4; k++) begin
-      int sent = first_count[1][2];
+      int sent;
+      sent = first_count[1][2];
       for (int i = 0; i < 4; i++) hub.send(1, 2);
       while (!(first_count[1][2] == sent + 4)) @(posedge core_clk);
       fe_lose_new[1][2] = 1;
@@ -236,8 +240,9 @@ task automatic test_errors();
     // the receive cell with a class's last acknowledgment fails its CRC; the
     // timeout resend is a duplicate that makes the far end acknowledge again
     for (int k = 0; k < 2; k++) begin
-      int sent = first_count[2][6];
+      int sent;
       longint deadline;
+      sent = first_count[2][6];
       for (int i = 0; i < 3; i++) hub.send(2, 6);
       while (delivered_next[2][6] != sent + 3) @(posedge core_clk);
       fe_corrupt_ack[2][6] = 1;
@@ -251,7 +256,8 @@ task automatic test_errors();
 
     // a single corrupted cell with no later cell, within its budget
     for (int k = 0; k < 3; k++) begin
-      int sent = first_count[2][4];
+      int sent;
+      sent = first_count[2][4];
       fe_lose_new[2][4] = 1;
       hub.send(2, 4);
       while (!(delivered_next[2][4] == sent + 1)) @(posedge core_clk);
@@ -265,8 +271,10 @@ task automatic test_errors();
     // the first NACK is corrupted, the timeout resend delivers the cell,
     // the repeated NACK is held behind video cells until the ACK arrives
     for (int k = 0; k < 3; k++) begin
-      int resent = resends[3];
-      int sent = first_count[3][1];
+      int resent;
+      int sent;
+      resent = resends[3];
+      sent = first_count[3][1];
       fe_lose_new[3][1] = 1;
       fe_corrupt_nack[3][1] = 1;
       hub.send(3, 1);

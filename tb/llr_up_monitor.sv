@@ -28,23 +28,25 @@ module llr_up_monitor (
   end
 
   function automatic void take_cell(int from, logic [255:0] data);
-    int found = -1;
-    int skipped = 0;
-    foreach (up_expected[from][i])
-      if (up_expected[from][i].payload === data) begin
+    int found;
+    int skipped;
+    found = -1;
+    skipped = 0;
+    for (int i = up_head[from]; i < up_tail[from]; i++)
+      if (up_payload[entry_key(from, i)] === data) begin
         found = i;
         break;
       end
     if (found < 0) begin
       fail($sformatf("upstream cell from lane %0d that was never sent, or sent twice: %064h, next expected %064h", from, data,
-                     up_expected[from].size() ? up_expected[from][0].payload : 256'd0));
+                     up_count(from) ? up_payload[entry_key(from, up_head[from])] : 256'd0));
       return;
     end
-    for (int i = 0; i < found; i++) if (!up_expected[from][i].optional) skipped++;
+    for (int i = up_head[from]; i < found; i++) if (!up_optional[entry_key(from, i)]) skipped++;
     if (skipped > 0 && up_exact)
       fail($sformatf("upstream lane %0d skipped %0d cells", from, skipped));
     up_drops[from] += skipped;
-    for (int i = 0; i <= found; i++) void'(up_expected[from].pop_front());
+    while (up_head[from] <= found) up_pop(from);
     up_cells[from]++;
   endfunction
 

@@ -366,7 +366,7 @@ module marinduque_llr_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (fe_inbox_count[p] != 0) return 0;
       for (int c = 0; c < CLASSES; c++) begin
-        if (hub_pending[p*CLASSES+c].size() != 0) return 0;
+        if (hub_count(p*CLASSES+c) != 0) return 0;
         if (delivered_next[p][c] != first_count[p][c]) return 0;
         if (!restart_mirror[p][c] && base_mirror[p][c] != next_seq[p][c]) return 0;
       end
@@ -389,10 +389,10 @@ module marinduque_llr_tb;
     if (!settled()) begin
       for (int p = 0; p < PORTS; p++)
         for (int c = 0; c < CLASSES; c++)
-          if (hub_pending[p*CLASSES+c].size() != 0 || delivered_next[p][c] != first_count[p][c] ||
+          if (hub_count(p*CLASSES+c) != 0 || delivered_next[p][c] != first_count[p][c] ||
               (!restart_mirror[p][c] && base_mirror[p][c] != next_seq[p][c]))
             fail($sformatf("drain: port %0d class %0d: %0d cells not started, %0d of %0d cells settled at the far end, base %0d next %0d",
-                           p, c, hub_pending[p*CLASSES+c].size(), delivered_next[p][c], first_count[p][c],
+                           p, c, hub_count(p*CLASSES+c), delivered_next[p][c], first_count[p][c],
                            base_mirror[p][c], next_seq[p][c]));
     end
     for (int p = 0; p < PORTS; p++) fe_up_permille[p] = 0;
@@ -422,7 +422,8 @@ module marinduque_llr_tb;
   task automatic check_counters();
     logic [31:0] value;
     for (int p = 0; p < PORTS; p++) begin
-      bit any_budget = 0;
+      bit any_budget;
+      any_budget = 0;
       for (int c = 0; c < CLASSES; c++) if (budget[p][c] != 0) any_budget = 1;
       expect_reg(port_reg(p, CELLS_SENT), starts[p], '1, $sformatf("CELLS_SENT[%0d]", p));
       expect_reg(port_reg(p, RESENDS), resends[p], '1, $sformatf("RESENDS[%0d]", p));
@@ -472,6 +473,7 @@ module marinduque_llr_tb;
     $display("INFO test %s: %0d cells delivered, %0d resends, %0d lost by the lanes, far-end ack latency max %0d",
              test_name, delivered_total, resends_total, fe_cells_lost[0] + fe_cells_lost[1] + fe_cells_lost[2] + fe_cells_lost[3],
              far_ack_latency_max);
+    $display("INFO lane intervals measured with a cell waiting %0d, largest %0d", lane_interval_count, lane_interval_max);
     $display("INFO latency samples %0d, discarded %0d, phase bins %0d %0d %0d %0d %0d %0d %0d %0d",
              latency_samples, latency_discarded, phase_bins[0], phase_bins[1], phase_bins[2], phase_bins[3],
              phase_bins[4], phase_bins[5], phase_bins[6], phase_bins[7]);
