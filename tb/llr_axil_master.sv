@@ -63,7 +63,6 @@ module llr_axil_master (
     arvalid = 0;
     bready = 0;
     rready = 0;
-    while (!axil_rst_n) @(posedge axil_clk);
   endtask
 
   // inputs change on the falling edge; mode 0 offers address and data
@@ -135,12 +134,13 @@ module llr_axil_master (
     bready = 0;
   endtask
 
-  task automatic read(input logic [11:0] addr, output logic [31:0] data);
+  // now = 1 offers the address at once, for a caller already at a falling edge
+  task automatic read(input logic [11:0] addr, output logic [31:0] data, input bit now = 0);
     int waited;
     waited = 0;
     data = 'x;
     aborted = 0;
-    @(negedge axil_clk);
+    if (!now) @(negedge axil_clk);
     araddr = addr;
     arvalid = 1;
     forever begin

@@ -354,11 +354,14 @@ task automatic test_resets();
       @(negedge axil_clk);
       axil_rst_n = 0;
       repeat (5) @(posedge axil_clk);
-      @(negedge axil_clk);
-      axil_rst_n = 1;
     end
   join
-  reg_read(SCRATCH, value);
+  if (!axil.aborted) fail("the slave reset met no write in flight");
+
+  // the read is offered in the first cycle after the slave's reset ends
+  @(negedge axil_clk);
+  axil_rst_n = 1;
+  axil.read(12'(SCRATCH), value, 1);
   if (value !== scratch_old && value !== scratch_new)
     fail($sformatf("SCRATCH reads %08h after a slave reset during its write", value));
   expect_reg(port_reg(1, TIMEOUT), 900, 32'hFFFF, "TIMEOUT after a slave reset");
