@@ -1,11 +1,11 @@
 // run selection by +test=NAME
 
 task automatic configure_clocks();
-  if (test_name == "nack_phase") begin
+  if (test_name == "nack_phases") begin
     rx_period[1] = 6.668;
     rx_period[2] = 7.519;
   end
-  if (test_name == "errors") rx_period[3] = 6.668;
+  if (test_name == "crc_expiry") rx_period[3] = 6.668;
   if (test_name == "registers")
     for (int p = 0; p < PORTS; p++) fe_rx_on[p] = 0;
 endtask
@@ -13,14 +13,15 @@ endtask
 task automatic run_test();
   case (test_name)
     "workload": test_workload();
-    "nack_phase": test_nack_phase();
-    "video": test_video();
-    "errors": test_errors();
-    "stall": test_stall();
+    "nack_phases": test_nack_phases();
+    "dominant_class": test_dominant_class();
+    "crc_expiry": test_crc_expiry();
+    "lost_last": test_lost_last();
+    "stalled_port": test_stalled_port();
     "resets": test_resets();
     "registers": test_registers();
-    "expiry": test_expiry();
-    "ack_b": test_ack_b();
+    "outage": test_outage();
+    "busy_class": test_busy_class();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
@@ -51,7 +52,7 @@ endtask
 
 // NACKs on idle lanes at every phase of rx_clk against core_clk, with all,
 // alternate, no and half video slots and no video cell ready
-task automatic test_nack_phase();
+task automatic test_nack_phases();
   logic [63:0] maps [4] = '{'1, 64'hAAAA_AAAA_AAAA_AAAA, 64'h0, 64'hFFFF_0000_FFFF_0000};
   int episodes = 50;
   for (int p = 0; p < PORTS; p++) begin
@@ -84,9 +85,38 @@ task automatic test_nack_phase();
            tick_bins[1], tick_bins[2], tick_bins[3], tick_bins[4], tick_bins[5], tick_bins[6], tick_bins[7], tick_bins[8], tick_bins[9]);
 endtask
 
-// one class at 90 % of lane 0, a sparse video stream on a dense map on
-// lane 1, and video map rewrites in mid-traffic on lanes 2 and 3
-task automatic test_video();
+// one class at 90 % of lanes 0 and 2 at the longest round trip, a sparse
+// video stream on a dense map with data backlogged on lanes 1 and 3
+task automatic test_dominant_class();
+  for (int p = 0; p < PORTS; p += 2) begin
+    fe_delay[p] = 110;
+    set_video_classes(p, 0);
+    hub_weight[p][2 + p] = 9;
+    hub_weight[p][3 + p] = 1;
+    hub_backlog[p] = 16;
+  end
+  for (int p = 1; p < PORTS; p += 2) begin
+    set_video_classes(p, 1 << (CLASSES - 1));
+    set_map(p, 64'hFFFF_FFFF_FFFF_FFC0);
+    hub_weight[p][CLASSES - 1] = 1;
+    for (int c = 0; c < 3; c++) hub_weight[p][c] = 4;
+    hub_backlog[p] = 16;
+    fe_delay[p] = 60;
+  end
+  for (int p = 0; p < PORTS; p++) slot_check_on[p] = 1;
+  check_lane_rate = 1;
+  hub_on = 1;
+  wait_cycles(12000);
+  drain(8000);
+  check_counters();
+  for (int p = 1; p < PORTS; p += 2)
+    if (first_count[p][CLASSES - 1] < 5) fail($sformatf("lane %0d: the sparse video stream sent fewer than 5 cells", p));
+  latency_probe(4);
+endtask
+
+// video map rewrites on lanes 2 and 3 in mid-traffic: a low word alone, a
+// commit, and a commit withdrawn by a low-word write
+task automatic map_rewrite();
   logic [31:0] value;
   // isolated video slots at uneven spacing, so that the data cells between them give away the slot pointer
   logic [63:0] first_map = 64'h0010_0402_0204_1089;
@@ -94,23 +124,11 @@ task automatic test_video();
   logic [63:0] third_map = 64'h0800_8010_0402_0204;
   int locked;
 
-  fe_delay[0] = 110;
-  hub_weight[0][2] = 9;
-  hub_weight[0][3] = 1;
-  set_video_classes(0, 0);
-  hub_backlog[0] = 16;
-
-  set_video_classes(1, 'h80);
-  set_map(1, 64'hFFFF_FFFF_FFFF_FFC0);
-  hub_weight[1][7] = 1;
-  for (int c = 0; c < 3; c++) hub_weight[1][c] = 4;
-  hub_backlog[1] = 16;
-
   for (int p = 2; p < 4; p++) begin
-    set_video_classes(p, 'h80);
+    set_video_classes(p, 1 << (CLASSES - 1));
     set_map(p, first_map);
     hub_weight[p][0] = 1;
-    hub_weight[p][7] = 1;
+    hub_weight[p][CLASSES - 1] = 1;
     hub_backlog[p] = 24;
     fe_delay[p] = 40;
   end
@@ -180,17 +198,13 @@ task automatic test_video();
   end
 
   drain(8000);
-  check_counters();
-  if (first_count[1][7] < 5) fail("lane 1: the sparse video stream sent fewer than 5 cells");
   for (int p = 2; p < 4; p++)
     if (video_slot_hits[p] == 0) fail($sformatf("lane %0d: no video cell went out while one was waiting", p));
-  latency_probe(4);
 endtask
 
-// CRC errors, NACK-bearing cells among them, with expiry and stale
-// acknowledgments on lane 0; lost last cells on lane 1; a single lost cell
-// with a budget on lane 2; an ACK between a NACK and its resend on lane 3
-task automatic test_errors();
+// CRC errors, NACK-bearing and cut cells among them, with expiry and stale
+// acknowledgments on lane 0; an ACK between a NACK and its resend on lane 3
+task automatic test_crc_expiry();
   set_budget(0, 3, 20);
   for (int c = 0; c < CLASSES; c++) hub_weight[0][c] = 1;
   hub_weight[0][3] = 4;
@@ -201,9 +215,8 @@ task automatic test_errors();
   hub_backlog[0] = 8;
   for (int c = 0; c < CLASSES; c++) fe_corrupt_nack[0][c] = 2;
 
-  set_budget(2, 4, 100);
   set_timeout(3, 350);
-  set_video_classes(3, 'h80);
+  set_video_classes(3, 1 << (CLASSES - 1));
   set_map(3, '1);
   fe_delay[3] = 100;
   hub_on = 1;
@@ -223,6 +236,49 @@ task automatic test_errors();
       while (given_up_total[0] == given && cycle < deadline) @(posedge core_clk);
     end
 
+    // the first NACK is corrupted, the timeout resend delivers the cell,
+    // the repeated NACK is held behind video cells until the ACK arrives
+    for (int k = 0; k < 3; k++) begin
+      int resent;
+      int sent;
+      resent = resends[3];
+      sent = first_count[3][1];
+      fe_lose_new[3][1] = 1;
+      fe_corrupt_nack[3][1] = 1;
+      hub.send(3, 1);
+      hub.send(3, 1);
+      while (!(resends[3] > resent)) @(posedge core_clk);
+      for (int i = 0; i < 20; i++) hub.send(3, CLASSES - 1);
+      while (!(delivered_next[3][1] == sent + 2)) @(posedge core_clk);
+      wait_cycles(600);
+    end
+  join
+  hub_on = 0;
+  wait_cycles(2000);
+  drain(10000);
+  nacks_exact = 0;
+  check_counters();
+  if (ack_before_resend == 0) fail("no acknowledgment arrived between a NACK and its resend");
+  if (given_up_total[0] == 0) fail("lane 0: no cell expired");
+  if (rx_cuts[0] == 0) fail("lane 0: no receive cell was cut short");
+  latency_probe(5);
+endtask
+
+// lost last cells recovered by the timeout: the last of a burst on lane 1, a
+// single cell with a budget and a lost last acknowledgment on lane 2, and
+// timeouts meeting acknowledgments and starts on lane 0
+task automatic test_lost_last();
+  set_budget(2, 4, 100);
+  set_timeout(0, 90);
+  set_budget(0, 2, 12);
+  hub_weight[0][2] = 1;
+  hub_weight[0][5] = 1;
+  hub_backlog[0] = 3;
+  fe_delay[0] = 60;
+  fe_loss_permille[0] = 10;
+  hub_on = 1;
+
+  fork
     // lost last cell of a burst, recovered by the timeout
     for (int k = 0; k < 4; k++) begin
       int sent;
@@ -268,36 +324,16 @@ task automatic test_errors();
       wait_cycles(100);
     end
 
-    // the first NACK is corrupted, the timeout resend delivers the cell,
-    // the repeated NACK is held behind video cells until the ACK arrives
-    for (int k = 0; k < 3; k++) begin
-      int resent;
-      int sent;
-      resent = resends[3];
-      sent = first_count[3][1];
-      fe_lose_new[3][1] = 1;
-      fe_corrupt_nack[3][1] = 1;
-      hub.send(3, 1);
-      hub.send(3, 1);
-      while (!(resends[3] > resent)) @(posedge core_clk);
-      for (int i = 0; i < 20; i++) hub.send(3, 7);
-      while (!(delivered_next[3][1] == sent + 2)) @(posedge core_clk);
-      wait_cycles(600);
-    end
   join
   hub_on = 0;
-  wait_cycles(2000);
   drain(10000);
   nacks_exact = 0;
   check_counters();
-  if (ack_before_resend == 0) fail("no acknowledgment arrived between a NACK and its resend");
-  if (given_up_total[0] == 0) fail("lane 0: no cell expired");
-  if (rx_cuts[0] == 0) fail("lane 0: no receive cell was cut short");
   latency_probe(5);
 endtask
 
 // lane 0 stops acknowledging while lanes 1 to 3 run at full rate
-task automatic test_stall();
+task automatic test_stalled_port();
   all_classes_weight(1);
   for (int p = 0; p < PORTS; p++) begin
     set_video_classes(p, 0);
@@ -578,22 +614,20 @@ task automatic test_registers();
   expect_reg(HUB_DROPS + 4 * 3, 1, '1, "HUB_DROPS after a cell of an invalid class");
   for (int p = 0; p < PORTS; p++) fe_rx_on[p] = 1;
 
-  // a little traffic so that counters are checked against the lanes
+  // traffic, video map rewrites, and counters checked against the lanes
   clear_counters();
-  for (int p = 0; p < PORTS; p++) begin
+  for (int p = 0; p < 2; p++) begin
     set_video_classes(p, 1);
     map_active[p] = {32'h2468_ACE0, 32'h1357_9BDF};
     slot_check_on[p] = 1;
     for (int c = 0; c < 3; c++) hub_weight[p][c] = 1;
   end
-  hub_on = 1;
-  wait_cycles(1500);
-  drain(6000);
+  map_rewrite();
   check_counters();
 endtask
 
 // an 800-cycle outage on lane 0 pushes a budgeted class a whole window ahead
-task automatic test_expiry();
+task automatic test_outage();
   set_budget(0, 2, 10);
   set_timeout(0, 200);
   hub_weight[0][2] = 1;
@@ -621,7 +655,7 @@ task automatic test_expiry();
 endtask
 
 // a busy class behind seven one-cell classes
-task automatic test_ack_b();
+task automatic test_busy_class();
   for (int p = 0; p < PORTS; p++) begin
     set_video_classes(p, 0);
     fe_delay[p] = 110;
