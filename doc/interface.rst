@@ -351,7 +351,8 @@ are ignored). Every access gets response OKAY. Reads of unmapped addresses
 return zero, and writes to them or to read-only registers change nothing.
 ``s_axil_wstrb`` selects the bytes written in read-write registers. A write of
 any strobe pattern clears a counter or acts on a command. The slave takes one
-access at a time. When a write (address and data) and a read are both offered
+access at a time. An access that the slave has taken when ``core_rst_n`` is
+asserted is held and carried out whole after the core leaves reset. When a write (address and data) and a read are both offered
 in the same cycle, the write is taken first and the read returns the value
 written.
 
