@@ -1,0 +1,480 @@
+Marinduque-LLR verification
+===========================
+
+Marinduque-LLR is verified against the interface document and the plan. The
+main check is a self-checking testbench of the whole block, in which a model
+of the far end sits on each lane and follows the plan's far-end rule, a hub
+driver offers cells, an upstream monitor takes them back and an AXI4-Lite
+master reaches every register. Its runs are the sign-off's bench, and the
+findings of the design review are covered by named runs. A second testbench
+replaces the synchronizers by models that inject delay, to test the clock
+crossings. Unit testbenches check the receive side, the transmit side and
+the top's own units alone. The link protocol is model-checked in Murphi,
+and a Python reference model of one port states the protocol and its timing
+in executable form.
+
+Top-level testbench
+-------------------
+
+The testbench instantiates ``marinduque_llr`` with the kit's SRAM and cell
+models and drives every clock and reset from its own pins. Each lane's far
+end captures the transmit words on the rising edge of ``tx_clk_N``, keeps
+the expected sequence and the buffer of every class as the far-end rule
+says, and sends receive cells with acknowledgments, NACKs and upstream
+payloads on its own ``rx_clk_N``. It can lose, corrupt or cut cells, corrupt
+a chosen acknowledgment or NACK, send stale acknowledgments, delay its
+replies and stop acknowledging for a time.
+
+Every run makes these checks throughout, and any error line fails the run:
+
+* Every transmit word has even parity, no unknown bits, correct framing and
+  a correct CRC, idle words are zero, and the lanes are idle while the core
+  is in reset.
+* Every new cell takes the class's next sequence number inside the window
+  at ``base``, and its payload is the hub cell's.
+* Every resend repeats a sent cell's payload, is never started after its
+  cell was acknowledged or past its budget, and a resend that was NACKed
+  22 cycles earlier goes ahead of sync cells and new cells.
+* After a core reset each class sends a restart sync cell before any data,
+  soon after the quiet time once it has a cell waiting on an idle lane, and
+  sends no data before the echo.
+* The far end delivers every hub cell exactly once and in order per port
+  and class, gives cells up only through ``oldest`` and only when a budget
+  allows it, and ``oldest`` never stays behind an expired cell for longer
+  than the release time.
+* Each start follows the video map in use, and every frame of 64 slots runs
+  on one whole map, old or new.
+* A resend answering a NACK on a free lane starts within 20 core cycles.
+* Every upstream payload leaves on ``up_out`` exactly once, in order per
+  lane, as four beats held until taken.
+* The handshake outputs follow the interface while a reset is asserted, and
+  every AXI4-Lite response is OKAY and held until taken.
+* ``hub_in_port_ready`` of a port falls only when its share is full.
+* At the end of a run, every counter agrees with the testbench's own count.
+
+A watchdog fails a run that has not finished after 60,000 core cycles.
+
+Runs
+~~~~
+
+Each run is one plusargs entry of the design file's bench (``+test=NAME``).
+The design review cites the runs by these names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 22 14
+
+   * - run
+     - traffic and cases
+     - specification
+     - review findings
+   * - ``workload``
+     - Every class of every port at full load, video on three lanes with different maps and the far end at the longest round trip (110 cycles). 0.4 % of transmit cells are lost and 0.4 % of receive cells fail their CRC. The lane rate is checked.
+     - plan, Link protocol and Scheduling
+     - 18
+   * - ``nack_phases``
+     - 50 NACKs on each idle lane, receive clocks at 6.664, 6.668 and 7.519 ns, maps of all, alternate, no and half video slots with no video cell ready. Every NACK must give a latency sample, and NACKs must end in each eighth of the core period and in each cycle of the idle lane's ten-cycle step.
+     - plan, Scheduling (retransmit latency)
+     - 1, 2
+   * - ``dominant_class``
+     - Lanes 0 and 2 carry one class at 90 % at the longest round trip. Lanes 1 and 3 carry a sparse video class on a map with 58 video slots while three data classes are backlogged. Lane rate and video slots are checked.
+     - plan, Scheduling and Far-end rule
+     - 3, 4
+   * - ``crc_expiry``
+     - Lane 0 has 4 % of receive cells failing their CRC, 4 % cut short, 2 % of transmit cells lost, stale acknowledgments and corrupted NACK-bearing cells, and a lost cell whose NACKs all fail must expire. On lane 3 the first NACK is corrupted, the timeout resend delivers the cell, and an acknowledgment arrives between the repeated NACK and its resend.
+     - plan, Acknowledgments, Expiry and Timeout, and interface, Receive lane and Where requests meet
+     - 5, 15
+   * - ``lost_last``
+     - The last cell of a burst is lost on lane 1 and must be resent 600 to 640 cycles after ``base`` last moved. On lane 2 a lost last acknowledgment must be recovered within twice TIMEOUT, and a single lost cell with a budget must be resent, not given up. Lane 0 runs a TIMEOUT of 90 cycles against acknowledgments and starts.
+     - plan, Timeout and Far-end rule
+     - 21
+   * - ``stalled_port``
+     - Lane 0 stops acknowledging for 6,000 cycles while lanes 1 to 3 run at full rate, and the hub takes upstream beats 8 % of the time. Only ``hub_in_port_ready[0]`` may fall, and the upstream buffer must refuse cells.
+     - interface, Hub ingress, Upstream and Registers
+     - 7
+   * - ``resets``
+     - ``axil_rst_n`` alone meets a write in flight, and a read follows in the first cycle after it. Each ``rx_rst_n_N`` is asserted alone in mid-cell, with a cell starting in the first cycle after it. ``core_rst_n`` is asserted in mid-cell with a hub cell and an access waiting. Traffic with exact counter checks follows.
+     - plan, Resets and modes and Timeout
+     - 6, 16, 19, 22
+   * - ``registers``
+     - Reset values and access types of every register, strobes, writes to read-only and unmapped addresses, a write and a read of one register in one cycle, clears, COMMAND and reads swept across a counted event, COMMAND bits per port, then video map rewrites in mid-traffic on lanes 2 and 3 (a low word alone, a commit, and a commit withdrawn by a low-word write).
+     - interface, Registers and Where requests meet
+     - 12, 17, 23
+   * - ``outage``
+     - Two 800-cycle outages of lane 0 with a class budget of 10 ticks and a TIMEOUT of 200 cycles. A sync cell must move the far end a whole window. Lane 1 runs budgets with 3 % loss.
+     - plan, Sender state, Expiry and Timeout
+     - 20
+   * - ``busy_class``
+     - On every port one class at 40 times the weight of each of the others, at the longest round trip, with the lane rate checked.
+     - plan, Far-end rule
+     - 24
+
+Figures
+~~~~~~~
+
+Two figures are printed by the runs and turned by sign-off into figures of
+the block, each held by a goal in the locked limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - printed line
+     - sign-off figure
+     - definition
+     - goal
+   * - ``FIGURE lane_cycles_per_cell``
+     - ``bench_lane_cycles_per_cell``, taken from the workload run
+     - the largest interval, in core cycles, between two cell starts on a lane while that lane's port had a cell waiting throughout
+     - at most 10
+   * - ``FIGURE retransmit_cycles``
+     - ``bench_max_retransmit_cycles``, the largest over the runs
+     - core cycles from the rx_clk edge that samples the last byte of a NACK-bearing cell at the receive pins to the core_clk edge that puts the resent header on the transmit pins, with the lane free, rounded up
+     - at most 20
+
+A cell is waiting when it has been in the block for more than 40 cycles since
+its second hub beat, its class window is open and its port holds no more live
+cells than its room (plan, section Scheduling). A run that sets out to measure
+a figure fails if it measured nothing.
+
+Results
+~~~~~~~
+
+``signoff run signoff/marinduque_llr.toml --only lock,design,bench`` at
+commit 9a62257 passed lock (2 of 2 items), design (14 of 14) and bench (19 of
+19) in 67 s. Sign-off builds the testbench with Verilator for this check. It
+noted that no run toggles scan_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - cells delivered
+     - resends
+     - ``lane_cycles_per_cell``
+     - ``retransmit_cycles``
+   * - ``workload``
+     - pass
+     - 5,525
+     - 27
+     - 10
+     - 14
+   * - ``nack_phases``
+     - pass
+     - 400
+     - 200
+     -
+     - 15
+   * - ``dominant_class``
+     - pass
+     - 4,786
+     - 4
+     - 10
+     - 14
+   * - ``crc_expiry``
+     - pass
+     - 322
+     - 16
+     -
+     - 14
+   * - ``lost_last``
+     - pass
+     - 327
+     - 32
+     -
+     - 14
+   * - ``stalled_port``
+     - pass
+     - 3,055
+     - 103
+     - 10
+     - 14
+   * - ``resets``
+     - pass
+     - 4,278
+     - 44
+     -
+     - 14
+   * - ``registers``
+     - pass
+     - 2,682
+     - 0
+     - 10
+     -
+   * - ``outage``
+     - pass
+     - 2,608
+     - 21
+     - 10
+     - 14
+   * - ``busy_class``
+     - pass
+     - 4,572
+     - 10
+     - 10
+     - 15
+
+The block's figures from that run are ``bench_lane_cycles_per_cell`` 10 and
+``bench_max_retransmit_cycles`` 15, both within their goals. ``make
+signoff-sources`` runs the same check in CI. ``tb/run.sh`` runs the same
+runs in the simulator, three at a time, and is not part of CI. It was not run
+for this document. The partition's sign-off configuration takes the same
+runs with ``u_port_0`` as its design, and was not run for this document
+either.
+
+CDC testbench
+-------------
+
+The clock-domain-crossing testbench compiles the whole RTL with models in
+place of ``llr_sync`` and ``llr_reset_sync``. The models delay every
+transition of every input bit by its own random time, from 10 to 90 % of
+the core period, before the first flop, so that the bits of a pointer step
+can reach the destination over two edges. The asynchronous-assert reset
+synchronizer passes an assertion at once and delays its release, and the
+synchronous-assert form delays both edges. The testbench has its own lean far
+end, offers hub traffic at changing rates to every port and class for
+150,000 core cycles, and checks that every hub cell and every upstream
+payload crosses exactly once and in order, that the retransmit latency on a
+free lane stays within 20 cycles, that counters agree, and that each lane has
+a synchronizer in each direction between its receive clock and core_clk.
+The testbench's own document (Clock-domain-crossing testbench) gives the
+injection, checks and limits in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - receive clocks
+     - injection
+     - special case
+   * - ``plus_300ppm``
+     - 6.664 ns
+     - on
+     -
+   * - ``minus_300ppm``
+     - 6.668 ns
+     - on
+     -
+   * - ``rx_133mhz``
+     - 7.519 ns
+     - on
+     -
+   * - ``inject_off``
+     - 6.664 ns
+     - off
+     -
+   * - ``lane_reset``
+     - 6.664 ns
+     - on
+     - ``rx_rst_n_N`` asserted in mid-cell for 2 to 12 receive cycles, every 150 to 400 cells
+
+The last recorded results are those of ``tests/cdc/run.sh`` on the RTL of
+commit 0e68100, nine classes, seeds 1 to 5 (Clock-domain-crossing testbench,
+section Results). Latency is the largest retransmit latency over the
+lane-free samples, in core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - hub cells delivered
+     - upstream cells
+     - latency
+   * - ``plus_300ppm``
+     - pass
+     - 28,190
+     - 13,254
+     - 14.89
+   * - ``minus_300ppm``
+     - pass
+     - 28,064
+     - 13,156
+     - 14.89
+   * - ``rx_133mhz``
+     - pass
+     - 25,998
+     - 11,656
+     - 14.96
+   * - ``inject_off``
+     - pass
+     - 24,790
+     - 13,107
+     - 14.01
+   * - ``lane_reset``
+     - pass
+     - 27,236
+     - 13,126
+     - 14.90
+
+A sweep of seeds 100 to 111 over the four injecting runs on the same build
+passed all 48 runs, with a largest latency of 15.01 cycles. The testbench was
+seen to fail on two faults made in a throwaway copy of the receive FIFO on
+the same RTL (pointers in binary, and a write-pointer synchronizer replaced
+by a wire). ``make cdc`` runs the testbench in CI.
+
+Unit testbenches
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - testbench
+     - tests
+     - what it checks
+     - make target
+   * - receive lane
+     - ``llr_rx`` and ``llr_port_regs``, seeds 1 to 3
+     - capture, FIFO and framer under mixed traffic (bad CRC, cuts by an idle or a start, stray bytes), a FIFO held full across whole cells, lane and core resets alone in mid-cell, upstream beat spacing and the cell-end latency. The port registers against a reference model, with random strobes, read timing and a slot wrap meeting a pending map commit
+     - ``unit-rx``
+   * - transmit side
+     - ``restart_b2b``, ``nack``, ``ack_cancel``, ``expiry``, ``crc_nack``, ``reset_restart``, ``stale_echo``, ``ack_race``
+     - the partition with a far end and a hub side that sees ``cell_want`` late. Every cell on the lane carries its first payload. Restart after reset, NACK and expiry, a stale restart echo after a second reset, a timeout resend racing the acknowledgment of ``base``.
+     - ``unit-tx``
+   * - top
+     - ``share_full``, ``queue_order``, ``distribution``, ``upstream``, ``counters_clear``, ``axil_same_cycle``, ``command_phase_0``, ``command_phase_1``, ``axil_reset``, ``axil_random``, ``counters_wrap``, ``reset_outputs``, ``stress``, ``video_first``
+     - the top's units around partition models: share and drops, queue order, the pick and its ten-cycle spacing, upstream commit, discard and drop, counters meeting clears, AXI4-Lite channel timing and strobes against a register model, COMMAND at both axil phases, ``axil_rst_n`` in mid-access, outputs in reset, video classes first
+     - ``unit-top``
+   * - lint
+     - one script each for the receive side, the transmit side and the top
+     - Verilator lint with every warning on, waivers with their reasons
+     - none
+
+Each unit testbench runs in the simulator through the ``SIM_RUN`` command that
+the tools' make include sets. ``make unit`` runs all three.
+
+Models
+------
+
+Protocol model
+~~~~~~~~~~~~~~
+
+The Murphi model of the link protocol has one class, 3-bit sequence
+numbers, a window of 4 and 3 replay slots, lossy lanes in both directions of
+depth 1 or 2, NACKs, expiry through ``oldest``, sync and restart cells, core
+reset and the quiet time. Ghost identities with a lap bit show a cell taken
+for one a lap away. Its invariants are that each live cell holds one slot, a
+resend is queued only for a live cell, a slot being read is never free, and
+the far end's expected sequence lies from ``base`` to ``next``. Its liveness
+property is that every outstanding cell settles. No cell may be released as
+acknowledged before it was delivered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - expected result
+   * - ``protocol_forward``
+     - reverse lane of depth 1
+     - no error
+   * - ``protocol_reverse``
+     - forward lane of depth 1
+     - no error
+   * - ``protocol_no_handshake``
+     - no restart handshake
+     - fails with a cell released as acknowledged but not delivered
+   * - ``protocol_no_quiet``
+     - no quiet time after reset
+     - fails with a cell released as acknowledged but not delivered
+   * - ``protocol_no_reack``
+     - far end without the re-acknowledgment of duplicates and idle syncs
+     - fails the liveness property
+
+A run whose expected error does not appear fails, so each of the three
+protocol changes is seen to break the model. ``make -C model/murphi protocol``
+runs them. A model of the port's transmit pipeline is planned beside it and
+is not committed yet, so ``make model``, which also asks for it, fails on a
+clean checkout. The Murphi runs are not part of CI.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The Python model steps one port's sender and its far end once per core
+cycle, with the port pipeline's fixed delays where they set the timing seen
+on the lane. Its 14 tests cover the full rate, NACK and timeout recovery,
+expiry through ``oldest``, a sync cell past an expired last cell, restart
+after a sender reset and the loss without the handshake, the pick order, the
+map commit at slot 0, a reply with a bad CRC, the lost final
+acknowledgment with and without the far end's re-acknowledgment, and a
+window of 32 unacknowledged cells.
+``make model-test`` runs them in CI, and ``python3 -m pytest -q tests/model``
+at commit a3e9643 gave 14 passed. The model is not compared with the RTL. The testbench carries
+its own far end and checks.
+
+Project scripts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - checks
+     - state
+   * - floorplan check (``make pnr-check``)
+     - each placed level against its floorplan settings: placement, utilization against 62 %, outline within 7 mm2, keep-outs, partitions and SRAMs, lane pins under the partition pins, hub and west pin groups, read registers beside their SRAMs, routing layers, every flop a scan flop on a complete chain with ``scan_en``, no chain ending on a synchronizer's first stage
+     - in CI
+   * - scan shift simulation
+     - a pattern shifted through all ten chains of the placed netlist in shift mode
+     - not written
+   * - four-state reset check
+     - no unknown value at the outputs and SRAM pins after each reset, in a four-state simulation of the netlist from power-up
+     - not written
+   * - flat timing
+     - every axil_clk to core_clk path and back, at both corners, across the top and the partitions (design review finding 11)
+     - not written
+   * - lane window script
+     - the receive and transmit windows at the lane pins of all four lanes
+     - not written
+
+Sign-off checks
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - checks
+     - command
+     - in CI
+     - state
+   * - lock, design and bench
+     - ``signoff run signoff/marinduque_llr.toml --only lock,design,bench`` (``make signoff-sources``)
+     - yes
+     - see Results
+   * - early checks of each placed level (lock, sdc, constrained, exceptions)
+     - ``signoff run signoff/LEVEL.toml --early build/LEVEL/placed.def`` (``make early``)
+     - yes
+     - PARTIAL with all four passing on both levels in run ``place-05`` at commit 67a6b49, and again on the layout flow's own placed DEFs of the nine-class floorplans (Synthesis counts and the number of classes, section Placement trial)
+   * - structure, equivalence, RTL and crossings on the placed levels
+     - ``signoff run`` with ``--only`` on those checks
+     - no
+     - In run ``place-05`` (commit 67a6b49, lockup nets renamed in a copy) all four pass at the top. In the partition the crossings check fails, because a scan chain leaves the first stage of the lane reset synchronizer for a lockup latch, and 23 of 12,670 equivalence points rest on random cycles instead of a proof (same record, section Logic checks on the placed layouts).
+   * - mutants
+     - ``signoff run signoff/marinduque_llr.toml --only mutants``
+     - no
+     - no complete run recorded
+   * - coverage
+     - ``signoff run signoff/marinduque_llr.toml --only coverage``
+     - no
+     - not run
+   * - gate simulation, timing, layout, decks and IR drop
+     - ``signoff run signoff/LEVEL.toml``
+     - no
+     - cannot run, no routed layout
+
+The mutant check runs every bench run on the RTL as Yosys reads it. Its first
+attempts failed before any mutant was inserted, because that reading of the
+receive framer left only byte 0 of each upstream beat. The framer was
+rewritten with constant selects (commit f393faf), and no mutant run has been
+recorded since.
+
+Not covered
+-----------
+
+* Scan shift and capture are not simulated, and capture is not timed.
+* No netlist, placed or synthesized, has been simulated with the testbench.
+* Routed timing, hold, the fast corner and IR drop wait for the routed
+  layout.
+* Far-end rule 6 (an acknowledgment sent within 200 cycles) is not checked.
+  The testbench's far end prints the longest delay it measured and does not
+  fail on it.
