@@ -384,7 +384,7 @@ pulse width. The testbench holds ``axil_rst_n`` for five axil_clk cycles and
    * - ``core_rst_n``
      - the core logic and every register (queues, trackers, counters, video maps, budgets, and the pointers of the ingress and upstream buffers), with every receive FIFO held in reset
      - ``hub_in_ready``, ``hub_in_port_ready`` and ``up_out_valid`` are 0, the AXI4-Lite ready outputs are 0, and the transmit lanes carry idle words
-     - Cells held in the block are lost. For 512 core cycles every received acknowledgment and NACK is ignored and no restart sync is sent. Each class then starts with a restart sync cell.
+     - Cells held in the block are lost. For 512 core cycles every received acknowledgment and NACK is ignored and no restart sync is sent. Each class then starts with a restart sync cell. An AXI4-Lite access that the slave had already taken is carried out whole after the release.
    * - ``axil_rst_n``
      - the AXI4-Lite slave alone
      - the AXI4-Lite ready outputs are 0
@@ -394,10 +394,11 @@ pulse width. The testbench holds ``axil_rst_n`` for five axil_clk cycles and
      - lane N takes no symbols
      - A cell cut by the reset is discarded, and the lane drops bytes until the next start of cell.
 
-The far end of a lane should not count on a cell that starts within a few
-receive cycles of the later of ``rx_rst_n_N`` and ``core_rst_n`` being
-released. Such a cell can be lost whole, and the CDC testbench allows the
-loss of cells that start within 32 core cycles of the release.
+A receive lane stays in reset for a few receive cycles after the later of
+its own reset and the core's reset ends, and a cell whose first byte comes
+earlier is lost whole. The interface document (section Receive lane) gives
+the exact count, which the PHY side of the chip must respect after every
+reset.
 
 Power
 -----
