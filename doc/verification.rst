@@ -131,10 +131,8 @@ the block, each held by a goal in the locked limits.
      - core cycles from the rx_clk edge that samples the last byte of a NACK-bearing cell at the receive pins to the core_clk edge that puts the resent header on the transmit pins, with the lane free, rounded up
      - at most 20
 
-A cell is waiting when it has been in the block for more than 40 cycles since
-its second hub beat, its class window is open and its port holds no more live
-cells than its room (plan, section Scheduling). A run that sets out to measure
-a figure fails if it measured nothing.
+A cell is waiting as the plan defines it (section Scheduling). A run that
+sets out to measure a figure fails if it measured nothing.
 
 Results
 ~~~~~~~
@@ -325,19 +323,19 @@ Unit testbenches
      - make target
    * - receive lane
      - ``llr_rx`` and ``llr_port_regs``, seeds 1 to 3
-     - capture, FIFO and framer under mixed traffic (bad CRC, cuts by an idle or a start, stray bytes), a FIFO held full across whole cells, lane and core resets alone in mid-cell, upstream beat spacing and the cell-end latency. The port registers against a reference model, with random strobes, read timing and a slot wrap meeting a pending map commit
+     - Capture, FIFO and framer under mixed traffic (bad CRC, cuts by an idle or a start, stray bytes), a FIFO held full across whole cells, lane and core resets alone in mid-cell, upstream beat spacing and the cell-end latency. The port registers against a reference model, with random strobes, read timing and a slot wrap meeting a pending map commit.
      - ``unit-rx``
    * - transmit side
      - ``restart_b2b``, ``nack``, ``ack_cancel``, ``expiry``, ``crc_nack``, ``reset_restart``, ``stale_echo``, ``ack_race``
-     - the partition with a far end and a hub side that sees ``cell_want`` late. Every cell on the lane carries its first payload. Restart after reset, NACK and expiry, a stale restart echo after a second reset, a timeout resend racing the acknowledgment of ``base``.
+     - The partition with a far end and a hub side that sees ``cell_want`` late. Every cell on the lane carries its first payload. Restart after reset, NACK and expiry, a stale restart echo after a second reset, a timeout resend racing the acknowledgment of ``base``.
      - ``unit-tx``
    * - top
      - ``share_full``, ``queue_order``, ``distribution``, ``upstream``, ``counters_clear``, ``axil_same_cycle``, ``command_phase_0``, ``command_phase_1``, ``axil_reset``, ``axil_random``, ``counters_wrap``, ``reset_outputs``, ``stress``, ``video_first``
-     - the top's units around partition models: share and drops, queue order, the pick and its ten-cycle spacing, upstream commit, discard and drop, counters meeting clears, AXI4-Lite channel timing and strobes against a register model, COMMAND at both axil phases, ``axil_rst_n`` in mid-access, outputs in reset, video classes first
+     - The top's units around partition models: share and drops, queue order, the pick and its ten-cycle spacing, upstream commit, discard and drop, counters meeting clears, AXI4-Lite channel timing and strobes against a register model, COMMAND at both axil phases, ``axil_rst_n`` in mid-access, outputs in reset, video classes first.
      - ``unit-top``
    * - lint
      - one script each for the receive side, the transmit side and the top
-     - Verilator lint with every warning on, waivers with their reasons
+     - Verilator lint with every warning on, and waivers with their reasons.
      - none
 
 Each unit testbench runs in the simulator through the ``SIM_RUN`` command that
@@ -397,10 +395,22 @@ expiry through ``oldest``, a sync cell past an expired last cell, restart
 after a sender reset and the loss without the handshake, the pick order, the
 map commit at slot 0, a reply with a bad CRC, the lost final
 acknowledgment with and without the far end's re-acknowledgment, and a
-window of 32 unacknowledged cells.
-``make model-test`` runs them in CI, and ``python3 -m pytest -q tests/model``
-at commit a3e9643 gave 14 passed. The model is not compared with the RTL. The testbench carries
-its own far end and checks.
+window of 32 unacknowledged cells. ``make model-test`` runs them in CI, and
+``python3 -m pytest -q tests/model`` at commit a3e9643 gave 14 passed. The
+model is not compared with the RTL, since the testbench carries its own far
+end and checks.
+
+Equivalence
+-----------
+
+Each synthesized netlist is proved equal to its RTL (``make eqcheck``), and
+each placed netlist, with its scan chains stitched, to its RTL as well
+(``make eqcheck-placed``). Both hold ``scan_en`` at 0, compare the SRAMs and
+the partition at their pins, and do not check glitches on clocks and resets.
+The placed check takes ``scan_out`` off both sides. Both run in CI. The run
+record (Synthesis counts and the number of classes, section Equivalence)
+gives passes on run ``synth-05`` at commit 67a6b49 for both, and shows the
+check failing on a netlist with one gate changed.
 
 Project scripts
 ---------------
@@ -412,19 +422,19 @@ Project scripts
      - checks
      - state
    * - floorplan check (``make pnr-check``)
-     - each placed level against its floorplan settings: placement, utilization against 62 %, outline within 7 mm2, keep-outs, partitions and SRAMs, lane pins under the partition pins, hub and west pin groups, read registers beside their SRAMs, routing layers, every flop a scan flop on a complete chain with ``scan_en``, no chain ending on a synchronizer's first stage
+     - Each placed level against its floorplan settings: placement, utilization against 62 %, outline within 7 mm2, keep-outs, partitions and SRAMs, lane pins under the partition pins, hub and west pin groups, read registers beside their SRAMs, routing layers, every flop a scan flop on a complete chain with ``scan_en``, no chain ending on a synchronizer's first stage.
      - in CI
    * - scan shift simulation
-     - a pattern shifted through all ten chains of the placed netlist in shift mode
+     - A pattern shifted through all ten chains of the placed netlist in shift mode.
      - not written
    * - four-state reset check
-     - no unknown value at the outputs and SRAM pins after each reset, in a four-state simulation of the netlist from power-up
+     - No unknown value at the outputs and SRAM pins after each reset, in a four-state simulation of the netlist from power-up.
      - not written
    * - flat timing
-     - every axil_clk to core_clk path and back, at both corners, across the top and the partitions (design review finding 11)
+     - Every axil_clk to core_clk path and back, at both corners, across the top and the partitions (design review, finding 11).
      - not written
    * - lane window script
-     - the receive and transmit windows at the lane pins of all four lanes
+     - The receive and transmit windows at the lane pins of all four lanes.
      - not written
 
 Sign-off checks
