@@ -214,20 +214,20 @@ transmit clocks.
 The two synchronous clocks are created at their pins with no offset, and the
 paths between them are timed as synchronous. The constraints write axil_clk
 at 13.332 ns, exactly two core periods, because the timer otherwise lets the
-edges drift apart and pairs two of them 1 ps apart. Inside the block the
-axil_clk tree is matched to the core_clk tree, so any skew that the chip top
+edges drift apart and pairs two of them 1 ps apart. The plan matches the
+axil_clk tree inside the block to the core_clk tree, so any skew that the chip top
 leaves between the two pins falls on the crossing paths, which carry the
 0.4 ns setup uncertainty of axil_clk.
 
 The lane data is timed against the clocks at the pins. The hub, AXI4-Lite and
 scan budgets are counted from the mean arrival of the clock at the block's own
 registers, so the chip's clock tree must treat ``core_clk`` and ``axil_clk``
-as sinks that carry the block's insertion delay. The plan puts that insertion
-at about 3.5 ns (5.1 ns allowed, plan section Clocks). The real figure will
-come with the clock tree, which is not built yet.
+as sinks that carry the block's insertion delay. The plan (section Clocks)
+puts that insertion at about 3.5 ns, with 5.1 ns allowed. The real figure
+will come with the clock tree, which is not built yet.
 
 Above 153.75 MHz back-to-back receive cells outrun the receive FIFO at any
-depth (design review finding 8), so the receive clocks must keep to their
+depth (design review, finding 8), so the receive clocks must keep to their
 limit. The CDC testbench runs them at +300 ppm, -300 ppm and 133 MHz.
 
 Interface timing
