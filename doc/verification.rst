@@ -473,10 +473,12 @@ Sign-off checks
      - cannot run, no routed layout
 
 The mutant check runs every bench run on the RTL as Yosys reads it. Its first
-attempts failed before any mutant was inserted, because that reading of the
-receive framer left only byte 0 of each upstream beat. The framer was
-rewritten with constant selects (commit f393faf), and no mutant run has been
-recorded since.
+attempts failed before any mutant was inserted, for two reasons. That reading
+of the receive framer left only byte 0 of each upstream beat, and the framer
+was rewritten with constant selects (commit f393faf). The testbench's arrays
+of queues lost entries in that build, and the testbench now keeps its queues
+in associative arrays (commit 98f920d). No mutant run has been recorded
+since.
 
 Not covered
 -----------
