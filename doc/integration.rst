@@ -303,8 +303,7 @@ Transmit window
 
 Hub buses
    The hub abuts the block and gets 2.7 ns of each core period on either side,
-   which leaves room for little more than a register and a short wire on the
-   hub's side.
+   counted at the block's pins.
 
 AXI4-Lite
    The fabric may cross the die and gets 6.7 ns of the 13.333 ns axil period
