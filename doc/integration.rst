@@ -302,8 +302,7 @@ Transmit window
    lane flops sit at the lane pins.
 
 Hub buses
-   The hub abuts the block and gets 2.7 ns of each core period on either side,
-   counted at the block's pins.
+   The hub abuts the block and gets 2.7 ns of each core period on either side.
 
 AXI4-Lite
    The fabric may cross the die and gets 6.7 ns of the 13.333 ns axil period
