@@ -80,14 +80,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=nack_phase",
-      "+test=video",
-      "+test=errors",
-      "+test=stall",
+      "+test=nack_phases",
+      "+test=dominant_class",
+      "+test=crc_expiry",
+      "+test=lost_last",
+      "+test=stalled_port",
       "+test=resets",
       "+test=registers",
-      "+test=expiry",
-      "+test=ack_b"
+      "+test=outage",
+      "+test=busy_class"
     ],
     "instance": "dut.u_port_0",
     "seconds": 40
