@@ -13,3 +13,5 @@ synth-05,67a6b49,llr_port,synthesis,-0.08,,,,,422165,,27997,runs/synthesis-count
 synth-05,67a6b49,marinduque_llr,synthesis,0.13,,,,,357482,,19758,runs/synthesis-counts.rst
 place-05,67a6b49,llr_port,placement,0.242,0.000,,,,509288,57.3,,runs/synthesis-counts.rst
 place-05,67a6b49,marinduque_llr,placement,-0.456,-0.823,,,,539058,53.5,,runs/synthesis-counts.rst
+synth-06,4fd50a1,llr_port,synthesis,-0.08,,,,,422165,,27997,runs/synthesis-counts.rst
+synth-06,4fd50a1,marinduque_llr,synthesis,0.29,,,,,358252,,19773,runs/synthesis-counts.rst

@@ -227,6 +227,11 @@ Run ``synth-05`` synthesized both levels at that commit with nine classes:
 The total is 131,746 cells (125,263 logic cells). The partition's latest path
 is still on the transmit pins.
 
+Run ``synth-06`` at commit 4fd50a1, after the top gained one released-reset
+flop for each of five regions, left the partition as it was and gave the top
+19,773 cells (18,829 logic cells) and 4,541 flops, with an estimated slack of
++0.29 ns. The total is then 131,761 cells.
+
 Equivalence
 -----------
 
