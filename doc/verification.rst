@@ -409,8 +409,10 @@ each placed netlist, with its scan chains stitched, to its RTL as well
 the partition at their pins, and do not check glitches on clocks and resets.
 The placed check takes ``scan_out`` off both sides. Both run in CI. The run
 record (Synthesis counts and the number of classes, section Equivalence)
-gives passes on run ``synth-05`` at commit 67a6b49 for both, and shows the
-check failing on a netlist with one gate changed.
+gives passes of the synthesized netlists on runs ``synth-05`` (commit
+67a6b49) and ``synth-06`` (commit 4fd50a1) and of the placed netlists of
+``synth-05``, and shows the check failing on a netlist with one gate
+changed.
 
 Project scripts
 ---------------
