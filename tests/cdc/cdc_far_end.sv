@@ -18,6 +18,7 @@ module cdc_far_end #(
 
   localparam int CLASSES = llr_pkg::NUM_CLASSES;
   localparam real NACK_REPEAT = 256.0 * CORE_PERIOD;
+  localparam int RESET_TAIL_CYCLES = 8;
 
   // lane error rate on the transmit lane, in cells per thousand; errors are
   // made more likely after a quiet spell so that more NACKs find the lane free
@@ -78,7 +79,7 @@ module cdc_far_end #(
   bit         cell_has_nack;
   int         cell_nack_class;
   int         cell_nack_seq;
-  bit         cell_optional;
+  bit         cell_in_reset;
   bit         cell_payload;
   bit         last_byte_driven;
   int unsigned cells_started;
@@ -89,7 +90,10 @@ module cdc_far_end #(
   int          reset_position;
   int          reset_hold;
   int          reset_count;
-  real         optional_until;
+  bit          reset_stops_stream;
+  bit          holding_idle;
+  bit          force_payload;
+  int unsigned since_release;
   int unsigned lane_resets;
 
   initial begin
@@ -122,7 +126,10 @@ module cdc_far_end #(
     cells_started = 0;
     lane_resets = 0;
     reset_count = 0;
-    optional_until = 0.0;
+    reset_stops_stream = 0;
+    holding_idle = 0;
+    force_payload = 0;
+    since_release = 1000;
     rx_data = 10'd0;
 
     // lane resets in mid-cell, staggered between lanes, then every few
@@ -131,6 +138,7 @@ module cdc_far_end #(
     reset_cell = 30 + 45 * LANE + $urandom_range(0, 20);
     reset_position = $urandom_range(16, 34);
     reset_hold = $urandom_range(2, 12);
+    reset_stops_stream = $urandom_range(0, 1);
 
     // the lane reset is released at a random point after power-up
     power_up_cycles = $urandom_range(4, 16);
@@ -520,7 +528,8 @@ module cdc_far_end #(
     up_entry_t entry;
 
     header = build_header();
-    cell_payload = payload_enable && $urandom_range(0, 9) != 0;
+    cell_payload = payload_enable && ($urandom_range(0, 9) != 0 || force_payload);
+    force_payload = 0;
     header[31] = cell_payload;
     cell_has_nack = header[23:20] != 4'd15;
     cell_nack_class = int'(header[23:20]);
@@ -551,10 +560,13 @@ module cdc_far_end #(
     end
 
     // cells near a lane reset may or may not get through
-    cell_optional = !rx_rst_n || $realtime < optional_until;
+    // a cell whose first byte comes while the lane is in reset, which lasts
+    // 8 rx cycles past the release, must be lost whole
+    cell_in_reset = !rx_rst_n || since_release < RESET_TAIL_CYCLES;
     if (cell_payload) begin
       entry.payload = payload;
-      entry.optional = cell_optional;
+      entry.in_reset = cell_in_reset;
+      entry.reset_phase = rx_rst_n ? int'(since_release) : -1;
       entry.cut = 0;
       up_log[LANE].push_back(entry);
       up_cells_sent[LANE]++;
@@ -569,8 +581,22 @@ module cdc_far_end #(
       power_up_cycles--;
       rx_rst_n = power_up_cycles == 0;
     end
+    if (rx_rst_n && since_release < 1000) begin
+      since_release++;
+    end
 
-    if (position == 40) begin
+    // after a reset that stopped the stream, the next cell starts in the
+    // first rx cycle in which the lane takes symbols again
+    if (holding_idle && rx_rst_n && since_release == RESET_TAIL_CYCLES) begin
+      holding_idle = 0;
+      position = 0;
+      first_cycle_cells[LANE]++;
+      force_payload = 1;
+    end
+
+    if (holding_idle) begin
+      rx_data = 10'd0;
+    end else if (position == 40) begin
       // the one idle symbol between cells
       rx_data = 10'd0;
       position = sending ? 0 : 40;
@@ -582,31 +608,35 @@ module cdc_far_end #(
       last_byte_driven = position == 39;
       position++;
 
-      // lane reset in mid-cell
+      // lane reset in mid-cell; half of them stop the stream there, the
+      // others let the cut cell run on into and past the reset
       if (reset_planned && rx_rst_n && cells_started == reset_cell && position == reset_position) begin
         rx_rst_n = 1'b0;
         lane_resets++;
         lane_resets_done[LANE]++;
         reset_count = reset_hold;
+        holding_idle = reset_stops_stream;
         if (cell_payload) begin
           up_log[LANE][up_log[LANE].size() - 1].cut = 1;
           up_cells_sent[LANE]--;
         end
         cell_has_nack = 0;
         if (lane_resets <= 2) begin
-          $display("CDC NOTE at %0.3f ns: lane %0d reset at byte %0d of cell %0d for %0d rx cycles",
-                   $realtime, LANE, position - 1, cells_started - 1, reset_hold);
+          $display("CDC NOTE at %0.3f ns: lane %0d reset at byte %0d of cell %0d for %0d rx cycles, stream %0s",
+                   $realtime, LANE, position - 1, cells_started - 1, reset_hold,
+                   reset_stops_stream ? "stopped" : "running on");
         end
         reset_cell = cells_started + $urandom_range(150, 400);
         reset_position = $urandom_range(16, 34);
         reset_hold = $urandom_range(2, 12);
+        reset_stops_stream = $urandom_range(0, 1);
       end
     end
 
     if (!rx_rst_n && lane_resets != 0 && power_up_cycles == 0) begin
       if (reset_count == 0) begin
         rx_rst_n = 1'b1;
-        optional_until = $realtime + 32.0 * CORE_PERIOD;
+        since_release = 0;
       end else begin
         reset_count--;
       end
@@ -614,7 +644,7 @@ module cdc_far_end #(
   end
 
   always @(posedge rx_clk) begin
-    if (last_byte_driven && cell_has_nack && !cell_optional) begin
+    if (last_byte_driven && cell_has_nack && !cell_in_reset) begin
       nack_end_time = $realtime;
       nack_end_class = cell_nack_class;
       nack_end_seq = cell_nack_seq;

@@ -11,7 +11,8 @@ package cdc_score_pkg;
 
   typedef struct {
     payload_t payload;
-    bit       optional;
+    bit       in_reset;
+    int       reset_phase;
     bit       cut;
   } up_entry_t;
 
@@ -33,8 +34,9 @@ package cdc_score_pkg;
   int unsigned resends_seen[LANES];
   int unsigned tx_cells_seen[LANES];
   int unsigned far_drops[LANES];
-  int unsigned up_optional_skipped[LANES];
+  int unsigned up_in_reset_lost[LANES];
   int unsigned lane_resets_done[LANES];
+  int unsigned first_cycle_cells[LANES];
   int unsigned latency_free_samples[LANES];
   int unsigned latency_busy_samples[LANES];
   real latency_free_max[LANES];

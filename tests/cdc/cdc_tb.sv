@@ -353,11 +353,11 @@ module cdc_tb;
     up_cells_seen[lane]++;
     next = up_next[lane];
 
-    // cells near a lane reset may be missing
-    while (next < up_log[lane].size() && (up_log[lane][next].optional || up_log[lane][next].cut)
+    // cells cut by a lane reset or started while the lane is in reset are lost
+    while (next < up_log[lane].size() && (up_log[lane][next].in_reset || up_log[lane][next].cut)
            && up_log[lane][next].payload != payload) begin
       if (!up_log[lane][next].cut) begin
-        up_optional_skipped[lane]++;
+        up_in_reset_lost[lane]++;
       end
       next++;
     end
@@ -384,6 +384,12 @@ module cdc_tb;
     if (up_log[lane][next].cut) begin
       report_error($sformatf("lane %0d: cell cut by a lane reset sent upstream (tag %h)", lane, payload[47:0]));
     end
+    if (up_log[lane][next].in_reset) begin
+      report_error($sformatf("lane %0d: cell whose first byte came %0s sent upstream (tag %h)", lane,
+                             up_log[lane][next].reset_phase < 0 ? "with rx_rst_n asserted"
+                             : $sformatf("%0d rx cycles after rx_rst_n release", up_log[lane][next].reset_phase + 1),
+                             payload[47:0]));
+    end
     up_next[lane] = next + 1;
   endfunction
 
@@ -391,7 +397,7 @@ module cdc_tb;
     int missing;
     missing = 0;
     for (int i = up_next[lane]; i < up_log[lane].size(); i++) begin
-      if (!up_log[lane][i].optional && !up_log[lane][i].cut) begin
+      if (!up_log[lane][i].in_reset && !up_log[lane][i].cut) begin
         missing++;
       end
     end
@@ -543,8 +549,8 @@ module cdc_tb;
         report_error($sformatf("lane %0d: %0d received cells never sent upstream", lane, up_missing(lane)));
       end
       for (int i = up_next[lane]; i < up_log[lane].size(); i++) begin
-        if (up_log[lane][i].optional && !up_log[lane][i].cut) begin
-          up_optional_skipped[lane]++;
+        if (up_log[lane][i].in_reset && !up_log[lane][i].cut) begin
+          up_in_reset_lost[lane]++;
         end
       end
     end
@@ -597,8 +603,8 @@ module cdc_tb;
       if (latency_busy_max[lane] > busy_max) begin
         busy_max = latency_busy_max[lane];
       end
-      $display("CDC LANE %0d: hub cells delivered %0d, upstream cells %0d of %0d sent (%0d near one of %0d lane resets not seen), NACKs %0d, resends %0d, far-end drops %0d, CRC_ERRORS %0d, NACKS %0d, synchronizer inputs rx to core %0d, core to rx %0d",
-               lane, hub_cells_delivered[lane], up_cells_seen[lane], up_cells_sent[lane], up_optional_skipped[lane], lane_resets_done[lane],
+      $display("CDC LANE %0d: hub cells delivered %0d, upstream cells %0d of %0d sent (%0d lost as started in a lane reset, %0d lane resets, %0d cells started in the first cycle after one), NACKs %0d, resends %0d, far-end drops %0d, CRC_ERRORS %0d, NACKS %0d, synchronizer inputs rx to core %0d, core to rx %0d",
+               lane, hub_cells_delivered[lane], up_cells_seen[lane], up_cells_sent[lane], up_in_reset_lost[lane], lane_resets_done[lane], first_cycle_cells[lane],
                nacks_sent[lane], resends_seen[lane], far_drops[lane], counters[lane][3], counters[lane][4],
                cdc_inject_pkg::crossings[lane + 1][0], cdc_inject_pkg::crossings[0][lane + 1]);
     end
@@ -608,8 +614,9 @@ module cdc_tb;
                              total_resends, free_samples, min_latency_samples));
     end
     for (int lane = 0; lane < 4; lane++) begin
-      if (lane_reset && lane_resets_done[lane] == 0) begin
-        report_error($sformatf("lane %0d: no lane reset made", lane));
+      if (lane_reset && (lane_resets_done[lane] == 0 || first_cycle_cells[lane] == 0)) begin
+        report_error($sformatf("lane %0d: %0d lane resets, %0d cells started in the first cycle after one",
+                               lane, lane_resets_done[lane], first_cycle_cells[lane]));
       end
     end
     if (total_up == 0 || total_delivered == 0) begin
