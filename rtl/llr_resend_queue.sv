@@ -122,6 +122,7 @@ module llr_resend_queue
   logic                timeout_duplicate;
   logic                nack_take;
   logic                timeout_take;
+  logic                timeout_allowed;
   entry_t              new_entry;
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_position
@@ -165,11 +166,13 @@ module llr_resend_queue
                                                   class_restart, budget_ticks, tick_next);
     end
 
-    nack_take     = nack_enqueue && !nack_duplicate && room;
-    timeout_take  = timeout_enqueue && !nack_enqueue && !timeout_duplicate && room
-                    && resend_allowed(timeout_enqueue_class, timeout_enqueue_seq, timeout_enqueue_stamp,
-                                      live_length, class_oldest, class_restart, budget_ticks, tick_next);
-    timeout_retry = timeout_enqueue && nack_enqueue;
+    // a timeout result that meets a nack is looked up again only while its
+    // cell is still base and live; after base moves the timer has restarted
+    timeout_allowed = resend_allowed(timeout_enqueue_class, timeout_enqueue_seq, timeout_enqueue_stamp,
+                                     live_length, class_oldest, class_restart, budget_ticks, tick_next);
+    nack_take       = nack_enqueue && !nack_duplicate && room;
+    timeout_take    = timeout_enqueue && !nack_enqueue && !timeout_duplicate && room && timeout_allowed;
+    timeout_retry   = timeout_enqueue && nack_enqueue && timeout_allowed;
 
     new_entry.valid       = 1'b1;
     new_entry.class_index = nack_enqueue ? nack_enqueue_class : timeout_enqueue_class;

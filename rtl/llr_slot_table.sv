@@ -61,8 +61,10 @@ module llr_slot_table
   logic [CHUNK_BITS-1:0] formatter_chunk;
   logic [CHUNK_BITS-1:0] prefetch_chunk;
   logic [CHUNK_BITS-1:0] buffer_chunk;
+  logic [CHUNK_BITS-1:0] result_chunk;
 
   assign formatter_chunk = formatter_slot[SLOT_BITS-1:OFFSET_BITS];
+  assign result_chunk    = result_slot[SLOT_BITS-1:OFFSET_BITS];
   assign prefetch_chunk  = prefetch_slot[SLOT_BITS-1:OFFSET_BITS];
   assign buffer_chunk    = buffer_slot[SLOT_BITS-1:OFFSET_BITS];
 
@@ -114,7 +116,8 @@ module llr_slot_table
       release_head[class_index]  = ring_count[class_index] != '0
                                    && class_oldest[class_index][SEQ_BITS-1:OFFSET_BITS] != ring_head[class_index]
                                    && !(formatter_hold && formatter_chunk == ring[class_index][0])
-                                   && !(prefetch_hold && prefetch_chunk == ring[class_index][0]);
+                                   && !(prefetch_hold && prefetch_chunk == ring[class_index][0])
+                                   && !(result_valid && result_hit && result_chunk == ring[class_index][0]);
       if (release_head[class_index]) begin
         free_mask[ring[class_index][0]] = 1'b1;
         freed                           = freed + 4'd1;
@@ -277,32 +280,52 @@ module llr_slot_table
   end
 
   // lookup: ring, then stamp
-  logic                  lookup_pending;
-  logic                  lookup_hit;
-  logic [SLOT_BITS-1:0]  lookup_slot;
-  logic [TAG_BITS-1:0]   lookup_tag_held;
-  logic [SLOT_BITS-1:0]  check_slot;
-  logic [7:0]            stamp_read;
+  logic                        lookup_pending;
+  logic                        lookup_hit;
+  logic [SLOT_BITS-1:0]        lookup_slot;
+  logic [TAG_BITS-1:0]         lookup_tag_held;
+  logic [CLASS_INDEX_BITS-1:0] lookup_class_held;
+  logic [SEQ_BITS-1:0]         lookup_seq_held;
+  logic                        lookup_live;
+  logic [SLOT_BITS-1:0]        check_slot;
+  logic [7:0]                  stamp_read;
 
   // one stamp read port; a lookup takes it and the expiry check skips its visit
   assign stamp_read = stamp[lookup_pending ? lookup_slot : check_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lookup_pending  <= 1'b0;
-      lookup_hit      <= 1'b0;
-      lookup_slot     <= '0;
-      lookup_tag_held <= '0;
+      lookup_pending    <= 1'b0;
+      lookup_hit        <= 1'b0;
+      lookup_slot       <= '0;
+      lookup_tag_held   <= '0;
+      lookup_class_held <= '0;
+      lookup_seq_held   <= '0;
     end else begin
-      lookup_pending  <= lookup_valid;
-      lookup_hit      <= 1'b0;
-      lookup_slot     <= '0;
-      lookup_tag_held <= lookup_tag;
+      lookup_pending    <= lookup_valid;
+      lookup_hit        <= 1'b0;
+      lookup_slot       <= '0;
+      lookup_tag_held   <= lookup_tag;
+      lookup_class_held <= lookup_class;
+      lookup_seq_held   <= lookup_seq;
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
         if (lookup_class == CLASS_INDEX_BITS'(class_index)) begin
           lookup_hit  <= ring_hit(ring_head[class_index], ring_count[class_index], lookup_seq[SEQ_BITS-1:OFFSET_BITS]);
           lookup_slot <= ring_slot(ring[class_index], ring_head[class_index], lookup_seq);
         end
+      end
+    end
+  end
+
+  // a key counts as a hit only if it is live in the cycle its stamp is read:
+  // next and the stamp of a first start change at the same edge, so a key
+  // that goes live later would carry its slot's previous stamp
+  always_comb begin
+    lookup_live = 1'b0;
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      if (lookup_class_held == CLASS_INDEX_BITS'(class_index)) begin
+        lookup_live = SEQ_BITS'(lookup_seq_held - class_oldest[class_index])
+                      < SEQ_BITS'(class_next[class_index] - class_oldest[class_index]);
       end
     end
   end
@@ -316,7 +339,7 @@ module llr_slot_table
       result_tag   <= '0;
     end else begin
       result_valid <= lookup_pending;
-      result_hit   <= lookup_hit;
+      result_hit   <= lookup_hit && lookup_live;
       result_slot  <= lookup_slot;
       result_stamp <= stamp_read;
       result_tag   <= lookup_tag_held;

@@ -310,6 +310,12 @@ module llr_tracker
       if (timeout_lookup_retry && timeout_lookup_retry_class == CLASS_INDEX_BITS'(class_index)) begin
         timeout_lookup_next[class_index] = 1'b1;
       end
+
+      // a move of base restarts the timer, so a lookup still waiting for the
+      // old base is dropped rather than made for the new one
+      if (base_moved[class_index]) begin
+        timeout_lookup_next[class_index] = 1'b0;
+      end
     end
   end
 
