@@ -11,7 +11,8 @@ fi
 mkdir -p "$out"
 cd "$repo" || exit 1
 status=0
-for test in restart_b2b nack ack_cancel expiry crc_nack reset_restart stale_echo ack_race; do
+for test in restart_b2b nack ack_cancel expiry crc_nack reset_restart stale_echo ack_race \
+    timeout_meets_ack_and_start nack_before_first_send nack_then_expiry_then_reuse prefetch_at_buffered_pick; do
   if $SIM_RUN "$here/files.f" tb "${SEED:-1}" "+test=$test" > "$out/$test.log" 2>&1 &&
      grep -q "^PASS $test" "$out/$test.log"; then
     echo "PASS $test"

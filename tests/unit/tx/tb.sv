@@ -1022,10 +1022,386 @@ module tb;
     end
   endtask
 
+  // checks inside the port, kept in every test: a queued resend carries the
+  // stamp its slot holds and a live sequence, and the resend buffer is valid
+  // only for a chunk in use
+  always @(negedge core_clk) begin
+    if (core_rst_n) begin
+      if (u_dut.u_resend_queue.timeout_take || u_dut.u_resend_queue.nack_take) begin
+        int         queued_class;
+        logic [5:0] queued_seq;
+        logic [6:0] queued_slot;
+        logic [7:0] queued_stamp;
+        queued_class = int'(u_dut.u_resend_queue.new_entry.class_index);
+        queued_seq   = u_dut.u_resend_queue.new_entry.seq;
+        queued_slot  = u_dut.u_resend_queue.new_entry.slot;
+        queued_stamp = u_dut.u_resend_queue.new_entry.stamp;
+        if (queued_stamp !== u_dut.u_slot_table.stamp[queued_slot]) begin
+          fail($sformatf("resend of class %0d seq %0d queued with stamp %0d, its slot %0d holds %0d",
+                         queued_class, queued_seq, queued_stamp, queued_slot,
+                         u_dut.u_slot_table.stamp[queued_slot]));
+        end
+        if (6'(queued_seq - u_dut.class_oldest[queued_class])
+            >= 6'(u_dut.class_next[queued_class] - u_dut.class_oldest[queued_class])) begin
+          fail($sformatf("resend of class %0d seq %0d queued while not live", queued_class, queued_seq));
+        end
+      end
+      if (u_dut.buffer_valid && !u_dut.u_slot_table.chunk_used[u_dut.buffer_slot[6:2]]) begin
+        fail($sformatf("resend buffer valid for slot %0d of a free chunk", u_dut.buffer_slot));
+      end
+    end
+  end
+
+  // cycle alignments of the directed cases, seen from inside so that a case
+  // that no longer meets its alignment fails rather than passes unexercised
+  int grant_at_ack_one = -100;
+  int last_nack_enqueue = -100;
+  int aligned_timeout;
+  int aligned_nack_start;
+  int aligned_release;
+  int aligned_buffered_pick;
+  int blocked_prefetch;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n) begin
+      if (u_dut.timeout_lookup_grant && u_dut.timeout_lookup_grant_class == 1
+          && u_dut.u_tracker.stage_a && u_dut.u_tracker.base_moved[1]) begin
+        grant_at_ack_one = cycle;
+      end
+      if (u_dut.nack_enqueue) begin
+        last_nack_enqueue = cycle;
+      end
+      // timer expiry, the ack of base and the next cell's pick: the lookup is
+      // granted in the ack's cycle, a nack result meets it three cycles later
+      // and the class's next cell starts three cycles after that
+      if (u_dut.start_valid && u_dut.start_new && u_dut.start_class == 1
+          && last_nack_enqueue == grant_at_ack_one + 3 && cycle == grant_at_ack_one + 6) begin
+        aligned_timeout++;
+      end
+      // a nack lookup reads its stamp in the start cycle of its own sequence
+      if (u_dut.u_slot_table.lookup_pending && u_dut.u_slot_table.lookup_tag_held == '0
+          && u_dut.start_valid && u_dut.start_new
+          && u_dut.u_slot_table.lookup_slot == u_dut.start_slot) begin
+        aligned_nack_start++;
+      end
+      // the chunk of a nack lookup's hit may be released in the result cycle
+      if (u_dut.result_valid && u_dut.result_tag == '0 && u_dut.result_hit
+          && u_dut.u_slot_table.ring_count[0] != '0
+          && u_dut.class_oldest[0][5:2] != u_dut.u_slot_table.ring_head[0]
+          && u_dut.u_slot_table.ring[0][0] == u_dut.result_slot[6:2]) begin
+        aligned_release++;
+      end
+      // a prefetch read granted in the pick cycle of a resend held in the buffer
+      if (u_dut.u_scheduler.pick_resend && u_dut.buffer_valid && u_dut.buffer_slot == u_dut.head_slot
+          && u_dut.prefetch_grant) begin
+        aligned_buffered_pick++;
+      end
+      if (u_dut.u_prefetch.prefetch_pending && u_dut.buffer_busy && u_dut.u_formatter.from_buffer) begin
+        blocked_prefetch++;
+      end
+    end
+  end
+
+  // directed cases: cells and receive cells placed on exact cycles
+  int rx_header_latency;
+  int rx_end_latency;
+  int ready_latency;
+
+  function automatic logic [31:0] rx_header_of(input int ack_a_class, input int ack_a_seq,
+                                               input int nack_class, input int nack_seq);
+    logic [31:0] value;
+    value        = '0;
+    value[3:0]   = 4'(ack_a_class);
+    value[9:4]   = 6'(ack_a_seq);
+    value[13:10] = 4'd15;
+    value[23:20] = 4'(nack_class);
+    value[29:24] = 6'(nack_seq);
+    return value;
+  endfunction
+
+  task automatic feed_cell_at(input int class_index, input int due);
+    logic [255:0] payload;
+    beat_t        beat;
+    for (int word = 0; word < 8; word++) begin
+      payload[32*word +: 32] = $urandom;
+    end
+    fed[class_index].push_back(payload);
+    beat.due         = due;
+    beat.last        = 1'b0;
+    beat.class_index = 4'(class_index);
+    beat.data        = payload[127:0];
+    beats.push_back(beat);
+    beat.due  = due + 1;
+    beat.last = 1'b1;
+    beat.data = payload[255:128];
+    beats.push_back(beat);
+  endtask
+
+  task automatic wait_until_cycle(input int target);
+    if (cycle > target) begin
+      fail($sformatf("cycle %0d planned, already at %0d", target, cycle));
+    end
+    while (cycle < target) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // a receive cell launched in cycle x ends (cell_end) in cycle x + rx_end_latency
+  task automatic launch_rx_cell(input logic [31:0] rx_header, input int target_cycle);
+    wait_until_cycle(target_cycle);
+    fork
+      send_rx_cell(rx_header, 1'b0);
+    join_none
+  endtask
+
+  task automatic measure_rx_latency();
+    int launch;
+    @(negedge core_clk);
+    launch = cycle;
+    launch_rx_cell(rx_header_of(15, 0, 15, 0), launch);
+    while (!u_dut.hdr_valid) begin
+      @(negedge core_clk);
+    end
+    rx_header_latency = cycle - launch;
+    while (!u_dut.cell_end) begin
+      @(negedge core_clk);
+    end
+    rx_end_latency = cycle - launch;
+    wait_cycles(20);
+  endtask
+
+  // a cell whose first beat is due in cycle x can be picked from x + ready_latency
+  task automatic measure_ready_latency(input int class_index);
+    int due;
+    due = cycle + 3;
+    feed_cell_at(class_index, due);
+    while (!u_dut.u_scheduler.new_ready[class_index]) begin
+      @(negedge core_clk);
+    end
+    ready_latency = cycle - due;
+    wait_cycles(20);
+  endtask
+
+  task automatic ack_class(input int class_index);
+    int target;
+    target = int'(u_dut.class_next[class_index]) - 1;
+    @(negedge core_clk);
+    launch_rx_cell(rx_header_of(class_index, target, 15, 0), cycle);
+    while (u_dut.class_base[class_index] != u_dut.class_next[class_index]) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(10);
+  endtask
+
+  // open classes with the far end answering, then silence it
+  task automatic open_classes(input int count);
+    bit settled;
+    for (int class_index = 0; class_index < count; class_index++) begin
+      feed_quota[class_index] = 2;
+    end
+    settled = 1'b0;
+    while (!settled && cycle < 4000) begin
+      @(negedge core_clk);
+      settled = 1'b1;
+      for (int class_index = 0; class_index < count; class_index++) begin
+        if (first_sends[class_index] < 2 || u_dut.class_base[class_index] != u_dut.class_next[class_index]) begin
+          settled = 1'b0;
+        end
+      end
+    end
+    hold_generator = 1'b1;
+    wait_cycles(120);
+    if (!settled) begin
+      fail("classes did not open");
+    end
+  endtask
+
+  task automatic wait_fire(input int class_index, input int timeout, input int lead, output int fire);
+    while (int'(u_dut.u_tracker.timer[class_index]) != timeout - 1 - lead) begin
+      @(negedge core_clk);
+    end
+    fire = cycle + lead;
+  endtask
+
+  function automatic int resends_of(input int class_index, input int seq, input int after);
+    int count;
+    count = 0;
+    foreach (starts[index]) begin
+      if (starts[index].resend && starts[index].class_index == 4'(class_index)
+          && starts[index].seq == 6'(seq) && starts[index].cycle > after) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // timer expiry, the ack of base and the next cell's pick meet: the timeout
+  // lookup of base b is granted in the cycle whose commit acknowledges b, its
+  // result meets an accepted nack and is looked up again, now for b + 1, whose
+  // first start is in that lookup's stamp-read cycle
+  task automatic run_timeout_meets_ack_and_start();
+    localparam int TIMEOUT = 400;
+    int seq_base;
+    int seq_other;
+    int fire;
+    int commit;
+    int next_start;
+    register_write(6'h04, 32'h2);
+    register_write(6'h00, 32'hFFFF_FFFF);
+    register_write(6'h01, 32'hFFFF_FFFF);
+    register_write(6'h05, TIMEOUT);
+    open_classes(2);
+    measure_rx_latency();
+    seq_other = int'(u_dut.class_next[0]);
+    measure_ready_latency(0);
+    wait_cycles(200);
+    seq_base = int'(u_dut.class_next[1]);
+    feed_cell_at(1, cycle + 3);
+    while (int'(u_dut.class_next[1]) == seq_base) begin
+      @(negedge core_clk);
+    end
+
+    wait_fire(1, TIMEOUT, 120, fire);
+    commit = fire + 1;
+    feed_cell_at(0, commit - 5 - ready_latency);
+    feed_cell_at(1, commit + 5 - ready_latency);
+    launch_rx_cell(rx_header_of(1, seq_base, 0, seq_other), commit - rx_end_latency);
+    wait_cycles(150);
+    next_start = -1;
+    foreach (starts[index]) begin
+      if (starts[index].class_index == 4'd1 && !starts[index].resend && !starts[index].sync
+          && starts[index].seq == 6'(seq_base + 1)) begin
+        next_start = starts[index].cycle;
+      end
+    end
+    if (aligned_timeout != 1) begin
+      fail($sformatf("alignment reached %0d times (latencies %0d, %0d)", aligned_timeout, rx_end_latency,
+                     ready_latency));
+    end
+    if (next_start < 0) begin
+      fail("the next cell was not sent");
+    end
+    if (resends_of(1, seq_base + 1, 0) != 0) begin
+      fail($sformatf("class 1 seq %0d resent right after its first send", seq_base + 1));
+    end
+  endtask
+
+  // a nack for a sequence whose cell is first started in the nack lookup's
+  // stamp-read cycle queues no resend
+  task automatic run_nack_before_first_send();
+    int seq;
+    int header_cycle;
+    register_write(6'h05, 32'd4000);
+    open_classes(1);
+    measure_rx_latency();
+    measure_ready_latency(0);
+    ack_class(0);
+    seq          = int'(u_dut.class_next[0]);
+    header_cycle = cycle + 80;
+    feed_cell_at(0, header_cycle + 1 - ready_latency);
+    launch_rx_cell(rx_header_of(15, 0, 0, seq), header_cycle - rx_header_latency);
+    wait_cycles(200);
+    if (aligned_nack_start != 1) begin
+      fail($sformatf("alignment reached %0d times (latencies %0d, %0d)", aligned_nack_start,
+                     rx_header_latency, ready_latency));
+    end
+    if (resends_of(0, seq, 0) != 0) begin
+      fail($sformatf("class 0 seq %0d resent for a nack that came before its first send", seq));
+    end
+  endtask
+
+  // a nack lookup hits the last sequence of a chunk, which expires so that
+  // the chunk could be released in the lookup's result cycle; the header is
+  // moved one cycle later in each round across the expiry
+  task automatic run_nack_then_expiry_then_reuse();
+    localparam int BUDGET = 2;
+    register_write(6'h05, 32'd5000);
+    open_classes(1);
+    measure_rx_latency();
+    measure_ready_latency(0);
+    ack_class(0);
+    register_write(6'h08, BUDGET);
+    for (int round = 0; round < 30; round++) begin
+      int first;
+      int count;
+      int last_seq;
+      int last_start;
+      first    = int'(u_dut.class_next[0]);
+      count    = 4 - first % 4;
+      last_seq = first + count - 1;
+      for (int index = 0; index < count; index++) begin
+        feed_cell_at(0, cycle + 5 + 10 * index);
+      end
+      last_start = -1;
+      while (last_start < 0) begin
+        @(negedge core_clk);
+        if (u_dut.start_valid && u_dut.start_new && u_dut.start_class == 0
+            && int'(u_dut.start_seq) == last_seq % 64) begin
+          last_start = cycle;
+        end
+      end
+      launch_rx_cell(rx_header_of(15, 0, 0, last_seq), last_start + 12 + round - rx_header_latency);
+      while (u_dut.class_oldest[0] != u_dut.class_next[0]) begin
+        @(negedge core_clk);
+      end
+      wait_cycles(60);
+      ack_class(0);
+    end
+    if (aligned_release == 0) begin
+      fail("no nack lookup met the release of its chunk in its result cycle");
+    end
+    $display("INFO release in the result cycle met %0d times", aligned_release);
+  endtask
+
+  // a timeout resend of a cell held in the resend buffer is picked while a
+  // nack lookup for another cell asks for its prefetch read; the header is
+  // moved one cycle later in each round
+  task automatic run_prefetch_at_buffered_pick();
+    localparam int TIMEOUT = 300;
+    int seq_first;
+    register_write(6'h05, TIMEOUT);
+    open_classes(2);
+    measure_rx_latency();
+    measure_ready_latency(1);
+    ack_class(1);
+    seq_first = int'(u_dut.class_next[0]);
+    feed_cell_at(0, cycle + 3);
+    feed_cell_at(0, cycle + 13);
+    while (int'(u_dut.class_next[0]) != (seq_first + 2) % 64) begin
+      @(negedge core_clk);
+    end
+    for (int round = 0; round < 8; round++) begin
+      int fire;
+      @(negedge core_clk);
+      launch_rx_cell(rx_header_of(15, 0, 0, seq_first), cycle);
+      while (!(u_dut.start_valid && u_dut.start_resend && u_dut.u_formatter.use_buffer)) begin
+        @(negedge core_clk);
+      end
+      wait_cycles(40);
+      wait_fire(0, TIMEOUT, 120, fire);
+      feed_cell_at(1, fire + 1 - ready_latency);
+      launch_rx_cell(rx_header_of(15, 0, 0, seq_first + 1), fire + 3 + round - rx_header_latency);
+      wait_cycles(150);
+      ack_class(1);
+    end
+    if (aligned_buffered_pick == 0 || blocked_prefetch == 0) begin
+      fail($sformatf("prefetch granted at a buffered pick %0d times, held by a buffered resend %0d cycles",
+                     aligned_buffered_pick, blocked_prefetch));
+    end
+    $display("INFO prefetch granted at a buffered pick %0d times, held %0d cycles", aligned_buffered_pick,
+             blocked_prefetch);
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) begin
       test = "restart_b2b";
+    end
+    // the directed cases place receive cells on exact core cycles, so the
+    // receive clock runs at the core period with a fixed phase
+    if (test inside {"timeout_meets_ack_and_start", "nack_before_first_send",
+                     "nack_then_expiry_then_reuse", "prefetch_at_buffered_pick"}) begin
+      rx_period = CORE_PERIOD;
     end
     rx_data    = '0;
     cell_valid = 1'b0;
@@ -1066,6 +1442,10 @@ module tb;
       "ack_race":    run_ack_race();
       "stale_echo":  run_stale_echo();
       "reset_restart": run_reset_restart();
+      "timeout_meets_ack_and_start": run_timeout_meets_ack_and_start();
+      "nack_before_first_send": run_nack_before_first_send();
+      "nack_then_expiry_then_reuse": run_nack_then_expiry_then_reuse();
+      "prefetch_at_buffered_pick": run_prefetch_at_buffered_pick();
       default:       fail($sformatf("unknown test %s", test));
     endcase
 
