@@ -170,9 +170,7 @@ from a few classes in long runs. The chunk size is a parameter of the slot table
 about 550 more flops and 5,000 more cells in trial synthesis, and single
 slots would need the per-slot table of class and sequence. The stamp is a full
 tick number so that every age is exact to the tick, as both the expiry and
-the resend check need. An age is taken modulo 256 ticks, so a budget set
-from 0 to a value on a class that holds cells older than 255 ticks sees
-their ages wrapped.
+the resend check need. An age is taken modulo 256 ticks (Known limits).
 
 Resend queue
 ~~~~~~~~~~~~
@@ -182,21 +180,37 @@ Eight entries in request order, each with ``valid``, ``class``, ``seq``,
 was started or dropped becomes a hole, and the lowest hole is closed each
 cycle by shifting the entries above it down. A request that finds all eight
 positions occupied, or an entry already holding its class and sequence, is
-not queued. The queue holds at most one entry per class for a timeout and
-one per NACK, and NACKs come at most one per received cell, so eight
-positions fill only when the lane is held by video cells for several
-timeouts. A NACK and a timeout lookup result can both arrive in one cycle.
-The NACK is then queued and the other class's ``timeout_lookup`` is set
-again.
+not queued (Known limits). The queue holds at most one entry per class for
+a timeout and one per NACK, and NACKs come at most one per received cell,
+so eight positions fill only when the lane is held by video cells for
+several timeouts. A NACK and a timeout lookup result can both arrive in one
+cycle. The NACK is then queued, and the timeout's class has
+``timeout_lookup`` set again only if its result would have been queued
+(sequence live, within its budget). A result whose ``base`` was
+acknowledged meanwhile is dropped, because the move of ``base`` has
+restarted the timer, and the new ``base`` is not looked up in its place.
 
 Resend buffer
 ~~~~~~~~~~~~~
 
 One 128-bit register loaded straight from the SRAM outputs, holding the
 first row of the cell named by the last NACK lookup, with its slot number and
-a valid bit. It is invalidated when its chunk is released, also while its
-row is on the way, and it is not reloaded while a started cell is taking
-words from it.
+a valid bit. A prefetch read is granted in a cycle in which the formatter
+does not read and the buffer is not busy. The grant loads the slot number
+and clears the valid bit at its edge, and the row is captured, with the
+valid bit set, two edges later. A release of the chunk of the buffer's slot
+clears the valid bit at the release edge, also while the row is on the way,
+and the capture then leaves it cleared.
+
+Whether a resend takes its first row from the buffer (``use_buffer``) is
+decided in the start cycle ``S``, from the valid bit and slot of that
+cycle, and not in the pick cycle. From ``S`` to ``S + 6``, the cycle in
+which the last buffered word is taken, the buffer is busy and no prefetch
+read is granted. A prefetch read granted in the pick cycle ``S - 1`` or
+earlier has cleared the valid bit by edge ``S`` unless its row is already
+captured, so a resend never takes words from a row that is still on the
+way, and the buffer is never reloaded while a started cell takes words from
+it. Such a resend reads its first row from the SRAM like a new cell.
 
 Cell intake and the replay buffer
 ---------------------------------
@@ -298,9 +312,18 @@ serves the NACK of a new header first and otherwise the lowest class with
 A NACK lookup starts in the cycle after ``hdr_valid`` and its result is held
 until the next header. On a hit the prefetch read of the slot's first row is
 requested from L2 on, and the slot is marked prefetch-pending until the read
-has been issued. A timeout lookup result that hit goes to the resend queue.
-A hit means only that the sequence has a slot, and every user checks
-liveness itself.
+has been granted. A timeout lookup result that hit goes to the resend queue.
+
+A hit means that the key had a slot in L0 and was live in L1. A first start
+writes ``next`` and the slot's stamp at the same edge, so a key that is live
+in L1 reads the stamp of its own first start, while a key that goes live
+later (a cell picked in L0, started in L1) would read the stamp of the
+slot's previous occupant. Such a result counts as a miss and queues
+nothing. A key that is live in L1 keeps its chunk through L1, because a
+chunk is released only once ``oldest`` has left its quad. In L2 a hit
+holds its chunk against release, and a NACK hit's prefetch holds it from
+the next cycle on, so a prefetch never reads a released chunk. Every user
+still checks liveness itself when it uses the result.
 
 Acknowledgment and NACK commit
 ------------------------------
@@ -350,8 +373,8 @@ The NACK for ``s`` of class ``c`` is accepted when ``c < C``, ``restart`` is
 ``event_nack``. A resend is requested when the lookup hit and the cell's age
 at the next cycle is below the budget, and the queue takes it at edge
 ``G + 4`` unless it is full or holds ``(c, s)`` already. A NACK for a
-sequence first sent after its header arrived finds no slot and queues
-nothing.
+sequence that was not yet live two cycles after its header (the lookup's
+L1) has no hit and queues nothing (Known limits).
 
 Expiry and chunk release
 ------------------------
@@ -376,9 +399,16 @@ the budget, far inside the 160 cycles allowed.
 In every cycle each class whose ring is not empty and whose first quad lies
 wholly below ``oldest`` (the quad of ``oldest`` differs from the first quad)
 releases its first chunk, unless a read of one of the chunk's slots is under
-way: a started cell holds its chunk until its second row read is issued
-(start plus 5), and a prefetch holds its chunk from the lookup hit until its
-read is issued. A blocked release is retried in the next cycle.
+way or due:
+
+* a started cell holds its chunk from its start cycle ``S`` until its
+  second row read is issued (``S + 5``);
+* a lookup hit holds its chunk in L2;
+* a NACK hit's prefetch holds its chunk from L2 + 1 until its read is
+  granted, and from the grant on the resend buffer's slot number stands in
+  for it, since a release of that chunk clears the buffer's valid bit.
+
+A blocked release is retried in the next cycle.
 
 Timers and sync requests
 ------------------------
@@ -391,6 +421,10 @@ fires:
 * with ``restart`` at 1, ``sync_request`` is set;
 * otherwise, if ``base`` is live, ``timeout_lookup`` is set;
 * otherwise ``sync_request`` is set.
+
+A move of ``base`` also clears ``timeout_lookup``. A lookup that waited for
+the arbiter while ``base`` moved would otherwise be made for the new
+``base``, which has not timed out.
 
 ``sync_request`` is 1 after reset, so a restart sync cell goes out as soon as
 the quiet time has ended and the class has a pool entry. A sync request that
@@ -407,9 +441,11 @@ read of its slots is under way. A queued resend never holds a slot: when its
 cell is released the entry's next validity check clears it, in the same
 cycle as the chunk release can first happen, and the scheduler never starts
 a resend of a class released at the edge before, so releasing a cell cancels
-a queued resend of it before the slot can be given away. The slot is
-rewritten only after a new allocation and a holding-register write, at least
-two cycles later.
+a queued resend of it before the slot can be given away. The resend buffer
+holds no chunk either: its valid bit is cleared at the edge that releases
+the chunk of its slot, so a later occupant of that slot is never sent with
+the buffered row. The slot is rewritten only after a new allocation and a
+holding-register write, at least two cycles later.
 
 Scheduler
 ---------
@@ -505,6 +541,45 @@ Formatter
 Sync cells send zero payload words. Cells started 10 cycles apart follow each
 other on the lane without a gap.
 
+Stalls and bypasses
+-------------------
+
+Every place where the pipeline holds a request back, drops it, or relies on
+two registers changing at one edge is listed below. The sections above give
+the reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - rule
+   * - pick
+     - no resend or sync cell of a class released at the edge before (acknowledgment that moved ``base``, echo, expiry apply)
+   * - start state
+     - ``next`` and the slot's stamp are written at the same edge ``S + 1``; the header's ``oldest`` is taken in the pick cycle
+   * - commit offsets
+     - registered a cycle before their stage; a start or expiry apply in between changes no decision
+   * - expiry apply
+     - skipped in a cycle in which stage A or B decides, found again at the class's next visit
+   * - expiry check
+     - skips its visit when a lookup reads the stamp in the same cycle
+   * - lookup arbiter
+     - the NACK of a new header first, then the lowest class with ``timeout_lookup``; a move of ``base`` clears ``timeout_lookup``
+   * - lookup result
+     - a hit only for a key live in L1; the hit's chunk is held in L2
+   * - resend queue
+     - a NACK before a timeout result of the same cycle; the timeout is looked up again only if its result would have been queued; nothing is queued into a full queue or beside an equal entry
+   * - chunk release
+     - held from ``S`` to ``S + 5`` by a started cell, in L2 by a lookup hit, and by a pending prefetch until its grant
+   * - resend buffer
+     - valid bit cleared at a prefetch grant and at the release of its chunk, also with the row on the way; no prefetch grant from ``S`` to ``S + 6`` of a resend that uses it; its use decided at ``S``
+   * - SRAM port
+     - formatter read, then prefetch read, then the holding register's write
+   * - intake
+     - allocation limits one cycle old; a new chunk joins its ring one edge after the allocation; the free-chunk candidate hidden for three cycles after an allocation; released chunks counted a cycle late; a cell ready a fixed eight cycles after its first beat
+   * - map
+     - ``slot_wrap`` in the cycle whose edge moves the slot pointer to 0
+
 Retransmit latency
 ------------------
 
@@ -530,9 +605,46 @@ core_clk edge that puts the resend's header on ``tx_data``, with the lane free:
      - 17
 
 A release of the NACK's class at the edge before the pick delays it by one
-cycle, which gives 18. The lookup and the first-row read happen during the
-rest of the received cell, at least 36 cycles, and do not add. The smoke
+cycle, which gives 18. The lookup, its liveness check and the first-row read
+happen during the rest of the received cell, at least 36 cycles, and do not
+add. The smoke
 testbench measured at most 14 cycles over eight resends (test ``nack``).
+
+Known limits
+------------
+
+Three behaviours differ from what the plan alone would suggest.
+
+A resend request that finds the eight positions of the resend queue full
+is not queued. A timeout request is made again when the timer next reaches
+``TIMEOUT``, because the timer restarted when it fired, and the far end
+repeats a NACK no sooner than 256 cycles later while its gap stays, so the
+cell is resent then or expires within its budget. This is safe, and the
+cost is that delay. The queue fills only while video cells hold the lane
+for several timeouts.
+
+A NACK is checked against the class's state when its header arrives: its
+lookup counts a hit only if the sequence was live in L1, two cycles after
+``hdr_valid``. A NACK for a sequence first sent later queues no resend,
+although stage N may accept it and count it in NACKS. A far end that
+follows the far-end rule never sends one, because it NACKs ``e`` only while
+it holds a later cell of the class, cells are first sent in sequence order,
+and so ``e`` was sent before that cell and before the header was built.
+On such a link the limit costs nothing.
+
+Ages are taken modulo 256 ticks. A class with a budget ``B`` holds no live
+cell older than ``B`` plus the time to declare its expiry, about
+``3 C + 3`` cycles or two ticks, so its ages are exact while ``B`` is at
+most 253. A class with a budget of 0 can hold cells for any time, and if
+its budget is raised from 0 while it holds cells older than 255 ticks
+(4,080 cycles), their ages are seen wrapped. Such a cell can then be resent
+after its true age has passed the new budget, and its expiry can come up to
+255 ticks late. A budget of 254 or 255 is exposed the same way when the
+expiry of a cell is declared after its age has passed 255. This is not safe
+against the rule that no cell is resent late, and it is not fixed in this
+revision. A budget must therefore be at most 253, and be set while the
+class holds no cell older than 4,080 cycles, for example before traffic
+starts or once the class has nothing outstanding.
 
 Flop count
 ----------
@@ -575,3 +687,27 @@ the transmit lane's output path is the latest overall.
 
 This is 167 over the partition's budget of 3,800. The stamps are most of
 the slot table, and they are what the exact per-tick age needs.
+
+The lookup's liveness check and the result-cycle hold cost 10 flops (the
+key held into L1) and about 300 cells. Synthesis with the flow's script at
+``C`` = 9, of commit 97c229e against commit 4fd50a1 before the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - cells
+     - flops
+     - area (um2)
+   * - 4fd50a1
+     - 27,997
+     - 4,113
+     - 620,119
+   * - 97c229e
+     - 28,291
+     - 4,123
+     - 622,703
+
+The latest path of both runs is the transmit lane's output, estimated
+0.08 ns short of the period before layout, so the change leaves timing as
+it was.
