@@ -120,6 +120,44 @@ foreach list $members {
   lappend chain_members $ordered
 }
 
+# a synchronizer's first stage is followed by the flop that it feeds, so that
+# its output reaches no other scan input
+set moves 0
+for {set chain 0} {$chain < [llength $chain_members]} {incr chain} {
+  for {set i 0} {$i < [llength [lindex $chain_members $chain]]} {incr i} {
+    set stage [lindex $chain_members $chain $i 0]
+    if {![string match $sync_first_stage [$stage getName]]} {
+      continue
+    }
+    set next ""
+    foreach load [[[$stage findITerm Q] getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] getName] in $scan_masters} {
+        lappend next [$load getInst]
+      }
+    }
+    if {[llength $next] != 1} {
+      error "synchronizer stage [$stage getName] feeds [llength $next] flops"
+    }
+    for {set other 0} {$other < [llength $chain_members]} {incr other} {
+      set j [lsearch -exact -index 0 [lindex $chain_members $other] $next]
+      if {$j >= 0} {
+        break
+      }
+    }
+    if {$other == $chain && $j == $i + 1} {
+      continue
+    }
+    set member [lindex $chain_members $other $j]
+    lset chain_members $other [lreplace [lindex $chain_members $other] $j $j]
+    if {$other == $chain && $j < $i} {
+      incr i -1
+    }
+    lset chain_members $chain [linsert [lindex $chain_members $chain] [expr {$i + 1}] $member]
+    incr moves
+  }
+}
+puts "scan: $moves second stages moved behind their first"
+
 set lockups 0
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
