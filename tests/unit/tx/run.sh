@@ -12,7 +12,8 @@ mkdir -p "$out"
 cd "$repo" || exit 1
 status=0
 for test in restart_b2b nack ack_cancel expiry crc_nack reset_restart stale_echo ack_race \
-    timeout_meets_ack_and_start nack_before_first_send nack_then_expiry_then_reuse prefetch_at_buffered_pick; do
+    timeout_meets_ack_and_start nack_before_first_send nack_then_expiry_then_reuse prefetch_at_buffered_pick \
+    timeout_waits_across_ack; do
   if $SIM_RUN "$here/files.f" tb "${SEED:-1}" "+test=$test" > "$out/$test.log" 2>&1 &&
      grep -q "^PASS $test" "$out/$test.log"; then
     echo "PASS $test"

@@ -1392,6 +1392,61 @@ module tb;
              blocked_prefetch);
   endtask
 
+  // two classes time out in the same cycle, and the higher one's lookup
+  // waits for the arbiter while an acknowledgment moves its base; the
+  // waiting lookup must not be made for the new base, which has not timed out
+  int waiting_at_ack;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && u_dut.u_tracker.stage_a && u_dut.u_tracker.base_moved[1] && u_dut.timeout_lookup[1]
+        && !(u_dut.timeout_lookup_grant && u_dut.timeout_lookup_grant_class == 1)) begin
+      waiting_at_ack++;
+    end
+  end
+
+  task automatic run_timeout_waits_across_ack();
+    localparam int TIMEOUT = 400;
+    int seq_base;
+    int fire;
+    int commit;
+    register_write(6'h05, TIMEOUT);
+    open_classes(2);
+    measure_rx_latency();
+    seq_base = int'(u_dut.class_next[1]);
+    feed_cell_at(1, cycle + 3);
+    feed_cell_at(1, cycle + 13);
+    feed_cell_at(1, cycle + 23);
+    wait_cycles(60);
+    feed_cell_at(0, cycle + 3);
+    wait_cycles(40);
+
+    // ack_b of class 1 decides in the cycle in which class 0 fires, so both
+    // timers restart at one edge
+    wait_fire(0, TIMEOUT, 120, fire);
+    begin
+      logic [31:0] ack_b_header;
+      ack_b_header        = rx_header_of(15, 0, 15, 0);
+      ack_b_header[13:10] = 4'd1;
+      ack_b_header[19:14] = 6'(seq_base);
+      launch_rx_cell(ack_b_header, fire - 2 - rx_end_latency);
+    end
+    wait_cycles(80);
+    if (u_dut.u_tracker.timer[0] != u_dut.u_tracker.timer[1] || u_dut.class_base[1] != 6'(seq_base + 1)) begin
+      fail("the two timers did not restart together");
+    end
+
+    wait_fire(1, TIMEOUT, 120, fire);
+    commit = fire + 1;
+    launch_rx_cell(rx_header_of(1, seq_base + 1, 15, 0), commit - rx_end_latency);
+    wait_cycles(200);
+    if (waiting_at_ack != 1) begin
+      fail($sformatf("alignment reached %0d times (latency %0d)", waiting_at_ack, rx_end_latency));
+    end
+    if (resends_of(1, seq_base + 2, commit) != 0) begin
+      fail($sformatf("class 1 seq %0d resent on a timeout of the base before it", seq_base + 2));
+    end
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) begin
@@ -1400,7 +1455,8 @@ module tb;
     // the directed cases place receive cells on exact core cycles, so the
     // receive clock runs at the core period with a fixed phase
     if (test inside {"timeout_meets_ack_and_start", "nack_before_first_send",
-                     "nack_then_expiry_then_reuse", "prefetch_at_buffered_pick"}) begin
+                     "nack_then_expiry_then_reuse", "prefetch_at_buffered_pick",
+                     "timeout_waits_across_ack"}) begin
       rx_period = CORE_PERIOD;
     end
     rx_data    = '0;
@@ -1446,6 +1502,7 @@ module tb;
       "nack_before_first_send": run_nack_before_first_send();
       "nack_then_expiry_then_reuse": run_nack_then_expiry_then_reuse();
       "prefetch_at_buffered_pick": run_prefetch_at_buffered_pick();
+      "timeout_waits_across_ack": run_timeout_waits_across_ack();
       default:       fail($sformatf("unknown test %s", test));
     endcase
 
