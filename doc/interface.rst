@@ -446,7 +446,7 @@ Port registers, at ``0x100 * (N + 1)`` plus the offset:
      - BUDGET[c]
      - RW
      - 0
-     - bits ``[7:0]``: latency budget of class ``c`` in 16-cycle ticks, 0 for none
+     - bits ``[7:0]``: latency budget of class ``c`` in 16-cycle ticks, 0 for none; a value above 253 is stored as 253
    * - 0x80
      - CELLS_SENT
      - RC
@@ -489,7 +489,10 @@ Port registers, at ``0x100 * (N + 1)`` plus the offset:
      - received cells that passed the CRC and carry a payload, those refused for a full upstream region (UP_DROPS) included
 
 RO is read-only, RW read-write, WO write-only (reads return zero) and RC a
-32-bit counter that wraps and that any write clears. BUDGET and VIDEO_CLASSES
+32-bit counter that wraps and that any write clears. A class's BUDGET should
+be written while the class has nothing outstanding. A budget raised from 0
+while the class holds cells first sent more than 4,080 cycles earlier sees
+their ages modulo 256 ticks, so such a cell can be resent after its budget. BUDGET and VIDEO_CLASSES
 bits of classes ``NUM_CLASSES`` and above read as zero.
 
 Where requests meet

@@ -37,6 +37,8 @@ module llr_port_regs
   logic [NUM_CLASSES-1:0]      video_classes_next;
   logic [15:0]                 timeout_cycles_next;
   logic [NUM_CLASSES-1:0][7:0] budget_ticks_next;
+
+  localparam logic [7:0] BUDGET_MAX = 8'd253;
   logic [31:0]                 read_word;
 
   logic write_map_lo;
@@ -77,7 +79,9 @@ module llr_port_regs
     end
     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
       if (cfg_write & cfg_addr == ADDR_BUDGET + 6'(class_index)) begin
-        budget_ticks_next[class_index] = cfg_wdata[7:0];
+        // ages are counted modulo 256 ticks, and an expiry can be declared two
+        // ticks late, so larger budgets are held at 253
+        budget_ticks_next[class_index] = (cfg_wdata[7:0] > BUDGET_MAX) ? BUDGET_MAX : cfg_wdata[7:0];
       end
     end
   end

@@ -189,7 +189,7 @@ module tb;
           TIMEOUT:       model_timeout = data[15:0];
           default: begin
             if (address >= BUDGET && address < BUDGET + 6'(NUM_CLASSES)) begin
-              model_budget[address - BUDGET] = data[7:0];
+              model_budget[address - BUDGET] = (data[7:0] > 8'd253) ? 8'd253 : data[7:0];
             end
           end
         endcase
@@ -279,6 +279,8 @@ module tb;
     // a read and a write of one register in one cycle returns the new value
     read_check(TIMEOUT, 32'h0000_BEEF, 1'b1, 32'h5555_BEEF);
     read_check(BUDGET + 6'd2, 32'h0000_0077, 1'b1, 32'h0000_0077);
+    write_word(BUDGET + 6'd3, 32'h0000_00FE);
+    read_check(BUDGET + 6'd3, 32'h0000_00FD);
 
     // commit: the shadow reaches the map only at the next wrap
     write_word(MAP_LO, 32'h1111_2222);
