@@ -639,12 +639,12 @@ most 253. A class with a budget of 0 can hold cells for any time, and if
 its budget is raised from 0 while it holds cells older than 255 ticks
 (4,080 cycles), their ages are seen wrapped. Such a cell can then be resent
 after its true age has passed the new budget, and its expiry can come up to
-255 ticks late. A budget of 254 or 255 is exposed the same way when the
-expiry of a cell is declared after its age has passed 255. This is not safe
-against the rule that no cell is resent late, and it is not fixed in this
-revision. A budget must therefore be at most 253, and be set while the
-class holds no cell older than 4,080 cycles, for example before traffic
-starts or once the class has nothing outstanding.
+255 ticks late. A budget of 254 or 255 would be exposed the same way when the
+expiry of a cell is declared after its age has passed 255, so the port
+registers hold a larger budget at 253. The raise from 0 is not safe against
+the rule that no cell is resent late, and it is not fixed in this revision:
+the interface document asks that a budget be written while the class has
+nothing outstanding.
 
 Flop count
 ----------
