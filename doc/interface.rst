@@ -286,13 +286,13 @@ symbols, and at least one idle symbol separates two cells. A cell that is cut
 short by a start or an idle symbol is discarded. Bytes after the 40th are
 dropped, and the cell is judged on its first 40 bytes.
 
-A receive lane stays in reset for 8 rx_clk cycles after ``rx_rst_n_N`` is
-released, and for 8 rx_clk cycles after the core's own reset has ended
+A receive lane leaves reset at most 8 rx_clk cycles after ``rx_rst_n_N`` is
+released, and at most 8 rx_clk cycles after the core's own reset has ended
 (``core_rst_n`` released and two core cycles more), because its reset is
 synchronized into both domains. Symbols that arrive while the lane is in
-reset are ignored and counted nowhere, so a cell whose first byte comes
-earlier is lost whole. The first rx_clk cycle after the lane's reset ends can
-carry the first byte of a cell.
+reset are ignored and counted nowhere, so a cell whose first byte comes in
+those 8 cycles may be lost whole (whether it is taken is free). Every cell
+whose first byte comes after them is taken.
 
 .. list-table::
    :header-rows: 1
