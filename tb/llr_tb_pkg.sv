@@ -121,6 +121,7 @@ package llr_tb_pkg;
   int nack_wait_seq[PORTS][CLASSES];
   longint nack_wait_cycle[PORTS][CLASSES];
   longint last_base_move[PORTS][CLASSES];
+  longint last_new_start[PORTS][CLASSES];
   int timer_gap[PORTS][CLASSES];
   bit restart_sync_seen[PORTS][CLASSES];
   bit restart_late_reported[PORTS][CLASSES];
@@ -364,6 +365,7 @@ package llr_tb_pkg;
         nack_wait_seq[p][c] = -1;
         nack_wait_cycle[p][c] = 0;
         last_base_move[p][c] = 0;
+        last_new_start[p][c] = 0;
         timer_gap[p][c] = -1;
         restart_sync_seen[p][c] = 0;
         restart_late_reported[p][c] = 0;
@@ -422,6 +424,10 @@ package llr_tb_pkg;
         data_seen[p][c] = 0;
         echo_cycle[p][c] = -1;
         nack_wait_seq[p][c] = -1;
+        restart_sync_seen[p][c] = 0;
+        restart_late_reported[p][c] = 0;
+        last_base_move[p][c] = cycle;
+        last_new_start[p][c] = cycle;
         epoch_start[(longint'(p * CLASSES + c) << 32) | longint'(epoch)] = first_count[p][c];
       end
       starts[p] = 0;
@@ -745,6 +751,14 @@ package llr_tb_pkg;
           fail($sformatf("lane %0d class %0d: restart sync oldest %0d, next %0d", port, cls, oldest, next_seq[port][cls]));
       end else if (restart_mirror[port][cls])
         fail($sformatf("lane %0d class %0d: plain sync before the restart was echoed", port, cls));
+      else begin
+        // the timer only counts while sequences are outstanding or the class restarts, video slots aside
+        settled = settled_base(port, cls, start - 200);
+        if (settled < 0) settled = 0;
+        if (map_active[port] == '0 && last_new_start[port][cls] < start - 200 && settled == next_seq[port][cls] &&
+            last_base_move[port][cls] < start - 200 && echo_cycle[port][cls] < start - 200)
+          fail($sformatf("lane %0d class %0d: sync cell with nothing outstanding for 200 cycles", port, cls));
+      end
       check_oldest(port, cls, oldest, start);
       return;
     end
@@ -776,6 +790,7 @@ package llr_tb_pkg;
       cell_epoch[index_key] = epoch;
       idx_map[map_key(port, cls, epoch, seq)] = index;
       next_seq[port][cls] = mod64(seq + 1);
+      last_new_start[port][cls] = start;
       data_seen[port][cls] = 1;
       check_oldest(port, cls, oldest, start);
       return;

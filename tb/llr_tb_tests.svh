@@ -85,31 +85,25 @@ task automatic test_nack_phases();
            tick_bins[1], tick_bins[2], tick_bins[3], tick_bins[4], tick_bins[5], tick_bins[6], tick_bins[7], tick_bins[8], tick_bins[9]);
 endtask
 
-// one class at 90 % of lanes 0 and 2 at the longest round trip, a sparse
-// video stream on a dense map with data backlogged on lanes 1 and 3
+// on every lane one class at 90 % at the longest round trip, with a sparse
+// video stream on a dense map
 task automatic test_dominant_class();
-  for (int p = 0; p < PORTS; p += 2) begin
+  for (int p = 0; p < PORTS; p++) begin
     fe_delay[p] = 110;
-    set_video_classes(p, 0);
-    hub_weight[p][2 + p] = 9;
-    hub_weight[p][3 + p] = 1;
-    hub_backlog[p] = 16;
-  end
-  for (int p = 1; p < PORTS; p += 2) begin
     set_video_classes(p, 1 << (CLASSES - 1));
     set_map(p, 64'hFFFF_FFFF_FFFF_FFC0);
+    hub_weight[p][2] = 18;
+    hub_weight[p][0] = 1;
     hub_weight[p][CLASSES - 1] = 1;
-    for (int c = 0; c < 3; c++) hub_weight[p][c] = 4;
     hub_backlog[p] = 16;
-    fe_delay[p] = 60;
+    slot_check_on[p] = 1;
   end
-  for (int p = 0; p < PORTS; p++) slot_check_on[p] = 1;
   check_lane_rate = 1;
   hub_on = 1;
   wait_cycles(12000);
   drain(8000);
   check_counters();
-  for (int p = 1; p < PORTS; p += 2)
+  for (int p = 0; p < PORTS; p++)
     if (first_count[p][CLASSES - 1] < 5) fail($sformatf("lane %0d: the sparse video stream sent fewer than 5 cells", p));
   latency_probe(4);
 endtask
@@ -203,17 +197,20 @@ task automatic map_rewrite();
 endtask
 
 // CRC errors, NACK-bearing and cut cells among them, with expiry and stale
-// acknowledgments on lane 0; an ACK between a NACK and its resend on lane 3
+// acknowledgments on lanes 0 to 2; an ACK between a NACK and its resend on lane 3
 task automatic test_crc_expiry();
-  set_budget(0, 3, 20);
-  for (int c = 0; c < CLASSES; c++) hub_weight[0][c] = 1;
-  hub_weight[0][3] = 4;
-  fe_crc_permille[0] = 40;
-  fe_loss_permille[0] = 20;
-  fe_stale_acks[0] = 1;
-  fe_cut_permille[0] = 40;
-  hub_backlog[0] = 8;
-  for (int c = 0; c < CLASSES; c++) fe_corrupt_nack[0][c] = 2;
+  for (int p = 0; p < 3; p++) begin
+    set_budget(p, 3, 20);
+    for (int c = 0; c < CLASSES; c++) hub_weight[p][c] = 1;
+    hub_weight[p][3] = 4;
+    fe_crc_permille[p] = 40;
+    fe_loss_permille[p] = 20;
+    fe_stale_acks[p] = 1;
+    fe_cut_permille[p] = 40;
+    hub_backlog[p] = 8;
+    for (int c = 0; c < CLASSES; c++) fe_corrupt_nack[p][c] = 2;
+  end
+  fe_cut_permille[3] = 10;
 
   set_timeout(3, 350);
   set_video_classes(3, 1 << (CLASSES - 1));
@@ -223,17 +220,19 @@ task automatic test_crc_expiry();
 
   fork
     // a lost cell whose NACK-bearing receive cells all fail their CRC expires
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < 6; k++) begin
       int given;
+      int lane;
       longint deadline;
-      given = given_up_total[0];
-      wait_cycles(400);
-      fe_lose_new[0][3] = 1;
-      fe_corrupt_nack[0][3] = 4;
-      hub.send(0, 3);
-      hub.send(0, 3);
+      lane = k % 3;
+      given = given_up_total[lane];
+      wait_cycles(150);
+      fe_lose_new[lane][3] = 1;
+      fe_corrupt_nack[lane][3] = 4;
+      hub.send(lane, 3);
+      hub.send(lane, 3);
       deadline = cycle + 3000;
-      while (given_up_total[0] == given && cycle < deadline) @(posedge core_clk);
+      while (given_up_total[lane] == given && cycle < deadline) @(posedge core_clk);
     end
 
     // the first NACK is corrupted, the timeout resend delivers the cell,
@@ -259,8 +258,10 @@ task automatic test_crc_expiry();
   nacks_exact = 0;
   check_counters();
   if (ack_before_resend == 0) fail("no acknowledgment arrived between a NACK and its resend");
-  if (given_up_total[0] == 0) fail("lane 0: no cell expired");
-  if (rx_cuts[0] == 0) fail("lane 0: no receive cell was cut short");
+  for (int p = 0; p < 3; p++) begin
+    if (given_up_total[p] == 0) fail($sformatf("lane %0d: no cell expired", p));
+    if (rx_cuts[p] == 0) fail($sformatf("lane %0d: no receive cell was cut short", p));
+  end
   latency_probe(5);
 endtask
 
@@ -626,31 +627,32 @@ task automatic test_registers();
   check_counters();
 endtask
 
-// an 800-cycle outage on lane 0 pushes a budgeted class a whole window ahead
+// an 800-cycle outage on each lane in turn pushes a budgeted class a whole
+// window ahead; other budgeted classes lose cells at random
 task automatic test_outage();
-  set_budget(0, 2, 10);
-  set_timeout(0, 200);
-  hub_weight[0][2] = 1;
-  hub_backlog[0] = 40;
-  set_budget(1, 0, 6);
-  set_budget(1, 1, 30);
-  for (int c = 0; c < 4; c++) hub_weight[1][c] = 1;
-  fe_loss_permille[1] = 30;
-  for (int p = 2; p < 4; p++)
-    for (int c = 0; c < CLASSES; c++) hub_weight[p][c] = 1;
+  for (int p = 0; p < PORTS; p++) begin
+    set_budget(p, 2, 10);
+    set_budget(p, 0, 6);
+    set_budget(p, 1, 30);
+    set_timeout(p, 200);
+    hub_weight[p][2] = 4;
+    for (int c = 0; c < 4; c++) hub_weight[p][c] += 1;
+    hub_backlog[p] = 40;
+    fe_loss_permille[p] = 15;
+  end
   check_lane_rate = 1;
   hub_on = 1;
-  wait_cycles(1500);
-  fe_outage_from[0] = cycle;
-  fe_outage_to[0] = cycle + 800;
-  wait_cycles(3000);
-  fe_outage_from[0] = cycle;
-  fe_outage_to[0] = cycle + 800;
-  wait_cycles(3000);
+  wait_cycles(1000);
+  for (int p = 0; p < PORTS; p++) begin
+    fe_outage_from[p] = cycle;
+    fe_outage_to[p] = cycle + 800;
+    wait_cycles(1200);
+  end
+  wait_cycles(1000);
   drain(10000);
   nacks_exact = 0;
   check_counters();
-  if (far_step32 == 0) fail("no sync cell moved the far end a whole window");
+  if (far_step32 < PORTS) fail($sformatf("only %0d sync cells moved the far end a whole window", far_step32));
   latency_probe(5);
 endtask
 
