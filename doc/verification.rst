@@ -77,11 +77,11 @@ The design review cites the runs by these names.
      - plan, Scheduling (retransmit latency)
      - 1, 2
    * - ``dominant_class``
-     - Lanes 0 and 2 carry one class at 90 % at the longest round trip. Lanes 1 and 3 carry a sparse video class on a map with 58 video slots while three data classes are backlogged. Lane rate and video slots are checked.
+     - Every lane carries one class at 90 % at the longest round trip, with a sparse video class on a map with 58 video slots. Lane rate and video slots are checked, and each lane must send at least 5 video cells.
      - plan, Scheduling and Far-end rule
      - 3, 4
    * - ``crc_expiry``
-     - Lane 0 has 4 % of receive cells failing their CRC, 4 % cut short, 2 % of transmit cells lost, stale acknowledgments and corrupted NACK-bearing cells, and a lost cell whose NACKs all fail must expire. On lane 3 the first NACK is corrupted, the timeout resend delivers the cell, and an acknowledgment arrives between the repeated NACK and its resend.
+     - Lanes 0 to 2 have 4 % of receive cells failing their CRC, 4 % cut short, 2 % of transmit cells lost, stale acknowledgments and corrupted NACK-bearing cells, and a lost cell whose NACKs all fail must expire. On lane 3 the first NACK is corrupted, the timeout resend delivers the cell, and an acknowledgment arrives between the repeated NACK and its resend.
      - plan, Acknowledgments, Expiry and Timeout, and interface, Receive lane and Where requests meet
      - 5, 15
    * - ``lost_last``
@@ -101,7 +101,7 @@ The design review cites the runs by these names.
      - interface, Registers and Where requests meet
      - 12, 17, 23
    * - ``outage``
-     - Two 800-cycle outages of lane 0 with a class budget of 10 ticks and a TIMEOUT of 200 cycles. A sync cell must move the far end a whole window. Lane 1 runs budgets with 3 % loss.
+     - An 800-cycle outage on each lane in turn, with a class budget of 10 ticks and a TIMEOUT of 200 cycles. On every lane a sync cell must move the far end a whole window. Other budgeted classes lose 1.5 % of their cells.
      - plan, Sender state, Expiry and Timeout
      - 20
    * - ``busy_class``
@@ -140,7 +140,10 @@ Results
 ``signoff run signoff/marinduque_llr.toml --only lock,design,bench`` at
 commit 9a62257 passed lock (2 of 2 items), design (14 of 14) and bench (19 of
 19) in 67 s. Sign-off builds the testbench with Verilator for this check. It
-noted that no run toggles scan_clk.
+noted that no run toggles scan_clk. At that commit ``dominant_class``,
+``crc_expiry`` and ``outage`` drove fewer lanes than the table above
+describes (commit 606f537 extended them to every lane), so these results are
+of the earlier runs, and the current ones were not run for this document.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +329,8 @@ Unit testbenches
      - Capture, FIFO and framer under mixed traffic (bad CRC, cuts by an idle or a start, stray bytes), a FIFO held full across whole cells, lane and core resets alone in mid-cell, upstream beat spacing and the cell-end latency. The port registers against a reference model, with random strobes, read timing and a slot wrap meeting a pending map commit.
      - ``unit-rx``
    * - transmit side
-     - ``restart_b2b``, ``nack``, ``ack_cancel``, ``expiry``, ``crc_nack``, ``reset_restart``, ``stale_echo``, ``ack_race``
-     - The partition with a far end and a hub side that sees ``cell_want`` late. Every cell on the lane carries its first payload. Restart after reset, NACK and expiry, a stale restart echo after a second reset, a timeout resend racing the acknowledgment of ``base``.
+     - ``restart_b2b``, ``nack``, ``ack_cancel``, ``expiry``, ``crc_nack``, ``reset_restart``, ``stale_echo``, ``ack_race``, ``timeout_meets_ack_and_start``, ``nack_before_first_send``, ``nack_then_expiry_then_reuse``, ``prefetch_at_buffered_pick``, ``timeout_waits_across_ack``
+     - The partition with a far end and a hub side that sees ``cell_want`` late. Every cell on the lane carries its first payload. Restart after reset, NACK and expiry, a stale restart echo after a second reset, a timeout resend racing the acknowledgment of ``base``, and directed cases on exact cycles of the pipeline with checks inside the port on queued stamps and the resend buffer.
      - ``unit-tx``
    * - top
      - ``share_full``, ``queue_order``, ``distribution``, ``upstream``, ``counters_clear``, ``axil_same_cycle``, ``command_phase_0``, ``command_phase_1``, ``axil_reset``, ``axil_random``, ``counters_wrap``, ``reset_outputs``, ``stress``, ``video_first``
