@@ -392,11 +392,10 @@ pulse width. The testbench holds ``axil_rst_n`` for five axil_clk cycles and
      - lane N takes no symbols
      - A cell cut by the reset is discarded, and the lane drops bytes until the next start of cell.
 
-A receive lane stays in reset for a few receive cycles after the later of
-its own reset and the core's reset ends, and a cell whose first byte comes
-earlier is lost whole. The interface document (section Receive lane) gives
-the exact count, which the PHY side of the chip must respect after every
-reset.
+A receive lane leaves reset a few receive cycles after the later of its own
+reset and the core's reset ends, and a cell that starts earlier may be lost
+whole. The interface document (section Receive lane) gives the bound, which
+the PHY side of the chip must respect after every reset.
 
 Power
 -----
@@ -454,8 +453,9 @@ scan enable.
 The top wires each partition's two chains straight to its pins. The flops of
 each level are shared out evenly between its two chains. Where a chain passes
 from one clock tree to another, it goes through a lockup latch
-(``scan_lockup_N``, ``sg13g2_dllrq_1``), and no chain ends on the first stage
-of a synchronizer. The flow lists the members of every chain in
+(``scan_lockup_N``, ``sg13g2_dllrq_1``). The first stage of a synchronizer
+is always followed in its chain by the flop it feeds, so that it drives no
+other scan input. The flow lists the members of every chain in
 ``build/LEVEL/chains.txt``. Chains are ordered by location, so their contents
 change with every placement, and test patterns must be made from the final
 netlist. No pattern generation or shift simulation exists in this build yet.
