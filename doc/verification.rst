@@ -463,7 +463,7 @@ Sign-off checks
    * - structure, equivalence, RTL and crossings on the placed levels
      - ``signoff run`` with ``--only`` on those checks
      - no
-     - In run ``place-05`` (commit 67a6b49, lockup nets renamed in a copy) all four pass at the top. In the partition the crossings check fails, because a scan chain leaves the first stage of the lane reset synchronizer for a lockup latch, and 23 of 12,670 equivalence points rest on random cycles instead of a proof (same record, section Logic checks on the placed layouts).
+     - In run ``place-05`` (commit 67a6b49, lockup nets renamed in a copy) all four pass at the top. In the partition the crossings check fails, because a scan chain leaves the first stage of the lane reset synchronizer for a lockup latch, and 23 of 12,670 equivalence points rest on random cycles instead of a proof (same record, section Logic checks on the placed layouts). The layout flow has since kept each first stage next to the flop it feeds (commit c35e25e), and the check has not been recorded again.
    * - mutants
      - ``signoff run signoff/marinduque_llr.toml --only mutants``
      - no
