@@ -33,7 +33,8 @@ module llr_far_end #(
   tx_cell_t inbox [$];
 
   // receive lane driver
-  logic [7:0] rx_bytes [40];
+  logic [7:0] rx_bytes [44];
+  int rx_last;
   int rx_pos;
   int rx_cut_at;
   bit rx_cut_by_start;
@@ -326,8 +327,11 @@ module llr_far_end #(
     rx_corrupt = manual ? fe_manual_corrupt[LANE] : (fe_crc_permille[LANE] > 0 && ($urandom % 1000) < fe_crc_permille[LANE]);
     rx_cut_at = (!manual && fe_cut_permille[LANE] > 0 && ($urandom % 1000) < fe_cut_permille[LANE]) ? 1 + $urandom % 38 : -1;
     rx_cut_by_start = $urandom % 2;
-    payload_bit = ($urandom % 1000) < fe_up_permille[LANE];
-    rx_uncertain = reset_distance < 16;
+    payload_bit = ($urandom % 1000) < fe_up_permille[LANE] || fe_payload_next[LANE];
+    fe_payload_next[LANE] = 0;
+    // the first byte is sampled at the next edge; within 8 edges of the lane's reset end it may be lost
+    rx_uncertain = reset_distance < 8;
+    rx_last = 39 + ((fe_long_permille[LANE] > 0 && ($urandom % 1000) < fe_long_permille[LANE]) ? 1 + $urandom % 4 : 0);
     rx_payload = random_payload();
     rx_header = build_header(payload_bit);
     for (int b = 0; b < 4; b++) bytes[b] = rx_header[8*b +: 8];
@@ -335,6 +339,7 @@ module llr_far_end #(
     crc = crc32(bytes);
     for (int b = 0; b < 36; b++) rx_bytes[b] = bytes[b];
     for (int b = 0; b < 4; b++) rx_bytes[36+b] = crc[8*b +: 8];
+    for (int b = 40; b < 44; b++) rx_bytes[b] = $urandom;
     if (rx_corrupt) begin
       int victim;
       victim = $urandom % 40;
@@ -355,20 +360,23 @@ module llr_far_end #(
   endfunction
 
   // receive lane: one symbol a rx_clk cycle, at least one idle between cells
+  // the lane leaves reset at most 8 rx cycles after rx_rst_n and after the
+  // core's reset end, two core cycles after core_rst_n
   always @(posedge rx_clk) begin
     bit released;
     released = 0;
-    if (!rx_rst_n || core_in_reset) begin
+    if (!rx_rst_n || core_in_reset || $realtime < core_release_time + 2.0 * core_period) begin
       reset_distance = 0;
       rx_uncertain = 1;
     end else begin
-      released = reset_distance == 0;
       if (reset_distance < 1000) reset_distance++;
+      released = reset_distance == 8;
     end
 
-    // a cell may start in the first cycle after the lane's reset, cutting the one in progress
+    // a cell may start in the first cycle after the lane's reset ends, cutting the one in progress
     if (released && fe_start_on_release[LANE]) begin
       fe_start_on_release[LANE] = 0;
+      fe_payload_next[LANE] = 1;
       start_rx_cell();
       rx_pos = 0;
     end else if (rx_pos >= 0 && rx_pos == rx_cut_at) begin
@@ -381,12 +389,15 @@ module llr_far_end #(
         rx_pos = -1;
         rx_idle = fe_max_idle[LANE] > 1 ? $urandom % fe_max_idle[LANE] : 0;
       end
-    end else if (rx_pos == 39) begin
-      finish_rx_cell($realtime);
+    end else if (rx_pos == rx_last) begin
+      if (rx_last == 39) finish_rx_cell($realtime);
       rx_pos = -1;
       rx_idle = fe_max_idle[LANE] > 1 ? $urandom % fe_max_idle[LANE] : 0;
-    end else if (rx_pos >= 0)
+    end else if (rx_pos >= 0) begin
+      // bytes after the 40th are dropped, the cell is judged on its first 40
+      if (rx_pos == 39) finish_rx_cell($realtime);
       rx_pos++;
+    end
     else if (rx_idle > 0)
       rx_idle--;
     else if (fe_rx_on[LANE] || fe_manual_cells[LANE] > 0) begin

@@ -32,6 +32,7 @@ package llr_tb_pkg;
   int error_count;
   bit core_in_reset = 1;
   longint core_release_cycle;
+  realtime core_release_time;
   int epoch;
 
   // run controls
@@ -245,6 +246,8 @@ package llr_tb_pkg;
   bit fe_manual_corrupt[PORTS];
   int fe_max_idle[PORTS];
   int fe_cut_permille[PORTS];
+  int fe_long_permille[PORTS];
+  bit fe_payload_next[PORTS];
   int rx_cuts[PORTS];
   int fe_rx_pos[PORTS];
   int fe_inbox_count[PORTS];
@@ -267,6 +270,7 @@ package llr_tb_pkg;
     error_count = 0;
     core_in_reset = 1;
     core_release_cycle = 0;
+    core_release_time = 0;
     epoch = 0;
     check_lane_rate = 0;
     acks_exact = 1;
@@ -338,6 +342,8 @@ package llr_tb_pkg;
       fe_manual_corrupt[p] = 0;
       fe_max_idle[p] = 1;
       fe_cut_permille[p] = 0;
+      fe_long_permille[p] = 0;
+      fe_payload_next[p] = 0;
       rx_cuts[p] = 0;
       fe_rx_pos[p] = -1;
       fe_inbox_count[p] = 0;
@@ -454,6 +460,7 @@ package llr_tb_pkg;
   function automatic void core_reset_end();
     core_in_reset = 0;
     core_release_cycle = cycle;
+    core_release_time = $realtime;
   endfunction
 
   function automatic int outstanding(int port);

@@ -207,6 +207,7 @@ task automatic test_crc_expiry();
     fe_loss_permille[p] = 20;
     fe_stale_acks[p] = 1;
     fe_cut_permille[p] = 40;
+    fe_long_permille[p] = 40;
     hub_backlog[p] = 8;
     for (int c = 0; c < CLASSES; c++) fe_corrupt_nack[p][c] = 2;
   end
@@ -404,7 +405,9 @@ task automatic test_resets();
   expect_reg(port_reg(1, TIMEOUT), 900, 32'hFFFF, "TIMEOUT after a slave reset");
   wait_cycles(1000);
 
-  // each receive lane reset in mid-cell, a cell starting in the first cycle after it
+  // each receive lane reset in mid-cell, a cell with a payload starting in the
+  // first cycle after the lane's reset ends, which must reach the hub
+  up_exact = 1;
   for (int n = 0; n < 4; n++) begin
     while (!(fe_rx_pos[n] >= 15 && fe_rx_pos[n] <= 25)) @(posedge core_clk);
     @(negedge rx_clk[n]);
@@ -417,6 +420,7 @@ task automatic test_resets();
   end
 
   // core reset in mid-cell, a hub cell and an access waiting at its end
+  up_exact = 0;
   while (!(fe_tx_words[0] >= 3 && fe_tx_words[0] <= 6)) @(posedge core_clk);
   #(core_period / 4.0);
   core_rst_n = 0;
@@ -557,6 +561,14 @@ task automatic test_registers();
       expect_reg(port_reg(p, BUDGET + 4 * c), c < CLASSES ? (c + 16 * p + 1) : 0, 32'hFF, "BUDGET");
       reg_write(port_reg(p, BUDGET + 4 * c), 0);
     end
+    // budgets above 253 ticks are held at 253
+    reg_write(port_reg(p, BUDGET + 4), 254);
+    expect_reg(port_reg(p, BUDGET + 4), 253, 32'hFF, "BUDGET written 254");
+    reg_write(port_reg(p, BUDGET + 4), 255);
+    expect_reg(port_reg(p, BUDGET + 4), 253, 32'hFF, "BUDGET written 255");
+    reg_write(port_reg(p, BUDGET + 4), 253);
+    expect_reg(port_reg(p, BUDGET + 4), 253, 32'hFF, "BUDGET written 253");
+    reg_write(port_reg(p, BUDGET + 4), 0);
     reg_write(port_reg(p, MAP_ACT_LO), 32'hFFFF_FFFF);
     reg_write(port_reg(p, MAP_ACT_HI), 32'hFFFF_FFFF);
     reg_write(port_reg(p, STATUS), 32'h0);
