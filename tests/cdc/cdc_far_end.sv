@@ -80,6 +80,7 @@ module cdc_far_end #(
   int         cell_nack_class;
   int         cell_nack_seq;
   bit         cell_in_reset;
+  bit         cell_free;
   bit         cell_payload;
   bit         last_byte_driven;
   int unsigned cells_started;
@@ -90,7 +91,7 @@ module cdc_far_end #(
   int          reset_position;
   int          reset_hold;
   int          reset_count;
-  bit          reset_stops_stream;
+  int          reset_mode;
   bit          holding_idle;
   bit          force_payload;
   int unsigned since_release;
@@ -126,7 +127,7 @@ module cdc_far_end #(
     cells_started = 0;
     lane_resets = 0;
     reset_count = 0;
-    reset_stops_stream = 0;
+    reset_mode = 0;
     holding_idle = 0;
     force_payload = 0;
     since_release = 1000;
@@ -138,7 +139,7 @@ module cdc_far_end #(
     reset_cell = 30 + 45 * LANE + $urandom_range(0, 20);
     reset_position = $urandom_range(16, 34);
     reset_hold = $urandom_range(2, 12);
-    reset_stops_stream = $urandom_range(0, 1);
+    reset_mode = $urandom_range(0, 2);
 
     // the lane reset is released at a random point after power-up
     power_up_cycles = $urandom_range(4, 16);
@@ -560,13 +561,18 @@ module cdc_far_end #(
     end
 
     // cells near a lane reset may or may not get through
-    // a cell whose first byte comes while the lane is in reset, which lasts
-    // 8 rx cycles past the release, must be lost whole
-    cell_in_reset = !rx_rst_n || since_release < RESET_TAIL_CYCLES;
+    // a cell whose first byte comes while rx_rst_n is asserted must be lost
+    // whole; the lane leaves reset at most 8 rx cycles after the release, so
+    // a cell that starts in those cycles may or may not be taken
+    cell_in_reset = !rx_rst_n;
+    if (cell_in_reset && payload_enable) begin
+      in_reset_cells[LANE]++;
+    end
+    cell_free = rx_rst_n && since_release < RESET_TAIL_CYCLES;
     if (cell_payload) begin
       entry.payload = payload;
       entry.in_reset = cell_in_reset;
-      entry.reset_phase = rx_rst_n ? int'(since_release) : -1;
+      entry.free = cell_free;
       entry.cut = 0;
       up_log[LANE].push_back(entry);
       up_cells_sent[LANE]++;
@@ -608,14 +614,15 @@ module cdc_far_end #(
       last_byte_driven = position == 39;
       position++;
 
-      // lane reset in mid-cell; half of them stop the stream there, the
-      // others let the cut cell run on into and past the reset
+      // lane reset in mid-cell; the cut cell runs on into the reset, or the
+      // stream stops until the lane leaves reset, or a new cell starts at
+      // once, inside the reset
       if (reset_planned && rx_rst_n && cells_started == reset_cell && position == reset_position) begin
         rx_rst_n = 1'b0;
         lane_resets++;
         lane_resets_done[LANE]++;
         reset_count = reset_hold;
-        holding_idle = reset_stops_stream;
+        holding_idle = reset_mode == 1;
         if (cell_payload) begin
           up_log[LANE][up_log[LANE].size() - 1].cut = 1;
           up_cells_sent[LANE]--;
@@ -624,12 +631,15 @@ module cdc_far_end #(
         if (lane_resets <= 2) begin
           $display("CDC NOTE at %0.3f ns: lane %0d reset at byte %0d of cell %0d for %0d rx cycles, stream %0s",
                    $realtime, LANE, position - 1, cells_started - 1, reset_hold,
-                   reset_stops_stream ? "stopped" : "running on");
+                   reset_mode == 0 ? "running on" : reset_mode == 1 ? "stopped" : "restarted inside the reset");
+        end
+        if (reset_mode == 2) begin
+          position = 40;
         end
         reset_cell = cells_started + $urandom_range(150, 400);
         reset_position = $urandom_range(16, 34);
         reset_hold = $urandom_range(2, 12);
-        reset_stops_stream = $urandom_range(0, 1);
+        reset_mode = $urandom_range(0, 2);
       end
     end
 
@@ -644,7 +654,7 @@ module cdc_far_end #(
   end
 
   always @(posedge rx_clk) begin
-    if (last_byte_driven && cell_has_nack && !cell_in_reset) begin
+    if (last_byte_driven && cell_has_nack && !cell_in_reset && !cell_free) begin
       nack_end_time = $realtime;
       nack_end_class = cell_nack_class;
       nack_end_seq = cell_nack_seq;

@@ -12,7 +12,7 @@ package cdc_score_pkg;
   typedef struct {
     payload_t payload;
     bit       in_reset;
-    int       reset_phase;
+    bit       free;
     bit       cut;
   } up_entry_t;
 
@@ -35,8 +35,11 @@ package cdc_score_pkg;
   int unsigned tx_cells_seen[LANES];
   int unsigned far_drops[LANES];
   int unsigned up_in_reset_lost[LANES];
+  int unsigned up_free_lost[LANES];
+  int unsigned up_free_taken[LANES];
   int unsigned lane_resets_done[LANES];
   int unsigned first_cycle_cells[LANES];
+  int unsigned in_reset_cells[LANES];
   int unsigned latency_free_samples[LANES];
   int unsigned latency_busy_samples[LANES];
   real latency_free_max[LANES];

@@ -353,11 +353,14 @@ module cdc_tb;
     up_cells_seen[lane]++;
     next = up_next[lane];
 
-    // cells cut by a lane reset or started while the lane is in reset are lost
-    while (next < up_log[lane].size() && (up_log[lane][next].in_reset || up_log[lane][next].cut)
+    // cells cut by a lane reset or started with rx_rst_n asserted are lost,
+    // and those started just after the release may be
+    while (next < up_log[lane].size() && (up_log[lane][next].in_reset || up_log[lane][next].cut || up_log[lane][next].free)
            && up_log[lane][next].payload != payload) begin
-      if (!up_log[lane][next].cut) begin
+      if (up_log[lane][next].in_reset) begin
         up_in_reset_lost[lane]++;
+      end else if (up_log[lane][next].free) begin
+        up_free_lost[lane]++;
       end
       next++;
     end
@@ -385,10 +388,11 @@ module cdc_tb;
       report_error($sformatf("lane %0d: cell cut by a lane reset sent upstream (tag %h)", lane, payload[47:0]));
     end
     if (up_log[lane][next].in_reset) begin
-      report_error($sformatf("lane %0d: cell whose first byte came %0s sent upstream (tag %h)", lane,
-                             up_log[lane][next].reset_phase < 0 ? "with rx_rst_n asserted"
-                             : $sformatf("%0d rx cycles after rx_rst_n release", up_log[lane][next].reset_phase + 1),
-                             payload[47:0]));
+      report_error($sformatf("lane %0d: cell whose first byte came with rx_rst_n asserted sent upstream (tag %h)",
+                             lane, payload[47:0]));
+    end
+    if (up_log[lane][next].free) begin
+      up_free_taken[lane]++;
     end
     up_next[lane] = next + 1;
   endfunction
@@ -397,7 +401,7 @@ module cdc_tb;
     int missing;
     missing = 0;
     for (int i = up_next[lane]; i < up_log[lane].size(); i++) begin
-      if (!up_log[lane][i].in_reset && !up_log[lane][i].cut) begin
+      if (!up_log[lane][i].in_reset && !up_log[lane][i].cut && !up_log[lane][i].free) begin
         missing++;
       end
     end
@@ -551,6 +555,8 @@ module cdc_tb;
       for (int i = up_next[lane]; i < up_log[lane].size(); i++) begin
         if (up_log[lane][i].in_reset && !up_log[lane][i].cut) begin
           up_in_reset_lost[lane]++;
+        end else if (up_log[lane][i].free) begin
+          up_free_lost[lane]++;
         end
       end
     end
@@ -603,8 +609,8 @@ module cdc_tb;
       if (latency_busy_max[lane] > busy_max) begin
         busy_max = latency_busy_max[lane];
       end
-      $display("CDC LANE %0d: hub cells delivered %0d, upstream cells %0d of %0d sent (%0d lost as started in a lane reset, %0d lane resets, %0d cells started in the first cycle after one), NACKs %0d, resends %0d, far-end drops %0d, CRC_ERRORS %0d, NACKS %0d, synchronizer inputs rx to core %0d, core to rx %0d",
-               lane, hub_cells_delivered[lane], up_cells_seen[lane], up_cells_sent[lane], up_in_reset_lost[lane], lane_resets_done[lane], first_cycle_cells[lane],
+      $display("CDC LANE %0d: hub cells delivered %0d, upstream cells %0d of %0d sent (%0d lane resets, %0d cells lost as started with rx_rst_n asserted, %0d started within 8 rx cycles of the release lost and %0d taken, %0d started in the first cycle after), NACKs %0d, resends %0d, far-end drops %0d, CRC_ERRORS %0d, NACKS %0d, synchronizer inputs rx to core %0d, core to rx %0d",
+               lane, hub_cells_delivered[lane], up_cells_seen[lane], up_cells_sent[lane], lane_resets_done[lane], up_in_reset_lost[lane], up_free_lost[lane], up_free_taken[lane], first_cycle_cells[lane],
                nacks_sent[lane], resends_seen[lane], far_drops[lane], counters[lane][3], counters[lane][4],
                cdc_inject_pkg::crossings[lane + 1][0], cdc_inject_pkg::crossings[0][lane + 1]);
     end
@@ -612,6 +618,9 @@ module cdc_tb;
     if (total_resends == 0 || free_samples < min_latency_samples) begin
       report_error($sformatf("too few resends to measure latency (%0d resends, %0d lane-free samples, %0d needed)",
                              total_resends, free_samples, min_latency_samples));
+    end
+    if (lane_reset && in_reset_cells[0] + in_reset_cells[1] + in_reset_cells[2] + in_reset_cells[3] == 0) begin
+      report_error("no cell started with rx_rst_n asserted");
     end
     for (int lane = 0; lane < 4; lane++) begin
       if (lane_reset && (lane_resets_done[lane] == 0 || first_cycle_cells[lane] == 0)) begin
