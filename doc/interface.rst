@@ -180,7 +180,10 @@ rising edge of the clock named. ``N`` is the lane number, 0 to 3.
      - read data channel
 
 In functional mode ``scan_mode`` and ``scan_en`` are 0 and ``scan_out`` is
-undefined. No port accepts a transfer while the logic behind it is in reset:
+undefined. Each reset must be held low for at least four cycles of its own
+clock, with that clock and core_clk running, because some reset
+synchronizers take the assertion through two clock edges before they clear
+the flops that feed another domain. No port accepts a transfer while the logic behind it is in reset:
 ``hub_in_ready``, ``hub_in_port_ready`` and ``up_out_valid`` are 0 while the
 core is in reset, and the AXI4-Lite ready outputs are 0 while either the slave
 or the core is in reset.
