@@ -639,7 +639,7 @@ module cdc_far_end #(
         reset_cell = cells_started + $urandom_range(150, 400);
         reset_position = $urandom_range(16, 34);
         reset_hold = $urandom_range(2, 12);
-        reset_mode = $urandom_range(0, 2);
+        reset_mode = (reset_mode + 1) % 3;
       end
     end
 
