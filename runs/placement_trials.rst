@@ -137,7 +137,7 @@ Top of 01:30 (4,484 registers), same partition abstract:
      - 4 %
 
 The last row passes 7 mm2. Kept: the derived band, the 120 um hub strip and
-closed channels. Nets crossing each SRAM of the stack then fall to 319, 317,
+closed channels (row ``place-04`` of ``runs/runs.csv``). Nets crossing each SRAM of the stack then fall to 319, 317,
 340, 425, 498 and 587 from the bottom up (buffered segments counted
 separately). Against them stand about 800 usable north-south tracks: 245 in
 the two 43 um side lanes (Metal2, Metal4 and TopMetal1 after the layer
@@ -264,5 +264,6 @@ widths and densities:
 
 The spread between neighbouring settings is as large as any trend, so the
 band's lost height, not the hub strip, sets the overflow at nine classes.
-Kept: the 200 um hub strip with closed 40 um channels at 0.70. The hot spots
+Kept: the 200 um hub strip with closed 40 um channels at 0.70 (row
+``place-05b``). The hot spots
 stay over the upper SRAMs (up to 337 % near 2232, 1555 um) and in the band.

@@ -15,3 +15,7 @@ place-05,67a6b49,llr_port,placement,0.242,0.000,,,,509288,57.3,,runs/synthesis-c
 place-05,67a6b49,marinduque_llr,placement,-0.456,-0.823,,,,539058,53.5,,runs/synthesis-counts.rst
 synth-06,4fd50a1,llr_port,synthesis,-0.08,,,,,422165,,27997,runs/synthesis-counts.rst
 synth-06,4fd50a1,marinduque_llr,synthesis,0.29,,,,,358252,,19773,runs/synthesis-counts.rst
+place-04,904d1ca+,marinduque_llr,placement,0.411,0.000,,26793,,523590,53.8,,runs/placement_trials.rst
+place-05b,67a6b49,marinduque_llr,placement,0.152,0.000,,63062,,542887,56.9,29005,runs/placement_trials.rst
+place-07,f3f1e5d,llr_port,placement,-0.001,-0.001,,911,,514910,57.5,32116,runs/llr_port_placement.rst
+place-07,4fd50a1,marinduque_llr,placement,-0.613,-2.284,,127248,,556691,58.4,30289,runs/marinduque_llr_placement.rst
