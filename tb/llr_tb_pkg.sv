@@ -148,7 +148,8 @@ package llr_tb_pkg;
   int map_frames_new[PORTS];
   int video_slot_hits[PORTS];
 
-  // upstream: cells received around a reset may be lost without a count
+  // good payload cells expected upstream, by lane; one received around a
+  // reset is optional, since it may be lost without a count
   logic [255:0] up_payload[longint];
   bit up_optional[longint];
   int up_head[PORTS];
@@ -575,8 +576,6 @@ package llr_tb_pkg;
     return total;
   endfunction
 
-  // slot pointer and video map against one start; ok_old and ok_new tell
-  // whether the start agrees with each map at slot s
   // priority among classes is judged only within the port, so the map is
   // checked through its video slots alone
   function automatic bit slot_agrees(logic [63:0] map, int s, bit is_video, bit video_waiting);
@@ -871,7 +870,6 @@ package llr_tb_pkg;
     given_up_total[port]++;
   endfunction
 
-  // receive cell whose last byte the lane sampled at rx_time
   // a cell received around a reset may have been lost, so its acknowledgments
   // move the bench's base but not the base the port is taken to have seen
   function automatic void take_ack(int port, int cls, int value, bit echo, bit uncertain);
