@@ -37,6 +37,7 @@ module llr_hub_ingress
   logic [1:0]             cell_port;
   logic [3:0]             cell_class;
   logic [3:0]             credit_return_q;
+  logic                   class_ok;
   logic [CREDIT_BITS-1:0] credits [4];
 
   assign hub_in_ready = rst_n;
@@ -71,7 +72,8 @@ module llr_hub_ingress
 
   // a first beat is dropped when its share was not ready as the hub saw it or
   // its class is out of range, and the second beat follows the first
-  assign drop_first = ~ready_seen_q[port_q] | (class_q >= 4'(NUM_CLASSES));
+  assign class_ok   = class_q < 4'(NUM_CLASSES);
+  assign drop_first = ~ready_seen_q[port_q] | ~class_ok;
   assign drop       = first_q ? drop_first : cell_drop;
 
   assign beat_valid  = taken_q & ~drop;
@@ -108,20 +110,35 @@ module llr_hub_ingress
     end
   end
 
+  // the next count and its flags are chosen among candidates taken from the
+  // registered count, so spend only steers a two-way select ahead of the flops
   for (genvar index = 0; index < 4; index++) begin : g_share
-    logic spend;
-    logic [CREDIT_BITS-1:0] credits_next;
+    logic                   spend;
+    logic                   only_return;
+    logic                   only_spend;
+    logic [CREDIT_BITS-1:0] credits_less;
+    logic [CREDIT_BITS-1:0] credits_more;
+    logic                   last_credit;
 
-    assign spend = beat_valid & first_q & (port_q == 2'(index));
-    assign credits_next = credits[index] - CREDIT_BITS'(spend) + CREDIT_BITS'(credit_return_q[index]);
+    assign spend        = taken_q & first_q & (port_q == 2'(index)) & ready_seen_q[index] & class_ok;
+    assign only_return  = credit_return_q[index] & ~spend;
+    assign only_spend   = spend & ~credit_return_q[index];
+    assign credits_less = credits[index] - 1'b1;
+    assign credits_more = credits[index] + 1'b1;
+    assign last_credit  = (credits[index] == CREDIT_BITS'(1));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         credits[index]           <= CREDIT_BITS'(SHARE_CELLS);
         hub_in_port_ready[index] <= 1'b0;
+      end else if (only_spend) begin
+        credits[index]           <= credits_less;
+        hub_in_port_ready[index] <= ~last_credit;
+      end else if (only_return) begin
+        credits[index]           <= credits_more;
+        hub_in_port_ready[index] <= 1'b1;
       end else begin
-        credits[index]           <= credits_next;
-        hub_in_port_ready[index] <= (credits_next != '0);
+        hub_in_port_ready[index] <= (credits[index] != '0);
       end
     end
   end
