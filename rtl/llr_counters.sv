@@ -20,18 +20,8 @@ module llr_counters #(
 
   localparam int PORT_COUNTERS = PORTS * EVENTS;
   localparam int COUNTERS = PORT_COUNTERS + 2 * PORTS;
-
-  // ports 0 and 1 lie in the west half, ports 2 and 3 in the east half, and
-  // each drop counter goes with its port
-  function automatic int counter_half(input int index);
-    int port;
-    if (index < PORT_COUNTERS) begin
-      port = index / EVENTS;
-    end else begin
-      port = (index - PORT_COUNTERS) % PORTS;
-    end
-    return (2 * port) / PORTS;
-  endfunction
+  localparam int EVENT_BITS = $clog2(EVENTS);
+  localparam int PORT_BITS = $clog2(PORTS);
 
   logic [PORT_COUNTERS-1:0] event_q;
   logic [PORTS-1:0]         hub_drop_q;
@@ -106,38 +96,55 @@ module llr_counters #(
     end
   end
 
-  // read port in two steps
-  // the counters sit along the band next to their partitions, so each half of
-  // the die first selects into a register of its own, and only those two
-  // registers meet at the final select
-  logic [31:0] half_data [2];
+  // read port
+  // each port's counters sit along the band next to that port, so every port
+  // keeps its own copy of the index and selects into a register of its own,
+  // and only those four registers meet at the final select. local index 0-7
+  // names an event counter, 8 HUB_DROPS, 9 UP_DROPS and 15 none
+  logic [31:0] port_data [PORTS];
 
-  for (genvar half = 0; half < 2; half++) begin : g_half
-    logic [31:0] half_selected;
+  for (genvar port = 0; port < PORTS; port++) begin : g_read
+    logic [3:0]  local_index;
+    logic [3:0]  local_next;
+    logic [5:0]  drop_index;
+    logic [31:0] selected;
 
     always_comb begin
-      half_selected = '0;
-      for (int index = 0; index < COUNTERS; index++) begin
-        if (counter_half(index) == half) begin
-          half_selected = half_selected | (count[index] & {32{read_index == 6'(index)}});
+      drop_index = read_index - 6'(PORT_COUNTERS);
+      local_next = 4'hF;
+      if (read_index < 6'(PORT_COUNTERS)) begin
+        if (read_index[EVENT_BITS +: PORT_BITS] == PORT_BITS'(port)) begin
+          local_next = 4'(read_index[EVENT_BITS-1:0]);
         end
+      end else if (drop_index[PORT_BITS-1:0] == PORT_BITS'(port)) begin
+        local_next = 4'(EVENTS) + 4'(drop_index[PORT_BITS]);
       end
+    end
+
+    always_comb begin
+      selected = '0;
+      for (int event_index = 0; event_index < EVENTS; event_index++) begin
+        selected = selected | (count[port * EVENTS + event_index] & {32{local_index == 4'(event_index)}});
+      end
+      selected = selected | (count[PORT_COUNTERS + port] & {32{local_index == 4'(EVENTS)}});
+      selected = selected | (count[PORT_COUNTERS + PORTS + port] & {32{local_index == 4'(EVENTS + 1)}});
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        half_data[half] <= '0;
+        local_index     <= 4'hF;
+        port_data[port] <= '0;
       end else begin
-        half_data[half] <= half_selected;
+        local_index     <= local_next;
+        port_data[port] <= selected;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else begin
-      read_data <= half_data[0] | half_data[1];
+  always_comb begin
+    read_data = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      read_data = read_data | port_data[port];
     end
   end
 

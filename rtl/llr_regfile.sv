@@ -83,6 +83,10 @@ module llr_regfile
 
   assign full_strobe = &access_wstrb;
 
+  // the counters register the index next to each port, and the bridge holds
+  // the address through the access
+  assign counter_index = port_counter ? {1'b0, port, offset[2:0]} : block_counter_index;
+
   // block registers and clears
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,7 +128,6 @@ module llr_regfile
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_source   <= READ_ZERO;
-      counter_index <= '0;
       port_select   <= '0;
       local_wait    <= '0;
       port_wait     <= '0;
@@ -146,7 +149,6 @@ module llr_regfile
 
       if (access_valid) begin
         port_select   <= port;
-        counter_index <= port_counter ? {1'b0, port, offset[2:0]} : block_counter_index;
         port_merge    <= 1'b0;
 
         if (access_write) begin
