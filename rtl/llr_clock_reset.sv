@@ -7,8 +7,8 @@ module llr_clock_reset (
   input  logic axil_rst_n_pin,
   output logic core_clk,
   output logic axil_clk,
-  output logic core_rst_n,
   output logic [4:0] region_rst_n,
+  output logic [3:0] port_rst_n,
   output logic core_clear_n,
   output logic slave_seen_n,
   output logic axil_rst_n,
@@ -32,6 +32,8 @@ module llr_clock_reset (
   );
 
   // core domain
+  logic core_rst_n;
+
   llr_reset_sync #(.SYNC_ASSERT(1'b0)) u_core_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n_pin),
@@ -39,21 +41,26 @@ module llr_clock_reset (
     .rst_n_out (core_rst_n)
   );
 
-  // released core reset, one copy a region
-  // each copy drives one part of the top so that no reset net spans the die;
-  // all copies release on the same edge, one cycle after the synchronizer,
-  // and shift mode holds them inactive as the synchronizer does
+  // released core reset, one copy a region of the top and one a partition
+  // each copy drives one part of the die so that no reset net spans it, and
+  // the partition copies sit by their core_rst_n pins. all copies release on
+  // the same edge, one cycle after the synchronizer, and shift mode holds them
+  // inactive as the synchronizer does
   logic [4:0] region_reset;
+  logic [3:0] port_reset;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       region_reset <= '0;
+      port_reset   <= '0;
     end else begin
       region_reset <= '1;
+      port_reset   <= '1;
     end
   end
 
   assign region_rst_n = region_reset | {5{scan_mode}};
+  assign port_rst_n   = port_reset | {4{scan_mode}};
 
   // clears the core flops that the slave samples
   llr_reset_sync #(.SYNC_ASSERT(1'b1)) u_core_clear_sync (

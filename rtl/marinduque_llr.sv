@@ -66,8 +66,8 @@ module marinduque_llr
 
   logic clk;
   logic slave_clk;
-  logic rst_n;
   logic [4:0] region_rst_n;
+  logic [3:0] port_rst_n;
   logic clear_n;
   logic slave_seen_n;
   logic slave_rst_n;
@@ -160,8 +160,8 @@ module marinduque_llr
     .axil_rst_n_pin (axil_rst_n),
     .core_clk       (clk),
     .axil_clk       (slave_clk),
-    .core_rst_n     (rst_n),
     .region_rst_n   (region_rst_n),
+    .port_rst_n     (port_rst_n),
     .core_clear_n   (clear_n),
     .slave_seen_n   (slave_seen_n),
     .axil_rst_n     (slave_rst_n),
@@ -386,7 +386,7 @@ module marinduque_llr
   // partitions
   llr_port u_port_0 (
     .core_clk        (clk),
-    .core_rst_n      (rst_n),
+    .core_rst_n      (port_rst_n[0]),
     .rx_clk          (rx_clk_0),
     .rx_rst_n        (rx_rst_n_0),
     .rx_data         (rx_data_0),
@@ -423,7 +423,7 @@ module marinduque_llr
 
   llr_port u_port_1 (
     .core_clk        (clk),
-    .core_rst_n      (rst_n),
+    .core_rst_n      (port_rst_n[1]),
     .rx_clk          (rx_clk_1),
     .rx_rst_n        (rx_rst_n_1),
     .rx_data         (rx_data_1),
@@ -460,7 +460,7 @@ module marinduque_llr
 
   llr_port u_port_2 (
     .core_clk        (clk),
-    .core_rst_n      (rst_n),
+    .core_rst_n      (port_rst_n[2]),
     .rx_clk          (rx_clk_2),
     .rx_rst_n        (rx_rst_n_2),
     .rx_data         (rx_data_2),
@@ -497,7 +497,7 @@ module marinduque_llr
 
   llr_port u_port_3 (
     .core_clk        (clk),
-    .core_rst_n      (rst_n),
+    .core_rst_n      (port_rst_n[3]),
     .rx_clk          (rx_clk_3),
     .rx_rst_n        (rx_rst_n_3),
     .rx_data         (rx_data_3),

@@ -1097,7 +1097,7 @@ task automatic check_known(input string when_seen);
                   s_axil_arready, s_axil_bvalid, s_axil_rvalid, s_axil_bresp, s_axil_rresp})) begin
     fail($sformatf("unknown control output %s", when_seen));
   end
-  if ($isunknown({dut.cell_valid, dut.cell_last, dut.cfg_write, dut.cfg_read, dut.rst_n})) begin
+  if ($isunknown({dut.cell_valid, dut.cell_last, dut.cfg_write, dut.cfg_read, dut.port_rst_n})) begin
     fail($sformatf("unknown control toward the partitions %s", when_seen));
   end
   for (int port = 0; port < 4; port++) begin
@@ -1119,12 +1119,18 @@ task automatic test_reset_outputs();
   core_cycles(6);
   check_known("with the core in reset");
   if (s_axil_awready || s_axil_wready || s_axil_arready) fail("AXI ready with the core in reset");
+  if (dut.port_rst_n != 4'h0 || dut.region_rst_n != 5'h00) fail("partition or region reset released with the core in reset");
   @(negedge core_clk);
   core_rst_n = 1'b1;
   for (int cycle_index = 0; cycle_index < 20; cycle_index++) begin
     core_cycles(1);
     #1;
     check_known("after reset");
+    // every partition and region leaves reset on one edge, three after the pin
+    if (!(dut.port_rst_n == 4'h0 && dut.region_rst_n == 5'h00) && !(dut.port_rst_n == 4'hF && dut.region_rst_n == 5'h1F)) begin
+      fail($sformatf("resets released apart: partitions %b, regions %b", dut.port_rst_n, dut.region_rst_n));
+    end
+    if (dut.port_rst_n[0] != (cycle_index >= 2)) fail($sformatf("partition reset %b at edge %0d after the release", dut.port_rst_n, cycle_index + 1));
   end
   if (!hub_in_ready || hub_in_port_ready != 4'hF) fail("hub not ready after reset");
   if (!s_axil_awready || !s_axil_wready || !s_axil_arready) fail("AXI not ready after reset");
