@@ -371,7 +371,9 @@ module cdc_far_end #(
     end
   endfunction
 
-  always @(posedge tx_clk) begin
+  // the lanes are unknown until the core reset, applied at time 0, reaches
+  // them, so the edge at time 0 is not judged
+  always @(posedge tx_clk) if ($time > 0) begin
     automatic logic [35:0] word = tx_data;
     automatic real launch = core_rise;
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Clock-domain-crossing testbench: one build with the injecting synchronizer
-# models, then five runs. Exits non-zero on any build error, crash, time-out,
+# Clock-domain-crossing testbench: the RTL with the injecting synchronizer
+# models, five runs. Exits non-zero on any build error, crash, time-out,
 # missing result line or failed check.
 set -u -o pipefail
 
@@ -30,20 +30,20 @@ for file in $rtl_packages $rtl_modules $bench $macros; do
   [ -f "$file" ] || { echo "CDC build FAIL: missing $file"; exit 1; }
 done
 
-# build
-rm -rf "$work/obj"
-echo "building $work/obj/cdc_sim"
-if ! timeout 600 verilator --binary --timing -j 2 \
-    --timescale 1ns/1ps --no-sched-zero-delay \
-    +define+FUNCTIONAL \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-    --top-module cdc_tb --Mdir "$work/obj" -o cdc_sim \
-    $bench $rtl_packages $rtl_modules $macros > "$work/build.log" 2>&1; then
-  grep -m 20 -e '%Error' "$work/build.log"
-  echo "CDC build FAIL: see $work/build.log"
-  exit 1
-fi
-[ -x "$work/obj/cdc_sim" ] || { echo "CDC build FAIL: no executable"; exit 1; }
+# file list for the simulator; SIM_RUN comes from the make include
+: "${SIM_RUN:?SIM_RUN is not set: run through make cdc}"
+list="$work/files.f"
+{
+  echo "+define+FUNCTIONAL"
+  echo "--timescale 1ns/1ps"
+  for file in $bench $rtl_packages $rtl_modules; do echo "$file"; done
+  for file in $macros; do
+    case "$file" in
+      */sg13g2_stdcell/*) echo "-v $file" ;;
+      *) echo "$file" ;;
+    esac
+  done
+} > "$list"
 
 # runs: name, then plusargs
 runs=(
@@ -59,7 +59,7 @@ run_one() {
   local name=${2%% *}
   local plusargs=${2#* }
   local log="$work/$name.log"
-  timeout 240 "$work/obj/cdc_sim" +run="$name" +verilator+seed+$((seed_base + index)) $plusargs > "$log" 2>&1
+  timeout 240 "$SIM_RUN" "$list" cdc_tb $((seed_base + index)) +run="$name" $plusargs > "$log" 2>&1
   echo $? > "$work/$name.status"
 }
 
