@@ -4,16 +4,21 @@ RUMUR ?= rumur
 CC = cc
 CFLAGS = -O2 -mcx16
 
-# protocol runs: main model at two lane depths, then the cases that must fail
+# main runs, then runs with one rule taken out that must fail
 PROTOCOL_RUNS = protocol_forward protocol_reverse
 FAILING_RUNS = protocol_no_handshake protocol_no_quiet protocol_no_reack
-PIPELINE_RUNS = pipeline
+PIPELINE_RUNS = pipeline_main pipeline_no_live_check pipeline_no_l2_hold
 
 protocol_forward_EDIT = s/REV_DEPTH: 2/REV_DEPTH: 1/
 protocol_reverse_EDIT = s/FWD_DEPTH: 2/FWD_DEPTH: 1/
 protocol_no_handshake_EDIT = s/REV_DEPTH: 2/REV_DEPTH: 1/;s/FWD_DEPTH: 2/FWD_DEPTH: 1/;s/HANDSHAKE: true/HANDSHAKE: false/;s/PREMISES: true/PREMISES: false/
 protocol_no_quiet_EDIT = s/REV_DEPTH: 2/REV_DEPTH: 1/;s/FWD_DEPTH: 2/FWD_DEPTH: 1/;s/QUIET: true/QUIET: false/;s/PREMISES: true/PREMISES: false/
 protocol_no_reack_EDIT = s/REV_DEPTH: 2/REV_DEPTH: 1/;s/FWD_DEPTH: 2/FWD_DEPTH: 1/;s/REACK: true/REACK: false/
+pipeline_main_EDIT =
+pipeline_no_live_check_EDIT = s/LIVE_AT_L1: true/LIVE_AT_L1: false/
+pipeline_no_l2_hold_EDIT = s/HOLD_AT_L2: true/HOLD_AT_L2: false/
+pipeline_no_live_check_EXPECT = while the resend buffer holds it
+pipeline_no_l2_hold_EXPECT = while the resend buffer holds it
 protocol_no_handshake_EXPECT = cell released as acknowledged but not delivered
 protocol_no_quiet_EXPECT = cell released as acknowledged but not delivered
 protocol_no_reack_EXPECT = every outstanding cell settles
@@ -28,8 +33,8 @@ pipeline: $(PIPELINE_RUNS:%=$(BUILD)/%.pass)
 $(BUILD)/protocol_%.m: llr_protocol.m | $(BUILD)
 	sed '$(protocol_$*_EDIT)' $< > $@
 
-$(BUILD)/pipeline.m: llr_pipeline.m | $(BUILD)
-	cp $< $@
+$(BUILD)/pipeline_%.m: llr_pipeline.m | $(BUILD)
+	sed '$(pipeline_$*_EDIT)' $< > $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --quiet --threads $(THREADS) --output $@ $<
