@@ -79,7 +79,6 @@ module llr_queue_manager
     logic                   enqueue;
     logic                   dequeue;
     logic [4:0]             dequeue_next;
-    logic                   dequeue_single;
 
     // lowest free cell, registered
     // first beats of one share are at least two cycles apart, so the register
@@ -145,22 +144,17 @@ module llr_queue_manager
     assign dequeue_next   = next[dequeue_cell[port]];
     // class-indexed reads as and-or terms over the classes that exist, so no
     // index can point past the arrays when NUM_CLASSES is not a power of two
-    logic [4:0] dequeue_tail;
     logic [4:0] link_tail;
     logic       link_ready;
 
     always_comb begin
-      dequeue_tail = '0;
-      link_tail    = '0;
-      link_ready   = 1'b0;
+      link_tail  = '0;
+      link_ready = 1'b0;
       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
-        dequeue_tail = dequeue_tail | (tail[class_index] & {5{dequeue_class[port] == 4'(class_index)}});
-        link_tail    = link_tail | (tail[class_index] & {5{link_class == 4'(class_index)}});
-        link_ready   = link_ready | (ready[class_index] & (link_class == 4'(class_index)));
+        link_tail  = link_tail | (tail[class_index] & {5{link_class == 4'(class_index)}});
+        link_ready = link_ready | (ready[class_index] & (link_class == 4'(class_index)));
       end
     end
-
-    assign dequeue_single = (dequeue_tail == dequeue_cell[port]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -175,9 +169,13 @@ module llr_queue_manager
     for (genvar class_index = 0; class_index < NUM_CLASSES; class_index++) begin : g_class
       logic push;
       logic pop;
+      logic last_cell;
 
-      assign push = enqueue & (link_class == 4'(class_index));
-      assign pop  = dequeue & (dequeue_class[port] == 4'(class_index));
+      // every class compares its own tail, so the class of a dequeue selects
+      // no tail on the way to the head registers
+      assign push      = enqueue & (link_class == 4'(class_index));
+      assign pop       = dequeue & (dequeue_class[port] == 4'(class_index));
+      assign last_cell = (tail[class_index] == dequeue_cell[port]);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -189,7 +187,7 @@ module llr_queue_manager
             tail[class_index] <= link_cell;
           end
 
-          if (pop && !dequeue_single) begin
+          if (pop && !last_cell) begin
             head[class_index] <= dequeue_next;
           end else if (push && (pop || !ready[class_index])) begin
             head[class_index] <= link_cell;
@@ -197,7 +195,7 @@ module llr_queue_manager
 
           if (push) begin
             ready[class_index] <= 1'b1;
-          end else if (pop && dequeue_single) begin
+          end else if (pop && last_cell) begin
             ready[class_index] <= 1'b0;
           end
         end
