@@ -1,12 +1,3 @@
-"""Reference model of one Marinduque-LLR port's sender and of its far end.
-
-The model steps once per core cycle. It follows the link protocol, the
-far-end rule and the scheduling rules of the plan, with the port pipeline's
-fixed delays where they set the timing seen on the lane: a reply commits 8
-cycles after its last byte, the NACK reaches the resend queue 4 cycles later,
-and a started cell's header is on the lane 4 cycles after its start.
-"""
-
 from dataclasses import dataclass, field
 
 SEQ_MOD = 64
