@@ -19,6 +19,7 @@ module llr_ingress_buffer (
   logic [127:0] macro_data;
 
   // macro inputs straight from flops
+  // the read row loads every cycle, since only the read enable needs the pick
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable_q <= 1'b0;
@@ -28,11 +29,9 @@ module llr_ingress_buffer (
     end else begin
       write_enable_q <= write_valid;
       read_enable_q  <= read_valid;
+      read_row_q     <= read_row;
       if (write_valid) begin
         write_row_q <= write_row;
-      end
-      if (read_valid) begin
-        read_row_q <= read_row;
       end
     end
   end
