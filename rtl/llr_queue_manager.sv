@@ -29,8 +29,7 @@ module llr_queue_manager
   logic [1:0] link_port_a;
   logic [3:0] link_class_a;
   logic [4:0] link_cell_a;
-  logic       link_valid;
-  logic [1:0] link_port;
+  logic [3:0] link_enqueue;
   logic [3:0] link_class;
   logic [4:0] link_cell;
 
@@ -46,15 +45,15 @@ module llr_queue_manager
     end
   end
 
-  // linking waits until the second row has been written
+  // linking waits until the second row has been written, and the last stage
+  // decodes its port so that each share sees a flop of its own
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       link_valid_a <= 1'b0;
       link_port_a  <= '0;
       link_class_a <= '0;
       link_cell_a  <= '0;
-      link_valid   <= 1'b0;
-      link_port    <= '0;
+      link_enqueue <= '0;
       link_class   <= '0;
       link_cell    <= '0;
     end else begin
@@ -62,8 +61,9 @@ module llr_queue_manager
       link_port_a  <= beat_port;
       link_class_a <= beat_class;
       link_cell_a  <= current_cell;
-      link_valid   <= link_valid_a;
-      link_port    <= link_port_a;
+      for (int port = 0; port < 4; port++) begin
+        link_enqueue[port] <= link_valid_a & (link_port_a == 2'(port));
+      end
       link_class   <= link_class_a;
       link_cell    <= link_cell_a;
     end
@@ -139,7 +139,7 @@ module llr_queue_manager
     end
 
     // class queues as linked lists over the share
-    assign enqueue        = link_valid & (link_port == 2'(port));
+    assign enqueue        = link_enqueue[port];
     assign dequeue        = dequeue_valid[port];
     assign dequeue_next   = next[dequeue_cell[port]];
     // class-indexed reads as and-or terms over the classes that exist, so no
