@@ -50,7 +50,6 @@ module llr_cfg_bridge (
       access_valid <= 1'b0;
       access_write <= 1'b0;
       access_addr  <= '0;
-      access_wdata <= '0;
       access_wstrb <= '0;
     end else begin
       access_valid <= take;
@@ -58,13 +57,24 @@ module llr_cfg_bridge (
         busy         <= 1'b1;
         access_write <= request_write;
         access_addr  <= request_addr;
-        access_wdata <= request_wdata;
         access_wstrb <= request_wstrb;
       end else if (access_done) begin
         busy <= 1'b0;
       end
-      if (merge_valid) begin
-        access_wdata <= merge_data;
+    end
+  end
+
+  // a partial-strobe write takes the port's bytes that it does not write, so
+  // the data register never feeds itself through logic, as it drives every
+  // partition's pins
+  for (genvar lane = 0; lane < 4; lane++) begin : g_byte
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        access_wdata[8*lane +: 8] <= '0;
+      end else if (take) begin
+        access_wdata[8*lane +: 8] <= request_wdata[8*lane +: 8];
+      end else if (merge_valid && !access_wstrb[lane]) begin
+        access_wdata[8*lane +: 8] <= merge_data[8*lane +: 8];
       end
     end
   end

@@ -214,11 +214,11 @@ module llr_regfile
   assign access_rdata = rdata_q;
 
   // the bridge's access registers drive the partitions' address and data
-  // directly, and a merged write is loaded back into the bridge's data
-  // register in the cycle its cfg_write goes out
+  // directly, and for a merged write the bridge loads the port's bytes that
+  // the strobes leave out in the cycle its cfg_write goes out
   assign cfg_addr    = access_addr[5:0];
   assign cfg_wdata   = access_wdata;
   assign merge_valid = port_wait[3] & port_merge;
-  assign merge_data  = (port_data & ~byte_mask) | (access_wdata & byte_mask);
+  assign merge_data  = port_data;
 
 endmodule
