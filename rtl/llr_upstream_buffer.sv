@@ -24,6 +24,7 @@ module llr_upstream_buffer
   localparam int COUNT_BITS = $clog2(UP_CELLS_PER_LANE + 1);
 
   logic [1:0]  write_turn;
+  logic [3:0]  lane_turn;
   logic [3:0]  pending;
   logic [5:0]  pending_row [4];
   logic [63:0] hold_data [4];
@@ -104,7 +105,7 @@ module llr_upstream_buffer
             row_pending <= 1'b1;
             row         <= {write_tail, beat_index};
           end
-        end else if (write_turn == 2'(lane)) begin
+        end else if (lane_turn[lane]) begin
           row_pending <= 1'b0;
         end
 
@@ -137,20 +138,25 @@ module llr_upstream_buffer
   end
 
   // one write turn per lane every four cycles
+  // lane_turn is write_turn one-hot; each lane gates its own hold register
+  // with it, so only the beat data crosses the band to the write register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_turn     <= '0;
+      lane_turn      <= 4'b0001;
       write_enable_q <= 1'b0;
       write_row_q    <= '0;
     end else begin
       write_turn     <= write_turn + 2'd1;
+      lane_turn      <= {lane_turn[2:0], lane_turn[3]};
       write_enable_q <= pending[write_turn];
       write_row_q    <= {write_turn, pending_row[write_turn]};
     end
   end
 
   always_ff @(posedge clk) begin
-    write_data_q <= hold_data[write_turn];
+    write_data_q <= (hold_data[0] & {64{lane_turn[0]}}) | (hold_data[1] & {64{lane_turn[1]}}) |
+                    (hold_data[2] & {64{lane_turn[2]}}) | (hold_data[3] & {64{lane_turn[3]}});
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
