@@ -291,7 +291,7 @@ dropped, and the cell is judged on its first 40 bytes.
 
 A receive lane leaves reset at most 8 rx_clk cycles after ``rx_rst_n_N`` is
 released, and at most 8 rx_clk cycles after the core's own reset has ended
-(``core_rst_n`` released and two core cycles more), because its reset is
+(``core_rst_n`` released and three core cycles more), because its reset is
 synchronized into both domains. Symbols that arrive while the lane is in
 reset are ignored and counted nowhere, so a cell whose first byte comes in
 those 8 cycles may be lost whole (whether it is taken is free). Every cell
