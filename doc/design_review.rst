@@ -155,5 +155,5 @@ Second review
    * - 24
      - Seven classes with one cell each ahead of a busy class: with one acknowledgment per receive cell the busy class's first acknowledgment returns after its window has filled, and the lane idles about 85 cycles.
      - serious
-     - The receive header carries a second acknowledgment (ack_b) for the class with the most unacknowledged cells. With two acknowledgments per 41-cycle receive cell the busy class is acknowledged within the 200-cycle round trip, well inside its 320-cycle window.
+     - The receive header carries a second acknowledgment (ack_b) for the class with the most unacknowledged cells. With ack_b in every receive cell the busy class is acknowledged within about 200 cycles of each cell, well inside its 320-cycle window, however many classes wait for ack_a.
      - ``test=busy_class``

@@ -325,9 +325,15 @@ model follows it exactly. It keeps for each class an expected sequence ``e``
    acknowledgment due. Each acknowledgment is ``e - 1``. A
    class with buffered cells has a gap at ``e``: the far end NACKs ``e``, and
    repeats that NACK no sooner than 256 core cycles later while the gap stays.
-6. An acknowledgment that becomes due is sent within 200 core cycles, counted
-   from the end of the cell that made it due to the end of the receive cell
-   that carries it.
+6. The lane and the far end add at most 200 core cycles to an
+   acknowledgment: from the end of the cell that made it due to the end of
+   the first receive cell that the far end builds after it. That receive cell
+   carries the acknowledgment if rule 5 picks its class. Otherwise it waits
+   for a later receive cell, so with many classes due at once ack_a reaches
+   each of them within about 41 cycles for every two classes ahead of it,
+   while ack_b serves the class with the most unacknowledged deliveries in
+   every receive cell. A class at full rate fills its 32-sequence window in
+   320 cycles, and ack_b keeps it acknowledged well within that.
 
 Why the rules are safe: the sender keeps every outstanding sequence within 32
 of ``base``, and the far end's ``e`` is never below ``base`` nor more than 32
