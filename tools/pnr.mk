@@ -5,13 +5,14 @@ PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
 PNR_OUT ?= build
 PNR_LEVELS := llr_port marinduque_llr
 PNR_COMMON := flow/setup.tcl
+PNR_REPAIR := tools/pnr_repair.tcl
 
 PNR_NETLIST_llr_port ?= build/llr_port/synth.v
 PNR_NETLIST_marinduque_llr ?= build/marinduque_llr/synth.v
 PNR_SDC_llr_port ?= constraints/llr_port.func.sdc
 PNR_SDC_marinduque_llr ?= constraints/marinduque_llr.func.sdc
 PNR_FLOORPLAN_llr_port := flow/port_floorplan.tcl flow/read_registers.tcl
-PNR_FLOORPLAN_marinduque_llr := flow/top_floorplan.tcl flow/read_registers.tcl
+PNR_FLOORPLAN_marinduque_llr := flow/top_floorplan.tcl flow/top_regions.tcl flow/read_registers.tcl
 PNR_BLOCK_VIEWS_marinduque_llr := $(foreach corner,slow typ fast,$(PNR_OUT)/llr_port/abstract_$(corner).lib) $(PNR_OUT)/llr_port/abstract.lef
 PNR_ENV_llr_port = NETLIST=$(PNR_NETLIST_llr_port) SDC=$(PNR_SDC_llr_port)
 PNR_ENV_marinduque_llr = NETLIST=$(PNR_NETLIST_marinduque_llr) SDC=$(PNR_SDC_marinduque_llr) BLOCK_DIR=$(PNR_OUT)
@@ -24,7 +25,7 @@ define pnr_stamp
 endef
 
 # level, script, log name
-pnr_run = LEVEL=$(1) OUT=$(PNR_OUT)/$(1) $(PNR_ENV_$(1)) $(PNR) flow/$(2).tcl > $(PNR_OUT)/$(1)/$(3).log 2>&1 \
+pnr_run = LEVEL=$(1) OUT=$(PNR_OUT)/$(1) REPAIR_SETTINGS=$(PNR_REPAIR) $(PNR_ENV_$(1)) $(PNR) flow/$(2).tcl > $(PNR_OUT)/$(1)/$(3).log 2>&1 \
 	  || { tail -20 $(PNR_OUT)/$(1)/$(3).log; exit 1; }
 
 FORCE:
@@ -43,7 +44,7 @@ $(call pnr_stage,$(1),floorplan,floorplan,$(PNR_FLOORPLAN_$(1)) $(PNR_NETLIST_$(
 $(call pnr_stage,$(1),grid,grid,$(PNR_OUT)/$(1)/floorplan.odb)
 $(call pnr_stage,$(1),scan,scan_swap,$(PNR_OUT)/$(1)/grid.odb)
 $(call pnr_stage,$(1),global,global_place,flow/scan_stitch.tcl $(PNR_OUT)/$(1)/scan.odb)
-$(call pnr_stage,$(1),placed,detail_place,$(PNR_OUT)/$(1)/global.odb)
+$(call pnr_stage,$(1),placed,detail_place,flow/region_buffers.tcl $(PNR_REPAIR) $(PNR_OUT)/$(1)/global.odb)
 
 $(PNR_OUT)/$(1)/placed.png: flow/picture.tcl $(PNR_OUT)/$(1)/placed.odb
 	LEVEL=$(1) OUT=$(PNR_OUT)/$(1) BLOCK_DIR=$(PNR_OUT) STAGE=placed WIDTH=1200 IMAGE=$$@ $(PICTURE) flow/picture.tcl \
@@ -53,13 +54,22 @@ $(PNR_OUT)/$(1)/placed.png: flow/picture.tcl $(PNR_OUT)/$(1)/placed.odb
 $(PNR_OUT)/$(1)/congestion.log: flow/congestion.tcl $(PNR_OUT)/$(1)/placed.odb
 	$$(call pnr_run,$(1),congestion,congestion)
 
-pnr-$(1): $(PNR_OUT)/$(1)/placed.odb
+# pin order of the placed level, for the level above it
+$(PNR_OUT)/$(1)/pin_order.csv: flow/pin_order.py $(PNR_OUT)/$(1)/placed.odb
+	python3 flow/pin_order.py $(PNR_OUT)/$(1)/placed.def $$@
+
+$(PNR_OUT)/$(1)/reports/stack_crossings.rpt: flow/stack_crossings.tcl $(PNR_OUT)/$(1)/placed.odb
+	$$(call pnr_run,$(1),stack_crossings,stack_crossings)
+
+pnr-$(1): $(PNR_OUT)/$(1)/placed.odb $(PNR_OUT)/$(1)/pin_order.csv
 pnr-check-$(1): $(PNR_OUT)/$(1)/placed.odb
 	python3 scripts/check_floorplan.py $(1) $(PNR_OUT)/$(1)/placed.def --blocks $(PNR_OUT)
 pnr-picture-$(1): $(PNR_OUT)/$(1)/placed.png
 pnr-congestion-$(1): $(PNR_OUT)/$(1)/congestion.log
 	@grep -A10 "Final congestion report" $$< | grep "Metal\|Total"
-.PHONY: pnr-$(1) pnr-check-$(1) pnr-picture-$(1) pnr-congestion-$(1)
+pnr-crossings-$(1): $(PNR_OUT)/$(1)/reports/stack_crossings.rpt
+	@head -8 $$<
+.PHONY: pnr-$(1) pnr-check-$(1) pnr-picture-$(1) pnr-congestion-$(1) pnr-crossings-$(1)
 endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
