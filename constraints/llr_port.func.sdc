@@ -29,6 +29,15 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# electrical limits
+# the cells' tables run to 2.5 ns, so a small cell may drive a long wire at a
+# slew that costs a nanosecond in the stages after it; 1.0 ns, 15 % of the
+# period and the SRAM pins' own default, has repair_design rebuffer such wires
+set_max_transition 1.0 [current_design]
+# eight loads a net, as the kit's sign-off holds every net to; repair then
+# builds trees for the wide reset and enable nets instead of chains of buffers
+set_max_fanout 8 [current_design]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

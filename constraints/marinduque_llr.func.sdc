@@ -41,6 +41,15 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# electrical limits
+# the cells' tables run to 2.5 ns, so a small cell may drive a long wire at a
+# slew that costs a nanosecond in the stages after it; 1.0 ns, 15 % of the
+# period and the SRAM pins' own default, has repair_design rebuffer such wires
+set_max_transition 1.0 [current_design]
+# eight loads a net, as the kit's sign-off holds every net to; repair then
+# builds trees for the wide reset and enable nets instead of chains of buffers
+set_max_fanout 8 [current_design]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
@@ -100,11 +109,12 @@ set_max_delay 6.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # partition lane resets
-set core_reset [get_cells u_clock_reset.u_core_reset_sync.stage2*]
+set port_resets [get_cells u_clock_reset.port_reset*]
 foreach lane {0 1 2 3} {
-    # inside each partition the core reset also clears the lane side through
-    # the lane clock's reset synchronizer, which the partition's view shows as
-    # a check against rx_clk_N; it is bounded as the partition bounds it
-    set_max_delay 6.0 -ignore_clock_latency -from $core_reset -to [get_clocks rx_clk_$lane]
-    set_false_path -hold -from $core_reset -to [get_clocks rx_clk_$lane]
+    # each partition's core reset comes from its own release flop and, inside
+    # the partition, also clears the lane side through the lane clock's reset
+    # synchronizer, which the partition's view shows as a check against
+    # rx_clk_N; it is bounded as the partition bounds it
+    set_max_delay 6.0 -ignore_clock_latency -from $port_resets -to [get_clocks rx_clk_$lane]
+    set_false_path -hold -from $port_resets -to [get_clocks rx_clk_$lane]
 }
