@@ -3,6 +3,18 @@ load_stage global
 
 estimate_parasitics -placement
 repair_design
+source flow/region_buffers.tcl
+detailed_placement
+
+# the placer's and repair_design's buffers on wide nets (selects, resets) form
+# chains of small cells whose delay swings with where the loads land; timing
+# repair sizes and rebuilds them on the legal placement
+estimate_parasitics -placement
+if {[info exists ::env(REPAIR_SETTINGS)]} {
+  source $::env(REPAIR_SETTINGS)
+}
+repair_timing -setup -skip_pin_swap
+source flow/region_buffers.tcl
 detailed_placement
 improve_placement
 check_placement -verbose

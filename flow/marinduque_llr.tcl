@@ -18,9 +18,10 @@ set band_units {u_queue_manager u_cell_distributor u_counters u_regfile u_axil_s
 set least_band 120.0
 set outline_limit 7.0e6
 
-# ground under the SRAM stack: only a strip for the hub pin registers and the
-# upstream read-out, so that queue and distribution logic settles in the band
-set hub_strip 200.0
+# ground under the SRAM stack: a strip along the edge holds the logic between
+# the hub pins and their first registers and nothing else, so that band logic
+# keeps off it; the ground above the strip is open
+set hub_strip 120.0
 
 # hub column: three facing pairs of two-port SRAMs, bottom to top
 set hub_lane 43.0
@@ -33,6 +34,17 @@ set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 set west_pin_layers {Metal3 Metal5}
 set hub_pin_patterns {{hub_in_*} {up_out_*}}
+set hub_pin_order {
+  hub_in_valid hub_in_ready hub_in_port_ready hub_in_port hub_in_class hub_in_last hub_in_data
+  up_out_valid up_out_ready up_out_port up_out_last up_out_data
+}
+set west_pin_order {
+  core_clk axil_clk scan_clk core_rst_n axil_rst_n rx_rst_n_0 rx_rst_n_1 rx_rst_n_2 rx_rst_n_3
+  scan_mode scan_en scan_in scan_out
+  s_axil_awvalid s_axil_awready s_axil_awaddr s_axil_wvalid s_axil_wready s_axil_wdata s_axil_wstrb
+  s_axil_bvalid s_axil_bready s_axil_bresp s_axil_arvalid s_axil_arready s_axil_araddr
+  s_axil_rvalid s_axil_rready s_axil_rdata s_axil_rresp
+}
 
 # routing and grid
 set routing_layers Metal2-TopMetal1

@@ -130,9 +130,18 @@ for {set chain 0} {$chain < [llength $chain_members]} {incr chain} {
       continue
     }
     set next ""
-    foreach load [[[$stage findITerm Q] getNet] getITerms] {
-      if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] getName] in $scan_masters} {
-        lappend next [$load getInst]
+    set nets [list [[$stage findITerm Q] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {[[$load getMTerm] getName] eq "D" && [$master getName] in $scan_masters} {
+          lappend next [$load getInst]
+        } elseif {[string match sg13g2_buf_* [$master getName]] && [[$load getMTerm] getName] eq "A"} {
+          # placement may buffer the wire between two stages
+          lappend nets [[[$load getInst] findITerm X] getNet]
+        }
       }
     }
     if {[llength $next] != 1} {

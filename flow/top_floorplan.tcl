@@ -101,14 +101,13 @@ source flow/read_registers.tcl
 create_blockage -region "$hub_x $stack_bottom [expr {$sram_x - 2.0}] $band_y"
 create_blockage -region "[expr {$sram_x + $sram_width + 2.0}] $stack_bottom [expr {$hub_x + $hub_width}] $band_y"
 
-# the ground under the stack above the hub strip, and the channels between
-# partitions, take no cells: logic there could reach the band only across the stack
-if {$hub_strip < $stack_bottom - 2.0} {
-  create_blockage -region "$hub_x $hub_strip [expr {$hub_x + $hub_width}] [expr {$stack_bottom - 2.0}]"
-}
+# the channels between partitions take no cells: logic there could reach the
+# band only across the partitions' own wiring
 foreach x [list $port_width [expr {$hub_x + $hub_width + $port_width}]] {
   create_blockage -region "$x 0 [expr {$x + $channel}] $band_y"
 }
+
+source flow/top_regions.tcl
 
 # lane pins under their partition's pins, in the same order
 set placed_pins {}
@@ -129,35 +128,58 @@ foreach port $ports number {0 1 2 3} {
   }
 }
 
-# hub buses on the south edge of the hub column, then the rest on the west edge of the band
-set hub_groups {}
-foreach patterns $hub_pin_patterns {
-  set group {}
-  foreach bterm [$block getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend group [$bterm getName]
+# ports of each name in a pin order, buses from the highest bit down
+proc ordered_ports {names} {
+  global block
+  set ordered {}
+  foreach name $names {
+    set bits {}
+    foreach bterm [$block getBTerms] {
+      set port [$bterm getName]
+      if {$port eq $name} {
+        lappend bits [list 0 $port]
+      } elseif {[regexp {^(\w+)\[(\d+)\]$} $port -> base bit] && $base eq $name} {
+        lappend bits [list $bit $port]
       }
     }
+    if {![llength $bits]} {
+      error "pin order names $name, which is no port of $block"
+    }
+    foreach bit [lsort -integer -decreasing -index 0 $bits] {
+      lappend ordered [lindex $bit 1]
+    }
   }
-  lappend hub_groups $group
+  return $ordered
 }
-set hub_pin_count [llength [concat {*}$hub_groups]]
-set edge_x [expr {$hub_x + 10.0}]
-foreach group $hub_groups {
-  set span [expr {($hub_width - 20.0) * [llength $group] / $hub_pin_count}]
-  set_io_pin_constraint -pin_names $group -region bottom:$edge_x-[expr {$edge_x + $span}]
-  set edge_x [expr {$edge_x + $span}]
-  lappend placed_pins {*}$group
+
+# hub buses on the south edge of the hub column, west to east, at the widest
+# pitch in whole tracks that fits
+set hub_pins [ordered_ports $hub_pin_order]
+set hub_pitch [expr {floor(($hub_width - 20.0) / ([llength $hub_pins] - 1) / 0.48) * 0.48}]
+set pin_x [snap [expr {$hub_x + ($hub_width - $hub_pitch * ([llength $hub_pins] - 1)) / 2}] 0.48]
+foreach name $hub_pins {
+  place_pin -pin_name $name -layer $pin_layer_vertical -location "$pin_x 0" -force_to_die_boundary
+  set pin_x [expr {$pin_x + $hub_pitch}]
+  lappend placed_pins $name
 }
-set west_pins {}
+
+# the rest on the west edge of the band, north to south, the layers taken in turn
+set west_pins [ordered_ports $west_pin_order]
+set west_pitch [expr {floor(($band - 10.0) / ([llength $west_pins] - 1) / 0.42) * 0.42}]
+set pin_y [expr {floor(($height - 5.0) / 0.42) * 0.42}]
+set layer_index 0
+foreach name $west_pins {
+  set layer [lindex $west_pin_layers [expr {$layer_index % [llength $west_pin_layers]}]]
+  place_pin -pin_name $name -layer $layer -location "0 $pin_y" -force_to_die_boundary
+  set pin_y [expr {$pin_y - $west_pitch}]
+  incr layer_index
+  lappend placed_pins $name
+}
 foreach bterm [$block getBTerms] {
   if {[lsearch -exact $placed_pins [$bterm getName]] < 0} {
-    lappend west_pins [$bterm getName]
+    error "port [$bterm getName] is in no pin order"
   }
 }
-set_io_pin_constraint -pin_names $west_pins -region left:[expr {$band_y + 5.0}]-[expr {$height - 5.0}]
-place_pins -hor_layers $west_pin_layers -ver_layers $pin_layer_vertical
 
 set free_area [expr {$width * $height - $partition_area}]
 set size_report [list width_um $width height_um $height band_um $band band_for_share_um [format %.1f $band_logic] \

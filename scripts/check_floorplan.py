@@ -283,10 +283,29 @@ def main():
         check.expect(last_hub_in < first_up_out, "hub_in before up_out from the west")
         groups = [number for x, number in sorted(south_order)]
         check.expect(groups == sorted(groups), "south edge order by port")
+
         rest = [name for name, (layer, position, special) in pins.items()
                 if not special and name not in hub and not re.match(r"^(rx_data|rx_clk|tx_data|tx_clk)_\d", name)]
         west = [name for name in rest if pins[name][1] and pins[name][1][0] < 1.0 and pins[name][1][1] >= band_bottom]
         check.expect(len(west) == len(rest), "other pins on the west edge of the band", f"{len(west)} of {len(rest)}")
+
+        # hub buses west to east and the west pins north to south, each bus from its highest bit
+        def ordered(names):
+            found = []
+            for name in names:
+                bits = [(int(m.group(1)), pin) for pin in pins for m in [re.match(re.escape(name) + r"\[(\d+)\]$", pin)] if m]
+                found += [name] if name in pins else [pin for bit, pin in sorted(bits, reverse=True)]
+            return found
+        for label, names, axis, step in (("hub pin order", "hub_pin_order", 0, 1), ("west pin order", "west_pin_order", 1, -1)):
+            expected = ordered(tcl_list(settings[names]))
+            placed = [pins[name][1] for name in expected if pins[name][1] is not None]
+            values = [position[axis] * step for position in placed]
+            rising = len(placed) == len(expected) and all(a < b for a, b in zip(values, values[1:]))
+            first_miss = next((expected[i + 1] for i in range(len(values) - 1) if values[i] >= values[i + 1]), None)
+            check.expect(rising, label, f"{len(expected)} pins, {expected[0]} to {expected[-1]}" + (f", out of order at {first_miss}" if first_miss else ""))
+        listed = set(ordered(tcl_list(settings["hub_pin_order"])) + ordered(tcl_list(settings["west_pin_order"])))
+        unlisted = [name for name in rest + hub if name not in listed]
+        check.expect(not unlisted, "every hub and west pin in a pin order", f"{len(unlisted)} not" + (f", first {unlisted[0]}" if unlisted else ""))
 
     # read registers in the channel beside the pins of their SRAM
     srams = [name for name in macros if components[name][0] in tcl_list(settings["sram_macros"])]
