@@ -1,15 +1,17 @@
 Partition placement
 ===================
 
-Run ``place-07``: ``llr_port`` synthesized by ``make synth-port`` at
-f3f1e5d (RTL of c53e3be and 4fc8d4f, nine classes, 28,379 cells, 4,123
-registers), flow at c35e25e, with ``make pnr-llr_port pnr-abstract
-pnr-congestion-llr_port pnr-check pnr-pictures``. The
-stages ran in order: floorplan, power grid, scan flop swap, timing-driven
-global placement with the chains stitched after it, ``repair_design`` and
-detailed placement. Timing is at the slow corner with ideal clocks, the
-functional constraints (5 % derates and the setup uncertainty of 0.2 ns), scan
-flops and clock gates in place. The whole run took under a minute on four
+Run ``place-08``: ``llr_port`` synthesized by ``make synth-port`` at
+c2a291a (nine classes, 28,379 cells, 4,123 registers; the partition's RTL is
+that of ``place-07``), flow at f11bc29, with ``make pnr-llr_port pnr-abstract
+pnr-congestion-llr_port pnr-check pnr-pictures``. The stages ran in order:
+floorplan, power grid, scan flop swap, timing-driven global placement with the
+chains stitched after it, ``repair_design``, detailed placement, setup repair
+(``repair_timing -setup -skip_pin_swap``) and detailed placement again.
+Timing is at the slow corner with ideal clocks, the functional constraints
+(5 % derates, the setup uncertainty of 0.2 ns, a slew limit of 1.0 ns and
+eight loads a net), scan flops and clock gates in place. Both levels, with
+the abstract and the checks, took 31 s from an empty build folder on four
 threads.
 
 Outline
@@ -52,36 +54,49 @@ Results
    :header-rows: 1
 
    * - figure
-     - value
+     - ``place-07``
+     - ``place-08``
    * - placed cells, cell area
      - 32,116, 514,910 um2
+     - 32,457, 519,107 um2
    * - utilization (cells and SRAMs over the core)
      - 57.5 %
+     - 57.8 %
    * - worst setup slack, TNS
      - -0.001 ns, -0.001 ns
+     - 0.348 ns, 0
    * - worst SRAM read path
      - 0.716 ns
+     - 0.715 ns
+   * - slew or load over its limit
+     - not checked (no limit below Liberty's 2.5 ns)
+     - none
    * - scan chains
-     - 2 of 2,062 and 2,061 flops, two lockup latches
+     - 2,062 and 2,061 flops, two lockup latches
+     - the same
    * - trial global route overflow
-     - 911 gcell tracks, 31 % of the tracks used
+     - 911 gcell tracks
+     - 830 gcell tracks (Metal2 643, Metal3 83, Metal4 59, Metal5 45)
 
-The one failing endpoint is ``u_scheduler.start_slot[3]``, by 1 ps: 23
-levels from ``u_resend_queue.entry[203]``, where a ``nand4_1`` drives
-0.088 pF with a 1.58 ns slew (1.375 ns of the path). ``start_slot[2]`` follows
-at 0.079 ns, then recovery checks of the core reset into
-``u_rx.u_fifo.read_data[*]`` (0.181 ns) and ``u_prefetch.buffer_slot[*]``
-(0.228 ns). Lines of ``build/llr_port/reports/placed_worst_paths.rpt``::
+The worst path of ``place-07`` (a ``nand4_1`` into 0.088 pF at a 1.58 ns
+slew, from ``u_resend_queue.entry`` to ``u_scheduler.start_slot[3]``) is gone
+with the 1.0 ns slew limit. The worst endpoint is now a recovery check of the
+core reset, which enters with 4.5 ns of its 6.666 ns budget spent outside::
 
-    u_scheduler.start_slot[3]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_2)    6.093    6.094   -0.001 (VIOLATED)
-    u_scheduler.start_slot[2]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    ...    0.079 (MET)
-    u_rx.u_fifo.read_data[9]$_DFFE_PN0P_/RESET_B (sg13g2_sdfrbpq_1)    ...    0.181 (MET)
+    Startpoint: core_rst_n (input port clocked by core_clk)
+    Endpoint: u_rx.u_fifo.read_valid$_DFF_PN0_ (recovery check against rising-edge clock core_clk)
+                                     5.907   data arrival time
+                                     6.255   data required time
 
-The level meets the stage's aim of -0.33 ns. Liberty allows the slew, so
-``repair_design`` leaves such weak drivers on long wires to timing repair,
-which this stage does not run. The SRAM read paths
+The first core_clk register path follows at 0.4 ns. Setup repair found one
+endpoint under its margin after ``repair_design`` and resized 1,219 cells.
+The level meets the stage's aim of -0.33 ns. The SRAM read paths
 (``placed_sram_reads.rpt``) all go from the bank pin straight into a read
 register of the strip beside it.
+
+The 300 north pins are still placed by the pin placer, in the order it
+chooses. The hand-off file ``build/llr_port/pin_order.csv`` (written by
+``flow/pin_order.py`` from the placed DEF) lists them edge by edge.
 
 The picture (``llr_port_placed.png``) shows the bank column at the west edge
 with the read-register strips as thin grey bands along the channel sides and
@@ -102,8 +117,10 @@ Not run
 No clock tree, no routing, no hold analysis and no other corner. The
 abstract's timing views are written from this placement with ideal clocks, so
 they hold no clock insertion delay: the top's paths to and from the
-partition are estimates until the partition's tree is built. Of sign-off only
-the crossings check ran on this placed DEF (with the sign-off configuration's
-files pointed at it): it passed, 6 of 6 items, after the chains were changed
-so that each synchronizer's first stage feeds only its second. The early
-checks run in CI.
+partition are estimates until the partition's tree is built. The outputs are
+sized for the 10 fF load of the constraints, so at the top 16 of them (such
+as ``up_data[5]`` and ``scan_out[1]``) reach 1.12 to 1.15 ns of slew on the
+top's wire before its first buffer; that is unrepaired. Of sign-off the early
+checks ran on this placed DEF (``signoff run signoff/llr_port.toml --early``):
+lock, sdc, constrained and exceptions passed (SIGNOFF PARTIAL, the best an
+early run gives). The crossings check was not rerun for this placement.

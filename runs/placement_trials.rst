@@ -267,3 +267,153 @@ band's lost height, not the hub strip, sets the overflow at nine classes.
 Kept: the 200 um hub strip with closed 40 um channels at 0.70 (row
 ``place-05b``). The hot spots
 stay over the upper SRAMs (up to 337 % near 2232, 1555 um) and in the band.
+
+Slew limit, hub strip fence and setup repair
+--------------------------------------------
+
+These trials led to ``place-08``. Each ran the top alone on four threads,
+with the partition abstract of the same netlist generation, and each figure
+is one run of the flow as it stood (no best of several draws). Overflow is
+that of the trial global route, crossings are nets across each SRAM of the
+stack, bottom to top, each buffered segment counted. Three netlist
+generations were used, because the top's RTL changed during the work:
+``synth-06`` (top 4fd50a1, partition f3f1e5d), an intermediate synthesis of
+the top's working tree between c2a291a and 05c5081, and the final pair
+(top 05c5081, partition c2a291a).
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - change against the one before
+     - top WNS (ns)
+     - overflow
+     - crossings
+   * - synth-06
+     - ``place-07`` flow
+     - -0.613
+     - 127,248
+     - 706 to 1,023
+   * - synth-06
+     - slew limit 1.0 ns in both levels' constraints (partition -0.001 to 0.235)
+     - 0.459
+     - not run
+     - 499 to 708
+   * - synth-06
+     - hub strip (200 um) fenced to the hub pins' logic
+     - -1.071
+     - not run
+     - 388 to 834
+   * - intermediate
+     - eight loads a net, strip fence 120 um, ground above it open
+     - -1.565
+     - 87,545
+     - 543 to 676
+   * - intermediate
+     - no fence, ground open
+     - -0.984
+     - 135,758
+     - 817 to 1,046
+   * - intermediate
+     - fence plus queue manager fenced in the ground, ingress logic in the pair channels
+     - -16.561
+     - 288,901
+     - 1,358 to 1,835
+   * - intermediate
+     - setup repair, no fence, ground open
+     - 0.474
+     - 78,121
+     - 446 to 764
+   * - intermediate
+     - setup repair, strip fence 120 um, ground open
+     - 0.474
+     - 68,346
+     - 497 to 555
+   * - intermediate
+     - as above, strip 80 um / 160 um
+     - 0.474 / 0.474
+     - 67,415 / 72,044
+     - 473 to 615 / 366 to 625
+   * - intermediate
+     - setup repair, ``place-07`` ground (200 um strip open to all, ground above closed)
+     - 0.394
+     - 85,973
+     - 484 to 831
+   * - intermediate
+     - setup repair, strip fence, queue manager fenced in the ground
+     - -5.006
+     - 97,189
+     - 344 to 1,566
+   * - intermediate
+     - setup repair, strip fence, ingress logic fenced in the pair channels
+     - 0.457
+     - 213,015
+     - 1,016 to 1,483
+   * - final
+     - setup repair, strip fence, repair buffers put in the strip by their driver
+     - -1.083
+     - 90,215
+     - 418 to 884
+   * - final
+     - repair buffers join the strip only where they stand
+     - 0.205
+     - 88,008
+     - 412 to 870
+   * - final
+     - hub and west pins placed in their order
+     - 0.107
+     - 89,619
+     - 463 to 823
+   * - final
+     - higher price of speed in setup repair (``place-08``)
+     - 0.024
+     - 99,199
+     - 647 to 827
+
+The slew limit alone took the top from -0.613 to 0.459 ns on ``synth-06``.
+Fencing the strip then moved the failure to reset nets: each fenced unit's
+released-reset copy stayed in the band, and its net reached the strip through
+a chain of ``buf_1`` cells (seven stages of about 0.7 ns). The fence now also
+takes every cell whose loads all stand in it. Fencing more than the strip
+(the queue manager in the ground, the ingress logic in the pair channels)
+overfilled the fences' neighbourhood and was dropped. Putting repair buffers
+into the strip by the fence of their driver moved some of them far from where
+repair had sized them (a ``a22oi_1`` then drove 0.24 pF at a 3.08 ns slew), so
+they join only where they stand. In one trial with the ground and channel
+fences (``synth-06``), dropping the placer's own timing repair
+(``global_placement -keep_resize_below_overflow 0``) left all buffering to
+``repair_design``, whose chains on the reset nets and the hub credits missed
+by up to 13 ns; it was not kept.
+
+With the ground open, the strip fenced and setup repair in, the committed
+flow on the final netlists was run at other placement densities and placer
+seeds, to see how far its slack moves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup repair
+     - density 0.68
+     - density 0.70
+     - density 0.72
+     - seed 2
+     - seed 3
+   * - default price
+     - -0.863
+     - 0.107
+     - 0.474
+     - -0.582
+     - 0.059
+   * - ``-area_per_period 10``
+     - 0.476
+     - 0.024
+     - 0.476
+     - 0.442
+     - not run
+
+At the default price both failures were the cell bus from
+``u_cell_distributor.cell_data`` to ``u_port_0``, buffered as a chain of
+``buf_1`` and ``buf_2`` cells across the band; the repair reported that further
+steps gained less than they cost in area. With the higher price the worst of
+these five runs meets by 24 ps. Overflow over the same runs: 82,722 to
+99,199 gcell tracks with the higher price.
