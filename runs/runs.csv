@@ -19,5 +19,5 @@ place-04,904d1ca+,marinduque_llr,placement,0.411,0.000,,26793,,523590,53.8,,runs
 place-05b,67a6b49,marinduque_llr,placement,0.152,0.000,,63062,,542887,56.9,29005,runs/placement_trials.rst
 place-07,f3f1e5d,llr_port,placement,-0.001,-0.001,,911,,514910,57.5,32116,runs/llr_port_placement.rst
 place-07,4fd50a1,marinduque_llr,placement,-0.613,-2.284,,127248,,556691,58.4,30289,runs/marinduque_llr_placement.rst
-place-08,f11bc29,llr_port,placement,0.348,0.000,,830,,519107,57.8,32457,runs/llr_port_placement.rst
-place-08,f11bc29,marinduque_llr,placement,0.024,0.000,,99199,,561941,58.6,30243,runs/marinduque_llr_placement.rst
+place-08,c2a291a,llr_port,placement,0.348,0.000,,830,,519107,57.8,32457,runs/llr_port_placement.rst
+place-08,05c5081,marinduque_llr,placement,0.024,0.000,,99199,,561941,58.6,30243,runs/marinduque_llr_placement.rst
