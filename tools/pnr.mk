@@ -82,6 +82,17 @@ $(PNR_OUT)/llr_port/abstract.lef: $(PNR_OUT)/llr_port/abstract.sum
 $(PNR_OUT)/llr_port/abstract_%.lib: $(PNR_OUT)/llr_port/abstract.sum
 	VIEW=$* CORNER=$* $(call pnr_run,llr_port,abstract,abstract_$*)
 
+# partition beyond placement: clock tree with setup and hold repair, then global
+# route with repair on its wires; not part of CI
+$(eval $(call pnr_stage,llr_port,cts,clock_tree,$(PNR_REPAIR) $(PNR_OUT)/llr_port/placed.odb))
+$(eval $(call pnr_stage,llr_port,route,global_route,$(PNR_REPAIR) $(PNR_OUT)/llr_port/cts.odb))
+pnr-cts-llr_port: $(PNR_OUT)/llr_port/cts.odb
+	@cat $(PNR_OUT)/llr_port/cts.txt
+pnr-route-llr_port: $(PNR_OUT)/llr_port/route.odb
+	@cat $(PNR_OUT)/llr_port/route.txt
+	@grep -A10 "Final congestion report" $(PNR_OUT)/llr_port/route.log | grep "Metal\|Total" | tail -6
+.PHONY: pnr-cts-llr_port pnr-route-llr_port
+
 pnr-abstract: $(PNR_BLOCK_VIEWS_marinduque_llr)
 pnr: pnr-marinduque_llr
 pnr-check: pnr-check-llr_port pnr-check-marinduque_llr
