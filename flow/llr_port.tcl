@@ -50,3 +50,11 @@ set sync_first_stage {*stage1*}
 
 # placement
 set place_density 0.70
+
+# clock tree: leaves of seven registers, so that an SRAM joining the leaf of
+# its read registers keeps the kit's limit of eight loads; skew bounded by the
+# plan's 0.6 ns inside a partition, which the builder would otherwise spend
+set sram_clock_pins {A_CLK}
+set cts_cluster_size 7
+set cts_max_skew 0.6
+set hold_margin 0.05
