@@ -21,3 +21,5 @@ place-07,f3f1e5d,llr_port,placement,-0.001,-0.001,,911,,514910,57.5,32116,runs/l
 place-07,4fd50a1,marinduque_llr,placement,-0.613,-2.284,,127248,,556691,58.4,30289,runs/marinduque_llr_placement.rst
 place-08,c2a291a,llr_port,placement,0.348,0.000,,830,,519107,57.8,32457,runs/llr_port_placement.rst
 place-08,05c5081,marinduque_llr,placement,0.024,0.000,,99199,,561941,58.6,30243,runs/marinduque_llr_placement.rst
+cts-01,c2a291a,llr_port,clock tree,-0.262,-0.522,0.051,,,,,33948,runs/llr_port_clock_tree.rst
+groute-01,c2a291a,llr_port,global route,-0.338,-0.674,-0.091,884,,,,34556,runs/llr_port_clock_tree.rst
