@@ -52,7 +52,7 @@ Results
      - -0.262, -0.522
      - -0.338, -0.674
    * - worst register-to-register setup slack (ns)
-     - 0.4
+     - 0.679
      - 0.077
      - 0.015
    * - worst hold slack (ns)

@@ -88,7 +88,7 @@ core reset, which enters with 4.5 ns of its 6.666 ns budget spent outside::
                                      5.907   data arrival time
                                      6.255   data required time
 
-The first core_clk register path follows at 0.4 ns. Setup repair found one
+The worst core_clk register path follows at 0.679 ns. Setup repair found one
 endpoint under its margin after ``repair_design`` and resized 1,219 cells.
 The level meets the stage's aim of -0.33 ns. The SRAM read paths
 (``placed_sram_reads.rpt``) all go from the bank pin straight into a read
