@@ -404,7 +404,7 @@ seeds, to see how far its slack moves:
      - 0.474
      - -0.582
      - 0.059
-   * - ``-area_per_period 10``
+   * - higher price of speed (``tools/pnr_repair.tcl``)
      - 0.476
      - 0.024
      - 0.476
