@@ -28,6 +28,9 @@ set_case_analysis 0 [get_ports scan_en]
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+# the outputs toward the top's band drive its wire up to the first buffer
+# there, which the top's repair places within about 150 um of the pin
+set_load 0.030 [get_ports {cell_want* up_* cfg_rdata* event_* scan_out*}]
 
 # electrical limits
 # the cells' tables run to 2.5 ns, so a small cell may drive a long wire at a
