@@ -16,15 +16,28 @@ foreach sram [instances_of $sram_macros] {
       continue
     }
     $iterm disconnect
-    lappend sram_clocks [list $iterm [lindex [$group getInsts] 0]]
+    lappend sram_clocks [list $iterm [$group getInsts]]
   }
 }
 
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 
+# a leaf with room left, since the two SRAMs of a pair may share one
 foreach entry $sram_clocks {
-  lassign $entry iterm register
-  $iterm connect [[$register findITerm CLK] getNet]
+  lassign $entry iterm registers
+  set joined 0
+  foreach register $registers {
+    set net [[$register findITerm CLK] getNet]
+    set loads [llength [lmap load [$net getITerms] {if {[$load isOutputSignal]} continue; set load}]]
+    if {$loads < 8} {
+      $iterm connect $net
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    error "no leaf of its read registers has room for [[$iterm getInst] getName]"
+  }
 }
 
 # port budgets follow the tree: the constraints are read again once it stands
