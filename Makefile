@@ -21,8 +21,10 @@ cdc:
 .PHONY: cdc
 
 # sign-off of the sources and the testbench
+SIGNOFF_JOBS ?= 12
+
 signoff-sources:
-	signoff run signoff/marinduque_llr.toml --only lock,design,bench --out build/ci/signoff-top
+	signoff run signoff/marinduque_llr.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/signoff-top
 .PHONY: signoff-sources
 
 # constraints of each level on its placed layout, the top with the partition's views
