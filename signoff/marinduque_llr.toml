@@ -53,10 +53,10 @@ reason = "outside pins that go straight to the partitions, which synchronize the
 
 [[crossing]]
 scheme = "other"
-from = ["u_clock_reset.u_core_reset_sync.stage2"]
+from = ["u_clock_reset.port_reset"]
 to = ["u_port_*.core_rst_n"]
 modes = ["func"]
-reason = "the synchronized core reset, which inside each partition also clears the lane side through its own synchronizer"
+reason = "each partition's release flop of the synchronized core reset, which inside the partition also clears the lane side through its own synchronizer"
 
 [[allow]]
 what = "latch"
