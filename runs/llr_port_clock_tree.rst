@@ -1,9 +1,12 @@
 Partition clock tree and global route
 =====================================
 
-Runs ``cts-01`` and ``groute-01``: ``llr_port`` of run ``place-08`` (netlist
-of c2a291a) carried on with ``make pnr-route-llr_port`` (flow at 90a493f),
-four threads, 38 s for both stages. Timing is at the slow corner with
+Runs ``cts-02`` and ``groute-02``: ``llr_port`` of run ``place-09`` carried on
+with ``make pnr-route-llr_port`` (flow at 2f59b7e), four threads, about 40 s
+for both stages. Runs ``cts-01`` and ``groute-01`` before them (on
+``place-08``) put the clock pins of banks 0 and 1 on one leaf, which then
+drove nine loads; each SRAM now takes a leaf of its read registers that has
+room left. Timing is at the slow corner with
 propagated clocks and the functional constraints read again after the tree
 with ``::clock_tree_built`` set, so that the port budgets count from the
 mean clock arrival. These stages are not part of CI.
@@ -23,19 +26,19 @@ loads:
    * - figure
      - value
    * - core_clk sinks, tree buffers, depth
-     - 4,126, 801, 7 levels
+     - 4,126, 787, 7 levels
    * - latency, skew at the registers, largest register clock slew
-     - 1.203 to 1.267 ns, 65 ps, 113 ps
+     - 1.204 to 1.275 ns, 70 ps, 113 ps
    * - leaf fanout (buffers by fanout)
-     - 4 of 1, 2 of 3, 8 of 4, 38 of 5, 355 of 6, 252 of 7
-   * - banks 0 and 1, 2, 3: leaf, its loads
-     - one shared leaf with 6 read registers and both banks; own leaves with 7 read registers and the bank
+     - 2 of 1, 1 of 3, 6 of 4, 46 of 5, 347 of 6, 255 of 7
+   * - each bank's clock net
+     - a leaf of its own with seven of its read registers and the bank, eight loads
    * - loads over eight on any net
      - none (``reports/cts_limits.rpt`` empty)
 
 The builder warns that the read and buffer clock gates (``u_replay.u_read_gate``,
-``u_buffer_gate``) are reached 0.71 ns before the last register; the timer's
-setup skew of the tree is 0.91 ns for that reason.
+``u_buffer_gate``) are reached 0.69 ns before the last register; the timer's
+setup skew of the tree is 0.88 ns for that reason.
 
 Results
 -------
@@ -48,53 +51,53 @@ Results
      - after the tree and repair
      - after global route and repair
    * - worst setup slack, TNS (ns)
-     - 0.348, 0
-     - -0.262, -0.522
-     - -0.338, -0.674
+     - 0.368, 0
+     - -0.365, -0.731
+     - -0.399, -0.799
    * - worst register-to-register setup slack (ns)
-     - 0.679
-     - 0.077
-     - 0.015
+     - 0.653
+     - 0.148
+     - 0.042
    * - worst hold slack (ns)
      - not timed
      - 0.051
-     - -0.091
+     - 0.053
    * - instances
-     - 32,461
-     - 33,948
-     - 34,556
+     - 32,345
+     - 33,508
+     - 34,162
    * - global route overflow (gcell tracks)
-     - 830 (trial)
+     - 669 (trial)
      - not routed
-     - 884 (Metal2 661, Metal3 111, Metal4 64, Metal5 48)
+     - 1,027 (Metal2 655, Metal3 243, Metal4 55, Metal5 74)
    * - pins over the 1.0 ns slew limit
      - none
      - none
-     - 30
+     - 60
 
 Both failing endpoints are the lane reset synchronizer, a recovery check
 against rx_clk under the 6.0 ns bound on the core reset. With the tree built,
 the port's input budget counts from the mean arrival of core_clk (1.33 ns), and
 the bound, which ignores clock latency, then holds the 4.5 ns budget plus that
-arrival::
+arrival (after the tree)::
 
     Startpoint: core_rst_n (input port clocked by core_clk)
-    Endpoint: u_rx.u_lane_reset.stage2$_DFF_PN0_ (recovery check against rising-edge clock rx_clk)
-                                4.500    5.830 ^ input external delay
-                                         6.044   data arrival time
-                                         5.781   data required time
+    Endpoint: u_rx.u_lane_reset.stage1$_DFF_PN0_ (recovery check against rising-edge clock rx_clk)
+                                4.500    5.800 ^ input external delay
+                                         6.153   data arrival time
+                                         5.788   data required time
 
 This is a conflict between two constraints of the partition, not a path that
 repair can mend: the bound on the core reset into the lane domain should count
 from the partition pin (or the budget should leave room for it). It is not
-changed here. Every register-to-register path meets after global route. The
-hold miss (-0.091 ns) is into ``u_replay.g_bank[0].u_sram.u_macro``; repair
-used a 50 ps hold margin, and SRAM inputs need more.
+changed here. Every register-to-register path meets after global route, and
+so does hold, with the 50 ps margin that repair aimed at (``cts-01``'s route
+left -0.091 ns into ``u_replay.g_bank[0].u_sram.u_macro``, so SRAM inputs may
+need a larger margin once parasitics are extracted).
 
 Not run
 -------
 
 No detailed route, antenna repair, fill or GDS, no other corner, and none of
-the sign-off on these stages. The 30 pins over the slew limit after global
-route (up to 1.39 ns, on nets of ``u_intake`` and the repair buffers) were not
-repaired further. The top's clock tree and route were not started.
+the sign-off on these stages. The 60 pins over the slew limit after global
+route (up to 2.01 ns, on repair buffers' nets) were not repaired further. The top's clock tree and route were not started.

@@ -1,18 +1,20 @@
 Partition placement
 ===================
 
-Run ``place-08``: ``llr_port`` synthesized by ``make synth-port`` at
-c2a291a (nine classes, 28,379 cells, 4,123 registers; the partition's RTL is
-that of ``place-07``), flow at f11bc29, with ``make pnr-llr_port pnr-abstract
-pnr-congestion-llr_port pnr-check pnr-pictures``. The stages ran in order:
-floorplan, power grid, scan flop swap, timing-driven global placement with the
-chains stitched after it, ``repair_design``, detailed placement, setup repair
-(``repair_timing -setup -skip_pin_swap``) and detailed placement again.
-Timing is at the slow corner with ideal clocks, the functional constraints
-(5 % derates, the setup uncertainty of 0.2 ns, a slew limit of 1.0 ns and
-eight loads a net), scan flops and clock gates in place. Both levels, with
-the abstract and the checks, took 31 s from an empty build folder on four
-threads.
+Run ``place-09``: ``llr_port`` synthesized by ``make synth-port`` at
+e2ec971 (the partition's RTL as at c2a291a, nine classes, 4,123 registers;
+synthesized with the constraints of the working tree at the time, which
+carried the limits below), flow at f11bc29 and constraints at eca1c88, with
+``make pnr-llr_port pnr-abstract pnr-congestion-llr_port pnr-check
+pnr-pictures``. The stages ran in order: floorplan, power grid, scan flop
+swap, timing-driven global placement with the chains stitched after it,
+``repair_design``, detailed placement, setup repair (``repair_timing -setup
+-skip_pin_swap``) and detailed placement again. Timing is at the slow corner
+with ideal clocks, the functional constraints (5 % derates, the setup
+uncertainty of 0.2 ns, a slew limit of 1.0 ns, eight loads a net, 30 fF on the
+outputs toward the top's band), scan flops and clock gates in place. Both
+levels, with the abstract and the checks, took 36 s from an empty build folder
+on four threads.
 
 Outline
 -------
@@ -55,19 +57,19 @@ Results
 
    * - figure
      - ``place-07``
-     - ``place-08``
+     - ``place-09``
    * - placed cells, cell area
      - 32,116, 514,910 um2
-     - 32,457, 519,107 um2
+     - 32,341, 519,325 um2
    * - utilization (cells and SRAMs over the core)
      - 57.5 %
      - 57.8 %
    * - worst setup slack, TNS
      - -0.001 ns, -0.001 ns
-     - 0.348 ns, 0
+     - 0.368 ns, 0
    * - worst SRAM read path
      - 0.716 ns
-     - 0.715 ns
+     - 0.718 ns
    * - slew or load over its limit
      - not checked (no limit below Liberty's 2.5 ns)
      - none
@@ -76,7 +78,7 @@ Results
      - the same
    * - trial global route overflow
      - 911 gcell tracks
-     - 830 gcell tracks (Metal2 643, Metal3 83, Metal4 59, Metal5 45)
+     - 669 gcell tracks (Metal2 489, Metal3 90, Metal4 63, Metal5 27)
 
 The worst path of ``place-07`` (a ``nand4_1`` into 0.088 pF at a 1.58 ns
 slew, from ``u_resend_queue.entry`` to ``u_scheduler.start_slot[3]``) is gone
@@ -84,15 +86,15 @@ with the 1.0 ns slew limit. The worst endpoint is now a recovery check of the
 core reset, which enters with 4.5 ns of its 6.666 ns budget spent outside::
 
     Startpoint: core_rst_n (input port clocked by core_clk)
-    Endpoint: u_rx.u_fifo.read_valid$_DFF_PN0_ (recovery check against rising-edge clock core_clk)
-                                     5.907   data arrival time
-                                     6.255   data required time
+    Endpoint: u_resend_queue.entry[196]$_DFFE_PN0P_ (recovery check against rising-edge clock core_clk)
+                                     5.887   data arrival time
+                                     6.254   data required time
 
-The worst core_clk register path follows at 0.679 ns. Setup repair found one
-endpoint under its margin after ``repair_design`` and resized 1,219 cells.
-The level meets the stage's aim of -0.33 ns. The SRAM read paths
-(``placed_sram_reads.rpt``) all go from the bank pin straight into a read
-register of the strip beside it.
+The worst core_clk register path follows at 0.653 ns, the lane outputs at
+0.598 ns. Setup repair found seven endpoints under its margin after
+``repair_design`` and resized 1,563 cells. The level meets the stage's aim of
+-0.33 ns. The SRAM read paths (``placed_sram_reads.rpt``) all go from the
+bank pin straight into a read register of the strip beside it.
 
 The 300 north pins are still placed by the pin placer, in the order it
 chooses. The hand-off file ``build/llr_port/pin_order.csv`` (written by
@@ -117,10 +119,9 @@ Not run
 No clock tree, no routing, no hold analysis and no other corner. The
 abstract's timing views are written from this placement with ideal clocks, so
 they hold no clock insertion delay: the top's paths to and from the
-partition are estimates until the partition's tree is built. The outputs are
-sized for the 10 fF load of the constraints, so at the top 16 of them (such
-as ``up_data[5]`` and ``scan_out[1]``) reach 1.12 to 1.15 ns of slew on the
-top's wire before its first buffer; that is unrepaired. Of sign-off the early
+partition are estimates until the partition's tree is built. At the top two
+outputs (``up_data[34]`` of ports 0 and 1) reach 1.01 ns of slew on the top's
+wire before its first buffer, 10 ps over the limit. Of sign-off the early
 checks ran on this placed DEF (``signoff run signoff/llr_port.toml --early``):
 lock, sdc, constrained and exceptions passed (SIGNOFF PARTIAL, the best an
 early run gives). The crossings check was not rerun for this placement.

@@ -417,3 +417,11 @@ At the default price both failures were the cell bus from
 steps gained less than they cost in area. With the higher price the worst of
 these five runs meets by 24 ps. Overflow over the same runs: 82,722 to
 99,199 gcell tracks with the higher price.
+
+Those spreads were measured on ``place-08``. In ``place-09`` the partition's
+outputs toward the band carry 30 fF in its constraints, which took sixteen of
+them from up to 1.15 ns of slew on the top's wire to within the limit, and
+the top's committed draw from 0.024 to 0.488 ns and from 99,199 to 59,339
+tracks of overflow. The spread of that flow over the same draws is in
+``runs/marinduque_llr_placement.rst``: one draw in five still misses, by
+0.70 ns, on a shared bus driven across the band.

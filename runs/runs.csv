@@ -23,3 +23,7 @@ place-08,c2a291a,llr_port,placement,0.348,0.000,,830,,519107,57.8,32457,runs/llr
 place-08,05c5081,marinduque_llr,placement,0.024,0.000,,99199,,561941,58.6,30243,runs/marinduque_llr_placement.rst
 cts-01,c2a291a,llr_port,clock tree,-0.262,-0.522,0.051,,,,,33948,runs/llr_port_clock_tree.rst
 groute-01,c2a291a,llr_port,global route,-0.338,-0.674,-0.091,884,,,,34556,runs/llr_port_clock_tree.rst
+place-09,05c5081,marinduque_llr,placement,0.488,0.000,,59339,,547325,57.9,29140,runs/marinduque_llr_placement.rst
+place-09,e2ec971,llr_port,placement,0.368,0.000,,669,,519325,57.8,32341,runs/llr_port_placement.rst
+cts-02,e2ec971,llr_port,clock tree,-0.365,-0.731,0.051,,,,,33508,runs/llr_port_clock_tree.rst
+groute-02,e2ec971,llr_port,global route,-0.399,-0.799,0.053,1027,,,,34162,runs/llr_port_clock_tree.rst
