@@ -124,4 +124,5 @@ outputs (``up_data[34]`` of ports 0 and 1) reach 1.01 ns of slew on the top's
 wire before its first buffer, 10 ps over the limit. Of sign-off the early
 checks ran on this placed DEF (``signoff run signoff/llr_port.toml --early``):
 lock, sdc, constrained and exceptions passed (SIGNOFF PARTIAL, the best an
-early run gives). The crossings check was not rerun for this placement.
+early run gives). The crossings check passed (6 of 6 items), run with a copy
+of the sign-off configuration whose DEF is this placed one.
