@@ -325,9 +325,12 @@ module llr_far_end #(
     manual = fe_manual_cells[LANE] > 0;
     if (manual) fe_manual_cells[LANE]--;
     rx_corrupt = manual ? fe_manual_corrupt[LANE] : (fe_crc_permille[LANE] > 0 && ($urandom % 1000) < fe_crc_permille[LANE]);
-    rx_cut_at = (!manual && fe_cut_permille[LANE] > 0 && ($urandom % 1000) < fe_cut_permille[LANE]) ? 1 + $urandom % 38 : -1;
-    rx_cut_by_start = $urandom % 2;
-    payload_bit = ($urandom % 1000) < fe_up_permille[LANE] || fe_payload_next[LANE];
+    // bytes 0 to rx_cut_at go out; a third of the cuts come in place of the
+    // last byte, by an idle symbol that carries that byte
+    rx_cut_at = (!manual && fe_cut_permille[LANE] > 0 && ($urandom % 1000) < fe_cut_permille[LANE]) ?
+                (($urandom % 3) == 0 ? 38 : 1 + $urandom % 38) : -1;
+    rx_cut_by_start = rx_cut_at != 38 && $urandom % 2;
+    payload_bit = ($urandom % 1000) < fe_up_permille[LANE] || fe_payload_next[LANE] || rx_cut_at == 38;
     fe_payload_next[LANE] = 0;
     // the first byte is sampled at the next edge; within 8 edges of the lane's reset end it may be lost
     rx_uncertain = reset_distance < 8;
@@ -364,7 +367,9 @@ module llr_far_end #(
   // core's reset end, two core cycles after core_rst_n
   always @(posedge rx_clk) begin
     bit released;
+    int cut_byte;
     released = 0;
+    cut_byte = -1;
     if (!rx_rst_n || core_in_reset || $realtime < core_release_time + 2.0 * core_period) begin
       reset_distance = 0;
       rx_uncertain = 1;
@@ -382,6 +387,8 @@ module llr_far_end #(
     end else if (rx_pos >= 0 && rx_pos == rx_cut_at) begin
       // the cell is cut short by an idle symbol or by the start of the next cell
       if (!rx_uncertain) rx_cuts[LANE]++;
+      if (!rx_uncertain && rx_cut_at == 38) rx_cuts_last[LANE]++;
+      cut_byte = rx_bytes[rx_cut_at + 1];
       if (rx_cut_by_start) begin
         start_rx_cell();
         rx_pos = 0;
@@ -406,10 +413,13 @@ module llr_far_end #(
     end
     fe_rx_pos[LANE] = rx_pos;
 
+    // idle symbols carry junk in bits 8:0, and an idle that cuts a cell the byte it replaces
     if (rx_pos >= 0)
       rx_next = {1'b1, rx_pos == 0, rx_bytes[rx_pos]};
+    else if (cut_byte >= 0)
+      rx_next = {2'b00, 8'(cut_byte)};
     else
-      rx_next = '0;
+      rx_next = {1'b0, 9'($urandom)};
   end
 
   always @(negedge rx_clk) rx_data = rx_next;

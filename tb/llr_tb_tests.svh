@@ -262,6 +262,7 @@ task automatic test_crc_expiry();
   for (int p = 0; p < 3; p++) begin
     if (given_up_total[p] == 0) fail($sformatf("lane %0d: no cell expired", p));
     if (rx_cuts[p] == 0) fail($sformatf("lane %0d: no receive cell was cut short", p));
+    if (rx_cuts_last[p] == 0) fail($sformatf("lane %0d: no receive cell was cut in place of its last byte", p));
   end
   latency_probe(5);
 endtask
