@@ -16,11 +16,13 @@ foreach block $blocks {
 }
 read_def $out/$stage.def
 
-# cells, macros, pins and keep-outs; wires and grid off
+# cells, macros, pins and keep-outs; grid off, and signal wires only where asked
+set wires [expr {[info exists ::env(WIRES)] && $::env(WIRES) ? "true" : "false"}]
 set options {}
-foreach {control value} {
-  Nets/* false Instances/* true Blockages/* true Misc/Instances/Names false Misc/Instances/Pins false
-} {
+foreach {control value} [list \
+  Nets/* $wires Nets/Power false Nets/Ground false Instances/* true Blockages/* true \
+  Misc/Instances/Names false Misc/Instances/Pins false \
+] {
   lappend options -display_option [list $control $value]
 }
 set die [[ord::get_db_block] getDieArea]

@@ -1,0 +1,97 @@
+source flow/setup.tcl
+if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
+set ::clock_tree_built 1
+load_stage route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+
+# defaults, which the router's settings file may replace
+set route_options {}
+proc extract_for_timing {} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+proc repair_routed {} {
+  puts "no repair on the routed wires without the router's settings"
+}
+proc count_route_violations {report} {
+  drt::check_drc -output_file $report
+}
+if {[info exists ::env(ROUTE_SETTINGS)]} {
+  source $::env(ROUTE_SETTINGS)
+}
+
+# diodes at the edge
+# the partition's view carries no antenna figures, so the level above routes
+# its wires into these pins blind; each gate behind an input pin gets a diode
+# of its own before the route
+set edge_diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set diode [odb::dbInst_create $block $diode_master "edge_diode_$edge_diodes"]
+    lassign [$load getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr edge_diodes
+  }
+}
+puts "edge diodes: $edge_diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# global route again with the diodes in, then antenna repair on its wires
+set_routing_layers -signal $routing_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -verbose -allow_congestion -congestion_report_file $out/reports/final_congestion_regions.rpt
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_placement -verbose
+
+# detailed route
+lassign [split $routing_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $out/reports/final_route_drc.rpt -verbose 1 {*}$route_options
+
+# hold on extracted wires
+# the SRAM data inputs ask for 0.88 ns of hold at the slow corner, and the
+# global route's estimate left them too little margin once the wires were
+# extracted
+repair_routed
+
+# fill, plain cells only
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+count_route_violations $out/reports/final_route_drc.rpt
+check_antennas -report_file $out/reports/final_antennas.rpt
+save_stage final
+write_verilog $out/final.v
+
+# timing on extracted wires
+extract_for_timing
+report_worst_slack -max -digits 3 > $out/reports/final_summary.rpt
+report_worst_slack -min -digits 3 >> $out/reports/final_summary.rpt
+report_tns -max -digits 3 >> $out/reports/final_summary.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 3 \
+  > $out/reports/final_worst_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 > $out/reports/final_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/final_limits.rpt
+
+set summary [open $out/final.txt w]
+puts $summary "worst_slack_ns [format %.3f [sta::worst_slack -max]]"
+puts $summary "tns_ns [format %.3f [sta::total_negative_slack -max]]"
+puts $summary "hold_slack_ns [format %.3f [sta::worst_slack -min]]"
+puts $summary "edge_diodes $edge_diodes"
+close $summary
