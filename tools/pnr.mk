@@ -93,6 +93,30 @@ pnr-route-llr_port: $(PNR_OUT)/llr_port/route.odb
 	@grep -A10 "Final congestion report" $(PNR_OUT)/llr_port/route.log | grep "Metal\|Total" | tail -6
 .PHONY: pnr-cts-llr_port pnr-route-llr_port
 
+# detailed route of the partition on eight pinned threads: diodes at its
+# edge, antenna repair, the route (stopped after PNR_ROUTE_SECONDS), hold
+# repair on extracted wires and fill; then the GDS, merged with the kit's
+# cells and SRAMs by KLayout, and a picture with the wires; not part of CI
+PNR_ROUTE_CPUS ?= 7-14
+PNR_ROUTE_SECONDS ?= 1800
+PNR_SRAM_GDS := RM_IHPSG13_1P_256x32_c2_bm_bist
+PNR_ROUTE := taskset -c $(PNR_ROUTE_CPUS) laypnr -threads 8 -no_splash -exit
+$(eval $(call pnr_stage,llr_port,final,detail_route,tools/pnr_route.tcl $(PNR_OUT)/llr_port/route.odb))
+$(PNR_OUT)/llr_port/final.odb: PNR = $(PNR_ROUTE)
+$(PNR_OUT)/llr_port/final.odb: export THREADS = 8
+$(PNR_OUT)/llr_port/final.odb: export ROUTE_SECONDS = $(PNR_ROUTE_SECONDS)
+$(PNR_OUT)/llr_port/final.odb: export ROUTE_SETTINGS = tools/pnr_route.tcl
+$(PNR_OUT)/llr_port/final.gds: flow/stream.py $(PNR_OUT)/llr_port/final.odb
+	taskset -c $(PNR_ROUTE_CPUS) klayout -zz -r flow/stream.py -rd def_file=$(PNR_OUT)/llr_port/final.def -rd gds=$@ \
+	  -rd macros="$(PNR_SRAM_GDS)" > $(PNR_OUT)/llr_port/stream.log 2>&1 || { tail -20 $(PNR_OUT)/llr_port/stream.log; exit 1; }
+$(PNR_OUT)/llr_port/final.png: flow/picture.tcl $(PNR_OUT)/llr_port/final.odb
+	LEVEL=llr_port OUT=$(PNR_OUT)/llr_port STAGE=final WIRES=1 WIDTH=1200 IMAGE=$@ $(PICTURE) flow/picture.tcl \
+	  > $(PNR_OUT)/llr_port/final_picture.log 2>&1 || { tail -20 $(PNR_OUT)/llr_port/final_picture.log; exit 1; }
+	convert $@ -resize 900x900 -colors 32 $(PNR_OUT)/llr_port/final_small.png
+pnr-droute-llr_port: $(PNR_OUT)/llr_port/final.gds $(PNR_OUT)/llr_port/final.png
+	@cat $(PNR_OUT)/llr_port/final.txt
+.PHONY: pnr-droute-llr_port
+
 pnr-abstract: $(PNR_BLOCK_VIEWS_marinduque_llr)
 pnr: pnr-marinduque_llr
 pnr-check: pnr-check-llr_port pnr-check-marinduque_llr
