@@ -27,3 +27,4 @@ place-09,05c5081,marinduque_llr,placement,0.488,0.000,,59339,,547325,57.9,29140,
 place-09,e2ec971,llr_port,placement,0.368,0.000,,669,,519325,57.8,32341,runs/llr_port_placement.rst
 cts-02,e2ec971,llr_port,clock tree,-0.365,-0.731,0.051,,,,,33508,runs/llr_port_clock_tree.rst
 groute-02,e2ec971,llr_port,global route,-0.399,-0.799,0.053,1027,,,,34162,runs/llr_port_clock_tree.rst
+droute-01,e2ec971,llr_port,detailed route,-0.375,-0.749,0.110,1028,0,541943,59.6,34381,runs/llr_port_route.rst
