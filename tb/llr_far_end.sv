@@ -282,9 +282,12 @@ module llr_far_end #(
 
       for (int c = CLASSES - 1; c >= 0; c--)
         if (held[c] != '0 && (!nacked[c] || nack_seq[c] != expected[c])) n_class = c;
+      // a repeat goes to the gap whose last NACK is oldest, so that no gap waits behind the others
       if (n_class == NONE)
-        for (int c = CLASSES - 1; c >= 0; c--)
-          if (held[c] != '0 && nacked[c] && nack_seq[c] == expected[c] && cycle - nack_cycle[c] >= 256) n_class = c;
+        for (int c = 0; c < CLASSES; c++)
+          if (held[c] != '0 && nacked[c] && nack_seq[c] == expected[c] && cycle - nack_cycle[c] >= 256 &&
+              (n_class == NONE || nack_cycle[c] < nack_cycle[n_class]))
+            n_class = c;
       if (n_class != NONE) begin
         nacked[n_class] = 1;
         nack_seq[n_class] = expected[n_class];

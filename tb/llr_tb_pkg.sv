@@ -129,6 +129,13 @@ package llr_tb_pkg;
   int ack_before_resend;
   int far_step32;
 
+  // accepted NACKs and resends by port and class, with their cycles by
+  // key(port, class, count)
+  int nack_count[PORTS][CLASSES];
+  int resend_count[PORTS][CLASSES];
+  longint nack_at[longint];
+  longint resend_at[longint];
+
   // ack timing seen by the far end
   int far_ack_latency_max;
 
@@ -382,6 +389,8 @@ package llr_tb_pkg;
         fe_corrupt_nack[p][c] = 0;
         fe_corrupt_ack[p][c] = 0;
         hub_weight[p][c] = 0;
+        nack_count[p][c] = 0;
+        resend_count[p][c] = 0;
       end
     end
   endfunction
@@ -806,6 +815,7 @@ package llr_tb_pkg;
 
     resends[port]++;
     resends_total++;
+    resend_at[key(port, cls, resend_count[port][cls]++)] = start;
     if (nack_wait_seq[port][cls] == seq) nack_wait_seq[port][cls] = -1;
     k = map_key(port, cls, epoch, seq);
     if (!idx_map.exists(k)) begin
@@ -927,6 +937,7 @@ package llr_tb_pkg;
     if (uncertain || nack_cls >= CLASSES || restart_mirror[port][nack_cls]) return;
     if (mod64(nack_seq - base_mirror[port][nack_cls]) >= mod64(next_seq[port][nack_cls] - base_mirror[port][nack_cls])) return;
     nacks_expected[port]++;
+    nack_at[key(port, nack_cls, nack_count[port][nack_cls]++)] = cycle;
     nack_wait_seq[port][nack_cls] = nack_seq;
     nack_wait_cycle[port][nack_cls] = cycle;
     bin = int'($floor((rx_time - last_core_edge) / core_period * 8.0));

@@ -83,6 +83,110 @@ task automatic test_nack_phases();
     if (tick_bins[b] == 0) fail($sformatf("no NACK on a video lane ended %0d cycles after a ten-cycle step of its idle lane", b));
   $display("INFO NACKs by cycle within the idle lane's ten-cycle step: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", tick_bins[0],
            tick_bins[1], tick_bins[2], tick_bins[3], tick_bins[4], tick_bins[5], tick_bins[6], tick_bins[7], tick_bins[8], tick_bins[9]);
+
+  // resends held behind video cells on every lane while the NACKs repeat,
+  // one lane at a time so that the hub keeps a backlog of video cells
+  for (int p = 0; p < PORTS; p++) begin
+    set_video_classes(p, 1 << (CLASSES - 1));
+    set_map(p, '1);
+    hub_backlog[p] = 8;
+  end
+  hub_on = 1;
+  for (int p = 0; p < PORTS; p++) held_resends(p);
+  hub_on = 0;
+  drain(4000);
+  check_counters();
+endtask
+
+// In every class but the video class the first of two cells is lost, and
+// the NACKs come while the lane carries only video cells, so the resends stay
+// queued together until the far end has repeated every NACK. The video stream
+// then stops: the resends must follow the video cells still in the block, and
+// each lost cell goes out once for all the NACKs that came while it was
+// queued. The class cells reach the far end late, so that the video stream
+// holds the lane before the first NACK.
+task automatic held_resends(int lane);
+  int video;
+  int classes;
+  int sent [CLASSES];
+  int nacks [CLASSES];
+  int resent [CLASSES];
+  int video_left;
+  bit all_repeated;
+  bit any_resent;
+  longint stop;
+  longint deadline;
+
+  video = CLASSES - 1;
+  classes = CLASSES - 2;
+  for (int c = 1; c <= classes; c++) begin
+    sent[c] = first_count[lane][c];
+    nacks[c] = nack_count[lane][c];
+    resent[c] = resend_count[lane][c];
+    fe_lose_new[lane][c] = 1;
+    hub.send(lane, c);
+    hub.send(lane, c);
+  end
+  fe_delay[lane] = 150;
+  deadline = cycle + 3000;
+  for (int c = 1; c <= classes; c++)
+    while (first_count[lane][c] != sent[c] + 2 && cycle < deadline) @(posedge core_clk);
+  fe_delay[lane] = 20;
+  hub_weight[lane][video] = 1;
+
+  // every NACK once, then its repeat no sooner than 256 cycles later
+  do begin
+    @(posedge core_clk);
+    all_repeated = 1;
+    any_resent = 0;
+    for (int c = 1; c <= classes; c++) begin
+      if (nack_count[lane][c] < nacks[c] + 2) all_repeated = 0;
+      if (resend_count[lane][c] != resent[c]) any_resent = 1;
+    end
+  end while (!all_repeated && !any_resent && cycle < deadline);
+  stop = cycle;
+  video_left = hub_count(lane * CLASSES + video);
+  hub_weight[lane][video] = 0;
+  for (int c = 1; c <= classes; c++)
+    if (nack_count[lane][c] < nacks[c] + 2 || resend_count[lane][c] != resent[c]) begin
+      fail($sformatf("lane %0d class %0d: %0d NACKs and %0d resends while video cells held the lane, expected 2 or more and 0",
+                     lane, c, nack_count[lane][c] - nacks[c], resend_count[lane][c] - resent[c]));
+      return;
+    end
+
+  // the resends go, oldest request first, once the video cells in the block have started
+  for (int c = 1; c <= classes; c++) begin
+    while (resend_count[lane][c] == resent[c] && cycle < stop + 10 * (video_left + classes) + 80) @(posedge core_clk);
+    if (resend_count[lane][c] == resent[c])
+      fail($sformatf("lane %0d class %0d: no resend within %0d cycles of the video stream's end (%0d video cells left)",
+                     lane, c, 10 * (video_left + classes) + 80, video_left));
+  end
+  for (int c = 1; c <= classes; c++)
+    while (delivered_next[lane][c] != sent[c] + 2 && cycle < deadline + 2000) @(posedge core_clk);
+  wait_cycles(300);
+
+  // the requests were queued in the order of each class's first NACK, and go oldest first
+  for (int c = 1; c <= classes; c++)
+    for (int d = 1; d <= classes; d++)
+      if (resend_count[lane][c] != resent[c] && resend_count[lane][d] != resent[d] &&
+          nack_at[key(lane, c, nacks[c])] < nack_at[key(lane, d, nacks[d])] &&
+          resend_at[key(lane, c, resent[c])] > resend_at[key(lane, d, resent[d])])
+        fail($sformatf("lane %0d: resend of class %0d, first NACKed at cycle %0d, went after that of class %0d, first NACKed at %0d",
+                       lane, c, nack_at[key(lane, c, nacks[c])], d, nack_at[key(lane, d, nacks[d])]));
+
+  // a NACK that the port may have taken after the resend started can draw another
+  for (int c = 1; c <= classes; c++) begin
+    int late;
+    longint first_resend;
+    if (resend_count[lane][c] == resent[c]) continue;
+    first_resend = resend_at[key(lane, c, resent[c])];
+    late = 0;
+    for (int i = nacks[c]; i < nack_count[lane][c]; i++)
+      if (nack_at[key(lane, c, i)] >= first_resend - 20) late++;
+    if (resend_count[lane][c] - resent[c] > 1 + late)
+      fail($sformatf("lane %0d class %0d: %0d resends of one lost cell NACKed %0d times, %0d of them after the resend started",
+                     lane, c, resend_count[lane][c] - resent[c], nack_count[lane][c] - nacks[c], late));
+  end
 endtask
 
 // on every lane one class at 90 % at the longest round trip, with a sparse
