@@ -373,8 +373,12 @@ endtask
 
 // lost last cells recovered by the timeout: the last of a burst on lane 1, a
 // single cell with a budget and a lost last acknowledgment on lane 2, and
-// timeouts meeting acknowledgments and starts on lane 0
+// timeouts meeting acknowledgments and starts on lane 0; on lane 3 restart
+// syncs that no echo answers run SYNCS past its lower segment
 task automatic test_lost_last();
+  set_timeout(3, 60);
+  fe_stop_acks[3] = 1;
+  for (int c = 0; c < CLASSES; c++) hub.send(3, c);
   set_budget(2, 4, 100);
   set_timeout(0, 90);
   set_budget(0, 2, 12);
@@ -431,6 +435,14 @@ task automatic test_lost_last();
       wait_cycles(100);
     end
 
+    // every class of lane 3 repeats its restart sync each TIMEOUT
+    begin
+      while (syncs[3] < 2100 && cycle < 40000) @(posedge core_clk);
+      $display("INFO lane 3: %0d restart syncs by cycle %0d", syncs[3], cycle);
+      if (syncs[3] < 2100) fail($sformatf("lane 3: only %0d restart syncs by cycle 40000", syncs[3]));
+      fe_stop_acks[3] = 0;
+      set_timeout(3, 600);
+    end
   join
   hub_on = 0;
   drain(10000);
