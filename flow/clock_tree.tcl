@@ -2,6 +2,43 @@ source flow/setup.tcl
 load_stage placed
 set block [ord::get_db_block]
 
+# constants
+# placement repair buffered some tie nets, which it does not time, and one
+# weak buffer then drove several tie-off pins across the partition at up to
+# 1.9 ns of slew; the buffers go and each load gets a tie cell beside it
+set tie_buffers {}
+set reached [instances_of {sg13g2_tiehi sg13g2_tielo}]
+while {[llength $reached]} {
+  set next {}
+  foreach inst $reached {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set cell [$load getInst]
+        if {[$load isInputSignal] && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+          lappend tie_buffers [$cell getName]
+          lappend next $cell
+        }
+      }
+    }
+  }
+  set reached $next
+}
+puts "buffers on tie nets: [llength $tie_buffers]"
+if {[llength $tie_buffers]} {
+  remove_buffers {*}$tie_buffers
+}
+repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
+
+# ports
+# each switching port meets a buffer of its own before any logic
+buffer_ports
+detailed_placement
+check_placement -verbose
+
 # each SRAM's clock pin stays off the tree and joins the leaf of its read
 # registers afterwards, so that the read path sees no skew between the two
 set sram_clocks {}
