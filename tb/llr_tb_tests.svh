@@ -104,10 +104,12 @@ endtask
 // then stops: the resends must follow the video cells still in the block, and
 // each lost cell goes out once for all the NACKs that came while it was
 // queued. The class cells reach the far end late, so that the video stream
-// holds the lane before the first NACK.
+// holds the lane before the first NACK. On lane 3 class 3 has a budget that
+// runs out while its resend is held, so that resend must never start.
 task automatic held_resends(int lane);
   int video;
   int classes;
+  int budgeted;
   int sent [CLASSES];
   int nacks [CLASSES];
   int resent [CLASSES];
@@ -119,6 +121,11 @@ task automatic held_resends(int lane);
 
   video = CLASSES - 1;
   classes = CLASSES - 2;
+  budgeted = lane == 3 ? 3 : -1;
+  if (budgeted >= 0) begin
+    set_budget(lane, budgeted, 20);
+    set_timeout(lane, 600);
+  end
   for (int c = 1; c <= classes; c++) begin
     sent[c] = first_count[lane][c];
     nacks[c] = nack_count[lane][c];
@@ -156,6 +163,7 @@ task automatic held_resends(int lane);
 
   // the resends go, oldest request first, once the video cells in the block have started
   for (int c = 1; c <= classes; c++) begin
+    if (c == budgeted) continue;
     while (resend_count[lane][c] == resent[c] && cycle < stop + 10 * (video_left + classes) + 80) @(posedge core_clk);
     if (resend_count[lane][c] == resent[c])
       fail($sformatf("lane %0d class %0d: no resend within %0d cycles of the video stream's end (%0d video cells left)",
@@ -164,6 +172,12 @@ task automatic held_resends(int lane);
   for (int c = 1; c <= classes; c++)
     while (delivered_next[lane][c] != sent[c] + 2 && cycle < deadline + 2000) @(posedge core_clk);
   wait_cycles(300);
+  if (budgeted >= 0) begin
+    if (resend_count[lane][budgeted] != resent[budgeted])
+      fail($sformatf("lane %0d class %0d: a resend held past the budget started", lane, budgeted));
+    if (given_up_total[lane] == 0) fail($sformatf("lane %0d class %0d: the held cell did not expire", lane, budgeted));
+    set_timeout(lane, 5000);
+  end
 
   // the requests were queued in the order of each class's first NACK, and go oldest first
   for (int c = 1; c <= classes; c++)
