@@ -3,33 +3,91 @@ load_stage placed
 set block [ord::get_db_block]
 
 # constants
-# placement repair buffered some tie nets, which it does not time, and one
-# weak buffer then drove several tie-off pins across the partition at up to
-# 1.9 ns of slew; the buffers go and each load gets a tie cell beside it
-set tie_buffers {}
-set reached [instances_of {sg13g2_tiehi sg13g2_tielo}]
+# placement repair buffered some tie nets, which it does not time, through
+# chains of weak buffers and inverters that then drove several tie-off pins
+# across the partition at up to 1.9 ns of slew; each load behind such a
+# chain gets a tie cell of its value beside it, and the chain goes
+set tie_master(1) [[ord::get_db] findMaster sg13g2_tiehi]
+set tie_master(0) [[ord::get_db] findMaster sg13g2_tielo]
+set tie_pin(1) L_HI
+set tie_pin(0) L_LO
+set chain_cells {}
+set chain_loads {}
+set reached {}
+foreach value {1 0} {
+  foreach tie [instances_of [list [$tie_master($value) getName]]] {
+    lappend reached [list [[$tie findITerm $tie_pin($value)] getNet] $value 0]
+  }
+}
 while {[llength $reached]} {
   set next {}
-  foreach inst $reached {
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+  foreach entry $reached {
+    lassign $entry net value behind
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
         continue
       }
-      foreach load [[$iterm getNet] getITerms] {
-        set cell [$load getInst]
-        if {[$load isInputSignal] && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
-          lappend tie_buffers [$cell getName]
-          lappend next $cell
+      set cell [$load getInst]
+      set master [[$cell getMaster] getName]
+      set output ""
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![llength [[$iterm getNet] getBTerms]]} {
+          set output $iterm
         }
+      }
+      if {[string match sg13g2_buf_* $master] && $output ne ""} {
+        lappend chain_cells $cell
+        lappend next [list [$output getNet] $value 1]
+      } elseif {[string match sg13g2_inv_* $master] && $output ne ""} {
+        lappend chain_cells $cell
+        lappend next [list [$output getNet] [expr {1 - $value}] 1]
+      } elseif {$behind} {
+        lappend chain_loads [list $load $value]
       }
     }
   }
   set reached $next
 }
-puts "buffers on tie nets: [llength $tie_buffers]"
-if {[llength $tie_buffers]} {
-  remove_buffers {*}$tie_buffers
+set tie_count 0
+foreach entry $chain_loads {
+  lassign $entry load value
+  set cell [$load getInst]
+  set tie [odb::dbInst_create $block $tie_master($value) "tie_load_$tie_count"]
+  set net [odb::dbNet_create $block "tie_load_${tie_count}_net"]
+  lassign [$cell getLocation] x y
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  [$tie findITerm $tie_pin($value)] connect $net
+  $load disconnect
+  $load connect $net
+  incr tie_count
 }
+foreach cell [lsort -unique $chain_cells] {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    $iterm disconnect
+    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  odb::dbInst_destroy $cell
+}
+foreach value {1 0} {
+  foreach tie [instances_of [list [$tie_master($value) getName]]] {
+    set net [[$tie findITerm $tie_pin($value)] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+      if {$net ne "NULL"} {
+        [$tie findITerm $tie_pin($value)] disconnect
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $tie
+    }
+  }
+}
+puts "cells on tie nets removed: [llength [lsort -unique $chain_cells]], loads given a tie: $tie_count"
 repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
 

@@ -64,11 +64,13 @@ lassign [split $routing_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $out/reports/final_route_drc.rpt -verbose 1 {*}$route_options
 
-# hold on extracted wires
-# the SRAM data inputs ask for 0.88 ns of hold at the slow corner, and the
-# global route's estimate left them too little margin once the wires were
-# extracted
+# repair on extracted wires
+# scan_en is held at 0 in functional mode, so repair would leave its tree
+# alone, but sign-off holds its slew to the functional limit too; the case
+# analysis is lifted for the repair and set again after it
+unset_case_analysis [get_ports $scan_enable_port]
 repair_routed
+set_case_analysis 0 [get_ports $scan_enable_port]
 
 # fill, plain cells only
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

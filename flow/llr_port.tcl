@@ -58,3 +58,7 @@ set sram_clock_pins {A_CLK}
 set cts_cluster_size 7
 set cts_max_skew 0.6
 set hold_margin 0.05
+# the routed layout is repaired at the slow corner only, where the SRAM data
+# inputs ask for 0.88 ns of hold; at the fast corner the same paths read
+# about 0.1 ns worse, so they keep more in hand
+set routed_hold_margin 0.15
