@@ -9,10 +9,16 @@ proc extract_for_timing {} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }
 
-# hold and limits on extracted wires, each round routed and extracted again
+# setup, hold and limits on extracted wires, each round routed and extracted
+# again; sign-off's slow corner takes the maximum RC, which read paths about
+# 0.1 ns and slews about a third later than this extraction, so setup keeps
+# 0.15 ns and slew 30 % in hand; the lane reset's bound is out of reach, so
+# the other ends are closed without it
 proc repair_routed {} {
-  global platform hold_margin
-  repair_routed_timing -hold_margin $hold_margin \
+  global platform routed_hold_margin
+  set_opt_config -close_reachable 1
+  repair_routed_timing -setup_margin 0.15 -hold_margin $routed_hold_margin \
+    -design_args [list -slew_margin 30] \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -droute_time_limit $::env(ROUTE_SECONDS)]
 }
