@@ -1,11 +1,16 @@
 Partition detailed route
 ========================
 
-Run ``droute-01``: ``llr_port`` of run ``groute-02`` (netlist synthesized at
-e2ec971, the global-routed database of ``runs/llr_port_clock_tree.rst``),
-carried on with ``make -o build/llr_port/route.odb pnr-droute-llr_port`` at
-104837d, on eight threads pinned to cores 7 to 14. The stage took 11 s of wall time
-and the GDS merge 5 s. It is not part of CI.
+Runs ``droute-01`` to ``droute-04``: ``llr_port`` of run ``place-09``
+(netlist synthesized at e2ec971) carried through detailed route, each with
+``make pnr-droute-llr_port`` on eight threads pinned to cores 7 to 14.
+``droute-01`` started from the global-routed database of ``groute-02``
+(``runs/llr_port_clock_tree.rst``) at 104837d. Its sign-off showed faults
+that the layout flow had not been asked to see, and the later runs mend them
+from the clock tree stage on (``cts-03``/``groute-03``/``droute-02`` at
+6b36bde, ``cts-04``/``groute-04``/``droute-03`` and ``droute-04`` at
+eeeb719). From the placed database the three stages take about a minute of
+wall time, the GDS merge 5 s. None of this is part of CI.
 
 The route was judged at global route first. ``groute-02`` left 1,027 gcell
 tracks of overflow (0.7 % of the die over capacity, the tightest spot at 107 %
@@ -16,24 +21,24 @@ which no layout change mends, so the route went ahead.
 Steps
 -----
 
-The stage reads the global-routed database and the functional constraints
-with the tree built, then:
+The detailed-route stage reads the global-routed database and the functional
+constraints with the tree built, then:
 
 1. places an ``sg13g2_antennanp`` diode beside each gate that a partition
-   input drives (194 diodes), legalizes them and routes globally again
-   (1,028 tracks of overflow), because the partition's abstract carries no
-   antenna figures and the top routes its wires into these pins blind
-2. repairs antennas on the global routes (none found)
+   input drives (194 diodes), legalizes them and routes globally again,
+   because the partition's abstract carries no antenna figures and the top
+   routes its wires into these pins blind
+2. repairs antennas on the global routes (none found in any run)
 3. routes in detail on Metal2 to Metal5 with the tracks of the floorplan
    (0.48 um in x and 0.42 um in y) and the global-route layer adjustments of
    the placement record (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15)
-4. repairs hold and electrical limits on extracted wires, with a hold margin of
-   0.05 ns, routing each round again
+4. repairs setup, hold and electrical limits on extracted wires, routing each
+   round again
 5. fills the rows with plain fill cells (no decap), checks placement, counts
-   the router's violations and antenna violations, and writes
-   ``build/llr_port/final.{odb,def,v}``, then times the extracted layout
+   the router's and the antenna violations, writes
+   ``build/llr_port/final.{odb,def,v}`` and times the extracted layout
 
-The route converged in its first pass::
+The route converged in its first pass in every run (``droute-01``)::
 
     Completing 100% with 1894 violations.
     Completing 100% with 125 violations.
@@ -44,12 +49,49 @@ The route converged in its first pass::
     [INFO GRT-0012] Found 43 antenna violations.
     [INFO GRT-0302] Inserted 44 jumpers for 43 nets.
 
-The router cured the 43 antenna violations that the finished wires showed with
-metal jumpers. On the extracted wires the setup slack was -0.374 ns (the lane
-reset alone), hold -0.017 ns (``u_replay.g_bank[0].u_sram.u_macro/A_DIN[1]``)
-and 46 pins stood at or over a limit. Repair resized 12 cells and added 7
-buffers for slew and 18 hold buffers; the second route ended with 0
-violations and 2 more jumpers. 45,032 fill cells went in after it.
+The router cures the antenna violations of its finished wires with metal
+jumpers (43 nets in ``droute-01``, 58 in ``droute-04``).
+
+Changes after ``droute-01``
+---------------------------
+
+Sign-off of ``droute-01`` (table below) failed the electrical check twice and
+held hold at the fast corner by nothing. Each cause was mended in the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault at sign-off
+     - cause
+     - change
+   * - 278 ports meet logic with no buffer between
+     - no stage buffered the ports
+     - ``buffer_ports`` in the clock tree stage (187 input, 156 output
+       buffers), before the tree and its repair
+   * - slew up to 1.9 ns on ``u_rx.u_lane_reset.stage1/D`` and eight FIFO
+       ``RESET_B`` pins
+     - placement repair had led a tie-high net through a chain of inverters
+       and a one-drive buffer across the partition; repair does not time
+       constant nets, sign-off does
+     - in the clock tree stage every load behind such a chain gets a tie cell
+       of its value beside it and the chain goes (111 cells removed, 483 loads
+       tied), then one tie cell a load
+   * - setup and recovery up to 0.1 ns short at the slow corner, slew over
+       1.0 ns on 13 to 37 pins, once ``buffer_ports`` was in (``droute-02``)
+     - sign-off's slow corner takes the maximum RC, which the flow's
+       extraction does not; the post-route repair also stopped at the
+       unreachable lane reset bound
+     - post-route repair keeps 0.15 ns of setup and 30 % of slew in hand and
+       closes the reachable ends (``droute-03``)
+   * - slew to 1.13 ns on the scan enable tree (``droute-03``)
+     - scan_en is held at 0 in functional mode, so repair left its tree
+       alone
+     - case analysis on scan_en lifted for the post-route repair
+       (``droute-04``)
+   * - hold -0.054 ns into SRAM data inputs at the fast corner, 21 ends
+       (``droute-03``)
+     - the routed layout is repaired at the slow corner only
+     - routed hold margin 0.15 ns (``droute-04``, 88 hold buffers)
 
 Results
 -------
@@ -61,35 +103,48 @@ extraction.
    :header-rows: 1
 
    * - figure
-     - after global route (``groute-02``)
-     - after detailed route (``droute-01``)
+     - ``groute-02``
+     - ``droute-01``
+     - ``droute-04``
    * - worst setup slack, TNS (ns)
      - -0.399, -0.799
      - -0.375, -0.749
+     - -0.649, -1.297
    * - worst register-to-register setup slack (ns)
      - 0.042
-     - 0.532 (core_clk), 1.423 (rx_clk), 0.483 (tx_data)
+     - 0.532
+     - 0.407
    * - worst hold slack (ns)
      - 0.053
      - 0.110
-   * - overflow (gcell tracks), router violations
+     - 0.167
+   * - global route overflow (gcell tracks), router violations
      - 1,027, not routed
      - 1,028, 0
+     - 1,054, 0
    * - antenna violations (``check_antennas``)
      - not checked
      - 0
-   * - instances without fill, of them diodes
+     - 0
+   * - instances without fill
      - 34,162
-     - 34,381, 194
+     - 34,381
+     - 35,041
    * - cell area, utilization (cells and SRAMs over the core)
      - not measured
      - 541,943 um2, 59.6 %
-   * - signal wire length
-     - 2,619,008 um (global)
-     - 1,964,500 um (sign-off's count)
-   * - pins over a slew, load or fanout limit
+     - 546,495 um2, 60.0 %
+   * - pins over a limit in the flow's own check
      - 60
      - none
+     - none
+
+In every run the only setup misses are the two lane reset endpoints below.
+``droute-03`` and ``droute-04`` share ``cts-04``, whose tree has eight
+levels against seven in ``cts-03`` (the latest register at 1.46 ns against
+1.21 ns); their miss is larger because it grows with the latency by
+construction. The clock tree builder reports a setup skew of 0.93 ns for
+core_clk, from the read and buffer clock gates as before.
 
 The GDS (``build/llr_port/final.gds``, 214 cells) is the final DEF merged by
 KLayout with the kit's cell GDS and the single-port SRAM's GDS. Every cell
@@ -97,101 +152,114 @@ comes from its GDS, none from its LEF view, and the merge stops if any is
 empty. The 348 signal pins lie on Metal4 on both the pin datatype (50/2) and
 the drawing datatype (50/0), with their names on 50/25, and the two supply
 pins on TopMetal1 (126/2, 126/25), so that the top's wires and the decks join
-them on the drawn metal. ``runs/llr_port_routed.png`` shows the routed
-partition (generated by ``make pnr-droute-llr_port`` and reduced).
+them on the drawn metal. ``runs/llr_port_routed.png`` shows ``droute-04``
+(generated by ``make pnr-droute-llr_port`` and reduced).
 
 Sign-off
 --------
 
 ``signoff run signoff/llr_port.toml -j 8 --only
-routing,antenna,placement,macros,grid --out build/pnr3/sig-layout`` on the
-final DEF and GDS:
+routing,antenna,placement,macros,grid --out build/pnr3/sig-layout`` ran on
+``droute-01`` and ``droute-02`` (both PASS, the first kept in
+``build/pnr3/droute-01/sig-layout``) and on ``droute-04``, whose verdicts
+are the last column below. ``--only slack,electrical`` ran on each run
+(``build/pnr3/droute-0N/sig-timing``); it was not asked for, and shows what
+the flow's own timing did not.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - verdict
-     - notes
-   * - placement
-     - PASS, 3 of 3 items
-     -
-   * - grid
-     - PASS, 7 of 7 items
-     -
-   * - macros
-     - PASS, 7 of 7 items
-     - the top's two-port SRAM is not placed here and was not compared
-   * - antenna
-     - PASS, 1 of 1 item
-     -
-   * - routing
-     - PASS, 6 of 6 items
-     - the router's checker skips some LEF58_ENCLOSURE rules; nets with a
-       non-default rule were held to the LEF's spacing
+     - ``droute-01``
+     - ``droute-02``
+     - ``droute-03``
+     - ``droute-04``
+   * - placement, grid, macros, antenna, routing
+     - PASS (3, 7, 7, 1, 6 items)
+     - PASS
+     - not run
+     - PASS (3, 7, 7, 1, 6 items)
+   * - electrical
+     - FAIL: slew 24 pins (slow), 9 (typ); 278 ports unbuffered
+     - FAIL: slew 37 pins (slow), 1 (typ)
+     - FAIL: slew 13 pins (slow)
+     - PASS, 19 of 19
+   * - slack
+     - OPEN: lane reset recovery -0.500 (2 ends); hold -0.002 (fast, 1 end)
+     - OPEN: recovery -0.519 (239 ends, core reset tree); setup -0.049 (2)
+     - OPEN: lane reset recovery -0.850 (slow), -0.046 (typ); hold -0.054
+       (fast, 21 ends), -0.014 (typ)
+     - OPEN: lane reset recovery -0.850 (slow), -0.046 (typ), 2 ends; 40 of
+       42 items pass, hold +0.003
 
-Figures: die 1.262 mm2, core 1.2404 mm2, cell area 541,940 um2, wire length
-1,964,500 um. The early sign-off on the placed DEF (``--early
+Figures of ``droute-04``: die 1.262 mm2, core 1.2404 mm2, cell area 546,500
+um2, signal wire length 1,946,700 um. The routing check notes that the
+router's checker skips some LEF58_ENCLOSURE rules and that nets with a
+non-default rule were held to the LEF's spacing. The macros check did not compare the top's two-port SRAM, which is not placed
+in the partition. The early sign-off on the placed DEF (``--early
 build/llr_port/placed.def --out build/pnr3/early``) still passes its four
 checks (constrained 19 of 19, exceptions 3 of 3, sdc 23 of 23).
 
 Core reset into the lane domain
 -------------------------------
 
-The one setup miss is the release of ``core_rst_n`` into the lane reset
+The one miss left is the release of ``core_rst_n`` into the lane reset
 synchronizer ``u_rx.u_lane_reset``, whose two stages are cleared from
-``core_rst_n`` through ``fifo_rst_n_core`` and released on rx_clk. Both the
-recovery check and the path-delay check to their ``RESET_B`` pins fail::
+``core_rst_n`` through ``fifo_rst_n_core`` and released on rx_clk. Sign-off's
+slow corner on ``droute-04``::
 
     Startpoint: core_rst_n (input port clocked by core_clk)
-    Endpoint: u_rx.u_lane_reset.stage1$_DFF_PN0_
-              (recovery check against rising-edge clock rx_clk)
-       4.500    5.816 ^ input external delay
-       0.133    5.949 ^ rebuffer4443/X (sg13g2_buf_16)
-       0.211    6.160 ^ _27770_/X (sg13g2_and2_2)
-       6.000    6.000   max_delay
-      -0.211    5.789   library recovery time
-                -0.371   slack (VIOLATED)
+    Endpoint: u_rx.u_lane_reset.stage2$_DFF_PN0_
+                              4.5000    6.2051 ^ input external delay
+         2   20.9278    0.0570    0.0287    6.2338 ^ core_rst_n (in)
+         5  143.1653    0.0743    0.1403    6.3741 ^ rebuffer4443/X (sg13g2_buf_16)
+         3   20.3324    0.0896    0.2581    6.6322 ^ _27770_/X (sg13g2_and2_2)
+                              6.0000    6.0000   max_delay
+                             -0.2164    5.7836   library recovery time
+                                       -0.8499   slack (VIOLATED)
 
 The port is released on core_clk by the top, so its 4.5 ns budget is counted
-from the mean clock arrival of the partition's registers (1.24 to 1.32 ns after
-the tree), which is where the top's release flop, on a tree matched to the
-partition's, sees the same edge. The crossing bound ignores clock latency,
-which for a path from a register removes the launch latency, but the arrival
-of an input delay with a reference pin is part of the input delay, and the
-timer keeps it. The path is therefore timed from the core_clk edge at the
-partition pin, 1.3 ns before the launching flop is clocked. Counted from that
-flop, as the bound means, the crossing takes 4.5 + 0.34 + 0.21 = 5.05 ns and
-meets 6.0 ns with 0.95 ns to spare; the top's own bound, from
-``u_clock_reset.port_reset*`` to each rx_clk, times the whole crossing from its
-flop.
+from the mean clock arrival of the partition's registers (here 1.71 ns), which
+is where the top's release flop, on a tree matched to the partition's, sees the
+same edge. The crossing bound ignores clock latency, which for a path from a
+register removes the launch latency, but the arrival of an input delay with a
+reference pin is part of the input delay, and the timer keeps it. The path is
+therefore timed from the core_clk edge at the partition pin, one tree
+insertion before the launching flop is clocked. Counted from that flop, as
+the bound means, the crossing takes 4.5 + 0.43 + 0.22 = 5.15 ns and meets
+6.0 ns with 0.85 ns to spare, exactly the miss with the arrival added back.
+The top's own bound, from ``u_clock_reset.port_reset*`` to each rx_clk,
+times the whole crossing from its flop.
 
 No change of the partition's constraints removes the miss while both limits of
 the sign-off configuration hold. The port check asks for at least 4.5 ns of
 input delay against the mean arrival, which puts the arrival at the pin at
 4.5 ns plus the arrival; the longest ``set_max_delay`` may be 6.0 ns. That
-leaves 6.0 - 0.21 - 4.5 - 1.24 = 0.05 ns for the buffer and the gate inside the
-partition. A bound from the port, a bound at 6.0 ns plus the mean arrival, an
-input delay against the pin, a second clock on the port and a bound from the
-first cell behind the pin were weighed: the first still counts the arrival,
-the second and third break the limits, the fourth adds a clock that the top
-does not launch, and the fifth, tried on the routed layout, cuts every other
-path through that cell, the core reset's recovery checks included. The
-constraints are left as they are. Two changes would mend it at the cause,
-neither in the layout's files: the lane reset synchronizer cleared from a
-core_clk register inside the partition (one flop, released one core cycle
-later), so that the crossing starts at a register whose latency the bound
-removes; or a partition budget for ``core_rst_n`` that leaves room for the
-tree's insertion, since the top's release flops sit beside the partitions'
-pins.
+leaves 6.0 - 0.22 - 4.5 - 1.71 < 0 for the buffer and the gate inside the
+partition, whatever the layout. A bound from the port, a bound at 6.0 ns plus
+the mean arrival, an input delay against the pin, a second clock on the port
+and a bound from the first cell behind the pin were weighed: the first still
+counts the arrival, the second and third break the limits, the fourth adds a
+clock that the top does not launch, and the fifth, tried on the routed
+layout, cuts every other path through that cell, the core reset's recovery
+checks included. The constraints are left as they are. Two changes would
+mend it at the cause, neither in the layout's files: the lane reset
+synchronizer cleared from a core_clk register inside the partition (one flop,
+released one core cycle later), so that the crossing starts at a register
+whose latency the bound removes; or a partition budget for ``core_rst_n``
+that leaves room for the tree's insertion, since the top's release flops sit
+beside the partitions' pins.
 
 Not run
 -------
 
-The stage times only the slow corner; hold at the fast corner, where the
-SRAM inputs' hold differs, was not timed. The router's quick extraction prices
-1,309 of 34,502 nets exactly. Of the sign-off, only the five checks above ran:
-not slack, clocks, electrical, parasitics, corners, power, IR drop, DRC, LVS or
-the logic checks on the final netlist, and no equivalence check of
-``build/llr_port/final.v``. The partition's views were not written again from
-the routed layout, and the top's clock tree and route were not started.
+The flow times only the slow corner, on the router's quick extraction (1,316
+of 35,065 nets priced exactly); the fast and typical corners and the maximum
+RC were seen only through sign-off. Hold at the fast corner passes by 3 ps.
+Of the sign-off, only the checks above ran: not clocks, parasitics, corners,
+power, IR drop, DRC, LVS, the crossings, or the logic checks on the final
+netlist, and no equivalence check of ``build/llr_port/final.v`` (the tie and
+port changes were not proven equal to the RTL). The clock tree builder left
+rx_clk with no buffer of its own, which the clocks check may refuse. The
+partition's views were not written again from the routed layout, and the top's
+clock tree and route were not started.

@@ -28,3 +28,10 @@ place-09,e2ec971,llr_port,placement,0.368,0.000,,669,,519325,57.8,32341,runs/llr
 cts-02,e2ec971,llr_port,clock tree,-0.365,-0.731,0.051,,,,,33508,runs/llr_port_clock_tree.rst
 groute-02,e2ec971,llr_port,global route,-0.399,-0.799,0.053,1027,,,,34162,runs/llr_port_clock_tree.rst
 droute-01,e2ec971,llr_port,detailed route,-0.375,-0.749,0.110,1028,0,541943,59.6,34381,runs/llr_port_route.rst
+cts-03,e2ec971,llr_port,clock tree,-0.327,-0.655,0.050,,,,,33875,runs/llr_port_route.rst
+groute-03,e2ec971,llr_port,global route,-0.377,-0.754,0.052,824,,,,34470,runs/llr_port_route.rst
+droute-02,e2ec971,llr_port,detailed route,-0.358,-0.715,0.142,838,0,541181,59.6,34684,runs/llr_port_route.rst
+cts-04,e2ec971,llr_port,clock tree,-0.645,-1.290,0.118,,,,,33963,runs/llr_port_route.rst
+groute-04,e2ec971,llr_port,global route,-0.690,-1.380,0.022,758,,,,34753,runs/llr_port_route.rst
+droute-03,e2ec971,llr_port,detailed route,-0.648,-1.297,0.065,1054,0,545772,60.0,34947,runs/llr_port_route.rst
+droute-04,e2ec971,llr_port,detailed route,-0.649,-1.297,0.167,1054,0,546495,60.0,35041,runs/llr_port_route.rst
