@@ -97,42 +97,57 @@ buffer_ports
 detailed_placement
 check_placement -verbose
 
-# each SRAM's clock pin stays off the tree and joins the leaf of its read
-# registers afterwards, so that the read path sees no skew between the two
+# each SRAM's clock pin stays off the tree and joins, afterwards, the leaf of
+# its own clock nearest to it that has room left; the read registers sit on
+# a gated clock of the replay buffer, so their own leaf is no place for it
 set sram_clocks {}
 foreach sram [instances_of $sram_macros] {
-  set group [$block findGroup "read_[regsub -all {[^A-Za-z0-9]+} [$sram getName] _]"]
-  if {$group eq "NULL" || ![llength [$group getInsts]]} {
-    error "no read registers for [$sram getName]"
-  }
   foreach pin $sram_clock_pins {
     set iterm [$sram findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
+    lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
-    lappend sram_clocks [list $iterm [$group getInsts]]
   }
 }
 
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 
-# a leaf with room left, since the two SRAMs of a pair may share one
 foreach entry $sram_clocks {
-  lassign $entry iterm registers
-  set joined 0
-  foreach register $registers {
-    set net [[$register findITerm CLK] getNet]
-    set loads [llength [lmap load [$net getITerms] {if {[$load isOutputSignal]} continue; set load}]]
-    if {$loads < 8} {
-      $iterm connect $net
-      set joined 1
-      break
+  lassign $entry iterm root
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach net [$block getNets] {
+    if {![string match "clknet_leaf_*_$root" [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver [$load getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads >= 8} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
     }
   }
-  if {!$joined} {
-    error "no leaf of its read registers has room for [[$iterm getInst] getName]"
+  if {$best eq ""} {
+    error "no leaf of $root has room for [[$iterm getInst] getName]"
   }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName] on [$best getName], [format %.1f [um $best_distance]] um from its driver"
 }
 
 # port budgets follow the tree: the constraints are read again once it stands
