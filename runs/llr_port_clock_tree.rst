@@ -36,6 +36,12 @@ loads:
    * - loads over eight on any net
      - none (``reports/cts_limits.rpt`` empty)
 
+The read registers turned out to sit on the replay buffer's gated clock, so
+joining each bank's clock pin to their leaf clocked the SRAMs only while that
+gate was open: the routed netlist of ``droute-04`` failed equivalence at the
+four clock pins. From ``cts-05`` each bank joins a leaf of its own core_clk
+tree instead (``runs/llr_port_route.rst``).
+
 The builder warns that the read and buffer clock gates (``u_replay.u_read_gate``,
 ``u_buffer_gate``) are reached 0.69 ns before the last register; the timer's
 setup skew of the tree is 0.88 ns for that reason.

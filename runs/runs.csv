@@ -35,3 +35,6 @@ cts-04,e2ec971,llr_port,clock tree,-0.645,-1.290,0.118,,,,,33963,runs/llr_port_r
 groute-04,e2ec971,llr_port,global route,-0.690,-1.380,0.022,758,,,,34753,runs/llr_port_route.rst
 droute-03,e2ec971,llr_port,detailed route,-0.648,-1.297,0.065,1054,0,545772,60.0,34947,runs/llr_port_route.rst
 droute-04,e2ec971,llr_port,detailed route,-0.649,-1.297,0.167,1054,0,546495,60.0,35041,runs/llr_port_route.rst
+cts-05,e2ec971,llr_port,clock tree,-0.580,-1.161,0.060,,,,,34060,runs/llr_port_route.rst
+groute-05,e2ec971,llr_port,global route,-0.683,-1.367,0.044,1037,,,,34882,runs/llr_port_route.rst
+droute-05,e2ec971,llr_port,detailed route,-0.622,-1.243,0.178,1096,0,547805,60.1,35156,runs/llr_port_route.rst
