@@ -524,4 +524,5 @@ Not covered
 * The ``outage`` run fails at ``+seed=2`` (only 3 sync cells moved the far end
   a whole window), because its check needs every lane pushed a whole window
   ahead and that depends on traffic timing. It passes at seed 1, which
-  sign-off uses. This is a weakness of the run, not a design fault found.
+  sign-off uses. It is taken as a weakness of the run's stimulus, and has
+  not been shown to be a design fault.
