@@ -211,14 +211,17 @@ the flow's own timing did not.
      - NOT-EQUIVALENT at the SRAM clock pins
      - EQUIVALENT
 
-The equivalence row is the project's equivalence script (as ``make
-eqcheck-placed`` calls it) run on ``build/llr_port/final.v``, with the scan
-outputs taken off the reference, into ``build/pnr3/eqcheck_final``. Figures of
-``droute-05``: die 1.262 mm2, core 1.2404 mm2, cell area 547,810 um2,
-signal wire length 1,960,800 um. The routing check notes that the
-router's checker skips some LEF58_ENCLOSURE rules and that nets with a
-non-default rule were held to the LEF's spacing. The macros check did not compare the top's two-port SRAM, which is not placed
-in the partition. The early sign-off on the placed DEF (``--early
+The equivalence row is the project's equivalence script (as
+``make eqcheck-placed`` calls it) run on ``build/llr_port/final.v``, with the scan outputs
+taken off the reference, into ``build/pnr3/eqcheck_final``. Figures of
+``droute-05``: die 1.262 mm2, core 1.2404 mm2, cell area 547,810 um2, signal
+wire length 1,960,800 um. The routing check notes that the router's checker
+skips some LEF58_ENCLOSURE rules and that nets with a non-default rule were
+held to the LEF's spacing. ``--only drc`` on ``droute-05``'s GDS
+(``build/pnr3/sig-drc``, 11 minutes) passed 3 of 3 items with the kit's main
+and extra rules; the SRAM was checked as a black box and density was not
+checked. The macros check did not compare the top's two-port SRAM, which is
+not placed in the partition. The early sign-off on the placed DEF (``--early
 build/llr_port/placed.def --out build/pnr3/early``) still passes its four
 checks (constrained 19 of 19, exceptions 3 of 3, sdc 23 of 23).
 
@@ -279,7 +282,7 @@ The flow times only the slow corner, on the router's quick extraction (about
 1,300 of 35,000 nets priced exactly); the fast and typical corners and the maximum
 RC were seen only through sign-off. Hold at the fast corner passes by 3 ps.
 Of the sign-off, only the checks above ran: not clocks, parasitics, corners,
-power, IR drop, DRC, LVS, the crossings, or the logic checks on the final
+power, IR drop, LVS, density, the crossings, or the logic checks on the final
 netlist; the equivalence of ``final.v`` holds with scan_en at 0 only, the
 scan chains unproven. The clock tree builder left
 rx_clk with no buffer of its own, which the clocks check may refuse. The
