@@ -14,9 +14,11 @@ upstream buffers, counters and AXI4-Lite registers (22 SRAMs in all).
 ![The top level after placement (run place-09): four partitions on the south edge, the SRAM column of the hub in the middle, the band of top logic along the north edge](runs/marinduque_llr_placed.png)
 
 **Status: not signed off.** The RTL, the testbenches, the protocol models and
-the flow through placement of both levels are in place, and the partition
-has been taken through its clock tree and global route. Detailed routing,
-GDS and a whole sign-off run have not been done at either level.
+the flow through placement of both levels are in place. The partition has
+been routed to a GDS that passes the kit's DRC decks and sign-off's
+placement, grid, macro, antenna, routing and electrical checks, with one
+timing miss. The top is placed but not yet routed, and no whole sign-off run
+has been made at either level.
 
 ## Targets and results
 
@@ -27,19 +29,21 @@ before the clock tree, so they are estimates of what routing will give.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, placed, worst setup slack (aim at placement: no lower than -0.33 ns) | 6.666 ns | partition +0.368 ns, top +0.488 ns, TNS 0 | place-09, flow e2ec971, RTL 05c5081 |
-| partition after clock tree and global route | 6.666 ns | -0.399 ns setup (the lane reset bound, see open items), +0.053 ns hold, skew 65-70 ps | groute-02, e2ec971 |
+| partition routed, sign-off slack at the slow corner | 6.666 ns | register paths met, hold +0.005 ns; the lane reset bound misses by 0.832 ns (see open items) | droute-05, flow a5c53d4 and later, RTL e2ec971 |
+| partition routed: router DRC, antenna, kit DRC | 0 | 0, 0, pass (main and extra rules) | droute-05 |
 | cells, four partitions and the top | about 131,000 | 133,483 (4 x 28,379 + 19,967), `NUM_CLASSES` = 9 | synthesis at e2ec971 and 05c5081 |
 | outline | within 7 mm2, about 2.2:1 | 3,918.72 x 1,784.16 um, 6.992 mm2, 2.20:1 | place-09 |
-| utilization | 62 % | partition 57.8 %, top 57.9 % (over the die less the partitions), placed | place-09 |
+| utilization | 62 % | partition 60.1 % routed, top 57.9 % placed (over the die less the partitions) | droute-05, place-09 |
 | flop budgets (plan) | 3,800 and 4,500 | 4,123 and 4,592 | synthesis as above |
-| lane rate, `FIGURE lane_cycles_per_cell` | exactly 10 | 10 | `make signoff-sources` at c5cb3f7 |
-| retransmit latency, `FIGURE retransmit_cycles` | at most 20 core cycles | 14 in the testbench; 14.98 at most under delay injection | same run; `make cdc` at c8a169a |
+| lane rate, `FIGURE lane_cycles_per_cell` | exactly 10 | 10 | `signoff run ... --only lock,design,bench,mutants` at 4c3cc5a |
+| retransmit latency, `FIGURE retransmit_cycles` | at most 20 core cycles | 14 in that run (15 at most in the simulator's runs); 14.98 at most under delay injection | same run; `make cdc` at c8a169a |
 | CDC, no cell lost or duplicated (+300 ppm, -300 ppm, 133 MHz, injection off, lane resets) | pass | 5 of 5 runs pass | `make cdc` at c8a169a |
-| testbench and mutants | every run passes; 26 of 30 and 14 of 20 mutants | 10 of 10 runs; 26 of 30 and 15 of 20 | `make signoff-sources` at c5cb3f7 |
+| testbench and mutants | every run passes; 26 of 30 and 14 of 20 mutants | 10 of 10 runs; 27 of 30 and 17 of 20 | `signoff run ... --only lock,design,bench,mutants` at 4c3cc5a |
+| coverage | 90 % of lines and branches | 99.6 % and 99.2 % | `signoff run ... --only coverage` at a5c53d4 |
 | equivalence, synthesized and placed netlists against the RTL | proved | equivalent at both levels | `make ci` in a clean clone at c5cb3f7 |
 | crossings and structure on the placed layouts | pass | pass at both levels | placed DEFs of place-09 |
 | top-level routability | no overflow | trial global route 59,339 gcell tracks of overflow | place-09 |
-| lane windows and skew, insertion, core_clk skew, IR drop, DRC, LVS | see the plan | not measured | no routed database yet |
+| lane windows and skew, insertion, block-wide core_clk skew, IR drop, LVS | see the plan | not measured | the top is not routed |
 
 ## What is closed and what is open
 
@@ -52,14 +56,19 @@ stitching, placement of both levels, the partition's abstract, and CI.
 
 Open, each with its figure in `signoff/pending`:
 
-- Detailed routing, fill, GDS, the top's clock tree and every layout,
-  decks and timing check of a whole sign-off run, at both levels.
+- The top's clock tree, routing and GDS, the partition's views from its
+  routed layout, and a whole sign-off run at both levels (LVS, power, IR
+  drop and gate simulation have not run at either level).
 - The top's trial global route overflows (59,339 gcell tracks, mostly Metal3
   in the band, run place-09), and its placed slack spreads from -0.70 to
   +0.52 ns over five placement draws; register copies per half of the die
   for the cell bus and the register write data are the next step.
-- After the partition's clock tree, the 6.0 ns bound on the lane reset and
-  the 4.5 ns budget of `core_rst_n` overlap and miss by 0.40 ns (groute-02).
+- In the routed partition the lane reset synchronizer misses its bound by
+  0.832 ns (droute-05): the 4.5 ns budget of `core_rst_n` counts from the mean
+  clock arrival and the 6.0 ns crossing bound includes it, so no layout can
+  meet both. The path itself takes 5.13 ns from the top's release flop. The
+  fix planned is to clear the lane side from a core_clk register inside the
+  partition.
 - Utilization is below 62 % at both levels, and both levels exceed their flop
   budgets.
 - The project's own scripts for scan shift simulation, the four-state reset
@@ -76,8 +85,8 @@ partition's abstract, `signoff run --early` on each placed layout, and the
 floorplan check. It takes about 14 minutes on this machine.
 
 `make model` runs the Murphi models (outside CI, about 25 minutes, needs
-Debian's `rumur`). `make pnr-cts-llr_port pnr-route-llr_port` takes the
-partition through its clock tree and global route.
+Debian's `rumur`). `make pnr-droute-llr_port` takes the partition through
+its clock tree and routing to `build/llr_port/final.gds` (outside CI).
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools, OpenROAD, Yosys and
