@@ -68,7 +68,7 @@ First review
      - 18.6 um side lanes and TopMetal1 over the hub column give about 250 north-south tracks against about 280 crossing nets, and no top strap reaches the SRAMs' Metal4 supply pins.
      - serious
      - Queue manager and port requests in the north band, 43 um side lanes, crossing nets held under 70 % of the tracks, and a Metal5 macro grid over the top's SRAMs.
-     - top-level global route and the sign-off macros and grid checks (not yet run; see the README)
+     - top-level trial global route: 59,339 gcell tracks of overflow in run place-09 (open); sign-off macros and grid checks not yet run at the top
    * - 10
      - 5,000 scan flops per partition give 1.32 mm2 a partition and a 7.08 mm2 die.
      - serious
@@ -78,7 +78,7 @@ First review
      - An AXI block at the west pins with a 1.0 ns tree against 3.5 ns core flops misses hold on axil-to-core paths by about 2.1 ns at the slow corner.
      - serious
      - Only the AXI4-Lite slave runs on axil_clk, placed beside the core clock root near the die centre, with its insertion matched to core_clk.
-     - flat timing of every axil_clk to core_clk path at both corners (not yet run)
+     - flat timing of every axil_clk to core_clk path at both corners (not yet run: the top is not routed)
    * - 12
      - A ``cfg_*`` write strobe one axil cycle long is seen in two core cycles, so a command or a clear acts twice.
      - serious
@@ -88,12 +88,12 @@ First review
      - With 0.19 ns clock slew, 10 fF and the 5 % derate the SRAMs' clock to output is 5.48 ns (single-port) and 5.61 ns (two-port), and the die centre lies inside the middle SRAM pair.
      - serious
      - Read data goes straight into registers beside the SRAM pins, each SRAM clock sits within one buffer level of its read registers' leaf or early by a stated amount, and the clock roots are in the band.
-     - placed slow-corner timing of every SRAM read path (placement run records); routed timing not yet run
+     - placed slow-corner timing of every SRAM read path (place-09); routed partition droute-05, register paths met at the slow corner; the top is not routed
    * - 14
      - Four SRAMs (475 um) in a middle third of 513 um leave 19 um pin channels.
      - minor
      - A 650 um column with 80 um channels.
-     - partition global route (not yet run)
+     - partition global route groute-05 (1,037 gcell tracks of overflow) and detailed route droute-05 with no router violation
    * - 15
      - An ACK or expiry frees slot k while a resend of k is queued, and a new cell written to k goes out under the old header with a good CRC.
      - minor
