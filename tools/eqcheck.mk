@@ -27,3 +27,8 @@ eqcheck-top: eqcheck-marinduque_llr
 eqcheck: eqcheck-port eqcheck-top
 eqcheck-placed: eqcheck-placed-llr_port eqcheck-placed-marinduque_llr
 .PHONY: eqcheck eqcheck-port eqcheck-top eqcheck-placed
+
+# tool-free names for the top-level make file
+equivalence: eqcheck
+equivalence-placed: eqcheck-placed
+.PHONY: equivalence equivalence-placed
