@@ -1,12 +1,9 @@
 # flow of both levels: synthesis, equivalence and layout, from the project's root
 
-all: synth eqcheck
+all: synth equivalence
 .PHONY: all
 
-include tools/synth.mk
-include tools/eqcheck.mk
-include tools/sim.mk
--include tools/pnr.mk
+include tools/synth.mk $(filter-out tools/synth.mk,$(sort $(wildcard tools/*.mk)))
 
 model:
 	$(MAKE) -C model/murphi
@@ -42,9 +39,9 @@ ci:
 	$(MAKE) cdc
 	$(MAKE) signoff-sources
 	$(MAKE) synth
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) pnr-llr_port pnr-abstract pnr-marinduque_llr
-	$(MAKE) eqcheck-placed
+	$(MAKE) equivalence-placed
 	$(MAKE) early
 	$(MAKE) pnr-check
 .PHONY: ci

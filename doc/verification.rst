@@ -406,9 +406,9 @@ end and checks.
 Equivalence
 -----------
 
-Each synthesized netlist is proved equal to its RTL (``make eqcheck``), and
+Each synthesized netlist is proved equal to its RTL (``make equivalence``), and
 each placed netlist, with its scan chains stitched, to its RTL as well
-(``make eqcheck-placed``). Both hold ``scan_en`` at 0, compare the SRAMs and
+(``make equivalence-placed``). Both hold ``scan_en`` at 0, compare the SRAMs and
 the partition at their pins, and do not check glitches on clocks and resets.
 The placed check takes ``scan_out`` off both sides. Both run in CI. The run
 record (Synthesis counts and the number of classes, section Equivalence)

@@ -212,8 +212,8 @@ the flow's own timing did not.
      - EQUIVALENT
 
 The equivalence row is the project's equivalence script (as
-``make eqcheck-placed`` calls it) run on ``build/llr_port/final.v``, with the scan outputs
-taken off the reference, into ``build/pnr3/eqcheck_final``. Figures of
+``make equivalence-placed`` calls it) run on ``build/llr_port/final.v``, with the scan outputs
+taken off the reference, into a scratch folder. Figures of
 ``droute-05``: die 1.262 mm2, core 1.2404 mm2, cell area 547,810 um2, signal
 wire length 1,960,800 um. The routing check notes that the router's checker
 skips some LEF58_ENCLOSURE rules and that nets with a non-default rule were

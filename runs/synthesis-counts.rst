@@ -235,13 +235,12 @@ flop for each of five regions, left the partition as it was and gave the top
 Equivalence
 -----------
 
-Each synthesized netlist was proved equal to its RTL (``make eqcheck-port``,
-``make eqcheck-top``) with ``scan_en`` held at 0, the SRAMs and the partition
+Each synthesized netlist was proved equal to its RTL (``make equivalence``) with ``scan_en`` held at 0, the SRAMs and the partition
 compared at their pins, and glitches on clocks and resets not checked, since
 several clocks are listed. Both passed on ``synth-01``, again at commit
 8ecabec, on ``synth-05`` and on ``synth-06``. The placed netlists of ``synth-05``, with their
 scan chains stitched, passed as well, with ``scan_out`` taken off both sides
-(``make eqcheck-placed``). The top
+(``make equivalence-placed``). The top
 first ended with no answer: the upstream arbiter reads a three-entry array with
 a two-bit index, which the RTL leaves undefined at index 3. With undefined
 values of the RTL allowed to take any value, as the reference's findings call
