@@ -82,7 +82,7 @@ calls it. It runs the unit testbenches, the reference model's tests, the CDC
 testbench, `signoff run signoff/marinduque_llr.toml --only lock,design,bench,mutants`,
 synthesis and equivalence of both levels, placement of both levels with the
 partition's abstract, `signoff run --early` on each placed layout, and the
-floorplan check. It takes about 14 minutes on this machine.
+floorplan check. It took 8.5 minutes in a clean clone at commit 4a2dd6a.
 
 `make model` runs the Murphi models (outside CI, about 25 minutes, needs
 Debian's `rumur`). `make pnr-droute-llr_port` takes the partition through
