@@ -13,3 +13,19 @@ unit-tx:
 	tests/unit/tx/run.sh
 unit: unit-rx unit-tx unit-top
 .PHONY: unit unit-rx unit-tx
+
+# gate-level runs of the routed netlists; a level without final.v falls back to placed.v
+SIM_GATE_RUN := tools/sim_gate_run.sh
+export SIM_GATE_RUN
+GATE_TOP_NETLIST ?= build/marinduque_llr/final.v
+GATE_PORT_NETLIST ?= build/llr_port/final.v
+export GATE_TOP_NETLIST GATE_PORT_NETLIST
+
+scan-shift:
+	tests/gate/run.sh scan-shift
+reset-check:
+	tests/gate/run.sh reset-check
+gate-bad-input:
+	tests/gate/run.sh bad-input
+gate: scan-shift reset-check gate-bad-input
+.PHONY: scan-shift reset-check gate-bad-input gate
