@@ -172,12 +172,14 @@ class Design:
         for left, right in self.module.assigns:
             for target, source in zip(expression_bits(self.module, left), expression_bits(self.module, right)):
                 alias[target] = source
+        ports = set()
         for port in self.module.ports:
             if self.module.directions[port] == "output":
                 for bit in port_bits(self.module, port):
-                    self.outputs[alias.get(bit, bit)] = bit
+                    self.outputs.setdefault(alias.get(bit, bit), []).append(bit)
+                    ports.add(bit)
         for target, source in alias.items():
-            if target not in self.outputs.values():
+            if target not in ports:
                 self.loads[source].append(("assign", target, "A", 0, {"X": [target]}))
 
 
@@ -189,17 +191,16 @@ def follow(designs, modules, scope, net, invert, visited):
         return []
     visited.add(key)
     sinks = []
-    if net in design.outputs:
-        port = design.outputs[net]
+    for port in design.outputs.get(net, []):
         if len(scope) == 1:
             if port.startswith("scan_out"):
                 sinks.append(("port", port, scope, invert))
         else:
-            pins = scope[-1][2]
             base, _, index = port.partition("[")
-            bits = pins[base]
-            position = len(bits) - 1 - int(index.rstrip("]")) if index else 0
-            sinks.extend(follow(designs, modules, scope[:-1], bits[position], invert, visited))
+            bits = scope[-1][2].get(base)
+            if bits:
+                position = len(bits) - 1 - int(index.rstrip("]")) if index else 0
+                sinks.extend(follow(designs, modules, scope[:-1], bits[position], invert, visited))
     for cell, instance, pin, bit, bits in design.loads.get(net, []):
         if SCAN_FLOP.match(cell) and pin == "SCD":
             sinks.append(("flop", instance, scope, invert, bits["Q"][0] if "Q" in bits else None))
