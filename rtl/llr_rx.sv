@@ -29,6 +29,7 @@ module llr_rx (
   logic        lane_rst_n_core;
   logic        fifo_rst_n_core;
   logic        fifo_rst_n_lane;
+  logic        lane_clear_n;
   logic        fifo_full;
   logic        write_enable;
   logic [9:0]  write_entry;
@@ -61,11 +62,23 @@ module llr_rx (
 
   assign fifo_rst_n_core = core_rst_n & lane_rst_n_core;
 
+  // the lane side is cleared with the read side but released one core cycle
+  // later from a core_clk register, so that the release into rx_clk starts at
+  // a flop and not at the partition pin, whose budget leaves no room for the
+  // crossing bound
+  always_ff @(posedge core_clk or negedge fifo_rst_n_core) begin
+    if (!fifo_rst_n_core) begin
+      lane_clear_n <= 1'b0;
+    end else begin
+      lane_clear_n <= 1'b1;
+    end
+  end
+
   llr_reset_sync #(
     .SYNC_ASSERT (1'b0)
   ) u_lane_reset (
     .clk       (lane_clk),
-    .rst_n_in  (fifo_rst_n_core),
+    .rst_n_in  (lane_clear_n),
     .scan_mode (scan_mode),
     .rst_n_out (fifo_rst_n_lane)
   );

@@ -78,10 +78,10 @@ reason = "outside pin, asserted and released through a core_clk synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "u_rx.u_lane_reset_core.stage2"]
+from = ["u_rx.lane_clear_n"]
 to = ["u_rx.u_lane_reset.stage1", "u_rx.u_lane_reset.stage2"]
 modes = ["func"]
-reason = "the core side's FIFO reset, asserted at once and released through the lane clock's synchronizer"
+reason = "the core side's FIFO reset, registered on core_clk, asserted at once in the lane domain and released through the lane clock's synchronizer"
 
 [[allow]]
 what = "latch"
