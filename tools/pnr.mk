@@ -75,7 +75,7 @@ endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
 # partition abstract: the LEF, and one timing view per corner, each in a session of its own
-$(PNR_OUT)/llr_port/abstract.sum: $(PNR_COMMON) flow/llr_port.tcl $(PNR_SDC_llr_port) flow/abstract.tcl $(PNR_OUT)/llr_port/placed.odb FORCE
+$(PNR_OUT)/llr_port/abstract.sum: $(PNR_COMMON) flow/llr_port.tcl $(PNR_SDC_llr_port) flow/abstract.tcl $(PNR_OUT)/llr_port/final.odb FORCE
 	$(pnr_stamp)
 $(PNR_OUT)/llr_port/abstract.lef: $(PNR_OUT)/llr_port/abstract.sum
 	VIEW=lef $(call pnr_run,llr_port,abstract,abstract_lef)
