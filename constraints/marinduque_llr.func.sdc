@@ -31,6 +31,12 @@ foreach lane {0 1 2 3} {
     set_clock_uncertainty -hold 0.05 [get_clocks rx_clk_$lane]
 }
 
+# ideal clocks
+# before the tree the clock nets are unbuffered, and the partitions' timing
+# views read the slew at their clock pins; until the clocks are propagated,
+# which ignores this, a leaf's slew stands in
+set_clock_transition 0.2 [all_clocks]
+
 # functional mode
 # scan_mode 0 selects the functional clock at every clock mux and lets the resets through
 set_case_analysis 0 [get_ports scan_mode]

@@ -13,6 +13,12 @@ foreach lane {0 1 2 3} {
     set_clock_uncertainty -hold 0.05 [get_clocks tx_clk_$lane]
 }
 
+# ideal clocks
+# before the tree the clock nets are unbuffered, and the partitions' timing
+# views read the slew at their clock pins; until the clocks are propagated,
+# which ignores this, a leaf's slew stands in
+set_clock_transition 0.2 [all_clocks]
+
 # shift mode
 # scan_mode 1 puts scan_clk on every clock root and holds the resets inactive
 set_case_analysis 1 [get_ports scan_mode]

@@ -43,6 +43,20 @@ proc read_constraints {} {
   source $platform/setRC.tcl
   set_extraction_rules_file $platform/rcx_patterns.rules
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap_*}
+
+  # before the tree a partition's clock pin hangs on the unbuffered clock net,
+  # and its timing view turns that net's slew into tens of nanoseconds of
+  # clock-to-output; the pins get a leaf's slew until the tree stands
+  global blocks
+  if {[llength $blocks] && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    foreach inst [instances_of $blocks] {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[sta::is_clock $pin]} {
+          set_assigned_transition 0.2 $pin
+        }
+      }
+    }
+  }
 }
 
 # resume from a stage
