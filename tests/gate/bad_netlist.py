@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """usage: bad_netlist.py cut NETLIST CHAINS_TXT CHAIN OUT
+       bad_netlist.py bypass NETLIST CHAINS_TXT CHAIN OUT
        bad_netlist.py unreset NETLIST MODULE OUTPUT_BIT OUT"""
 
 import re
@@ -22,24 +23,52 @@ def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
 
 
-# the middle flop of a traced chain takes its scan input from a constant
-def cut(netlist, chains, chain, out):
+def read_pin(text, instance, pin):
+    pattern = re.compile(r"\s" + re.escape(instance) + r"\s*\((?:[^;]*?)\." + pin + r"\(([^()]*)\)", re.S)
+    match = pattern.search(text)
+    if match is None:
+        raise SystemExit(f"FAIL bad netlist: no pin {pin} on {instance}")
+    value = match.group(1).strip()
+    return value + " " if value.startswith("\\") else value
+
+
+def chain_flops(chains, chain):
     members = []
     with open(chains) as handle:
         for line in handle:
             number, _, kind, _, path = line.split(maxsplit=4)
             if int(number) == chain and kind == "flop":
-                members.append(path.strip())
-    if not members:
-        raise SystemExit(f"FAIL bad netlist: chain {chain} has no members in {chains}")
-    victim = members[len(members) // 2]
-    if victim.startswith("u_port_"):
-        victim = victim.split(".", 1)[1]
+                path = path.strip()
+                if path.startswith("u_port_"):
+                    path = path.split(".", 1)[1]
+                members.append(path)
+    if len(members) < 3:
+        raise SystemExit(f"FAIL bad netlist: chain {chain} has too few flops in {chains}")
+    return members
+
+
+# the middle flop of a traced chain takes its scan input from a constant
+def cut(netlist, chains, chain, out):
+    members = chain_flops(chains, chain)
+    middle = len(members) // 2
     with open(netlist) as handle:
         text = handle.read()
-    print(f"chain {chain}: flop {len(members) // 2} of {len(members)} cut from its predecessor")
+    print(f"chain {chain}: flop {middle} of {len(members)} cut from its predecessor")
     with open(out, "w") as handle:
-        handle.write(rewrite_pin(text, escaped(victim), "SCD", "1'b0"))
+        handle.write(rewrite_pin(text, escaped(members[middle]), "SCD", "1'b0"))
+
+
+# the flop after the middle one takes the middle one's scan input, so the
+# chain is one flop shorter and still complete
+def bypass(netlist, chains, chain, out):
+    members = chain_flops(chains, chain)
+    middle = len(members) // 2
+    with open(netlist) as handle:
+        text = handle.read()
+    source = read_pin(text, escaped(members[middle]), "SCD")
+    print(f"chain {chain}: flop {middle} of {len(members)} ({members[middle]}) left out of the chain")
+    with open(out, "w") as handle:
+        handle.write(rewrite_pin(text, escaped(members[middle + 1]), "SCD", source))
 
 
 # the flop behind an output port, through buffers and inverters, loses its reset
@@ -72,6 +101,8 @@ def unreset(netlist, module_name, output_bit, out):
 if __name__ == "__main__":
     if len(sys.argv) == 6 and sys.argv[1] == "cut":
         cut(sys.argv[2], sys.argv[3], int(sys.argv[4]), sys.argv[5])
+    elif len(sys.argv) == 6 and sys.argv[1] == "bypass":
+        bypass(sys.argv[2], sys.argv[3], int(sys.argv[4]), sys.argv[5])
     elif len(sys.argv) == 6 and sys.argv[1] == "unreset":
         unreset(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5])
     else:

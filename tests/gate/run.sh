@@ -86,11 +86,17 @@ simulate() {
   $SIM_GATE_RUN "$out/files.f" tb "$seed" > "$out/sim.log" 2>&1
   sim_status=$?
   seconds=$(( $(date +%s) - start ))
-  grep -E "^(PASS|FAIL|MISMATCH|IN RESET|INFO|chain [0-9]+:)|rror" "$out/sim.log" | head -40
+  grep "^MISMATCH" "$out/sim.log" | head -10
+  grep -E "^(PASS|FAIL|IN RESET|INFO|chain [0-9]+:)|ERROR|rror:" "$out/sim.log"
+  # a bad input counts as caught only by the bench's own verdict, never by a
+  # compile error or a crash
+  fail_line=$(echo "$pass_line" | sed 's/^PASS/FAIL/')
   if [ $sim_status -eq 0 ] && grep -q "^$pass_line" "$out/sim.log"; then
     result=pass
-  else
+  elif grep -q "^$fail_line" "$out/sim.log"; then
     result=fail
+  else
+    result="no verdict"
   fi
   if [ "$result" = "$expect" ]; then
     echo "PASS $name ($result as expected, ${seconds} s, see $out/sim.log)"
@@ -130,6 +136,13 @@ case $check in
     fi
     cp "$bad/intact/chains.svh" "$bad/cut_shift/chains.svh"
     simulate port cut_shift scan_shift_tb.sv "PASS scan shift" fail "$bad/llr_port_cut.v" || status=1
+
+    # scan: one flop of chain 1 left out; the chain still traces, one flop
+    # shorter, and the bench with the intact lengths must see the length differ
+    python3 "$here/bad_netlist.py" bypass "$port_netlist" "$bad/intact/chains.txt" 1 "$bad/llr_port_bypass.v" || exit 1
+    mkdir -p "$bad/bypass_shift"
+    cp "$bad/intact/chains.svh" "$bad/bypass_shift/chains.svh"
+    simulate port bypass_shift scan_shift_tb.sv "PASS scan shift" fail "$bad/llr_port_bypass.v" || status=1
 
     # reset: the flop behind s_axil_bvalid without its reset, which holds its
     # value while bready is low

@@ -174,7 +174,9 @@ module tb;
         int length;
         bit expected;
         length = CHAIN_LENGTH[chain];
-        if (cycles > marker_index(chain) && measured[chain] < 0 && scan_out[chain] === ~CHAIN_INVERT[chain])
+        // the random bits cannot reach scan_out before this window closes
+        if (cycles > marker_index(chain) && cycles <= marker_index(chain) + length + 2 * GAP &&
+            measured[chain] < 0 && scan_out[chain] === ~CHAIN_INVERT[chain])
           measured[chain] = cycles - marker_index(chain);
         if (cycles >= length && cycles - length < stream_length(chain)) begin
           expected = history[chain][cycles - length] ^ CHAIN_INVERT[chain];
@@ -194,7 +196,11 @@ module tb;
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       $display("chain %0d: traced length %0d, measured %0d, %0d bits compared, %0d mismatches",
                chain, CHAIN_LENGTH[chain], measured[chain], compared[chain], mismatches[chain]);
-      if (measured[chain] != CHAIN_LENGTH[chain]) begin
+      if (measured[chain] < 0) begin
+        $error("chain %0d: the marker did not come out within %0d cycles, the netlist trace gives %0d",
+               chain, CHAIN_LENGTH[chain] + 2 * GAP, CHAIN_LENGTH[chain]);
+        errors++;
+      end else if (measured[chain] != CHAIN_LENGTH[chain]) begin
         $error("chain %0d: the marker came out after %0d cycles, the netlist trace gives %0d",
                chain, measured[chain], CHAIN_LENGTH[chain]);
         errors++;
