@@ -417,6 +417,178 @@ gives passes of the synthesized netlists on runs ``synth-05`` (commit
 ``synth-05``, and shows the check failing on a netlist with one gate
 changed.
 
+Gate-level simulation
+---------------------
+
+Two checks run the layout's netlists in the simulator with the kit's cell and
+SRAM models and without cell timing, so every flop starts at x. Each runs on
+the partition alone and on the whole block, where the top's netlist is read
+together with the partition's. ``make scan-shift``, ``make reset-check`` and
+``make gate-bad-input`` run them. The make variables ``GATE_PORT_NETLIST`` and
+``GATE_TOP_NETLIST`` name the netlists, by default ``build/LEVEL/final.v``, and
+a level without ``final.v`` falls back to its ``placed.v`` with a note in the
+output. Results and logs go to ``build/gate/``.
+
+Scan shift
+~~~~~~~~~~
+
+The chains are traced in the netlist itself (``tests/gate/chain_trace.py``).
+Each ``scan_in`` bit is followed through buffers, inverters and delay cells
+to the scan input of a scan flop or the data input of a lockup latch, then on
+from that cell's output. A partition is entered at its ``scan_in`` pins and
+left at its ``scan_out`` pins. The trace fails when a chain is cut, branches
+or ends at the wrong ``scan_out`` bit, and when a flop or latch is on no chain.
+It gives each chain's length in flops. A lockup latch adds no cycle, because
+it is open while the clock of the flop before it is low.
+
+The testbench holds ``scan_mode`` and ``scan_en`` at 1 and every reset pin
+high, runs scan_clk at 25 MHz and holds core_clk, axil_clk and ``rx_clk_N``
+low, so a flop shifts only if scan_clk reaches it through the clock muxes.
+Every chain of length L receives L + 8 zeros, a single one, L + 15 zeros, 2L
+random bits, L alternating bits and L bits in pairs (0011). At each falling
+edge of scan_clk, from the L-th cycle on, ``scan_out`` must equal the bit
+that went in exactly L cycles earlier, so the power-up x must also be flushed.
+The single one must come out after exactly L cycles, or the run fails on the
+length.
+
+Reset check
+~~~~~~~~~~~
+
+The testbench runs core_clk at 6.666 ns, axil_clk on every second rising core
+edge and each ``rx_clk_N`` with its own period, from 6.664 to 6.670 ns, and
+its own phase, and
+holds scan_clk low. All inputs are idle: every valid and ready is 0 and the
+receive lanes carry idle symbols. After four core cycles from power-up, every
+reset is asserted between clock edges for 16 core cycles. At the top
+``core_rst_n`` and ``axil_rst_n`` are released together and ``rx_rst_n_N`` 3
+to 9 receive cycles later. The partition's ``core_rst_n`` is released just
+after a rising core edge, as the top releases it. Outputs are sampled at every
+falling core edge. From the fifth core cycle of the reset, the outputs that
+the interface holds in reset must be 0 and the other control outputs must be
+known. From the first falling edge after the release, for 1,000 core cycles,
+every control output must be 0 or 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - control outputs, checked
+     - 0 while the core is in reset
+     - data outputs, counted only
+   * - ``marinduque_llr``
+     - ``hub_in_ready``, ``hub_in_port_ready``, ``up_out_valid``, ``up_out_last``, ``up_out_port``, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_bresp``, ``s_axil_rvalid``, ``s_axil_rresp``, ``tx_clk_N``, ``tx_data_N[35:0]``
+     - ``hub_in_ready``, ``hub_in_port_ready``, ``up_out_valid``, the three AXI4-Lite readies, ``tx_data_N``
+     - ``up_out_data``, ``s_axil_rdata``
+   * - ``llr_port``
+     - ``tx_clk``, ``tx_data[35:0]``, ``cell_want``, ``up_valid``, ``up_last``, ``up_commit``, ``up_discard``, the eight ``event_*`` pulses
+     - ``tx_data``
+     - ``up_data``, ``cfg_rdata``
+
+The whole transmit word is checked, since idle words are defined as all zero
+and the parity bit covers the data bits. ``scan_out`` is left out because it
+is undefined in functional mode.
+
+Results
+~~~~~~~
+
+The runs below were made with the checks of commit bcf3993. The top's only
+netlist is ``build/marinduque_llr/placed.v`` (placed, no clock tree, md5
+ef901a6d), so every top run used it. Two partition netlists were run: the
+routed netlist of run ``droute-05`` (md5 0d10af05) and the routed netlist of
+the partition re-routed with ``u_rx.lane_clear_n`` (``build/llr_port/final.v``
+written at 05:47 UTC, md5 3f8300f7). Times are wall clock on two cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - partition netlist
+     - level
+     - chains (flops)
+     - result
+     - time
+   * - scan shift
+     - ``droute-05``
+     - ``llr_port``
+     - 2,062 and 2,061
+     - pass
+     - 2 s
+   * - scan shift
+     - ``droute-05``
+     - ``marinduque_llr``
+     - 2,296, 2,296, then 2,062 and 2,061 per partition
+     - pass
+     - 7 s, 18 s with the trace
+   * - scan shift
+     - re-routed
+     - ``llr_port``
+     - 2,062 and 2,062
+     - fail, chain 0
+     - 1 s
+   * - scan shift
+     - re-routed
+     - ``marinduque_llr``
+     - 2,296, 2,296, then 2,062 and 2,062 per partition
+     - fail, chains 2, 4, 6 and 8
+     - 8 s, 17 s with the trace
+   * - reset check
+     - both
+     - ``llr_port``
+     - 
+     - pass
+     - 1 s
+   * - reset check
+     - both
+     - ``marinduque_llr``
+     - 
+     - pass
+     - 3 s
+
+Every chain traces complete in both partition netlists, and every scan flop
+is on exactly one chain. The re-routed partition fails its chain 0 in shift:
+the single one never comes out and about 3,850 of 12,396 bits come out 0
+where a 1 went in. ``u_rx.lane_clear_n`` drives the asynchronous resets of
+``u_rx.u_lane_reset.stage1`` and ``stage2`` directly. It is itself a scan
+flop of chain 0 (position 867), so in shift mode the data passing through it
+clears both synchronizer flops further down the chain (positions 1,117 and
+1,118). The reset input of that
+synchronizer was held inactive by ``scan_mode`` before. With both resets tied
+high in a copy of the netlist, chain 0 shifts clean. This is a listed
+failure until the RTL holds that reset inactive in shift mode.
+
+Shift mode needs every reset pin high. With the reset pins low, the top's
+chain 0 fails, because the top's reset synchronizers are cleared by the pins
+themselves.
+
+No control output was x or z in any reset run, during the reset from its
+fifth cycle or after the release. The partition's ``up_data`` is unknown in
+999 of 1,000 cycles after the release, because ``u_rx.u_framer.up_data`` has
+no reset and ``up_data`` copies it every cycle. It is qualified by
+``up_valid``, which is 0. The top's ``up_out_data`` and ``s_axil_rdata`` are
+known throughout.
+
+``make gate-bad-input`` makes defective copies under ``build/gate/bad-input/``
+and passes only when each is caught by the bench's own verdict. Run on the
+``droute-05`` partition, every case was caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - caught by
+   * - scan input of flop 1,030 of the partition's chain 1 tied low
+     - the trace (chain cut, 1,031 flops on no chain) and the shift bench (no single one, 4,101 bits differ)
+   * - flop 1,030 of the partition's chain 1 left out of the chain
+     - the shift bench (the single one came out after 2,060 cycles, the trace of the intact netlist gives 2,061)
+   * - reset of ``u_axil_slave.s_axil_bvalid`` tied inactive in the top
+     - the reset check (``s_axil_bvalid`` x in reset and in all 1,000 cycles after it, and the three AXI4-Lite readies x from cycle 3)
+
+The simulation has no delays, so it cannot show hold or race faults. A copy
+of the partition with both lockup latches bypassed still shifts clean in it,
+so the need for lockup latches is shown by timing analysis, not here. The
+top's netlist has no clock tree yet. Capture cycles are not simulated, and
+the reset check drives no traffic.
+
 Project scripts
 ---------------
 
