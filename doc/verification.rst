@@ -545,7 +545,9 @@ written at 05:47 UTC, md5 3f8300f7). Times are wall clock on two cores.
      - 3 s
 
 Every chain traces complete in both partition netlists, and every scan flop
-is on exactly one chain. The re-routed partition fails its chain 0 in shift:
+is on exactly one chain. A one-off comparison, outside the check, found the
+traced order of both partition netlists equal, flop for flop, to the chain
+lists that the layout flow wrote with them. The re-routed partition fails its chain 0 in shift:
 the single one never comes out and about 3,850 of 12,396 bits come out 0
 where a 1 went in. ``u_rx.lane_clear_n`` drives the asynchronous resets of
 ``u_rx.u_lane_reset.stage1`` and ``stage2`` directly. It is itself a scan
