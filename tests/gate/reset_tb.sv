@@ -7,8 +7,8 @@ module tb;
   localparam int HELD_FROM = 5;
   localparam int RUN_CYCLES = 1000;
 
-  // clocks: axil_clk rises with every second core_clk rising edge, lanes
-  // asynchronous near 150 MHz; scan_clk is stopped
+  // axil_clk rises with every second core_clk rising edge, the lanes run
+  // asynchronous near 150 MHz and scan_clk is stopped
   logic core_clock = 1'b0;
   logic axil_clock = 1'b0;
   logic [3:0] rx_clock = '0;
