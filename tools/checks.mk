@@ -6,8 +6,8 @@ CHECKS_CPUS ?= 2-4
 CHECKS_PNR := taskset -c $(CHECKS_CPUS) laypnr -threads 3 -no_splash -exit
 
 # databases and their parasitics: extract for a routed level, estimate for a
-# placed one; with CHECKS_SPEF_DIR_<level> set, that folder's slow.spef and
-# fast.spef (sign-off's parasitics) are read instead of the own extraction
+# placed one; with CHECKS_SPEF_DIR_<level> set to a sign-off run's parasitics
+# folder, its SPEF of each corner is read instead of the own extraction
 CHECKS_DB_marinduque_llr ?= build/marinduque_llr/final.odb
 CHECKS_DB_llr_port ?= build/llr_port/final.odb
 CHECKS_PARASITICS_marinduque_llr ?= extract
@@ -23,7 +23,9 @@ CHECKS_DEF_llr_port ?= build/llr_port/final.def
 CHECKS_IR_marinduque_llr ?= build/signoff/marinduque_llr
 CHECKS_IR_llr_port ?= build/signoff/llr_port
 
-checks_spef = $(if $(CHECKS_SPEF_DIR_$(1)),$(CHECKS_SPEF_DIR_$(1))/$(2).spef,$(CHECKS_OUT)/parasitics/$(1).spef)
+CHECKS_SPEF_slow := slow_1p08V_125C
+CHECKS_SPEF_fast := fast_1p32V_m40C
+checks_spef = $(if $(CHECKS_SPEF_DIR_$(1)),$(CHECKS_SPEF_DIR_$(1))/$(CHECKS_SPEF_$(2)).spef,$(CHECKS_OUT)/parasitics/$(1).spef)
 checks_flat = MODE=$(1) CORNER=$(2) CLOCKS=$(CHECKS_CLOCKS) OUT=$(CHECKS_OUT) THREADS=3 \
 	TOP_NETLIST=$(CHECKS_OUT)/parasitics/marinduque_llr.v PORT_NETLIST=$(CHECKS_OUT)/parasitics/llr_port.v \
 	TOP_SPEF=$(call checks_spef,marinduque_llr,$(2)) PORT_SPEF=$(call checks_spef,llr_port,$(2)) \
