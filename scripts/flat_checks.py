@@ -57,7 +57,7 @@ def table(head, lines):
 
 
 def flat_timing(folder):
-    summary, crossings, misses, headers = [], [], [], set()
+    summary, crossings, listing, misses, headers = [], [], [], [], set()
     for mode in MODES:
         for corner in CORNERS:
             path = folder / f"flat_timing.{mode}.{corner}.tsv"
@@ -89,12 +89,17 @@ def flat_timing(folder):
                     crossings.append([corner, f"{direction[0]} -> {direction[1]}", check, len(paths),
                                       f"{worst:.3f}", f"{sum(min(0, slack) for slack in slacks):.3f}", len(failing),
                                       paths[slacks.index(worst)][7]])
+                    listing += [[corner, f"{direction[0]} -> {direction[1]}", check, row[8], row[6], row[7]]
+                                for row in paths]
                     for row in failing:
                         misses.append(f"{check} {corner} {row[4]} -> {row[5]}: {row[6]} -> {row[7]} {row[8]} ns")
     text = [f"flat timing, {header}" for header in sorted(headers)]
     text.append(table(["mode", "corner", "setup WNS", "setup TNS", "failing", "hold WNS", "hold TNS", "failing"], summary))
     text.append("")
     text.append(table(["corner", "clocks", "check", "endpoints", "worst", "TNS", "failing", "worst endpoint"], crossings))
+    (folder / "flat-timing-crossings.txt").write_text(
+        table(["corner", "clocks", "check", "slack", "startpoint", "endpoint"], listing) + "\n")
+    text.append(f"every path between the two clocks, worst per endpoint: {folder / 'flat-timing-crossings.txt'}")
     return text, misses
 
 
