@@ -591,6 +591,152 @@ so the need for lockup latches is shown by timing analysis, not here. The
 top's netlist has no clock tree yet. Capture cycles are not simulated, and
 the reset check drives no traffic.
 
+Flat and layout checks
+----------------------
+
+Sign-off judges each level alone, and the top sees each partition only
+through its abstract views. The limits that span both levels, or that sign-off
+does not measure, are checked by the project's own scripts in ``scripts/``,
+run from make targets. Each target exits with 0 when every figure is within
+its limit, 1 on a miss, and 2 when an input, a report section or a line of a
+result cannot be read. Results are written to ``build/checks/``
+(``CHECKS_OUT``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - target
+     - checks
+     - limits
+   * - ``flat-timing``
+     - Setup and hold WNS and TNS of the whole block, both modes, slow and fast corners, and every path between axil_clk and core_clk in both directions, worst per endpoint (``flat-timing-crossings.txt``)
+     - no negative slack
+   * - ``lane-windows``
+     - Per lane, per instance and per corner: the setup and hold that the receive capture flops ask of ``rx_data_N`` at the top's pins, their clock minus data spread, the time that ``tx_data_N`` is settled before and held after rising ``tx_clk_N`` at its pin, and the spread of the transmit arrivals
+     - windows of the interface timing, receive spread 0.3 ns, transmit spread 0.5 ns
+   * - ``clock-figures``
+     - core_clk insertion from the top's pin to every register and SRAM clock pin, partitions included, rx_clk insertion from each partition's pin, core_clk skew in each partition and block-wide, and the spread of the axil_clk and core_clk sinks together
+     - 5.1 ns, 0.9 ns, 0.6 ns, 0.8 ns, 0.8 ns
+   * - ``area-figures``
+     - Utilization of the partition over its core and of the top over the die less the partition outlines (fill and decap cells left out), and the channels between partitions that stand side by side with no SRAM between them, from the DEFs
+     - 62 %, 40 um
+   * - ``ir-sum``
+     - Static IR drop of the two levels added per rail, from the voltage files of each level's sign-off run (``ir/NET.voltage.csv``, supply from ``ir/NET.log``)
+     - 3 % of the supply
+   * - ``own-checks``
+     - all of the above, each run even when another fails
+     -
+
+``make own-checks`` runs on ``build/LEVEL/final.odb`` and ``final.def`` of
+both levels and on the sign-off folders ``build/signoff/LEVEL``. Each path
+can be given on make's command line (``CHECKS_DB_LEVEL``, ``CHECKS_DEF_LEVEL``,
+``CHECKS_IR_LEVEL``). A placed level is read with
+``CHECKS_PARASITICS_LEVEL=estimate`` and, before its clock tree, with
+``CHECKS_CLOCKS=ideal``, for example::
+
+    make own-checks CHECKS_DB_marinduque_llr=build/marinduque_llr/placed.odb \
+      CHECKS_PARASITICS_marinduque_llr=estimate CHECKS_CLOCKS=ideal \
+      CHECKS_DEF_marinduque_llr=build/marinduque_llr/placed.def
+
+The three timing targets read the same design. The netlist of each level is
+written from its own database, so that its names match the parasitics. The
+parasitics come from the router's extraction with the platform's rules, whose
+file holds only the nominal model, so both corners get the same wires. With
+``CHECKS_SPEF_DIR_LEVEL`` set to a sign-off run's ``parasitics`` folder,
+that run's SPEF of each corner is read instead, with its maximum RC at the slow
+corner and minimum RC at the fast one. The top and every copy of the
+partition (``read_spef -path u_port_N``) are read into one session for each
+mode and corner, because a session with several corners mixes their clock
+latencies. The session stops when a loaded signal net has no parasitics. The
+top's constraints see the partitions only at their pins, so the partition's
+own bounds on its receive FIFO, its reset synchronizers and its lockup latches
+are set again on each copy with that lane's receive clock.
+
+The lane windows are timed with the interface's windows as input and output
+delays, so a slack is the margin inside the window after the constraints'
+clock uncertainty (0.2 ns setup, 0.05 ns hold). The receive spread is the
+spread over the ten bits of the capture clock's arrival less the data's, taken
+once on the setup side and once on the hold side. A hierarchical pin has no
+arrival of its own, so a partition's clock pin is timed at the first cells
+that its net drives inside the partition.
+
+Results
+~~~~~~~
+
+No routed top exists yet. The figures below are from the routed partition
+(``build/llr_port/final.odb``, MD5 ``44249e36``, with ``u_rx.lane_clear_n``)
+and the placed top (``build/marinduque_llr/placed.odb``, MD5 ``0eed8344``),
+with the top's parasitics estimated from placement, run with the scripts at
+commit 8a8fded. The top has no clock tree, so its clocks are ideal except
+where noted. These are development figures, and none of them signs off the
+block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figures
+     - verdict
+   * - flat timing, own nominal extraction
+     - setup WNS +0.341 ns slow, +0.707 ns fast (func), +2.438 and +4.335 ns (shift); hold WNS -0.609 ns slow, -0.246 ns fast, all 221 and 242 failing endpoints at data inputs of the top's SRAMs, which get no hold repair before the tree
+     - FAIL
+   * - flat timing, sign-off's partition SPEF
+     - setup WNS +0.113 ns slow, +0.712 ns fast (func), hold as above
+     - FAIL
+   * - axil_clk and core_clk paths
+     - 52 and 51 endpoints from axil_clk (setup, hold), 50 and 49 back, none failing; worst setup +2.344 ns and hold +0.207 ns (axil to core), +3.121 ns and +0.314 ns (core to axil)
+     - PASS
+   * - lane windows, ideal top clocks
+     - all four lanes alike: receive asks 0.610 ns before and -0.225 ns after the edge (slow), spread 0.013 ns; transmit settled 2.341 ns before and held 4.199 ns after (slow), spread 0.066 ns
+     - PASS
+   * - lane windows, propagated clocks
+     - receive asks -0.055 ns before and 0.510 ns after (slow), spread 0.011 ns; transmit short by 0.6 to 8.4 ns, because core_clk reaches the partitions through the top's unbuffered net
+     - FAIL
+   * - clock figures
+     - rx_clk insertion from the partition pin 0.784 ns slow, 0.330 ns fast (PASS); core_clk insertion 119 ns and every skew over its limit on the top's unbuffered net
+     - FAIL
+   * - areas
+     - partition 60.3 %, top 57.9 %; channels 40.32 um between ``u_port_0`` and ``u_port_1`` and between ``u_port_2`` and ``u_port_3``, hub column 789.12 um
+     - FAIL
+   * - IR drop
+     - partition alone, from ``signoff run signoff/llr_port.toml --only ir,power`` on the same layout: VDD 0.956 mV, VSS 1.123 mV of 1.2 V (0.08 % and 0.09 %); no top result, so no sum
+     - FAIL
+
+The channels miss the 40 um limit because the floorplan snaps the partitions'
+40 um spacing to the placement grid. The own extraction reads setup 0.23 ns
+better than sign-off's maximum RC at the slow corner, so the slow-corner
+figures of a run without ``CHECKS_SPEF_DIR_LEVEL`` are optimistic by about
+that much.
+
+Each target was seen to fail on a bad input, with exit status 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - message
+   * - ``flat-timing``, ``lane-windows``
+     - the partition SPEF of an earlier layout (``droute-05``) with the new netlist
+     - 48,391 loaded drivers have no parasitics
+   * - ``clock-figures``
+     - ``CHECKS_CLOCKS=ideal``
+     - clock figures need functional mode and the clock tree
+   * - ``area-figures``
+     - the partition's DEF given as the top's, and a missing DEF
+     - 0 partitions, not 4; the DEF is missing
+   * - ``ir-sum``
+     - a voltage file with one value replaced by text, and no top run
+     - cannot read the value; no IR result
+   * - every judge
+     - a missing result file of one corner
+     - the file is missing
+
+Still open: the core_clk figures, the transmit windows and hold wait for the
+top's clock tree and routing; the IR sum waits for the top's sign-off run. The
+figures with sign-off's SPEF need a sign-off run of the same layout.
+
 Project scripts
 ---------------
 
