@@ -29,6 +29,13 @@ foreach name $clock_names {
   set count 0
   foreach {edge option time} [list rise -rise_clock $rise fall -fall_clock $fall] {
     foreach pin [all_registers $option $clock -edge_triggered -clock_pins] {
+      # the register list ignores case analysis, so a sink counts only where
+      # the timer sees this clock, and alone, since arrivals are per pin
+      set reaching [lmap other [get_property $pin clocks] {get_name $other}]
+      if {$name ni $reaching} continue
+      if {[llength $reaching] != 1} {
+        error "[get_full_name $pin]: reached by [join $reaching {, }]"
+      }
       set late [get_property $pin arrival_max_$edge]
       set early [get_property $pin arrival_min_$edge]
       if {![string is double -strict $late] || ![string is double -strict $early]} {

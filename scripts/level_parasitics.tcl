@@ -35,7 +35,12 @@ switch $::env(PARASITICS) {
     source $platform/setRC.tcl
     estimate_parasitics -placement -spef_file $::env(SPEF)
   }
+  global {
+    # global routes: wires estimated along them
+    source $platform/setRC.tcl
+    estimate_parasitics -global_routing -spef_file $::env(SPEF)
+  }
   default {
-    error "PARASITICS is extract or estimate, not $::env(PARASITICS)"
+    error "PARASITICS is extract, estimate or global, not $::env(PARASITICS)"
   }
 }
