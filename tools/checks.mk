@@ -5,8 +5,8 @@ CHECKS_OUT ?= build/checks
 CHECKS_CPUS ?= 2-4
 CHECKS_PNR := taskset -c $(CHECKS_CPUS) laypnr -threads 3 -no_splash -exit
 
-# databases and their parasitics: extract for a routed level, estimate for a
-# placed one; with CHECKS_SPEF_DIR_<level> set to a sign-off run's parasitics
+# databases and their parasitics: extract for a routed level, global for one
+# with global routes, estimate for a placed one; with CHECKS_SPEF_DIR_<level> set to a sign-off run's parasitics
 # folder, its SPEF of each corner is read instead of the own extraction
 CHECKS_DB_marinduque_llr ?= build/marinduque_llr/final.odb
 CHECKS_DB_llr_port ?= build/llr_port/final.odb
