@@ -597,10 +597,10 @@ Flat and layout checks
 Sign-off judges each level alone, and the top sees each partition only
 through its abstract views. The limits that span both levels, or that sign-off
 does not measure, are checked by the project's own scripts in ``scripts/``,
-run from make targets. Each target exits with 0 when every figure is within
-its limit, 1 on a miss, and 2 when an input, a report section or a line of a
-result cannot be read. Results are written to ``build/checks/``
-(``CHECKS_OUT``).
+run from make targets. Each judging script exits with 0 when every figure is
+within its limit, 1 on a miss, and 2 when an input, a report section or a
+line of a result cannot be read, and its make target then fails. Results are
+written to ``build/checks/`` (``CHECKS_OUT``).
 
 .. list-table::
    :header-rows: 1
@@ -631,9 +631,9 @@ result cannot be read. Results are written to ``build/checks/``
 ``make own-checks`` runs on ``build/LEVEL/final.odb`` and ``final.def`` of
 both levels and on the sign-off folders ``build/signoff/LEVEL``. Each path
 can be given on make's command line (``CHECKS_DB_LEVEL``, ``CHECKS_DEF_LEVEL``,
-``CHECKS_IR_LEVEL``). A placed level is read with
-``CHECKS_PARASITICS_LEVEL=estimate`` and, before its clock tree, with
-``CHECKS_CLOCKS=ideal``, for example::
+``CHECKS_IR_LEVEL``). A level with global routes is read with
+``CHECKS_PARASITICS_LEVEL=global``, a placed one with ``estimate`` and,
+before its clock tree, with ``CHECKS_CLOCKS=ideal``, for example::
 
     make own-checks CHECKS_DB_marinduque_llr=build/marinduque_llr/placed.odb \
       CHECKS_PARASITICS_marinduque_llr=estimate CHECKS_CLOCKS=ideal \
@@ -666,11 +666,11 @@ Results
 
 No routed top exists yet. The figures below are from the routed partition
 (``build/llr_port/final.odb``, MD5 ``44249e36``, with ``u_rx.lane_clear_n``)
-and the placed top (``build/marinduque_llr/placed.odb``, MD5 ``0eed8344``),
-with the top's parasitics estimated from placement, run with the scripts at
-commit 8a8fded. The top has no clock tree, so its clocks are ideal except
-where noted. These are development figures, and none of them signs off the
-block.
+and from the top after its clock tree and global route
+(``build/marinduque_llr/route.odb``, MD5 ``68f177f9``), with the top's
+parasitics estimated along its global routes and the partition's from the
+own extraction, run with the scripts at commit fb21b42. These are development
+figures, and none of them signs off the block.
 
 .. list-table::
    :header-rows: 1
@@ -678,38 +678,44 @@ block.
    * - check
      - figures
      - verdict
-   * - flat timing, own nominal extraction
-     - setup WNS +0.341 ns slow, +0.707 ns fast (func), +2.438 and +4.335 ns (shift); hold WNS -0.609 ns slow, -0.246 ns fast, all 221 and 242 failing endpoints at data inputs of the top's SRAMs, which get no hold repair before the tree
-     - FAIL
-   * - flat timing, sign-off's partition SPEF
-     - setup WNS +0.113 ns slow, +0.712 ns fast (func), hold as above
+   * - flat timing
+     - setup WNS +0.185 ns slow, +0.808 ns fast (func), +3.042 and +4.484 ns (shift); hold WNS -0.271 ns slow and -0.174 ns fast (func), -0.380 and -0.183 ns (shift), failing mostly at the hub and AXI4-Lite input registers
      - FAIL
    * - axil_clk and core_clk paths
-     - 52 and 51 endpoints from axil_clk (setup, hold), 50 and 49 back, none failing; worst setup +2.344 ns and hold +0.207 ns (axil to core), +3.121 ns and +0.314 ns (core to axil)
+     - 52 and 51 endpoints from axil_clk (setup, hold), 50 and 49 back, none failing; worst setup +1.452 ns and hold +0.095 ns (axil to core), +3.413 ns and +0.175 ns (core to axil)
      - PASS
-   * - lane windows, ideal top clocks
-     - all four lanes alike: receive asks 0.610 ns before and -0.225 ns after the edge (slow), spread 0.013 ns; transmit settled 2.341 ns before and held 4.199 ns after (slow), spread 0.066 ns
+   * - lane windows
+     - all four lanes alike within 0.02 ns: receive asks 0.055 ns after the edge for setup and 0.511 ns after it for hold (slow), spread 0.011 ns; transmit settled 2.508 ns before and held 3.946 ns after rising ``tx_clk_N`` (slow), spread 0.092 ns, least slack +0.508 ns
      - PASS
-   * - lane windows, propagated clocks
-     - receive asks -0.055 ns before and 0.510 ns after (slow), spread 0.011 ns; transmit short by 0.6 to 8.4 ns, because core_clk reaches the partitions through the top's unbuffered net
-     - FAIL
    * - clock figures
-     - rx_clk insertion from the partition pin 0.784 ns slow, 0.330 ns fast (PASS); core_clk insertion 119 ns and every skew over its limit on the top's unbuffered net
+     - core_clk insertion 3.481 ns slow, 1.708 ns fast; skew in each partition 0.195 ns slow, 0.097 ns fast; rx_clk insertion from the partition pin 0.785 ns slow, 0.330 ns fast; block-wide core_clk skew 0.915 ns slow (0.465 ns fast), and the same for axil_clk and core_clk sinks together
      - FAIL
    * - areas
-     - partition 60.3 %, top 57.9 %; channels 40.32 um between ``u_port_0`` and ``u_port_1`` and between ``u_port_2`` and ``u_port_3``, hub column 789.12 um
+     - partition 60.3 %, top 55.4 %; channels 40.32 um between ``u_port_0`` and ``u_port_1`` and between ``u_port_2`` and ``u_port_3``, hub column 789.12 um
      - FAIL
    * - IR drop
      - partition alone, from ``signoff run signoff/llr_port.toml --only ir,power`` on the same layout: VDD 0.956 mV, VSS 1.123 mV of 1.2 V (0.08 % and 0.09 %); no top result, so no sum
      - FAIL
 
-The channels miss the 40 um limit because the floorplan snaps the partitions'
-40 um spacing to the placement grid. The own extraction reads setup 0.23 ns
-better than sign-off's maximum RC at the slow corner, so the slow-corner
-figures of a run without ``CHECKS_SPEF_DIR_LEVEL`` are optimistic by about
-that much.
+The block-wide skew misses because the top's own sinks receive core_clk 3.14
+to 3.48 ns after its pin and the partitions' sinks 2.58 to 2.83 ns after it.
+The hold misses at the input registers follow mainly from the same gap, since the
+port budgets count from the mean arrival over every register of the flat
+block, which lies about 0.5 ns earlier than the mean over the top's own
+registers that the top's own timing uses. The channels miss the 40 um limit
+because the floorplan snaps the partitions' 40 um spacing to the placement
+grid.
 
-Each target was seen to fail on a bad input, with exit status 2:
+The same scripts on the placed top (MD5 ``0eed8344``), with ideal clocks and
+placement estimates, gave setup WNS +0.341 ns slow with the own extraction
+and +0.113 ns with sign-off's partition SPEF, which carries the maximum RC.
+The own extraction is therefore optimistic by about 0.23 ns at the slow
+corner. With ideal clocks the hold misses lie only at the data inputs of the
+top's SRAMs, which get no hold repair before the tree, and core_clk on the
+placed top's unbuffered net gave 119 ns of insertion, so its clock figures
+and transmit windows failed, as they must.
+
+Each target was seen to fail on a bad input, its script exiting with status 2:
 
 .. list-table::
    :header-rows: 1
@@ -733,9 +739,9 @@ Each target was seen to fail on a bad input, with exit status 2:
      - a missing result file of one corner
      - the file is missing
 
-Still open: the core_clk figures, the transmit windows and hold wait for the
-top's clock tree and routing; the IR sum waits for the top's sign-off run. The
-figures with sign-off's SPEF need a sign-off run of the same layout.
+Still open: every figure waits for the routed top and its extraction, and
+the IR sum for the top's sign-off run. The figures with maximum and minimum
+RC need ``CHECKS_SPEF_DIR_LEVEL`` and a sign-off run of the same layout.
 
 Project scripts
 ---------------
