@@ -32,9 +32,14 @@ checks_flat = MODE=$(1) CORNER=$(2) CLOCKS=$(CHECKS_CLOCKS) OUT=$(CHECKS_OUT) TH
 	$(CHECKS_PNR) scripts/$(3).tcl > $(CHECKS_OUT)/$(3).$(1).$(2).log 2>&1 \
 	|| { grep -v STA-16 $(CHECKS_OUT)/$(3).$(1).$(2).log | tail -5; exit 2; }
 
+# parasitics are redone whenever the database, its path or the way they are
+# made changes, not only when the database is newer
 define checks_level
-$(CHECKS_OUT)/parasitics/$(1).spef: scripts/level_parasitics.tcl $(CHECKS_DB_$(1))
+$(CHECKS_OUT)/parasitics/$(1).sum: checks-force
 	@mkdir -p $$(@D)
+	@{ sha256sum scripts/level_parasitics.tcl $(CHECKS_DB_$(1)) && echo $(CHECKS_PARASITICS_$(1)); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(CHECKS_OUT)/parasitics/$(1).spef: $(CHECKS_OUT)/parasitics/$(1).sum
 	DATABASE=$(CHECKS_DB_$(1)) SPEF=$$@ NETLIST=$(CHECKS_OUT)/parasitics/$(1).v PARASITICS=$(CHECKS_PARASITICS_$(1)) \
 	  BLOCK_LIB=$(CHECKS_BLOCK_LIB) THREADS=3 $(CHECKS_PNR) scripts/level_parasitics.tcl > $(CHECKS_OUT)/parasitics/$(1).log 2>&1 \
 	  || { tail -5 $(CHECKS_OUT)/parasitics/$(1).log; rm -f $$@; exit 2; }
@@ -65,4 +70,4 @@ own-checks:
 	@status=0; for check in flat-timing lane-windows clock-figures area-figures ir-sum; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
-.PHONY: flat-timing lane-windows clock-figures area-figures ir-sum own-checks
+.PHONY: flat-timing lane-windows clock-figures area-figures ir-sum own-checks checks-force
