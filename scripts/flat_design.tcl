@@ -1,5 +1,4 @@
-# loads the top and every partition copy for one mode and one corner, and
-# sets ::instances, ::mode, ::corner and ::clocks for the caller
+# the flat design of one mode and corner, for the flat checks
 
 proc need {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
