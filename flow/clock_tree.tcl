@@ -97,6 +97,37 @@ buffer_ports
 detailed_placement
 check_placement -verbose
 
+# clock roots
+# the top's clock muxes stand in the band above the hub column, halfway
+# between the outer partitions' clock pins, so that the trunks to the four
+# partitions are alike and axil_clk starts beside core_clk
+if {[info exists clock_roots]} {
+  set column_x {}
+  foreach sram [instances_of $sram_macros] {
+    set box [$sram getBBox]
+    lappend column_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set band_y 0
+  foreach partition [instances_of $blocks] {
+    set band_y [expr {max($band_y, [[$partition getBBox] yMax])}]
+  }
+  set root_x [expr {round([tcl::mathop::+ {*}$column_x] / double([llength $column_x]))}]
+  set root_y [expr {round(($band_y + [[$block getDieArea] yMax]) / 2)}]
+  foreach {name offset} $clock_roots {
+    set root [$block findInst $name]
+    if {$root eq "NULL"} {
+      error "clock root $name not found"
+    }
+    $root setLocation [expr {$root_x + round($offset * [$block getDbUnitsPerMicron])}] $root_y
+    $root setPlacementStatus PLACED
+    puts "clock root $name at [format %.1f [um $root_x]] [format %.1f [um $root_y]] um"
+  }
+  detailed_placement
+  foreach {name offset} $clock_roots {
+    [$block findInst $name] setPlacementStatus FIRM
+  }
+}
+
 # each SRAM's clock pin stays off the tree and joins, afterwards, the leaf of
 # its own clock nearest to it that has room left; the read registers sit on
 # a gated clock of the replay buffer, so their own leaf is no place for it
@@ -150,8 +181,33 @@ foreach entry $sram_clocks {
   puts "[[$iterm getInst] getName] on [$best getName], [format %.1f [um $best_distance]] um from its driver"
 }
 
-# port budgets follow the tree: the constraints are read again once it stands
+# axil_clk follows core_clk
+# the two clocks are aligned at the pins and timed as one, so axil_clk's small
+# tree gets buffers at its root until its registers' mean arrival is within
+# 0.1 ns of core_clk's
 set ::clock_tree_built 1
+if {[info exists matched_clock]} {
+  lassign $matched_clock follower leader root_name
+  set root_net ""
+  foreach iterm [[$block findInst $root_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set root_net [[$iterm getNet] getName]
+    }
+  }
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  for {set added 0} {$added <= 24} {incr added} {
+    set gap [expr {[mean_clock_arrival $leader] - [mean_clock_arrival $follower]}]
+    puts "$follower registers [format %.3f $gap] ns ahead of $leader's after $added root buffers"
+    if {$gap < 0.1} {
+      break
+    }
+    insert_buffer -net $root_net -buffer_cell sg13g2_buf_2 -buffer_name ${follower}_match -net_name ${follower}_match
+    estimate_parasitics -placement
+  }
+}
+
+# port budgets follow the tree: the constraints are read again once it stands
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

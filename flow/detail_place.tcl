@@ -10,9 +10,6 @@ detailed_placement
 # chains of small cells whose delay swings with where the loads land; timing
 # repair sizes and rebuilds them on the legal placement
 estimate_parasitics -placement
-if {[info exists ::env(REPAIR_SETTINGS)]} {
-  source $::env(REPAIR_SETTINGS)
-}
 repair_timing -setup -skip_pin_swap
 source flow/region_buffers.tcl
 detailed_placement

@@ -18,22 +18,42 @@ proc repair_routed {} {
 proc count_route_violations {report} {
   drt::check_drc -output_file $report
 }
+proc count_wiring_faults {} {
+  puts "no check of the wiring without the router's settings"
+  return -1
+}
 if {[info exists ::env(ROUTE_SETTINGS)]} {
   source $::env(ROUTE_SETTINGS)
 }
 
 # diodes at the edge
-# the partition's view carries no antenna figures, so the level above routes
-# its wires into these pins blind; each gate behind an input pin gets a diode
-# of its own before the route
-set edge_diodes 0
+# a level's view carries no antenna figures, so the level above routes its
+# wires into the input pins blind, and the top routes blind out of a
+# partition's output pins; each gate behind such a pin gets a diode of its
+# own before the route
+set edge_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} {
+  if {$net ne "NULL" && [$bterm getIoType] eq "INPUT" && [$net getSigType] ni {POWER GROUND}} {
+    lappend edge_nets $net
+  }
+}
+foreach partition [instances_of $blocks] {
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] ni {POWER GROUND}} {
+      lappend edge_nets $net
+    }
+  }
+}
+set edge_diodes 0
+foreach net $edge_nets {
+  if {[info exists seen_edge($net)]} {
     continue
   }
+  set seen_edge($net) 1
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
     set load [$iterm getInst]
@@ -91,9 +111,43 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 > $out/reports/final_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/final_limits.rpt
 
+# what the landing checks hold the layout to
+set route_violations 0
+set report [open $out/reports/final_route_drc.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr route_violations
+  }
+}
+close $report
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+check_setup -verbose -unconstrained_endpoints > $out/reports/final_unconstrained.rpt
+set unconstrained 0
+set report [open $out/reports/final_unconstrained.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {There (is|are) (\d+) unconstrained endpoint} $line -> verb count]} {
+    set unconstrained $count
+  } elseif {[regexp {unconstrained} $line]} {
+    puts "unread line of the constraint check: $line"
+    set unconstrained -1
+  }
+}
+close $report
+
 set summary [open $out/final.txt w]
 puts $summary "worst_slack_ns [format %.3f [sta::worst_slack -max]]"
 puts $summary "tns_ns [format %.3f [sta::total_negative_slack -max]]"
 puts $summary "hold_slack_ns [format %.3f [sta::worst_slack -min]]"
 puts $summary "edge_diodes $edge_diodes"
+puts $summary "route_violations $route_violations"
+puts $summary "wiring_faults [count_wiring_faults]"
+puts $summary "open_supply_pins $open_supplies"
+puts $summary "unconstrained_endpoints $unconstrained"
 close $summary

@@ -18,12 +18,13 @@ set band_units {u_queue_manager u_cell_distributor u_counters u_regfile u_axil_s
 set least_band 120.0
 set outline_limit 7.0e6
 
-# ground under the SRAM stack: a strip along the edge holds the logic between
-# the hub pins and their first registers and nothing else, so that band logic
-# keeps off it; the ground above the strip is open
+# hub strip: a strip along the south edge of the hub column holds the logic
+# between the hub pins and their first registers and nothing else, so that
+# band logic keeps off it
 set hub_strip 120.0
 
-# hub column: three facing pairs of two-port SRAMs, bottom to top
+# hub column: three facing pairs of two-port SRAMs from the strip up, and open
+# ground between the stack and the band
 set hub_lane 43.0
 set hub_pair_channel 80.0
 set hub_pair_gap 20.0
@@ -48,7 +49,8 @@ set west_pin_order {
 
 # routing and grid
 set routing_layers Metal2-TopMetal1
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# the band's horizontal tracks bind the top, so little capacity is held back
+set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
 set grid_pin_layers {}
 set grid_straps {
   TopMetal1 2.2 75.6 13.6
@@ -63,3 +65,15 @@ set sync_first_stage {*stage1*}
 
 # placement
 set place_density 0.70
+
+# clock tree: roots in the band above the hub column, leaves of seven
+# registers so that an SRAM clock pin joining a leaf keeps the kit's limit of
+# eight loads; the top's own skew bounded well inside the block-wide 0.8 ns,
+# which the partitions' trees share
+set clock_roots {u_clock_reset.u_core_clock_mux.u_mux -5.0 u_clock_reset.u_axil_clock_mux.u_mux 5.0}
+set sram_clock_pins {A_CLK B_CLK}
+set cts_cluster_size 7
+set cts_max_skew 0.5
+set matched_clock {axil_clk core_clk u_clock_reset.u_axil_clock_mux.u_mux}
+set hold_margin 0.05
+set routed_hold_margin 0.15

@@ -65,6 +65,9 @@ proc load_stage {stage} {
   read_timing
   read_db $out/$stage.odb
   read_constraints
+  if {[info exists ::env(REPAIR_SETTINGS)]} {
+    uplevel #0 [list source $::env(REPAIR_SETTINGS)]
+  }
 }
 
 proc save_stage {stage} {

@@ -4,6 +4,8 @@ import pya
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 sram_names = macros.split()
+# hardened partitions: their GDS, with the abstract LEF beside it
+block_gds = blocks.split() if "blocks" in globals() else []
 
 # technology and cell views
 technology = pya.Technology()
@@ -13,13 +15,14 @@ lefdef = options.lefdef_config
 # absolute paths, since the technology's LEF paths count from the DEF's folder
 lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
 lef_files += [os.path.join(kit, "sg13g2_sram", "lef", name + ".lef") for name in sram_names]
+lef_files += [os.path.abspath(os.path.join(os.path.dirname(path), "abstract.lef")) for path in block_gds]
 lefdef.lef_files = lef_files
 lefdef.map_file = os.path.join(platform, "sg13g2.map")
 
 # cell layouts from the kit
 libraries = []
 for path in [os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")] + [
-        os.path.join(kit, "sg13g2_sram", "gds", name + ".gds") for name in sram_names]:
+        os.path.join(kit, "sg13g2_sram", "gds", name + ".gds") for name in sram_names] + block_gds:
     library = pya.Layout()
     library.read(path)
     libraries.append(library)

@@ -40,7 +40,8 @@ set sram_height [um [$sram_master getHeight]]
 
 # outline: the hub column between ports 1 and 2, the band above all
 set hub_width [snap [expr {$sram_width + 2 * $hub_lane}] 0.48]
-set channel [snap $port_channel 0.48]
+# the channel is a limit, so it snaps down to the site grid
+set channel [expr {floor($port_channel / 0.48 + 1e-9) * 0.48}]
 set width [expr {4 * $port_width + 2 * $channel + $hub_width}]
 set partition_area [expr {4 * $port_width * $port_height}]
 set band [expr {($needed_area + $partition_area) / $width - $south_gap - $port_height}]
@@ -80,11 +81,14 @@ foreach port $ports x $port_x {
 }
 
 
-# hub SRAMs: three facing pairs from the band down, pins in the pair channel
+# hub SRAMs: three facing pairs from the hub strip up, pins in the pair
+# channel; the ground between the stack and the band takes the queue manager
+# and the cell distribution, so that only the SRAMs' own buses cross the stack
 set band_y [expr {$south_gap + $port_height}]
-set stack_bottom [expr {$band_y - $stack_height}]
+set stack_bottom [expr {$hub_strip + $hub_pair_gap}]
+set stack_top [expr {$stack_bottom + $stack_height}]
 set sram_x [expr {$hub_x + $hub_lane}]
-set pair_y [expr {$band_y - $stack_height}]
+set pair_y $stack_bottom
 foreach pair $pairs {
   lassign $pair lower upper
   place_macro -macro_name [$lower getName] -location "$sram_x [snap $pair_y 0.01]" -orientation MX
@@ -98,8 +102,8 @@ set read_halo 2.0
 source flow/read_registers.tcl
 
 # side lanes of the hub column are kept for the wires that cross the stack
-create_blockage -region "$hub_x $stack_bottom [expr {$sram_x - 2.0}] $band_y"
-create_blockage -region "[expr {$sram_x + $sram_width + 2.0}] $stack_bottom [expr {$hub_x + $hub_width}] $band_y"
+create_blockage -region "$hub_x $stack_bottom [expr {$sram_x - 2.0}] $stack_top"
+create_blockage -region "[expr {$sram_x + $sram_width + 2.0}] $stack_bottom [expr {$hub_x + $hub_width}] $stack_top"
 
 # the channels between partitions take no cells: logic there could reach the
 # band only across the partitions' own wiring
@@ -125,6 +129,10 @@ foreach port $ports number {0 1 2 3} {
     set x [expr {[um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
     place_pin -pin_name $name -layer $pin_layer_vertical -location "$x 0" -force_to_die_boundary
     lappend placed_pins $name
+
+    # no row lies between a lane pin and its partition pin, so a buffer on
+    # the net would stand a millimetre away; the wire stays as it is
+    set_dont_touch [get_nets -of_objects [get_ports $name]]
   }
 }
 

@@ -166,7 +166,8 @@ def main():
         return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
     macros = [name for name, value in components.items() if value[0] in tcl_list(settings["sram_macros"]) + blocks]
-    cells = [name for name in components if name not in macros]
+    # fill cells of a routed layout take no part in utilization
+    cells = [name for name in components if name not in macros and not components[name][0].startswith("sg13g2_fill_")]
 
     # every instance placed
     unplaced = [name for name, value in components.items() if value[1] is None]
@@ -248,7 +249,7 @@ def main():
         check.expect(all(components[name][3] == "N" for name in ports), "partition orientation", " ".join(components[name][3] for name in ports))
         check.expect(all(components[name][2] < 10.0 for name in ports), "partitions on the south edge")
         gaps = [box(ports[i + 1])[0] - box(ports[i])[2] for i in range(3)]
-        check.expect(gaps[0] <= 40.5 and gaps[2] <= 40.5, "channels between partitions", " ".join(f"{g:.2f}" for g in gaps))
+        check.expect(gaps[0] <= 40.0 and gaps[2] <= 40.0, "channels between partitions", " ".join(f"{g:.2f}" for g in gaps))
         hub_left, hub_right = box(ports[1])[2], box(ports[2])[0]
         srams = sorted([name for name in macros if components[name][0] not in blocks], key=lambda name: components[name][2])
         orients = [components[name][3] for name in srams]
