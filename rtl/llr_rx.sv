@@ -30,6 +30,7 @@ module llr_rx (
   logic        fifo_rst_n_core;
   logic        fifo_rst_n_lane;
   logic        lane_clear_n;
+  logic        lane_clear_shift_n;
   logic        fifo_full;
   logic        write_enable;
   logic [9:0]  write_entry;
@@ -74,11 +75,15 @@ module llr_rx (
     end
   end
 
+  // lane_clear_n is on a scan chain, so shift mode keeps its data off the
+  // synchronizer's clear
+  assign lane_clear_shift_n = lane_clear_n | scan_mode;
+
   llr_reset_sync #(
     .SYNC_ASSERT (1'b0)
   ) u_lane_reset (
     .clk       (lane_clk),
-    .rst_n_in  (lane_clear_n),
+    .rst_n_in  (lane_clear_shift_n),
     .scan_mode (scan_mode),
     .rst_n_out (fifo_rst_n_lane)
   );
