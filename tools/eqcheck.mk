@@ -1,6 +1,6 @@
 # equivalence of each level's netlists with its RTL, by eqcheck_run.sh: the
-# synthesized netlist, and the placed one with its scan chains stitched. Both
-# compare against the sources that synthesis read.
+# synthesized netlist, and the placed and the routed ones with their scan
+# chains stitched. All compare against the sources that synthesis read.
 
 EQ_CLOCKS_llr_port := core_clk rx_clk
 EQ_CLOCKS_marinduque_llr := core_clk axil_clk scan_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3
@@ -17,7 +17,11 @@ eqcheck-$(1): build/$(1)/synth.v
 eqcheck-placed-$(1): $(PNR_OUT)/$(1)/placed.odb
 	tools/eqcheck_run.sh $(1) $(PNR_OUT)/$(1)/placed.v build/$(1)/stages build/$(1)/eqcheck_placed 1 \
 	  "$(EQ_CLOCKS_$(1))" "$(EQ_BOXES_$(1))" $$(addprefix build/$(1)/sources/,$$(SYNTH_FILES_$(1)))
-.PHONY: eqcheck-$(1) eqcheck-placed-$(1)
+
+eqcheck-final-$(1): $(PNR_OUT)/$(1)/final.odb
+	tools/eqcheck_run.sh $(1) $(PNR_OUT)/$(1)/final.v build/$(1)/stages build/$(1)/eqcheck_final 1 \
+	  "$(EQ_CLOCKS_$(1))" "$(EQ_BOXES_$(1))" $$(addprefix build/$(1)/sources/,$$(SYNTH_FILES_$(1)))
+.PHONY: eqcheck-$(1) eqcheck-placed-$(1) eqcheck-final-$(1)
 endef
 
 $(foreach level,llr_port marinduque_llr,$(eval $(call eqcheck_level,$(level))))
@@ -26,9 +30,11 @@ eqcheck-port: eqcheck-llr_port
 eqcheck-top: eqcheck-marinduque_llr
 eqcheck: eqcheck-port eqcheck-top
 eqcheck-placed: eqcheck-placed-llr_port eqcheck-placed-marinduque_llr
-.PHONY: eqcheck eqcheck-port eqcheck-top eqcheck-placed
+eqcheck-final: eqcheck-final-llr_port eqcheck-final-marinduque_llr
+.PHONY: eqcheck eqcheck-port eqcheck-top eqcheck-placed eqcheck-final
 
 # tool-free names for the top-level make file
 equivalence: eqcheck
 equivalence-placed: eqcheck-placed
-.PHONY: equivalence equivalence-placed
+equivalence-final: eqcheck-final
+.PHONY: equivalence equivalence-placed equivalence-final

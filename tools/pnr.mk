@@ -62,8 +62,8 @@ $(PNR_OUT)/$(1)/reports/stack_crossings.rpt: flow/stack_crossings.tcl $(PNR_OUT)
 	$$(call pnr_run,$(1),stack_crossings,stack_crossings)
 
 pnr-$(1): $(PNR_OUT)/$(1)/placed.odb $(PNR_OUT)/$(1)/pin_order.csv
-pnr-check-$(1): $(PNR_OUT)/$(1)/placed.odb
-	python3 scripts/check_floorplan.py $(1) $(PNR_OUT)/$(1)/placed.def --blocks $(PNR_OUT)
+pnr-check-$(1): $(PNR_OUT)/$(1)/final.odb
+	python3 scripts/check_floorplan.py $(1) $(PNR_OUT)/$(1)/final.def --blocks $(PNR_OUT)
 pnr-picture-$(1): $(PNR_OUT)/$(1)/placed.png
 pnr-congestion-$(1): $(PNR_OUT)/$(1)/congestion.log
 	@grep -A10 "Final congestion report" $$< | grep "Metal\|Total"
@@ -82,40 +82,48 @@ $(PNR_OUT)/llr_port/abstract.lef: $(PNR_OUT)/llr_port/abstract.sum
 $(PNR_OUT)/llr_port/abstract_%.lib: $(PNR_OUT)/llr_port/abstract.sum
 	VIEW=$* CORNER=$* $(call pnr_run,llr_port,abstract,abstract_$*)
 
-# partition beyond placement: clock tree with setup and hold repair, then global
-# route with repair on its wires; not part of CI
-$(eval $(call pnr_stage,llr_port,cts,clock_tree,$(PNR_REPAIR) $(PNR_OUT)/llr_port/placed.odb))
-$(eval $(call pnr_stage,llr_port,route,global_route,$(PNR_REPAIR) $(PNR_OUT)/llr_port/cts.odb))
-pnr-cts-llr_port: $(PNR_OUT)/llr_port/cts.odb
-	@cat $(PNR_OUT)/llr_port/cts.txt
-pnr-route-llr_port: $(PNR_OUT)/llr_port/route.odb
-	@cat $(PNR_OUT)/llr_port/route.txt
-	@grep -A10 "Final congestion report" $(PNR_OUT)/llr_port/route.log | grep "Metal\|Total" | tail -6
-.PHONY: pnr-cts-llr_port pnr-route-llr_port
-
-# detailed route of the partition on eight pinned threads: diodes at its
-# edge, antenna repair, the route (stopped after PNR_ROUTE_SECONDS), hold
-# repair on extracted wires and fill; then the GDS, merged with the kit's
-# cells and SRAMs by KLayout, and a picture with the wires; not part of CI
+# beyond placement, each level: clock tree with setup and hold repair, global
+# route with repair on its wires, then detailed route on eight pinned threads
+# (diodes at the level's edge, antenna repair, the route stopped after
+# PNR_ROUTE_SECONDS, repair on extracted wires, fill), the GDS merged by
+# KLayout with the kit's cells, the SRAMs and the partition's own GDS, and a
+# picture with the wires
 PNR_ROUTE_CPUS ?= 7-14
 PNR_ROUTE_SECONDS ?= 1800
-PNR_SRAM_GDS := RM_IHPSG13_1P_256x32_c2_bm_bist
 PNR_ROUTE := taskset -c $(PNR_ROUTE_CPUS) laypnr -threads 8 -no_splash -exit
-$(eval $(call pnr_stage,llr_port,final,detail_route,tools/pnr_route.tcl $(PNR_OUT)/llr_port/route.odb))
-$(PNR_OUT)/llr_port/final.odb: PNR = $(PNR_ROUTE)
-$(PNR_OUT)/llr_port/final.odb: export THREADS = 8
-$(PNR_OUT)/llr_port/final.odb: export ROUTE_SECONDS = $(PNR_ROUTE_SECONDS)
-$(PNR_OUT)/llr_port/final.odb: export ROUTE_SETTINGS = tools/pnr_route.tcl
-$(PNR_OUT)/llr_port/final.gds: flow/stream.py $(PNR_OUT)/llr_port/final.odb
-	taskset -c $(PNR_ROUTE_CPUS) klayout -zz -r flow/stream.py -rd def_file=$(PNR_OUT)/llr_port/final.def -rd gds=$@ \
-	  -rd macros="$(PNR_SRAM_GDS)" > $(PNR_OUT)/llr_port/stream.log 2>&1 || { tail -20 $(PNR_OUT)/llr_port/stream.log; exit 1; }
-$(PNR_OUT)/llr_port/final.png: flow/picture.tcl $(PNR_OUT)/llr_port/final.odb
-	LEVEL=llr_port OUT=$(PNR_OUT)/llr_port STAGE=final WIRES=1 WIDTH=1200 IMAGE=$@ $(PICTURE) flow/picture.tcl \
-	  > $(PNR_OUT)/llr_port/final_picture.log 2>&1 || { tail -20 $(PNR_OUT)/llr_port/final_picture.log; exit 1; }
-	convert $@ -resize 900x900 -colors 32 $(PNR_OUT)/llr_port/final_small.png
-pnr-droute-llr_port: $(PNR_OUT)/llr_port/final.gds $(PNR_OUT)/llr_port/final.png
-	@cat $(PNR_OUT)/llr_port/final.txt
-.PHONY: pnr-droute-llr_port
+PNR_SRAM_GDS_llr_port := RM_IHPSG13_1P_256x32_c2_bm_bist
+PNR_SRAM_GDS_marinduque_llr := RM_IHPSG13_2P_256x32_c2_bm_bist
+PNR_BLOCK_GDS_marinduque_llr := $(PNR_OUT)/llr_port/final.gds
+
+define pnr_late
+$(call pnr_stage,$(1),cts,clock_tree,$(PNR_REPAIR) $(PNR_OUT)/$(1)/placed.odb)
+$(call pnr_stage,$(1),route,global_route,$(PNR_REPAIR) $(PNR_OUT)/$(1)/cts.odb)
+$(call pnr_stage,$(1),final,detail_route,tools/pnr_route.tcl $(PNR_OUT)/$(1)/route.odb)
+$(PNR_OUT)/$(1)/final.odb: private PNR = $(PNR_ROUTE)
+$(PNR_OUT)/$(1)/final.odb: private export THREADS = 8
+$(PNR_OUT)/$(1)/final.odb: private export ROUTE_SECONDS = $(PNR_ROUTE_SECONDS)
+$(PNR_OUT)/$(1)/final.odb: private export ROUTE_SETTINGS = tools/pnr_route.tcl
+
+$(PNR_OUT)/$(1)/final.gds: flow/stream.py $(PNR_OUT)/$(1)/final.odb $(PNR_BLOCK_GDS_$(1))
+	taskset -c $(PNR_ROUTE_CPUS) klayout -zz -r flow/stream.py -rd def_file=$(PNR_OUT)/$(1)/final.def -rd gds=$$@ \
+	  -rd macros="$(PNR_SRAM_GDS_$(1))" -rd blocks="$(PNR_BLOCK_GDS_$(1))" \
+	  > $(PNR_OUT)/$(1)/stream.log 2>&1 || { tail -20 $(PNR_OUT)/$(1)/stream.log; exit 1; }
+$(PNR_OUT)/$(1)/final.png: flow/picture.tcl $(PNR_OUT)/$(1)/final.odb
+	LEVEL=$(1) OUT=$(PNR_OUT)/$(1) BLOCK_DIR=$(PNR_OUT) STAGE=final WIRES=1 WIDTH=1200 IMAGE=$$@ $(PICTURE) flow/picture.tcl \
+	  > $(PNR_OUT)/$(1)/final_picture.log 2>&1 || { tail -20 $(PNR_OUT)/$(1)/final_picture.log; exit 1; }
+	convert $$@ -resize 900x900 -colors 32 $(PNR_OUT)/$(1)/final_small.png
+
+pnr-cts-$(1): $(PNR_OUT)/$(1)/cts.odb
+	@cat $(PNR_OUT)/$(1)/cts.txt
+pnr-route-$(1): $(PNR_OUT)/$(1)/route.odb
+	@cat $(PNR_OUT)/$(1)/route.txt
+	@grep -A10 "Final congestion report" $(PNR_OUT)/$(1)/route.log | grep "Metal\|Total" | tail -7
+pnr-droute-$(1): $(PNR_OUT)/$(1)/final.gds $(PNR_OUT)/$(1)/final.png
+	@cat $(PNR_OUT)/$(1)/final.txt
+.PHONY: pnr-cts-$(1) pnr-route-$(1) pnr-droute-$(1)
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_late,$(level))))
 
 pnr-abstract: $(PNR_BLOCK_VIEWS_marinduque_llr)
 pnr: pnr-marinduque_llr

@@ -27,3 +27,8 @@ proc repair_routed {} {
 proc count_route_violations {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# opens, dead ends and loops of the wiring, by metal alone
+proc count_wiring_faults {} {
+  return [check_wiring]
+}
