@@ -24,11 +24,25 @@ signoff-sources:
 	signoff run signoff/marinduque_llr.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/signoff-top
 .PHONY: signoff-sources
 
-# constraints of each level on its placed layout, the top with the partition's views
+# layout of both levels to GDS, the partition's views between them
+layout:
+	$(MAKE) pnr-droute-llr_port
+	$(MAKE) pnr-abstract
+	$(MAKE) pnr-droute-marinduque_llr
+.PHONY: layout
+
+# router violations, opens, unconnected supplies and negative slack of each
+# routed level, against what signoff/pending lists
 PNR_OUT ?= build
+route-check:
+	python3 scripts/check_route.py llr_port $(PNR_OUT)/llr_port/final.txt
+	python3 scripts/check_route.py marinduque_llr $(PNR_OUT)/marinduque_llr/final.txt
+.PHONY: route-check
+
+# constraints of each level on its routed layout, the top with the partition's views
 EARLY_VARS_marinduque_llr = -D block_dir=$(PNR_OUT)
-early-%: $(PNR_OUT)/%/placed.odb
-	signoff run signoff/$*.toml --early $(PNR_OUT)/$*/placed.def $(EARLY_VARS_$*) --out build/ci/early-$*
+early-%: $(PNR_OUT)/%/final.odb
+	signoff run signoff/$*.toml --early $(PNR_OUT)/$*/final.def $(EARLY_VARS_$*) --out build/ci/early-$*
 early: early-llr_port early-marinduque_llr
 .PHONY: early
 
@@ -40,8 +54,26 @@ ci:
 	$(MAKE) signoff-sources
 	$(MAKE) synth
 	$(MAKE) equivalence
-	$(MAKE) pnr-llr_port pnr-abstract pnr-marinduque_llr
-	$(MAKE) equivalence-placed
+	$(MAKE) layout
+	$(MAKE) route-check
+	$(MAKE) equivalence-final
 	$(MAKE) early
 	$(MAKE) pnr-check
+	$(MAKE) gate
 .PHONY: ci
+
+# every level from a clean checkout to GDS, the whole sign-off of each level,
+# one at a time, and the project's own checks; every step runs, and the
+# target fails at the end if any failed
+signoff: layout
+	@status=0; \
+	for level in llr_port marinduque_llr; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) route-check || status=1; \
+	$(MAKE) equivalence-final || status=1; \
+	$(MAKE) pnr-check || status=1; \
+	$(MAKE) gate || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+.PHONY: signoff
