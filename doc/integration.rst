@@ -355,7 +355,9 @@ clock and reset together when it moves. The chip top must change
 after a scan session, since the shift leaves scan data in every flop. In shift
 mode the receive lanes run on scan_clk and ``rx_clk_N`` is idle, and the clock
 gates are enabled by ``scan_en``. ``scan_out`` is undefined in functional
-mode.
+mode. The reset pins must be held high during a shift: scan_mode forces only
+the synchronizers' outputs, and a low pin clears the synchronizer flops, which
+lie on chain 0.
 
 Capture cycles (``scan_mode`` 1 with ``scan_en`` 0) have no constraint file
 of their own. They are not timed in this build.

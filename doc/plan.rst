@@ -103,9 +103,11 @@ uncertainty 50 ps. Every crossing between rx_clk and core_clk goes through
 The core_clk tree is planned at about 3.5 ns of insertion (5.1 ns allowed),
 rooted in the north band above the hub column, with delay-matched trunks to
 the four partition clock pins so that each pin's arrival plus the partition's
-own insertion meets the top's flops. The axil_clk tree is rooted beside it and
-matched to core_clk's insertion, so that the paths between the two clocks see
-no more than 0.8 ns of skew. Each rx_clk tree is local to its lane's capture
+own insertion (the latency that its timing view gives) meets the top's flops.
+The axil_clk tree is rooted beside it and matched to core_clk's insertion by
+buffers at its root, until the mean arrivals at the two clocks' registers lie
+within 0.1 ns, so that the paths between the two clocks see no more than
+0.8 ns of skew. Each rx_clk tree is local to its lane's capture
 flops (0.9 ns allowed from the partition pin). The skew targets are 0.6 ns
 inside a partition and 0.8 ns across the block.
 
@@ -118,17 +120,25 @@ along the south edge it holds port 0, a 40 um channel, port 1, the hub column
 1,620 um, abut the south edge so that the lane flops sit at their pins, and
 are all placed R0, so every lane has the same pin order and timing. A 120 um
 band along the north edge holds the top logic that talks to the partitions:
-the queue manager, cell distribution and counters above the ports, and the
-AXI4-Lite slave, register file and clock roots near the die centre.
+the counters above the ports, and the AXI4-Lite slave, register file and
+clock roots near the die centre.
 
 The hub column holds the six two-port SRAMs (702.83 by 136.97 um) as three
 facing pairs, the lower one mirrored about the x axis and the upper one R0,
-with an 80 um channel between them for pins and read registers, from 500 um up
-to the band, and 43 um routing lanes on either side. Below them, at the middle
-of the south edge, sit the hub pins and their registers. Only the hub write
-data, the ingress read data and the upstream data cross the stack, on
-TopMetal1 over the SRAMs and on Metal2 and Metal4 in the side lanes, at no
-more than 70 % of the usable tracks.
+with an 80 um channel between them for pins and read registers, and 43 um
+routing lanes on either side. At the middle of the south edge sit the hub
+pins, and a 120 um strip above them holds the hub pins' registers and their
+logic. The stack stands on that strip, 20 um above it, and reaches to about
+1,240 um. The ground between the stack and the band holds the queue manager
+and the cell distribution, which read the ingress SRAMs and feed the
+partitions through the band. Only the hub write data, the ingress read data,
+the SRAM addresses and the upstream data then cross the stack, on TopMetal1
+over the SRAMs and on Metal2 and Metal4 in the side lanes, at no more than
+70 % of the usable tracks. The stack first stood from the band down, with the
+open ground below it. The queue manager and the cell distribution then
+settled below and inside the stack, and 630 to 920 nets crossed each SRAM,
+which overflowed the column in the trial global route. From the strip up,
+250 to 530 nets cross, and the column routes (``runs/marinduque_llr_route.rst``).
 
 In each partition the four single-port SRAMs (416.64 by 118.78 um) form a
 column at the west edge, two facing pairs with 80 um channels, 650 um tall in
@@ -407,6 +417,9 @@ through ``llr_reset_sync``.
    Resets receive lane N. The receive FIFO is reset as a unit: either side's
    reset is synchronized into the other domain, clears both pointers and both
    synchronizer chains, and neither side restarts until both have released.
+   The lane side is cleared together with the core side and released one core
+   cycle after it, from a core_clk register, so that the release into rx_clk
+   starts at a flop and meets the crossing bound.
    A cell cut by the reset is discarded, and the framer then drops bytes until
    the next start of cell.
 
