@@ -5,17 +5,19 @@ CHECKS_OUT ?= build/checks
 CHECKS_CPUS ?= 2-4
 CHECKS_PNR := taskset -c $(CHECKS_CPUS) laypnr -threads 3 -no_splash -exit
 
-# databases and their parasitics: extract for a routed level, global for one
-# with global routes, estimate for a placed one; with CHECKS_SPEF_DIR_<level> set to a sign-off run's parasitics
-# folder, its SPEF of each corner is read instead of the own extraction
+# databases and their parasitics: by default each level's sign-off run gives
+# its SPEF of each corner, with maximum and minimum RC, and must have read
+# the same DEF; with CHECKS_SPEF_DIR_<level> empty, the own extraction is
+# read instead, with extract for a routed level, global for one with global
+# routes and estimate for a placed one
 CHECKS_DB_marinduque_llr ?= build/marinduque_llr/final.odb
 CHECKS_DB_llr_port ?= build/llr_port/final.odb
 CHECKS_PARASITICS_marinduque_llr ?= extract
 CHECKS_PARASITICS_llr_port ?= extract
 CHECKS_BLOCK_LIB ?= build/llr_port/abstract_slow.lib
 CHECKS_CLOCKS ?= propagated
-CHECKS_SPEF_DIR_marinduque_llr ?=
-CHECKS_SPEF_DIR_llr_port ?=
+CHECKS_SPEF_DIR_marinduque_llr ?= build/signoff/marinduque_llr/parasitics
+CHECKS_SPEF_DIR_llr_port ?= build/signoff/llr_port/parasitics
 
 # layouts for areas and channels, and sign-off output folders for IR drop
 CHECKS_DEF_marinduque_llr ?= build/marinduque_llr/final.def
@@ -46,16 +48,21 @@ $(CHECKS_OUT)/parasitics/$(1).spef: $(CHECKS_OUT)/parasitics/$(1).sum
 endef
 $(foreach level,marinduque_llr llr_port,$(eval $(call checks_level,$(level))))
 CHECKS_PARASITICS := $(CHECKS_OUT)/parasitics/marinduque_llr.spef $(CHECKS_OUT)/parasitics/llr_port.spef
+checks_origin = $(foreach level,marinduque_llr llr_port,$(if $(CHECKS_SPEF_DIR_$(level)),\
+	python3 scripts/spef_origin.py $(CHECKS_SPEF_DIR_$(level)) $(CHECKS_DEF_$(level)) || exit 2;))
 
 flat-timing: $(CHECKS_PARASITICS)
+	@$(checks_origin) :
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call checks_flat,$(mode),$(corner),flat_timing) &&)) :
 	python3 scripts/flat_checks.py flat-timing $(CHECKS_OUT)
 
 lane-windows: $(CHECKS_PARASITICS)
+	@$(checks_origin) :
 	$(foreach corner,slow fast,$(call checks_flat,func,$(corner),lane_windows) &&) :
 	python3 scripts/flat_checks.py lane-windows $(CHECKS_OUT)
 
 clock-figures: $(CHECKS_PARASITICS)
+	@$(checks_origin) :
 	$(foreach corner,slow fast,$(call checks_flat,func,$(corner),clock_figures) &&) :
 	python3 scripts/flat_checks.py clock-figures $(CHECKS_OUT)
 
