@@ -636,22 +636,25 @@ can be given on make's command line (``CHECKS_DB_LEVEL``, ``CHECKS_DEF_LEVEL``,
 before its clock tree, with ``CHECKS_CLOCKS=ideal``, for example::
 
     make own-checks CHECKS_DB_marinduque_llr=build/marinduque_llr/placed.odb \
-      CHECKS_PARASITICS_marinduque_llr=estimate CHECKS_CLOCKS=ideal \
-      CHECKS_DEF_marinduque_llr=build/marinduque_llr/placed.def
+      CHECKS_PARASITICS_marinduque_llr=estimate CHECKS_SPEF_DIR_marinduque_llr= \
+      CHECKS_CLOCKS=ideal CHECKS_DEF_marinduque_llr=build/marinduque_llr/placed.def
 
 The three timing targets read the same design. The netlist of each level is
-written from its own database, so that its names match the parasitics. The
-parasitics come from the router's extraction with the platform's rules, whose
-file holds only the nominal model, so both corners get the same wires. With
-``CHECKS_SPEF_DIR_LEVEL`` set to a sign-off run's ``parasitics`` folder,
-that run's SPEF of each corner is read instead, with its maximum RC at the slow
-corner and minimum RC at the fast one. The top and every copy of the
-partition (``read_spef -path u_port_N``) are read into one session for each
-mode and corner, because a session with several corners mixes their clock
-latencies. The session stops when a loaded signal net has no parasitics. The
-top's constraints see the partitions only at their pins, so the partition's
-own bounds on its receive FIFO, its reset synchronizers and its lockup latches
-are set again on each copy with that lane's receive clock.
+written from its own database, so that its names match the parasitics. By
+default the parasitics are the SPEF files that each level's sign-off run
+writes (``build/signoff/LEVEL/parasitics``), with maximum RC at the slow corner
+and minimum RC at the fast one, and they are read only if that run's report
+names the same DEF. With ``CHECKS_SPEF_DIR_LEVEL`` set empty, the router's own
+extraction with the platform's rules is read instead. That rules file holds
+only the nominal model, so both corners then get the same wires. The top and
+every copy of the partition (``read_spef -path u_port_N``) are read into one
+session for each mode and corner, because a session with several corners
+mixes their clock latencies. The session stops when a loaded signal net has
+no parasitics. The top's constraints see the partitions only at their pins,
+so the partition's own bounds on its receive FIFO, its reset synchronizers
+and its lockup latches are set again on each copy with that lane's receive
+clock. The port budgets of the top's constraints then count from the mean
+clock arrival over every register of the flat block, partitions included.
 
 The lane windows are timed with the interface's windows as input and output
 delays, so a slack is the margin inside the window after the constraints'
@@ -664,56 +667,76 @@ that its net drives inside the partition.
 Results
 ~~~~~~~
 
-No routed top exists yet. The figures below are from the routed partition
-(``build/llr_port/final.odb``, MD5 ``44249e36``, with ``u_rx.lane_clear_n``)
-and from the top after its clock tree and global route
-(``build/marinduque_llr/route.odb``, MD5 ``68f177f9``), with the top's
-parasitics estimated along its global routes and the partition's from the
-own extraction, run with the scripts at commit fb21b42. These are development
-figures, and none of them signs off the block.
+The figures below are from the first routed top, a trial that the layout
+flow has since replaced (``final.odb``, MD5 ``c2541a64``), with the routed
+partition that it was built on (``final.odb``, MD5 ``44249e36``, with
+``u_rx.lane_clear_n``), run with the scripts at commit 4a9a162. No sign-off
+run of that top exists, so its parasitics are from the own nominal
+extraction. The partition's are from the own extraction, and again from its
+sign-off run (maximum and minimum RC). Neither level had passed sign-off, so
+the figures sign off nothing.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - figures
+     - own extraction at both levels
+     - partition from sign-off
      - verdict
-   * - flat timing
-     - setup WNS +0.185 ns slow, +0.808 ns fast (func), +3.042 and +4.484 ns (shift); hold WNS -0.271 ns slow and -0.174 ns fast (func), -0.380 and -0.183 ns (shift), failing mostly at the hub and AXI4-Lite input registers
+   * - flat timing, setup WNS (func slow, fast; shift slow, fast)
+     - +0.364, +0.805; +3.268, +4.764 ns
+     - +0.025, +0.818; +3.090, +4.672 ns
+     - PASS
+   * - flat timing, hold WNS (func slow, fast; shift slow, fast)
+     - -0.411, -0.171; -0.435, -0.187 ns
+     - -0.320, -0.132; -0.348, -0.149 ns
      - FAIL
    * - axil_clk and core_clk paths
-     - 52 and 51 endpoints from axil_clk (setup, hold), 50 and 49 back, none failing; worst setup +1.452 ns and hold +0.095 ns (axil to core), +3.413 ns and +0.175 ns (core to axil)
+     - 52 and 51 endpoints from axil_clk (setup, hold), 50 and 49 back, none failing; worst setup +1.403 ns and hold +0.139 ns (axil to core), +3.978 ns and +0.182 ns (core to axil)
+     -
      - PASS
-   * - lane windows
-     - all four lanes alike within 0.02 ns: receive asks 0.055 ns after the edge for setup and 0.511 ns after it for hold (slow), spread 0.011 ns; transmit settled 2.508 ns before and held 3.946 ns after rising ``tx_clk_N`` (slow), spread 0.092 ns, least slack +0.508 ns
+   * - lane windows, all four lanes (slow)
+     - receive asks 0.055 ns after the edge for setup and 0.510 ns after it for hold, spread 0.011 ns; transmit settled 2.495 ns before and held 3.957 ns after rising ``tx_clk_N``, spread 0.091 ns
+     - receive slack +0.460 ns, transmit slack +0.487 ns
      - PASS
-   * - clock figures
-     - core_clk insertion 3.481 ns slow, 1.708 ns fast; skew in each partition 0.195 ns slow, 0.097 ns fast; rx_clk insertion from the partition pin 0.785 ns slow, 0.330 ns fast; block-wide core_clk skew 0.915 ns slow (0.465 ns fast), and the same for axil_clk and core_clk sinks together
+   * - core_clk insertion (slow, fast)
+     - 3.323, 1.460 ns
+     - 3.323, 1.460 ns
+     - PASS
+   * - core_clk skew in each partition (slow, fast)
+     - 0.195, 0.097 ns
+     - 0.198, 0.114 ns
+     - PASS
+   * - rx_clk insertion from the partition pin (slow, fast)
+     - 0.784, 0.330 ns
+     - 0.811, 0.331 ns
+     - PASS
+   * - core_clk skew block-wide, and with the axil_clk sinks (slow, fast)
+     - 0.944, 0.355 ns
+     - 0.820, 0.315 ns
      - FAIL
-   * - areas
-     - partition 60.3 %, top 55.4 %; channels 40.32 um between ``u_port_0`` and ``u_port_1`` and between ``u_port_2`` and ``u_port_3``, hub column 789.12 um
+   * - utilization, channels
+     - partition 60.3 %, top 55.6 %; channels 40.32 um between ``u_port_0`` and ``u_port_1`` and between ``u_port_2`` and ``u_port_3``, hub column 789.12 um
+     -
      - FAIL
    * - IR drop
      - partition alone, from ``signoff run signoff/llr_port.toml --only ir,power`` on the same layout: VDD 0.956 mV, VSS 1.123 mV of 1.2 V (0.08 % and 0.09 %); no top result, so no sum
+     -
      - FAIL
 
-The block-wide skew misses because the top's own sinks receive core_clk 3.14
-to 3.48 ns after its pin and the partitions' sinks 2.58 to 2.83 ns after it.
-The hold misses at the input registers follow mainly from the same gap, since the
-port budgets count from the mean arrival over every register of the flat
-block, which lies about 0.5 ns earlier than the mean over the top's own
-registers that the top's own timing uses. The channels miss the 40 um limit
-because the floorplan snaps the partitions' 40 um spacing to the placement
-grid.
+The block-wide skew misses because the top's own sinks receive core_clk 3.05
+to 3.32 ns after its pin, and the partitions' sinks 2.38 to 2.65 ns after it
+(2.50 to 2.78 ns with the partition's maximum RC). The hold misses lie at the
+hub input registers and at two registers behind ``up_out_ready``, and follow
+from the same gap: the flat mean clock arrival, from which the input budgets
+count, is set by a partition register at 2.37 ns, while the top's input
+registers are clocked at about 3.2 ns. The top's own timing, which counts
+only its own registers, does not see this. The channels miss the 40 um limit
+because the floorplan snapped the partitions' 40 um spacing to 40.32 um.
 
-The same scripts on the placed top (MD5 ``0eed8344``), with ideal clocks and
-placement estimates, gave setup WNS +0.341 ns slow with the own extraction
-and +0.113 ns with sign-off's partition SPEF, which carries the maximum RC.
-The own extraction is therefore optimistic by about 0.23 ns at the slow
-corner. With ideal clocks the hold misses lie only at the data inputs of the
-top's SRAMs, which get no hold repair before the tree, and core_clk on the
-placed top's unbuffered net gave 119 ns of insertion, so its clock figures
-and transmit windows failed, as they must.
+The own nominal extraction read setup 0.34 ns better at the slow corner than
+the partition's sign-off SPEF, so only figures from sign-off's parasitics
+(the default) stand for the slow corner.
 
 Each target was seen to fail on a bad input, its script exiting with status 2:
 
@@ -726,6 +749,9 @@ Each target was seen to fail on a bad input, its script exiting with status 2:
    * - ``flat-timing``, ``lane-windows``
      - the partition SPEF of an earlier layout (``droute-05``) with the new netlist
      - 48,391 loaded drivers have no parasitics
+   * - ``lane-windows``
+     - a sign-off SPEF folder with another layout's DEF, and a top with no sign-off run
+     - the report was made from another layout; no ``report.json``
    * - ``clock-figures``
      - ``CHECKS_CLOCKS=ideal``
      - clock figures need functional mode and the clock tree
@@ -739,9 +765,9 @@ Each target was seen to fail on a bad input, its script exiting with status 2:
      - a missing result file of one corner
      - the file is missing
 
-Still open: every figure waits for the routed top and its extraction, and
-the IR sum for the top's sign-off run. The figures with maximum and minimum
-RC need ``CHECKS_SPEF_DIR_LEVEL`` and a sign-off run of the same layout.
+Still open: the figures of the final layouts of both levels, with both
+levels' sign-off parasitics, and the IR sum, which needs the top's sign-off
+run.
 
 Project scripts
 ---------------
