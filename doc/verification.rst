@@ -491,72 +491,58 @@ is undefined in functional mode.
 Results
 ~~~~~~~
 
-The runs below were made with the checks of commit bcf3993. The top's only
-netlist is ``build/marinduque_llr/placed.v`` (placed, no clock tree, md5
-ef901a6d), so every top run used it. Two partition netlists were run: the
-routed netlist of run ``droute-05`` (md5 0d10af05) and the routed netlist of
-the partition re-routed with ``u_rx.lane_clear_n`` (``build/llr_port/final.v``
-written at 05:47 UTC, md5 3f8300f7). Times are wall clock on two cores.
+The last runs were made with the checks of commit 224aa41 on the routed
+netlists of both levels, ``build/llr_port/final.v`` of run ``droute-07``
+(md5 e8792571) and ``build/marinduque_llr/final.v`` of run ``droute-t2``
+(md5 3f035790), which contain the RTL of commit 78f76a9. Times are wall clock
+on two cores, the simulation alone and then the make target with the trace.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - partition netlist
      - level
      - chains (flops)
      - result
      - time
    * - scan shift
-     - ``droute-05``
-     - ``llr_port``
-     - 2,062 and 2,061
-     - pass
-     - 2 s
-   * - scan shift
-     - ``droute-05``
-     - ``marinduque_llr``
-     - 2,296, 2,296, then 2,062 and 2,061 per partition
-     - pass
-     - 7 s, 18 s with the trace
-   * - scan shift
-     - re-routed
      - ``llr_port``
      - 2,062 and 2,062
-     - fail, chain 0
+     - pass
      - 1 s
    * - scan shift
-     - re-routed
      - ``marinduque_llr``
-     - 2,296, 2,296, then 2,062 and 2,062 per partition
-     - fail, chains 2, 4, 6 and 8
-     - 8 s, 17 s with the trace
+     - 2,296 and 2,296, then 2,062 and 2,062 in each partition
+     - pass
+     - 6 s, 12 s for both levels
    * - reset check
-     - both
      - ``llr_port``
-     - 
+     -
      - pass
      - 1 s
    * - reset check
-     - both
      - ``marinduque_llr``
-     - 
+     -
      - pass
-     - 3 s
+     - 2 s, 2 s for both levels
 
-Every chain traces complete in both partition netlists, and every scan flop
-is on exactly one chain. A one-off comparison, outside the check, found the
-traced order of both partition netlists equal, flop for flop, to the chain
-lists that the layout flow wrote with them. The re-routed partition fails its chain 0 in shift:
-the single one never comes out and about 3,850 of 12,396 bits come out 0
-where a 1 went in. ``u_rx.lane_clear_n`` drives the asynchronous resets of
-``u_rx.u_lane_reset.stage1`` and ``stage2`` directly. It is itself a scan
-flop of chain 0 (position 867), so in shift mode the data passing through it
-clears both synchronizer flops further down the chain (positions 1,117 and
-1,118). The reset input of that
-synchronizer was held inactive by ``scan_mode`` before. With both resets tied
-high in a copy of the netlist, chain 0 shifts clean. This is a listed
-failure until the RTL holds that reset inactive in shift mode.
+Every chain traces complete, and every scan flop is on exactly one chain. A
+one-off comparison, outside the check, found the traced order equal, flop for
+flop, to the chain lists that the layout flow wrote with these netlists. Each
+of the top's chains 0 and 1 and the partition's chain 0 passes two lockup
+latches.
+
+The partition routed before that fix (``build/llr_port/final.v`` of 05:47
+UTC, md5 3f8300f7, RTL of commit ac368f1), failed its chain 0 in shift alone
+and at the top (chains 2, 4, 6 and 8), with the placed top of md5 ef901a6d.
+The single one never came out, and about 3,850 of 12,396 bits came out 0
+where a 1 went in. ``u_rx.lane_clear_n`` drove the asynchronous resets of
+``u_rx.u_lane_reset.stage1`` and ``stage2`` directly. It is itself a scan flop
+of chain 0 (position 867), so in shift mode the data passing through it
+cleared both synchronizer flops further down the chain (positions 1,117 and
+1,118). With both resets tied high in a copy of that netlist, chain 0 shifted
+clean. Commit 78f76a9 holds that clear inactive in shift mode, and the runs
+above pass with it. The reset check passed on that netlist too.
 
 Shift mode needs every reset pin high. With the reset pins low, the top's
 chain 0 fails, because the top's reset synchronizers are cleared by the pins
@@ -570,26 +556,25 @@ no reset and ``up_data`` copies it every cycle. It is qualified by
 known throughout.
 
 ``make gate-bad-input`` makes defective copies under ``build/gate/bad-input/``
-and passes only when each is caught by the bench's own verdict. Run on the
-``droute-05`` partition, every case was caught:
+and passes only when each is caught by the bench's own verdict. On the
+routed netlists above (commit 224aa41, 8 s), every case was caught:
 
 .. list-table::
    :header-rows: 1
 
    * - defect
      - caught by
-   * - scan input of flop 1,030 of the partition's chain 1 tied low
-     - the trace (chain cut, 1,031 flops on no chain) and the shift bench (no single one, 4,101 bits differ)
-   * - flop 1,030 of the partition's chain 1 left out of the chain
-     - the shift bench (the single one came out after 2,060 cycles, the trace of the intact netlist gives 2,061)
+   * - scan input of flop 1,031 of the partition's chain 1 tied low
+     - the trace (chain cut, 1,031 flops on no chain) and the shift bench (no single one, 4,104 bits differ)
+   * - flop 1,031 of the partition's chain 1 left out of the chain
+     - the shift bench (the single one came out after 2,061 cycles, the trace of the intact netlist gives 2,062)
    * - reset of ``u_axil_slave.s_axil_bvalid`` tied inactive in the top
      - the reset check (``s_axil_bvalid`` x in reset and in all 1,000 cycles after it, and the three AXI4-Lite readies x from cycle 3)
 
 The simulation has no delays, so it cannot show hold or race faults. A copy
 of the partition with both lockup latches bypassed still shifts clean in it,
-so the need for lockup latches is shown by timing analysis, not here. The
-top's netlist has no clock tree yet. Capture cycles are not simulated, and
-the reset check drives no traffic.
+so the need for lockup latches is shown by timing analysis, not here.
+Capture cycles are not simulated, and the reset check drives no traffic.
 
 Flat and layout checks
 ----------------------
