@@ -187,7 +187,7 @@ module llr_far_end #(
     end
 
     step = mod64(oldest - expected[cls]);
-    if (step == 32 && sync) far_step32++;
+    if (step == 32 && sync) far_step32[LANE]++;
     if ((step >= 1 && step <= 31) || (step == 32 && sync)) begin
       for (int k = 0; k < step; k++) begin
         held[cls][mod64(expected[cls] + k)] = 0;

@@ -127,7 +127,7 @@ package llr_tb_pkg;
   bit restart_sync_seen[PORTS][CLASSES];
   bit restart_late_reported[PORTS][CLASSES];
   int ack_before_resend;
-  int far_step32;
+  int far_step32[PORTS];
 
   // accepted NACKs and resends by port and class, with their cycles by
   // key(port, class, count)
@@ -294,7 +294,6 @@ package llr_tb_pkg;
     latency_samples = 0;
     latency_discarded = 0;
     ack_before_resend = 0;
-    far_step32 = 0;
     far_ack_latency_max = 0;
     hub_on = 0;
     hub_gap_permille = 0;
@@ -306,6 +305,7 @@ package llr_tb_pkg;
       video_classes[p] = 1;
       hub_drops[p] = 0;
       given_up_total[p] = 0;
+      far_step32[p] = 0;
       starts[p] = 0;
       resends[p] = 0;
       syncs[p] = 0;

@@ -770,8 +770,13 @@ task automatic test_registers();
   check_counters();
 endtask
 
-// an 800-cycle outage on each lane in turn pushes a budgeted class a whole
-// window ahead; other budgeted classes lose cells at random
+// an outage on each lane in turn pushes a budgeted class a whole window
+// ahead; other budgeted classes lose cells at random
+function automatic bit window_expired(int port, int cls);
+  return mod64(next_seq[port][cls] - base_mirror[port][cls]) == 32 &&
+         cycle > last_new_start[port][cls] + 16 * budget[port][cls] + 160;
+endfunction
+
 task automatic test_outage();
   for (int p = 0; p < PORTS; p++) begin
     set_budget(p, 2, 10);
@@ -786,16 +791,29 @@ task automatic test_outage();
   check_lane_rate = 1;
   hub_on = 1;
   wait_cycles(1000);
+
+  // class 2 fills its window behind the lower classes at a pace the traffic
+  // sets, so the outage lasts 800 cycles and then holds until the window is
+  // full and its last cell has expired; only then must the first class 2 cell
+  // after the outage be a sync cell a whole window ahead
   for (int p = 0; p < PORTS; p++) begin
     fe_outage_from[p] = cycle;
-    fe_outage_to[p] = cycle + 800;
-    wait_cycles(1200);
+    fe_outage_to[p] = cycle + 4000;
+    wait_cycles(800);
+    while (!window_expired(p, 2) && cycle < fe_outage_from[p] + 3000) wait_cycles(10);
+    if (!window_expired(p, 2))
+      fail($sformatf("lane %0d: class 2 has no expired full window after a %0d-cycle outage (next %0d, base %0d, last new cell at %0d)",
+                     p, cycle - fe_outage_from[p], next_seq[p][2], base_mirror[p][2], last_new_start[p][2]));
+    $display("INFO lane %0d outage of %0d cycles", p, cycle - fe_outage_from[p]);
+    fe_outage_to[p] = cycle;
+    wait_cycles(400);
   end
   wait_cycles(1000);
   drain(10000);
   nacks_exact = 0;
   check_counters();
-  if (far_step32 < PORTS) fail($sformatf("only %0d sync cells moved the far end a whole window", far_step32));
+  for (int p = 0; p < PORTS; p++)
+    if (far_step32[p] == 0) fail($sformatf("lane %0d: no sync cell moved the far end a whole window", p));
   latency_probe(5);
 endtask
 
