@@ -6,10 +6,10 @@ CHECKS_CPUS ?= 2-4
 CHECKS_PNR := taskset -c $(CHECKS_CPUS) laypnr -threads 3 -no_splash -exit
 
 # databases and their parasitics: by default each level's sign-off run gives
-# its SPEF of each corner, with maximum and minimum RC, and must have read
-# the same DEF; with CHECKS_SPEF_DIR_<level> empty, the own extraction is
-# read instead, with extract for a routed level, global for one with global
-# routes and estimate for a placed one
+# its SPEF of each corner, with maximum and minimum RC, and must have
+# extracted the netlist of the same database; with CHECKS_SPEF_DIR_<level>
+# empty, the own extraction is read instead, with extract for a routed level,
+# global for one with global routes and estimate for a placed one
 CHECKS_DB_marinduque_llr ?= build/marinduque_llr/final.odb
 CHECKS_DB_llr_port ?= build/llr_port/final.odb
 CHECKS_PARASITICS_marinduque_llr ?= extract
@@ -49,7 +49,7 @@ endef
 $(foreach level,marinduque_llr llr_port,$(eval $(call checks_level,$(level))))
 CHECKS_PARASITICS := $(CHECKS_OUT)/parasitics/marinduque_llr.spef $(CHECKS_OUT)/parasitics/llr_port.spef
 checks_origin = $(foreach level,marinduque_llr llr_port,$(if $(CHECKS_SPEF_DIR_$(level)),\
-	python3 scripts/spef_origin.py $(CHECKS_SPEF_DIR_$(level)) $(CHECKS_DEF_$(level)) || exit 2;))
+	python3 scripts/spef_origin.py $(CHECKS_SPEF_DIR_$(level)) $(CHECKS_OUT)/parasitics/$(level).v || exit 2;))
 
 flat-timing: $(CHECKS_PARASITICS)
 	@$(checks_origin) :
