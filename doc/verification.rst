@@ -628,8 +628,10 @@ The three timing targets read the same design. The netlist of each level is
 written from its own database, so that its names match the parasitics. By
 default the parasitics are the SPEF files that each level's sign-off run
 writes (``build/signoff/LEVEL/parasitics``), with maximum RC at the slow corner
-and minimum RC at the fast one, and they are read only if that run's report
-names the same DEF. With ``CHECKS_SPEF_DIR_LEVEL`` set empty, the router's own
+and minimum RC at the fast one. They are read only if the netlist that the
+run extracted (its ``layout/final.v``) has exactly the instances of the
+netlist written from the database, because the run's report names its
+inputs as they were at its end. With ``CHECKS_SPEF_DIR_LEVEL`` set empty, the router's own
 extraction with the platform's rules is read instead. That rules file holds
 only the nominal model, so both corners then get the same wires. The top and
 every copy of the partition (``read_spef -path u_port_N``) are read into one
@@ -652,76 +654,82 @@ that its net drives inside the partition.
 Results
 ~~~~~~~
 
-The figures below are from the first routed top, a trial that the layout
-flow has since replaced (``final.odb``, MD5 ``c2541a64``), with the routed
-partition that it was built on (``final.odb``, MD5 ``44249e36``, with
-``u_rx.lane_clear_n``), run with the scripts at commit 4a9a162. No sign-off
-run of that top exists, so its parasitics are from the own nominal
-extraction. The partition's are from the own extraction, and again from its
-sign-off run (maximum and minimum RC). Neither level had passed sign-off, so
-the figures sign off nothing.
+The figures below are from the final layouts of both levels as they stood
+after the first routing of both (top ``droute-t2``, ``final.odb`` MD5
+``36e2de84``; partition ``droute-07``, ``final.odb`` MD5 ``81cf3a76``), run
+with the scripts at commit 20d45fa. The main column reads each level's
+sign-off parasitics (the top's from a sign-off run of slack, electrical and
+clocks, the partition's from its whole run), the other the own nominal
+extraction. Neither level had passed sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - own extraction at both levels
-     - partition from sign-off
+     - sign-off parasitics
+     - own extraction
      - verdict
    * - flat timing, setup WNS (func slow, fast; shift slow, fast)
-     - +0.364, +0.805; +3.268, +4.764 ns
-     - +0.025, +0.818; +3.090, +4.672 ns
-     - PASS
-   * - flat timing, hold WNS (func slow, fast; shift slow, fast)
-     - -0.411, -0.171; -0.435, -0.187 ns
-     - -0.320, -0.132; -0.348, -0.149 ns
+     - -0.028, +0.845; +2.569, +4.702 ns
+     - +0.342, +0.837; +3.001, +4.749 ns
      - FAIL
-   * - axil_clk and core_clk paths
-     - 52 and 51 endpoints from axil_clk (setup, hold), 50 and 49 back, none failing; worst setup +1.403 ns and hold +0.139 ns (axil to core), +3.978 ns and +0.182 ns (core to axil)
-     -
+   * - flat timing, hold WNS (func slow, fast; shift slow, fast)
+     - -0.375, -0.156; -0.503, -0.198 ns
+     - -0.431, -0.182; -0.541, -0.225 ns
+     - FAIL
+   * - axil_clk and core_clk paths (52 and 51 endpoints from axil_clk for setup and hold, 50 and 49 back)
+     - none failing; worst setup +0.737 ns and hold +0.130 ns (axil to core), +3.240 ns and +0.167 ns (core to axil)
+     - none failing
      - PASS
    * - lane windows, all four lanes (slow)
-     - receive asks 0.055 ns after the edge for setup and 0.510 ns after it for hold, spread 0.011 ns; transmit settled 2.495 ns before and held 3.957 ns after rising ``tx_clk_N``, spread 0.091 ns
-     - receive slack +0.460 ns, transmit slack +0.487 ns
+     - receive asks 0.036 ns before the edge and 0.472 ns after it, spread 0.068 ns, slack +0.528 ns; transmit settled 2.566 ns before and held 3.947 ns after rising ``tx_clk_N``, spread 0.064 ns, slack +0.566 ns
+     - receive slack +0.561 ns, transmit slack +0.571 ns
      - PASS
    * - core_clk insertion (slow, fast)
-     - 3.323, 1.460 ns
-     - 3.323, 1.460 ns
+     - 3.510, 1.539 ns
+     - 3.331, 1.477 ns
      - PASS
    * - core_clk skew in each partition (slow, fast)
-     - 0.195, 0.097 ns
-     - 0.198, 0.114 ns
+     - 0.188, 0.134 ns
+     - 0.139, 0.110 ns
      - PASS
    * - rx_clk insertion from the partition pin (slow, fast)
-     - 0.784, 0.330 ns
-     - 0.811, 0.331 ns
+     - 0.834, 0.330 ns
+     - 0.805, 0.336 ns
      - PASS
    * - core_clk skew block-wide, and with the axil_clk sinks (slow, fast)
-     - 0.944, 0.355 ns
-     - 0.820, 0.315 ns
-     - FAIL
+     - 0.780, 0.294 ns
+     - 0.843, 0.334 ns
+     - PASS
    * - utilization, channels
-     - partition 60.3 %, top 55.6 %; channels 40.32 um between ``u_port_0`` and ``u_port_1`` and between ``u_port_2`` and ``u_port_3``, hub column 789.12 um
+     - partition 59.1 %, top 55.8 %; channels 39.84 um between ``u_port_0`` and ``u_port_1`` and between ``u_port_2`` and ``u_port_3``, hub column 789.12 um
      -
-     - FAIL
+     - PASS
    * - IR drop
-     - partition alone, from ``signoff run signoff/llr_port.toml --only ir,power`` on the same layout: VDD 0.956 mV, VSS 1.123 mV of 1.2 V (0.08 % and 0.09 %); no top result, so no sum
+     - partition from its whole sign-off run: VDD 1.163 mV, VSS 1.004 mV of 1.2 V (0.10 % and 0.08 %); no IR result of the top, so no sum
      -
      - FAIL
 
-The block-wide skew misses because the top's own sinks receive core_clk 3.05
-to 3.32 ns after its pin, and the partitions' sinks 2.38 to 2.65 ns after it
-(2.50 to 2.78 ns with the partition's maximum RC). The hold misses lie at the
-hub input registers and at two registers behind ``up_out_ready``, and follow
-from the same gap: the flat mean clock arrival, from which the input budgets
-count, is set by a partition register at 2.37 ns, while the top's input
-registers are clocked at about 3.2 ns. The top's own timing, which counts
-only its own registers, does not see this. The channels miss the 40 um limit
-because the floorplan snapped the partitions' 40 um spacing to 40.32 um.
+The setup miss at the slow corner is on two top registers,
+``u_counters.port_data[0]`` bits 31 and 2, and the top's own sign-off timing
+reads it too (-0.027 ns). The hold misses lie at the hub input registers and
+at two registers behind ``up_out_ready``. The flat mean clock arrival, from
+which the input budgets count, is set by a partition register, whose clock
+reaches it about 0.8 ns before the top's input registers (2.67 against
+3.44 ns at ``u_hub_ingress.beat_data[10]``, slow). The top's own
+timing counts only its own registers, so it does not see these misses. The
+block-wide skew, 0.780 ns with sign-off's parasitics, is 0.020 ns within its
+limit.
 
-The own nominal extraction read setup 0.34 ns better at the slow corner than
-the partition's sign-off SPEF, so only figures from sign-off's parasitics
-(the default) stand for the slow corner.
+The own nominal extraction read setup 0.37 ns better at the slow corner than
+sign-off's maximum RC and the block-wide skew 0.06 ns worse, so only figures
+from sign-off's parasitics (the default) stand for the slow corner.
+
+On the first routed top (a trial, ``final.odb`` MD5 ``c2541a64``) with the
+partition of ``final.odb`` MD5 ``44249e36``, the same checks found the
+channels 0.32 um too wide (40.32 um) and the block-wide skew 0.944 ns (0.820
+ns with the partition's sign-off parasitics). The layouts above have
+channels of 39.84 um.
 
 Each target was seen to fail on a bad input, its script exiting with status 2:
 
@@ -735,8 +743,8 @@ Each target was seen to fail on a bad input, its script exiting with status 2:
      - the partition SPEF of an earlier layout (``droute-05``) with the new netlist
      - 48,391 loaded drivers have no parasitics
    * - ``lane-windows``
-     - a sign-off SPEF folder with another layout's DEF, and a top with no sign-off run
-     - the report was made from another layout; no ``report.json``
+     - the partition's sign-off SPEF with the partition rewritten during that run, and a top with no sign-off run
+     - the run's netlist and the database's differ in 5,475 instances; the run's netlist is missing
    * - ``clock-figures``
      - ``CHECKS_CLOCKS=ideal``
      - clock figures need functional mode and the clock tree
@@ -750,9 +758,8 @@ Each target was seen to fail on a bad input, its script exiting with status 2:
      - a missing result file of one corner
      - the file is missing
 
-Still open: the figures of the final layouts of both levels, with both
-levels' sign-off parasitics, and the IR sum, which needs the top's sign-off
-run.
+Still open: the IR sum, which needs the top's sign-off run with power and
+IR, and every figure again on the layouts that sign-off passes.
 
 Project scripts
 ---------------
