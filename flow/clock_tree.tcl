@@ -91,6 +91,48 @@ puts "cells on tie nets removed: [llength [lsort -unique $chain_cells]], loads g
 repair_tie_fanout -separation 1.0 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 1.0 sg13g2_tielo/L_LO
 
+# lane buffers
+# each lane pin meets its buffer in the row under its partition, straight
+# above the pin; data and clock of a lane get the same cell
+if {[info exists lane_buffer_cells]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set lane_buffers 0
+  foreach partition [instances_of $blocks] {
+    regexp {(\d+)$} [$partition getName] -> number
+    set group [$block findGroup lane_row_$number]
+    foreach iterm [$partition getITerms] {
+      if {![regexp {^(rx_data|rx_clk|tx_data|tx_clk)} [[$iterm getMTerm] getName] -> kind]} {
+        continue
+      }
+      set net [$iterm getNet]
+      set bterms [$net getBTerms]
+      if {[llength $bterms] != 1 || $group eq "NULL"} {
+        error "lane pin [[$iterm getMTerm] getName] of [$partition getName] reaches no single top pin or lane row"
+      }
+      set box [[lindex $bterms 0] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      unset_dont_touch [get_nets [$net getName]]
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell [dict get $lane_buffer_cells $kind] \
+        -location [list $x [expr {$lane_row / 2.0}]] -buffer_name lane_buffer_$lane_buffers -net_name lane_net_$lane_buffers
+      set buffer ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other getInst] ne $partition} {
+          set buffer [$other getInst]
+        }
+      }
+      $group addInst $buffer
+      foreach pin [$buffer getITerms] {
+        if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+          set_dont_touch [get_nets [[$pin getNet] getName]]
+        }
+      }
+      set_dont_touch [get_cells [$buffer getName]]
+      incr lane_buffers
+    }
+  }
+  puts "lane buffers: $lane_buffers"
+}
+
 # ports
 # each switching port meets a buffer of its own before any logic
 buffer_ports

@@ -62,3 +62,6 @@ set hold_margin 0.05
 # inputs ask for 0.88 ns of hold; at the fast corner the same paths read
 # about 0.1 ns worse, so they keep more in hand
 set routed_hold_margin 0.15
+
+# hold repaired on the routed layout at the fast corner and in shift mode
+set eco_hold_margin 0.05

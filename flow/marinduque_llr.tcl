@@ -9,7 +9,10 @@ set floorplan_script flow/top_floorplan.tcl
 set target_utilization 0.62
 set growth 1.175
 set port_channel 40.0
-set south_gap 3.78
+# under each partition one row for the lane pins' buffers, and a row's gap
+# to the partition, which the macro halo cuts
+set lane_row 3.78
+set south_gap 7.56
 set core_margin {0 0 0 0}
 
 # band: the units that talk to the partitions, as many rows as their share of
@@ -77,3 +80,17 @@ set cts_max_skew 0.5
 set matched_clock {axil_clk core_clk u_clock_reset.u_axil_clock_mux.u_mux}
 set hold_margin 0.05
 set routed_hold_margin 0.15
+
+# lane buffers: one cell between each lane pin and its partition pin, in the
+# row under the partition; the transmit lanes take delay cells, the same on
+# data and clock, so that the outputs in shift mode change after the mean
+# clock arrival while the window against tx_clk stays as it was
+set lane_buffer_cells {
+  rx_data sg13g2_buf_2
+  rx_clk sg13g2_buf_2
+  tx_data sg13g2_dlygate4sd3_1
+  tx_clk sg13g2_dlygate4sd3_1
+}
+
+# hold repaired on the routed layout at the fast corner and in shift mode
+set eco_hold_margin 0.05

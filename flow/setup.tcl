@@ -37,11 +37,40 @@ proc read_timing {} {
   }
 }
 
+# the platform's estimates set every cut to a tenth of the resistance that
+# the technology LEF gives, and extraction takes the cut values from the
+# database; the routed layouts are extracted with the LEF's values, which put
+# three times the resistance on a long band net
+proc cut_resistance_from_lef {} {
+  global platform
+  set lef [open $platform/lef/sg13g2_tech.lef]
+  set layer ""
+  set type ""
+  foreach line [split [read $lef] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set type ""
+    } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> kind]} {
+      set type $kind
+    } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      set cut [[ord::get_db_tech] findLayer $layer]
+      if {$cut ne "NULL"} {
+        $cut setResistance $ohms
+      }
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set type ""
+    }
+  }
+  close $lef
+}
+
 proc read_constraints {} {
   global sdc platform
   read_sdc $sdc
   source $platform/setRC.tcl
   set_extraction_rules_file $platform/rcx_patterns.rules
+  cut_resistance_from_lef
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap_*}
 
   # before the tree a partition's clock pin hangs on the unbuffered clock net,

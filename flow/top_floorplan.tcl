@@ -77,7 +77,7 @@ set port_x [list 0 [expr {$port_width + $channel}] [expr {$hub_x + $hub_width}] 
 foreach port $ports x $port_x {
   place_macro -macro_name [$port getName] -location "$x $south_gap" -orientation R0
   $port setPlacementStatus FIRM
-  create_blockage -region "$x 0 [expr {$x + $port_width}] $south_gap"
+  create_blockage -region "$x $lane_row [expr {$x + $port_width}] $south_gap"
 }
 
 
@@ -130,11 +130,30 @@ foreach port $ports number {0 1 2 3} {
     place_pin -pin_name $name -layer $pin_layer_vertical -location "$x 0" -force_to_die_boundary
     lappend placed_pins $name
 
-    # no row lies between a lane pin and its partition pin, so a buffer on
-    # the net would stand a millimetre away; the wire stays as it is
+    # the lane row under the partition is the only row near the pin, so
+    # repair leaves the net alone; the lane buffer goes in with the tree
     set_dont_touch [get_nets -of_objects [get_ports $name]]
   }
+
+  # lane row: an exclusive fence that only the lane buffers join
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$port getBBox]
+  set region [odb::dbRegion_create $block lane_row_$number]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [$box xMin] 0 [$box xMax] [expr {round($lane_row * $dbu)}]
+  odb::dbGroup_create $region lane_row_$number
 }
+
+# the lowest row runs the whole width, so that its rails under the partitions
+# meet the grid in the channels and the hub column; cutting the rows round
+# the macros had left none under the partitions
+set site [[lindex [$block getRows] 0] getSite]
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == 0} {
+    odb::dbRow_destroy $row
+  }
+}
+odb::dbRow_create $block lane_row $site 0 0 R0 HORIZONTAL [expr {[[$block getDieArea] xMax] / [$site getWidth]}] [$site getWidth]
 
 # ports of each name in a pin order, buses from the highest bit down
 proc ordered_ports {names} {

@@ -1,0 +1,83 @@
+source flow/setup.tcl
+if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
+set ::clock_tree_built 1
+load_stage $::env(FINISH_FROM)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set edge_diodes [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] edge_diode_*]]
+
+# defaults, which the router's settings file may replace
+proc extract_for_timing {} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+proc count_route_violations {report} {
+  drt::check_drc -output_file $report
+}
+proc count_wiring_faults {} {
+  puts "no check of the wiring without the router's settings"
+  return -1
+}
+if {[info exists ::env(ROUTE_SETTINGS)]} {
+  source $::env(ROUTE_SETTINGS)
+}
+
+# fill, plain cells only
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+count_route_violations $out/reports/final_route_drc.rpt
+check_antennas -report_file $out/reports/final_antennas.rpt
+save_stage final
+write_verilog $out/final.v
+
+# timing on extracted wires
+extract_for_timing
+report_worst_slack -max -digits 3 > $out/reports/final_summary.rpt
+report_worst_slack -min -digits 3 >> $out/reports/final_summary.rpt
+report_tns -max -digits 3 >> $out/reports/final_summary.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 3 \
+  > $out/reports/final_worst_paths.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 > $out/reports/final_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/final_limits.rpt
+
+# what the landing checks hold the layout to
+set route_violations 0
+set report [open $out/reports/final_route_drc.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr route_violations
+  }
+}
+close $report
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+check_setup -verbose -unconstrained_endpoints > $out/reports/final_unconstrained.rpt
+set unconstrained 0
+set report [open $out/reports/final_unconstrained.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {There (is|are) (\d+) unconstrained endpoint} $line -> verb count]} {
+    set unconstrained $count
+  } elseif {[regexp {unconstrained} $line]} {
+    puts "unread line of the constraint check: $line"
+    set unconstrained -1
+  }
+}
+close $report
+
+set summary [open $out/final.txt w]
+puts $summary "worst_slack_ns [format %.3f [sta::worst_slack -max]]"
+puts $summary "tns_ns [format %.3f [sta::total_negative_slack -max]]"
+puts $summary "hold_slack_ns [format %.3f [sta::worst_slack -min]]"
+puts $summary "edge_diodes $edge_diodes"
+puts $summary "route_violations $route_violations"
+puts $summary "wiring_faults [count_wiring_faults]"
+puts $summary "open_supply_pins $open_supplies"
+puts $summary "unconstrained_endpoints $unconstrained"
+close $summary
