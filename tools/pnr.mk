@@ -85,7 +85,8 @@ $(PNR_OUT)/llr_port/abstract_%.lib: $(PNR_OUT)/llr_port/abstract.sum
 # beyond placement, each level: clock tree with setup and hold repair, global
 # route with repair on its wires, then detailed route on eight pinned threads
 # (diodes at the level's edge, antenna repair, the route stopped after
-# PNR_ROUTE_SECONDS, repair on extracted wires, fill), the GDS merged by
+# PNR_ROUTE_SECONDS, repair on extracted wires), hold repair at the fast
+# corner and in shift mode, fill and the final checks, the GDS merged by
 # KLayout with the kit's cells, the SRAMs and the partition's own GDS, and a
 # picture with the wires
 PNR_ROUTE_CPUS ?= 7-14
@@ -95,14 +96,37 @@ PNR_SRAM_GDS_llr_port := RM_IHPSG13_1P_256x32_c2_bm_bist
 PNR_SRAM_GDS_marinduque_llr := RM_IHPSG13_2P_256x32_c2_bm_bist
 PNR_BLOCK_GDS_marinduque_llr := $(PNR_OUT)/llr_port/final.gds
 
+# level, stage: a stage on the routed layout, on eight pinned threads
+define pnr_routed
+$(PNR_OUT)/$(1)/$(2).odb: private PNR = $(PNR_ROUTE)
+$(PNR_OUT)/$(1)/$(2).odb: private export THREADS = 8
+$(PNR_OUT)/$(1)/$(2).odb: private export ROUTE_SECONDS = $(PNR_ROUTE_SECONDS)
+$(PNR_OUT)/$(1)/$(2).odb: private export ROUTE_SETTINGS = tools/pnr_route.tcl
+endef
+
+# level, stage, stage before, corner, mode: hold repair of one corner and mode
+define pnr_eco
+$(call pnr_stage,$(1),$(2),hold_eco,tools/pnr_route.tcl constraints/$(1).$(5).sdc $(PNR_OUT)/$(1)/$(3).odb)
+$(PNR_OUT)/$(1)/$(2).odb: private export ECO_FROM = $(3)
+$(PNR_OUT)/$(1)/$(2).odb: private export ECO_TO = $(2)
+$(PNR_OUT)/$(1)/$(2).odb: private export ECO_MODE = $(5)
+$(PNR_OUT)/$(1)/$(2).odb: private export CORNER = $(4)
+endef
+
 define pnr_late
 $(call pnr_stage,$(1),cts,clock_tree,$(PNR_REPAIR) $(PNR_OUT)/$(1)/placed.odb)
 $(call pnr_stage,$(1),route,global_route,$(PNR_REPAIR) $(PNR_OUT)/$(1)/cts.odb)
-$(call pnr_stage,$(1),final,detail_route,tools/pnr_route.tcl $(PNR_OUT)/$(1)/route.odb)
-$(PNR_OUT)/$(1)/final.odb: private PNR = $(PNR_ROUTE)
-$(PNR_OUT)/$(1)/final.odb: private export THREADS = 8
-$(PNR_OUT)/$(1)/final.odb: private export ROUTE_SECONDS = $(PNR_ROUTE_SECONDS)
-$(PNR_OUT)/$(1)/final.odb: private export ROUTE_SETTINGS = tools/pnr_route.tcl
+$(call pnr_stage,$(1),routed,detail_route,tools/pnr_route.tcl $(PNR_OUT)/$(1)/route.odb)
+$(call pnr_eco,$(1),eco_fast_func,routed,fast,func)
+$(call pnr_eco,$(1),eco_fast_shift,eco_fast_func,fast,shift)
+$(call pnr_eco,$(1),eco_slow_shift,eco_fast_shift,slow,shift)
+$(call pnr_stage,$(1),final,finish,tools/pnr_route.tcl $(PNR_OUT)/$(1)/eco_slow_shift.odb)
+$(call pnr_routed,$(1),routed)
+$(call pnr_routed,$(1),eco_fast_func)
+$(call pnr_routed,$(1),eco_fast_shift)
+$(call pnr_routed,$(1),eco_slow_shift)
+$(call pnr_routed,$(1),final)
+$(PNR_OUT)/$(1)/final.odb: private export FINISH_FROM = eco_slow_shift
 
 $(PNR_OUT)/$(1)/final.gds: flow/stream.py $(PNR_OUT)/$(1)/final.odb $(PNR_BLOCK_GDS_$(1))
 	taskset -c $(PNR_ROUTE_CPUS) klayout -zz -r flow/stream.py -rd def_file=$(PNR_OUT)/$(1)/final.def -rd gds=$$@ \

@@ -32,3 +32,11 @@ proc count_route_violations {report} {
 proc count_wiring_faults {} {
   return [check_wiring]
 }
+
+# hold ends of one corner and mode on the routed layout, routed again
+proc repair_hold_routed {margin} {
+  global platform
+  repair_routed_timing -setup_margin 0 -hold_margin $margin \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+    -route_args [list -droute_time_limit $::env(ROUTE_SECONDS)]
+}
