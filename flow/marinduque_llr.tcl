@@ -27,8 +27,11 @@ set outline_limit 7.0e6
 set hub_strip 120.0
 
 # hub column: three facing pairs of two-port SRAMs from the strip up, and open
-# ground between the stack and the band
-set hub_lane 43.0
+# ground between the stack and the band; the lanes beside the stack are cut
+# to 41.5 um so that the outline limit leaves the band 124.74 um over the
+# lane row (at 43.0 the band lost a row and its bottom over port 1 did not
+# route clean)
+set hub_lane 41.5
 set hub_pair_channel 80.0
 set hub_pair_gap 20.0
 set hub_pairs {{*ingress_ram_0* *ingress_ram_1*} {*ingress_ram_2* *ingress_ram_3*} {*upstream_ram_0* *upstream_ram_1*}}
