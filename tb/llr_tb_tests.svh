@@ -96,6 +96,45 @@ task automatic test_nack_phases();
   hub_on = 0;
   drain(4000);
   check_counters();
+  deep_nack(0, 6);
+  check_counters();
+endtask
+
+// A NACK for a cell 29 sequences above base. The class first settles at a
+// base with low bits 3, so base and oldest lie in the last slot of the first
+// chunk of its ring, then sends a whole window with its 30th cell lost. Every
+// receive cell with an acknowledgment of the class fails its CRC, so base
+// stays put, and the far end's repeated NACK reaches the port with the lost
+// cell in the ninth chunk of the ring.
+task automatic deep_nack(int lane, int cls);
+  int sent;
+  int nacks;
+  int resent;
+  longint deadline;
+
+  while (next_seq[lane][cls] % 4 != 3) begin
+    hub.send(lane, cls);
+    sent = first_count[lane][cls];
+    while (first_count[lane][cls] == sent) @(posedge core_clk);
+  end
+  drain(3000, 0);
+
+  sent = first_count[lane][cls];
+  nacks = nack_count[lane][cls];
+  resent = resend_count[lane][cls];
+  fe_corrupt_ack[lane][cls] = 1000;
+  for (int i = 0; i < 32; i++) hub.send(lane, cls);
+  deadline = cycle + 2000;
+  while (first_count[lane][cls] != sent + 29 && cycle < deadline) @(posedge core_clk);
+  fe_lose_new[lane][cls] = 1;
+  while (nack_count[lane][cls] == nacks && cycle < deadline) @(posedge core_clk);
+  fe_corrupt_ack[lane][cls] = 0;
+  if (nack_count[lane][cls] == nacks || mod64(nack_wait_seq[lane][cls] - base_mirror[lane][cls]) != 29)
+    fail($sformatf("lane %0d class %0d: no NACK 29 above base (%0d NACKs, base %0d, next %0d)", lane, cls,
+                   nack_count[lane][cls] - nacks, base_mirror[lane][cls], next_seq[lane][cls]));
+  while (resend_count[lane][cls] == resent && cycle < deadline) @(posedge core_clk);
+  if (resend_count[lane][cls] == resent) fail($sformatf("lane %0d class %0d: the deep NACK was not answered", lane, cls));
+  drain(3000);
 endtask
 
 // In every class but the video class the first of two cells is lost, and
