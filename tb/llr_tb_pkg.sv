@@ -711,6 +711,15 @@ package llr_tb_pkg;
       latency_discarded++;
   endfunction
 
+  // the NACKed cell of a class is surely within its budget at a start
+  function automatic bit resend_young(int port, int cls, longint start);
+    longint k;
+    if (budget[port][cls] == 0) return 1;
+    k = map_key(port, cls, epoch, nack_wait_seq[port][cls]);
+    if (!idx_map.exists(k)) return 0;
+    return start + 2 - cell_first_start[key(port, cls, idx_map[k])] < 16 * (budget[port][cls] - 1);
+  endfunction
+
   // a cell word group seen whole on a transmit lane
   function automatic void tx_cell_seen(int port, logic [31:0] header, logic [255:0] payload, longint start, realtime start_time);
     int cls = header[3:0];
@@ -740,10 +749,11 @@ package llr_tb_pkg;
       if (check_lane_rate && interval > 10)
         fail($sformatf("lane %0d: %0d cycles between cell starts while a cell was waiting;%s", port, interval, waiting_report(port)));
     end
-    // a NACKed resend queued for 22 cycles goes ahead of syncs and new cells, video picks aside
+    // a NACKed resend queued for 22 cycles goes ahead of syncs and new cells, video picks aside,
+    // and so does one of a budgeted class while its cell is a tick short of the budget
     if (!resend)
       for (int c = 0; c < CLASSES; c++)
-        if (nack_wait_seq[port][c] >= 0 && budget[port][c] == 0 && nack_wait_cycle[port][c] + 22 < start &&
+        if (nack_wait_seq[port][c] >= 0 && nack_wait_cycle[port][c] + 22 < start && resend_young(port, c, start) &&
             !(!sync && video_classes[port][cls] && (map_active[port] != '0 || map_change_pending[port])))
           fail($sformatf("lane %0d started a %s of class %0d while the resend of class %0d seq %0d NACKed at cycle %0d waited",
                          port, sync ? "sync cell" : "new cell", cls, c, nack_wait_seq[port][c], nack_wait_cycle[port][c]));
