@@ -143,8 +143,10 @@ endtask
 // then stops: the resends must follow the video cells still in the block, and
 // each lost cell goes out once for all the NACKs that came while it was
 // queued. The class cells reach the far end late, so that the video stream
-// holds the lane before the first NACK. On lane 3 class 3 has a budget that
-// runs out while its resend is held, so that resend must never start.
+// holds the lane before the first NACK, and class 1 goes ahead of the others,
+// so that class 0's request waits behind another. On lane 3 class 3 has a
+// budget that runs out while its resend is held, so that resend must never
+// start.
 task automatic held_resends(int lane);
   int video;
   int classes;
@@ -159,23 +161,40 @@ task automatic held_resends(int lane);
   longint deadline;
 
   video = CLASSES - 1;
-  classes = CLASSES - 2;
+  classes = CLASSES - 1;
   budgeted = lane == 3 ? 3 : -1;
   if (budgeted >= 0) begin
     set_budget(lane, budgeted, 20);
     set_timeout(lane, 600);
   end
-  for (int c = 1; c <= classes; c++) begin
+
+  // a class still in restart sends a cell first, so that its echo does not
+  // hold its lost cell back until the other resends have gone
+  deadline = cycle + 3000;
+  for (int c = 0; c < classes; c++)
+    if (restart_mirror[lane][c]) begin
+      hub.send(lane, c);
+      while ((restart_mirror[lane][c] || hub_count(lane * CLASSES + c) != 0) && cycle < deadline) @(posedge core_clk);
+    end
+
+  // class 1 goes out first, so that its NACK is queued ahead of class 0's
+  fe_delay[lane] = 220;
+  deadline = cycle + 3000;
+  for (int c = 0; c < classes; c++) begin
     sent[c] = first_count[lane][c];
     nacks[c] = nack_count[lane][c];
     resent[c] = resend_count[lane][c];
     fe_lose_new[lane][c] = 1;
-    hub.send(lane, c);
-    hub.send(lane, c);
   end
-  fe_delay[lane] = 150;
-  deadline = cycle + 3000;
-  for (int c = 1; c <= classes; c++)
+  hub.send(lane, 1);
+  hub.send(lane, 1);
+  while (first_count[lane][1] != sent[1] + 2 && cycle < deadline) @(posedge core_clk);
+  for (int c = 0; c < classes; c++)
+    if (c != 1) begin
+      hub.send(lane, c);
+      hub.send(lane, c);
+    end
+  for (int c = 0; c < classes; c++)
     while (first_count[lane][c] != sent[c] + 2 && cycle < deadline) @(posedge core_clk);
   fe_delay[lane] = 20;
   hub_weight[lane][video] = 1;
@@ -185,7 +204,7 @@ task automatic held_resends(int lane);
     @(posedge core_clk);
     all_repeated = 1;
     any_resent = 0;
-    for (int c = 1; c <= classes; c++) begin
+    for (int c = 0; c < classes; c++) begin
       if (nack_count[lane][c] < nacks[c] + 2) all_repeated = 0;
       if (resend_count[lane][c] != resent[c]) any_resent = 1;
     end
@@ -193,7 +212,7 @@ task automatic held_resends(int lane);
   stop = cycle;
   video_left = hub_count(lane * CLASSES + video);
   hub_weight[lane][video] = 0;
-  for (int c = 1; c <= classes; c++)
+  for (int c = 0; c < classes; c++)
     if (nack_count[lane][c] < nacks[c] + 2 || resend_count[lane][c] != resent[c]) begin
       fail($sformatf("lane %0d class %0d: %0d NACKs and %0d resends while video cells held the lane, expected 2 or more and 0",
                      lane, c, nack_count[lane][c] - nacks[c], resend_count[lane][c] - resent[c]));
@@ -201,14 +220,14 @@ task automatic held_resends(int lane);
     end
 
   // the resends go, oldest request first, once the video cells in the block have started
-  for (int c = 1; c <= classes; c++) begin
+  for (int c = 0; c < classes; c++) begin
     if (c == budgeted) continue;
     while (resend_count[lane][c] == resent[c] && cycle < stop + 10 * (video_left + classes) + 80) @(posedge core_clk);
     if (resend_count[lane][c] == resent[c])
       fail($sformatf("lane %0d class %0d: no resend within %0d cycles of the video stream's end (%0d video cells left)",
                      lane, c, 10 * (video_left + classes) + 80, video_left));
   end
-  for (int c = 1; c <= classes; c++)
+  for (int c = 0; c < classes; c++)
     while (delivered_next[lane][c] != sent[c] + 2 && cycle < deadline + 2000) @(posedge core_clk);
   wait_cycles(300);
   if (budgeted >= 0) begin
@@ -219,8 +238,8 @@ task automatic held_resends(int lane);
   end
 
   // the requests were queued in the order of each class's first NACK, and go oldest first
-  for (int c = 1; c <= classes; c++)
-    for (int d = 1; d <= classes; d++)
+  for (int c = 0; c < classes; c++)
+    for (int d = 0; d < classes; d++)
       if (resend_count[lane][c] != resent[c] && resend_count[lane][d] != resent[d] &&
           nack_at[key(lane, c, nacks[c])] < nack_at[key(lane, d, nacks[d])] &&
           resend_at[key(lane, c, resent[c])] > resend_at[key(lane, d, resent[d])])
@@ -228,7 +247,7 @@ task automatic held_resends(int lane);
                        lane, c, nack_at[key(lane, c, nacks[c])], d, nack_at[key(lane, d, nacks[d])]));
 
   // a NACK that the port may have taken after the resend started can draw another
-  for (int c = 1; c <= classes; c++) begin
+  for (int c = 0; c < classes; c++) begin
     int late;
     longint first_resend;
     if (resend_count[lane][c] == resent[c]) continue;
