@@ -445,8 +445,9 @@ endtask
 
 // lost last cells recovered by the timeout: the last of a burst on lane 1, a
 // single cell with a budget and a lost last acknowledgment on lane 2, and
-// timeouts meeting acknowledgments and starts on lane 0; on lane 3 restart
-// syncs that no echo answers run SYNCS past its lower segment
+// timeouts meeting acknowledgments and starts on lane 0, where the last cell
+// of a burst is lost once the lane is quiet; on lane 3 restart syncs that no
+// echo answers run SYNCS past its lower segment
 task automatic test_lost_last();
   set_timeout(3, 60);
   fe_stop_acks[3] = 1;
@@ -518,6 +519,26 @@ task automatic test_lost_last();
   join
   hub_on = 0;
   drain(10000);
+
+  // lost last cell of a class without a budget on the quiet lane 0
+  for (int k = 0; k < 2; k++) begin
+    int sent;
+    longint deadline;
+    sent = first_count[0][3];
+    hub.send(0, 3);
+    hub.send(0, 3);
+    deadline = cycle + 2000;
+    while (first_count[0][3] != sent + 2 && cycle < deadline) @(posedge core_clk);
+    fe_lose_new[0][3] = 1;
+    hub.send(0, 3);
+    while (delivered_next[0][3] != sent + 3 && cycle < deadline) @(posedge core_clk);
+    if (delivered_next[0][3] != sent + 3)
+      fail("lane 0: the lost last cell of class 3 was not resent within 2000 cycles");
+    else if (timer_gap[0][3] < 90 || timer_gap[0][3] > 130)
+      fail($sformatf("lane 0: timeout resend %0d cycles after its base last moved, TIMEOUT is 90", timer_gap[0][3]));
+    wait_cycles(200);
+  end
+  drain(3000);
   nacks_exact = 0;
   check_counters();
   latency_probe(5);
