@@ -136,6 +136,26 @@ if {[info exists lane_buffer_cells]} {
 # ports
 # each switching port meets a buffer of its own before any logic
 buffer_ports
+
+# the port buffers are the smallest buffer, and repair keeps them; behind
+# core_rst_n, whose tree reaches every register of the partition, that cost
+# 0.36 ns of the reset's recovery budget, so the buffers of the ports that
+# the level names are made strong
+if {[info exists strong_port_buffers]} {
+  set strong_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+  foreach name $strong_port_buffers {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "port $name not found"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        [$iterm getInst] swapMaster $strong_buffer
+        puts "port buffer of $name made [$strong_buffer getName]"
+      }
+    }
+  }
+}
 detailed_placement
 check_placement -verbose
 

@@ -14,10 +14,25 @@ if {[info exists ::env(ROUTE_SETTINGS)]} {
   source $::env(ROUTE_SETTINGS)
 }
 
+# the cells in place keep their sizes, so hold is mended by new cells alone:
+# at the fast corner the repair had cut buffers to their smallest size,
+# whose slews then broke limits at the slow corner (an SRAM address pin at
+# 0.630 ns against 0.595 ns in sign-off)
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+
 # hold of one corner and one mode
 # the route is repaired at the slow corner in functional mode; the fast corner
 # and the shift mode get their hold ends here, a session each, as sign-off
 # times them one at a time
 repair_hold_routed $eco_hold_margin
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
 check_placement -verbose
 save_stage $::env(ECO_TO)

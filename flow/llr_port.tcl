@@ -65,3 +65,6 @@ set routed_hold_margin 0.15
 
 # hold repaired on the routed layout at the fast corner and in shift mode
 set eco_hold_margin 0.05
+
+# ports whose buffer drives a tree over the whole partition
+set strong_port_buffers {core_rst_n}
