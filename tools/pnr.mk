@@ -86,7 +86,8 @@ $(PNR_OUT)/llr_port/abstract_%.lib: $(PNR_OUT)/llr_port/abstract.sum
 # route with repair on its wires, then detailed route on eight pinned threads
 # (diodes at the level's edge, antenna repair, the route stopped after
 # PNR_ROUTE_SECONDS, repair on extracted wires), hold repair at the fast
-# corner and in shift mode, fill and the final checks, the GDS merged by
+# corner and in shift mode, stronger drivers where slews near their limits,
+# fill and the final checks, the GDS merged by
 # KLayout with the kit's cells, the SRAMs and the partition's own GDS, and a
 # picture with the wires
 PNR_ROUTE_CPUS ?= 7-14
@@ -120,13 +121,17 @@ $(call pnr_stage,$(1),routed,detail_route,tools/pnr_route.tcl $(PNR_OUT)/$(1)/ro
 $(call pnr_eco,$(1),eco_fast_func,routed,fast,func)
 $(call pnr_eco,$(1),eco_fast_shift,eco_fast_func,fast,shift)
 $(call pnr_eco,$(1),eco_slow_shift,eco_fast_shift,slow,shift)
-$(call pnr_stage,$(1),final,finish,tools/pnr_route.tcl $(PNR_OUT)/$(1)/eco_slow_shift.odb)
+$(call pnr_stage,$(1),eco_limits,limits_eco,tools/pnr_route.tcl $(PNR_OUT)/$(1)/eco_slow_shift.odb)
+$(PNR_OUT)/$(1)/eco_limits.odb: private export ECO_FROM = eco_slow_shift
+$(PNR_OUT)/$(1)/eco_limits.odb: private export ECO_TO = eco_limits
+$(call pnr_stage,$(1),final,finish,tools/pnr_route.tcl $(PNR_OUT)/$(1)/eco_limits.odb)
 $(call pnr_routed,$(1),routed)
 $(call pnr_routed,$(1),eco_fast_func)
 $(call pnr_routed,$(1),eco_fast_shift)
 $(call pnr_routed,$(1),eco_slow_shift)
+$(call pnr_routed,$(1),eco_limits)
 $(call pnr_routed,$(1),final)
-$(PNR_OUT)/$(1)/final.odb: private export FINISH_FROM = eco_slow_shift
+$(PNR_OUT)/$(1)/final.odb: private export FINISH_FROM = eco_limits
 
 $(PNR_OUT)/$(1)/final.gds: flow/stream.py $(PNR_OUT)/$(1)/final.odb $(PNR_BLOCK_GDS_$(1))
 	taskset -c $(PNR_ROUTE_CPUS) klayout -zz -r flow/stream.py -rd def_file=$(PNR_OUT)/$(1)/final.def -rd gds=$$@ \
