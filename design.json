@@ -134,7 +134,8 @@
       "+test=resets",
       "+test=registers",
       "+test=outage",
-      "+test=busy_class"
+      "+test=busy_class",
+      "+test=stale_ack"
     ]
   },
   "spec": "doc/plan.rst",

@@ -88,7 +88,8 @@
       "+test=resets",
       "+test=registers",
       "+test=outage",
-      "+test=busy_class"
+      "+test=busy_class",
+      "+test=stale_ack"
     ],
     "instance": "dut.u_port_0",
     "seconds": 40

@@ -251,6 +251,8 @@ module llr_far_end #(
           end
         if (a_class == NONE && fe_stale_acks[LANE] && ($urandom % 2) == 0)
           a_class = $urandom % CLASSES;
+        // a chosen stale ack_a, in a cell that carries no NACK
+        if (fe_stale_ack_a[LANE] >= 0) a_class = fe_stale_ack_a[LANE];
       end
 
       most = 0;
@@ -288,6 +290,7 @@ module llr_far_end #(
           if (held[c] != '0 && nacked[c] && nack_seq[c] == expected[c] && cycle - nack_cycle[c] >= 256 &&
               (n_class == NONE || nack_cycle[c] < nack_cycle[n_class]))
             n_class = c;
+      if (a_class == fe_stale_ack_a[LANE]) n_class = NONE;
       if (n_class != NONE) begin
         nacked[n_class] = 1;
         nack_seq[n_class] = expected[n_class];

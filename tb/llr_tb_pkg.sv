@@ -262,6 +262,7 @@ package llr_tb_pkg;
   int fe_inbox_count[PORTS];
   int fe_tx_words[PORTS];
   bit fe_start_on_release[PORTS];
+  int fe_stale_ack_a[PORTS];
 
   // hub traffic knobs
   bit hub_on;
@@ -359,6 +360,7 @@ package llr_tb_pkg;
       fe_inbox_count[p] = 0;
       fe_tx_words[p] = 0;
       fe_start_on_release[p] = 0;
+      fe_stale_ack_a[p] = -1;
       hub_backlog[p] = 0;
       up_head[p] = 0;
       up_tail[p] = 0;

@@ -22,6 +22,7 @@ task automatic run_test();
     "registers": test_registers();
     "outage": test_outage();
     "busy_class": test_busy_class();
+    "stale_ack": test_stale_ack();
     default: fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
@@ -909,6 +910,94 @@ task automatic test_busy_class();
   hub_on = 1;
   wait_cycles(12000);
   drain(8000);
+  check_counters();
+  latency_probe(2);
+endtask
+
+// A resend of class 3 on lane 0 is held behind video cells while two class 1
+// cells wait. The receive lane then goes quiet, the video stream runs out,
+// and one receive cell with a stale ack_a of class 3 ends at an offset from
+// the resend's expected start. A stale acknowledgment releases nothing, so
+// the resend must start in the slot after the last video cell, whatever the
+// offset. The offsets put the stale acknowledgment's commit on every cycle
+// around the resend's pick.
+task automatic stale_ack_episode(int offset);
+  int video;
+  int sent;
+  int ones;
+  int nacks;
+  int resent;
+  longint deadline;
+  longint last_start;
+  longint expected;
+  int left;
+
+  video = CLASSES - 1;
+  deadline = cycle + 4000;
+  $display("INFO stale acknowledgment %0d cycles before the resend's expected start, from cycle %0d", offset, cycle);
+  sent = first_count[0][3];
+  ones = first_count[0][1];
+  nacks = nack_count[0][3];
+  resent = resend_count[0][3];
+
+  // the second of three cells is lost, and its NACK comes behind the video stream
+  fe_delay[0] = 150;
+  hub.send(0, 3);
+  while (first_count[0][3] != sent + 1 && cycle < deadline) @(posedge core_clk);
+  fe_lose_new[0][3] = 1;
+  hub.send(0, 3);
+  hub.send(0, 3);
+  while (first_count[0][3] != sent + 3 && cycle < deadline) @(posedge core_clk);
+  fe_delay[0] = 20;
+  hub_weight[0][video] = 1;
+  hub.send(0, 1);
+  hub.send(0, 1);
+  while (nack_count[0][3] == nacks && cycle < deadline) @(posedge core_clk);
+
+  // at the next video start the cells left give the resend's start
+  fe_rx_on[0] = 0;
+  hub_weight[0][video] = 0;
+  last_start = last_start_cycle[0];
+  while (last_start_cycle[0] == last_start && cycle < deadline) @(posedge core_clk);
+  left = hub_count(video);
+  if (left < 6) begin
+    fail($sformatf("lane 0: only %0d video cells left to hold the resend (offset %0d)", left, offset));
+    return;
+  end
+  expected = last_start_cycle[0] + 10 * (left + 1);
+  while (cycle < expected - offset - 40) @(posedge core_clk);
+  fe_stale_ack_a[0] = 3;
+  fe_manual_cells[0] = 1;
+
+  while (resend_count[0][3] == resent && cycle < deadline) @(posedge core_clk);
+  fe_stale_ack_a[0] = -1;
+  fe_rx_on[0] = 1;
+  if (resend_count[0][3] == resent)
+    fail($sformatf("lane 0 class 3: no resend (offset %0d)", offset));
+  else if (resend_at[key(0, 3, resent)] != expected)
+    fail($sformatf("lane 0 class 3: resend started at cycle %0d, %0d after the slot of the last video cell (offset %0d)",
+                   resend_at[key(0, 3, resent)], resend_at[key(0, 3, resent)] - expected + 10, offset));
+  while ((delivered_next[0][3] != sent + 3 || first_count[0][1] != ones + 2) && cycle < deadline) @(posedge core_clk);
+  if (delivered_next[0][3] != sent + 3 || first_count[0][1] != ones + 2)
+    fail($sformatf("lane 0: class 3 or class 1 cells not through after the stale acknowledgment (offset %0d)", offset));
+  wait_cycles(200);
+endtask
+
+task automatic test_stale_ack();
+  set_timeout(0, 5000);
+  set_video_classes(0, 1 << (CLASSES - 1));
+  set_map(0, '1);
+  hub_backlog[0] = 12;
+  hub_on = 1;
+
+  // every class in use ends its restart first
+  hub.send(0, 1);
+  hub.send(0, CLASSES - 1);
+  drain(3000, 0);
+  hub_on = 1;
+  for (int offset = 6; offset <= 17; offset++) stale_ack_episode(offset);
+  hub_on = 0;
+  drain(4000);
   check_counters();
   latency_probe(2);
 endtask
