@@ -11,8 +11,10 @@ unit-rx:
 	tests/unit/rx/run.sh
 unit-tx:
 	tests/unit/tx/run.sh
-unit: unit-rx unit-tx unit-top
-.PHONY: unit unit-rx unit-tx
+unit-port:
+	tests/unit/port/run.sh
+unit: unit-rx unit-tx unit-top unit-port
+.PHONY: unit unit-rx unit-tx unit-port
 
 # gate-level runs of the routed netlists; a level without final.v falls back to placed.v
 SIM_GATE_RUN := tools/sim_gate_run.sh
