@@ -8,10 +8,10 @@ driver offers cells, an upstream monitor takes them back and an AXI4-Lite
 master reaches every register. Its runs are the sign-off's bench, and the
 findings of the design review are covered by named runs. A second testbench
 replaces the synchronizers by models that inject delay, to test the clock
-crossings. Unit testbenches check the receive side, the transmit side and
-the top's own units alone. The link protocol is model-checked in Murphi,
-and a Python reference model of one port states the protocol and its timing
-in executable form.
+crossings. Unit testbenches check the receive side, the transmit side, the
+partition at its pins and the top's own units alone. The link protocol is
+model-checked in Murphi, and a Python reference model of one port states the
+protocol and its timing in executable form.
 
 Top-level testbench
 -------------------
@@ -22,8 +22,8 @@ end captures the transmit words on the rising edge of ``tx_clk_N``, keeps
 the expected sequence and the buffer of every class as the far-end rule
 says, and sends receive cells with acknowledgments, NACKs and upstream
 payloads on its own ``rx_clk_N``. It can lose, corrupt or cut cells, corrupt
-a chosen acknowledgment or NACK, send stale acknowledgments, delay its
-replies and stop acknowledging for a time.
+a chosen acknowledgment or NACK, send stale acknowledgments (at random or
+of a chosen class), delay its replies and stop acknowledging for a time.
 
 Every run makes these checks throughout, and any error line fails the run:
 
@@ -34,7 +34,9 @@ Every run makes these checks throughout, and any error line fails the run:
   at ``base``, and its payload is the hub cell's.
 * Every resend repeats a sent cell's payload, is never started after its
   cell was acknowledged or past its budget, and a resend that was NACKed
-  22 cycles earlier goes ahead of sync cells and new cells.
+  22 cycles earlier goes ahead of sync cells and new cells. In a class with
+  a budget this holds while the cell is at least a tick and two cycles
+  short of the budget at the start.
 * After a core reset each class sends a restart sync cell before any data,
   soon after the quiet time once it has a cell waiting on an idle lane, and
   sends no data before the echo.
@@ -73,7 +75,7 @@ The design review cites the runs by these names.
      - plan, Link protocol and Scheduling
      - 18
    * - ``nack_phases``
-     - 50 NACKs on each idle lane, receive clocks at 6.664, 6.668 and 7.519 ns, maps of all, alternate, no and half video slots with no video cell ready. Every NACK must give a latency sample, and NACKs must end in each eighth of the core period and in each cycle of the idle lane's ten-cycle step.
+     - 50 NACKs on each idle lane, receive clocks at 6.664, 6.668 and 7.519 ns, maps of all, alternate, no and half video slots with no video cell ready. Every NACK must give a latency sample, and NACKs must end in each eighth of the core period and in each cycle of the idle lane's ten-cycle step. Then on each lane the first cell of every class but the video class is lost while video cells hold the lane, class 1 first so that class 0's request waits behind it, and the resends must follow the video cells in request order. Last, a NACK 29 sequences above ``base`` on lane 0, whose slot lies in the ninth chunk of its class's ring.
      - plan, Scheduling (retransmit latency)
      - 1, 2
    * - ``dominant_class``
@@ -85,7 +87,7 @@ The design review cites the runs by these names.
      - plan, Acknowledgments, Expiry and Timeout, and interface, Receive lane and Where requests meet
      - 5, 15
    * - ``lost_last``
-     - The last cell of a burst is lost on lane 1 and must be resent 600 to 640 cycles after ``base`` last moved. On lane 2 a lost last acknowledgment must be recovered within twice TIMEOUT, and a single lost cell with a budget must be resent, not given up. Lane 0 runs a TIMEOUT of 90 cycles against acknowledgments and starts.
+     - The last cell of a burst is lost on lane 1 and must be resent 600 to 640 cycles after ``base`` last moved. On lane 2 a lost last acknowledgment must be recovered within twice TIMEOUT, and a single lost cell with a budget must be resent, not given up. Lane 0 runs a TIMEOUT of 90 cycles against acknowledgments and starts, and once the lanes are quiet the last of three class 3 cells is lost twice and must be resent 90 to 130 cycles after ``base`` last moved.
      - plan, Timeout and Far-end rule
      - 21
    * - ``stalled_port``
@@ -108,6 +110,10 @@ The design review cites the runs by these names.
      - On every port one class at 40 times the weight of each of the others, at the longest round trip, with the lane rate checked.
      - plan, Far-end rule
      - 24
+   * - ``stale_ack``
+     - Twelve times on lane 0, a class 3 resend is held behind video cells while two class 1 cells wait, and one receive cell with a stale ack_a of class 3 ends 6 to 17 cycles before the resend's expected start. The resend must start in the slot after the last video cell each time.
+     - plan, Acknowledgments and Scheduling, and port pipeline, Scheduler
+     -
 
 Figures
 ~~~~~~~
@@ -218,10 +224,17 @@ of the earlier runs, and the current ones were not run for this document.
 The block's figures from that run are ``bench_lane_cycles_per_cell`` 10 and
 ``bench_max_retransmit_cycles`` 15, both within their goals. ``make
 signoff-sources`` runs the same check in CI. ``tb/run.sh`` runs the same
-runs in the simulator, three at a time, and is not part of CI. It was not run
-for this document. The partition's sign-off configuration takes the same
-runs with ``u_port_0`` as its design, and was not run for this document
-either.
+runs in the simulator, three at a time, and is not part of CI. The
+partition's sign-off configuration takes the same runs with ``u_port_0`` as
+its design. Only its mutant check was run for this document (see Mutant
+survivors).
+
+At commit 1c2e421, with the eleven runs of the table above,
+``signoff run signoff/marinduque_llr.toml --only lock,design,bench,mutants``
+passed lock (2 of 2), design (14 of 14) and bench (20 of 20) in Verilator,
+with ``bench_lane_cycles_per_cell`` 10 and ``bench_max_retransmit_cycles`` 15.
+The same eleven runs at that commit passed in the simulator, with the
+commands of ``tb/run.sh`` but not through it.
 
 CDC testbench
 -------------
@@ -336,13 +349,19 @@ Unit testbenches
      - ``share_full``, ``queue_order``, ``distribution``, ``upstream``, ``counters_clear``, ``axil_same_cycle``, ``command_phase_0``, ``command_phase_1``, ``axil_reset``, ``axil_random``, ``counters_wrap``, ``reset_outputs``, ``stress``, ``video_first``
      - The top's units around partition models: share and drops, queue order, the pick and its ten-cycle spacing, upstream commit, discard and drop, counters meeting clears, AXI4-Lite channel timing and strobes against a register model, COMMAND at both axil phases, ``axil_rst_n`` in mid-access, outputs in reset, video classes first.
      - ``unit-top``
+   * - partition pins
+     - ``llr_port_pins_tb``, seeds 1 to 3
+     - The partition at its own pins with receive traffic only: cells cut by an idle or a start and cells with a bad CRC, upstream beats, ``up_last``, ``up_commit`` and ``up_discard`` against the cells sent, core resets at random and right after an output pulse, which must clear the upstream outputs at once, and outputs and ``cell_want`` at 0 in reset.
+     - ``unit-port``
    * - lint
      - one script each for the receive side, the transmit side and the top
      - Verilator lint with every warning on, and waivers with their reasons.
      - none
 
 Each unit testbench runs in the simulator through the ``SIM_RUN`` command that
-the tools' make include sets. ``make unit`` runs all three.
+the tools' make include sets. ``make unit`` runs all four. The partition pins
+testbench passed seeds 1 to 3 in the simulator at commit fc3fa58, run
+directly and not through ``make unit``.
 
 Models
 ------
@@ -811,7 +830,7 @@ Sign-off checks
    * - mutants
      - ``signoff run signoff/marinduque_llr.toml --only mutants`` (part of ``make signoff-sources``)
      - yes
-     - PASS at commit 4c3cc5a: 27 of 30 mutants caught over all modules and 17 of 20 in control logic (see Mutant survivors)
+     - PASS at commit 1c2e421: 27 of 30 mutants caught over all modules and 17 of 20 in control logic (see Mutant survivors); the partition's ``signoff/llr_port.toml`` passes too, 26 of 30 and 16 of 20
    * - coverage
      - ``signoff run signoff/marinduque_llr.toml --only coverage``
      - no
@@ -831,11 +850,79 @@ in associative arrays (commit 98f920d).
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The run at commit 4c3cc5a (``-j 4``, 853 s) leaves six survivors. Three
-others of an earlier draw at the same commit's RTL were answered with new
-checks (a held-resend case in ``nack_phases``, a counter driven past the
-carry of its lower segment in ``lost_last``, and cut cells whose last byte is
-replaced by an idle symbol in ``crc_expiry``).
+Both levels draw their mutants from their own RTL and run the same bench
+runs, the partition's with ``u_port_0`` as its design. The figures below are
+from runs of ``--only mutants`` with ``-j 6``, the partition's on the
+sources of commit fde476b and the top's (with lock, design and bench) at
+commit 1c2e421, whose bench is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+     - time
+   * - ``llr_port``, before
+     - commit 127beeb
+     - 23 of 30, FAIL
+     - 15 of 20
+     - 331 s
+   * - ``llr_port``
+     - commit fde476b
+     - 26 of 30 (86.7 %), PASS
+     - 16 of 20 (80 %), one more proved equivalent and redrawn
+     - 269 s
+   * - ``marinduque_llr``
+     - commit 1c2e421
+     - 27 of 30 (90 %), PASS, three more set aside and redrawn
+     - 17 of 20 (85 %)
+     - 671 s
+
+Four partition survivors of commit 127beeb were answered with new checks:
+the NACK 29 sequences above ``base`` in ``nack_phases`` (a chunk bit of ring
+entry 8 inverted in the lookup), class 0 in the held resends of
+``nack_phases`` (bit 3 of class 0's budget inverted in the queue's check of
+its second entry, which dropped the resend), the lost last cell on lane 0 in
+``lost_last`` (a timeout lookup of class 3 granted only beside a NACK), and
+the run ``stale_ack`` (class 3 marked released on every ack_a, which let the
+waiting class 1 cell go first). The extension of the NACK-priority check to
+budgeted classes (commit ea64354) caught none of them.
+
+Partition survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why no run of the bench catches it
+   * - ``llr_cell_intake`` pool count bit 1 of class 8 stuck at 0 in the allocation limit
+     - it differs only with six cells in the class's pool, and ``cell_want`` keeps a pool at four plus one started on a stale bit, so the top never sends the sixth
+   * - ``up_commit`` without reset
+     - the pin keeps its value only until the first core edge of a reset, and the top registers ``up_commit`` under a reset asserted and released at the same edges; the partition pins testbench catches it (outside sign-off)
+   * - ``llr_cell_intake`` ``hold_second`` without reset
+     - equivalent by reading, not proved: it is read only together with ``hold_written``, which rises only after a load of the holding register, and that load writes ``hold_second``
+   * - ``llr_slot_table`` liveness of a lookup in L1 stuck at 1
+     - it differs only for a NACK of a sequence first sent after the NACK's header (port pipeline, Known limits), which a far end that follows the far-end rule never sends; not tested, and listed as a weakness
+   * - ``llr_rx_framer`` ``cell_good`` without reset (control)
+     - equivalent by reading, not proved: it is used only with ``cell_end``, which is reset and loaded at the same edge from the same byte
+   * - ``llr_slot_table`` free-chunk candidate 31 read as 29 (control)
+     - it differs only when chunks 0 to 30 are all in use at an allocation; ``cell_want`` keeps two chunks free, so only a cell started on a stale want bit with the replay buffer full reaches it, and no run does; listed as a weakness
+   * - ``up_last`` stuck at 0 (control)
+     - the top's upstream buffer counts beats and does not read ``up_last``; the partition pins testbench catches it (outside sign-off)
+   * - ``llr_slot_table`` candidate offered in the cycles after an allocation (control)
+     - it differs only for two chunk allocations within three cycles, and the top starts at most one cell for a port in 10 cycles
+
+The two mutants that the partition pins testbench catches were checked by
+running that testbench in Verilator on the partition's mutation netlist of
+the sign-off run; sign-off itself runs only the top-level bench.
+
+Top survivors, the same six kinds as at commit 4c3cc5a, where three others
+of an earlier draw had been answered with a held-resend case in
+``nack_phases``, a counter driven past the carry of its lower segment in
+``lost_last`` and cut cells whose last byte is replaced by an idle symbol in
+``crc_expiry``:
 
 .. list-table::
    :header-rows: 1
