@@ -115,12 +115,7 @@ set_max_delay 6.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # partition lane resets
-set port_resets [get_cells u_clock_reset.port_reset*]
-foreach lane {0 1 2 3} {
-    # each partition's core reset comes from its own release flop and, inside
-    # the partition, also clears the lane side through the lane clock's reset
-    # synchronizer, which the partition's view shows as a check against
-    # rx_clk_N; it is bounded as the partition bounds it
-    set_max_delay 6.0 -ignore_clock_latency -from $port_resets -to [get_clocks rx_clk_$lane]
-    set_false_path -hold -from $port_resets -to [get_clocks rx_clk_$lane]
-}
+# each partition's core reset comes from its own release flop; inside the
+# partition the lane side is cleared from a core_clk register (lane_clear_n),
+# so the partition's views time core_rst_n against core_clk alone and the top
+# needs no bound towards rx_clk_N
