@@ -14,6 +14,11 @@ if {[info exists ::env(ROUTE_SETTINGS)]} {
   source $::env(ROUTE_SETTINGS)
 }
 
+# a level may tighten its constraints for the repair
+if {[llength [info procs eco_hold_constraints]]} {
+  eco_hold_constraints $mode
+}
+
 # the cells in place keep their sizes, so hold is mended by new cells alone:
 # at the fast corner the repair had cut buffers to their smallest size,
 # whose slews then broke limits at the slow corner (an SRAM address pin at

@@ -97,3 +97,14 @@ set lane_buffer_cells {
 
 # hold repaired on the routed layout at the fast corner and in shift mode
 set eco_hold_margin 0.05
+# in shift mode the input ports' budgets count from the mean clock arrival,
+# which sign-off put at 1.58 ns at the fast corner and this flow's timing at
+# 1.85 ns; the hold of s_axil_bready read +0.057 ns here and -0.038 ns in
+# sign-off (23 endpoints), so the repair sees their inputs arrive 0.15 ns
+# earlier than the constraints say
+proc eco_hold_constraints {mode} {
+  if {$mode eq "shift"} {
+    set inputs [get_ports {scan_in* hub_in_* up_out_* s_axil_* rx_data_*} -filter "direction == input"]
+    set_input_delay {*}[at_mean_arrival scan_clk] -min -0.15 $inputs
+  }
+}
