@@ -210,44 +210,103 @@ set_case_analysis 0 $held_ports
 puts "limits: repair_design added [expr {[llength [$block getInsts]] - $instances_before}] cells"
 
 # only new and resized cells move in legalisation: every other cell is
-# locked for it, so that no neighbour's nets need routing again
-set locked {}
-foreach inst [$block getInsts] {
-  if {[info exists before($inst)] && ![info exists changed($inst)]
-      && [lindex $before($inst) 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst [$block getInsts] {
-  if {![info exists before($inst)]
-      || [list [$inst getLocation] [[$inst getMaster] getName]] ne $before($inst)} {
-    set changed($inst) 1
-  }
-}
-set rerouted 0
-foreach inst [array names changed] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![info exists done($net)]} {
-      set done($net) 1
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr rerouted
+# locked for it, so that no neighbour's nets need routing again; the nets of
+# every changed cell are routed again
+proc route_changes {} {
+  global block before changed routing_layers out route_options
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[info exists before($inst)] && ![info exists changed($inst)]
+        && [lindex $before($inst) 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    if {![info exists before($inst)]
+        || [list [$inst getLocation] [[$inst getMaster] getName]] ne $before($inst)} {
+      set changed($inst) 1
+    }
+  }
+  set rerouted 0
+  foreach inst [array names changed] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![info exists done($net)]} {
+        set done($net) 1
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        incr rerouted
+      }
+    }
+  }
+  puts "limits: [llength [array names changed]] cells changed, $rerouted nets routed again"
+  global_route -end_incremental
+  lassign [split $routing_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $out/reports/$::env(ECO_TO)_route_drc.rpt -verbose 1 {*}$route_options
 }
-puts "limits: $resized drivers made stronger, $added buffers added, $repeaters repeaters on long wires, [llength [array names changed]] cells changed, $rerouted nets routed again"
-global_route -end_incremental
-lassign [split $routing_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $out/reports/$::env(ECO_TO)_route_drc.rpt -verbose 1 {*}$route_options
+
+puts "limits: $resized drivers made stronger, $added buffers added, $repeaters repeaters on long wires"
+route_changes
+
+# a second look on the rerouted wires: where load pins still pass 85 % of
+# their limit, the line of repeaters towards the farthest load has left them
+# aside (a scan_mode net fans out from its last repeater to reset gates
+# 1.6 mm apart across the hub column, 1.14 ns in sign-off); those pins get a
+# sg13g2_buf_8 of their own, halfway from the driver to their centre
+extract_for_timing
+unset_case_analysis $held_ports
+set late {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
+      || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set limit [expr {[string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]] ? 0.5 : 0.85}]
+  if {[get_property $pin slew_max] > $limit} {
+    dict lappend late [$net getName] $pin
+  }
+}
+set_case_analysis 0 $held_ports
+puts "limits: [dict size $late] nets over 85 % after the first round"
+if {[dict size $late]} {
+  global_route -start_incremental -allow_congestion -infinite_cap
+  array unset before
+  array unset changed
+  foreach inst [$block getInsts] {
+    set before($inst) [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  dict for {name pins} $late {
+    lassign [farthest_load [$block findNet $name]] driver from
+    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+      continue
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach pin $pins {
+      lassign [pin_xy [sta::sta_to_db_pin $pin]] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set n [llength $pins]
+    set x [expr {([lindex $from 0] + $sx / $n) / 2.0}]
+    set y [expr {([lindex $from 1] + $sy / $n) / 2.0}]
+    set buffer [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+      -buffer_name limit_repeater -net_name limit_wire]
+    set changed([sta::sta_to_db_inst $buffer]) 1
+    puts "$name: sg13g2_buf_8 for $n pins at ([format %.0f $x], [format %.0f $y])"
+  }
+  route_changes
+}
 check_placement -verbose
 save_stage $::env(ECO_TO)
