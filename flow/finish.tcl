@@ -23,7 +23,51 @@ if {[info exists ::env(ROUTE_SETTINGS)]} {
 }
 
 # fill, plain cells only
+# fill keeps 2.5 um from the two-port SRAMs, more than the placement halo:
+# a fill cell 2.0 um beside one's corner left less than the 1.8 um of PWell
+# that NW.b1 asks between NWells of different nets
+set dbu [$block getDbUnitsPerMicron]
+set gap [expr {round(2.5 * $dbu)}]
+set fill_keepouts {}
+foreach inst [instances_of {RM_IHPSG13_2P_*}] {
+  set box [$inst getBBox]
+  lappend fill_keepouts [odb::dbBlockage_create $block [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] \
+    [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+foreach keepout $fill_keepouts {
+  odb::dbBlockage_destroy $keepout
+}
+
+# TopMetal2 straps widened to 9 um, those along the die's edge aside
+# the chip feeds the top only at the west and east ends of its TopMetal2
+# straps, so they carry the whole current to the middle of the die, where
+# they dropped 27 mV (2.3 %) at 2.2 um; no signal uses TopMetal2, so the
+# routed layout takes the wider metal as it stands, whereas a wider grid
+# from the start moved the placement
+set top_metal [[[ord::get_db] getTech] findLayer TopMetal2]
+set strap_width [expr {round(2.2 * $dbu)}]
+set wide [expr {round(9.0 * $dbu)}]
+set widened 0
+set die [$block getDieArea]
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_metal || [$box getWireShapeType] ne "STRIPE"
+          || [$box yMax] - [$box yMin] != $strap_width || [$box xMax] - [$box xMin] < 50 * $dbu} {
+        continue
+      }
+      set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$middle - $wide / 2 < [$die yMin] || $middle + $wide / 2 > [$die yMax]} {
+        continue
+      }
+      odb::dbSBox_create $swire $top_metal [$box xMin] [expr {$middle - $wide / 2}] \
+        [$box xMax] [expr {$middle + $wide / 2}] STRIPE
+      incr widened
+    }
+  }
+}
+puts "TopMetal2 strap pieces widened: $widened"
 global_connect
 check_placement -verbose
 count_route_violations $out/reports/final_route_drc.rpt
