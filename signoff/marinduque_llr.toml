@@ -51,13 +51,6 @@ to = ["u_port_*.rx_rst_n"]
 modes = ["func"]
 reason = "outside pins that go straight to the partitions, which synchronize them (the partition's own crossing entries)"
 
-[[crossing]]
-scheme = "other"
-from = ["u_clock_reset.port_reset"]
-to = ["u_port_*.core_rst_n"]
-modes = ["func"]
-reason = "each partition's release flop of the synchronized core reset, which inside the partition also clears the lane side through its own synchronizer"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
