@@ -53,5 +53,9 @@ for info in [layout.get_info(index) for index in layout.layer_indexes()]:
     copied += missing.count()
 print("pin shapes copied to drawing layers: %d" % copied)
 
-layout.write(gds)
+# no time stamps, so that the same layout streams to the same bytes
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(gds, options)
 print("wrote %s, top cell %s, %d cells" % (gds, top.name, layout.cells()))
