@@ -8,7 +8,8 @@ power plans, and the link protocol's own hazards. Each finding below gives the
 failing case, its severity, the fix now in the plan or the reason for none,
 and the test or run that shows the fix holds. Findings 1 to 18 come from the
 first review of the plan; findings 19 to 24 from a second review of the plan,
-made after the specification was written. Test names are the testbench's runs
+made after the specification was written; findings 25 to 31 from a third
+review, made after the floorplan and the clock plan changed for layout. Test names are the testbench's runs
 (``test=NAME``), the CDC testbench's runs, the protocol models, or flow runs
 recorded in the run records.
 
@@ -68,7 +69,7 @@ First review
      - 18.6 um side lanes and TopMetal1 over the hub column give about 250 north-south tracks against about 280 crossing nets, and no top strap reaches the SRAMs' Metal4 supply pins.
      - serious
      - Queue manager and port requests in the north band, 43 um side lanes, crossing nets held under 70 % of the tracks, and a Metal5 macro grid over the top's SRAMs.
-     - top-level trial global route: 59,339 gcell tracks of overflow in run place-09 (open); sign-off macros and grid checks not yet run at the top
+     - top-level route of run droute-t1: the detailed route closes with no router violation (its global route keeps 6,769 gcell tracks of overflow in the layer adjustments' terms, in the band over the ports, not past the SRAM stack); stack crossings of 253 to 315 nets per SRAM; sign-off macros and grid checks pass at the top (top-level route record)
    * - 10
      - 5,000 scan flops per partition give 1.32 mm2 a partition and a 7.08 mm2 die.
      - serious
@@ -78,7 +79,7 @@ First review
      - An AXI block at the west pins with a 1.0 ns tree against 3.5 ns core flops misses hold on axil-to-core paths by about 2.1 ns at the slow corner.
      - serious
      - Only the AXI4-Lite slave runs on axil_clk, placed beside the core clock root near the die centre, with its insertion matched to core_clk.
-     - flat timing of every axil_clk to core_clk path at both corners (not yet run: the top is not routed)
+     - flat timing of every axil_clk to core_clk path at both corners on the final layouts (verification plan, section Flat and layout checks)
    * - 12
      - A ``cfg_*`` write strobe one axil cycle long is seen in two core cycles, so a command or a clear acts twice.
      - serious
@@ -88,12 +89,12 @@ First review
      - With 0.19 ns clock slew, 10 fF and the 5 % derate the SRAMs' clock to output is 5.48 ns (single-port) and 5.61 ns (two-port), and the die centre lies inside the middle SRAM pair.
      - serious
      - Read data goes straight into registers beside the SRAM pins, each SRAM clock sits within one buffer level of its read registers' leaf or early by a stated amount, and the clock roots are in the band.
-     - placed slow-corner timing of every SRAM read path (place-09); routed partition droute-05, register paths met at the slow corner; the top is not routed
+     - placed slow-corner timing of every SRAM read path (place-09); routed slow-corner timing in the sign-off slack check of both levels, droute-06 and droute-t1, every path met
    * - 14
      - Four SRAMs (475 um) in a middle third of 513 um leave 19 um pin channels.
      - minor
      - A 650 um column with 80 um channels.
-     - partition global route groute-05 (1,037 gcell tracks of overflow) and detailed route droute-05 with no router violation
+     - partition global route of droute-06 (951 gcell tracks of overflow in the layer adjustments' terms) and its detailed route with no router violation
    * - 15
      - An ACK or expiry frees slot k while a resend of k is queued, and a new cell written to k goes out under the old header with a good CRC.
      - minor
@@ -157,3 +158,51 @@ Second review
      - serious
      - The receive header carries a second acknowledgment (ack_b) for the class with the most unacknowledged cells. With ack_b in every receive cell the busy class is acknowledged within about 200 cycles of each cell, well inside its 320-cycle window, however many classes wait for ack_a.
      - ``test=busy_class``
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 25
+     - The band carries about 760 east-west nets over the ports (counter data, register reads, the partitions' interface) against about 571 horizontal tracks in its height, once the lane row under the partitions takes a row from the outline.
+     - serious
+     - The band keeps 124.74 um over the lane row, paid for by hub lanes of 41.5 um instead of 43 um; with 120.96 um the band's bottom over port 1 did not route clean.
+     - top detailed route with no router violation (layout record of the top's route)
+   * - 26
+     - Hub outputs leave from registers whose clock arrives after the core_clk insertion, against a 2.7 ns output delay: a register far from its pin misses.
+     - serious
+     - The hub strip holds only the hub pins' registers and their logic, at the pins, and the band logic keeps off it.
+     - sign-off slack of the top, port budgets included
+   * - 27
+     - Stack crossings: the SRAMs' address, data and control nets cross the hub column, and the SRAMs' BM, BIST and delay pins add nets of their own, against the 70 % of the tracks that the plan allows.
+     - serious
+     - The stack stands on the hub strip, with the queue manager and the cell distribution between it and the band. BM, BIST and delay pins are tied inside the SRAM wrappers, so they cross nothing.
+     - stack crossings report of the placed top (268 to 341 nets per SRAM) and the top's detailed route
+   * - 28
+     - Lane reset release against eight receive cycles: up to four core edges (26.7 ns), the crossing bound (at most 6.0 ns) and three receive edges (20.0 ns) add to 52.7 ns, against 53.3 ns.
+     - minor
+     - None: the bound holds by 0.6 ns, and the crossing is held to 6.0 ns by a max-delay constraint.
+     - the arithmetic above; sign-off slack of the max-delay bound; CDC testbench lane-reset run
+   * - 29
+     - lane_clear_n, a core_clk register on scan chain 0, clears the lane reset synchronizer, so shifting a pattern through it resets the lane side and breaks the chain.
+     - serious
+     - The clear is ORed with scan_mode, so shift mode keeps it off.
+     - scan shift simulation of the routed netlists
+   * - 30
+     - axil_clk insertion matched to core_clk by mean arrival only: the earliest axil_clk sinks against the latest core_clk sinks could miss hold on axil to core paths.
+     - serious
+     - The AXI4-Lite slave's tree is rooted beside core_clk's and matched to it; every path between the two clocks is timed flat.
+     - flat timing of every axil_clk to core_clk path at both corners, and the spread of axil_clk and core_clk sinks in the clock figures
+   * - 31
+     - The ground between the stack and the band must hold the queue manager and the cell distribution at the plan's utilization.
+     - minor
+     - The stack height and the band follow the built floorplan, and the ground is measured.
+     - utilization figures of the built top (area figures of the project's own checks)

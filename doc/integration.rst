@@ -417,7 +417,7 @@ The block has one supply, VDD and VSS, which also feeds the SRAM arrays.
      - its TopMetal1 straps
    * - ``marinduque_llr``
      - Metal1
-     - TopMetal1 and TopMetal2 (2.2, 75.6, 13.6), Metal5 over the hub SRAMs (2.0, 15.12, 5.0)
+     - TopMetal1 (2.2, 75.6, 13.6), TopMetal2 (9.0, 75.6, 13.6), Metal5 over the hub SRAMs (2.0, 15.12, 5.0)
      - TopMetal2, at the west and east ends of each strap
 
 The TopMetal2 straps of the block run east to west across the whole die and
@@ -428,8 +428,11 @@ the same pitch and offset. The block routes signals up to TopMetal1 only.
 The static IR-drop limit is 3 % of the supply per rail for the block as a
 whole. Because the drops of the two levels add, each level takes 1.5 %, the
 partition from its TopMetal1 pins and the top from its TopMetal2 pins. The
-chip grid's own drop up to those pins is outside this budget. IR drop has not
-been analyzed, because it needs the routed levels.
+chip grid's own drop up to those pins is outside this budget. The top's
+TopMetal2 straps are 9 um wide because they carry the whole current from
+the die's west and east edges to its middle; at 2.2 um the top dropped
+2.3 % there. The grid is built with 2.2 um straps, which the final stage
+widens, since no signal uses TopMetal2.
 
 Scan chains
 -----------

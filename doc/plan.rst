@@ -125,8 +125,8 @@ clock roots near the die centre.
 
 The hub column holds the six two-port SRAMs (702.83 by 136.97 um) as three
 facing pairs, the lower one mirrored about the x axis and the upper one R0,
-with an 80 um channel between them for pins and read registers, and 43 um
-routing lanes on either side. At the middle of the south edge sit the hub
+with an 80 um channel between them for pins and read registers, and 41.5 um
+routing lanes on either side (43 um at first; see As built below). At the middle of the south edge sit the hub
 pins, and a 120 um strip above them holds the hub pins' registers and their
 logic. The stack stands on that strip, 20 um above it, and reaches to about
 1,240 um. The ground between the stack and the band holds the queue manager
@@ -139,6 +139,16 @@ open ground below it. The queue manager and the cell distribution then
 settled below and inside the stack, and 630 to 920 nets crossed each SRAM,
 which overflowed the column in the trial global route. From the strip up,
 250 to 530 nets cross, and the column routes (``runs/marinduque_llr_route.rst``).
+
+As built, the die is 3,914.88 by 1,787.94 um (6.9996 mm2, within the 7 mm2
+outline limit). The partitions stand one row (3.78 um) above the south edge:
+under each partition a lane row holds one buffer for each lane pin, in an
+exclusive fence that only those buffers join, so that every lane wire has one
+short stage between the top's pin and the partition's pin. The outline limit
+then decides the band's height. With 43 um lanes the band kept only 120.96 um
+over the lane row, and the band's bottom over port 1 ended the detailed route
+with about 1,400 router violations; with 41.5 um lanes it keeps 124.74 um and
+the top routes with none (``runs/marinduque_llr_route.rst``).
 
 In each partition the four single-port SRAMs (416.64 by 118.78 um) form a
 column at the west edge, two facing pairs with 80 um channels, 650 um tall in
