@@ -510,11 +510,11 @@ is undefined in functional mode.
 Results
 ~~~~~~~
 
-The last runs were made with the checks of commit 224aa41 on the routed
-netlists of both levels, ``build/llr_port/final.v`` of run ``droute-07``
-(md5 e8792571) and ``build/marinduque_llr/final.v`` of run ``droute-t2``
-(md5 3f035790), which contain the RTL of commit 78f76a9. Times are wall clock
-on two cores, the simulation alone and then the make target with the trace.
+The last runs were made with the checks of commit 8681652 on the final
+netlists of both levels, ``build/llr_port/final.v`` of run ``droute-06``
+(md5 17a46824) and ``build/marinduque_llr/final.v`` of run ``droute-t1``
+(md5 093b5f78), which contain the RTL of commit 78f76a9, with
+``make scan-shift reset-check``. Times are the simulation's wall clock.
 
 .. list-table::
    :header-rows: 1
@@ -527,23 +527,23 @@ on two cores, the simulation alone and then the make target with the trace.
    * - scan shift
      - ``llr_port``
      - 2,062 and 2,062
-     - pass
+     - pass, 14,457 shift cycles
      - 1 s
    * - scan shift
      - ``marinduque_llr``
-     - 2,296 and 2,296, then 2,062 and 2,062 in each partition
-     - pass
-     - 6 s, 12 s for both levels
+     - 2,296 and 2,296, then 2,062 and 2,062 in each partition; 21,088 scan flops
+     - pass, 16,095 shift cycles
+     - 8 s
    * - reset check
      - ``llr_port``
-     -
+     - 8 control outputs
      - pass
      - 1 s
    * - reset check
      - ``marinduque_llr``
-     -
+     - 20 control outputs
      - pass
-     - 2 s, 2 s for both levels
+     - 2 s
 
 Every chain traces complete, and every scan flop is on exactly one chain. A
 one-off comparison, outside the check, found the traced order equal, flop for
@@ -576,7 +576,8 @@ known throughout.
 
 ``make gate-bad-input`` makes defective copies under ``build/gate/bad-input/``
 and passes only when each is caught by the bench's own verdict. On the
-routed netlists above (commit 224aa41, 8 s), every case was caught:
+final netlists above (commit 8681652, run from ``make gate``), every case
+was caught:
 
 .. list-table::
    :header-rows: 1
@@ -673,82 +674,62 @@ that its net drives inside the partition.
 Results
 ~~~~~~~
 
-The figures below are from the final layouts of both levels as they stood
-after the first routing of both (top ``droute-t2``, ``final.odb`` MD5
-``36e2de84``; partition ``droute-07``, ``final.odb`` MD5 ``81cf3a76``), run
-with the scripts at commit 20d45fa. The main column reads each level's
-sign-off parasitics (the top's from a sign-off run of slack, electrical and
-clocks, the partition's from its whole run), the other the own nominal
-extraction. Neither level had passed sign-off.
+The figures below are from the final layouts of runs ``droute-06``
+(partition, ``final.odb`` MD5 ``d072da28``) and ``droute-t1`` (top, MD5
+``d2b85a13``), with the parasitics of each level's whole sign-off run and the
+scripts of commit 54d8302 (``make flat-timing lane-windows clock-figures
+area-figures ir-sum``).
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - sign-off parasitics
-     - own extraction
+     - figures
      - verdict
-   * - flat timing, setup WNS (func slow, fast; shift slow, fast)
-     - -0.028, +0.845; +2.569, +4.702 ns
-     - +0.342, +0.837; +3.001, +4.749 ns
-     - FAIL
-   * - flat timing, hold WNS (func slow, fast; shift slow, fast)
-     - -0.375, -0.156; -0.503, -0.198 ns
-     - -0.431, -0.182; -0.541, -0.225 ns
-     - FAIL
-   * - axil_clk and core_clk paths (52 and 51 endpoints from axil_clk for setup and hold, 50 and 49 back)
-     - none failing; worst setup +0.737 ns and hold +0.130 ns (axil to core), +3.240 ns and +0.167 ns (core to axil)
-     - none failing
+   * - flat timing, setup WNS (func slow, fast; shift slow, fast), TNS 0 everywhere
+     - +0.131, +0.726; +2.627, +4.685 ns
      - PASS
-   * - lane windows, all four lanes (slow)
-     - receive asks 0.036 ns before the edge and 0.472 ns after it, spread 0.068 ns, slack +0.528 ns; transmit settled 2.566 ns before and held 3.947 ns after rising ``tx_clk_N``, spread 0.064 ns, slack +0.566 ns
-     - receive slack +0.561 ns, transmit slack +0.571 ns
+   * - flat timing, hold WNS (func slow, fast; shift slow, fast)
+     - +0.112, +0.005; +0.112, -0.005 ns (TNS -0.005 ns, one endpoint: ``s_axil_awaddr[11]`` to ``u_axil_slave.request_addr[9]``)
+     - FAIL
+   * - every path between axil_clk and core_clk (52 and 51 endpoints from axil_clk for setup and hold, 50 and 49 back)
+     - none failing; worst setup +0.781 ns and hold +0.426 ns at the slow corner and +0.155 ns hold at the fast corner (axil to core); +2.933 ns and +0.641 ns, +0.189 ns hold at the fast corner (core to axil)
+     - PASS
+   * - lane windows, all four lanes, both corners
+     - receive asks at most 0.188 ns before the edge and 0.458 ns after it, spread at most 0.147 ns, slack at least +0.542 ns; transmit settled at least 2.227 ns before and held 3.745 ns after rising ``tx_clk_N``, spread at most 0.253 ns, slack at least +0.227 ns
      - PASS
    * - core_clk insertion (slow, fast)
-     - 3.510, 1.539 ns
-     - 3.331, 1.477 ns
+     - 3.308, 1.395 ns
      - PASS
    * - core_clk skew in each partition (slow, fast)
-     - 0.188, 0.134 ns
-     - 0.139, 0.110 ns
+     - 0.193, 0.112 ns
      - PASS
    * - rx_clk insertion from the partition pin (slow, fast)
-     - 0.834, 0.330 ns
-     - 0.805, 0.336 ns
+     - 0.818, 0.331 ns at most
      - PASS
    * - core_clk skew block-wide, and with the axil_clk sinks (slow, fast)
-     - 0.780, 0.294 ns
-     - 0.843, 0.334 ns
-     - PASS
+     - 0.847, 0.281 ns; the same 0.847 and 0.281 ns with the axil_clk sinks (axil_clk mean 0.372 ns after core_clk mean at the slow corner)
+     - FAIL (slow corner, 0.047 ns over 0.8 ns)
    * - utilization, channels
-     - partition 59.1 %, top 55.8 %; channels 39.84 um between ``u_port_0`` and ``u_port_1`` and between ``u_port_2`` and ``u_port_3``, hub column 789.12 um
-     -
+     - partition 59.2 %, top 56.0 % (against 62 %); channels 39.84 um between ``u_port_0`` and ``u_port_1`` and between ``u_port_2`` and ``u_port_3``, hub column 786.24 um
+     - PASS (the 62 % is a target that both levels stay below; ``utilization`` in ``signoff/pending``)
+   * - IR drop of both levels added
+     - VDD 12.401 mV at the top and 1.759 mV in the partition, 1.180 % of 1.2 V; VSS 11.293 and 1.612 mV, 1.075 % (against 3 %)
      - PASS
-   * - IR drop
-     - partition from its whole sign-off run: VDD 1.163 mV, VSS 1.004 mV of 1.2 V (0.10 % and 0.08 %); no IR result of the top, so no sum
-     -
-     - FAIL
 
-The setup miss at the slow corner is on two top registers,
-``u_counters.port_data[0]`` bits 31 and 2, and the top's own sign-off timing
-reads it too (-0.027 ns). The hold misses lie at the hub input registers and
-at two registers behind ``up_out_ready``. The flat mean clock arrival, from
-which the input budgets count, is set by a partition register, whose clock
-reaches it about 0.8 ns before the top's input registers (2.67 against
-3.44 ns at ``u_hub_ingress.beat_data[10]``, slow). The top's own
-timing counts only its own registers, so it does not see these misses. The
-block-wide skew, 0.780 ns with sign-off's parasitics, is 0.020 ns within its
-limit.
+The flat hold miss is at a top input in shift mode. Its budget counts
+from the mean clock arrival, which flat timing takes over every register of
+the block (1.48 ns at the fast corner), sign-off over the top's own registers
+(1.58 ns) and the layout flow at 1.85 ns. The top's shift-mode hold repair
+sees its inputs 0.15 ns early, which closes sign-off but leaves this one
+endpoint 5 ps short flat. A trial that saw them 0.40 ns early was not kept:
+its hold buffers cost the functional mode 0.356 ns of setup at the slow
+corner.
 
-The own nominal extraction read setup 0.37 ns better at the slow corner than
-sign-off's maximum RC and the block-wide skew 0.06 ns worse, so only figures
-from sign-off's parasitics (the default) stand for the slow corner.
-
-On the first routed top (a trial, ``final.odb`` MD5 ``c2541a64``) with the
-partition of ``final.odb`` MD5 ``44249e36``, the same checks found the
-channels 0.32 um too wide (40.32 um) and the block-wide skew 0.944 ns (0.820
-ns with the partition's sign-off parasitics). The layouts above have
-channels of 39.84 um.
+The block-wide core_clk skew misses its 0.8 ns by 0.047 ns at the slow
+corner, while each partition's own skew is 0.193 ns; the spread lies between
+the top's registers and the partitions'. Both misses stand in
+``signoff/pending`` (``flat_timing``, ``clock_skew``).
 
 Each target was seen to fail on a bad input, its script exiting with status 2:
 
@@ -777,9 +758,6 @@ Each target was seen to fail on a bad input, its script exiting with status 2:
      - a missing result file of one corner
      - the file is missing
 
-Still open: the IR sum, which needs the top's sign-off run with power and
-IR, and every figure again on the layouts that sign-off passes.
-
 Project scripts
 ---------------
 
@@ -792,18 +770,18 @@ Project scripts
    * - floorplan check (``make pnr-check``)
      - Each placed level against its floorplan settings: placement, utilization against 62 %, outline within 7 mm2, keep-outs, partitions and SRAMs, lane pins under the partition pins, hub and west pin groups, read registers beside their SRAMs, routing layers, every flop a scan flop on a complete chain with ``scan_en``, no chain ending on a synchronizer's first stage.
      - in CI
-   * - scan shift simulation
-     - A pattern shifted through all ten chains of the placed netlist in shift mode.
-     - not written
-   * - four-state reset check
-     - No unknown value at the outputs and SRAM pins after each reset, in a four-state simulation of the netlist from power-up.
-     - not written
-   * - flat timing
-     - Every axil_clk to core_clk path and back, at both corners, across the top and the partitions (design review, finding 11).
-     - not written
-   * - lane window script
-     - The receive and transmit windows at the lane pins of all four lanes.
-     - not written
+   * - scan shift simulation (``make scan-shift``)
+     - The chains traced in the routed netlists and a pattern shifted through every chain of both levels (section Scan shift).
+     - in CI
+   * - four-state reset check (``make reset-check``)
+     - No unknown value at the control outputs after each reset, in a four-state simulation of the routed netlists from power-up (section Reset check).
+     - in CI
+   * - flat timing (``make flat-timing``)
+     - Setup and hold of the whole block at both corners and in both modes, with every axil_clk to core_clk path and back, across the top and the partitions (design review, finding 11).
+     - run on the final layouts; section Flat and layout checks
+   * - lane window script (``make lane-windows``), clock figures, area figures, IR sum
+     - The receive and transmit windows at the lane pins of all four lanes, insertion and skew, utilization and channels, the IR drop of both levels added.
+     - run on the final layouts; section Flat and layout checks
 
 Sign-off checks
 ---------------
@@ -819,7 +797,7 @@ Sign-off checks
      - ``signoff run signoff/marinduque_llr.toml --only lock,design,bench`` (``make signoff-sources``)
      - yes
      - see Results
-   * - early checks of each placed level (lock, sdc, constrained, exceptions)
+   * - early checks of each routed level (lock, sdc, constrained, exceptions)
      - ``signoff run signoff/LEVEL.toml --early build/LEVEL/placed.def`` (``make early``)
      - yes
      - PARTIAL with all four passing on both levels in run ``place-05`` at commit 67a6b49, and again on the layout flow's own placed DEFs of the nine-class floorplans (Synthesis counts and the number of classes, section Placement trial)
@@ -835,10 +813,10 @@ Sign-off checks
      - ``signoff run signoff/marinduque_llr.toml --only coverage``
      - no
      - PASS at commit a5c53d4: 99.6 % of lines and 99.2 % of branches
-   * - gate simulation, timing, layout, decks and IR drop
-     - ``signoff run signoff/LEVEL.toml``
+   * - every check, whole run of each level
+     - ``signoff run signoff/LEVEL.toml`` (``make signoff`` runs both, one at a time)
      - no
-     - cannot run, no routed layout
+     - the partition passes (SIGNOFF PASS, 28 checks, on the layout of run ``droute-06`` at commit 8681652); the top's verdict and its open checks are in the README and ``runs/signoff_excerpts.rst``
 
 The mutant check runs every bench run on the RTL as Yosys reads it. Its first
 attempts failed before any mutant was inserted, for two reasons. That reading
@@ -945,15 +923,17 @@ of an earlier draw had been answered with a held-resend case in
 Not covered
 -----------
 
-* Scan shift and capture are not simulated, and capture is not timed.
-* No netlist, placed or synthesized, has been simulated with the testbench.
-* Routed timing, hold, the fast corner and IR drop wait for the routed
-  layout.
+* Capture cycles are not simulated, and the gate-level simulations carry no
+  cell timing, so hold and races are shown by timing analysis alone.
 * Far-end rule 6 bounds what the lane and the far end add to an
   acknowledgment. The testbench's far end prints the longest delay it
   measured and does not fail on it.
-* The ``outage`` run fails at ``+seed=2`` (only 3 sync cells moved the far end
-  a whole window), because its check needs every lane pushed a whole window
-  ahead and that depends on traffic timing. It passes at seed 1, which
-  sign-off uses. It is taken as a weakness of the run's stimulus, and has
-  not been shown to be a design fault.
+* The ``outage`` run's check needs every lane pushed a whole window ahead,
+  which depends on traffic timing. It failed at ``+seed=2`` and, later, at
+  ``+seed=25`` on stimulus; since commit de127bb each lane's outage lasts
+  until class 2 has a full window whose last cell has expired, and that
+  commit records seeds 1 to 40 passing. Sign-off runs seed 1; the other
+  seeds have not been run again since.
+* The mutant survivors listed above, among them the slot table's liveness
+  check of a lookup in L1 and its free-chunk candidate 31, which no run
+  reaches.
