@@ -275,10 +275,10 @@ whose latency the bound removes; or a partition budget for ``core_rst_n``
 that leaves room for the tree's insertion, since the top's release flops sit
 beside the partitions' pins.
 
-Not run
--------
+Not run at ``droute-05``
+------------------------
 
-The flow times only the slow corner, on the router's quick extraction (about
+At ``droute-05`` the flow timed only the slow corner, on the router's quick extraction (about
 1,300 of 35,000 nets priced exactly); the fast and typical corners and the maximum
 RC were seen only through sign-off. Hold at the fast corner passes by 3 ps.
 Of the sign-off, only the checks above ran: not clocks, parasitics, corners,
@@ -288,3 +288,55 @@ scan chains unproven. The clock tree builder left
 rx_clk with no buffer of its own, which the clocks check may refuse. The
 partition's views were not written again from the routed layout, and the top's
 clock tree and route were not started.
+
+Run ``droute-06``
+-----------------
+
+``droute-06`` is the partition that the top of run ``droute-t1`` uses and
+that passes a whole sign-off run (``runs/signoff_excerpts.rst``):
+``make layout`` at commit 06ddb58, RTL of commit 78f76a9, ``final.odb`` MD5
+``d072da28``. From the floorplan the partition takes about a minute. Since
+``droute-05`` the flow and the RTL have changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+   * - the lane reset synchronizer missed its bound by 0.832 ns (``droute-05``)
+     - the lane side is cleared from a core_clk register inside the partition (commit ac368f1), so its release into rx_clk starts at a flop; the bound now passes
+   * - recovery paths from ``core_rst_n`` 0.015 ns short in sign-off behind the port's smallest buffer
+     - an ``sg13g2_buf_8`` on the ``core_rst_n`` port (commit 8fa4d93)
+   * - a fast-corner hold repair cut an SRAM address buffer to its smallest size, whose slew then broke the SRAM pin's limit at the slow corner (0.630 against 0.595 ns)
+     - the hold ECOs (fast corner in functional mode, fast and slow corner in shift mode, a session each) keep every placed cell's size and add cells only (commits d7fe606, 8fa4d93)
+   * - slews within a tenth of their limits in the flow read over them in sign-off
+     - a slew ECO strengthens the driver of every load pin over 85 % of its limit (commits 8fa4d93, 06ddb58); here it put a buffer after two delay cells
+
+Figures, slow corner on the router's extraction, as the stages print them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - worst setup, TNS, worst hold (ns)
+     - other
+   * - clock tree
+     - +0.425, 0, +0.070
+     -
+   * - global route
+     - +0.078, 0, +0.130
+     - 951 gcell tracks of overflow in the adjustments' terms (793 after the diodes)
+   * - detailed route
+     -
+     - 2,018 violations in the first pass, 0 after the fifth; 198 diodes at the partition's inputs
+   * - hold ECOs
+     -
+     - 105 hold buffers at the fast corner in functional mode, 60 in shift mode
+   * - final
+     - +0.158, 0, +0.091
+     - 0 router violations, 0 wiring faults, 0 open supply pins; 45,872 fill cells; utilization 59.2 % (cells 0.5369 mm2 and SRAMs 0.1980 mm2 over 1.2404 mm2)
+
+.. image:: llr_port_routed.png
+
+Sign-off reads setup +0.117 ns and hold +0.005 ns on this layout, both modes
+and three corners.

@@ -38,3 +38,5 @@ droute-04,e2ec971,llr_port,detailed route,-0.649,-1.297,0.167,1054,0,546495,60.0
 cts-05,e2ec971,llr_port,clock tree,-0.580,-1.161,0.060,,,,,34060,runs/llr_port_route.rst
 groute-05,e2ec971,llr_port,global route,-0.683,-1.367,0.044,1037,,,,34882,runs/llr_port_route.rst
 droute-05,e2ec971,llr_port,detailed route,-0.622,-1.243,0.178,1096,0,547805,60.1,35156,runs/llr_port_route.rst
+droute-06,4b36d3c,llr_port,final,0.158,0.000,0.091,951,0,536866,59.2,34726,runs/llr_port_route.rst
+droute-t1,4b36d3c,marinduque_llr,final,0.145,0.000,0.145,6769,0,515210,56.0,30058,runs/marinduque_llr_route.rst

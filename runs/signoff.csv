@@ -14,3 +14,18 @@ llr_port,setup_slack_ns,0.117348
 llr_port,synth_cells,28363
 llr_port,timed_endpoints,24401
 llr_port,wire_length_um,1.95432e+06
+marinduque_llr,bench_lane_cycles_per_cell,10
+marinduque_llr,bench_retransmit_cycles,14
+marinduque_llr,cell_area_um2,515424
+marinduque_llr,core_area_um2,6.99957e+06
+marinduque_llr,die_area_um2,6.99957e+06
+marinduque_llr,excepted_endpoints,80
+marinduque_llr,exceptions,10
+marinduque_llr,hold_slack_ns,0.038084
+marinduque_llr,max_delays_ns,6
+marinduque_llr,period_ns,6.666
+marinduque_llr,power_mw,229.113
+marinduque_llr,setup_slack_ns,0.125902
+marinduque_llr,synth_cells,19933
+marinduque_llr,timed_endpoints,24987
+marinduque_llr,wire_length_um,3.35342e+06
