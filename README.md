@@ -95,7 +95,10 @@ synthesis and equivalence of both levels, the layout of both levels to GDS
 routed levels against `signoff/pending`, the equivalence of both final
 netlists with the RTL, `signoff run --early` on each routed layout, the
 floorplan and scan check, and the scan shift and reset simulations of the
-final netlists.
+final netlists. In a clean clone of commit 908f718 with an empty `HOME`,
+`.ci/run` passed in 13 minutes 17 seconds, and its layouts were the same
+databases as those of runs `droute-06` and `droute-t1` (`final.odb` MD5
+`d072da28` and `d2b85a13`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off of each level, one at a time, and then the project's own
