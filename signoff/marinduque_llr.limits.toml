@@ -93,3 +93,10 @@ max = 10.0
 [[goal]]
 figure = "bench_max_retransmit_cycles"
 max = 20
+
+# outline at the specified 62 % utilization of both levels, from the cells and
+# SRAMs of the routed layouts at RTL freeze: four partitions of 0.7349 mm2
+# over 62 % plus their 0.0216 mm2 edge, and the top's 1.0928 mm2 over 62 %
+[[goal]]
+figure = "die_area_um2"
+max = 6.590e6
