@@ -120,7 +120,7 @@ def main():
         utilization = (cells + srams) / area(core)
         lines.append([PARTITION, f"{area(core) / 1e6:.4f}", f"{cells / 1e6:.4f}", f"{srams / 1e6:.4f}",
                       f"{100 * utilization:.1f}"])
-        if utilization > UTILIZATION:
+        if utilization < UTILIZATION:
             misses.append(f"{PARTITION} utilization {100 * utilization:.1f} %")
 
         # top: cells and SRAMs over the die less the partitions' outlines
@@ -133,7 +133,7 @@ def main():
         utilization = (cells + srams) / free
         lines.append(["marinduque_llr", f"{free / 1e6:.4f}", f"{cells / 1e6:.4f}", f"{srams / 1e6:.4f}",
                       f"{100 * utilization:.1f}"])
-        if utilization > UTILIZATION:
+        if utilization < UTILIZATION:
             misses.append(f"marinduque_llr utilization {100 * utilization:.1f} %")
 
         # channels: gaps between partitions side by side with no SRAM between
@@ -156,7 +156,7 @@ def main():
         return 2
 
     text = [f"areas from {args.top_def} and {args.partition_def}, fill and decap cells left out",
-            f"level           free mm2  cells mm2  SRAMs mm2  utilization % (at most {100 * UTILIZATION:.0f})"]
+            f"level           free mm2  cells mm2  SRAMs mm2  utilization % (at least {100 * UTILIZATION:.0f})"]
     text += [f"{row[0]:<15} {row[1]:>8}  {row[2]:>9}  {row[3]:>9}  {row[4]:>5}" for row in lines]
     text += ["", f"between             gap um  (channels at most {CHANNEL_UM:.0f})"]
     text += [f"{row[0]:<19} {row[1]:>6}  {row[2]}" for row in channels]

@@ -167,7 +167,7 @@ def main():
 
     macros = [name for name, value in components.items() if value[0] in tcl_list(settings["sram_macros"]) + blocks]
     # fill cells of a routed layout take no part in utilization
-    cells = [name for name in components if name not in macros and not components[name][0].startswith("sg13g2_fill_")]
+    cells = [name for name in components if name not in macros and not re.match(r"sg13g2_(fill|decap)_", components[name][0])]
 
     # every instance placed
     unplaced = [name for name, value in components.items() if value[1] is None]
@@ -187,7 +187,7 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1]) - partition_area
     utilization = (cell_area + sram_area) / core_area
     target = float(settings["target_utilization"])
-    check.expect(utilization <= target, "utilization", f"{utilization:.3f} (cells and SRAMs over {'the die less the partitions' if blocks else 'the core'}), target {target:.2f}")
+    check.expect(utilization >= target, "utilization", f"{utilization:.3f} (cells and SRAMs over {'the die less the partitions' if blocks else 'the core'}), target {target:.2f}")
     area_mm2 = die_width * die_height / 1e6
     if not blocks:
         check.expect(True, "outline", f"{die_width:.2f} x {die_height:.2f} um")
