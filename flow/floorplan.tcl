@@ -22,13 +22,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 # area for the cells once the clock tree and repair have grown them, and for
-# the level's macros, at the target utilization (partitions of the top excluded)
+# the level's macros, at the sizing utilization (partitions of the top excluded)
 set macro_area 0.0
 foreach inst [instances_of $sram_macros] {
   set master [$inst getMaster]
   set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set needed_area [expr {($cell_area * $growth + $macro_area) / $target_utilization}]
+set needed_area [expr {($cell_area * $growth + $macro_area) / $sizing_utilization}]
 
 proc make_routing_tracks {} {
   foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

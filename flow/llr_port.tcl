@@ -5,9 +5,17 @@ set blocks {}
 set floorplan_script flow/port_floorplan.tcl
 
 # size
+# the clock tree, repair and tie cells took the cells from 0.4852 mm2 in
+# synthesis (flops at their scan twins) to 0.5369 mm2 in the routed layout
+# at RTL freeze; the outline is sized at 63 %, so that a run whose repair
+# needs fewer cells still holds the specified 62 %
 set target_utilization 0.62
-set growth 1.175
-set partition_aspect [expr {740.0 / 1620.0}]
+set growth 1.107
+set sizing_utilization 0.63
+# logic east of the bank column, as wide as in the first routed layout,
+# where that strip carried the traffic between the lanes and the top
+# interface past the banks; the height follows from the area
+set logic_width 326.4
 set core_margin {3.78 3.78 4.80 4.80}
 
 # replay banks: a column at the west edge, two facing pairs
@@ -32,11 +40,20 @@ set lane_pins {
   tx_data[5] tx_data[4] tx_data[3] tx_data[2] tx_data[1] tx_data[0]
 }
 set lane_pin_pitch 1.92
+# the top's band is crowded over port 1, where ports 0 and 1 meet the west
+# pins on their way to the hub column; with the north pins on the east part
+# of the edge, port 1's wires leave straight for the hub and port 2's and 3's
+# cross their own partitions, where the band has room
+set north_pin_span {0.45 1.0}
 set north_pin_patterns {cell_* up_* cfg_* event_* core_clk core_rst_n rx_rst_n scan_*}
 
 # routing and grid
 set routing_layers Metal2-Metal5
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# the global router sees the banks and the grid; what it does not see is
+# the cells' pin access, 124,109 Via1 cuts in the first routed layout of
+# this outline, each holding about 0.81 um of a Metal2 track, or 5 % of the
+# Metal2 tracks beside the banks; the layers above carry only routed wires
+set layer_adjustments {Metal2 0.05 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 set grid_pin_layers {TopMetal1}
 set grid_straps {
   TopMetal1 2.2 75.6 13.6
@@ -63,8 +80,10 @@ set hold_margin 0.05
 # about 0.1 ns worse, so they keep more in hand
 set routed_hold_margin 0.15
 
-# hold repaired on the routed layout at the fast corner and in shift mode
-set eco_hold_margin 0.05
+# hold repaired on the routed layout at the fast corner and in shift mode;
+# sign-off read the partition's SRAM data pins 45 ps below this flow's
+# extraction at 0.05 ns, so the repair keeps 0.10 ns and sign-off about 0.05
+set eco_hold_margin 0.10
 
 # ports whose buffer drives a tree over the whole partition
 set strong_port_buffers {core_rst_n}

@@ -6,34 +6,42 @@ set block_dir build
 set floorplan_script flow/top_floorplan.tcl
 
 # size
+# the top's own cells grew from 0.4281 mm2 in synthesis to 0.5154 mm2 in the
+# routed layout at RTL freeze, by the clock tree, repair and the lane buffers
 set target_utilization 0.62
-set growth 1.175
-set port_channel 40.0
+set growth 1.204
+set sizing_utilization 0.63
+# the partitions' pins face north and south, so the channels between them
+# hold no cells and no signal wires; 40 um is their upper bound, and 4.8 um
+# keeps the partitions' edges apart by more than any spacing rule
+set port_channel 4.8
 # under each partition one row for the lane pins' buffers, and a row's gap
 # to the partition, which the macro halo cuts
 set lane_row 3.78
 set south_gap 7.56
 set core_margin {0 0 0 0}
 
-# band: the units that talk to the partitions, as many rows as their share of
-# the registers needs at the target utilization
-set band_units {u_queue_manager u_cell_distributor u_counters u_regfile u_axil_slave u_cfg_bridge u_upstream_arbiter u_clock_reset}
-set least_band 120.0
-set outline_limit 7.0e6
+# band: the height of the first routed layout, whose bottom over port 1 is
+# the top's tightest routing and routed clean at 124.74 um (with 120.96 um
+# it ended with about 1,400 router violations)
+set band 124.74
+# the die is held within the outline that 62 % of both levels gives
+set outline_limit 6.590e6
 
 # hub strip: a strip along the south edge of the hub column holds the logic
 # between the hub pins and their first registers and nothing else, so that
-# band logic keeps off it
-set hub_strip 120.0
+# band logic keeps off it; in the first routed layout its cells took 40 %
+# of a 120 um strip
+set hub_strip 100.0
 
 # hub column: three facing pairs of two-port SRAMs from the strip up, and open
-# ground between the stack and the band; the lanes beside the stack are cut
-# to 41.5 um so that the outline limit leaves the band 124.74 um over the
-# lane row (at 43.0 the band lost a row and its bottom over port 1 did not
-# route clean)
+# ground between the stack and the band; the lanes beside the stack hold no
+# cells and carry the wires that cross the stack on Metal2 and Metal4 (with
+# 30 um lanes the column's global route overflowed by about 1,000 tracks on
+# Metal2 and TopMetal1, with 41.5 um by none)
 set hub_lane 41.5
 set hub_pair_channel 80.0
-set hub_pair_gap 20.0
+set hub_pair_gap 15.0
 set hub_pairs {{*ingress_ram_0* *ingress_ram_1*} {*ingress_ram_2* *ingress_ram_3*} {*upstream_ram_0* *upstream_ram_1*}}
 
 # pins
@@ -55,8 +63,10 @@ set west_pin_order {
 
 # routing and grid
 set routing_layers Metal2-TopMetal1
-# the band's horizontal tracks bind the top, so little capacity is held back
-set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.05 Metal5 0.05 TopMetal1 0.05}
+# the global router sees the macros, the partitions and the grid; what it
+# does not see is the cells' pin access on Metal2, about 5 % of its tracks
+# as in the partition, while the layers above carry only routed wires
+set layer_adjustments {Metal2 0.05 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 set grid_pin_layers {}
 set grid_straps {
   TopMetal1 2.2 75.6 13.6
@@ -81,6 +91,12 @@ set sram_clock_pins {A_CLK B_CLK}
 set cts_cluster_size 7
 set cts_max_skew 0.5
 set matched_clock {axil_clk core_clk u_clock_reset.u_axil_clock_mux.u_mux}
+# partitions' clock pins: delayed on the routed layout until their leaves'
+# mean arrival is within 0.1 ns of the top registers'
+set partition_clock core_clk
+set partition_clock_pin core_clk
+set partition_clock_buffer sg13g2_buf_2
+set partition_clock_step 0.1
 set hold_margin 0.05
 set routed_hold_margin 0.15
 
@@ -95,8 +111,10 @@ set lane_buffer_cells {
   tx_clk sg13g2_dlygate4sd3_1
 }
 
-# hold repaired on the routed layout at the fast corner and in shift mode
-set eco_hold_margin 0.05
+# hold repaired on the routed layout at the fast corner and in shift mode;
+# sign-off read the partition's SRAM data pins 45 ps below this flow's
+# extraction at 0.05 ns, so the repair keeps 0.10 ns and sign-off about 0.05
+set eco_hold_margin 0.10
 # in shift mode the input ports' budgets count from the mean clock arrival,
 # which sign-off put at 1.58 ns at the fast corner and this flow's timing at
 # 1.85 ns; the hold of s_axil_bready read +0.057 ns here and -0.038 ns in

@@ -6,10 +6,10 @@ set bank_master [[lindex $banks 0] getMaster]
 set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
 
-# outline at the planned aspect, wide enough for the banks beside the logic
+# outline: the bank column and the logic strip beside it, as tall as the area needs
 lassign $core_margin margin_bottom margin_top margin_left margin_right
-set core_height [expr {sqrt($needed_area / $partition_aspect)}]
-set core_width [expr {max($core_height * $partition_aspect, $bank_x + $bank_width + 150.0)}]
+set core_width [expr {$bank_x + $bank_width + $logic_width}]
+set core_height [expr {$needed_area / $core_width}]
 set width [expr {[snap $core_width 0.48] + $margin_left + $margin_right}]
 set height [expr {[snap $core_height 3.78] + $margin_bottom + $margin_top}]
 
@@ -74,7 +74,9 @@ foreach bterm [$block getBTerms] {
   }
   lappend north_pins $name
 }
-set_io_pin_constraint -pin_names $north_pins -region top:*
+lassign $north_pin_span span_west span_east
+set_io_pin_constraint -pin_names $north_pins \
+  -region "top:[snap [expr {$width * $span_west}] 0.48]-[expr {floor($width * $span_east / 0.48) * 0.48}]"
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10
 
 set core_area [expr {($width - $margin_left - $margin_right) * ($height - $margin_bottom - $margin_top)}]

@@ -44,25 +44,10 @@ set hub_width [snap [expr {$sram_width + 2 * $hub_lane}] 0.48]
 set channel [expr {floor($port_channel / 0.48 + 1e-9) * 0.48}]
 set width [expr {4 * $port_width + 2 * $channel + $hub_width}]
 set partition_area [expr {4 * $port_width * $port_height}]
-set band [expr {($needed_area + $partition_area) / $width - $south_gap - $port_height}]
-set flops [instances_of [dict keys $scan_twin]]
-set band_flops 0
-foreach flop $flops {
-  foreach unit $band_units {
-    if {[string match $unit.* [$flop getName]]} {
-      incr band_flops
-      break
-    }
-  }
-}
-set band_share [expr {$band_flops / double([llength $flops])}]
-set band_logic [expr {$band_share * $cell_area * $growth / $target_utilization / $width}]
-set band [snap [expr {max($band, $band_logic, $least_band)}] 3.78]
-
-# the outline limit wins over the band's share
-set band_limit [expr {floor(($outline_limit / $width - $south_gap - $port_height) / 3.78) * 3.78}]
-set band [expr {min($band, $band_limit)}]
 set height [expr {$south_gap + $port_height + $band}]
+if {$width * $height > $outline_limit} {
+  error "die of [format %.0f [expr {$width * $height}]] um2 is over the outline limit of $outline_limit um2"
+}
 set stack_height [expr {3 * (2 * $sram_height + $hub_pair_channel) + 2 * $hub_pair_gap}]
 if {$stack_height > $port_height - 100.0} {
   error "hub SRAM stack of $stack_height um does not fit the column of [expr {$port_height + $south_gap}] um"
@@ -209,8 +194,7 @@ foreach bterm [$block getBTerms] {
 }
 
 set free_area [expr {$width * $height - $partition_area}]
-set size_report [list width_um $width height_um $height band_um $band band_for_share_um [format %.1f $band_logic] \
-  band_register_share [format %.3f $band_share] hub_width_um $hub_width \
+set size_report [list width_um $width height_um $height band_um $band hub_width_um $hub_width \
   partition_um "$port_width x $port_height" stack_bottom_um [format %.1f $stack_bottom] \
   area_mm2 [format %.3f [expr {$width * $height / 1e6}]] aspect [format %.2f [expr {$width / $height}]] \
   utilization_now [format %.3f [expr {($cell_area + $macro_area) / $free_area}]] \
