@@ -118,7 +118,10 @@ define pnr_late
 $(call pnr_stage,$(1),cts,clock_tree,$(PNR_REPAIR) $(PNR_OUT)/$(1)/placed.odb)
 $(call pnr_stage,$(1),route,global_route,$(PNR_REPAIR) $(PNR_OUT)/$(1)/cts.odb)
 $(call pnr_stage,$(1),routed,detail_route,tools/pnr_route.tcl $(PNR_OUT)/$(1)/route.odb)
-$(call pnr_eco,$(1),eco_fast_func,routed,fast,func)
+$(call pnr_stage,$(1),eco_clock,clock_eco,tools/pnr_route.tcl $(PNR_OUT)/$(1)/routed.odb)
+$(PNR_OUT)/$(1)/eco_clock.odb: private export ECO_FROM = routed
+$(PNR_OUT)/$(1)/eco_clock.odb: private export ECO_TO = eco_clock
+$(call pnr_eco,$(1),eco_fast_func,eco_clock,fast,func)
 $(call pnr_eco,$(1),eco_fast_shift,eco_fast_func,fast,shift)
 $(call pnr_eco,$(1),eco_slow_shift,eco_fast_shift,slow,shift)
 $(call pnr_stage,$(1),eco_limits,limits_eco,tools/pnr_route.tcl $(PNR_OUT)/$(1)/eco_slow_shift.odb)
@@ -126,6 +129,7 @@ $(PNR_OUT)/$(1)/eco_limits.odb: private export ECO_FROM = eco_slow_shift
 $(PNR_OUT)/$(1)/eco_limits.odb: private export ECO_TO = eco_limits
 $(call pnr_stage,$(1),final,finish,tools/pnr_route.tcl $(PNR_OUT)/$(1)/eco_limits.odb)
 $(call pnr_routed,$(1),routed)
+$(call pnr_routed,$(1),eco_clock)
 $(call pnr_routed,$(1),eco_fast_func)
 $(call pnr_routed,$(1),eco_fast_shift)
 $(call pnr_routed,$(1),eco_slow_shift)
