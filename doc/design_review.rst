@@ -9,7 +9,8 @@ failing case, its severity, the fix now in the plan or the reason for none,
 and the test or run that shows the fix holds. Findings 1 to 18 come from the
 first review of the plan; findings 19 to 24 from a second review of the plan,
 made after the specification was written; findings 25 to 31 from a third
-review, made after the floorplan and the clock plan changed for layout. Test names are the testbench's runs
+review, made after the floorplan and the clock plan changed for layout;
+findings 32 to 41 from a fourth review, of the outline at 62 % utilization. Test names are the testbench's runs
 (``test=NAME``), the CDC testbench's runs, the protocol models, or flow runs
 recorded in the run records.
 
@@ -206,3 +207,66 @@ Third review
      - minor
      - The stack height and the band follow the built floorplan, and the ground is measured.
      - utilization figures of the built top (area figures of the project's own checks)
+
+Fourth review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 32
+     - Hub outputs with a 2.7 ns output delay, counted from the ideal clock edge, leave 3.77 ns, and a launch register on a 3.5 ns tree reaches its pin at about 4.0 ns; hub inputs miss hold the other way.
+     - serious
+     - None needed: the port budgets count from the mean clock arrival at the registers, as the constraints state, so the tree's insertion cancels on both sides.
+     - sign-off slack of the top with its port budgets, both modes and corners
+   * - 33
+     - The band's horizontal tracks at the hub column's west edge: about 550 nets against 594 tracks (518 on the kit's stock 0.48 um grid), before the band's own cells and the grid's via stacks.
+     - serious
+     - The layout's own tracks on Metal3 and Metal5 are at 0.42 um, so 594 stands. The cell bus is already one broadcast register for all four ports. The north pins of each partition take the east 55 % of its edge, and the layer adjustments were lowered to the measured pin access. Global routing still leaves 329 gcell tracks of overflow at the column's west edge, which stays open; a taller band would take the top below 62 %.
+     - global route and detailed route of the top (run record Outline at 62 % utilization)
+   * - 34
+     - Stack crossings against 70 % of the vertical tracks: 344 lane tracks on Metal2 and Metal4 and about 214 to 308 on TopMetal1 over an SRAM, against up to 530 nets.
+     - moderate
+     - Measured: 254 to 414 nets cross each SRAM on the placed top, the most at the upper upstream SRAM, at the top of the stack; 30 um lanes overflowed the column in global routing and 41.5 um lanes do not.
+     - stack crossings report and global route of the top (run record Outline at 62 % utilization)
+   * - 35
+     - The top's six SRAMs have their supply pins upright on Metal4 and no Metal5 straps to join them.
+     - serious
+     - None needed: the top's grid has a macro grid over every SRAM with Metal5 straps across its Metal4 supply pins, joined to TopMetal1.
+     - sign-off power grid and IR-drop checks of the top
+   * - 36
+     - The lane row and the gap row under each partition have no grid, and a 4.8 um channel takes no TopMetal1 pair, so the lane buffers hang on Metal1 rails fed from the hub column.
+     - moderate
+     - None needed: the top's TopMetal1 straps continue as short stubs over the lane row under every partition, at the 75.6 um pitch, and the channels hold no rows that carry cells.
+     - sign-off power grid and IR-drop checks of the top, which include the lane buffers
+   * - 37
+     - The block-wide skew of 0.8 ns has no split between the partitions' trees, the trunks and the top's own sinks, and matching by mean arrival bounds no skew.
+     - serious
+     - A routed clock ECO delays each partition's clock pin until the mean of its leaves, from its view's insertion, meets the top registers' mean arrival; skew is measured flat over every sink at both corners.
+     - clock figures of the routed top: block-wide skew 0.363 ns slow, 0.201 ns fast (run record Outline at 62 % utilization)
+   * - 38
+     - The transmit pins' hold is checked with the falling edge at 45 % of the period; at 55 % the check is 0.67 ns tighter.
+     - minor
+     - None: the lane window script reads the transmit data held at least 3.7 ns after rising tx_clk against 1.4 ns, more than the 0.67 ns.
+     - lane windows at both corners
+   * - 39
+     - The die is 2.27:1 against about 2.2:1.
+     - minor
+     - Kept: the 2.20:1 outline (partitions 748.32 um wide and taller) makes the hub column taller and puts the top at 61.7 %, and narrower hub lanes to win that back overflowed the column.
+     - area figures; run record Outline at 62 % utilization
+   * - 40
+     - The west pins can only enter through the band, since port 0 abuts the west edge.
+     - minor
+     - None needed: the floorplan places every west pin within the band's height.
+     - floorplan check of the top (pin sides)
+   * - 41
+     - Plan wording: an acknowledgment of base - 1, read as releasing from base to a, releases all 64 sequences; a video cell ready in the same cycle as a resend delays the resend by a cell with the lane free.
+     - minor
+     - Wording fixed in the plan: an acknowledgment releases the sequences below a + 1 counted from base, so base - 1 releases none (the tracker computes a + 1 - base); the latency bound counts a lane as free only when no video cell claims its slot.
+     - test=lost_last (repeated acknowledgments); the testbench runs with video cells holding the lane

@@ -114,22 +114,34 @@ inside a partition and 0.8 ns across the block.
 Floorplan
 ---------
 
-The die is planned at 3,830 by 1,740 um (6.66 mm2, 2.20:1). From the west
-along the south edge it holds port 0, a 40 um channel, port 1, the hub column
-(790 um), port 2, a 40 um channel and port 3. The partitions are 740 by
-1,620 um, abut the south edge so that the lane flops sit at their pins, and
-are all placed R0, so every lane has the same pin order and timing. A 120 um
-band along the north edge holds the top logic that talks to the partitions:
-the counters above the ports, and the AXI4-Lite slave, register file and
-clock roots near the die centre.
+The die is 3,844.80 by 1,693.44 um (6.511 mm2, 2.27:1), sized as Sizes and
+margins below derives it. From the west along the south edge it holds port 0,
+a 4.8 um channel, port 1, the hub column (786.24 um), port 2, a 4.8 um
+channel and port 3. The partitions are 762.24 by 1,561.14 um, stand one lane
+row and one gap row above the south edge so that the lane flops sit near
+their pins, and are all placed R0, so every lane has the same pin order and
+timing. A 124.74 um band along the north edge holds the top logic that talks
+to the partitions: the counters above the ports, and the AXI4-Lite slave,
+register file and clock roots near the die centre.
+
+The channels hold no cells and no signal wires, because the partitions' pins
+face north and south, so they are kept to 4.8 um, above any spacing rule and
+well inside the 40 um limit. The band is the top's tightest routing: at the
+hub column's west edge about 550 nets run east in it (ports 0 and 1 and the
+west pins), against 594 horizontal tracks on Metal3 and Metal5. Its height is
+that of the first routed layout, which routed clean at 124.74 um and not at
+120.96 um. The partitions' north pins take the east 55 % of their edge, so
+that port 1's wires turn into the hub column at once and those of ports 2
+and 3 cross their own partitions, where the band has room.
 
 The hub column holds the six two-port SRAMs (702.83 by 136.97 um) as three
 facing pairs, the lower one mirrored about the x axis and the upper one R0,
 with an 80 um channel between them for pins and read registers, and 41.5 um
-routing lanes on either side (43 um at first; see As built below). At the middle of the south edge sit the hub
-pins, and a 120 um strip above them holds the hub pins' registers and their
-logic. The stack stands on that strip, 20 um above it, and reaches to about
-1,240 um. The ground between the stack and the band holds the queue manager
+routing lanes on either side (with 30 um lanes the column overflowed in
+global routing). At the middle of the south edge sit the hub pins, and a
+100 um strip above them holds the hub pins' registers and their logic (in the
+first routed layout they took 40 % of a 120 um strip). The stack stands on
+that strip, 15 um above it, and reaches to about 1,207 um. The ground between the stack and the band holds the queue manager
 and the cell distribution, which read the ingress SRAMs and feed the
 partitions through the band. Only the hub write data, the ingress read data,
 the SRAM addresses and the upstream data then cross the stack, on TopMetal1
@@ -138,17 +150,14 @@ over the SRAMs and on Metal2 and Metal4 in the side lanes, at no more than
 open ground below it. The queue manager and the cell distribution then
 settled below and inside the stack, and 630 to 920 nets crossed each SRAM,
 which overflowed the column in the trial global route. From the strip up,
-250 to 530 nets cross, and the column routes (``runs/marinduque_llr_route.rst``).
+250 to 530 nets cross, and the column routes (run record Top-level clock tree and route).
 
-As built, the die is 3,914.88 by 1,787.94 um (6.9996 mm2, within the 7 mm2
-outline limit). The partitions stand one row (3.78 um) above the south edge:
-under each partition a lane row holds one buffer for each lane pin, in an
+Under each partition a lane row holds one buffer for each lane pin, in an
 exclusive fence that only those buffers join, so that every lane wire has one
-short stage between the top's pin and the partition's pin. The outline limit
-then decides the band's height. With 43 um lanes the band kept only 120.96 um
-over the lane row, and the band's bottom over port 1 ended the detailed route
-with about 1,400 router violations; with 41.5 um lanes it keeps 124.74 um and
-the top routes with none (``runs/marinduque_llr_route.rst``).
+short stage between the top's pin and the partition's pin. The first routed
+layout had a die of 3,914.88 by 1,787.94 um (6.9996 mm2) with 40 um channels,
+at 59.2 % and 56.0 % utilization; the run record Outline at 62 % utilization tells how the
+outline came to the present one.
 
 In each partition the four single-port SRAMs (416.64 by 118.78 um) form a
 column at the west edge, two facing pairs with 80 um channels, 650 um tall in
@@ -170,9 +179,13 @@ Sizes and margins
 -----------------
 
 Utilization is 62 % at each level, counting cells and macros over the core,
-and the top's is measured over the die less the partitions. A scan flop takes
-63.5 um2 and other cells about 10 um2, and the clock tree and timing repair
-add about 17.5 % to the synthesized area.
+and the top's is measured over the die less the partitions. Fill and decap
+cells are not counted. The cell areas are those of the first routed layouts,
+with the clock tree, repair and tie cells: synthesis gave 0.4852 mm2 in the
+partition (flops at their scan twins) and 0.4281 mm2 in the top, and the
+routed layouts 0.5369 and 0.5154 mm2, growths of 1.107 and 1.204. The
+partition's outline is sized at 63 %, so that a run whose repair takes fewer
+cells still holds 62 %.
 
 .. list-table::
    :header-rows: 1
@@ -180,25 +193,39 @@ add about 17.5 % to the synthesized area.
    * - quantity
      - partition
      - top
-   * - outline (mm2)
-     - 1.199 (740 x 1,620 um)
-     - 1.869 (die less partitions)
+   * - routed cell area (mm2)
+     - 0.537
+     - 0.515
    * - SRAM area (mm2)
      - 0.198 (4 x 0.0495)
      - 0.578 (6 x 0.0963)
-   * - cell area at 62 % (mm2)
-     - 0.545
-     - 0.581
-   * - planned cells
-     - 26,000
-     - 27,000
-   * - flop budget
-     - 3,800
-     - 4,500
+   * - area at 62 % (mm2)
+     - 1.185 (core)
+     - 1.763 (die less partitions)
+   * - outline as sized (mm2)
+     - 1.169 core, 1.190 with its margins (762.24 x 1,561.14 um)
+     - 1.751 (die less partitions)
+   * - die (mm2)
+     - 
+     - 6.511 (3,844.80 x 1,693.44 um), against 6.590 at 62 %
+   * - cells in synthesis
+     - 28,379
+     - 19,967
+   * - flops
+     - 4,123
+     - 4,592
 
-The flop budgets follow from the cell area: 3,800 scan flops and 22,200 other
-cells give 0.463 mm2 in the partition before the 17.5 % growth, 0.545 mm2
-after it.
+The partition's width is the bank column (9.6 um from the core edge, 416.64
+um wide) and the 326.4 um logic strip east of it, which carries the traffic
+between the lanes and the top interface past the banks; its height follows
+from the area. The top's width is four partitions, two channels and the hub
+column, and its height the partitions, the two south rows and the band.
+
+The first plan set flop budgets of 3,800 and 4,500 for eight classes. At the
+nine classes that ``NUM_CLASSES`` was set to, the per-class tracker and
+counter state gives 4,123 and 4,592 flops, and the sizes above are taken
+from the routed layouts of that netlist. The specification sets no flop
+budget, so none is kept.
 
 The SRAM read path binds the period. At the slow corner, with 0.19 ns of clock
 slew, 10 fF and the 5 % derate, clock to data out is about 5.48 ns for the
@@ -270,7 +297,8 @@ then ack_b, then the NACK.
 
 * An acknowledgment ``a`` is accepted when
   ``(a - (base - 1)) mod 64 <= (next - 1 - (base - 1)) mod 64``. Every live
-  sequence from ``base`` to ``a`` is released, and ``base`` becomes ``a + 1``.
+  sequence ``s`` with ``(s - base) mod 64 < (a + 1 - base) mod 64`` is
+  released, so ``a = base - 1`` releases none, and ``base`` becomes ``a + 1``.
   When ``base`` moves the event counts in ACKS and the timer restarts.
 * A NACK for ``s`` is accepted when ``s`` is outstanding and live. A resend of
   ``s`` is queued unless one is already queued or waiting to start, and the
@@ -397,7 +425,8 @@ slot of its lane carries a video cell.
 Retransmit latency is at most 20 core cycles, counted from the rx_clk edge
 that samples the last byte of a NACK-bearing cell at the receive pins to the
 core_clk edge that puts the resent cell's header word on the transmit pins,
-with the lane free. Because the NACK is decoded from the header and its cell
+with the lane free, that is, with no cell in flight and no video cell
+claiming the lane's current slot. Because the NACK is decoded from the header and its cell
 is read into the port's resend buffer while the rest of the cell arrives, only
 the start waits for the CRC.
 
