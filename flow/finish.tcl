@@ -50,6 +50,8 @@ set strap_width [expr {round(2.2 * $dbu)}]
 set wide [expr {round(9.0 * $dbu)}]
 set widened 0
 set die [$block getDieArea]
+# the straps under the partitions stand two microns apart and keep their width
+set south_limit [expr {[info exists south_straps] ? round($south_gap * $dbu) : [$die yMin]}]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -58,7 +60,7 @@ foreach net_name {VDD VSS} {
         continue
       }
       set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$middle - $wide / 2 < [$die yMin] || $middle + $wide / 2 > [$die yMax]} {
+      if {$middle - $wide / 2 < [$die yMin] || $middle + $wide / 2 > [$die yMax] || $middle < $south_limit} {
         continue
       }
       odb::dbSBox_create $swire $top_metal [$box xMin] [expr {$middle - $wide / 2}] \

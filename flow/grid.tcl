@@ -20,6 +20,13 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 foreach {layer width pitch offset} $grid_straps {
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
 }
+# supply straps along the south edge, under the partitions: the rows there
+# reach the grid through them, since the straps above stop at the partitions
+if {[info exists south_straps]} {
+  lassign $south_straps layer width spacing offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -offset $offset \
+    -pitch [expr {2 * ($width + $spacing)}] -number_of_straps 2 -starts_with POWER
+}
 foreach layers $grid_connects {
   add_pdn_connect -grid core -layers $layers
 }

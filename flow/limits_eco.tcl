@@ -16,10 +16,10 @@ if {[info exists ::env(ROUTE_SETTINGS)]} {
 }
 
 # slews near their limits
-# sign-off reads slews about a tenth above this extraction, and the repairs
-# keep a margin only on nets that already break a limit; every load pin
-# whose slew passes 85 % of its limit (0.85 ns, 0.5 ns at the pins of
-# memories, whose limit is 0.595 ns) gets a stronger driver
+# sign-off reads slews above this extraction, and the repairs keep a margin
+# only on nets that already break a limit; every load pin whose slew passes
+# the level's share of the 1 ns limit (slew_share), or 0.5 ns at the pins of
+# memories, whose limit is 0.595 ns, gets a stronger driver
 extract_for_timing
 # scan_en and scan_mode are held constant in functional mode, where their
 # nets would read no slew, but sign-off holds them to the limits too
@@ -48,7 +48,7 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
     continue
   }
-  set limit [expr {[string match RM_IHPSG13_* [[$inst getMaster] getName]] ? 0.5 : 0.85}]
+  set limit [expr {[string match RM_IHPSG13_* [[$inst getMaster] getName]] ? 0.5 : $slew_share}]
   if {[get_property $pin slew_max] <= $limit} {
     continue
   }
@@ -60,7 +60,7 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
     }
   }
 }
-puts "limits: $over load pins over 85 % of their slew limit"
+puts "limits: $over load pins over their share of the slew limit"
 set_case_analysis 0 $held_ports
 
 # the drivers grow in place; the cells that legalisation moves and the nets
@@ -179,15 +179,15 @@ dict for {inst net} $drivers {
 }
 
 # a swapped cell's nets lose their parasitics, so the wires are extracted
-# again; a shorter wire whose load pins still pass 85 % of their limit behind
-# the stronger driver gets repeaters too
+# again; a shorter wire whose load pins still pass their share of the limit
+# behind the stronger driver gets repeaters too
 extract_for_timing
 unset_case_analysis $held_ports
 set slow_nets {}
 dict for {inst net} $short_drivers {
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
     set load_master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    set limit [expr {[string match RM_IHPSG13_* [$load_master getName]] ? 0.5 : 0.85}]
+    set limit [expr {[string match RM_IHPSG13_* [$load_master getName]] ? 0.5 : $slew_share}]
     if {[get_property $pin slew_max] > $limit} {
       lappend slow_nets $net
       break
@@ -257,8 +257,8 @@ proc route_changes {} {
 puts "limits: $resized drivers made stronger, $added buffers added, $repeaters repeaters on long wires"
 route_changes
 
-# a second look on the rerouted wires: where load pins still pass 85 % of
-# their limit, the line of repeaters towards the farthest load has left them
+# a second look on the rerouted wires: where load pins still pass their share
+# of the limit, the line of repeaters towards the farthest load has left them
 # aside (a scan_mode net fans out from its last repeater to reset gates
 # 1.6 mm apart across the hub column, 1.14 ns in sign-off); those pins get a
 # sg13g2_buf_8 of their own, halfway from the driver to their centre
@@ -272,13 +272,13 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
       || [$net getNonDefaultRule] ne "NULL"} {
     continue
   }
-  set limit [expr {[string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]] ? 0.5 : 0.85}]
+  set limit [expr {[string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]] ? 0.5 : $slew_share}]
   if {[get_property $pin slew_max] > $limit} {
     dict lappend late [$net getName] $pin
   }
 }
 set_case_analysis 0 $held_ports
-puts "limits: [dict size $late] nets over 85 % after the first round"
+puts "limits: [dict size $late] nets over their share after the first round"
 if {[dict size $late]} {
   global_route -start_incremental -allow_congestion -infinite_cap
   array unset before

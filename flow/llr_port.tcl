@@ -80,9 +80,15 @@ set hold_margin 0.05
 # about 0.1 ns worse, so they keep more in hand
 set routed_hold_margin 0.15
 
-# hold repaired on the routed layout at the fast corner and in shift mode;
-# sign-off read the partition's SRAM data pins 45 ps below this flow's
-# extraction at 0.05 ns, so the repair keeps 0.10 ns and sign-off about 0.05
+# slews surveyed on the routed layout against 85 % of the limit: sign-off
+# read the partition's slews up to a tenth above this flow's extraction
+set slew_share 0.85
+
+# hold repaired on the routed layout at the fast corner and in shift mode,
+# with 0.10 ns in hand: sign-off reads the SRAM pins' hold below this
+# flow's extraction (0.035 ns at the worst SRAM pin); with 0.15 ns the top's
+# setup fell to -0.456 ns and an SRAM input behind a delay cell read 1.27 ns
+# of slew
 set eco_hold_margin 0.10
 
 # ports whose buffer drives a tree over the whole partition

@@ -15,10 +15,10 @@ set sizing_utilization 0.63
 # hold no cells and no signal wires; 40 um is their upper bound, and 4.8 um
 # keeps the partitions' edges apart by more than any spacing rule
 set port_channel 4.8
-# under each partition one row for the lane pins' buffers, and a row's gap
-# to the partition, which the macro halo cuts
+# under each partition one row for the lane pins' buffers, and two rows'
+# gap to the partition, which hold the south supply straps
 set lane_row 3.78
-set south_gap 7.56
+set south_gap 11.34
 set core_margin {0 0 0 0}
 
 # band: the height of the first routed layout, whose bottom over port 1 is
@@ -38,8 +38,9 @@ set hub_strip 100.0
 # ground between the stack and the band; the lanes beside the stack hold no
 # cells and carry the wires that cross the stack on Metal2 and Metal4 (with
 # 30 um lanes the column's global route overflowed by about 1,000 tracks on
-# Metal2 and TopMetal1, with 41.5 um by none)
-set hub_lane 41.5
+# Metal2 and TopMetal1, with 41.5 um by none); 38 um pays for the second gap
+# row under the partitions
+set hub_lane 38.0
 set hub_pair_channel 80.0
 set hub_pair_gap 15.0
 set hub_pairs {{*ingress_ram_0* *ingress_ram_1*} {*ingress_ram_2* *ingress_ram_3*} {*upstream_ram_0* *upstream_ram_1*}}
@@ -70,9 +71,15 @@ set layer_adjustments {Metal2 0.05 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.
 set grid_pin_layers {}
 set grid_straps {
   TopMetal1 2.2 75.6 13.6
-  TopMetal2 2.2 75.6 13.6
+  TopMetal2 2.2 75.6 17.38
 }
 set grid_connects {{Metal1 TopMetal1} {TopMetal1 TopMetal2}}
+# the lane rows under the partitions meet no strap above them, and a 4.8 um
+# channel takes none: a TopMetal2 pair along the south edge feeds them, the
+# ground strap over the rows' ground rail, the power strap 2 um above it
+# (with the rows fed only along their Metal1 rails from the hub column, the
+# lane buffers under port 0 dropped 3.3 % in sign-off)
+set south_straps {TopMetal2 2.2 2.0 -3.1}
 
 # scan
 set scan_enable_port scan_en
@@ -111,9 +118,17 @@ set lane_buffer_cells {
   tx_clk sg13g2_dlygate4sd3_1
 }
 
-# hold repaired on the routed layout at the fast corner and in shift mode;
-# sign-off read the partition's SRAM data pins 45 ps below this flow's
-# extraction at 0.05 ns, so the repair keeps 0.10 ns and sign-off about 0.05
+# slews surveyed on the routed layout against 85 % of the limit; at 75 %
+# the repeaters crowded the band at the hub column's edge and the route kept
+# 613 violations, and a last look that made weak drivers stronger left more
+# pins over the limit in sign-off than it mended
+set slew_share 0.85
+
+# hold repaired on the routed layout at the fast corner and in shift mode,
+# with 0.10 ns in hand: sign-off reads the SRAM pins' hold below this
+# flow's extraction (0.009 ns at the worst SRAM pin); with 0.15 ns the top's
+# setup fell to -0.456 ns and an SRAM input behind a delay cell read 1.27 ns
+# of slew
 set eco_hold_margin 0.10
 # in shift mode the input ports' budgets count from the mean clock arrival,
 # which sign-off put at 1.58 ns at the fast corner and this flow's timing at
