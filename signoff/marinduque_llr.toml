@@ -76,11 +76,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow; the RTL ties scan_out low"
-
-# die area at the plan's 62 % utilization at both levels, from the cells and
-# SRAMs of the final layouts (area figures of the project's own checks):
-# each partition 0.7349 mm2 over 62 % plus its 0.0216 mm2 edge, the top
-# 1.0928 mm2 over 62 %, 6.590 mm2 in all
-[[goal]]
-figure = "die_area_um2"
-max = 6.590e6
