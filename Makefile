@@ -46,6 +46,11 @@ early-%: $(PNR_OUT)/%/final.odb
 early: early-llr_port early-marinduque_llr
 .PHONY: early
 
+# picture of the whole block from its merged GDS, the partitions' contents drawn
+block-picture:
+	$(PYTHON_EXE) scripts/block_picture.py $(PNR_OUT)/marinduque_llr/final.gds $(PNR_OUT)/marinduque_llr/block.png 1000
+.PHONY: block-picture
+
 # every check that a landing must pass, in order; the first failure stops it
 ci:
 	$(MAKE) unit
