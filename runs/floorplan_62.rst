@@ -234,3 +234,75 @@ The clock figures (own extraction of both levels, flat) then read:
 With the partitions' leaves on the top registers' mean, the flat mean arrival
 and the top's own nearly coincide, which had split the input budgets of
 ``s_axil_awaddr[11]`` by 0.10 ns.
+
+Sign-off of droute-07
+---------------------
+
+A ``make signoff`` in a clean clone of e9aaae1 rebuilt the same databases
+(partition ``final.odb`` MD5 ``4b405885``, top ``941ab3dd``) in 12 minutes
+and ran both sign-offs and the project's checks (44 minutes in all). The
+partition passed every check but ``record``, whose figures had moved with
+the new outline (core area 1.1693e6 against 1.2404e6 um2 recorded). The top
+failed three checks besides ``record`` and ``levels``:
+
+::
+
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 3.3258 % (at most 1.5), 39.9 mV at edge_diode_148 (258.48, 3.78)
+        fail drop/VSS: 3.0364 % (at most 1.5), 36.4 mV at lane_buffer_15613111 (3596.84, 0.207)
+  FAIL  electrical   17 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 2 pins over; worst _17895_/B2 1.076 ns (at most 1),
+             u_port_0/cell_data[79] 1.028 ns (at most 0.9997)
+  FAIL  goals        4 of 5 items passed
+        fail pending/die_area_um2: nothing fails under the pending row marinduque_llr:goals:die_area_um2
+
+The die-area goal passed (6.5109e6 um2 against 6.590e6), so its pending row
+had to go. Hold at the top read +0.009 ns at the fast corner, into the write
+enable of an upstream SRAM, where the flow's repair had kept 0.10 ns.
+
+IR drop. The lane rows under the partitions reach the grid only along their
+Metal1 rails: the TopMetal1 straps stop at the partitions, their stubs in
+the lane row meet no TopMetal2 strap, and a 4.8 um channel holds no strap
+(with 40 um channels one strap ran down each channel). The grid step had
+said so (``Rails beside macro u_port_0 have no via up over two pitches of
+the straps``), and the review had named the case. The partitions now stand
+two rows above the lane row, and a TopMetal2 pair runs along the south
+edge, the ground strap at y = 1.1 um over the rows' ground rail and the
+power strap at y = 5.3 um, each joined to the TopMetal1 stubs of its net;
+the grid step then reports no rail without a via. The second row costs
+0.0145 mm2 of the top's free area, which the hub lanes pay for (38 um in
+place of 41.5). The regular TopMetal2 straps move up by the same row, so
+that they meet the partitions' pins where they did.
+
+Slew. The survey of the routed top takes each load pin over 85 % of its
+limit in the flow's extraction. Sign-off read the two pins above about a
+fifth higher. A survey at 75 % put 146 repeaters and 94 stronger drivers
+into the band (run ``droute-08``), and the route at the hub column's edge
+kept 613 violations. At 80 % the route closed, but sign-off then read 11
+pins over, the worst the input of a repeater that the second look had put on
+a weak driver's wire, at 1.07 ns in the flow's own extraction, which nothing
+had looked at again. The ECO now ends with a last look, twice at most, that
+makes the driver of any pin still over its share stronger.
+
+Run droute-09
+-------------
+
+``droute-09`` (commit f6b70a2) is the layout of the release: the south
+supply straps, 38 um hub lanes, the slew survey at 85 % without the last
+look, and hold ECO margins of 0.10 ns. Its partition is the same database as
+``droute-07``'s (``final.odb`` MD5 ``4b405885``); the top's is ``9644c02b``.
+Global routing leaves 374 gcell tracks of overflow at the top (0 in the
+partition), detailed routing none. Utilization is 63.3 % and 62.5 %, the die
+3,837.60 by 1,697.22 um (6.513 mm2, 2.26:1). A third TopMetal2 ground strap
+lies at y = 9.5 um below the partitions, since the south pattern asks for
+two pairs and the fourth strap falls on the partitions; it joins the hub
+column's ground straps.
+
+.. image:: marinduque_llr_routed_09.png
+
+.. image:: llr_port_routed_09.png
+
+The whole sign-off of ``droute-09`` with ``--record`` passed the partition
+and failed only the top's slew limit (16 pins, worst 1.362 ns), which stands
+in ``signoff/pending``; IR drop now reads 0.77 % (VDD) and 0.66 % (VSS) at
+the top.

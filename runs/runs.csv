@@ -40,3 +40,14 @@ groute-05,e2ec971,llr_port,global route,-0.683,-1.367,0.044,1037,,,,34882,runs/l
 droute-05,e2ec971,llr_port,detailed route,-0.622,-1.243,0.178,1096,0,547805,60.1,35156,runs/llr_port_route.rst
 droute-06,4b36d3c,llr_port,final,0.158,0.000,0.091,951,0,536866,59.2,34726,runs/llr_port_route.rst
 droute-t1,4b36d3c,marinduque_llr,final,0.145,0.000,0.145,6769,0,515210,56.0,30058,runs/marinduque_llr_route.rst
+p-1,5a0b5ec+,llr_port,final,0.463,0.000,0.230,771,0,,,,runs/floorplan_62.rst
+p-a,5a0b5ec+,llr_port,final,0.376,0.000,0.239,283,0,,,,runs/floorplan_62.rst
+p-b,5a0b5ec+,llr_port,final,0.175,0.000,0.251,26,0,,,,runs/floorplan_62.rst
+p-b1,5a0b5ec+,llr_port,final,0.415,0.000,0.257,2,0,,,,runs/floorplan_62.rst
+p-b2,5a0b5ec+,llr_port,final,0.374,0.000,0.161,1,0,,,,runs/floorplan_62.rst
+p-c,5a0b5ec+,llr_port,final,0.451,0.000,0.076,0,0,,,,runs/floorplan_62.rst
+outline-1,5a0b5ec+,marinduque_llr,global route,-0.610,-1.883,-0.005,5922,,,,,runs/floorplan_62.rst
+outline-2,5a0b5ec+,marinduque_llr,global route,0.197,0.000,0.067,5618,,,,,runs/floorplan_62.rst
+outline-3,5a0b5ec+,marinduque_llr,global route,0.050,0.000,0.055,231,,,,,runs/floorplan_62.rst
+droute-07,c4582cf,llr_port,final,0.303,0.000,0.187,0,0,542300,63.3,,runs/floorplan_62.rst
+droute-07,c4582cf,marinduque_llr,final,0.086,0.000,0.100,329,0,516900,62.5,,runs/floorplan_62.rst
