@@ -50,8 +50,11 @@ set strap_width [expr {round(2.2 * $dbu)}]
 set wide [expr {round(9.0 * $dbu)}]
 set widened 0
 set die [$block getDieArea]
-# the straps under the partitions stand two microns apart and keep their width
-set south_limit [expr {[info exists south_straps] ? round($south_gap * $dbu) : [$die yMin]}]
+# the straps under the partitions stand two microns apart and keep their
+# width, and so does the lowest regular strap, which a 9 um width would
+# bring within the 5 um that wide TopMetal2 needs of them (TM2.bR in the
+# kit's DRC)
+set south_limit [expr {[info exists south_straps] ? round(($south_gap + 9.0) * $dbu) : [$die yMin]}]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
