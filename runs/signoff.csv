@@ -1,31 +1,31 @@
 name,figure,value
 llr_port,bench_lane_cycles_per_cell,10
 llr_port,bench_retransmit_cycles,14
-llr_port,cell_area_um2,536866
-llr_port,core_area_um2,1.24041e+06
-llr_port,die_area_um2,1.262e+06
+llr_port,cell_area_um2,542302
+llr_port,core_area_um2,1.16929e+06
+llr_port,die_area_um2,1.18996e+06
 llr_port,excepted_endpoints,56
 llr_port,exceptions,16
-llr_port,hold_slack_ns,0.005003
+llr_port,hold_slack_ns,0.034845
 llr_port,max_delays_ns,6
 llr_port,period_ns,6.666
-llr_port,power_mw,40.4295
-llr_port,setup_slack_ns,0.117348
+llr_port,power_mw,39.7193
+llr_port,setup_slack_ns,0.297553
 llr_port,synth_cells,28363
 llr_port,timed_endpoints,24401
-llr_port,wire_length_um,1.95432e+06
+llr_port,wire_length_um,1.92132e+06
 marinduque_llr,bench_lane_cycles_per_cell,10
 marinduque_llr,bench_retransmit_cycles,14
-marinduque_llr,cell_area_um2,515424
-marinduque_llr,core_area_um2,6.99957e+06
-marinduque_llr,die_area_um2,6.99957e+06
+marinduque_llr,cell_area_um2,518463
+marinduque_llr,core_area_um2,6.51325e+06
+marinduque_llr,die_area_um2,6.51325e+06
 marinduque_llr,excepted_endpoints,80
 marinduque_llr,exceptions,10
-marinduque_llr,hold_slack_ns,0.038084
+marinduque_llr,hold_slack_ns,0.048057
 marinduque_llr,max_delays_ns,6
 marinduque_llr,period_ns,6.666
-marinduque_llr,power_mw,229.113
-marinduque_llr,setup_slack_ns,0.125902
+marinduque_llr,power_mw,227.857
+marinduque_llr,setup_slack_ns,0.049
 marinduque_llr,synth_cells,19933
 marinduque_llr,timed_endpoints,24987
-marinduque_llr,wire_length_um,3.35342e+06
+marinduque_llr,wire_length_um,3.37883e+06
