@@ -243,11 +243,13 @@ def main():
         supply_layer = limits["routing"]["top_supply_layer"]
         check.expect(supply and all(layer == supply_layer for layer in supply), "supply pins", f"on {supply_layer}")
     else:
-        # partitions abut the south edge, all R0, channels between ports 0-1 and 2-3
+        # partitions stand on the rows along the south edge, all R0, channels between ports 0-1 and 2-3
         ports = sorted([name for name in macros if components[name][0] in blocks], key=lambda name: components[name][1])
         check.expect(len(ports) == 4, "partitions", f"{len(ports)} placed")
         check.expect(all(components[name][3] == "N" for name in ports), "partition orientation", " ".join(components[name][3] for name in ports))
-        check.expect(all(components[name][2] < 10.0 for name in ports), "partitions on the south edge")
+        gap = float(settings["south_gap"])
+        check.expect(all(abs(components[name][2] - gap) < 0.01 for name in ports), "partitions on the south edge",
+                     f"at y = {gap:.2f} um, above the lane and gap rows")
         gaps = [box(ports[i + 1])[0] - box(ports[i])[2] for i in range(3)]
         check.expect(gaps[0] <= 40.0 and gaps[2] <= 40.0, "channels between partitions", " ".join(f"{g:.2f}" for g in gaps))
         hub_left, hub_right = box(ports[1])[2], box(ports[2])[0]
