@@ -674,11 +674,10 @@ that its net drives inside the partition.
 Results
 ~~~~~~~
 
-The figures below are from the final layouts of runs ``droute-06``
-(partition, ``final.odb`` MD5 ``d072da28``) and ``droute-t1`` (top, MD5
-``d2b85a13``), with the parasitics of each level's whole sign-off run and the
-scripts of commit 54d8302 (``make flat-timing lane-windows clock-figures
-area-figures ir-sum``).
+The figures below are from the release run: ``make signoff`` in a clean
+clone of commit 87361bc (partition ``final.odb`` MD5 ``4b405885``, top
+``1687d04f``), with the parasitics of each level's whole sign-off run
+(``make flat-timing lane-windows clock-figures area-figures ir-sum``).
 
 .. list-table::
    :header-rows: 1
@@ -687,49 +686,42 @@ area-figures ir-sum``).
      - figures
      - verdict
    * - flat timing, setup WNS (func slow, fast; shift slow, fast), TNS 0 everywhere
-     - +0.131, +0.726; +2.627, +4.685 ns
+     - +0.074, +0.693; +3.425, +4.925 ns
      - PASS
    * - flat timing, hold WNS (func slow, fast; shift slow, fast)
-     - +0.112, +0.005; +0.112, -0.005 ns (TNS -0.005 ns, one endpoint: ``s_axil_awaddr[11]`` to ``u_axil_slave.request_addr[9]``)
-     - FAIL
+     - +0.076, +0.035; +0.076, +0.035 ns
+     - PASS
    * - every path between axil_clk and core_clk (52 and 51 endpoints from axil_clk for setup and hold, 50 and 49 back)
-     - none failing; worst setup +0.781 ns and hold +0.426 ns at the slow corner and +0.155 ns hold at the fast corner (axil to core); +2.933 ns and +0.641 ns, +0.189 ns hold at the fast corner (core to axil)
+     - none failing; worst setup +1.333 ns and hold +0.503 ns at the slow corner and +0.139 ns hold at the fast corner (axil to core); +3.083 ns and +0.799 ns, +0.277 ns hold at the fast corner (core to axil)
      - PASS
    * - lane windows, all four lanes, both corners
-     - receive asks at most 0.188 ns before the edge and 0.458 ns after it, spread at most 0.147 ns, slack at least +0.542 ns; transmit settled at least 2.227 ns before and held 3.745 ns after rising ``tx_clk_N``, spread at most 0.253 ns, slack at least +0.227 ns
+     - receive slack at least +0.648 ns, spread at most 0.216 ns; transmit slack at least +0.170 ns, spread at most 0.234 ns
      - PASS
    * - core_clk insertion (slow, fast)
-     - 3.308, 1.395 ns
+     - 3.546, 1.541 ns
      - PASS
    * - core_clk skew in each partition (slow, fast)
-     - 0.193, 0.112 ns
+     - 0.137, 0.096 ns
      - PASS
    * - rx_clk insertion from the partition pin (slow, fast)
-     - 0.818, 0.331 ns at most
+     - 0.631, 0.276 ns at most
      - PASS
    * - core_clk skew block-wide, and with the axil_clk sinks (slow, fast)
-     - 0.847, 0.281 ns; the same 0.847 and 0.281 ns with the axil_clk sinks (axil_clk mean 0.372 ns after core_clk mean at the slow corner)
-     - FAIL (slow corner, 0.047 ns over 0.8 ns)
+     - 0.392, 0.161 ns; 0.440 and 0.171 ns with the axil_clk sinks
+     - PASS
    * - utilization, channels
-     - partition 59.2 %, top 56.0 % (against 62 %); channels 39.84 um between ``u_port_0`` and ``u_port_1`` and between ``u_port_2`` and ``u_port_3``, hub column 786.24 um
-     - PASS (the 62 % is a target that both levels stay below; ``utilization`` in ``signoff/pending``)
+     - partition 63.3 %, top 62.5 % (at least 62 %); channels 4.80 um, hub column 779.04 um
+     - PASS
    * - IR drop of both levels added
-     - VDD 12.401 mV at the top and 1.759 mV in the partition, 1.180 % of 1.2 V; VSS 11.293 and 1.612 mV, 1.075 % (against 3 %)
+     - VDD 9.237 mV at the top and 0.882 mV in the partition, 0.843 % of 1.2 V; VSS 8.024 and 1.419 mV, 0.787 % (against 3 %)
      - PASS
 
-The flat hold miss is at a top input in shift mode. Its budget counts
-from the mean clock arrival, which flat timing takes over every register of
-the block (1.48 ns at the fast corner), sign-off over the top's own registers
-(1.58 ns) and the layout flow at 1.85 ns. The top's shift-mode hold repair
-sees its inputs 0.15 ns early, which closes sign-off but leaves this one
-endpoint 5 ps short flat. A trial that saw them 0.40 ns early was not kept:
-its hold buffers cost the functional mode 0.356 ns of setup at the slow
-corner.
-
-The block-wide core_clk skew misses its 0.8 ns by 0.047 ns at the slow
-corner, while each partition's own skew is 0.193 ns; the spread lies between
-the top's registers and the partitions'. Both misses stand in
-``signoff/pending`` (``flat_timing``, ``clock_skew``).
+On the first outline (runs ``droute-06`` and ``droute-t1``) flat hold missed
+by 0.005 ns at a top input in shift mode and block-wide skew read 0.847 ns.
+The clock ECO now puts each partition's leaves on the top registers' mean
+arrival, which brought the flat, sign-off and flow references of the input
+budgets together and the skew to 0.392 ns (run record Outline at 62 %
+utilization).
 
 Each target was seen to fail on a bad input, its script exiting with status 2:
 

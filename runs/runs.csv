@@ -51,3 +51,8 @@ outline-2,5a0b5ec+,marinduque_llr,global route,0.197,0.000,0.067,5618,,,,,runs/f
 outline-3,5a0b5ec+,marinduque_llr,global route,0.050,0.000,0.055,231,,,,,runs/floorplan_62.rst
 droute-07,c4582cf,llr_port,final,0.303,0.000,0.187,0,0,542300,63.3,,runs/floorplan_62.rst
 droute-07,c4582cf,marinduque_llr,final,0.086,0.000,0.100,329,0,516900,62.5,,runs/floorplan_62.rst
+droute-08,108574a+,marinduque_llr,final,0.236,0.000,0.053,457,613,,,,runs/floorplan_62.rst
+droute-09,f6b70a2,llr_port,final,0.303,0.000,0.187,0,0,542302,63.3,,runs/floorplan_62.rst
+droute-09,f6b70a2,marinduque_llr,final,0.101,0.000,0.025,374,0,518463,62.5,,runs/floorplan_62.rst
+release-1.0,87361bc,llr_port,final,0.303,0.000,0.187,0,0,542302,63.3,,runs/signoff_excerpts.rst
+release-1.0,87361bc,marinduque_llr,final,0.101,0.000,0.025,374,0,518463,62.5,,runs/signoff_excerpts.rst
