@@ -1,104 +1,232 @@
 Marinduque-LLR integration
 ==========================
 
-Marinduque-LLR is placed in the chip as one hard macro, ``marinduque_llr``,
-which contains four instances of the hardened partition ``llr_port`` and six
-two-port SRAMs. The four lanes leave on the south edge, each under its own
-partition, with the hub buses between lanes 1 and 2. Every other pin enters
-from the west. The plan (section Floorplan) gives an outline of 3,830 by
-1,740 um (6.66 mm2). The layout flow sizes the die from the netlist at
-each run and writes the size it chose to ``build/marinduque_llr/size.txt``.
-The last recorded outline at nine classes is 3,911.04 by 1,787.94 um
-(6.993 mm2), with the band above the partitions capped by the 7 mm2 limit
-(Placement trials on the first netlists, section Nine classes within 7 mm2).
+Marinduque-LLR is delivered to the chip as one hard block, ``marinduque_llr``.
+It contains the hardened partition ``llr_port`` four times (``u_port_0`` to
+``u_port_3``), six two-port SRAMs in a hub column between ports 1 and 2, and
+four single-port SRAMs in each partition. It has one supply, VDD and VSS,
+which also feeds the SRAM arrays. The function of every pin is given in the
+interface document, and the floorplan is derived in the plan (section
+Floorplan). Each figure below names the run that made it. The current layout
+is run ``droute-09`` (commit f6b70a2), whose partition database is the same
+as that of ``droute-07``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value (droute-09)
+   * - outline
+     - 3,837.60 x 1,697.22 um (6.513 mm2, 2.26:1)
+   * - partitions
+     - 762.24 x 1,561.14 um, all R0, at x = 0, 767.04, 2,308.32 and 3,075.36 um and y = 11.34 um
+   * - hub column
+     - 779.04 um wide, between ``u_port_1`` and ``u_port_2``, with lanes of 38.00 and 38.21 um west and east of its SRAM stack
+   * - channels between ports 0 and 1, 2 and 3
+     - 4.8 um
+   * - band of top logic
+     - 124.74 um along the north edge
+   * - utilization, fill and decap cells left out
+     - 63.3 % in the partition, 62.5 % in the top
+   * - signal routing
+     - Metal2 to Metal5 in the partition, Metal2 to TopMetal1 in the top
+   * - pins
+     - 539 signal pins (402 south, 137 west), VDD and VSS on TopMetal2
+
+Instantiation
+-------------
+
+The chip instantiates the module ``marinduque_llr`` by name. The module has
+no parameters, since the block is hardened with ``NUM_CLASSES`` at 9. At the
+chip level it is a black box, linked to the block's LEF abstract and
+Liberty model, or to the netlists of both levels for flat timing. The
+netlists have no supply ports, so VDD and VSS are joined through the grid
+alone. The ports, grouped as the pins are placed, are listed below. The
+interface document (section Top-level ports) gives each port's function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - pins
+     - clock
+   * - clocks
+     - ``core_clk``, ``axil_clk``, ``scan_clk`` (in)
+     - 3
+     -
+   * - resets
+     - ``core_rst_n``, ``axil_rst_n``, ``rx_rst_n_0`` to ``rx_rst_n_3`` (in)
+     - 6
+     - asynchronous
+   * - test
+     - ``scan_mode``, ``scan_en``, ``scan_in[9:0]`` (in), ``scan_out[9:0]`` (out)
+     - 22
+     - scan_clk
+   * - hub ingress
+     - ``hub_in_valid``, ``hub_in_data[127:0]``, ``hub_in_port[1:0]``, ``hub_in_class[3:0]``, ``hub_in_last`` (in), ``hub_in_ready``, ``hub_in_port_ready[3:0]`` (out)
+     - 141
+     - core_clk
+   * - upstream
+     - ``up_out_valid``, ``up_out_data[63:0]``, ``up_out_port[1:0]``, ``up_out_last`` (out), ``up_out_ready`` (in)
+     - 69
+     - core_clk
+   * - lane N, 0 to 3
+     - ``rx_clk_N``, ``rx_data_N[9:0]`` (in), ``tx_clk_N``, ``tx_data_N[35:0]`` (out)
+     - 48 each
+     - rx_clk_N, tx_clk_N
+   * - AXI4-Lite
+     - ``s_axil_*``, five channels
+     - 106
+     - axil_clk
+   * - supply
+     - ``VDD``, ``VSS`` (inout)
+     - 2
+     -
+
+The block does not read ``hub_in_last``, ``s_axil_awaddr[1:0]`` or
+``s_axil_araddr[1:0]``, which the final constraint check of droute-09 lists
+as unconstrained. ``s_axil_bresp`` and ``s_axil_rresp`` always read OKAY.
 
 Views
 -----
 
-The layout flow of this build ends at placement. It has no clock tree,
-routing, fill or extraction stage yet, so the views that a chip top needs
-from a finished macro are not built. The table gives each view, the make
-target that builds it and the file it writes. Paths are relative to the
-repository root, and ``build/`` holds generated files only.
+``make views`` builds the hand-off views from the routed databases of both
+levels in ``build/`` (``PNR_OUT`` selects another build) and writes them to
+``build/views/LEVEL/``. It never starts a layout, and it stops if a routed
+database is missing. After the views it runs ``make views-check``, which
+reads every view back in the tool that takes it and writes
+``build/views/views_check.rpt``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - make target
-     - file
-     - state
-   * - RTL of the block
-     - none (sources)
-     - the files listed under ``files`` in ``design.json``, in that order
-     - complete
-   * - synthesized netlist
-     - ``synth-top``, ``synth-port``
-     - ``build/marinduque_llr/synth.v`` (``llr_port`` as a black box), ``build/llr_port/synth.v``
-     - built, no scan chains
-   * - placed netlist with scan chains
-     - ``pnr-marinduque_llr``, ``pnr-llr_port``
-     - ``build/LEVEL/placed.v``
-     - built, before clock tree and routing
-   * - placed DEF (pin positions, grid)
-     - ``pnr-marinduque_llr``, ``pnr-llr_port``
-     - ``build/LEVEL/placed.def``
-     - built
-   * - constraints
-     - none (sources)
-     - ``constraints/marinduque_llr.func.sdc``, ``constraints/marinduque_llr.shift.sdc``
-     - complete
-   * - LEF abstract of the partition
-     - ``pnr-abstract``
-     - ``build/llr_port/abstract.lef``
-     - built from the placed partition, used by the top's own flow
-   * - Liberty of the partition, slow, typical and fast
-     - ``pnr-abstract``
-     - ``build/llr_port/abstract_slow.lib``, ``abstract_typ.lib``, ``abstract_fast.lib``
-     - built from placement with estimated wires and ideal clocks, used by the top's own flow
-   * - LEF abstract of the block
-     - none
-     -
-     - not built
-   * - Liberty of the block per corner
-     - none
-     -
-     - not built
-   * - GDS of the block and of the partition
-     - none
-     - sign-off expects ``build/LEVEL/final.gds``
-     - not built (no routing)
-   * - routed DEF
-     - none
-     - sign-off expects ``build/LEVEL/final.def``
-     - not built
+     - block (``build/views/marinduque_llr/``)
+     - partition (``build/views/llr_port/``)
+   * - GDS
+     - ``marinduque_llr.gds``, the routed top with the partition's GDS merged in
+     - ``llr_port.gds``
+   * - LEF abstract
+     - ``marinduque_llr.lef``
+     - ``llr_port.lef``, the abstract that the top was built with
+   * - Liberty, functional mode
+     - ``marinduque_llr_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``llr_port_slow.lib``, ``_typ.lib``, ``_fast.lib``, those that the top was built with
+   * - netlist
+     - ``marinduque_llr.v``, with the four partitions as ``llr_port`` instances
+     - ``llr_port.v``
    * - SPEF
-     - none
+     - ``marinduque_llr_slow.spef``, ``_typ.spef``, ``_fast.spef``, the top's nets up to the partitions' pins
+     - ``llr_port_slow.spef``, ``_typ.spef``, ``_fast.spef``
+   * - constraints
+     - ``marinduque_llr.func.sdc``, ``marinduque_llr.shift.sdc``
+     - ``llr_port.func.sdc``, ``llr_port.shift.sdc``
+   * - pin table
+     - ``marinduque_llr_pins.csv``
      -
-     - not built
-   * - pin order
-     - ``pnr-marinduque_llr``
-     - the ``PINS`` section of ``build/marinduque_llr/placed.def``
-     - built, partly fixed (see Pins)
 
-``make pnr-marinduque_llr`` builds the partition, its abstract and then the
-top, each stage in its own session. ``make pnr-check`` runs the floorplan
-check on both placed levels. The abstract views of the partition are made for
-the top's placement and timing and are not meant for the chip. The sign-off
-configuration of each level already names ``final.def`` and ``final.gds``,
-but no make target writes them.
+The GDS is the routed level's own, and the check requires a second stream
+from its DEF to give the same bytes. The netlist is the routed one, checked
+against the netlist that the layout database holds. A flat netlist of the
+block takes both levels' netlists.
 
-Both constraint files source the SDC helpers installed with the sign-off tool
-(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which sets the reference of a port budget to the mean
-clock arrival at the block's registers. A chip flow that reads these files
-must provide that procedure, or replace each ``at_mean_arrival CLOCK`` by
-``-clock CLOCK`` and account for the block's clock insertion itself.
+The corners combine these libraries of the kit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAMs
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+   * - typ
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+
+LEF abstract
+   The outline, the signal pins with their antenna areas, and obstructions
+   over the whole outline on every layer from Metal1 to TopMetal1. The
+   block's supply pins are its whole TopMetal2 straps, where the chip's grid
+   joins it, and TopMetal2 carries no obstruction, since it holds nothing but
+   those straps. The check compares the abstract, as both the layout tool and
+   KLayout read it, with the routed DEF.
+
+Liberty
+   One timing model for each corner, written from the routed top with the
+   partitions' Liberty views, the extracted wires and the stand-alone
+   functional constraints less the port driving cell. Its arcs count from
+   the clock pins, with the block's insertion inside them, and each of
+   ``core_clk``, ``axil_clk`` and ``rx_clk_N`` carries its earliest and
+   latest clock-tree path. ``rx_data_N`` is checked against ``rx_clk_N``,
+   and ``tx_data_N`` and ``tx_clk_N`` are launched from core_clk. The check
+   times the model in a harness against the routed layout under the same
+   constraints and allows 0.010 ns at any port. Both sides give no credit
+   for common clock paths, and the credit that the model gives up is stated
+   beside the result.
+
+Scan shift arcs
+   The models hold the functional mode alone. ``scan_mode`` and ``scan_en``
+   are set to 0 in them, so ``scan_clk``, ``scan_mode`` and ``scan_en``
+   carry no arcs, and ``scan_in`` and ``scan_out`` carry only their
+   functional budgets against core_clk. Shift mode is timed on the netlists
+   and SPEF of both levels with the stand-alone shift constraints, and at the
+   chip the shift budgets of that file stand for the block.
+
+SPEF
+   One extraction from each routed level. The extraction rules hold a single
+   model, so the three corners carry the same values, which the check
+   confirms. The partition's files are those that its Liberty views were
+   written with.
+
+Constraints
+   The project's own constraints call ``at_mean_arrival`` from the sign-off
+   tool's SDC library, so they cannot be read without it. The stand-alone
+   files are the same constraints read on the routed layout with propagated
+   clocks and written with plain values. The check requires them to give
+   the same slack at every port as the project's constraints, within
+   0.005 ns, and to read no other file, call none of the sign-off tool's
+   procedures and name no library of one corner.
+
+Pin table
+   One row for each signal pin and for each supply pin end on TopMetal2,
+   with direction, edge, layer, centre and position along the edge. The
+   order runs from the west on the south edge and from the north on the west
+   edge. The check compares it with the lane and hub pin orders and requires
+   every lane pin to lie under the matching pin of its partition. It passes
+   on the DEF of droute-09.
+
+Budget reference
+~~~~~~~~~~~~~~~~
+
+The lane budgets count from the lane clock at the pin. The hub, AXI4-Lite
+and scan budgets count from the mean arrival of their clock at the block's
+own registers (``at_mean_arrival`` in the project's constraints). In the
+stand-alone files each such budget is written with ``-clock`` and
+``-reference_pin`` on the clock pin of the register whose arrival lies
+nearest that mean at every corner. The header of each file lists, for each
+corner, the mean arrival and the reference register's arrival, midway
+between early and late, on the extracted wires. The core_clk and axil_clk
+values stand in ``marinduque_llr.func.sdc`` and the scan_clk values in
+``marinduque_llr.shift.sdc``.
+
+The Liberty model counts the same budgets from the clock pins instead, with
+the insertion inside its arcs. Either way the chip's clock tree must treat
+``core_clk`` and ``axil_clk`` as sinks that carry the block's insertion, so
+that the chip's own registers on the hub, upstream and AXI4-Lite buses are
+clocked with the block's registers.
 
 Pins
 ----
 
-The south edge carries the lanes and the hub buses, from the west in this
-order:
+Every signal pin lies on the south or the west edge. The south edge carries
+the lanes and the hub buses on Metal4, from the west in this order (centres
+of droute-09, y = 0.36 um):
 
 .. list-table::
    :header-rows: 1
@@ -106,51 +234,58 @@ order:
    * - group
      - pins
      - count
-     - layer
-     - order
+     - x (um)
+     - pitch (um)
    * - lane 0
      - ``rx_data_0[9:5]``, ``rx_clk_0``, ``rx_data_0[4:0]``, ``tx_data_0[35:18]``, ``tx_clk_0``, ``tx_data_0[17:0]``
      - 48
-     - Metal4
-     - fixed, in the order listed, each pin under the matching pin of ``u_port_0``
+     - 336.00 to 426.24
+     - 1.92
    * - lane 1
-     - as lane 0, for ``u_port_1``
+     - as lane 0
      - 48
-     - Metal4
-     - fixed
+     - 1,103.04 to 1,193.28
+     - 1.92
    * - hub ingress
-     - ``hub_in_*``
+     - ``hub_in_valid``, ``hub_in_ready``, ``hub_in_port_ready[3:0]``, ``hub_in_port[1:0]``, ``hub_in_class[3:0]``, ``hub_in_last``, ``hub_in_data[127:0]``
      - 141
-     - Metal4
-     - west part of the hub column, bit order chosen by the pin placer
+     - 1,567.68 to 2,038.08
+     - 3.36
    * - upstream
-     - ``up_out_*``
+     - ``up_out_valid``, ``up_out_ready``, ``up_out_port[1:0]``, ``up_out_last``, ``up_out_data[63:0]``
      - 69
-     - Metal4
-     - east of the hub ingress pins, bit order chosen by the pin placer
+     - 2,041.44 to 2,269.92
+     - 3.36
    * - lane 2
-     - as lane 0, for ``u_port_2``
+     - as lane 0
      - 48
-     - Metal4
-     - fixed
+     - 2,644.32 to 2,734.56
+     - 1.92
    * - lane 3
-     - as lane 0, for ``u_port_3``
+     - as lane 0
      - 48
-     - Metal4
-     - fixed
+     - 3,411.36 to 3,501.60
+     - 1.92
 
-The partition's lane pins sit at the middle of its south edge at a pitch of
-1.92 um, and the top's lane pins are placed exactly below them, so the four
-lanes have the same order and timing.
+Buses run from the highest bit down, west to east. Each lane pin sits
+exactly under the matching pin of its partition, so the four lanes have the
+same order and timing, and the partition's lane pins follow the same order
+from x = 336.00 um in its own frame. The adaptation block on the PHY side
+should present its lane pins in this order, and the stream hub its bus pins
+in the hub order, so that the wires run straight. Each lane pin has one
+buffer in a row under its partition: ``sg13g2_buf_2`` behind the receive
+pins and ``sg13g2_dlygate4sd3_1`` in front of the transmit pins, the same on
+data and clock.
 
-The west edge carries the remaining 137 pins, on Metal3 and Metal5, along the
-band above the partitions:
+The west edge carries the other 137 pins along the band, from the north,
+alternately on Metal3 and Metal5 at a pitch of 0.84 um (droute-09: from
+y = 1,692.18 um for ``core_clk`` down to 1,577.94 um):
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - pins
+     - pins, in order
      - count
    * - clocks
      - ``core_clk``, ``axil_clk``, ``scan_clk``
@@ -162,20 +297,15 @@ band above the partitions:
      - ``scan_mode``, ``scan_en``, ``scan_in[9:0]``, ``scan_out[9:0]``
      - 22
    * - AXI4-Lite
-     - ``s_axil_*``
+     - write address, write data, write response, read address and read data channels, each valid, ready, then the buses
      - 106
 
-The pin placer chooses the position of each west pin within the band, and the
-bit order within the hub buses, at every run. The groups and edges are checked
-by the floorplan check, but the order inside them is not fixed, so the chip
-top must take the positions from the placed DEF of the run it integrates. The
-supply pins are listed under Power.
+The order of every pin is fixed by the floorplan settings, and the
+positions follow from the outline. Signal pins are 0.20 by 0.72 um. The supply pins are described
+under Power.
 
 Clocks
 ------
-
-The chip top supplies four clock inputs and receives the four forwarded
-transmit clocks.
 
 .. list-table::
    :header-rows: 1
@@ -183,59 +313,107 @@ transmit clocks.
    * - clock
      - direction
      - period (ns)
-     - relation
-     - requirement on the chip top
+     - requirement on the chip
    * - ``core_clk``
      - in
      - 6.666 (150 MHz)
-     - reference
      - duty cycle 50 ± 5 %, with the falling edge timed at 45 %
    * - ``axil_clk``
      - in
      - 13.333 (75 MHz)
-     - synchronous 1:2 with core_clk
      - from the same source as core_clk, each rising edge aligned at the pins with every second rising edge of core_clk
    * - ``rx_clk_0`` to ``rx_clk_3``
      - in
      - 6.664 at the fastest (150 MHz + 300 ppm)
-     - asynchronous to every other clock
-     - recovered by the PHY of each lane, never faster than 150 MHz + 300 ppm
+     - asynchronous to every other clock, never faster than 150 MHz + 300 ppm
    * - ``scan_clk``
      - in
      - 40 (25 MHz)
-     - used only while ``scan_mode`` is 1
-     - may stop in functional mode
+     - used only while ``scan_mode`` is 1, may stop in functional mode
    * - ``tx_clk_0`` to ``tx_clk_3``
      - out
-     - as core_clk (scan_clk in shift mode)
-     - core_clk inverted inside each partition
-     - forwarded to the PHY beside the lane's data
+     - as core_clk, scan_clk in shift mode
+     - core_clk inverted inside each partition, forwarded to the PHY beside its lane's data
 
-The two synchronous clocks are created at their pins with no offset, and the
-paths between them are timed as synchronous. The constraints write axil_clk
-at 13.332 ns, exactly two core periods, because the timer otherwise lets the
-edges drift apart and pairs two of them 1 ps apart. The plan matches the
-axil_clk tree inside the block to the core_clk tree, so any skew that the chip top
-leaves between the two pins falls on the crossing paths, which carry the
-0.4 ns setup uncertainty of axil_clk.
+The constraints create core_clk and axil_clk at their pins with no offset and
+time the paths between them as synchronous. axil_clk is written at
+13.332 ns, exactly two core periods, because the timer otherwise lets the
+edges drift apart and pairs two of them 1 ps apart. Inside the block the
+axil_clk tree is matched to core_clk, so any skew that the chip leaves
+between the two pins falls on the crossing paths by its full amount. A
+core_clk edge late against axil_clk takes from the hold margin of the paths
+into core_clk, and an axil_clk edge late takes from the paths into axil_clk.
+Their margins in ns come from the flat timing of the release run (pins
+aligned). The release run is ``make signoff`` and ``make views`` on a clean
+checkout of commit 87361bc, whose layouts are those of droute-09 except the
+finish step. Its flat timing and clock figures read sign-off's extraction of
+each level:
 
-The lane data is timed against the clocks at the pins. The hub, AXI4-Lite and
-scan budgets are counted from the mean arrival of the clock at the block's own
-registers, so the chip's clock tree must treat ``core_clk`` and ``axil_clk``
-as sinks that carry the block's insertion delay. The plan (section Clocks)
-puts that insertion at about 3.5 ns, with 5.1 ns allowed. The real figure
-will come with the clock tree, which is not built yet.
+.. list-table::
+   :header-rows: 1
 
-Above 153.75 MHz back-to-back receive cells outrun the receive FIFO at any
-depth (design review, finding 8), so the receive clocks must keep to their
-limit. The CDC testbench runs them at +300 ppm, -300 ppm and 133 MHz.
+   * - paths
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - axil_clk to core_clk (52 setup, 51 hold endpoints)
+     - 1.333
+     - 4.582
+     - 0.503
+     - 0.139
+   * - core_clk to axil_clk (50 setup, 49 hold endpoints)
+     - 3.083
+     - 4.962
+     - 0.799
+     - 0.277
+
+The clock figures below are arrivals after the source edge at the block's
+pins, from the flat netlists of both levels on sign-off's extraction in the
+release run. The typical corner is not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow (ns)
+     - fast (ns)
+     - limit (ns)
+   * - core_clk insertion, latest arrival at a register
+     - 3.546
+     - 1.541
+     - 5.1
+   * - core_clk skew over the block (20,218 sinks)
+     - 0.392
+     - 0.161
+     - 0.8
+   * - core_clk skew inside each partition
+     - 0.137
+     - 0.096
+     - 0.6
+   * - core_clk arrival at the partitions' clock pins
+     - 1.991 to 2.018
+     - 0.891 to 0.920
+     -
+   * - rx_clk_N insertion from the partition's pin
+     - 0.629 to 0.631
+     - 0.275 to 0.276
+     - 0.9
+   * - axil_clk mean arrival less core_clk mean arrival
+     - -0.116
+     - -0.047
+     -
+
+The receive clocks must keep to their limit. Above 153.75 MHz back-to-back
+receive cells outrun the receive FIFO at any depth (the design review,
+finding 8).
 
 Interface timing
 ----------------
 
-The budgets below are those of the functional and shift constraints, and
-match the locked limits of the block. Input delays give the time that the
-outside takes before a pin, output delays the time that it needs after one.
+The budgets are those of the functional and shift constraints, and match the
+locked limits of the block. An input delay gives the time that the outside
+takes before a pin, and an output delay the time that it needs after one.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +454,7 @@ outside takes before a pin, output delays the time that it needs after one.
      - 0.0, 1.0
      - 0.0, 1.0
      - mean register arrival
-   * - every signal port
+   * - scan, hub, upstream, AXI4-Lite and lane data ports, ``rx_clk_N``
      - ``scan_clk``
      - shift
      - 0.0, 10.0
@@ -289,41 +467,317 @@ outside takes before a pin, output delays the time that it needs after one.
      -
      -
 
-Receive window
-   Receive data is valid from 1.4 ns before to 1.0 ns after the rising edge of
-   ``rx_clk_N`` at the pins. The capture flops sit at the lane pins.
-
-Transmit window
-   Transmit data is valid from 1.8 ns before to 1.4 ns after the rising edge
-   of ``tx_clk_N`` at the pins. Because ``tx_clk_N`` is core_clk inverted, its
-   rising edge comes with the falling edge of core_clk, at 45 % of the period
-   in the worst case. A word launched on a rising core edge therefore has
-   about 1.0 ns, after the 0.2 ns of uncertainty, to reach its pin, and the
-   lane flops sit at the lane pins.
-
-Hub buses
-   The hub abuts the block and gets 2.7 ns of each core period on either side.
-
-AXI4-Lite
-   The fabric may cross the die and gets 6.7 ns of the 13.333 ns axil period
-   on either side.
-
-Scan ports
-   In functional mode ``scan_en`` is 0 and the scan ports carry nothing out of
-   the block, but they keep a 1.0 ns budget so that every port is
-   constrained. In shift mode every port has a quarter of the 40 ns shift
-   period on either side.
+Receive data must be valid from 1.4 ns before to 1.0 ns after the rising edge
+of ``rx_clk_N`` at the pins. Transmit data is valid from 1.8 ns before to
+1.4 ns after the rising edge of ``tx_clk_N`` at the pins. The capture and
+launch flops of both sit at the lane pins. In functional mode the scan ports
+carry nothing out of the block, and their 1.0 ns budget only keeps every
+port constrained.
 
 Every input is taken to be driven by ``sg13g2_buf_4`` and every output to
-drive 10 fF, in both modes. A chip top that drives an input more weakly, or
-loads an output more heavily, must time that pin again with its own driver and
-load. Setup uncertainty is 0.2 ns on core_clk, the receive and the transmit
-clocks, 0.4 ns on axil_clk and 1.2 ns on scan_clk. Hold uncertainty is
-0.05 ns on every clock, and the derates are 5 % early and late on cells and
-wires.
+drive 10 fF. A chip that drives an input more weakly, or loads an output more
+heavily, must time that pin again with its own driver and load. Setup
+uncertainty is 0.2 ns on core_clk and the lane clocks, 0.4 ns on axil_clk and
+1.2 ns on scan_clk, hold uncertainty 0.05 ns on every clock, and the derates
+are 5 % early and late on cells and wires.
 
-Modes
+The reset bound ignores clock latency, which a Liberty model cannot do. The
+model shows the reset pins with the insertion inside their arcs, so they are
+listed in the model check but not held to its tolerance. At the chip the
+reset pins are asynchronous inputs.
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released inside the
+block through ``llr_reset_sync``. Each reset must be held low for at least
+four cycles of its own clock, with that clock and core_clk running, because
+some synchronizers take the assertion through two clock edges before they
+clear flops that feed another domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - own clock
+     - clears
+     - at the pins while asserted
+   * - ``core_rst_n``
+     - core_clk
+     - the core logic and every register, with every receive FIFO held in reset
+     - ``hub_in_ready``, ``hub_in_port_ready``, ``up_out_valid`` and the AXI4-Lite ready outputs are 0, the transmit lanes carry idle words
+   * - ``axil_rst_n``
+     - axil_clk
+     - the AXI4-Lite slave alone
+     - the AXI4-Lite ready outputs are 0
+   * - ``rx_rst_n_N``
+     - rx_clk_N
+     - receive lane N, its FIFO as a unit
+     - lane N takes no symbols
+
+No order between the resets is required. An AXI4-Lite access that the slave
+has taken is held while the core is in reset and carried out whole after
+it. A receive lane leaves reset at most 8 rx_clk cycles after the later of
+its own release and the end of the core's reset (``core_rst_n`` released and
+three core cycles more), and a cell whose first byte comes earlier may be
+lost whole. The interface document (sections Top-level ports and Receive
+lane) gives the effects of each reset. The gate-level reset check
+(verification document, section Reset check) releases ``core_rst_n`` and
+``axil_rst_n`` together and ``rx_rst_n_N`` 3 to 9 receive cycles later,
+and no other order has been simulated on the netlists.
+
+Power
 -----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rails
+     - straps (width, pitch, offset in um)
+     - supply pins
+   * - ``llr_port``
+     - Metal1, 0.44 um
+     - TopMetal1 (2.2, 75.6, 13.6), Metal5 over its SRAMs (2.0, 15.12, 5.0)
+     - its TopMetal1 straps
+   * - ``marinduque_llr``
+     - Metal1, 0.44 um
+     - TopMetal1 (2.2, 75.6, 13.6), TopMetal2 (9.0, 75.6, 17.38), TopMetal2 along the south edge (2.2 wide at y = 1.1, 5.3 and 9.5), Metal5 over the hub SRAMs (2.0, 15.12, 5.0)
+     - its TopMetal2 straps
+
+The TopMetal2 straps run east to west across the whole block. The regular
+straps meet the partitions' TopMetal1 pins from above. They are built 2.2 um
+wide and widened to 9 um in the final stage, which the routed layout takes as
+it stands because no signal uses TopMetal2. The straps along the south edge
+lie below the partitions and keep their 2.2 um. The ground strap at
+y = 1.1 um, over the lane row's ground rail, and the power strap at
+y = 5.3 um each join the top's TopMetal1 stubs of their net there. The stubs
+feed the Metal1 rails of the lane row, because the TopMetal1 straps stop at
+the partitions and a 4.8 um channel holds no strap. The ground strap at
+y = 9.5 um meets only the ten VSS TopMetal1 straps of the hub column. In
+droute-09 there are 48 TopMetal2 straps, in block coordinates, listed below.
+In the release the lowest regular strap (VSS at y = 17.38 um) keeps its
+2.2 um as well, since at 9 um it came within the wide-metal spacing of the
+south strap at 9.5 um (rule TM2.bR of the kit's DRC); the release run's IR
+figures are on that grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - centres (y, um)
+     - width (um)
+     - extent (x, um)
+   * - VSS, south edge
+     - 2
+     - 1.1 and 9.5
+     - 2.2
+     - 0 to 3,837.60
+   * - VDD, south edge
+     - 1
+     - 5.3
+     - 2.2
+     - 0 to 3,837.60
+   * - VSS
+     - 23
+     - 17.38, then every 75.6 up to 1,680.58
+     - 9.0
+     - 0 to 3,837.60
+   * - VDD
+     - 22
+     - 55.18, then every 75.6 up to 1,642.78
+     - 9.0
+     - 0 to 3,837.60
+
+The chip's grid joins the block on these straps alone. It must feed every
+strap at its west end and at its east end, the three along the south edge
+included, for example by continuing its own TopMetal2 straps into the
+regular straps at the same pitch and offset and into the south straps at
+their centres. In the DEF the supply pins are 2.0 by 2.2 um pieces at those
+ends, and in the LEF abstract the whole strap is the pin. The droute-09 DEF
+also writes the ground strap at y = 1.1 um as one pin piece along its whole
+length, and five VSS TopMetal1 stubs of the hub column, which reach the
+south edge (y = 0 to 1.64 um), as pin pieces.
+
+The static IR-drop limit is 3 % of the supply per rail for the block as a
+whole. The drops of the two levels add, so each level takes 1.5 %, the
+partition counted from its TopMetal1 pins and the top from the ends of its
+TopMetal2 straps. The chip's own drop up to the strap ends lies outside this
+budget. The regular straps are 9 um wide because they carry the top's whole
+current from the west and east edges to the middle of the die. The worst
+static drop of each level comes from its sign-off in the release run, at a
+supply of 1.2 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - top, mV (%)
+     - partition, mV (%)
+     - sum (%)
+   * - VDD
+     - 9.237 (0.770)
+     - 0.882 (0.074)
+     - 0.843
+   * - VSS
+     - 8.024 (0.669)
+     - 1.419 (0.118)
+     - 0.787
+
+Layout state
+------------
+
+Keep-outs and halos
+   The block has no margin of its own. The lowest row (the lane row) runs
+   from the west edge to the east edge along the south edge, from y = 0 to
+   3.78 um. The partitions stand two rows higher, at y = 11.34 um, and
+   between them and the lane row only the hub column holds rows. The pins
+   sit on the outline. Grid shapes from Metal1 to TopMetal1 reach at most
+   0.63 um beyond the outline, those of VSS beyond the south edge and those
+   of VDD beyond the north edge (droute-09 DEF), so the chip's halo round the
+   block must cover at least that. Inside, the hub SRAMs keep a
+   2.0 um placement halo and the partitions' SRAMs 4.0 um, fill keeps 2.5 um
+   from the two-port SRAMs, and the channels between ports 0 and 1 and
+   between ports 2 and 3 hold no cells. Over the block the chip may route on
+   TopMetal2 alone, between the straps.
+
+Antennas
+   Before the detailed route each level puts a diode of its own on every
+   gate behind one of its input pins, and the top does the same behind each
+   partition output pin, so a chip wire into an input pin sees a diode.
+   Antenna repair follows on the global route. The layout's final antenna
+   check finds no net or pin violation at either level in droute-09.
+
+Fill
+   Both levels carry filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``)
+   and no decap cells. Neither level draws metal fill, and the router's
+   checker holds no density rule, so density over the block is left to the
+   chip's fill and its checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (droute-09)
+     - ``llr_port``
+     - ``marinduque_llr``
+   * - router violations after fill
+     - 0
+     - 0
+   * - antenna violations, nets and pins
+     - 0, 0
+     - 0, 0
+   * - diodes at the edge
+     - 195
+     - 886
+   * - filler cells
+     - 39,832
+     - 44,900
+   * - worst setup and hold at the end of the flow, slow corner, functional mode, extraction of the layout flow
+     - +0.303, +0.187 ns
+     - +0.101, +0.025 ns
+   * - unconstrained endpoints
+     - 2
+     - 16
+
+The flat timing of the release run reads the netlists of both levels with
+sign-off's extraction, clocks propagated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - failing endpoints
+   * - functional
+     - slow
+     - +0.074
+     - +0.076
+     - 0
+   * - functional
+     - fast
+     - +0.693
+     - +0.035
+     - 0
+   * - shift
+     - slow
+     - +3.425
+     - +0.076
+     - 0
+   * - shift
+     - fast
+     - +4.925
+     - +0.035
+     - 0
+
+The worst setup and hold slack of each level in every mode and corner come
+from its sign-off in the release run. Each is the smallest slack over every
+path group, the asynchronous one included, on sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - slow, setup and hold (ns)
+     - typ, setup and hold (ns)
+     - fast, setup and hold (ns)
+   * - ``llr_port``
+     - functional
+     - +0.298, +0.233
+     - +0.581, +0.108
+     - +0.727, +0.035
+   * - ``llr_port``
+     - shift
+     - +5.502, +0.233
+     - +5.696, +0.108
+     - +5.805, +0.035
+   * - ``marinduque_llr``
+     - functional
+     - +0.049, +0.075
+     - +0.461, +0.165
+     - +0.647, +0.048
+   * - ``marinduque_llr``
+     - shift
+     - +4.469, +0.075
+     - +5.079, +0.165
+     - +5.417, +0.048
+
+The partition passes sign-off in the release run (SIGNOFF PASS, 28 checks
+pass). The top is still open (SIGNOFF OPEN). 29 of its checks pass, and the
+electrical check fails on slew at the slow corner and is listed as pending.
+In functional mode 16 pins exceed the 1 ns limit, the worst
+``limit_repeater15966/A`` at 1.362 ns. In shift mode 2 pins exceed it, the
+worst ``u_port_0/cell_data[88]`` at 1.035 ns against a limit of 0.9995 ns.
+
+Abstracts and single models
+---------------------------
+
+Several figures rest on a view rather than on the whole layout.
+
+* The top sees each partition through its LEF abstract and its Liberty
+  views, in the layout flow, in sign-off and in the block's own Liberty
+  model, which is written from the top with those views. The top's figures
+  at the end of the flow above do as well.
+* The partition's Liberty views hold the functional mode alone, so the top's
+  shift-mode timing in the layout flow and in sign-off sees the partitions in
+  their functional form. Only the flat timing crosses the boundary in shift
+  mode.
+* The flat timing and the clock figures read the netlists of both levels
+  and rest on no abstract.
+* Every corner uses one extraction model, so no figure accounts for a
+  worst-case or best-case wire corner.
+* The kit gives both SRAMs (``RM_IHPSG13_1P_256x32_c2_bm_bist`` and
+  ``RM_IHPSG13_2P_256x32_c2_bm_bist``) in slow, typical and fast, so no
+  figure rests on a typical-only SRAM model. Their fast corner is at -55 °C,
+  while that of the standard cells is at -40 °C.
+* The flat timing and the clock figures cover the slow and fast corners
+  alone.
+
+Test mode
+---------
 
 .. list-table::
    :header-rows: 1
@@ -347,100 +801,18 @@ Modes
      - held inactive
      - ``marinduque_llr.shift.sdc``
 
-``scan_mode`` is static. In each mode ``llr_clock_mux`` cells at the clock
-roots select the functional clock or scan_clk, and the same signal releases
-the reset synchronizers' outputs, so the receive lane flops see a change of
-clock and reset together when it moves. The chip top must change
-``scan_mode`` only while every clock is stopped, and must assert every reset
-after a scan session, since the shift leaves scan data in every flop. In shift
-mode the receive lanes run on scan_clk and ``rx_clk_N`` is idle, and the clock
-gates are enabled by ``scan_en``. ``scan_out`` is undefined in functional
-mode. The reset pins must be held high during a shift: scan_mode forces only
-the synchronizers' outputs, and a low pin clears the synchronizer flops, which
-lie on chain 0.
-
-Capture cycles (``scan_mode`` 1 with ``scan_en`` 0) have no constraint file
-of their own. They are not timed in this build.
-
-Resets
-------
-
-Every reset is active low, asserted asynchronously and released inside the
-block through ``llr_reset_sync``. The chip top may therefore release a reset
-at any time, but it must keep the clocks running while a reset is asserted.
-Some synchronizers take the assertion through two clock edges as well, for
-flops that feed a domain that keeps running. The interface gives no minimum
-pulse width. The testbench holds ``axil_rst_n`` for five axil_clk cycles and
-``rx_rst_n_N`` for six receive cycles, and the CDC testbench holds
-``rx_rst_n_N`` for 2 to 12 receive cycles.
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - clears
-     - effect at the pins while asserted
-     - after release
-   * - ``core_rst_n``
-     - the core logic and every register (queues, trackers, counters, video maps, budgets, and the pointers of the ingress and upstream buffers), with every receive FIFO held in reset
-     - ``hub_in_ready``, ``hub_in_port_ready`` and ``up_out_valid`` are 0, the AXI4-Lite ready outputs are 0, and the transmit lanes carry idle words
-     - Cells held in the block are lost. For 512 core cycles every received acknowledgment and NACK is ignored and no restart sync is sent. Each class then starts with a restart sync cell. An AXI4-Lite access that the slave had already taken is carried out whole after the release.
-   * - ``axil_rst_n``
-     - the AXI4-Lite slave alone
-     - the AXI4-Lite ready outputs are 0
-     - An access in flight ends with no response and reaches the core whole or not at all. The core registers keep their values.
-   * - ``rx_rst_n_N``
-     - receive lane N: its FIFO as a unit, from either side
-     - lane N takes no symbols
-     - A cell cut by the reset is discarded, and the lane drops bytes until the next start of cell.
-
-A receive lane leaves reset a few receive cycles after the later of its own
-reset and the core's reset ends, and a cell that starts earlier may be lost
-whole. The interface document (section Receive lane) gives the bound, which
-the PHY side of the chip must respect after every reset.
-
-Power
------
-
-The block has one supply, VDD and VSS, which also feeds the SRAM arrays.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - rails
-     - straps (width, pitch, offset in um)
-     - supply pins
-   * - ``llr_port``
-     - Metal1
-     - TopMetal1 (2.2, 75.6, 13.6), Metal5 over its SRAMs (2.0, 15.12, 5.0)
-     - its TopMetal1 straps
-   * - ``marinduque_llr``
-     - Metal1
-     - TopMetal1 (2.2, 75.6, 13.6), TopMetal2 (9.0, 75.6, 13.6), Metal5 over the hub SRAMs (2.0, 15.12, 5.0)
-     - TopMetal2, at the west and east ends of each strap
-
-The TopMetal2 straps of the block run east to west across the whole die and
-meet the partitions' TopMetal1 pins from above. The chip grid joins the block
-on these TopMetal2 straps, so its own TopMetal2 straps must continue them at
-the same pitch and offset. The block routes signals up to TopMetal1 only.
-
-The static IR-drop limit is 3 % of the supply per rail for the block as a
-whole. Because the drops of the two levels add, each level takes 1.5 %, the
-partition from its TopMetal1 pins and the top from its TopMetal2 pins. The
-chip grid's own drop up to those pins is outside this budget. The top's
-TopMetal2 straps are 9 um wide because they carry the whole current from
-the die's west and east edges to its middle; at 2.2 um the top dropped
-2.3 % there. The grid is built with 2.2 um straps, which the final stage
-widens, since no signal uses TopMetal2.
-
-Scan chains
------------
+``scan_mode`` is static. The chip must change it only while every clock is
+stopped, and must assert every reset after a scan session, because the shift
+leaves scan data in every flop. The reset pins must be held high during a
+shift, since ``scan_mode`` forces only the synchronizers' outputs and a low
+pin clears the synchronizer flops, which lie on chain 0. In shift mode
+``rx_clk_N`` is idle and the clock gates are enabled by ``scan_en``.
+``scan_out`` is undefined in functional mode. Capture cycles (``scan_mode``
+1 with ``scan_en`` 0) have no constraints and are not timed.
 
 The block has ten chains, stitched by the layout flow on the placed netlist.
-The RTL ties the top's chain outputs low, and the flow replaces every flop by
-its scan twin, orders the chains by location and connects ``scan_en`` to every
-scan enable.
+Each level shares its flops evenly between its two chains, ordered by
+location, and the top wires each partition's chains straight to its pins.
 
 .. list-table::
    :header-rows: 1
@@ -448,19 +820,20 @@ scan enable.
    * - chains
      - through
      - pins
+     - flops per chain (droute-09)
    * - 0 and 1
      - the top's own flops
      - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - 2,296
    * - 2 + 2N and 3 + 2N
-     - the flops of ``u_port_N`` (its own chains 0 and 1)
+     - the flops of ``u_port_N``
      - ``scan_in[3+2N:2+2N]``, ``scan_out[3+2N:2+2N]``
+     - 2,062
 
-The top wires each partition's two chains straight to its pins. The flops of
-each level are shared out evenly between its two chains. Where a chain passes
-from one clock tree to another, it goes through a lockup latch
-(``scan_lockup_N``, ``sg13g2_dllrq_1``). The first stage of a synchronizer
-is always followed in its chain by the flop it feeds, so that it drives no
-other scan input. The flow lists the members of every chain in
-``build/LEVEL/chains.txt``. Chains are ordered by location, so their contents
-change with every placement, and test patterns must be made from the final
-netlist. No pattern generation or shift simulation exists in this build yet.
+Where a chain passes from one clock tree to another it goes through a lockup
+latch (``scan_lockup_N``, ``sg13g2_dllrq_1``), two in each level in
+droute-09. The first stage of a synchronizer is always followed in its
+chain by the flop that it feeds. The flow lists the members of every chain
+in ``build/LEVEL/chains.txt``. Because the order follows placement, test
+patterns must be made from the final netlist of the run that is integrated.
+No pattern generation exists for the block.
