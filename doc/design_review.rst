@@ -228,7 +228,7 @@ Fourth review
    * - 33
      - The band's horizontal tracks at the hub column's west edge: about 550 nets against 594 tracks (518 on the kit's stock 0.48 um grid), before the band's own cells and the grid's via stacks.
      - serious
-     - The layout's own tracks on Metal3 and Metal5 are at 0.42 um, so 594 stands. The cell bus is already one broadcast register for all four ports. The north pins of each partition take the east 55 % of its edge, and the layer adjustments were lowered to the measured pin access. Global routing still leaves 329 gcell tracks of overflow at the column's west edge, which stays open; a taller band would take the top below 62 %.
+     - The layout's own tracks on Metal3 and Metal5 are at 0.42 um, so 594 stands. The cell bus is already one broadcast register for all four ports. The north pins of each partition take the east 55 % of its edge, and the layer adjustments were lowered to the measured pin access. Global routing still leaves 329 gcell tracks of overflow at the column's west edge in droute-07 and 374 in the release, which stays open; a taller band would take the top below 62 %.
      - global route and detailed route of the top (run record Outline at 62 % utilization)
    * - 34
      - Stack crossings against 70 % of the vertical tracks: 344 lane tracks on Metal2 and Metal4 and about 214 to 308 on TopMetal1 over an SRAM, against up to 530 nets.
@@ -242,9 +242,9 @@ Fourth review
      - sign-off power grid and IR-drop checks of the top
    * - 36
      - The lane row and the gap row under each partition have no grid, and a 4.8 um channel takes no TopMetal1 pair, so the lane buffers hang on Metal1 rails fed from the hub column.
-     - moderate
-     - None needed: the top's TopMetal1 straps continue as short stubs over the lane row under every partition, at the 75.6 um pitch, and the channels hold no rows that carry cells.
-     - sign-off power grid and IR-drop checks of the top, which include the lane buffers
+     - serious
+     - Shown by sign-off on the first layout of this outline: 3.33 % (VDD) and 3.04 % (VSS) at the lane row under ports 0 and 3. The partitions now stand two rows above the lane row, and a TopMetal2 pair along the south edge (ground over the rows' ground rail, power 2 um above) joins every TopMetal1 stub there; the hub lanes went from 41.5 to 38 um to keep the top at 62 %.
+     - sign-off power grid and IR-drop checks of the top (run record Outline at 62 % utilization)
    * - 37
      - The block-wide skew of 0.8 ns has no split between the partitions' trees, the trunks and the top's own sinks, and matching by mean arrival bounds no skew.
      - serious
