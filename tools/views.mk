@@ -151,7 +151,8 @@ VIEWS_FILES := $(foreach level,$(VIEWS_LEVELS),$(foreach suffix,.gds .v .lef $(f
 
 # checks
 
-# abstracts in the layout tool and in KLayout, GDS in KLayout, against the routed DEF
+# abstracts in the layout tool and in KLayout, GDS in KLayout, against the
+# routed DEF, and in KLayout every shape of both within the level's outline
 views_supply_marinduque_llr := --supply-layer TopMetal2
 define views_layout_check
 $(VIEWS_CHECK)/lef-$(1).result: $(VIEWS_OUT)/$(1)/$(1).lef flow/views_readback.tcl scripts/views_check.py scripts/def_pins.py
@@ -251,14 +252,23 @@ endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model_check,$(corner))))
 
 # every check of the project's own seen to fail on a bad input: a DEF with two
-# lane pins swapped for the pin order and the layout readbacks, a slack moved
-# past the tolerance for the timing comparisons, and the project's own
-# constraints, which source the sign-off helpers, for the plain-constraint check
+# lane pins swapped for the pin order and the layout readbacks, the
+# partition's GDS and LEF with one shape each moved 0.5 um past the south edge
+# for the outline in KLayout, a slack moved past the tolerance for the timing
+# comparisons, and the project's own constraints, which source the sign-off
+# helpers, for the plain-constraint check
+#
+# The KLayout readback is run here on the views, not after its own result,
+# so that these cases still run while the block's views fail it.
 VIEWS_BAD := $(VIEWS_CHECK)/bad
 $(VIEWS_CHECK)/bad-input.result: $(VIEWS_OUT)/marinduque_llr/marinduque_llr_pins.csv $(VIEWS_CHECK)/lef-marinduque_llr.result \
-	  $(VIEWS_CHECK)/klayout-marinduque_llr.result $(VIEWS_CHECK)/model-slow.result scripts/views_bad_input.py
+	  $(foreach level,$(VIEWS_LEVELS),$(VIEWS_OUT)/$(level)/$(level).lef $(VIEWS_OUT)/$(level)/$(level).gds) \
+	  $(VIEWS_CHECK)/model-slow.result scripts/views_bad_input.py scripts/views_klayout.py scripts/def_pins.py
 	$(call views_verdict,bad-input,mkdir -p $(VIEWS_BAD) && \
 	  $(VIEWS_PY) scripts/views_bad_input.py swap-pins $(PNR_OUT)/marinduque_llr/final.def $(VIEWS_BAD)/swapped.def 'rx_data_0[9]' 'rx_data_0[8]' && \
+	  $(VIEWS_PYTHON) scripts/views_bad_input.py move-shape $(VIEWS_OUT)/llr_port/llr_port.gds $(PNR_OUT)/llr_port/final.def \
+	    $(VIEWS_BAD)/moved.gds 67/0 0.5 && \
+	  $(VIEWS_PY) scripts/views_bad_input.py move-rect $(VIEWS_OUT)/llr_port/llr_port.lef $(VIEWS_BAD)/moved.lef Metal1 0.5 && \
 	  $(VIEWS_PY) scripts/views_bad_input.py shift-slack $(VIEWS_CHECK)/marinduque_llr.slow.model.tsv $(VIEWS_BAD)/model.tsv \
 	    'hub_in_data[0]' setup 0.02 && \
 	  status=0; \
@@ -272,10 +282,14 @@ $(VIEWS_CHECK)/bad-input.result: $(VIEWS_OUT)/marinduque_llr/marinduque_llr_pins
 	    --supply-layer TopMetal2; \
 	  expect klayout-readback $(VIEWS_PYTHON) scripts/views_klayout.py marinduque_llr $(VIEWS_BAD)/swapped.def \
 	    $(VIEWS_OUT)/marinduque_llr/marinduque_llr.lef $(VIEWS_OUT)/marinduque_llr/marinduque_llr.gds --supply-layer TopMetal2; \
+	  expect outline-extent $(VIEWS_PYTHON) scripts/views_klayout.py llr_port $(PNR_OUT)/llr_port/final.def \
+	    $(VIEWS_BAD)/moved.lef $(VIEWS_BAD)/moved.gds; \
+	  for view in lef gds; do grep -q "^FAIL klayout $$view extent llr_port: 1 shape on 1 of" $(VIEWS_BAD)/outline-extent.log \
+	    || { echo "FAIL bad input outline-extent: the $$view extent did not fail on the one moved shape alone"; status=1; }; done; \
 	  expect model-compare $(VIEWS_PY) scripts/views_check.py compare "model slow" $(VIEWS_CHECK)/marinduque_llr.slow.database.tsv \
 	    $(VIEWS_BAD)/model.tsv $(VIEWS_MODEL_TOLERANCE) $(VIEWS_BAD)/model_difference.tsv --exempt "$(VIEWS_MODEL_EXEMPT)"; \
 	  expect plain-sdc $(VIEWS_PY) scripts/views_check.py plain-sdc constraints/marinduque_llr.func.sdc; \
-	  rm -f $(VIEWS_BAD)/swapped.def; [ $$status -eq 0 ])
+	  rm -f $(VIEWS_BAD)/swapped.def $(VIEWS_BAD)/moved.gds; [ $$status -eq 0 ])
 
 VIEWS_RESULTS := $(foreach level,$(VIEWS_LEVELS),gds-$(level) netlist-$(level) spef-$(level) lef-$(level) klayout-$(level)) pins \
 	$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),plain-$(level)-$(mode) \
