@@ -822,9 +822,10 @@ Mutant survivors
 
 Both levels draw their mutants from their own RTL and run the same bench
 runs, the partition's with ``u_port_0`` as its design. The figures below are
-from runs of ``--only mutants`` with ``-j 6``, the partition's on the
-sources of commit fde476b and the top's (with lock, design and bench) at
-commit 1c2e421, whose bench is the same.
+from runs of ``--only mutants`` (with ``bench`` in the last two rows), the
+partition's on the sources of commit fde476b and the top's (with lock,
+design and bench) at commit 1c2e421, whose bench is the same, then the
+release run and the runs of the current bench.
 
 .. list-table::
    :header-rows: 1
@@ -849,6 +850,26 @@ commit 1c2e421, whose bench is the same.
      - 27 of 30 (90 %), PASS, three more set aside and redrawn
      - 17 of 20 (85 %)
      - 671 s
+   * - ``llr_port``
+     - release run
+     - 26 of 30 (86.7 %), PASS
+     - 16 of 20 (80 %), one more proved equivalent and redrawn
+     - 426 s
+   * - ``marinduque_llr``
+     - release run
+     - 27 of 30 (90 %), PASS, three more set aside and redrawn
+     - 17 of 20 (85 %)
+     - 745 s
+   * - ``llr_port``
+     - current bench, ``-j 4``
+     - 26 of 30 (86.7 %), PASS
+     - 16 of 20 (80 %), one more proved equivalent and redrawn
+     - 428 s
+   * - ``marinduque_llr``
+     - current bench, ``-j 4``
+     - 27 of 30 (90 %), PASS, three more set aside and redrawn
+     - 17 of 20 (85 %)
+     - 835 s
 
 Four partition survivors of commit 127beeb were answered with new checks:
 the NACK 29 sequences above ``base`` in ``nack_phases`` (a chunk bit of ring
@@ -860,57 +881,105 @@ the run ``stale_ack`` (class 3 marked released on every ack_a, which let the
 waiting class 1 cell go first). The extension of the NACK-priority check to
 budgeted classes (commit ea64354) caught none of them.
 
-Partition survivors:
+The release run left the survivors below, numbered as in its
+``mutants/mutants.csv``. The draw depends only on the RTL, so the runs of
+the current bench drew the same mutants. Each survivor was answered with a
+test where an input allowed by the interface and the plan can show it. A
+kill was shown by making the change by hand in a copy of the sources, in
+the named port alone for a top mutant, and running the test there and on
+the unchanged sources with ``tb/run.sh`` or ``tests/unit/port/run.sh`` in
+the simulator. The remaining survivors are listed with the reason that no
+such input reaches them, and mutant 91 with the case that is still missing.
+The partition's run of the current bench was made before the last change
+to the second round of held resends in ``nack_phases``, which the top's run
+includes.
 
-.. list-table::
+Figures marked as measured come from a copy of the testbench with monitors
+on the named registers, run in the simulator over the eleven runs of the
+current bench and not committed. Traces compared are every transmit word,
+upstream beat, change of ``hub_in_port_ready`` and AXI4-Lite read, with its
+core cycle.
+
+.. list-table:: Partition (``llr_port``)
    :header-rows: 1
+   :widths: 6 24 40 30
 
-   * - survivor
-     - why no run of the bench catches it
-   * - ``llr_cell_intake`` pool count bit 1 of class 8 stuck at 0 in the allocation limit
-     - it differs only with six cells in the class's pool, and ``cell_want`` keeps a pool at four plus one started on a stale bit, so the top never sends the sixth
-   * - ``up_commit`` without reset
-     - the pin keeps its value only until the first core edge of a reset, and the top registers ``up_commit`` under a reset asserted and released at the same edges; the partition pins testbench catches it (outside sign-off)
-   * - ``llr_cell_intake`` ``hold_second`` without reset
-     - equivalent by reading, not proved: it is read only together with ``hold_written``, which rises only after a load of the holding register, and that load writes ``hold_second``
-   * - ``llr_slot_table`` liveness of a lookup in L1 stuck at 1
-     - it differs only for a NACK of a sequence first sent after the NACK's header (port pipeline, Known limits), which a far end that follows the far-end rule never sends; not tested, and listed as a weakness
-   * - ``llr_rx_framer`` ``cell_good`` without reset (control)
-     - equivalent by reading, not proved: it is used only with ``cell_end``, which is reset and loaded at the same edge from the same byte
-   * - ``llr_slot_table`` free-chunk candidate 31 read as 29 (control)
-     - it differs only when chunks 0 to 30 are all in use at an allocation; ``cell_want`` keeps two chunks free, so only a cell started on a stale want bit with the replay buffer full reaches it, and no run does; listed as a weakness
-   * - ``up_last`` stuck at 0 (control)
-     - the top's upstream buffer counts beats and does not read ``up_last``; the partition pins testbench catches it (outside sign-off)
-   * - ``llr_slot_table`` candidate offered in the cycles after an allocation (control)
-     - it differs only for two chunk allocations within three cycles, and the top starts at most one cell for a port in 10 cycles
+   * - mutant
+     - change
+     - test, or why none can catch it
+     - evidence
+   * - 2
+     - ``llr_cell_intake`` pool count bit 1 of class 8 stuck at 0 in the allocation limit
+     - Equivalent, by induction. A class admits a cell only while its pool and the cell in the intake hold at most four, from a flag that an allocation clears, so a pool never holds more than five. The mutant reads a pool of 2 or 3 as 0 or 1, which admits the same cells, and differs only at six.
+     - a largest pool of 4 measured
+   * - 10
+     - ``up_commit`` without reset
+     - Partition pins testbench (``make unit-port``, in CI, outside sign-off). It asserts ``core_rst_n`` just after an ``up_commit`` pulse, and the pin must be 0 at once. The top cannot see it, because its own register of ``up_commit`` is reset at the same instant, and the partition's reset is released at the third core edge after ``core_rst_n`` rises, by which time the flop has reloaded 0 from the framer.
+     - seeds 1, 2 and 3 fail on the mutated copy with ``upstream outputs not cleared at once by core_rst_n``, and pass on the RTL
+   * - 21
+     - ``llr_cell_intake`` ``hold_second`` without reset
+     - Equivalent. It is read only together with ``hold_written``, which rises only after a load of the holding register, and every load writes ``hold_second``. No load happens in reset.
+     -
+   * - 26
+     - ``llr_slot_table`` liveness of a lookup in L1 stuck at 1
+     - None within the far-end rule. The mutant differs only for a NACK of a sequence first sent between the NACK's lookup and its acceptance (port pipeline, Known limits), which a far end that follows the rule never sends. For such a NACK the plan (Acknowledgments) asks for a resend, which the mutant queues and the RTL does not, so a check taken from the plan cannot fail on the mutant.
+     - no lookup that hit a ring with its sequence not live measured
+   * - 90
+     - ``llr_rx_framer`` ``cell_good`` without reset (control)
+     - Equivalent. It is read only with ``cell_end``, which is reset. Both are loaded at every edge out of reset, so ``cell_end`` is 1 only after an edge that has also loaded ``cell_good``.
+     -
+   * - 98
+     - ``llr_slot_table`` free-chunk candidate 31 read as 29 (control)
+     - None with the block's top. The candidate is 31 only when chunks 0 to 30 are in use. ``cell_want`` asks for two free chunks, and the top registers ``cell_want`` once and picks a port's cells ten cycles apart, so every chunk allocation finds two chunks free. A top that saw ``cell_want`` the three cycles late that the interface allows could start a cell with one chunk free. No test drives the partition's cell pins, so this case is not tested.
+     - at least 2 free chunks at every chunk allocation measured, 2 in ``stalled_port``
+   * - 101
+     - ``up_last`` stuck at 0 (control)
+     - Partition pins testbench. The top's upstream buffer counts beats and does not read ``up_last``, and the pins testbench checks it on every fourth beat.
+     - seeds 1, 2 and 3 fail on the mutated copy with ``up_last is 0 on beat 3``, and pass on the RTL
+   * - 104
+     - ``llr_slot_table`` candidate offered in the cycles after an allocation (control)
+     - None. The mutant differs only for two chunk allocations within three cycles, and the top starts at most one cell for a port in 10 cycles (interface, Partition ports).
+     - at least 10 cycles between chunk allocations measured
 
-The two mutants that the partition pins testbench catches were checked by
-running that testbench in Verilator on the partition's mutation netlist of
-the sign-off run; sign-off itself runs only the top-level bench.
-
-Top survivors, the same six kinds as at commit 4c3cc5a, where three others
-of an earlier draw had been answered with a held-resend case in
-``nack_phases``, a counter driven past the carry of its lower segment in
-``lost_last`` and cut cells whose last byte is replaced by an idle symbol in
-``crc_expiry``:
-
-.. list-table::
+.. list-table:: Top (``marinduque_llr``)
    :header-rows: 1
+   :widths: 6 24 40 30
 
-   * - survivor
-     - why no test catches it
-   * - ``llr_rx_capture`` abort on a full FIFO, port 1
-     - the FIFO fills only with a receive clock well above 150 MHz + 300 ppm, outside the specification
-   * - ``llr_sync`` read-pointer bit inverted, port 2
-     - matters only with 13 or more FIFO entries; at most 7 were seen at 153 MHz
-   * - ``scan_mode`` stuck at 0 in the top's region resets
-     - the testbench holds ``scan_mode`` at 0; shift mode has no functional behaviour
-   * - ``llr_resend_queue`` duplicate-NACK compare, port 1
-     - not reached: needs eight queued resends and a repeated NACK in the cycle after a pick, which the pins cannot align; listed as a weakness
-   * - ``llr_resend_prefetch`` pending flag stuck at 0, port 1
-     - the lane words are the same whether the first row comes from the resend buffer or the SRAM
-   * - ``llr_replay_buffer`` prefetch flag without reset, port 1
-     - the flag follows an input held at 0 from the first clock edge in reset
+   * - mutant
+     - change
+     - test, or why none can catch it
+     - evidence
+   * - 0
+     - ``llr_rx_capture`` abort kept on a full FIFO stuck at 0, port 1
+     - None within the specified clocks. The FIFO fills only while the lane writes faster than the core reads. The reader takes an entry every core cycle, a cell's 40 bytes are followed by at least one idle symbol, which writes nothing, and rx_clk is at most 300 ppm faster than core_clk. On a full FIFO the mutant drops the abort entry of a cell that was cut or lost a byte, and the next start then cuts that cell on the read side.
+     - FIFO never full, and at most 5 of 16 entries counted by the write side, measured in every lane, the 6.668 and 7.519 ns lanes of ``nack_phases`` included
+   * - 25
+     - ``llr_sync`` read-pointer bit 1 inverted, port 2
+     - None within the specified clocks. The full flag then differs only when the write side counts 13 or more entries (13, 15, 17 or 19, by the read pointer).
+     - as for mutant 0
+   * - 27
+     - ``scan_mode`` stuck at 0 in ``region_rst_n[2]`` of ``llr_clock_reset``
+     - None in the RTL. The net carries the name of the lane reset synchronizer's ``scan_mode`` input, but the change is in the top's reset of region 2 (queue manager and cell distributor). It acts only while ``scan_mode`` is 1 and ``region_reset[2]`` is still 0, from power-up or from an entry into scan mode during a core reset to the first scan_clk edge, and it holds region 2 in reset for that edge. That moves the distributor's ten-cycle frame by one cycle against the rest of the block, and no port of the interface fixes that phase. In a netlist ``region_reset[2]`` is a scan flop, so the mutant would let shifted data clear region 2, which only a netlist with chains can show.
+     -
+   * - 91
+     - ``llr_resend_queue`` duplicate-NACK compare inverted for queue position 7, the last, port 1
+     - Not caught. A NACK repeated while its resend is queued must not queue another (plan, Acknowledgments). Position 7 holds an entry only when all eight positions do, and a ninth request is then refused for room, so the mutant acts only when a position is freed in the cycle of a NACK's enqueue, by a pick, an expiry or an acknowledgment. No run aligns a repeated NACK with that cycle. The second round of held resends in ``nack_phases`` (seven classes on every lane, one position free when the NACKs repeat) catches the same inversion at positions 0 to 6, but not at position 7.
+     - ``tb/run.sh 1 nack_phases`` fails on copies with the compare inverted at position 3 (``lane 1 class 3: 3 resends of one lost cell NACKed 3 times, 1 of them after the resend started``) and at every position, and passes on the RTL and on a copy with position 7 alone, the drawn mutant, which sign-off's run of the current bench also lists as a survivor
+   * - 108
+     - ``llr_resend_prefetch`` pending flag stuck at 0, port 1
+     - None from the interface or the plan. A resend then reads its first row from the SRAM in its start cycle, as a new cell does, and sends the same words in the same cycles. The extra read only moves a write of the holding register, which the intake's fixed eight-cycle readiness absorbs. The mutant also drops the prefetch's hold on the chunk of a NACKed cell, which can free the chunk of a released cell a few cycles earlier and so raise ``cell_want`` earlier, a change of timing that the interface leaves free.
+     - traces of the eleven runs identical to the RTL's
+   * - 109
+     - ``llr_replay_buffer`` ``prefetch_issued_q`` without reset, port 1
+     - None. It loads the prefetch grant, which is 0 in reset, at every core edge, and the top releases the partition's reset at the third core edge after ``core_rst_n`` rises, so the flag is 0 before any register reads it.
+     - traces of the eleven runs identical to the RTL's
+
+Sign-off runs only the top-level bench, so mutants 10 and 101 remain
+survivors of its partition check although CI catches them. Mutants 98 and
+26 rest on the block's top and on the far-end rule, and are listed under
+Not covered, as is mutant 91. A case for it would hold eight resends and
+sweep the repeat of the last one across the cycles of the first pick, in
+the way ``stale_ack`` sweeps its acknowledgment.
 
 Not covered
 -----------

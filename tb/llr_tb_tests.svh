@@ -99,6 +99,15 @@ task automatic test_nack_phases();
   check_counters();
   deep_nack(0, 6);
   check_counters();
+
+  // again with one class fewer, so that the queue has a free position when
+  // the NACKs repeat and must still refuse each repeat, whatever position
+  // holds its resend
+  hub_on = 1;
+  for (int p = 0; p < PORTS; p++) held_resends(p, CLASSES > 3 ? CLASSES - 2 : CLASSES - 1);
+  hub_on = 0;
+  drain(4000);
+  check_counters();
 endtask
 
 // A NACK for a cell 29 sequences above base. The class first settles at a
@@ -147,10 +156,9 @@ endtask
 // holds the lane before the first NACK, and class 1 goes ahead of the others,
 // so that class 0's request waits behind another. On lane 3 class 3 has a
 // budget that runs out while its resend is held, so that resend must never
-// start.
-task automatic held_resends(int lane);
+// start. With fewer classes the queue is not full when the NACKs repeat.
+task automatic held_resends(int lane, int classes = CLASSES - 1);
   int video;
-  int classes;
   int budgeted;
   int sent [CLASSES];
   int nacks [CLASSES];
@@ -162,8 +170,7 @@ task automatic held_resends(int lane);
   longint deadline;
 
   video = CLASSES - 1;
-  classes = CLASSES - 1;
-  budgeted = lane == 3 ? 3 : -1;
+  budgeted = lane == 3 && classes > 3 ? 3 : -1;
   if (budgeted >= 0) begin
     set_budget(lane, budgeted, 20);
     set_timeout(lane, 600);

@@ -48,7 +48,7 @@ module llr_port_pins_tb;
   int      commits;
   int      discards;
   int      beats_total;
-  int      resets_on_pulse;
+  int      resets_on_pulse [3];
 
   llr_port dut (
     .core_clk        (core_clk),
@@ -195,15 +195,15 @@ module llr_port_pins_tb;
   always @(posedge tx_clk)
     if (!core_rst_n && cycle > 4 && tx_data !== '0) fail($sformatf("tx_data %09h while core_rst_n is low", tx_data));
 
-  // core reset at a random point or just after an output pulse, with a cell
-  // on the lane; that cell is given up and the lane is left idle until it
-  // has left reset
-  task automatic wait_pulse();
+  // core reset at a random point or just after a pulse of up_commit,
+  // up_discard or up_last in turn, with a cell on the lane; that cell is
+  // given up and the lane is left idle until it has left reset
+  task automatic wait_pulse(int kind);
     do begin
       @(posedge core_clk);
       #0.5;
-    end while (!(up_commit === 1'b1 || up_discard === 1'b1 || up_last === 1'b1));
-    resets_on_pulse++;
+    end while (!(kind == 0 && up_commit === 1'b1 || kind == 1 && up_discard === 1'b1 || kind == 2 && up_last === 1'b1));
+    resets_on_pulse[kind]++;
   endtask
 
   task automatic core_reset();
@@ -242,7 +242,7 @@ module llr_port_pins_tb;
     commits = 0;
     discards = 0;
     beats_total = 0;
-    resets_on_pulse = 0;
+    resets_on_pulse = '{0, 0, 0};
     lane_open = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
@@ -263,7 +263,7 @@ module llr_port_pins_tb;
     for (int round = 0; round < 16; round++) begin
       fork
         traffic(1000);
-        if (round % 2 == 0) wait_pulse();
+        if (round % 2 == 0) wait_pulse(round / 2 % 3);
         else repeat (200 + $urandom % 400) @(posedge core_clk);
       join_any
       disable fork;
@@ -277,9 +277,11 @@ module llr_port_pins_tb;
     if (expected.size() != 0)
       fail($sformatf("%0d cells sent were never closed upstream", expected.size()));
     if (commits == 0 || discards == 0) fail($sformatf("only %0d commits and %0d discards seen", commits, discards));
-    if (resets_on_pulse == 0) fail("no reset came on an output pulse");
-    $display("INFO %0d beats, %0d commits, %0d discards, %0d resets on a pulse", beats_total, commits, discards,
-             resets_on_pulse);
+    if (resets_on_pulse[0] == 0 || resets_on_pulse[1] == 0 || resets_on_pulse[2] == 0)
+      fail($sformatf("resets on pulses of up_commit, up_discard and up_last: %0d, %0d, %0d", resets_on_pulse[0],
+                     resets_on_pulse[1], resets_on_pulse[2]));
+    $display("INFO %0d beats, %0d commits, %0d discards, resets on a pulse of up_commit %0d, up_discard %0d, up_last %0d",
+             beats_total, commits, discards, resets_on_pulse[0], resets_on_pulse[1], resets_on_pulse[2]);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
