@@ -24,7 +24,7 @@ set sdc $out/abstract.sdc
 set ::clock_tree_built 1
 load_stage final
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
 write_spef $out/final_$corner.spef
 read_spef $out/final_$corner.spef
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/abstract_$corner.lib

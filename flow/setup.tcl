@@ -10,6 +10,16 @@ if {[info exists ::env(NETLIST)]} { set netlist $::env(NETLIST) }
 if {[info exists ::env(SDC)]} { set sdc $::env(SDC) }
 if {[info exists ::env(BLOCK_DIR)]} { set block_dir $::env(BLOCK_DIR) }
 
+# extraction rules of the session's corner
+# sign-off extracts every corner with the kit's nominal rules and scales the
+# capacitance by 1.12 at the slow corner and by 0.88 at the fast one; these
+# rules carry the same factor, so that the estimates, the repairs and the
+# extractions of each session read wires as sign-off does at its corner
+array set capacitance_factor {slow 1.12 typ 1.0 fast 0.88}
+file mkdir $out
+set rules $out/rcx_$corner.rules
+exec python3 flow/corner_rules.py $platform/rcx_patterns.rules $rules $capacitance_factor($corner)
+
 # libraries
 array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
@@ -66,10 +76,10 @@ proc cut_resistance_from_lef {} {
 }
 
 proc read_constraints {} {
-  global sdc platform
+  global sdc platform rules
   read_sdc $sdc
   source $platform/setRC.tcl
-  set_extraction_rules_file $platform/rcx_patterns.rules
+  set_extraction_rules_file $rules
   cut_resistance_from_lef
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_decap_*}
 

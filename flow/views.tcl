@@ -20,12 +20,11 @@ if {$view eq "netlist"} {
 }
 
 # parasitics of one corner, extracted as for the partition's timing views,
-# with that corner's libraries loaded; the rules file holds one model, the
-# nominal one, for every corner
+# with that corner's libraries and rules loaded
 if {$view eq "spef"} {
   set ::clock_tree_built 1
   load_stage final
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules
   write_spef $views/${level}_$corner.spef
   exit
 }
