@@ -4,7 +4,7 @@ PNR := laypnr -threads 4 -no_splash -exit
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
 PNR_OUT ?= build
 PNR_LEVELS := llr_port marinduque_llr
-PNR_COMMON := flow/setup.tcl
+PNR_COMMON := flow/setup.tcl flow/corner_rules.py
 PNR_REPAIR := tools/pnr_repair.tcl
 
 PNR_NETLIST_llr_port ?= build/llr_port/synth.v
@@ -86,8 +86,8 @@ $(PNR_OUT)/llr_port/abstract_%.lib: $(PNR_OUT)/llr_port/abstract.sum
 # route with repair on its wires, then detailed route on eight pinned threads
 # (diodes at the level's edge, antenna repair, the route stopped after
 # PNR_ROUTE_SECONDS, repair on extracted wires), hold repair at the fast
-# corner and in shift mode, stronger drivers where slews near their limits,
-# fill and the final checks, the GDS merged by
+# corner and in shift mode between two rounds of stronger drivers where slews
+# near their limits, fill and the final checks, the GDS merged by
 # KLayout with the kit's cells, the SRAMs and the partition's own GDS, and a
 # picture with the wires
 PNR_ROUTE_CPUS ?= 7-14
@@ -121,21 +121,25 @@ $(call pnr_stage,$(1),routed,detail_route,tools/pnr_route.tcl $(PNR_OUT)/$(1)/ro
 $(call pnr_stage,$(1),eco_clock,clock_eco,tools/pnr_route.tcl $(PNR_OUT)/$(1)/routed.odb)
 $(PNR_OUT)/$(1)/eco_clock.odb: private export ECO_FROM = routed
 $(PNR_OUT)/$(1)/eco_clock.odb: private export ECO_TO = eco_clock
-$(call pnr_eco,$(1),eco_fast_func,eco_clock,fast,func)
+$(call pnr_stage,$(1),eco_limits,limits_eco,tools/pnr_route.tcl $(PNR_OUT)/$(1)/eco_clock.odb)
+$(PNR_OUT)/$(1)/eco_limits.odb: private export ECO_FROM = eco_clock
+$(PNR_OUT)/$(1)/eco_limits.odb: private export ECO_TO = eco_limits
+$(call pnr_eco,$(1),eco_fast_func,eco_limits,fast,func)
 $(call pnr_eco,$(1),eco_fast_shift,eco_fast_func,fast,shift)
 $(call pnr_eco,$(1),eco_slow_shift,eco_fast_shift,slow,shift)
-$(call pnr_stage,$(1),eco_limits,limits_eco,tools/pnr_route.tcl $(PNR_OUT)/$(1)/eco_slow_shift.odb)
-$(PNR_OUT)/$(1)/eco_limits.odb: private export ECO_FROM = eco_slow_shift
-$(PNR_OUT)/$(1)/eco_limits.odb: private export ECO_TO = eco_limits
-$(call pnr_stage,$(1),final,finish,tools/pnr_route.tcl $(PNR_OUT)/$(1)/eco_limits.odb)
+$(call pnr_stage,$(1),eco_late_limits,limits_eco,tools/pnr_route.tcl $(PNR_OUT)/$(1)/eco_slow_shift.odb)
+$(PNR_OUT)/$(1)/eco_late_limits.odb: private export ECO_FROM = eco_slow_shift
+$(PNR_OUT)/$(1)/eco_late_limits.odb: private export ECO_TO = eco_late_limits
+$(call pnr_stage,$(1),final,finish,tools/pnr_route.tcl $(PNR_OUT)/$(1)/eco_late_limits.odb)
 $(call pnr_routed,$(1),routed)
 $(call pnr_routed,$(1),eco_clock)
 $(call pnr_routed,$(1),eco_fast_func)
 $(call pnr_routed,$(1),eco_fast_shift)
 $(call pnr_routed,$(1),eco_slow_shift)
 $(call pnr_routed,$(1),eco_limits)
+$(call pnr_routed,$(1),eco_late_limits)
 $(call pnr_routed,$(1),final)
-$(PNR_OUT)/$(1)/final.odb: private export FINISH_FROM = eco_limits
+$(PNR_OUT)/$(1)/final.odb: private export FINISH_FROM = eco_late_limits
 
 $(PNR_OUT)/$(1)/final.gds: flow/stream.py $(PNR_OUT)/$(1)/final.odb $(PNR_BLOCK_GDS_$(1))
 	taskset -c $(PNR_ROUTE_CPUS) klayout -zz -r flow/stream.py -rd def_file=$(PNR_OUT)/$(1)/final.def -rd gds=$$@ \
