@@ -113,7 +113,7 @@ if {[info exists lane_buffer_cells]} {
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       unset_dont_touch [get_nets [$net getName]]
       insert_buffer -net [get_nets [$net getName]] -buffer_cell [dict get $lane_buffer_cells $kind] \
-        -location [list $x [expr {$lane_row / 2.0}]] -buffer_name lane_buffer_$lane_buffers -net_name lane_net_$lane_buffers
+        -location [list $x [expr {[lindex $core_margin 0] + $lane_row / 2.0}]] -buffer_name lane_buffer_$lane_buffers -net_name lane_net_$lane_buffers
       set buffer ""
       foreach other [[$iterm getNet] getITerms] {
         if {[$other getInst] ne $partition} {

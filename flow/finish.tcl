@@ -8,8 +8,8 @@ set edge_diodes [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst
 
 # defaults, which the router's settings file may replace
 proc extract_for_timing {} {
-  global platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  global rules
+  extract_parasitics -ext_model_file $rules
 }
 proc count_route_violations {report} {
   drt::check_drc -output_file $report
@@ -54,7 +54,7 @@ set die [$block getDieArea]
 # width, and so does the lowest regular strap, which a 9 um width would
 # bring within the 5 um that wide TopMetal2 needs of them (TM2.bR in the
 # kit's DRC)
-set south_limit [expr {[info exists south_straps] ? round(($south_gap + 9.0) * $dbu) : [$die yMin]}]
+set south_limit [expr {[info exists south_straps] ? round(([lindex $core_margin 0] + $south_gap + 9.0) * $dbu) : [$die yMin]}]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {

@@ -17,8 +17,9 @@ if {[llength $grid_pin_layers]} {
   define_pdn_grid -name core -voltage_domains CORE
 }
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+set strap_reach [expr {[info exists straps_to_boundary] && $straps_to_boundary ? "-extend_to_boundary" : ""}]
 foreach {layer width pitch offset} $grid_straps {
-  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset {*}$strap_reach
 }
 # supply straps along the south edge, under the partitions: the rows there
 # reach the grid through them, since the straps above stop at the partitions

@@ -8,23 +8,104 @@ set block [ord::get_db_block]
 # defaults, which the router's settings file may replace
 set route_options {}
 proc extract_for_timing {} {
-  global platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  global rules
+  extract_parasitics -ext_model_file $rules
+}
+proc begin_round {} {}
+proc end_round {keep} {
+  if {!$keep} {
+    puts "limits: a round cannot be taken back without the router's settings, so it stays"
+  }
 }
 if {[info exists ::env(ROUTE_SETTINGS)]} {
   source $::env(ROUTE_SETTINGS)
 }
 
 # slews near their limits
-# sign-off reads slews above this extraction, and the repairs keep a margin
-# only on nets that already break a limit; every load pin whose slew passes
-# the level's share of the 1 ns limit (slew_share), or 0.5 ns at the pins of
-# memories, whose limit is 0.595 ns, gets a stronger driver
-extract_for_timing
-# scan_en and scan_mode are held constant in functional mode, where their
-# nets would read no slew, but sign-off holds them to the limits too
+# every pin, inputs and driver outputs alike, is held to its share
+# (slew_share) of its limit: the constraints' 1 ns, or less where its own
+# library says so (the SRAMs' data and address pins, the partition's inputs
+# by its model); the extraction is the slow corner's, as sign-off reads it
 set held_ports [get_ports -quiet [list $scan_enable_port scan_mode]]
-unset_case_analysis $held_ports
+proc library_slew_limits {path} {
+  set limits {}
+  set pin ""
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> kind name]} {
+      set pin $name
+    } elseif {$pin ne "" && [regexp {^\s*max_transition\s*:\s*"?([0-9.eE+-]+)"?} $line -> value]} {
+      dict set limits $pin $value
+    }
+  }
+  close $file
+  return $limits
+}
+set design_slew_limit 1.0
+set master_limits {}
+foreach macro $sram_macros {
+  dict set master_limits $macro [library_slew_limits $sram_dir/lib/${macro}_$sram_corner($corner).lib]
+}
+foreach partition $blocks {
+  dict set master_limits $partition [library_slew_limits $block_dir/$partition/abstract_$corner.lib]
+}
+proc pin_slew_limit {iterm} {
+  global design_slew_limit master_limits
+  set master [[$iterm getInst] getMaster]
+  set limit $design_slew_limit
+  if {[dict exists $master_limits [$master getName]]} {
+    set pins [dict get $master_limits [$master getName]]
+    set name [[$iterm getMTerm] getName]
+    regsub {\[\d+\]$} $name {} bus
+    foreach key [list $name $bus] {
+      if {[dict exists $pins $key]} {
+        set limit [expr {min($limit, [dict get $pins $key])}]
+        break
+      }
+    }
+  }
+  return $limit
+}
+
+# nets with a pin over its share, each with those pins; the count of pins
+# over their limit and the worst share of a limit are kept for the rounds
+proc slow_nets {} {
+  global held_ports slew_share over_limit worst
+  unset_case_analysis $held_ports
+  set late {}
+  set worst 0.0
+  set over_limit 0
+  set highest {}
+  foreach pin [get_pins -of_objects [get_cells *]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
+        || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    set limit [pin_slew_limit $iterm]
+    set worst [expr {max($worst, $slew / $limit)}]
+    if {$slew > $limit} {
+      incr over_limit
+    }
+    if {$slew > 0.9 * $slew_share * $limit} {
+      lappend highest [list [expr {$slew / $limit}] [get_full_name $pin] $slew $limit]
+    }
+    if {$slew > $slew_share * $limit} {
+      dict lappend late [$net getName] $pin
+    }
+  }
+  set_case_analysis 0 $held_ports
+  puts "limits: [dict size $late] nets over their share, $over_limit pins over the limit,\
+    worst at [format %.3f $worst] of its limit"
+  foreach entry [lrange [lsort -real -decreasing -index 0 $highest] 0 9] {
+    lassign $entry share name slew limit
+    puts "  [format {%.3f ns of %.3f ns} $slew $limit] at $name"
+  }
+  return $late
+}
+
 proc stronger_master {master} {
   if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem drive]} {
     return NULL
@@ -39,32 +120,7 @@ proc stronger_master {master} {
   }
   return NULL
 }
-set drivers {}
-set over 0
-foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set inst [$iterm getInst]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
-    continue
-  }
-  set limit [expr {[string match RM_IHPSG13_* [[$inst getMaster] getName]] ? 0.5 : $slew_share}]
-  if {[get_property $pin slew_max] <= $limit} {
-    continue
-  }
-  incr over
-  foreach other [$net getITerms] {
-    set driver [$other getInst]
-    if {[$other isOutputSignal] && ![$driver isDoNotTouch] && ![[$driver getMaster] isBlock]} {
-      dict set drivers $driver [get_nets -of_objects $pin]
-    }
-  }
-}
-puts "limits: $over load pins over their share of the slew limit"
-set_case_analysis 0 $held_ports
 
-# the drivers grow in place; the cells that legalisation moves and the nets
-# of every changed cell are routed again
 # the layers and the capacity of the main route, which a new session does
 # not keep; the band over the ports is full in the global router's terms, as
 # it was in the main route, and held to its capacity a repeater's 560 um
@@ -76,21 +132,16 @@ set_routing_layers -signal $routing_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental -allow_congestion -infinite_cap
-foreach inst [$block getInsts] {
-  set before($inst) [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+
 # where the farthest load lies more than $long_wire um from the driver, the
-# wire's own resistance sets the slew, and a rerouted wire may come back
-# with twice the vias: a 1.8 mm band wire read 0.88 ns behind an
-# sg13g2_inv_8 and 1.50 ns behind an sg13g2_inv_16 once rerouted with 165
-# vias instead of 82; such a wire gets sg13g2_buf_8 repeaters about every
-# $repeater_step um on the line from its driver to its farthest load; a
-# buffer inserted on a net takes over the net's loads, so they go in from
-# the driver's end, each new one between the one before and the loads.
-# Repeaters for each far load apart, tried too, left 860 router violations
-# at the top. Nets of the clock trees, which carry a non-default rule, are
-# left alone
+# wire's own resistance sets the slew: such a wire is driven from its source
+# by an sg13g2_buf_8, unless a buffer or inverter of that strength drives it
+# already, and gets sg13g2_buf_8 repeaters about every $repeater_step um on
+# the line to its farthest load (a scan flop of the smallest size drove 970
+# um of a band wire at 1.36 ns in sign-off); a buffer inserted on a net takes
+# over the net's loads, so they go in from the driver's end, each new one
+# between the one before and the loads. Nets of the clock trees, which carry
+# a non-default rule, are left alone
 set long_wire 800.0
 set repeater_step 600.0
 proc pin_xy {iterm} {
@@ -128,13 +179,24 @@ proc farthest_load {db_net} {
   }
   return [list $driver $from $far $far_distance]
 }
+proc strong_driver {inst} {
+  return [regexp {^sg13g2_(buf|inv)_(8|16)$} [[$inst getMaster] getName]]
+}
 set repeaters 0
+set source_buffers 0
 proc add_repeaters {net} {
-  global repeater_step repeaters changed
+  global repeater_step repeaters source_buffers changed wanted
   set db_net [sta::sta_to_db_net $net]
   lassign [farthest_load $db_net] driver from far far_distance
   if {$driver eq "" || [[$driver getMaster] isBlock] || [$db_net getNonDefaultRule] ne "NULL"} {
     return
+  }
+  if {![strong_driver $driver]} {
+    set buffer [insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location $from \
+      -buffer_name limit_source -net_name limit_wire]
+    set changed([sta::sta_to_db_inst $buffer]) 1
+    set wanted([sta::sta_to_db_inst $buffer]) $from
+    incr source_buffers
   }
   set count [expr {max(1, int(ceil($far_distance / $repeater_step)) - 1)}]
   for {set k 1} {$k <= $count} {incr k} {
@@ -144,76 +206,20 @@ proc add_repeaters {net} {
     set buffer [insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location [list $x $y] \
       -buffer_name limit_repeater -net_name limit_wire]
     set changed([sta::sta_to_db_inst $buffer]) 1
+    set wanted([sta::sta_to_db_inst $buffer]) [list $x $y]
     incr repeaters
   }
   puts "[$driver getName]: [format %.0f $far_distance] um to the farthest load, $count repeaters"
 }
 
-# a driver of a shorter wire grows; a cell with no stronger size, such as a
-# delay cell that hold repair put there, keeps its delay and gets a buffer
-# beside it for the wire
-set resized 0
-set added 0
-set short_drivers {}
-dict for {inst net} $drivers {
-  if {[lindex [farthest_load [sta::sta_to_db_net $net]] 3] > $long_wire} {
-    add_repeaters $net
-    continue
-  }
-  dict set short_drivers $inst $net
-  set master [stronger_master [$inst getMaster]]
-  if {$master ne "NULL"} {
-    puts "[$inst getName]: [[$inst getMaster] getName] to [$master getName]"
-    $inst swapMaster $master
-    incr resized
-  } else {
-    lassign [$inst getLocation] x y
-    set buffer [insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list [um $x] [um $y]] \
-      -buffer_name limit_buffer -net_name limit_net]
-    set buffer [sta::sta_to_db_inst $buffer]
-    puts "[$inst getName]: sg13g2_buf_4 [$buffer getName] after it"
-    set changed($buffer) 1
-    incr added
-  }
-  set changed($inst) 1
-}
-
-# a swapped cell's nets lose their parasitics, so the wires are extracted
-# again; a shorter wire whose load pins still pass their share of the limit
-# behind the stronger driver gets repeaters too
-extract_for_timing
-unset_case_analysis $held_ports
-set slow_nets {}
-dict for {inst net} $short_drivers {
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set load_master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    set limit [expr {[string match RM_IHPSG13_* [$load_master getName]] ? 0.5 : $slew_share}]
-    if {[get_property $pin slew_max] > $limit} {
-      lappend slow_nets $net
-      break
-    }
-  }
-}
-set_case_analysis 0 $held_ports
-foreach net $slow_nets {
-  add_repeaters $net
-}
-
-# a long wire stays slow behind any driver: repair_design splits it, with the
-# test ports free, since scan_en and scan_mode run across the die in
-# functional mode unrepaired (a scan_mode wire of 1.7 mm at the top read
-# 2.1 ns in sign-off); it keeps a 15 % slew margin, as the survey above does
-set instances_before [llength [$block getInsts]]
-unset_case_analysis $held_ports
-repair_design -slew_margin 15 -cap_margin 15
-set_case_analysis 0 $held_ports
-puts "limits: repair_design added [expr {[llength [$block getInsts]] - $instances_before}] cells"
-
 # only new and resized cells move in legalisation: every other cell is
 # locked for it, so that no neighbour's nets need routing again; the nets of
-# every changed cell are routed again
+# every changed cell are routed again (with cells within 10 um of the new
+# ones free as well, legalisation moved input buffers by up to 194 um)
 proc route_changes {} {
-  global block before changed routing_layers out route_options
+  global block before changed wanted routing_layers out route_options
+  # a buffer put beside a driver in the hub strip joins its fence
+  source flow/region_buffers.tcl
   set locked {}
   foreach inst [$block getInsts] {
     if {[info exists before($inst)] && ![info exists changed($inst)]
@@ -231,6 +237,22 @@ proc route_changes {} {
     if {![info exists before($inst)]
         || [list [$inst getLocation] [[$inst getMaster] getName]] ne $before($inst)} {
       set changed($inst) 1
+    }
+  }
+  # cells that legalisation took far from where they were put
+  foreach inst [array names changed] {
+    lassign [$inst getLocation] new_x new_y
+    if {[info exists wanted($inst)]} {
+      lassign $wanted($inst) x y
+      set moved [expr {abs([um $new_x] - $x) + abs([um $new_y] - $y)}]
+    } elseif {[info exists before($inst)]} {
+      lassign [lindex $before($inst) 0] x y
+      set moved [um [expr {abs($new_x - $x) + abs($new_y - $y)}]]
+    } else {
+      continue
+    }
+    if {$moved > 20.0} {
+      puts "limits: [$inst getName] placed [format %.1f $moved] um from where it was put"
     }
   }
   set rerouted 0
@@ -254,59 +276,100 @@ proc route_changes {} {
     -output_drc $out/reports/$::env(ECO_TO)_route_drc.rpt -verbose 1 {*}$route_options
 }
 
-puts "limits: $resized drivers made stronger, $added buffers added, $repeaters repeaters on long wires"
-route_changes
-
-# a second look on the rerouted wires: where load pins still pass their share
-# of the limit, the line of repeaters towards the farthest load has left them
-# aside (a scan_mode net fans out from its last repeater to reset gates
-# 1.6 mm apart across the hub column, 1.14 ns in sign-off); those pins get a
-# sg13g2_buf_8 of their own, halfway from the driver to their centre
+# rounds of survey, repair and route, each on the new wires' extraction, until
+# no pin passes its share; a short wire's driver grows, and one that cannot
+# (a delay cell that hold repair put there, a flop at its largest size) gets
+# an sg13g2_buf_8 beside it; a strong driver whose pins still pass their
+# share has left them off its line, and they get an sg13g2_buf_8 of their
+# own halfway to their centre (a scan_mode net fanned out from its last
+# repeater to reset gates 1.6 mm apart, 1.14 ns in sign-off). Only the nets
+# found are mended: repair_design here, on the top's routed layout, added 24
+# cells whose legalisation and routing pushed neighbouring band wires from
+# under 0.96 ns to 2.16 ns. The router moves neighbouring wires in any case,
+# so a round stays only if it leaves fewer pins over the limit, or as many
+# at a lower worst share, and is taken back with its wiring otherwise
+set rounds 3
 extract_for_timing
-unset_case_analysis $held_ports
-set late {}
-foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
-      || [$net getNonDefaultRule] ne "NULL"} {
-    continue
-  }
-  set limit [expr {[string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]] ? 0.5 : $slew_share}]
-  if {[get_property $pin slew_max] > $limit} {
-    dict lappend late [$net getName] $pin
-  }
-}
-set_case_analysis 0 $held_ports
-puts "limits: [dict size $late] nets over their share after the first round"
-if {[dict size $late]} {
+set late [slow_nets]
+for {set round 1} {$round <= $rounds && [dict size $late]} {incr round} {
+  set over_before $over_limit
+  set worst_before $worst
+  begin_round
   global_route -start_incremental -allow_congestion -infinite_cap
   array unset before
   array unset changed
+  array unset wanted
   foreach inst [$block getInsts] {
     set before($inst) [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-  dict for {name pins} $late {
-    lassign [farthest_load [$block findNet $name]] driver from
-    if {$driver eq "" || [[$driver getMaster] isBlock]} {
+  set resized 0
+  set added 0
+  set placed_repeaters $repeaters
+  dict for {name pins_over} $late {
+    set db_net [$block findNet $name]
+    lassign [farthest_load $db_net] driver from far distance
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [$driver isDoNotTouch]} {
       continue
     }
-    set sx 0.0
-    set sy 0.0
-    foreach pin $pins {
-      lassign [pin_xy [sta::sta_to_db_pin $pin]] x y
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
+    set net [get_nets -of_objects [lindex $pins_over 0]]
+    if {$distance > $long_wire} {
+      add_repeaters $net
+      continue
     }
-    set n [llength $pins]
-    set x [expr {([lindex $from 0] + $sx / $n) / 2.0}]
-    set y [expr {([lindex $from 1] + $sy / $n) / 2.0}]
-    set buffer [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
-      -buffer_name limit_repeater -net_name limit_wire]
-    set changed([sta::sta_to_db_inst $buffer]) 1
-    puts "$name: sg13g2_buf_8 for $n pins at ([format %.0f $x], [format %.0f $y])"
+    set master [stronger_master [$driver getMaster]]
+    if {![strong_driver $driver] && $master ne "NULL"} {
+      puts "[$driver getName]: [[$driver getMaster] getName] to [$master getName]"
+      $driver swapMaster $master
+      set changed($driver) 1
+      incr resized
+    } elseif {![strong_driver $driver]} {
+      set buffer [insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location $from \
+        -buffer_name limit_buffer -net_name limit_net]
+      set changed([sta::sta_to_db_inst $buffer]) 1
+      set wanted([sta::sta_to_db_inst $buffer]) $from
+      puts "[$driver getName]: sg13g2_buf_8 after it"
+      incr added
+    } else {
+      set pins {}
+      set sx 0.0
+      set sy 0.0
+      foreach pin $pins_over {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        lappend pins $pin
+        lassign [pin_xy $iterm] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      if {![llength $pins]} {
+        continue
+      }
+      set x [expr {([lindex $from 0] + $sx / [llength $pins]) / 2.0}]
+      set y [expr {([lindex $from 1] + $sy / [llength $pins]) / 2.0}]
+      set buffer [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+        -buffer_name limit_repeater -net_name limit_wire]
+      set changed([sta::sta_to_db_inst $buffer]) 1
+      set wanted([sta::sta_to_db_inst $buffer]) [list $x $y]
+      puts "$name: sg13g2_buf_8 for [llength $pins] pins at ([format %.0f $x], [format %.0f $y])"
+      incr added
+    }
   }
+
+  puts "limits: round $round, $resized drivers made stronger, $added buffers added,\
+    [expr {$repeaters - $placed_repeaters}] repeaters on long wires, $source_buffers source buffers in all"
   route_changes
+  extract_for_timing
+  set late [slow_nets]
+  if {$over_limit < $over_before || ($over_limit == $over_before && $worst < $worst_before)} {
+    end_round 1
+  } else {
+    end_round 0
+    puts "limits: round $round taken back, it left $over_limit pins over the limit (worst at\
+      [format %.3f $worst] of it) against $over_before (at [format %.3f $worst_before])"
+    break
+  }
 }
 check_placement -verbose
 save_stage $::env(ECO_TO)

@@ -80,13 +80,14 @@ set hold_margin 0.05
 # about 0.1 ns worse, so they keep more in hand
 set routed_hold_margin 0.15
 
-# slews surveyed on the routed layout against 85 % of the limit: sign-off
-# read the partition's slews up to a tenth above this flow's extraction
-set slew_share 0.85
+# slews surveyed on the routed layout against 95 % of each pin's limit, on
+# the slow corner's extraction, which read the failing nets of the first
+# release from 3 % below to 1.2 % above sign-off's
+set slew_share 0.95
 
 # hold repaired on the routed layout at the fast corner and in shift mode,
-# with 0.10 ns in hand: sign-off reads the SRAM pins' hold below this
-# flow's extraction (0.035 ns at the worst SRAM pin); with 0.15 ns the top's
+# with 0.10 ns in hand, after the slew repair: run after it, the slew repair
+# had taken an SRAM data pin from 0.17 ns to 0.05 ns; with 0.15 ns the top's
 # setup fell to -0.456 ns and an SRAM input behind a delay cell read 1.27 ns
 # of slew
 set eco_hold_margin 0.10

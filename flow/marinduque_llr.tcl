@@ -19,7 +19,13 @@ set port_channel 4.8
 # gap to the partition, which hold the south supply straps
 set lane_row 3.78
 set south_gap 11.34
-set core_margin {0 0 0 0}
+# the core stands one row inside the outline at the south and north edges
+# and one site at the east and west: with the core at the outline, the
+# rails' via stacks reached 0.63 um and the edge rows' wells 0.39 um beyond
+# it, where the block abuts its neighbours. With 0.84 um at the south and
+# north the same flow left four pins over the slew limit in the band (worst
+# 1.272 ns), where repair found no room for its cells
+set core_margin {3.78 3.78 0.48 0.48}
 
 # band: the height of the first routed layout, whose bottom over port 1 is
 # the top's tightest routing and routed clean at 124.74 um (with 120.96 um
@@ -74,6 +80,10 @@ set grid_straps {
   TopMetal2 2.2 75.6 17.38
 }
 set grid_connects {{Metal1 TopMetal1} {TopMetal1 TopMetal2}}
+# the straps run through the core margin to the outline: the chip feeds the
+# TopMetal2 straps at the east and west edges, and the TopMetal1 straps take
+# the vias of the core's outermost rails
+set straps_to_boundary 1
 # the lane rows under the partitions meet no strap above them, and a 4.8 um
 # channel takes none: a TopMetal2 pair along the south edge feeds them, the
 # ground strap over the rows' ground rail, the power strap 2 um above it
@@ -118,17 +128,15 @@ set lane_buffer_cells {
   tx_clk sg13g2_dlygate4sd3_1
 }
 
-# slews surveyed on the routed layout against 85 % of the limit; at 75 %
-# the repeaters crowded the band at the hub column's edge and the route kept
-# 613 violations, and a last look that made weak drivers stronger left more
-# pins over the limit in sign-off than it mended
-set slew_share 0.85
+# slews surveyed on the routed layout against 95 % of each pin's limit, on
+# the slow corner's extraction, which read the failing nets of the first
+# release from 3 % below to 1.2 % above sign-off's
+set slew_share 0.95
 
 # hold repaired on the routed layout at the fast corner and in shift mode,
-# with 0.10 ns in hand: sign-off reads the SRAM pins' hold below this
-# flow's extraction (0.009 ns at the worst SRAM pin); with 0.15 ns the top's
-# setup fell to -0.456 ns and an SRAM input behind a delay cell read 1.27 ns
-# of slew
+# with 0.10 ns in hand, after the slew repair; with 0.15 ns the top's setup
+# fell to -0.456 ns and an SRAM input behind a delay cell read 1.27 ns of
+# slew
 set eco_hold_margin 0.10
 # in shift mode the input ports' budgets count from the mean clock arrival,
 # which sign-off put at 1.58 ns at the fast corner and this flow's timing at

@@ -45,32 +45,56 @@ set channel [expr {floor($port_channel / 0.48 + 1e-9) * 0.48}]
 set width [expr {4 * $port_width + 2 * $channel + $hub_width}]
 set partition_area [expr {4 * $port_width * $port_height}]
 set height [expr {$south_gap + $port_height + $band}]
-if {$width * $height > $outline_limit} {
-  error "die of [format %.0f [expr {$width * $height}]] um2 is over the outline limit of $outline_limit um2"
+lassign $core_margin margin_bottom margin_top margin_left margin_right
+set die_width [expr {$width + $margin_left + $margin_right}]
+set die_height [expr {$height + $margin_bottom + $margin_top}]
+if {$die_width * $die_height > $outline_limit} {
+  error "die of [format %.0f [expr {$die_width * $die_height}]] um2 is over the outline limit of $outline_limit um2"
 }
 set stack_height [expr {3 * (2 * $sram_height + $hub_pair_channel) + 2 * $hub_pair_gap}]
 if {$stack_height > $port_height - 100.0} {
   error "hub SRAM stack of $stack_height um does not fit the column of [expr {$port_height + $south_gap}] um"
 }
 
-initialize_floorplan -site CoreSite -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+# the core keeps a margin from the outline, so that the rails' via stacks and
+# the wells of the edge rows stay inside it; every place below counts from
+# the core's corner (x0, y0)
+set x0 $margin_left
+set y0 $margin_bottom
+initialize_floorplan -site CoreSite -die_area "0 0 $die_width $die_height" \
+  -core_area "$x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]"
 make_routing_tracks
 
+# rows from the core's corner, whatever the margin: the floorplan keeps rows
+# on whole row heights from the die's corner
+set dbu [$block getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+set row_count [expr {round($height * $dbu) / [$site getHeight]}]
+set row_sites [expr {round($width * $dbu) / [$site getWidth]}]
+for {set index 0} {$index < $row_count} {incr index} {
+  odb::dbRow_create $block ROW_$index $site [expr {round($x0 * $dbu)}] \
+    [expr {round($y0 * $dbu) + $index * [$site getHeight]}] [expr {$index % 2 ? "MX" : "R0"}] \
+    HORIZONTAL $row_sites [$site getWidth]
+}
+
 # partitions abut the south edge, all R0
-set hub_x [expr {2 * $port_width + $channel}]
-set port_x [list 0 [expr {$port_width + $channel}] [expr {$hub_x + $hub_width}] [expr {$hub_x + $hub_width + $port_width + $channel}]]
+set hub_x [expr {$x0 + 2 * $port_width + $channel}]
+set port_x [list $x0 [expr {$x0 + $port_width + $channel}] [expr {$hub_x + $hub_width}] [expr {$hub_x + $hub_width + $port_width + $channel}]]
 foreach port $ports x $port_x {
-  place_macro -macro_name [$port getName] -location "$x $south_gap" -orientation R0
+  place_macro -macro_name [$port getName] -location "$x [expr {$y0 + $south_gap}]" -orientation R0
   $port setPlacementStatus FIRM
-  create_blockage -region "$x $lane_row [expr {$x + $port_width}] $south_gap"
+  create_blockage -region "$x [expr {$y0 + $lane_row}] [expr {$x + $port_width}] [expr {$y0 + $south_gap}]"
 }
 
 
 # hub SRAMs: three facing pairs from the hub strip up, pins in the pair
 # channel; the ground between the stack and the band takes the queue manager
 # and the cell distribution, so that only the SRAMs' own buses cross the stack
-set band_y [expr {$south_gap + $port_height}]
-set stack_bottom [expr {$hub_strip + $hub_pair_gap}]
+set band_y [expr {$y0 + $south_gap + $port_height}]
+set stack_bottom [expr {$y0 + $hub_strip + $hub_pair_gap}]
 set stack_top [expr {$stack_bottom + $stack_height}]
 set sram_x [expr {$hub_x + $hub_lane}]
 set pair_y $stack_bottom
@@ -92,8 +116,8 @@ create_blockage -region "[expr {$sram_x + $sram_width + 2.0}] $stack_bottom [exp
 
 # the channels between partitions take no cells: logic there could reach the
 # band only across the partitions' own wiring
-foreach x [list $port_width [expr {$hub_x + $hub_width + $port_width}]] {
-  create_blockage -region "$x 0 [expr {$x + $channel}] $band_y"
+foreach x [list [expr {$x0 + $port_width}] [expr {$hub_x + $hub_width + $port_width}]] {
+  create_blockage -region "$x $y0 [expr {$x + $channel}] $band_y"
 }
 
 source flow/top_regions.tcl
@@ -125,20 +149,21 @@ foreach port $ports number {0 1 2 3} {
   set box [$port getBBox]
   set region [odb::dbRegion_create $block lane_row_$number]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [$box xMin] 0 [$box xMax] [expr {round($lane_row * $dbu)}]
+  odb::dbBox_create $region [$box xMin] [expr {round($y0 * $dbu)}] [$box xMax] [expr {round(($y0 + $lane_row) * $dbu)}]
   odb::dbGroup_create $region lane_row_$number
 }
 
 # the lowest row runs the whole width, so that its rails under the partitions
 # meet the grid in the channels and the hub column; cutting the rows round
 # the macros had left none under the partitions
-set site [[lindex [$block getRows] 0] getSite]
+set row_y [expr {round($y0 * $dbu)}]
 foreach row [$block getRows] {
-  if {[lindex [$row getOrigin] 1] == 0} {
+  if {[lindex [$row getOrigin] 1] == $row_y} {
     odb::dbRow_destroy $row
   }
 }
-odb::dbRow_create $block lane_row $site 0 0 R0 HORIZONTAL [expr {[[$block getDieArea] xMax] / [$site getWidth]}] [$site getWidth]
+odb::dbRow_create $block lane_row $site [expr {round($x0 * $dbu)}] $row_y R0 HORIZONTAL \
+  [expr {round($width * $dbu) / [$site getWidth]}] [$site getWidth]
 
 # ports of each name in a pin order, buses from the highest bit down
 proc ordered_ports {names} {
@@ -178,7 +203,7 @@ foreach name $hub_pins {
 # the rest on the west edge of the band, north to south, the layers taken in turn
 set west_pins [ordered_ports $west_pin_order]
 set west_pitch [expr {floor(($band - 10.0) / ([llength $west_pins] - 1) / 0.42) * 0.42}]
-set pin_y [expr {floor(($height - 5.0) / 0.42) * 0.42}]
+set pin_y [expr {floor(($y0 + $height - 5.0) / 0.42) * 0.42}]
 set layer_index 0
 foreach name $west_pins {
   set layer [lindex $west_pin_layers [expr {$layer_index % [llength $west_pin_layers]}]]
@@ -196,6 +221,6 @@ foreach bterm [$block getBTerms] {
 set free_area [expr {$width * $height - $partition_area}]
 set size_report [list width_um $width height_um $height band_um $band hub_width_um $hub_width \
   partition_um "$port_width x $port_height" stack_bottom_um [format %.1f $stack_bottom] \
-  area_mm2 [format %.3f [expr {$width * $height / 1e6}]] aspect [format %.2f [expr {$width / $height}]] \
+  area_mm2 [format %.3f [expr {$die_width * $die_height / 1e6}]] aspect [format %.2f [expr {$die_width / $die_height}]] \
   utilization_now [format %.3f [expr {($cell_area + $macro_area) / $free_area}]] \
   utilization_grown [format %.3f [expr {($cell_area * $growth + $macro_area) / $free_area}]]]

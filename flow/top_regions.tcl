@@ -46,7 +46,8 @@ foreach bterm [$block getBTerms] {
 set dbu [$block getDbUnitsPerMicron]
 set region [odb::dbRegion_create $block hub_strip]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($hub_x * $dbu)}] 0 [expr {round(($hub_x + $hub_width) * $dbu)}] [expr {round($hub_strip * $dbu)}]
+odb::dbBox_create $region [expr {round($hub_x * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round(($hub_x + $hub_width) * $dbu)}] \
+  [expr {round(($y0 + $hub_strip) * $dbu)}]
 set strip_group [odb::dbGroup_create $region hub_strip]
 foreach inst [lsort -unique $strip_cells] {
   $strip_group addInst $inst

@@ -123,14 +123,20 @@ def main():
         if utilization < UTILIZATION:
             misses.append(f"{PARTITION} utilization {100 * utilization:.1f} %")
 
-        # top: cells and SRAMs over the die less the partitions' outlines
+        # top: cells and SRAMs over its core less the partitions' outlines;
+        # the die adds a margin without rows, and the share of the die less
+        # the partitions is given beside it
         sizes[PARTITION] = (port_die[2] - port_die[0], port_die[3] - port_die[1])
-        _, die, _, components = read_def(args.top_def)
+        _, die, rows, components = read_def(args.top_def)
         cells, srams, blocks = level_areas(components, sizes, args.top_def)
         if len(blocks) != 4:
             raise Unreadable(f"{args.top_def}: {len(blocks)} partitions, not 4")
-        free = area(die) - sum(area(box(block, sizes)) for block in blocks)
+        core = (min(row[0] for row in rows), min(row[1] for row in rows),
+                max(row[2] for row in rows), max(row[1] for row in rows) + row_height)
+        partitions = sum(area(box(block, sizes)) for block in blocks)
+        free = area(core) - partitions
         utilization = (cells + srams) / free
+        die_share = (cells + srams) / (area(die) - partitions)
         lines.append(["marinduque_llr", f"{free / 1e6:.4f}", f"{cells / 1e6:.4f}", f"{srams / 1e6:.4f}",
                       f"{100 * utilization:.1f}"])
         if utilization < UTILIZATION:
@@ -158,6 +164,7 @@ def main():
     text = [f"areas from {args.top_def} and {args.partition_def}, fill and decap cells left out",
             f"level           free mm2  cells mm2  SRAMs mm2  utilization % (at least {100 * UTILIZATION:.0f})"]
     text += [f"{row[0]:<15} {row[1]:>8}  {row[2]:>9}  {row[3]:>9}  {row[4]:>5}" for row in lines]
+    text += [f"marinduque_llr over its die less the partitions, margin included: {100 * die_share:.1f} %"]
     text += ["", f"between             gap um  (channels at most {CHANNEL_UM:.0f})"]
     text += [f"{row[0]:<19} {row[1]:>6}  {row[2]}" for row in channels]
     text += [""] + [f"miss: {item}" for item in misses] + [f"area-figures: {'FAIL' if misses else 'PASS'}"]

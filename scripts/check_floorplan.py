@@ -173,13 +173,12 @@ def main():
     unplaced = [name for name, value in components.items() if value[1] is None]
     check.expect(not unplaced, "placement", f"{len(unplaced)} unplaced instances")
 
-    # utilization: cells and SRAMs over the core, the top's less its partitions
+    # utilization: cells and SRAMs over the core (the rows' extent), the top's
+    # less its partitions; the top's die adds a margin without rows
     rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", open(arguments.def_file).read(), re.M)
     row_height = 3.78
     core = (min(int(r[0]) for r in rows) / dbu, min(int(r[1]) for r in rows) / dbu,
             max(int(r[0]) + int(r[3]) * int(r[5]) for r in rows) / dbu, max(int(r[1]) for r in rows) / dbu + row_height)
-    if blocks:
-        core = (0.0, 0.0, die_width, die_height)
     cell_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in cells)
     area_of = lambda name: (box(name)[2] - box(name)[0]) * (box(name)[3] - box(name)[1])
     sram_area = sum(area_of(name) for name in macros if components[name][0] not in blocks)
@@ -187,7 +186,7 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1]) - partition_area
     utilization = (cell_area + sram_area) / core_area
     target = float(settings["target_utilization"])
-    check.expect(utilization >= target, "utilization", f"{utilization:.3f} (cells and SRAMs over {'the die less the partitions' if blocks else 'the core'}), target {target:.2f}")
+    check.expect(utilization >= target, "utilization", f"{utilization:.3f} (cells and SRAMs over {'the core less the partitions' if blocks else 'the core'}), target {target:.2f}")
     area_mm2 = die_width * die_height / 1e6
     if not blocks:
         check.expect(True, "outline", f"{die_width:.2f} x {die_height:.2f} um")
@@ -247,9 +246,9 @@ def main():
         ports = sorted([name for name in macros if components[name][0] in blocks], key=lambda name: components[name][1])
         check.expect(len(ports) == 4, "partitions", f"{len(ports)} placed")
         check.expect(all(components[name][3] == "N" for name in ports), "partition orientation", " ".join(components[name][3] for name in ports))
-        gap = float(settings["south_gap"])
+        gap = float(settings["south_gap"]) + float(tcl_list(settings["core_margin"])[0])
         check.expect(all(abs(components[name][2] - gap) < 0.01 for name in ports), "partitions on the south edge",
-                     f"at y = {gap:.2f} um, above the lane and gap rows")
+                     f"at y = {gap:.2f} um, above the core margin, the lane and gap rows")
         gaps = [box(ports[i + 1])[0] - box(ports[i])[2] for i in range(3)]
         check.expect(gaps[0] <= 40.0 and gaps[2] <= 40.0, "channels between partitions", " ".join(f"{g:.2f}" for g in gaps))
         hub_left, hub_right = box(ports[1])[2], box(ports[2])[0]
