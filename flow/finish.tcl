@@ -73,6 +73,26 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "TopMetal2 strap pieces widened: $widened"
+
+# the straps along the south edge run to the east and west edges, where the
+# chip feeds them; the grid ends each at its last via, up to 51 um inside
+set reached 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_metal || [$box getWireShapeType] ne "STRIPE"
+          || [$box yMax] - [$box yMin] != $strap_width || [$box xMax] - [$box xMin] < [$die dx] / 2
+          || ([$box yMin] + [$box yMax]) / 2 >= $south_limit} {
+        continue
+      }
+      if {[$box xMin] > [$die xMin] || [$box xMax] < [$die xMax]} {
+        odb::dbSBox_create $swire $top_metal [$die xMin] [$box yMin] [$die xMax] [$box yMax] STRIPE
+        incr reached
+      }
+    }
+  }
+}
+puts "TopMetal2 south straps run to the edges: $reached"
 global_connect
 check_placement -verbose
 count_route_violations $out/reports/final_route_drc.rpt
