@@ -822,7 +822,7 @@ Mutant survivors
 
 Both levels draw their mutants from their own RTL and run the same bench
 runs, the partition's with ``u_port_0`` as its design. The figures below are
-from runs of ``--only mutants`` (with ``bench`` in the last two rows), the
+from runs of ``--only mutants`` (with ``bench`` in the last three rows), the
 partition's on the sources of commit fde476b and the top's (with lock,
 design and bench) at commit 1c2e421, whose bench is the same, then the
 release run and the runs of the current bench.
@@ -866,10 +866,15 @@ release run and the runs of the current bench.
      - 16 of 20 (80 %), one more proved equivalent and redrawn
      - 428 s
    * - ``marinduque_llr``
-     - current bench, ``-j 4``
+     - bench before the repeat at the queue's last position, ``-j 4``
      - 27 of 30 (90 %), PASS, three more set aside and redrawn
      - 17 of 20 (85 %)
      - 835 s
+   * - ``marinduque_llr``
+     - current bench, ``-j 4``
+     - 27 of 30 (90 %), PASS, three more set aside and redrawn
+     - 18 of 20 (90 %)
+     - 814 s
 
 Four partition survivors of commit 127beeb were answered with new checks:
 the NACK 29 sequences above ``base`` in ``nack_phases`` (a chunk bit of ring
@@ -889,10 +894,12 @@ kill was shown by making the change by hand in a copy of the sources, in
 the named port alone for a top mutant, and running the test there and on
 the unchanged sources with ``tb/run.sh`` or ``tests/unit/port/run.sh`` in
 the simulator. The remaining survivors are listed with the reason that no
-such input reaches them, and mutant 91 with the case that is still missing.
-The partition's run of the current bench was made before the last change
-to the second round of held resends in ``nack_phases``, which the top's run
-includes.
+such input reaches them. The partition's run of the current bench was made
+before the last two changes to ``nack_phases`` (the second round of held
+resends and the repeat at the queue's last position). In the top's run of
+the current bench the bench check passed 20 of 20 items in 72 s, and
+``nack_phases`` took 296 us of simulated time, against 248 us in the top's
+run before the repeat was added.
 
 Figures marked as measured come from a copy of the testbench with monitors
 on the named registers, run in the simulator over the eleven runs of the
@@ -930,8 +937,8 @@ core cycle.
      -
    * - 98
      - ``llr_slot_table`` free-chunk candidate 31 read as 29 (control)
-     - None with the block's top. The candidate is 31 only when chunks 0 to 30 are in use. ``cell_want`` asks for two free chunks, and the top registers ``cell_want`` once and picks a port's cells ten cycles apart, so every chunk allocation finds two chunks free. A top that saw ``cell_want`` the three cycles late that the interface allows could start a cell with one chunk free. No test drives the partition's cell pins, so this case is not tested.
-     - at least 2 free chunks at every chunk allocation measured, 2 in ``stalled_port``
+     - None within the interface. The candidate is 31 only when chunks 0 to 30 were all in use in the cycle before a chunk allocation. ``cell_want`` asks for two free chunks, by a count that trails the chunks freed and so never exceeds them. The top starts at most one cell for a port in any 10 cycles, on a ``cell_want`` bit seen at most three cycles late (interface, Partition ports). The bit behind a first beat was therefore formed four or more cycles before the allocation and after the previous allocation was counted, and in between chunks can only be freed, so every chunk allocation finds at least two chunks free.
+     - at least 2 free chunks at every chunk allocation measured, 2 in ``stalled_port``. A driver of the partition's cell pins at the limit of the interface (a cell every 10 to 14 cycles on a bit seen up to three cycles late, with acknowledgments so rare that the buffer stays full) made 1,326 or 1,327 chunk allocations in a million cycles in each of seeds 1 to 3, none with fewer than 2 chunks free (415 with 2 in seed 1), and checked the payload of every transmit word. The mutated copy passed it, and a copy with candidate 0 read as 2 failed it at the first cells. The driver is not committed.
    * - 101
      - ``up_last`` stuck at 0 (control)
      - Partition pins testbench. The top's upstream buffer counts beats and does not read ``up_last``, and the pins testbench checks it on every fourth beat.
@@ -963,8 +970,8 @@ core cycle.
      -
    * - 91
      - ``llr_resend_queue`` duplicate-NACK compare inverted for queue position 7, the last, port 1
-     - Not caught. A NACK repeated while its resend is queued must not queue another (plan, Acknowledgments). Position 7 holds an entry only when all eight positions do, and a ninth request is then refused for room, so the mutant acts only when a position is freed in the cycle of a NACK's enqueue, by a pick, an expiry or an acknowledgment. No run aligns a repeated NACK with that cycle. The second round of held resends in ``nack_phases`` (seven classes on every lane, one position free when the NACKs repeat) catches the same inversion at positions 0 to 6, but not at position 7.
-     - ``tb/run.sh 1 nack_phases`` fails on copies with the compare inverted at position 3 (``lane 1 class 3: 3 resends of one lost cell NACKed 3 times, 1 of them after the resend started``) and at every position, and passes on the RTL and on a copy with position 7 alone, the drawn mutant, which sign-off's run of the current bench also lists as a survivor
+     - ``nack_phases``, last part. A NACK repeated while its resend is queued must not queue another (plan, Acknowledgments). Position 7 holds an entry only when all eight positions do, and a ninth request is then refused for room, so the mutant acts only when a pick frees a position in the cycle of the repeat's enqueue. On lane 1 eight classes each lose the first of two cells while video cells hold the lane, so the queue fills in the order of the first NACKs. The far end holds back every repeat until the video stream has run out, then repeats the NACK of the class queued last in one receive cell that ends 10 to 14 cycles before the first resend's expected start, one episode for each offset. The first resend must start in the slot after the last video cell, and every class must be resent exactly once. The second round of held resends catches the same inversion at positions 0 to 6.
+     - ``tb/run.sh 1 nack_phases`` fails on a copy with the compare inverted at position 7 of port 1 alone (``lane 1 class 7: 2 resends of one lost cell, whose NACK was repeated while its resend was queued (offset 12)``), and passes on the RTL. Seeds 1 to 4 on the copy fail at offset 12 alone, as did seeds 1 to 8 over offsets 2 to 21, and seeds 1 to 3 pass on the RTL. Sign-off's run of the current bench catches it in ``nack_phases`` with the same line, at cycle 40792.
    * - 108
      - ``llr_resend_prefetch`` pending flag stuck at 0, port 1
      - None from the interface or the plan. A resend then reads its first row from the SRAM in its start cycle, as a new cell does, and sends the same words in the same cycles. The extra read only moves a write of the holding register, which the intake's fixed eight-cycle readiness absorbs. The mutant also drops the prefetch's hold on the chunk of a NACKed cell, which can free the chunk of a released cell a few cycles earlier and so raise ``cell_want`` earlier, a change of timing that the interface leaves free.
@@ -975,11 +982,10 @@ core cycle.
      - traces of the eleven runs identical to the RTL's
 
 Sign-off runs only the top-level bench, so mutants 10 and 101 remain
-survivors of its partition check although CI catches them. Mutants 98 and
-26 rest on the block's top and on the far-end rule, and are listed under
-Not covered, as is mutant 91. A case for it would hold eight resends and
-sweep the repeat of the last one across the cycles of the first pick, in
-the way ``stale_ack`` sweeps its acknowledgment.
+survivors of its partition check although CI catches them. Mutant 98 rests
+on the spacing of cell starts and the lateness of ``cell_want`` that the
+partition ports allow, and mutant 26 on the far-end rule. Both are listed
+under Not covered.
 
 Not covered
 -----------

@@ -288,6 +288,7 @@ module llr_far_end #(
       if (n_class == NONE)
         for (int c = 0; c < CLASSES; c++)
           if (held[c] != '0 && nacked[c] && nack_seq[c] == expected[c] && cycle - nack_cycle[c] >= 256 &&
+              !fe_repeat_off[LANE][c] &&
               (n_class == NONE || nack_cycle[c] < nack_cycle[n_class]))
             n_class = c;
       if (a_class == fe_stale_ack_a[LANE]) n_class = NONE;

@@ -108,6 +108,17 @@ task automatic test_nack_phases();
   hub_on = 0;
   drain(4000);
   check_counters();
+
+  // a repeat for the resend in the queue's last position, which only a pick
+  // in the cycle of its enqueue leaves room for
+  if (CLASSES > 8) begin
+    hub_backlog[1] = 12;
+    hub_on = 1;
+    for (int offset = 10; offset <= 14; offset++) last_position_repeat(1, offset);
+    hub_on = 0;
+    drain(4000);
+    check_counters();
+  end
 endtask
 
 // A NACK for a cell 29 sequences above base. The class first settles at a
@@ -267,6 +278,113 @@ task automatic held_resends(int lane, int classes = CLASSES - 1);
       fail($sformatf("lane %0d class %0d: %0d resends of one lost cell NACKed %0d times, %0d of them after the resend started",
                      lane, c, resend_count[lane][c] - resent[c], nack_count[lane][c] - nacks[c], late));
   end
+endtask
+
+// Eight classes each lose the first of two cells while video cells hold the
+// lane, so the resend queue fills in the order of the first NACKs. The far
+// end holds back every repeat until the video stream has run out, then sends
+// one receive cell whose only NACK repeats that of the class queued last and
+// which ends at an offset from the first resend's expected start. The first
+// pick frees a queue position, so around it the repeat finds room and must
+// still be refused. The offsets put the repeat's enqueue on every cycle
+// around that pick.
+task automatic last_position_repeat(int lane, int offset);
+  int video;
+  int sent [CLASSES];
+  int nacks [CLASSES];
+  int resent [CLASSES];
+  int first;
+  int last;
+  int repeats;
+  int left;
+  bit all_nacked;
+  longint last_start;
+  longint expected;
+  longint deadline;
+
+  video = CLASSES - 1;
+  deadline = cycle + 5000;
+  $display("INFO lane %0d: repeated NACK for the last queued resend %0d cycles before the first resend's expected start, from cycle %0d",
+           lane, offset, cycle);
+
+  // the class cells reach the far end late, behind the video stream
+  fe_delay[lane] = 220;
+  for (int c = 0; c < video; c++) begin
+    sent[c] = first_count[lane][c];
+    nacks[c] = nack_count[lane][c];
+    resent[c] = resend_count[lane][c];
+    fe_lose_new[lane][c] = 1;
+    fe_repeat_off[lane][c] = 1;
+    hub.send(lane, c);
+    hub.send(lane, c);
+  end
+  for (int c = 0; c < video; c++)
+    while (first_count[lane][c] != sent[c] + 2 && cycle < deadline) @(posedge core_clk);
+  fe_delay[lane] = 20;
+  hub_weight[lane][video] = 1;
+
+  do begin
+    @(posedge core_clk);
+    all_nacked = 1;
+    for (int c = 0; c < video; c++)
+      if (nack_count[lane][c] == nacks[c]) all_nacked = 0;
+  end while (!all_nacked && cycle < deadline);
+  for (int c = 0; c < video; c++)
+    if (nack_count[lane][c] != nacks[c] + 1 || resend_count[lane][c] != resent[c]) begin
+      fail($sformatf("lane %0d class %0d: %0d NACKs and %0d resends while video cells held the lane, expected 1 and 0 (offset %0d)",
+                     lane, c, nack_count[lane][c] - nacks[c], resend_count[lane][c] - resent[c], offset));
+      hub_weight[lane][video] = 0;
+      for (int d = 0; d < video; d++) fe_repeat_off[lane][d] = 0;
+      return;
+    end
+  first = 0;
+  last = 0;
+  for (int c = 1; c < video; c++) begin
+    if (nack_at[key(lane, c, nacks[c])] < nack_at[key(lane, first, nacks[first])]) first = c;
+    if (nack_at[key(lane, c, nacks[c])] > nack_at[key(lane, last, nacks[last])]) last = c;
+  end
+
+  // the far end may repeat 256 cycles after the last class's NACK was built
+  while (cycle < nack_at[key(lane, last, nacks[last])] + 256 && cycle < deadline) @(posedge core_clk);
+  fe_rx_on[lane] = 0;
+  while (fe_rx_pos[lane] >= 0 && cycle < deadline) @(posedge core_clk);
+  hub_weight[lane][video] = 0;
+  last_start = last_start_cycle[lane];
+  while (last_start_cycle[lane] == last_start && cycle < deadline) @(posedge core_clk);
+  left = hub_count(lane * CLASSES + video);
+  if (left < 6) begin
+    fail($sformatf("lane %0d: only %0d video cells left to hold the resends (offset %0d)", lane, left, offset));
+    fe_rx_on[lane] = 1;
+    for (int c = 0; c < video; c++) fe_repeat_off[lane][c] = 0;
+    return;
+  end
+  expected = last_start_cycle[lane] + 10 * (left + 1);
+  while (cycle < expected - offset - 40) @(posedge core_clk);
+  repeats = nack_count[lane][last];
+  fe_repeat_off[lane][last] = 0;
+  fe_manual_cells[lane] = 1;
+
+  for (int c = 0; c < video; c++)
+    while (delivered_next[lane][c] != sent[c] + 2 && cycle < deadline) @(posedge core_clk);
+  for (int c = 0; c < video; c++) fe_repeat_off[lane][c] = 0;
+  fe_rx_on[lane] = 1;
+
+  if (nack_count[lane][last] != repeats + 1)
+    fail($sformatf("lane %0d class %0d: the repeated NACK was not taken (offset %0d)", lane, last, offset));
+  if (resend_count[lane][first] == resent[first])
+    fail($sformatf("lane %0d class %0d: no resend (offset %0d)", lane, first, offset));
+  else if (resend_at[key(lane, first, resent[first])] != expected)
+    fail($sformatf("lane %0d class %0d: first resend started at cycle %0d, %0d after the slot of the last video cell (offset %0d)",
+                   lane, first, resend_at[key(lane, first, resent[first])],
+                   resend_at[key(lane, first, resent[first])] - expected + 10, offset));
+  for (int c = 0; c < video; c++) begin
+    if (delivered_next[lane][c] != sent[c] + 2)
+      fail($sformatf("lane %0d class %0d: lost cell not delivered (offset %0d)", lane, c, offset));
+    if (resend_count[lane][c] - resent[c] != 1)
+      fail($sformatf("lane %0d class %0d: %0d resends of one lost cell, whose NACK was repeated while its resend was queued (offset %0d)",
+                     lane, c, resend_count[lane][c] - resent[c], offset));
+  end
+  wait_cycles(100);
 endtask
 
 // on every lane one class at 90 % at the longest round trip, with a sparse
