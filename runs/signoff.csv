@@ -1,19 +1,19 @@
 name,figure,value
 llr_port,bench_lane_cycles_per_cell,10
 llr_port,bench_retransmit_cycles,14
-llr_port,cell_area_um2,542302
+llr_port,cell_area_um2,546076
 llr_port,core_area_um2,1.16929e+06
 llr_port,die_area_um2,1.18996e+06
 llr_port,excepted_endpoints,56
 llr_port,exceptions,16
-llr_port,hold_slack_ns,0.034845
+llr_port,hold_slack_ns,0.139627
 llr_port,max_delays_ns,6
 llr_port,period_ns,6.666
-llr_port,power_mw,39.7193
-llr_port,setup_slack_ns,0.297553
+llr_port,power_mw,40.3785
+llr_port,setup_slack_ns,0.476768
 llr_port,synth_cells,28363
 llr_port,timed_endpoints,24401
-llr_port,wire_length_um,1.92132e+06
+llr_port,wire_length_um,1.92679e+06
 marinduque_llr,bench_lane_cycles_per_cell,10
 marinduque_llr,bench_retransmit_cycles,14
 marinduque_llr,cell_area_um2,518463
