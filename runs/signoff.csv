@@ -16,16 +16,16 @@ llr_port,timed_endpoints,24401
 llr_port,wire_length_um,1.92679e+06
 marinduque_llr,bench_lane_cycles_per_cell,10
 marinduque_llr,bench_retransmit_cycles,14
-marinduque_llr,cell_area_um2,518463
+marinduque_llr,cell_area_um2,520764
 marinduque_llr,core_area_um2,6.51325e+06
-marinduque_llr,die_area_um2,6.51325e+06
+marinduque_llr,die_area_um2,6.5439e+06
 marinduque_llr,excepted_endpoints,80
 marinduque_llr,exceptions,10
-marinduque_llr,hold_slack_ns,0.048057
+marinduque_llr,hold_slack_ns,0.090949
 marinduque_llr,max_delays_ns,6
 marinduque_llr,period_ns,6.666
-marinduque_llr,power_mw,227.857
-marinduque_llr,setup_slack_ns,0.049
+marinduque_llr,power_mw,230.813
+marinduque_llr,setup_slack_ns,0.220771
 marinduque_llr,synth_cells,19933
 marinduque_llr,timed_endpoints,24987
-marinduque_llr,wire_length_um,3.37883e+06
+marinduque_llr,wire_length_um,3.28904e+06
