@@ -56,3 +56,14 @@ droute-09,f6b70a2,llr_port,final,0.303,0.000,0.187,0,0,542302,63.3,,runs/floorpl
 droute-09,f6b70a2,marinduque_llr,final,0.101,0.000,0.025,374,0,518463,62.5,,runs/floorplan_62.rst
 release-1.0,87361bc,llr_port,final,0.303,0.000,0.187,0,0,542302,63.3,,runs/signoff_excerpts.rst
 release-1.0,87361bc,marinduque_llr,final,0.101,0.000,0.025,374,0,518463,62.5,,runs/signoff_excerpts.rst
+b11-1,7d40f1a+,marinduque_llr,eco_limits,,,,65,,,,,runs/slew_extraction.rst
+b11-2,7d40f1a+,marinduque_llr,final,0.215,0.000,0.231,65,0,,,,runs/slew_extraction.rst
+b11-3,7d40f1a+,llr_port,final,0.461,0.000,0.380,0,0,546076,63.6,,runs/slew_extraction.rst
+b11-3,7d40f1a+,marinduque_llr,final,0.215,0.000,0.231,65,0,520800,62.6,,runs/slew_extraction.rst
+b12-1,7d40f1a+,marinduque_llr,final,0.150,0.000,0.257,179,0,519600,63.1,,runs/slew_extraction.rst
+b12-2,7d40f1a+,marinduque_llr,final,-0.498,-0.498,0.247,263,0,,,,runs/slew_extraction.rst
+b12-3,7d40f1a+,marinduque_llr,final,0.150,0.000,0.257,179,0,,,,runs/slew_extraction.rst
+b12-4,7d40f1a+,marinduque_llr,final,0.150,0.000,0.257,179,0,,,,runs/slew_extraction.rst
+b13,8b36f29+,marinduque_llr,final,0.215,0.000,0.231,65,0,520800,62.6,,runs/slew_extraction.rst
+release-1.1,9e27f65,llr_port,final,0.461,0.000,0.380,0,0,546076,63.6,,runs/signoff_excerpts.rst
+release-1.1,9e27f65,marinduque_llr,final,0.215,0.000,0.231,65,0,520800,62.6,,runs/signoff_excerpts.rst
