@@ -8,26 +8,26 @@ four single-port SRAMs in each partition. It has one supply, VDD and VSS,
 which also feeds the SRAM arrays. The function of every pin is given in the
 interface document, and the floorplan is derived in the plan (section
 Floorplan). Each figure below names the run that made it. The current layout
-is run ``droute-09`` (commit f6b70a2), whose partition database is the same
-as that of ``droute-07``.
+is that of release 1.1, rebuilt by its release run from commit 9e27f65
+(partition ``final.odb`` MD5 ``f27a6655``, top ``d0797dd2``).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value (droute-09)
+     - value (release 1.1)
    * - outline
-     - 3,837.60 x 1,697.22 um (6.513 mm2, 2.26:1)
+     - 3,838.56 x 1,704.78 um (6.544 mm2, 2.25:1), the core 3.78 um inside it at the south and north edges and 0.48 um at the east and west
    * - partitions
-     - 762.24 x 1,561.14 um, all R0, at x = 0, 767.04, 2,308.32 and 3,075.36 um and y = 11.34 um
+     - 762.24 x 1,561.14 um, all R0, at x = 0.48, 767.52, 2,308.80 and 3,075.84 um and y = 15.12 um
    * - hub column
      - 779.04 um wide, between ``u_port_1`` and ``u_port_2``, with lanes of 38.00 and 38.21 um west and east of its SRAM stack
    * - channels between ports 0 and 1, 2 and 3
      - 4.8 um
    * - band of top logic
-     - 124.74 um along the north edge
+     - 124.74 um along the north edge of the core
    * - utilization, fill and decap cells left out
-     - 63.3 % in the partition, 62.5 % in the top
+     - 63.6 % in the partition, 62.6 % in the top (over the core less the partitions; 61.6 % over the die less the partitions)
    * - signal routing
      - Metal2 to Metal5 in the partition, Metal2 to TopMetal1 in the top
    * - pins
@@ -85,7 +85,7 @@ interface document (section Top-level ports) gives each port's function.
      -
 
 The block does not read ``hub_in_last``, ``s_axil_awaddr[1:0]`` or
-``s_axil_araddr[1:0]``, which the final constraint check of droute-09 lists
+``s_axil_araddr[1:0]``, which the final constraint check of release 1.1 lists
 as unconstrained. ``s_axil_bresp`` and ``s_axil_rresp`` always read OKAY.
 
 Views
@@ -179,10 +179,12 @@ Scan shift arcs
    chip the shift budgets of that file stand for the block.
 
 SPEF
-   One extraction from each routed level. The extraction rules hold a single
-   model, so the three corners carry the same values, which the check
-   confirms. The partition's files are those that its Liberty views were
-   written with.
+   One extraction for each corner of each routed level, with the kit's
+   rules whose capacitance is scaled by the corner's factor (1.12 at the
+   slow corner, 1 at the typical, 0.88 at the fast), as sign-off scales its
+   own extraction; resistance is the same in all three, and the check
+   reports how far the files differ. The partition's files are those that
+   its Liberty views were written with.
 
 Constraints
    The project's own constraints call ``at_mean_arrival`` from the sign-off
@@ -191,7 +193,12 @@ Constraints
    clocks and written with plain values. The check requires them to give
    the same slack at every port as the project's constraints, within
    0.005 ns, and to read no other file, call none of the sign-off tool's
-   procedures and name no library of one corner.
+   procedures and name no library of one corner. In release 1.1 the top's
+   functional file misses that by 0.0004 ns: ``s_axil_wdata[28]`` reads
+   0.0054 ns less setup slack at the slow corner than under the project's
+   constraints, because one reference register serves all three corners and
+   none lies within 5 ps of the mean arrival at each now that every corner
+   has its own extraction. Every other mode, corner and level passes.
 
 Pin table
    One row for each signal pin and for each supply pin end on TopMetal2,
@@ -199,7 +206,7 @@ Pin table
    order runs from the west on the south edge and from the north on the west
    edge. The check compares it with the lane and hub pin orders and requires
    every lane pin to lie under the matching pin of its partition. It passes
-   on the DEF of droute-09.
+   on the DEF of release 1.1.
 
 Budget reference
 ~~~~~~~~~~~~~~~~
@@ -226,7 +233,7 @@ Pins
 
 Every signal pin lies on the south or the west edge. The south edge carries
 the lanes and the hub buses on Metal4, from the west in this order (centres
-of droute-09, y = 0.36 um):
+of release 1.1, y = 0.36 um):
 
 .. list-table::
    :header-rows: 1
@@ -239,32 +246,32 @@ of droute-09, y = 0.36 um):
    * - lane 0
      - ``rx_data_0[9:5]``, ``rx_clk_0``, ``rx_data_0[4:0]``, ``tx_data_0[35:18]``, ``tx_clk_0``, ``tx_data_0[17:0]``
      - 48
-     - 336.00 to 426.24
+     - 336.48 to 426.72
      - 1.92
    * - lane 1
      - as lane 0
      - 48
-     - 1,103.04 to 1,193.28
+     - 1,103.52 to 1,193.76
      - 1.92
    * - hub ingress
      - ``hub_in_valid``, ``hub_in_ready``, ``hub_in_port_ready[3:0]``, ``hub_in_port[1:0]``, ``hub_in_class[3:0]``, ``hub_in_last``, ``hub_in_data[127:0]``
      - 141
-     - 1,567.68 to 2,038.08
+     - 1,568.16 to 2,038.56
      - 3.36
    * - upstream
      - ``up_out_valid``, ``up_out_ready``, ``up_out_port[1:0]``, ``up_out_last``, ``up_out_data[63:0]``
      - 69
-     - 2,041.44 to 2,269.92
+     - 2,041.92 to 2,270.40
      - 3.36
    * - lane 2
      - as lane 0
      - 48
-     - 2,644.32 to 2,734.56
+     - 2,644.80 to 2,735.04
      - 1.92
    * - lane 3
      - as lane 0
      - 48
-     - 3,411.36 to 3,501.60
+     - 3,411.84 to 3,502.08
      - 1.92
 
 Buses run from the highest bit down, west to east. Each lane pin sits
@@ -278,8 +285,8 @@ pins and ``sg13g2_dlygate4sd3_1`` in front of the transmit pins, the same on
 data and clock.
 
 The west edge carries the other 137 pins along the band, from the north,
-alternately on Metal3 and Metal5 at a pitch of 0.84 um (droute-09: from
-y = 1,692.18 um for ``core_clk`` down to 1,577.94 um):
+alternately on Metal3 and Metal5 at a pitch of 0.84 um (release 1.1: from
+y = 1,695.96 um for ``core_clk`` down to 1,581.72 um):
 
 .. list-table::
    :header-rows: 1
@@ -344,10 +351,10 @@ between the two pins falls on the crossing paths by its full amount. A
 core_clk edge late against axil_clk takes from the hold margin of the paths
 into core_clk, and an axil_clk edge late takes from the paths into axil_clk.
 Their margins in ns come from the flat timing of the release run (pins
-aligned). The release run is ``make signoff`` and ``make views`` on a clean
-checkout of commit 87361bc, whose layouts are those of droute-09 except the
-finish step. Its flat timing and clock figures read sign-off's extraction of
-each level:
+aligned). The release run of 1.1 rebuilt both levels in a clean clone of
+commit 9e27f65 and ran both sign-offs, the project's own checks and
+``make views`` there. Its flat timing and clock figures read sign-off's
+extraction of each level:
 
 .. list-table::
    :header-rows: 1
@@ -358,15 +365,15 @@ each level:
      - hold, slow
      - hold, fast
    * - axil_clk to core_clk (52 setup, 51 hold endpoints)
-     - 1.333
-     - 4.582
-     - 0.503
-     - 0.139
+     - 1.545
+     - 4.551
+     - 0.477
+     - 0.171
    * - core_clk to axil_clk (50 setup, 49 hold endpoints)
-     - 3.083
-     - 4.962
-     - 0.799
-     - 0.277
+     - 3.651
+     - 5.101
+     - 0.657
+     - 0.196
 
 The clock figures below are arrivals after the source edge at the block's
 pins, from the flat netlists of both levels on sign-off's extraction in the
@@ -380,28 +387,28 @@ release run. The typical corner is not measured.
      - fast (ns)
      - limit (ns)
    * - core_clk insertion, latest arrival at a register
-     - 3.546
-     - 1.541
+     - 3.366
+     - 1.490
      - 5.1
    * - core_clk skew over the block (20,218 sinks)
-     - 0.392
-     - 0.161
+     - 0.491
+     - 0.210
      - 0.8
    * - core_clk skew inside each partition
-     - 0.137
+     - 0.214
      - 0.096
      - 0.6
    * - core_clk arrival at the partitions' clock pins
-     - 1.991 to 2.018
-     - 0.891 to 0.920
+     - 1.571 to 1.714
+     - 0.719 to 0.834
      -
    * - rx_clk_N insertion from the partition's pin
-     - 0.629 to 0.631
-     - 0.275 to 0.276
+     - 0.860 to 0.865
+     - 0.348 to 0.350
      - 0.9
    * - axil_clk mean arrival less core_clk mean arrival
-     - -0.116
-     - -0.047
+     - 0.028
+     - 0.011
      -
 
 The receive clocks must keep to their limit. Above 153.75 MHz back-to-back
@@ -542,7 +549,7 @@ Power
      - its TopMetal1 straps
    * - ``marinduque_llr``
      - Metal1, 0.44 um
-     - TopMetal1 (2.2, 75.6, 13.6), TopMetal2 (9.0, 75.6, 17.38), TopMetal2 along the south edge (2.2 wide at y = 1.1, 5.3 and 9.5), Metal5 over the hub SRAMs (2.0, 15.12, 5.0)
+     - TopMetal1 (2.2, 75.6, 13.6), TopMetal2 (9.0, 75.6, 17.38), TopMetal2 along the south edge (2.2 wide at y = 4.88, 9.08 and 13.28), Metal5 over the hub SRAMs (2.0, 15.12, 5.0); offsets from the core's corner (0.48, 3.78)
      - its TopMetal2 straps
 
 The TopMetal2 straps run east to west across the whole block. The regular
@@ -550,16 +557,17 @@ straps meet the partitions' TopMetal1 pins from above. They are built 2.2 um
 wide and widened to 9 um in the final stage, which the routed layout takes as
 it stands because no signal uses TopMetal2. The straps along the south edge
 lie below the partitions and keep their 2.2 um. The ground strap at
-y = 1.1 um, over the lane row's ground rail, and the power strap at
-y = 5.3 um each join the top's TopMetal1 stubs of their net there. The stubs
+y = 4.88 um, over the lane row's ground rail, and the power strap at
+y = 9.08 um each join the top's TopMetal1 stubs of their net there. The stubs
 feed the Metal1 rails of the lane row, because the TopMetal1 straps stop at
-the partitions and a 4.8 um channel holds no strap. The ground strap at
-y = 9.5 um meets only the ten VSS TopMetal1 straps of the hub column. In
-droute-09 there are 48 TopMetal2 straps, in block coordinates, listed below.
-In the release the lowest regular strap (VSS at y = 17.38 um) keeps its
+the partitions and a 4.8 um channel holds no strap. The grid ends these two
+straps at their last via, and the final stage draws them out to the east and
+west edges. The ground strap at y = 13.28 um meets only the ten VSS
+TopMetal1 straps of the hub column and runs across the hub column alone. In
+release 1.1 there are 48 TopMetal2 straps, in block coordinates, listed below.
+The lowest regular strap (VSS at y = 21.16 um) keeps its
 2.2 um as well, since at 9 um it came within the wide-metal spacing of the
-south strap at 9.5 um (rule TM2.bR of the kit's DRC); the release run's IR
-figures are on that grid.
+south strap at 13.28 um (rule TM2.bR of the kit's DRC).
 
 .. list-table::
    :header-rows: 1
@@ -571,34 +579,33 @@ figures are on that grid.
      - extent (x, um)
    * - VSS, south edge
      - 2
-     - 1.1 and 9.5
+     - 4.88 (0 to 3,838.56) and 13.28 (1,600.58 to 2,283.18)
      - 2.2
-     - 0 to 3,837.60
+     - as given
    * - VDD, south edge
      - 1
-     - 5.3
+     - 9.08
      - 2.2
-     - 0 to 3,837.60
+     - 0 to 3,838.56
    * - VSS
      - 23
-     - 17.38, then every 75.6 up to 1,680.58
-     - 9.0
-     - 0 to 3,837.60
+     - 21.16, then every 75.6 up to 1,684.36
+     - 9.0 (2.2 at 21.16)
+     - 0 to 3,838.56
    * - VDD
      - 22
-     - 55.18, then every 75.6 up to 1,642.78
+     - 58.96, then every 75.6 up to 1,646.56
      - 9.0
-     - 0 to 3,837.60
+     - 0 to 3,838.56
 
 The chip's grid joins the block on these straps alone. It must feed every
-strap at its west end and at its east end, the three along the south edge
-included, for example by continuing its own TopMetal2 straps into the
-regular straps at the same pitch and offset and into the south straps at
-their centres. In the DEF the supply pins are 2.0 by 2.2 um pieces at those
-ends, and in the LEF abstract the whole strap is the pin. The droute-09 DEF
-also writes the ground strap at y = 1.1 um as one pin piece along its whole
-length, and five VSS TopMetal1 stubs of the hub column, which reach the
-south edge (y = 0 to 1.64 um), as pin pieces.
+strap that reaches its west and east ends there, the two along the south
+edge at y = 4.88 and 9.08 um included, for example by continuing its own
+TopMetal2 straps into the regular straps at the same pitch and offset and
+into the south straps at their centres. In the DEF the supply pins are 2.0
+by 2.2 um pieces at those ends. The TopMetal1 straps run through the core
+margin to the south and north edges, and the DEF writes their ends there as
+pin pieces too. In the LEF abstract the whole TopMetal2 strap is the pin.
 
 The static IR-drop limit is 3 % of the supply per rail for the block as a
 whole. The drops of the two levels add, so each level takes 1.5 %, the
@@ -617,26 +624,27 @@ supply of 1.2 V:
      - partition, mV (%)
      - sum (%)
    * - VDD
-     - 9.237 (0.770)
-     - 0.882 (0.074)
-     - 0.843
+     - 9.112 (0.759)
+     - 1.036 (0.086)
+     - 0.846
    * - VSS
-     - 8.024 (0.669)
-     - 1.419 (0.118)
-     - 0.787
+     - 9.532 (0.794)
+     - 1.047 (0.087)
+     - 0.882
 
 Layout state
 ------------
 
 Keep-outs and halos
-   The block has no margin of its own. The lowest row (the lane row) runs
-   from the west edge to the east edge along the south edge, from y = 0 to
-   3.78 um. The partitions stand two rows higher, at y = 11.34 um, and
-   between them and the lane row only the hub column holds rows. The pins
-   sit on the outline. Grid shapes from Metal1 to TopMetal1 reach at most
-   0.63 um beyond the outline, those of VSS beyond the south edge and those
-   of VDD beyond the north edge (droute-09 DEF), so the chip's halo round the
-   block must cover at least that. Inside, the hub SRAMs keep a
+   Every shape of the GDS and of the LEF abstract lies within the outline,
+   which the views' read-back checks (release 1.1). The core stands 3.78 um
+   inside the outline at the south and north edges and 0.48 um at the east
+   and west, and the margin holds no rows, so that the rails' via stacks
+   and the wells of the edge rows stay inside; only the pins, the grid's
+   straps and the routing reach the outline. The lowest row (the lane row)
+   runs across the core from y = 3.78 to 7.56 um. The partitions stand two
+   rows higher, at y = 15.12 um, and between them and the lane row only the
+   hub column holds rows. The pins sit on the outline. Inside, the hub SRAMs keep a
    2.0 um placement halo and the partitions' SRAMs 4.0 um, fill keeps 2.5 um
    from the two-port SRAMs, and the channels between ports 0 and 1 and
    between ports 2 and 3 hold no cells. Over the block the chip may route on
@@ -647,7 +655,7 @@ Antennas
    gate behind one of its input pins, and the top does the same behind each
    partition output pin, so a chip wire into an input pin sees a diode.
    Antenna repair follows on the global route. The layout's final antenna
-   check finds no net or pin violation at either level in droute-09.
+   check finds no net or pin violation at either level in release 1.1.
 
 Fill
    Both levels carry filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``)
@@ -658,7 +666,7 @@ Fill
 .. list-table::
    :header-rows: 1
 
-   * - figure (droute-09)
+   * - figure (release 1.1)
      - ``llr_port``
      - ``marinduque_llr``
    * - router violations after fill
@@ -669,13 +677,13 @@ Fill
      - 0, 0
    * - diodes at the edge
      - 195
-     - 886
+     - 885
    * - filler cells
-     - 39,832
-     - 44,900
-   * - worst setup and hold at the end of the flow, slow corner, functional mode, extraction of the layout flow
-     - +0.303, +0.187 ns
-     - +0.101, +0.025 ns
+     - 39,840
+     - 44,440
+   * - worst setup and hold at the end of the flow, slow corner, functional mode, the flow's slow-corner extraction
+     - +0.461, +0.380 ns
+     - +0.215, +0.231 ns
    * - unconstrained endpoints
      - 2
      - 16
@@ -693,23 +701,23 @@ sign-off's extraction, clocks propagated:
      - failing endpoints
    * - functional
      - slow
-     - +0.074
-     - +0.076
+     - +0.228
+     - +0.234
      - 0
    * - functional
      - fast
-     - +0.693
-     - +0.035
+     - +0.751
+     - +0.091
      - 0
    * - shift
      - slow
-     - +3.425
-     - +0.076
+     - +2.687
+     - +0.234
      - 0
    * - shift
      - fast
-     - +4.925
-     - +0.035
+     - +4.708
+     - +0.045
      - 0
 
 The worst setup and hold slack of each level in every mode and corner come
@@ -726,31 +734,30 @@ path group, the asynchronous one included, on sign-off's extraction:
      - fast, setup and hold (ns)
    * - ``llr_port``
      - functional
-     - +0.298, +0.233
-     - +0.581, +0.108
-     - +0.727, +0.035
+     - +0.477, +0.363
+     - +0.689, +0.240
+     - +0.801, +0.141
    * - ``llr_port``
      - shift
-     - +5.502, +0.233
-     - +5.696, +0.108
-     - +5.805, +0.035
+     - +5.508, +0.363
+     - +5.699, +0.232
+     - +5.807, +0.140
    * - ``marinduque_llr``
      - functional
-     - +0.049, +0.075
-     - +0.461, +0.165
-     - +0.647, +0.048
+     - +0.221, +0.234
+     - +0.538, +0.176
+     - +0.709, +0.091
    * - ``marinduque_llr``
      - shift
-     - +4.469, +0.075
-     - +5.079, +0.165
-     - +5.417, +0.048
+     - +3.905, +0.234
+     - +4.781, +0.176
+     - +5.239, +0.091
 
-The partition passes sign-off in the release run (SIGNOFF PASS, 28 checks
-pass). The top is still open (SIGNOFF OPEN). 29 of its checks pass, and the
-electrical check fails on slew at the slow corner and is listed as pending.
-In functional mode 16 pins exceed the 1 ns limit, the worst
-``limit_repeater15966/A`` at 1.362 ns. In shift mode 2 pins exceed it, the
-worst ``u_port_0/cell_data[88]`` at 1.035 ns against a limit of 0.9995 ns.
+Both levels pass sign-off in the release run (SIGNOFF PASS, 29 checks in
+the partition and 30 at the top), and ``signoff run --release`` passes on
+both. No pin exceeds a slew, capacitance or fanout limit in either mode at
+any corner; the top's least slew slack is 0.07 ns, at an SRAM address pin
+(0.53 ns against 0.595 ns, slow corner).
 
 Abstracts and single models
 ---------------------------
@@ -820,7 +827,7 @@ location, and the top wires each partition's chains straight to its pins.
    * - chains
      - through
      - pins
-     - flops per chain (droute-09)
+     - flops per chain (release 1.1)
    * - 0 and 1
      - the top's own flops
      - ``scan_in[1:0]``, ``scan_out[1:0]``
@@ -832,7 +839,7 @@ location, and the top wires each partition's chains straight to its pins.
 
 Where a chain passes from one clock tree to another it goes through a lockup
 latch (``scan_lockup_N``, ``sg13g2_dllrq_1``), two in each level in
-droute-09. The first stage of a synchronizer is always followed in its
+release 1.1. The first stage of a synchronizer is always followed in its
 chain by the flop that it feeds. The flow lists the members of every chain
 in ``build/LEVEL/chains.txt``. Because the order follows placement, test
 patterns must be made from the final netlist of the run that is integrated.

@@ -114,8 +114,11 @@ inside a partition and 0.8 ns across the block.
 Floorplan
 ---------
 
-The die is 3,844.80 by 1,693.44 um (6.511 mm2, 2.27:1), sized as Sizes and
-margins below derives it. From the west along the south edge it holds port 0,
+The core is sized as Sizes and margins below derives it, and the die adds a
+margin of one row (3.78 um) at the south and north edges and one site
+(0.48 um) at the east and west, which holds no rows, so that no rail, via
+stack or cell well crosses the outline. The routed die of release 1.1 is
+3,838.56 by 1,704.78 um (6.544 mm2, 2.25:1). From the west along the south edge it holds port 0,
 a 4.8 um channel, port 1, the hub column (786.24 um), port 2, a 4.8 um
 channel and port 3. The partitions are 762.24 by 1,561.14 um, stand one lane
 row and one gap row above the south edge so that the lane flops sit near
@@ -179,8 +182,10 @@ Sizes and margins
 -----------------
 
 Utilization is 62 % at each level, counting cells and macros over the core,
-and the top's is measured over the die less the partitions. Fill and decap
-cells are not counted. The cell areas are those of the first routed layouts,
+and the top's over its core less the partitions. The top's core stands one
+row inside its outline at the south and north edges and one site at the east
+and west, so that no shape crosses the outline; that margin holds no rows
+and is not counted. Fill and decap cells are not counted. The cell areas are those of the first routed layouts,
 with the clock tree, repair and tie cells: synthesis gave 0.4852 mm2 in the
 partition (flops at their scan twins) and 0.4281 mm2 in the top, and the
 routed layouts 0.5369 and 0.5154 mm2, growths of 1.107 and 1.204. The
@@ -201,13 +206,13 @@ cells still holds 62 %.
      - 0.578 (6 x 0.0963)
    * - area at 62 % (mm2)
      - 1.185 (core)
-     - 1.763 (die less partitions)
+     - 1.763 (core less partitions)
    * - outline as sized (mm2)
      - 1.169 core, 1.190 with its margins (762.24 x 1,561.14 um)
-     - 1.751 (die less partitions)
+     - 1.751 (core less partitions)
    * - die (mm2)
      - 
-     - 6.511 (3,844.80 x 1,693.44 um), against 6.590 at 62 %
+     - 6.511 (3,844.80 x 1,693.44 um) as sized, 6.544 (3,838.56 x 1,704.78 um) as routed with the margin, against 6.590 at 62 %
    * - cells in synthesis
      - 28,379
      - 19,967
