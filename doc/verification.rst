@@ -674,9 +674,9 @@ that its net drives inside the partition.
 Results
 ~~~~~~~
 
-The figures below are from the release run: ``make signoff`` in a clean
-clone of commit 87361bc (partition ``final.odb`` MD5 ``4b405885``, top
-``1687d04f``), with the parasitics of each level's whole sign-off run
+The figures below are from the release run of 1.1: a clean clone of commit
+9e27f65 (partition ``final.odb`` MD5 ``f27a6655``, top ``d0797dd2``), with
+the parasitics of each level's whole sign-off run
 (``make flat-timing lane-windows clock-figures area-figures ir-sum``).
 
 .. list-table::
@@ -686,34 +686,34 @@ clone of commit 87361bc (partition ``final.odb`` MD5 ``4b405885``, top
      - figures
      - verdict
    * - flat timing, setup WNS (func slow, fast; shift slow, fast), TNS 0 everywhere
-     - +0.074, +0.693; +3.425, +4.925 ns
+     - +0.228, +0.751; +2.687, +4.708 ns
      - PASS
    * - flat timing, hold WNS (func slow, fast; shift slow, fast)
-     - +0.076, +0.035; +0.076, +0.035 ns
+     - +0.234, +0.091; +0.234, +0.045 ns
      - PASS
    * - every path between axil_clk and core_clk (52 and 51 endpoints from axil_clk for setup and hold, 50 and 49 back)
-     - none failing; worst setup +1.333 ns and hold +0.503 ns at the slow corner and +0.139 ns hold at the fast corner (axil to core); +3.083 ns and +0.799 ns, +0.277 ns hold at the fast corner (core to axil)
+     - none failing; worst setup +1.545 ns and hold +0.477 ns at the slow corner and +0.171 ns hold at the fast corner (axil to core); +3.651 ns and +0.657 ns, +0.196 ns hold at the fast corner (core to axil)
      - PASS
    * - lane windows, all four lanes, both corners
-     - receive slack at least +0.648 ns, spread at most 0.216 ns; transmit slack at least +0.170 ns, spread at most 0.234 ns
+     - receive slack at least +0.699 ns, spread at most 0.137 ns; transmit slack at least +0.319 ns, spread at most 0.232 ns
      - PASS
    * - core_clk insertion (slow, fast)
-     - 3.546, 1.541 ns
+     - 3.366, 1.490 ns
      - PASS
    * - core_clk skew in each partition (slow, fast)
-     - 0.137, 0.096 ns
+     - 0.214, 0.096 ns
      - PASS
    * - rx_clk insertion from the partition pin (slow, fast)
-     - 0.631, 0.276 ns at most
+     - 0.865, 0.350 ns at most
      - PASS
    * - core_clk skew block-wide, and with the axil_clk sinks (slow, fast)
-     - 0.392, 0.161 ns; 0.440 and 0.171 ns with the axil_clk sinks
+     - 0.491, 0.210 ns; 0.491 and 0.210 ns with the axil_clk sinks
      - PASS
    * - utilization, channels
-     - partition 63.3 %, top 62.5 % (at least 62 %); channels 4.80 um, hub column 779.04 um
+     - partition 63.6 %, top 62.6 % over the core less the partitions (at least 62 %; 61.6 % over the die less the partitions); channels 4.80 um, hub column 779.04 um
      - PASS
    * - IR drop of both levels added
-     - VDD 9.237 mV at the top and 0.882 mV in the partition, 0.843 % of 1.2 V; VSS 8.024 and 1.419 mV, 0.787 % (against 3 %)
+     - VDD 9.112 mV at the top and 1.036 mV in the partition, 0.846 % of 1.2 V; VSS 9.532 and 1.047 mV, 0.882 % (against 3 %)
      - PASS
 
 On the first outline (runs ``droute-06`` and ``droute-t1``) flat hold missed
