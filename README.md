@@ -117,7 +117,7 @@ synthesis and equivalence of both levels, the layout of both levels to GDS
 routed levels against `signoff/pending`, the equivalence of both final
 netlists with the RTL, `signoff run --early` on each routed layout, the
 floorplan and scan check, and the scan shift and reset simulations of the
-final netlists. In a clean clone of commit 2698c32 with an empty `HOME`,
+final netlists. In a clean clone of commit e4a535b with an empty `HOME`,
 `.ci/run` passed in 14 minutes 46 seconds and rebuilt the release run's
 databases (`final.odb` MD5 `f27a6655` and `d0797dd2`).
 
