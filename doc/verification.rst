@@ -775,6 +775,18 @@ Project scripts
      - The receive and transmit windows at the lane pins of all four lanes, insertion and skew, utilization and channels, the IR drop of both levels added.
      - run on the final layouts; section Flat and layout checks
 
+Open items
+----------
+
+What is not met yet stands in ``signoff/pending``, one row each, with its
+figure and the run that gave it. Rows of the sign-off command carry its keys
+(``LEVEL:CHECK`` or ``LEVEL:CHECK:ITEM``), and the command still runs and
+prints those checks. A miss of one of the project's own checks stands under a
+key without a colon, named after its make target (``flat_timing``,
+``lane_windows``, ``clock_skew``, ``utilization``, ``ir_sum``, ``views``),
+which the command leaves to the project. A row is removed in the commit that
+makes its check pass, so the file holds exactly what is still open.
+
 Sign-off checks
 ---------------
 
