@@ -6,7 +6,19 @@ set views $::env(VIEWS)
 set check $::env(CHECK)
 file mkdir $views $check
 
-read_timing
+# a mode's own views of the partitions, where given, in place of those that
+# the top was built with
+if {[info exists ::env(BLOCK_LIBS)] && $::env(BLOCK_LIBS) ne ""} {
+  read_liberty $platform/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  foreach macro $sram_macros {
+    read_liberty $sram_dir/lib/${macro}_$sram_corner($corner).lib
+  }
+  foreach library $::env(BLOCK_LIBS) {
+    read_liberty $library
+  }
+} else {
+  read_timing
+}
 read_db $out/final.odb
 set spef $views/${level}_$corner.spef
 
@@ -14,8 +26,8 @@ set spef $views/${level}_$corner.spef
 # driving cell, which would otherwise enter every arc
 if {$view eq "model"} {
   set mode $::env(MODE)
-  set source [open $views/$level.$mode.sdc]
-  set filtered [open $check/$level.$mode.model.sdc w]
+  set source [open $views/$level.$mode.$corner.sdc]
+  set filtered [open $check/$level.$mode.$corner.model.sdc w]
   foreach line [split [read $source] "\n"] {
     if {![regexp {^\s*set_driving_cell\M} $line]} {
       puts $filtered $line
@@ -23,7 +35,7 @@ if {$view eq "model"} {
   }
   close $source
   close $filtered
-  read_sdc $check/$level.$mode.model.sdc
+  read_sdc $check/$level.$mode.$corner.model.sdc
   read_spef $spef
   set library [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
   write_timing_model -library_name $library -cell_name $level $views/$library.lib

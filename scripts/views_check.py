@@ -182,29 +182,59 @@ def liberty_pins(path):
     return pins
 
 
+def model_expectations(level, mode):
+    """Clock pins with a tree, and each lane's pins with the clock that
+    checks or launches them, for a level and mode."""
+    if level == "marinduque_llr":
+        lanes = [(f"rx_data_{lane}[", f"tx_data_{lane}[", f"rx_clk_{lane}", f"tx_clk_{lane}") for lane in range(4)]
+        if mode == "func":
+            return ["core_clk", "axil_clk"] + [f"rx_clk_{lane}" for lane in range(4)], lanes, "core_clk", None
+        return ["scan_clk"], lanes, "scan_clk", "scan_clk"
+    lanes = [("rx_data[", "tx_data[", "rx_clk", "tx_clk")]
+    if mode == "func":
+        return ["core_clk", "rx_clk"], lanes, "core_clk", None
+    return ["core_clk"], lanes, "core_clk", "core_clk"
+
+
 def model_contents(arguments):
-    """Clock pins with their insertion, lanes against their own clocks."""
+    """Clock pins with their insertion, lanes against their own clocks and,
+    in shift mode, the chains against the scan clock."""
     pins = liberty_pins(arguments.lib)
+    trees, lanes, launch, scan = model_expectations(arguments.level, arguments.mode)
     problems, insertion = [], []
-    for clock in ["core_clk", "axil_clk"] + [f"rx_clk_{lane}" for lane in range(4)]:
+    for clock in trees:
         tree = pins.get(clock, {}).get("tree", {})
         if set(tree) != {"min_clock_tree_path", "max_clock_tree_path"}:
             problems.append(f"{clock} has no clock tree delays")
         else:
             insertion.append(f"{clock} {tree['min_clock_tree_path']:.3f} to {tree['max_clock_tree_path']:.3f}")
-    for lane in range(4):
-        receive = [name for name in pins if name.startswith(f"rx_data_{lane}[")]
-        transmit = [name for name in pins if name.startswith(f"tx_data_{lane}[")]
+    for receive_prefix, transmit_prefix, receive_clock, transmit_clock in lanes:
+        capture = scan or receive_clock
+        receive = [name for name in pins if name.startswith(receive_prefix)]
+        transmit = [name for name in pins if name.startswith(transmit_prefix)]
         if len(receive) != 10 or len(transmit) != 36:
-            problems.append(f"lane {lane} has {len(receive)} receive and {len(transmit)} transmit pins")
+            problems.append(f"{receive_prefix}*] has {len(receive)} and {transmit_prefix}*] {len(transmit)} pins")
         for name in receive:
-            if pins[name]["arcs"] != {(f"rx_clk_{lane}", "setup_rising"), (f"rx_clk_{lane}", "hold_rising")}:
-                problems.append(f"{name} is not checked against rx_clk_{lane} alone: {sorted(pins[name]['arcs'])}")
+            if pins[name]["arcs"] != {(capture, "setup_rising"), (capture, "hold_rising")}:
+                problems.append(f"{name} is not checked against {capture} alone: {sorted(pins[name]['arcs'])}")
         for name in transmit:
-            if pins[name]["arcs"] != {("core_clk", "rising_edge")}:
-                problems.append(f"{name} is not launched by core_clk alone: {sorted(pins[name]['arcs'])}")
-        if pins.get(f"tx_clk_{lane}", {}).get("arcs") != {("core_clk", "combinational")}:
-            problems.append(f"tx_clk_{lane} is not core_clk through the block")
+            if pins[name]["arcs"] != {(launch, "rising_edge")}:
+                problems.append(f"{name} is not launched by {launch} alone: {sorted(pins[name]['arcs'])}")
+        if pins.get(transmit_clock, {}).get("arcs") != {(launch, "combinational")}:
+            problems.append(f"{transmit_clock} is not {launch} through the block")
+    chains = ""
+    if scan:
+        scan_in = [name for name in pins if name.startswith("scan_in")]
+        scan_out = [name for name in pins if name.startswith("scan_out")]
+        if not scan_in or len(scan_in) != len(scan_out):
+            problems.append(f"{len(scan_in)} scan inputs and {len(scan_out)} scan outputs")
+        for name in scan_in:
+            if pins[name]["arcs"] != {(scan, "setup_rising"), (scan, "hold_rising")}:
+                problems.append(f"{name} is not checked against {scan} alone: {sorted(pins[name]['arcs'])}")
+        for name in scan_out:
+            if pins[name]["arcs"] != {(scan, "rising_edge")}:
+                problems.append(f"{name} is not launched by {scan} alone: {sorted(pins[name]['arcs'])}")
+        chains = f"; {len(scan_in)} chains in and out against {scan}"
     if arguments.lef:
         abstract = set(re.findall(r"^  PIN (\S+)$", open(arguments.lef).read(), re.M))
         signal = {name for name in abstract if name not in ("VDD", "VSS")}
@@ -219,7 +249,8 @@ def model_contents(arguments):
             print(f"model contents: {problem}")
         print(f"FAIL model contents {summary}")
         return 1
-    print(f"PASS model contents {summary}; rx_data_N checked against rx_clk_N, tx_data_N and tx_clk_N from core_clk"
+    print(f"PASS model contents {summary}; receive lanes checked against "
+          f"{scan or 'their receive clocks'}, transmit lanes and their clocks from {launch}{chains}"
           + ("; the same signal pins as the abstract" if arguments.lef else ""))
     return 0
 
@@ -309,6 +340,8 @@ def main():
     command.add_argument("--relative", type=float, default=1e-4)
     command = commands.add_parser("model-contents")
     command.add_argument("lib")
+    command.add_argument("--level", choices=["marinduque_llr", "llr_port"], required=True)
+    command.add_argument("--mode", choices=["func", "shift"], required=True)
     command.add_argument("--lef", help="the block's abstract, whose signal pins the model must have")
     command = commands.add_parser("lef-dump")
     command.add_argument("def_file")
