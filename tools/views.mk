@@ -16,17 +16,18 @@ VIEWS_LEVELS := llr_port marinduque_llr
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
 
-# a port's slack from the stand-alone constraints may move from the project's
-# only by the choice of reference register, which lies within a few ps of the
-# mean at every corner; the model may move from the routed timing only by the
-# interpolation of its tables
+# a port's slack from the stand-alone constraints of a corner may move from
+# the project's at that corner only by the rounding of the written values and
+# by the two timers' choice between registers of nearly the same arrival; the
+# model may move from the routed timing only by the interpolation of its tables
 VIEWS_SDC_TOLERANCE := 0.005
 VIEWS_MODEL_TOLERANCE := 0.010
 
-# bounds with -ignore_clock_latency: a Liberty model holds the block's clock
+# bounds with -ignore_clock_latency: a Liberty model holds the level's clock
 # insertion inside its arcs and cannot leave it out, so these ports are listed
 # but not held to the tolerance
-VIEWS_MODEL_EXEMPT := core_rst_n axil_rst_n rx_rst_n_0 rx_rst_n_1 rx_rst_n_2 rx_rst_n_3
+VIEWS_MODEL_EXEMPT_marinduque_llr := core_rst_n axil_rst_n rx_rst_n_0 rx_rst_n_1 rx_rst_n_2 rx_rst_n_3
+VIEWS_MODEL_EXEMPT_llr_port := rx_rst_n
 
 # the layout's targets are never prerequisites here, so that building views
 # never starts a layout; the views are built again whenever the content of
@@ -109,19 +110,29 @@ $(VIEWS_OUT)/$(1)/$(1).v: $(VIEWS_OUT)/inputs.sum flow/views.tcl
 $(VIEWS_OUT)/$(1)/$(1)_%.spef: $(VIEWS_OUT)/inputs.sum flow/views.tcl flow/setup.tcl
 	@mkdir -p $$(@D) $(VIEWS_LOGS)
 	$$(call views_timed,spef-$(1)-$$*,$$(call views_pnr,$(1),views,spef-$(1)-$$*,VIEW=spef CORNER=$$*))
-
-# stand-alone constraints, one file a mode
-$(VIEWS_OUT)/$(1)/$(1).%.sdc: $(VIEWS_OUT)/inputs.sum flow/views.tcl constraints/$(1).%.sdc \
-	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(1)/$(1)_$(corner).spef)
-	$$(call views_timed,sdc-$(1)-$$*,$$(call views_pnr,$(1),views,sdc-$(1)-$$*,VIEW=sdc MODE=$$*))
 endef
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level))))
+
+# stand-alone constraints, one file a mode and corner, each written in the
+# static timer with that corner alone, as sign-off times it
+define views_sdc_file
+$(VIEWS_OUT)/$(1)/$(1).$(2).$(3).sdc: $(VIEWS_OUT)/$(1)/$(1).v $(VIEWS_OUT)/$(1)/$(1)_$(3).spef constraints/$(1).$(2).sdc \
+	  scripts/views_sdc.tcl $(if $(filter marinduque_llr,$(1)),$(VIEWS_OUT)/llr_port/llr_port_$(3).lib)
+	@mkdir -p $(VIEWS_LOGS)
+	$$(call views_timed,constraints-$(1)-$(2)-$(3),LIBS="$$(call views_libs,$(1),$(3))" NETLIST=$(VIEWS_OUT)/$(1)/$(1).v TOP=$(1) \
+	  SPEF=$(VIEWS_OUT)/$(1)/$(1)_$(3).spef CONSTRAINTS=constraints/$(1).$(2).sdc MODE=$(2) CORNER=$(3) \
+	  WRITTEN=$(VIEWS_CHECK)/$(1).$(2).$(3).written.sdc SDC_OUT=$$@.new \
+	  $(VIEWS_STA) scripts/views_sdc.tcl > $(VIEWS_LOGS)/constraints-$(1)-$(2)-$(3).log 2>&1 \
+	  && mv $$@.new $$@ || { rm -f $$@.new; tail -20 $(VIEWS_LOGS)/constraints-$(1)-$(2)-$(3).log; exit 1; })
+endef
+$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	$(eval $(call views_sdc_file,$(level),$(mode),$(corner))))))
 
 # the partition's LEF and Liberty: the views that the top was built with
 $(VIEWS_OUT)/llr_port/llr_port.lef: $(VIEWS_OUT)/inputs.sum
 	@mkdir -p $(@D)
 	cp $(PNR_OUT)/llr_port/abstract.lef $@
-$(VIEWS_OUT)/llr_port/llr_port_%.lib: $(VIEWS_OUT)/inputs.sum
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/llr_port/llr_port_$(corner).lib): $(VIEWS_OUT)/llr_port/llr_port_%.lib: $(VIEWS_OUT)/inputs.sum
 	@mkdir -p $(@D)
 	cp $(PNR_OUT)/llr_port/abstract_$*.lib $@
 
@@ -133,10 +144,23 @@ $(VIEWS_OUT)/marinduque_llr/marinduque_llr.lef: $(VIEWS_OUT)/inputs.sum flow/vie
 	$(call views_timed,lef-marinduque_llr,$(call views_pnr,marinduque_llr,views,lef-marinduque_llr,VIEW=lef) \
 	  && $(VIEWS_PY) scripts/views_lef.py $(VIEWS_CHECK)/marinduque_llr.raw.lef $(PNR_OUT)/marinduque_llr/final.def $@)
 
-# the block's timing model of each corner, functional mode, one session a corner
-$(VIEWS_OUT)/marinduque_llr/marinduque_llr_%.lib: $(VIEWS_OUT)/inputs.sum flow/views_model.tcl \
-	  $(VIEWS_OUT)/marinduque_llr/marinduque_llr.func.sdc $(VIEWS_OUT)/marinduque_llr/marinduque_llr_%.spef
-	$(call views_timed,model-marinduque_llr-$*,$(call views_pnr,marinduque_llr,views_model,model-marinduque_llr-$*,VIEW=model MODE=func CORNER=$*))
+# timing models, one a mode and corner, each written in a session of its own
+# from that mode's and corner's stand-alone constraints: LEVEL_CORNER.lib in
+# functional mode, LEVEL_shift_CORNER.lib in shift mode. The partition's
+# functional ones are the views that the top was built with. The block's
+# shift models are written with the partition's shift models, so that the
+# lanes and chains inside the partitions are clocked as in shift mode.
+views_model_name = $(1)_$(if $(filter func,$(2)),,$(2)_)$(3)
+views_block_lib_files = $(if $(filter marinduque_llr,$(1)),$(if $(filter shift,$(2)),$(VIEWS_OUT)/llr_port/$(call views_model_name,llr_port,$(2),$(3)).lib))
+views_block_libs = $(if $(call views_block_lib_files,$(1),$(2),$(3)),BLOCK_LIBS=$(call views_block_lib_files,$(1),$(2),$(3)))
+define views_model_file
+$(VIEWS_OUT)/$(1)/$(call views_model_name,$(1),$(2),$(3)).lib: $(VIEWS_OUT)/inputs.sum flow/views_model.tcl \
+	  $(VIEWS_OUT)/$(1)/$(1).$(2).$(3).sdc $(VIEWS_OUT)/$(1)/$(1)_$(3).spef $(call views_block_lib_files,$(1),$(2),$(3))
+	$$(call views_timed,liberty-$(1)-$(2)-$(3),$$(call views_pnr,$(1),views_model,liberty-$(1)-$(2)-$(3),\
+	  VIEW=model MODE=$(2) CORNER=$(3) $(call views_block_libs,$(1),$(2),$(3))))
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model_file,marinduque_llr,$(mode),$(corner)))))
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model_file,llr_port,shift,$(corner))))
 
 # pin table, and its order against the lane and hub pin orders
 $(VIEWS_OUT)/marinduque_llr/marinduque_llr_pins.csv: $(VIEWS_OUT)/inputs.sum scripts/pin_table.py scripts/def_pins.py \
@@ -146,7 +170,8 @@ $(VIEWS_OUT)/marinduque_llr/marinduque_llr_pins.csv: $(VIEWS_OUT)/inputs.sum scr
 	  --port-settings flow/llr_port.tcl --top-settings flow/marinduque_llr.tcl --partition-def $(PNR_OUT)/llr_port/final.def)
 
 VIEWS_FILES := $(foreach level,$(VIEWS_LEVELS),$(foreach suffix,.gds .v .lef $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) \
-	$(foreach mode,$(VIEWS_MODES),.$(mode).sdc),$(VIEWS_OUT)/$(level)/$(level)$(suffix))) \
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),.$(mode).$(corner).sdc)),$(VIEWS_OUT)/$(level)/$(level)$(suffix))) \
+	$(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(level)/$(level)_shift_$(corner).lib)) \
 	$(VIEWS_OUT)/marinduque_llr/marinduque_llr_pins.csv
 
 # checks
@@ -181,10 +206,10 @@ $(foreach level,$(VIEWS_LEVELS),$(eval $(call views_layout_check,$(level))))
 # against the project's constraints there, with the sign-off helpers; and
 # against the project's constraints in the layout tool, for the record
 define views_sdc_check
-$(VIEWS_CHECK)/$(1).$(2).$(3).sta_plain.tsv: $(VIEWS_OUT)/$(1)/$(1).$(2).sdc $(VIEWS_OUT)/$(1)/$(1)_$(3).spef $(VIEWS_OUT)/$(1)/$(1).v \
+$(VIEWS_CHECK)/$(1).$(2).$(3).sta_plain.tsv: $(VIEWS_OUT)/$(1)/$(1).$(2).$(3).sdc $(VIEWS_OUT)/$(1)/$(1)_$(3).spef $(VIEWS_OUT)/$(1)/$(1).v \
 	  scripts/views_sta.tcl flow/port_slacks.tcl $(if $(filter marinduque_llr,$(1)),$(VIEWS_OUT)/llr_port/llr_port_$(3).lib)
 	$$(call views_timed,sta-plain-$(1)-$(2)-$(3),LIBS="$$(call views_libs,$(1),$(3))" NETLIST=$(VIEWS_OUT)/$(1)/$(1).v TOP=$(1) \
-	  SPEF=$(VIEWS_OUT)/$(1)/$(1)_$(3).spef CONSTRAINTS=$(VIEWS_OUT)/$(1)/$(1).$(2).sdc SLACKS=$$@ \
+	  SPEF=$(VIEWS_OUT)/$(1)/$(1)_$(3).spef CONSTRAINTS=$(VIEWS_OUT)/$(1)/$(1).$(2).$(3).sdc SLACKS=$$@ \
 	  $(VIEWS_STA) scripts/views_sta.tcl > $(VIEWS_LOGS)/sta-plain-$(1)-$(2)-$(3).log 2>&1 \
 	  || { rm -f $$@; tail -20 $(VIEWS_LOGS)/sta-plain-$(1)-$(2)-$(3).log; exit 1; })
 $(VIEWS_CHECK)/$(1).$(2).$(3).sta_project.tsv: constraints/$(1).$(2).sdc $(VIEWS_OUT)/$(1)/$(1)_$(3).spef $(VIEWS_OUT)/$(1)/$(1).v \
@@ -209,68 +234,89 @@ $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$
 	$(eval $(call views_sdc_check,$(level),$(mode),$(corner))))))
 
 define views_plain_check
-$(VIEWS_CHECK)/plain-$(1)-$(2).result: $(VIEWS_OUT)/$(1)/$(1).$(2).sdc scripts/views_check.py
-	$$(call views_verdict,plain-$(1)-$(2),$(VIEWS_PY) scripts/views_check.py plain-sdc $(VIEWS_OUT)/$(1)/$(1).$(2).sdc)
+$(VIEWS_CHECK)/plain-$(1)-$(2)-$(3).result: $(VIEWS_OUT)/$(1)/$(1).$(2).$(3).sdc scripts/views_check.py
+	$$(call views_verdict,plain-$(1)-$(2)-$(3),$(VIEWS_PY) scripts/views_check.py plain-sdc $(VIEWS_OUT)/$(1)/$(1).$(2).$(3).sdc)
 endef
-$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(eval $(call views_plain_check,$(level),$(mode)))))
+$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	$(eval $(call views_plain_check,$(level),$(mode),$(corner))))))
 
-# corner: the block's model in the static timer, inside a harness with the
-# block's ports, against the routed database with the same constraints, both
-# with budgets from the clock pins and no credit for common clock paths; the
-# credit that the model gives up is stated beside it
-$(VIEWS_CHECK)/marinduque_llr.boundary.sdc: $(VIEWS_OUT)/marinduque_llr/marinduque_llr.func.sdc scripts/views_check.py
-	$(VIEWS_PY) scripts/views_check.py boundary-sdc $< $@
-$(VIEWS_CHECK)/marinduque_llr.harness.v: $(VIEWS_OUT)/marinduque_llr/marinduque_llr.v scripts/views_check.py
-	$(VIEWS_PY) scripts/views_check.py harness $< marinduque_llr views_harness $@
-define views_model_check
-$(VIEWS_CHECK)/marinduque_llr.$(1).database.tsv: $(VIEWS_CHECK)/marinduque_llr.boundary.sdc $(VIEWS_OUT)/marinduque_llr/marinduque_llr_$(1).spef \
-	  flow/views_model.tcl flow/port_slacks.tcl
-	$$(call views_timed,database-$(1),$$(call views_pnr,marinduque_llr,views_model,database-$(1),\
-	  VIEW=ports CORNER=$(1) CONSTRAINTS=$$< SLACKS=$$@ COMMON_PATH_CREDIT=0))
-$(VIEWS_CHECK)/marinduque_llr.$(1).credit.tsv: $(VIEWS_CHECK)/marinduque_llr.boundary.sdc $(VIEWS_OUT)/marinduque_llr/marinduque_llr_$(1).spef \
-	  flow/views_model.tcl flow/port_slacks.tcl
-	$$(call views_timed,credit-$(1),$$(call views_pnr,marinduque_llr,views_model,credit-$(1),\
-	  VIEW=ports CORNER=$(1) CONSTRAINTS=$$< SLACKS=$$@ COMMON_PATH_CREDIT=1))
-$(VIEWS_CHECK)/marinduque_llr.$(1).model.tsv: $(VIEWS_CHECK)/marinduque_llr.boundary.sdc $(VIEWS_CHECK)/marinduque_llr.harness.v \
-	  $(VIEWS_OUT)/marinduque_llr/marinduque_llr_$(1).lib scripts/views_sta.tcl flow/port_slacks.tcl
-	$$(call views_timed,model-timing-$(1),LIBS=$(VIEWS_OUT)/marinduque_llr/marinduque_llr_$(1).lib \
-	  NETLIST=$(VIEWS_CHECK)/marinduque_llr.harness.v TOP=views_harness CONSTRAINTS=$$< SLACKS=$$@ \
-	  $(VIEWS_STA) scripts/views_sta.tcl > $(VIEWS_LOGS)/model-timing-$(1).log 2>&1 \
-	  || { rm -f $$@; tail -20 $(VIEWS_LOGS)/model-timing-$(1).log; exit 1; })
-$(VIEWS_CHECK)/model-$(1).result: $(VIEWS_CHECK)/marinduque_llr.$(1).database.tsv $(VIEWS_CHECK)/marinduque_llr.$(1).model.tsv \
-	  $(VIEWS_CHECK)/marinduque_llr.$(1).credit.tsv $(VIEWS_OUT)/marinduque_llr/marinduque_llr_$(1).lib \
-	  $(VIEWS_OUT)/marinduque_llr/marinduque_llr.lef scripts/views_check.py
-	$$(call views_verdict,model-$(1),$(VIEWS_PY) scripts/views_check.py model-contents $(VIEWS_OUT)/marinduque_llr/marinduque_llr_$(1).lib \
-	  --lef $(VIEWS_OUT)/marinduque_llr/marinduque_llr.lef && \
-	  $(VIEWS_PY) scripts/views_check.py compare "model $(1)" $(VIEWS_CHECK)/marinduque_llr.$(1).database.tsv \
-	  $(VIEWS_CHECK)/marinduque_llr.$(1).model.tsv $(VIEWS_MODEL_TOLERANCE) $(VIEWS_CHECK)/marinduque_llr.$(1).model_difference.tsv \
-	  --exempt "$(VIEWS_MODEL_EXEMPT)" && \
-	  $(VIEWS_PY) scripts/views_check.py compare "NOTE common clock path credit $(1) that the model gives up" \
-	  $(VIEWS_CHECK)/marinduque_llr.$(1).database.tsv $(VIEWS_CHECK)/marinduque_llr.$(1).credit.tsv 0 \
-	  $(VIEWS_CHECK)/marinduque_llr.$(1).credit_difference.tsv --report-only)
+# level, mode, corner: a model in the static timer, inside a harness with
+# the level's ports, against the routed database with the same constraints
+# and the same partition views, both with budgets from the clock pins and no
+# credit for common clock paths; the credit that the model gives up is stated
+# beside it
+VIEWS_MODEL_SETS := marinduque_llr.func marinduque_llr.shift llr_port.func llr_port.shift
+define views_harness
+$(VIEWS_CHECK)/$(1).harness.v: $(VIEWS_OUT)/$(1)/$(1).v scripts/views_check.py
+	$(VIEWS_PY) scripts/views_check.py harness $$< $(1) views_harness $$@
 endef
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model_check,$(corner))))
+$(foreach level,$(VIEWS_LEVELS),$(eval $(call views_harness,$(level))))
+define views_model_check
+$(VIEWS_CHECK)/$(1).$(2).$(3).boundary.sdc: $(VIEWS_OUT)/$(1)/$(1).$(2).$(3).sdc scripts/views_check.py
+	$(VIEWS_PY) scripts/views_check.py boundary-sdc $$< $$@
+$(VIEWS_CHECK)/$(1).$(2).$(3).database.tsv: $(VIEWS_CHECK)/$(1).$(2).$(3).boundary.sdc $(VIEWS_OUT)/$(1)/$(1)_$(3).spef \
+	  flow/views_model.tcl flow/port_slacks.tcl $(call views_block_lib_files,$(1),$(2),$(3))
+	$$(call views_timed,database-$(1)-$(2)-$(3),$$(call views_pnr,$(1),views_model,database-$(1)-$(2)-$(3),\
+	  VIEW=ports CORNER=$(3) CONSTRAINTS=$$< SLACKS=$$@ COMMON_PATH_CREDIT=0 $(call views_block_libs,$(1),$(2),$(3))))
+$(VIEWS_CHECK)/$(1).$(2).$(3).credit.tsv: $(VIEWS_CHECK)/$(1).$(2).$(3).boundary.sdc $(VIEWS_OUT)/$(1)/$(1)_$(3).spef \
+	  flow/views_model.tcl flow/port_slacks.tcl $(call views_block_lib_files,$(1),$(2),$(3))
+	$$(call views_timed,credit-$(1)-$(2)-$(3),$$(call views_pnr,$(1),views_model,credit-$(1)-$(2)-$(3),\
+	  VIEW=ports CORNER=$(3) CONSTRAINTS=$$< SLACKS=$$@ COMMON_PATH_CREDIT=1 $(call views_block_libs,$(1),$(2),$(3))))
+$(VIEWS_CHECK)/$(1).$(2).$(3).model.tsv: $(VIEWS_CHECK)/$(1).$(2).$(3).boundary.sdc $(VIEWS_CHECK)/$(1).harness.v \
+	  $(VIEWS_OUT)/$(1)/$(call views_model_name,$(1),$(2),$(3)).lib scripts/views_sta.tcl flow/port_slacks.tcl
+	$$(call views_timed,model-timing-$(1)-$(2)-$(3),LIBS=$(VIEWS_OUT)/$(1)/$(call views_model_name,$(1),$(2),$(3)).lib \
+	  NETLIST=$(VIEWS_CHECK)/$(1).harness.v TOP=views_harness CONSTRAINTS=$$< SLACKS=$$@ \
+	  $(VIEWS_STA) scripts/views_sta.tcl > $(VIEWS_LOGS)/model-timing-$(1)-$(2)-$(3).log 2>&1 \
+	  || { rm -f $$@; tail -20 $(VIEWS_LOGS)/model-timing-$(1)-$(2)-$(3).log; exit 1; })
+$(VIEWS_CHECK)/model-$(1)-$(2)-$(3).result: $(VIEWS_CHECK)/$(1).$(2).$(3).database.tsv $(VIEWS_CHECK)/$(1).$(2).$(3).model.tsv \
+	  $(VIEWS_CHECK)/$(1).$(2).$(3).credit.tsv $(VIEWS_OUT)/$(1)/$(call views_model_name,$(1),$(2),$(3)).lib \
+	  $(VIEWS_OUT)/$(1)/$(1).lef scripts/views_check.py
+	$$(call views_verdict,model-$(1)-$(2)-$(3),$(VIEWS_PY) scripts/views_check.py model-contents \
+	  $(VIEWS_OUT)/$(1)/$(call views_model_name,$(1),$(2),$(3)).lib --level $(1) --mode $(2) --lef $(VIEWS_OUT)/$(1)/$(1).lef && \
+	  $(VIEWS_PY) scripts/views_check.py compare "model $(1) $(2) $(3)" $(VIEWS_CHECK)/$(1).$(2).$(3).database.tsv \
+	  $(VIEWS_CHECK)/$(1).$(2).$(3).model.tsv $(VIEWS_MODEL_TOLERANCE) $(VIEWS_CHECK)/$(1).$(2).$(3).model_difference.tsv \
+	  --exempt "$(VIEWS_MODEL_EXEMPT_$(1))" && \
+	  $(VIEWS_PY) scripts/views_check.py compare "NOTE common clock path credit $(1) $(2) $(3) that the model gives up" \
+	  $(VIEWS_CHECK)/$(1).$(2).$(3).database.tsv $(VIEWS_CHECK)/$(1).$(2).$(3).credit.tsv 0 \
+	  $(VIEWS_CHECK)/$(1).$(2).$(3).credit_difference.tsv --report-only)
+endef
+$(foreach set,$(VIEWS_MODEL_SETS),$(foreach corner,$(VIEWS_CORNERS),\
+	$(eval $(call views_model_check,$(basename $(set)),$(subst .,,$(suffix $(set))),$(corner)))))
 
 # every check of the project's own seen to fail on a bad input: a DEF with two
 # lane pins swapped for the pin order and the layout readbacks, the
 # partition's GDS and LEF with one shape each moved 0.5 um past the south edge
 # for the outline in KLayout, a slack moved past the tolerance for the timing
-# comparisons, and the project's own constraints, which source the sign-off
-# helpers, for the plain-constraint check
+# comparisons of both modes' models and of the stand-alone constraints, a
+# shift model of the block written with the partition's functional views, in
+# which the receive lanes have no arcs, for the model contents, and the
+# project's own constraints, which source the sign-off helpers, for the
+# plain-constraint check
 #
 # The KLayout readback is run here on the views, not after its own result,
 # so that these cases still run while the block's views fail it.
 VIEWS_BAD := $(VIEWS_CHECK)/bad
 $(VIEWS_CHECK)/bad-input.result: $(VIEWS_OUT)/marinduque_llr/marinduque_llr_pins.csv $(VIEWS_CHECK)/lef-marinduque_llr.result \
 	  $(foreach level,$(VIEWS_LEVELS),$(VIEWS_OUT)/$(level)/$(level).lef $(VIEWS_OUT)/$(level)/$(level).gds) \
-	  $(VIEWS_CHECK)/model-slow.result scripts/views_bad_input.py scripts/views_klayout.py scripts/def_pins.py
+	  $(VIEWS_CHECK)/model-marinduque_llr-func-slow.result $(VIEWS_CHECK)/model-marinduque_llr-shift-slow.result \
+	  $(VIEWS_CHECK)/marinduque_llr.func.slow.sta_project.tsv $(VIEWS_CHECK)/marinduque_llr.func.slow.sta_plain.tsv \
+	  flow/views_model.tcl scripts/views_bad_input.py scripts/views_klayout.py scripts/def_pins.py
 	$(call views_verdict,bad-input,mkdir -p $(VIEWS_BAD) && \
 	  $(VIEWS_PY) scripts/views_bad_input.py swap-pins $(PNR_OUT)/marinduque_llr/final.def $(VIEWS_BAD)/swapped.def 'rx_data_0[9]' 'rx_data_0[8]' && \
 	  $(VIEWS_PYTHON) scripts/views_bad_input.py move-shape $(VIEWS_OUT)/llr_port/llr_port.gds $(PNR_OUT)/llr_port/final.def \
 	    $(VIEWS_BAD)/moved.gds 67/0 0.5 && \
 	  $(VIEWS_PY) scripts/views_bad_input.py move-rect $(VIEWS_OUT)/llr_port/llr_port.lef $(VIEWS_BAD)/moved.lef Metal1 0.5 && \
-	  $(VIEWS_PY) scripts/views_bad_input.py shift-slack $(VIEWS_CHECK)/marinduque_llr.slow.model.tsv $(VIEWS_BAD)/model.tsv \
+	  $(VIEWS_PY) scripts/views_bad_input.py shift-slack $(VIEWS_CHECK)/marinduque_llr.func.slow.model.tsv $(VIEWS_BAD)/model.tsv \
 	    'hub_in_data[0]' setup 0.02 && \
+	  $(VIEWS_PY) scripts/views_bad_input.py shift-slack $(VIEWS_CHECK)/marinduque_llr.shift.slow.model.tsv $(VIEWS_BAD)/shift_model.tsv \
+	    'scan_in[0]' setup 0.02 && \
+	  $(VIEWS_PY) scripts/views_bad_input.py shift-slack $(VIEWS_CHECK)/marinduque_llr.func.slow.sta_plain.tsv $(VIEWS_BAD)/sdc.tsv \
+	    's_axil_wdata[28]' setup 0.010 && \
+	  mkdir -p $(VIEWS_BAD)/views && \
+	  ln -sf $(abspath $(VIEWS_OUT)/marinduque_llr/marinduque_llr.shift.slow.sdc $(VIEWS_OUT)/marinduque_llr/marinduque_llr_slow.spef) \
+	    $(VIEWS_BAD)/views/ && \
+	  LEVEL=marinduque_llr OUT=$(PNR_OUT)/marinduque_llr BLOCK_DIR=$(PNR_OUT) VIEWS=$(VIEWS_BAD)/views CHECK=$(VIEWS_BAD) THREADS=3 \
+	    VIEW=model MODE=shift CORNER=slow $(VIEWS_PNR) flow/views_model.tcl > $(VIEWS_BAD)/shift-model-functional-views.log 2>&1 && \
 	  status=0; \
 	  expect() { name=$$1; shift; "$$@" > $(VIEWS_BAD)/$$name.log 2>&1; code=$$?; \
 	    if [ $$code -eq 1 ] && grep -q '^FAIL' $(VIEWS_BAD)/$$name.log; then \
@@ -286,20 +332,28 @@ $(VIEWS_CHECK)/bad-input.result: $(VIEWS_OUT)/marinduque_llr/marinduque_llr_pins
 	    $(VIEWS_BAD)/moved.lef $(VIEWS_BAD)/moved.gds; \
 	  for view in lef gds; do grep -q "^FAIL klayout $$view extent llr_port: 1 shape on 1 of" $(VIEWS_BAD)/outline-extent.log \
 	    || { echo "FAIL bad input outline-extent: the $$view extent did not fail on the one moved shape alone"; status=1; }; done; \
-	  expect model-compare $(VIEWS_PY) scripts/views_check.py compare "model slow" $(VIEWS_CHECK)/marinduque_llr.slow.database.tsv \
-	    $(VIEWS_BAD)/model.tsv $(VIEWS_MODEL_TOLERANCE) $(VIEWS_BAD)/model_difference.tsv --exempt "$(VIEWS_MODEL_EXEMPT)"; \
+	  expect model-compare $(VIEWS_PY) scripts/views_check.py compare "model marinduque_llr func slow" $(VIEWS_CHECK)/marinduque_llr.func.slow.database.tsv \
+	    $(VIEWS_BAD)/model.tsv $(VIEWS_MODEL_TOLERANCE) $(VIEWS_BAD)/model_difference.tsv --exempt "$(VIEWS_MODEL_EXEMPT_marinduque_llr)"; \
+	  expect shift-model-compare $(VIEWS_PY) scripts/views_check.py compare "model marinduque_llr shift slow" \
+	    $(VIEWS_CHECK)/marinduque_llr.shift.slow.database.tsv $(VIEWS_BAD)/shift_model.tsv $(VIEWS_MODEL_TOLERANCE) \
+	    $(VIEWS_BAD)/shift_model_difference.tsv --exempt "$(VIEWS_MODEL_EXEMPT_marinduque_llr)"; \
+	  expect sdc-compare $(VIEWS_PY) scripts/views_check.py compare "sdc marinduque_llr func slow" \
+	    $(VIEWS_CHECK)/marinduque_llr.func.slow.sta_project.tsv $(VIEWS_BAD)/sdc.tsv $(VIEWS_SDC_TOLERANCE) \
+	    $(VIEWS_BAD)/sdc_difference.tsv; \
+	  expect shift-model-contents $(VIEWS_PY) scripts/views_check.py model-contents $(VIEWS_BAD)/views/marinduque_llr_shift_slow.lib \
+	    --level marinduque_llr --mode shift --lef $(VIEWS_OUT)/marinduque_llr/marinduque_llr.lef; \
 	  expect plain-sdc $(VIEWS_PY) scripts/views_check.py plain-sdc constraints/marinduque_llr.func.sdc; \
 	  rm -f $(VIEWS_BAD)/swapped.def $(VIEWS_BAD)/moved.gds; [ $$status -eq 0 ])
 
 VIEWS_RESULTS := $(foreach level,$(VIEWS_LEVELS),gds-$(level) netlist-$(level) spef-$(level) lef-$(level) klayout-$(level)) pins \
-	$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),plain-$(level)-$(mode) \
-	  $(foreach corner,$(VIEWS_CORNERS),sdc-$(level)-$(mode)-$(corner)))) \
-	$(foreach corner,$(VIEWS_CORNERS),model-$(corner)) bad-input
+	$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+	  plain-$(level)-$(mode)-$(corner) sdc-$(level)-$(mode)-$(corner)))) \
+	$(foreach set,$(VIEWS_MODEL_SETS),$(foreach corner,$(VIEWS_CORNERS),model-$(subst .,-,$(set))-$(corner))) bad-input
 
 # the static timer's sessions, one thread each, three side by side
 VIEWS_STA_TABLES := $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
 	$(foreach kind,sta_plain sta_project,$(VIEWS_CHECK)/$(level).$(mode).$(corner).$(kind).tsv)))) \
-	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/marinduque_llr.$(corner).model.tsv)
+	$(foreach set,$(VIEWS_MODEL_SETS),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/$(set).$(corner).model.tsv))
 views-sta-tables: $(VIEWS_STA_TABLES)
 
 # every check runs, the report gathers their verdicts and times, and the
