@@ -113,6 +113,9 @@ reads every view back in the tool that takes it and writes
    * - Liberty, functional mode
      - ``marinduque_llr_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - ``llr_port_slow.lib``, ``_typ.lib``, ``_fast.lib``, those that the top was built with
+   * - Liberty, scan shift mode
+     - ``marinduque_llr_shift_slow.lib``, ``_shift_typ.lib``, ``_shift_fast.lib``
+     - ``llr_port_shift_slow.lib``, ``_shift_typ.lib``, ``_shift_fast.lib``, from which the block's shift models are written
    * - netlist
      - ``marinduque_llr.v``, with the four partitions as ``llr_port`` instances
      - ``llr_port.v``
@@ -120,8 +123,8 @@ reads every view back in the tool that takes it and writes
      - ``marinduque_llr_slow.spef``, ``_typ.spef``, ``_fast.spef``, the top's nets up to the partitions' pins
      - ``llr_port_slow.spef``, ``_typ.spef``, ``_fast.spef``
    * - constraints
-     - ``marinduque_llr.func.sdc``, ``marinduque_llr.shift.sdc``
-     - ``llr_port.func.sdc``, ``llr_port.shift.sdc``
+     - ``marinduque_llr.MODE.CORNER.sdc``, for example ``marinduque_llr.func.slow.sdc`` and ``marinduque_llr.shift.fast.sdc``
+     - ``llr_port.MODE.CORNER.sdc``
    * - pin table
      - ``marinduque_llr_pins.csv``
      -
@@ -130,6 +133,12 @@ The GDS is the routed level's own, and the check requires a second stream
 from its DEF to give the same bytes. The netlist is the routed one, checked
 against the netlist that the layout database holds. A flat netlist of the
 block takes both levels' netlists.
+
+The chip needs the block's views alone. The partition's views in
+``build/views/llr_port/`` serve the block's own build and checks: its LEF and
+functional Liberty are those that the top was laid out and signed off with,
+and its shift models are used only to write the block's shift models. Flat
+timing of the chip, if wanted, reads the netlists and SPEF of both levels.
 
 The corners combine these libraries of the kit:
 
@@ -158,25 +167,52 @@ LEF abstract
    KLayout read it, with the routed DEF.
 
 Liberty
-   One timing model for each corner, written from the routed top with the
-   partitions' Liberty views, the extracted wires and the stand-alone
-   functional constraints less the port driving cell. Its arcs count from
-   the clock pins, with the block's insertion inside them, and each of
-   ``core_clk``, ``axil_clk`` and ``rx_clk_N`` carries its earliest and
-   latest clock-tree path. ``rx_data_N`` is checked against ``rx_clk_N``,
-   and ``tx_data_N`` and ``tx_clk_N`` are launched from core_clk. The check
-   times the model in a harness against the routed layout under the same
-   constraints and allows 0.010 ns at any port. Both sides give no credit
-   for common clock paths, and the credit that the model gives up is stated
-   beside the result.
+   One timing model for each mode and corner, written in a session of its
+   own from the routed top with the extracted wires of that corner and the
+   stand-alone constraints of that mode and corner, less the port driving
+   cell. Its arcs count from the clock pins, with the block's insertion
+   inside them. In the functional models each of ``core_clk``, ``axil_clk``
+   and ``rx_clk_N`` carries its earliest and latest clock-tree path,
+   ``rx_data_N`` is checked against ``rx_clk_N``, and ``tx_data_N`` and
+   ``tx_clk_N`` are launched from core_clk. The check times each model in a
+   harness against the routed layout under the same constraints, with the
+   same partition views, and allows 0.010 ns at any port. Both sides give no
+   credit for common clock paths, and the credit that the model gives up is
+   stated beside the result. The partition's models are read back in the
+   same way against the routed partition.
 
 Scan shift arcs
-   The models hold the functional mode alone. ``scan_mode`` and ``scan_en``
-   are set to 0 in them, so ``scan_clk``, ``scan_mode`` and ``scan_en``
-   carry no arcs, and ``scan_in`` and ``scan_out`` carry only their
-   functional budgets against core_clk. Shift mode is timed on the netlists
-   and SPEF of both levels with the stand-alone shift constraints, and at the
-   chip the shift budgets of that file stand for the block.
+   The shift models (``marinduque_llr_shift_CORNER.lib``) time the block
+   with ``scan_clk`` as its only clock, which the clock muxes put on every
+   clock root, and with ``scan_mode`` and ``scan_en`` held at 1 as the
+   shift constraints set them. A Liberty model cannot hold a constant, so
+   those two pins carry no arcs, and the chip must set both to 1 by case
+   analysis in its shift scenario. ``scan_clk`` carries its clock-tree
+   paths. ``scan_in[9:0]`` and every other input that the shift constraints
+   time (the hub and upstream inputs, the AXI4-Lite inputs and
+   ``rx_data_N``) have setup and hold arcs against ``scan_clk``.
+   ``scan_out[9:0]`` and every other output that they time (the hub and
+   upstream outputs, the AXI4-Lite outputs and ``tx_data_N``) are launched
+   from ``scan_clk``, and ``tx_clk_N`` is ``scan_clk`` through the block.
+   The arcs run through the chains' lockup latches and the clock muxes as
+   they are in the routed top. ``core_clk``, ``axil_clk`` and ``rx_clk_N``
+   are idle in shift mode and carry no arcs.
+
+   The partitions enter these models through their own shift models, in
+   which the receive lanes and both chains are clocked from ``core_clk``, as
+   in shift mode. The top's own sign-off cannot do the same: it takes one
+   Liberty view a corner for a hardened block, so it reads the partition's
+   functional view in both modes. Shift paths that cross a partition's
+   boundary are therefore timed, in the project, by the flat timing alone
+   (``make flat-timing``, part of ``make signoff``), which reads the
+   netlists and SPEF of both levels.
+
+   The chip selects the files by mode and corner: the functional models
+   (``marinduque_llr_CORNER.lib``) with ``marinduque_llr.func.CORNER.sdc``
+   in its functional scenarios, and the shift models with
+   ``marinduque_llr.shift.CORNER.sdc`` in its shift scenarios, each at the
+   corner that the file names (slow, typ or fast, with the libraries of the
+   table above).
 
 SPEF
    One extraction for each corner of each routed level, with the kit's
@@ -189,16 +225,16 @@ SPEF
 Constraints
    The project's own constraints call ``at_mean_arrival`` from the sign-off
    tool's SDC library, so they cannot be read without it. The stand-alone
-   files are the same constraints read on the routed layout with propagated
-   clocks and written with plain values. The check requires them to give
-   the same slack at every port as the project's constraints, within
-   0.005 ns, and to read no other file, call none of the sign-off tool's
-   procedures and name no library of one corner. In release 1.1 the top's
-   functional file misses that by 0.0004 ns: ``s_axil_wdata[28]`` reads
-   0.0054 ns less setup slack at the slow corner than under the project's
-   constraints, because one reference register serves all three corners and
-   none lies within 5 ps of the mean arrival at each now that every corner
-   has its own extraction. Every other mode, corner and level passes.
+   files are the same constraints read in the static timer on the routed
+   netlist with propagated clocks and that corner's SPEF, one session a
+   mode and corner as sign-off times them, and written with plain values.
+   The check requires each file to give the same slack at every port as the
+   project's constraints at its corner, within 0.005 ns, and to read no
+   other file, call none of the sign-off tool's procedures and name no
+   library of one corner. Release 1.1 had one file a mode, written in the
+   layout tool with all three corners loaded, and its top functional file
+   missed by 0.0004 ns at the slow corner. The cause and the fix are in the
+   run record Stand-alone constraints and shift models.
 
 Pin table
    One row for each signal pin and for each supply pin end on TopMetal2,
@@ -216,11 +252,12 @@ and scan budgets count from the mean arrival of their clock at the block's
 own registers (``at_mean_arrival`` in the project's constraints). In the
 stand-alone files each such budget is written with ``-clock`` and
 ``-reference_pin`` on the clock pin of the register whose arrival lies
-nearest that mean at every corner. The header of each file lists, for each
-corner, the mean arrival and the reference register's arrival, midway
-between early and late, on the extracted wires. The core_clk and axil_clk
-values stand in ``marinduque_llr.func.sdc`` and the scan_clk values in
-``marinduque_llr.shift.sdc``.
+nearest that mean at the file's corner. The header of each file gives the
+mean arrival and the reference register's arrival, midway between early
+and late, on the extracted wires of that corner. The core_clk and axil_clk
+values stand in ``marinduque_llr.func.CORNER.sdc`` and the scan_clk values
+in ``marinduque_llr.shift.CORNER.sdc``. The reference register can differ
+between corners.
 
 The Liberty model counts the same budgets from the clock pins instead, with
 the insertion inside its arcs. Either way the chip's clock tree must treat
@@ -768,10 +805,11 @@ Several figures rest on a view rather than on the whole layout.
   views, in the layout flow, in sign-off and in the block's own Liberty
   model, which is written from the top with those views. The top's figures
   at the end of the flow above do as well.
-* The partition's Liberty views hold the functional mode alone, so the top's
-  shift-mode timing in the layout flow and in sign-off sees the partitions in
-  their functional form. Only the flat timing crosses the boundary in shift
-  mode.
+* The top's shift-mode timing in the layout flow and in sign-off sees the
+  partitions through their functional views, since both take one view a
+  corner. The block's shift models are written with the partition's shift
+  models instead. Only the flat timing crosses the boundary in shift mode
+  with both netlists.
 * The flat timing and the clock figures read the netlists of both levels
   and rest on no abstract.
 * Every corner uses one extraction model, so no figure accounts for a
@@ -794,19 +832,19 @@ Test mode
      - ``scan_en``
      - clocks
      - resets
-     - constraints
+     - constraints and models
    * - functional
      - 0
      - 0
      - core_clk, axil_clk, rx_clk_N, and tx_clk_N from core_clk
      - from their pins, through the reset synchronizers
-     - ``marinduque_llr.func.sdc``
+     - ``marinduque_llr.func.CORNER.sdc``, ``marinduque_llr_CORNER.lib``
    * - scan shift
      - 1
      - 1
      - scan_clk at every clock root, tx_clk_N from scan_clk
      - held inactive
-     - ``marinduque_llr.shift.sdc``
+     - ``marinduque_llr.shift.CORNER.sdc``, ``marinduque_llr_shift_CORNER.lib``
 
 ``scan_mode`` is static. The chip must change it only while every clock is
 stopped, and must assert every reset after a scan session, because the shift

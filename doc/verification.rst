@@ -774,6 +774,9 @@ Project scripts
    * - lane window script (``make lane-windows``), clock figures, area figures, IR sum
      - The receive and transmit windows at the lane pins of all four lanes, insertion and skew, utilization and channels, the IR drop of both levels added.
      - run on the final layouts; section Flat and layout checks
+   * - hand-off views read-back (``make views``)
+     - Each view read back by the tool that takes it: GDS and LEF against the routed DEF and within the outline, the netlists, SPEF of every corner, the stand-alone constraints of each mode and corner against the project's constraints (0.005 ns), every Liberty model of both levels and both modes against the routed timing in a harness (0.010 ns), the pin table, and a bad input for each kind of check.
+     - run on the final layouts; integration notes, section Views
 
 Open items
 ----------
