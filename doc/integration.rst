@@ -8,8 +8,10 @@ four single-port SRAMs in each partition. It has one supply, VDD and VSS,
 which also feeds the SRAM arrays. The function of every pin is given in the
 interface document, and the floorplan is derived in the plan (section
 Floorplan). Each figure below names the run that made it. The current layout
-is that of release 1.1, rebuilt by its release run from commit 9e27f65
-(partition ``final.odb`` MD5 ``f27a6655``, top ``d0797dd2``).
+is that of release 1.1, first built by its release run from commit 9e27f65.
+Release 1.2 changed only the views, and its release run (commit 58e35b9)
+rebuilt the same databases (partition ``final.odb`` MD5 ``f27a6655``, top
+``d0797dd2``), so figures marked release 1.1 hold for release 1.2 as well.
 
 .. list-table::
    :header-rows: 1
@@ -388,10 +390,10 @@ between the two pins falls on the crossing paths by its full amount. A
 core_clk edge late against axil_clk takes from the hold margin of the paths
 into core_clk, and an axil_clk edge late takes from the paths into axil_clk.
 Their margins in ns come from the flat timing of the release run (pins
-aligned). The release run of 1.1 rebuilt both levels in a clean clone of
-commit 9e27f65 and ran both sign-offs, the project's own checks and
-``make views`` there. Its flat timing and clock figures read sign-off's
-extraction of each level:
+aligned). The release run of 1.2 rebuilt both levels in a clean clone of
+commit 58e35b9 and ran both sign-offs, the project's own checks and
+``make views`` there, with the same figures as release 1.1. Its flat timing
+and clock figures read sign-off's extraction of each level:
 
 .. list-table::
    :header-rows: 1

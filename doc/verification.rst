@@ -674,8 +674,9 @@ that its net drives inside the partition.
 Results
 ~~~~~~~
 
-The figures below are from the release run of 1.1: a clean clone of commit
-9e27f65 (partition ``final.odb`` MD5 ``f27a6655``, top ``d0797dd2``), with
+The figures below are from the release run of 1.2: a clean clone of commit
+58e35b9 (partition ``final.odb`` MD5 ``f27a6655``, top ``d0797dd2``, the
+databases of release 1.1 rebuilt byte for byte), with
 the parasitics of each level's whole sign-off run
 (``make flat-timing lane-windows clock-figures area-figures ir-sum``).
 

@@ -67,3 +67,5 @@ b12-4,7d40f1a+,marinduque_llr,final,0.150,0.000,0.257,179,0,,,,runs/slew_extract
 b13,8b36f29+,marinduque_llr,final,0.215,0.000,0.231,65,0,520800,62.6,,runs/slew_extraction.rst
 release-1.1,9e27f65,llr_port,final,0.461,0.000,0.380,0,0,546076,63.6,,runs/signoff_excerpts.rst
 release-1.1,9e27f65,marinduque_llr,final,0.215,0.000,0.231,65,0,520800,62.6,,runs/signoff_excerpts.rst
+release-1.2,58e35b9,llr_port,final,0.461,0.000,0.380,0,0,546076,63.6,,runs/signoff_excerpts.rst
+release-1.2,58e35b9,marinduque_llr,final,0.215,0.000,0.231,65,0,520800,62.6,,runs/signoff_excerpts.rst

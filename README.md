@@ -11,36 +11,37 @@ the hub. The block has two levels: the port partition `llr_port`, hardened
 once and placed four times, and the top `marinduque_llr` with the ingress and
 upstream buffers, counters and AXI4-Lite registers (22 SRAMs in all).
 
-![The whole block from its merged GDS (release 1.1), Metal2 red and Metal3 blue: the band of top logic along the north edge, the hub column with its six SRAMs between ports 1 and 2, and in each partition the column of four replay SRAMs at the west edge with the logic around it](runs/marinduque_llr_block.png)
+![The whole block from its merged GDS (release 1.1, the same layout in release 1.2), Metal2 red and Metal3 blue: the band of top logic along the north edge, the hub column with its six SRAMs between ports 1 and 2, and in each partition the column of four replay SRAMs at the west edge with the logic around it](runs/marinduque_llr_block.png)
 
-**Release 1.1, signed off.** Release 1.1 is commit 77f4ed8. Both levels
+**Release 1.2, signed off.** Release 1.2 is commit 58e35b9. Both levels
 are routed to GDS at 62 % utilization, and both pass their whole sign-off:
-`llr_port` SIGNOFF PASS (29 checks) and `marinduque_llr` SIGNOFF PASS (30
-checks), and `signoff run --release` passes on both levels on the same
-databases. Every shape of both levels lies within its outline. The
-project's own checks pass: flat timing, lane windows, clock figures, areas,
-summed IR drop, route check, equivalence of the final netlists, scan
-shift, the reset check and the floorplan check.
+`llr_port` SIGNOFF PASS (29 checks) and `marinduque_llr` SIGNOFF PASS (31
+checks), with the `lock` and `record` checks passing at both levels, and
+`signoff run --release` passes on both levels on the same databases. Every
+shape of both levels lies within its outline. The project's own checks pass:
+flat timing in both modes, lane windows, clock figures, areas, summed IR
+drop, route check, equivalence of the final netlists, scan shift, the reset
+check and the floorplan check. The hand-off views now include a timing
+model of the block for scan shift at every corner, and every read-back of
+`make views` passes (79 checks). `signoff/pending` is empty.
 
-The release run was `make signoff` in a clean clone of commit 9e27f65, with
-the locked limits beside it (sign-off's `lock` check passes at both
-levels), which rebuilt both levels (partition `final.odb` MD5 `f27a6655`,
-top `d0797dd2`). The partition's run passed. The top's run was stopped at
-its start and run with `--record` on the same databases instead, since
-`runs/signoff.csv` still held release 1.0's figures, which its `record`
-check compares within 2 %; that run passed every other check and wrote the
-figures that commit 77f4ed8 records. The remaining steps of `make signoff`
-then passed in the same clone, and `make views` built and read back the
-hand-off views. Commit 77f4ed8 differs from 9e27f65 only in
-`runs/signoff.csv`.
+The release run was one uninterrupted `make signoff` in a clean clone of
+commit 58e35b9, with the locked limits beside it, then `signoff run
+--release` on each level and `make views`, all in that clone with nothing
+committed in between (1 h 0 min in all: 34 min for `make signoff`, 7 and 10 min for the release bars, 9 min for the views). Release 1.2 changed the views
+alone, and the run rebuilt release 1.1's databases (partition `final.odb`
+MD5 `f27a6655`, top `d0797dd2`). Before it, `--record` runs of both levels
+on a working copy of those databases wrote to `runs/signoff.csv` the same
+figures that it already held, so the release commit holds them.
 
 The RTL is frozen at commit 78f76a9 (`runs/rtl_freeze.rst`). The hand-off
 views are built by `make views` (`doc/integration.rst`, section Views).
 
 ## Targets and results
 
-Figures come from the release run of 1.1, recorded in `runs/` (the run
+Figures come from the release run of 1.2, recorded in `runs/` (the run
 table is `runs/runs.csv`, the sign-off excerpts `runs/signoff_excerpts.rst`,
+the views' constraints and shift models `runs/views_constraints.rst`,
 the slew closure and the extraction comparison `runs/slew_extraction.rst`,
 the outline's history `runs/floorplan_62.rst`).
 
@@ -67,7 +68,7 @@ the outline's history `runs/floorplan_62.rst`).
 | power, test=workload, typical corner | reported | 230.8 mW (each partition 40.4 mW) | top sign-off |
 | scan chains, shift simulation of the final netlists | every chain | 10 chains shift clean at the top, 2 in the partition | `make scan-shift` |
 | four-state reset check | no unknown control output | pass at both levels | `make reset-check` |
-| hand-off views read back | every view | 49 of 50 read-back checks pass: GDS, LEF (every shape within the outline at both levels), Liberty against the routed timing within 0.0074 ns, netlists, SPEF, pin table; the top's stand-alone functional constraints differ from the project's by 0.0054 ns at one port at the slow corner, against 0.005 ns (open) | `make views`, release |
+| hand-off views read back | every view | 79 of 79 read-back checks pass: GDS, LEF (every shape within the outline at both levels), netlists, SPEF, pin table; stand-alone constraints per mode and corner equal to the project's (0.0000 ns at every port, tolerance 0.005 ns); functional models within 0.0074 ns and shift models within 0.0095 ns of the routed timing (tolerance 0.010 ns); a bad input fails each kind of check | `make views`, release |
 
 ## What is closed and what is open
 
@@ -92,13 +93,12 @@ Open:
   global-route repair that kept a fifth of the slew limit in hand made the
   band worse (`runs/slew_extraction.rst`, run b12-2); the routed slew
   repair puts a strong driver at the source of each long wire that is over.
-- The top's stand-alone functional constraints (`make views`) give
-  `s_axil_wdata[28]` 0.0054 ns less setup slack at the slow corner than the
-  project's constraints, against the read-back's 0.005 ns. Each budget in
-  that file counts from one reference register for all three corners, and
-  now that each corner carries its own extraction no register lies within
-  5 ps of the mean arrival at every corner; one file per mode and corner
-  would close it.
+- The top's shift model at the slow corner differs from the routed timing
+  by 0.0095 ns at `tx_data_3[1]`, inside the 0.010 ns tolerance by
+  0.0005 ns; the cause was not examined (`runs/views_constraints.rst`).
+- The top's own sign-off reads the partition's functional view in shift
+  mode too, so the shift paths that cross a partition's boundary are timed
+  only by the flat timing (`make flat-timing`, part of `make signoff`).
 - Thin margins: hold at the fast corner is +0.045 ns in flat timing in
   shift mode, and rx_clk insertion is 0.865 ns against 0.9 ns.
 - Sign-off's mutant check leaves survivors (top 0, 25, 27, 108 and 109,
@@ -117,8 +117,8 @@ synthesis and equivalence of both levels, the layout of both levels to GDS
 routed levels against `signoff/pending`, the equivalence of both final
 netlists with the RTL, `signoff run --early` on each routed layout, the
 floorplan and scan check, and the scan shift and reset simulations of the
-final netlists. In a clean clone of commit e4a535b with an empty `HOME`,
-`.ci/run` passed in 14 minutes 46 seconds and rebuilt the release run's
+final netlists. In a clean clone of commit 58e35b9 with an empty `HOME`,
+`.ci/run` passed in 12 minutes 52 seconds and rebuilt the release run's
 databases (`final.odb` MD5 `f27a6655` and `d0797dd2`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
