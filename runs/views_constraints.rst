@@ -132,6 +132,8 @@ The top's shift model at the slow corner lies 0.0005 ns inside the
 tolerance at ``tx_data_3[1]``, where the functional model has its largest
 difference too. Its cause was not examined.
 
-``make views`` on these databases: 78 read-back checks passed and none
-failed (9 min 57 s); the bad-input case for the model contents was added
-after that run and passes on its own.
+``make views`` on a working copy of these databases: 78 read-back checks
+passed and none failed (9 min 57 s); the bad-input case for the model
+contents was added after that run. In the release run of 1.2 (commit
+58e35b9, the same databases rebuilt) ``make views`` passed all 79 checks,
+with the figures above, in 9 min 25 s.
