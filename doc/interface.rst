@@ -372,8 +372,8 @@ Block registers:
    * - 0x000
      - ID
      - RO
-     - 0x4C52_01nn
-     - ``nn`` is ``NUM_CLASSES``
+     - 0x4C52_02nn
+     - bits ``[15:8]`` are the revision, 0x02 (0x01 in revision 01); ``nn`` is ``NUM_CLASSES``
    * - 0x004
      - SCRATCH
      - RW
@@ -492,11 +492,23 @@ Port registers, at ``0x100 * (N + 1)`` plus the offset:
      - received cells that passed the CRC and carry a payload, those refused for a full upstream region (UP_DROPS) included
 
 RO is read-only, RW read-write, WO write-only (reads return zero) and RC a
-32-bit counter that wraps and that any write clears. A class's BUDGET should
-be written while the class has nothing outstanding. A budget raised from 0
-while the class holds cells first sent more than 4,080 cycles earlier sees
-their ages modulo 256 ticks, so such a cell can be resent after its budget. BUDGET and VIDEO_CLASSES
-bits of classes ``NUM_CLASSES`` and above read as zero.
+32-bit counter that wraps and that any write clears. BUDGET and
+VIDEO_CLASSES bits of classes ``NUM_CLASSES`` and above read as zero.
+
+A BUDGET may be written at any time, and the new value applies to every cell
+that the class holds from the second core cycle after the write strobe. A
+cell's age counts from its first start in ticks of 16 core cycles. A cell
+whose age has reached the budget in force is not resent, and it is released
+and counted in EXPIRED within 160 cycles. Where a write puts ``n`` live cells
+of a class past the new budget at once, they are released one every
+``NUM_CLASSES`` cycles in sequence order, the last within
+``3 NUM_CLASSES + 3 + NUM_CLASSES (n - 1)`` cycles of the write. A cell younger than the budget keeps its exact
+age, so a raised budget releases it only when its age reaches the new value.
+A cell held for 253 ticks (4,048 cycles) or more counts as older than any
+budget, so after a budget of 0 is raised it is released as above and is
+never resent. A budget of 0 turns expiry off and lets every held
+cell be resent. Revision 01 asked that a budget be written only while the
+class had nothing outstanding.
 
 Where requests meet
 -------------------

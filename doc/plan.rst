@@ -322,7 +322,12 @@ start. A cell whose age has reached its budget is released unacknowledged,
 counted in EXPIRED, and any queued resend of it is cancelled. The release is
 declared no later than 160 cycles after the age is reached. A resend is started
 only while its cell's age is below the budget, so no cell is resent late. A
-budget of 0 turns expiry off for the class.
+budget of 0 turns expiry off for the class. A budget may be written at any
+time and applies at once to the cells that the class holds: a cell held for
+253 ticks or more counts as past every budget, and a younger one keeps its
+exact age. Cells that a write puts past the new budget are released one for
+each visit of the expiry check, so the last of ``n`` such cells of a class is
+declared within ``3 C + 3 + C (n - 1)`` cycles of the write.
 
 Releasing a cell frees its replay slot once any read of it that has started is
 complete. A slot is never given to a new cell while a resend of the old one is

@@ -151,7 +151,7 @@ and ``s`` has a slot when that difference is below the count.
    * - stamp
      - 128
      - 8
-     - start of a new cell (tick of the start cycle)
+     - start of a new cell (tick of the start cycle); held stamp (tick + 3)
      - lookup, expiry check
 
 The sequences of a class that hold slots run from ``oldest`` to the last
@@ -169,8 +169,9 @@ from a few classes in long runs. The chunk size is a parameter of the slot table
 (``OFFSET_BITS``): chunks of two slots raise the first figure to 80, at
 about 550 more flops and 5,000 more cells in trial synthesis, and single
 slots would need the per-slot table of class and sequence. The stamp is a full
-tick number so that every age is exact to the tick, as both the expiry and
-the resend check need. An age is taken modulo 256 ticks (Known limits).
+tick number so that every age below 253 ticks is exact, as both the expiry
+and the resend check need. A stamp whose age reaches 254 ticks is held at an
+age of 253 (Held stamps), so no age wraps.
 
 Resend queue
 ~~~~~~~~~~~~
@@ -189,6 +190,9 @@ cycle. The NACK is then queued, and the timeout's class has
 (sequence live, within its budget). A result whose ``base`` was
 acknowledged meanwhile is dropped, because the move of ``base`` has
 restarted the timer, and the new ``base`` is not looked up in its place.
+An entry's stamp is a copy of its slot's and is held in the same way: in
+every cycle an entry whose age at the next cycle's tick (``tick_next``) is
+254 or 255 takes ``tick_next + 3``, an age of 253.
 
 Resend buffer
 ~~~~~~~~~~~~~
@@ -409,6 +413,77 @@ way or due:
   for it, since a release of that chunk clears the buffer's valid bit.
 
 A blocked release is retried in the next cycle.
+
+Held stamps
+~~~~~~~~~~~
+
+In revision 01 a class with a budget of 0 could hold a cell for any time,
+and its age was read modulo 256 ticks. Revision 02 holds every stamp at an
+age of 253 or 254 ticks once it gets there, so that a cell held past every
+budget never reads young again, whatever the budget of its class has been.
+
+In every cycle the slot table compares the top seven bits of each slot's
+stamp with those of ``tick + 2``. A slot that matches and is not written by
+a first start at that edge takes ``tick + 3``. The match covers an age of
+254, and also an age of 253 when ``tick + 2`` is even, whose rewrite leaves
+the stamp as it was, or an age of 255 when it is odd, which no slot
+reaches. The rewrite uses the stamp write data path, which carries
+``tick`` in a cycle with a first start and ``tick + 3`` in any other cycle,
+so a first start takes precedence over every rewrite in its cycle. A first
+start comes at most once in ten cycles and the tick advances once in 16, so
+a rewrite that gives way is made one cycle later, and a slot reads an age of
+254 for one or two cycles of each tick and 253 for the rest. Free slots are
+rewritten too, which does no harm because a first start writes the stamp
+before its cell can be looked up or checked.
+
+The ages that the checks read follow from this. A held cell reads 253 or 254
+against ``tick`` and at most 255 against ``tick_next``, so it has reached
+every budget from 1 to 253, the expiry check releases it on its class's next
+visit, and neither the NACK commit nor a queue entry lets it be resent. A
+cell younger than 253 ticks keeps its exact age, so a budget write never
+releases it early. The lookup result and the expiry check's held stamp live
+for one cycle and cannot wrap. The NACK commit's register (``nack_stamp`` in
+the resend prefetch) lives from L2 + 1 to stage N, which comes when the
+received cell has ended, 38 cycles or more after the lookup, so it is held
+like the slots: in every cycle in which its age at ``tick_next`` is 254 or
+255 it takes ``tick_next + 3``, unless a new result is loaded. The resend
+queue holds its copies in the same way (Resend queue).
+
+A budget write takes effect at the edge after the write strobe, and the
+flags of the pick and the expiry compare of the next cycle were formed
+before it, so picks and releases follow the new budget from the second cycle
+after the strobe. A write that puts ``n`` live cells of a class past the new
+budget has them released one for each visit of the expiry check, in
+sequence order, the last within ``3 C + 3 + C (n - 1)`` cycles of the
+write; none of them is resent meanwhile.
+
+The held stamps add no flop. The partition synthesized with the flow's
+synthesis script at ``C`` = 9 (the ECO's synthesis of revision 02 against the
+synthesis of revision 01, both in ``make signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - cells
+     - flops
+     - cell area (um2)
+   * - 01
+     - 28,367
+     - 4,124
+     - 623,027
+   * - 02
+     - 29,870
+     - 4,124
+     - 643,010
+   * - difference
+     - +1,503
+     - 0
+     - +19,983 (+3.2 %)
+
+Most of the difference is the 128 comparisons of seven stamp bits with
+``tick + 2`` and the write enables that they join. The rewrite shares the
+stamp write data path, so no stamp bit gets a multiplexer of its own.
 
 Timers and sync requests
 ------------------------
@@ -632,24 +707,27 @@ it holds a later cell of the class, cells are first sent in sequence order,
 and so ``e`` was sent before that cell and before the header was built.
 On such a link the limit costs nothing.
 
-Ages are taken modulo 256 ticks. A class with a budget ``B`` holds no live
-cell older than ``B`` plus the time to declare its expiry, about
-``3 C + 3`` cycles or two ticks, so its ages are exact while ``B`` is at
-most 253. A class with a budget of 0 can hold cells for any time, and if
-its budget is raised from 0 while it holds cells older than 255 ticks
-(4,080 cycles), their ages are seen wrapped. Such a cell can then be resent
-after its true age has passed the new budget, and its expiry can come up to
-255 ticks late. A budget of 254 or 255 would be exposed the same way when the
-expiry of a cell is declared after its age has passed 255, so the port
-registers hold a larger budget at 253. The raise from 0 is not safe against
-the rule that no cell is resent late, and it is not fixed in this revision:
-the interface document asks that a budget be written while the class has
-nothing outstanding.
+A cell held for 253 ticks or more reads as 253 or 254 ticks old (Held
+stamps), so its true age is lost. That age is past every budget that the
+port registers store, so the cell is released as soon as its class has a
+budget, and is never resent after that. The registers hold a budget above
+253 at 253, since a held cell could not reach a budget of 254 or 255.
+
+The expiry check releases one cell of a class for each visit, every ``C``
+cycles. A budget write that puts many live cells of a class past the new
+budget therefore releases them over ``C`` cycles each (Held stamps), and at
+``C`` = 9 only the first 15 are declared within the 160 cycles that hold for
+a cell whose age reaches its budget in normal operation. The cells waiting
+for release are never resent, so the cost is that their slots are freed
+later, at most 32 x 9 cycles after the write at ``C`` = 9.
+Revision 01 read such ages modulo 256 ticks, and a budget raised from 0
+while the class held cells older than 255 ticks could then let one of them
+be resent late and its expiry come up to 255 ticks late.
 
 Flop count
 ----------
 
-Trial synthesis of this revision with the flow's synthesis script, whole
+Trial synthesis of revision 01 with the flow's synthesis script, whole
 partition at ``C`` = 8 and chunks of four slots: 26,056 cells, of which
 3,967 are flops. Every register-to-register path meets the period in that
 run before placement (worst slack 0.01 ns, the resend queue's entries), and
