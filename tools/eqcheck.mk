@@ -38,3 +38,17 @@ equivalence: eqcheck
 equivalence-placed: eqcheck-placed
 equivalence-final: eqcheck-final
 .PHONY: equivalence equivalence-placed equivalence-final
+
+# the ECO's routed netlists against the patched sources, with the hints of
+# the patched synthesis
+define eqcheck_eco_level
+eqcheck-eco-$(1): $(PNR_OUT)/eco/$(1)/final.odb
+	tools/eqcheck_run.sh $(1) $(PNR_OUT)/eco/$(1)/final.v $(PNR_OUT)/eco/$(1)/stages $(PNR_OUT)/eco/$(1)/eqcheck_final 1 \
+	  "$(EQ_CLOCKS_$(1))" "$(EQ_BOXES_$(1))" $$(ECO_FILES_$(1))
+.PHONY: eqcheck-eco-$(1)
+endef
+
+$(foreach level,llr_port marinduque_llr,$(eval $(call eqcheck_eco_level,$(level))))
+
+equivalence-eco: eqcheck-eco-llr_port eqcheck-eco-marinduque_llr
+.PHONY: equivalence-eco

@@ -370,7 +370,7 @@ views-check: $(VIEWS_FILES)
 	grep -c '^PASS' $(VIEWS_OUT)/views_check.rpt | sed 's/$$/ checks passed/'; grep '^FAIL' $(VIEWS_OUT)/views_check.rpt; \
 	echo "report: $(VIEWS_OUT)/views_check.rpt"; exit $$status
 
-views: $(VIEWS_FILES)
+views-of-layout: $(VIEWS_FILES)
 	$(MAKE) --no-print-directory views-check
 
-.PHONY: views views-check views-sta-tables views-force
+.PHONY: views-of-layout views-check views-sta-tables views-force
