@@ -51,6 +51,44 @@ block-picture:
 	$(PYTHON_EXE) scripts/block_picture.py $(PNR_OUT)/marinduque_llr/final.gds $(PNR_OUT)/marinduque_llr/block.png 1000
 .PHONY: block-picture
 
+# the functional ECO of revision 02 on the frozen layouts (eco/ holds its
+# patches): sources and testbench, the early constraint check of each level,
+# and the own checks on the ECO databases with their sign-off runs
+eco-sources-signoff: eco-sources
+	signoff run signoff/marinduque_llr_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/signoff-top-eco
+.PHONY: eco-sources-signoff
+
+EARLY_VARS_marinduque_llr_eco = -D block_dir=$(PNR_OUT)/eco
+early-eco-%: $(PNR_OUT)/eco/%/final.odb
+	signoff run signoff/$*_eco.toml --early $(PNR_OUT)/eco/$*/final.def $(EARLY_VARS_$*_eco) --out build/ci/early-$*_eco
+early-eco: early-eco-llr_port early-eco-marinduque_llr
+.PHONY: early-eco
+
+eco-route-check:
+	python3 scripts/check_route.py llr_port $(PNR_OUT)/eco/llr_port/final.txt
+	python3 scripts/check_route.py marinduque_llr $(PNR_OUT)/eco/marinduque_llr/final.txt
+eco-pnr-check:
+	python3 scripts/check_floorplan.py llr_port $(PNR_OUT)/eco/llr_port/final.def --blocks $(PNR_OUT)/eco
+	python3 scripts/check_floorplan.py marinduque_llr $(PNR_OUT)/eco/marinduque_llr/final.def --blocks $(PNR_OUT)/eco
+eco-gate:
+	$(MAKE) gate GATE_TOP_NETLIST=$(PNR_OUT)/eco/marinduque_llr/final.v GATE_PORT_NETLIST=$(PNR_OUT)/eco/llr_port/final.v
+eco-own-checks:
+	$(MAKE) own-checks CHECKS_OUT=build/eco/checks \
+	  CHECKS_DB_marinduque_llr=$(PNR_OUT)/eco/marinduque_llr/final.odb CHECKS_DB_llr_port=$(PNR_OUT)/eco/llr_port/final.odb \
+	  CHECKS_BLOCK_LIB=$(PNR_OUT)/eco/llr_port/abstract_slow.lib \
+	  CHECKS_SPEF_DIR_marinduque_llr=build/signoff/marinduque_llr_eco/parasitics CHECKS_SPEF_DIR_llr_port=build/signoff/llr_port_eco/parasitics \
+	  CHECKS_DEF_marinduque_llr=$(PNR_OUT)/eco/marinduque_llr/final.def CHECKS_DEF_llr_port=$(PNR_OUT)/eco/llr_port/final.def \
+	  CHECKS_IR_marinduque_llr=build/signoff/marinduque_llr_eco CHECKS_IR_llr_port=build/signoff/llr_port_eco
+.PHONY: eco-route-check eco-pnr-check eco-gate eco-own-checks
+
+# hand-off views of the ECO'd design, which the chip receives; those of the
+# frozen design stay buildable
+views:
+	$(MAKE) views-of-layout PNR_OUT=$(PNR_OUT)/eco
+views-frozen:
+	$(MAKE) views-of-layout
+.PHONY: views views-frozen
+
 # every check that a landing must pass, in order; the first failure stops it
 ci:
 	$(MAKE) unit
@@ -65,6 +103,11 @@ ci:
 	$(MAKE) early
 	$(MAKE) pnr-check
 	$(MAKE) gate
+	$(MAKE) eco-sources-signoff
+	$(MAKE) eco-layout
+	$(MAKE) eco-route-check
+	$(MAKE) equivalence-eco
+	$(MAKE) early-eco
 .PHONY: ci
 
 # every level from a clean checkout to GDS, the whole sign-off of each level,
@@ -72,7 +115,8 @@ ci:
 # target fails at the end if any failed
 signoff: layout
 	@status=0; \
-	for level in llr_port marinduque_llr; do \
+	$(MAKE) eco-layout || status=1; \
+	for level in llr_port marinduque_llr llr_port_eco marinduque_llr_eco; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) route-check || status=1; \
@@ -80,5 +124,10 @@ signoff: layout
 	$(MAKE) pnr-check || status=1; \
 	$(MAKE) gate || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-route-check || status=1; \
+	$(MAKE) equivalence-eco || status=1; \
+	$(MAKE) eco-pnr-check || status=1; \
+	$(MAKE) eco-gate || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 .PHONY: signoff
