@@ -289,17 +289,17 @@ Revision 02 review
      - Class 0 has a budget of 0 and holds cell 5 for 1,000 ticks, its resends lost on the lane, so its slot reads stamp 102 (age 254) in the first cycle of tick 100. A NACK for 5 has its lookup L1 in that cycle, and its cell ends 36 cycles after the header, so stage N compares stamp 102 with a ``tick_next`` of 102 and reads an age of 0. BUDGET[0] is written to 100 with the strobe in G + 1. Stage N queues the resend, the lane is free, and the cell is resent from edge G + 5, the earliest edge at which the expiry check can release it. A stamp read at age 253 wraps the same way when L1 falls in phases 10 to 15 of a tick (three tick steps before stage N). A resend queued under a budget of 0 keeps the wrapped stamp and is valid after a later raise until the cell is released.
      - serious
      - Fixed before layout: the NACK commit's stamp register is held like the queue entries, taking ``tick_next + 3`` in every cycle in which its age at ``tick_next`` is 254 or 255 and no new result is loaded. The section Held stamps now counts it among the held copies.
-     - test=budget_raise
+     - test=budget_writes (raise case)
    * - 43
      - With ``C`` = 9, class 0 has a budget of 0 and a full window of 32 live cells, all held past 253 ticks while acknowledgments are lost. BUDGET[0] is written to 100 in cycle W. The expiry check visits the class once in nine cycles and each visit releases one cell, so the n-th is declared near W + 9 n + 2, the 18th at W + 164 and the 32nd at W + 290, against the 160 cycles of the specification. Lowering a budget below the ages of many live cells does the same at any ``C`` of 5 or more. No cell is resent meanwhile.
      - moderate
      - No design change. Keeping the check on one class would still pass 160 cycles for writes to two classes in quick succession, so the specification now bounds the release after a write: the last of ``n`` cells that a write puts past the new budget is declared within ``3 C + 3 + C (n - 1)`` cycles, and none of them is resent meanwhile (Known limits of the port pipeline document).
-     - test=budget_raise
+     - test=budget_writes (raise case)
    * - 44
      - BUDGET[0] is lowered from 100 to 50 by a strobe in cycle W, and the interface document applies 50 from W + 1. The queue head holds a resend of a cell aged 60 ticks, whose validity for W + 1 was computed in W against 100, so a lane that frees in W + 1 picks it and starts it at W + 2. The expiry compare of W + 1 also uses the budget of W, so a raise from 50 to 100 in W can still release a cell that reached 50 ticks a few cycles earlier, and a write of 0 can still release one.
      - minor
      - Wording fixed: the interface document states that the new budget applies from the second core cycle after the write strobe. No RTL change.
-     - test=budget_lower
+     - test=budget_writes (lowering case)
    * - 45
      - The change adds no flops, and the documents state no other cost. The partition synthesized at ``C`` = 9 with the flow's synthesis script, revision 01 against revision 01 with the change applied, gives 28,367 against 29,886 cells, 623,027 against 642,604 um2, and 4,124 flops in both. The 19,577 um2 is 4.6 % of the standard-cell area, about 0.025 mm2 when scaled to the routed 0.537 mm2, which takes the partition core of 1.169 mm2 from about 62.9 % to about 65 % utilization. The section Flop count still gives revision 01's figures as this revision's.
      - moderate
@@ -309,12 +309,12 @@ Revision 02 review
      - A budget of 0 raised to 150 while class 0 holds cells first sent 1,000, 300, 254 and 100 ticks earlier. The first three read 253 or 254, past 150, and are released on three visits of the expiry check, within 3 ``C`` + 2 cycles. The fourth keeps its exact age and expires at 150 ticks. A raise to 253 behaves the same, since 253 and 254 have reached it, and a write above 253 is stored as 253.
      - none
      - None needed, apart from findings 42 and 43.
-     - test=budget_raise
+     - test=budget_writes (raise case)
    * - 47
      - A raise, a lowering and a write of 0 in mid-traffic. A cell younger than 253 ticks has its exact age, so a raise from 50 to 150 keeps a cell of 100 ticks until 150, and a lowering releases every cell past the new value. A write of 0 stops expiry, because the visit and the compare both require a nonzero budget, and the held stamps of queued resends let them be resent.
      - none
      - None needed, apart from findings 43 and 44.
-     - test=budget_lower, test=budget_zero
+     - test=budget_writes (lowering and zero cases)
    * - 48
      - A budget write in the cycle in which a NACK lookup reads its stamp (L1) or a timeout result is checked (L2). A NACK is checked against the budget of stage N and a timeout result against that of L2, so a write in L1 governs both.
      - none
@@ -339,4 +339,4 @@ Revision 02 review
      - ID reads 0x4C52_0209 at ``C`` = 9, with bits ``[15:8]`` at 0x02.
      - none
      - None needed.
-     - test=id
+     - test=registers, test=budget_writes (ID case)

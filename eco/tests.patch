@@ -1,3 +1,66 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -135,7 +135,8 @@
+       "+test=registers",
+       "+test=outage",
+       "+test=busy_class",
+-      "+test=stale_ack"
++      "+test=stale_ack",
++      "+test=budget_writes"
+     ]
+   },
+   "spec": "doc/plan.rst",
+diff -ruN a/tb/llr_far_end.sv b/tb/llr_far_end.sv
+--- a/tb/llr_far_end.sv
++++ b/tb/llr_far_end.sv
+@@ -245,26 +245,27 @@
+       end else begin
+         oldest_change = -1;
+         for (int c = 0; c < CLASSES; c++)
+-          if (unacked[c] && (oldest_change < 0 || change_cycle[c] < oldest_change)) begin
++          if (unacked[c] && !fe_hold_acks[LANE][c] && (oldest_change < 0 || change_cycle[c] < oldest_change)) begin
+             oldest_change = change_cycle[c];
+             a_class = c;
+           end
+         if (a_class == NONE && fe_stale_acks[LANE] && ($urandom % 2) == 0)
+           a_class = $urandom % CLASSES;
++        if (a_class != NONE && a_class < CLASSES && fe_hold_acks[LANE][a_class]) a_class = NONE;
+         // a chosen stale ack_a, in a cell that carries no NACK
+         if (fe_stale_ack_a[LANE] >= 0) a_class = fe_stale_ack_a[LANE];
+       end
+ 
+       most = 0;
+       for (int c = 0; c < CLASSES; c++)
+-        if (c != a_class && deliveries[c] > most) begin
++        if (c != a_class && !fe_hold_acks[LANE][c] && deliveries[c] > most) begin
+           most = deliveries[c];
+           b_class = c;
+         end
+       if (b_class == NONE) begin
+         oldest_change = -1;
+         for (int c = 0; c < CLASSES; c++)
+-          if (c != a_class && unacked[c] && (oldest_change < 0 || change_cycle[c] < oldest_change)) begin
++          if (c != a_class && unacked[c] && !fe_hold_acks[LANE][c] && (oldest_change < 0 || change_cycle[c] < oldest_change)) begin
+             oldest_change = change_cycle[c];
+             b_class = c;
+           end
+@@ -283,12 +284,12 @@
+       end
+ 
+       for (int c = CLASSES - 1; c >= 0; c--)
+-        if (held[c] != '0 && (!nacked[c] || nack_seq[c] != expected[c])) n_class = c;
++        if (held[c] != '0 && !fe_hold_acks[LANE][c] && (!nacked[c] || nack_seq[c] != expected[c])) n_class = c;
+       // a repeat goes to the gap whose last NACK is oldest, so that no gap waits behind the others
+       if (n_class == NONE)
+         for (int c = 0; c < CLASSES; c++)
+           if (held[c] != '0 && nacked[c] && nack_seq[c] == expected[c] && cycle - nack_cycle[c] >= 256 &&
+-              !fe_repeat_off[LANE][c] &&
++              !fe_repeat_off[LANE][c] && !fe_hold_acks[LANE][c] &&
+               (n_class == NONE || nack_cycle[c] < nack_cycle[n_class]))
+             n_class = c;
+       if (a_class == fe_stale_ack_a[LANE]) n_class = NONE;
+diff -ruN a/tb/llr_tb_pkg.sv b/tb/llr_tb_pkg.sv
 --- a/tb/llr_tb_pkg.sv
 +++ b/tb/llr_tb_pkg.sv
 @@ -46,6 +46,14 @@
@@ -199,110 +262,18 @@
      delivered_next[port][cls] = idx_map[k] + 1;
      given_up_total[port]++;
    endfunction
---- a/tb/llr_far_end.sv
-+++ b/tb/llr_far_end.sv
-@@ -245,26 +245,27 @@
-       end else begin
-         oldest_change = -1;
-         for (int c = 0; c < CLASSES; c++)
--          if (unacked[c] && (oldest_change < 0 || change_cycle[c] < oldest_change)) begin
-+          if (unacked[c] && !fe_hold_acks[LANE][c] && (oldest_change < 0 || change_cycle[c] < oldest_change)) begin
-             oldest_change = change_cycle[c];
-             a_class = c;
-           end
-         if (a_class == NONE && fe_stale_acks[LANE] && ($urandom % 2) == 0)
-           a_class = $urandom % CLASSES;
-+        if (a_class != NONE && a_class < CLASSES && fe_hold_acks[LANE][a_class]) a_class = NONE;
-         // a chosen stale ack_a, in a cell that carries no NACK
-         if (fe_stale_ack_a[LANE] >= 0) a_class = fe_stale_ack_a[LANE];
-       end
- 
-       most = 0;
-       for (int c = 0; c < CLASSES; c++)
--        if (c != a_class && deliveries[c] > most) begin
-+        if (c != a_class && !fe_hold_acks[LANE][c] && deliveries[c] > most) begin
-           most = deliveries[c];
-           b_class = c;
-         end
-       if (b_class == NONE) begin
-         oldest_change = -1;
-         for (int c = 0; c < CLASSES; c++)
--          if (c != a_class && unacked[c] && (oldest_change < 0 || change_cycle[c] < oldest_change)) begin
-+          if (c != a_class && unacked[c] && !fe_hold_acks[LANE][c] && (oldest_change < 0 || change_cycle[c] < oldest_change)) begin
-             oldest_change = change_cycle[c];
-             b_class = c;
-           end
-@@ -283,12 +284,12 @@
-       end
- 
-       for (int c = CLASSES - 1; c >= 0; c--)
--        if (held[c] != '0 && (!nacked[c] || nack_seq[c] != expected[c])) n_class = c;
-+        if (held[c] != '0 && !fe_hold_acks[LANE][c] && (!nacked[c] || nack_seq[c] != expected[c])) n_class = c;
-       // a repeat goes to the gap whose last NACK is oldest, so that no gap waits behind the others
-       if (n_class == NONE)
-         for (int c = 0; c < CLASSES; c++)
-           if (held[c] != '0 && nacked[c] && nack_seq[c] == expected[c] && cycle - nack_cycle[c] >= 256 &&
--              !fe_repeat_off[LANE][c] &&
-+              !fe_repeat_off[LANE][c] && !fe_hold_acks[LANE][c] &&
-               (n_class == NONE || nack_cycle[c] < nack_cycle[n_class]))
-             n_class = c;
-       if (a_class == fe_stale_ack_a[LANE]) n_class = NONE;
---- a/tb/marinduque_llr_tb.sv
-+++ b/tb/marinduque_llr_tb.sv
-@@ -277,9 +277,13 @@
-     video_classes[port] = mask;
-   endtask
- 
-+  // a budget above 253 ticks is stored as 253
-   task automatic set_budget(int port, int cls, int ticks);
-+    int stored;
-     reg_write(port_reg(port, BUDGET + 4 * cls), ticks);
--    budget[port][cls] = ticks;
-+    stored = ticks & 'hFF;
-+    if (stored > 253) stored = 253;
-+    budget_record(port, cls, stored, axil.write_taken_cycle, axil.write_done_cycle);
-   endtask
- 
-   task automatic set_timeout(int port, int cycles);
-@@ -340,6 +344,7 @@
-       fe_outage_from[p] = -1;
-       fe_outage_to[p] = -1;
-       fe_max_idle[p] = 3;
-+      for (int c = 0; c < CLASSES; c++) fe_hold_acks[p][c] = 0;
-       hub_backlog[p] = 12;
-       video_classes[p] = 1;
-       map_active[p] = '0;
-@@ -402,6 +407,7 @@
-   task automatic clear_counters();
-     reg_write(COMMAND, 32'h1F);
-     for (int p = 0; p < PORTS; p++) begin
-+      counters_cleared[p] = axil.write_taken_cycle;
-       starts[p] = 0;
-       resends[p] = 0;
-       syncs[p] = 0;
-@@ -424,7 +430,7 @@
-     for (int p = 0; p < PORTS; p++) begin
-       bit any_budget;
-       any_budget = 0;
--      for (int c = 0; c < CLASSES; c++) if (budget[p][c] != 0) any_budget = 1;
-+      for (int c = 0; c < CLASSES; c++) if (budget_bound(p, c, counters_cleared[p], cycle, 0) != 0) any_budget = 1;
-       expect_reg(port_reg(p, CELLS_SENT), starts[p], '1, $sformatf("CELLS_SENT[%0d]", p));
-       expect_reg(port_reg(p, RESENDS), resends[p], '1, $sformatf("RESENDS[%0d]", p));
-       expect_reg(port_reg(p, SYNCS), syncs[p], '1, $sformatf("SYNCS[%0d]", p));
+diff -ruN a/tb/llr_tb_tests.svh b/tb/llr_tb_tests.svh
 --- a/tb/llr_tb_tests.svh
 +++ b/tb/llr_tb_tests.svh
-@@ -23,6 +23,10 @@
+@@ -23,6 +23,7 @@
      "outage": test_outage();
      "busy_class": test_busy_class();
      "stale_ack": test_stale_ack();
-+    "budget_raise": test_budget_raise();
-+    "budget_lower": test_budget_lower();
-+    "budget_zero": test_budget_zero();
-+    "id": test_id();
++    "budget_writes": test_budget_writes();
      default: fail($sformatf("unknown test %s", test_name));
    endcase
  endtask
-@@ -845,7 +849,7 @@
+@@ -845,7 +846,7 @@
    int unmapped [] = '{'h00C, 'h034, 'h0FC, 'h11C, 'h160, 'h1A0, 'h1FC, 'h500, 'hFFC};
  
    // reset values
@@ -311,7 +282,7 @@
    expect_reg(SCRATCH, 0, '1, "SCRATCH");
    expect_reg(HUB_STATUS, 32'hF, 32'hF, "HUB_STATUS");
    expect_reg(COMMAND, 0, '1, "COMMAND");
-@@ -874,7 +878,7 @@
+@@ -874,7 +875,7 @@
    reg_write(SCRATCH + 2, 32'h0F0F_0F0F, 4'b1000);
    expect_reg(SCRATCH, 32'h0F22_5A44, '1, "SCRATCH written at an unaligned address");
    reg_write(ID, 32'hFFFF_FFFF);
@@ -320,7 +291,7 @@
    reg_write(HUB_STATUS, 32'h0);
    expect_reg(HUB_STATUS, 32'hF, 32'hF, "HUB_STATUS after a write");
    reg_write(COMMAND, 32'h0);
-@@ -1126,3 +1130,353 @@
+@@ -1126,3 +1127,370 @@
    check_counters();
    latency_probe(2);
  endtask
@@ -397,6 +368,15 @@
 +      starts[i] = cycle;
 +      fail($sformatf("lane %0d class %0d: cell %0d of %0d never started", lane, cls, i, count));
 +    end
++endtask
++
++// budget writes on three lanes in turn, each a case of its own below, and
++// the ID of revision 02
++task automatic test_budget_writes();
++  test_budget_raise();
++  test_budget_lower();
++  test_budget_zero();
++  test_id();
 +endtask
 +
 +// Class 2 of lane 0 holds four cells at a budget of 0 while the far end
@@ -480,6 +460,14 @@
 +  drain(4000);
 +  check_counters();
 +  latency_probe(5);
++endtask
++
++// new cells of a class lost one at a time, whatever the random losses give
++task automatic lose_cells(int lane, int cls, int count, int gap);
++  for (int i = 0; i < count; i++) begin
++    fe_lose_new[lane][cls] = 1;
++    wait_cycles(gap);
++  end
 +endtask
 +
 +// traffic with losses on classes 5 to 7 of every lane, below the classes
@@ -571,7 +559,7 @@
 +  if (given_up_total[3] != given)
 +    fail($sformatf("lane 3 class 2: %0d cells given up at a budget of 60 ticks", given_up_total[3] - given));
 +  set_budget(3, 2, 8);
-+  wait_cycles(2500);
++  lose_cells(3, 2, 4, 600);
 +  if (given_up_total[3] == given) fail("lane 3 class 2: no cell given up after the budget fell to 8 ticks");
 +  $display("INFO lane 3 class 2: %0d cells given up after the budget fell to 8 ticks", given_up_total[3] - given);
 +
@@ -609,7 +597,7 @@
 +  fe_delay[3] = 110;
 +  fe_loss_permille[3] = 30;
 +  settle_class(lane, cls);
-+  wait_cycles(1000);
++  lose_cells(3, 2, 2, 500);
 +
 +  reg_read(port_reg(lane, EXPIRED), value);
 +  expired = int'(value);
@@ -645,7 +633,7 @@
 +  reg_read(port_reg(3, EXPIRED), value);
 +  expired = int'(value);
 +  resent = resend_count[3][2];
-+  wait_cycles(2500);
++  lose_cells(3, 2, 4, 600);
 +  reg_read(port_reg(3, EXPIRED), value);
 +  if (int'(value) != expired)
 +    fail($sformatf("EXPIRED[3] went from %0d to %0d after the budget of class 2 was set to 0 in mid-traffic", expired, value));
@@ -674,6 +662,64 @@
 +  if (value !== (32'h4C52_0200 | CLASSES))
 +    fail($sformatf("ID reads %08h after a write of 0, expected %08h", value, 32'h4C52_0200 | CLASSES));
 +endtask
+diff -ruN a/tb/marinduque_llr_tb.sv b/tb/marinduque_llr_tb.sv
+--- a/tb/marinduque_llr_tb.sv
++++ b/tb/marinduque_llr_tb.sv
+@@ -277,9 +277,13 @@
+     video_classes[port] = mask;
+   endtask
+ 
++  // a budget above 253 ticks is stored as 253
+   task automatic set_budget(int port, int cls, int ticks);
++    int stored;
+     reg_write(port_reg(port, BUDGET + 4 * cls), ticks);
+-    budget[port][cls] = ticks;
++    stored = ticks & 'hFF;
++    if (stored > 253) stored = 253;
++    budget_record(port, cls, stored, axil.write_taken_cycle, axil.write_done_cycle);
+   endtask
+ 
+   task automatic set_timeout(int port, int cycles);
+@@ -340,6 +344,7 @@
+       fe_outage_from[p] = -1;
+       fe_outage_to[p] = -1;
+       fe_max_idle[p] = 3;
++      for (int c = 0; c < CLASSES; c++) fe_hold_acks[p][c] = 0;
+       hub_backlog[p] = 12;
+       video_classes[p] = 1;
+       map_active[p] = '0;
+@@ -402,6 +407,7 @@
+   task automatic clear_counters();
+     reg_write(COMMAND, 32'h1F);
+     for (int p = 0; p < PORTS; p++) begin
++      counters_cleared[p] = axil.write_taken_cycle;
+       starts[p] = 0;
+       resends[p] = 0;
+       syncs[p] = 0;
+@@ -424,7 +430,7 @@
+     for (int p = 0; p < PORTS; p++) begin
+       bit any_budget;
+       any_budget = 0;
+-      for (int c = 0; c < CLASSES; c++) if (budget[p][c] != 0) any_budget = 1;
++      for (int c = 0; c < CLASSES; c++) if (budget_bound(p, c, counters_cleared[p], cycle, 0) != 0) any_budget = 1;
+       expect_reg(port_reg(p, CELLS_SENT), starts[p], '1, $sformatf("CELLS_SENT[%0d]", p));
+       expect_reg(port_reg(p, RESENDS), resends[p], '1, $sformatf("RESENDS[%0d]", p));
+       expect_reg(port_reg(p, SYNCS), syncs[p], '1, $sformatf("SYNCS[%0d]", p));
+diff -ruN a/tests/cdc/cdc_tb.sv b/tests/cdc/cdc_tb.sv
+--- a/tests/cdc/cdc_tb.sv
++++ b/tests/cdc/cdc_tb.sv
+@@ -526,8 +526,8 @@
+     repeat (40) @(posedge core_clk);
+ 
+     axil_read(12'h000, read_value);
+-    if (read_value !== {24'h4C5201, 8'(CLASSES)}) begin
+-      report_error($sformatf("ID reads %h, expected 4C5201%02h", read_value, CLASSES));
++    if (read_value !== {24'h4C5202, 8'(CLASSES)}) begin
++      report_error($sformatf("ID reads %h, expected 4C5202%02h", read_value, CLASSES));
+     end
+ 
+     // traffic
+diff -ruN a/tests/unit/top/tests.svh b/tests/unit/top/tests.svh
 --- a/tests/unit/top/tests.svh
 +++ b/tests/unit/top/tests.svh
 @@ -625,7 +625,7 @@
@@ -703,31 +749,3 @@
      s_axil_awvalid = 1'b0;
      s_axil_wvalid  = 1'b0;
      s_axil_arvalid = 1'b0;
---- a/tests/cdc/cdc_tb.sv
-+++ b/tests/cdc/cdc_tb.sv
-@@ -526,8 +526,8 @@
-     repeat (40) @(posedge core_clk);
- 
-     axil_read(12'h000, read_value);
--    if (read_value !== {24'h4C5201, 8'(CLASSES)}) begin
--      report_error($sformatf("ID reads %h, expected 4C5201%02h", read_value, CLASSES));
-+    if (read_value !== {24'h4C5202, 8'(CLASSES)}) begin
-+      report_error($sformatf("ID reads %h, expected 4C5202%02h", read_value, CLASSES));
-     end
- 
-     // traffic
---- a/design.json
-+++ b/design.json
-@@ -135,7 +135,11 @@
-       "+test=registers",
-       "+test=outage",
-       "+test=busy_class",
--      "+test=stale_ack"
-+      "+test=stale_ack",
-+      "+test=budget_raise",
-+      "+test=budget_lower",
-+      "+test=budget_zero",
-+      "+test=id"
-     ]
-   },
-   "spec": "doc/plan.rst",
