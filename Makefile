@@ -81,6 +81,12 @@ eco-own-checks:
 	  CHECKS_IR_marinduque_llr=build/signoff/marinduque_llr_eco CHECKS_IR_llr_port=build/signoff/llr_port_eco
 .PHONY: eco-route-check eco-pnr-check eco-gate eco-own-checks
 
+# the ECO'd partition with the ECO's cells marked
+eco-picture:
+	python3 scripts/eco_picture.py $(PNR_OUT)/eco/llr_port/final.def $(PNR_OUT)/eco/llr_port/eco_cells.txt \
+	  $(PNR_OUT)/eco/llr_port/eco_cells.png 420
+.PHONY: eco-picture
+
 # hand-off views of the ECO'd design, which the chip receives; those of the
 # frozen design stay buildable
 views:

@@ -7,11 +7,18 @@ It contains the hardened partition ``llr_port`` four times (``u_port_0`` to
 four single-port SRAMs in each partition. It has one supply, VDD and VSS,
 which also feeds the SRAM arrays. The function of every pin is given in the
 interface document, and the floorplan is derived in the plan (section
-Floorplan). Each figure below names the run that made it. The current layout
-is that of release 1.1, first built by its release run from commit 9e27f65.
-Release 1.2 changed only the views, and its release run (commit 58e35b9)
-rebuilt the same databases (partition ``final.odb`` MD5 ``f27a6655``, top
-``d0797dd2``), so figures marked release 1.1 hold for release 1.2 as well.
+Floorplan). Each figure below names the run that made it.
+
+The chip receives revision 02 of the block (release 1.3, ID 0x4C52_02nn). It
+is a functional ECO on the routed layouts of release 1.2: the cells of the
+held stamps are added beside the logic that they join, the logic that they
+replace is removed, every other cell keeps its place, and pins, outline and
+clock trees are unchanged, so the floorplan figures below hold for both
+revisions. The ECO is rebuilt by ``make eco-layout`` from ``eco/`` on the
+frozen layouts (``runs/eco_revision02.rst``). Release 1.2's layout is that of
+release 1.1, first built by its release run from commit 9e27f65 (partition
+``final.odb`` MD5 ``f27a6655``, top ``d0797dd2``), and stays rebuildable, with
+its views, by ``make views-frozen``.
 
 .. list-table::
    :header-rows: 1
@@ -93,12 +100,14 @@ as unconstrained. ``s_axil_bresp`` and ``s_axil_rresp`` always read OKAY.
 Views
 -----
 
-``make views`` builds the hand-off views from the routed databases of both
-levels in ``build/`` (``PNR_OUT`` selects another build) and writes them to
-``build/views/LEVEL/``. It never starts a layout, and it stops if a routed
-database is missing. After the views it runs ``make views-check``, which
-reads every view back in the tool that takes it and writes
-``build/views/views_check.rpt``.
+``make views`` builds the hand-off views from the routed databases of the
+ECO'd design in ``build/eco/`` and writes them to ``build/eco/views/LEVEL/``
+(``make views-frozen`` does the same for release 1.2's databases in
+``build/``, into ``build/views/``). It never starts a layout, and it stops if
+a routed database is missing. After the views it runs ``make views-check``,
+which reads every view back in the tool that takes it and writes
+``views_check.rpt`` beside them. The paths below are those of the frozen
+build; the ECO'd design's lie under ``build/eco/`` in the same places.
 
 .. list-table::
    :header-rows: 1
