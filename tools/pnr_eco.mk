@@ -7,7 +7,7 @@
 ECO_OUT ?= $(PNR_OUT)/eco
 ECO_TREE := $(ECO_OUT)/src/tree
 ECO_PATCHES := eco/rtl.patch eco/tests.patch
-ECO_COPIED := rtl tb tests designs design.json
+ECO_COPIED := rtl tb tests model designs design.json
 ECO_DESIGN_llr_port := $(ECO_OUT)/src/designs/llr_port.json
 ECO_DESIGN_marinduque_llr := $(ECO_OUT)/src/design.json
 ECO_BLOCK_VIEWS_marinduque_llr := $(foreach corner,slow typ fast,$(ECO_OUT)/llr_port/abstract_$(corner).lib) $(ECO_OUT)/llr_port/abstract.lef
