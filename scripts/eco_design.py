@@ -8,11 +8,11 @@ import json
 import os
 import sys
 
-PATCHED = ('rtl/', 'tb/', 'tests/')
+PATCHED = ('rtl', 'tb', 'tests')
 
 
 def moved(path, tree):
-    if isinstance(path, str) and path.startswith(PATCHED):
+    if isinstance(path, str) and path.split('/')[0] in PATCHED:
         if not os.path.exists(os.path.join(tree, path)):
             sys.exit(f'eco_design: {path} is missing from {tree}')
         return os.path.join(tree, path)
