@@ -54,6 +54,10 @@ block-picture:
 # the functional ECO of revision 02 on the frozen layouts (eco/ holds its
 # patches): sources and testbench, the early constraint check of each level,
 # and the own checks on the ECO databases with their sign-off runs
+eco-model-test: eco-sources
+	python3 -m pytest -q build/eco/src/tree/tests/model
+.PHONY: eco-model-test
+
 eco-sources-signoff: eco-sources
 	signoff run signoff/marinduque_llr_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/signoff-top-eco
 .PHONY: eco-sources-signoff
@@ -109,6 +113,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) pnr-check
 	$(MAKE) gate
+	$(MAKE) eco-model-test
 	$(MAKE) eco-sources-signoff
 	$(MAKE) eco-layout
 	$(MAKE) eco-route-check

@@ -749,3 +749,209 @@ diff -ruN a/tests/unit/top/tests.svh b/tests/unit/top/tests.svh
      s_axil_awvalid = 1'b0;
      s_axil_wvalid  = 1'b0;
      s_axil_arvalid = 1'b0;
+diff -ruN a/tests/model/test_budget_write.py b/tests/model/test_budget_write.py
+--- a/tests/model/test_budget_write.py
++++ b/tests/model/test_budget_write.py
+@@ -0,0 +1,202 @@
++import sys
++from pathlib import Path
++
++sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
++
++import llr_model as llr  # noqa: E402
++
++CLS = 2
++RELEASE_LIMIT = 160
++
++
++def ticks(cycle):
++    return cycle // llr.TICK_CYCLES
++
++
++class Ledger:
++    """True ages of one class's cells, from the port's own record of starts."""
++
++    def __init__(self, port, cls=CLS):
++        first = {}
++        self.resends = {}
++        for cell in port.starts:
++            if cell.kind != "data" or cell.cls != cls:
++                continue
++            if cell.resend:
++                self.resends.setdefault(cell.payload, []).append(cell.start)
++            else:
++                first.setdefault(cell.payload, cell.start)
++        self.first = first
++        self.expired = {payload: cycle for cycle, why, c, _, payload in port.releases
++                        if why == "expired" and c == cls}
++
++    def age(self, payload, cycle):
++        return ticks(cycle) - ticks(self.first[payload])
++
++    # first cycle at which the cell's age is at least budget
++    def budget_end(self, payload, budget):
++        return (ticks(self.first[payload]) + budget) * llr.TICK_CYCLES
++
++
++def run_to(link, cycle):
++    return link.run(cycle - link.cycle)
++
++
++def held_link(revision, old_cells=6, young_cells=4, young_at=4400, write_at=5200):
++    """Class 2 at budget 0 with every acknowledgment lost after the handshake."""
++    port = llr.Port(revision=revision)
++    for index in range(old_cells):
++        port.offer(CLS, ("old", index))
++    link = llr.Link(port, drop_reply=lambda reply, index: not reply.restart_echo)
++    run_to(link, young_at)
++    for index in range(young_cells):
++        port.offer(CLS, ("young", index))
++    run_to(link, write_at)
++    return link
++
++
++def raise_budget(revision):
++    link = held_link(revision)
++    write = link.cycle
++    link.port.write_budget(CLS, 100)
++    link.run(3000)
++    return link, write
++
++
++def test_raise_from_zero_releases_cells_held_past_every_budget():
++    link, write = raise_budget(revision=2)
++    ledger = Ledger(link.port)
++    old = [payload for payload in ledger.first if payload[0] == "old"]
++    young = [payload for payload in ledger.first if payload[0] == "young"]
++
++    assert len(old) == 6 and len(young) == 4
++    assert all(ledger.age(payload, write) > 255 for payload in old)
++    assert all(ledger.age(payload, write) < 100 for payload in young)
++    assert not any(ledger.expired.get(payload, write) < write for payload in ledger.first)
++
++    for payload in old:
++        assert all(start <= write for start in ledger.resends.get(payload, []))
++        assert write < ledger.expired[payload] <= write + RELEASE_LIMIT
++
++    for payload in young:
++        end = ledger.budget_end(payload, 100)
++        assert all(start < end for start in ledger.resends.get(payload, []))
++        assert end <= ledger.expired[payload] <= end + RELEASE_LIMIT
++
++    assert link.port.counters["EXPIRED"] == 10
++    assert not link.port.classes[CLS].held
++
++
++def test_raise_from_zero_sees_wrapped_ages_in_revision_01():
++    link, write = raise_budget(revision=1)
++    ledger = Ledger(link.port)
++    late = [payload for payload in ledger.first if payload[0] == "old"
++            and (ledger.expired.get(payload, link.cycle) > write + RELEASE_LIMIT
++                 or any(start > write for start in ledger.resends.get(payload, [])))]
++
++    assert late
++
++
++def traffic_link(budget, cells=200, silent=(900, 1900)):
++    """Class 2 in full flow, with every acknowledgment lost for a while."""
++    budgets = [0] * 8
++    budgets[CLS] = budget
++    port = llr.Port(budgets=budgets)
++    for index in range(cells):
++        port.offer(CLS, (CLS, index))
++    lost = lambda reply, index: (not reply.restart_echo
++                                 and silent[0] <= index * llr.RX_CELL_CYCLES < silent[1])
++    return llr.Link(port, drop_reply=lost)
++
++
++def lower_budget(silent, write, budget):
++    link = run_to(traffic_link(200, silent=silent), write)
++    held = [cell.payload for cell in link.port.classes[CLS].held.values()]
++    link.port.write_budget(CLS, budget)
++    link.run(4000)
++    ledger = Ledger(link.port)
++    past = [payload for payload in held if ledger.age(payload, write) >= budget]
++    return link, ledger, past
++
++
++def test_lowered_budget_applies_to_held_cells_at_once():
++    write = 1500
++    link, ledger, past = lower_budget((1250, 2250), write, 12)
++
++    def budget_at(cycle):
++        return 200 if cycle < write else 12
++
++    assert len(past) >= 10
++    for payload in past:
++        assert write <= ledger.expired[payload] <= write + RELEASE_LIMIT
++
++    for payload, cycle in ledger.expired.items():
++        assert ledger.age(payload, cycle) >= budget_at(cycle)
++        assert cycle <= max(write, ledger.budget_end(payload, 12)) + RELEASE_LIMIT
++    for payload, starts in ledger.resends.items():
++        for start in starts:
++            assert ledger.age(payload, start) < budget_at(start)
++
++    report = link.report()
++    delivered = set(report["deliveries"][CLS])
++    assert delivered | set(ledger.expired) == {(CLS, index) for index in range(200)}
++    assert report["counters"]["EXPIRED"] == len(ledger.expired)
++    state = link.port.classes[CLS]
++    assert state.base == state.next == 200 % llr.SEQ_MOD
++
++
++# one release per visit of the class falls behind when a write puts a whole
++# window past the budget at once
++def test_lowered_budget_releases_a_full_window_one_cell_a_visit():
++    write = 1500
++    link, ledger, past = lower_budget((900, 1900), write, 20)
++    classes = len(link.port.budgets)
++
++    assert len(past) == llr.WINDOW
++    releases = sorted(ledger.expired[payload] for payload in past)
++    for count, cycle in enumerate(releases, 1):
++        assert cycle <= write + 3 * classes + 3 + classes * (count - 1)
++    assert releases[0] <= write + RELEASE_LIMIT
++
++
++def test_budget_of_zero_written_in_traffic_stops_expiry():
++    control = run_to(traffic_link(30), 6000)
++    assert control.port.counters["EXPIRED"] > 0
++
++    link = run_to(traffic_link(30), 1000)
++    assert link.port.counters["EXPIRED"] == 0
++    link.port.write_budget(CLS, 0)
++    run_to(link, 6000)
++    ledger = Ledger(link.port)
++
++    assert link.port.counters["EXPIRED"] == 0
++    assert any(ledger.age(payload, start) >= 30
++               for payload, starts in ledger.resends.items() for start in starts)
++    assert link.far_end.deliveries[CLS] == [(CLS, index) for index in range(200)]
++
++
++def test_write_is_held_at_253():
++    port = llr.Port()
++    port.write_budget(CLS, 254)
++    port.write_budget(CLS + 1, 0x1FE)
++    port.write_budget(CLS + 2, 17)
++    assert port.budgets[CLS:CLS + 3] == [253, 253, 17]
++
++
++def test_held_cell_reads_253_or_254_ticks():
++    port = llr.Port(budgets=[0] * 8)
++    port.offer(CLS, "held")
++    link = llr.Link(port, drop_reply=lambda reply, index: not reply.restart_echo)
++    run_to(link, 1000)
++    held = link.port.classes[CLS].held[0]
++    first = Ledger(link.port).first["held"]
++    ages = set()
++    for _ in range(300 * llr.TICK_CYCLES):
++        link.step()
++        cycle = link.cycle
++        age = llr.stamp_age(held.stamp, cycle)
++        if ticks(cycle) - ticks(first) >= 253:
++            ages.add(age)
++        else:
++            assert age == ticks(cycle) - ticks(first)
++    assert ages == {253, 254}

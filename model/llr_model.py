@@ -9,6 +9,8 @@ CELL_CYCLES = 10
 RX_CELL_CYCLES = 41
 NACK_REPEAT = 256
 QUEUE_ENTRIES = 8
+STAMP_MOD = 256
+BUDGET_MAX = 253
 POOL_LIMIT = 4
 WAITING_LIMIT = 14
 READY_DELAY = 8
@@ -25,6 +27,14 @@ class ModelError(Exception):
 
 def seq_sub(a, b):
     return (a - b) % SEQ_MOD
+
+
+def tick_of(cycle):
+    return (cycle // TICK_CYCLES) % STAMP_MOD
+
+
+def stamp_age(stamp, cycle):
+    return (tick_of(cycle) - stamp) % STAMP_MOD
 
 
 @dataclass
@@ -83,11 +93,15 @@ class ClassState:
 class Port:
     """Sender side of one port: trackers, replay slots, resend queue, scheduler."""
 
+    # revision=1 reads ages modulo 256 ticks and keeps no held stamps
     def __init__(self, num_classes=8, timeout=600, budgets=None, video_classes=1,
-                 video_map=0, handshake=True):
+                 video_map=0, handshake=True, revision=2):
         self.num_classes = num_classes
         self.timeout = timeout
-        self.budgets = list(budgets or [0] * num_classes)
+        self.revision = revision
+        self.budgets = [0] * num_classes
+        for cls, value in enumerate(budgets or []):
+            self.write_budget(cls, value)
         self.video_classes = video_classes
         self.map_active = video_map
         self.map_shadow = video_map
@@ -126,6 +140,11 @@ class Port:
             self.map_shadow = (self.map_shadow & 0xFFFFFFFF) | ((high & 0xFFFFFFFF) << 32)
             self.commit_pending = True
 
+    # the new value is in force from the next step on
+    def write_budget(self, cls, value):
+        if cls < self.num_classes:
+            self.budgets[cls] = min(value & 0xFF, BUDGET_MAX)
+
     def offer(self, cls, payload):
         self.classes[cls].hub.append(payload)
 
@@ -136,7 +155,14 @@ class Port:
 
     def age_reached(self, cls, stamp, cycle):
         budget = self.budgets[cls]
-        return budget != 0 and (cycle // TICK_CYCLES - stamp) >= budget
+        return budget != 0 and stamp_age(stamp, cycle) >= budget
+
+    def hold_stamps(self, cycle):
+        stale = (tick_of(cycle) + 2) % STAMP_MOD
+        for state in self.classes:
+            for held in state.held.values():
+                if held.stamp >> 1 == stale >> 1:
+                    held.stamp = (stale + 1) % STAMP_MOD
 
     def release(self, cls, s, cycle, why):
         held = self.classes[cls].held.pop(s)
@@ -302,7 +328,7 @@ class Port:
         oldest = state.oldest()
         if kind == "new":
             held = state.pool.pop(0)
-            held.stamp = cycle // TICK_CYCLES
+            held.stamp = tick_of(cycle)
             s = state.next
             state.held[s] = held
             state.next = (state.next + 1) % SEQ_MOD
@@ -336,18 +362,24 @@ class Port:
         self.run_timers(cycle)
         self.take_cells(cycle)
         self.check_queue(cycle)
-        if cycle < self.lane_free_at:
-            return None
-        choice = self.pick(cycle)
-        if choice is None:
-            self.idle_cycles += 1
-            if self.idle_cycles == CELL_CYCLES:
+        cell = None
+        if cycle >= self.lane_free_at:
+            choice = self.pick(cycle)
+            if choice is None:
+                self.idle_cycles += 1
+                if self.idle_cycles == CELL_CYCLES:
+                    self.idle_cycles = 0
+                    self.move_pointer()
+            else:
                 self.idle_cycles = 0
+                cell = self.start(choice, cycle)
                 self.move_pointer()
-            return None
-        self.idle_cycles = 0
-        cell = self.start(choice, cycle)
-        self.move_pointer()
+
+        # a first start has the stamp write in its cycle, so the held
+        # stamps are rewritten a cycle later
+        first_start = cell is not None and cell.kind == "data" and not cell.resend
+        if self.revision >= 2 and not first_start:
+            self.hold_stamps(cycle)
         return cell
 
 

@@ -10,8 +10,9 @@ const
   POOL: 1;
   -- allocation limit on f - base, scaled from 36 for a window of 32
   SPAN: WINDOW + 2;
-  -- classes that also take nacks, timeouts and ageing; the others only
-  -- allocate, start and get acknowledged, and so compete for chunks
+  -- classes that also take nacks, timeouts, ticks and budget writes; the
+  -- others only allocate, start and get acknowledged, and so compete for
+  -- chunks
   BUSY: 1;
   EVENTS: C + 2 * BUSY;
   NACK_CHOICES: BUSY * (WINDOW + 1);
@@ -22,6 +23,25 @@ const
   LIVE_AT_L1: true;
   -- a lookup hit holds its chunk in the L2 cycle
   HOLD_AT_L2: true;
+
+  -- Ages are counted in scaled ticks. AGE_HELD stands for 253, the held
+  -- age and the largest budget, and a budget of 1 for any smaller one, so
+  -- that a raise, a lowering and a write of 0 can all be made. A tick may come
+  -- in any cycle and ages every live stamp of its class. The stamps' 8-bit
+  -- arithmetic, the rewrite at tick + 2 with a first start taking
+  -- precedence, and the resend queue's own copies of the stamps are left
+  -- out: entries and lookups read the age of their slot. Nothing counts
+  -- cycles, so the 160-cycle bound on a release is not checked.
+  AGE_HELD: 2;
+  BUDGET: 1;
+  -- a busy class's budget may be written in any cycle with a value below
+  -- WRITES, and 0 leaves it at BUDGET
+  WRITES: 0;
+  -- the checks also accept the budget of the cycle before, as if a write
+  -- were in force only from the second cycle after it
+  SETTLE: false;
+  -- a stamp that reaches AGE_HELD stays there; without it ages wrap
+  HELD_STAMPS: true;
 
 type
   class_t: 0..C-1;
@@ -36,6 +56,7 @@ type
   row_t: 1..2;
   ring_t: 0..RING-1;
   queue_t: 0..QUEUE-1;
+  age_t: 0..AGE_HELD;
 
   cell_t: record
     cls: class_t;
@@ -123,6 +144,7 @@ type
     live: boolean;
     slot: slot_t;
     stamp_ok: boolean;
+    budget: age_t;
   end;
 
   -- cell is a ghost: the cell whose first row the register holds, if any
@@ -139,11 +161,16 @@ type
     holdoff: 0..3;
     free_late: 0..CHUNKS;
 
+    -- age is the stamp's age as the checks read it, in scaled ticks
+    age: array [chunk_t] of array [low_t] of age_t;
+    budget: array [class_t] of age_t;
+    budget_before: array [class_t] of age_t;
+
     -- ghosts: rows written by the slot's present owner, its stamp written by
-    -- that owner's start, and the stamp's age past the budget
+    -- that owner's start, and a true age of AGE_HELD or more
     written: array [chunk_t] of array [low_t] of array [row_t] of boolean;
     stamped: array [chunk_t] of array [low_t] of boolean;
-    aged: array [chunk_t] of array [low_t] of boolean;
+    held_long: array [chunk_t] of array [low_t] of boolean;
 
     queue: array [queue_t] of entry_t;
     tail: 0..QUEUE;
@@ -221,9 +248,9 @@ begin
   k.low := s % CHUNK;
 end;
 
-function aged_cell(c: class_t; s: seq_t): boolean;
+function past(a: age_t; b: age_t): boolean;
 begin
-  return p.aged[chunk_at(c, s)][s % CHUNK];
+  return b != 0 & a >= b;
 end;
 
 -- owner of a slot by the rings, for the data checks
@@ -329,9 +356,9 @@ begin
   end;
 end;
 
--- one core cycle; hub, timer and ageing come in through event, the receive
--- lane through rx
-procedure cycle(event: 0..EVENTS; rx: 0..16; choice: chunk_t);
+-- one core cycle; hub, timer and tick come in through event, the receive
+-- lane through rx, and a budget write of write - 1 through write
+procedure cycle(event: 0..EVENTS; rx: 0..16; choice: chunk_t; write: 0..WRITES);
 var n: port_t;
     k: slot_t;
     c: class_t;
@@ -344,12 +371,28 @@ begin
   n := p;
   for d: class_t do n.cls[d].released := false; end;
 
-  -- ageing, one stamp a cycle and in the order of first starts
+  -- tick: every live stamp of the class ages by one
   if event > C & event <= C + BUSY then
     c := event - C - 1;
     s := p.cls[c].oldest;
-    while live(c, s) & aged_cell(c, s) do s := (s + 1) % SEQ; end;
-    if live(c, s) then n.aged[chunk_at(c, s)][s % CHUNK] := true; end;
+    while live(c, s) do
+      set_slot(k, c, s);
+      if p.age[k.chunk][k.low] + 1 = AGE_HELD then
+        n.held_long[k.chunk][k.low] := true;
+      end;
+      if p.age[k.chunk][k.low] < AGE_HELD then
+        n.age[k.chunk][k.low] := p.age[k.chunk][k.low] + 1;
+      elsif !HELD_STAMPS then
+        n.age[k.chunk][k.low] := 0;
+      end;
+      s := (s + 1) % SEQ;
+    end;
+  end;
+
+  -- budget register, in force from the next cycle
+  n.budget_before := p.budget;
+  if write > 0 then
+    n.budget[0] := write - 1;
   end;
 
   -- replay SRAM performs the operation registered at the last edge
@@ -423,7 +466,8 @@ begin
         n.written[p.cls[c].ring[0]][i][1] := false;
         n.written[p.cls[c].ring[0]][i][2] := false;
         n.stamped[p.cls[c].ring[0]][i] := false;
-        n.aged[p.cls[c].ring[0]][i] := false;
+        n.age[p.cls[c].ring[0]][i] := 0;
+        n.held_long[p.cls[c].ring[0]][i] := false;
       end;
       for i: ring_t do
         if i + 1 < p.cls[c].count then
@@ -456,7 +500,7 @@ begin
   c := p.visit;
   n.visit := (p.visit + 1) % C;
   undefine n.check_first;
-  n.check_first.live := live(c, p.cls[c].oldest);
+  n.check_first.live := live(c, p.cls[c].oldest) & p.budget[c] != 0;
   if n.check_first.live then
     n.check_first.cls := c;
     n.check_first.seq := p.cls[c].oldest;
@@ -470,12 +514,17 @@ begin
   elsif p.check_first.live then
     n.check_second.stamp_ok := p.stamped[p.check_first.slot.chunk][p.check_first.slot.low]
                                & owns(p.check_first.cls, p.check_first.seq, p.check_first.slot);
+    n.check_second.budget := p.budget[p.check_first.cls];
   end;
-  if p.check_second.live & p.aged[p.check_second.slot.chunk][p.check_second.slot.low]
+  if p.check_second.live
+     & past(p.age[p.check_second.slot.chunk][p.check_second.slot.low], p.check_second.budget)
      & p.rx != RX_A & p.rx != RX_B then
     c := p.check_second.cls;
     if p.cls[c].oldest = p.check_second.seq & live(c, p.check_second.seq) then
       assert p.check_second.stamp_ok "expiry compared a stale stamp";
+      assert past(p.age[p.check_second.slot.chunk][p.check_second.slot.low], p.budget[c])
+             | SETTLE & past(p.age[p.check_second.slot.chunk][p.check_second.slot.low], p.budget_before[c])
+        "cell released before its age reached the budget in force";
       n.cls[c].oldest := (p.cls[c].oldest + 1) % SEQ;
       n.cls[c].released := true;
     end;
@@ -502,7 +551,8 @@ begin
     s := p.nack.seq;
     if live(c, s) & p.nack_result.hit then
       assert p.nack_result.stamp_ok "nack age checked on a stale stamp";
-      if !n.aged[p.nack_result.slot.chunk][p.nack_result.slot.low] & p.tail < QUEUE & !queued(c, s) then
+      if !past(n.age[p.nack_result.slot.chunk][p.nack_result.slot.low], p.budget[c])
+         & p.tail < QUEUE & !queued(c, s) then
         append(n, c, s, p.nack_result.slot, p.nack_result.stamp_ok);
         queue_taken := true;
       end;
@@ -516,7 +566,7 @@ begin
         if queue_taken then
           -- looked up again only if the result would have been queued
           if live(p.second.cls, p.second.seq)
-             & !n.aged[p.second.slot.chunk][p.second.slot.low] then
+             & !past(n.age[p.second.slot.chunk][p.second.slot.low], p.budget[p.second.cls]) then
             n.cls[p.second.cls].timeout_lookup := true;
           end;
         elsif n.tail < QUEUE & !queued(p.second.cls, p.second.seq) then
@@ -558,7 +608,7 @@ begin
     if q < p.tail & p.queue[q].valid then
       c := p.queue[q].cls;
       s := p.queue[q].seq;
-      if live(c, s) & !n.aged[p.queue[q].slot.chunk][p.queue[q].slot.low] then
+      if live(c, s) & !past(n.age[p.queue[q].slot.chunk][p.queue[q].slot.low], p.budget[c]) then
         n.queue[q].ok := true;
       else
         undefine n.queue[q];
@@ -581,8 +631,14 @@ begin
         n.flight.seq := p.queue[q].seq;
         n.flight.slot := p.queue[q].slot;
         n.flight.from_buffer := false;
-        assert live(n.flight.cls, n.flight.seq) & !p.aged[p.queue[q].slot.chunk][p.queue[q].slot.low]
+        assert live(n.flight.cls, n.flight.seq)
+               & (!past(p.age[p.queue[q].slot.chunk][p.queue[q].slot.low], p.budget[n.flight.cls])
+                  | SETTLE & !past(p.age[p.queue[q].slot.chunk][p.queue[q].slot.low],
+                                   p.budget_before[n.flight.cls]))
           "resend of a cell that is released or past its budget";
+        assert !p.held_long[p.queue[q].slot.chunk][p.queue[q].slot.low] | p.budget[n.flight.cls] = 0
+               | SETTLE & p.budget_before[n.flight.cls] = 0
+          "resend of a cell held past every budget";
         assert owns(n.flight.cls, n.flight.seq, n.flight.slot) "resend of a slot its cell does not own";
         assert p.queue[q].stamp_ok "resend age checked on a stale stamp";
       end;
@@ -623,7 +679,8 @@ begin
       n.cls[c].next := (n.cls[c].next + 1) % SEQ;
       n.cls[c].pool := n.cls[c].pool - 1;
       n.stamped[p.flight.slot.chunk][p.flight.slot.low] := true;
-      n.aged[p.flight.slot.chunk][p.flight.slot.low] := false;
+      n.age[p.flight.slot.chunk][p.flight.slot.low] := 0;
+      n.held_long[p.flight.slot.chunk][p.flight.slot.low] := false;
     elsif p.flight.kind = SYNC_CELL then
       n.cls[c].sync_request := false;
     end;
@@ -780,7 +837,8 @@ begin
         n.written[p.candidate][i][1] := false;
         n.written[p.candidate][i][2] := false;
         n.stamped[p.candidate][i] := false;
-        n.aged[p.candidate][i] := false;
+        n.age[p.candidate][i] := 0;
+        n.held_long[p.candidate][i] := false;
       end;
     else
       assert p.cls[c].count > 0 & (quad(s) + QUADS - p.cls[c].first_quad) % QUADS = p.cls[c].count - 1
@@ -845,7 +903,7 @@ begin
   return !p.in_use[j] | free_chunks() = 0;
 end;
 
-ruleset event: 0..EVENTS; rx: 0..16; choice: chunk_t do
+ruleset event: 0..EVENTS; rx: 0..16; choice: chunk_t; write: 0..WRITES do
   rule "cycle"
     (event = 0
      | (event <= C & p.cls[event - 1].want & isundefined(p.intake.cls))
@@ -861,7 +919,7 @@ ruleset event: 0..EVENTS; rx: 0..16; choice: chunk_t do
     & candidate_choice(choice)
   ==>
   begin
-    cycle(event, rx, choice);
+    cycle(event, rx, choice, write);
   end;
 end;
 
@@ -884,6 +942,8 @@ begin
     p.cls[c].sync_ready := false;
     p.cls[c].admit := true;
     p.cls[c].want := true;
+    p.budget[c] := BUDGET;
+    p.budget_before[c] := BUDGET;
   end;
   for j: chunk_t do p.in_use[j] := false; end;
   p.candidate := first;
@@ -894,7 +954,8 @@ begin
       p.written[j][i][1] := false;
       p.written[j][i][2] := false;
       p.stamped[j][i] := false;
-      p.aged[j][i] := false;
+      p.age[j][i] := 0;
+      p.held_long[j][i] := false;
     end;
   end;
   for q: queue_t do p.queue[q].valid := false; end;
