@@ -26,7 +26,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend kept $inst
   }
 }
-repair_hold_routed $eco_hold_margin
+# the frozen layout holds the flow's margin to within rounding (one top
+# endpoint at 0.0999 ns drew a buffer that, with its neighbours locked, stood
+# far away and broke the slew limit), so the ECO repairs only ends that its
+# change brings under half of that margin
+repair_hold_routed [expr {$eco_hold_margin / 2.0}]
 foreach inst $kept {
   $inst setPlacementStatus PLACED
   $inst setDoNotTouch 0
