@@ -14,6 +14,21 @@ llr_port,setup_slack_ns,0.476768
 llr_port,synth_cells,28363
 llr_port,timed_endpoints,24401
 llr_port,wire_length_um,1.92679e+06
+llr_port_eco,bench_lane_cycles_per_cell,10
+llr_port_eco,bench_retransmit_cycles,14
+llr_port_eco,cell_area_um2,570231
+llr_port_eco,core_area_um2,1.16929e+06
+llr_port_eco,die_area_um2,1.18996e+06
+llr_port_eco,excepted_endpoints,56
+llr_port_eco,exceptions,16
+llr_port_eco,hold_slack_ns,0.143516
+llr_port_eco,max_delays_ns,6
+llr_port_eco,period_ns,6.666
+llr_port_eco,power_mw,40.0444
+llr_port_eco,setup_slack_ns,0.166973
+llr_port_eco,synth_cells,29866
+llr_port_eco,timed_endpoints,24401
+llr_port_eco,wire_length_um,2.05295e+06
 marinduque_llr,bench_lane_cycles_per_cell,10
 marinduque_llr,bench_retransmit_cycles,14
 marinduque_llr,cell_area_um2,520764
@@ -29,3 +44,18 @@ marinduque_llr,setup_slack_ns,0.220771
 marinduque_llr,synth_cells,19933
 marinduque_llr,timed_endpoints,24987
 marinduque_llr,wire_length_um,3.28904e+06
+marinduque_llr_eco,bench_lane_cycles_per_cell,10
+marinduque_llr_eco,bench_retransmit_cycles,14
+marinduque_llr_eco,cell_area_um2,520840
+marinduque_llr_eco,core_area_um2,6.51325e+06
+marinduque_llr_eco,die_area_um2,6.5439e+06
+marinduque_llr_eco,excepted_endpoints,80
+marinduque_llr_eco,exceptions,10
+marinduque_llr_eco,hold_slack_ns,0.090949
+marinduque_llr_eco,max_delays_ns,6
+marinduque_llr_eco,period_ns,6.666
+marinduque_llr_eco,power_mw,229.478
+marinduque_llr_eco,setup_slack_ns,0.215249
+marinduque_llr_eco,synth_cells,19968
+marinduque_llr_eco,timed_endpoints,24987
+marinduque_llr_eco,wire_length_um,3.28942e+06
