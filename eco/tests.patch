@@ -291,7 +291,7 @@ diff -ruN a/tb/llr_tb_tests.svh b/tb/llr_tb_tests.svh
    reg_write(HUB_STATUS, 32'h0);
    expect_reg(HUB_STATUS, 32'hF, 32'hF, "HUB_STATUS after a write");
    reg_write(COMMAND, 32'h0);
-@@ -1126,3 +1127,370 @@
+@@ -1126,3 +1127,460 @@
    check_counters();
    latency_probe(2);
  endtask
@@ -370,10 +370,11 @@ diff -ruN a/tb/llr_tb_tests.svh b/tb/llr_tb_tests.svh
 +    end
 +endtask
 +
-+// budget writes on three lanes in turn, each a case of its own below, and
-+// the ID of revision 02
++// budget writes on the lanes in turn, each a case of its own below, and the
++// ID of revision 02
 +task automatic test_budget_writes();
 +  test_budget_raise();
++  test_budget_raise_queued();
 +  test_budget_lower();
 +  test_budget_zero();
 +  test_id();
@@ -468,6 +469,95 @@ diff -ruN a/tb/llr_tb_tests.svh b/tb/llr_tb_tests.svh
 +    fe_lose_new[lane][cls] = 1;
 +    wait_cycles(gap);
 +  end
++endtask
++
++// Class 2 of lane 1 holds two cells at a budget of 0 with its
++// acknowledgments withheld, and from 272 ticks after the first start minus
++// 600 cycles the video class holds the lane, so the timeout resend of the
++// oldest stays queued for hundreds of cycles. The video stream then stops,
++// and the budget is raised to 40 ticks a few cycles before the lane comes
++// free. The queued resend is of a cell past every budget, so it must never
++// start, and both cells must be counted in EXPIRED within 160 cycles of the
++// write.
++task automatic test_budget_raise_queued();
++  int lane;
++  int cls;
++  int video;
++  int held;
++  int raised;
++  int resent;
++  int expired;
++  int left;
++  longint old_starts [];
++  longint planned;
++  longint last_start;
++  longint free_at;
++  longint taken;
++  longint written;
++  logic [31:0] value;
++
++  lane = 1;
++  cls = 2;
++  video = CLASSES - 1;
++  held = 2;
++  raised = 40;
++  set_timeout(lane, 200);
++  set_video_classes(lane, 1 << video);
++  set_map(lane, '1);
++  settle_class(lane, video);
++  settle_class(lane, cls);
++  reg_read(port_reg(lane, EXPIRED), value);
++  expired = int'(value);
++
++  fe_hold_acks[lane][cls] = 1;
++  send_cells(lane, cls, held, old_starts);
++  planned = old_starts[0] + 16 * (256 + 16);
++  while (cycle < planned - 600) @(posedge core_clk);
++
++  // the video stream holds the lane over several timeouts
++  resent = resend_count[lane][cls];
++  hub_backlog[lane] = 12;
++  hub_weight[lane][video] = 1;
++  hub_on = 1;
++  wait_cycles(600);
++  if (resend_count[lane][cls] != resent)
++    fail($sformatf("lane %0d class %0d: %0d resends while the video stream held the lane", lane, cls,
++                   resend_count[lane][cls] - resent));
++
++  // at the next video start the cells left give the cycle at which the lane comes free
++  hub_weight[lane][video] = 0;
++  last_start = last_start_cycle[lane];
++  while (last_start_cycle[lane] == last_start) @(posedge core_clk);
++  left = hub_count(lane * CLASSES + video);
++  free_at = last_start_cycle[lane] + 10 * (left + 1);
++  while (cycle < free_at - 20) @(posedge core_clk);
++  resent = resend_count[lane][cls];
++  set_budget(lane, cls, raised);
++  taken = axil.write_taken_cycle;
++  written = axil.write_done_cycle;
++  $display("INFO budget of lane %0d class %0d raised to %0d ticks at cycle %0d (data at %0d), lane free from cycle %0d, held cells %0d ticks old",
++           lane, cls, raised, written, taken, free_at, (written - old_starts[held - 1]) / 16);
++  if (taken + 4 > free_at || free_at - taken > 30)
++    fail($sformatf("budget_raise_queued: the write data, taken at cycle %0d, did not come just before the lane came free at cycle %0d",
++                   taken, free_at));
++
++  watch_expired(lane, expired, held, written + 400);
++  for (int i = 0; i < held; i++)
++    check_release($sformatf("lane %0d class %0d held cell %0d, %0d cycles old at the write", lane, cls, i,
++                            written - old_starts[i]), i + 1, taken, written + 160);
++  if (expired_extra != 0)
++    fail($sformatf("EXPIRED[%0d] counted %0d releases more than the %0d cells held", lane, expired_extra, held));
++  for (int r = resent; r < resend_count[lane][cls]; r++)
++    if (resend_at[key(lane, cls, r)] > taken)
++      fail($sformatf("lane %0d class %0d: seq %0d resent at cycle %0d, %0d cycles after the budget write, %0d cycles after its first start",
++                     lane, cls, resend_seq[key(lane, cls, r)], resend_at[key(lane, cls, r)], resend_at[key(lane, cls, r)] - taken,
++                     resend_at[key(lane, cls, r)] - old_starts[0]));
++
++  fe_hold_acks[lane][cls] = 0;
++  set_timeout(lane, 600);
++  drain(4000);
++  check_counters();
++  latency_probe(5);
 +endtask
 +
 +// traffic with losses on classes 5 to 7 of every lane, below the classes
@@ -719,36 +809,6 @@ diff -ruN a/tests/cdc/cdc_tb.sv b/tests/cdc/cdc_tb.sv
      end
  
      // traffic
-diff -ruN a/tests/unit/top/tests.svh b/tests/unit/top/tests.svh
---- a/tests/unit/top/tests.svh
-+++ b/tests/unit/top/tests.svh
-@@ -625,7 +625,7 @@
-   logic [31:0] value;
-   reset_all(0);
-   axil_read(12'h000, value);
--  check_equal("ID", value, {24'h4C5201, 8'(NUM_CLASSES)});
-+  check_equal("ID", value, {24'h4C5202, 8'(NUM_CLASSES)});
-   axil_read(12'h004, value);
-   check_equal("SCRATCH after reset", value, 0);
-   axil_read(12'h0F0, value);
-@@ -659,7 +659,7 @@
-   check_equal("writes at the partitions", dut.u_port_0.cfg_writes + dut.u_port_1.cfg_writes, 4);
-   axil_write(12'h000, 32'h0, 4'b1111);
-   axil_read(12'h000, value);
--  check_equal("ID after a write", value, {24'h4C5201, 8'(NUM_CLASSES)});
-+  check_equal("ID after a write", value, {24'h4C5202, 8'(NUM_CLASSES)});
- 
-   // address and data in separate cycles, either first, with a read offered
-   // between them: the read may go first, the write must land once
-@@ -717,7 +717,7 @@
-       waited++;
-     end
-     if (!have_b || !have_r) fail($sformatf("split write with a read (order %0d) did not complete", order));
--    check_equal("ID read between a split write", read_value, {24'h4C5201, 8'(NUM_CLASSES)});
-+    check_equal("ID read between a split write", read_value, {24'h4C5202, 8'(NUM_CLASSES)});
-     s_axil_awvalid = 1'b0;
-     s_axil_wvalid  = 1'b0;
-     s_axil_arvalid = 1'b0;
 diff -ruN a/tests/model/test_budget_write.py b/tests/model/test_budget_write.py
 --- a/tests/model/test_budget_write.py
 +++ b/tests/model/test_budget_write.py
@@ -955,3 +1015,33 @@ diff -ruN a/tests/model/test_budget_write.py b/tests/model/test_budget_write.py
 +        else:
 +            assert age == ticks(cycle) - ticks(first)
 +    assert ages == {253, 254}
+diff -ruN a/tests/unit/top/tests.svh b/tests/unit/top/tests.svh
+--- a/tests/unit/top/tests.svh
++++ b/tests/unit/top/tests.svh
+@@ -625,7 +625,7 @@
+   logic [31:0] value;
+   reset_all(0);
+   axil_read(12'h000, value);
+-  check_equal("ID", value, {24'h4C5201, 8'(NUM_CLASSES)});
++  check_equal("ID", value, {24'h4C5202, 8'(NUM_CLASSES)});
+   axil_read(12'h004, value);
+   check_equal("SCRATCH after reset", value, 0);
+   axil_read(12'h0F0, value);
+@@ -659,7 +659,7 @@
+   check_equal("writes at the partitions", dut.u_port_0.cfg_writes + dut.u_port_1.cfg_writes, 4);
+   axil_write(12'h000, 32'h0, 4'b1111);
+   axil_read(12'h000, value);
+-  check_equal("ID after a write", value, {24'h4C5201, 8'(NUM_CLASSES)});
++  check_equal("ID after a write", value, {24'h4C5202, 8'(NUM_CLASSES)});
+ 
+   // address and data in separate cycles, either first, with a read offered
+   // between them: the read may go first, the write must land once
+@@ -717,7 +717,7 @@
+       waited++;
+     end
+     if (!have_b || !have_r) fail($sformatf("split write with a read (order %0d) did not complete", order));
+-    check_equal("ID read between a split write", read_value, {24'h4C5201, 8'(NUM_CLASSES)});
++    check_equal("ID read between a split write", read_value, {24'h4C5202, 8'(NUM_CLASSES)});
+     s_axil_awvalid = 1'b0;
+     s_axil_wvalid  = 1'b0;
+     s_axil_arvalid = 1'b0;
