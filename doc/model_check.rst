@@ -286,7 +286,24 @@ Runs
      - no chunk hold in L2 (P3 taken out)
      - fails after 3,261,828 states (217 s): chunk given to a new cell while the resend buffer holds it
 
-Figures are from ``make -C model/murphi pipeline``. Without the rule that
+Revision 02 gives the model held stamps: an age that reaches the step past
+the largest budget stays there, a budget may be written in any cycle, and
+the checks require that no cell be resent once its age has passed the budget
+in force and that a held cell never read as young. A budget applies from the
+second cycle after its write, as the interface document states, so the checks
+of the cycle after a write may still use the old one. Budget writes need one
+more age step than a fixed budget, and stay within five minutes only with one
+queue entry and two chunks. ``pipeline_budget`` runs the budget writes, and
+``pipeline_no_held_stamps`` takes the hold out and must fail with a resend
+of a cell held past every budget. ``make model`` with this model (commit b864ecf and the thread fix after it):
+``pipeline_main`` no error, 3,020,934 states, 213 s; ``pipeline_budget`` no
+error, 1,976,274 states, 199 s on four threads; ``pipeline_no_held_stamps``
+fails as it must (16 s). The first run of ``pipeline_budget`` was built for two
+threads by a pattern that missed its name and, beside a layout run, found no
+result within the 300 s limit; it then ran alone on four.
+
+Figures of the table above are from ``make -C model/murphi pipeline`` before
+revision 02. Without the rule that
 the key be live in L1, the first error found is the chunk hold of P3 rather
 than a stale stamp, because a key that is not live can lose its chunk before
 L2. The stale stamp of P1 itself was found on revision 49ca3f7, before the
@@ -305,9 +322,10 @@ ready when its second row is written (the design waits for at least 8
 cycles, so the model starts cells earlier, never later), the top sees
 ``cell_want`` one cycle late rather than up to three, and hub cells come as
 soon as the holding register is empty rather than 10 cycles apart. Ages are
-flags rather than ticks, so the modulo-256 tick arithmetic is not checked.
-The port pipeline document gives its limit on budgets (at most 253, set while
-no cell is older than 4,080 cycles).
+counted in scaled steps that may advance in any cycle rather than every 16,
+so the 8-bit arithmetic, the exact cycle of a stamp's rewrite and the
+160-cycle bound on a release are not checked, and the resend queue's own
+copies of the stamps are not modelled (the queue reads its slot's age).
 The header's ``oldest`` and the CRC are not modelled.
 
 Findings
@@ -378,7 +396,16 @@ The timing is that of the port pipeline document where it shows on the lane: a
 reply commits 8 cycles after its last byte, a NACK's resend can start 5
 cycles later, and a header reaches the pins 4 cycles after its start, so a
 NACK is answered in 17 cycles with the lane free. Replay slots are single
-slots rather than chunks, and the model does not check stamps modulo 256.
+slots rather than chunks. Stamps are 8-bit tick numbers held at an age of 253
+ticks as in revision 02; ``Port(revision=1)`` keeps the wrapped ages of
+revision 01, for the tests that show the difference. The tests of budget
+writes (``tests/model/test_budget_write.py``) stand in the ECO's test patch
+and run with ``make eco-model-test``: a raise from 0 with cells held past 255
+ticks (fails under revision 01: a cell 285 ticks old reads 29, is resent twice
+after the write and expires 1,138 cycles late), a lowering in traffic, a
+lowering that puts a whole window past the budget (released one cell a visit
+of the class, within the bound of the port pipeline document), a write of 0,
+the store of 253 for larger values and a held stamp reading 253 or 254.
 
 .. list-table::
    :header-rows: 1

@@ -115,6 +115,56 @@ The design review cites the runs by these names.
      - plan, Acknowledgments and Scheduling, and port pipeline, Scheduler
      -
 
+Revision 02 runs
+~~~~~~~~~~~~~~~~
+
+Revision 02 (held stamps and budget writes at any time) is an ECO, so its
+testbench changes stand in the ECO's test patch and run on the ECO's copy of
+the sources; the frozen testbench above is unchanged. The patch changes the
+general checks to follow each class's budget history (the value, the cycle
+of the write's data handshake and that of its response), gives the far end a
+switch that withholds a class's acknowledgments and NACKs, expects ID
+0x4C52_02nn in ``registers``, the unit testbench of the top and the CDC
+testbench, and adds one run, because sign-off's design check allows at most
+12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 16 14
+
+   * - run
+     - traffic and cases
+     - specification
+     - review findings
+   * - ``budget_writes``
+     - Five cases in turn. Raise: lane 0 class 2 holds four cells at a budget of 0 for 272 ticks while the far end withholds their acknowledgments and the timeout resends the oldest, then the budget is raised to 40 while three younger cells are 20 ticks old; the held cells must never be resent after the write and must be counted in EXPIRED within 160 cycles of it, and the young ones between 16 x 40 - 15 and 16 x 40 + 160 cycles after their first start. Queued raise: on lane 1 a timeout resend of a held cell waits in the resend queue behind video cells and the budget is raised just before the lane comes free; it must not be resent. Lowering: lane 1 class 1 from 100 to 20 ticks with held and young cells, lane 3 class 2 from 60 to 8 ticks in traffic with losses. Zero: lane 2 class 3 from 20 to 0 with held cells, lane 3 class 2 from 8 to 0 in traffic; expiry stops and held cells are resent past the old budget. Last, the ID.
+     - interface, Block registers (BUDGET, ID); port pipeline, Held stamps and Known limits
+     - 42 to 52
+
+On the frozen RTL the run fails; its first error is
+``ERROR: tb/llr_tb_pkg.sv:245: cycle 5175: lane 0 class 2: resend of seq 1
+at age 4406, budget 640 cycles`` (the raise case; the queued raise fails the
+same way at cycle 5661, age 4470, and the ID case reads 0x4C520109). On the
+patched RTL all 12 runs pass in the simulator (``tb/run.sh`` in the ECO's
+copy), and sign-off's bench check of ``signoff/marinduque_llr_eco.toml``
+passed 21 of 21 items in Verilator. The release run's figures are in
+the ECO's run record. While they were written, the cases also ran as separate
+runs with seeds 2 to 7 (2 to 9 for the queued raise), all passing; the merged
+run uses the bench's default seed.
+
+Weaknesses of these cases: EXPIRED is read over the bus, so a release is
+timed to within one read (16 to 36 cycles) and an expiry one tick early may
+go unseen; the cycle at which a new budget starts to apply is bounded by the
+write's handshake and response only; in the raise case only the oldest held
+cell is a resend candidate; a raise to 253 with cells aged 253 to 255 ticks
+is not run. Sign-off's mutant draw puts no mutant on the lines of the held
+stamps. Three mutants of those lines were made by hand: slot stamps never
+held (caught by the raise), queue entries never held (caught only by the
+queued raise, which was written for it) and the budget clamp at 255 (caught
+by ``registers``). The reference model's tests of budget writes are in the
+same patch (``make eco-model-test``), and the pipeline model checks budget
+writes in any cycle (``make model``).
+
 Figures
 ~~~~~~~
 

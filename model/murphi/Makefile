@@ -19,7 +19,7 @@ protocol_no_reack_EDIT = s/REV_DEPTH: 2/REV_DEPTH: 1/;s/FWD_DEPTH: 2/FWD_DEPTH: 
 # within the time limit only with one queue entry, two chunks and four threads
 FIXED_BUDGET = s/AGE_HELD: 2/AGE_HELD: 1/
 BUDGET_WRITES = s/WRITES: 0/WRITES: 3/;s/QUEUE: 2/QUEUE: 1/;s/CHUNKS: 3/CHUNKS: 2/
-$(BUILD)/pipeline_budget%.c $(BUILD)/pipeline_no_held_stamps.c: THREADS = 4
+$(BUILD)/pipeline_budget.c $(BUILD)/pipeline_no_held_stamps.c: THREADS = 4
 pipeline_main_EDIT = $(FIXED_BUDGET)
 # a budget applies from the second cycle after its write, so the checks of
 # the cycle after it may still use the old one
