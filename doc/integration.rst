@@ -14,7 +14,7 @@ is a functional ECO on the routed layouts of release 1.2: the cells of the
 held stamps are added beside the logic that they join, the logic that they
 replace is removed, every other cell keeps its place, and pins, outline and
 clock trees are unchanged, so the floorplan figures below hold for both
-revisions. The ECO is rebuilt by ``make eco-layout`` from ``eco/`` on the
+revisions, but for the partition's utilization. The ECO is rebuilt by ``make eco-layout`` from ``eco/`` on the
 frozen layouts (``runs/eco_revision02.rst``). Release 1.2's layout is that of
 release 1.1, first built by its release run from commit 9e27f65 (partition
 ``final.odb`` MD5 ``f27a6655``, top ``d0797dd2``), and stays rebuildable, with
@@ -36,7 +36,7 @@ its views, by ``make views-frozen``.
    * - band of top logic
      - 124.74 um along the north edge of the core
    * - utilization, fill and decap cells left out
-     - 63.6 % in the partition, 62.6 % in the top (over the core less the partitions; 61.6 % over the die less the partitions)
+     - 63.6 % in the partition (65.7 % in revision 02, release run of 1.3), 62.6 % in the top (over the core less the partitions; 61.6 % over the die less the partitions)
    * - signal routing
      - Metal2 to Metal5 in the partition, Metal2 to TopMetal1 in the top
    * - pins

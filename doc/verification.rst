@@ -165,6 +165,16 @@ by ``registers``). The reference model's tests of budget writes are in the
 same patch (``make eco-model-test``), and the pipeline model checks budget
 writes in any cycle (``make model``).
 
+Sign-off's mutant check of the ECO configurations (release run of commit
+b864ecf) draws from the patched RTL: the top caught 27 of 30 and 18 of 20,
+the partition 26 of 30 and 15 of 20, both above the bars. The partition's
+survivors are 2, 10, 21 and 26 of the first draw and 90, 95, 99, 102 and 105
+of the control draw. They were not examined for this release. Mutant 95
+inverts the resend queue's hold condition (``8'(tick_next -
+entry[index].stamp) >= 8'd254``), which sets every entry's age to 253 and so
+should drop every queued resend of a class with a budget; no run checks that
+such a resend is made, and that test is owed.
+
 Figures
 ~~~~~~~
 

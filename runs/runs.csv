@@ -69,3 +69,7 @@ release-1.1,9e27f65,llr_port,final,0.461,0.000,0.380,0,0,546076,63.6,,runs/signo
 release-1.1,9e27f65,marinduque_llr,final,0.215,0.000,0.231,65,0,520800,62.6,,runs/signoff_excerpts.rst
 release-1.2,58e35b9,llr_port,final,0.461,0.000,0.380,0,0,546076,63.6,,runs/signoff_excerpts.rst
 release-1.2,58e35b9,marinduque_llr,final,0.215,0.000,0.231,65,0,520800,62.6,,runs/signoff_excerpts.rst
+release-1.3,b864ecf,llr_port,final,0.461,0.000,0.380,0,0,546076,63.6,,runs/signoff_excerpts.rst
+release-1.3,b864ecf,marinduque_llr,final,0.215,0.000,0.231,65,0,520764,62.6,,runs/signoff_excerpts.rst
+release-1.3,b864ecf,llr_port_eco,eco,0.167,0.000,0.380,,0,570231,65.7,2512 added,runs/eco_revision02.rst
+release-1.3,b864ecf,marinduque_llr_eco,eco,0.212,0.000,0.231,,0,520825,62.6,7 added,runs/eco_revision02.rst
