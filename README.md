@@ -11,7 +11,7 @@ the hub. The block has two levels: the port partition `llr_port`, hardened
 once and placed four times, and the top `marinduque_llr` with the ingress and
 upstream buffers, counters and AXI4-Lite registers (22 SRAMs in all).
 
-![The whole block from its merged GDS (release 1.1, the same layout in release 1.2), Metal2 red and Metal3 blue: the band of top logic along the north edge, the hub column with its six SRAMs between ports 1 and 2, and in each partition the column of four replay SRAMs at the west edge with the logic around it](runs/marinduque_llr_block.png)
+![The whole block from its merged GDS (release 1.1, the same layout in release 1.2; revision 02 adds cells inside the partitions, `runs/eco_llr_port.png`), Metal2 red and Metal3 blue: the band of top logic along the north edge, the hub column with its six SRAMs between ports 1 and 2, and in each partition the column of four replay SRAMs at the west edge with the logic around it](runs/marinduque_llr_block.png)
 
 **Release 1.3, signed off.** Release 1.3 is commit b864ecf. It hands the
 chip revision 02 of the block, which holds every replay stamp at an age of
