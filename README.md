@@ -156,11 +156,8 @@ final netlists. Then the same for the ECO: the patched reference-model tests,
 on the patched sources and testbench, the ECO of both levels to GDS (`make
 eco-layout`), its route check, the equivalence of both ECO'd netlists with
 the patched RTL and `--early` on each ECO'd layout. In a clean clone of
-commit 58e35b9, before the ECO, `.ci/run` passed in 12 minutes 52 seconds;
-the ECO's steps took about 10 minutes more on the working build (the
-sources' sign-off with mutants about 5, the ECO's layout about 4, the early
-checks 1.6); the time of a clean clone of release 1.3 was not measured
-before landing.
+commit df082a7 (release 1.3's sources) with an empty `HOME`, `.ci/run` passed
+in 20 minutes 45 seconds and rebuilt the release run's databases (`final.odb` MD5 `f27a6655`, `d0797dd2`, `c4a587a9`, `678314fd`).
 
 `make signoff` rebuilds release 1.2's levels from a clean checkout to GDS,
 then the ECO levels on them, runs the whole sign-off of each of the four
