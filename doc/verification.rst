@@ -387,6 +387,81 @@ seen to fail on two faults made in a throwaway copy of the receive FIFO on
 the same RTL (pointers in binary, and a write-pointer synchronizer replaced
 by a wire). ``make cdc`` runs the testbench in CI.
 
+The 165 MHz grade (core_clk 6.060 ns, axil_clk 12.120 ns) runs the ECO's
+patched copy of the testbench on the revision 02 sources (``make cdc-165``),
+with every injected delay scaled to the 6.060 ns period. Back-to-back cells
+write 40 FIFO entries in 41 rx cycles and the read side takes one entry per
+core cycle, so the receive FIFO keeps up only while rx_clk stays at or below
+41/40 of the core clock, 169.14 MHz. The 16 entries hold the pointer round
+trip of about seven entries below that rate. The testbench's own document
+(Clock-domain-crossing testbench, section 165 MHz grade) gives the
+derivation, the reset cases and the faults that the runs were seen to fail
+on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - receive clocks
+     - special case
+     - result
+     - hub cells delivered
+     - upstream cells
+     - latency
+   * - ``plus_300ppm_165``
+     - 6.058183 ns
+     -
+     - pass
+     - 29,040
+     - 13,180
+     - 14.90
+   * - ``minus_300ppm_165``
+     - 6.062424 ns
+     -
+     - pass
+     - 24,571
+     - 13,060
+     - 14.87
+   * - ``rx_168mhz_165``
+     - 5.953 ns (167.98 MHz)
+     -
+     - pass
+     - 26,774
+     - 13,452
+     - 15.47
+   * - ``lane_reset_165``
+     - 6.058183 ns
+     - ``rx_rst_n_N`` as in ``lane_reset``
+     - pass
+     - 24,521
+     - 13,120
+     - 14.90
+   * - ``core_reset_165``
+     - 6.058183 ns
+     - three ``core_rst_n`` pulses in mid-traffic, a hub cell, an AXI4-Lite write and a receive cell in the first cycle after each
+     - pass
+     - 25,856 of 26,022
+     - 13,195
+     - 14.90
+   * - ``axil_reset_165``
+     - 6.058183 ns
+     - six ``axil_rst_n`` pulses during background AXI4-Lite traffic, an AXI4-Lite write in the first cycle after each
+     - pass
+     - 25,378
+     - 13,076
+     - 14.89
+
+These are the results of ``make cdc-165`` on the sources of commit 506bfc6
+with the grade's testbench, seeds 1 to 6. The 166 hub cells missing in
+``core_reset_165`` were inside the block at a core reset, which the plan
+allows. A receive clock at 169.35 MHz, just above the limit, failed with
+cells lost to a full FIFO, and one at 168.92 MHz passed. A FIFO cut to 4
+entries failed every run of the grade, a lane side released 12 core cycles
+late failed both the core and the lane reset run, and an AXI4-Lite reset
+that no longer reached the slave after power-up failed ``axil_reset_165``.
+The 150 MHz runs of ``make cdc`` are unchanged and gave the same logs as
+before on the frozen RTL.
+
 Unit testbenches
 ----------------
 

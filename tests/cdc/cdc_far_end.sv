@@ -17,7 +17,6 @@ module cdc_far_end #(
   import cdc_score_pkg::*;
 
   localparam int CLASSES = llr_pkg::NUM_CLASSES;
-  localparam real NACK_REPEAT = 256.0 * CORE_PERIOD;
   localparam int RESET_TAIL_CYCLES = 8;
 
   // lane error rate on the transmit lane, in cells per thousand; errors are
@@ -50,6 +49,7 @@ module cdc_far_end #(
   int          nack_seq[CLASSES];
   real         nack_time[CLASSES];
   int          power_up_cycles;
+  int unsigned restart_epoch[CLASSES];
 
   // transmit lane parser
   bit          finished;
@@ -72,6 +72,7 @@ module cdc_far_end #(
   real pending_time;
   int  pending_class;
   int  pending_seq;
+  int unsigned pending_epoch;
 
   // receive lane stream
   logic [7:0] cell_bytes[40];
@@ -81,6 +82,7 @@ module cdc_far_end #(
   int         cell_nack_seq;
   bit         cell_in_reset;
   bit         cell_free;
+  bit         cell_core_lossy;
   bit         cell_payload;
   bit         last_byte_driven;
   int unsigned cells_started;
@@ -96,6 +98,8 @@ module cdc_far_end #(
   bit          force_payload;
   int unsigned since_release;
   int unsigned lane_resets;
+  int unsigned since_core_reset;
+  bit          holding_core;
 
   initial begin
     drop_permille = 30;
@@ -112,6 +116,7 @@ module cdc_far_end #(
       acked_changes[c] = 0;
       acked_deliveries[c] = 0;
       nack_valid[c] = 0;
+      restart_epoch[c] = 0;
       for (int s = 0; s < 64; s++) begin
         held_valid[c][s] = 0;
       end
@@ -131,6 +136,8 @@ module cdc_far_end #(
     holding_idle = 0;
     force_payload = 0;
     since_release = 1000;
+    since_core_reset = 1000;
+    holding_core = 0;
     rx_data = 10'd0;
 
     // lane resets in mid-cell, staggered between lanes, then every few
@@ -153,6 +160,11 @@ module cdc_far_end #(
     int next;
     int found;
     next = hub_next[class_id];
+    while (next < hub_lossy_end[LANE][class_id] && next < hub_log[LANE][class_id].size()
+           && hub_log[LANE][class_id][next] != payload) begin
+      hub_reset_lost[LANE]++;
+      next++;
+    end
     if (next >= hub_log[LANE][class_id].size()) begin
       report_error($sformatf("lane %0d class %0d: delivered a cell that the hub never sent or that was delivered before (tag %h)",
                              LANE, class_id, payload[47:0]));
@@ -253,6 +265,7 @@ module cdc_far_end #(
     end
 
     if (sync && restart) begin
+      restart_epoch[class_id] = core_resets;
       expected[class_id] = oldest;
       for (int s = 0; s < 64; s++) begin
         held_valid[class_id][s] = 0;
@@ -325,11 +338,15 @@ module cdc_far_end #(
       pending_time = nack_end_time;
       pending_class = nack_end_class;
       pending_seq = nack_end_seq;
+      pending_epoch = core_resets;
+    end
+    if (pending && (core_in_reset || pending_epoch != core_resets)) begin
+      pending = 0;
     end
     if (!pending || launch <= pending_time) begin
       return;
     end
-    cycles = (launch - pending_time) / CORE_PERIOD;
+    cycles = (launch - pending_time) / cdc_inject_pkg::core_period();
 
     if (word[32] && word[33]) begin
       bit match;
@@ -371,6 +388,16 @@ module cdc_far_end #(
     end
   endfunction
 
+  function automatic int unsigned hub_first_owed(int class_id);
+    return hub_next[class_id] > hub_lossy_end[LANE][class_id] ? hub_next[class_id] : hub_lossy_end[LANE][class_id];
+  endfunction
+
+  function automatic int unsigned hub_owed(int class_id);
+    int unsigned first;
+    first = hub_first_owed(class_id);
+    return hub_log[LANE][class_id].size() > first ? hub_log[LANE][class_id].size() - first : 0;
+  endfunction
+
   // the lanes are unknown until the core reset, applied at time 0, reaches
   // them, so the edge at time 0 is not judged
   always @(posedge tx_clk) if ($time > 0) begin
@@ -383,11 +410,15 @@ module cdc_far_end #(
 
     track_latency(word, launch);
 
+    if (core_in_reset && word[32]) begin
+      report_error($sformatf("lane %0d: valid transmit word %h with core_rst_n asserted", LANE, word));
+    end
+
     if (!word[32]) begin
       if (word != 36'd0) begin
         report_error($sformatf("lane %0d: idle word %h is not zero", LANE, word));
       end
-      if (in_cell) begin
+      if (in_cell && !core_in_reset) begin
         report_error($sformatf("lane %0d: cell cut after %0d words", LANE, word_count));
       end
       in_cell = 0;
@@ -426,7 +457,7 @@ module cdc_far_end #(
 
     settled = 1'b1;
     for (int c = 0; c < CLASSES; c++) begin
-      if (hub_next[c] != hub_log[LANE][c].size()) begin
+      if (hub_owed(c) != 0) begin
         settled = 1'b0;
       end
     end
@@ -434,9 +465,11 @@ module cdc_far_end #(
     if (finish && !finished) begin
       finished = 1;
       for (int c = 0; c < CLASSES; c++) begin
-        if (hub_next[c] != hub_log[LANE][c].size()) begin
+        if (hub_owed(c) != 0) begin
           report_error($sformatf("lane %0d class %0d: %0d hub cells never delivered at the far end (first tag %h)",
-                                 LANE, c, hub_log[LANE][c].size() - hub_next[c], hub_log[LANE][c][hub_next[c]][47:0]));
+                                 LANE, c, hub_owed(c), hub_log[LANE][c][hub_first_owed(c)][47:0]));
+        end else if (hub_next[c] < hub_log[LANE][c].size()) begin
+          hub_reset_lost[LANE] += hub_log[LANE][c].size() - hub_next[c];
         end
       end
     end
@@ -490,7 +523,7 @@ module cdc_far_end #(
       int c;
       c = (LANE + cells_started + k) % CLASSES;
       if (held_count[c] > 0) begin
-        if (!nack_valid[c] || nack_seq[c] != expected[c] || $realtime - nack_time[c] >= NACK_REPEAT) begin
+        if (!nack_valid[c] || nack_seq[c] != expected[c] || $realtime - nack_time[c] >= 256.0 * cdc_inject_pkg::core_period()) begin
           nack = c;
         end
       end
@@ -535,6 +568,7 @@ module cdc_far_end #(
     force_payload = 0;
     header[31] = cell_payload;
     cell_has_nack = header[23:20] != 4'd15;
+    cell_core_lossy = core_in_reset || since_core_reset <= RESET_TAIL_CYCLES;
     cell_nack_class = int'(header[23:20]);
     cell_nack_seq = int'(header[29:24]);
     if (cell_has_nack) begin
@@ -576,6 +610,7 @@ module cdc_far_end #(
       entry.in_reset = cell_in_reset;
       entry.free = cell_free;
       entry.cut = 0;
+      entry.core_reset = cell_core_lossy;
       up_log[LANE].push_back(entry);
       up_cells_sent[LANE]++;
     end
@@ -593,6 +628,23 @@ module cdc_far_end #(
       since_release++;
     end
 
+    // a core reset counts like a lane reset from the end of the core's own
+    // reset, three core cycles after core_rst_n is released; where the stream
+    // stops, it restarts in the first rx cycle in which the lane takes
+    // symbols again
+    if (core_in_reset) begin
+      since_core_reset = 0;
+      holding_core = holding_core || core_reset_stops;
+    end else if (since_core_reset < 1000 && $realtime >= core_reset_end) begin
+      since_core_reset++;
+    end
+    if (holding_core && !core_in_reset && since_core_reset == RESET_TAIL_CYCLES + 1) begin
+      holding_core = 0;
+      position = 0;
+      core_first_cells[LANE]++;
+      force_payload = 1;
+    end
+
     // after a reset that stopped the stream, the next cell starts in the
     // first rx cycle in which the lane takes symbols again
     if (holding_idle && rx_rst_n && since_release == RESET_TAIL_CYCLES) begin
@@ -602,7 +654,7 @@ module cdc_far_end #(
       force_payload = 1;
     end
 
-    if (holding_idle) begin
+    if (holding_idle || holding_core) begin
       rx_data = 10'd0;
     end else if (position == 40) begin
       // the one idle symbol between cells
@@ -656,7 +708,8 @@ module cdc_far_end #(
   end
 
   always @(posedge rx_clk) begin
-    if (last_byte_driven && cell_has_nack && !cell_in_reset && !cell_free) begin
+    if (last_byte_driven && cell_has_nack && !cell_in_reset && !cell_free && !cell_core_lossy && !core_in_reset
+        && $realtime > quiet_end && restart_epoch[cell_nack_class] == core_resets) begin
       nack_end_time = $realtime;
       nack_end_class = cell_nack_class;
       nack_end_seq = cell_nack_seq;

@@ -2,8 +2,6 @@
 
 package cdc_inject_pkg;
 
-  // every injected delay is a fraction of this, whichever clock samples the bit
-  parameter real CORE_PERIOD = 6.666;
   parameter real DELAY_MIN = 0.1;
   parameter real DELAY_MAX = 0.9;
 
@@ -28,6 +26,20 @@ package cdc_inject_pkg;
     return NO_CLOCK;
   endfunction
 
+  // core period of the run in ns (+core_period_ps, 6666 by default); every
+  // injected delay is a fraction of it, whichever clock samples the bit
+  real core_period_ns = 0.0;
+
+  function automatic real core_period();
+    int unsigned period_ps;
+    if (core_period_ns == 0.0) begin
+      period_ps = 6666;
+      void'($value$plusargs("core_period_ps=%d", period_ps));
+      core_period_ns = period_ps / 1000.0;
+    end
+    return core_period_ns;
+  endfunction
+
   function automatic bit enabled();
     return !$test$plusargs("cdc_inject_off");
   endfunction
@@ -35,7 +47,7 @@ package cdc_inject_pkg;
   function automatic real random_delay();
     real fraction;
     fraction = DELAY_MIN + (DELAY_MAX - DELAY_MIN) * ($urandom_range(0, 1_000_000) / 1_000_000.0);
-    return fraction * CORE_PERIOD;
+    return fraction * core_period();
   endfunction
 
 endpackage

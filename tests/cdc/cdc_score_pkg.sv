@@ -4,7 +4,6 @@ package cdc_score_pkg;
 
   localparam int LANES = 4;
   localparam int CLASS_SLOTS = 16;
-  localparam real CORE_PERIOD = 6.666;
   localparam int LATENCY_LIMIT = 20;
 
   typedef logic [255:0] payload_t;
@@ -14,6 +13,7 @@ package cdc_score_pkg;
     bit       in_reset;
     bit       free;
     bit       cut;
+    bit       core_reset;
   } up_entry_t;
 
   // traffic offered, in order: hub cells written by the hub driver, received
@@ -23,6 +23,16 @@ package cdc_score_pkg;
 
   int unsigned errors;
   real core_rise;
+
+  // core resets in mid-traffic, written by the harness: cells that the hub
+  // handed over before a reset, up to hub_lossy_end, may be lost; the port
+  // ignores every NACK until the quiet time ends and its class has restarted
+  int unsigned core_resets = 0;
+  bit          core_in_reset = 0;
+  bit          core_reset_stops = 0;
+  real         core_reset_end = 0.0;
+  real         quiet_end = 0.0;
+  int unsigned hub_lossy_end[LANES][CLASS_SLOTS] = '{default: '{default: 0}};
 
   // figures
   int unsigned hub_cells_taken;
@@ -39,6 +49,9 @@ package cdc_score_pkg;
   int unsigned up_free_taken[LANES];
   int unsigned lane_resets_done[LANES];
   int unsigned first_cycle_cells[LANES];
+  int unsigned hub_reset_lost[LANES];
+  int unsigned up_core_lost[LANES];
+  int unsigned core_first_cells[LANES];
   int unsigned in_reset_cells[LANES];
   int unsigned latency_free_samples[LANES];
   int unsigned latency_busy_samples[LANES];

@@ -118,14 +118,39 @@ module cdc_tb;
     .s_axil_rresp      (s_axil_rresp)
   );
 
+  // state of the resets in mid-traffic; it is set in the main process and not
+  // at the declarations, because a declaration's initializer changes the
+  // random numbers that the other processes draw
+  logic [31:0] id_value;
+  int unsigned counted_hub_drops[4];
+  int unsigned counted_up_cells[4];
+  int unsigned counted_tx_cells[4];
+  int unsigned counted_resends[4];
+  int unsigned counted_nacks[4];
+  int unsigned first_accesses;
+  int unsigned axil_resets_done;
+  int unsigned background_accesses;
+  bit axil_hold;
+  bit axil_in_reset;
+  int unsigned axil_aborted;
+  bit axil_background_done;
+  bit scratch_known;
+  logic [31:0] scratch_value;
+
   // run settings
   string run_name;
   int unsigned rx_period_ps;
+  int unsigned rx_period_fs;
+  real rx_period_ns;
   int unsigned traffic_cycles;
   int unsigned drain_cycles;
   int unsigned min_latency_samples;
   bit inject;
   bit lane_reset;
+  bit core_reset;
+  bit axil_reset;
+  int unsigned core_reset_count;
+  int unsigned axil_reset_count;
 
   initial begin
     run_name = "unnamed";
@@ -140,6 +165,19 @@ module cdc_tb;
     void'($value$plusargs("min_latency_samples=%d", min_latency_samples));
     inject = cdc_inject_pkg::enabled();
     lane_reset = $test$plusargs("lane_reset");
+    core_reset = $test$plusargs("core_reset");
+    axil_reset = $test$plusargs("axil_reset");
+    core_reset_count = 3;
+    axil_reset_count = 6;
+    void'($value$plusargs("core_resets=%d", core_reset_count));
+    void'($value$plusargs("axil_resets=%d", axil_reset_count));
+
+    // a period in fs overrides the one in ps, for the ppm steps of the faster grade
+    rx_period_ns = rx_period_ps * 0.001;
+    if ($value$plusargs("rx_period_fs=%d", rx_period_fs)) begin
+      rx_period_ns = rx_period_fs * 0.000001;
+      rx_period_ps = rx_period_fs / 1000;
+    end
   end
 
   // core and axil clocks change in one process, so that their common edges
@@ -149,12 +187,12 @@ module cdc_tb;
     core_clk = 1'b0;
     axil_clk = 1'b0;
     forever begin
-      #3.333;
+      #(cdc_inject_pkg::core_period() / 2.0);
       core_rise = $realtime;
       cdc_inject_pkg::rise[0] = $realtime;
       core_clk = 1'b1;
       axil_clk = ~axil_clk;
-      #3.333;
+      #(cdc_inject_pkg::core_period() / 2.0);
       core_clk = 1'b0;
     end
   end
@@ -173,7 +211,7 @@ module cdc_tb;
       int unsigned edge_index;
       rx_clk[lane] = 1'b0;
       #0.001;
-      period = rx_period_ps * 0.001;
+      period = rx_period_ns;
       phase = 0.002 + $urandom_range(0, rx_period_ps - 1) * 0.001;
       edge_index = 0;
       #(phase - $realtime);
@@ -224,6 +262,8 @@ module cdc_tb;
   int port_interval[4];
   logic [255:0] hub_cell;
   int bubble;
+  bit first_offer_due;
+  int unsigned first_offers;
 
   initial begin
     hub_in_valid = 1'b0;
@@ -234,6 +274,8 @@ module cdc_tb;
     traffic_on = 0;
     hub_serial = 0;
     bubble = 0;
+    first_offer_due = 0;
+    first_offers = 0;
     for (int p = 0; p < 4; p++) begin
       port_interval[p] = 80;
     end
@@ -261,7 +303,18 @@ module cdc_tb;
 
   // each port changes its offered load now and then, so that some NACKs
   // meet a busy lane and others a free one
-  always @(negedge core_clk) begin
+  // a core reset in mid-traffic drops the cell on offer, and a new one, to any
+  // port, is offered in the first cycle after the release
+  always @(negedge core_clk) if (core_reset && traffic_on && !core_rst_n) begin
+    hub_in_valid = 1'b0;
+    hub_in_last = 1'b0;
+    bubble = 0;
+    first_offer_due = 1;
+  end else if (first_offer_due) begin
+    first_offer_due = 0;
+    first_offers++;
+    offer_hub_cell($urandom_range(0, 3));
+  end else begin
     if ($urandom_range(0, 299) == 0) begin
       automatic int p = $urandom_range(0, 3);
       automatic int draw;
@@ -312,6 +365,23 @@ module cdc_tb;
     end
   end
 
+  task automatic offer_hub_cell(input int p);
+    int c;
+    c = $urandom_range(0, CLASSES - 1);
+    for (int i = 0; i < 8; i++) begin
+      hub_cell[32 * i +: 32] = $urandom();
+    end
+    hub_cell[7:0] = 8'(p);
+    hub_cell[15:8] = 8'(c);
+    hub_cell[47:16] = hub_serial;
+    hub_serial++;
+    hub_in_valid = 1'b1;
+    hub_in_last = 1'b0;
+    hub_in_port = 2'(p);
+    hub_in_class = 4'(c);
+    hub_in_data = hub_cell[127:0];
+  endtask
+
   // upstream monitor
   logic [255:0] up_cell;
   int up_beat;
@@ -327,6 +397,9 @@ module cdc_tb;
   end
 
   always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      up_beat = 0;
+    end
     if (core_rst_n && up_out_valid && up_out_ready) begin
       if (up_beat != 0 && up_out_port != up_port) begin
         report_error($sformatf("upstream port changed from %0d to %0d inside a cell", up_port, up_out_port));
@@ -354,13 +427,15 @@ module cdc_tb;
     next = up_next[lane];
 
     // cells cut by a lane reset or started with rx_rst_n asserted are lost,
-    // and those started just after the release may be
-    while (next < up_log[lane].size() && (up_log[lane][next].in_reset || up_log[lane][next].cut || up_log[lane][next].free)
-           && up_log[lane][next].payload != payload) begin
+    // and those started just after the release, or held in the block at a
+    // core reset, may be
+    while (next < up_log[lane].size() && may_be_lost(up_log[lane][next]) && up_log[lane][next].payload != payload) begin
       if (up_log[lane][next].in_reset) begin
         up_in_reset_lost[lane]++;
       end else if (up_log[lane][next].free) begin
         up_free_lost[lane]++;
+      end else if (up_log[lane][next].core_reset && !up_log[lane][next].cut) begin
+        up_core_lost[lane]++;
       end
       next++;
     end
@@ -397,11 +472,15 @@ module cdc_tb;
     up_next[lane] = next + 1;
   endfunction
 
+  function automatic bit may_be_lost(up_entry_t entry);
+    return entry.in_reset || entry.cut || entry.free || entry.core_reset;
+  endfunction
+
   function automatic int up_missing(int lane);
     int missing;
     missing = 0;
     for (int i = up_next[lane]; i < up_log[lane].size(); i++) begin
-      if (!up_log[lane][i].in_reset && !up_log[lane][i].cut && !up_log[lane][i].free) begin
+      if (!may_be_lost(up_log[lane][i])) begin
         missing++;
       end
     end
@@ -422,19 +501,36 @@ module cdc_tb;
   end
 
   task automatic axil_read(input logic [11:0] address, output logic [31:0] data);
+    bit aborted;
+    axil_read_from(address, 0, data, aborted);
+  endtask
+
+  task automatic axil_read_from(input logic [11:0] address, input bit now, output logic [31:0] data, output bit aborted);
     bit address_done;
     bit data_done;
     int wait_cycles;
     address_done = 0;
     data_done = 0;
     wait_cycles = 0;
+    aborted = 0;
     data = 'x;
-    @(negedge axil_clk);
+    if (!now) begin
+      @(negedge axil_clk);
+    end
+    if (axil_in_reset) begin
+      aborted = 1;
+      return;
+    end
     s_axil_arvalid = 1'b1;
     s_axil_araddr = address;
     s_axil_rready = 1'b1;
     while (!data_done) begin
-      @(posedge axil_clk);
+      @(posedge axil_clk or posedge axil_in_reset);
+      if (axil_in_reset) begin
+        aborted = 1;
+        axil_aborted++;
+        break;
+      end
       if (s_axil_arvalid && s_axil_arready) begin
         address_done = 1;
       end
@@ -454,6 +550,66 @@ module cdc_tb;
     end
     s_axil_arvalid = 1'b0;
     s_axil_rready = 1'b0;
+  endtask
+
+  task automatic axil_write_from(input logic [11:0] address, input logic [31:0] data, input bit now, output bit aborted);
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    int wait_cycles;
+    address_done = 0;
+    data_done = 0;
+    response_done = 0;
+    wait_cycles = 0;
+    aborted = 0;
+    if (!now) begin
+      @(negedge axil_clk);
+    end
+    if (axil_in_reset) begin
+      aborted = 1;
+      return;
+    end
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = address;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 1'b1;
+    while (!response_done) begin
+      @(posedge axil_clk or posedge axil_in_reset);
+      if (axil_in_reset) begin
+        aborted = 1;
+        axil_aborted++;
+        break;
+      end
+      if (s_axil_awvalid && s_axil_awready) begin
+        address_done = 1;
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        data_done = 1;
+      end
+      if (s_axil_bvalid && s_axil_bready) begin
+        response_done = 1;
+        if (s_axil_bresp !== 2'b00) begin
+          report_error($sformatf("AXI write of %h got response %b", address, s_axil_bresp));
+        end
+      end
+      wait_cycles++;
+      if (wait_cycles > 200) begin
+        report_error($sformatf("AXI write of %h got no response", address));
+        response_done = 1;
+      end
+      @(negedge axil_clk);
+      if (address_done) begin
+        s_axil_awvalid = 1'b0;
+      end
+      if (data_done) begin
+        s_axil_wvalid = 1'b0;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
   endtask
 
   // shared register reads
@@ -503,6 +659,21 @@ module cdc_tb;
     core_rst_n = 1'b0;
     axil_rst_n = 1'b0;
     finish = 0;
+    first_accesses = 0;
+    axil_resets_done = 0;
+    background_accesses = 0;
+    axil_hold = 0;
+    axil_in_reset = 0;
+    axil_aborted = 0;
+    axil_background_done = 0;
+    scratch_known = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      counted_hub_drops[lane] = 0;
+      counted_up_cells[lane] = 0;
+      counted_tx_cells[lane] = 0;
+      counted_resends[lane] = 0;
+      counted_nacks[lane] = 0;
+    end
     for (int lane = 0; lane < 4; lane++) begin
       up_next[lane] = 0;
     end
@@ -529,11 +700,23 @@ module cdc_tb;
     if (read_value !== {24'h4C5201, 8'(CLASSES)}) begin
       report_error($sformatf("ID reads %h, expected 4C5201%02h", read_value, CLASSES));
     end
+    id_value = read_value;
 
     // traffic
     sending = 1;
     payload_enable = 1;
     traffic_on = 1;
+    if (core_reset) begin
+      fork
+        core_resets_in_traffic();
+      join_none
+    end
+    if (axil_reset) begin
+      fork
+        axil_background();
+        axil_resets_in_traffic();
+      join_none
+    end
     repeat (traffic_cycles) @(posedge core_clk);
 
     // drain: the far ends keep acknowledging, with no new upstream payloads
@@ -546,6 +729,7 @@ module cdc_tb;
     repeat (400) @(posedge core_clk);
 
     // undelivered hub cells are reported by the far ends
+    wait (!axil_reset || axil_background_done);
     finish = 1;
     repeat (4) @(posedge core_clk);
     for (int lane = 0; lane < 4; lane++) begin
@@ -563,25 +747,28 @@ module cdc_tb;
 
     // counters
     for (int lane = 0; lane < 4; lane++) begin
-      expect_register(12'h010 + 12'(4 * lane), hub_cells_dropped[lane], $sformatf("HUB_DROPS[%0d]", lane));
+      expect_register(12'h010 + 12'(4 * lane), hub_cells_dropped[lane] - counted_hub_drops[lane], $sformatf("HUB_DROPS[%0d]", lane));
       expect_register(12'h020 + 12'(4 * lane), 0, $sformatf("UP_DROPS[%0d]", lane));
       for (int k = 0; k < 8; k++) begin
         axil_read(12'h100 * 12'(lane + 1) + 12'h080 + 12'(4 * k), counters[lane][k]);
       end
-      if (counters[lane][7] !== up_cells_seen[lane]) begin
-        report_error($sformatf("lane %0d: UP_CELLS reads %0d, %0d cells seen upstream", lane, counters[lane][7], up_cells_seen[lane]));
+      if (counters[lane][7] !== up_cells_seen[lane] - counted_up_cells[lane]) begin
+        report_error($sformatf("lane %0d: UP_CELLS reads %0d, %0d cells seen upstream", lane, counters[lane][7],
+                               up_cells_seen[lane] - counted_up_cells[lane]));
       end
       if (!lane_reset && counters[lane][3] !== 0) begin
         report_error($sformatf("lane %0d: CRC_ERRORS reads %0d with no corrupted cell sent", lane, counters[lane][3]));
       end
-      if (counters[lane][0] !== tx_cells_seen[lane]) begin
-        report_error($sformatf("lane %0d: CELLS_SENT reads %0d, %0d cells seen on the lane", lane, counters[lane][0], tx_cells_seen[lane]));
+      if (counters[lane][0] !== tx_cells_seen[lane] - counted_tx_cells[lane]) begin
+        report_error($sformatf("lane %0d: CELLS_SENT reads %0d, %0d cells seen on the lane", lane, counters[lane][0],
+                               tx_cells_seen[lane] - counted_tx_cells[lane]));
       end
-      if (counters[lane][1] !== resends_seen[lane]) begin
-        report_error($sformatf("lane %0d: RESENDS reads %0d, %0d resends seen on the lane", lane, counters[lane][1], resends_seen[lane]));
+      if (counters[lane][1] !== resends_seen[lane] - counted_resends[lane]) begin
+        report_error($sformatf("lane %0d: RESENDS reads %0d, %0d resends seen on the lane", lane, counters[lane][1],
+                               resends_seen[lane] - counted_resends[lane]));
       end
-      if (counters[lane][4] > nacks_sent[lane]) begin
-        report_error($sformatf("lane %0d: NACKS reads %0d, only %0d sent", lane, counters[lane][4], nacks_sent[lane]));
+      if (counters[lane][4] > nacks_sent[lane] - counted_nacks[lane]) begin
+        report_error($sformatf("lane %0d: NACKS reads %0d, only %0d sent", lane, counters[lane][4], nacks_sent[lane] - counted_nacks[lane]));
       end
     end
 
@@ -628,6 +815,30 @@ module cdc_tb;
                                lane, lane_resets_done[lane], first_cycle_cells[lane]));
       end
     end
+    if (core_reset) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (core_first_cells[lane] == 0) begin
+          report_error($sformatf("lane %0d: no cell started in the first cycle after a core reset", lane));
+        end
+      end
+      if (core_resets != core_reset_count || first_offers != core_reset_count || first_accesses != core_reset_count) begin
+        report_error($sformatf("%0d of %0d core resets done, %0d hub cells and %0d AXI4-Lite accesses offered in the first cycle after one",
+                               core_resets, core_reset_count, first_offers, first_accesses));
+      end
+    end
+    if (axil_reset) begin
+      if (axil_resets_done != axil_reset_count || first_accesses != axil_reset_count || axil_aborted == 0) begin
+        report_error($sformatf("%0d of %0d AXI4-Lite resets done, %0d accesses in the first cycle after one, %0d accesses ended by one",
+                               axil_resets_done, axil_reset_count, first_accesses, axil_aborted));
+      end
+    end
+    if (core_reset || axil_reset) begin
+      $display("CDC NOTE resets: %0d core resets (%0d hub cells and %0d upstream cells lost with them, %0d cells started in the first rx cycle after), %0d AXI4-Lite resets (%0d accesses ended by one), %0d accesses in the first cycle after a reset, %0d background accesses",
+               core_resets, hub_reset_lost[0] + hub_reset_lost[1] + hub_reset_lost[2] + hub_reset_lost[3],
+               up_core_lost[0] + up_core_lost[1] + up_core_lost[2] + up_core_lost[3],
+               core_first_cells[0] + core_first_cells[1] + core_first_cells[2] + core_first_cells[3],
+               axil_resets_done, axil_aborted, first_accesses, background_accesses);
+    end
     if (total_up == 0 || total_delivered == 0) begin
       report_error("no traffic went through");
     end
@@ -655,5 +866,126 @@ module cdc_tb;
              cdc_inject_pkg::delayed_transitions, cdc_inject_pkg::late_samples, errors);
     $finish;
   end
+
+
+  // an access in the first cycle after a reset: SCRATCH written and read
+  // back, then the ID, each access's valid set at the release itself
+  task automatic first_cycle_access(input string after);
+    logic [31:0] value;
+    logic [31:0] data;
+    bit aborted;
+    value = $urandom();
+    first_accesses++;
+    axil_write_from(12'h004, value, 1, aborted);
+    axil_read_from(12'h004, 0, data, aborted);
+    if (data !== value) begin
+      report_error($sformatf("SCRATCH written in the first cycle after %s reads %h, expected %h", after, data, value));
+    end
+    axil_read_from(12'h000, 0, data, aborted);
+    if (data !== id_value) begin
+      report_error($sformatf("ID reads %h after %s, expected %h", data, after, id_value));
+    end
+    scratch_value = value;
+    scratch_known = 1;
+  endtask
+
+  // core resets: each asserted between edges for 3 to 20 cycles and released
+  // while core_clk is high, so that the hub cell of the first cycle is set up
+  // on the falling edge before it; the lanes stop their streams for the first
+  // reset and every second one after it, and run on through the others
+  // the reset runs' processes are forked from the main one, so that the other
+  // runs draw the same random numbers as before they existed
+  task automatic core_resets_in_traffic();
+    for (int k = 0; k < core_reset_count; k++) begin
+      real period;
+      period = cdc_inject_pkg::core_period();
+      repeat (traffic_cycles / (core_reset_count + 1)) @(posedge core_clk);
+      #(period * $urandom_range(5, 95) / 100.0);
+
+      core_reset_stops = k % 2 == 0;
+      core_resets++;
+      core_in_reset = 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        counted_hub_drops[lane] = hub_cells_dropped[lane];
+        counted_up_cells[lane] = up_cells_seen[lane];
+        counted_tx_cells[lane] = tx_cells_seen[lane];
+        counted_resends[lane] = resends_seen[lane];
+        counted_nacks[lane] = nacks_sent[lane];
+        for (int c = 0; c < CLASS_SLOTS; c++) begin
+          hub_lossy_end[lane][c] = hub_log[lane][c].size();
+        end
+        for (int i = up_next[lane]; i < up_log[lane].size(); i++) begin
+          up_log[lane][i].core_reset = 1;
+        end
+      end
+      core_rst_n = 1'b0;
+      $display("CDC NOTE at %0.3f ns: core reset %0d asserted, lane streams %0s", $realtime, k,
+               core_reset_stops ? "stopped" : "running on");
+
+      repeat ($urandom_range(3, 20)) @(posedge core_clk);
+      #(period * $urandom_range(10, 40) / 100.0);
+      core_reset_end = $realtime + 3.0 * period;
+      quiet_end = $realtime + (3 + 512 + 60) * period;
+      core_in_reset = 0;
+      core_rst_n = 1'b1;
+      first_cycle_access("a core reset");
+    end
+  endtask
+
+  // axi4-lite resets: a background master writes and reads SCRATCH during
+  // traffic, and each reset is asserted while one of its accesses is under way
+  // where it can be, for 2 to 10 axil cycles
+  task automatic axil_background();
+    logic [31:0] value;
+    logic [31:0] data;
+    bit aborted;
+    while (traffic_on) begin
+      wait (!axil_hold);
+      repeat ($urandom_range(0, 3)) @(posedge axil_clk);
+      if (!axil_hold) begin
+        background_accesses++;
+        if ($urandom_range(0, 1) == 0) begin
+          value = $urandom();
+          axil_write_from(12'h004, value, 0, aborted);
+          // a write ended by the reset may or may not have landed
+          scratch_value = value;
+          scratch_known = !aborted;
+        end else begin
+          axil_read_from(12'h004, 0, data, aborted);
+          if (!aborted && scratch_known && data !== scratch_value) begin
+            report_error($sformatf("SCRATCH reads %h, expected %h", data, scratch_value));
+          end
+        end
+      end
+    end
+    axil_background_done = 1;
+  endtask
+
+  task automatic axil_resets_in_traffic();
+    for (int k = 0; k < axil_reset_count; k++) begin
+      real period;
+      period = 2.0 * cdc_inject_pkg::core_period();
+      repeat (traffic_cycles / (axil_reset_count + 1)) @(posedge core_clk);
+      wait (s_axil_arvalid || s_axil_awvalid || s_axil_rready || s_axil_bready);
+      #(period * $urandom_range(0, 150) / 100.0);
+
+      axil_hold = 1;
+      axil_in_reset = 1;
+      axil_rst_n = 1'b0;
+      s_axil_arvalid = 1'b0;
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_rready = 1'b0;
+      s_axil_bready = 1'b0;
+      axil_resets_done++;
+
+      repeat ($urandom_range(2, 10)) @(posedge axil_clk);
+      #(period * $urandom_range(5, 95) / 100.0);
+      axil_in_reset = 0;
+      axil_rst_n = 1'b1;
+      first_cycle_access("an AXI4-Lite reset");
+      axil_hold = 0;
+    end
+  endtask
 
 endmodule

@@ -1,14 +1,30 @@
 #!/usr/bin/env bash
 # Clock-domain-crossing testbench: the RTL with the injecting synchronizer
-# models, five runs. Exits non-zero on any build error, crash, time-out,
-# missing result line or failed check.
+# models, the runs of one speed grade (150, the default, or 165). Exits
+# non-zero on any build error, crash, time-out, missing result line or failed
+# check. The RTL and the testbench are those of the tree that holds this
+# script, so the ECO's patched copy runs its own sources.
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-cd "$root"
 
-work=build/cdc
+grade=${1:-150}
+case "$grade" in
+  150) work=${CDC_OUT:-$root/build/cdc}; parallel=2 ;;
+  165) work=${CDC_OUT:-$root/build/cdc-165}; parallel=2 ;;
+  *) echo "CDC build FAIL: unknown speed grade $grade"; exit 1 ;;
+esac
 mkdir -p "$work"
+work=$(cd "$work" && pwd)
+
+# SIM_RUN comes from the make include, relative to the caller's folder
+: "${SIM_RUN:?SIM_RUN is not set: run through make cdc}"
+case "$SIM_RUN" in
+  /*) ;;
+  *) [ -e "$SIM_RUN" ] && SIM_RUN=$PWD/$SIM_RUN ;;
+esac
+
+cd "$root"
 
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 seed_base=${CDC_SEED:-1}
@@ -30,8 +46,13 @@ for file in $rtl_packages $rtl_modules $bench $macros; do
   [ -f "$file" ] || { echo "CDC build FAIL: missing $file"; exit 1; }
 done
 
-# file list for the simulator; SIM_RUN comes from the make include
-: "${SIM_RUN:?SIM_RUN is not set: run through make cdc}"
+# the faster grade is that of revision 02
+if [ "$grade" = 165 ] && ! grep -q "24'h4C5202" rtl/llr_regfile.sv; then
+  echo "CDC build FAIL: the 165 MHz grade needs the revision 02 sources in $root (make cdc-165)"
+  exit 1
+fi
+
+# file list for the simulator
 list="$work/files.f"
 {
   echo "+define+FUNCTIONAL"
@@ -46,13 +67,28 @@ list="$work/files.f"
 } > "$list"
 
 # runs: name, then plusargs
-runs=(
-  "plus_300ppm +rx_period_ps=6664"
-  "minus_300ppm +rx_period_ps=6668"
-  "rx_133mhz +rx_period_ps=7519"
-  "inject_off +rx_period_ps=6664 +cdc_inject_off"
-  "lane_reset +rx_period_ps=6664 +lane_reset"
-)
+if [ "$grade" = 150 ]; then
+  runs=(
+    "plus_300ppm +rx_period_ps=6664"
+    "minus_300ppm +rx_period_ps=6668"
+    "rx_133mhz +rx_period_ps=7519"
+    "inject_off +rx_period_ps=6664 +cdc_inject_off"
+    "lane_reset +rx_period_ps=6664 +lane_reset"
+  )
+else
+  # core_clk at 6.060 ns; rx_clk at the core period less 300 ppm, at 165 MHz
+  # less 300 ppm, and at 167.98 MHz, below the receive FIFO's limit of
+  # 169.14 MHz (41/40 of the core clock)
+  core="+core_period_ps=6060"
+  runs=(
+    "plus_300ppm_165 $core +rx_period_fs=6058183"
+    "minus_300ppm_165 $core +rx_period_fs=6062424"
+    "rx_168mhz_165 $core +rx_period_ps=5953"
+    "lane_reset_165 $core +rx_period_fs=6058183 +lane_reset"
+    "core_reset_165 $core +rx_period_fs=6058183 +core_reset"
+    "axil_reset_165 $core +rx_period_fs=6058183 +axil_reset"
+  )
+fi
 
 run_one() {
   local index=$1
@@ -69,7 +105,7 @@ index=0
 for run in "${runs[@]}"; do
   run_one $index "$run" &
   index=$((index + 1))
-  if [ $((index % 2)) -eq 0 ]; then
+  if [ $((index % parallel)) -eq 0 ]; then
     wait
   fi
 done
