@@ -137,9 +137,15 @@ testbench, and adds one run, because sign-off's design check allows at most
      - specification
      - review findings
    * - ``budget_writes``
-     - Five cases in turn. Raise: lane 0 class 2 holds four cells at a budget of 0 for 272 ticks while the far end withholds their acknowledgments and the timeout resends the oldest, then the budget is raised to 40 while three younger cells are 20 ticks old; the held cells must never be resent after the write and must be counted in EXPIRED within 160 cycles of it, and the young ones between 16 x 40 - 15 and 16 x 40 + 160 cycles after their first start. Queued raise: on lane 1 a timeout resend of a held cell waits in the resend queue behind video cells and the budget is raised just before the lane comes free; it must not be resent. Lowering: lane 1 class 1 from 100 to 20 ticks with held and young cells, lane 3 class 2 from 60 to 8 ticks in traffic with losses. Zero: lane 2 class 3 from 20 to 0 with held cells, lane 3 class 2 from 8 to 0 in traffic; expiry stops and held cells are resent past the old budget. Last, the ID.
+     - Six cases in turn. Raise: lane 0 class 2 holds four cells at a budget of 0 for 272 ticks while the far end withholds their acknowledgments and the timeout resends the oldest, then the budget is raised to 40 while three younger cells are 20 ticks old; the held cells must never be resent after the write and must be counted in EXPIRED within 160 cycles of it, and the young ones between 16 x 40 - 15 and 16 x 40 + 160 cycles after their first start. Queued raise: on lane 1 a timeout resend of a held cell waits in the resend queue behind video cells and the budget is raised just before the lane comes free; it must not be resent. Queued resends: on lane 0 classes 1 to 3 each lose one cell, and class 4, at a budget of 0, loses one whose NACK comes over 254 ticks later, so that its stamp is held. The four NACKed resends wait in the queue behind video cells, with no NACK repeated, while the budgets are written (class 1 from 60 to 120 ticks, class 2 from 80 to 60, class 3 from 0 to 80, class 4 with 0 again). They must start in the four slots after the last video cell in the order of their NACKs, each lost cell once, and nothing may expire. Lowering: lane 1 class 1 from 100 to 20 ticks with held and young cells, lane 3 class 2 from 60 to 8 ticks in traffic with losses. Zero: lane 2 class 3 from 20 to 0 with held cells, lane 3 class 2 from 8 to 0 in traffic; expiry stops and held cells are resent past the old budget. Last, the ID.
      - interface, Block registers (BUDGET, ID); port pipeline, Held stamps and Known limits
      - 42 to 52
+
+The patch adds the run to the partition's design file as well, which
+sign-off's partition configuration reads. Before, that file kept the eleven
+frozen runs, so the partition's checks of the ECO ran no revision 02 case.
+The partition's check puts each mutant in ``u_port_0`` alone, so there only
+the cases on lane 0 (the raise and the queued resends) can catch one.
 
 On the frozen RTL the run fails; its first error is
 ``ERROR: tb/llr_tb_pkg.sv:245: cycle 5175: lane 0 class 2: resend of seq 1
@@ -157,23 +163,133 @@ timed to within one read (16 to 36 cycles) and an expiry one tick early may
 go unseen; the cycle at which a new budget starts to apply is bounded by the
 write's handshake and response only; in the raise case only the oldest held
 cell is a resend candidate; a raise to 253 with cells aged 253 to 255 ticks
-is not run. Sign-off's mutant draw puts no mutant on the lines of the held
-stamps. Three mutants of those lines were made by hand: slot stamps never
+is not run; in the queued resends every write leaves the queued cells
+within their budgets, and a write that puts a queued young cell past its
+budget is not run. Of sign-off's draws only the partition's puts a mutant on
+the lines of the held stamps (95, see Revision 02 mutant survivors). Three
+more mutants of those lines were made by hand: slot stamps never
 held (caught by the raise), queue entries never held (caught only by the
 queued raise, which was written for it) and the budget clamp at 255 (caught
 by ``registers``). The reference model's tests of budget writes are in the
 same patch (``make eco-model-test``), and the pipeline model checks budget
 writes in any cycle (``make model``).
 
-Sign-off's mutant check of the ECO configurations (release run of commit
-b864ecf) draws from the patched RTL: the top caught 27 of 30 and 18 of 20,
-the partition 26 of 30 and 15 of 20, both above the bars. The partition's
-survivors are 2, 10, 21 and 26 of the first draw and 90, 95, 99, 102 and 105
-of the control draw. They were not examined for this release. Mutant 95
-inverts the resend queue's hold condition (``8'(tick_next -
-entry[index].stamp) >= 8'd254``), which sets every entry's age to 253 and so
-should drop every queued resend of a class with a budget; no run checks that
-such a resend is made, and that test is owed.
+Revision 02 mutant survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check of the ECO configurations draws from the patched
+RTL. The release run is that of commit b864ecf. The runs of the current test
+patch (with the queued resends and the run in the partition's design file)
+took ``--only lock,design,bench,mutants`` with ``-j 4``, and their bench
+checks passed 16 of 16 items for the partition and 21 of 21 for the top in
+Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+   * - ``llr_port_eco``
+     - release run
+     - 26 of 30, PASS
+     - 15 of 20
+   * - ``llr_port_eco``
+     - current test patch
+     - 26 of 30 (86.7 %), PASS
+     - 16 of 20 (80 %), one more proved equivalent and redrawn
+   * - ``marinduque_llr_eco``
+     - release run
+     - 27 of 30, PASS
+     - 18 of 20
+   * - ``marinduque_llr_eco``
+     - current test patch
+     - 27 of 30 (90 %), PASS, three more set aside and redrawn
+     - 18 of 20 (90 %)
+
+In the release run the partition's survivors were 2, 10, 21 and 26 of the
+first draw and 90, 95, 99, 102 and 105 of the control draw. Mutant 95 lies on
+a line of the change. It inverts the resend queue's hold condition
+(``8'(tick_next - entry[index].stamp) >= 8'd254``), so every entry younger
+than 254 ticks takes an age of 253 after its first cycle in the queue, and
+a resend of a class with a budget that waits more than two cycles is
+dropped. No run on lane 0 made such a resend wait and checked that it went
+out. The queued resends now catch it. In sign-off's run of the current test
+patch ``budget_writes`` fails on it with ``lane 0 class 2: queued resend
+never started, 479 cycles after the budget writes (slot due at cycle
+20650)``. A copy with the change in every port fails the run in the simulator
+with ``ERROR: tb/llr_tb_pkg.sv:245: cycle 21030: lane 0 class 1: queued
+resend never started, 475 cycles after the budget writes (slot due at cycle
+20690)``, and the patched RTL passes it with seeds 1 to 5.
+
+The other survivors are mutants of the frozen draw. The draw takes each
+mutant from its expression's own text, and their changes are those of the
+frozen draw (Mutant survivors): 2, 10, 21, 26 and 90 under the same numbers,
+and 99, 102 and 105 as the frozen draw's 98, 101 and 104. The ECO changes
+none of their lines, so the frozen answers stand, and their figures and
+kills were taken again on the patched RTL. Figures marked as measured come
+from a copy of the ECO's testbench with monitors in every port, run in the
+simulator over the 12 runs of the current test patch and not committed. A
+kill was shown as for the frozen draw, in the ECO's copy of the sources.
+
+.. list-table:: Partition (``llr_port_eco``)
+   :header-rows: 1
+   :widths: 6 8 22 34 30
+
+   * - mutant
+     - frozen draw
+     - change
+     - test, or why none can catch it
+     - evidence on revision 02
+   * - 2
+     - 2
+     - ``llr_cell_intake`` pool count bit 1 of class 8 stuck at 0 in the allocation limit
+     - Equivalent, by induction, as in the frozen draw. A pool never holds more than five cells, and the mutant differs only at six.
+     - a largest pool of 4 measured
+   * - 10
+     - 10
+     - ``up_commit`` without reset
+     - Partition pins testbench (``make unit-port``). The top resets its own register of ``up_commit`` at the same instant, so its bench cannot see it.
+     - seeds 1, 2 and 3 of ``tests/unit/port/run.sh`` fail on the mutated copy with ``upstream outputs not cleared at once by core_rst_n``, and pass on the patched RTL
+   * - 21
+     - 21
+     - ``llr_cell_intake`` ``hold_second`` without reset
+     - Equivalent. It is read only with ``hold_written``, and every load of the holding register writes both.
+     -
+   * - 26
+     - 26
+     - ``llr_slot_table`` liveness of a lookup in L1 stuck at 1
+     - None within the far-end rule. A NACK of a sequence first sent between its lookup and its acceptance is the only case in which the mutant queues a resend. It also lets a lookup of a sequence just below ``oldest`` hit while its chunk is still on the ring. The timeout's liveness check at the queue and the NACK's acceptance refuse such a result, and what is left is a prefetch of a released cell's first row, which no run showed at an output.
+     - 11 lookups that hit a sequence one or two below ``oldest`` measured: a timeout lookup of port 0 in ``lost_last`` and NACK lookups of ports 1 to 3 in ``nack_phases``, ``outage`` and ``budget_writes``. The frozen RTL with the frozen testbench shows the same lookups in ``lost_last``, ``nack_phases`` and ``outage``, so the frozen draw's evidence does not hold for this monitor. A copy with the mutant in every port passes those four runs.
+   * - 90
+     - 90
+     - ``llr_rx_framer`` ``cell_good`` without reset (control)
+     - Equivalent. It is read only with ``cell_end``, which is reset, and both load at every edge out of reset.
+     -
+   * - 99
+     - 98
+     - ``llr_slot_table`` free-chunk candidate 31 read as 29 (control)
+     - None within the interface, as in the frozen draw. The candidate is 31 only with chunks 0 to 30 in use, and the pacing of cell starts and ``cell_want`` leaves two chunks free at every allocation.
+     - at least 2 chunks free in the cycle before and the cycle of every chunk allocation measured (9,225 allocations), 2 in ``stalled_port``
+   * - 102
+     - 101
+     - ``up_last`` stuck at 0 (control)
+     - Partition pins testbench. The top's upstream buffer counts beats and does not read ``up_last``.
+     - seeds 1, 2 and 3 fail on the mutated copy with ``up_last is 0 on beat 3``, and pass on the patched RTL
+   * - 105
+     - 104
+     - ``llr_slot_table`` candidate offered in the cycles after an allocation (control)
+     - None. The mutant differs only for two chunk allocations within three cycles, and the top starts at most one cell for a port in 10 cycles.
+     - at least 10 cycles between chunk allocations measured, in every port
+
+Mutants 10 and 102 remain survivors of the partition's sign-off, which runs
+only the top-level bench. CI runs the pins testbench on the frozen RTL only,
+so on the patched RTL it was run by hand for this table. The top's
+survivors in the run of the current test patch are 0, 25 and 27 of the
+first draw and 108 and 109 of the control draw, with the numbers and
+changes of the frozen top's table (Mutant survivors). Their answers were not
+checked again on the patched RTL.
 
 Figures
 ~~~~~~~
