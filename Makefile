@@ -17,6 +17,11 @@ cdc:
 	tests/cdc/run.sh
 .PHONY: cdc
 
+# the 165 MHz grade on the ECO's copy of the sources and testbench
+cdc-165: eco-sources
+	CDC_OUT=build/cdc-165 $(ECO_TREE)/tests/cdc/run.sh 165
+.PHONY: cdc-165
+
 # sign-off of the sources and the testbench
 SIGNOFF_JOBS ?= 12
 
@@ -91,16 +96,54 @@ eco-picture:
 	  $(PNR_OUT)/eco/llr_port/eco_cells.png 420
 .PHONY: eco-picture
 
-# hand-off views of the ECO'd design, which the chip receives; those of the
-# frozen design stay buildable
+# hand-off views of the ECO'd design, which the chip receives at 150 MHz, and
+# of the 165 MHz grade; those of the frozen design stay buildable
 views:
 	$(MAKE) views-of-layout PNR_OUT=$(PNR_OUT)/eco
+	$(MAKE) grade-views-of-layout
 views-frozen:
 	$(MAKE) views-of-layout
 .PHONY: views views-frozen
 
-# every check that a landing must pass, in order; the first failure stops it
+# the 165 MHz grade, laid out from synthesis beside the 150 MHz design
+# (tools/ holds its make include): the sources' sign-off on revision 02 with
+# the grade's limits, route check, floorplan and scan check, constraint checks
+# of each routed level, gate-level runs and the own checks
+GRADE_DIR = $(PNR_OUT)/g165
+
+grade-sources-signoff: eco-sources
+	signoff run signoff/marinduque_llr_165.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/signoff-top-165
+grade-route-check:
+	python3 scripts/check_route.py llr_port_165 $(GRADE_DIR)/llr_port/final.txt
+	python3 scripts/check_route.py marinduque_llr_165 $(GRADE_DIR)/marinduque_llr/final.txt
+grade-pnr-check:
+	cd $(GRADE_DIR)/tree && for level in llr_port marinduque_llr; do \
+	  python3 scripts/check_floorplan.py $$level $(abspath $(GRADE_DIR))/$$level/final.def --blocks $(abspath $(GRADE_DIR)) \
+	    --limits $(CURDIR)/signoff/$${level}_165.limits.toml || exit 1; done
+EARLY_VARS_marinduque_llr_165 = -D block_dir=$(GRADE_DIR)
+early-grade-%: $(GRADE_DIR)/%/final.odb
+	signoff run signoff/$*_165.toml --early $(GRADE_DIR)/$*/final.def $(EARLY_VARS_$*_165) --out build/ci/early-$*_165
+early-grade: early-grade-llr_port early-grade-marinduque_llr
+grade-gate:
+	$(MAKE) gate GATE_TOP_NETLIST=$(GRADE_DIR)/marinduque_llr/final.v GATE_PORT_NETLIST=$(GRADE_DIR)/llr_port/final.v
+grade-own-checks:
+	$(GRADE_MAKE) own-checks CHECKS_OUT=$(abspath $(GRADE_DIR))/checks CHECKS_BLOCK_LIB=$(abspath $(GRADE_DIR))/llr_port/abstract_slow.lib \
+	  $(foreach level,llr_port marinduque_llr,CHECKS_DB_$(level)=$(abspath $(GRADE_DIR))/$(level)/final.odb \
+	    CHECKS_DEF_$(level)=$(abspath $(GRADE_DIR))/$(level)/final.def \
+	    CHECKS_SPEF_DIR_$(level)=$(CURDIR)/build/signoff/$(level)_165/parasitics CHECKS_IR_$(level)=$(CURDIR)/build/signoff/$(level)_165)
+.PHONY: grade-sources-signoff grade-route-check grade-pnr-check early-grade grade-gate grade-own-checks
+
+# every check that a landing must pass; the first failure stops it. The
+# 150 MHz design with its ECO and the 165 MHz grade run as two chains side
+# by side once the patched sources stand, the grade's routed stages on other
+# cores and its sign-off runs on half the jobs
+GRADE_CHAIN = PNR_ROUTE_CPUS=0-6 SIGNOFF_JOBS=6
+
 ci:
+	$(MAKE) eco-sources
+	$(MAKE) -j2 ci-frozen ci-grade
+
+ci-frozen:
 	$(MAKE) unit
 	$(MAKE) model-test
 	$(MAKE) cdc
@@ -119,7 +162,16 @@ ci:
 	$(MAKE) eco-route-check
 	$(MAKE) equivalence-eco
 	$(MAKE) early-eco
-.PHONY: ci
+
+ci-grade:
+	$(MAKE) cdc-165
+	$(MAKE) $(GRADE_CHAIN) grade-sources-signoff
+	$(MAKE) $(GRADE_CHAIN) grade-layout
+	$(MAKE) grade-route-check
+	$(MAKE) equivalence-grade
+	$(MAKE) early-grade
+	$(MAKE) grade-pnr-check
+.PHONY: ci ci-frozen ci-grade
 
 # every level from a clean checkout to GDS, the whole sign-off of each level,
 # one at a time, and the project's own checks; every step runs, and the
@@ -127,7 +179,8 @@ ci:
 signoff: layout
 	@status=0; \
 	$(MAKE) eco-layout || status=1; \
-	for level in llr_port marinduque_llr llr_port_eco marinduque_llr_eco; do \
+	$(MAKE) grade-layout || status=1; \
+	for level in llr_port marinduque_llr llr_port_eco marinduque_llr_eco llr_port_165 marinduque_llr_165; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) route-check || status=1; \
@@ -140,5 +193,10 @@ signoff: layout
 	$(MAKE) eco-pnr-check || status=1; \
 	$(MAKE) eco-gate || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) grade-route-check || status=1; \
+	$(MAKE) equivalence-grade || status=1; \
+	$(MAKE) grade-pnr-check || status=1; \
+	$(MAKE) grade-gate || status=1; \
+	$(MAKE) grade-own-checks || status=1; \
 	exit $$status
 .PHONY: signoff

@@ -14,9 +14,12 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 
 
 def tcl_settings(path):
-    """Plain 'set name value' lines of a settings file, braced lists joined."""
+    """Plain 'set name value' lines of a settings file, braced lists joined,
+    after those of the files that it sources."""
     text = open(path).read()
     settings = {}
+    for match in re.finditer(r"^source (\S+)\s*$", text, re.M):
+        settings.update(tcl_settings(match.group(1)))
     for match in re.finditer(r"^set (\w+) (\{.*?\}|\S+)\s*$", text, re.M | re.S):
         value = match.group(2)
         if value.startswith("{"):
@@ -110,11 +113,12 @@ def main():
     parser.add_argument("level")
     parser.add_argument("def_file")
     parser.add_argument("--blocks", default="build")
+    parser.add_argument("--limits", help="limits file, by default signoff/LEVEL.limits.toml")
     arguments = parser.parse_args()
 
     level = arguments.level
     settings = tcl_settings(f"flow/{level}.tcl")
-    limits = tomllib.load(open(f"signoff/{level}.limits.toml", "rb"))
+    limits = tomllib.load(open(arguments.limits or f"signoff/{level}.limits.toml", "rb"))
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
     sram_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
     lefs = [os.path.join(platform, "lef", "sg13g2_stdcell.lef")]

@@ -1,0 +1,18 @@
+# the 165 MHz grade: the 150 MHz settings, and what the grade changes
+source flow/base/llr_port.tcl
+
+# size
+# the partitions sized at 65 %, so that the top's share of the die, which is
+# the hub column beside them and the band above, holds its own cells at 62 %:
+# sized at 63 %, the partitions stood 1,606.5 um tall and the top's cells took
+# 60.9 % of its share, and with the band a row lower its global route
+# overflowed by 177 tracks
+set sizing_utilization 0.65
+
+# clock tree: each SRAM clock 0.10 to 0.25 ns ahead of its read registers
+# at the slow corner, by a buffer in front of their clock pins on each leaf,
+# of the cells below; the upper bound keeps the SRAM pins inside the skew
+# targets
+set sram_clock_early_min 0.10
+set sram_clock_early_max 0.25
+set sram_read_clock_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}

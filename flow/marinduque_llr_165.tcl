@@ -1,0 +1,31 @@
+# the 165 MHz grade: the 150 MHz settings, and what the grade changes
+source flow/base/marinduque_llr.tcl
+
+# size
+# the die is held within the specified 7 mm2
+set outline_limit 7.0e6
+
+# lane buffers
+# at 165 MHz tx_clk rises 2.727 ns after the launching core edge, so the data
+# has 0.745 ns to reach the pins after the forwarded clock, against 1.0 ns at
+# 150 MHz, while hold has about 2 ns in hand; the clock's cell is slower than
+# the data's by about 0.38 ns at the slow corner and 0.17 ns at the fast one
+# (the kit's tables at 0.1 ns of input slew and 23 fF), the same in every lane
+set lane_buffer_cells {
+  rx_data sg13g2_buf_2
+  rx_clk sg13g2_buf_2
+  tx_data sg13g2_dlygate4sd1_1
+  tx_clk sg13g2_dlygate4sd3_1
+}
+
+# clock tree: each SRAM clock 0.10 to 0.25 ns ahead of its read registers
+# at the slow corner, by a buffer in front of their clock pins on each leaf,
+# of the cells below; the upper bound keeps the SRAM pins inside the skew
+# targets
+set sram_clock_early_min 0.10
+set sram_clock_early_max 0.25
+set sram_read_clock_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+
+# hub strip: the hub ingress whole, its share credits with it
+# (flow/top_regions_165.tcl)
+set strip_modules {u_hub_ingress.*}
