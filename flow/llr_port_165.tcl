@@ -16,3 +16,5 @@ set sizing_utilization 0.65
 set sram_clock_early_min 0.10
 set sram_clock_early_max 0.25
 set sram_read_clock_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+# reads within this of missing on the routed layout get slower delay cells
+set sram_read_eco_margin 0.03

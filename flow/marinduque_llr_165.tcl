@@ -29,3 +29,5 @@ set sram_read_clock_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate
 # hub strip: the hub ingress whole, its share credits with it
 # (flow/top_regions_165.tcl)
 set strip_modules {u_hub_ingress.*}
+# reads within this of missing on the routed layout get slower delay cells
+set sram_read_eco_margin 0.03

@@ -11,6 +11,13 @@ synth = "build/g165/marinduque_llr/synth.v"
 def = "build/g165/marinduque_llr/final.def"
 gds = "build/g165/marinduque_llr/final.gds"
 
+# the die of the grade's floorplan: the partitions sized at 65 % from the
+# grade's synthesis and the top's share holding its cells at 62 % give
+# 3,838.56 x 1,701.00 um (doc: Marinduque-LLR at 165 MHz, section Outline)
+[[goal]]
+figure = "die_area_um2"
+max = 6.53e6
+
 [[mode]]
 name = "func"
 sdc = ["constraints/marinduque_llr_165.func.sdc"]

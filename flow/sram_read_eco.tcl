@@ -1,0 +1,134 @@
+source flow/setup.tcl
+if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
+set ::clock_tree_built 1
+load_stage $::env(ECO_FROM)
+set_propagated_clock [all_clocks]
+
+# default, which the router's settings file replaces
+proc extract_for_timing {} {
+  error "no extraction without the router's settings"
+}
+if {[info exists ::env(ROUTE_SETTINGS)]} {
+  source $::env(ROUTE_SETTINGS)
+}
+extract_for_timing
+set block [ord::get_db_block]
+
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# reads that still miss
+# on the routed layout's extraction, each delay buffer in front of a read
+# register whose read misses setup by less than sram_read_eco_margin takes
+# the next cell of sram_read_clock_cells, as long as the registers behind it
+# stay within sram_clock_early_max of their SRAM clock and their worst read
+# gains; a swap keeps the wires, so the timer needs no new extraction
+set changed {}
+foreach sram [instances_of $sram_macros] {
+  foreach pin_name $sram_clock_pins {
+    set iterm [$sram findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set sram_pin [$sram getName]/$pin_name
+    set port [string index $pin_name 0]
+    array unset group
+    foreach output [$sram getITerms] {
+      if {![string match ${port}_DOUT* [[$output getMTerm] getName]] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        set flop [$load getInst]
+        if {$flop eq $sram || ![$load isInputSignal] || [$flop findITerm CLK] eq "NULL"} {
+          continue
+        }
+        set clock_net [[$flop findITerm CLK] getNet]
+        foreach driver [$clock_net getITerms] {
+          if {[$driver isOutputSignal] && [string match sram_read_delay_* [[$driver getInst] getName]]} {
+            lappend group([[$driver getInst] getName]) [list [$flop getName]/CLK [$flop getName]/[[$load getMTerm] getName]]
+          }
+        }
+      }
+    }
+    foreach name [lsort [array names group]] {
+      set clocks {}
+      set data {}
+      foreach entry $group($name) {
+        lappend clocks [lindex $entry 0]
+        lappend data [lindex $entry 1]
+      }
+      set worst 1e9
+      foreach pin $data {
+        set worst [expr {min($worst, [get_property [get_pins $pin] slack_max])}]
+      }
+      if {$worst >= $sram_read_eco_margin} {
+        continue
+      }
+      set buffer [$block findInst $name]
+      set start [[$buffer getMaster] getName]
+      set best $start
+      set best_worst $worst
+      foreach cell [lrange $sram_read_clock_cells [expr {[lsearch $sram_read_clock_cells $start] + 1}] end] {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        set early [expr {[mean_arrival $clocks] - [pin_arrival $sram_pin]}]
+        set slack 1e9
+        foreach pin $data {
+          set slack [expr {min($slack, [get_property [get_pins $pin] slack_max])}]
+        }
+        if {$early <= $sram_clock_early_max && $slack > $best_worst} {
+          set best $cell
+          set best_worst $slack
+        }
+      }
+      $buffer swapMaster [[ord::get_db] findMaster $best]
+      puts "read eco: $name in front of [llength $clocks] reads of [$sram getName], [format %.3f $worst] ns, $start to $best, [format %.3f $best_worst] ns"
+      if {$best ne $start} {
+        lappend changed $buffer
+      }
+    }
+  }
+}
+
+# the changed cells legalized with every other cell in place, and their
+# nets, clock nets with them, routed again
+if {[llength $changed]} {
+  global_route -start_incremental -allow_congestion -infinite_cap
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+  lassign [split $routing_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $out/reports/$::env(ECO_TO)_route_drc.rpt -verbose 1 {*}$route_options
+  extract_for_timing
+}
+puts "read eco: [llength $changed] cells changed, worst setup [format %.3f [sta::worst_slack -max]] ns"
+check_placement -verbose
+save_stage $::env(ECO_TO)
