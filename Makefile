@@ -55,6 +55,9 @@ early: early-llr_port early-marinduque_llr
 block-picture:
 	$(PYTHON_EXE) scripts/block_picture.py $(PNR_OUT)/marinduque_llr/final.gds $(PNR_OUT)/marinduque_llr/block.png 1000
 .PHONY: block-picture
+grade-block-picture:
+	$(PYTHON_EXE) scripts/block_picture.py $(GRADE_DIR)/marinduque_llr/final.gds $(GRADE_DIR)/marinduque_llr/block.png 1000
+.PHONY: grade-block-picture
 
 # the functional ECO of revision 02 on the frozen layouts (eco/ holds its
 # patches): sources and testbench, the early constraint check of each level,

@@ -5,8 +5,9 @@ source flow/base/clock_tree.tcl
 # SRAM clock is taken ahead of its read registers, the registers that its
 # data outputs feed: their clock pins move, leaf by leaf, behind a buffer of
 # their own, each the cell of sram_read_clock_cells that takes its registers
-# furthest behind the SRAM clock within sram_clock_early_max, so that the
-# SRAM clock is that much ahead of them. Moving the SRAM pins up the tree
+# furthest behind the SRAM clock within sram_clock_early_max and with the
+# clock pins' slew within sram_clock_slew_max, so that the SRAM clock is that
+# much ahead of them. Moving the SRAM pins up the tree
 # instead served only where a net there had room for a load, and a buffered
 # tap from an upper net came out 0.06 ns late once its 520 um wire was
 # estimated.
@@ -17,6 +18,13 @@ proc read_slack {data} {
   set worst 1e9
   foreach pin $data {
     set worst [expr {min($worst, [get_property $pin slack_max])}]
+  }
+  return $worst
+}
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
   }
   return $worst
 }
@@ -101,6 +109,9 @@ foreach sram [instances_of $sram_macros] {
       foreach cell $sram_read_clock_cells {
         $buffer swapMaster [[ord::get_db] findMaster $cell]
         set early [early_of $sram_pin $pins]
+        if {[worst_slew $pins] > $sram_clock_slew_max} {
+          continue
+        }
         if {$early <= $sram_clock_early_max && $early > $chosen_early} {
           set chosen $cell
           set chosen_early $early

@@ -16,5 +16,10 @@ set sizing_utilization 0.65
 set sram_clock_early_min 0.10
 set sram_clock_early_max 0.25
 set sram_read_clock_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+# sign-off holds clock pins to 0.150 ns of slew at the typical corner, and the
+# slow corner's run about 1.75 times as long (0.274 against 0.156 ns behind a
+# delay cell at u_replay.buffer_data[31]), so the cells' slews are held at
+# the slow corner to 0.20 ns
+set sram_clock_slew_max 0.20
 # reads within this of missing on the routed layout get slower delay cells
 set sram_read_eco_margin 0.03

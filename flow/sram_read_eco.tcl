@@ -29,8 +29,9 @@ proc mean_arrival {pins} {
 # on the routed layout's extraction, each delay buffer in front of a read
 # register whose read misses setup by less than sram_read_eco_margin takes
 # the next cell of sram_read_clock_cells, as long as the registers behind it
-# stay within sram_clock_early_max of their SRAM clock and their worst read
-# gains; a swap keeps the wires, so the timer needs no new extraction
+# stay within sram_clock_early_max of their SRAM clock, their clock pins'
+# slew within sram_clock_slew_max, and their worst read gains; a swap keeps
+# the wires, so the timer needs no new extraction
 set changed {}
 foreach sram [instances_of $sram_macros] {
   foreach pin_name $sram_clock_pins {
@@ -83,7 +84,11 @@ foreach sram [instances_of $sram_macros] {
         foreach pin $data {
           set slack [expr {min($slack, [get_property [get_pins $pin] slack_max])}]
         }
-        if {$early <= $sram_clock_early_max && $slack > $best_worst} {
+        set slew 0.0
+        foreach pin $clocks {
+          set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
+        }
+        if {$early <= $sram_clock_early_max && $slew <= $sram_clock_slew_max && $slack > $best_worst} {
           set best $cell
           set best_worst $slack
         }

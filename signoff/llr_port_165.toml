@@ -6,6 +6,11 @@ synth = "build/g165/llr_port/synth.v"
 def = "build/g165/llr_port/final.def"
 gds = "build/g165/llr_port/final.gds"
 
+# the workload's activity at the grade's core period; the testbench keeps its
+# receive clocks at 6.664 ns
+[power]
+workload = "test=workload +period_ns=6.060"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/llr_port_165.func.sdc"]

@@ -18,6 +18,11 @@ gds = "build/g165/marinduque_llr/final.gds"
 figure = "die_area_um2"
 max = 6.53e6
 
+# the workload's activity at the grade's core period; the testbench keeps its
+# receive clocks at 6.664 ns
+[power]
+workload = "test=workload +period_ns=6.060"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/marinduque_llr_165.func.sdc"]
