@@ -12,7 +12,11 @@ made after the specification was written; findings 25 to 31 from a third
 review, made after the floorplan and the clock plan changed for layout;
 findings 32 to 41 from a fourth review, of the outline at 62 % utilization;
 findings 42 to 52 from a review of revision 02 (held stamps and budget
-writes), whose rows of severity none are cases worked that hold. Test names are the testbench's runs
+writes), whose rows of severity none are cases worked that hold; findings 53
+to 69 and G1 to G4 from a review of the 165 MHz grade's plan (the document
+Marinduque-LLR at 165 MHz), made with the requirements and that plan alone,
+the rows G1 to G4 being findings of an earlier reading of the same plan,
+each checked again. Test names are the testbench's runs
 (``test=NAME``), the CDC testbench's runs, the protocol models, or flow runs
 recorded in the run records.
 
@@ -340,3 +344,121 @@ Revision 02 review
      - none
      - None needed.
      - test=registers, test=budget_writes (ID case)
+
+165 MHz grade review
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case or case worked
+     - severity
+     - fix
+     - covered by
+   * - 53
+     - SRAM read at the slow corner with scan flops as read registers. ``sg13g2_sdfrbpq_1`` needs 0.31 to 0.32 ns of setup, so a two-port read (5.57 to 5.62 ns with the derate) misses 6.060 - 0.182 ns by about 0.02 ns with the SRAM clocked with its registers, and by about 0.10 ns at an early amount of 0.25 ns on the plan's figures. The first layout of the grade missed by 0.226 ns, its SRAM clock 0.36 ns later than its registers'.
+     - serious
+     - After the tree, each SRAM's read registers move, leaf by leaf, behind a buffer in front of their clock pins, which puts the SRAM clock 0.10 to 0.25 ns ahead of them. The read registers stay scan flops, and the cap stays at the plan's 0.25 ns, which the skew targets bound.
+     - ``reports/cts_sram_clocks.rpt`` of both levels; the grade's sign-off, slack; the clock figures with the SRAM pins (``make grade-own-checks``)
+   * - 54
+     - Top utilization in the plan's outline. A 3,839 x 1,798 um die less four partitions of 1.2603 mm2 leaves 1.861 mm2 for the top's 1.099 mm2, 59.1 %, so the 62 % check fails. The grade's first routed top held 60.9 %.
+     - moderate
+     - The partitions are sized at 65 %, so that the hub column beside them is shorter and the top's share of the die holds its cells at 62 %. The band and the hub column keep their 150 MHz sizes: with the band one row lower, the top's global route overflowed by 177 tracks.
+     - floorplan check and area figures of the grade (``make grade-pnr-check``, ``make grade-own-checks``)
+   * - 55
+     - Transmit hold with the falling core_clk edge at 55 %, which the duty cycle allows. The tx_clk edge that the next word must not disturb is then 2.727 ns before the launch, and hold has 1.277 ns plus the data-to-clock offset, 0.606 ns less than the constraints' single waveform (edge at 45 %) shows.
+     - moderate
+     - The hold side of the transmit window is read with 0.606 ns taken off. The forwarded clock's extra delay (0.17 ns at the fast corner) is sized to leave that margin.
+     - lane windows at the fast corner (``make grade-own-checks``), the hold figure less 0.606 ns
+   * - 56
+     - Retransmit latency at the grade's rates. No run named by the plan measures the 20-cycle bound at 165 MHz, and an added register would add a cycle to every retransmission.
+     - moderate
+     - The grade adds no register, so every stage keeps its cycle count. The CDC testbench at the grade's rates fails any lane-free resend later than 20 core cycles after the receive edge of its NACK; its largest is 15.47 cycles (run ``rx_168mhz_165``). The sign-off bench goal holds the same bound at the design file's 150 MHz rates.
+     - ``make cdc-165``; grade sign-off, goal ``bench_max_retransmit_cycles``
+   * - 57
+     - SRAM control pins with the early clock. A_MEN and A_WEN have positive setup at the slow corner (0.31 to 0.45 ns), so a path from a register has 5.18 ns instead of 6.02 ns.
+     - minor
+     - None needed: they start at registers, and the grade's sign-off times them.
+     - grade sign-off, slack
+   * - 58
+     - SRAM input hold with the early clock. A_ADDR holds 0.85 ns at the slow corner and 0.34 ns at the fast one, so a register beside the pin misses hold at the slow corner by about 0.2 ns with the SRAM 0.25 ns early.
+     - minor
+     - Hold is repaired on the routed layout at the slow corner in functional mode and at the fast corner and in shift mode, and sign-off times hold at both corners.
+     - grade sign-off, slack (hold at both corners)
+   * - 59
+     - Hub and AXI output paths with the launching register's insertion. The 3.178 ns of a hub path and the 5.056 ns of an AXI path also hold that register's clock insertion, for which the plan sets no target.
+     - minor
+     - None needed: the constraints count the budgets from the mean clock arrival, and sign-off's port checks and the flat timing hold each path with its insertion.
+     - grade sign-off, port budgets; flat timing (``make grade-own-checks``)
+   * - 60
+     - Outline and partitions at 62 %: 4 x (0.768 / 0.62 + 0.0216) + 1.099 / 0.62 = 6.814 mm2, 6.902 mm2 with the fixed widths at 2.14:1, each um2 added to every partition costing 8.13 um2 of die.
+     - none
+     - Holds; the grade's outline follows finding 54.
+     - floorplan check
+   * - 61
+     - Hub and AXI budgets inside the block: 6.060 - 2.7 - 0.182 = 3.178 ns and 12.120 - 6.7 - 0.364 = 5.056 ns.
+     - none
+     - Holds.
+     - grade sign-off, port budgets
+   * - 62
+     - Transmit setup without a delay: 2.727 - 1.8 - 0.182 = 0.745 ns against 1.000 ns at 150 MHz, so release 1.2's 0.315 ns would become about 0.06 ns.
+     - none
+     - Holds, and is why the forwarded clock is delayed.
+     - lane windows, slow corner
+   * - 63
+     - Transmit window with a delay cell on the forwarded clock (0.71 ns at the slow corner, 0.32 ns at the fast one) and a 0.5 ns spread: setup and hold keep about 0.75 ns at the slow corner and 0.76 and 1.04 ns at the fast one, hold taken at 55 %.
+     - none
+     - Holds. The grade puts the delay cell on tx_clk and a shorter one on the data.
+     - lane windows, both corners
+   * - 64
+     - Receive window: input delay 1.0 to 6.058 - 1.4 = 4.658 ns against the rx_clk pin, and a capture slack independent of the period.
+     - none
+     - Holds, with the 0.9 ns insertion limit unchanged.
+     - lane windows; clock figures
+   * - 65
+     - Crossings bound: 5.4 ns is below 0.9 x 6.058 ns and within the CDC testbench's largest injected delay of 0.9 x 6.060 ns.
+     - none
+     - Holds.
+     - grade sign-off, crossings; ``make cdc-165``
+   * - 66
+     - Skew with the SRAM clocks 0.25 ns early, taken as fully additive: 0.206 + 0.25 = 0.456 ns in a partition and 0.480 + 0.25 = 0.730 ns block-wide.
+     - none
+     - Holds, with 0.07 ns of block-wide margin, which caps any larger early amount near 0.32 ns.
+     - clock figures with the SRAM pins
+   * - 67
+     - SRAM figures: two-port clock to output 5.32 to 5.40 ns at the slow corner, 5.59 to 5.67 ns with the derate; address and data setup -0.60 to -0.86 ns; the read register's hold at the fast corner has 1.87 ns of clock to output.
+     - none
+     - Holds.
+     - grade sign-off, slack
+   * - 68
+     - Clock table: 3 % of 6.060, 12.120 and 6.058 ns is 0.182, 0.364 and 0.182 ns, and 0.45 x 6.060 = 2.727 ns.
+     - none
+     - Holds.
+     - none needed
+   * - 69
+     - Retransmit latency with no register added: every stage counts in core cycles and the lanes run within 300 ppm of the core clock, so at most 20 cycles at 150 MHz stays at most 20 (121.2 ns against 133.3 ns).
+     - none
+     - Holds; finding 56 names the run.
+     - grade sign-off goals
+   * - G1
+     - At 62 % of both levels the outline is about 6.90 mm2, so sizing for speed has about 12,000 um2 a partition (2 %) before 7 mm2; the figures hold only with the top at 59 % (finding 54).
+     - serious
+     - Area is counted at synthesis (the grade's netlist is the size of revision 02's at 150 MHz) and sizing is left to repair; with the partitions at 65 % the die is well inside 7 mm2.
+     - synthesis counts (``runs/grade_165_trial.rst``); area figures
+   * - G2
+     - The locked die goal of 7.0e6 um2 alone would pass an outline below 62 %; with both levels at 60 % the die is 7.04 to 7.11 mm2, so the goal alone admits 61.0 % and up.
+     - moderate
+     - The floorplan check fails when either level is below 62 %, and the grade's top configuration holds its own die goal at the outline of its floorplan rules.
+     - floorplan check; goal ``die_area_um2`` of ``marinduque_llr_165``
+   * - G3
+     - SRAM clocks taken 0.5 ns early would give 0.71 and 0.98 ns of skew against 0.6 and 0.8 ns; the plan caps the amount at 0.25 ns.
+     - moderate
+     - At most 0.25 ns early at the slow corner.
+     - clock figures with the SRAM pins, both corners
+   * - G4
+     - The locked top-level testbench sets every rx_clk to 6.664 ns, so at 165 MHz its lanes run 9.1 % slower than the core clock and the +300 ppm case is not run by it.
+     - note
+     - The CDC testbench runs rx_clk at 165 MHz +/-300 ppm and at 167.98 MHz with injection.
+     - ``make cdc-165``

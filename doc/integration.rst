@@ -893,3 +893,55 @@ chain by the flop that it feeds. The flow lists the members of every chain
 in ``build/LEVEL/chains.txt``. Because the order follows placement, test
 patterns must be made from the final netlist of the run that is integrated.
 No pattern generation exists for the block.
+
+The 165 MHz grade
+-----------------
+
+A chip whose PHY runs at a 10 % higher word rate receives the 165 MHz grade
+of revision 02 (``make grade-layout``, folder ``build/g165``), and a chip at
+150 MHz receives release 1.3's ECO'd design (``build/eco``). Both have the
+same function, registers, ID, ports and pin order, and the same interface
+windows at the pins in nanoseconds. The grade is a layout of its own, so its
+outline, SRAM places within the hub column and partition views differ from
+the 150 MHz design's, and its views are built by ``make views`` into
+``build/g165/views/LEVEL/`` beside those of the ECO'd design, with the same
+names. The grade's constraints are ``constraints/LEVEL_165.MODE.sdc``, and
+the stand-alone constraints among the views are written from them. The
+derivation of its budgets is in the document Marinduque-LLR at 165 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 150 MHz (release 1.3)
+     - 165 MHz grade
+   * - ``core_clk``
+     - 6.666 ns
+     - 6.060 ns, duty cycle 50 ± 5 %, falling edge timed at 45 %
+   * - ``axil_clk``
+     - 13.333 ns
+     - 12.120 ns, aligned with every second core_clk edge
+   * - ``rx_clk_N``
+     - never faster than 150 MHz + 300 ppm
+     - never faster than 165 MHz + 300 ppm (6.058 ns)
+   * - receive window at the pins
+     - 1.4 ns before to 1.0 ns after rising rx_clk
+     - the same
+   * - transmit window at the pins
+     - 1.8 ns before to 1.4 ns after rising tx_clk
+     - the same; tx_clk leaves its lane cell about 0.38 ns (slow corner) and 0.17 ns (fast corner) later than the data's, by design
+   * - hub buses, AXI4-Lite
+     - 2.7 ns, 6.7 ns of input and output delay
+     - the same
+   * - outline
+     - 3,838.56 x 1,704.78 um (6.544 mm2)
+     - 3,838.56 x 1,701.00 um (6.529 mm2)
+   * - partition outline
+     - 762.24 x 1,561.14 um
+     - 762.24 x 1,557.36 um
+
+The locked top-level testbench keeps its receive clocks at 6.664 ns, so when
+it runs the grade's core period its lanes are 9.1 % slower than the core
+clock. The grade's ±300 ppm and unrelated-frequency cases are run by the CDC
+testbench at the grade's rates (``make cdc-165``: rx_clk at 165 MHz ±300 ppm
+and at 167.98 MHz, with the injected delays scaled to 6.060 ns).
