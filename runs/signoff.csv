@@ -14,6 +14,21 @@ llr_port,setup_slack_ns,0.476768
 llr_port,synth_cells,28363
 llr_port,timed_endpoints,24401
 llr_port,wire_length_um,1.92679e+06
+llr_port_165,bench_lane_cycles_per_cell,10
+llr_port_165,bench_retransmit_cycles,14
+llr_port_165,cell_area_um2,559670
+llr_port_165,core_area_um2,1.16644e+06
+llr_port_165,die_area_um2,1.18708e+06
+llr_port_165,excepted_endpoints,56
+llr_port_165,exceptions,16
+llr_port_165,hold_slack_ns,0.096872
+llr_port_165,max_delays_ns,5.4
+llr_port_165,period_ns,6.06
+llr_port_165,power_mw,43.9518
+llr_port_165,setup_slack_ns,0.119828
+llr_port_165,synth_cells,29894
+llr_port_165,timed_endpoints,24401
+llr_port_165,wire_length_um,1.97681e+06
 llr_port_eco,bench_lane_cycles_per_cell,10
 llr_port_eco,bench_retransmit_cycles,14
 llr_port_eco,cell_area_um2,570231
@@ -44,6 +59,21 @@ marinduque_llr,setup_slack_ns,0.220771
 marinduque_llr,synth_cells,19933
 marinduque_llr,timed_endpoints,24987
 marinduque_llr,wire_length_um,3.28904e+06
+marinduque_llr_165,bench_lane_cycles_per_cell,10
+marinduque_llr_165,bench_retransmit_cycles,14
+marinduque_llr_165,cell_area_um2,527326
+marinduque_llr_165,core_area_um2,6.49875e+06
+marinduque_llr_165,die_area_um2,6.52939e+06
+marinduque_llr_165,excepted_endpoints,80
+marinduque_llr_165,exceptions,10
+marinduque_llr_165,hold_slack_ns,0.12139
+marinduque_llr_165,max_delays_ns,5.4
+marinduque_llr_165,period_ns,6.06
+marinduque_llr_165,power_mw,75.0999
+marinduque_llr_165,setup_slack_ns,0.068834
+marinduque_llr_165,synth_cells,19967
+marinduque_llr_165,timed_endpoints,24987
+marinduque_llr_165,wire_length_um,3.16238e+06
 marinduque_llr_eco,bench_lane_cycles_per_cell,10
 marinduque_llr_eco,bench_retransmit_cycles,14
 marinduque_llr_eco,cell_area_um2,520840
