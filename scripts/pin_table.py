@@ -11,12 +11,17 @@ LANE_GROUPS = re.compile(r"^(rx_data|rx_clk|tx_data|tx_clk)(.*)$")
 
 
 def tcl_list(path, name):
-    """A braced list set in a settings file, as its words."""
+    """A braced list set in a settings file, or in a file that it sources, as its words."""
     text = open(path).read()
     match = re.search(r"^set %s \{([^{}]*)\}" % re.escape(name), text, re.M)
-    if match is None:
-        raise ValueError(f"{path} sets no list {name}")
-    return match.group(1).split()
+    if match is not None:
+        return match.group(1).split()
+    for source in re.findall(r"^source (\S+)\s*$", text, re.M):
+        try:
+            return tcl_list(source, name)
+        except ValueError:
+            continue
+    raise ValueError(f"{path} sets no list {name}")
 
 
 def side_of(die, x1, y1, x2, y2):
