@@ -69,7 +69,7 @@ marinduque_llr_165,exceptions,10
 marinduque_llr_165,hold_slack_ns,0.12139
 marinduque_llr_165,max_delays_ns,5.4
 marinduque_llr_165,period_ns,6.06
-marinduque_llr_165,power_mw,75.0999
+marinduque_llr_165,power_mw,250.907
 marinduque_llr_165,setup_slack_ns,0.068834
 marinduque_llr_165,synth_cells,19967
 marinduque_llr_165,timed_endpoints,24987
