@@ -73,3 +73,14 @@ release-1.3,b864ecf,llr_port,final,0.461,0.000,0.380,0,0,546076,63.6,,runs/signo
 release-1.3,b864ecf,marinduque_llr,final,0.215,0.000,0.231,65,0,520764,62.6,,runs/signoff_excerpts.rst
 release-1.3,b864ecf,llr_port_eco,eco,0.167,0.000,0.380,,0,570231,65.7,2512 added,runs/eco_revision02.rst
 release-1.3,b864ecf,marinduque_llr_eco,eco,0.212,0.000,0.231,,0,520825,62.6,7 added,runs/eco_revision02.rst
+g165-1,dbbd755-,marinduque_llr_165,global route,-1.350,-56.979,0.093,115,651,,,,runs/grade_165_trial.rst
+g165-1,dbbd755-,llr_port_165,final,0.011,0.000,0.355,0,0,,,,runs/grade_165_trial.rst
+g165-2,dbbd755-,marinduque_llr_165,routed,-0.062,,,13,0,,60.9,,runs/grade_165_trial.rst
+g165-2,dbbd755-,llr_port_165,final,-0.040,-0.596,0.326,0,0,,,,runs/grade_165_trial.rst
+g165-3,dbbd755-,marinduque_llr_165,detailed route,-1.531,-6.186,0.089,66,1300,,,,runs/grade_165_trial.rst
+g165-4,dbbd755-,marinduque_llr_165,global route,-0.674,-19.730,0.102,177,,,,,runs/grade_165_trial.rst
+g165-6,dbbd755-,llr_port_165,final,-0.158,-7.370,0.277,0,0,,,,runs/grade_165_trial.rst
+g165-7,f5635e8,marinduque_llr_165,final,-0.022,-0.097,0.379,62,0,,,,runs/grade_165_trial.rst
+g165-7,f5635e8,llr_port_165,final,0.122,0.000,0.255,0,0,,,,runs/grade_165_trial.rst
+release-1.4,08891d4,llr_port_165,final,0.120,0.000,0.097,0,0,559670,65.0,29894,runs/signoff_excerpts.rst
+release-1.4,08891d4,marinduque_llr_165,final,0.069,0.000,0.121,4,0,527326,63.1,19967,runs/signoff_excerpts.rst
