@@ -136,6 +136,90 @@ earlier releases are in the history of this file.
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS llr_port_eco: 31 passed; not applicable: rebuilt, levels, faults
 
+``marinduque_llr_eco``
+----------------------
+
+``make signoff``::
+
+    signoff 1.6d: marinduque_llr_eco (block, ihp-sg13g2); logs in build/signoff/marinduque_llr_eco
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  design       14 of 14 items passed, 9 s
+    PASS  placement    3 of 3 items passed, 29 s
+    PASS  structure    7 of 7 items passed, 39 s
+    PASS  grid         7 of 7 items passed, 61 s
+    PASS  antenna      1 of 1 items passed, 84 s
+    PASS  parasitics   3 of 3 items passed, 120 s
+    PASS  electrical   19 of 19 items passed, 122 s
+    PASS  slack        42 of 42 items passed, 128 s
+    PASS  corners      12 of 12 items passed, 129 s
+    PASS  crossings    4 of 4 items passed, 134 s
+    PASS  clocks       13 of 13 items passed, 280 s
+    PASS  exceptions   3 of 3 items passed, 281 s
+    PASS  constrained  19 of 19 items passed, 282 s
+    PASS  equiv        6 of 6 items passed, 304 s
+    PASS  sdc          28 of 28 items passed, 305 s
+    PASS  frozen       5 of 5 items passed, 365 s
+    PASS  bench        21 of 21 items passed, 376 s
+    PASS  coverage     3 of 3 items passed, 414 s
+    PASS  rtl          6 of 6 items passed, 485 s
+    PASS  macros       11 of 11 items passed, 488 s
+    PASS  gatesim      24 of 24 items passed, 591 s
+    PASS  routing      5 of 5 items passed, 604 s
+    PASS  power        8 of 8 items passed, 641 s
+    PASS  ir           2 of 2 items passed, 783 s
+    PASS  lvs          11 of 11 items passed, 874 s
+    PASS  mutants      2 of 2 items passed, 1213 s
+    PASS  drc          3 of 3 items passed, 2295 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS marinduque_llr_eco: 32 passed; not applicable: rebuilt, faults
+
+``llr_port_165``
+----------------
+
+``make signoff``::
+
+    signoff 1.6d: llr_port_165 (block, ihp-sg13g2); logs in build/signoff/llr_port_165
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  placement    3 of 3 items passed, 16 s
+    PASS  grid         7 of 7 items passed, 29 s
+    PASS  structure    7 of 7 items passed, 32 s
+    PASS  antenna      1 of 1 items passed, 48 s
+    PASS  crossings    6 of 6 items passed, 64 s
+    PASS  macros       7 of 7 items passed, 66 s
+    PASS  equiv        6 of 6 items passed, 72 s
+    PASS  parasitics   3 of 3 items passed, 83 s
+    PASS  electrical   19 of 19 items passed, 84 s
+    PASS  slack        42 of 42 items passed, 86 s
+    PASS  corners      12 of 12 items passed, 89 s
+    PASS  constrained  19 of 19 items passed, 192 s
+    PASS  clocks       13 of 13 items passed, 193 s
+    PASS  exceptions   3 of 3 items passed, 196 s
+    PASS  sdc          23 of 23 items passed, 198 s
+    PASS  rtl          7 of 7 items passed, 420 s
+    PASS  routing      6 of 6 items passed, 441 s
+    PASS  bench        16 of 16 items passed, 444 s
+    PASS  coverage     3 of 3 items passed, 451 s
+    PASS  lvs          10 of 10 items passed, 476 s
+    PASS  gatesim      24 of 24 items passed, 683 s
+    PASS  power        4 of 4 items passed, 714 s
+    PASS  ir           2 of 2 items passed, 784 s
+    PASS  mutants      2 of 2 items passed, 854 s
+    PASS  drc          3 of 3 items passed, 1118 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS llr_port_165: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
 ``llr_port_165``, ``--release``
 -------------------------------
 

@@ -46,8 +46,8 @@ grade `71ae2021`, `0bdfa269`).
 | `llr_port` | SIGNOFF PASS, 29 passed | |
 | `marinduque_llr` | SIGNOFF PASS, 31 passed | |
 | `llr_port_eco` | SIGNOFF PASS, 31 passed | |
-| `marinduque_llr_eco` | not finished when this table was written | |
-| `llr_port_165` | not finished when this table was written | SIGNOFF PASS, 29 passed |
+| `marinduque_llr_eco` | SIGNOFF PASS, 32 passed | |
+| `llr_port_165` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
 | `marinduque_llr_165` | not finished when this table was written | SIGNOFF FAIL: 30 passed, `record` failed on `power_mw` alone (250.91 mW against a recorded 75.1) |
 
 The grade's top is therefore not signed off by that run. Its recorded power
@@ -138,8 +138,10 @@ Open:
   (review finding 43, bounded in the specification).
 - Partition mutant 26 of the ECO's draw: the remaining effect, a prefetch of a
   released cell's first row, was not proved harmless (`doc/verification.rst`).
-- CI was not timed on a clean clone of this release; with the grade's chain
-  beside the 150 MHz one it is expected to pass 30 minutes.
+- CI time: `.ci/run` passed in a clean clone of commit e85d210 with an
+  empty `HOME` in 52 minutes 52 seconds, run at the lowest priority beside
+  the release run's sign-off, so its time alone, against the 30-minute aim,
+  was not measured. It rebuilt the grade's databases with the release MD5s.
 - `duplicates`: the grade's tree stage repeats the frozen tree stage's
   reports, and the grade's two SRAM scripts share the search for the read
   registers; the frozen scripts may not change, so this was left.
