@@ -220,6 +220,49 @@ earlier releases are in the history of this file.
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS llr_port_165: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
+``marinduque_llr_165``
+----------------------
+
+``make signoff``::
+
+    signoff 1.6d: marinduque_llr_165 (block, ihp-sg13g2); logs in build/signoff/marinduque_llr_165
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  placement    3 of 3 items passed, 21 s
+    PASS  structure    7 of 7 items passed, 34 s
+    PASS  grid         7 of 7 items passed, 58 s
+    PASS  antenna      1 of 1 items passed, 61 s
+    PASS  parasitics   3 of 3 items passed, 105 s
+    PASS  electrical   19 of 19 items passed, 109 s
+    PASS  crossings    4 of 4 items passed, 113 s
+    PASS  slack        42 of 42 items passed, 114 s
+    PASS  corners      12 of 12 items passed, 115 s
+    PASS  equiv        6 of 6 items passed, 123 s
+    PASS  clocks       13 of 13 items passed, 303 s
+    PASS  exceptions   3 of 3 items passed, 305 s
+    PASS  constrained  19 of 19 items passed, 306 s
+    PASS  macros       11 of 11 items passed, 310 s
+    PASS  sdc          28 of 28 items passed, 315 s
+    PASS  rtl          6 of 6 items passed, 425 s
+    PASS  bench        21 of 21 items passed, 485 s
+    PASS  routing      5 of 5 items passed, 501 s
+    PASS  gatesim      24 of 24 items passed, 562 s
+    PASS  coverage     3 of 3 items passed, 573 s
+    PASS  power        8 of 8 items passed, 601 s
+    PASS  ir           2 of 2 items passed, 745 s
+    PASS  lvs          11 of 11 items passed, 835 s
+    PASS  mutants      2 of 2 items passed, 1246 s
+    PASS  drc          3 of 3 items passed, 2619 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       16 of 17 items passed, 0 s
+            fail power_mw: 250.91, recorded as 75.1 (within 1.5)
+    SIGNOFF FAIL marinduque_llr_165 (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
 ``llr_port_165``, ``--release``
 -------------------------------
 
