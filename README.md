@@ -50,12 +50,10 @@ grade `71ae2021`, `0bdfa269`).
 | `llr_port_165` | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed |
 | `marinduque_llr_165` | SIGNOFF FAIL: 30 passed, `record` failed on `power_mw` alone (250.91 mW against a recorded 75.1) | the same |
 
-The project's checks of release 1.2's design (route, equivalence, floorplan,
-gate-level, own checks) passed in `make signoff`; those of the ECO'd design and
-the grade were still running when this README was last written, and the
-grade's figures below come from the same checks (`make grade-own-checks`,
-`make grade-gate`, `make equivalence-grade`, `make grade-pnr-check`) run on
-the working build, whose databases have the release run's MD5s. The grade's
+Every project check of the three designs passed in `make signoff` (route,
+equivalence, floorplan and scan, gate-level, flat timing, lane windows, clock
+figures, areas, summed IR drop); it failed at its end on that one record
+item alone. The grade's
 top is not signed off by the release run. Its recorded power
 had come from a `--record` run limited to some checks, which counted no
 partition; every check of the design passed, and the record now holds the
@@ -73,10 +71,8 @@ the run table `runs/runs.csv`), for the 165 MHz grade beside release 1.3's
 ECO'd design, whose databases the same run rebuilt with release 1.3's MD5s,
 so that its figures, recorded at its own release, hold unchanged. The grade's
 own checks (flat timing, lane windows, clock figures, areas) are those of
-`make grade-own-checks` on the working build, whose databases have the
-release run's MD5s, with the sign-off parasitics of the same databases; the
-summed IR drop is that of `scripts/ir_sum.py` on the release run's
-`--release` results.
+`make grade-own-checks` in the release run, the same as on the working
+build, whose databases have the release run's MD5s.
 
 | target | specification | 165 MHz grade | release 1.3 at 150 MHz | run |
 |---|---|---|---|---|
