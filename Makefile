@@ -114,7 +114,16 @@ views-frozen:
 # of each routed level, gate-level runs and the own checks
 GRADE_DIR = $(PNR_OUT)/g165
 
-grade-sources-signoff: eco-sources
+# the grade's design files: revision 02's with the grade's clocks and
+# constraints (scripts/grade_design.py), named by the grade's sign-off
+GRADE_DESIGNS := $(GRADE_DIR)/src/design.json $(GRADE_DIR)/src/designs/llr_port.json
+$(GRADE_DESIGNS) &: $(ECO_DESIGN_marinduque_llr) $(ECO_DESIGN_llr_port) scripts/grade_design.py $(GRADE_SDC)
+	python3 scripts/grade_design.py $(PNR_OUT)/eco/src $(GRADE_DIR)/src design.json designs/llr_port.json
+grade-design: eco-sources
+	$(MAKE) $(GRADE_DESIGNS)
+.PHONY: grade-design
+
+grade-sources-signoff: grade-design
 	signoff run signoff/marinduque_llr_165.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/signoff-top-165
 grade-route-check:
 	python3 scripts/check_route.py llr_port_165 $(GRADE_DIR)/llr_port/final.txt
@@ -183,6 +192,7 @@ signoff: layout
 	@status=0; \
 	$(MAKE) eco-layout || status=1; \
 	$(MAKE) grade-layout || status=1; \
+	$(MAKE) grade-design || status=1; \
 	for level in llr_port marinduque_llr llr_port_eco marinduque_llr_eco llr_port_165 marinduque_llr_165; do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level || status=1; \
 	done; \

@@ -1,5 +1,5 @@
 include = "signoff/llr_port_165.limits.toml"
-design = "build/eco/src/designs/llr_port.json"
+design = "build/g165/src/designs/llr_port.json"
 
 [files]
 synth = "build/g165/llr_port/synth.v"

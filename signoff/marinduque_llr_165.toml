@@ -1,5 +1,5 @@
 include = "signoff/marinduque_llr_165.limits.toml"
-design = "build/eco/src/design.json"
+design = "build/g165/src/design.json"
 patience = 4
 
 # the partition's views; -D block_dir=FOLDER judges another build of them
