@@ -20,8 +20,8 @@ PNR_ENV_marinduque_llr = NETLIST=$(PNR_NETLIST_marinduque_llr) SDC=$(PNR_SDC_mar
 # a stage reruns only when the content of its inputs changes
 define pnr_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && \
+	  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # level, script, log name
