@@ -145,21 +145,24 @@ grade-own-checks:
 	    CHECKS_SPEF_DIR_$(level)=$(CURDIR)/build/signoff/$(level)_165/parasitics CHECKS_IR_$(level)=$(CURDIR)/build/signoff/$(level)_165)
 .PHONY: grade-sources-signoff grade-route-check grade-pnr-check early-grade grade-gate grade-own-checks
 
-# every check that a landing must pass; the first failure stops it. The
-# 150 MHz design with its ECO and the 165 MHz grade run as two chains side
-# by side once the patched sources stand, the grade's routed stages on other
-# cores and its sign-off runs on half the jobs
-GRADE_CHAIN = PNR_ROUTE_CPUS=0-6 SIGNOFF_JOBS=6
+# every check that a landing must pass; the first failure stops it. Once the
+# patched sources stand, four chains run side by side: the 150 MHz design
+# with its ECO from synthesis to the routed checks, the grade's layout and
+# checks, and the sources' sign-off (bench, mutants) of the 150 MHz design
+# with its ECO and of the grade. The two layouts route on disjoint cores and
+# the sources' runs share the rest
+GRADE_CHAIN = PNR_ROUTE_CPUS=0-6
+CI_SOURCES = SIGNOFF_JOBS=5
 
 ci:
 	$(MAKE) eco-sources
-	$(MAKE) -j2 ci-frozen ci-grade
+	$(MAKE) grade-design
+	$(MAKE) -j4 ci-frozen ci-grade ci-sources ci-grade-sources
 
 ci-frozen:
 	$(MAKE) unit
 	$(MAKE) model-test
 	$(MAKE) cdc
-	$(MAKE) signoff-sources
 	$(MAKE) synth
 	$(MAKE) equivalence
 	$(MAKE) layout
@@ -168,22 +171,27 @@ ci-frozen:
 	$(MAKE) early
 	$(MAKE) pnr-check
 	$(MAKE) gate
-	$(MAKE) eco-model-test
-	$(MAKE) eco-sources-signoff
 	$(MAKE) eco-layout
 	$(MAKE) eco-route-check
 	$(MAKE) equivalence-eco
 	$(MAKE) early-eco
 
 ci-grade:
-	$(MAKE) cdc-165
-	$(MAKE) $(GRADE_CHAIN) grade-sources-signoff
 	$(MAKE) $(GRADE_CHAIN) grade-layout
 	$(MAKE) grade-route-check
 	$(MAKE) equivalence-grade
 	$(MAKE) early-grade
 	$(MAKE) grade-pnr-check
-.PHONY: ci ci-frozen ci-grade
+
+ci-sources:
+	$(MAKE) $(CI_SOURCES) signoff-sources
+	$(MAKE) eco-model-test
+	$(MAKE) $(CI_SOURCES) eco-sources-signoff
+
+ci-grade-sources:
+	$(MAKE) cdc-165
+	$(MAKE) $(CI_SOURCES) grade-sources-signoff
+.PHONY: ci ci-frozen ci-grade ci-sources ci-grade-sources
 
 # every level from a clean checkout to GDS, the whole sign-off of each level,
 # one at a time, and the project's own checks; every step runs, and the
