@@ -1,41 +1,33 @@
 #!/usr/bin/env python3
 """Design files of the 165 MHz grade: revision 02's design files (the ECO's
 patched copy, whose sources and bench the grade shares) with the grade's
-clocks and the grade's constraint files.
+clock targets and the grade's constraint files.
 
 grade_design.py ECO_SRC_DIR OUT_DIR DESIGN.json...
 
-Clocks (Marinduque-LLR at 165 MHz, section Clocks): core_clk 6.060 ns,
-axil_clk 12.120 ns (1:2 with core_clk), receive clocks constrained at
-6.058 ns (165 MHz + 300 ppm). The bench sets the core period from the
-+period_ns argument, which sign-off adds from the first clock, and derives
-axil_clk from it; it keeps its receive clocks at 6.664 ns, so a receive
-clock's period_ns states what the bench applies and its target_ns the
-constraint.
+A clock's period_ns is the period that the bench applies and target_ns the
+period that the layout closes at. The bench keeps revision 02's clocks
+(core_clk 6.666 ns, axil_clk 13.333 ns, receive clocks 6.664 ns), so only
+the targets move to the grade's (Marinduque-LLR at 165 MHz, section Clocks).
 """
 import json
 import os
 import sys
 
-GRADE_CLOCKS = {
-    'core_clk': (6.060, 6.060),
-    'axil_clk': (12.120, 12.120),
-}
-RX_BENCH_NS = 6.664
-RX_TARGET_NS = 6.058
+GRADE_TARGETS = {'core_clk': 6.060, 'axil_clk': 12.120, 'rx_clk': 6.058}
+BENCH_PERIODS = {'core_clk': 6.666, 'axil_clk': 13.333, 'rx_clk': 6.664}
 
 
 def grade_clock(clock):
     port = clock['port']
-    if port in GRADE_CLOCKS:
-        clock['period_ns'], clock['target_ns'] = GRADE_CLOCKS[port]
-    elif port.startswith('rx_clk'):
-        if clock['period_ns'] != RX_BENCH_NS:
-            sys.exit(f'grade_design: {port} has period {clock["period_ns"]}, '
-                     f'the bench applies {RX_BENCH_NS}')
-        clock['target_ns'] = RX_TARGET_NS
-    elif port != 'scan_clk':
-        sys.exit(f'grade_design: no grade period for clock {port}')
+    if port == 'scan_clk':
+        return clock
+    name = 'rx_clk' if port.startswith('rx_clk') else port
+    if name not in GRADE_TARGETS:
+        sys.exit(f'grade_design: no grade target for clock {port}')
+    if clock['period_ns'] != BENCH_PERIODS[name]:
+        sys.exit(f'grade_design: {port} has period {clock["period_ns"]}, the bench applies {BENCH_PERIODS[name]}')
+    clock['target_ns'] = GRADE_TARGETS[name]
     return clock
 
 
