@@ -219,5 +219,16 @@ signoff: layout
 	$(MAKE) grade-pnr-check || status=1; \
 	$(MAKE) grade-gate || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
+	$(MAKE) power-groups || status=1; \
 	exit $$status
 .PHONY: signoff
+
+# power of each group at both rates from the sign-off's power runs of the
+# ECO'd design and the grade; POWER_SIGNOFF names another run's folders
+POWER_SIGNOFF ?= build/signoff
+power-groups:
+	@status=0; \
+	python3 scripts/power_groups.py $(POWER_SIGNOFF)/marinduque_llr_eco --partition $(POWER_SIGNOFF)/llr_port_eco --work build/power_groups || status=1; \
+	python3 scripts/power_groups.py $(POWER_SIGNOFF)/marinduque_llr_165 --partition $(POWER_SIGNOFF)/llr_port_165 --work build/power_groups || status=1; \
+	exit $$status
+.PHONY: power-groups

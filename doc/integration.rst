@@ -945,3 +945,134 @@ it runs the grade's core period its lanes are 9.1 % slower than the core
 clock. The grade's ±300 ppm and unrelated-frequency cases are run by the CDC
 testbench at the grade's rates (``make cdc-165``: rx_clk at 165 MHz ±300 ppm
 and at 167.98 MHz, with the injected delays scaled to 6.060 ns).
+
+Power by group
+--------------
+
+The chip's power plan takes the block's power at the typical corner
+(``typ_1p20V_25C``, functional mode) in five groups, for each level and for
+the block as a whole. The figures below come from the sign-off's power runs
+of the 1.4 release run: the workload ``test=workload`` for release 1.3's
+design (``llr_port_eco``, ``marinduque_llr_eco``, core_clk at 6.666 ns) and
+the same workload at ``+period_ns=6.060`` for the 165 MHz grade
+(``llr_port_165``, ``marinduque_llr_165``, core_clk at 6.060 ns and axil_clk
+at 12.12 ns, the receive clocks at 6.664 ns as the testbench keeps them).
+Each figure is the average over the workload in mW. The block's column is
+the top's own figure and four times the partition's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - ``llr_port_eco``
+     - ``marinduque_llr_eco``, own
+     - block at 150 MHz
+     - ``llr_port_165``
+     - ``marinduque_llr_165``, own
+     - block at 165 MHz
+   * - clock network
+     - 8.521
+     - 12.368
+     - 46.452
+     - 9.772
+     - 13.080
+     - 52.168
+   * - registers
+     - 23.290
+     - 30.368
+     - 123.529
+     - 25.516
+     - 33.345
+     - 135.409
+   * - SRAMs
+     - 4.771
+     - 15.125
+     - 34.211
+     - 5.111
+     - 16.550
+     - 36.995
+   * - other logic
+     - 3.454
+     - 11.430
+     - 25.247
+     - 3.545
+     - 12.118
+     - 26.299
+   * - leakage
+     - 0.008
+     - 0.007
+     - 0.037
+     - 0.007
+     - 0.007
+     - 0.037
+   * - total
+     - 40.044
+     - 69.299
+     - 229.477
+     - 43.952
+     - 75.100
+     - 250.907
+
+The groups add up to the sign-off's own total of each configuration, and
+the block's columns to the sign-off's figure of the top (229.477 and
+250.907 mW), within the rounding of the table. Registers take a little over
+half of the block's power at both rates. The grade draws 9.3 % more over the
+same workload, with a core clock 10 % faster and the receive clocks at the
+same 6.664 ns.
+
+Each instance's power is the sign-off's own figure for it: the internal
+power of the cell, the switching power of the nets that its outputs drive,
+and its leakage. The first four groups hold dynamic power alone (internal
+and switching), and the leakage of every instance, SRAMs included, stands
+in the leakage row.
+
+Clock network
+   Every standard cell with a clock on any output in the functional mode,
+   with the mode's constraints that sign-off wrote for the layout (clocks
+   propagated, ``scan_mode`` and ``scan_en`` at 0): the tree's buffers and
+   inverters, the grade's delay cells on clock paths, the clock muxes and
+   the partition's two clock gates. These are 900 cells in
+   ``llr_port_eco``, 1,001 in ``marinduque_llr_eco``, 1,119 in
+   ``llr_port_165`` and 927 in ``marinduque_llr_165``. The switching power
+   of every clock net, down to the clock pins of the registers and SRAMs,
+   counts here through the cell that drives it.
+
+Registers
+   Flip-flops and latches, the timer's register list, the scan lockup
+   latches included. Their internal power is counted whole, so the power
+   drawn at the clock pin on every edge stands here, while the charge of
+   the clock pin's capacitance stands with the clock network. No register
+   drives a clock in either design.
+
+SRAMs
+   The ``RM_IHPSG13_*`` macros, four in each partition and six in the hub
+   column, with the switching power of their read data nets.
+
+Other logic
+   Every other cell, the lane buffers included. The delay cells in front
+   of ``tx_clk_N`` at the top carry the forwarded clock, but the timer
+   passes no clock through the partition's model, so they count here
+   (0.036 mW for the four at 150 MHz, 0.048 mW at 165 MHz).
+
+Partitions in the top
+   The four ``llr_port`` instances carry no power in the top's run. Each
+   counts with the figure of the partition's own run, as the sign-off's
+   figure of the top does (69.299 + 4 x 40.044 = 229.477 mW), so the top's
+   own column holds its own cells alone and nothing is counted twice. The
+   top's cell that drives a partition pin counts the pin's capacitance as
+   the partition's model gives it.
+
+A net driven straight from a block pin has no driving cell in that level,
+so its switching power is in no figure, the net from ``core_clk`` to the
+first buffer included. The activity comes from a simulation without cell
+delays, so glitch power is left out. Every pin of the four runs is
+annotated from the workload (132,313, 102,070, 130,479 and 103,862 pins).
+
+``make power-groups`` prints the groups from the sign-off folders of both
+designs in ``build/signoff``, or in the folders that ``POWER_SIGNOFF``
+names. ``scripts/power_groups.tcl`` finds the groups on the layout in
+OpenROAD, and ``scripts/power_groups.py`` adds up the sign-off's table of
+instances. It stops with an error when a file is missing, a line cannot be
+read, an instance of the layout is missing from the table, or the groups
+miss the sign-off's total by more than 0.0005 mW, and it lists the pins
+that the workload did not annotate.
