@@ -30,6 +30,9 @@ on the 150 MHz layouts) stays the 150 MHz hand-off.
    * - constraints
      - ``constraints/LEVEL.MODE.sdc``
      - ``constraints/LEVEL_165.MODE.sdc``
+   * - design files
+     - ``build/eco/src/design.json``, ``build/eco/src/designs/llr_port.json``
+     - ``build/g165/src/design.json``, ``build/g165/src/designs/llr_port.json``
    * - build folder
      - ``build/eco``
      - ``build/g165``
@@ -42,6 +45,14 @@ stand under the levels' names. A grade script ``flow/NAME_165.tcl`` takes the
 place of ``flow/NAME.tcl`` there and reads the frozen script first, from
 ``flow/base``. The 150 MHz constraints, scripts and settings are not changed
 by the grade, so releases 1.2 and 1.3 rebuild with their database MD5s.
+
+The grade's design files (``make grade-design``, written by
+``scripts/grade_design.py``) are revision 02's with the grade's constraint
+files and the grade's clock periods as targets. A clock's period in a design
+file is the one that the testbench applies, and the testbench keeps revision
+02's clocks (core_clk 6.666 ns, receive clocks 6.664 ns), so the grade's
+functional runs are those of revision 02. Only the power run takes the
+workload at the grade's core period, with ``+period_ns=6.060``.
 
 Clocks
 ------
