@@ -293,12 +293,13 @@ $(foreach set,$(VIEWS_MODEL_SETS),$(foreach corner,$(VIEWS_CORNERS),\
 # project's own constraints, which source the sign-off helpers, for the
 # plain-constraint check
 #
-# The KLayout readback is run here on the views, not after its own result,
-# so that these cases still run while the block's views fail it.
+# The KLayout readback and the model comparisons are run here on the views
+# and timing tables, not after their own results, so that these cases still
+# run while the block's views fail them.
 VIEWS_BAD := $(VIEWS_CHECK)/bad
 $(VIEWS_CHECK)/bad-input.result: $(VIEWS_OUT)/marinduque_llr/marinduque_llr_pins.csv $(VIEWS_CHECK)/lef-marinduque_llr.result \
 	  $(foreach level,$(VIEWS_LEVELS),$(VIEWS_OUT)/$(level)/$(level).lef $(VIEWS_OUT)/$(level)/$(level).gds) \
-	  $(VIEWS_CHECK)/model-marinduque_llr-func-slow.result $(VIEWS_CHECK)/model-marinduque_llr-shift-slow.result \
+	  $(foreach mode,func shift,$(VIEWS_CHECK)/marinduque_llr.$(mode).slow.model.tsv $(VIEWS_CHECK)/marinduque_llr.$(mode).slow.database.tsv) \
 	  $(VIEWS_CHECK)/marinduque_llr.func.slow.sta_project.tsv $(VIEWS_CHECK)/marinduque_llr.func.slow.sta_plain.tsv \
 	  flow/views_model.tcl scripts/views_bad_input.py scripts/views_klayout.py scripts/def_pins.py
 	$(call views_verdict,bad-input,mkdir -p $(VIEWS_BAD) && \
