@@ -1271,3 +1271,31 @@ Not covered
 * The mutant survivors listed above, among them the slot table's liveness
   check of a lookup in L1 and its free-chunk candidate 31, which no run
   reaches.
+* The testbench keeps its receive clocks at 6.664 ns, so the 165 MHz
+  grade's functional runs are those of revision 02 at 6.666 ns, and the
+  grade's design files give those periods. At a core period of 6.06 ns with
+  the receive clocks unchanged, 11 of the 12 runs pass at seed 1 and
+  ``nack_phases`` fails in the held-resend phase of lane 3 (``lane 3 class
+  1: 2 resends of one lost cell NACKed 3 times, 0 of them after the resend
+  started``). A copy of the testbench that prints the tracker's and resend
+  queue's events of ``u_port_3`` shows that both repeat NACKs were taken
+  before the first resend started, 8 cycles after the cell's end at the pins,
+  and refused as duplicates. The second resend comes from the class timer,
+  which this phase sets to 600 cycles on lane 3. It fired 111 cycles after
+  the first resend started, while ``base`` was still unacknowledged, and the
+  queue then held no equal entry, so a timeout resend was queued, as the
+  plan's Timeout rules require. The receive path takes 5 or 6 cycles to the
+  cell's end at both periods. The clock ratio matters because the far end's
+  NACK repeats and acknowledgments are paced by receive cells, which last
+  10 % more core cycles at 6.06 ns, and this moves the timer's firing into
+  the acknowledgment's round trip. With seeds 1 to 5 the run fails at four
+  seeds at 6.06 ns and passes at all five at 6.666 ns. The design behaves as
+  specified. The run's count of allowed resends leaves out timeout resends,
+  and this stays a miss of the testbench until the count is corrected.
+* The same sweep of the 12 runs over ``+seed=1`` to ``+seed=5`` at both
+  periods found three other failures, which were not analysed: ``registers``
+  at 6.06 ns and seed 5 (``lane 3: slot 16 of this frame agrees with neither
+  the old nor the new whole video map``), ``crc_expiry`` at 6.666 ns and seed
+  4 (``lane 1: no receive cell was cut in place of its last byte``) and
+  ``budget_writes`` at 6.666 ns and seed 5 (``lane 1 class 1: the first cell
+  was not acknowledged within 3000 cycles``). Sign-off runs seed 1 alone.
