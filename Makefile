@@ -66,6 +66,11 @@ eco-model-test: eco-sources
 	python3 -m pytest -q build/eco/src/tree/tests/model
 .PHONY: eco-model-test
 
+# the unit testbenches on revision 02's sources
+eco-unit: eco-sources
+	for unit in rx tx top port; do (cd $(ECO_TREE) && SIM_RUN=$(abspath $(SIM_RUN)) tests/unit/$$unit/run.sh) || exit 1; done
+.PHONY: eco-unit
+
 eco-sources-signoff: eco-sources
 	signoff run signoff/marinduque_llr_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/signoff-top-eco
 .PHONY: eco-sources-signoff
@@ -186,6 +191,7 @@ ci-grade:
 ci-sources:
 	$(MAKE) $(CI_SOURCES) signoff-sources
 	$(MAKE) eco-model-test
+	$(MAKE) eco-unit
 	$(MAKE) $(CI_SOURCES) eco-sources-signoff
 
 ci-grade-sources:

@@ -260,8 +260,8 @@ kill was shown as for the frozen draw, in the ECO's copy of the sources.
    * - 26
      - 26
      - ``llr_slot_table`` liveness of a lookup in L1 stuck at 1
-     - None within the far-end rule. A NACK of a sequence first sent between its lookup and its acceptance is the only case in which the mutant queues a resend. It also lets a lookup of a sequence just below ``oldest`` hit while its chunk is still on the ring. The timeout's liveness check at the queue and the NACK's acceptance refuse such a result, and what is left is a prefetch of a released cell's first row, which no run showed at an output.
-     - 11 lookups that hit a sequence one or two below ``oldest`` measured: a timeout lookup of port 0 in ``lost_last`` and NACK lookups of ports 1 to 3 in ``nack_phases``, ``outage`` and ``budget_writes``. The frozen RTL with the frozen testbench shows the same lookups in ``lost_last``, ``nack_phases`` and ``outage``, so the frozen draw's evidence does not hold for this monitor. A copy with the mutant in every port passes those four runs.
+     - The transmit unit testbench on revision 02's sources (``make eco-unit``): ``nack_before_first_send`` and ``nack_then_expiry_then_reuse`` fail on it. The prefetch of a released cell's first row does reach an output. A NACK whose lookup comes in the cycle in which its cell expires, or the next, finds the chunk still on the ring and the cell no longer live. The chunk is released before the hold (model checking, Pipeline model, finding P3), so on the mutant the prefetch reads a free chunk and leaves the resend buffer valid with its slot, and a later resend of the cell that takes the slot can carry the expired cell's first row with a good CRC. The top-level bench has no case that reaches this, so sign-off's mutant check still lists 26.
+     - With mutant 26 copied into ``llr_slot_table`` of the ECO's sources, the transmit unit testbench fails ``nack_before_first_send`` (``ERROR cycle 1091: resend of class 0 seq 3 queued with stamp 0, its slot 3 holds 65``, ``ERROR cycle 1243: class 0 seq 3 resent for a nack that came before its first send``) and ``nack_then_expiry_then_reuse`` (``ERROR cycle 5193: resend buffer valid for slot 3 of a free chunk``); all 13 runs pass on the sources. A case added to ``lost_last`` on lane 0 (22 episodes of a NACK that meets its cell's expiry, then a timeout resend of a cell of another class in the released slot) failed on the mutant in the simulator at seeds 1 to 8 (``lane 0 class 3 seq 19: resend payload differs from the first send``) and passed on the sources, but sign-off's mutant run of the same test patch still passed the mutant, for a reason not found, and the case took the bench's runs to 39.4 of their 40 s. It was not committed. Earlier, 11 lookups that hit a sequence one or two below ``oldest`` were measured in ``lost_last``, ``nack_phases``, ``outage`` and ``budget_writes``.
    * - 90
      - 90
      - ``llr_rx_framer`` ``cell_good`` without reset (control)
@@ -1196,7 +1196,7 @@ core cycle.
      -
    * - 26
      - ``llr_slot_table`` liveness of a lookup in L1 stuck at 1
-     - None within the far-end rule. The mutant differs only for a NACK of a sequence first sent between the NACK's lookup and its acceptance (port pipeline, Known limits), which a far end that follows the rule never sends. For such a NACK the plan (Acknowledgments) asks for a resend, which the mutant queues and the RTL does not, so a check taken from the plan cannot fail on the mutant.
+     - None within the far-end rule. The mutant differs only for a NACK of a sequence first sent between the NACK's lookup and its acceptance (port pipeline, Known limits), which a far end that follows the rule never sends. For such a NACK the plan (Acknowledgments) asks for a resend, which the mutant queues and the RTL does not, so a check taken from the plan cannot fail on the mutant. This answer is incomplete: a NACK that meets its cell's expiry, within the rule, lets the mutant leave the resend buffer valid for a free chunk (Revision 02 mutant survivors), which the transmit unit testbench catches and the frozen top-level bench does not reach.
      - no lookup that hit a ring with its sequence not live measured
    * - 90
      - ``llr_rx_framer`` ``cell_good`` without reset (control)
@@ -1268,9 +1268,10 @@ Not covered
   until class 2 has a full window whose last cell has expired, and that
   commit records seeds 1 to 40 passing. Sign-off runs seed 1; the other
   seeds have not been run again since.
-* The mutant survivors listed above, among them the slot table's liveness
-  check of a lookup in L1 and its free-chunk candidate 31, which no run
-  reaches.
+* The mutant survivors listed above, among them the slot table's free-chunk
+  candidate 31, which no run reaches, and its liveness check of a lookup in
+  L1, which the transmit unit testbench catches and the top-level bench does
+  not reach.
 * The testbench keeps its receive clocks at 6.664 ns, so the 165 MHz
   grade's functional runs are those of revision 02 at 6.666 ns, and the
   grade's design files give those periods. At a core period of 6.06 ns with
