@@ -151,10 +151,10 @@ grade-own-checks:
 .PHONY: grade-sources-signoff grade-route-check grade-pnr-check early-grade grade-gate grade-own-checks
 
 # every check that a landing must pass; the first failure stops it. Once the
-# patched sources stand, four chains run side by side: the 150 MHz design
+# patched sources stand, five chains run side by side: the 150 MHz design
 # with its ECO from synthesis to the routed checks, the grade's layout and
-# checks, and the sources' sign-off (bench, mutants) of the 150 MHz design
-# with its ECO and of the grade. The two layouts route on disjoint cores and
+# checks, and the sources' sign-off (bench, mutants) of the 150 MHz design,
+# of its ECO and of the grade. The two layouts route on disjoint cores and
 # the sources' runs share the rest
 GRADE_CHAIN = PNR_ROUTE_CPUS=0-6
 CI_SOURCES = SIGNOFF_JOBS=5
@@ -162,7 +162,7 @@ CI_SOURCES = SIGNOFF_JOBS=5
 ci:
 	$(MAKE) eco-sources
 	$(MAKE) grade-design
-	$(MAKE) -j4 ci-frozen ci-grade ci-sources ci-grade-sources
+	$(MAKE) -j5 ci-frozen ci-grade ci-sources ci-eco-sources ci-grade-sources
 
 ci-frozen:
 	$(MAKE) unit
@@ -190,6 +190,8 @@ ci-grade:
 
 ci-sources:
 	$(MAKE) $(CI_SOURCES) signoff-sources
+
+ci-eco-sources:
 	$(MAKE) eco-model-test
 	$(MAKE) eco-unit
 	$(MAKE) $(CI_SOURCES) eco-sources-signoff
@@ -197,7 +199,7 @@ ci-sources:
 ci-grade-sources:
 	$(MAKE) cdc-165
 	$(MAKE) $(CI_SOURCES) grade-sources-signoff
-.PHONY: ci ci-frozen ci-grade ci-sources ci-grade-sources
+.PHONY: ci ci-frozen ci-grade ci-sources ci-eco-sources ci-grade-sources
 
 # every level from a clean checkout to GDS, the whole sign-off of each level,
 # one at a time, and the project's own checks; every step runs, and the
