@@ -917,3 +917,25 @@ constraints are the grade's own, the views' bad-input checks run beside a
 failing read-back, the unit testbenches run on revision 02's sources in CI,
 the sign-off's power is split into groups, CI runs in four chains, and the
 README is shortened, with this document holding the release history.
+
+Its release run was made in a clean clone of commit 75cde92 beside the
+locked limits, on 2026-12-24 from 09:18 to 10:29 UTC, and is not the one
+``make signoff`` that a release run should be. The clone rebuilt every level
+(``make layout eco-layout grade-layout``), and each ``final.odb`` has release
+1.4's MD5. ``make signoff`` was started and stopped during the layouts,
+because its whole sign-off of six configurations (about four hours) did not
+fit in the session. On that build ran ``signoff run --release`` on
+``llr_port_165`` (SIGNOFF PASS, 29 passed) and ``marinduque_llr_165``
+(SIGNOFF PASS, 31 passed, ``record`` 17 of 17), the grade's route,
+equivalence, floorplan and scan, gate-level and own checks (all pass, with
+the figures of release 1.4) and ``make views`` (the ECO'd design 79 checks
+pass, the grade 78 pass and the top's shift model at slow fails by 0.0105 ns
+against 0.010). The four 150 MHz configurations and ``--release`` on the ECO's
+were not run again.
+
+Before it, on release 1.4's build and the grade's design files, whole
+``--record`` runs of ``llr_port_165`` (SIGNOFF PASS, 28) and
+``marinduque_llr_165`` (SIGNOFF PASS, 30) wrote the recorded figures
+unchanged (Sign-off record). CI of a clean clone of commit 0be9ceb, alone on
+the machine, passed in 2,031 s with four chains; the ECO's sources sign-off
+then got a chain of its own (commit 75cde92).

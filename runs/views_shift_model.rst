@@ -176,3 +176,7 @@ Open and unchecked
 - The typical and fast models, the functional models and the partition's
   models were compared only through the release run's figures above and the
   clock-output offsets of the typical and slow grade models.
+- In the release run of 1.4.1 (a clean clone of commit 75cde92 on rebuilt
+  databases with release 1.4's MD5s), ``make views`` passed 79 checks of the
+  ECO'd design and 78 of the grade, whose shift model at slow failed with the
+  same -0.0105 ns at ``scan_out[8]``; every bad input failed as expected.

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Verdict lines of a release run's sign-off runs, as reStructuredText.
 
-signoff_excerpts.py INTRO_FILE BUILD_DIR SIGNOFF_LOG [NAME=RELEASE_LOG ...] > runs/signoff_excerpts.rst
+signoff_excerpts.py INTRO_FILE BUILD_DIR LABEL=LOG [LABEL=LOG ...] > runs/signoff_excerpts.rst
 
-INTRO_FILE holds the paragraph that opens the file. Every run in
-SIGNOFF_LOG (make signoff) and each --release log gives its check lines and
-failing items, without the notes, with BUILD_DIR written as build.
+INTRO_FILE holds the paragraph that opens the file. Every run in each LOG
+(make signoff, or one signoff run) gives its check lines and failing items,
+without the notes, with BUILD_DIR written as build, under its
+configuration's heading and the LOG's label.
 """
 import re
 import sys
@@ -44,19 +45,17 @@ def block(label, lines):
 def main():
     if len(sys.argv) < 4:
         sys.exit(__doc__)
-    intro, build_dir, signoff_log = sys.argv[1:4]
-    releases = {}
-    for pair in sys.argv[4:]:
-        name, _, path = pair.partition('=')
-        releases[name] = runs(path, build_dir)[-1]
+    intro, build_dir = sys.argv[1:3]
+    sections = {}
+    for pair in sys.argv[3:]:
+        label, _, path = pair.partition('=')
+        if not path:
+            sys.exit(f'signoff_excerpts: {pair} is not LABEL=LOG')
+        for run in runs(path, build_dir):
+            sections.setdefault(run[0].split()[2], []).append(block(f'``{label}``', run))
     text = 'Sign-off excerpts\n=================\n\n' + open(intro).read().strip() + '\n\n'
-    for run in runs(signoff_log, build_dir):
-        name = run[0].split()[2]
-        text += f'``{name}``\n' + '-' * (len(name) + 4) + '\n\n' + block('``make signoff``', run)
-        if name in releases:
-            text += block('``signoff run --release``', releases.pop(name))
-    if releases:
-        sys.exit(f'signoff_excerpts: no make signoff run of {", ".join(releases)}')
+    for name, blocks in sections.items():
+        text += f'``{name}``\n' + '-' * (len(name) + 4) + '\n\n' + ''.join(blocks)
     sys.stdout.write(text.rstrip('\n') + '\n')
 
 
