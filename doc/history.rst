@@ -939,3 +939,5 @@ Before it, on release 1.4's build and the grade's design files, whole
 unchanged (Sign-off record). CI of a clean clone of commit 0be9ceb, alone on
 the machine, passed in 2,031 s with four chains; the ECO's sources sign-off
 then got a chain of its own (commit 75cde92).
+CI of a clean clone of commit 75cde92 with an empty ``HOME``, alone on the
+machine, passed in 1,456 s (24 min 16 s).
