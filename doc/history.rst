@@ -924,7 +924,7 @@ locked limits, on 2026-12-24 from 09:18 to 10:29 UTC, and is not the one
 (``make layout eco-layout grade-layout``), and each ``final.odb`` has release
 1.4's MD5. ``make signoff`` was started and stopped during the layouts,
 because its whole sign-off of six configurations (about four hours) did not
-fit in the session. On that build ran ``signoff run --release`` on
+fit in the time available. On that build ran ``signoff run --release`` on
 ``llr_port_165`` (SIGNOFF PASS, 29 passed) and ``marinduque_llr_165``
 (SIGNOFF PASS, 31 passed, ``record`` 17 of 17), the grade's route,
 equivalence, floorplan and scan, gate-level and own checks (all pass, with

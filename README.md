@@ -19,7 +19,7 @@ The chip receives revision 02 (ID 0x4C52_02nn) as two designs.
 ## Targets and results
 
 Release 1.4.1 is commit 75cde92. Its release run was made in a clean clone of that commit beside the
-locked limits, but not as one `make signoff`: the session's time did not
+locked limits, but not as one `make signoff`: the time available did not
 allow the whole sign-off of all six configurations (about four hours). The
 clone rebuilt every level, and each `final.odb` has release 1.4's MD5
 (release 1.2 `f27a6655`, `d0797dd2`; the ECO `c4a587a9`, `678314fd`; the
