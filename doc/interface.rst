@@ -353,11 +353,16 @@ The AXI4-Lite slave decodes a 12-bit byte address, word aligned (bits ``[1:0]``
 are ignored). Every access gets response OKAY. Reads of unmapped addresses
 return zero, and writes to them or to read-only registers change nothing.
 ``s_axil_wstrb`` selects the bytes written in read-write registers. A write of
-any strobe pattern clears a counter or acts on a command. The slave takes one
-access at a time. An access that the slave has taken when ``core_rst_n`` is
-asserted is held and carried out whole after the core leaves reset. When a write (address and data) and a read are both offered
-in the same cycle, the write is taken first and the read returns the value
-written.
+any strobe pattern clears a counter or acts on a command. The slave carries
+out one access at a time. It can take the address or data of one access while
+another is in flight, and a read that overlaps a write returns the value before
+or after it. When a write (address and data) and a read are both offered in
+the same cycle, the write is carried out first and the read returns the value
+written. An access that the slave has taken when ``core_rst_n`` is asserted is
+held and carried out whole after the core leaves reset. A write that has
+reached the core before ``core_rst_n`` is asserted is cleared by the reset
+along with every register, although its response can come during or after
+the reset.
 
 Block registers:
 
@@ -398,7 +403,7 @@ Block registers:
      - COMMAND
      - WO
      -
-     - bit N (0 to 3): clear every counter of port N. Bit 4: clear HUB_DROPS and UP_DROPS
+     - bit N (0 to 3): clear the eight counters of port N at offsets 0x80 to 0x9C. Bit 4: clear HUB_DROPS and UP_DROPS
 
 Port registers, at ``0x100 * (N + 1)`` plus the offset:
 
@@ -419,7 +424,7 @@ Port registers, at ``0x100 * (N + 1)`` plus the offset:
      - MAP_HI
      - RW
      - 0
-     - video map shadow, slots 32 to 63; a write commits the shadow
+     - video map shadow, slots 32 to 63. A write with any strobe pattern, 0 included, commits the shadow
    * - 0x08
      - MAP_ACT_LO
      - RO
@@ -434,12 +439,12 @@ Port registers, at ``0x100 * (N + 1)`` plus the offset:
      - VIDEO_CLASSES
      - RW
      - 1
-     - bit ``c`` marks class ``c`` as a video class
+     - bit ``c`` marks class ``c`` as a video class. A class made video counts as video for the video-slot rule from 150 cycles after the write's response
    * - 0x14
      - TIMEOUT
      - RW
      - 600
-     - bits ``[15:0]``: resend timeout in core cycles
+     - bits ``[15:0]``: resend timeout in core cycles, and 0 acts as 65,536
    * - 0x18
      - STATUS
      - RO
@@ -492,8 +497,10 @@ Port registers, at ``0x100 * (N + 1)`` plus the offset:
      - received cells that passed the CRC and carry a payload, those refused for a full upstream region (UP_DROPS) included
 
 RO is read-only, RW read-write, WO write-only (reads return zero) and RC a
-32-bit counter that wraps and that any write clears. BUDGET and
-VIDEO_CLASSES bits of classes ``NUM_CLASSES`` and above read as zero.
+32-bit counter that wraps and that any write clears. Bits that the tables do
+not list read as zero, and writes to them are ignored. This includes the
+VIDEO_CLASSES bits and the BUDGET registers of classes ``NUM_CLASSES`` and
+above.
 
 A BUDGET may be written at any time, and the new value applies to every cell
 that the class holds from the second core cycle after the write strobe. A
@@ -502,7 +509,9 @@ whose age has reached the budget in force is not resent, and it is released
 and counted in EXPIRED within 160 cycles. Where a write puts ``n`` live cells
 of a class past the new budget at once, they are released one every
 ``NUM_CLASSES`` cycles in sequence order, the last within
-``3 NUM_CLASSES + 3 + NUM_CLASSES (n - 1)`` cycles of the write. A cell younger than the budget keeps its exact
+``3 NUM_CLASSES + 3 + NUM_CLASSES (n - 1)`` cycles of the write. A cell of
+that class whose own age reaches the budget during that time is released in
+the same order behind them. A cell younger than the budget keeps its exact
 age, so a raised budget releases it only when its age reaches the new value.
 A cell held for 253 ticks (4,048 cycles) or more counts as older than any
 budget, so after a budget of 0 is raised it is released as above and is
@@ -514,7 +523,7 @@ Where requests meet
 -------------------
 
 Read and write of one register in one cycle
-   The write is taken first, and the read returns the new value.
+   The write is carried out first, and the read returns the value written.
 
 A counter read while it counts
    The read returns the count either before or after an increment in the same
@@ -529,8 +538,10 @@ A command or clear-on-write register
 
 ACK, NACK and expiry on one cell
    A cell is released exactly once. An acknowledgment and an expiry that reach
-   the same cell are applied in the order the tracker takes them (order free),
-   and the cell counts once, in ACKS or in EXPIRED. Within one received
+   the same cell are applied in the order the tracker takes them (order free).
+   The cell counts once in EXPIRED or not at all, and an acknowledgment that
+   moves ``base`` counts in ACKS whether or not the cells it passes had
+   expired. Within one received
    header ack_a is applied first, then ack_b, then the NACK, so a NACK for a
    sequence that the same header acknowledges is refused. A resend is started
    only while its cell is live and within its budget, so a NACK or timeout

@@ -428,7 +428,10 @@ cells in the port, so which classes are held depends on the traffic. What the
 pins show is this. A port has a cell waiting when one of its cells has been in
 the block for more than 40 cycles since its second hub beat, its class window
 is open and the port holds no more live cells than its room (40 with nine
-classes, see the interface document, section Partition ports). While a port has a cell waiting its lane starts a
+classes, see the interface document, section Partition ports). A window
+reopened by an acknowledgment counts as open for this rule from 40 cycles
+after the last byte of the receive cell that carried the acknowledgment.
+While a port has a cell waiting its lane starts a
 cell every 10 cycles. While a video cell is waiting in that sense, every video
 slot of its lane carries a video cell.
 
