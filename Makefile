@@ -26,7 +26,7 @@ cdc-165: eco-sources
 SIGNOFF_JOBS ?= 12
 
 signoff-sources:
-	signoff run signoff/marinduque_llr.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/signoff-top
+	signoff run signoff/marinduque_llr.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/signoff-top
 .PHONY: signoff-sources
 
 # layout of both levels to GDS, the partition's views between them
@@ -72,7 +72,7 @@ eco-unit: eco-sources
 .PHONY: eco-unit
 
 eco-sources-signoff: eco-sources
-	signoff run signoff/marinduque_llr_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/signoff-top-eco
+	signoff run signoff/marinduque_llr_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/signoff-top-eco
 .PHONY: eco-sources-signoff
 
 EARLY_VARS_marinduque_llr_eco = -D block_dir=$(PNR_OUT)/eco
@@ -129,7 +129,7 @@ grade-design: eco-sources
 .PHONY: grade-design
 
 grade-sources-signoff: grade-design
-	signoff run signoff/marinduque_llr_165.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/signoff-top-165
+	signoff run signoff/marinduque_llr_165.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/signoff-top-165
 grade-route-check:
 	python3 scripts/check_route.py llr_port_165 $(GRADE_DIR)/llr_port/final.txt
 	python3 scripts/check_route.py marinduque_llr_165 $(GRADE_DIR)/marinduque_llr/final.txt
@@ -153,7 +153,7 @@ grade-own-checks:
 # every check that a landing must pass; the first failure stops it. Once the
 # patched sources stand, five chains run side by side: the 150 MHz design
 # with its ECO from synthesis to the routed checks, the grade's layout and
-# checks, and the sources' sign-off (bench, mutants) of the 150 MHz design,
+# checks, and the sources' sign-off (bench, coverage, mutants) of the 150 MHz design,
 # of its ECO and of the grade. The two layouts route on disjoint cores and
 # the sources' runs share the rest
 GRADE_CHAIN = PNR_ROUTE_CPUS=0-6

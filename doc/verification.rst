@@ -1053,7 +1053,7 @@ Sign-off checks
      - in CI
      - state
    * - lock, design and bench
-     - ``signoff run signoff/marinduque_llr.toml --only lock,design,bench`` (``make signoff-sources``)
+     - ``signoff run signoff/CONFIG.toml --only lock,design,bench,coverage,mutants`` for ``marinduque_llr``, ``marinduque_llr_eco`` and ``marinduque_llr_165`` (``make signoff-sources``, ``eco-sources-signoff``, ``grade-sources-signoff``)
      - yes
      - see Results
    * - early checks of each routed level (lock, sdc, constrained, exceptions)
@@ -1065,13 +1065,13 @@ Sign-off checks
      - no
      - In run ``place-05`` (commit 67a6b49, lockup nets renamed in a copy) all four pass at the top. In the partition the crossings check fails, because a scan chain leaves the first stage of the lane reset synchronizer for a lockup latch, and 23 of 12,670 equivalence points rest on random cycles instead of a proof (same record, section Logic checks on the placed layouts). The layout flow has since kept each first stage next to the flop it feeds (commit c35e25e). On the placed layouts of run ``place-09``, structure and crossings pass at both levels (``signoff run`` with ``--only crossings,structure`` on a copy of each configuration pointed at the placed DEF).
    * - mutants
-     - ``signoff run signoff/marinduque_llr.toml --only mutants`` (part of ``make signoff-sources``)
+     - part of the sources' runs above
      - yes
      - PASS at commit 1c2e421: 27 of 30 mutants caught over all modules and 17 of 20 in control logic (see Mutant survivors); the partition's ``signoff/llr_port.toml`` passes too, 26 of 30 and 16 of 20
    * - coverage
-     - ``signoff run signoff/marinduque_llr.toml --only coverage``
-     - no
-     - PASS at commit a5c53d4: 99.6 % of lines and 99.2 % of branches
+     - part of the sources' runs above
+     - yes
+     - PASS on the 150 MHz design's sources (``--only coverage``, 137 s at ``-j 2``): 99.6 % of lines and 99.2 % of branches
    * - every check, whole run of each level
      - ``signoff run signoff/LEVEL.toml`` (``make signoff`` runs both, one at a time)
      - no
