@@ -107,6 +107,23 @@ def main():
 
     routed_flops = {n: v for n, v in routed.items() if FLOP_MASTERS.match(v[0])}
     synth_flops = {n: v for n, v in synth.items() if FLOP_MASTERS.match(v[0])}
+
+    # a register whose enable synthesis now writes as logic keeps its name up
+    # to the kind that synthesis appends ($_DFFE_ against $_DFF_); it takes the
+    # routed register's name, where exactly one register of that stem differs
+    synth_name = {n: n for n in synth_flops}
+    only_routed = [n for n in routed_flops if n not in synth_flops]
+    only_synth = [n for n in synth_flops if n not in routed_flops]
+    for name in only_synth:
+        stem = name.split('$_', 1)[0]
+        match = [n for n in only_routed if n.split('$_', 1)[0] == stem]
+        twins = [n for n in only_synth if n.split('$_', 1)[0] == stem]
+        if '$_' in name and len(match) == 1 and len(twins) == 1:
+            master, _, pins = synth_flops.pop(name)
+            del synth_name[name]
+            synth_name[match[0]] = name
+            synth_flops[match[0]] = (master, routed_flops[match[0]][1], pins)
+    renamed = sum(1 for routed_name, name in synth_name.items() if routed_name != name)
     if set(routed_flops) != set(synth_flops):
         missing = sorted(set(routed_flops) ^ set(synth_flops))[:10]
         sys.exit(f'eco_target: registers differ between the netlists, such as {missing}')
@@ -148,7 +165,7 @@ def main():
         pins['SCD'] = scan_source(routed_pins['SCD'])
         pins['SCE'] = enable_port
         body = ',\n'.join(f'    .{pin}({written(net)})' for pin, net in pins.items())
-        new_text[name] = f'{routed_master} {escaped} (\n{body}\n  )'
+        new_text[synth_name[name]] = f'{routed_master} {escaped} (\n{body}\n  )'
 
     # scan outputs: the buffers that synthesis put on them take the chain's end
     outputs = {}
@@ -173,6 +190,7 @@ def main():
         out.write(''.join(added))
         out.write(footer)
     print(f'eco_target: {len(new_text) - len(outputs)} registers with scan, '
+          f'{renamed} of them renamed to the routed register of their stem, '
           f'{len(added)} lockup latches, scan outputs {sorted(outputs)}')
 
 
