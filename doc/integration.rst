@@ -93,9 +93,10 @@ interface document (section Top-level ports) gives each port's function.
      - 2
      -
 
-The block does not read ``hub_in_last``, ``s_axil_awaddr[1:0]`` or
-``s_axil_araddr[1:0]``, which the final constraint check of release 1.1 lists
-as unconstrained. ``s_axil_bresp`` and ``s_axil_rresp`` always read OKAY.
+The block does not read ``s_axil_awaddr[1:0]`` or ``s_axil_araddr[1:0]``,
+which the final constraint check of release 1.1 lists as unconstrained. The
+frozen release 1.2 does not read ``hub_in_last`` either, and frames hub cells
+by counting beats. ``s_axil_bresp`` and ``s_axil_rresp`` always read OKAY.
 
 Views
 -----
@@ -560,7 +561,7 @@ clear flops that feed another domain.
    * - ``core_rst_n``
      - core_clk
      - the core logic and every register, with every receive FIFO held in reset
-     - ``hub_in_ready``, ``hub_in_port_ready``, ``up_out_valid`` and the AXI4-Lite ready outputs are 0, the transmit lanes carry idle words
+     - ``hub_in_ready``, ``hub_in_port_ready`` and ``up_out_valid`` are 0, the AXI4-Lite ready outputs from the second axil_clk edge, the transmit lanes carry idle words
    * - ``axil_rst_n``
      - axil_clk
      - the AXI4-Lite slave alone

@@ -185,15 +185,21 @@ clock, with that clock and core_clk running, because some reset
 synchronizers take the assertion through two clock edges before they clear
 the flops that feed another domain. No port accepts a transfer while the logic behind it is in reset:
 ``hub_in_ready``, ``hub_in_port_ready`` and ``up_out_valid`` are 0 while the
-core is in reset, and the AXI4-Lite ready outputs are 0 while either the slave
-or the core is in reset.
+core is in reset. The AXI4-Lite ready outputs are 0 while the slave is in
+reset, and from the second rising edge of axil_clk after ``core_rst_n`` is
+asserted (the third where the assertion misses the first edge's setup time)
+until the core has left reset. They change only on an edge of axil_clk.
 
 Hub ingress
 -----------
 
 A cell is 32 bytes and takes two beats, the second marked by ``hub_in_last``.
 The beats of one cell need not be in consecutive cycles, and no other cell's
-beat comes between them. ``hub_in_ready`` is 1 whenever the core is out of
+beat comes between them. The block frames cells by ``hub_in_last``, and after
+a core reset it expects a first beat. A beat with ``hub_in_last`` at 1 that is
+taken while a first beat is expected belongs to a cell whose first beat the
+reset cut off. It is dropped and counts nowhere, so the hub need not restart
+that cell. ``hub_in_ready`` is 1 whenever the core is out of
 reset, so the hub is never stalled by a full share.
 
 Each lane owns a share of 32 cells of the ingress buffer. A cell whose first
@@ -211,8 +217,10 @@ Every received cell that passes its CRC and carries a payload (header bit 31)
 is sent upstream as four beats. Cells of one lane leave in the order received.
 The lanes are served in turn, one whole cell at a time. Each lane has room for
 16 cells in the upstream buffer. A cell that arrives while its lane's room is
-full, or that fails its CRC, is not sent. The first case counts in
-``UP_DROPS``. A cell is sent upstream only after its CRC has passed.
+full, or that fails its CRC, is not sent. A cell refused for a full room
+counts in ``UP_DROPS`` only once its CRC has passed, and a cell that fails its
+CRC counts in ``CRC_ERRORS`` alone. A cell is sent upstream only after its CRC
+has passed.
 
 Transmit lane
 -------------
@@ -358,8 +366,9 @@ out one access at a time. It can take the address or data of one access while
 another is in flight, and a read that overlaps a write returns the value before
 or after it. When a write (address and data) and a read are both offered in
 the same cycle, the write is carried out first and the read returns the value
-written. An access that the slave has taken when ``core_rst_n`` is asserted is
-held and carried out whole after the core leaves reset. A write that has
+written. An access that the slave has taken when ``core_rst_n`` is asserted,
+or in the axil_clk cycles before its ready outputs fall, is held and carried
+out whole after the core leaves reset. A write that has
 reached the core before ``core_rst_n`` is asserted is cleared by the reset
 along with every register, although its response can come during or after
 the reset.
@@ -398,7 +407,7 @@ Block registers:
      - UP_DROPS[N]
      - RC
      - 0
-     - upstream cells of lane N dropped
+     - received cells of lane N that passed the CRC and were refused for a full upstream region
    * - 0x030
      - COMMAND
      - WO

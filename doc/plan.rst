@@ -337,8 +337,8 @@ Timeout
 ~~~~~~~
 
 The timer of a class counts while sequences are outstanding, or while
-``restart`` is 1 and the class has a cell waiting. When it reaches ``TIMEOUT``
-it restarts, and:
+``restart`` is 1 and the class has a cell waiting. When it reaches ``TIMEOUT``,
+or stands at or past it after a write lowered ``TIMEOUT``, it restarts, and:
 
 * with ``restart`` at 1, a restart sync cell is queued;
 * otherwise, if ``base`` is live, a resend of ``base`` is queued;
@@ -453,8 +453,10 @@ through ``llr_reset_sync``.
    Resets the core logic and every register: queues, trackers, counters, maps
    and the ingress and upstream buffers' pointers. Cells held in the block are
    lost. Every class then starts with a restart sync cell. While it is
-   asserted the hub and upstream handshakes and the AXI4-Lite ready outputs are
-   0, the transmit lanes are idle and every receive FIFO is held in reset.
+   asserted the hub and upstream handshakes are 0, the transmit lanes are idle
+   and every receive FIFO is held in reset. The AXI4-Lite ready outputs are 0
+   from the second axil_clk edge after the assertion, because the slave takes
+   the core's reset through a synchronizer on its own clock.
 
 ``axil_rst_n``
    Resets the AXI4-Lite slave alone. An access in flight ends with no

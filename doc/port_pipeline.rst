@@ -253,11 +253,13 @@ dropped. With the ``cell_want`` rule below this does not happen.
 ``cell_want[c]`` is registered and is 1 when all of these hold:
 
 * the pool of class ``c``, plus a cell of class ``c`` in the intake or in the
-  pin register, holds at most three cells, or none while the class is in
-  restart;
+  pin register, holds at most three cells. A class in restart that holds a
+  cell asks for another only while fewer than five cells wait in the port and
+  no class out of restart has its want bit set;
 * the next cell of the class would fall inside its window (``f - base`` below
   32, counting a first beat in the pin register);
-* all classes together hold fewer than 14 cells waiting;
+* all classes together hold fewer than 14 cells waiting, and fewer than 9
+  for a class that is not a video class while any class is one;
 * at least two chunks are free, and the class's ring has room for two more
   chunks.
 
@@ -268,7 +270,13 @@ start that lowers a pool to its replacement being ready takes at most about
 to the pins, the 8 cycles to readiness below, and the ready flag), with up to
 two more when the top sees the want bit late. Small pools also keep a
 class's want low while it has cells ready, so that the top moves on to the
-other classes, and no waiting cell sits behind a closed window or a restart.
+other classes, and no waiting cell sits behind a closed window. The limit of 9
+leaves a whole pool of the 14 places to the video classes while resends hold
+the lane and drain no pool. A class in restart fills its pool only while the
+running classes leave the hub's turns free, so that it leaves restart with
+cells ready without taking turns that running classes need. A class that
+enters restart while another class asks for cells leaves it with one cell,
+and its second cell can then start up to about 31 cycles after its first.
 
 The limit of 14 waiting cells gives the port its room. A class's slots span
 ``n`` consecutive sequences (live and waiting) and take at most
@@ -490,7 +498,8 @@ Timers and sync requests
 
 Each class's timer counts in every cycle in which ``next != base``, or
 ``restart`` is 1 and the pool is not empty. A timer that would reach
-``TIMEOUT`` goes to 0 and fires, and a move of ``base`` sets it to 0. When it
+``TIMEOUT``, or that stands at or past it after a write lowered ``TIMEOUT``,
+goes to 0 and fires, and a move of ``base`` sets it to 0. When it
 fires:
 
 * with ``restart`` at 1, ``sync_request`` is set;
@@ -514,9 +523,9 @@ sequence. A chunk is released only when every sequence in it is below
 ``oldest``, so every cell in it has been acknowledged or has expired, and no
 read of its slots is under way. A queued resend never holds a slot: when its
 cell is released the entry's next validity check clears it, in the same
-cycle as the chunk release can first happen, and the scheduler never starts
-a resend of a class released at the edge before, so releasing a cell cancels
-a queued resend of it before the slot can be given away. The resend buffer
+cycle as the chunk release can first happen. The check compares the entry
+with ``oldest`` as the release edge writes it, so releasing a cell cancels a
+queued resend of it before the slot can be given away. The resend buffer
 holds no chunk either: its valid bit is cleared at the edge that releases
 the chunk of its slot, so a later occupant of that slot is never sent with
 the buffered row. The slot is rewritten only after a new allocation and a
@@ -551,9 +560,11 @@ These flags are registers computed in the cycle before the pick:
      - entry live, ``restart`` 0, age below the budget at the pick cycle's tick
 
 A release (acknowledgment that moved ``base``, echo, or expiry apply) at edge
-``n`` makes the flags computed in cycle ``n - 1`` stale for that class, so in
-cycle ``n`` no resend or sync cell of a released class is picked. This is the
-only stall of the pick. New-cell flags need no stall, because ``next``, the
+``n`` makes the sync flag computed in cycle ``n - 1`` stale for that class, so
+in cycle ``n`` no sync cell of a released class is picked. This is the only
+stall of the pick. The resend queue checks its entries against the value of
+``oldest`` that the coming edge writes, so a valid entry is live in its pick
+cycle and the oldest live entry is never passed. New-cell flags need no stall, because ``next``, the
 pool and ``restart`` change only at a start of the same class or by the
 echo, which makes a class ready one cycle later, and ``base`` only grows.
 
@@ -629,7 +640,7 @@ the reasons.
    * - where
      - rule
    * - pick
-     - no resend or sync cell of a class released at the edge before (acknowledgment that moved ``base``, echo, expiry apply)
+     - no sync cell of a class released at the edge before (acknowledgment that moved ``base``, echo, expiry apply)
    * - start state
      - ``next`` and the slot's stamp are written at the same edge ``S + 1``; the header's ``oldest`` is taken in the pick cycle
    * - commit offsets
@@ -679,8 +690,7 @@ core_clk edge that puts the resend's header on ``tx_data``, with the lane free:
    * - total
      - 17
 
-A release of the NACK's class at the edge before the pick delays it by one
-cycle, which gives 18. The lookup, its liveness check and the first-row read
+The lookup, its liveness check and the first-row read
 happen during the rest of the received cell, at least 36 cycles, and do not
 add. The smoke
 testbench measured at most 14 cycles over eight resends (test ``nack``).

@@ -1,7 +1,126 @@
+diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
+--- a/rtl/llr_cell_intake.sv
++++ b/rtl/llr_cell_intake.sv
+@@ -15,6 +15,7 @@
+   input  logic [SLOT_BITS-1:0]                     free_chunks,
+   input  logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]     class_base,
+   input  logic [NUM_CLASSES-1:0]                   class_restart,
++  input  logic [NUM_CLASSES-1:0]                   video_classes,
+   input  logic [NUM_CLASSES-1:0]                   ring_room,
+   output logic                                     allocate,
+   input  logic [NUM_CLASSES-1:0]                   allocate_ok,
+@@ -47,6 +48,17 @@
+   localparam int TOTAL_BITS = COUNT_BITS + $clog2(NUM_CLASSES + 1) + 1;
+   localparam logic [TOTAL_BITS-1:0] TOTAL_WANT = TOTAL_BITS'(14);
+ 
++  // while any class is video the other classes stop at OTHER_WANT, so that
++  // their pools and a stale start leave a full pool's worth of the 14 to
++  // video classes even while resends hold the lane and drain no pool
++  localparam logic [TOTAL_BITS-1:0] OTHER_WANT = TOTAL_BITS'(9);
++
++  // a class in restart takes its first cell like any class, but fills its
++  // pool only while few cells wait and no running class asks for a cell, so
++  // that classes held in restart take neither the places nor the hub turns
++  // that running classes need
++  localparam logic [TOTAL_BITS-1:0] RESTART_WANT = TOTAL_BITS'(5);
++
+   // pin registers
+   logic                  pin_valid;
+   logic                  pin_last;
+@@ -243,10 +255,18 @@
+   // want
+   // a class counts a first beat in the pin register as allocated, and the
+   // port keeps a second chunk free, so that a cell picked on a stale bit still
+-  // fits; a class asks only for cells that its window lets it send, and one
+-  // in restart only for the cell that lets its restart sync go, so that
+-  // waiting cells never sit behind a closed window or a restart
++  // fits; a class asks only for cells that its window lets it send, so that
++  // waiting cells never sit behind a closed window
+   logic [TOTAL_BITS-1:0] total_held;
++  logic                  video_any;
++  logic                  total_room;
++  logic                  other_room;
++  logic                  restart_room;
++
++  assign video_any    = |video_classes;
++  assign total_room   = total_held < TOTAL_WANT;
++  assign other_room   = total_held < OTHER_WANT || !video_any;
++  assign restart_room = total_held < RESTART_WANT && !(|(cell_want & ~class_restart));
+ 
+   always_comb begin
+     total_held = TOTAL_BITS'(cell_active) + TOTAL_BITS'(first_beat && pin_pending);
+@@ -268,8 +288,9 @@
+                    + (COUNT_BITS+1)'(cell_active && cell_class_index == CLASS_INDEX_BITS'(class_index))
+                    + (COUNT_BITS+1)'(pin_beat);
+         span     = allocated_seq[class_index] + SEQ_BITS'(pin_beat) - class_base[class_index];
+-        cell_want[class_index] <= (class_restart[class_index] ? held == '0 : held < POOL_WANT)
+-                                  && span < SEQ_BITS'(WINDOW) && total_held < TOTAL_WANT
++        cell_want[class_index] <= held < POOL_WANT && (held == '0 || !class_restart[class_index] || restart_room)
++                                  && span < SEQ_BITS'(WINDOW)
++                                  && total_room && (video_classes[class_index] || other_room)
+                                   && free_chunks >= SLOT_BITS'(2) && ring_room[class_index];
+       end
+     end
+diff -ruN a/rtl/llr_clock_reset.sv b/rtl/llr_clock_reset.sv
+--- a/rtl/llr_clock_reset.sv
++++ b/rtl/llr_clock_reset.sv
+@@ -95,7 +95,9 @@
+   );
+ 
+   // core reset as seen by the slave, for its ready outputs
+-  llr_reset_sync #(.SYNC_ASSERT(1'b0)) u_core_seen_sync (
++  // asserted on an axil_clk edge too, because the readies must change only
++  // after an edge of their own clock
++  llr_reset_sync #(.SYNC_ASSERT(1'b1)) u_core_seen_sync (
+     .clk       (axil_clk),
+     .rst_n_in  (core_rst_n_pin),
+     .scan_mode (scan_mode),
+diff -ruN a/rtl/llr_hub_ingress.sv b/rtl/llr_hub_ingress.sv
+--- a/rtl/llr_hub_ingress.sv
++++ b/rtl/llr_hub_ingress.sv
+@@ -44,7 +44,9 @@
+   assign take         = hub_in_valid & hub_in_ready;
+ 
+   // beat register at the pins
+-  // the cell framing counts beats, two a cell, so hub_in_last is not needed
++  // cells are framed by hub_in_last. a second beat that comes while a first
++  // is expected lost its first beat to a core reset, so it is taken and
++  // dropped without a count
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       expect_second <= 1'b0;
+@@ -55,9 +57,9 @@
+       ready_seen_q  <= '0;
+     end else begin
+       if (take) begin
+-        expect_second <= ~expect_second;
++        expect_second <= ~hub_in_last;
+       end
+-      taken_q      <= take;
++      taken_q      <= take & (expect_second | ~hub_in_last);
+       first_q      <= ~expect_second;
+       port_q       <= hub_in_port;
+       class_q      <= hub_in_class;
 diff -ruN a/rtl/llr_port.sv b/rtl/llr_port.sv
 --- a/rtl/llr_port.sv
 +++ b/rtl/llr_port.sv
-@@ -331,6 +331,7 @@
+@@ -145,6 +145,7 @@
+   logic [NUM_CLASSES-1:0][SEQ_BITS-1:0] class_base;
+   logic [NUM_CLASSES-1:0][SEQ_BITS-1:0] class_next;
+   logic [NUM_CLASSES-1:0][SEQ_BITS-1:0] class_oldest;
++  logic [NUM_CLASSES-1:0][SEQ_BITS-1:0] class_oldest_next;
+   logic [NUM_CLASSES-1:0]               sync_request;
+   logic [NUM_CLASSES-1:0]               timeout_lookup;
+   logic [NUM_CLASSES-1:0]               released;
+@@ -219,6 +220,7 @@
+     .class_base                 (class_base),
+     .class_next                 (class_next),
+     .class_oldest               (class_oldest),
++    .class_oldest_next          (class_oldest_next),
+     .class_restart              (class_restart),
+     .sync_request               (sync_request),
+     .timeout_lookup             (timeout_lookup),
+@@ -331,6 +333,7 @@
      .result_hit                 (result_hit),
      .result_slot                (result_slot),
      .result_stamp               (result_stamp),
@@ -9,6 +128,26 @@ diff -ruN a/rtl/llr_port.sv b/rtl/llr_port.sv
      .result_tag                 (result_tag),
      .nack_hit                   (nack_hit),
      .nack_slot                  (nack_slot),
+@@ -364,10 +367,9 @@
+     .clk                   (core_clk),
+     .rst_n                 (core_rst_n),
+     .class_next            (class_next),
+-    .class_oldest          (class_oldest),
++    .class_oldest_next     (class_oldest_next),
+     .class_restart         (class_restart),
+     .budget_ticks          (budget_ticks),
+-    .released              (released),
+     .tick_next             (tick_next),
+     .nack_enqueue          (nack_enqueue),
+     .nack_enqueue_class    (nack_enqueue_class),
+@@ -406,6 +408,7 @@
+     .free_chunks     (free_chunks),
+     .class_base      (class_base),
+     .class_restart   (class_restart),
++    .video_classes   (video_classes),
+     .ring_room       (ring_room),
+     .allocate        (allocate),
+     .allocate_ok     (allocate_ok),
 diff -ruN a/rtl/llr_port_regs.sv b/rtl/llr_port_regs.sv
 --- a/rtl/llr_port_regs.sv
 +++ b/rtl/llr_port_regs.sv
@@ -75,9 +214,57 @@ diff -ruN a/rtl/llr_resend_prefetch.sv b/rtl/llr_resend_prefetch.sv
 diff -ruN a/rtl/llr_resend_queue.sv b/rtl/llr_resend_queue.sv
 --- a/rtl/llr_resend_queue.sv
 +++ b/rtl/llr_resend_queue.sv
-@@ -164,6 +164,11 @@
+@@ -8,10 +8,9 @@
+   input  logic                                   rst_n,
+ 
+   input  logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]   class_next,
+-  input  logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]   class_oldest,
++  input  logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]   class_oldest_next,
+   input  logic [NUM_CLASSES-1:0]                 class_restart,
+   input  logic [NUM_CLASSES-1:0][7:0]            budget_ticks,
+-  input  logic [NUM_CLASSES-1:0]                 released,
+   input  logic [7:0]                             tick_next,
+ 
+   input  logic                                   nack_enqueue,
+@@ -51,11 +50,14 @@
+   // resend check: live, not restarting, younger than the budget next cycle
+   // the class's values are selected first and compared once, and the live
+   // length of every class is formed once for all entries
++  // oldest is taken as the tracker writes it at the coming edge, so that a
++  // release at that edge clears the entries it kills at the same edge and
++  // the pick needs no release stall for resends
+   logic [NUM_CLASSES-1:0][SEQ_BITS-1:0] live_length;
+ 
+   always_comb begin
+     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+-      live_length[class_index] = class_next[class_index] - class_oldest[class_index];
++      live_length[class_index] = class_next[class_index] - class_oldest_next[class_index];
+     end
+   end
+ 
+@@ -95,7 +97,7 @@
+     head_valid = 1'b0;
+     head_index = '0;
+     for (int index = DEPTH - 1; index >= 0; index--) begin
+-      if (entry[index].valid && !released[entry[index].class_index]) begin
++      if (entry[index].valid) begin
+         head_valid = 1'b1;
+         head_index = INDEX_BITS'(index);
+       end
+@@ -123,6 +125,7 @@
+   logic                nack_take;
+   logic                timeout_take;
+   logic                timeout_allowed;
++  logic                nack_allowed;
+   entry_t              new_entry;
+ 
+   for (genvar index = 0; index < DEPTH; index++) begin : g_position
+@@ -162,15 +165,22 @@
+       entry_kept[index].valid = entry[index].valid
+                                 && !(pick_resend && head_index == INDEX_BITS'(index))
                                  && resend_allowed(entry[index].class_index, entry[index].seq,
-                                                   entry[index].stamp, live_length, class_oldest,
+-                                                  entry[index].stamp, live_length, class_oldest,
++                                                  entry[index].stamp, live_length, class_oldest_next,
                                                    class_restart, budget_ticks, tick_next);
 +      // an entry's copy of the stamp ages like the slot's, and is set back to
 +      // an age of 253 once it reaches 254
@@ -87,6 +274,17 @@ diff -ruN a/rtl/llr_resend_queue.sv b/rtl/llr_resend_queue.sv
      end
  
      // a timeout result that meets a nack is looked up again only while its
+     // cell is still base and live; after base moves the timer has restarted
+     timeout_allowed = resend_allowed(timeout_enqueue_class, timeout_enqueue_seq, timeout_enqueue_stamp,
+-                                     live_length, class_oldest, class_restart, budget_ticks, tick_next);
+-    nack_take       = nack_enqueue && !nack_duplicate && room;
++                                     live_length, class_oldest_next, class_restart, budget_ticks, tick_next);
++    nack_allowed    = resend_allowed(nack_enqueue_class, nack_enqueue_seq, nack_enqueue_stamp,
++                                     live_length, class_oldest_next, class_restart, budget_ticks, tick_next);
++    nack_take       = nack_enqueue && !nack_duplicate && room && nack_allowed;
+     timeout_take    = timeout_enqueue && !nack_enqueue && !timeout_duplicate && room && timeout_allowed;
+     timeout_retry   = timeout_enqueue && nack_enqueue && timeout_allowed;
+ 
 diff -ruN a/rtl/llr_slot_table.sv b/rtl/llr_slot_table.sv
 --- a/rtl/llr_slot_table.sv
 +++ b/rtl/llr_slot_table.sv
@@ -119,3 +317,52 @@ diff -ruN a/rtl/llr_slot_table.sv b/rtl/llr_slot_table.sv
      end
    end
  
+diff -ruN a/rtl/llr_tracker.sv b/rtl/llr_tracker.sv
+--- a/rtl/llr_tracker.sv
++++ b/rtl/llr_tracker.sv
+@@ -40,6 +40,7 @@
+   output logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]   class_base,
+   output logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]   class_next,
+   output logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]   class_oldest,
++  output logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]   class_oldest_next,
+   output logic [NUM_CLASSES-1:0]                 class_restart,
+   output logic [NUM_CLASSES-1:0]                 sync_request,
+   output logic [NUM_CLASSES-1:0]                 timeout_lookup,
+@@ -291,7 +292,7 @@
+       if (base_moved[class_index]) begin
+         timer_next[class_index] = '0;
+       end else if (counting[class_index]) begin
+-        if (timer[class_index] == timeout_last) begin
++        if (timer[class_index] >= timeout_last) begin
+           timer_next[class_index] = '0;
+           if (class_restart[class_index] || !base_live[class_index]) begin
+             sync_request_next[class_index] = 1'b1;
+@@ -319,6 +320,8 @@
+     end
+   end
+ 
++  assign class_oldest_next = oldest_next;
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       class_base     <= '0;
+diff -ruN a/rtl/llr_upstream_buffer.sv b/rtl/llr_upstream_buffer.sv
+--- a/rtl/llr_upstream_buffer.sv
++++ b/rtl/llr_upstream_buffer.sv
+@@ -93,14 +93,12 @@
+         row             <= '0;
+         drop_event      <= 1'b0;
+       end else begin
+-        drop_event <= 1'b0;
++        // a refused cell counts only once its CRC has passed
++        drop_event <= commit_q & dropping;
+ 
+         if (valid_q) begin
+           beat_index <= beat_index + 2'd1;
+           dropping   <= drop_now;
+-          if (beat_index == 2'd0 && drop_now) begin
+-            drop_event <= 1'b1;
+-          end
+           if (!drop_now) begin
+             row_pending <= 1'b1;
+             row         <= {write_tail, beat_index};

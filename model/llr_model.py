@@ -13,6 +13,8 @@ STAMP_MOD = 256
 BUDGET_MAX = 253
 POOL_LIMIT = 4
 WAITING_LIMIT = 14
+OTHER_WAITING_LIMIT = 9
+RESTART_WAITING_LIMIT = 5
 READY_DELAY = 8
 HEADER_DELAY = 4
 CELL_END_DELAY = 14
@@ -286,8 +288,15 @@ class Port:
         state = self.classes[cls]
         mine = len(state.pool) + sum(1 for entry in self.intake if entry[1] == cls)
         allocated = seq_sub(state.next + mine, state.base)
-        return (mine < (1 if state.restart else POOL_LIMIT) and allocated < WINDOW
-                and self.waiting() < WAITING_LIMIT and len(self.free_slots) >= 2)
+        waiting = self.waiting()
+        video = (self.video_classes >> cls) & 1
+        limit = OTHER_WAITING_LIMIT if self.video_classes and not video else WAITING_LIMIT
+        filling = mine == 0 or not state.restart or (
+            waiting < RESTART_WAITING_LIMIT
+            and not any(self.want(other) for other, other_state in enumerate(self.classes)
+                        if not other_state.restart))
+        return (mine < POOL_LIMIT and filling and allocated < WINDOW
+                and waiting < limit and len(self.free_slots) >= 2)
 
     def free_drained(self, cycle):
         for slot, done in list(self.draining):

@@ -74,11 +74,6 @@ names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awa
 reason = "registers are word aligned and the slave ignores address bits 1 and 0, as the interface specifies"
 
 [[allow]]
-what = "unread_input"
-names = ["hub_in_last"]
-reason = "the hub ingress frames a cell by counting its two beats, so the marker of the second beat is redundant"
-
-[[allow]]
 what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp"]
 reason = "every access gets response OKAY, as the interface specifies"

@@ -603,12 +603,14 @@ begin
     end;
   end;
 
-  -- resend queue: validity flags for the pick, drops, and the lowest hole
+  -- resend queue: validity flags for the pick, drops, and the lowest hole;
+  -- liveness is checked against oldest as this cycle's releases leave it
   for q: queue_t do
     if q < p.tail & p.queue[q].valid then
       c := p.queue[q].cls;
       s := p.queue[q].seq;
-      if live(c, s) & !past(n.age[p.queue[q].slot.chunk][p.queue[q].slot.low], p.budget[c]) then
+      if sub(s, n.cls[c].oldest) < sub(p.cls[c].next, n.cls[c].oldest)
+         & !past(n.age[p.queue[q].slot.chunk][p.queue[q].slot.low], p.budget[c]) then
         n.queue[q].ok := true;
       else
         undefine n.queue[q];
@@ -621,8 +623,7 @@ begin
   picked := false;
   if p.phase = 9 then
     for q: queue_t do
-      if !picked & q < p.tail & p.queue[q].valid & p.queue[q].ok
-         & !p.cls[p.queue[q].cls].released then
+      if !picked & q < p.tail & p.queue[q].valid & p.queue[q].ok then
         picked := true;
         undefine n.queue[q];
         n.queue[q].valid := false;
