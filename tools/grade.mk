@@ -1,15 +1,18 @@
 # the 165 MHz grade: revision 02's sources (the ECO's patched copy), synthesized
 # with gatesyn and laid out with laypnr by the frozen flow's make include and
 # stage scripts, run in a tree of their own (GRADE_TREE) in which the grade's
-# settings and constraints stand under the levels' names
+# settings and constraints stand under the levels' names. The 150 MHz design
+# of revision 02 takes the same settings with its own constraints: it sets
+# GRADE_OUT to its folder and GRADE_SUFFIX to nothing
 
 GRADE_OUT := $(abspath $(PNR_OUT))/g165
+GRADE_SUFFIX ?= _165
 GRADE_TREE := $(GRADE_OUT)/tree
 GRADE_LEVELS := llr_port marinduque_llr
 GRADE_FLOW := $(sort $(wildcard flow/*.tcl flow/*.py))
 GRADE_SCRIPTS := $(sort $(wildcard scripts/*.py scripts/*.tcl))
 GRADE_TOOLS := tools/pnr.mk tools/checks.mk tools/views.mk tools/pnr_repair.tcl tools/pnr_route.tcl tools/synth.tcl tools/cell_summary.py
-GRADE_SDC := $(foreach level,$(GRADE_LEVELS),$(foreach mode,func shift,constraints/$(level)_165.$(mode).sdc))
+GRADE_SDC := $(foreach level,$(GRADE_LEVELS),$(foreach mode,func shift,constraints/$(level)$(GRADE_SUFFIX).$(mode).sdc))
 
 # the tree, remade when any of its files changes; each grade script NAME_165.tcl
 # takes the frozen script's name, and the frozen script, which it reads
@@ -24,7 +27,7 @@ $(GRADE_TREE)/Makefile: $(GRADE_OUT)/tree.sum
 	  mv $(GRADE_TREE)/flow/$$frozen $(GRADE_TREE)/flow/base/$$frozen && mv $(GRADE_TREE)/flow/$$grade $(GRADE_TREE)/flow/$$frozen || exit 1; \
 	done
 	for level in $(GRADE_LEVELS); do for mode in func shift; do \
-	  cp constraints/$${level}_165.$$mode.sdc $(GRADE_TREE)/constraints/$$level.$$mode.sdc || exit 1; \
+	  cp constraints/$${level}$(GRADE_SUFFIX).$$mode.sdc $(GRADE_TREE)/constraints/$$level.$$mode.sdc || exit 1; \
 	done; done
 	cp tools/grade_tree.make $@
 grade-tree: $(GRADE_TREE)/Makefile
