@@ -36,6 +36,28 @@ proc early_of {sram_pin reads} {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
   return [expr {$mean - [pin_arrival $sram_pin]}]
 }
+
+# register inputs that a net drives, also through the buffers and inverters
+# that repair puts between an SRAM output and its read register
+proc read_loads {net sram} {
+  set loads {}
+  foreach load [$net getITerms] {
+    set cell [$load getInst]
+    if {$cell eq $sram || ![$load isInputSignal]} {
+      continue
+    }
+    if {[$cell findITerm CLK] ne "NULL"} {
+      lappend loads $load
+    } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} [[$cell getMaster] getName]]} {
+      foreach pin [$cell getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend loads {*}[read_loads [$pin getNet] $sram]
+        }
+      }
+    }
+  }
+  return $loads
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -59,11 +81,8 @@ foreach sram [instances_of $sram_macros] {
       if {![string match ${port}_DOUT* [[$output getMTerm] getName]] || [$output getNet] eq "NULL"} {
         continue
       }
-      foreach load [[$output getNet] getITerms] {
+      foreach load [read_loads [$output getNet] $sram] {
         set flop [$load getInst]
-        if {$flop eq $sram || ![$load isInputSignal] || [$flop findITerm CLK] eq "NULL"} {
-          continue
-        }
         set clock_net [[$flop findITerm CLK] getNet]
         lappend reads [$flop getName]/CLK
         lappend data [get_pins [$flop getName]/[[$load getMTerm] getName]]

@@ -9,6 +9,11 @@ source flow/base/llr_port.tcl
 # overflowed by 177 tracks
 set sizing_utilization 0.65
 
+# read strips five rows deep: at 165 MHz repair buffers the bank reads inside
+# the strips, and with the 64 read registers of a bank and the tree's repair
+# a four-row strip was 3 sites short at the tree's placement
+set read_strip_rows 5
+
 # clock tree: each SRAM clock 0.10 to 0.25 ns ahead of its read registers
 # at the slow corner, by a buffer in front of their clock pins on each leaf,
 # of the cells below; the upper bound keeps the SRAM pins inside the skew
