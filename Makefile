@@ -59,9 +59,8 @@ grade-block-picture:
 	$(PYTHON_EXE) scripts/block_picture.py $(GRADE_DIR)/marinduque_llr/final.gds $(GRADE_DIR)/marinduque_llr/block.png 1000
 .PHONY: grade-block-picture
 
-# the functional ECO of revision 02 on the frozen layouts (eco/ holds its
-# patches): sources and testbench, the early constraint check of each level,
-# and the own checks on the ECO databases with their sign-off runs
+# revision 02's sources and testbench, a patched copy of the frozen ones
+# (eco/ holds the patches)
 eco-model-test: eco-sources
 	python3 -m pytest -q build/eco/src/tree/tests/model
 .PHONY: eco-model-test
@@ -75,39 +74,34 @@ eco-sources-signoff: eco-sources
 	signoff run signoff/marinduque_llr_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/signoff-top-eco
 .PHONY: eco-sources-signoff
 
-EARLY_VARS_marinduque_llr_eco = -D block_dir=$(PNR_OUT)/eco
-early-eco-%: $(PNR_OUT)/eco/%/final.odb
-	signoff run signoff/$*_eco.toml --early $(PNR_OUT)/eco/$*/final.def $(EARLY_VARS_$*_eco) --out build/ci/early-$*_eco
-early-eco: early-eco-llr_port early-eco-marinduque_llr
-.PHONY: early-eco
-
+# the 150 MHz design of revision 02, laid out from synthesis by the grade's
+# make include, with the grade's settings and the 150 MHz constraints, and
+# checked by the grade's targets; its sign-off configurations keep the names
+# of the functional ECO on the frozen layouts that it replaces, whose make
+# include and scripts stay in the tree and run from no target below
+R150_MAKE = $(MAKE) GRADE_OUT=$(abspath $(PNR_OUT))/r150 GRADE_SUFFIX= GRADE_CONFIG=_eco
+r150-layout:
+	$(R150_MAKE) grade-layout
+early-eco:
+	$(R150_MAKE) early-grade
 eco-route-check:
-	python3 scripts/check_route.py llr_port $(PNR_OUT)/eco/llr_port/final.txt
-	python3 scripts/check_route.py marinduque_llr $(PNR_OUT)/eco/marinduque_llr/final.txt
+	$(R150_MAKE) grade-route-check
+equivalence-r150:
+	$(R150_MAKE) equivalence-grade
 eco-pnr-check:
-	python3 scripts/check_floorplan.py llr_port $(PNR_OUT)/eco/llr_port/final.def --blocks $(PNR_OUT)/eco
-	python3 scripts/check_floorplan.py marinduque_llr $(PNR_OUT)/eco/marinduque_llr/final.def --blocks $(PNR_OUT)/eco
+	$(R150_MAKE) grade-pnr-check
 eco-gate:
-	$(MAKE) gate GATE_TOP_NETLIST=$(PNR_OUT)/eco/marinduque_llr/final.v GATE_PORT_NETLIST=$(PNR_OUT)/eco/llr_port/final.v
+	$(R150_MAKE) grade-gate
 eco-own-checks:
-	$(MAKE) own-checks CHECKS_OUT=build/eco/checks \
-	  CHECKS_DB_marinduque_llr=$(PNR_OUT)/eco/marinduque_llr/final.odb CHECKS_DB_llr_port=$(PNR_OUT)/eco/llr_port/final.odb \
-	  CHECKS_BLOCK_LIB=$(PNR_OUT)/eco/llr_port/abstract_slow.lib \
-	  CHECKS_SPEF_DIR_marinduque_llr=build/signoff/marinduque_llr_eco/parasitics CHECKS_SPEF_DIR_llr_port=build/signoff/llr_port_eco/parasitics \
-	  CHECKS_DEF_marinduque_llr=$(PNR_OUT)/eco/marinduque_llr/final.def CHECKS_DEF_llr_port=$(PNR_OUT)/eco/llr_port/final.def \
-	  CHECKS_IR_marinduque_llr=build/signoff/marinduque_llr_eco CHECKS_IR_llr_port=build/signoff/llr_port_eco
-.PHONY: eco-route-check eco-pnr-check eco-gate eco-own-checks
+	$(R150_MAKE) grade-own-checks
+r150-block-picture:
+	$(R150_MAKE) grade-block-picture
+.PHONY: r150-layout early-eco eco-route-check equivalence-r150 eco-pnr-check eco-gate eco-own-checks r150-block-picture
 
-# the ECO'd partition with the ECO's cells marked
-eco-picture:
-	python3 scripts/eco_picture.py $(PNR_OUT)/eco/llr_port/final.def $(PNR_OUT)/eco/llr_port/eco_cells.txt \
-	  $(PNR_OUT)/eco/llr_port/eco_cells.png 420
-.PHONY: eco-picture
-
-# hand-off views of the ECO'd design, which the chip receives at 150 MHz, and
-# of the 165 MHz grade; those of the frozen design stay buildable
+# hand-off views of the two designs that the chip receives, at 150 MHz and
+# the 165 MHz grade; those of the frozen design stay buildable
 views:
-	$(MAKE) views-of-layout PNR_OUT=$(PNR_OUT)/eco
+	$(R150_MAKE) grade-views-of-layout
 	$(MAKE) grade-views-of-layout
 views-frozen:
 	$(MAKE) views-of-layout
@@ -117,7 +111,8 @@ views-frozen:
 # (tools/ holds its make include): the sources' sign-off on revision 02 with
 # the grade's limits, route check, floorplan and scan check, constraint checks
 # of each routed level, gate-level runs and the own checks
-GRADE_DIR = $(PNR_OUT)/g165
+GRADE_DIR = $(GRADE_OUT)
+GRADE_CONFIG ?= _165
 
 # the grade's design files: revision 02's with the grade's clocks and
 # constraints (scripts/grade_design.py), named by the grade's sign-off
@@ -131,15 +126,15 @@ grade-design: eco-sources
 grade-sources-signoff: grade-design
 	signoff run signoff/marinduque_llr_165.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/signoff-top-165
 grade-route-check:
-	python3 scripts/check_route.py llr_port_165 $(GRADE_DIR)/llr_port/final.txt
-	python3 scripts/check_route.py marinduque_llr_165 $(GRADE_DIR)/marinduque_llr/final.txt
+	python3 scripts/check_route.py llr_port$(GRADE_CONFIG) $(GRADE_DIR)/llr_port/final.txt
+	python3 scripts/check_route.py marinduque_llr$(GRADE_CONFIG) $(GRADE_DIR)/marinduque_llr/final.txt
 grade-pnr-check:
 	cd $(GRADE_DIR)/tree && for level in llr_port marinduque_llr; do \
 	  python3 scripts/check_floorplan.py $$level $(abspath $(GRADE_DIR))/$$level/final.def --blocks $(abspath $(GRADE_DIR)) \
-	    --limits $(CURDIR)/signoff/$${level}_165.limits.toml || exit 1; done
-EARLY_VARS_marinduque_llr_165 = -D block_dir=$(GRADE_DIR)
+	    --limits $(CURDIR)/signoff/$${level}$(GRADE_SUFFIX).limits.toml || exit 1; done
+GRADE_EARLY_VARS_marinduque_llr = -D block_dir=$(GRADE_DIR)
 early-grade-%: $(GRADE_DIR)/%/final.odb
-	signoff run signoff/$*_165.toml --early $(GRADE_DIR)/$*/final.def $(EARLY_VARS_$*_165) --out build/ci/early-$*_165
+	signoff run signoff/$*$(GRADE_CONFIG).toml --early $(GRADE_DIR)/$*/final.def $(GRADE_EARLY_VARS_$*) --out build/ci/early-$*$(GRADE_CONFIG)
 early-grade: early-grade-llr_port early-grade-marinduque_llr
 grade-gate:
 	$(MAKE) gate GATE_TOP_NETLIST=$(GRADE_DIR)/marinduque_llr/final.v GATE_PORT_NETLIST=$(GRADE_DIR)/llr_port/final.v
@@ -147,22 +142,22 @@ grade-own-checks:
 	$(GRADE_MAKE) own-checks CHECKS_OUT=$(abspath $(GRADE_DIR))/checks CHECKS_BLOCK_LIB=$(abspath $(GRADE_DIR))/llr_port/abstract_slow.lib \
 	  $(foreach level,llr_port marinduque_llr,CHECKS_DB_$(level)=$(abspath $(GRADE_DIR))/$(level)/final.odb \
 	    CHECKS_DEF_$(level)=$(abspath $(GRADE_DIR))/$(level)/final.def \
-	    CHECKS_SPEF_DIR_$(level)=$(CURDIR)/build/signoff/$(level)_165/parasitics CHECKS_IR_$(level)=$(CURDIR)/build/signoff/$(level)_165)
+	    CHECKS_SPEF_DIR_$(level)=$(CURDIR)/build/signoff/$(level)$(GRADE_CONFIG)/parasitics CHECKS_IR_$(level)=$(CURDIR)/build/signoff/$(level)$(GRADE_CONFIG))
 .PHONY: grade-sources-signoff grade-route-check grade-pnr-check early-grade grade-gate grade-own-checks
 
 # every check that a landing must pass; the first failure stops it. Once the
-# patched sources stand, five chains run side by side: the 150 MHz design
-# with its ECO from synthesis to the routed checks, the grade's layout and
-# checks, and the sources' sign-off (bench, coverage, mutants) of the 150 MHz design,
-# of its ECO and of the grade. The two layouts route on disjoint cores and
-# the sources' runs share the rest
+# patched sources stand, six chains run side by side: the frozen design from
+# synthesis to the routed checks, the layouts and checks of revision 02 at
+# 150 MHz and of the grade, and the sources' sign-off (bench, coverage,
+# mutants) of the frozen design, of revision 02 and of the grade
 GRADE_CHAIN = PNR_ROUTE_CPUS=0-6
+R150_CHAIN = PNR_ROUTE_CPUS=0-14
 CI_SOURCES = SIGNOFF_JOBS=5
 
 ci:
 	$(MAKE) eco-sources
 	$(MAKE) grade-design
-	$(MAKE) -j5 ci-frozen ci-grade ci-sources ci-eco-sources ci-grade-sources
+	$(MAKE) -j6 ci-frozen ci-r150 ci-grade ci-sources ci-eco-sources ci-grade-sources
 
 ci-frozen:
 	$(MAKE) unit
@@ -176,10 +171,13 @@ ci-frozen:
 	$(MAKE) early
 	$(MAKE) pnr-check
 	$(MAKE) gate
-	$(MAKE) eco-layout
+
+ci-r150:
+	$(MAKE) $(R150_CHAIN) r150-layout
 	$(MAKE) eco-route-check
-	$(MAKE) equivalence-eco
+	$(MAKE) equivalence-r150
 	$(MAKE) early-eco
+	$(MAKE) eco-pnr-check
 
 ci-grade:
 	$(MAKE) $(GRADE_CHAIN) grade-layout
@@ -199,14 +197,14 @@ ci-eco-sources:
 ci-grade-sources:
 	$(MAKE) cdc-165
 	$(MAKE) $(CI_SOURCES) grade-sources-signoff
-.PHONY: ci ci-frozen ci-grade ci-sources ci-eco-sources ci-grade-sources
+.PHONY: ci ci-frozen ci-r150 ci-grade ci-sources ci-eco-sources ci-grade-sources
 
 # every level from a clean checkout to GDS, the whole sign-off of each level,
 # one at a time, and the project's own checks; every step runs, and the
 # target fails at the end if any failed
 signoff: layout
 	@status=0; \
-	$(MAKE) eco-layout || status=1; \
+	$(MAKE) r150-layout || status=1; \
 	$(MAKE) grade-layout || status=1; \
 	$(MAKE) grade-design || status=1; \
 	for level in llr_port marinduque_llr llr_port_eco marinduque_llr_eco llr_port_165 marinduque_llr_165; do \
@@ -218,7 +216,7 @@ signoff: layout
 	$(MAKE) gate || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-route-check || status=1; \
-	$(MAKE) equivalence-eco || status=1; \
+	$(MAKE) equivalence-r150 || status=1; \
 	$(MAKE) eco-pnr-check || status=1; \
 	$(MAKE) eco-gate || status=1; \
 	$(MAKE) eco-own-checks || status=1; \

@@ -2,32 +2,13 @@ include = "signoff/llr_port.limits.toml"
 design = "build/eco/src/designs/llr_port.json"
 
 [files]
-synth = "build/eco/llr_port/synth.v"
-def = "build/eco/llr_port/final.def"
-gds = "build/eco/llr_port/final.gds"
+synth = "build/r150/llr_port/synth.v"
+def = "build/r150/llr_port/final.def"
+gds = "build/r150/llr_port/final.gds"
 
-# the functional ECO of revision 02 on the routed layout of revision 01
-# the class placement is not kept, because it counts each start cell that
-# goes, and the change removes the old logic that it replaces; the goal
-# cells_moved = 0 holds every start cell that stays in its place instead
-[frozen]
-start = "build/llr_port/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "revision 02 changes the function and adds no register, so ports, pins, the outline and the clock tree stay as in revision 01"
-
-# the ECO's own targets on the frozen figures, derived in the ECO's run record:
-# the netlist difference brings 1,645 gates and the repair of the new nets about 870 cells; the routed nets of the new cells and of the start nets that they join are about 4,800
-[[goal]]
-figure = "cells_added"
-max = 2600
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 5000
+# revision 02 at 150 MHz, laid out from synthesis with the grade's settings;
+# the configuration keeps the name of the functional ECO on the frozen
+# layouts that this layout replaces
 
 [[mode]]
 name = "func"

@@ -4,35 +4,16 @@ patience = 4
 
 # the partition's views; -D block_dir=FOLDER judges another build of them
 [vars]
-block_dir = "build/eco"
+block_dir = "build/r150"
 
 [files]
-synth = "build/eco/marinduque_llr/synth.v"
-def = "build/eco/marinduque_llr/final.def"
-gds = "build/eco/marinduque_llr/final.gds"
+synth = "build/r150/marinduque_llr/synth.v"
+def = "build/r150/marinduque_llr/final.def"
+gds = "build/r150/marinduque_llr/final.gds"
 
-# the functional ECO of revision 02 on the routed layout of revision 01
-# the class placement is not kept, because it counts each start cell that
-# goes, and the change removes the old logic that it replaces; the goal
-# cells_moved = 0 holds every start cell that stays in its place instead
-[frozen]
-start = "build/marinduque_llr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "revision 02 changes the function and adds no register, so ports, pins, the outline and the clock tree stay as in revision 01"
-
-# the ECO's own targets on the frozen figures, derived in the ECO's run record:
-# the ID change brings 7 gates and the hold stages up to a few buffers; the nets of those cells are rerouted
-[[goal]]
-figure = "cells_added"
-max = 12
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 60
+# revision 02 at 150 MHz, laid out from synthesis with the grade's settings;
+# the configuration keeps the name of the functional ECO on the frozen
+# layouts that this layout replaces
 
 [[mode]]
 name = "func"
