@@ -259,7 +259,8 @@ dropped. With the ``cell_want`` rule below this does not happen.
 * the next cell of the class would fall inside its window (``f - base`` below
   32, counting a first beat in the pin register);
 * all classes together hold fewer than 14 cells waiting, and fewer than 9
-  for a class that is not a video class while any class is one;
+  for a class that is not a video class while any class is one, except for
+  the first cell of a class in restart, which lets its restart sync go;
 * at least two chunks are free, and the class's ring has room for two more
   chunks.
 

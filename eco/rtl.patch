@@ -9,13 +9,14 @@ diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
    input  logic [NUM_CLASSES-1:0]                   ring_room,
    output logic                                     allocate,
    input  logic [NUM_CLASSES-1:0]                   allocate_ok,
-@@ -47,6 +48,17 @@
+@@ -47,6 +48,18 @@
    localparam int TOTAL_BITS = COUNT_BITS + $clog2(NUM_CLASSES + 1) + 1;
    localparam logic [TOTAL_BITS-1:0] TOTAL_WANT = TOTAL_BITS'(14);
  
 +  // while any class is video the other classes stop at OTHER_WANT, so that
 +  // their pools and a stale start leave a full pool's worth of the 14 to
-+  // video classes even while resends hold the lane and drain no pool
++  // video classes even while resends hold the lane and drain no pool; a
++  // class in restart still takes the one cell that lets its restart sync go
 +  localparam logic [TOTAL_BITS-1:0] OTHER_WANT = TOTAL_BITS'(9);
 +
 +  // a class in restart takes its first cell like any class, but fills its
@@ -27,7 +28,7 @@ diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
    // pin registers
    logic                  pin_valid;
    logic                  pin_last;
-@@ -243,10 +255,18 @@
+@@ -243,10 +256,18 @@
    // want
    // a class counts a first beat in the pin register as allocated, and the
    // port keeps a second chunk free, so that a cell picked on a stale bit still
@@ -49,7 +50,7 @@ diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
  
    always_comb begin
      total_held = TOTAL_BITS'(cell_active) + TOTAL_BITS'(first_beat && pin_pending);
-@@ -268,8 +288,9 @@
+@@ -268,8 +289,9 @@
                     + (COUNT_BITS+1)'(cell_active && cell_class_index == CLASS_INDEX_BITS'(class_index))
                     + (COUNT_BITS+1)'(pin_beat);
          span     = allocated_seq[class_index] + SEQ_BITS'(pin_beat) - class_base[class_index];
@@ -57,7 +58,7 @@ diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
 -                                  && span < SEQ_BITS'(WINDOW) && total_held < TOTAL_WANT
 +        cell_want[class_index] <= held < POOL_WANT && (held == '0 || !class_restart[class_index] || restart_room)
 +                                  && span < SEQ_BITS'(WINDOW)
-+                                  && total_room && (video_classes[class_index] || other_room)
++                                  && total_room && (video_classes[class_index] || other_room || class_restart[class_index] && held == '0)
                                    && free_chunks >= SLOT_BITS'(2) && ring_room[class_index];
        end
      end

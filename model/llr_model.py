@@ -290,7 +290,8 @@ class Port:
         allocated = seq_sub(state.next + mine, state.base)
         waiting = self.waiting()
         video = (self.video_classes >> cls) & 1
-        limit = OTHER_WAITING_LIMIT if self.video_classes and not video else WAITING_LIMIT
+        first = state.restart and mine == 0
+        limit = OTHER_WAITING_LIMIT if self.video_classes and not video and not first else WAITING_LIMIT
         filling = mine == 0 or not state.restart or (
             waiting < RESTART_WAITING_LIMIT
             and not any(self.want(other) for other, other_state in enumerate(self.classes)
