@@ -35,7 +35,7 @@ grade-tree: $(GRADE_TREE)/Makefile
 
 # synthesis of each level at the grade's clocks
 define grade_synth
-$(GRADE_OUT)/$(1)/synth.v: $(ECO_DESIGN_$(1)) $(GRADE_TREE)/Makefile
+$(GRADE_OUT)/$(1)/synth.v: $(ECO_DESIGN_$(1)) $$(ECO_FILES_$(1)) $(GRADE_TREE)/Makefile
 	@mkdir -p $$(@D)
 	cd $(GRADE_TREE) && gatesyn --run-record $$(@D)/synth.run.json tools/synth.tcl $(1) $$(@D) $$(abspath $$(ECO_FILES_$(1))) \
 	  > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
