@@ -174,6 +174,69 @@ by ``registers``). The reference model's tests of budget writes are in the
 same patch (``make eco-model-test``), and the pipeline model checks budget
 writes in any cycle (``make model``).
 
+Cases at the block's ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seven cases check rules at the ports that revision 02 first broke. Each runs
+after an existing test of the same run, named by ``+then=``, and starts from
+a settled block, all but the two reset cases after a core reset of their own.
+The first failing line is from the simulator at seed 1 on revision 02 before
+the mends (the sign-off bench stops at the first error of a run, so there
+``hub_reset_midcell`` is reached only with the error limit raised, since
+``axil_ready_reset`` fails first). On the mended sources (commit d124b61) all
+twelve runs pass in the simulator at seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 40 30
+
+   * - case
+     - run
+     - rule and traffic
+     - first failing line before the mends
+   * - ``restart_fill``
+     - ``busy_class``
+     - 12 cells of one class per lane during the quiet time; after the first data cell each lane starts a cell every 10 cycles (plan, Scheduling)
+     - ``cycle 15054: restart_fill: lane 0 class 0: cell 1 started 20 cycles after cell 0``
+   * - ``up_drop_crc``
+     - ``stalled_port``
+     - ``up_out_ready`` at 0, 16 good payload cells, 5 with a wrong CRC, 3 good; UP_DROPS 3, UP_CELLS 19, CRC_ERRORS 5 (interface, Upstream)
+     - ``cycle 12808: up_drop_crc: UP_DROPS[2] is 8``
+   * - ``timeout_lowered``
+     - ``lost_last``
+     - the first restart sync lost at TIMEOUT 65,535, TIMEOUT written to 332 about 1,000 cycles later; a restart sync within 352 cycles of the write (plan, Timeout)
+     - ``cycle 27191: timeout_lowered: lane 1 class 6: no restart sync in the 392 cycles after TIMEOUT was written to 332``
+   * - ``release_at_pick``
+     - ``stale_ack``
+     - an acknowledgment moves ``base`` in the cycles around the pick, at eight offsets, five with a younger resend of another class queued behind; the older resend takes the free video slot, at most a cycle late, ahead of the younger one and of new cells (plan, Scheduling)
+     - ``cycle 12830: release_at_pick: lane 0 class 3: the queued resend of seq 8 started at cycle 12820, 10 cycles after the free slot``
+   * - ``video_pool_full``
+     - ``dominant_class``
+     - every slot a video slot, six classes never acknowledged at TIMEOUT 50 so that timeout resends fill the lane, 18 more cells to fill the pools; a waiting video cell takes the next video slot (plan, Scheduling)
+     - ``cycle 18827: lane 0: resend of class 0 started at cycle 18818 in a video slot while a cell of video class 8 had been in the block 46 cycles``
+   * - ``axil_ready_reset``
+     - ``resets``
+     - ``core_rst_n`` asserted half a core cycle after an axil_clk edge, with the slave idle and with a write just taken; the readies change only at rising edges of axil_clk, and the access completes after the reset (interface, Top-level ports and Registers)
+     - ``cycle 14625: AXI4-Lite readies changed to awready 0 wready 0 arready 0 ..., 3.333 ns after the last core_clk edge and not at a rising edge of axil_clk``
+   * - ``hub_reset_midcell``
+     - ``resets``
+     - a core reset between the two beats of a hub cell, the lone second beat offered after it, then 2 cells for every port and class, each to arrive whole on its own lane and class (interface, Hub ingress)
+     - ``hub_reset_midcell: 29 lanes and classes in all did not get their 2 cells``, after payload mismatches
+
+The far end can withhold one class's acknowledgments while it still NACKs
+its gaps, and the hub driver can offer a cut cell's second beat after a core
+reset; the scoreboard fails a non-video cell in a video slot while a video
+cell waits, and a monitor fails any change of the AXI4-Lite readies away from
+a rising edge of axil_clk. Weaknesses: the ready monitor also fails a change
+at a core_clk edge that is a falling edge of axil_clk, which the interface's
+output rule forbids but a reader may not expect; ``video_pool_full`` takes a
+video cell to be ready within about 40 cycles of entering the block;
+``restart_fill`` found no gap on lane 3 at some seeds before the mends;
+``hub_reset_midcell`` does not check whether the lone beat counts in
+HUB_DROPS (it counts nowhere); no case runs a class that enters restart while
+another class asks for cells, where the mended intake still gives the class
+one cell before its echo (port pipeline, Cell intake).
+
 Revision 02 mutant survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -21,10 +21,12 @@ set lane_buffer_cells {
 # clock tree: each SRAM clock 0.10 to 0.25 ns ahead of its read registers
 # at the slow corner, by a buffer in front of their clock pins on each leaf,
 # of the cells below; the upper bound keeps the SRAM pins inside the skew
-# targets
+# targets. The two slower delay cells serve leaves that the first one leaves
+# short of the bound (ingress RAM 1 stood 0.152 ns ahead with all ten of
+# its leaves on it, and its reads missed by 0.045 ns)
 set sram_clock_early_min 0.10
 set sram_clock_early_max 0.25
-set sram_read_clock_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+set sram_read_clock_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # sign-off holds clock pins to 0.150 ns of slew at the typical corner, and the
 # slow corner's run about 1.75 times as long (0.274 against 0.156 ns behind a
 # delay cell at u_replay.buffer_data[31]), so the cells' slews are held at
