@@ -150,16 +150,19 @@ clocked with its registers a two-port read misses 6.060 - 0.182 by about
 0.02 ns before any skew. Each SRAM clock is therefore taken ahead of its read
 registers by the clock tree stage (``flow/clock_tree_165.tcl``): after the
 tree stands, the read registers' clock pins move, leaf by leaf, behind a
-buffer of their own, which puts the SRAM clock 0.10 to 0.25 ns ahead of the
-mean arrival at its read registers. Each buffer is the cell of
-``sg13g2_buf_4``, ``sg13g2_buf_2``, ``sg13g2_buf_1`` and
-``sg13g2_dlygate4sd1_1`` that takes its registers furthest behind within
-0.25 ns and keeps their clock pins' slew within 0.20 ns at the slow corner
+buffer of their own, which puts the SRAM clock ahead of the mean arrival at
+its read registers by 0.10 to 0.25 ns in the partition and 0.10 to 0.30 ns in
+the top. A read register is a register whose data input an SRAM output
+drives, directly or through the buffers and inverters of repair. Each buffer
+is the cell of ``sg13g2_buf_4``, ``sg13g2_buf_2``, ``sg13g2_buf_1`` and
+``sg13g2_dlygate4sd1_1`` (in the top also ``sg13g2_dlygate4sd2_1`` and
+``sg13g2_dlygate4sd3_1``) that takes its registers furthest behind within the
+bound and keeps their clock pins' slew within 0.20 ns at the slow corner
 (sign-off holds clock pins to 0.150 ns at the typical corner, and the slow
 corner's slews run about 1.75 times as long). After routing, a last ECO
 stage gives reads that miss by less than 0.03 ns slower cells within the
-same bounds (``flow/sram_read_eco.tcl``). The upper bound keeps the SRAM pins inside the
-skew targets (0.6 ns in a partition, 0.8 ns block-wide). The read registers'
+same bounds (``flow/sram_read_eco.tcl``). The upper bound keeps the SRAM pins
+inside the skew targets (0.6 ns in a partition, 0.8 ns block-wide). The read registers'
 own paths start that much later, and the repair after the tree sees them. The
 address and write data start at registers beside the SRAM pins and meet setup
 times of -0.60 to -0.86 ns, and their hold, which the early clock shortens,
@@ -168,7 +171,18 @@ amounts taken, with the read slack, stand in each level's
 ``reports/cts_sram_clocks.rpt``. Moving the SRAM clock pins up the tree
 instead served only where a net there had room for a load, which the
 partition's tree did not always have, and a buffered tap from an upper net
-came out 0.06 ns late once its 520 um wire was estimated.
+came out 0.06 ns late once its 520 um wire was estimated. The partition's
+read strips are five rows deep, one more than at 150 MHz, because repair
+buffers bank reads inside them.
+
+Reset recovery. The removal repair of the fast corner can put a hold buffer
+of one drive on the trunk of ``core_rst_n``, in front of a large inverter,
+where it costs about 0.3 ns of every recovery path behind it at the slow
+corner. In the partition the same last ECO stage gives each hold buffer on a
+recovery path that misses the weakest of ``sg13g2_buf_1`` to
+``sg13g2_buf_8`` that brings those paths to 0.02 ns, which keeps as much of
+its delay for removal as it can. Removal at the fast corner is judged by
+sign-off.
 
 Transmit window. tx_clk rises on the falling core_clk edge, which the
 constraints place at 45 % of the period, 2.727 ns after the launching edge. The

@@ -28,3 +28,7 @@ set sram_read_clock_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate
 set sram_clock_slew_max 0.20
 # reads within this of missing on the routed layout get slower delay cells
 set sram_read_eco_margin 0.03
+# hold buffers on paths that miss on the routed layout take the weakest of
+# these that meets the margin (flow/sram_read_eco.tcl)
+set hold_swap_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set hold_swap_margin 0.02

@@ -102,6 +102,52 @@ foreach sram [instances_of $sram_macros] {
   }
 }
 
+# hold buffers on paths that miss
+# the hold repair of the fast corner can leave a hold buffer of one drive on
+# a trunk, in front of a large inverter: behind the port buffer of core_rst_n
+# it cost 0.300 ns of every recovery path behind it at the slow corner, and
+# behind that of cell_valid 0.194 ns of the intake's enables. Each hold
+# buffer on a path that misses setup takes the weakest of hold_swap_cells
+# that brings those paths to hold_swap_margin, or the one that brings them
+# closest, so that it keeps as much of its delay for hold as it can
+if {[info exists hold_swap_cells]} {
+  array unset through
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach pin [[$path_end path] pins] {
+      set name [file dirname [get_full_name $pin]]
+      if {[string match hold* $name]} {
+        lappend through($name) [get_full_name [$path_end pin]]
+      }
+    }
+  }
+  foreach name [lsort [array names through]] {
+    set ends [lsort -unique $through($name)]
+    set buffer [$block findInst $name]
+    set start [[$buffer getMaster] getName]
+    set best $start
+    set best_worst -1e9
+    foreach cell $hold_swap_cells {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      set worst 1e9
+      foreach pin $ends {
+        set worst [expr {min($worst, [get_property [get_pins $pin] slack_max])}]
+      }
+      if {$worst > $best_worst + 0.001} {
+        set best $cell
+        set best_worst $worst
+      }
+      if {$worst >= $hold_swap_margin} {
+        break
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    puts "hold buffer eco: $name in front of [llength $ends] missing ends, $start to $best, [format %.3f $best_worst] ns"
+    if {$best ne $start} {
+      lappend changed $buffer
+    }
+  }
+}
+
 # the changed cells legalized with every other cell in place, and their
 # nets, clock nets with them, routed again
 if {[llength $changed]} {
@@ -134,6 +180,6 @@ if {[llength $changed]} {
     -output_drc $out/reports/$::env(ECO_TO)_route_drc.rpt -verbose 1 {*}$route_options
   extract_for_timing
 }
-puts "read eco: [llength $changed] cells changed, worst setup [format %.3f [sta::worst_slack -max]] ns"
+puts "read and hold buffer eco: [llength $changed] cells changed, worst setup [format %.3f [sta::worst_slack -max]] ns"
 check_placement -verbose
 save_stage $::env(ECO_TO)
