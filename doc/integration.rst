@@ -9,13 +9,14 @@ which also feeds the SRAM arrays. The function of every pin is given in the
 interface document, and the floorplan is derived in the plan (section
 Floorplan). Each figure below names the run that made it.
 
-The chip receives revision 02 of the block (release 1.3, ID 0x4C52_02nn). It
-is a functional ECO on the routed layouts of release 1.2: the cells of the
-held stamps are added beside the logic that they join, the logic that they
-replace is removed, every other cell keeps its place, and pins, outline and
-clock trees are unchanged, so the floorplan figures below hold for both
-revisions, but for the partition's utilization. The ECO is rebuilt by ``make eco-layout`` from ``eco/`` on the
-frozen layouts (``runs/eco_revision02.rst``). Release 1.2's layout is that of
+The chip receives revision 02 of the block (ID 0x4C52_02nn), whose sources
+are the frozen ones with the patches in ``eco/``, as two layouts from
+synthesis with the same floorplan settings: at 150 MHz (``make r150-layout``,
+folder ``build/r150``) and the 165 MHz grade (``make grade-layout``, folder
+``build/g165``). The floorplan figures below are those of release 1.2, whose
+pin order, pin sides and partition placement the two layouts keep; their
+outlines and pin coordinates differ and stand in their views (``make
+views``). Release 1.2's layout is that of
 release 1.1, first built by its release run from commit 9e27f65 (partition
 ``final.odb`` MD5 ``f27a6655``, top ``d0797dd2``), and stays rebuildable, with
 its views, by ``make views-frozen``.
@@ -102,13 +103,13 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed databases of the
-ECO'd design in ``build/eco/`` and writes them to ``build/eco/views/LEVEL/``
+150 MHz design in ``build/r150/`` and writes them to ``build/r150/views/LEVEL/``
 (``make views-frozen`` does the same for release 1.2's databases in
 ``build/``, into ``build/views/``). It never starts a layout, and it stops if
 a routed database is missing. After the views it runs ``make views-check``,
 which reads every view back in the tool that takes it and writes
 ``views_check.rpt`` beside them. The paths below are those of the frozen
-build; the ECO'd design's lie under ``build/eco/`` in the same places.
+build; the 150 MHz design's lie under ``build/r150/`` in the same places.
 
 .. list-table::
    :header-rows: 1
@@ -900,12 +901,12 @@ The 165 MHz grade
 
 A chip whose PHY runs at a 10 % higher word rate receives the 165 MHz grade
 of revision 02 (``make grade-layout``, folder ``build/g165``), and a chip at
-150 MHz receives release 1.3's ECO'd design (``build/eco``). Both have the
+150 MHz receives the 150 MHz layout (``build/r150``). Both have the
 same function, registers, ID, ports and pin order, and the same interface
 windows at the pins in nanoseconds. The grade is a layout of its own, so its
 outline, SRAM places within the hub column and partition views differ from
 the 150 MHz design's, and its views are built by ``make views`` into
-``build/g165/views/LEVEL/`` beside those of the ECO'd design, with the same
+``build/g165/views/LEVEL/`` beside those of the 150 MHz design, with the same
 names. The grade's constraints are ``constraints/LEVEL_165.MODE.sdc``, and
 the stand-alone constraints among the views are written from them. The
 derivation of its budgets is in the document Marinduque-LLR at 165 MHz.
