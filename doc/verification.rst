@@ -270,6 +270,24 @@ Verilator.
      - current test patch
      - 27 of 30 (90 %), PASS, three more set aside and redrawn
      - 18 of 20 (90 %)
+   * - ``llr_port_eco``
+     - port mends, whole run at commit 106efd8
+     - 25 of 30 (83.3 %), FAIL (``signoff/pending``)
+     - 15 of 20 (75 %)
+   * - ``marinduque_llr_eco``
+     - port mends, whole run at commit 106efd8
+     - 27 of 30 (90 %), PASS, three more set aside and redrawn
+     - 19 of 20 (95 %)
+
+With the port mends the partition's draw keeps survivors 10, 21 and 26 and
+adds 2 (bit 1 of class 8's pool count stuck at 0 in the intake's allowed
+logic) and 5 (the tracker's release flag of an acknowledgment stuck at 1).
+By reasoning, not by proof, mutant 2 differs from the design only at pool
+counts of 6 and 7, which the pool limit never lets a class reach. A case for
+mutant 5, a stale ack_a of a class near the pick of its queued sync cell,
+passes the sources but was not run against the mutant and is not in the
+bench. The top's survivors are 0, 25 and 27 of the first draw and 95 of the
+control draw.
 
 In the release run the partition's survivors were 2, 10, 21 and 26 of the
 first draw and 90, 95, 99, 102 and 105 of the control draw. Mutant 95 lies on

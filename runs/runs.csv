@@ -84,3 +84,14 @@ g165-7,f5635e8,marinduque_llr_165,final,-0.022,-0.097,0.379,62,0,,,,runs/grade_1
 g165-7,f5635e8,llr_port_165,final,0.122,0.000,0.255,0,0,,,,runs/grade_165_trial.rst
 release-1.4,08891d4,llr_port_165,final,0.120,0.000,0.097,0,0,559670,65.0,29894,runs/signoff_excerpts.rst
 release-1.4,08891d4,marinduque_llr_165,final,0.069,0.000,0.121,4,0,527326,63.1,19967,runs/signoff_excerpts.rst
+eco-03,9952eab,llr_port_eco,final,-5.654,-1119.298,0.395,,20596,,,,runs/revision02_ports.rst
+g165-8,9952eab,llr_port_165,clock tree,,,,,,,,,runs/revision02_ports.rst
+g165-9,647391f-,marinduque_llr_165,final,-0.251,-2.773,0.343,,0,,,,runs/revision02_ports.rst
+g165-10,647391f,marinduque_llr_165,final,-0.061,-0.450,0.242,,0,,,,runs/revision02_ports.rst
+r150-1,498158b-,llr_port_eco,final,-0.028,-0.048,0.358,,0,,,,runs/revision02_ports.rst
+g165-11,cd9e796,llr_port_165,final,-0.132,-1.560,0.252,,0,,,,runs/revision02_ports.rst
+g165-11,cd9e796,marinduque_llr_165,final,-0.040,-0.272,0.361,,0,,,,runs/revision02_ports.rst
+r150-2,0c32c98,llr_port_eco,final,0.220,0.000,0.361,,0,552605,63.6,35637,runs/revision02_ports.rst
+r150-2,0c32c98,marinduque_llr_eco,final,0.409,0.000,0.373,,0,474313,59.6,25666,runs/revision02_ports.rst
+g165-12,0c32c98,llr_port_165,final,-0.038,-0.222,0.252,,0,553537,63.2,35939,runs/revision02_ports.rst
+g165-12,0c32c98,marinduque_llr_165,final,-0.030,-0.193,0.227,,0,474346,59.3,25717,runs/revision02_ports.rst
