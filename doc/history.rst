@@ -941,3 +941,18 @@ the machine, passed in 2,031 s with four chains; the ECO's sources sign-off
 then got a chain of its own (commit 75cde92).
 CI of a clean clone of commit 75cde92 with an empty ``HOME``, alone on the
 machine, passed in 1,456 s (24 min 16 s).
+
+After release 1.4.1 (not released)
+----------------------------------
+
+Seven faults of revision 02 at the block's ports were mended in its sources,
+each with a case of the testbench (verification notes, Cases at the block's
+ports), and both designs were laid out again from synthesis: the ECO on
+release 1.2's layouts could not take the mended partition (run record
+Revision 02 mended at the block's ports). No release run was made. On the
+working build of commit 106efd8 the 150 MHz configurations had whole runs
+with ``--record``: ``llr_port_eco`` SIGNOFF FAIL (mutants 25 of 30),
+``marinduque_llr_eco`` SIGNOFF FAIL (die 6.602 mm2 against 6.590, and the
+partition's level); the grade's layouts miss setup by 0.038 and 0.030 ns and
+were not signed off. CI of a clean clone of commit 106efd8 with an empty
+``HOME`` passed in 1,631 s beside a sign-off run.

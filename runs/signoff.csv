@@ -31,19 +31,19 @@ llr_port_165,timed_endpoints,24401
 llr_port_165,wire_length_um,1.97681e+06
 llr_port_eco,bench_lane_cycles_per_cell,10
 llr_port_eco,bench_retransmit_cycles,14
-llr_port_eco,cell_area_um2,570231
-llr_port_eco,core_area_um2,1.16929e+06
-llr_port_eco,die_area_um2,1.18996e+06
+llr_port_eco,cell_area_um2,581825
+llr_port_eco,core_area_um2,1.18067e+06
+llr_port_eco,die_area_um2,1.20149e+06
 llr_port_eco,excepted_endpoints,56
 llr_port_eco,exceptions,16
-llr_port_eco,hold_slack_ns,0.143516
+llr_port_eco,hold_slack_ns,0.102995
 llr_port_eco,max_delays_ns,6
 llr_port_eco,period_ns,6.666
-llr_port_eco,power_mw,40.0444
-llr_port_eco,setup_slack_ns,0.166973
-llr_port_eco,synth_cells,29866
+llr_port_eco,power_mw,39.6845
+llr_port_eco,setup_slack_ns,0.228809
+llr_port_eco,synth_cells,30725
 llr_port_eco,timed_endpoints,24401
-llr_port_eco,wire_length_um,2.05295e+06
+llr_port_eco,wire_length_um,2.04998e+06
 marinduque_llr,bench_lane_cycles_per_cell,10
 marinduque_llr,bench_retransmit_cycles,14
 marinduque_llr,cell_area_um2,520764
@@ -76,16 +76,16 @@ marinduque_llr_165,timed_endpoints,24987
 marinduque_llr_165,wire_length_um,3.16238e+06
 marinduque_llr_eco,bench_lane_cycles_per_cell,10
 marinduque_llr_eco,bench_retransmit_cycles,14
-marinduque_llr_eco,cell_area_um2,520840
-marinduque_llr_eco,core_area_um2,6.51325e+06
-marinduque_llr_eco,die_area_um2,6.5439e+06
-marinduque_llr_eco,excepted_endpoints,80
+marinduque_llr_eco,cell_area_um2,523768
+marinduque_llr_eco,core_area_um2,6.57128e+06
+marinduque_llr_eco,die_area_um2,6.60194e+06
+marinduque_llr_eco,excepted_endpoints,76
 marinduque_llr_eco,exceptions,10
-marinduque_llr_eco,hold_slack_ns,0.090949
+marinduque_llr_eco,hold_slack_ns,0.074082
 marinduque_llr_eco,max_delays_ns,6
 marinduque_llr_eco,period_ns,6.666
-marinduque_llr_eco,power_mw,229.478
-marinduque_llr_eco,setup_slack_ns,0.215249
-marinduque_llr_eco,synth_cells,19968
-marinduque_llr_eco,timed_endpoints,24987
-marinduque_llr_eco,wire_length_um,3.28942e+06
+marinduque_llr_eco,power_mw,227.338
+marinduque_llr_eco,setup_slack_ns,0.459561
+marinduque_llr_eco,synth_cells,19902
+marinduque_llr_eco,timed_endpoints,24985
+marinduque_llr_eco,wire_length_um,3.15877e+06

@@ -21,8 +21,8 @@ wrote the figures that the file now holds.
      - whole run on the layout of the corner rules with the core inside the outline
      - 77f4ed8
    * - ``llr_port_eco``, ``marinduque_llr_eco``
-     - ``--record`` runs on the ECO's working build, figures unchanged when taken again with the budget-write test; whether those runs were whole was not written down, and the whole runs of release 1.4 passed ``record`` on them
-     - cf3e8cd, 08891d4
+     - whole runs with ``--record`` on the working build of revision 02 with the port mends, laid out from synthesis (sources and testbench of commit 106efd8): the partition 00:16 to 00:44 UTC on 2026-12-25, SIGNOFF FAIL (mutants), 27 passed; the top 00:44 to 01:34 UTC, SIGNOFF FAIL (levels, goals), 28 passed; 15 figures each
+     - the commit that adds this row
    * - ``llr_port_165``
      - whole run on release 1.4's build, 07:18 to 07:40 UTC on 2026-12-24, with the grade's design files (commit d0b805d): SIGNOFF PASS, 28 passed, 15 figures written
      - 08891d4 (unchanged)
@@ -37,4 +37,7 @@ figure by hand to that release run's 250.907 mW. The whole run of
 ``marinduque_llr_165`` above wrote the same 15 figures again, and so did
 that of ``llr_port_165``, so the file did not change. The top's figures are
 setup slack +0.068834 ns, hold slack +0.12139 ns, power 250.91 mW,
-die 6.5294 mm2, 19,967 synthesized cells.
+die 6.5294 mm2, 19,967 synthesized cells. They are the figures of release
+1.4's grade: the grade's layouts of revision 02 with the port mends have not
+had a whole run, which would fail ``record`` until one with ``--record``
+writes them.
