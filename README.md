@@ -7,11 +7,12 @@ cell until the far end acknowledges it, and resends a lost or timed-out cell
 within its class's latency budget. The port partition `llr_port` is hardened
 once and placed four times in the top `marinduque_llr` (22 SRAMs in all).
 
-![The 165 MHz grade from its merged GDS, Metal2 red and Metal3 blue](runs/marinduque_llr_165_block.png)
+![Revision 02 at 150 MHz from its merged GDS, Metal2 red and Metal3 blue](runs/marinduque_llr_r150_block.png)
 
 The chip receives revision 02 (ID 0x4C52_02nn) with its port mends as two
 layouts from synthesis, which share the floorplan settings and differ in
-their constraints. The picture is release 1.4's grade.
+their constraints. The picture is the 150 MHz layout of run r150-2, drawn by
+`make r150-block-picture`.
 
 | core clock | design | sign-off configurations | built by |
 |---|---|---|---|
