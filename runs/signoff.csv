@@ -16,19 +16,19 @@ llr_port,timed_endpoints,24401
 llr_port,wire_length_um,1.92679e+06
 llr_port_165,bench_lane_cycles_per_cell,10
 llr_port_165,bench_retransmit_cycles,14
-llr_port_165,cell_area_um2,559670
-llr_port_165,core_area_um2,1.16644e+06
-llr_port_165,die_area_um2,1.18708e+06
+llr_port_165,cell_area_um2,585821
+llr_port_165,core_area_um2,1.1892e+06
+llr_port_165,die_area_um2,1.21013e+06
 llr_port_165,excepted_endpoints,56
 llr_port_165,exceptions,16
-llr_port_165,hold_slack_ns,0.096872
+llr_port_165,hold_slack_ns,0.101999
 llr_port_165,max_delays_ns,5.4
 llr_port_165,period_ns,6.06
-llr_port_165,power_mw,43.9518
-llr_port_165,setup_slack_ns,0.119828
-llr_port_165,synth_cells,29894
+llr_port_165,power_mw,43.8425
+llr_port_165,setup_slack_ns,-0.039711
+llr_port_165,synth_cells,31273
 llr_port_165,timed_endpoints,24401
-llr_port_165,wire_length_um,1.97681e+06
+llr_port_165,wire_length_um,2.18098e+06
 llr_port_eco,bench_lane_cycles_per_cell,10
 llr_port_eco,bench_retransmit_cycles,14
 llr_port_eco,cell_area_um2,581825

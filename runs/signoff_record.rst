@@ -24,8 +24,8 @@ wrote the figures that the file now holds.
      - whole runs with ``--record`` on the working build of revision 02 with the port mends, laid out from synthesis (sources and testbench of commit 106efd8): the partition 00:16 to 00:44 UTC on 2026-12-25, SIGNOFF FAIL (mutants), 27 passed; the top 00:44 to 01:34 UTC, SIGNOFF FAIL (levels, goals), 28 passed; 15 figures each
      - the commit that adds this row
    * - ``llr_port_165``
-     - whole run on release 1.4's build, 07:18 to 07:40 UTC on 2026-12-24, with the grade's design files (commit d0b805d): SIGNOFF PASS, 28 passed, 15 figures written
-     - 08891d4 (unchanged)
+     - whole run with ``--record`` on the working build of revision 02 with the port mends (sources and testbench of commit 106efd8), 02:11 to 02:35 UTC on 2026-12-25: SIGNOFF FAIL (mutants), slack open, 26 passed; 15 figures written
+     - the commit that adds this row
    * - ``marinduque_llr_165``
      - whole run on release 1.4's build, 06:21 to 07:16 UTC on 2026-12-24, with the grade's design files (commit 64aba1e): SIGNOFF PASS, 30 passed, 15 figures written
      - af2f452 (unchanged)
@@ -38,6 +38,6 @@ figure by hand to that release run's 250.907 mW. The whole run of
 that of ``llr_port_165``, so the file did not change. The top's figures are
 setup slack +0.068834 ns, hold slack +0.12139 ns, power 250.91 mW,
 die 6.5294 mm2, 19,967 synthesized cells. They are the figures of release
-1.4's grade: the grade's layouts of revision 02 with the port mends have not
+1.4's grade top: the grade's top of revision 02 with the port mends has not
 had a whole run, which would fail ``record`` until one with ``--record``
 writes them.

@@ -24,27 +24,27 @@ their constraints. The picture is the 150 MHz layout of run r150-2, drawn by
 The figures are from commit 106efd8 (sources, testbench and flow), in the working build of this
 revision, not from a release run: the whole sign-off of the two 150 MHz
 configurations (`signoff run --record`, partition first) and the layout
-flow's own final timing. The grade's whole sign-off was not run on its new
-layouts. Verdict lines are in `runs/signoff_excerpts.rst`, and the runs that
+flow's own final timing, and the whole run of the grade's partition. The
+grade's top had no whole run on its new layout. Verdict lines are in `runs/signoff_excerpts.rst`, and the runs that
 decided the layouts in `runs/revision02_ports.rst`.
 
 | target | specification | 150 MHz (`build/r150`) | 165 MHz grade (`build/g165`) |
 |---|---|---|---|
-| sign-off, partition / top | SIGNOFF PASS | FAIL (mutants 25 of 30) / FAIL (die goal, and the partition's level) | not run |
-| worst setup slack, partition / top | met, every mode and corner | +0.229 / +0.460 ns | -0.038 / -0.030 ns (flow's final timing) |
-| worst hold slack, partition / top | met | +0.103 / +0.074 ns | +0.252 / +0.227 ns (flow's final timing) |
+| sign-off, partition / top | SIGNOFF PASS | FAIL (mutants 25 of 30) / FAIL (die goal, and the partition's level) | FAIL (mutants 25 of 30, setup open) / not run |
+| worst setup slack, partition / top | met, every mode and corner | +0.229 / +0.460 ns | -0.040 / -0.030 ns (top: flow's final timing) |
+| worst hold slack, partition / top | met | +0.103 / +0.074 ns | +0.102 / +0.227 ns (top: flow's final timing) |
 | flat timing of both levels, setup / hold | met | +0.307 / +0.063 ns (own checks) | not run |
-| router DRC, antenna, kit DRC, LVS | clean | clean at both levels | router clean; the rest not run |
+| router DRC, antenna, kit DRC, LVS | clean | clean at both levels | partition clean; top router clean, the rest not run |
 | receive / transmit window slack | -1.4/+1.0 and -1.8/+1.4 ns at the pins | >= +0.741 / +0.552 ns, spreads <= 0.288 / 0.184 ns (own checks) | not run |
 | core_clk insertion, skew block / partition | at most 5.1, 0.8, 0.6 ns | 3.604 / 0.628 / 0.388 ns (own checks) | not run |
 | rx_clk insertion | at most 0.9 ns | 0.735 ns (own checks) | not run |
 | static IR drop, both levels added, VDD / VSS | at most 3 % | 0.835 / 0.909 % (own checks) | not run |
 | utilization, partition / top | 62 % | 66.0 / 62.4 % (own checks) | 63.2 / 59.3 % placed (flow) |
 | die | within 7 mm2, about 2.2:1; outline goal 6.590 mm2 (limits) | 6.602 mm2, 3,838.56 x 1,719.90 um, missed | not run |
-| power, workload at the typical corner | reported | 227.3 mW | not run |
+| power, workload at the typical corner | reported | 227.3 mW | partition 43.8 mW, top not run |
 | retransmit latency | at most 20 core cycles | 14 (15 in `nack_phases`) | same sources |
-| coverage, lines / branches | 90 % | 99.6 / 99.2 % (top), 99.6 / 98.9 % (partition) | CI only |
-| mutants caught, top / partition | 26 of 30 and 14 of 20 | 27+19 / 25+15 (partition misses) | CI only (top) |
+| coverage, lines / branches | 90 % | 99.6 / 99.2 % (top), 99.6 / 98.9 % (partition) | partition 99.6 / 98.9 %, top in CI |
+| mutants caught, top / partition | 26 of 30 and 14 of 20 | 27+19 / 25+15 (partition misses) | top in CI / 25+15 (misses) |
 
 ## Closed and open
 
@@ -66,7 +66,8 @@ Open:
   Both are rows of `signoff/pending`.
 - The grade's layouts of the mends miss setup by 0.038 ns (partition) and
   0.030 ns (top) on SRAM reads whose clock delay cells stand at their slew
-  bound, and the grade was not signed off on them (release 1.4's grade is the
+  bound (the grade's partition's whole run: -0.040 ns, and mutants 25 of 30
+  as at 150 MHz), and the grade is not signed off (release 1.4's grade is the
   last that was).
 - `make signoff` was not run whole, nor the frozen configurations, `make
   views`, `make power-groups` or the grade's own checks on the new layouts;
