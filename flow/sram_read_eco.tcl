@@ -130,7 +130,11 @@ if {[info exists hold_swap_cells]} {
       $buffer swapMaster [[ord::get_db] findMaster $cell]
       set worst 1e9
       foreach pin $ends {
-        set worst [expr {min($worst, [get_property [get_pins $pin] slack_max])}]
+        set object [get_pins -quiet $pin]
+        if {$object eq ""} {
+          set object [get_ports $pin]
+        }
+        set worst [expr {min($worst, [get_property $object slack_max])}]
       }
       if {$worst > $best_worst + 0.001} {
         set best $cell
