@@ -281,13 +281,23 @@ Verilator.
 
 With the port mends the partition's draw keeps survivors 10, 21 and 26 and
 adds 2 (bit 1 of class 8's pool count stuck at 0 in the intake's allowed
-logic) and 5 (the tracker's release flag of an acknowledgment stuck at 1).
-By reasoning, not by proof, mutant 2 differs from the design only at pool
-counts of 6 and 7, which the pool limit never lets a class reach. A case for
-mutant 5, a stale ack_a of a class near the pick of its queued sync cell,
-passes the sources but was not run against the mutant and is not in the
-bench. The top's survivors are 0, 25 and 27 of the first draw and 95 of the
-control draw.
+logic). By reasoning, not by proof, mutant 2 differs from the design only at
+pool counts of 6 and 7, which the pool limit never lets a class reach.
+Mutant 5 (the tracker's release flag of an acknowledgment stuck at 1) is
+caught by ``sync_at_stale_ack``, which runs after ``stale_ack``. Class 3 of
+lane 0 loses a cell at a budget of 2 ticks and a TIMEOUT of 300, so that
+its expiry queues a sync cell behind a video stream while two class 1 cells
+wait. A receive cell with a stale ack_a of class 3 (base - 1) then ends 8 to
+14 cycles before the sync cell's expected start, once for each offset. The
+sync cell must start in the slot after the last video cell, ahead of the
+class 1 cells. With the mutant copied into the tracker, the simulator's run
+fails at seeds 1 to 3 (``sync_at_stale_ack: lane 0 class 3: the queued sync
+cell started at cycle 18882, 10 cycles after the free slot that followed the
+last video cell``), and the sources pass at seeds 1 to 5. Sign-off's mutant
+check of the partition with this case (``--only lock,design,bench,mutants``,
+``-j 4``, on the test patch that adds it) lists mutant 5 as caught by it,
+26 of 30 and 15 of 20 in control logic. The top's
+survivors are 0, 25 and 27 of the first draw and 95 of the control draw.
 
 In the release run the partition's survivors were 2, 10, 21 and 26 of the
 first draw and 90, 95, 99, 102 and 105 of the control draw. Mutant 95 lies on
