@@ -365,7 +365,7 @@ Revision 02 review
    * - 54
      - Top utilization in the plan's outline. A 3,839 x 1,798 um die less four partitions of 1.2603 mm2 leaves 1.861 mm2 for the top's 1.099 mm2, 59.1 %, so the 62 % check fails. The grade's first routed top held 60.9 %.
      - moderate
-     - The partitions are sized at 65 %, so that the hub column beside them is shorter and the top's share of the die holds its cells at 62 %. The band and the hub column keep their 150 MHz sizes: with the band one row lower, the top's global route overflowed by 177 tracks.
+     - The partitions are sized at 66.3 % (65 % before the port mends, which grew the partition by 1.9 %), so that the hub column beside them is shorter, the top's share of the die holds its cells at 62 % and the die stays within the grade's goal. The band and the hub column keep their 150 MHz sizes: with the band one row lower, the top's global route overflowed by 177 tracks.
      - floorplan check and area figures of the grade (``make grade-pnr-check``, ``make grade-own-checks``)
    * - 55
      - Transmit hold with the falling core_clk edge at 55 %, which the duty cycle allows. The tx_clk edge that the next word must not disturb is then 2.727 ns before the launch, and hold has 1.277 ns plus the data-to-clock offset, 0.606 ns less than the constraints' single waveform (edge at 45 %) shows.
@@ -445,7 +445,7 @@ Revision 02 review
    * - G1
      - At 62 % of both levels the outline is about 6.90 mm2, so sizing for speed has about 12,000 um2 a partition (2 %) before 7 mm2; the figures hold only with the top at 59 % (finding 54).
      - serious
-     - Area is counted at synthesis (the grade's netlist is the size of revision 02's at 150 MHz) and sizing is left to repair; with the partitions at 65 % the die is well inside 7 mm2.
+     - Area is counted at synthesis (the grade's netlist is the size of revision 02's at 150 MHz) and sizing is left to repair; with the partitions at 66.3 % the die is well inside 7 mm2.
      - synthesis counts (``runs/grade_165_trial.rst``); area figures
    * - G2
      - The locked die goal of 7.0e6 um2 alone would pass an outline below 62 %; with both levels at 60 % the die is 7.04 to 7.11 mm2, so the goal alone admits 61.0 % and up.

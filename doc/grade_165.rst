@@ -214,15 +214,17 @@ Outline
 The outline is derived from the grade's own synthesis by the floorplan
 scripts of the 150 MHz design. The partition keeps its 762.24 um width (the
 bank column and the logic strip), and its height follows from its cell area,
-with the growth of the first routed layout, at a sizing utilization of 65 %.
+with the growth of the first routed layout, at a sizing utilization of 66.3 %.
 The top is four partitions, two 4.8 um channels and the 779.04 um hub column
 wide, and the partitions, the two south rows and the 124.74 um band tall.
 The top's own share of the die, the hub column beside the partitions and the
 band above them, shrinks as the partitions get shorter, and with the
 partitions sized at 63 % the top's cells took only 60.9 % of it; a band one
 row lower held 62 % but overflowed its global route by 177 tracks (the
-grade's trial record). Sized at 65 %, the partitions leave the top at 62 %
-and more.
+grade's trial record). Sized at 65 %, the partitions with the port mends
+stood 1,587.6 um tall and the die was 6.645 mm2, over the grade's goal, so
+they are sized at 66.3 %, which puts the die back at 6.529 mm2. The 150 MHz
+layout of revision 02 takes the same sizing from its own synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -231,11 +233,11 @@ and more.
      - partition
      - top
    * - cells in synthesis
-     - 29,895
-     - 19,967
+     - 31,273
+     - 19,922
    * - cell area in synthesis (flops at their plain size)
-     - 444,800 um2
-     - 360,736 um2
+     - 458,667 um2
+     - 361,004 um2
    * - SRAM area
      - 0.198 mm2 (4 x 0.0495)
      - 0.578 mm2 (6 x 0.0963)

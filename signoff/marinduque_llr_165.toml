@@ -11,7 +11,7 @@ synth = "build/g165/marinduque_llr/synth.v"
 def = "build/g165/marinduque_llr/final.def"
 gds = "build/g165/marinduque_llr/final.gds"
 
-# the die of the grade's floorplan: the partitions sized at 65 % from the
+# the die of the grade's floorplan: the partitions sized at 66.3 % from the
 # grade's synthesis and the top's share holding its cells at 62 % give
 # 3,838.56 x 1,701.00 um (doc: Marinduque-LLR at 165 MHz, section Outline)
 [[goal]]
