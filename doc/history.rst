@@ -949,10 +949,16 @@ Seven faults of revision 02 at the block's ports were mended in its sources,
 each with a case of the testbench (verification notes, Cases at the block's
 ports), and both designs were laid out again from synthesis: the ECO on
 release 1.2's layouts could not take the mended partition (run record
-Revision 02 mended at the block's ports). No release run was made. On the
-working build of commit 106efd8 the 150 MHz configurations had whole runs
-with ``--record``: ``llr_port_eco`` SIGNOFF FAIL (mutants 25 of 30),
-``marinduque_llr_eco`` SIGNOFF FAIL (die 6.602 mm2 against 6.590, and the
-partition's level); the grade's layouts miss setup by 0.038 and 0.030 ns and
-were not signed off. CI of a clean clone of commit 106efd8 with an empty
-``HOME`` passed in 1,631 s beside a sign-off run.
+Revision 02 mended at the block's ports). Sized at 65 %, the mended
+partitions put the 150 MHz die at 6.602 mm2, over its locked goal of 6.590,
+and the grade's layouts missed setup by up to 0.038 ns; the partitions are
+now sized at 66.3 %, which gives dies of 6.486 and 6.529 mm2 and met setup at
+both levels of both designs. A new case (``sync_at_stale_ack``) catches the
+partition's mutant 5. No release run was made. On the working build of
+commit 85f2771 all four configurations of revision 02 had whole runs with
+``--record``: ``llr_port_eco`` SIGNOFF PASS (28), ``marinduque_llr_eco``
+SIGNOFF PASS (30), ``llr_port_165`` SIGNOFF PASS (28), ``marinduque_llr_165``
+SIGNOFF PASS (30). ``make views`` passes 47 of 48 checks at 150 MHz and 46 of 48
+for the grade (the top's timing model at the slow corner, up to 0.0105 ns
+against 0.010). CI of a clean clone of commit 0ca9bf7 with an empty ``HOME``
+passed in 2,279 s beside a sign-off run.

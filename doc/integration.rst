@@ -13,35 +13,49 @@ The chip receives revision 02 of the block (ID 0x4C52_02nn), whose sources
 are the frozen ones with the patches in ``eco/``, as two layouts from
 synthesis with the same floorplan settings: at 150 MHz (``make r150-layout``,
 folder ``build/r150``) and the 165 MHz grade (``make grade-layout``, folder
-``build/g165``). The floorplan figures below are those of release 1.2, whose
-pin order, pin sides and partition placement the two layouts keep; their
-outlines and pin coordinates differ and stand in their views (``make
-views``). Release 1.2's layout is that of
-release 1.1, first built by its release run from commit 9e27f65 (partition
-``final.odb`` MD5 ``f27a6655``, top ``d0797dd2``), and stays rebuildable, with
-its views, by ``make views-frozen``.
+``build/g165``). The floorplan figures below give both layouts beside
+release 1.2, whose pin order, pin sides and partition placement they keep.
+Release 1.2's layout is that of release 1.1, first built by its release run
+from commit 9e27f65 (partition ``final.odb`` MD5 ``f27a6655``, top
+``d0797dd2``), and stays rebuildable, with its views, by ``make
+views-frozen``. The figures of the two layouts are from their layout flow and
+floorplan checks at commit a0bef0e (``make eco-pnr-check``, ``make
+grade-pnr-check``), and their pin coordinates stand in their views (``make
+views``).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value (release 1.1)
+     - release 1.1
+     - revision 02, 150 MHz
+     - revision 02, 165 MHz grade
    * - outline
-     - 3,838.56 x 1,704.78 um (6.544 mm2, 2.25:1), the core 3.78 um inside it at the south and north edges and 0.48 um at the east and west
+     - 3,838.56 x 1,704.78 um (6.544 mm2, 2.25:1)
+     - 3,838.56 x 1,689.66 um (6.486 mm2, 2.27:1)
+     - 3,838.56 x 1,701.00 um (6.529 mm2, 2.26:1)
    * - partitions
-     - 762.24 x 1,561.14 um, all R0, at x = 0.48, 767.52, 2,308.80 and 3,075.84 um and y = 15.12 um
-   * - hub column
-     - 779.04 um wide, between ``u_port_1`` and ``u_port_2``, with lanes of 38.00 and 38.21 um west and east of its SRAM stack
-   * - channels between ports 0 and 1, 2 and 3
-     - 4.8 um
-   * - band of top logic
-     - 124.74 um along the north edge of the core
-   * - utilization, fill and decap cells left out
-     - 63.6 % in the partition (65.7 % in revision 02, release run of 1.3), 62.6 % in the top (over the core less the partitions; 61.6 % over the die less the partitions)
-   * - signal routing
-     - Metal2 to Metal5 in the partition, Metal2 to TopMetal1 in the top
-   * - pins
-     - 539 signal pins (402 south, 137 west), VDD and VSS on TopMetal2
+     - 762.24 x 1,561.14 um
+     - 762.24 x 1,546.02 um
+     - 762.24 x 1,557.36 um
+   * - utilization of the partition, over its core
+     - 63.6 %
+     - 67.1 %
+     - 68.0 %
+   * - utilization of the top, over its core less the partitions
+     - 62.6 %
+     - 63.0 %
+     - 62.8 %
+
+In all three the core stands 3.78 um inside the outline at the south and
+north edges and 0.48 um at the east and west, and the partitions are placed
+R0 at x = 0.48, 767.52, 2,308.80 and 3,075.84 um and y = 15.12 um. The hub
+column is 779.04 um wide, between ``u_port_1`` and ``u_port_2``, with lanes
+of 38.00 and 38.21 um west and east of its SRAM stack. The channels between
+ports 0 and 1 and between ports 2 and 3 are 4.8 um wide, and the band of top
+logic is 124.74 um tall along the north edge of the core. The partition
+routes on Metal2 to Metal5 and the top on Metal2 to TopMetal1. The block has
+539 signal pins (402 south, 137 west), with VDD and VSS on TopMetal2.
 
 Instantiation
 -------------
@@ -954,13 +968,14 @@ Power by group
 The chip's power plan takes the block's power at the typical corner
 (``typ_1p20V_25C``, functional mode) in five groups, for each level and for
 the block as a whole. The figures below come from the sign-off's power runs
-of the 1.4 release run: the workload ``test=workload`` for release 1.3's
-design (``llr_port_eco``, ``marinduque_llr_eco``, core_clk at 6.666 ns) and
-the same workload at ``+period_ns=6.060`` for the 165 MHz grade
-(``llr_port_165``, ``marinduque_llr_165``, core_clk at 6.060 ns and axil_clk
-at 12.12 ns, the receive clocks at 6.664 ns as the testbench keeps them).
-Each figure is the average over the workload in mW. The block's column is
-the top's own figure and four times the partition's.
+of the whole runs of revision 02 with the port mends at commit 85f2771
+(``make power-groups``): the workload ``test=workload`` at 150 MHz
+(``llr_port_eco``, ``marinduque_llr_eco``, core_clk at 6.666 ns) and the same
+workload at ``+period_ns=6.060`` for the 165 MHz grade (``llr_port_165``,
+``marinduque_llr_165``, core_clk at 6.060 ns and axil_clk at 12.12 ns, the
+receive clocks at 6.664 ns as the testbench keeps them). Each figure is the
+average over the workload in mW. The block's column is the top's own figure
+and four times the partition's.
 
 .. list-table::
    :header-rows: 1
@@ -973,52 +988,52 @@ the top's own figure and four times the partition's.
      - ``marinduque_llr_165``, own
      - block at 165 MHz
    * - clock network
-     - 8.521
-     - 12.368
-     - 46.452
-     - 9.772
-     - 13.080
-     - 52.168
+     - 8.037
+     - 12.056
+     - 44.203
+     - 9.277
+     - 13.360
+     - 50.469
    * - registers
-     - 23.290
-     - 30.368
-     - 123.529
-     - 25.516
-     - 33.345
-     - 135.409
+     - 23.279
+     - 30.362
+     - 123.479
+     - 25.439
+     - 33.261
+     - 135.017
    * - SRAMs
-     - 4.771
-     - 15.125
-     - 34.211
-     - 5.111
-     - 16.550
-     - 36.995
+     - 4.736
+     - 15.056
+     - 33.999
+     - 5.233
+     - 16.505
+     - 37.438
    * - other logic
-     - 3.454
-     - 11.430
-     - 25.247
-     - 3.545
-     - 12.118
-     - 26.299
+     - 3.546
+     - 10.870
+     - 25.053
+     - 4.038
+     - 11.659
+     - 27.813
    * - leakage
      - 0.008
      - 0.007
-     - 0.037
+     - 0.038
+     - 0.008
      - 0.007
-     - 0.007
-     - 0.037
+     - 0.039
    * - total
-     - 40.044
-     - 69.299
-     - 229.477
-     - 43.952
-     - 75.100
-     - 250.907
+     - 39.605
+     - 68.351
+     - 226.771
+     - 43.996
+     - 74.792
+     - 250.777
 
 The groups add up to the sign-off's own total of each configuration, and
-the block's columns to the sign-off's figure of the top (229.477 and
-250.907 mW), within the rounding of the table. Registers take a little over
-half of the block's power at both rates. The grade draws 9.3 % more over the
+the block's columns to the sign-off's figure of the top (226.771 and
+250.777 mW), within the rounding of the table. Registers take a little over
+half of the block's power at both rates. The grade draws 10.6 % more over the
 same workload, with a core clock 10 % faster and the receive clocks at the
 same 6.664 ns.
 

@@ -278,6 +278,14 @@ Verilator.
      - port mends, whole run at commit 106efd8
      - 27 of 30 (90 %), PASS, three more set aside and redrawn
      - 19 of 20 (95 %)
+   * - ``llr_port_eco``
+     - with ``sync_at_stale_ack``, whole run at commit 85f2771
+     - 26 of 30 (86.7 %), PASS
+     - 15 of 20 (75 %), one more proved equivalent and redrawn
+   * - ``marinduque_llr_eco``
+     - with ``sync_at_stale_ack``, whole run at commit 85f2771
+     - 27 of 30 (90 %), PASS
+     - 19 of 20 (95 %)
 
 With the port mends the partition's draw keeps survivors 10, 21 and 26 and
 adds 2 (bit 1 of class 8's pool count stuck at 0 in the intake's allowed

@@ -74,6 +74,18 @@ Layouts and what each run changed
      - grade partition, grade top
      - setup -0.132 ns (recovery of ``core_rst_n``), -0.040 ns (reads of ingress RAM 2)
      - a one-drive hold buffer of the fast corner's removal repair on the reset trunk, in front of an ``sg13g2_inv_16``, took 0.300 ns at the slow corner; the last ECO stage swaps such buffers. In the top the last ECO left seven reads 0.035 ns short with their delay at the 0.25 ns bound; the top's bound is 0.30 ns, within the block-wide skew target
+   * - g165-12, r150-2
+     - both designs
+     - grade setup -0.038 / -0.030 ns on SRAM reads; dies 6.645 and 6.602 mm2
+     - sized at 65 %, the mended synthesis (1.9 % more cell area) made the partitions 1,587.6 and 1,576.26 um tall, over both outline goals (6.53 and 6.590 mm2)
+   * - g165-13 (first try)
+     - grade partition
+     - stopped in the last ECO
+     - a path that missed setup ended at the port ``tx_data[30]``, and the hold-buffer swap read slack at pins only; it now reads ports too
+   * - g165-13, r150-3
+     - both designs
+     - setup met in the flow's final timing at both levels; dies 6.529 and 6.486 mm2
+     - partitions sized at 66.3 %, 1,557.36 and 1,546.02 um tall; the read strips, early SRAM clocks and delay cells are unchanged
 
 The mended sources also changed once on the way: the first run of
 ``hub_reset_midcell`` on them failed (classes 7 and 8 of lanes 0 to 2 idle 30
@@ -85,11 +97,13 @@ all twelve runs pass.
 Figures
 -------
 
-Whole sign-off runs with ``--record`` of the 150 MHz configurations on the
-layouts of run r150-2 (flow of commit 0c32c98, sources and testbench of
-commit 106efd8), and the project's own checks on them; the grade's figures
-are the layout flow's final timing (run g165-12). Verdict lines are in the
-sign-off excerpts.
+Whole sign-off runs with ``--record`` of all four configurations, one at a
+time and each partition before its top, on the layouts of runs r150-3 and
+g165-13 (flow of commit a0bef0e, sources of commit 106efd8, testbench of
+commit 85f2771), and the project's own checks on them. Verdict lines are in
+the sign-off excerpts. Before the resizing (runs r150-2 and g165-12) the
+150 MHz partition had caught 25 of 30 mutants, the 150 MHz die was 6.6019
+mm2 and the grade's layouts missed setup by 0.038 and 0.030 ns.
 
 .. list-table::
    :header-rows: 1
@@ -97,54 +111,73 @@ sign-off excerpts.
    * - figure
      - ``llr_port_eco``
      - ``marinduque_llr_eco``
-     - grade partition
-     - grade top
+     - ``llr_port_165``
+     - ``marinduque_llr_165``
    * - verdict
-     - SIGNOFF FAIL, 27 passed, mutants 25 of 30
-     - SIGNOFF FAIL, 28 passed, die goal and level
-     - not run
-     - not run
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 30 passed
    * - setup / hold, worst (ns)
-     - +0.229 / +0.103
-     - +0.460 / +0.074
-     - -0.038 / +0.252
-     - -0.030 / +0.227
+     - +0.216 / +0.137
+     - +0.391 / +0.126
+     - +0.017 / +0.103
+     - +0.048 / +0.090
    * - die (mm2)
-     - 1.2015
-     - 6.6019 (goal 6.590)
-     - 
-     - 
+     - 1.1784
+     - 6.4859 (goal 6.590)
+     - 1.1871
+     - 6.5294 (goal 6.53)
    * - power, typical (mW)
-     - 39.68
-     - 227.34
-     - 
-     - 
+     - 39.61
+     - 226.77
+     - 44.00
+     - 250.78
+   * - mutants, all / control
+     - 26 of 30 / 15 of 20
+     - 27 of 30 / 19 of 20
+     - 26 of 30 / 15 of 20
+     - 27 of 30 / 19 of 20
    * - coverage, lines / branches (%)
      - 99.6 / 98.9
      - 99.6 / 99.2
-     - 
-     - 
+     - 99.6 / 98.9
+     - 99.6 / 99.2
 
-Own checks of the 150 MHz layouts (``make eco-own-checks``, ``make
-eco-gate``): flat timing setup +0.307 ns, hold +0.063 ns (shift, fast);
-lane windows rx slack at least +0.741 ns with spread at most 0.288 ns, tx
-slack at least +0.552 ns with spread at most 0.184 ns; core_clk insertion
-3.604 ns, skew 0.628 ns block-wide and 0.388 ns in a partition; rx_clk
-insertion 0.735 ns; IR drop summed 0.835 % (VDD) and 0.909 % (VSS);
-utilization 66.0 % (partition) and 62.4 % (top); gate-level runs pass. A
-second build of the 150 MHz layouts from the committed flow gave the same
-``final.odb`` (partition ``bdffc2f3``, top ``526d7d5e``). CI (``.ci/run`` in
-a clean clone of commit 106efd8, empty ``HOME``) passed in 1,631 s, beside
-the top's sign-off run.
+Own checks of the 150 MHz layouts (``make eco-own-checks``): flat timing
+setup +0.325 ns (func, slow), hold +0.080 ns (shift, fast); lane windows rx
+slack at least +0.682 ns with spread at most 0.102 ns, tx slack at least
++0.500 ns with spread at most 0.219 ns; core_clk insertion 3.731 ns, skew
+0.765 ns block-wide and 0.438 ns in a partition; rx_clk insertion 0.845 ns;
+IR drop summed 0.816 % (VDD) and 0.882 % (VSS); utilization 67.1 %
+(partition) and 63.0 % (top). Own checks of the grade (``make grade-own-checks``): flat timing setup +0.048 ns (func, slow), hold +0.041 ns (shift, fast); lane windows rx slack at least +0.597 ns with spread at most 0.140 ns, tx slack at least +0.310 ns with spread at most 0.188 ns; core_clk insertion 3.790 ns, skew 0.713 ns block-wide and 0.409 ns in a partition; rx_clk insertion 0.855 ns; IR drop summed 0.984 % (VDD) and 1.013 % (VSS); utilization 68.0 % (partition) and 62.8 % (top). Route checks, floorplan checks,
+equivalence of the final netlists and the gate-level runs pass for both
+designs (``make eco-route-check``, ``eco-pnr-check``, ``equivalence-r150``,
+``eco-gate`` and their grade targets).
+
+CI (``.ci/run`` in a clean clone of commit 0ca9bf7, empty ``HOME``) passed in
+2,279 s beside the whole run of ``marinduque_llr_eco``, and rebuilt the four
+``final.odb`` files with the MD5s of the working build (150 MHz ``46420dd0``
+and ``654c6b40``, grade ``37cf873f`` and ``ab6a6a0c``). That matters for run
+r150-3, whose last ECO had run on the script before its port fix: it changed
+no cell there, and the committed flow gives the same databases.
+
+The hand-off views (``make views``) pass 47 of 48 checks at 150 MHz and 46 of
+48 for the grade. The top's timing model at the slow corner reads 0.0103 ns
+(150 MHz, shift, ``scan_out[7]``), 0.0105 ns (grade, shift, ``scan_out[5]``)
+and 0.0100 ns (grade, func, hold at ``tx_data_0[9]``) less slack than the
+routed timing, against a tolerance of 0.010 ns, from the late output tables'
+extra clock-network delay (Shift model of the top at the slow corner, 165
+MHz grade). The bad-input checks of both fail as they must.
 
 Not run or not met
 ------------------
 
-The partition's mutant check (25 of 30, bar 26) and the die of the 150 MHz
-layout (6.602 mm2 against 6.590 mm2) miss, so neither 150 MHz configuration
-is signed off; a layout sized tighter than 65 % was not tried. The grade's
-layouts miss setup on SRAM reads by 0.038 and 0.030 ns, where the delay cells
-in front of the read registers' clock pins stand at the 0.20 ns slew bound;
-the grade was not signed off, nor were its own checks and views run. Not
-run: ``make signoff`` whole, the frozen configurations, ``make views``,
-``make power-groups``. The ID was left at 0x4C52_02nn.
+The views' three model differences above stay open (``signoff/pending``).
+``make power-groups`` splits the four runs' power into groups (integration
+notes, Power by group), with no pin left unannotated. Not run: ``make
+signoff`` whole in one build, the frozen configurations (release 1.2's
+layouts are unchanged). The ID was
+left at 0x4C52_02nn. A class that enters restart while another class asks
+for cells still leaves restart with one cell (port pipeline, Cell intake),
+and no case runs it.

@@ -95,3 +95,7 @@ r150-2,0c32c98,llr_port_eco,final,0.220,0.000,0.361,,0,552605,63.6,35637,runs/re
 r150-2,0c32c98,marinduque_llr_eco,final,0.409,0.000,0.373,,0,474313,59.6,25666,runs/revision02_ports.rst
 g165-12,0c32c98,llr_port_165,final,-0.038,-0.222,0.252,,0,553537,63.2,35939,runs/revision02_ports.rst
 g165-12,0c32c98,marinduque_llr_165,final,-0.030,-0.193,0.227,,0,474346,59.3,25717,runs/revision02_ports.rst
+r150-3,a0bef0e,llr_port_eco,final,0.224,0.000,0.370,,0,549709,64.6,35448,runs/revision02_ports.rst
+r150-3,a0bef0e,marinduque_llr_eco,final,0.389,0.000,0.372,,0,473333,60.3,25655,runs/revision02_ports.rst
+g165-13,a0bef0e,llr_port_165,final,0.015,0.000,0.347,,0,561159,65.1,36238,runs/revision02_ports.rst
+g165-13,a0bef0e,marinduque_llr_165,final,0.049,0.000,0.239,,0,473065,60.0,25664,runs/revision02_ports.rst

@@ -16,34 +16,34 @@ llr_port,timed_endpoints,24401
 llr_port,wire_length_um,1.92679e+06
 llr_port_165,bench_lane_cycles_per_cell,10
 llr_port_165,bench_retransmit_cycles,14
-llr_port_165,cell_area_um2,585821
-llr_port_165,core_area_um2,1.1892e+06
-llr_port_165,die_area_um2,1.21013e+06
+llr_port_165,cell_area_um2,594982
+llr_port_165,core_area_um2,1.16644e+06
+llr_port_165,die_area_um2,1.18708e+06
 llr_port_165,excepted_endpoints,56
 llr_port_165,exceptions,16
-llr_port_165,hold_slack_ns,0.101999
+llr_port_165,hold_slack_ns,0.103071
 llr_port_165,max_delays_ns,5.4
 llr_port_165,period_ns,6.06
-llr_port_165,power_mw,43.8425
-llr_port_165,setup_slack_ns,-0.039711
+llr_port_165,power_mw,43.9962
+llr_port_165,setup_slack_ns,0.016636
 llr_port_165,synth_cells,31273
 llr_port_165,timed_endpoints,24401
-llr_port_165,wire_length_um,2.18098e+06
+llr_port_165,wire_length_um,2.16949e+06
 llr_port_eco,bench_lane_cycles_per_cell,10
 llr_port_eco,bench_retransmit_cycles,14
-llr_port_eco,cell_area_um2,581825
-llr_port_eco,core_area_um2,1.18067e+06
-llr_port_eco,die_area_um2,1.20149e+06
+llr_port_eco,cell_area_um2,578471
+llr_port_eco,core_area_um2,1.15791e+06
+llr_port_eco,die_area_um2,1.17844e+06
 llr_port_eco,excepted_endpoints,56
 llr_port_eco,exceptions,16
-llr_port_eco,hold_slack_ns,0.102995
+llr_port_eco,hold_slack_ns,0.136857
 llr_port_eco,max_delays_ns,6
 llr_port_eco,period_ns,6.666
-llr_port_eco,power_mw,39.6845
-llr_port_eco,setup_slack_ns,0.228809
+llr_port_eco,power_mw,39.6051
+llr_port_eco,setup_slack_ns,0.21577
 llr_port_eco,synth_cells,30725
 llr_port_eco,timed_endpoints,24401
-llr_port_eco,wire_length_um,2.04998e+06
+llr_port_eco,wire_length_um,2.05513e+06
 marinduque_llr,bench_lane_cycles_per_cell,10
 marinduque_llr,bench_retransmit_cycles,14
 marinduque_llr,cell_area_um2,520764
@@ -61,31 +61,31 @@ marinduque_llr,timed_endpoints,24987
 marinduque_llr,wire_length_um,3.28904e+06
 marinduque_llr_165,bench_lane_cycles_per_cell,10
 marinduque_llr_165,bench_retransmit_cycles,14
-marinduque_llr_165,cell_area_um2,527326
+marinduque_llr_165,cell_area_um2,521787
 marinduque_llr_165,core_area_um2,6.49875e+06
 marinduque_llr_165,die_area_um2,6.52939e+06
-marinduque_llr_165,excepted_endpoints,80
+marinduque_llr_165,excepted_endpoints,76
 marinduque_llr_165,exceptions,10
-marinduque_llr_165,hold_slack_ns,0.12139
+marinduque_llr_165,hold_slack_ns,0.090216
 marinduque_llr_165,max_delays_ns,5.4
 marinduque_llr_165,period_ns,6.06
-marinduque_llr_165,power_mw,250.907
-marinduque_llr_165,setup_slack_ns,0.068834
-marinduque_llr_165,synth_cells,19967
-marinduque_llr_165,timed_endpoints,24987
-marinduque_llr_165,wire_length_um,3.16238e+06
+marinduque_llr_165,power_mw,250.777
+marinduque_llr_165,setup_slack_ns,0.048121
+marinduque_llr_165,synth_cells,19922
+marinduque_llr_165,timed_endpoints,24985
+marinduque_llr_165,wire_length_um,3.19839e+06
 marinduque_llr_eco,bench_lane_cycles_per_cell,10
 marinduque_llr_eco,bench_retransmit_cycles,14
-marinduque_llr_eco,cell_area_um2,523768
-marinduque_llr_eco,core_area_um2,6.57128e+06
-marinduque_llr_eco,die_area_um2,6.60194e+06
+marinduque_llr_eco,cell_area_um2,519840
+marinduque_llr_eco,core_area_um2,6.45523e+06
+marinduque_llr_eco,die_area_um2,6.48586e+06
 marinduque_llr_eco,excepted_endpoints,76
 marinduque_llr_eco,exceptions,10
-marinduque_llr_eco,hold_slack_ns,0.074082
+marinduque_llr_eco,hold_slack_ns,0.126025
 marinduque_llr_eco,max_delays_ns,6
 marinduque_llr_eco,period_ns,6.666
-marinduque_llr_eco,power_mw,227.338
-marinduque_llr_eco,setup_slack_ns,0.459561
+marinduque_llr_eco,power_mw,226.771
+marinduque_llr_eco,setup_slack_ns,0.390574
 marinduque_llr_eco,synth_cells,19902
 marinduque_llr_eco,timed_endpoints,24985
-marinduque_llr_eco,wire_length_um,3.15877e+06
+marinduque_llr_eco,wire_length_um,3.16501e+06

@@ -11,7 +11,7 @@ once and placed four times in the top `marinduque_llr` (22 SRAMs in all).
 
 The chip receives revision 02 (ID 0x4C52_02nn) with its port mends as two
 layouts from synthesis, which share the floorplan settings and differ in
-their constraints. The picture is the 150 MHz layout of run r150-2, drawn by
+their constraints. The picture is the 150 MHz layout of run r150-3, drawn by
 `make r150-block-picture`.
 
 | core clock | design | sign-off configurations | built by |
@@ -21,30 +21,30 @@ their constraints. The picture is the 150 MHz layout of run r150-2, drawn by
 
 ## Targets and results
 
-The figures are from commit 106efd8 (sources, testbench and flow), in the working build of this
-revision, not from a release run: the whole sign-off of the two 150 MHz
-configurations (`signoff run --record`, partition first) and the layout
-flow's own final timing, and the whole run of the grade's partition. The
-grade's top had no whole run on its new layout. Verdict lines are in `runs/signoff_excerpts.rst`, and the runs that
+The figures are from the working build of commit 85f2771 (flow of commit
+a0bef0e, sources of 106efd8, testbench of 85f2771), not from a release run:
+the whole sign-off of all four configurations with `signoff run --record`,
+one at a time and each partition before its top, and the project's own
+checks. Verdict lines are in `runs/signoff_excerpts.rst`, and the runs that
 decided the layouts in `runs/revision02_ports.rst`.
 
 | target | specification | 150 MHz (`build/r150`) | 165 MHz grade (`build/g165`) |
 |---|---|---|---|
-| sign-off, partition / top | SIGNOFF PASS | FAIL (mutants 25 of 30) / FAIL (die goal, and the partition's level) | FAIL (mutants 25 of 30, setup open) / not run |
-| worst setup slack, partition / top | met, every mode and corner | +0.229 / +0.460 ns | -0.040 / -0.030 ns (top: flow's final timing) |
-| worst hold slack, partition / top | met | +0.103 / +0.074 ns | +0.102 / +0.227 ns (top: flow's final timing) |
-| flat timing of both levels, setup / hold | met | +0.307 / +0.063 ns (own checks) | not run |
-| router DRC, antenna, kit DRC, LVS | clean | clean at both levels | partition clean; top router clean, the rest not run |
-| receive / transmit window slack | -1.4/+1.0 and -1.8/+1.4 ns at the pins | >= +0.741 / +0.552 ns, spreads <= 0.288 / 0.184 ns (own checks) | not run |
-| core_clk insertion, skew block / partition | at most 5.1, 0.8, 0.6 ns | 3.604 / 0.628 / 0.388 ns (own checks) | not run |
-| rx_clk insertion | at most 0.9 ns | 0.735 ns (own checks) | not run |
-| static IR drop, both levels added, VDD / VSS | at most 3 % | 0.835 / 0.909 % (own checks) | not run |
-| utilization, partition / top | 62 % | 66.0 / 62.4 % (own checks) | 63.2 / 59.3 % placed (flow) |
-| die | within 7 mm2, about 2.2:1; outline goal 6.590 mm2 (limits) | 6.602 mm2, 3,838.56 x 1,719.90 um, missed | not run |
-| power, workload at the typical corner | reported | 227.3 mW | partition 43.8 mW, top not run |
+| sign-off, partition / top | SIGNOFF PASS | PASS (28 passed) / PASS (30 passed) | PASS (28 passed) / PASS (30 passed) |
+| worst setup slack, partition / top | met, every mode and corner | +0.216 / +0.391 ns | +0.017 / +0.048 ns |
+| worst hold slack, partition / top | met | +0.137 / +0.126 ns | +0.103 / +0.090 ns |
+| flat timing of both levels, setup / hold | met | +0.325 / +0.080 ns (own checks) | +0.048 / +0.041 ns (own checks) |
+| router DRC, antenna, kit DRC, LVS | clean | clean at both levels | clean at both levels |
+| receive / transmit window slack | -1.4/+1.0 and -1.8/+1.4 ns at the pins | >= +0.682 / +0.500 ns, spreads <= 0.102 / 0.219 ns (own checks) | >= +0.597 / +0.310 ns, spreads <= 0.140 / 0.188 ns (own checks) |
+| core_clk insertion, skew block / partition | at most 5.1, 0.8, 0.6 ns | 3.731 / 0.765 / 0.438 ns (own checks) | 3.790 / 0.713 / 0.409 ns (own checks) |
+| rx_clk insertion | at most 0.9 ns | 0.845 ns (own checks) | 0.855 ns (own checks) |
+| static IR drop, both levels added, VDD / VSS | at most 3 % | 0.816 / 0.882 % (own checks) | 0.984 / 1.013 % (own checks) |
+| utilization, partition / top | 62 % | 67.1 / 63.0 % (own checks) | 68.0 / 62.8 % (own checks) |
+| die | within 7 mm2, about 2.2:1; outline goal 6.590 mm2 (limits), 6.53 mm2 for the grade | 6.486 mm2, 3,838.56 x 1,689.66 um, 2.27:1 | 6.529 mm2, 3,838.56 x 1,701.00 um, 2.26:1 |
+| power, workload at the typical corner | reported | 226.8 mW (partition 39.6 mW) | 250.8 mW (partition 44.0 mW) |
 | retransmit latency | at most 20 core cycles | 14 (15 in `nack_phases`) | same sources |
-| coverage, lines / branches | 90 % | 99.6 / 99.2 % (top), 99.6 / 98.9 % (partition) | partition 99.6 / 98.9 %, top in CI |
-| mutants caught, top / partition | 26 of 30 and 14 of 20 | 27+19 / 25+15 (partition misses) | top in CI / 25+15 (misses) |
+| coverage, lines / branches | 90 % | 99.6 / 99.2 % (top), 99.6 / 98.9 % (partition) | 99.6 / 99.2 % (top), 99.6 / 98.9 % (partition) |
+| mutants caught, top / partition | 26 of 30 and 14 of 20 (partition 26 and 14) | 27+19 / 26+15 | 27+19 / 26+15 |
 
 ## Closed and open
 
@@ -55,32 +55,33 @@ cell, video classes shut out by full pools, UP_DROPS counting cells that
 failed the CRC, AXI4-Lite readies falling between axil_clk edges, hub cells
 misframed after a core reset between two beats), each with a case of the
 testbench that fails before the mend and passes after it (verification
-notes, Cases at the block's ports); coverage in CI for all three sources'
-sign-offs.
+notes, Cases at the block's ports); both designs laid out again from
+synthesis with the partitions sized at 66.3 %, which brings both dies within
+their outline goals; the partition's mutant check (a case for mutant 5);
+coverage in CI for all three sources' sign-offs.
 
 Open:
 
-- The 150 MHz partition's mutant check catches 25 of 30 (bar 26), so the
-  top's level check fails with it; the die of the 150 MHz layout, sized at
-  65 % from the mended synthesis, is 6.602 mm2 against the locked 6.590 mm2.
-  Both are rows of `signoff/pending`.
-- The grade's layouts of the mends miss setup by 0.038 ns (partition) and
-  0.030 ns (top) on SRAM reads whose clock delay cells stand at their slew
-  bound (the grade's partition's whole run: -0.040 ns, and mutants 25 of 30
-  as at 150 MHz), and the grade is not signed off (release 1.4's grade is the
-  last that was).
-- `make signoff` was not run whole, nor the frozen configurations, `make
-  views`, `make power-groups` or the grade's own checks on the new layouts;
-  the power by group in the integration notes is release 1.4's.
+- The hand-off views pass 47 of 48 read-back checks at 150 MHz and 46 of 48
+  for the grade: the top's timing model at the slow corner differs from the
+  routed timing by 0.0100 to 0.0105 ns against a tolerance of 0.010 ns
+  (row `views` of `signoff/pending`).
+- Thin: the grade's setup +0.017 ns (partition) and +0.048 ns (top) on
+  SRAM reads, its flat shift hold +0.041 ns, block-wide skew 0.765 (150 MHz)
+  and 0.713 ns (grade) of 0.8 ns, rx_clk insertion 0.845 and 0.855 of 0.9 ns,
+  and the grade's die 6.5294 against its goal of 6.53 mm2. The partitions
+  stand at 67 to 68 % against the specification's 62 %, which the outline
+  goals leave no room to lower with the mended cells.
+- `make signoff` was not run whole in one build and no release was made; the
+  frozen configurations (release 1.2's unchanged layouts) were not signed off
+  again.
 - A class that enters restart while another class asks for cells still
   leaves restart with one cell, and its second cell can start up to about 31
   cycles after its first (port pipeline, Cell intake); no case runs it.
-- The integration notes' floorplan figures are release 1.2's; the new
-  layouts' outlines and pin coordinates are in their views, not rebuilt here.
-- CI: `.ci/run` in a clean clone of commit 106efd8 with an empty `HOME`
-  passed in 27 min 11 s, beside a sign-off run of the top.
-- Review finding 43 (release after a large budget write) is unchanged, and
-  the grade's top shift model row of `signoff/pending` was not rechecked.
+- CI: `.ci/run` in a clean clone of commit 0ca9bf7 with an empty `HOME`
+  passed in 38 min beside a whole sign-off run, and rebuilt all four
+  layouts with the working build's MD5s.
+- Review finding 43 (release after a large budget write) is unchanged.
 
 The [release history](doc/history.rst) gives every release, its release run
 and what was open at each; [the sign-off record](runs/signoff_record.rst)
