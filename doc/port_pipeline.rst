@@ -277,7 +277,9 @@ the lane and drain no pool. A class in restart fills its pool only while the
 running classes leave the hub's turns free, so that it leaves restart with
 cells ready without taking turns that running classes need. A class that
 enters restart while another class asks for cells leaves it with one cell,
-and its second cell can then start up to about 31 cycles after its first.
+and its second cell can then start up to about 31 cycles after its first,
+against the plan's rule of a start every 10 cycles while a cell waits (the
+testbench's known miss ``restart_while_asking``).
 
 The limit of 14 waiting cells gives the port its room. A class's slots span
 ``n`` consecutive sequences (live and waiting) and take at most

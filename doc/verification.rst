@@ -233,9 +233,18 @@ output rule forbids but a reader may not expect; ``video_pool_full`` takes a
 video cell to be ready within about 40 cycles of entering the block;
 ``restart_fill`` found no gap on lane 3 at some seeds before the mends;
 ``hub_reset_midcell`` does not check whether the lone beat counts in
-HUB_DROPS (it counts nowhere); no case runs a class that enters restart while
-another class asks for cells, where the mended intake still gives the class
-one cell before its echo (port pipeline, Cell intake).
+HUB_DROPS (it counts nowhere).
+
+One case is a known miss and stands outside the design files, so that
+neither sign-off nor CI runs it: ``restart_while_asking`` (``make
+eco-known-misses``, after ``busy_class``). Lane 0 sends one cell of class 1,
+which leaves restart with an empty pool and asks for cells from then on, and
+12 cells of class 8, still in restart, then arrive at once. Once the restart
+is echoed the lane must start one every 10 cycles. The mended intake gives a
+class in restart no second cell while a class out of restart asks (port
+pipeline, Cell intake), and the case fails at seed 1 with ``cycle 15303:
+restart_while_asking: lane 0 class 8: cell 1 started 20 cycles after cell 0
+with 0 other cells between``.
 
 Revision 02 mutant survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

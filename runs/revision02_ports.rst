@@ -179,5 +179,9 @@ notes, Power by group), with no pin left unannotated. Not run: ``make
 signoff`` whole in one build, the frozen configurations (release 1.2's
 layouts are unchanged). The ID was
 left at 0x4C52_02nn. A class that enters restart while another class asks
-for cells still leaves restart with one cell (port pipeline, Cell intake),
-and no case runs it.
+for cells still leaves restart with one cell (port pipeline, Cell intake).
+The case ``restart_while_asking``, added after these runs and outside the
+design files, fails on the sources with one idle slot between the class's
+first two cells (``make eco-known-misses``). A mend would have to tell a
+free hub turn from a class that asks and gets nothing, and it would need
+another layout and sign-off of both designs, which did not fit here.

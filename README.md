@@ -77,7 +77,10 @@ Open:
   again.
 - A class that enters restart while another class asks for cells still
   leaves restart with one cell, and its second cell can start up to about 31
-  cycles after its first (port pipeline, Cell intake); no case runs it.
+  cycles after its first (port pipeline, Cell intake). The case
+  `restart_while_asking` shows it and fails (`make eco-known-misses`,
+  outside the design files and CI): a slot stays idle, 20 cycles between
+  the first two cells.
 - CI: `.ci/run` in a clean clone of commit 0ca9bf7 with an empty `HOME`
   passed in 38 min beside a whole sign-off run, and rebuilt all four
   layouts with the working build's MD5s.
