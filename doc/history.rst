@@ -960,5 +960,8 @@ commit 85f2771 all four configurations of revision 02 had whole runs with
 SIGNOFF PASS (30), ``llr_port_165`` SIGNOFF PASS (28), ``marinduque_llr_165``
 SIGNOFF PASS (30). ``make views`` passes 47 of 48 checks at 150 MHz and 46 of 48
 for the grade (the top's timing model at the slow corner, up to 0.0105 ns
-against 0.010). CI of a clean clone of commit 0ca9bf7 with an empty ``HOME``
-passed in 2,279 s beside a sign-off run.
+against 0.010). CI of a clean clone of commit 1d99ac0 with an empty
+``HOME``, alone on the machine, passed in 1,370 s. A case for a class that
+enters restart while another class asks for cells fails on the sources and
+stands outside the design files as a known miss (``make
+eco-known-misses``).

@@ -81,9 +81,10 @@ Open:
   `restart_while_asking` shows it and fails (`make eco-known-misses`,
   outside the design files and CI): a slot stays idle, 20 cycles between
   the first two cells.
-- CI: `.ci/run` in a clean clone of commit 0ca9bf7 with an empty `HOME`
-  passed in 38 min beside a whole sign-off run, and rebuilt all four
-  layouts with the working build's MD5s.
+- CI: `.ci/run` in a clean clone of commit 1d99ac0 with an empty `HOME`
+  passed alone in 1,370 s (22 min 50 s); that of commit 0ca9bf7, beside a
+  whole sign-off run, rebuilt all four layouts with the working build's
+  MD5s.
 - Review finding 43 (release after a large budget write) is unchanged.
 
 The [release history](doc/history.rst) gives every release, its release run
