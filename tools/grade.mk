@@ -33,9 +33,15 @@ $(GRADE_TREE)/Makefile: $(GRADE_OUT)/tree.sum
 grade-tree: $(GRADE_TREE)/Makefile
 .PHONY: grade-tree
 
-# synthesis of each level at the grade's clocks
+# synthesis of each level at the grade's clocks, remade when the content of
+# the level's patched sources changes; the stamp lists them in its recipe,
+# because the ECO's make include, which names them, is read after this one
 define grade_synth
-$(GRADE_OUT)/$(1)/synth.v: $(ECO_DESIGN_$(1)) $$(ECO_FILES_$(1)) $(GRADE_TREE)/Makefile
+$(GRADE_OUT)/$(1)/sources.sum: FORCE
+	@mkdir -p $$(@D)
+	@test -n "$$(ECO_FILES_$(1))" || { echo "no sources for $(1): make eco-sources first"; exit 1; }
+	@sha256sum $$(ECO_FILES_$(1)) > $$@.new && if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(GRADE_OUT)/$(1)/synth.v: $(GRADE_OUT)/$(1)/sources.sum $(GRADE_TREE)/Makefile
 	@mkdir -p $$(@D)
 	cd $(GRADE_TREE) && gatesyn --run-record $$(@D)/synth.run.json tools/synth.tcl $(1) $$(@D) $$(abspath $$(ECO_FILES_$(1))) \
 	  > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
