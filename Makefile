@@ -70,16 +70,6 @@ eco-unit: eco-sources
 	for unit in rx tx top port; do (cd $(ECO_TREE) && SIM_RUN=$(abspath $(SIM_RUN)) tests/unit/$$unit/run.sh) || exit 1; done
 .PHONY: eco-unit
 
-# known misses of revision 02's testbench, outside the design files and CI:
-# restart_while_asking fails on the current sources (README, Closed and open)
-eco-known-misses: eco-sources
-	cd $(ECO_TREE) && SIM_RUN=$(abspath $(SIM_RUN)) tb/run.sh 1 busy_class > /dev/null
-	cd $(ECO_TREE) && $(abspath $(SIM_RUN)) build/tb/runs/files.f marinduque_llr_tb 1 \
-	  +test=busy_class +then=restart_while_asking +period_ns=6.666 > build/tb/runs/restart_while_asking.log 2>&1; \
-	  grep -E '^ERROR|^BENCH' build/tb/runs/restart_while_asking.log | head -3; \
-	  test "$$(grep -v '^\s*$$' build/tb/runs/restart_while_asking.log | tail -n 1)" = "BENCH PASS"
-.PHONY: eco-known-misses
-
 eco-sources-signoff: eco-sources
 	signoff run signoff/marinduque_llr_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/signoff-top-eco
 .PHONY: eco-sources-signoff

@@ -615,6 +615,11 @@ too, so that every path across the boundary goes flop to flop.
      - out
      -
      - bit ``c``: the port can take a new cell of class ``c``
+   * - ``cell_want_fill[NUM_CLASSES-1:0]``
+     - out
+     -
+     - bit ``c``: class ``c``, in restart, can take a further cell to fill
+       its pool
    * - ``cell_valid``, ``cell_last``, ``cell_class[3:0]``, ``cell_data[127:0]``
      - in
      -
@@ -641,12 +646,13 @@ too, so that every path across the boundary goes flop to flop.
      - one-cycle event pulses, counted by the top
 
 The top starts at most one cell for a port in any 10 cycles, and only for a
-class whose ``cell_want`` bit it saw set. Among the wanted classes with a
-queued cell it picks the lowest video class (from its copy of the port's
-VIDEO_CLASSES, kept from the register writes it forwards), else the lowest
-class. The port sees ``cell_want`` at the top at most three cycles late, so it
-keeps a bit low unless it can take one more cell of that class beyond any
-that may already be under way.
+class whose ``cell_want`` or ``cell_want_fill`` bit it saw set. It takes the
+classes of ``cell_want`` with a queued cell, or, when there are none, those of
+``cell_want_fill``; among them it picks the lowest video class (from its copy
+of the port's VIDEO_CLASSES, kept from the register writes it forwards), else
+the lowest class. The port sees both vectors at the top at most three cycles
+late, so it keeps a bit low unless it can take one more cell of that class
+beyond any that may already be under way.
 
 The upstream beats of one lane come at least 6 core cycles apart. ``up_commit``
 or ``up_discard`` comes at least one cycle after the cell's last beat and

@@ -383,7 +383,9 @@ with the standard library only. ``Port`` keeps per class ``base``, ``next``,
 slots and first-start ticks, and the pool, and it holds the resend queue, the
 replay slots, the quiet time, the slot pointer and the video map. Each cycle it
 commits received headers, declares one class's expiry, runs the timers, takes
-hub cells (one per 10 cycles, ready 8 cycles later, by the ``cell_want`` rule),
+hub cells (one per 10 cycles, ready 8 cycles later, by the ``cell_want`` rule,
+and for a class in restart that fills its pool by the ``cell_want_fill`` rule
+only when no class of ``cell_want`` has a hub cell),
 drops invalid resends and, with the lane free, picks a cell in the plan's
 order. ``FarEnd`` follows the far-end rule. ``Link`` joins them with a lane
 delay and a reply delay (20 cycles each by default), sends a receive cell

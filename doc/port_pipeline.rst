@@ -253,16 +253,21 @@ dropped. With the ``cell_want`` rule below this does not happen.
 ``cell_want[c]`` is registered and is 1 when all of these hold:
 
 * the pool of class ``c``, plus a cell of class ``c`` in the intake or in the
-  pin register, holds at most three cells. A class in restart that holds a
-  cell asks for another only while fewer than five cells wait in the port and
-  no class out of restart has its want bit set;
+  pin register, holds at most three cells;
 * the next cell of the class would fall inside its window (``f - base`` below
   32, counting a first beat in the pin register);
-* all classes together hold fewer than 14 cells waiting, and fewer than 9
-  for a class that is not a video class while any class is one, except for
-  the first cell of a class in restart, which lets its restart sync go;
+* all classes together hold fewer than 14 cells waiting, and the classes out
+  of restart fewer than 9, for a class that is neither a video class nor in
+  restart while any class is one;
 * at least two chunks are free, and the class's ring has room for two more
-  chunks.
+  chunks;
+* class ``c`` is not filling: a class in restart that already holds a cell
+  asks on ``cell_want_fill[c]`` instead.
+
+``cell_want_fill[c]`` is registered and is 1 when class ``c`` is in restart
+and holds a cell, the other conditions above hold, and fewer than five cells
+wait in the port. The top serves the classes of ``cell_want_fill`` only in a
+turn where no class of ``cell_want`` has a cell queued.
 
 A cell that the top starts on a want bit it sees late therefore still finds
 room. Four cells are enough for one class to start every 10 cycles: from the
@@ -273,13 +278,18 @@ two more when the top sees the want bit late. Small pools also keep a
 class's want low while it has cells ready, so that the top moves on to the
 other classes, and no waiting cell sits behind a closed window. The limit of 9
 leaves a whole pool of the 14 places to the video classes while resends hold
-the lane and drain no pool. A class in restart fills its pool only while the
-running classes leave the hub's turns free, so that it leaves restart with
-cells ready without taking turns that running classes need. A class that
-enters restart while another class asks for cells leaves it with one cell,
-and its second cell can then start up to about 31 cycles after its first,
-against the plan's rule of a start every 10 cycles while a cell waits (the
-testbench's known miss ``restart_while_asking``).
+the lane and drain no pool. Cells held by classes in restart do not count
+toward the 9, because none of them can be sent before the echo, so a running
+class keeps a whole pool beside them. The video classes then keep 5 - ``k`` of
+the 14 places while ``k`` classes in restart hold a cell each.
+
+A class in restart takes its first cell on ``cell_want`` like any class, so
+its restart sync never waits behind a class that fills its pool, whatever
+their indices and video settings. It then fills its pool in the turns that
+the other classes leave free, so that it leaves restart with cells ready and
+its second cell starts 10 cycles after its first. Only the top knows which
+classes have cells queued, and the second want vector lets it make that
+choice at the pick.
 
 The limit of 14 waiting cells gives the port its room. A class's slots span
 ``n`` consecutive sequences (live and waiting) and take at most

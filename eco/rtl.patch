@@ -1,7 +1,68 @@
+diff -ruN a/rtl/llr_cell_distributor.sv b/rtl/llr_cell_distributor.sv
+--- a/rtl/llr_cell_distributor.sv
++++ b/rtl/llr_cell_distributor.sv
+@@ -5,6 +5,7 @@
+   input  logic                   rst_n,
+ 
+   input  logic [NUM_CLASSES-1:0] cell_want [4],
++  input  logic [NUM_CLASSES-1:0] cell_want_fill [4],
+ 
+   input  logic [3:0]             cfg_write,
+   input  logic [5:0]             cfg_addr,
+@@ -46,9 +47,11 @@
+ 
+   for (genvar port = 0; port < 4; port++) begin : g_port
+     logic [NUM_CLASSES-1:0] want_q;
++    logic [NUM_CLASSES-1:0] fill_q;
+     logic [NUM_CLASSES-1:0] video_classes;
+     logic [NUM_CLASSES-1:0] wanted;
+     logic [NUM_CLASSES-1:0] wanted_video;
++    logic [NUM_CLASSES-1:0] wanted_first;
+     logic [NUM_CLASSES-1:0] candidates;
+     logic [NUM_CLASSES-1:0] taken_below;
+     logic [NUM_CLASSES-1:0] lowest;
+@@ -58,12 +61,14 @@
+     logic [3:0]             pick_class;
+     logic [4:0]             shifted;
+ 
+-    // cell_want registered at the partition boundary
++    // cell_want and cell_want_fill registered at the partition boundary
+     always_ff @(posedge clk or negedge rst_n) begin
+       if (!rst_n) begin
+         want_q <= '0;
++        fill_q <= '0;
+       end else begin
+         want_q <= cell_want[port];
++        fill_q <= cell_want_fill[port];
+       end
+     end
+ 
+@@ -80,9 +85,13 @@
+       end
+     end
+ 
+-    // lowest wanted video class with a cell queued, else lowest wanted class,
+-    // so a video cell never waits behind backlogged data classes
+-    assign wanted       = want_q & queue_ready[port];
++    // the classes of cell_want with a cell queued, else those of
++    // cell_want_fill (classes in restart filling their pools); among them the
++    // lowest video class, else the lowest class, so a video cell never waits
++    // behind backlogged data classes and a filling class never takes the turn
++    // of another class's cell
++    assign wanted_first = want_q & queue_ready[port];
++    assign wanted       = (|wanted_first) ? wanted_first : fill_q & queue_ready[port];
+     assign wanted_video = wanted & video_classes;
+     assign candidates   = (|wanted_video) ? wanted_video : wanted;
+ 
 diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
 --- a/rtl/llr_cell_intake.sv
 +++ b/rtl/llr_cell_intake.sv
-@@ -15,6 +15,7 @@
+@@ -11,10 +11,12 @@
+   input  logic [CLASS_BITS-1:0]                    cell_class,
+   input  logic [127:0]                             cell_data,
+   output logic [NUM_CLASSES-1:0]                   cell_want,
++  output logic [NUM_CLASSES-1:0]                   cell_want_fill,
+ 
    input  logic [SLOT_BITS-1:0]                     free_chunks,
    input  logic [NUM_CLASSES-1:0][SEQ_BITS-1:0]     class_base,
    input  logic [NUM_CLASSES-1:0]                   class_restart,
@@ -9,59 +70,98 @@ diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
    input  logic [NUM_CLASSES-1:0]                   ring_room,
    output logic                                     allocate,
    input  logic [NUM_CLASSES-1:0]                   allocate_ok,
-@@ -47,6 +48,18 @@
+@@ -47,6 +49,20 @@
    localparam int TOTAL_BITS = COUNT_BITS + $clog2(NUM_CLASSES + 1) + 1;
    localparam logic [TOTAL_BITS-1:0] TOTAL_WANT = TOTAL_BITS'(14);
  
-+  // while any class is video the other classes stop at OTHER_WANT, so that
-+  // their pools and a stale start leave a full pool's worth of the 14 to
-+  // video classes even while resends hold the lane and drain no pool; a
-+  // class in restart still takes the one cell that lets its restart sync go
++  // while any class is video the classes that are neither video nor in
++  // restart stop once the running classes hold OTHER_WANT, so that their pools
++  // and a stale start leave a full pool's worth of the 14 to video classes even
++  // while resends hold the lane and drain no pool; cells held in restart do not
++  // count, because they cannot be sent before the echo
 +  localparam logic [TOTAL_BITS-1:0] OTHER_WANT = TOTAL_BITS'(9);
 +
-+  // a class in restart takes its first cell like any class, but fills its
-+  // pool only while few cells wait and no running class asks for a cell, so
-+  // that classes held in restart take neither the places nor the hub turns
-+  // that running classes need
++  // a class in restart takes its first cell like any class; once it holds a
++  // cell it asks for more on cell_want_fill, which the top serves only in a
++  // turn where no class of cell_want has a cell queued, and only while few
++  // cells wait, so that filling classes take neither the hub turns nor the
++  // places that other classes need
 +  localparam logic [TOTAL_BITS-1:0] RESTART_WANT = TOTAL_BITS'(5);
 +
    // pin registers
    logic                  pin_valid;
    logic                  pin_last;
-@@ -243,10 +256,18 @@
+@@ -243,34 +259,53 @@
    // want
    // a class counts a first beat in the pin register as allocated, and the
    // port keeps a second chunk free, so that a cell picked on a stale bit still
 -  // fits; a class asks only for cells that its window lets it send, and one
 -  // in restart only for the cell that lets its restart sync go, so that
 -  // waiting cells never sit behind a closed window or a restart
+-  logic [TOTAL_BITS-1:0] total_held;
 +  // fits; a class asks only for cells that its window lets it send, so that
 +  // waiting cells never sit behind a closed window
-   logic [TOTAL_BITS-1:0] total_held;
-+  logic                  video_any;
-+  logic                  total_room;
-+  logic                  other_room;
-+  logic                  restart_room;
-+
-+  assign video_any    = |video_classes;
-+  assign total_room   = total_held < TOTAL_WANT;
-+  assign other_room   = total_held < OTHER_WANT || !video_any;
-+  assign restart_room = total_held < RESTART_WANT && !(|(cell_want & ~class_restart));
++  logic [TOTAL_BITS-1:0]                total_held;
++  logic [TOTAL_BITS-1:0]                running_held;
++  logic [NUM_CLASSES-1:0][COUNT_BITS:0] class_held;
++  logic [NUM_CLASSES-1:0]               pin_beat;
++  logic [NUM_CLASSES-1:0]               filling;
++  logic                                 video_any;
++  logic                                 total_room;
++  logic                                 other_room;
++  logic                                 restart_room;
  
    always_comb begin
-     total_held = TOTAL_BITS'(cell_active) + TOTAL_BITS'(first_beat && pin_pending);
-@@ -268,8 +289,9 @@
-                    + (COUNT_BITS+1)'(cell_active && cell_class_index == CLASS_INDEX_BITS'(class_index))
-                    + (COUNT_BITS+1)'(pin_beat);
-         span     = allocated_seq[class_index] + SEQ_BITS'(pin_beat) - class_base[class_index];
+-    total_held = TOTAL_BITS'(cell_active) + TOTAL_BITS'(first_beat && pin_pending);
++    total_held   = '0;
++    running_held = '0;
+     for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+-      total_held = total_held + TOTAL_BITS'(pool_count[class_index]);
++      pin_beat[class_index]   = first_beat && pin_pending && pin_class == CLASS_BITS'(class_index);
++      class_held[class_index] = (COUNT_BITS+1)'(pool_count[class_index])
++                                + (COUNT_BITS+1)'(cell_active && cell_class_index == CLASS_INDEX_BITS'(class_index))
++                                + (COUNT_BITS+1)'(pin_beat[class_index]);
++      filling[class_index]    = class_restart[class_index] && class_held[class_index] != '0;
++      total_held              = total_held + TOTAL_BITS'(class_held[class_index]);
++      if (!class_restart[class_index]) begin
++        running_held = running_held + TOTAL_BITS'(class_held[class_index]);
++      end
+     end
+   end
+ 
++  assign video_any    = |video_classes;
++  assign total_room   = total_held < TOTAL_WANT;
++  assign other_room   = running_held < OTHER_WANT || !video_any;
++  assign restart_room = total_held < RESTART_WANT;
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      cell_want <= '0;
++      cell_want      <= '0;
++      cell_want_fill <= '0;
+     end else begin
+       for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+-        logic [COUNT_BITS:0] held;
+-        logic                pin_beat;
+         logic [SEQ_BITS-1:0] span;
+-        pin_beat = first_beat && pin_pending && pin_class == CLASS_BITS'(class_index);
+-        held     = (COUNT_BITS+1)'(pool_count[class_index])
+-                   + (COUNT_BITS+1)'(cell_active && cell_class_index == CLASS_INDEX_BITS'(class_index))
+-                   + (COUNT_BITS+1)'(pin_beat);
+-        span     = allocated_seq[class_index] + SEQ_BITS'(pin_beat) - class_base[class_index];
 -        cell_want[class_index] <= (class_restart[class_index] ? held == '0 : held < POOL_WANT)
 -                                  && span < SEQ_BITS'(WINDOW) && total_held < TOTAL_WANT
-+        cell_want[class_index] <= held < POOL_WANT && (held == '0 || !class_restart[class_index] || restart_room)
-+                                  && span < SEQ_BITS'(WINDOW)
-+                                  && total_room && (video_classes[class_index] || other_room || class_restart[class_index] && held == '0)
-                                   && free_chunks >= SLOT_BITS'(2) && ring_room[class_index];
+-                                  && free_chunks >= SLOT_BITS'(2) && ring_room[class_index];
++        logic                room;
++        span = allocated_seq[class_index] + SEQ_BITS'(pin_beat[class_index]) - class_base[class_index];
++        room = class_held[class_index] < POOL_WANT && span < SEQ_BITS'(WINDOW)
++               && total_room && (video_classes[class_index] || other_room || class_restart[class_index])
++               && free_chunks >= SLOT_BITS'(2) && ring_room[class_index];
++        cell_want[class_index]      <= room && !filling[class_index];
++        cell_want_fill[class_index] <= room && filling[class_index] && restart_room;
        end
      end
+   end
 diff -ruN a/rtl/llr_clock_reset.sv b/rtl/llr_clock_reset.sv
 --- a/rtl/llr_clock_reset.sv
 +++ b/rtl/llr_clock_reset.sv
@@ -105,7 +205,15 @@ diff -ruN a/rtl/llr_hub_ingress.sv b/rtl/llr_hub_ingress.sv
 diff -ruN a/rtl/llr_port.sv b/rtl/llr_port.sv
 --- a/rtl/llr_port.sv
 +++ b/rtl/llr_port.sv
-@@ -145,6 +145,7 @@
+@@ -16,6 +16,7 @@
+   output logic [1:0]              scan_out,
+ 
+   output logic [NUM_CLASSES-1:0]  cell_want,
++  output logic [NUM_CLASSES-1:0]  cell_want_fill,
+   input  logic                    cell_valid,
+   input  logic                    cell_last,
+   input  logic [3:0]              cell_class,
+@@ -145,6 +146,7 @@
    logic [NUM_CLASSES-1:0][SEQ_BITS-1:0] class_base;
    logic [NUM_CLASSES-1:0][SEQ_BITS-1:0] class_next;
    logic [NUM_CLASSES-1:0][SEQ_BITS-1:0] class_oldest;
@@ -113,7 +221,7 @@ diff -ruN a/rtl/llr_port.sv b/rtl/llr_port.sv
    logic [NUM_CLASSES-1:0]               sync_request;
    logic [NUM_CLASSES-1:0]               timeout_lookup;
    logic [NUM_CLASSES-1:0]               released;
-@@ -219,6 +220,7 @@
+@@ -219,6 +221,7 @@
      .class_base                 (class_base),
      .class_next                 (class_next),
      .class_oldest               (class_oldest),
@@ -121,7 +229,7 @@ diff -ruN a/rtl/llr_port.sv b/rtl/llr_port.sv
      .class_restart              (class_restart),
      .sync_request               (sync_request),
      .timeout_lookup             (timeout_lookup),
-@@ -331,6 +333,7 @@
+@@ -331,6 +334,7 @@
      .result_hit                 (result_hit),
      .result_slot                (result_slot),
      .result_stamp               (result_stamp),
@@ -129,7 +237,7 @@ diff -ruN a/rtl/llr_port.sv b/rtl/llr_port.sv
      .result_tag                 (result_tag),
      .nack_hit                   (nack_hit),
      .nack_slot                  (nack_slot),
-@@ -364,10 +367,9 @@
+@@ -364,10 +368,9 @@
      .clk                   (core_clk),
      .rst_n                 (core_rst_n),
      .class_next            (class_next),
@@ -141,7 +249,11 @@ diff -ruN a/rtl/llr_port.sv b/rtl/llr_port.sv
      .tick_next             (tick_next),
      .nack_enqueue          (nack_enqueue),
      .nack_enqueue_class    (nack_enqueue_class),
-@@ -406,6 +408,7 @@
+@@ -403,9 +406,11 @@
+     .cell_class      (cell_class),
+     .cell_data       (cell_data),
+     .cell_want       (cell_want),
++    .cell_want_fill  (cell_want_fill),
      .free_chunks     (free_chunks),
      .class_base      (class_base),
      .class_restart   (class_restart),
@@ -367,3 +479,54 @@ diff -ruN a/rtl/llr_upstream_buffer.sv b/rtl/llr_upstream_buffer.sv
            if (!drop_now) begin
              row_pending <= 1'b1;
              row         <= {write_tail, beat_index};
+diff -ruN a/rtl/marinduque_llr.sv b/rtl/marinduque_llr.sv
+--- a/rtl/marinduque_llr.sv
++++ b/rtl/marinduque_llr.sv
+@@ -76,6 +76,7 @@
+ 
+   // partition side
+   logic [NUM_CLASSES-1:0] cell_want [4];
++  logic [NUM_CLASSES-1:0] cell_want_fill [4];
+   logic [3:0]             cell_valid;
+   logic [3:0]             cell_last;
+   logic [3:0]             cell_class [4];
+@@ -230,6 +231,7 @@
+     .clk           (clk),
+     .rst_n         (region_rst_n[2]),
+     .cell_want     (cell_want),
++    .cell_want_fill (cell_want_fill),
+     .cfg_write     (cfg_write),
+     .cfg_addr      (cfg_addr),
+     .cfg_wdata     (cfg_wdata[NUM_CLASSES-1:0]),
+@@ -397,6 +399,7 @@
+     .scan_in         (port_scan_in[0]),
+     .scan_out        (port_scan_out[0]),
+     .cell_want       (cell_want[0]),
++    .cell_want_fill  (cell_want_fill[0]),
+     .cell_valid      (cell_valid[0]),
+     .cell_last       (cell_last[0]),
+     .cell_class      (cell_class[0]),
+@@ -434,6 +437,7 @@
+     .scan_in         (port_scan_in[1]),
+     .scan_out        (port_scan_out[1]),
+     .cell_want       (cell_want[1]),
++    .cell_want_fill  (cell_want_fill[1]),
+     .cell_valid      (cell_valid[1]),
+     .cell_last       (cell_last[1]),
+     .cell_class      (cell_class[1]),
+@@ -471,6 +475,7 @@
+     .scan_in         (port_scan_in[2]),
+     .scan_out        (port_scan_out[2]),
+     .cell_want       (cell_want[2]),
++    .cell_want_fill  (cell_want_fill[2]),
+     .cell_valid      (cell_valid[2]),
+     .cell_last       (cell_last[2]),
+     .cell_class      (cell_class[2]),
+@@ -508,6 +513,7 @@
+     .scan_in         (port_scan_in[3]),
+     .scan_out        (port_scan_out[3]),
+     .cell_want       (cell_want[3]),
++    .cell_want_fill  (cell_want_fill[3]),
+     .cell_valid      (cell_valid[3]),
+     .cell_last       (cell_last[3]),
+     .cell_class      (cell_class[3]),

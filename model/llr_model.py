@@ -176,8 +176,14 @@ class Port:
         self.releases.append((cycle, why, cls, s, held.payload))
         return held
 
+    def held(self, cls):
+        return len(self.classes[cls].pool) + sum(1 for entry in self.intake if entry[1] == cls)
+
     def waiting(self):
         return sum(len(state.pool) for state in self.classes) + len(self.intake)
+
+    def running_waiting(self):
+        return sum(self.held(cls) for cls, state in enumerate(self.classes) if not state.restart)
 
     # received headers
 
@@ -275,29 +281,36 @@ class Port:
                 self.classes[entry[1]].pool.append(entry[2])
         if cycle - self.last_intake < CELL_CYCLES:
             return
-        for step in range(self.num_classes):
-            cls = (self.intake_turn + step) % self.num_classes
-            if self.want(cls) and self.classes[cls].hub:
-                payload = self.classes[cls].hub.pop(0)
-                self.intake.append((cycle + READY_DELAY, cls, Held(payload, self.free_slots.pop(0))))
-                self.last_intake = cycle
-                self.intake_turn = (cls + 1) % self.num_classes
-                return
+        # a class filling its pool in restart gets the turn only when no
+        # other class that asks has a cell
+        for asks in (self.want, self.fill_want):
+            for step in range(self.num_classes):
+                cls = (self.intake_turn + step) % self.num_classes
+                if asks(cls) and self.classes[cls].hub:
+                    payload = self.classes[cls].hub.pop(0)
+                    self.intake.append((cycle + READY_DELAY, cls, Held(payload, self.free_slots.pop(0))))
+                    self.last_intake = cycle
+                    self.intake_turn = (cls + 1) % self.num_classes
+                    return
+
+    def filling(self, cls):
+        return self.classes[cls].restart and self.held(cls) > 0
+
+    def room(self, cls):
+        state = self.classes[cls]
+        mine = self.held(cls)
+        allocated = seq_sub(state.next + mine, state.base)
+        video = (self.video_classes >> cls) & 1
+        other_room = (not self.video_classes or video or state.restart
+                      or self.running_waiting() < OTHER_WAITING_LIMIT)
+        return (mine < POOL_LIMIT and allocated < WINDOW and self.waiting() < WAITING_LIMIT
+                and other_room and len(self.free_slots) >= 2)
 
     def want(self, cls):
-        state = self.classes[cls]
-        mine = len(state.pool) + sum(1 for entry in self.intake if entry[1] == cls)
-        allocated = seq_sub(state.next + mine, state.base)
-        waiting = self.waiting()
-        video = (self.video_classes >> cls) & 1
-        first = state.restart and mine == 0
-        limit = OTHER_WAITING_LIMIT if self.video_classes and not video and not first else WAITING_LIMIT
-        filling = mine == 0 or not state.restart or (
-            waiting < RESTART_WAITING_LIMIT
-            and not any(self.want(other) for other, other_state in enumerate(self.classes)
-                        if not other_state.restart))
-        return (mine < POOL_LIMIT and filling and allocated < WINDOW
-                and waiting < limit and len(self.free_slots) >= 2)
+        return not self.filling(cls) and self.room(cls)
+
+    def fill_want(self, cls):
+        return self.filling(cls) and self.waiting() < RESTART_WAITING_LIMIT and self.room(cls)
 
     def free_drained(self, cycle):
         for slot, done in list(self.draining):
