@@ -1,5 +1,66 @@
 source flow/base/clock_tree.tcl
 
+# SRAM clock pins off the clock gates' leaf
+# the base flow hangs each SRAM clock pin on the nearest leaf with room; a
+# leaf that feeds the replay buffer's clock gates sits a level of the tree
+# above the registers' leaves (bank 2 of the 150 MHz partition came 0.87 ns
+# ahead of its reads there in the first layout with cell_want_fill, beyond
+# what the delays below can take back); such a pin moves to the nearest leaf
+# that feeds no clock gate
+proc feeds_clock_gate {net} {
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [string match sg13g2_*lgcp* [[[$load getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach sram [instances_of $sram_macros] {
+  foreach pin_name $sram_clock_pins {
+    set iterm [$sram findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![feeds_clock_gate [$iterm getNet]]} {
+      continue
+    }
+    set old_net [[$iterm getNet] getName]
+    if {![regexp {^clknet_leaf_\d+_(.+)$} $old_net -> root]} {
+      error "[$sram getName]/$pin_name is on $old_net, which is no leaf"
+    }
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach net [[ord::get_db_block] getNets] {
+      if {![string match "clknet_leaf_*_$root" [$net getName]] || [feeds_clock_gate $net]} {
+        continue
+      }
+      set driver ""
+      set loads 0
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          set driver [$load getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$driver eq "" || $loads >= 8} {
+        continue
+      }
+      lassign [$driver getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf of $root without a clock gate has room for [$sram getName]"
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts "[$sram getName] moved from $old_net to [$best getName], [format %.1f [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]] um from its driver"
+  }
+}
+
 # early SRAM clocks
 # at 6.06 ns an SRAM read leaves its read registers about 0.1 ns, so each
 # SRAM clock is taken ahead of its read registers, the registers that its
