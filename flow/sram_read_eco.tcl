@@ -26,6 +26,9 @@ proc mean_arrival {pins} {
 }
 
 # reads that still miss
+# the delay cells that may go in front of a read delay buffer, fastest first
+set sram_read_front_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
 # on the routed layout's extraction, each delay buffer in front of a read
 # register whose read misses setup by less than sram_read_eco_margin takes
 # the next cell of sram_read_clock_cells, as long as the registers behind it
@@ -97,6 +100,45 @@ foreach sram [instances_of $sram_macros] {
       puts "read eco: $name in front of [llength $clocks] reads of [$sram getName], [format %.3f $worst] ns, $start to $best, [format %.3f $best_worst] ns"
       if {$best ne $start} {
         lappend changed $buffer
+      }
+
+      # reads that still miss once no slower cell keeps their clock pins'
+      # slew: a delay cell in front of the buffer delays them further and
+      # leaves the buffer to drive the registers; the fastest cell of
+      # sram_read_front_cells that brings the reads, and the paths that leave
+      # their registers, to the margin, else the one that brings them
+      # closest, within sram_clock_early_max
+      if {$best_worst < 0.0} {
+        lassign [$buffer getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        set front [insert_buffer -load_pins [get_pins $name/A] -buffer_cell [lindex $sram_read_front_cells 0] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name ${name}_front -net_name ${name}_front]
+        set front [$block findInst [get_full_name $front]]
+        set chosen ""
+        set chosen_worst $best_worst
+        foreach cell $sram_read_front_cells {
+          $front swapMaster [[ord::get_db] findMaster $cell]
+          set early [expr {[mean_arrival $clocks] - [pin_arrival $sram_pin]}]
+          set slack 1e9
+          foreach pin $data {
+            set slack [expr {min($slack, [get_property [get_pins $pin] slack_max])}]
+          }
+          foreach pin $clocks {
+            set slack [expr {min($slack, [get_property [get_pins [file dirname $pin]/Q] slack_max])}]
+          }
+          if {$early <= $sram_clock_early_max && $slack > $chosen_worst
+              && ($chosen eq "" || $chosen_worst < $sram_read_eco_margin)} {
+            set chosen $cell
+            set chosen_worst $slack
+          }
+        }
+        if {$chosen eq ""} {
+          error "read eco: no cell of sram_read_front_cells in front of $name gains on [format %.3f $best_worst] ns within $sram_clock_early_max ns"
+        }
+        $front swapMaster [[ord::get_db] findMaster $chosen]
+        puts "read eco: $chosen in front of $name, [format %.3f $best_worst] to [format %.3f $chosen_worst] ns"
+        lappend changed $front
       }
     }
   }
