@@ -961,7 +961,16 @@ SIGNOFF PASS (30), ``llr_port_165`` SIGNOFF PASS (28), ``marinduque_llr_165``
 SIGNOFF PASS (30). ``make views`` passes 47 of 48 checks at 150 MHz and 46 of 48
 for the grade (the top's timing model at the slow corner, up to 0.0105 ns
 against 0.010). CI of a clean clone of commit 1d99ac0 with an empty
-``HOME``, alone on the machine, passed in 1,370 s. A case for a class that
-enters restart while another class asks for cells fails on the sources and
-stands outside the design files as a known miss (``make
-eco-known-misses``).
+``HOME``, alone on the machine, passed in 1,370 s.
+
+The mends of F1 and F5 left three faults in the cell intake's want rule,
+each now with a case of the testbench (verification notes, Cases at the
+block's ports). The port tells the top which of its requests are fills of
+classes in restart (``cell_want_fill``), and the top serves those only in a
+turn with no other queued cell. Both designs were laid out again with the
+partitions sized at 66.7 % (run record, Revision 02 mended at the block's
+ports), and all four configurations had whole runs with ``--record``
+(``llr_port_eco`` SIGNOFF PASS (28), ``marinduque_llr_eco`` SIGNOFF PASS
+(30), ``llr_port_165`` SIGNOFF PASS (28), ``marinduque_llr_165`` SIGNOFF PASS
+(30), on the working build of commit efbb6f7). ``make views`` passes 79 of
+79 checks at 150 MHz and 78 of 79 for the grade. No release run was made.

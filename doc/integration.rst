@@ -19,7 +19,7 @@ Release 1.2's layout is that of release 1.1, first built by its release run
 from commit 9e27f65 (partition ``final.odb`` MD5 ``f27a6655``, top
 ``d0797dd2``), and stays rebuildable, with its views, by ``make
 views-frozen``. The figures of the two layouts are from their layout flow and
-floorplan checks at commit a0bef0e (``make eco-pnr-check``, ``make
+floorplan checks at commit efbb6f7 (``make eco-pnr-check``, ``make
 grade-pnr-check``), and their pin coordinates stand in their views (``make
 views``).
 
@@ -32,20 +32,20 @@ views``).
      - revision 02, 165 MHz grade
    * - outline
      - 3,838.56 x 1,704.78 um (6.544 mm2, 2.25:1)
-     - 3,838.56 x 1,689.66 um (6.486 mm2, 2.27:1)
+     - 3,838.56 x 1,693.44 um (6.500 mm2, 2.27:1)
      - 3,838.56 x 1,701.00 um (6.529 mm2, 2.26:1)
    * - partitions
      - 762.24 x 1,561.14 um
-     - 762.24 x 1,546.02 um
+     - 762.24 x 1,549.80 um
      - 762.24 x 1,557.36 um
    * - utilization of the partition, over its core
      - 63.6 %
-     - 67.1 %
-     - 68.0 %
+     - 67.2 %
+     - 67.4 %
    * - utilization of the top, over its core less the partitions
      - 62.6 %
-     - 63.0 %
-     - 62.8 %
+     - 63.1 %
+     - 63.2 %
 
 In all three the core stands 3.78 um inside the outline at the south and
 north edges and 0.48 um at the east and west, and the partitions are placed
@@ -968,7 +968,7 @@ Power by group
 The chip's power plan takes the block's power at the typical corner
 (``typ_1p20V_25C``, functional mode) in five groups, for each level and for
 the block as a whole. The figures below come from the sign-off's power runs
-of the whole runs of revision 02 with the port mends at commit 85f2771
+of the whole runs of revision 02 with ``cell_want_fill`` at commit efbb6f7
 (``make power-groups``): the workload ``test=workload`` at 150 MHz
 (``llr_port_eco``, ``marinduque_llr_eco``, core_clk at 6.666 ns) and the same
 workload at ``+period_ns=6.060`` for the 165 MHz grade (``llr_port_165``,
@@ -988,33 +988,33 @@ and four times the partition's.
      - ``marinduque_llr_165``, own
      - block at 165 MHz
    * - clock network
-     - 8.037
-     - 12.056
-     - 44.203
-     - 9.277
-     - 13.360
-     - 50.469
+     - 8.718
+     - 12.114
+     - 46.988
+     - 9.298
+     - 13.818
+     - 51.011
    * - registers
-     - 23.279
-     - 30.362
-     - 123.479
-     - 25.439
-     - 33.261
-     - 135.017
+     - 23.285
+     - 30.569
+     - 123.710
+     - 25.536
+     - 33.604
+     - 135.747
    * - SRAMs
-     - 4.736
-     - 15.056
-     - 33.999
-     - 5.233
-     - 16.505
-     - 37.438
+     - 4.762
+     - 15.126
+     - 34.172
+     - 5.244
+     - 16.550
+     - 37.525
    * - other logic
-     - 3.546
-     - 10.870
-     - 25.053
-     - 4.038
-     - 11.659
-     - 27.813
+     - 3.704
+     - 10.774
+     - 25.590
+     - 3.919
+     - 12.007
+     - 27.684
    * - leakage
      - 0.008
      - 0.007
@@ -1023,17 +1023,17 @@ and four times the partition's.
      - 0.007
      - 0.039
    * - total
-     - 39.605
-     - 68.351
-     - 226.771
-     - 43.996
-     - 74.792
-     - 250.777
+     - 40.477
+     - 68.591
+     - 230.498
+     - 44.005
+     - 75.986
+     - 252.005
 
 The groups add up to the sign-off's own total of each configuration, and
-the block's columns to the sign-off's figure of the top (226.771 and
-250.777 mW), within the rounding of the table. Registers take a little over
-half of the block's power at both rates. The grade draws 10.6 % more over the
+the block's columns to the sign-off's figure of the top (230.498 and
+252.005 mW), within the rounding of the table. Registers take a little over
+half of the block's power at both rates. The grade draws 9.3 % more over the
 same workload, with a core clock 10 % faster and the receive clocks at the
 same 6.664 ns.
 

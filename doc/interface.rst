@@ -614,12 +614,11 @@ too, so that every path across the boundary goes flop to flop.
    * - ``cell_want[NUM_CLASSES-1:0]``
      - out
      -
-     - bit ``c``: the port can take a new cell of class ``c``
+     - bit ``c``: the port asks for a new cell of class ``c`` (a class in restart that already holds a cell asks on ``cell_want_fill``)
    * - ``cell_want_fill[NUM_CLASSES-1:0]``
      - out
      -
-     - bit ``c``: class ``c``, in restart, can take a further cell to fill
-       its pool
+     - bit ``c``: class ``c`` is in restart, holds a cell and can take another, while fewer than five cells wait in the port
    * - ``cell_valid``, ``cell_last``, ``cell_class[3:0]``, ``cell_data[127:0]``
      - in
      -
@@ -648,11 +647,11 @@ too, so that every path across the boundary goes flop to flop.
 The top starts at most one cell for a port in any 10 cycles, and only for a
 class whose ``cell_want`` or ``cell_want_fill`` bit it saw set. It takes the
 classes of ``cell_want`` with a queued cell, or, when there are none, those of
-``cell_want_fill``; among them it picks the lowest video class (from its copy
+``cell_want_fill``. Among them it picks the lowest video class (from its copy
 of the port's VIDEO_CLASSES, kept from the register writes it forwards), else
-the lowest class. The port sees both vectors at the top at most three cycles
-late, so it keeps a bit low unless it can take one more cell of that class
-beyond any that may already be under way.
+the lowest class. The top sees both vectors at most three cycles late, so the
+port keeps a bit low unless it can take one more cell of that class beyond
+any that may already be under way.
 
 The upstream beats of one lane come at least 6 core cycles apart. ``up_commit``
 or ``up_discard`` comes at least one cycle after the cell's last beat and

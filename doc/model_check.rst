@@ -385,7 +385,9 @@ replay slots, the quiet time, the slot pointer and the video map. Each cycle it
 commits received headers, declares one class's expiry, runs the timers, takes
 hub cells (one per 10 cycles, ready 8 cycles later, by the ``cell_want`` rule,
 and for a class in restart that fills its pool by the ``cell_want_fill`` rule
-only when no class of ``cell_want`` has a hub cell),
+only when no class of ``cell_want`` has a hub cell, serving the asking
+classes in rotation rather than the lowest video class first, with no delay
+of the want rules and no check of ring room),
 drops invalid resends and, with the lane free, picks a cell in the plan's
 order. ``FarEnd`` follows the far-end rule. ``Link`` joins them with a lane
 delay and a reply delay (20 cycles each by default), sends a receive cell

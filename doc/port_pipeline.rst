@@ -25,7 +25,7 @@ Units
      - function
    * - cell intake
      - ``llr_cell_intake``
-     - cell bus registers, holding register, pool counts, ``cell_want``
+     - cell bus registers, holding register, pool counts, ``cell_want`` and ``cell_want_fill``
    * - replay buffer
      - ``llr_replay_buffer``
      - four ``llr_sram_1p`` banks, port arbitration, read register and resend buffer
@@ -157,7 +157,7 @@ and ``s`` has a slot when that difference is below the count.
 The sequences of a class that hold slots run from ``oldest`` to the last
 allocated one, which is less than ``base + 36``, so they span at most 10
 quads. The ring of 12 leaves room for a chunk whose release waits for a read
-and for the stale start that ``cell_want`` allows for. Compared with a table
+and for the stale start that either want vector allows for. Compared with a table
 of class and sequence per slot (128 x 10 bits and a search over all
 entries), the rings need ``C`` x 68 bits and give every slot by direct index.
 
@@ -238,7 +238,7 @@ shrinks a pool, and an allocation clears its class's flag. A new chunk joins
 its ring at the edge after the allocation, which is ten cycles or more
 before the class's next allocation or any lookup of the cell. The count of
 free chunks takes released chunks a cycle late, which only delays
-``cell_want``. The free-chunk candidate is the lowest chunk not in use,
+both want vectors. The free-chunk candidate is the lowest chunk not in use,
 registered, and it is not offered for three cycles after an allocation so
 that a stale result is never taken twice. The cell's pool count grows at
 the eighth edge after the cycle of its first beat in the pin register, the
@@ -248,7 +248,7 @@ arrive 10 cycles apart ready 10 cycles apart, so a lane that runs from
 arriving cells keeps its rate. A cell
 that arrives when no slot can be given, with a class of ``C`` or more, or
 for a pool that already holds five cells with the one in the intake, is
-dropped. With the ``cell_want`` rule below this does not happen.
+dropped. With the want rules below this does not happen.
 
 ``cell_want[c]`` is registered and is 1 when all of these hold:
 
@@ -256,18 +256,18 @@ dropped. With the ``cell_want`` rule below this does not happen.
   pin register, holds at most three cells;
 * the next cell of the class would fall inside its window (``f - base`` below
   32, counting a first beat in the pin register);
-* all classes together hold fewer than 14 cells waiting, and the classes out
-  of restart fewer than 9, for a class that is neither a video class nor in
-  restart while any class is one;
+* all classes together hold fewer than 14 cells waiting;
+* while any class is a video class, a class that is neither video nor in
+  restart also needs the classes out of restart, video classes included, to
+  hold fewer than 9;
 * at least two chunks are free, and the class's ring has room for two more
   chunks;
-* class ``c`` is not filling: a class in restart that already holds a cell
-  asks on ``cell_want_fill[c]`` instead.
+* class ``c`` is not filling, that is, in restart and already holding a cell.
 
-``cell_want_fill[c]`` is registered and is 1 when class ``c`` is in restart
-and holds a cell, the other conditions above hold, and fewer than five cells
-wait in the port. The top serves the classes of ``cell_want_fill`` only in a
-turn where no class of ``cell_want`` has a cell queued.
+A filling class asks on ``cell_want_fill[c]`` instead, which is registered
+and is 1 when the other conditions above hold and fewer than five cells wait
+in the port. The top serves the classes of ``cell_want_fill`` only in a turn
+where no class of ``cell_want`` has a cell queued.
 
 A cell that the top starts on a want bit it sees late therefore still finds
 room. Four cells are enough for one class to start every 10 cycles: from the
@@ -280,16 +280,17 @@ other classes, and no waiting cell sits behind a closed window. The limit of 9
 leaves a whole pool of the 14 places to the video classes while resends hold
 the lane and drain no pool. Cells held by classes in restart do not count
 toward the 9, because none of them can be sent before the echo, so a running
-class keeps a whole pool beside them. The video classes then keep 5 - ``k`` of
-the 14 places while ``k`` classes in restart hold a cell each.
+class keeps a whole pool beside them. The video classes then keep 5 of the
+14 places less the cells that classes in restart hold, and a filling class
+can hold up to four of those.
 
 A class in restart takes its first cell on ``cell_want`` like any class, so
 its restart sync never waits behind a class that fills its pool, whatever
-their indices and video settings. It then fills its pool in the turns that
-the other classes leave free, so that it leaves restart with cells ready and
-its second cell starts 10 cycles after its first. Only the top knows which
-classes have cells queued, and the second want vector lets it make that
-choice at the pick.
+their indices and video settings. It then fills its pool in the turns in
+which no class of ``cell_want`` has a cell queued, while fewer than five
+cells wait, so that it leaves restart with cells ready when the hub has
+them. Only the top knows which classes have cells queued, and the second
+want vector lets it make that choice at the pick.
 
 The limit of 14 waiting cells gives the port its room. A class's slots span
 ``n`` consecutive sequences (live and waiting) and take at most

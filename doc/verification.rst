@@ -177,14 +177,25 @@ writes in any cycle (``make model``).
 Cases at the block's ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Seven cases check rules at the ports that revision 02 first broke. Each runs
-after an existing test of the same run, named by ``+then=``, and starts from
-a settled block, all but the two reset cases after a core reset of their own.
-The first failing line is from the simulator at seed 1 on revision 02 before
-the mends (the sign-off bench stops at the first error of a run, so there
-``hub_reset_midcell`` is reached only with the error limit raised, since
-``axil_ready_reset`` fails first). On the mended sources (commit d124b61) all
-twelve runs pass in the simulator at seed 1.
+Eleven cases check rules at the ports that revision 02 first broke. Each
+runs after an existing test of the same run, named by ``+then=``, and starts
+from a settled block, all but the two reset cases after a core reset of their
+own. The first failing line is from the simulator at seed 1. For the first
+seven it is from revision 02 before the mends (the sign-off bench stops at the
+first error of a run, so there ``hub_reset_midcell`` is reached only with the
+error limit raised, since ``axil_ready_reset`` fails first), and on the
+sources of commit d124b61 all twelve runs pass. The last four cases check
+which classes of a port ask for cells (port pipeline, Cell intake and the
+replay buffer). Their
+first failing lines are from the sources of commit 5c32985 with this
+testbench (the Verilator lines are in the run record, Revision 02 mended at
+the block's ports). With the intake of commit f12dd93 the bench of both
+sign-off configurations passes every run at seed 1 (``signoff run --only
+lock,design,bench`` and the whole runs of the run record), and in the
+simulator the runs that hold the last four cases pass at seed 1, but for
+``crc_expiry``, which stops at seed 1 on its own check of the far end's cuts
+(``lane 1: no receive cell was cut in place of its last byte``, before
+``restart_hold_busy`` starts) and passes with the case at seeds 2, 3 and 8.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +233,22 @@ twelve runs pass in the simulator at seed 1.
      - ``resets``
      - a core reset between the two beats of a hub cell, the lone second beat offered after it, then 2 cells for every port and class, each to arrive whole on its own lane and class (interface, Hub ingress)
      - ``hub_reset_midcell: 29 lanes and classes in all did not get their 2 cells``, after payload mismatches
+   * - ``restart_while_asking``
+     - ``busy_class``
+     - lane 0, class 1 out of restart with an empty pool and asking, then 12 cells of class 8, still in restart; after the echo the lane starts a cell every 10 cycles (plan, Scheduling)
+     - ``cycle 16271: restart_while_asking: lane 0 class 8: cell 1 started 20 cycles after cell 0 with 0 other cells between, while class 1 asked for cells``
+   * - ``restart_hold_busy``
+     - ``crc_expiry``
+     - lane 2, class 8 video, class 1 out of restart, receive cells 200 to 300 symbols apart so that echoes come late, one cell of each other class, then 16 of class 1; while a class-1 cell waits the lane starts a cell every 10 cycles (plan, Scheduling)
+     - ``cycle 9203: restart_hold_busy: lane 2 class 1: cells started on the lane at cycles 8993 and 9013, 20 cycles apart, with a cell of the class waiting in every cycle from 8994 to 9003``
+   * - ``restart_hold_video``
+     - ``resets``
+     - lane 0 after a core reset, class 0 video, the same slow far end, 3 cells of each class but class 1 and 6 of class 1 in the quiet time; class 1 runs after class 0 while the others wait for their echoes, and while a class-1 cell waits the lane starts a cell every 10 cycles (plan, Scheduling)
+     - ``cycle 17332: restart_hold_video: lane 0 class 1: cells started on the lane at cycles 17242 and 17262, 20 cycles apart``
+   * - ``restart_first_cell``
+     - ``lost_last``
+     - lane 3 after a core reset, 4 cells of class 0 and then 1 of class 8 after the quiet time; each restart sync cell starts in the first cycle in which its cell waits, or in the lane's next free cycle (plan, Scheduling and Timeout)
+     - ``cycle 27700: restart_first_cell: lane 3 class 8: the restart sync cell started at cycle 27690, 58 cycles after its first cell's second hub beat, with the lane free from cycle 27673``
 
 The far end can withhold one class's acknowledgments while it still NACKs
 its gaps, and the hub driver can offer a cut cell's second beat after a core
@@ -233,18 +260,23 @@ output rule forbids but a reader may not expect; ``video_pool_full`` takes a
 video cell to be ready within about 40 cycles of entering the block;
 ``restart_fill`` found no gap on lane 3 at some seeds before the mends;
 ``hub_reset_midcell`` does not check whether the lone beat counts in
-HUB_DROPS (it counts nowhere).
-
-One case is a known miss and stands outside the design files, so that
-neither sign-off nor CI runs it: ``restart_while_asking`` (``make
-eco-known-misses``, after ``busy_class``). Lane 0 sends one cell of class 1,
-which leaves restart with an empty pool and asks for cells from then on, and
-12 cells of class 8, still in restart, then arrive at once. Once the restart
-is echoed the lane must start one every 10 cycles. The mended intake gives a
-class in restart no second cell while a class out of restart asks (port
-pipeline, Cell intake), and the case fails at seed 1 with ``cycle 15303:
-restart_while_asking: lane 0 class 8: cell 1 started 20 cycles after cell 0
-with 0 other cells between``.
+HUB_DROPS (it counts nowhere). The four intake cases each follow one class
+and report only its first gap. ``restart_hold_busy`` and
+``restart_hold_video`` rely on the far end echoing the lowest class first and
+on its slow cells, and ``restart_hold_video`` fails the sources of commit
+5c32985 only because one class in restart takes a second cell during the
+quiet time (two of six traffic shapes tried failed there).
+``restart_first_cell`` accepts a late restart sync while another cell holds
+the lane, so it would miss a new cell picked ahead of the sync.
+``restart_while_asking`` counts the echo as opening the class at once,
+while the plan's rule for a window reopened by an acknowledgment would open
+it 40 cycles after the echo's receive cell. No case runs the bound of the
+port pipeline's Cell intake and the replay buffer for video places while
+classes in restart hold cells. ``crc_expiry`` asks that each of lanes 0 to 2 sees a
+receive cell cut in place of its last byte, which the far end draws at
+random. In the simulator at seeds 1 to 8 it fails that check at seeds 4
+and 6 on the sources of commit 5c32985 and at seeds 1, 4, 5, 6 and 7 on
+those of f12dd93, so the case after it does not run there.
 
 Revision 02 mutant survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -294,6 +326,14 @@ Verilator.
    * - ``marinduque_llr_eco``
      - with ``sync_at_stale_ack``, whole run at commit 85f2771
      - 27 of 30 (90 %), PASS
+     - 19 of 20 (95 %)
+   * - ``llr_port_eco``
+     - with ``cell_want_fill``, whole run at commit efbb6f7
+     - 26 of 30 (86.7 %), PASS
+     - 16 of 20 (80 %), one more proved equivalent and redrawn
+   * - ``marinduque_llr_eco``
+     - with ``cell_want_fill``, whole run at commit efbb6f7
+     - 27 of 30 (90 %), PASS, three more set aside and redrawn
      - 19 of 20 (95 %)
 
 With the port mends the partition's draw keeps survivors 10, 21 and 26 and
@@ -378,7 +418,7 @@ kill was shown as for the frozen draw, in the ECO's copy of the sources.
    * - 99
      - 98
      - ``llr_slot_table`` free-chunk candidate 31 read as 29 (control)
-     - None within the interface, as in the frozen draw. The candidate is 31 only with chunks 0 to 30 in use, and the pacing of cell starts and ``cell_want`` leaves two chunks free at every allocation.
+     - None within the interface, as in the frozen draw. The candidate is 31 only with chunks 0 to 30 in use, and the pacing of cell starts and the want vectors leave two chunks free at every allocation.
      - at least 2 chunks free in the cycle before and the cycle of every chunk allocation measured (9,225 allocations), 2 in ``stalled_port``
    * - 102
      - 101
@@ -398,6 +438,24 @@ survivors in the run of the current test patch are 0, 25 and 27 of the
 first draw and 108 and 109 of the control draw, with the numbers and
 changes of the frozen top's table (Mutant survivors). Their answers were not
 checked again on the patched RTL.
+
+In the whole runs with ``cell_want_fill`` (commit efbb6f7) the partition's
+survivors are 2, 10, 21 and 28 of the first draw and 90, 99, 102 and 105 of
+the control draw. Mutant 28 is the liveness of a lookup in L1 stuck at 1,
+numbered 26 in the earlier draws (the draw now numbers another change of the
+same line 26, which is caught), so the answers above stand under the new
+number. The top's survivors are 0, 25 and 27 of the first draw, and 95 of
+the control draw: the resend queue's test that an entry's sequence is still
+live (``seq - oldest < length``) stuck at 1, so a resend queued before an
+acknowledgment that covers it stays in the queue and is started. It is not
+equivalent. On a copy of the patched sources with the change, the transmit
+unit testbench fails ``ack_cancel`` (``ERROR cycle 4058: a resend of an
+acknowledged cell was started``) and ``ack_race`` (``ERROR cycle 6460: seq 0
+resent at cycle 698 after its acknowledgment at 696``), and the other 11
+tests pass, as do all 13 on the sources. The top-level bench has no case of
+that kind (a NACK queued behind video slots, then an acknowledgment that
+covers it, then the lane freed), so sign-off's check of the top still lists
+it; such a case was not written.
 
 Figures
 ~~~~~~~
@@ -722,6 +780,18 @@ the tools' make include sets. ``make unit`` runs all four. The partition pins
 testbench passed seeds 1 to 3 in the simulator at commit fc3fa58, run
 directly and not through ``make unit``.
 
+On revision 02's sources (``make eco-unit``) the partition has a second want
+vector, ``cell_want_fill``. The top's testbench adds ``fill_last``: classes
+of ``cell_want_fill`` get a turn only when no class of ``cell_want`` has a
+cell queued, whatever their indices and video settings, a class on neither
+vector gets none, and a class of ``cell_want`` whose cell arrives while fill
+cells are queued starts at most one cell later. With the top's pick changed
+by hand to merge the two vectors, ``fill_last`` failed and the other 14
+passed. The change was not kept. The transmit testbench's hub side serves
+``cell_want_fill`` only when no class of ``cell_want`` can be fed, and the
+partition pins testbench checks ``cell_want_fill`` at 0 in reset. All four
+testbenches pass at seed 1 on the sources of commit f12dd93.
+
 Models
 ------
 
@@ -858,7 +928,7 @@ every control output must be 0 or 1.
      - ``hub_in_ready``, ``hub_in_port_ready``, ``up_out_valid``, the three AXI4-Lite readies, ``tx_data_N``
      - ``up_out_data``, ``s_axil_rdata``
    * - ``llr_port``
-     - ``tx_clk``, ``tx_data[35:0]``, ``cell_want``, ``up_valid``, ``up_last``, ``up_commit``, ``up_discard``, the eight ``event_*`` pulses
+     - ``tx_clk``, ``tx_data[35:0]``, ``cell_want`` (and ``cell_want_fill`` in revision 02), ``up_valid``, ``up_last``, ``up_commit``, ``up_discard``, the eight ``event_*`` pulses
      - ``tx_data``
      - ``up_data``, ``cfg_rdata``
 

@@ -9,9 +9,76 @@ before the pick that let younger entries pass the oldest queued resend
 shut out of the intake by full pools of other classes (cell intake), UP_DROPS
 counting cells that failed the CRC (upstream buffer), AXI4-Lite readies that
 fell between axil_clk edges at a core reset (clock and reset block), and hub
-cells misframed after a core reset between two beats (hub ingress). No
-register was added: the partition keeps 4,124 flops and the top 4,592. The ID
-still reads 0x4C52_02nn.
+cells misframed after a core reset between two beats (hub ingress). The
+intake's rule was then mended once more (below): the partition has 4,133
+flops and the top 4,628, against 4,124 and 4,592 before the mends, all in
+the second want vector and its registers at the top. The ID still reads
+0x4C52_02nn.
+
+Cell intake after the mends
+---------------------------
+
+The mends of a class leaving restart with one cell and of video classes shut
+out of the intake changed which classes of a port ask for cells, and that
+rule alone then had three faults, which four cases of the testbench show
+(verification notes, Cases at the block's ports). Each case fails on the
+sources of commit 5c32985 and passes on those of commit f12dd93. The first
+failing lines at seed 1 came from the simulator of the unit testbenches and
+from Verilator as the sign-off bench builds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - cause
+     - 5c32985, simulator
+     - 5c32985, Verilator
+   * - ``restart_hold_busy`` (``crc_expiry``)
+     - cells held by classes in restart counted against the 9 places of the classes that are not video, so a running class held one cell at a time
+     - cycle 9203: lane 2 class 1, starts at 8993 and 9013, 20 cycles apart
+     - cycle 9702: lane 2 class 1, starts at 9462 and 9482
+   * - ``restart_hold_video`` (``resets``)
+     - the same, right after a core reset with class 0 video
+     - cycle 17332: lane 0 class 1, starts at 17242 and 17262
+     - cycle 17430: lane 0 class 1, starts at 17330 and 17350
+   * - ``restart_first_cell`` (``lost_last``)
+     - a class in restart filling its pool took the hub's turns ahead of another restarting class's first cell
+     - cycle 27700: lane 3 class 8, restart sync 58 cycles after its first cell's second hub beat
+     - cycle 27670: lane 3 class 8, 58 cycles
+   * - ``restart_while_asking`` (``busy_class``)
+     - a class in restart filled its pool only while no running class asked, and a running class with room always asks
+     - cycle 16271: lane 0 class 8, cell 1 20 cycles after cell 0
+     - cycle 16319: lane 0 class 8, cell 1 19 cycles after cell 0
+
+Only the top knows which classes have cells queued, so the port now says
+which of its requests are fills. ``cell_want`` carries the classes that are
+not filling. ``cell_want_fill`` carries the classes in restart that hold a
+cell, while fewer than 5 cells wait in the port. The top serves
+``cell_want_fill`` only in a turn where no class of ``cell_want`` has a
+queued cell, and cells held by classes in restart no longer count against
+the 9 places (port pipeline, Cell intake and the replay buffer; interface,
+Partition ports).
+
+A first try kept the one want vector and let a filling class ask once a turn
+of the hub had brought the port no cell. It passed the four cases in the
+simulator, but the sign-off bench of the top (Verilator) failed its restart
+check twice: ``crc_expiry`` at cycle 940 (lane 0 class 8 idle 30 cycles with
+its first cell in the block) and ``budget_writes`` at cycle 23004 (lane 3
+class 6). A probe of the first showed class 8's cell queued by cycle 902 and
+the pick of cycle 909 going to class 3, which was filling and asked in that
+turn because the pick of cycle 899 had found nothing. Class 8 was picked at
+919, a turn late.
+
+On the sources of f12dd93 the bench of both sign-off configurations passes
+all runs at seed 1 (``signoff run --only lock,design,bench``: top 21 of 21,
+partition 16 of 16), as do the unit testbenches (the top's with the new
+``fill_last``) and the model's tests. In the simulator at seed 1, 11 of the
+12 runs pass, and ``crc_expiry`` stops on its own check of the far end's cuts
+(``lane 1: no receive cell was cut in place of its last byte``) before its
+case starts. Over seeds 1 to 8 that check failed at seeds 1, 4, 5, 6 and 7
+on these sources, and where it passed (2, 3, 8) ``restart_hold_busy`` ran
+and passed. On the sources of 5c32985 it failed at seeds 4 and 6, and every
+other seed failed ``restart_hold_busy``.
 
 Layout of the 150 MHz design
 ----------------------------
@@ -86,24 +153,41 @@ Layouts and what each run changed
      - both designs
      - setup met in the flow's final timing at both levels; dies 6.529 and 6.486 mm2
      - partitions sized at 66.3 %, 1,557.36 and 1,546.02 um tall; the read strips, early SRAM clocks and delay cells are unchanged
+   * - r150-4 (first try)
+     - 150 MHz partition, sources of f12dd93
+     - stopped at the tree: bank 2's A_CLK 0.872 ns ahead of its reads (limit 0.10 to 0.25)
+     - the tree's leaf choice hung the pin on ``clknet_leaf_1_core_clk``, which feeds the replay buffer's clock gates a level above the registers' leaves (0.671 ns against 1.41 ns at the reads); such a pin now moves to the nearest leaf that feeds no clock gate (commit a0556e6), and bank 2 came 0.191 ns ahead
+   * - g165-14 (first try)
+     - grade top
+     - setup -0.094 ns, reads of upstream RAM 0
+     - the RAM's leaf arrived at 3.358 ns and two groups of seven read registers at 2.96 ns, and no slower cell in place of their ``sg13g2_buf_2`` delay buffers kept the clock pins' slew within 0.20 ns; the read ECO now puts a delay cell in front of such a buffer (commit c3676a1): ``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_1``, setup +0.048 ns
+   * - r150-4, g165-14
+     - both designs
+     - setup met at both levels; grade die 6.573 mm2
+     - sized at 66.3 %, the synthesis with ``cell_want_fill`` made the grade's partition 1,568.7 um tall, over its outline goal of 6.53 mm2; the 150 MHz partition's whole sign-off passed (28) and was superseded
+   * - r150-5, g165-15
+     - both designs
+     - setup met at both levels; dies 6.500 and 6.529 mm2
+     - partitions sized at 66.7 % (commit efbb6f7), 1,549.80 and 1,557.36 um tall; the read ECO changed no cell
 
 The mended sources also changed once on the way: the first run of
 ``hub_reset_midcell`` on them failed (classes 7 and 8 of lanes 0 to 2 idle 30
 cycles with cells in the block and no restart sync), because the intake's
 limit of 9 waiting cells for non-video classes also held back a restarting
-class's first cell. The first cell of a class in restart is now exempt, and
-all twelve runs pass.
+class's first cell. The first cell of a class in restart was then exempted,
+and all twelve runs passed. With the intake of commit f12dd93 every request of
+a class in restart is exempt from that limit, and its fills are bounded by 5
+waiting cells instead.
 
 Figures
 -------
 
 Whole sign-off runs with ``--record`` of all four configurations, one at a
-time and each partition before its top, on the layouts of runs r150-3 and
-g165-13 (flow of commit a0bef0e, sources of commit 106efd8, testbench of
-commit 85f2771), and the project's own checks on them. Verdict lines are in
-the sign-off excerpts. Before the resizing (runs r150-2 and g165-12) the
-150 MHz partition had caught 25 of 30 mutants, the 150 MHz die was 6.6019
-mm2 and the grade's layouts missed setup by 0.038 and 0.030 ns.
+time and each partition before its top, on the layouts of runs r150-5 and
+g165-15 (commit efbb6f7), and the project's own checks on them. Verdict
+lines are in the sign-off excerpts. The layouts before the intake's mend
+(runs r150-3 and g165-13) had passed all four as well; their figures stand
+in this record at commit 1d99ac0.
 
 .. list-table::
    :header-rows: 1
@@ -119,69 +203,61 @@ mm2 and the grade's layouts missed setup by 0.038 and 0.030 ns.
      - SIGNOFF PASS, 28 passed
      - SIGNOFF PASS, 30 passed
    * - setup / hold, worst (ns)
-     - +0.216 / +0.137
-     - +0.391 / +0.126
-     - +0.017 / +0.103
-     - +0.048 / +0.090
+     - +0.309 / +0.079
+     - +0.381 / +0.097
+     - +0.047 / +0.112
+     - +0.094 / +0.092
    * - die (mm2)
-     - 1.1784
-     - 6.4859 (goal 6.590)
+     - 1.1813
+     - 6.5004 (goal 6.590)
      - 1.1871
      - 6.5294 (goal 6.53)
    * - power, typical (mW)
-     - 39.61
-     - 226.77
-     - 44.00
-     - 250.78
+     - 40.48
+     - 230.50
+     - 44.01
+     - 252.00
    * - mutants, all / control
-     - 26 of 30 / 15 of 20
+     - 26 of 30 / 16 of 20
      - 27 of 30 / 19 of 20
-     - 26 of 30 / 15 of 20
+     - 26 of 30 / 16 of 20
      - 27 of 30 / 19 of 20
    * - coverage, lines / branches (%)
-     - 99.6 / 98.9
-     - 99.6 / 99.2
-     - 99.6 / 98.9
-     - 99.6 / 99.2
+     - 99.8 / 99.2
+     - 99.7 / 99.4
+     - 99.8 / 99.2
+     - 99.7 / 99.4
 
 Own checks of the 150 MHz layouts (``make eco-own-checks``): flat timing
-setup +0.325 ns (func, slow), hold +0.080 ns (shift, fast); lane windows rx
-slack at least +0.682 ns with spread at most 0.102 ns, tx slack at least
-+0.500 ns with spread at most 0.219 ns; core_clk insertion 3.731 ns, skew
-0.765 ns block-wide and 0.438 ns in a partition; rx_clk insertion 0.845 ns;
-IR drop summed 0.816 % (VDD) and 0.882 % (VSS); utilization 67.1 %
-(partition) and 63.0 % (top). Own checks of the grade (``make grade-own-checks``): flat timing setup +0.048 ns (func, slow), hold +0.041 ns (shift, fast); lane windows rx slack at least +0.597 ns with spread at most 0.140 ns, tx slack at least +0.310 ns with spread at most 0.188 ns; core_clk insertion 3.790 ns, skew 0.713 ns block-wide and 0.409 ns in a partition; rx_clk insertion 0.855 ns; IR drop summed 0.984 % (VDD) and 1.013 % (VSS); utilization 68.0 % (partition) and 62.8 % (top). Route checks, floorplan checks,
-equivalence of the final netlists and the gate-level runs pass for both
-designs (``make eco-route-check``, ``eco-pnr-check``, ``equivalence-r150``,
-``eco-gate`` and their grade targets).
+setup +0.353 ns (func, slow), hold +0.079 ns (fast); lane windows rx slack
+at least +0.748 ns with spread at most 0.220 ns, tx slack at least +0.633 ns
+with spread at most 0.218 ns; core_clk insertion 4.032 ns, skew 0.732 ns
+block-wide and 0.411 ns in a partition; rx_clk insertion 0.805 ns; IR drop
+summed 0.812 % (VDD) and 0.889 % (VSS); utilization 67.2 % (partition) and
+63.1 % (top). Own checks of the grade (``make grade-own-checks``): flat timing setup
++0.058 ns (func, slow), hold +0.040 ns (shift, fast); lane windows rx slack
+at least +0.740 ns with spread at most 0.281 ns, tx slack at least +0.381 ns
+with spread at most 0.204 ns; core_clk insertion 3.722 ns, skew 0.734 ns
+block-wide and 0.405 ns in a partition; rx_clk insertion 0.653 ns; IR drop
+summed 0.954 % (VDD) and 0.976 % (VSS); utilization 67.4 % (partition) and
+63.2 % (top). Route checks, floorplan checks, equivalence of the final
+netlists and the gate-level runs pass for both designs (``make
+eco-route-check``, ``eco-pnr-check``, ``equivalence-r150``, ``eco-gate`` and
+their grade targets).
 
-CI (``.ci/run`` in a clean clone of commit 0ca9bf7, empty ``HOME``) passed in
-2,279 s beside the whole run of ``marinduque_llr_eco``, and rebuilt the four
-``final.odb`` files with the MD5s of the working build (150 MHz ``46420dd0``
-and ``654c6b40``, grade ``37cf873f`` and ``ab6a6a0c``). That matters for run
-r150-3, whose last ECO had run on the script before its port fix: it changed
-no cell there, and the committed flow gives the same databases.
-
-The hand-off views (``make views``) pass 47 of 48 checks at 150 MHz and 46 of
-48 for the grade. The top's timing model at the slow corner reads 0.0103 ns
-(150 MHz, shift, ``scan_out[7]``), 0.0105 ns (grade, shift, ``scan_out[5]``)
-and 0.0100 ns (grade, func, hold at ``tx_data_0[9]``) less slack than the
-routed timing, against a tolerance of 0.010 ns, from the late output tables'
-extra clock-network delay (Shift model of the top at the slow corner, 165
-MHz grade). The bad-input checks of both fail as they must.
+The hand-off views (``make views``) pass 79 of 79 checks at 150 MHz and 78
+of 79 for the grade. The grade top's timing model at the slow corner
+(functional mode) reads 0.0102 ns more hold slack than the routed timing at
+``tx_data_1[12]`` (1.6189 against 1.6087 ns), against a tolerance of 0.010 ns.
+The cause at this port was not traced. The bad-input checks of both fail as
+they must.
 
 Not run or not met
 ------------------
 
-The views' three model differences above stay open (``signoff/pending``).
-``make power-groups`` splits the four runs' power into groups (integration
-notes, Power by group), with no pin left unannotated. Not run: ``make
-signoff`` whole in one build, the frozen configurations (release 1.2's
-layouts are unchanged). The ID was
-left at 0x4C52_02nn. A class that enters restart while another class asks
-for cells still leaves restart with one cell (port pipeline, Cell intake).
-The case ``restart_while_asking``, added after these runs and outside the
-design files, fails on the sources with one idle slot between the class's
-first two cells (``make eco-known-misses``). A mend would have to tell a
-free hub turn from a class that asks and gets nothing, and it would need
-another layout and sign-off of both designs, which did not fit here.
+The grade's model difference above stays open (``signoff/pending``). ``make
+power-groups`` splits the four runs' power into groups (integration notes,
+Power by group). Not run: ``make signoff`` whole in one build, the frozen
+configurations (release 1.2's layouts are unchanged). The ID was left at
+0x4C52_02nn. The top's mutant 95 of the control draw survives the sign-off
+bench (verification notes, Revision 02 mutant survivors).

@@ -99,3 +99,13 @@ r150-3,a0bef0e,llr_port_eco,final,0.224,0.000,0.370,,0,549709,64.6,35448,runs/re
 r150-3,a0bef0e,marinduque_llr_eco,final,0.389,0.000,0.372,,0,473333,60.3,25655,runs/revision02_ports.rst
 g165-13,a0bef0e,llr_port_165,final,0.015,0.000,0.347,,0,561159,65.1,36238,runs/revision02_ports.rst
 g165-13,a0bef0e,marinduque_llr_165,final,0.049,0.000,0.239,,0,473065,60.0,25664,runs/revision02_ports.rst
+r150-4,f12dd93,llr_port_eco,clock tree,,,,,,,,,runs/revision02_ports.rst
+r150-4,a0556e6,llr_port_eco,final,0.162,0.000,0.313,,0,,,,runs/revision02_ports.rst
+r150-4,a0556e6,marinduque_llr_eco,final,0.418,0.000,0.244,,0,,,,runs/revision02_ports.rst
+g165-14,a0556e6,llr_port_165,final,0.043,0.000,0.363,,0,,,,runs/revision02_ports.rst
+g165-14,a0556e6,marinduque_llr_165,final,-0.094,-0.932,0.346,,0,,,,runs/revision02_ports.rst
+g165-14,c3676a1,marinduque_llr_165,final,0.048,0.000,0.346,,0,,,,runs/revision02_ports.rst
+r150-5,efbb6f7,llr_port_eco,final,0.301,0.000,0.298,,0,,67.2,,runs/revision02_ports.rst
+r150-5,efbb6f7,marinduque_llr_eco,final,0.302,0.000,0.231,,0,,63.1,,runs/revision02_ports.rst
+g165-15,efbb6f7,llr_port_165,final,0.057,0.000,0.388,,0,,67.4,,runs/revision02_ports.rst
+g165-15,efbb6f7,marinduque_llr_165,final,0.099,0.000,0.249,,0,,63.2,,runs/revision02_ports.rst

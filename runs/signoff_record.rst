@@ -21,13 +21,13 @@ wrote the figures that the file now holds.
      - whole run on the layout of the corner rules with the core inside the outline
      - 77f4ed8
    * - ``llr_port_eco``, ``marinduque_llr_eco``
-     - whole runs with ``--record`` on the working build of revision 02 with the port mends, the partitions sized at 66.3 % (flow of commit a0bef0e, testbench of commit 85f2771): the partition 03:38 to 04:00 UTC on 2026-12-25, SIGNOFF PASS, 28 passed; the top 04:03 to 04:48 UTC, SIGNOFF PASS, 30 passed; 15 figures each
+     - whole runs with ``--record`` on the working build of revision 02 with ``cell_want_fill``, the partitions sized at 66.7 % (runs r150-5 and g165-15, commit efbb6f7): the partition 11:56 to 12:15 UTC on 2026-12-25, SIGNOFF PASS, 28 passed; the top 12:15 to 12:41 UTC, SIGNOFF PASS, 30 passed; 15 figures each
      - the commit that adds this row
    * - ``llr_port_165``
-     - whole run with ``--record`` on the same build, 04:52 to 05:15 UTC on 2026-12-25: SIGNOFF PASS, 28 passed; 15 figures written
+     - whole run with ``--record`` on the same build, 12:41 to 13:01 UTC on 2026-12-25: SIGNOFF PASS, 28 passed; 15 figures written
      - the commit that adds this row
    * - ``marinduque_llr_165``
-     - whole run with ``--record`` on the same build, 05:19 to 06:05 UTC on 2026-12-25: SIGNOFF PASS, 30 passed; 15 figures written
+     - whole run with ``--record`` on the same build, 13:01 to 13:24 UTC on 2026-12-25: SIGNOFF PASS, 30 passed; 15 figures written
      - the commit that adds this row
 
 The grade's top had first been recorded at commit 08891d4 by a run limited to
