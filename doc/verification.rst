@@ -452,10 +452,23 @@ equivalent. On a copy of the patched sources with the change, the transmit
 unit testbench fails ``ack_cancel`` (``ERROR cycle 4058: a resend of an
 acknowledged cell was started``) and ``ack_race`` (``ERROR cycle 6460: seq 0
 resent at cycle 698 after its acknowledgment at 696``), and the other 11
-tests pass, as do all 13 on the sources. The top-level bench has no case of
-that kind (a NACK queued behind video slots, then an acknowledgment that
-covers it, then the lane freed), so sign-off's check of the top still lists
-it; such a case was not written.
+tests pass, as do all 13 on the sources. The whole runs had no top-level
+case of that kind. ``ack_after_nack``, added after them and run after
+``stale_ack``, makes it on lane 0 in four episodes: the first of two class 3
+cells is lost, the resend that its NACK starts takes 300 to 345 cycles on
+the lane so that the far end repeats the NACK and a second resend is queued,
+and video cells hold the lane until 150 cycles after the acknowledgment that
+covers the sequence. No resend of that sequence may start later, and the
+case fails if no episode reached that order. In the simulator the sources
+pass at seeds 1 to 3 (4 of 4 episodes each), and a copy with mutant 95 fails
+at seeds 1 to 3 (``cycle 23181: lane 0 class 3: data seq 1 below its oldest
+3`` from the scoreboard, then ``ack_after_nack: lane 0 class 3: resend of
+seq 1 started at cycle 23172, after the acknowledgment received at cycle
+22907 covered it`` at seed 1). The sign-off bench of both tops passes every
+run with it (``--only lock,design,bench``, 21 of 21). Its weaknesses: it
+covers a NACK's resend only, not a timeout's, on one lane and class without
+a budget, it relies on the far end's repeat of a NACK after 256 cycles, and
+it does not flag a resend within 40 cycles of the acknowledgment.
 
 Figures
 ~~~~~~~

@@ -260,4 +260,6 @@ power-groups`` splits the four runs' power into groups (integration notes,
 Power by group). Not run: ``make signoff`` whole in one build, the frozen
 configurations (release 1.2's layouts are unchanged). The ID was left at
 0x4C52_02nn. The top's mutant 95 of the control draw survives the sign-off
-bench (verification notes, Revision 02 mutant survivors).
+bench of these runs (verification notes, Revision 02 mutant survivors).
+The case ``ack_after_nack``, which catches it in the simulator, was added
+after them, and the whole runs were not repeated with it.
