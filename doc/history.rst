@@ -973,4 +973,7 @@ ports), and all four configurations had whole runs with ``--record``
 (``llr_port_eco`` SIGNOFF PASS (28), ``marinduque_llr_eco`` SIGNOFF PASS
 (30), ``llr_port_165`` SIGNOFF PASS (28), ``marinduque_llr_165`` SIGNOFF PASS
 (30), on the working build of commit efbb6f7). ``make views`` passes 79 of
-79 checks at 150 MHz and 78 of 79 for the grade. No release run was made.
+79 checks at 150 MHz and 78 of 79 for the grade. A case for a resend
+queued before an acknowledgment that covers it (``ack_after_nack``) followed
+at commit 6c26b35, whose CI in a clean clone with an empty ``HOME`` passed
+alone in 1,061 s. No release run was made.

@@ -445,30 +445,46 @@ the control draw. Mutant 28 is the liveness of a lookup in L1 stuck at 1,
 numbered 26 in the earlier draws (the draw now numbers another change of the
 same line 26, which is caught), so the answers above stand under the new
 number. The top's survivors are 0, 25 and 27 of the first draw, and 95 of
-the control draw: the resend queue's test that an entry's sequence is still
-live (``seq - oldest < length``) stuck at 1, so a resend queued before an
-acknowledgment that covers it stays in the queue and is started. It is not
-equivalent. On a copy of the patched sources with the change, the transmit
-unit testbench fails ``ack_cancel`` (``ERROR cycle 4058: a resend of an
-acknowledged cell was started``) and ``ack_race`` (``ERROR cycle 6460: seq 0
-resent at cycle 698 after its acknowledgment at 696``), and the other 11
-tests pass, as do all 13 on the sources. The whole runs had no top-level
-case of that kind. ``ack_after_nack``, added after them and run after
-``stale_ack``, makes it on lane 0 in four episodes: the first of two class 3
-cells is lost, the resend that its NACK starts takes 300 to 345 cycles on
-the lane so that the far end repeats the NACK and a second resend is queued,
-and video cells hold the lane until 150 cycles after the acknowledgment that
-covers the sequence. No resend of that sequence may start later, and the
-case fails if no episode reached that order. In the simulator the sources
-pass at seeds 1 to 3 (4 of 4 episodes each), and a copy with mutant 95 fails
-at seeds 1 to 3 (``cycle 23181: lane 0 class 3: data seq 1 below its oldest
-3`` from the scoreboard, then ``ack_after_nack: lane 0 class 3: resend of
-seq 1 started at cycle 23172, after the acknowledgment received at cycle
-22907 covered it`` at seed 1). The sign-off bench of both tops passes every
-run with it (``--only lock,design,bench``, 21 of 21). Its weaknesses: it
-covers a NACK's resend only, not a timeout's, on one lane and class without
-a budget, it relies on the far end's repeat of a NACK after 256 cycles, and
-it does not flag a resend within 40 cycles of the acknowledgment.
+the control draw: the resend queue's test that a sequence is still live
+(``seq - oldest < length``) stuck at 1 in the logic of ``nack_allowed`` of
+``u_port_1`` alone, so the queue takes a NACK result whatever its sequence's
+liveness at that edge. By reasoning, not by proof, it is equivalent within
+the far-end rule. The tracker hands the queue a NACK only for a sequence
+between the class's current ``oldest`` and ``next`` that is young by its
+budget (stage n of ``llr_tracker``), so the queue's term differs only if
+``oldest`` passes the sequence at that very edge. An expiry of that cell is
+ruled out by the same budget test, and an acknowledgment covering it would
+have to come in the header that NACKs it, which the far-end rule never
+sends. Even then the entry check, which the mutant leaves intact, drops the
+entry at the next edge. With the change copied into ``nack_allowed`` alone,
+the transmit unit testbench passes all 13 tests.
+
+A stronger change, the same term stuck at 1 for every caller of the
+function (the entries in the queue and the timeout results too), was tried
+by hand. It is not equivalent: a resend queued before an acknowledgment that
+covers its sequence stays in the queue and is started. On a copy of the
+patched sources with it, the transmit unit testbench fails ``ack_cancel``
+(``ERROR cycle 4058: a resend of an acknowledged cell was started``) and
+``ack_race`` (``ERROR cycle 6460: seq 0 resent at cycle 698 after its
+acknowledgment at 696``), and the other 11 tests pass, as do all 13 on the
+sources. The whole runs had no top-level case of that kind.
+``ack_after_nack``, added after them and run after ``stale_ack``, makes it
+on lane 0 in four episodes: the first of two class 3 cells is lost, the
+resend that its NACK starts takes 300 to 345 cycles on the lane so that the
+far end repeats the NACK and a second resend is queued, and video cells hold
+the lane until 150 cycles after the acknowledgment that covers the sequence.
+No resend of that sequence may start later, and the case fails if no
+episode reached that order. In the simulator the sources pass at seeds 1 to
+3 (4 of 4 episodes each), and the copy with the stronger change fails at
+seeds 1 to 3 (``cycle 23181: lane 0 class 3: data seq 1 below its oldest 3``
+from the scoreboard, then ``ack_after_nack: lane 0 class 3: resend of seq 1
+started at cycle 23172, after the acknowledgment received at cycle 22907
+covered it`` at seed 1). The sign-off bench of both tops passes every run
+with it (21 of 21), and in CI's runs of commit 6c26b35 the tops' mutant
+check still lists 95, as the reasoning above expects. The case covers a
+NACK's resend only, not a timeout's, on one lane and class without a budget,
+relies on the far end's repeat of a NACK after 256 cycles, and does not flag
+a resend within 40 cycles of the acknowledgment.
 
 Figures
 ~~~~~~~

@@ -259,7 +259,13 @@ The grade's model difference above stays open (``signoff/pending``). ``make
 power-groups`` splits the four runs' power into groups (integration notes,
 Power by group). Not run: ``make signoff`` whole in one build, the frozen
 configurations (release 1.2's layouts are unchanged). The ID was left at
-0x4C52_02nn. The top's mutant 95 of the control draw survives the sign-off
-bench of these runs (verification notes, Revision 02 mutant survivors).
-The case ``ack_after_nack``, which catches it in the simulator, was added
-after them, and the whole runs were not repeated with it.
+0x4C52_02nn. The top's mutant 95 of the control draw survives, equivalent
+within the far-end rule by reasoning, not by proof (verification notes,
+Revision 02 mutant survivors). The case ``ack_after_nack``, which catches a
+stronger hand-made change of the same term, was added after these runs
+(commit 6c26b35), and the whole runs were not repeated with it. CI of a
+clean clone of that commit with an empty ``HOME`` passed in 1,061 s and
+rebuilt the four layouts of revision 02 with the working build's MD5s
+(150 MHz ``f7831aa2`` and ``6e3f0193``, grade ``78e50f8e`` and
+``8501869c``); its runs of the tops' bench, coverage and mutants with the
+case passed (27 of 30 and 19 of 20 for each top).

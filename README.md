@@ -11,7 +11,7 @@ once and placed four times in the top `marinduque_llr` (22 SRAMs in all).
 
 The chip receives revision 02 (ID 0x4C52_02nn) with its port mends as two
 layouts from synthesis, which share the floorplan settings and differ in
-their constraints. The picture is the 150 MHz layout of run r150-3, drawn by
+their constraints. The picture is the 150 MHz layout of run r150-5, drawn by
 `make r150-block-picture`.
 
 | core clock | design | sign-off configurations | built by |
@@ -21,30 +21,32 @@ their constraints. The picture is the 150 MHz layout of run r150-3, drawn by
 
 ## Targets and results
 
-The figures are from the working build of commit 85f2771 (flow of commit
-a0bef0e, sources of 106efd8, testbench of 85f2771), not from a release run:
-the whole sign-off of all four configurations with `signoff run --record`,
-one at a time and each partition before its top, and the project's own
-checks. Verdict lines are in `runs/signoff_excerpts.rst`, and the runs that
-decided the layouts in `runs/revision02_ports.rst`.
+The figures are from the working build of commit efbb6f7 (runs r150-5 and
+g165-15), not from a release run: the whole sign-off of all four
+configurations with `signoff run --record`, one at a time and each partition
+before its top, and the project's own checks. Verdict lines are in
+`runs/signoff_excerpts.rst`, and the runs that decided the layouts in
+`runs/revision02_ports.rst`. The case `ack_after_nack` came after these runs
+(commit 6c26b35); CI of that commit ran the tops' bench, coverage and
+mutants with it, with the same results.
 
 | target | specification | 150 MHz (`build/r150`) | 165 MHz grade (`build/g165`) |
 |---|---|---|---|
 | sign-off, partition / top | SIGNOFF PASS | PASS (28 passed) / PASS (30 passed) | PASS (28 passed) / PASS (30 passed) |
-| worst setup slack, partition / top | met, every mode and corner | +0.216 / +0.391 ns | +0.017 / +0.048 ns |
-| worst hold slack, partition / top | met | +0.137 / +0.126 ns | +0.103 / +0.090 ns |
-| flat timing of both levels, setup / hold | met | +0.325 / +0.080 ns (own checks) | +0.048 / +0.041 ns (own checks) |
+| worst setup slack, partition / top | met, every mode and corner | +0.309 / +0.381 ns | +0.047 / +0.094 ns |
+| worst hold slack, partition / top | met | +0.079 / +0.097 ns | +0.112 / +0.092 ns |
+| flat timing of both levels, setup / hold | met | +0.353 / +0.079 ns (own checks) | +0.058 / +0.040 ns (own checks) |
 | router DRC, antenna, kit DRC, LVS | clean | clean at both levels | clean at both levels |
-| receive / transmit window slack | -1.4/+1.0 and -1.8/+1.4 ns at the pins | >= +0.682 / +0.500 ns, spreads <= 0.102 / 0.219 ns (own checks) | >= +0.597 / +0.310 ns, spreads <= 0.140 / 0.188 ns (own checks) |
-| core_clk insertion, skew block / partition | at most 5.1, 0.8, 0.6 ns | 3.731 / 0.765 / 0.438 ns (own checks) | 3.790 / 0.713 / 0.409 ns (own checks) |
-| rx_clk insertion | at most 0.9 ns | 0.845 ns (own checks) | 0.855 ns (own checks) |
-| static IR drop, both levels added, VDD / VSS | at most 3 % | 0.816 / 0.882 % (own checks) | 0.984 / 1.013 % (own checks) |
-| utilization, partition / top | 62 % | 67.1 / 63.0 % (own checks) | 68.0 / 62.8 % (own checks) |
-| die | within 7 mm2, about 2.2:1; outline goal 6.590 mm2 (limits), 6.53 mm2 for the grade | 6.486 mm2, 3,838.56 x 1,689.66 um, 2.27:1 | 6.529 mm2, 3,838.56 x 1,701.00 um, 2.26:1 |
-| power, workload at the typical corner | reported | 226.8 mW (partition 39.6 mW) | 250.8 mW (partition 44.0 mW) |
+| receive / transmit window slack | -1.4/+1.0 and -1.8/+1.4 ns at the pins | >= +0.748 / +0.633 ns, spreads <= 0.220 / 0.218 ns (own checks) | >= +0.740 / +0.381 ns, spreads <= 0.281 / 0.204 ns (own checks) |
+| core_clk insertion, skew block / partition | at most 5.1, 0.8, 0.6 ns | 4.032 / 0.732 / 0.411 ns (own checks) | 3.722 / 0.734 / 0.405 ns (own checks) |
+| rx_clk insertion | at most 0.9 ns | 0.805 ns (own checks) | 0.653 ns (own checks) |
+| static IR drop, both levels added, VDD / VSS | at most 3 % | 0.812 / 0.889 % (own checks) | 0.954 / 0.976 % (own checks) |
+| utilization, partition / top | 62 % | 67.2 / 63.1 % (own checks) | 67.4 / 63.2 % (own checks) |
+| die | within 7 mm2, about 2.2:1; outline goal 6.590 mm2 (limits), 6.53 mm2 for the grade | 6.500 mm2, 3,838.56 x 1,693.44 um, 2.27:1 | 6.529 mm2, 3,838.56 x 1,701.00 um, 2.26:1 |
+| power, workload at the typical corner | reported | 230.5 mW (partition 40.5 mW) | 252.0 mW (partition 44.0 mW) |
 | retransmit latency | at most 20 core cycles | 14 (15 in `nack_phases`) | same sources |
-| coverage, lines / branches | 90 % | 99.6 / 99.2 % (top), 99.6 / 98.9 % (partition) | 99.6 / 99.2 % (top), 99.6 / 98.9 % (partition) |
-| mutants caught, top / partition | 26 of 30 and 14 of 20 (partition 26 and 14) | 27+19 / 26+15 | 27+19 / 26+15 |
+| coverage, lines / branches | 90 % | 99.7 / 99.4 % (top), 99.8 / 99.2 % (partition) | 99.7 / 99.4 % (top), 99.8 / 99.2 % (partition) |
+| mutants caught, top / partition | 26 of 30 and 14 of 20 (partition 26 and 14) | 27+19 / 26+16 | 27+19 / 26+16 |
 
 ## Closed and open
 
@@ -53,38 +55,44 @@ TIMEOUT written below a running count, a release before the pick that let a
 younger entry pass the oldest queued resend, a class leaving restart with one
 cell, video classes shut out by full pools, UP_DROPS counting cells that
 failed the CRC, AXI4-Lite readies falling between axil_clk edges, hub cells
-misframed after a core reset between two beats), each with a case of the
-testbench that fails before the mend and passes after it (verification
-notes, Cases at the block's ports); both designs laid out again from
-synthesis with the partitions sized at 66.3 %, which brings both dies within
-their outline goals; the partition's mutant check (a case for mutant 5);
-coverage in CI for all three sources' sign-offs.
+misframed after a core reset between two beats), and the three faults of the
+cell intake that the first two mends left (a running class held to one cell
+while classes in restart held theirs, a restarting class's first cell held
+behind another class's fills, a class leaving restart with one cell while
+another class asked). The port now tells the top which requests are fills
+(`cell_want_fill`, port pipeline, Cell intake and the replay buffer). Each
+fault has a case of the testbench that fails before its mend and passes
+after it (verification notes, Cases at the block's ports). Both designs were
+laid out again from synthesis with the partitions sized at 66.7 %, which
+keeps both dies within their outline goals, and signed off at both levels.
 
 Open:
 
-- The hand-off views pass 47 of 48 read-back checks at 150 MHz and 46 of 48
-  for the grade: the top's timing model at the slow corner differs from the
-  routed timing by 0.0100 to 0.0105 ns against a tolerance of 0.010 ns
-  (row `views` of `signoff/pending`).
-- Thin: the grade's setup +0.017 ns (partition) and +0.048 ns (top) on
-  SRAM reads, its flat shift hold +0.041 ns, block-wide skew 0.765 (150 MHz)
-  and 0.713 ns (grade) of 0.8 ns, rx_clk insertion 0.845 and 0.855 of 0.9 ns,
-  and the grade's die 6.5294 against its goal of 6.53 mm2. The partitions
-  stand at 67 to 68 % against the specification's 62 %, which the outline
-  goals leave no room to lower with the mended cells.
+- The hand-off views pass 79 of 79 read-back checks at 150 MHz and 78 of 79
+  for the grade: the grade top's timing model at the slow corner reads
+  0.0102 ns more hold slack than the routed timing at `tx_data_1[12]`,
+  against a tolerance of 0.010 ns (row `views` of `signoff/pending`).
+- Thin: the grade's setup +0.047 ns (partition) and +0.094 ns (top), its
+  flat shift hold +0.040 ns, block-wide skew 0.732 (150 MHz) and 0.734 ns
+  (grade) of 0.8 ns, the grade's receive window spread 0.281 of 0.3 ns, and
+  the grade's die 6.5294 against its goal of 6.53 mm2. The partitions stand
+  at 67 % against the specification's 62 %, which the outline goals leave no
+  room to lower with the mended cells.
 - `make signoff` was not run whole in one build and no release was made; the
   frozen configurations (release 1.2's unchanged layouts) were not signed off
   again.
-- A class that enters restart while another class asks for cells still
-  leaves restart with one cell, and its second cell can start up to about 31
-  cycles after its first (port pipeline, Cell intake). The case
-  `restart_while_asking` shows it and fails (`make eco-known-misses`,
-  outside the design files and CI): a slot stays idle, 20 cycles between
-  the first two cells.
-- CI: `.ci/run` in a clean clone of commit 1d99ac0 with an empty `HOME`
-  passed alone in 1,370 s (22 min 50 s); that of commit 0ca9bf7, beside a
-  whole sign-off run, rebuilt all four layouts with the working build's
-  MD5s.
+- Weaknesses of the testbench (verification notes, Cases at the block's
+  ports): no case runs the bound on video places while classes in restart
+  hold cells, and `crc_expiry`'s own check of the far end's cuts fails in
+  the simulator at 5 of seeds 1 to 8 on these sources, which stops its run
+  before `restart_hold_busy` (the sign-off bench passes at seed 1).
+- CI: `.ci/run` in a clean clone of commit 6c26b35 with an empty `HOME`
+  passed alone in 1,061 s (17 min 41 s) and rebuilt the four layouts of
+  revision 02 with the working build's MD5s.
+- Mutant 95 of the tops' control draw (the resend queue's liveness test in
+  one port's NACK path) survives; it is equivalent within the far-end rule by
+  reasoning, not by proof (verification notes, Revision 02 mutant
+  survivors).
 - Review finding 43 (release after a large budget write) is unchanged.
 
 The [release history](doc/history.rst) gives every release, its release run
