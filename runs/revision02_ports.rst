@@ -186,7 +186,7 @@ Whole sign-off runs with ``--record`` of all four configurations, one at a
 time and each partition before its top, on the layouts of runs r150-5 and
 g165-15 (commit efbb6f7), and the project's own checks on them. Verdict
 lines are in the sign-off excerpts. The layouts before the intake's mend
-(runs r150-3 and g165-13) had passed all four as well; their figures stand
+(runs r150-3 and g165-13) had passed all four as well. Their figures stand
 in this record at commit 1d99ac0.
 
 .. list-table::
@@ -228,19 +228,38 @@ in this record at commit 1d99ac0.
      - 99.8 / 99.2
      - 99.7 / 99.4
 
-Own checks of the 150 MHz layouts (``make eco-own-checks``): flat timing
-setup +0.353 ns (func, slow), hold +0.079 ns (fast); lane windows rx slack
-at least +0.748 ns with spread at most 0.220 ns, tx slack at least +0.633 ns
-with spread at most 0.218 ns; core_clk insertion 4.032 ns, skew 0.732 ns
-block-wide and 0.411 ns in a partition; rx_clk insertion 0.805 ns; IR drop
-summed 0.812 % (VDD) and 0.889 % (VSS); utilization 67.2 % (partition) and
-63.1 % (top). Own checks of the grade (``make grade-own-checks``): flat timing setup
-+0.058 ns (func, slow), hold +0.040 ns (shift, fast); lane windows rx slack
-at least +0.740 ns with spread at most 0.281 ns, tx slack at least +0.381 ns
-with spread at most 0.204 ns; core_clk insertion 3.722 ns, skew 0.734 ns
-block-wide and 0.405 ns in a partition; rx_clk insertion 0.653 ns; IR drop
-summed 0.954 % (VDD) and 0.976 % (VSS); utilization 67.4 % (partition) and
-63.2 % (top). Route checks, floorplan checks, equivalence of the final
+Own checks of both designs (``make eco-own-checks``, ``make
+grade-own-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 150 MHz
+     - grade
+   * - flat timing, setup (func, slow) / hold (fast) (ns)
+     - +0.353 / +0.079
+     - +0.058 / +0.040
+   * - lane windows, least rx / tx slack (ns)
+     - +0.748 / +0.633
+     - +0.740 / +0.381
+   * - lane windows, largest rx / tx spread (ns)
+     - 0.220 / 0.218
+     - 0.281 / 0.204
+   * - core_clk insertion, skew block-wide / in a partition (ns)
+     - 4.032, 0.732 / 0.411
+     - 3.722, 0.734 / 0.405
+   * - rx_clk insertion (ns)
+     - 0.805
+     - 0.653
+   * - IR drop summed, VDD / VSS (%)
+     - 0.812 / 0.889
+     - 0.954 / 0.976
+   * - utilization, partition / top (%)
+     - 67.2 / 63.1
+     - 67.4 / 63.2
+
+Route checks, floorplan checks, equivalence of the final
 netlists and the gate-level runs pass for both designs (``make
 eco-route-check``, ``eco-pnr-check``, ``equivalence-r150``, ``eco-gate`` and
 their grade targets).
@@ -267,5 +286,5 @@ stronger hand-made change of the same term, was added after these runs
 clean clone of that commit with an empty ``HOME`` passed in 1,061 s and
 rebuilt the four layouts of revision 02 with the working build's MD5s
 (150 MHz ``f7831aa2`` and ``6e3f0193``, grade ``78e50f8e`` and
-``8501869c``); its runs of the tops' bench, coverage and mutants with the
+``8501869c``). Its runs of the tops' bench, coverage and mutants with the
 case passed (27 of 30 and 19 of 20 for each top).

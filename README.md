@@ -27,7 +27,7 @@ configurations with `signoff run --record`, one at a time and each partition
 before its top, and the project's own checks. Verdict lines are in
 `runs/signoff_excerpts.rst`, and the runs that decided the layouts in
 `runs/revision02_ports.rst`. The case `ack_after_nack` came after these runs
-(commit 6c26b35); CI of that commit ran the tops' bench, coverage and
+(commit 6c26b35). CI of that commit ran the tops' bench, coverage and
 mutants with it, with the same results.
 
 | target | specification | 150 MHz (`build/r150`) | 165 MHz grade (`build/g165`) |
@@ -90,7 +90,7 @@ Open:
   passed alone in 1,061 s (17 min 41 s) and rebuilt the four layouts of
   revision 02 with the working build's MD5s.
 - Mutant 95 of the tops' control draw (the resend queue's liveness test in
-  one port's NACK path) survives; it is equivalent within the far-end rule by
+  one port's NACK path) survives. It is equivalent within the far-end rule by
   reasoning, not by proof (verification notes, Revision 02 mutant
   survivors).
 - Review finding 43 (release after a large budget write) is unchanged.
