@@ -70,16 +70,21 @@ diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
    input  logic [NUM_CLASSES-1:0]                   ring_room,
    output logic                                     allocate,
    input  logic [NUM_CLASSES-1:0]                   allocate_ok,
-@@ -47,6 +49,20 @@
+@@ -47,6 +49,25 @@
    localparam int TOTAL_BITS = COUNT_BITS + $clog2(NUM_CLASSES + 1) + 1;
    localparam logic [TOTAL_BITS-1:0] TOTAL_WANT = TOTAL_BITS'(14);
  
-+  // while any class is video the classes that are neither video nor in
-+  // restart stop once the running classes hold OTHER_WANT, so that their pools
-+  // and a stale start leave a full pool's worth of the 14 to video classes even
-+  // while resends hold the lane and drain no pool; cells held in restart do not
-+  // count, because they cannot be sent before the echo
++  // while any class is video, the classes that are not video stop once they
++  // hold OTHER_WANT, in restart or not, so that their pools and a stale start
++  // leave a full pool's worth of the 14 to video classes even while resends
++  // or restart syncs hold the lane; for a first cell in restart a filling
++  // class counts one, so that no restart sync waits behind filled cells
 +  localparam logic [TOTAL_BITS-1:0] OTHER_WANT = TOTAL_BITS'(9);
++
++  // a running class that is not video also takes a cell while the running
++  // classes that are not video hold fewer than RUNNING_KEEP, so that it keeps
++  // its rate beside the cells of classes in restart
++  localparam logic [TOTAL_BITS-1:0] RUNNING_KEEP = TOTAL_BITS'(3);
 +
 +  // a class in restart takes its first cell like any class; once it holds a
 +  // cell it asks for more on cell_want_fill, which the top serves only in a
@@ -91,7 +96,7 @@ diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
    // pin registers
    logic                  pin_valid;
    logic                  pin_last;
-@@ -243,34 +259,53 @@
+@@ -243,34 +264,75 @@
    // want
    // a class counts a first beat in the pin register as allocated, and the
    // port keeps a second chunk free, so that a cell picked on a stale bit still
@@ -102,6 +107,8 @@ diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
 +  // fits; a class asks only for cells that its window lets it send, so that
 +  // waiting cells never sit behind a closed window
 +  logic [TOTAL_BITS-1:0]                total_held;
++  logic [TOTAL_BITS-1:0]                other_held;
++  logic [TOTAL_BITS-1:0]                other_fill_held;
 +  logic [TOTAL_BITS-1:0]                running_held;
 +  logic [NUM_CLASSES-1:0][COUNT_BITS:0] class_held;
 +  logic [NUM_CLASSES-1:0]               pin_beat;
@@ -109,12 +116,16 @@ diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
 +  logic                                 video_any;
 +  logic                                 total_room;
 +  logic                                 other_room;
++  logic                                 first_room;
++  logic                                 keep_room;
 +  logic                                 restart_room;
  
    always_comb begin
 -    total_held = TOTAL_BITS'(cell_active) + TOTAL_BITS'(first_beat && pin_pending);
-+    total_held   = '0;
-+    running_held = '0;
++    total_held      = '0;
++    other_held      = '0;
++    other_fill_held = '0;
++    running_held    = '0;
      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
 -      total_held = total_held + TOTAL_BITS'(pool_count[class_index]);
 +      pin_beat[class_index]   = first_beat && pin_pending && pin_class == CLASS_BITS'(class_index);
@@ -123,15 +134,23 @@ diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
 +                                + (COUNT_BITS+1)'(pin_beat[class_index]);
 +      filling[class_index]    = class_restart[class_index] && class_held[class_index] != '0;
 +      total_held              = total_held + TOTAL_BITS'(class_held[class_index]);
-+      if (!class_restart[class_index]) begin
-+        running_held = running_held + TOTAL_BITS'(class_held[class_index]);
++      if (!video_classes[class_index]) begin
++        other_held = other_held + TOTAL_BITS'(class_held[class_index]);
++        if (filling[class_index]) begin
++          other_fill_held = other_fill_held + TOTAL_BITS'(class_held[class_index] - (COUNT_BITS+1)'(1));
++        end
++        if (!class_restart[class_index]) begin
++          running_held = running_held + TOTAL_BITS'(class_held[class_index]);
++        end
 +      end
      end
    end
  
 +  assign video_any    = |video_classes;
 +  assign total_room   = total_held < TOTAL_WANT;
-+  assign other_room   = running_held < OTHER_WANT || !video_any;
++  assign other_room   = other_held < OTHER_WANT || !video_any;
++  assign first_room   = other_held - other_fill_held < OTHER_WANT || !video_any;
++  assign keep_room    = running_held < RUNNING_KEEP;
 +  assign restart_room = total_held < RESTART_WANT;
 +
    always_ff @(posedge clk or negedge rst_n) begin
@@ -155,8 +174,16 @@ diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
 +        logic                room;
 +        span = allocated_seq[class_index] + SEQ_BITS'(pin_beat[class_index]) - class_base[class_index];
 +        room = class_held[class_index] < POOL_WANT && span < SEQ_BITS'(WINDOW)
-+               && total_room && (video_classes[class_index] || other_room || class_restart[class_index])
-+               && free_chunks >= SLOT_BITS'(2) && ring_room[class_index];
++               && total_room && free_chunks >= SLOT_BITS'(2) && ring_room[class_index];
++        if (!video_classes[class_index]) begin
++          if (!class_restart[class_index]) begin
++            room = room && (other_room || keep_room);
++          end else if (!filling[class_index]) begin
++            room = room && first_room;
++          end else begin
++            room = room && other_room;
++          end
++        end
 +        cell_want[class_index]      <= room && !filling[class_index];
 +        cell_want_fill[class_index] <= room && filling[class_index] && restart_room;
        end

@@ -14,6 +14,7 @@ BUDGET_MAX = 253
 POOL_LIMIT = 4
 WAITING_LIMIT = 14
 OTHER_WAITING_LIMIT = 9
+RUNNING_KEEP = 3
 RESTART_WAITING_LIMIT = 5
 READY_DELAY = 8
 HEADER_DELAY = 4
@@ -182,8 +183,22 @@ class Port:
     def waiting(self):
         return sum(len(state.pool) for state in self.classes) + len(self.intake)
 
+    def other_waiting(self, first=False):
+        # cells of classes that are not video; for a first cell in restart a
+        # filling class counts one
+        total = 0
+        for cls, state in enumerate(self.classes):
+            if (self.video_classes >> cls) & 1:
+                continue
+            held = self.held(cls)
+            if first and state.restart and held > 0:
+                held = 1
+            total += held
+        return total
+
     def running_waiting(self):
-        return sum(self.held(cls) for cls, state in enumerate(self.classes) if not state.restart)
+        return sum(self.held(cls) for cls, state in enumerate(self.classes)
+                   if not state.restart and not (self.video_classes >> cls) & 1)
 
     # received headers
 
@@ -301,8 +316,15 @@ class Port:
         mine = self.held(cls)
         allocated = seq_sub(state.next + mine, state.base)
         video = (self.video_classes >> cls) & 1
-        other_room = (not self.video_classes or video or state.restart
-                      or self.running_waiting() < OTHER_WAITING_LIMIT)
+        if not self.video_classes or video:
+            other_room = True
+        elif not state.restart:
+            other_room = (self.other_waiting() < OTHER_WAITING_LIMIT
+                          or self.running_waiting() < RUNNING_KEEP)
+        elif mine == 0:
+            other_room = self.other_waiting(first=True) < OTHER_WAITING_LIMIT
+        else:
+            other_room = self.other_waiting() < OTHER_WAITING_LIMIT
         return (mine < POOL_LIMIT and allocated < WINDOW and self.waiting() < WAITING_LIMIT
                 and other_room and len(self.free_slots) >= 2)
 

@@ -226,3 +226,42 @@ def test_window_holds_32_unacknowledged_cells():
 
     assert len(first_sends) == 32
     assert [cell.seq for cell in first_sends] == list(range(32))
+
+
+def port_holding(held, restart, num_classes=9):
+    port = llr.Port(num_classes=num_classes)
+    for cls, count in held.items():
+        for index in range(count):
+            port.classes[cls].pool.append(llr.Held((cls, index), port.free_slots.pop(0)))
+    for cls in range(num_classes):
+        port.classes[cls].restart = cls in restart
+    return port
+
+
+def test_video_class_keeps_places_beside_restart_cells():
+    # classes 3 to 8 hold their first cells in restart and classes 1 and 2
+    # have taken the rest of the places that are not video
+    port = port_holding({1: 2, 2: 1, 3: 1, 4: 1, 5: 1, 6: 1, 7: 1, 8: 1}, restart=range(3, 9))
+
+    assert not port.want(1) and not port.want(2)
+    assert port.want(0)
+    port.classes[0].pool.extend(llr.Held((0, index), port.free_slots.pop(0)) for index in range(4))
+    assert port.waiting() == 13
+
+
+def test_running_class_keeps_three_places_beside_restart_cells():
+    # classes 2 to 8 hold eight cells in restart, one of them a fill
+    port = port_holding({1: 2, 2: 2, 3: 1, 4: 1, 5: 1, 6: 1, 7: 1, 8: 1}, restart=range(2, 9))
+
+    assert port.want(1)
+    port.classes[1].pool.append(llr.Held((1, 2), port.free_slots.pop(0)))
+    assert not port.want(1)
+
+
+def test_filled_cells_leave_a_first_cell_its_place():
+    # class 2 filled to four cells in restart; classes 3 to 7 hold their first
+    # cells, so nine cells that are not video wait
+    port = port_holding({2: 4, 3: 1, 4: 1, 5: 1, 6: 1, 7: 1}, restart=range(1, 9))
+
+    assert port.want(8)
+    assert not port.fill_want(3)
