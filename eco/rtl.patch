@@ -96,7 +96,7 @@ diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
    // pin registers
    logic                  pin_valid;
    logic                  pin_last;
-@@ -243,34 +264,75 @@
+@@ -243,34 +264,73 @@
    // want
    // a class counts a first beat in the pin register as allocated, and the
    // port keeps a second chunk free, so that a cell picked on a stale bit still
@@ -108,7 +108,7 @@ diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
 +  // waiting cells never sit behind a closed window
 +  logic [TOTAL_BITS-1:0]                total_held;
 +  logic [TOTAL_BITS-1:0]                other_held;
-+  logic [TOTAL_BITS-1:0]                other_fill_held;
++  logic [TOTAL_BITS-1:0]                first_held;
 +  logic [TOTAL_BITS-1:0]                running_held;
 +  logic [NUM_CLASSES-1:0][COUNT_BITS:0] class_held;
 +  logic [NUM_CLASSES-1:0]               pin_beat;
@@ -124,7 +124,7 @@ diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
 -    total_held = TOTAL_BITS'(cell_active) + TOTAL_BITS'(first_beat && pin_pending);
 +    total_held      = '0;
 +    other_held      = '0;
-+    other_fill_held = '0;
++    first_held      = '0;
 +    running_held    = '0;
      for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
 -      total_held = total_held + TOTAL_BITS'(pool_count[class_index]);
@@ -136,9 +136,7 @@ diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
 +      total_held              = total_held + TOTAL_BITS'(class_held[class_index]);
 +      if (!video_classes[class_index]) begin
 +        other_held = other_held + TOTAL_BITS'(class_held[class_index]);
-+        if (filling[class_index]) begin
-+          other_fill_held = other_fill_held + TOTAL_BITS'(class_held[class_index] - (COUNT_BITS+1)'(1));
-+        end
++        first_held = first_held + (filling[class_index] ? TOTAL_BITS'(1) : TOTAL_BITS'(class_held[class_index]));
 +        if (!class_restart[class_index]) begin
 +          running_held = running_held + TOTAL_BITS'(class_held[class_index]);
 +        end
@@ -149,7 +147,7 @@ diff -ruN a/rtl/llr_cell_intake.sv b/rtl/llr_cell_intake.sv
 +  assign video_any    = |video_classes;
 +  assign total_room   = total_held < TOTAL_WANT;
 +  assign other_room   = other_held < OTHER_WANT || !video_any;
-+  assign first_room   = other_held - other_fill_held < OTHER_WANT || !video_any;
++  assign first_room   = first_held < OTHER_WANT || !video_any;
 +  assign keep_room    = running_held < RUNNING_KEEP;
 +  assign restart_room = total_held < RESTART_WANT;
 +
