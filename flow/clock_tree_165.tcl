@@ -1,24 +1,31 @@
 source flow/base/clock_tree.tcl
 
-# SRAM clock pins off the clock gates' leaf
-# the base flow hangs each SRAM clock pin on the nearest leaf with room; a
-# leaf that feeds the replay buffer's clock gates sits a level of the tree
-# above the registers' leaves (bank 2 of the 150 MHz partition came 0.87 ns
-# ahead of its reads there in the first layout with cell_want_fill, beyond
-# what the delays below can take back); such a pin moves to the nearest leaf
-# that feeds no clock gate
-proc feeds_clock_gate {net} {
+# SRAM clock pins on register leaves
+# the base flow hangs each SRAM clock pin on the nearest net of the tree named
+# as a leaf that has room. A leaf that feeds the replay buffer's clock gates
+# sits a level of the tree above the registers' leaves (bank 2 of the 150 MHz
+# partition came 0.87 ns ahead of its reads there in the first layout with
+# cell_want_fill), and the tree's first net is named as a leaf although it
+# feeds the next level's buffers (bank 3 came 1.08 ns ahead on it in the
+# first layout of the mended places). Both are beyond what the delays below
+# can take back, so such a pin moves to the nearest leaf that feeds only
+# clock pins of registers and SRAMs
+proc register_leaf {net} {
   foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [string match sg13g2_*lgcp* [[[$load getInst] getMaster] getName]]} {
-      return 1
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set master [[$load getInst] getMaster]
+    if {[string match sg13g2_*lgcp* [$master getName]] || [[$load getMTerm] getName] ni {CLK A_CLK B_CLK}} {
+      return 0
     }
   }
-  return 0
+  return 1
 }
 foreach sram [instances_of $sram_macros] {
   foreach pin_name $sram_clock_pins {
     set iterm [$sram findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![feeds_clock_gate [$iterm getNet]]} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [register_leaf [$iterm getNet]]} {
       continue
     }
     set old_net [[$iterm getNet] getName]
@@ -30,7 +37,7 @@ foreach sram [instances_of $sram_macros] {
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     foreach net [[ord::get_db_block] getNets] {
-      if {![string match "clknet_leaf_*_$root" [$net getName]] || [feeds_clock_gate $net]} {
+      if {![string match "clknet_leaf_*_$root" [$net getName]] || ![register_leaf $net]} {
         continue
       }
       set driver ""
@@ -53,7 +60,7 @@ foreach sram [instances_of $sram_macros] {
       }
     }
     if {$best eq ""} {
-      error "no leaf of $root without a clock gate has room for [$sram getName]"
+      error "no register leaf of $root has room for [$sram getName]"
     }
     $iterm disconnect
     $iterm connect $best

@@ -2,16 +2,17 @@
 source flow/base/llr_port.tcl
 
 # size
-# the partitions sized at 66.7 %, so that the top's share of the die, which is
+# the partitions sized at 67.5 %, so that the top's share of the die, which is
 # the hub column beside them and the band above, holds its own cells near
-# 62 % and the die meets its outline goal: at 66.3 % the synthesis with
-# cell_want_fill stood 1,568.7 um tall at 165 MHz (6.573 mm2, over the
-# grade's 6.53), at 65 % the mended synthesis 1,587.6 um (6.645 mm2) and
-# 1,576.26 um at 150 MHz (6.602 mm2); sized at 63 %, the partitions of
-# release 1.4 stood 1,606.5 um tall and the top's cells took 60.9 % of its
-# share, and with the band a row lower its global route overflowed by 177
-# tracks
-set sizing_utilization 0.667
+# 62 % and the die meets its outline goal: at 66.7 % the synthesis with the
+# mended places stood 1,572.48 um tall at 165 MHz, four rows over the
+# 1,557.36 um of the grade's 6.53 mm2; at 66.3 % the synthesis with
+# cell_want_fill stood 1,568.7 um tall (6.573 mm2), at 65 % the mended
+# synthesis 1,587.6 um (6.645 mm2) and 1,576.26 um at 150 MHz (6.602 mm2);
+# sized at 63 %, the partitions of release 1.4 stood 1,606.5 um tall and the
+# top's cells took 60.9 % of its share, and with the band a row lower its
+# global route overflowed by 177 tracks
+set sizing_utilization 0.675
 
 # read strips five rows deep: at 165 MHz repair buffers the bank reads inside
 # the strips, and with the 64 read registers of a bank and the tree's repair
