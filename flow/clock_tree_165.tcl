@@ -68,6 +68,70 @@ foreach sram [instances_of $sram_macros] {
   }
 }
 
+# SRAM clock pins of the top on early leaves
+# the nearest leaf with room can sit late in the tree: in the grade's top of
+# the mended places the ingress RAMs' clocks came 0.12 ns after the mean of
+# the top's registers, and their read registers, up to
+# sram_clock_early_max behind them, set the block-wide skew at 0.837 ns.
+# Where sram_leaf_reach is set, each SRAM clock pin moves to the register
+# leaf with room, within that many um of the pin, whose driver the clock
+# reaches first; the reads follow it below, so their slack stays
+if {[info exists sram_leaf_reach]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach sram [instances_of $sram_macros] {
+    foreach pin_name $sram_clock_pins {
+      set iterm [$sram findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set old_net [$iterm getNet]
+      if {![regexp {^clknet_leaf_\d+_(.+)$} [$old_net getName] -> root]} {
+        error "[$sram getName]/$pin_name is on [$old_net getName], which is no leaf"
+      }
+      set box [$iterm getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best ""
+      foreach net [[ord::get_db_block] getNets] {
+        if {![string match "clknet_leaf_*_$root" [$net getName]] || ![register_leaf $net]} {
+          continue
+        }
+        set output ""
+        set loads 0
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal]} {
+            set output $load
+          } else {
+            incr loads
+          }
+        }
+        if {$output eq "" || ($loads >= 8 && $net ne $old_net)} {
+          continue
+        }
+        lassign [[$output getInst] getLocation] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        if {$distance > $sram_leaf_reach} {
+          continue
+        }
+        set arrival [get_property [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]] arrival_max_rise]
+        if {$best eq "" || $arrival < $best_arrival} {
+          set best $net
+          set best_arrival $arrival
+          set best_distance $distance
+        }
+      }
+      if {$best eq "" || $best eq $old_net} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      puts "[$sram getName]/$pin_name moved from [$old_net getName] to [$best getName], [format %.1f $best_distance] um from its driver, driver at [format %.3f $best_arrival] ns"
+    }
+  }
+}
+
 # early SRAM clocks
 # at 6.06 ns an SRAM read leaves its read registers about 0.1 ns, so each
 # SRAM clock is taken ahead of its read registers, the registers that its

@@ -35,6 +35,10 @@ set sram_read_clock_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate
 # delay cell at u_replay.buffer_data[31]), so the cells' slews are held at
 # the slow corner to 0.20 ns
 set sram_clock_slew_max 0.20
+# each SRAM clock pin on the leaf that the clock reaches first within this
+# many um, so that its read registers, behind it, do not come last in the
+# tree (flow/clock_tree_165.tcl)
+set sram_leaf_reach 200
 
 # hub strip: the hub ingress whole, its share credits with it
 # (flow/top_regions_165.tcl)
