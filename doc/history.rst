@@ -977,3 +977,19 @@ ports), and all four configurations had whole runs with ``--record``
 queued before an acknowledgment that covers it (``ack_after_nack``) followed
 at commit 6c26b35, whose CI in a clean clone with an empty ``HOME`` passed
 alone in 1,061 s. No release run was made.
+
+Restart sync cells and the pools of running classes could fill all 14 of a
+port's places and shut the video classes out. The classes that are not video
+now count every cell they hold against their 9 places, in restart or not,
+and a running class keeps 3 (port pipeline, Cell intake and the replay
+buffer), with the case ``restart_video_places`` (verification notes, Cases
+at the block's ports). A second case, ``restart_first_counted``, catches the
+tops' mutant of the new count. Both designs were laid out again with the
+partitions sized at 67.5 % and the tops' SRAM clocks on early leaves, which
+keeps the grade's block-wide skew within 0.8 ns (run record, Revision 02
+mended at the block's ports). All four configurations had whole runs with
+``--record`` on the working build of commit 6dde577: ``llr_port_eco``
+SIGNOFF PASS (28), ``marinduque_llr_eco`` SIGNOFF PASS (30),
+``llr_port_165`` SIGNOFF PASS (28), ``marinduque_llr_165`` SIGNOFF PASS
+(30). ``make views`` passes 79 of 79 checks for both designs. No release run
+was made.

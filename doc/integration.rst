@@ -40,12 +40,12 @@ views``).
      - 762.24 x 1,557.36 um
    * - utilization of the partition, over its core
      - 63.6 %
-     - 67.2 %
-     - 67.4 %
+     - 69.0 %
+     - 68.1 %
    * - utilization of the top, over its core less the partitions
      - 62.6 %
-     - 63.1 %
      - 63.2 %
+     - 63.6 %
 
 In all three the core stands 3.78 um inside the outline at the south and
 north edges and 0.48 um at the east and west, and the partitions are placed
@@ -968,8 +968,8 @@ Power by group
 The chip's power plan takes the block's power at the typical corner
 (``typ_1p20V_25C``, functional mode) in five groups, for each level and for
 the block as a whole. The figures below come from the sign-off's power runs
-of the whole runs of revision 02 with ``cell_want_fill`` at commit efbb6f7
-(``make power-groups``): the workload ``test=workload`` at 150 MHz
+of the whole runs of revision 02 with the mended video places at commit
+6dde577 (``make power-groups``): the workload ``test=workload`` at 150 MHz
 (``llr_port_eco``, ``marinduque_llr_eco``, core_clk at 6.666 ns) and the same
 workload at ``+period_ns=6.060`` for the 165 MHz grade (``llr_port_165``,
 ``marinduque_llr_165``, core_clk at 6.060 ns and axil_clk at 12.12 ns, the
@@ -988,52 +988,52 @@ and four times the partition's.
      - ``marinduque_llr_165``, own
      - block at 165 MHz
    * - clock network
-     - 8.718
-     - 12.114
-     - 46.988
-     - 9.298
-     - 13.818
-     - 51.011
+     - 8.590
+     - 12.232
+     - 46.593
+     - 8.839
+     - 13.586
+     - 48.940
    * - registers
-     - 23.285
-     - 30.569
-     - 123.710
-     - 25.536
-     - 33.604
-     - 135.747
+     - 23.326
+     - 30.630
+     - 123.933
+     - 25.565
+     - 33.650
+     - 135.909
    * - SRAMs
-     - 4.762
+     - 4.761
      - 15.126
-     - 34.172
+     - 34.171
      - 5.244
-     - 16.550
-     - 37.525
+     - 16.549
+     - 37.526
    * - other logic
-     - 3.704
-     - 10.774
-     - 25.590
-     - 3.919
-     - 12.007
-     - 27.684
+     - 3.598
+     - 11.041
+     - 25.433
+     - 3.924
+     - 11.966
+     - 27.661
    * - leakage
      - 0.008
      - 0.007
-     - 0.038
+     - 0.039
      - 0.008
-     - 0.007
+     - 0.008
      - 0.039
    * - total
-     - 40.477
-     - 68.591
-     - 230.498
-     - 44.005
-     - 75.986
-     - 252.005
+     - 40.283
+     - 69.036
+     - 230.170
+     - 43.579
+     - 75.759
+     - 250.075
 
 The groups add up to the sign-off's own total of each configuration, and
-the block's columns to the sign-off's figure of the top (230.498 and
-252.005 mW), within the rounding of the table. Registers take a little over
-half of the block's power at both rates. The grade draws 9.3 % more over the
+the block's columns to the sign-off's figure of the top (230.170 and
+250.075 mW), within the rounding of the table. Registers take a little over
+half of the block's power at both rates. The grade draws 8.6 % more over the
 same workload, with a core clock 10 % faster and the receive clocks at the
 same 6.664 ns.
 
@@ -1048,9 +1048,9 @@ Clock network
    with the mode's constraints that sign-off wrote for the layout (clocks
    propagated, ``scan_mode`` and ``scan_en`` at 0): the tree's buffers and
    inverters, the grade's delay cells on clock paths, the clock muxes and
-   the partition's two clock gates. These are 900 cells in
-   ``llr_port_eco``, 1,001 in ``marinduque_llr_eco``, 1,119 in
-   ``llr_port_165`` and 927 in ``marinduque_llr_165``. The switching power
+   the partition's two clock gates. These are 964 cells in
+   ``llr_port_eco``, 915 in ``marinduque_llr_eco``, 888 in
+   ``llr_port_165`` and 964 in ``marinduque_llr_165``. The switching power
    of every clock net, down to the clock pins of the registers and SRAMs,
    counts here through the cell that drives it.
 
@@ -1069,12 +1069,12 @@ Other logic
    Every other cell, the lane buffers included. The delay cells in front
    of ``tx_clk_N`` at the top carry the forwarded clock, but the timer
    passes no clock through the partition's model, so they count here
-   (0.036 mW for the four at 150 MHz, 0.048 mW at 165 MHz).
+   (0.036 mW for the four at 150 MHz, 0.049 mW at 165 MHz).
 
 Partitions in the top
    The four ``llr_port`` instances carry no power in the top's run. Each
    counts with the figure of the partition's own run, as the sign-off's
-   figure of the top does (69.299 + 4 x 40.044 = 229.477 mW), so the top's
+   figure of the top does (69.036 + 4 x 40.283 = 230.168 mW), so the top's
    own column holds its own cells alone and nothing is counted twice. The
    top's cell that drives a partition pin counts the pin's capacitance as
    the partition's model gives it.
@@ -1083,7 +1083,7 @@ A net driven straight from a block pin has no driving cell in that level,
 so its switching power is in no figure, the net from ``core_clk`` to the
 first buffer included. The activity comes from a simulation without cell
 delays, so glitch power is left out. Every pin of the four runs is
-annotated from the workload (132,313, 102,070, 130,479 and 103,862 pins).
+annotated from the workload (141,735, 102,772, 138,905 and 104,969 pins).
 
 ``make power-groups`` prints the groups from the sign-off folders of both
 designs in ``build/signoff``, or in the folders that ``POWER_SIGNOFF``

@@ -257,9 +257,11 @@ dropped. With the want rules below this does not happen.
 * the next cell of the class would fall inside its window (``f - base`` below
   32, counting a first beat in the pin register);
 * all classes together hold fewer than 14 cells waiting;
-* while any class is a video class, a class that is neither video nor in
-  restart also needs the classes out of restart, video classes included, to
-  hold fewer than 9;
+* while any class is a video class, a class that is not video also needs
+  the classes that are not video, in restart or not, to hold fewer than 9.
+  For a class in restart that holds no cell yet, a filling class counts one
+  cell. A running class that is not video is also let in while the running
+  classes that are not video hold fewer than 3;
 * at least two chunks are free, and the class's ring has room for two more
   chunks;
 * class ``c`` is not filling, that is, in restart and already holding a cell.
@@ -276,13 +278,21 @@ start that lowers a pool to its replacement being ready takes at most about
 to the pins, the 8 cycles to readiness below, and the ready flag), with up to
 two more when the top sees the want bit late. Small pools also keep a
 class's want low while it has cells ready, so that the top moves on to the
-other classes, and no waiting cell sits behind a closed window. The limit of 9
-leaves a whole pool of the 14 places to the video classes while resends hold
-the lane and drain no pool. Cells held by classes in restart do not count
-toward the 9, because none of them can be sent before the echo, so a running
-class keeps a whole pool beside them. The video classes then keep 5 of the
-14 places less the cells that classes in restart hold, and a filling class
-can hold up to four of those.
+other classes, and no waiting cell sits behind a closed window.
+
+The limit of 9 leaves 5 of the 14 places, a whole pool and a cell started
+on a stale bit, to the video classes while resends or restart sync cells
+hold the lane and drain no pool. It counts the cells that classes in restart
+hold, because those cells take places as well, although none of them can be
+sent before its echo. Two exceptions keep the lane busy beside such cells.
+A restart sync never waits behind the cells that a class in restart has
+taken beyond its first, and a running class keeps 3 places. Three places
+keep its rate while a started cell's replacement is ready within 30 cycles,
+as in every case of the testbench, but not in the worst case above. The video
+classes therefore keep 5 places while classes in restart hold at most 6
+cells that are not video, and 4 with 7 such cells, which is the most that
+first cells reach beside a running class at ``C`` = 9. Only cells taken by
+filling classes go beyond that (Known limits).
 
 A class in restart takes its first cell on ``cell_want`` like any class, so
 its restart sync never waits behind a class that fills its pool, whatever
@@ -712,7 +722,7 @@ testbench measured at most 14 cycles over eight resends (test ``nack``).
 Known limits
 ------------
 
-Three behaviours differ from what the plan alone would suggest.
+Four behaviours differ from what the plan alone would suggest.
 
 A resend request that finds the eight positions of the resend queue full
 is not queued. A timeout request is made again when the timer next reaches
@@ -747,6 +757,18 @@ later, at most 32 x 9 cycles after the write at ``C`` = 9.
 Revision 01 read such ages modulo 256 ticks, and a budget raised from 0
 while the class held cells older than 255 ticks could then let one of them
 be resent late and its expiry come up to 255 ticks late.
+
+Cells that a class in restart took to fill its pool are held until its
+echo and are not kept out of the places of the other classes (Cell intake
+and the replay buffer). A filling class takes them only while fewer than
+five cells wait and no class of ``cell_want`` has a cell queued, so a pool
+of four at most stands in the port, but later first cells of other classes
+in restart and a running class's 3 places still come in beside it. With a
+pool of four filled in restart, six more first cells and a running class,
+the video classes keep one place, and a waiting video cell can then see
+video slots pass until an echo frees places. The 14 places, which the
+rings' chunk budget fixes, cannot hold a restart sync's place, a running
+class's rate and a video pool at once in that case.
 
 Flop count
 ----------

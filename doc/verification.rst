@@ -177,23 +177,24 @@ writes in any cycle (``make model``).
 Cases at the block's ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Eleven cases check rules at the ports that revision 02 first broke. Each
+Twelve cases check rules at the ports that revision 02 first broke. Each
 runs after an existing test of the same run, named by ``+then=``, and starts
 from a settled block, all but the two reset cases after a core reset of their
 own. The first failing line is from the simulator at seed 1. For the first
 seven it is from revision 02 before the mends (the sign-off bench stops at the
 first error of a run, so there ``hub_reset_midcell`` is reached only with the
 error limit raised, since ``axil_ready_reset`` fails first), and on the
-sources of commit d124b61 all twelve runs pass. The last four cases check
+sources of commit d124b61 all twelve runs pass. The last five cases check
 which classes of a port ask for cells (port pipeline, Cell intake and the
-replay buffer). Their
-first failing lines are from the sources of commit 5c32985 with this
-testbench (the Verilator lines are in the run record, Revision 02 mended at
-the block's ports). With the intake of commit f12dd93 the bench of both
-sign-off configurations passes every run at seed 1 (``signoff run --only
-lock,design,bench`` and the whole runs of the run record), and in the
-simulator the runs that hold the last four cases pass at seed 1, but for
-``crc_expiry``, which stops at seed 1 on its own check of the far end's cuts
+replay buffer). For four of them the first failing lines are from the
+sources of commit 5c32985 with this testbench (the Verilator lines are in
+the run record, Revision 02 mended at the block's ports). For
+``restart_video_places`` it is from those of commit ad8c75f, where its run
+fails at seeds 1 to 8, and the run passes at seeds 1 to 8 on the sources of
+commit 15b737c. With the intake of commit 15b737c the bench of both
+sign-off configurations passes every run at seed 1 (the whole runs of the
+run record), and in the simulator every run passes at seed 1 but
+``crc_expiry``, which stops on its own check of the far end's cuts
 (``lane 1: no receive cell was cut in place of its last byte``, before
 ``restart_hold_busy`` starts) and passes with the case at seeds 2, 3 and 8.
 
@@ -249,6 +250,10 @@ simulator the runs that hold the last four cases pass at seed 1, but for
      - ``lost_last``
      - lane 3 after a core reset, 4 cells of class 0 and then 1 of class 8 after the quiet time; each restart sync cell starts in the first cycle in which its cell waits, or in the lane's next free cycle (plan, Scheduling and Timeout)
      - ``cycle 27700: restart_first_cell: lane 3 class 8: the restart sync cell started at cycle 27690, 58 cycles after its first cell's second hub beat, with the lane free from cycle 27673``
+   * - ``restart_video_places``
+     - ``outage``
+     - lane 2 after a core reset, class 0 video, every slot a video slot, TIMEOUT 60, the far end answering every 81 to 100 symbols; classes 0 to 2 out of restart, one cell of each class from 3 up held in restart, 12 cells each of classes 1 and 2, and 100 cycles after the last of them 4 of class 0; while a class-0 cell waits every video slot carries a class-0 cell (plan, Scheduling)
+     - ``cycle 11793: lane 2: resend of class 1 started at cycle 11784 in a video slot while a cell of video class 0 had been in the block 45 cycles with its window open``
 
 The far end can withhold one class's acknowledgments while it still NACKs
 its gaps, and the hub driver can offer a cut cell's second beat after a core
@@ -270,13 +275,20 @@ quiet time (two of six traffic shapes tried failed there).
 the lane, so it would miss a new cell picked ahead of the sync.
 ``restart_while_asking`` counts the echo as opening the class at once,
 while the plan's rule for a window reopened by an acknowledgment would open
-it 40 cycles after the echo's receive cell. No case runs the bound of the
-port pipeline's Cell intake and the replay buffer for video places while
-classes in restart hold cells. ``crc_expiry`` asks that each of lanes 0 to 2 sees a
+it 40 cycles after the echo's receive cell. ``restart_video_places`` holds the places
+at one timing point: on the sources of commit ad8c75f it fails at seeds 1
+to 8 with its class-0 cells given 40 to 200 cycles after the last cell of
+classes 1 and 2, and passes with them given at once, because the port then
+takes them before the other pools fill. It runs one lane, one video class
+and a map of video slots only. It fails when classes 1 and 2 have fewer than
+8 cells waiting at the first class-0 cell (seen to fail with that cell given
+1,500 cycles later), but a shape that holds the places with fewer cells
+would pass it. No case runs the places while a filling class holds cells
+(port pipeline, Known limits). ``crc_expiry`` asks that each of lanes 0 to 2 sees a
 receive cell cut in place of its last byte, which the far end draws at
 random. In the simulator at seeds 1 to 8 it fails that check at seeds 4
 and 6 on the sources of commit 5c32985 and at seeds 1, 4, 5, 6 and 7 on
-those of f12dd93, so the case after it does not run there.
+those of f12dd93 and of 15b737c, so the case after it does not run there.
 
 Revision 02 mutant survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,6 +345,22 @@ Verilator.
      - 16 of 20 (80 %), one more proved equivalent and redrawn
    * - ``marinduque_llr_eco``
      - with ``cell_want_fill``, whole run at commit efbb6f7
+     - 27 of 30 (90 %), PASS, three more set aside and redrawn
+     - 19 of 20 (95 %)
+   * - ``llr_port_eco``
+     - mended places, whole run on the partition of commit 9aae16a
+     - 26 of 30 (86.7 %), PASS
+     - 16 of 20 (80 %)
+   * - ``marinduque_llr_eco``
+     - mended places, whole run on the top of commit 9aae16a
+     - 26 of 30 (86.7 %), PASS, three more set aside and redrawn
+     - 19 of 20 (95 %)
+   * - ``marinduque_llr_eco``
+     - with ``restart_first_counted`` (commit 6e52310), whole run on the top of commit 9aae16a
+     - 27 of 30 (90 %), PASS, three more set aside and redrawn
+     - 19 of 20 (95 %)
+   * - ``marinduque_llr_eco``
+     - the same, whole run on the top of commit d8b7d31
      - 27 of 30 (90 %), PASS, three more set aside and redrawn
      - 19 of 20 (95 %)
 
@@ -485,6 +513,37 @@ check still lists 95, as the reasoning above expects. The case covers a
 NACK's resend only, not a timeout's, on one lane and class without a budget,
 relies on the far end's repeat of a NACK after 256 cycles, and does not flag
 a resend within 40 cycles of the acknowledgment.
+
+In the whole runs with the mended places (partitions of commit 9aae16a) the
+partition's survivors are 2, 10, 21 and 27 of the first draw and 90, 99,
+102 and 105 of the control draw at 150 MHz, and the grade's draw keeps 2,
+10 and 27 of the first. Mutant 27 is the liveness of a lookup in L1 stuck at
+1, numbered 28 in the runs with ``cell_want_fill``, so the answers above
+stand. The top's first whole run kept 0, 25, 27 and 95, and a new one, 6:
+bit 0 of one of the nine adders of the intake's first-cell count
+(``first_held``) inverted in ``u_port_1``, so that the count reads one more
+or one less by the parity of the partial sum. At a true count of 8 it can
+read 9 and hold a restarting class's first cell at the top.
+``restart_first_counted``, run after ``restart_video_places`` in the tops'
+design file, makes that count on lane 1 after a core reset. The receive
+lane is silent, so no echo comes, and six classes in restart repeat their
+restart syncs at a TIMEOUT of 40, which holds the lane. A running class gets
+two cells, which wait in the port, and the last class in restart then gets
+one. Once TIMEOUT is raised, that class's restart sync must start as soon as
+its cell waits and ahead of the running class's new cells (plan,
+Scheduling). A guard fails the case if the running class's cells start or
+an echo comes before TIMEOUT is raised (seen to fail at a TIMEOUT of 600 in
+place of 40). Two episodes put every class on both parities of the running
+sum. In the simulator, nine copies with bit 0 of the partial sum inverted
+after class K (K = 0 to 8) each fail at seeds 1 to 3 (K = 1: ``a new cell of
+class 1 started at cycle 14309, ahead of the restart sync cell of class 8 at
+cycle 14332``), and the sources pass at seeds 1 to 12. Sign-off's whole runs of both tops with the case list mutant 6 as caught and keep 0, 25, 27 and 95 (27 of 30, and 19 of 20 in control logic), on the 150 MHz top of commit 9aae16a and on the tops of commits d8b7d31 and 6dde577. The case
+checks only the direction that holds a first cell back. Reading 8 at a true
+9 lets one more cell in, which still leaves the video classes a whole pool
+and shows at no pin. The case also rests on the two cells being in the port
+after a wait of 100 cycles, which the pins cannot show, and
+``check_restart_sync`` alone catches the copies by only 3 idle cycles, so
+the order check carries it.
 
 Figures
 ~~~~~~~

@@ -10,7 +10,7 @@ shut out of the intake by full pools of other classes (cell intake), UP_DROPS
 counting cells that failed the CRC (upstream buffer), AXI4-Lite readies that
 fell between axil_clk edges at a core reset (clock and reset block), and hub
 cells misframed after a core reset between two beats (hub ingress). The
-intake's rule was then mended once more (below): the partition has 4,133
+intake's rule was then mended twice more (below): the partition has 4,133
 flops and the top 4,628, against 4,124 and 4,592 before the mends, all in
 the second want vector and its registers at the top. The ID still reads
 0x4C52_02nn.
@@ -79,6 +79,46 @@ case starts. Over seeds 1 to 8 that check failed at seeds 1, 4, 5, 6 and 7
 on these sources, and where it passed (2, 3, 8) ``restart_hold_busy`` ran
 and passed. On the sources of 5c32985 it failed at seeds 4 and 6, and every
 other seed failed ``restart_hold_busy``.
+
+Video places beside classes in restart
+--------------------------------------
+
+With the intake of commit f12dd93 the cells of classes in restart did not
+count against the 9 places of the classes that are not video. Restart sync
+cells, one per class and held until the echo, and the pools of the running
+classes could then fill all 14 places, and a waiting video cell saw restart
+syncs and other classes' cells take its video slots. The new case
+``restart_video_places`` (verification notes, Cases at the block's ports)
+holds six classes in restart and two running classes' pools beside one
+video class with a video map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sources
+     - ``outage`` + ``restart_video_places``, simulator, seeds 1 to 8
+     - first failing line at seed 1
+   * - ad8c75f
+     - fails at every seed, the class-0 cells start 20 cycles apart
+     - cycle 11793: lane 2, a resend of class 1 in a video slot while a class-0 cell had been in the block 45 cycles
+   * - 15b737c
+     - passes at every seed, the class-0 cells start every 10 cycles
+     - none
+
+The 9 now counts every cell of a class that is not video, in restart or
+not, and no video cell, so the video classes keep 5 of the 14 places. For a
+first cell in restart a filling class counts one cell, so that no restart
+sync waits behind filled cells. A running class that is not video still
+takes a cell while such classes hold fewer than 3, so that it keeps its rate
+beside the cells of classes in restart. Trials of that floor on every run at
+seed 1 passed with 0, 3 and 4. ``restart_hold_video`` at seeds 2 to 8 then
+failed with 0 at seed 6 (lane 0 class 1, starts at 17510 and 17528) and
+passed at every seed with 3. The rule's first form took the filled cells
+from the whole count. The direct count of the second form (commit 15b737c)
+gave the partition 32,210 cells at 165 MHz, against 32,649 with the
+subtraction and 31,584 before the mend. The places that a filling class's
+cells can still take from the video classes are in the port pipeline's
+Known limits.
 
 Layout of the 150 MHz design
 ----------------------------
@@ -169,6 +209,34 @@ Layouts and what each run changed
      - both designs
      - setup met at both levels; dies 6.500 and 6.529 mm2
      - partitions sized at 66.7 % (commit efbb6f7), 1,549.80 and 1,557.36 um tall; the read ECO changed no cell
+   * - r150-6 (first try)
+     - 150 MHz partition, mended places (commit 53fcf56)
+     - stopped at the tree: bank 3's A_CLK 1.078 ns ahead of its reads (limit 0.10 to 0.25)
+     - the pin hung on ``clknet_leaf_0_core_clk``, the tree's first net, which drives the next level's buffers and the receive clock mux; an SRAM clock pin now moves off any net that feeds more than clock pins of registers and SRAMs (commit 9aae16a), and the four banks came 0.155 to 0.184 ns ahead
+   * - g165-16 (first try)
+     - grade partition, mended places (commit 53fcf56)
+     - stopped by hand after the floorplan: 1,583.82 um tall at 66.7 %
+     - the first form of the rule gave 32,649 cells (673,580 um2) against 31,584 before the mend; the direct count (commit 15b737c) gave 32,210 and 1,572.48 um in a floorplan trial, still four rows over the 1,557.36 um of the grade's outline goal, so the partitions are sized at 67.5 % (commit 9aae16a), 1,549.80 and 1,557.36 um tall as before
+   * - r150-6, g165-16
+     - both designs (commit 9aae16a)
+     - setup met at both levels; grade top +0.004 ns in the flow's final timing
+     - the grade top's worst paths were 7 reads of ingress RAM 3 at +0.003 ns, which the read ECO left alone because only reads that missed took a front cell; such a read now takes one too (commit d706f65); these partitions are the ones signed off below
+   * - g165-16, second top
+     - grade top (commit d706f65)
+     - setup +0.043 ns in the flow's final timing and +0.053 ns in sign-off (SIGNOFF PASS, 30 passed), but a block-wide core_clk skew of 0.837 ns at the slow corner in the own checks, over 0.8
+     - ``sg13g2_buf_1`` in front of that RAM's delay buffer (its reads to +0.087 ns) and of one for upstream RAM 0 (+0.017 to +0.094 ns), beside the four front cells of reads that missed. The latest sinks were read registers of ingress RAM 0 at 3.813 ns, against the earliest partition registers at 2.976 ns
+   * - g165-16, third top
+     - grade top (commit 7ef039d, the front cells of d706f65 reverted)
+     - the same skew of 0.837 ns (SIGNOFF PASS, 30 passed, setup +0.0039 ns)
+     - the front cells were not the cause: the nearest leaves put the ingress RAMs' clocks 0.12 ns after the mean of the top's registers (3.41 against 3.29 ns), and their reads, up to 0.30 ns behind them, came last
+   * - r150-7, g165-17
+     - both tops (commit d8b7d31)
+     - setup met; skew 0.787 ns (150 MHz, 0.714 before) and 0.728 ns (grade) in own clock figures on sign-off's timing alone; grade top +0.00003 ns there
+     - each SRAM clock pin of the tops moves to the register leaf within 200 um that the clock reaches first (ingress and upstream RAMs' drivers at 2.96 to 3.04 ns), and the reads follow it; the partitions are unchanged
+   * - g165-17
+     - grade top (commit 6dde577, the front cells of d706f65 again)
+     - setup +0.051 ns and hold +0.103 ns in sign-off's timing alone, skew 0.728 ns; the layouts signed off below
+     - the front cells in front of ingress RAM 3's and upstream RAM 0's delay buffers, as in the second top; the 150 MHz top keeps its database
 
 The mended sources also changed once on the way: the first run of
 ``hub_reset_midcell`` on them failed (classes 7 and 8 of lanes 0 to 2 idle 30
@@ -183,11 +251,13 @@ Figures
 -------
 
 Whole sign-off runs with ``--record`` of all four configurations, one at a
-time and each partition before its top, on the layouts of runs r150-5 and
-g165-15 (commit efbb6f7), and the project's own checks on them. Verdict
-lines are in the sign-off excerpts. The layouts before the intake's mend
-(runs r150-3 and g165-13) had passed all four as well. Their figures stand
-in this record at commit 1d99ac0.
+time and each partition before its top, on the partitions of runs r150-6
+and g165-16 and the tops of runs r150-7 and g165-17 (commit 6dde577), and
+the project's own checks on them. The tops' runs include
+``restart_first_counted``, which came after the partitions' runs. Verdict
+lines are in the sign-off excerpts. The layouts of runs r150-5 and g165-15
+(commit efbb6f7) had passed all four as well. Their figures stand in this
+record at commit ad8c75f.
 
 .. list-table::
    :header-rows: 1
@@ -203,24 +273,24 @@ in this record at commit 1d99ac0.
      - SIGNOFF PASS, 28 passed
      - SIGNOFF PASS, 30 passed
    * - setup / hold, worst (ns)
-     - +0.309 / +0.079
-     - +0.381 / +0.097
-     - +0.047 / +0.112
-     - +0.094 / +0.092
+     - +0.167 / +0.101
+     - +0.589 / +0.090
+     - +0.077 / +0.102
+     - +0.051 / +0.103
    * - die (mm2)
      - 1.1813
      - 6.5004 (goal 6.590)
      - 1.1871
      - 6.5294 (goal 6.53)
    * - power, typical (mW)
-     - 40.48
-     - 230.50
-     - 44.01
-     - 252.00
+     - 40.28
+     - 230.17
+     - 43.58
+     - 250.08
    * - mutants, all / control
      - 26 of 30 / 16 of 20
      - 27 of 30 / 19 of 20
-     - 26 of 30 / 16 of 20
+     - 27 of 30 / 16 of 20
      - 27 of 30 / 19 of 20
    * - coverage, lines / branches (%)
      - 99.8 / 99.2
@@ -237,54 +307,51 @@ grade-own-checks``):
    * - figure
      - 150 MHz
      - grade
-   * - flat timing, setup (func, slow) / hold (fast) (ns)
-     - +0.353 / +0.079
-     - +0.058 / +0.040
+   * - flat timing, setup (func, slow) / hold (ns)
+     - +0.434 / +0.089
+     - +0.051 / +0.065
    * - lane windows, least rx / tx slack (ns)
-     - +0.748 / +0.633
-     - +0.740 / +0.381
+     - +0.813 / +0.658
+     - +0.872 / +0.468
    * - lane windows, largest rx / tx spread (ns)
-     - 0.220 / 0.218
-     - 0.281 / 0.204
+     - 0.101 / 0.127
+     - 0.052 / 0.173
    * - core_clk insertion, skew block-wide / in a partition (ns)
-     - 4.032, 0.732 / 0.411
-     - 3.722, 0.734 / 0.405
+     - 3.728, 0.787 / 0.416
+     - 3.880, 0.728 / 0.449
    * - rx_clk insertion (ns)
-     - 0.805
-     - 0.653
+     - 0.828
+     - 0.676
    * - IR drop summed, VDD / VSS (%)
-     - 0.812 / 0.889
-     - 0.954 / 0.976
+     - 0.872 / 0.906
+     - 0.999 / 0.965
    * - utilization, partition / top (%)
-     - 67.2 / 63.1
-     - 67.4 / 63.2
+     - 69.0 / 63.2
+     - 68.1 / 63.6
 
-Route checks, floorplan checks, equivalence of the final
-netlists and the gate-level runs pass for both designs (``make
-eco-route-check``, ``eco-pnr-check``, ``equivalence-r150``, ``eco-gate`` and
-their grade targets).
+In the grade's own checks of the second and third tops (commits d706f65
+and 7ef039d) the block-wide skew was 0.837 ns and the clock figures failed,
+which the layouts above mend.
 
-The hand-off views (``make views``) pass 79 of 79 checks at 150 MHz and 78
-of 79 for the grade. The grade top's timing model at the slow corner
-(functional mode) reads 0.0102 ns more hold slack than the routed timing at
-``tx_data_1[12]`` (1.6189 against 1.6087 ns), against a tolerance of 0.010 ns.
-The cause at this port was not traced. The bad-input checks of both fail as
-they must.
+The hand-off views (``make views``) of these layouts pass 79 of 79 checks
+for both designs, and the bad-input checks fail as they must. The 150 MHz
+views of the top of run r150-6 had failed one, the shift model at the slow
+corner reading 0.0108 ns less setup slack than the routed timing at
+``scan_out[1]`` (Shift model of the top at the slow corner, 165 MHz grade).
 
 Not run or not met
 ------------------
 
-The grade's model difference above stays open (``signoff/pending``). ``make
-power-groups`` splits the four runs' power into groups (integration notes,
-Power by group). Not run: ``make signoff`` whole in one build, the frozen
-configurations (release 1.2's layouts are unchanged). The ID was left at
-0x4C52_02nn. The top's mutant 95 of the control draw survives, equivalent
-within the far-end rule by reasoning, not by proof (verification notes,
-Revision 02 mutant survivors). The case ``ack_after_nack``, which catches a
-stronger hand-made change of the same term, was added after these runs
-(commit 6c26b35), and the whole runs were not repeated with it. CI of a
-clean clone of that commit with an empty ``HOME`` passed in 1,061 s and
-rebuilt the four layouts of revision 02 with the working build's MD5s
-(150 MHz ``f7831aa2`` and ``6e3f0193``, grade ``78e50f8e`` and
-``8501869c``). Its runs of the tops' bench, coverage and mutants with the
-case passed (27 of 30 and 19 of 20 for each top).
+Route checks, floorplan checks, equivalence of the final netlists and the
+gate-level runs of these layouts (``make eco-route-check``,
+``eco-pnr-check``, ``equivalence-r150``, ``eco-gate`` and their grade
+targets) were not run on the working build; CI runs them on a clean clone.
+``make power-groups`` splits the four runs' power into groups (integration
+notes, Power by group). Not run: ``make signoff`` whole in one build, the
+frozen configurations (release 1.2's layouts are unchanged). The ID was
+left at 0x4C52_02nn. The tops' mutant 95 of the control draw survives,
+equivalent within the far-end rule by reasoning, not by proof
+(verification notes, Revision 02 mutant survivors). The grade top's setup
+is +0.051 ns and its flat setup +0.051 ns, and the 150 MHz block-wide skew
+0.787 of 0.8 ns. The places that a filling class's cells can take from the
+video classes are not mended (port pipeline, Known limits).

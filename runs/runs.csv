@@ -109,3 +109,14 @@ r150-5,efbb6f7,llr_port_eco,final,0.301,0.000,0.298,,0,,67.2,,runs/revision02_po
 r150-5,efbb6f7,marinduque_llr_eco,final,0.302,0.000,0.231,,0,,63.1,,runs/revision02_ports.rst
 g165-15,efbb6f7,llr_port_165,final,0.057,0.000,0.388,,0,,67.4,,runs/revision02_ports.rst
 g165-15,efbb6f7,marinduque_llr_165,final,0.099,0.000,0.249,,0,,63.2,,runs/revision02_ports.rst
+r150-6,53fcf56,llr_port_eco,clock tree,,,,,,,,32025,runs/revision02_ports.rst
+g165-16,53fcf56,llr_port_165,floorplan,,,,,,,,32645,runs/revision02_ports.rst
+r150-6,9aae16a,llr_port_eco,final,0.157,0.000,0.361,0,0,,69.0,32020,runs/revision02_ports.rst
+r150-6,9aae16a,marinduque_llr_eco,final,0.555,0.000,0.210,376,0,,63.1,20134,runs/revision02_ports.rst
+g165-16,9aae16a,llr_port_165,final,0.077,0.000,0.361,1,0,,68.1,32206,runs/revision02_ports.rst
+g165-16,9aae16a,marinduque_llr_165,final,0.004,0.000,0.260,29,0,,,20144,runs/revision02_ports.rst
+g165-16,d706f65,marinduque_llr_165,final,0.043,0.000,0.260,29,0,,,20144,runs/revision02_ports.rst
+g165-16,7ef039d,marinduque_llr_165,final,0.004,0.000,0.260,29,0,,,20144,runs/revision02_ports.rst
+r150-7,d8b7d31,marinduque_llr_eco,final,0.588,0.000,0.224,398,0,,,20134,runs/revision02_ports.rst
+g165-17,d8b7d31,marinduque_llr_165,final,-0.004,-0.014,0.357,36,0,,,20144,runs/revision02_ports.rst
+g165-17,6dde577,marinduque_llr_165,final,0.020,0.000,0.357,36,0,,,20144,runs/revision02_ports.rst

@@ -20,14 +20,17 @@ wrote the figures that the file now holds.
    * - ``marinduque_llr``
      - whole run on the layout of the corner rules with the core inside the outline
      - 77f4ed8
-   * - ``llr_port_eco``, ``marinduque_llr_eco``
-     - whole runs with ``--record`` on the working build of revision 02 with ``cell_want_fill``, the partitions sized at 66.7 % (runs r150-5 and g165-15, commit efbb6f7): the partition 11:56 to 12:15 UTC on 2026-12-25, SIGNOFF PASS, 28 passed; the top 12:15 to 12:41 UTC, SIGNOFF PASS, 30 passed; 15 figures each
+   * - ``llr_port_eco``
+     - whole run with ``--record`` on the working build of revision 02 with the mended video places, the partitions sized at 67.5 % (run r150-6, the partition of commit 9aae16a), 15:38 to 15:55 UTC on 2026-12-25: SIGNOFF PASS, 28 passed; 15 figures written
+     - the commit that adds this row
+   * - ``marinduque_llr_eco``
+     - whole run with ``--record`` on the top of run r150-7 (commit 6dde577, the layout of d8b7d31) with ``restart_first_counted``, 18:10 to 18:30 UTC on 2026-12-25: SIGNOFF PASS, 30 passed; 15 figures written. Two earlier whole runs on the top of run r150-6 (15:55 to 16:16 UTC without the case, 16:33 to 16:57 UTC with it, both SIGNOFF PASS, 30 passed) were superseded by the new top
      - the commit that adds this row
    * - ``llr_port_165``
-     - whole run with ``--record`` on the same build, 12:41 to 13:01 UTC on 2026-12-25: SIGNOFF PASS, 28 passed; 15 figures written
+     - whole run with ``--record`` on the partition of run g165-16 (commit 9aae16a), 16:16 to 16:33 UTC on 2026-12-25: SIGNOFF PASS, 28 passed; 15 figures written
      - the commit that adds this row
    * - ``marinduque_llr_165``
-     - whole run with ``--record`` on the same build, 13:01 to 13:24 UTC on 2026-12-25: SIGNOFF PASS, 30 passed; 15 figures written
+     - whole run with ``--record`` on the top of run g165-17 (commit 6dde577) with ``restart_first_counted``, 18:30 to 18:49 UTC on 2026-12-25: SIGNOFF PASS, 30 passed; 15 figures written. Two earlier whole runs on the tops of commits d706f65 and 7ef039d (16:57 to 17:17 and 17:23 to 17:43 UTC, both SIGNOFF PASS, 30 passed) were superseded, because the own checks found their block-wide skew over 0.8 ns
      - the commit that adds this row
 
 The grade's top had first been recorded at commit 08891d4 by a run limited to

@@ -11,7 +11,7 @@ once and placed four times in the top `marinduque_llr` (22 SRAMs in all).
 
 The chip receives revision 02 (ID 0x4C52_02nn) with its port mends as two
 layouts from synthesis, which share the floorplan settings and differ in
-their constraints. The picture is the 150 MHz layout of run r150-5, drawn by
+their constraints. The picture is the 150 MHz layout of run r150-7, drawn by
 `make r150-block-picture`.
 
 | core clock | design | sign-off configurations | built by |
@@ -21,32 +21,32 @@ their constraints. The picture is the 150 MHz layout of run r150-5, drawn by
 
 ## Targets and results
 
-The figures are from the working build of commit efbb6f7 (runs r150-5 and
-g165-15), not from a release run: the whole sign-off of all four
-configurations with `signoff run --record`, one at a time and each partition
-before its top, and the project's own checks. Verdict lines are in
-`runs/signoff_excerpts.rst`, and the runs that decided the layouts in
-`runs/revision02_ports.rst`. The case `ack_after_nack` came after these runs
-(commit 6c26b35). CI of that commit ran the tops' bench, coverage and
-mutants with it, with the same results.
+The figures are from the working build of commit 6dde577 (partitions of
+runs r150-6 and g165-16, tops of runs r150-7 and g165-17), not from a release
+run: the whole sign-off of all four configurations with `signoff run
+--record`, one at a time and each partition before its top, and the
+project's own checks. The partitions' runs came before the case
+`restart_first_counted`, which runs in the tops' design file only. Verdict
+lines are in `runs/signoff_excerpts.rst`, and the runs that decided the
+layouts in `runs/revision02_ports.rst`.
 
 | target | specification | 150 MHz (`build/r150`) | 165 MHz grade (`build/g165`) |
 |---|---|---|---|
 | sign-off, partition / top | SIGNOFF PASS | PASS (28 passed) / PASS (30 passed) | PASS (28 passed) / PASS (30 passed) |
-| worst setup slack, partition / top | met, every mode and corner | +0.309 / +0.381 ns | +0.047 / +0.094 ns |
-| worst hold slack, partition / top | met | +0.079 / +0.097 ns | +0.112 / +0.092 ns |
-| flat timing of both levels, setup / hold | met | +0.353 / +0.079 ns (own checks) | +0.058 / +0.040 ns (own checks) |
+| worst setup slack, partition / top | met, every mode and corner | +0.167 / +0.589 ns | +0.077 / +0.051 ns |
+| worst hold slack, partition / top | met | +0.101 / +0.090 ns | +0.102 / +0.103 ns |
+| flat timing of both levels, setup / hold | met | +0.434 / +0.089 ns (own checks) | +0.051 / +0.065 ns (own checks) |
 | router DRC, antenna, kit DRC, LVS | clean | clean at both levels | clean at both levels |
-| receive / transmit window slack | -1.4/+1.0 and -1.8/+1.4 ns at the pins | >= +0.748 / +0.633 ns, spreads <= 0.220 / 0.218 ns (own checks) | >= +0.740 / +0.381 ns, spreads <= 0.281 / 0.204 ns (own checks) |
-| core_clk insertion, skew block / partition | at most 5.1, 0.8, 0.6 ns | 4.032 / 0.732 / 0.411 ns (own checks) | 3.722 / 0.734 / 0.405 ns (own checks) |
-| rx_clk insertion | at most 0.9 ns | 0.805 ns (own checks) | 0.653 ns (own checks) |
-| static IR drop, both levels added, VDD / VSS | at most 3 % | 0.812 / 0.889 % (own checks) | 0.954 / 0.976 % (own checks) |
-| utilization, partition / top | 62 % | 67.2 / 63.1 % (own checks) | 67.4 / 63.2 % (own checks) |
+| receive / transmit window slack | -1.4/+1.0 and -1.8/+1.4 ns at the pins | >= +0.813 / +0.658 ns, spreads <= 0.101 / 0.127 ns (own checks) | >= +0.872 / +0.468 ns, spreads <= 0.052 / 0.173 ns (own checks) |
+| core_clk insertion, skew block / partition | at most 5.1, 0.8, 0.6 ns | 3.728 / 0.787 / 0.416 ns (own checks) | 3.880 / 0.728 / 0.449 ns (own checks) |
+| rx_clk insertion | at most 0.9 ns | 0.828 ns (own checks) | 0.676 ns (own checks) |
+| static IR drop, both levels added, VDD / VSS | at most 3 % | 0.872 / 0.906 % (own checks) | 0.999 / 0.965 % (own checks) |
+| utilization, partition / top | 62 % | 69.0 / 63.2 % (own checks) | 68.1 / 63.6 % (own checks) |
 | die | within 7 mm2, about 2.2:1; outline goal 6.590 mm2 (limits), 6.53 mm2 for the grade | 6.500 mm2, 3,838.56 x 1,693.44 um, 2.27:1 | 6.529 mm2, 3,838.56 x 1,701.00 um, 2.26:1 |
-| power, workload at the typical corner | reported | 230.5 mW (partition 40.5 mW) | 252.0 mW (partition 44.0 mW) |
+| power, workload at the typical corner | reported | 230.2 mW (partition 40.3 mW) | 250.1 mW (partition 43.6 mW) |
 | retransmit latency | at most 20 core cycles | 14 (15 in `nack_phases`) | same sources |
 | coverage, lines / branches | 90 % | 99.7 / 99.4 % (top), 99.8 / 99.2 % (partition) | 99.7 / 99.4 % (top), 99.8 / 99.2 % (partition) |
-| mutants caught, top / partition | 26 of 30 and 14 of 20 (partition 26 and 14) | 27+19 / 26+16 | 27+19 / 26+16 |
+| mutants caught, top / partition | 26 of 30 and 14 of 20 (partition 26 and 14) | 27+19 / 26+16 | 27+19 / 27+16 |
 
 ## Closed and open
 
@@ -59,36 +59,40 @@ misframed after a core reset between two beats), and the three faults of the
 cell intake that the first two mends left (a running class held to one cell
 while classes in restart held theirs, a restarting class's first cell held
 behind another class's fills, a class leaving restart with one cell while
-another class asked). The port now tells the top which requests are fills
-(`cell_want_fill`, port pipeline, Cell intake and the replay buffer). Each
-fault has a case of the testbench that fails before its mend and passes
+another class asked), and the video classes shut out of the port by the
+cells that classes in restart hold. The port now tells the top which
+requests are fills (`cell_want_fill`), and the classes that are not video
+count every cell they hold against their 9 places, in restart or not, with a
+running class keeping 3 (port pipeline, Cell intake and the replay buffer).
+Each fault has a case of the testbench that fails before its mend and passes
 after it (verification notes, Cases at the block's ports). Both designs were
-laid out again from synthesis with the partitions sized at 66.7 %, which
-keeps both dies within their outline goals, and signed off at both levels.
+laid out again from synthesis with the partitions sized at 67.5 %, which
+keeps both dies at their outlines, and signed off at both levels.
 
 Open:
 
-- The hand-off views pass 79 of 79 read-back checks at 150 MHz and 78 of 79
-  for the grade: the grade top's timing model at the slow corner reads
-  0.0102 ns more hold slack than the routed timing at `tx_data_1[12]`,
-  against a tolerance of 0.010 ns (row `views` of `signoff/pending`).
-- Thin: the grade's setup +0.047 ns (partition) and +0.094 ns (top), its
-  flat shift hold +0.040 ns, block-wide skew 0.732 (150 MHz) and 0.734 ns
-  (grade) of 0.8 ns, the grade's receive window spread 0.281 of 0.3 ns, and
-  the grade's die 6.5294 against its goal of 6.53 mm2. The partitions stand
-  at 67 % against the specification's 62 %, which the outline goals leave no
-  room to lower with the mended cells.
+- Thin: the grade's setup +0.051 ns (top, also flat) and +0.077 ns
+  (partition), the 150 MHz block-wide skew 0.787 of 0.8 ns, and the grade's
+  die 6.5294 against its goal of 6.53 mm2. The partitions stand at 69.0 %
+  (150 MHz) and 68.1 % (grade) against the specification's 62 %, which the
+  outline goals leave no room to lower with the mended cells.
+- Video places while a filling class holds cells: cells that a class in
+  restart took to fill its pool are held until its echo and can still take
+  places that the limits keep for the video classes, down to one place in
+  the worst case (port pipeline, Known limits). No case runs it.
 - `make signoff` was not run whole in one build and no release was made; the
   frozen configurations (release 1.2's unchanged layouts) were not signed off
   again.
 - Weaknesses of the testbench (verification notes, Cases at the block's
-  ports): no case runs the bound on video places while classes in restart
-  hold cells, and `crc_expiry`'s own check of the far end's cuts fails in
-  the simulator at 5 of seeds 1 to 8 on these sources, which stops its run
-  before `restart_hold_busy` (the sign-off bench passes at seed 1).
+  ports, and Revision 02 mutant survivors): `restart_video_places` holds the
+  places at one timing point, `restart_first_counted` checks only the count
+  that holds a first cell back, and `crc_expiry`'s own check of the far
+  end's cuts fails in the simulator at 5 of seeds 1 to 8 on these sources,
+  which stops its run before `restart_hold_busy` (the sign-off bench passes
+  at seed 1).
 - CI: `.ci/run` in a clean clone of commit 6c26b35 with an empty `HOME`
-  passed alone in 1,061 s (17 min 41 s) and rebuilt the four layouts of
-  revision 02 with the working build's MD5s.
+  passed alone in 1,061 s (17 min 41 s); the commits since then have not yet
+  been run that way.
 - Mutant 95 of the tops' control draw (the resend queue's liveness test in
   one port's NACK path) survives. It is equivalent within the far-end rule by
   reasoning, not by proof (verification notes, Revision 02 mutant
