@@ -991,5 +991,6 @@ mended at the block's ports). All four configurations had whole runs with
 ``--record`` on the working build of commit 6dde577: ``llr_port_eco``
 SIGNOFF PASS (28), ``marinduque_llr_eco`` SIGNOFF PASS (30),
 ``llr_port_165`` SIGNOFF PASS (28), ``marinduque_llr_165`` SIGNOFF PASS
-(30). ``make views`` passes 79 of 79 checks for both designs. No release run
-was made.
+(30). ``make views`` passes 79 of 79 checks for both designs. CI of a clean
+clone of commit fa765be with an empty ``HOME`` passed alone in 889 s. No
+release run was made.

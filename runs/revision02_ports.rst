@@ -345,7 +345,11 @@ Not run or not met
 Route checks, floorplan checks, equivalence of the final netlists and the
 gate-level runs of these layouts (``make eco-route-check``,
 ``eco-pnr-check``, ``equivalence-r150``, ``eco-gate`` and their grade
-targets) were not run on the working build; CI runs them on a clean clone.
+targets) were not run on the working build. CI of a clean clone of commit
+fa765be with an empty ``HOME`` ran them and passed in 889 s, with the
+tops' bench, coverage and mutants (27 of 30 and 19 of 20 for each top), and
+rebuilt the four layouts with the working build's MD5s (150 MHz
+``70198668`` and ``0be2498a``, grade ``ffab9b11`` and ``504f388a``).
 ``make power-groups`` splits the four runs' power into groups (integration
 notes, Power by group). Not run: ``make signoff`` whole in one build, the
 frozen configurations (release 1.2's layouts are unchanged). The ID was

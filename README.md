@@ -67,7 +67,9 @@ running class keeping 3 (port pipeline, Cell intake and the replay buffer).
 Each fault has a case of the testbench that fails before its mend and passes
 after it (verification notes, Cases at the block's ports). Both designs were
 laid out again from synthesis with the partitions sized at 67.5 %, which
-keeps both dies at their outlines, and signed off at both levels.
+keeps both dies at their outlines, and with the tops' SRAM clocks on the
+leaves that the clock reaches first, which keeps the block-wide skew within
+0.8 ns, and signed off at both levels.
 
 Open:
 
@@ -76,6 +78,10 @@ Open:
   die 6.5294 against its goal of 6.53 mm2. The partitions stand at 69.0 %
   (150 MHz) and 68.1 % (grade) against the specification's 62 %, which the
   outline goals leave no room to lower with the mended cells.
+- A running class that is not video keeps 3 places beside the cells of
+  classes in restart. That keeps its rate in every case of the testbench,
+  but the port pipeline's worst case asks for 4 (Cell intake and the replay
+  buffer).
 - Video places while a filling class holds cells: cells that a class in
   restart took to fill its pool are held until its echo and can still take
   places that the limits keep for the video classes, down to one place in
@@ -90,9 +96,10 @@ Open:
   end's cuts fails in the simulator at 5 of seeds 1 to 8 on these sources,
   which stops its run before `restart_hold_busy` (the sign-off bench passes
   at seed 1).
-- CI: `.ci/run` in a clean clone of commit 6c26b35 with an empty `HOME`
-  passed alone in 1,061 s (17 min 41 s); the commits since then have not yet
-  been run that way.
+- CI: `.ci/run` in a clean clone of commit fa765be with an empty `HOME`
+  passed alone in 889 s (14 min 49 s) and rebuilt the four layouts of
+  revision 02 with the working build's MD5s (150 MHz `70198668` and
+  `0be2498a`, grade `ffab9b11` and `504f388a`).
 - Mutant 95 of the tops' control draw (the resend queue's liveness test in
   one port's NACK path) survives. It is equivalent within the far-end rule by
   reasoning, not by proof (verification notes, Revision 02 mutant
